@@ -1,0 +1,639 @@
+=====================
+Fulmar-MFA design plan
+=====================
+
+Fulmar-MFA is the modulation fidelity analyzer of a land-mobile radio test
+set. It takes bursts of complex samples captured by the instrument's
+receiver, detects the transmitted H-CPM, GFSK or 4-FSK symbols with a
+16-state Viterbi detector, and measures how far the transmitter strays from
+its ideal phase trajectory. Each burst is analyzed twice from stored samples.
+Pass 1 acquires frequency offset, modulation index and timing. Pass 2 runs
+with those estimates and produces one 64-bit record per symbol, a burst
+summary and the decided symbols.
+
+The block is built flat in IHP SG13G2 at 117.5 MHz (8.51 ns). There are two
+revisions in one floorplan: the base (top ``fulmar_mfa``) and the final RTL
+drop (top ``fulmar_mfa_iqc``), which adds I/Q imbalance and DC-offset
+correction ahead of the derotator. ``fulmar_mfa_iqc`` instantiates
+``fulmar_mfa`` with ``IQ_CORRECTION = 1`` and adds nothing else.
+
+This document is the specification. The ports, the register ring and the
+reset behaviour are in the interface specification (``doc/interface.rst``).
+The bit-accurate reference model in ``model/`` follows this document, and
+where the two are read differently the model's arithmetic is the one the
+RTL must match.
+
+Overview
+========
+
+.. code-block:: text
+
+   smp_* --> sample input --> sample stores (2 pairs, even/odd)
+                                   |
+                                   v   one pair of samples per cycle
+              [I/Q correction] -> CORDIC x2 -> derotation -> interpolation
+                                                 ^              |
+                                                 | NCO          v
+                                        loops <- best state <- ACS x16 <- BMU
+                                          |          |             |
+                                          |          |             +--> survivor banks
+                                          v          v                    |
+                                      accumulators, records         dual traceback
+                                          |                               |
+                                          v                               v
+                                    record buffers --> rec_*      symbol buffers --> sym_*
+
+   ring_* <--> ring node <--> registers <== handshakes ==> core (snapshot, results)
+
+One trellis step is one symbol and two samples. With 16 ACS units the
+detector advances one step a cycle, so the front end reads the even and odd
+sample of a step from the two stores of a pair at the same address in the
+same cycle.
+
+Number formats
+==============
+
+Every quantity is a two's complement or unsigned integer. The following
+notation is used below and in the model.
+
+================  ==============================================================
+``wrapN(x)``      ``x`` modulo 2^N, read as a signed N-bit value
+``satN(x)``       ``x`` clamped to [-2^(N-1), 2^(N-1)-1]
+``usatN(x)``      ``x`` clamped to [0, 2^N-1]
+``x >>> s``       arithmetic shift right (rounds toward minus infinity)
+``sgn(x)``        +1, 0 or -1
+================  ==============================================================
+
+Phase is counted in turns. A 12-bit phase has units of 2^-12 turn
+(0.088 degrees), and the NCO phase has units of 2^-20 turn. Samples in the
+stores are 16-bit I and Q. Symbols are indices 0 to 3 standing for the
+levels -3, -1, +1 and +3.
+
+Modulations
+===========
+
+The modulation is chosen per burst by the configuration snapshot.
+
+===========  =====  ======  ====================================================  ================
+Code         M      h       Frequency pulse                                       Symbols used
+===========  =====  ======  ====================================================  ================
+0 (H-CPM)    4      1/3     raised cosine over 3 symbols (3RC)                    0, 1, 2, 3
+1 (GFSK)     2      1/2     Gaussian, BT = 0.5, truncated to 3 symbols            1, 2
+2 (4-FSK)    4      1/4     rectangular over 1 symbol (1REC)                      0, 1, 2, 3
+===========  =====  ======  ====================================================  ================
+
+Code 3 is treated as code 0. With the phase response ``q(t)`` (0 at t = 0,
+1/2 at t = 3T, normalized so), the reference phase increment of branch
+``(c, a, b) = (x[n], x[n-1], x[n-2])`` over the first and the second half of
+symbol ``n`` is
+
+.. code-block:: text
+
+   r1(c,a,b) = round(4096 * h * sum_i level(x[n-i]) * (q((i+0.5)T) - q(iT)))
+   r2(c,a,b) = round(4096 * h * sum_i level(x[n-i]) * (q((i+1)T) - q((i+0.5)T)))
+
+for i = 0, 1, 2, in 12-bit phase units. In 3RC, about a fifth of a symbol's
+phase falls in its first symbol interval, so the increments depend on all
+three symbols. The Gaussian pulse is normalized so that its truncated
+integral is exactly 1/2. ``model/tables.py`` computes the tables and writes
+``rtl/mfa_ref_table.sv``, which says that it is generated. The loops also
+use the sign of the reference frequency at the middle and at the end of
+the symbol, ``wm(c,a,b)`` and ``we(c,a,b)`` (each -1, 0 or +1), taken from
+the frequency pulse in the same way.
+
+Signal path
+===========
+
+The stages below are listed in pipeline order. The cycle counts are those
+of the carrier-loop table in `Pipeline and carrier loop`_.
+
+Sample input and scaling
+------------------------
+
+Each 24-bit input component is scaled to 16 bits by the snapshot's input
+shift ``s`` (0 to 8; larger values act as 8) with rounding and saturation:
+``sat16((v + (s > 0 ? 2^(s-1) : 0)) >>> s)``. A store word is ``{I, Q}``
+with I in bits 31:16. Sample ``2k`` of a burst goes to address ``k`` of the
+even store of the pair and sample ``2k+1`` to address ``k`` of the odd store.
+
+I/Q and DC correction (final revision)
+--------------------------------------
+
+The correction removes a DC offset and then applies the lower-triangular
+matrix ``[1 0; p g]``, with ``g = 1 + gc``:
+
+.. code-block:: text
+
+   i1 = sat16(I - dc_i)            q1 = sat16(Q - dc_q)
+   i2 = i1                         q2 = sat16(q1 + ((p * i1 + gc * q1) >>> 14))
+
+``dc_i`` and ``dc_q`` are the upper 16 bits of 20-bit accumulators
+(``dc = acc >>> 4``), and ``p`` and ``gc`` are 12-bit Q14 values, the upper
+12 bits of 16-bit accumulators. All four accumulators are cleared at the
+start of pass 1 of each burst and keep adapting through pass 2.
+
+The update is decision directed. It uses the carrier phase error ``e`` of
+a trellis step (see `Loops`_) and the raw phase ``t`` (CORDIC output before
+derotation) of the sample that error was measured on, and it moves each
+accumulator by a sign-sign LMS step:
+
+.. code-block:: text
+
+   dcacc_i -= 8 * sgn(e) * ss       ss  = t[11] ? -1 : +1          (sign of sin t)
+   dcacc_q += 8 * sgn(e) * sc       sc  = (t + 1024)[11] ? -1 : +1 (sign of cos t)
+   gacc    -= 4 * sgn(e) * ss2      ss2 = t[10] ? -1 : +1          (sign of sin 2t)
+   pacc    -= 4 * sgn(e) * sc2      sc2 = (t + 512)[10] ? -1 : +1  (sign of cos 2t)
+
+Each accumulator saturates at its width. A DC offset ``d`` shows in the
+phase as ``(d_q cos t - d_i sin t) / A``, a gain error ``eps`` as
+``(eps/2) sin 2t`` and a skew ``psi`` as ``(psi/2) cos 2t`` plus a constant,
+so each step drives its own term to zero. The constant part of the skew
+term is carrier phase, which the carrier loop takes. In the base revision
+``i2 = I`` and ``q2 = Q``.
+
+CORDIC
+------
+
+Two copies of ``mfa_cordic`` take the even and the odd sample. Each turns
+the vector ``(i2, q2)`` onto the positive x axis in 12 iterations and gives
+its phase ``t`` (12 bits) and magnitude.
+
+.. code-block:: text
+
+   if x < 0:  x, y = sat(-x), sat(-y);  z = 32768   else  z = 0
+   for i in 0..11 (x, y: 18 bits; z: 16 bits, units 2^-16 turn):
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   t   = ((z + 8) >>> 4) mod 4096
+   mag = usat12(x >>> 5)
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``
+(``round(atan(2^-i) / 2pi * 65536)``). The magnitude carries the CORDIC gain
+of about 1.647. The iterations are split into three registered stages of
+four, because one iteration costs about 1.8 ns at the slow corner (the kit
+has no full-adder cell).
+
+NCO and derotation
+------------------
+
+The NCO holds a 20-bit phase ``ph`` and a 20-bit signed frequency ``f``, in
+units of 2^-20 turn per sample. Pair ``k`` is derotated with the phase at
+its slot:
+
+.. code-block:: text
+
+   td_e[k] = wrap12(t_e[k] - ph[19:8])
+   td_o[k] = wrap12(t_o[k] - (ph + f)[19:8])
+
+After each derotated pair, ``ph`` advances by ``2f``. Loop corrections are
+added as described in `Loops`_. At the start of each pass ``ph`` is 0. The
+frequency starts at the snapshot's initial frequency in pass 1 and at the
+final frequency of pass 1 in pass 2. The phase start does not matter,
+because the reference phases are loaded from the first received sample of
+each pass (below), so pass 2 starts with no phase error whatever phase pass
+1 ended at.
+
+Interpolation
+-------------
+
+Timing is corrected by linear interpolation (a first-order Farrow
+structure) between each derotated sample and the one before it, with an
+8-bit fraction ``mu`` (0 to 255/256 of a sample, toward the earlier sample):
+
+.. code-block:: text
+
+   de[k] = wrap12(td_e[k] - td_o[k-1])      (0 for k = 0)
+   do[k] = wrap12(td_o[k] - td_e[k])
+   ti_e[k] = wrap12(td_e[k] - ((mu * de[k]) >>> 8))
+   ti_o[k] = wrap12(td_o[k] - ((mu * do[k]) >>> 8))
+
+The increments over the two halves of symbol ``n`` are
+
+.. code-block:: text
+
+   D1[n] = wrap12(ti_o[n] - ti_e[n])
+   D2[n] = wrap12(ti_e[n+1] - ti_o[n])     (D2[511] = D1[511])
+
+so the branch metrics of step ``n`` need the even sample of step ``n+1``.
+The last step of a burst has no following sample and uses its first half
+twice.
+
+Branch metrics
+--------------
+
+The received increments are scaled by the modulation-index estimate, held
+as ``1 + hc / 1024`` with ``hc`` a 10-bit signed correction, so the
+reference increments stay constants and the product is narrow:
+
+.. code-block:: text
+
+   d1 = sat12(D1 + ((D1 * hc) >>> 10))      d2 = sat12(D2 + ((D2 * hc) >>> 10))
+   bm(c,a,b) = min(127, (|wrap12(d1 - r1)| + |wrap12(d2 - r2)|) >>> 3)
+
+The metric is 7 bits. A branch with any symbol that the modulation does
+not use is forced to 127. There are 64 branch metrics a step, four for each
+ACS unit.
+
+Trellis and ACS
+---------------
+
+State ``s = 4a + b`` stands for ``(x[n-1], x[n-2]) = (a, b)``. The new
+state ``(c, a)`` has the four predecessors ``(a, b)``, b = 0 to 3, so the
+shuffle is fixed wiring. Each ACS unit computes, modulo 1024,
+
+.. code-block:: text
+
+   cand[b]   = pm[4a + b] + bm(c, a, b)
+   d         = the b with the least cand (compare x < y as wrap10(x - y) < 0;
+               pairs 0/1 and 2/3 first, then the two winners; ties keep the lower b)
+   pm'[4c+a] = cand[d]
+   ph'[4c+a] = wrap12(ph[4a + d] + r1(c,a,d) + r2(c,a,d))
+   re'[4c+a] = {re[4a + d][9:0], d}
+
+Path metrics are 10-bit modulo values with no normalization. Any state can
+be reached from any other in two steps and a branch metric is at most 127,
+so the spread of the metrics stays below 2 x 127 + 127 = 381, inside the
+512 that a modulo comparison allows.
+
+Besides its metric each state keeps the reference phase ``ph`` of its
+survivor (12 bits, per-survivor processing) and a register exchange ``re``
+of its survivor's six oldest decided symbols before ``b`` (12 bits). The
+phase lets the carrier loop follow the best survivor, so a tentative
+decision that is later corrected leaves no lasting phase error. The
+register exchange gives delayed decisions for the records. At the start of
+each pass every ``pm`` is 0, every ``ph`` is ``ti_e[0]`` and every ``re``
+is 0. The 16 decisions ``d`` of a step form the 32-bit survivor word (state
+``s`` in bits ``2s+1:2s``), written at address ``n`` of the pass's survivor
+bank.
+
+Best state
+----------
+
+In the cycle after the ACS, a 16-way modulo minimum (a tree of pairwise
+compares, ties to the lower state) picks the best state ``B = 4c + a``. The
+stage registers ``B``, its decision ``d``, its phase ``ph[B]`` and the
+oldest symbol of its register exchange ``re[B][11:10]``, which is the
+delayed decision ``y[n-7]``. The branch of the best state is ``(c, a, d)``,
+and its reference increments ``r1``, ``r2`` and signs ``wm``, ``we`` are
+looked up in this stage.
+
+Loops
+-----
+
+For every step ``n`` below 511 the loop stage computes three errors from
+the best state of step ``n``:
+
+.. code-block:: text
+
+   e  = wrap12(ti_e[n+1] - ph[B])                      carrier phase error
+   eo = wrap12(ti_o[n] - (ph[B] - r2))                 phase error at mid-symbol
+   eh = (d1 + d2) - (r1 + r2)                          increment error
+   et = eo * wm + e * we                               timing error
+
+and applies, in the same cycle:
+
+.. code-block:: text
+
+   ph   += (e << 8) >>> kp              f    = sat20(f + ((e << 8) >>> ki))
+   hacc  = sat16(hacc - (sgn(eh) * sgn(r1 + r2) << kh))     hc = hacc >>> 6
+   macc  = usat16(macc + (et << kt))                         mu = macc[15:8]
+
+``kp`` and ``ki`` are the pass's proportional and integral shifts, and
+``kh`` and ``kt`` the gains of the modulation-index and timing loops, all
+from the snapshot. ``hacc`` is 0 at the start of each burst and carries into
+pass 2. ``macc`` starts at ``mu_init << 8`` in pass 1 and carries into pass
+2. A late sample shows a phase error with the sign of the reference
+frequency, so ``et`` is positive when sampling is late and ``mu`` grows to
+move toward the earlier sample. Step 511 has no following sample and gives
+no loop update.
+
+Latency of the loops
+--------------------
+
+The loops run in a pipeline, so an error changes later samples only. With
+``j`` the step whose best state gave the error:
+
+=====================  ===================================================
+Loop                   First pair that sees the update from step ``j``
+=====================  ===================================================
+NCO phase, frequency   ``j + 7`` (derotation)
+Timing (``mu``)        ``j + 6`` (interpolation)
+Modulation index       ``j + 5`` (branch metrics of step ``j + 4``)
+I/Q and DC correction  ``j + 11`` (final revision only)
+=====================  ===================================================
+
+The model applies each update at exactly these offsets, and the RTL must
+match them. Pair ``k`` is the pair of samples at store address ``k``.
+
+Delayed decisions, records and accumulators
+-------------------------------------------
+
+The records use the delayed decisions ``y[m]``, which are seven steps old
+and are taken from the best survivor, and not the tentative ones. The
+received phases are delayed to match. After the last step of a pass the
+remaining ``y[505..511]`` come from the final best state ``(c, a)``:
+``y[511] = c``, ``y[510] = a``, and ``y[509]`` down to ``y[505]`` from bits
+1:0 up to 9:8 of its register exchange. ``y[-2]`` and ``y[-1]`` come out of the exchange
+after steps 5 and 6.
+
+The record reference phase starts at ``ti_e[0]`` and follows the delayed
+decisions:
+
+.. code-block:: text
+
+   (r1, r2) of branch (y[m], y[m-1], y[m-2])
+   pe_e[m] = sat10(wrap12(ti_e[m] - ref[m]))
+   pe_o[m] = sat10(wrap12(ti_o[m] - ref[m] - r1))
+   ref[m+1] = wrap12(ref[m] + r1 + r2)
+   dsum[m] = wrap12(D1[m] + D2[m])            (unscaled)
+
+In pass 2 each step gives one record, and the accumulators sum over the
+512 steps:
+
+============  ======================================================  =========
+Accumulator   Sum over pass 2                                         Width
+============  ======================================================  =========
+``sq``        ``pe_e^2 + pe_o^2``                                     usat32
+``devm``      ``sgn(r1 + r2) * dsum``                                 32 signed
+``devr``      ``|r1 + r2|``                                           32
+``freq``      ``f`` at each of the 512 derotation slots                32 signed
+============  ======================================================  =========
+
+The RMS phase error of a burst is ``sqrt(sq / 1024)`` phase units, the
+deviation ratio is ``devm / devr`` and the mean frequency error is
+``freq / 512`` NCO units per sample.
+
+Record word (``rec_data``), one per symbol, in symbol order:
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+63:60      burst tag (count of analyzed bursts, modulo 16)
+59:51      symbol index ``m``
+50:49      delayed decision ``y[m]``
+48:39      ``pe_e[m]``, signed
+38:29      ``pe_o[m]``, signed
+28:17      ``dsum[m]``, signed
+16:8       magnitude of the even sample, ``mag[11:3]``
+7:0        ``mu`` used for pair ``m``
+=========  ==========================================================
+
+The 513th beat is the burst summary:
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+63:60      burst tag
+59:50      number of symbols where pass 1 and pass 2 decided otherwise
+49:30      mean frequency, ``freq >>> 9``, signed
+29:0       ``sq``, clamped to 2^30 - 1
+=========  ==========================================================
+
+The full-width results, including ``devm``, ``devr``, the final ``hc``,
+``mu`` and the correction coefficients, go to the result registers of the
+ring (interface specification, `Registers`).
+
+Traceback and decided symbols
+-----------------------------
+
+Each pass writes its own survivor bank and ends with its best final state,
+which is held with the burst's parity. The dual traceback reads the two
+banks of the burst in lockstep from address 511 down to 0. From state
+``(c, a)`` at step ``n`` it outputs ``x[n] = c`` and moves to
+``(a, word[2s+1:2s])`` with ``s = 4c + a``. It writes the symbol buffer at
+address ``n``:
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+15:12      burst tag
+11         pass 1 decided otherwise at this symbol
+10:2       symbol index ``n``
+1:0        pass 2 symbol ``x[n]``
+=========  ==========================================================
+
+Pipeline and carrier loop
+=========================
+
+The carrier loop is counted from the cycle in which the store read data is
+registered at the macro pins (sample entry) to the cycle in which the NCO
+register takes the update caused by that sample. The bound is 12 cycles.
+
+=====================================================  ====  =====
+Stage                                                  Base  Final
+=====================================================  ====  =====
+Store data registered at the macro pins                1     1
+I/Q and DC correction                                  0     1
+CORDIC, pre-rotation and 12 iterations                 3     3
+Derotation                                             1     1
+Interpolation and increments                           1     1
+Scaling and branch metrics                             1     1
+ACS step                                               1     1
+Best state and its reference increments                1     1
+Phase detector, loop filter and NCO update             1     1
+Total                                                  10    11
+=====================================================  ====  =====
+
+The budget for logic in one cycle is about 7.1 ns at the slow corner:
+8.51 ns less 0.25 ns of uncertainty, about 0.5 ns of flop setup and
+clock-to-output, and 5% of derate. The ACS recursion (two adds, a
+four-way compare and the select) cannot be pipelined and is the longest
+loop. The phase detector, the loop filter and the NCO accumulate share one
+cycle as one three-input add. The correction stage adds one cycle on the
+sample path of the final revision, but it lies ahead of the derotation, so
+the loop offsets above are the same in both revisions.
+
+Burst schedule and throughput
+=============================
+
+Bursts alternate between two sets of memories, selected by the burst
+parity ``b``. While burst N is analyzed from sample pair ``b``, burst N+1
+is captured into the other pair.
+
+=================  ==========================================================  ===========================================
+Step               Memories                                                    Starts when
+=================  ==========================================================  ===========================================
+Capture            writes sample pair ``b``                                    the pair is free and its snapshot has landed
+Pass 1             reads pair ``b``, writes survivor bank ``(b, 1)``           capture has ended and the waits below allow
+Pass 2             reads pair ``b``, writes bank ``(b, 2)`` and record buffer  pass 1 has ended
+Dual traceback     reads banks ``(b, 1)`` and ``(b, 2)``, writes symbol        pass 2 has ended and the wait below allows
+                   buffer ``b`` in descending order
+Record drain       reads record buffer ``b``, then sends the summary           pass 2 has ended
+Symbol drain       reads symbol buffer ``b``                                   the traceback has ended
+=================  ==========================================================  ===========================================
+
+Each writer waits only for what it is about to overwrite. The summary, the
+two best end states and the burst tag are held per parity, so they count as
+part of the buffers they travel with.
+
+=====================================  ================================================================
+Writer                                 Waits until
+=====================================  ================================================================
+Capture into pair ``b``                analysis of the previous burst in pair ``b`` has ended
+Pass 1 into banks ``(b, 1)``, ``(b, 2)``  the traceback of the previous burst of parity ``b`` has ended
+Pass 2 into record buffer ``b``        record buffer ``b`` has drained, its summary beat included
+Traceback into symbol buffer ``b``     symbol buffer ``b`` has drained
+=====================================  ================================================================
+
+A stalled output stalls its own drain, then the next writer of that
+buffer, then analysis, capture and ``smp_ready``. Every wait ends when an
+output accepts data, so the chain cannot deadlock. A lone burst is traced
+back and drained without waiting for the next one.
+
+==============================================  ========
+Throughput budget, 16 ACS units                 Cycles
+==============================================  ========
+Pass 1                                          512
+Turnaround (pipeline drain and refill)          about 20
+Pass 2                                          512
+Burst turnaround                                about 20
+Period between the starts of consecutive bursts  about 1,064
+==============================================  ========
+
+The bound is 1,200 cycles. Capture at one sample a cycle takes 1,024 cycles
+plus the snapshot (about 17 cycles) and overlaps the analysis of the other
+pair. The testbench measures ``burst_cycles``, the largest number of cycles
+between the starts of pass 1 of consecutive bursts in the sustained
+workload with samples always offered and outputs always ready, and prints
+``FIGURE burst_cycles N``. The start of pass 1 is not visible at the ports.
+The record drain starts a fixed number of cycles after it, so the bench
+measures the period between the first record beats of consecutive bursts,
+which is the same in steady state.
+
+With ``ACS_UNITS = 8`` a step would take two cycles, giving a period of
+about 2,100 cycles and a carrier loop of 13 cycles in the final revision.
+Both revisions use 16.
+
+Memories
+========
+
+==================  ================================  ===============  =============================================
+Instances           Macro                             Size (um)        Use
+==================  ================================  ===============  =============================================
+``u_survivor_0..3``  RM_IHPSG13_2P_512x32_c2_bm_bist  685.5 x 219.8    survivor banks, index ``2b + pass - 1``
+``u_sample_0..3``    RM_IHPSG13_1P_512x32_c2_bm_bist  416.6 x 191.3    sample stores, index ``2b`` even, ``2b + 1`` odd
+``u_record_0..1``    RM_IHPSG13_1P_512x64_c2_bm_bist  784.5 x 191.3    record buffers
+``u_symbol_0..1``    RM_IHPSG13_1P_512x16_c2_bm_bist  236.8 x 191.3    decided-symbol buffers
+==================  ================================  ===============  =============================================
+
+The macros take 1.31 mm2. Each sits behind a wrapper (``mfa_sram_*``) that
+ties ``A_DLY`` and ``B_DLY`` high and the BIST inputs low. The survivor
+banks use port A to write and port B to read.
+
+The macros' read clock-to-output is 6.4 to 6.7 ns at the slow corner, which
+leaves about 1 ns in the cycle. Every read port is therefore registered in
+flops placed against the macro's pin edge, with no multiplexer or long
+wire ahead of them, and selection between macros follows that register.
+The macro clock pins may be clocked up to 0.5 ns early, since address and
+data inputs have several nanoseconds to spare.
+
+Clocks, resets and test
+=======================
+
+``clk`` runs at 8.51 ns in ``func``. ``ring_clk`` runs at 40 ns and is
+asynchronous to ``clk``. In ``shift`` the tester drives both at 40 ns, still
+asynchronously. Clock uncertainty is 0.25 ns for setup and 0.05 ns for hold
+in every mode, with 5% derates on cells and nets.
+
+Each reset clears its own domain only. ``rst_n`` and ``ring_rst_n`` are
+asserted asynchronously and released through a two-flop synchronizer in
+their own domain (``mfa_reset_sync``). Crossings between the domains are
+four-phase handshakes (``mfa_handshake``) whose request and acknowledge
+each pass a two-flop synchronizer (``mfa_sync``). Only the request and
+acknowledge flops are reset. The data registers that a handshake carries
+are loaded when the request rises and have no reset, so a reset on the
+sending side cannot change them while the other side captures them.
+
+================  =======================  ==================================================
+Crossing          Direction                Data
+================  =======================  ==================================================
+Snapshot          core requests, ring      active configuration, 64 bits, held in the ring
+                  answers                  domain from the request until the core has loaded it
+Results           core to ring             result set of a burst, held in the core domain
+================  =======================  ==================================================
+
+Every flip-flop is scanned. Scan flops replace plain ones after the
+floorplan, and chains are stitched by placement after global placement:
+eight chains in the ``clk`` domain and one in the ``ring_clk`` domain. No
+chain ends on the first stage of a synchronizer, and chains never mix the
+domains, so no lockup latches are needed. ``scan_mode`` is high throughout
+test and selects the raw reset ports in place of the synchronized resets.
+``scan_en`` is high during shift and opens every clock gate through the
+gate's test enable. The scan ports stand in the RTL with ``scan_out`` tied
+low until stitching.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``mfa_clock_gate``, one for each
+unit's activity enable: the front end and detector (active during a pass),
+the traceback, the accumulators (pass 2), and the ring registers.
+
+Floorplan
+=========
+
+The outline is about 1.5:1, wider east-west. It is sized at RTL freeze so
+that standard-cell area, without fill, is 52% of the core area less the
+macro area (56% for the final revision in the same outline). Sign-off's
+``utilisation_pct`` counts macros too, so the project's own script
+measures this figure.
+
+The first estimate, about 0.85 mm2 of cells after placement and the clock
+tree, gives a core of about 2.95 mm2, 2.12 mm by 1.41 mm. The macros then
+take 44% of the core. They stand in single rows along the edges with their
+pin edges toward the logic, so one central region of about 1.25 mm2 holds
+the front end, branch metrics, ACS array, traceback and loops at about 58%
+local density (64% in the final revision).
+
+.. code-block:: text
+
+    north edge: ring pins in the gap between bank 2 and bank 3
+    +-------------------------------------------------------------------+
+    | S3 (pins S)  | bank 2 (pins S)  | bank 3 (pins S)  | sym 1 (pins S)|
+    |  channel B   +------------------+------------------+---------------|
+    | S2 (pins N)  |                                                    |
+    |              |  main region                +--------------------+ |
+    | input logic  |  front end (west), BMU and  | record 1 (pins S)  | |
+    | smp pins     |  ACS array (center),        |  channel, rec and  | |
+    |              |  traceback, loops,          |  sym pins east     | |
+    | S1 (pins S)  |  accumulators (east)        | record 0 (pins N)  | |
+    |  channel A   |                             +--------------------+ |
+    | S0 (pins N)  +------------------+------------------+---------------|
+    |              | bank 0 (pins N)  | bank 1 (pins N)  | sym 0 (pins N)|
+    +-------------------------------------------------------------------+
+    south edge: clk, resets and scan pins in the gap between bank 0 and bank 1
+
+The south row holds S0, bank 0, bank 1 and symbol buffer 0, and the north
+row S3, bank 2, bank 3 and symbol buffer 1. Each row is
+416.6 + 685.5 + 685.5 + 236.8 + 3 x 30 = 2,114 um long. The four survivor
+banks face the main region from both sides, so the ACS array sits between
+them with about 480 um to each pin edge. S1 and S2 face S0 and S3 across
+shared pin channels in the west column, so each sample pair has one
+channel, and the input logic sits between the pairs. The record buffers
+face each other across a channel at the east edge, whose mouth carries the
+record and symbol pins. Halos are 20 um on edges without pins, and pin
+channels are at least 60 um wide. Signals cross macros only on Metal5,
+east-west, because the macros block Metal1 to Metal4. Macros are placed
+only in R0, MX, MY or R180, so their Metal4 supply pins stay vertical.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails,
+horizontal Metal5 straps that also cross the macros' vertical Metal4 supply
+pins, and vertical TopMetal1 straps that are the block's supply pins.
+TopMetal2 is left to the chip. Static IR drop is at most 3% on each supply
+at the workload's power.
+
+The final revision reuses the outline, pin positions, macro placement and
+power grid through the same floorplan script, and a script compares the
+two floorplans.
+
+Budgets at a glance
+===================
+
+======================  ==================================================
+Item                    Budget
+======================  ==================================================
+Period                  8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty
+Hold                    met at fast with 0.05 ns uncertainty
+Carrier loop            10 cycles base, 11 final, bound 12
+Burst period            about 1,064 cycles, bound 1,200
+Utilization             52% base, 56% final, same outline
+IR drop                 3% on each supply
+Cells                   about 33,000 base, 35,600 final (first estimate)
+======================  ==================================================
