@@ -1,0 +1,114 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had taken no part
+in it and who read only the requirements and the plan. They worked concrete
+cases through it and reported the faults they could show. A second reading
+of the plan and the requirements added cases 12 to 16, and cases 17 and 18
+were found while the specification was written. Every fault below was fixed
+in the design plan or the interface specification before the RTL was
+written, and no requirement was eased.
+
+The last column names the test or run that covers each case. A run of the
+top-level testbench is named by its ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Registered ``rec_ready`` and ``sym_ready``: with ready 1, 0, 1, 1 the drain skips one record and sends the next twice.
+     - high
+     - ``rec_ready`` and ``sym_ready`` drive the load enable of their output register directly. ``smp_ready`` stays registered, with a two-entry skid buffer.
+     - ``random_ready``: both readies random every cycle with long low stretches, every beat checked once and in order.
+   * - 2
+     - The symbol drain of burst N waited for burst N+2, which waited for that drain, so the third burst deadlocked and a lone burst never drained.
+     - high
+     - Traceback and record drain start when pass 2 ends, the symbol drain when the traceback ends. Each writer waits only for the memory it overwrites.
+     - ``single`` (one burst, then idle), ``stall`` (``sym_ready`` low for more than a burst period over four bursts), and the bench watchdog.
+   * - 3
+     - A ring reset between the acknowledge and the core's load of the configuration gave the core a mix of old and reset fields. The same held for results.
+     - high
+     - Only request and acknowledge flops are reset. Held data registers are loaded when the request rises and have no reset.
+     - ``reset_snapshot`` and ``reset_result``: each reset alone at its minimum length in every cycle of each handshake.
+   * - 4
+     - With ``ACS_UNITS = 8`` a burst takes about 2,100 cycles and the final revision's carrier loop 13 cycles.
+     - medium
+     - Both revisions use 16 ACS units.
+     - The goal on ``bench_burst_cycles`` in every sign-off run, and the cell counts of the first synthesis.
+   * - 5
+     - Record rows stacked behind the banks left the ACS band at 81 to 99% local density (88 to 109% final).
+     - high
+     - Macros in single rows along the edges, the record pair at the east edge. The main region is about 1.25 mm2 at about 58% (64% final).
+     - The floorplan script's main-region density report, and global placement and global route of both revisions.
+   * - 6
+     - A CORDIC in two cycles does not fit (about 1.8 ns an iteration), which made the final carrier loop 13 cycles.
+     - high
+     - Three CORDIC stages of four iterations, the reference increment selected with the best state, and the phase detector, loop filter and NCO in one cycle. Base 10, final 11.
+     - The carrier-loop latency test of both revisions, and placed timing at the slow corner.
+   * - 7
+     - SRAM read clock-to-output of 6.4 to 6.7 ns leaves about 1 ns, so a pair multiplexer ahead of the first register misses the period.
+     - high
+     - Every read port is registered at the macro pins inside its wrapper, and selection follows that register. Macro clocks may be advanced up to 0.5 ns.
+     - Placed and routed timing at the slow corner with the memory read paths listed in the run record.
+   * - 8
+     - A full 2x2 correction matrix at two samples a cycle costs 5,600 to 7,300 cells against the 2,600 that 8% allows.
+     - medium
+     - Lower-triangular correction ``[1 0; p g]`` after DC removal, two products a sample.
+     - Cell counts of both revisions at the first synthesis, and the utilization script on both placed designs.
+   * - 9
+     - The snapshot landed after capture had started, so the first samples of a burst were scaled with the previous shift.
+     - medium
+     - The snapshot is taken before the first sample is written, ``smp_ready`` stays low until it lands, and it travels with the pair.
+     - ``shift``: the input shift changed between bursts, each burst checked against the model with one shift.
+   * - 10
+     - A 12 by 12 scaling multiply and 64 branch metrics in one cycle exceed 7.1 ns.
+     - medium
+     - The modulation-index scale is one plus a 10-bit correction, so the product is narrow.
+     - Placed timing at the slow corner.
+   * - 11
+     - Sign-off's ``utilisation_pct`` counts macros, so the planned design reads about 73%, not 52%.
+     - low
+     - The project's own script measures standard-cell area over core area less macro area.
+     - The floorplan-target script, seen to fail on a placement with a shrunken core.
+   * - 12
+     - Phase error against tentative decisions: a decision corrected one step later leaves a lasting 24 degree reference error in 3RC at h = 1/3, which the carrier loop follows and the records show.
+     - high
+     - Each trellis state keeps the reference phase of its survivor, and the carrier loop follows the best state's phase. Records and accumulators use decisions delayed by seven steps from the best survivor, with the received phases delayed to match.
+     - The model's convergence checks, ``hcpm`` and ``workload`` bursts compared record by record with the model.
+   * - 13
+     - The snapshot was taken when a pair became free, so settings written while idle applied one burst late, and a disabled configuration could hang the input.
+     - medium
+     - The snapshot is requested when a burst's first beat arrives, and ``smp_ready`` is held low until it lands. Bursts are taken and discarded while analysis is disabled.
+     - ``shift`` (configuration committed while idle) and the ``disabled`` case.
+   * - 14
+     - With a stalled record output, the summary and the traceback end states of one burst were overwritten by the next burst of the other parity.
+     - medium
+     - Summary, end states and burst tag are held per parity. A record buffer counts as drained only after its summary beat.
+     - ``stall``: ``rec_ready`` held low for 1,200 cycles after a burst's pass 2, and ``sym_ready`` held low over four bursts.
+   * - 15
+     - Rewinding the NCO by the final frequency estimate started pass 2 up to 51 degrees off when the transmitter drifted.
+     - medium
+     - At the start of each pass the reference phases are loaded from the first received sample, so pass 2 starts with no phase error whatever the NCO phase is. A residual frequency error from drift is removed by the loop.
+     - The model's drift check, and the ``hcpm`` bursts compared with the model.
+   * - 16
+     - A ring read returned bytes of two result sets, and two configuration writes in separate frames could reach one burst half applied.
+     - medium
+     - Results are read through a view that a read of ``RES_SQ`` latches. Configuration is written to staging registers and applied by ``COMMIT``.
+     - ``ring``: view atomicity while results arrive, and staged writes with a burst between them.
+   * - 17
+     - The branch metrics of the last step of a burst need the even sample of a step that does not exist.
+     - low
+     - The last step uses its first half increment twice.
+     - Every burst compared with the model.
+   * - 18
+     - Interpolation toward the earlier sample has no earlier sample for the first pair of a pass.
+     - low
+     - The first pair's even sample is its own predecessor, so its interpolation leaves it unchanged.
+     - Every burst compared with the model.
