@@ -1,0 +1,119 @@
+// Vectoring CORDIC, phase and magnitude of one sample
+//
+// The vector is first folded into the right half plane and then turned onto
+// the positive x axis in 12 iterations, four in each of three registered
+// stages. The angle accumulator z counts 2^-16 turn and is rounded to the
+// 12-bit phase t in the last stage, next to the magnitude.
+module mfa_cordic (
+  input  logic               clk,
+  input  logic signed [15:0] in_i,
+  input  logic signed [15:0] in_q,
+  output logic        [11:0] t,
+  output logic        [11:0] mag
+);
+
+  localparam int ITERATIONS = 12;
+  localparam int STAGE_ITERATIONS = 4;
+
+  // round(atan(2^-i) / 2pi * 65536)
+  localparam logic [15:0] ANGLE [ITERATIONS] = '{
+    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
+    16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5
+  };
+
+  logic signed [17:0] x_in [3];
+  logic signed [17:0] y_in [3];
+  logic        [15:0] z_in [3];
+  logic signed [17:0] x_out [3];
+  logic signed [17:0] y_out [3];
+  logic        [15:0] z_out [3];
+
+  logic signed [17:0] x_stage [2];
+  logic signed [17:0] y_stage [2];
+  logic        [15:0] z_stage [2];
+
+  logic               left;
+  logic signed [16:0] i_negated;
+  logic signed [16:0] q_negated;
+
+  // pre-rotation into the right half plane
+  assign left = in_i[15];
+  assign i_negated = -17'(in_i);
+  assign q_negated = -17'(in_q);
+
+  always_comb begin
+    if (left) begin
+      x_in[0] = 18'(sat16(i_negated));
+      y_in[0] = 18'(sat16(q_negated));
+      z_in[0] = 16'h8000;
+    end else begin
+      x_in[0] = 18'(in_i);
+      y_in[0] = 18'(in_q);
+      z_in[0] = 16'h0000;
+    end
+  end
+
+  assign x_in[1] = x_stage[0];
+  assign y_in[1] = y_stage[0];
+  assign z_in[1] = z_stage[0];
+  assign x_in[2] = x_stage[1];
+  assign y_in[2] = y_stage[1];
+
+  // The rounding constant of t goes in ahead of the last four iterations, so
+  // it stays off the path through the signs of y.
+  assign z_in[2] = z_stage[1] + 16'd8;
+
+  // iterations, add or subtract chosen by the sign of y
+  for (genvar s = 0; s < 3; s++) begin : g_stage
+    logic signed [17:0] x [STAGE_ITERATIONS + 1];
+    logic signed [17:0] y [STAGE_ITERATIONS + 1];
+    logic        [15:0] z [STAGE_ITERATIONS + 1];
+
+    assign x[0] = x_in[s];
+    assign y[0] = y_in[s];
+    assign z[0] = z_in[s];
+
+    for (genvar n = 0; n < STAGE_ITERATIONS; n++) begin : g_iteration
+      localparam int I = s * STAGE_ITERATIONS + n;
+      logic               negative;
+      logic               positive;
+      logic signed [17:0] x_shifted;
+      logic signed [17:0] y_shifted;
+
+      assign negative = y[n][17];
+      assign positive = ~y[n][17];
+      assign x_shifted = x[n] >>> I;
+      assign y_shifted = y[n] >>> I;
+      assign x[n + 1] = x[n] + (y_shifted ^ {18{negative}}) + 18'(negative);
+      assign y[n + 1] = y[n] + (x_shifted ^ {18{positive}}) + 18'(positive);
+      assign z[n + 1] = z[n] + (negative ? -ANGLE[I] : ANGLE[I]);
+    end
+
+    assign x_out[s] = x[STAGE_ITERATIONS];
+    assign y_out[s] = y[STAGE_ITERATIONS];
+    assign z_out[s] = z[STAGE_ITERATIONS];
+  end
+
+  // stage registers
+  always_ff @(posedge clk) begin
+    x_stage[0] <= x_out[0];
+    y_stage[0] <= y_out[0];
+    z_stage[0] <= z_out[0];
+    x_stage[1] <= x_out[1];
+    y_stage[1] <= y_out[1];
+    z_stage[1] <= z_out[1];
+    t <= z_out[2][15:4];
+    mag <= x_out[2][17] ? 12'd0 : x_out[2][16:5];
+  end
+
+  function automatic logic signed [15:0] sat16(input logic signed [16:0] value);
+    if (value > 17'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (value < -17'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+endmodule

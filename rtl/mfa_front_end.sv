@@ -1,0 +1,212 @@
+// Sample path from the stores to the branch metrics
+//
+// A pair of samples enters every cycle, is optionally corrected for I/Q
+// imbalance and DC offset, and goes through two CORDICs, the carrier
+// derotation and the timing interpolation. The NCO, the timing accumulator
+// and the correction estimates take the detector's loop errors in the cycle
+// they arrive. The pair's results leave 5 cycles after entry, 6 with the
+// correction stage.
+module mfa_front_end #(
+  parameter int IQ_CORRECTION = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               pass_start,
+  input  logic               pass_num,
+  input  logic        [3:0]  cfg_kp,
+  input  logic        [3:0]  cfg_ki,
+  input  logic        [2:0]  cfg_kt,
+  input  logic signed [19:0] cfg_freq,
+  input  logic        [7:0]  cfg_mu,
+
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic               in_last,
+  input  logic        [31:0] in_even,
+  input  logic        [31:0] in_odd,
+
+  input  logic               lp_valid,
+  input  logic signed [11:0] lp_e,
+  input  logic signed [12:0] lp_et,
+
+  output logic               fe_valid,
+  output logic               fe_first,
+  output logic               fe_last,
+  output logic signed [11:0] fe_ti_e,
+  output logic signed [11:0] fe_ti_o,
+  output logic signed [11:0] fe_d1,
+  output logic signed [11:0] fe_d2,
+  output logic        [11:0] fe_mag,
+  output logic        [7:0]  fe_mu,
+  output logic signed [19:0] fe_freq,
+
+  output logic        [7:0]  res_mu,
+  output logic signed [15:0] res_dc_i,
+  output logic signed [15:0] res_dc_q,
+  output logic signed [11:0] res_p,
+  output logic signed [11:0] res_gc
+);
+
+  logic        cordic_valid;
+  logic        cordic_first;
+  logic        cordic_last;
+  logic [31:0] cordic_even;
+  logic [31:0] cordic_odd;
+
+  logic [11:0] t_e;
+  logic [11:0] t_o;
+  logic [11:0] mag_e;
+
+  // I/Q and DC correction
+  if (IQ_CORRECTION != 0) begin : g_iq_correct
+    mfa_iq_correct u_iq_correct (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .pass_start (pass_start),
+      .pass_num   (pass_num),
+      .in_valid   (in_valid),
+      .in_first   (in_first),
+      .in_last    (in_last),
+      .in_even    (in_even),
+      .in_odd     (in_odd),
+      .out_valid  (cordic_valid),
+      .out_first  (cordic_first),
+      .out_last   (cordic_last),
+      .out_even   (cordic_even),
+      .out_odd    (cordic_odd),
+      .raw_t      (t_e[11:9]),
+      .lp_valid   (lp_valid),
+      .lp_e       (lp_e),
+      .dc_i       (res_dc_i),
+      .dc_q       (res_dc_q),
+      .p          (res_p),
+      .gc         (res_gc)
+    );
+  end else begin : g_no_iq_correct
+    assign cordic_valid = in_valid;
+    assign cordic_first = in_first;
+    assign cordic_last = in_last;
+    assign cordic_even = in_even;
+    assign cordic_odd = in_odd;
+    assign res_dc_i = '0;
+    assign res_dc_q = '0;
+    assign res_p = '0;
+    assign res_gc = '0;
+  end
+
+  // CORDIC
+  mfa_cordic u_cordic_even (
+    .clk  (clk),
+    .in_i (cordic_even[31:16]),
+    .in_q (cordic_even[15:0]),
+    .t    (t_e),
+    .mag  (mag_e)
+  );
+
+  mfa_cordic u_cordic_odd (
+    .clk  (clk),
+    .in_i (cordic_odd[31:16]),
+    .in_q (cordic_odd[15:0]),
+    .t    (t_o),
+    .mag  ()
+  );
+
+  logic [2:0] cordic_valid_stage;
+  logic [2:0] cordic_first_stage;
+  logic [2:0] cordic_last_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_valid_stage <= '0;
+      cordic_first_stage <= '0;
+      cordic_last_stage <= '0;
+    end else begin
+      cordic_valid_stage <= {cordic_valid_stage[1:0], cordic_valid};
+      cordic_first_stage <= {cordic_first_stage[1:0], cordic_first};
+      cordic_last_stage <= {cordic_last_stage[1:0], cordic_last};
+    end
+  end
+
+  // derotation
+  logic signed [11:0] td_e;
+  logic signed [11:0] td_o;
+  logic signed [19:0] derotation_freq;
+  logic [11:0]        derotation_mag;
+  logic               derotation_valid;
+  logic               derotation_first;
+  logic               derotation_last;
+
+  mfa_nco u_nco (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pass_start (pass_start),
+    .pass_num   (pass_num),
+    .cfg_kp     (cfg_kp),
+    .cfg_ki     (cfg_ki),
+    .cfg_freq   (cfg_freq),
+    .in_valid   (cordic_valid_stage[2]),
+    .t_e        (t_e),
+    .t_o        (t_o),
+    .lp_valid   (lp_valid),
+    .lp_e       (lp_e),
+    .td_e       (td_e),
+    .td_o       (td_o),
+    .freq       (derotation_freq)
+  );
+
+  always_ff @(posedge clk) begin
+    derotation_mag <= mag_e;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      derotation_valid <= 1'b0;
+      derotation_first <= 1'b0;
+      derotation_last <= 1'b0;
+    end else begin
+      derotation_valid <= cordic_valid_stage[2];
+      derotation_first <= cordic_first_stage[2];
+      derotation_last <= cordic_last_stage[2];
+    end
+  end
+
+  // interpolation
+  mfa_interpolator u_interpolator (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pass_start (pass_start),
+    .pass_num   (pass_num),
+    .cfg_kt     (cfg_kt),
+    .cfg_mu     (cfg_mu),
+    .in_first   (derotation_first),
+    .td_e       (td_e),
+    .td_o       (td_o),
+    .lp_valid   (lp_valid),
+    .lp_et      (lp_et),
+    .ti_e       (fe_ti_e),
+    .ti_o       (fe_ti_o),
+    .d1         (fe_d1),
+    .d2         (fe_d2),
+    .mu_used    (fe_mu),
+    .mu         (res_mu)
+  );
+
+  always_ff @(posedge clk) begin
+    fe_mag <= derotation_mag;
+    fe_freq <= derotation_freq;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_valid <= 1'b0;
+      fe_first <= 1'b0;
+      fe_last <= 1'b0;
+    end else begin
+      fe_valid <= derotation_valid;
+      fe_first <= derotation_first;
+      fe_last <= derotation_last;
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+// Timing interpolation and phase increments
+//
+// Each derotated phase is moved toward the sample before it by the fraction
+// mu, and the two half-symbol increments are taken from the interpolated
+// phases. D2 needs the even sample of the next pair, so the D2 given with pair
+// k belongs to pair k-1. The timing accumulator macc, whose upper byte is mu,
+// takes the timing loop update.
+module mfa_interpolator (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               pass_start,
+  input  logic               pass_num,
+  input  logic        [2:0]  cfg_kt,
+  input  logic        [7:0]  cfg_mu,
+
+  input  logic               in_first,
+  input  logic signed [11:0] td_e,
+  input  logic signed [11:0] td_o,
+
+  input  logic               lp_valid,
+  input  logic signed [12:0] lp_et,
+
+  output logic signed [11:0] ti_e,
+  output logic signed [11:0] ti_o,
+  output logic signed [11:0] d1,
+  output logic signed [11:0] d2,
+  output logic        [7:0]  mu_used,
+  output logic        [7:0]  mu
+);
+
+  logic [15:0] macc;
+
+  assign mu = macc[15:8];
+
+  // interpolation
+  logic signed [11:0] td_o_previous;
+  logic signed [11:0] de;
+  logic signed [11:0] d_o;
+  logic signed [19:0] offset_e;
+  logic signed [19:0] offset_o;
+  logic signed [11:0] ti_e_next;
+  logic signed [11:0] ti_o_next;
+
+  // The first pair of a pass has no earlier sample, so its even phase is kept.
+  assign de = in_first ? 12'sd0 : td_e - td_o_previous;
+  assign d_o = td_o - td_e;
+  assign offset_e = signed'({1'b0, mu}) * de;
+  assign offset_o = signed'({1'b0, mu}) * d_o;
+  assign ti_e_next = td_e - offset_e[19:8];
+  assign ti_o_next = td_o - offset_o[19:8];
+
+  always_ff @(posedge clk) begin
+    td_o_previous <= td_o;
+    ti_e <= ti_e_next;
+    ti_o <= ti_o_next;
+    d1 <= ti_o_next - ti_e_next;
+    d2 <= ti_e_next - ti_o;
+    mu_used <= mu;
+  end
+
+  // timing loop
+  logic signed [19:0] timing_step;
+  logic signed [20:0] macc_sum;
+
+  assign timing_step = 20'(lp_et) <<< cfg_kt;
+  assign macc_sum = 21'(signed'({1'b0, macc})) + 21'(timing_step);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macc <= '0;
+    end else if (pass_start && !pass_num) begin
+      macc <= {cfg_mu, 8'd0};
+    end else if (lp_valid) begin
+      macc <= usat16(macc_sum);
+    end
+  end
+
+  function automatic logic [15:0] usat16(input logic signed [20:0] value);
+    if (value < 21'sd0) begin
+      return 16'd0;
+    end
+    if (value > 21'sd65535) begin
+      return 16'hffff;
+    end
+    return value[15:0];
+  endfunction
+
+endmodule

@@ -1,0 +1,168 @@
+// I/Q imbalance and DC-offset correction of a sample pair
+//
+// Each sample has the DC estimate removed and then goes through the matrix
+// [1 0; p 1+gc], so only Q changes and the two products of a sample are
+// summed with Q in one tree before the single shift. The four estimates are
+// adapted by sign-sign LMS from the carrier phase error and the raw CORDIC
+// phase of the even sample that error was measured on.
+module mfa_iq_correct (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               pass_start,
+  input  logic               pass_num,
+
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic               in_last,
+  input  logic        [31:0] in_even,
+  input  logic        [31:0] in_odd,
+
+  output logic               out_valid,
+  output logic               out_first,
+  output logic               out_last,
+  output logic        [31:0] out_even,
+  output logic        [31:0] out_odd,
+
+  input  logic        [11:9] raw_t,
+  input  logic               lp_valid,
+  input  logic signed [11:0] lp_e,
+
+  output logic signed [15:0] dc_i,
+  output logic signed [15:0] dc_q,
+  output logic signed [11:0] p,
+  output logic signed [11:0] gc
+);
+
+  logic signed [19:0] dc_i_acc;
+  logic signed [19:0] dc_q_acc;
+  logic signed [15:0] p_acc;
+  logic signed [15:0] gc_acc;
+
+  assign dc_i = dc_i_acc[19:4];
+  assign dc_q = dc_q_acc[19:4];
+  assign p = p_acc[15:4];
+  assign gc = gc_acc[15:4];
+
+  // correction of both samples
+  logic [31:0] corrected_even;
+  logic [31:0] corrected_odd;
+
+  assign corrected_even = correct(in_even, dc_i, dc_q, p, gc);
+  assign corrected_odd = correct(in_odd, dc_i, dc_q, p, gc);
+
+  always_ff @(posedge clk) begin
+    out_even <= corrected_even;
+    out_odd <= corrected_odd;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+      out_first <= in_first;
+      out_last <= in_last;
+    end
+  end
+
+  // raw phase of the even sample of pair j+1
+  logic [11:9] raw_t_delay [5];
+
+  always_ff @(posedge clk) begin
+    raw_t_delay[0] <= raw_t;
+    for (int n = 1; n < 5; n++) begin
+      raw_t_delay[n] <= raw_t_delay[n - 1];
+    end
+  end
+
+  // sign-sign LMS update
+  logic [11:9] t;
+  logic        error_nonzero;
+  logic        error_negative;
+  logic        sin_negative;
+  logic        cos_negative;
+  logic        sin2_negative;
+  logic        cos2_negative;
+  logic        update;
+
+  assign t = raw_t_delay[4];
+  assign error_nonzero = |lp_e;
+  assign error_negative = lp_e[11];
+  assign sin_negative = t[11];
+  assign cos_negative = t[11] ^ t[10];
+  assign sin2_negative = t[10];
+  assign cos2_negative = t[10] ^ t[9];
+  assign update = lp_valid && error_nonzero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_i_acc <= '0;
+      dc_q_acc <= '0;
+      gc_acc <= '0;
+      p_acc <= '0;
+    end else if (pass_start && !pass_num) begin
+      dc_i_acc <= '0;
+      dc_q_acc <= '0;
+      gc_acc <= '0;
+      p_acc <= '0;
+    end else if (update) begin
+      dc_i_acc <= step20(dc_i_acc, error_negative == sin_negative);
+      dc_q_acc <= step20(dc_q_acc, error_negative != cos_negative);
+      gc_acc <= step16(gc_acc, error_negative == sin2_negative);
+      p_acc <= step16(p_acc, error_negative == cos2_negative);
+    end
+  end
+
+  // {I, Q} in, {I, Q - dc_q + ((p * i1 + gc * q1) >>> 14)} out, both saturated
+  function automatic logic [31:0] correct(
+    input logic        [31:0] sample,
+    input logic signed [15:0] offset_i,
+    input logic signed [15:0] offset_q,
+    input logic signed [11:0] skew,
+    input logic signed [11:0] gain
+  );
+    logic signed [15:0] i1;
+    logic signed [15:0] q1;
+    logic signed [30:0] sum;
+
+    i1 = sat16(17'(signed'(sample[31:16])) - 17'(offset_i));
+    q1 = sat16(17'(signed'(sample[15:0])) - 17'(offset_q));
+    sum = 31'(q1) * 31'sd16384 + 31'(skew) * 31'(i1) + 31'(gain) * 31'(q1);
+    return {i1, sat16(sum[30:14])};
+  endfunction
+
+  function automatic logic signed [15:0] sat16(input logic signed [16:0] value);
+    if (value > 17'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (value < -17'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // accumulator moves by 8 (DC) or 4 (gain, skew), saturating
+  function automatic logic signed [19:0] step20(input logic signed [19:0] value, input logic down);
+    logic signed [20:0] next;
+
+    next = 21'(value) + (down ? -21'sd8 : 21'sd8);
+    if (next > 21'sd524287) begin
+      return 20'sh7ffff;
+    end
+    if (next < -21'sd524288) begin
+      return 20'sh80000;
+    end
+    return next[19:0];
+  endfunction
+
+  function automatic logic signed [15:0] step16(input logic signed [15:0] value, input logic down);
+    logic signed [16:0] next;
+
+    next = 17'(value) + (down ? -17'sd4 : 17'sd4);
+    return sat16(next);
+  endfunction
+
+endmodule

@@ -1,0 +1,87 @@
+// Carrier NCO and derotation
+//
+// The NCO phase ph is read at the even sample of a pair and ph + f at the odd
+// one, and the CORDIC phases are derotated by the upper 12 bits. The phase
+// advance of a pair, the proportional correction and the integral update of
+// f all land in the same cycle as the loop error, with the phase sum taken as
+// one three-input add.
+module mfa_nco (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               pass_start,
+  input  logic               pass_num,
+  input  logic        [3:0]  cfg_kp,
+  input  logic        [3:0]  cfg_ki,
+  input  logic signed [19:0] cfg_freq,
+
+  input  logic               in_valid,
+  input  logic        [11:0] t_e,
+  input  logic        [11:0] t_o,
+
+  input  logic               lp_valid,
+  input  logic signed [11:0] lp_e,
+
+  output logic signed [11:0] td_e,
+  output logic signed [11:0] td_o,
+  output logic signed [19:0] freq
+);
+
+  logic        [19:0] ph;
+  logic signed [19:0] f;
+
+  // derotation
+  logic [19:0] ph_odd;
+
+  assign ph_odd = ph + f;
+
+  always_ff @(posedge clk) begin
+    td_e <= t_e - ph[19:8];
+    td_o <= t_o - ph_odd[19:8];
+    freq <= f;
+  end
+
+  // loop filter
+  logic signed [19:0] error_scaled;
+  logic signed [19:0] proportional;
+  logic signed [19:0] integral;
+  logic signed [19:0] advance;
+  logic signed [20:0] f_sum;
+
+  assign error_scaled = {lp_e, 8'd0};
+  assign proportional = lp_valid ? error_scaled >>> cfg_kp : 20'sd0;
+  assign integral = error_scaled >>> cfg_ki;
+  assign advance = in_valid ? f <<< 1 : 20'sd0;
+  assign f_sum = 21'(f) + 21'(integral);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ph <= '0;
+    end else if (pass_start) begin
+      ph <= '0;
+    end else begin
+      ph <= ph + advance + proportional;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f <= '0;
+    end else if (pass_start && !pass_num) begin
+      f <= cfg_freq;
+    end else if (lp_valid) begin
+      f <= sat20(f_sum);
+    end
+  end
+
+  function automatic logic signed [19:0] sat20(input logic signed [20:0] value);
+    if (value > 21'sd524287) begin
+      return 20'sh7ffff;
+    end
+    if (value < -21'sd524288) begin
+      return 20'sh80000;
+    end
+    return value[19:0];
+  endfunction
+
+endmodule
