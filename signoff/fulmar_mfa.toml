@@ -1,0 +1,65 @@
+include = "signoff/fulmar_mfa.limits.toml"
+design = "designs/fulmar_mfa.json"
+
+[files]
+synth = "build/fulmar_mfa/synth.v"
+odb = "build/fulmar_mfa/final.odb"
+gds = "build/fulmar_mfa/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through a two-flop synchronizer in their own domain"
+
+# Handshake request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_snapshot.request", "u_ring.u_results.request"]
+reason = "a four-phase request, held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_snapshot.acknowledge", "u_ring.u_results.acknowledge"]
+reason = "a four-phase acknowledge, held until the request falls"
+
+# Held words
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_snapshot.held"]
+reason = "the configuration snapshot is loaded when the request arrives and copied into the core only after the acknowledge is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_results.held"]
+reason = "the result set is loaded with the request and copied into the ring registers only after the request is synchronized"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan, and the chains are stitched after global placement"
