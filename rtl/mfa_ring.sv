@@ -1,3 +1,4 @@
+// Control ring node, register file and the crossings to the core
 module mfa_ring (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
@@ -17,11 +18,93 @@ module mfa_ring (
   output logic         res_busy
 );
 
-  assign ring_out_data = 8'd0;
-  assign ring_out_start = 1'b0;
-  assign snap_busy = 1'b0;
-  assign snap_done = 1'b0;
-  assign snap_cfg = 57'd0;
-  assign res_busy = 1'b0;
+  logic         read_enable;
+  logic [6:0]   read_address;
+  logic [31:0]  read_data;
+  logic         write_enable;
+  logic [6:0]   write_address;
+  logic [31:0]  write_data;
+  logic [56:0]  active;
+  logic         snapshot_arrived;
+  logic [56:0]  snapshot_held;
+  logic         result_load;
+  logic [247:0] result_held;
+
+  mfa_ring_node u_node (
+    .clk           (ring_clk),
+    .rst_n         (ring_rst_n),
+    .in_data       (ring_in_data),
+    .in_start      (ring_in_start),
+    .out_data      (ring_out_data),
+    .out_start     (ring_out_start),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data)
+  );
+
+  mfa_regs u_regs (
+    .clk           (ring_clk),
+    .rst_n         (ring_rst_n),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .active        (active),
+    .result_load   (result_load),
+    .result        (result_held)
+  );
+
+  // snapshot
+  mfa_handshake #(
+    .WIDTH (57),
+    .PULL  (1'b1)
+  ) u_snapshot (
+    .request_clk   (clk),
+    .request_rst_n (rst_n),
+    .start         (snap_req),
+    .busy          (snap_busy),
+    .done          (snapshot_arrived),
+    .answer_clk    (ring_clk),
+    .answer_rst_n  (ring_rst_n),
+    .load          (),
+    .source        (active),
+    .held          (snapshot_held)
+  );
+
+  always_ff @(posedge clk) begin
+    if (snapshot_arrived) begin
+      snap_cfg <= snapshot_held;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_done <= 1'b0;
+    end else begin
+      snap_done <= snapshot_arrived;
+    end
+  end
+
+  // results, RES_IQ[31:24] unused
+  mfa_handshake #(
+    .WIDTH (248),
+    .PULL  (1'b0)
+  ) u_results (
+    .request_clk   (clk),
+    .request_rst_n (rst_n),
+    .start         (res_send),
+    .busy          (res_busy),
+    .done          (),
+    .answer_clk    (ring_clk),
+    .answer_rst_n  (ring_rst_n),
+    .load          (result_load),
+    .source        (res_data[247:0]),
+    .held          (result_held)
+  );
 
 endmodule
