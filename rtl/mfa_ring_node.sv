@@ -2,7 +2,7 @@
 // two cycles after it arrived, and the node changes only the hop count of a
 // frame start and the data bytes of a read it owns. The command byte of an
 // owned frame reads the register file in the cycle after it arrives, and an
-// owned write goes out in the cycle after its last data byte arrives.
+// owned write takes effect in the cycle after its last data byte arrives.
 module mfa_ring_node (
   input  logic        clk,
   input  logic        rst_n,
@@ -91,10 +91,12 @@ module mfa_ring_node (
     end
   end
 
-  // register access
+  // A read acts in the cycle after its command byte, so a read of RES_SQ
+  // that is later cut short has still loaded the read view.
   assign read_enable = owned && command_byte && !byte_data[7];
   assign read_address = byte_data[6:0];
 
+  // read value out, write data in
   always_ff @(posedge clk) begin
     if (read_enable) begin
       frame_data <= read_data;

@@ -551,6 +551,7 @@ module tb_mfa_ring;
 
   task automatic test_abandoned();
     int first;
+    logic [247:0] results;
 
     // writes cut short at every byte do nothing
     for (int length = 1; length <= 5; length++) begin
@@ -567,6 +568,16 @@ module tb_mfa_ring;
       ring_frame(8'd1, 8'h03, 32'd0, 6, 32'h000CAFE0 + length, 1'b1, first);
       ring_release();
       model_write(7'h03, 32'h000CAFE0 + length);
+    end
+
+    // a cut read of RES_SQ has already loaded the read view
+    results = random_results();
+    result_push(results);
+    ring_frame(8'd1, 8'h10, 32'd0, 3, results[31:0], 1'b1, first);
+    ring_release();
+    reg_expect(7'h11, results[63:32]);
+    for (int i = 0; i < 8; i++) begin
+      register_model[16 + i] = i == 7 ? {8'd0, results[247:224]} : results[32 * i +: 32];
     end
   endtask
 
