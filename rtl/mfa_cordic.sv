@@ -1,9 +1,9 @@
 // Vectoring CORDIC, phase and magnitude of one sample
 //
-// The vector is first folded into the right half plane and then turned onto
-// the positive x axis in 12 iterations, four in each of three registered
-// stages. The angle accumulator z counts 2^-16 turn and is rounded to the
-// 12-bit phase t in the last stage, next to the magnitude.
+// The vector is folded into the right half plane and then turned onto the
+// positive x axis in 12 iterations, four in each of three registered stages.
+// The angle accumulator z counts 2^-16 turn and is rounded to the 12-bit
+// phase t in the last stage, next to the magnitude.
 module mfa_cordic (
   input  logic               clk,
   input  logic signed [15:0] in_i,
@@ -21,43 +21,49 @@ module mfa_cordic (
     16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5
   };
 
-  logic signed [17:0] x_in [3];
-  logic signed [17:0] y_in [3];
+  // Over all 2^32 inputs x stays in [0, 76312] and y shrinks with every
+  // iteration, so iteration i needs only Y_WIDTH[i] bits of y (checked
+  // exhaustively). Keeping y narrow shortens the carry path to its sign.
+  localparam int Y_WIDTH [ITERATIONS] = '{16, 16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8};
+
+  logic        [16:0] x_in [3];
+  logic signed [15:0] y_in [3];
   logic        [15:0] z_in [3];
-  logic signed [17:0] x_out [3];
-  logic signed [17:0] y_out [3];
+  logic        [16:0] x_out [3];
+  logic signed [15:0] y_out [3];
   logic        [15:0] z_out [3];
 
-  logic signed [17:0] x_stage [2];
-  logic signed [17:0] y_stage [2];
+  logic        [16:0] x_stage [2];
+  logic signed [13:0] y_stage_1;
+  logic signed [10:0] y_stage_2;
   logic        [15:0] z_stage [2];
 
+  // pre-rotation into the right half plane
   logic               left;
   logic signed [16:0] i_negated;
   logic signed [16:0] q_negated;
 
-  // pre-rotation into the right half plane
   assign left = in_i[15];
   assign i_negated = -17'(in_i);
   assign q_negated = -17'(in_q);
 
   always_comb begin
     if (left) begin
-      x_in[0] = 18'(sat16(i_negated));
-      y_in[0] = 18'(sat16(q_negated));
+      x_in[0] = 17'(sat16(i_negated));
+      y_in[0] = sat16(q_negated);
       z_in[0] = 16'h8000;
     end else begin
-      x_in[0] = 18'(in_i);
-      y_in[0] = 18'(in_q);
+      x_in[0] = 17'(in_i);
+      y_in[0] = in_q;
       z_in[0] = 16'h0000;
     end
   end
 
   assign x_in[1] = x_stage[0];
-  assign y_in[1] = y_stage[0];
+  assign y_in[1] = 16'(y_stage_1);
   assign z_in[1] = z_stage[0];
   assign x_in[2] = x_stage[1];
-  assign y_in[2] = y_stage[1];
+  assign y_in[2] = 16'(y_stage_2);
 
   // The rounding constant of t goes in ahead of the last four iterations, so
   // it stays off the path through the signs of y.
@@ -65,8 +71,8 @@ module mfa_cordic (
 
   // iterations, add or subtract chosen by the sign of y
   for (genvar s = 0; s < 3; s++) begin : g_stage
-    logic signed [17:0] x [STAGE_ITERATIONS + 1];
-    logic signed [17:0] y [STAGE_ITERATIONS + 1];
+    logic        [16:0] x [STAGE_ITERATIONS + 1];
+    logic signed [15:0] y [STAGE_ITERATIONS + 1];
     logic        [15:0] z [STAGE_ITERATIONS + 1];
 
     assign x[0] = x_in[s];
@@ -75,17 +81,22 @@ module mfa_cordic (
 
     for (genvar n = 0; n < STAGE_ITERATIONS; n++) begin : g_iteration
       localparam int I = s * STAGE_ITERATIONS + n;
+      localparam int W = Y_WIDTH[I];
+
       logic               negative;
       logic               positive;
-      logic signed [17:0] x_shifted;
-      logic signed [17:0] y_shifted;
+      logic        [16:0] x_shifted;
+      logic signed [15:0] y_shifted;
+      logic        [16:0] y_sum;
 
-      assign negative = y[n][17];
-      assign positive = ~y[n][17];
-      assign x_shifted = x[n] >>> I;
+      assign negative = y[n][15];
+      assign positive = ~y[n][15];
+      assign x_shifted = x[n] >> I;
       assign y_shifted = y[n] >>> I;
-      assign x[n + 1] = x[n] + (y_shifted ^ {18{negative}}) + 18'(negative);
-      assign y[n + 1] = y[n] + (x_shifted ^ {18{positive}}) + 18'(positive);
+      assign y_sum = prefix_add(17'(y[n]), x_shifted ^ {17{positive}}, positive);
+
+      assign x[n + 1] = prefix_add(x[n], 17'(y_shifted) ^ {17{negative}}, negative);
+      assign y[n + 1] = 16'(signed'(y_sum[W - 1:0]));
       assign z[n + 1] = z[n] + (negative ? -ANGLE[I] : ANGLE[I]);
     end
 
@@ -97,13 +108,13 @@ module mfa_cordic (
   // stage registers
   always_ff @(posedge clk) begin
     x_stage[0] <= x_out[0];
-    y_stage[0] <= y_out[0];
+    y_stage_1 <= y_out[0][13:0];
     z_stage[0] <= z_out[0];
     x_stage[1] <= x_out[1];
-    y_stage[1] <= y_out[1];
+    y_stage_2 <= y_out[1][10:0];
     z_stage[1] <= z_out[1];
     t <= z_out[2][15:4];
-    mag <= x_out[2][17] ? 12'd0 : x_out[2][16:5];
+    mag <= x_out[2][16:5];
   end
 
   function automatic logic signed [15:0] sat16(input logic signed [16:0] value);
@@ -114,6 +125,26 @@ module mfa_cordic (
       return 16'sh8000;
     end
     return value[15:0];
+  endfunction
+
+  // Kogge-Stone adder. The iterations are written with it because the
+  // default adder mapping gave a carry path about 0.3 ns longer.
+  function automatic logic [16:0] prefix_add(input logic [16:0] a, input logic [16:0] b, input logic carry);
+    logic [16:0] half_sum;
+    logic [16:0] group_generate;
+    logic [16:0] group_propagate;
+
+    half_sum = a ^ b;
+    group_generate = a & b;
+    group_propagate = half_sum;
+    group_generate[0] = group_generate[0] | (half_sum[0] & carry);
+    for (int distance = 1; distance < 17; distance = distance * 2) begin
+      for (int k = 16; k >= distance; k--) begin
+        group_generate[k] = group_generate[k] | (group_propagate[k] & group_generate[k - distance]);
+        group_propagate[k] = group_propagate[k] & group_propagate[k - distance];
+      end
+    end
+    return half_sum ^ {group_generate[15:0], carry};
   endfunction
 
 endmodule

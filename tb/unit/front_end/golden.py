@@ -136,8 +136,10 @@ class FrontEnd:
         freq = []
         td_e = []
         td_o = []
+        ph = []
         for k in range(count):
             freq.append(self.f)
+            ph.append(self.ph)
             td_e.append(wrap(t_e[k] - (self.ph >> 8), 12))
             td_o.append(wrap(t_o[k] - (((self.ph + self.f) % (1 << 20)) >> 8), 12))
             self.ph = (self.ph + 2 * self.f) % (1 << 20)
@@ -155,7 +157,7 @@ class FrontEnd:
             ti_o = wrap(td_o[k] - ((mu * do) >> 8), 12)
             live = min(steps, max(0, k + 1 - RESULT_OFFSET))
             row = {
-                "t_e": t_e[k], "t_o": t_o[k], "td_e": td_e[k], "td_o": td_o[k],
+                "t_e": t_e[k], "t_o": t_o[k], "ph": ph[k], "td_e": td_e[k], "td_o": td_o[k],
                 "ti_e": ti_e, "ti_o": ti_o, "mag": mag[k], "mu": mu, "freq": freq[k],
                 "d1": wrap(ti_o - ti_e, 12),
                 "d2": wrap(ti_e - out[k - 1]["ti_o"], 12) if k else None,

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Front-end unit test: builds the testbench, runs each case and compares every pair."""
+"""Front-end unit test: builds the testbench, runs each case and compares every pair.
+
+Random cases are checked against the plan's equations in golden.py, and the
+model's test cases against the model's per-pair trace, with the loop errors
+taken from the model and driven at the offsets of the detector.
+"""
 
 import argparse
 import math
@@ -8,11 +13,13 @@ import random
 import subprocess
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, HERE)
+sys.path.insert(0, ROOT)
 
 import golden  # noqa: E402
 
-ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 BUILD = os.path.join(ROOT, "build", "front_end")
 SOURCES = [
     "rtl/mfa_front_end.sv",
@@ -24,9 +31,14 @@ SOURCES = [
 ]
 PAIRS = 512
 STEPS = PAIRS - 1
-CORDIC_LATENCY = 3
+CORDIC_STAGES = 3
 # the loop errors of step j arrive while pair j + 6 is derotated
 LOOP_LAG = 6
+MODEL_CASES = ("clean", "hcpm", "iq", "gfsk", "fsk4", "mixed", "shift")
+
+WIDTHS = {"t_e": 12, "t_o": 12, "ph": 20, "td_e": 12, "td_o": 12, "ti_e": 12, "ti_o": 12,
+          "d1": 12, "d2": 12, "mag": 12, "mu": 8, "freq": 20, "res_mu": 8}
+RESULT_WIDTHS = (16, 16, 12, 12)
 
 
 def build(iq_correction):
@@ -40,20 +52,24 @@ def build(iq_correction):
     return os.path.join(directory, "tb_front_end")
 
 
+def word(i, q):
+    return ((i & 0xffff) << 16) | (q & 0xffff)
+
+
+# random cases against the plan's equations
+
 def tone_pairs(rng, amplitude, frequency, noise, dc=(0, 0), gain=0.0, skew=0.0, corners=0.0):
     """Store words of a noisy tone with optional DC, gain and skew errors."""
     phase = rng.uniform(0, 2 * math.pi)
     words = []
-    for n in range(2 * PAIRS):
+    for _ in range(2 * PAIRS):
         phase += 2 * math.pi * frequency + rng.gauss(0, 0.05)
         i = amplitude * math.cos(phase) + rng.gauss(0, noise) + dc[0]
         q = amplitude * (1 + gain) * math.sin(phase + skew) + rng.gauss(0, noise) + dc[1]
         if rng.random() < corners:
             i = rng.choice((-32768, -32767, -1, 0, 1, 32767))
             q = rng.choice((-32768, -32767, -1, 0, 1, 32767))
-        i = golden.sat(int(round(i)), 16)
-        q = golden.sat(int(round(q)), 16)
-        words.append(((i & 0xffff) << 16) | (q & 0xffff))
+        words.append(word(golden.sat(int(round(i)), 16), golden.sat(int(round(q)), 16)))
     return [(words[2 * k], words[2 * k + 1]) for k in range(PAIRS)]
 
 
@@ -62,24 +78,18 @@ def random_loop(rng, error_sigma, timing_sigma, drop):
     for _ in range(STEPS):
         if rng.random() < drop:
             loop.append(None)
-            continue
-        if rng.random() < 0.02:
-            e = rng.randint(-2048, 2047)
-            et = rng.randint(-4096, 4095)
+        elif rng.random() < 0.02:
+            loop.append((rng.randint(-2048, 2047), rng.randint(-4096, 4095)))
         else:
-            e = golden.sat(int(rng.gauss(0, error_sigma)), 12)
-            et = golden.sat(int(rng.gauss(0, timing_sigma)), 13)
-        loop.append((e, et))
+            loop.append((golden.sat(int(rng.gauss(0, error_sigma)), 12),
+                         golden.sat(int(rng.gauss(0, timing_sigma)), 13)))
     return loop
 
 
-def make_case(name, seed):
+def golden_case(name, seed, iq_correction):
     rng = random.Random(seed)
-    config = {
-        "freq": rng.randint(-3000, 3000),
-        "mu": rng.randint(0, 255),
-        "kt": rng.randint(0, 7),
-    }
+    config = {"freq": rng.randint(-3000, 3000), "mu": rng.randint(0, 255), "kt": rng.randint(0, 7)}
+    front_end = golden.FrontEnd(iq_correction)
     passes = []
     for pass_num in (0, 1):
         cfg = dict(config, kp=rng.randint(0, 15), ki=rng.randint(0, 15))
@@ -95,22 +105,63 @@ def make_case(name, seed):
         if name == "extremes":
             cfg["freq"] = rng.choice((-524288, 524287))
             loop = [(rng.choice((-2048, 2047, -1, 0, 1)), rng.choice((-4096, 4095, -1, 0))) for _ in range(STEPS)]
-        passes.append((pass_num, cfg, pairs, loop))
+        expected = front_end.run_pass(pass_num, cfg, pairs, loop)
+        passes.append((pass_num, cfg, pairs, loop, expected))
     return passes
 
 
+# model cases against the model's trace
+
+def model_case(name, iq_correction):
+    from model import cases, fulmar
+
+    bursts = cases.read_case(name)
+    results = cases.run_case(bursts, iq_correction)
+    passes = []
+    for (cfg, _, samples), result in zip(bursts, results):
+        if result is None:
+            continue
+        scaled = [(fulmar.scale(i, cfg.shift), fulmar.scale(q, cfg.shift)) for i, q in samples]
+        store = [(word(*scaled[2 * k]), word(*scaled[2 * k + 1])) for k in range(PAIRS)]
+        for pass_num, run in enumerate(result.passes):
+            kp, ki = (cfg.kp1, cfg.ki1) if pass_num == 0 else (cfg.kp2, cfg.ki2)
+            settings = {"kp": kp, "ki": ki, "kt": cfg.kt, "freq": cfg.freq, "mu": cfg.mu_init}
+            loop = [(step["e"], step["et"]) for step in run.steps[:STEPS]]
+            pairs = run.pairs
+            expected = []
+            for k, pair in enumerate(pairs):
+                row = {"t_e": pair["t_e"], "t_o": pair["t_o"], "ph": pair["ph"], "td_e": pair["td_e"],
+                       "td_o": pair["td_o"], "ti_e": pair["ti_e"], "ti_o": pair["ti_o"],
+                       "d1": pair["D1"], "d2": pairs[k - 1]["D2"] if k else None,
+                       "mag": pair["mag"], "mu": pair["mu"], "freq": pair["f"],
+                       "res_mu": pairs[k + 1]["mu"] if k + 1 < PAIRS else None}
+                # the live estimates next to pair k are the ones pair k + 6 is corrected with
+                if not iq_correction:
+                    row["res_iq"] = (0, 0, 0, 0)
+                elif k + 6 < PAIRS:
+                    later = pairs[k + 6]
+                    row["res_iq"] = (later["dc_i"], later["dc_q"], later["p"], later["gc"])
+                else:
+                    row["res_iq"] = None
+                expected.append(row)
+            passes.append((pass_num, settings, store, loop, expected))
+    return passes
+
+
+# simulation
+
 def schedule(passes, iq_correction, rng):
-    """Cycle-by-cycle stimulus and the cycle at which each pair's results leave."""
+    """Cycle-by-cycle stimulus and the entry cycle of each pass's first pair."""
     idle = {"rst_n": 1, "pass_start": 0, "pass_num": 0, "kp": 0, "ki": 0, "kt": 0, "freq": 0,
             "mu": 0, "in_valid": 0, "in_first": 0, "in_last": 0, "even": 0, "odd": 0,
             "lp_valid": 0, "lp_e": 0, "lp_et": 0}
     cycles = [dict(idle, rst_n=0) for _ in range(3)] + [dict(idle) for _ in range(3)]
-    out_cycles = []
-    for pass_num, cfg, pairs, loop in passes:
+    entries = []
+    lag = LOOP_LAG + CORDIC_STAGES + iq_correction
+    for pass_num, cfg, pairs, loop, _ in passes:
         start = len(cycles)
         first_pair = start + rng.randint(2, 6)
-        last_loop = first_pair + STEPS - 1 + LOOP_LAG + CORDIC_LATENCY + iq_correction
-        end = last_loop + rng.randint(1, 10)
+        end = first_pair + STEPS - 1 + lag + rng.randint(1, 10)
         fields = {"pass_num": pass_num, "kp": cfg["kp"], "ki": cfg["ki"], "kt": cfg["kt"],
                   "freq": cfg["freq"], "mu": cfg["mu"]}
         cycles += [dict(idle, **fields) for _ in range(end - start + 1)]
@@ -120,11 +171,10 @@ def schedule(passes, iq_correction, rng):
                                           in_last=int(k == len(pairs) - 1), even=even, odd=odd)
         for j, update in enumerate(loop):
             if update is not None:
-                cycle = cycles[first_pair + j + LOOP_LAG + CORDIC_LATENCY + iq_correction]
-                cycle.update(lp_valid=1, lp_e=update[0], lp_et=update[1])
-        out_cycles.append([first_pair + k + CORDIC_LATENCY + 2 + iq_correction for k in range(len(pairs))])
+                cycles[first_pair + j + lag].update(lp_valid=1, lp_e=update[0], lp_et=update[1])
+        entries.append(first_pair)
     cycles += [dict(idle) for _ in range(12)]
-    return cycles, out_cycles
+    return cycles, entries
 
 
 def write_stimulus(path, cycles):
@@ -138,7 +188,7 @@ def write_stimulus(path, cycles):
 
 
 def read_output(path):
-    rows = {}
+    lines = {"T": {}, "D": {}, "F": {}}
     ended = False
     with open(path) as handle:
         for line in handle:
@@ -146,77 +196,105 @@ def read_output(path):
             if words[0] == "end":
                 ended = True
                 continue
-            values = [int(word) for word in words]
-            rows[values[0]] = {
-                "first": values[1], "last": values[2], "ti_e": values[3], "ti_o": values[4],
-                "d1": values[5], "d2": values[6], "mag": values[7], "mu": values[8], "freq": values[9],
-                "res_mu": values[10], "res_iq": tuple(values[11:15]),
-            }
+            values = [int(value) for value in words[1:]]
+            cycle = values[0]
+            if words[0] == "T":
+                lines["T"][cycle] = {"t_e": values[1], "t_o": values[2], "ph": values[3]}
+            elif words[0] == "D":
+                lines["D"][cycle] = {"td_e": values[1], "td_o": values[2]}
+            else:
+                lines["F"][cycle] = {
+                    "first": values[1], "last": values[2], "ti_e": values[3], "ti_o": values[4],
+                    "d1": values[5], "d2": values[6], "mag": values[7], "mu": values[8], "freq": values[9],
+                    "res_mu": values[10], "res_iq": tuple(values[11:15]),
+                }
     if not ended:
         raise RuntimeError(f"{path}: simulation did not finish")
-    return rows
+    return lines
 
 
-def compare(expected, got_rows, out_cycles, limit=8):
+def same(key, got, want):
+    if key == "res_iq":
+        return all((g - w) % (1 << n) == 0 for g, w, n in zip(got, want, RESULT_WIDTHS))
+    if key in ("first", "last"):
+        return got == want
+    return (got - want) % (1 << WIDTHS[key]) == 0
+
+
+def compare(passes, lines, entries, iq_correction, limit=8):
     errors = []
-    pairs = 0
-    seen = set()
-    for pass_index, (rows, cycles) in enumerate(zip(expected, out_cycles)):
-        for k, (row, cycle) in enumerate(zip(rows, cycles)):
-            got = got_rows.get(cycle)
-            seen.add(cycle)
-            pairs += 1
-            if got is None:
-                errors.append(f"pass {pass_index + 1} pair {k}: no fe_valid in cycle {cycle}")
-                continue
-            want = dict(row, first=int(k == 0), last=int(k == len(rows) - 1))
-            for key in ("first", "last", "ti_e", "ti_o", "d1", "d2", "mag", "mu", "freq", "res_mu", "res_iq"):
-                if key == "d2" and k == 0:
+    compared = 0
+    seen = {kind: set() for kind in lines}
+    stage = {"T": CORDIC_STAGES, "D": CORDIC_STAGES + 1, "F": CORDIC_STAGES + 2}
+    for pass_index, ((_, _, _, _, expected), entry) in enumerate(zip(passes, entries)):
+        for k, row in enumerate(expected):
+            want = dict(row, first=int(k == 0), last=int(k == len(expected) - 1))
+            compared += 1
+            for kind, offset in stage.items():
+                cycle = entry + k + offset + iq_correction
+                got = lines[kind].get(cycle)
+                seen[kind].add(cycle)
+                if got is None:
+                    errors.append(f"pass {pass_index + 1} pair {k}: no {kind} line in cycle {cycle}")
                     continue
-                if got[key] != want[key]:
-                    errors.append(f"pass {pass_index + 1} pair {k} {key}: rtl {got[key]} expected {want[key]}")
-    for cycle in sorted(set(got_rows) - seen):
-        errors.append(f"unexpected fe_valid in cycle {cycle}")
-    return pairs, errors[:limit], len(errors)
+                for key, value in got.items():
+                    if want.get(key) is not None and not same(key, value, want[key]):
+                        errors.append(f"pass {pass_index + 1} pair {k} {key}: rtl {value} expected {want[key]}")
+    for kind in lines:
+        for cycle in sorted(set(lines[kind]) - seen[kind]):
+            errors.append(f"unexpected {kind} line in cycle {cycle}")
+    return compared, errors[:limit], len(errors)
 
 
-def run_case(binary, name, seed, iq_correction):
-    rng = random.Random(seed + 1000)
-    passes = make_case(name, seed)
-    front_end = golden.FrontEnd(iq_correction)
-    expected = [front_end.run_pass(pass_num, cfg, pairs, loop) for pass_num, cfg, pairs, loop in passes]
-    cycles, out_cycles = schedule(passes, iq_correction, rng)
-    stem = os.path.join(BUILD, f"{name}_{seed}_iq{iq_correction}")
+def run(binary, label, passes, iq_correction, seed):
+    cycles, entries = schedule(passes, iq_correction, random.Random(seed))
+    stem = os.path.join(BUILD, label.replace(" ", "_"))
     write_stimulus(stem + ".stim", cycles)
     subprocess.run([binary, f"+stimulus={stem}.stim", f"+output={stem}.out"], check=True,
                    stdout=subprocess.DEVNULL)
-    return compare(expected, read_output(stem + ".out"), out_cycles)
+    return compare(passes, read_output(stem + ".out"), entries, iq_correction)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--seeds", type=int, default=3)
-    parser.add_argument("--iq", type=int, choices=(0, 1), action="append")
+    parser.add_argument("--seeds", type=int, default=3, help="random cases per kind")
+    parser.add_argument("--iq", type=int, choices=(0, 1), action="append", help="revision (default both)")
+    parser.add_argument("--case", action="append", help="model cases (default all)")
+    parser.add_argument("--no-model", action="store_true", help="skip the model cases")
     args = parser.parse_args()
 
     os.makedirs(BUILD, exist_ok=True)
-    failed = 0
-    passed = 0
+    failed = passed = total_pairs = 0
     for iq_correction in args.iq or (0, 1):
         binary = build(iq_correction)
+        jobs = []
         names = ["tone", "corners", "small", "extremes"] + (["imbalance"] if iq_correction else [])
         for name in names:
             for seed in range(args.seeds):
-                pairs, errors, count = run_case(binary, name, seed, iq_correction)
-                label = f"iq{iq_correction} {name} seed {seed}: {pairs} pairs"
-                if count:
-                    failed += 1
-                    print(f"FAIL {label}, {count} mismatches")
-                    for error in errors:
-                        print("    " + error)
-                else:
-                    passed += 1
-                    print(f"ok   {label}")
+                jobs.append((f"iq{iq_correction} {name} seed {seed}", "golden",
+                             lambda name=name, seed=seed: golden_case(name, seed, iq_correction)))
+        if not args.no_model:
+            for name in args.case or MODEL_CASES:
+                jobs.append((f"iq{iq_correction} model {name}", "model",
+                             lambda name=name: model_case(name, iq_correction)))
+        for label, _, make in jobs:
+            try:
+                passes = make()
+                pairs, errors, count = run(binary, label, passes, iq_correction, len(label))
+            except Exception as error:  # a case that cannot run counts as failed
+                failed += 1
+                print(f"FAIL {label}: {error!r}")
+                continue
+            total_pairs += pairs
+            if count:
+                failed += 1
+                print(f"FAIL {label}: {pairs} pairs, {count} mismatches")
+                for error in errors:
+                    print("    " + error)
+            else:
+                passed += 1
+                print(f"ok   {label}: {pairs} pairs")
+    print(f"{total_pairs} pairs compared")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
 

@@ -101,8 +101,15 @@ module tb_front_end;
     cycle = 0;
     forever begin
       @(negedge clk);
+      // CORDIC results and NCO phase at the derotation slot, then the derotated pair
+      if (dut.cordic_valid_stage[2]) begin
+        $fwrite(output_file, "T %0d %0d %0d %0d\n", cycle, dut.t_e, dut.t_o, dut.u_nco.ph);
+      end
+      if (dut.derotation_valid) begin
+        $fwrite(output_file, "D %0d %0d %0d\n", cycle, dut.td_e, dut.td_o);
+      end
       if (fe_valid) begin
-        $fwrite(output_file, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
+        $fwrite(output_file, "F %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
                 cycle, fe_first, fe_last, fe_ti_e, fe_ti_o, fe_d1, fe_d2, fe_mag, fe_mu, fe_freq,
                 res_mu, res_dc_i, res_dc_q, res_p, res_gc);
       end
