@@ -1,0 +1,83 @@
+// Pass 2 sums over the records and over the NCO frequency of each pair.
+// Over 512 steps none of the sums can reach the width it is kept in, so sq
+// needs no clamp and the ports are sign- or zero-extended.
+
+module mfa_accum (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                clear,
+  input  logic                record_valid,
+  input  logic [8:0]          record_number,
+  input  logic signed [9:0]   error_even,
+  input  logic signed [9:0]   error_odd,
+  input  logic signed [11:0]  increment_sum,
+  input  logic signed [12:0]  reference_sum,
+  input  logic                freq_valid,
+  input  logic signed [19:0]  freq,
+  output logic                last,
+  output logic [31:0]         acc_sq,
+  output logic [31:0]         acc_devm,
+  output logic [31:0]         acc_devr,
+  output logic [31:0]         acc_freq
+);
+
+  // Terms
+  logic signed [19:0] even_square;
+  logic signed [19:0] odd_square;
+  logic               term_valid;
+  logic [19:0]        square_term;
+  logic signed [12:0] deviation_term;
+  logic [11:0]        reference_term;
+
+  assign even_square = error_even * error_even;
+  assign odd_square = error_odd * error_odd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      last <= 1'b0;
+    end else begin
+      term_valid <= record_valid;
+      last <= record_valid && record_number == 9'd511;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    square_term <= even_square + odd_square;
+    if (reference_sum > 13'sd0)
+      deviation_term <= 13'(increment_sum);
+    else if (reference_sum < 13'sd0)
+      deviation_term <= -13'(increment_sum);
+    else
+      deviation_term <= '0;
+    reference_term <= reference_sum[12] ? 12'(-reference_sum) : 12'(reference_sum);
+  end
+
+  // Sums
+  logic [28:0]        square_sum;
+  logic signed [21:0] deviation_sum;
+  logic [20:0]        reference_total;
+  logic signed [28:0] freq_sum;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      square_sum <= '0;
+      deviation_sum <= '0;
+      reference_total <= '0;
+    end else if (term_valid) begin
+      square_sum <= square_sum + 29'(square_term);
+      deviation_sum <= deviation_sum + 22'(deviation_term);
+      reference_total <= reference_total + 21'(reference_term);
+    end
+    if (clear)
+      freq_sum <= '0;
+    else if (freq_valid)
+      freq_sum <= freq_sum + 29'(freq);
+  end
+
+  assign acc_sq = 32'(square_sum);
+  assign acc_devm = 32'(deviation_sum);
+  assign acc_devr = 32'(reference_total);
+  assign acc_freq = 32'(freq_sum);
+
+endmodule

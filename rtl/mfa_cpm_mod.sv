@@ -1,0 +1,229 @@
+// Best state, delayed decisions and the record of each symbol. A 16-way
+// modulo minimum picks the best state after every step and registers its
+// phase, register exchange and the reference values of its branch for the
+// loops. The oldest symbol of its exchange is the delayed decision y[n-7],
+// which drives the record reference phase and the record of symbol n-7
+// two cycles later.
+
+module mfa_cpm_mod (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                init,
+  input  logic [11:0]         init_phase,
+  input  logic                step,
+  input  logic                last,
+  input  logic                pass2,
+  input  logic [3:0]          burst_tag,
+  input  logic [767:0]        ref_r1,
+  input  logic [767:0]        ref_r2,
+  input  logic [127:0]        ref_wm,
+  input  logic [127:0]        ref_we,
+  input  logic [15:0][9:0]    metric,
+  input  logic [15:0][11:0]   phase,
+  input  logic [15:0][11:0]   exchange,
+  input  logic [15:0][1:0]    decision,
+  input  logic [11:0]         even_phase,
+  input  logic [11:0]         odd_phase,
+  input  logic [11:0]         increment_sum,
+  input  logic [8:0]          magnitude,
+  input  logic [7:0]          mu,
+  output logic                loop_step,
+  output logic                loop_last,
+  output logic [3:0]          best_state,
+  output logic [11:0]         best_phase,
+  output logic signed [11:0]  best_r2,
+  output logic signed [12:0]  best_rsum,
+  output logic signed [1:0]   best_wm,
+  output logic signed [1:0]   best_we,
+  output logic                rec_we,
+  output logic [8:0]          rec_addr,
+  output logic [63:0]         rec_data,
+  output logic signed [12:0]  rec_rsum
+);
+
+  typedef struct packed {
+    logic [11:0]        phase;
+    logic [11:0]        exchange;
+    logic signed [11:0] r2;
+    logic signed [12:0] rsum;
+    logic signed [1:0]  wm;
+    logic signed [1:0]  we;
+  } survivor_t;
+
+  // Modulo compare of a tree of four, ties to the lower index
+  function automatic logic [1:0] first_of_four(input logic [3:0][9:0] value);
+    logic [9:0] diff10;
+    logic [9:0] diff32;
+    logic [9:0] diff20;
+    logic [9:0] diff21;
+    logic [9:0] diff30;
+    logic [9:0] diff31;
+    logic       pick_upper;
+    diff10 = value[1] - value[0];
+    diff32 = value[3] - value[2];
+    diff20 = value[2] - value[0];
+    diff21 = value[2] - value[1];
+    diff30 = value[3] - value[0];
+    diff31 = value[3] - value[1];
+    case ({diff32[9], diff10[9]})
+      2'b00:   pick_upper = diff20[9];
+      2'b01:   pick_upper = diff21[9];
+      2'b10:   pick_upper = diff30[9];
+      default: pick_upper = diff31[9];
+    endcase
+    return pick_upper ? {1'b1, diff32[9]} : {1'b0, diff10[9]};
+  endfunction
+
+  // Branch of every state, looked up while the search runs
+  survivor_t [15:0] survivor;
+
+  for (genvar state = 0; state < 16; state++) begin : g_state
+    logic [5:0] branch;
+    logic signed [11:0] r1;
+    logic signed [11:0] r2;
+
+    assign branch = {4'(state), decision[state]};
+    assign r1 = ref_r1[12*branch +: 12];
+    assign r2 = ref_r2[12*branch +: 12];
+    assign survivor[state].phase = phase[state];
+    assign survivor[state].exchange = exchange[state];
+    assign survivor[state].r2 = r2;
+    assign survivor[state].rsum = 13'(r1) + 13'(r2);
+    assign survivor[state].wm = ref_wm[2*branch +: 2];
+    assign survivor[state].we = ref_we[2*branch +: 2];
+  end
+
+  // Modulo minimum, groups of four then the group winners
+  logic [3:0][1:0]  group_best;
+  logic [3:0][9:0]  group_metric;
+  survivor_t [3:0]  group_survivor;
+  logic [1:0]       final_group;
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    assign group_best[group] = first_of_four(metric[4*group +: 4]);
+    assign group_metric[group] = metric[4*group + group_best[group]];
+    assign group_survivor[group] = survivor[4*group + group_best[group]];
+  end
+
+  assign final_group = first_of_four(group_metric);
+
+  logic [11:0] best_exchange;
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      best_state <= {final_group, group_best[final_group]};
+      best_phase <= group_survivor[final_group].phase;
+      best_exchange <= group_survivor[final_group].exchange;
+      best_r2 <= group_survivor[final_group].r2;
+      best_rsum <= group_survivor[final_group].rsum;
+      best_wm <= group_survivor[final_group].wm;
+      best_we <= group_survivor[final_group].we;
+    end
+  end
+
+  // Delayed decisions
+  // After the last step the records of y[505..511] are taken from the final
+  // best state, one a cycle, indexed by the low bits of the record number.
+  logic        flush;
+  logic        decide;
+  logic [1:0]  delayed;
+  logic [1:0]  flush_symbol;
+  logic [1:0]  history1;
+  logic [1:0]  history2;
+  logic [9:0]  record_index;
+  logic [5:0]  record_branch;
+
+  assign decide = loop_step || flush;
+
+  always_comb begin
+    case (record_index[2:0])
+      3'd1:    flush_symbol = best_exchange[9:8];
+      3'd2:    flush_symbol = best_exchange[7:6];
+      3'd3:    flush_symbol = best_exchange[5:4];
+      3'd4:    flush_symbol = best_exchange[3:2];
+      3'd5:    flush_symbol = best_exchange[1:0];
+      3'd6:    flush_symbol = best_state[1:0];
+      default: flush_symbol = best_state[3:2];
+    endcase
+  end
+
+  assign delayed = flush ? flush_symbol : best_exchange[11:10];
+  assign record_branch = {delayed, history1, history2};
+
+  logic               record_valid;
+  logic [8:0]         record_number;
+  logic [1:0]         record_symbol;
+  logic signed [11:0] record_r1;
+  logic signed [11:0] record_r2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_step <= 1'b0;
+      loop_last <= 1'b0;
+      flush <= 1'b0;
+      record_valid <= 1'b0;
+    end else begin
+      loop_step <= step;
+      loop_last <= step && last;
+      if (loop_step && loop_last && pass2)
+        flush <= 1'b1;
+      else if (record_index == 10'd511)
+        flush <= 1'b0;
+      record_valid <= decide && pass2 && !record_index[9];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init)
+      record_index <= -10'sd7;
+    else if (decide)
+      record_index <= record_index + 10'd1;
+    if (decide) begin
+      history1 <= delayed;
+      history2 <= history1;
+    end
+    record_number <= record_index[8:0];
+    record_symbol <= delayed;
+    record_r1 <= ref_r1[12*record_branch +: 12];
+    record_r2 <= ref_r2[12*record_branch +: 12];
+  end
+
+  // Record reference phase and record word
+  logic [11:0]        reference;
+  logic [11:0]        error_even;
+  logic [11:0]        error_odd;
+  logic signed [9:0]  error_even_sat;
+  logic signed [9:0]  error_odd_sat;
+
+  function automatic logic signed [9:0] saturate10(input logic signed [11:0] value);
+    if (value > 12'sd511)
+      return 10'sd511;
+    if (value < -12'sd512)
+      return -10'sd512;
+    return value[9:0];
+  endfunction
+
+  assign error_even = even_phase - reference;
+  assign error_odd = odd_phase - reference - record_r1;
+  assign error_even_sat = saturate10(error_even);
+  assign error_odd_sat = saturate10(error_odd);
+
+  always_ff @(posedge clk) begin
+    if (init)
+      reference <= init_phase;
+    else if (record_valid)
+      reference <= reference + record_r1 + record_r2;
+    rec_addr <= record_number;
+    rec_data <= {burst_tag, record_number, record_symbol, error_even_sat, error_odd_sat,
+                 increment_sum, magnitude, mu};
+    rec_rsum <= 13'(record_r1) + 13'(record_r2);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rec_we <= 1'b0;
+    else
+      rec_we <= record_valid;
+  end
+
+endmodule

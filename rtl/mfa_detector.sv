@@ -1,0 +1,313 @@
+// Viterbi detector of one pass. Each trellis step goes through input
+// registers, branch metrics, ACS and best-state search, one cycle each, and
+// the loop stage after them returns the carrier and timing errors to the
+// front end in the same cycle. In pass 2 the delayed decisions also give one
+// record per symbol and the sums of the burst.
+
+module mfa_detector #(
+  parameter int ACS_UNITS = 16
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                pass_start,
+  input  logic                pass_num,
+  input  logic [1:0]          cfg_mod,
+  input  logic [2:0]          cfg_kh,
+  input  logic [3:0]          burst_tag,
+  input  logic                fe_valid,
+  input  logic                fe_first,
+  input  logic                fe_last,
+  input  logic signed [11:0]  fe_ti_e,
+  input  logic signed [11:0]  fe_ti_o,
+  input  logic signed [11:0]  fe_d1,
+  input  logic signed [11:0]  fe_d2,
+  input  logic [11:0]         fe_mag,
+  input  logic [7:0]          fe_mu,
+  input  logic signed [19:0]  fe_freq,
+  output logic                lp_valid,
+  output logic signed [11:0]  lp_e,
+  output logic signed [12:0]  lp_et,
+  output logic                sv_we,
+  output logic [8:0]          sv_addr,
+  output logic [31:0]         sv_data,
+  output logic                rec_we,
+  output logic [8:0]          rec_addr,
+  output logic [63:0]         rec_data,
+  output logic                pass_done,
+  output logic [3:0]          end_state,
+  output logic [31:0]         acc_sq,
+  output logic [31:0]         acc_devm,
+  output logic [31:0]         acc_devr,
+  output logic [31:0]         acc_freq,
+  output logic signed [9:0]   res_hc
+);
+
+  if (ACS_UNITS != 16) begin : g_unsupported
+    $error("mfa_detector supports ACS_UNITS = 16 only");
+  end
+
+  // Pass configuration
+  logic       pass2;
+  logic [1:0] modulation;
+  logic [2:0] kh;
+  logic [3:0] tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pass2 <= 1'b0;
+    else if (pass_start)
+      pass2 <= pass_num;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      modulation <= cfg_mod;
+      kh <= cfg_kh;
+      tag <= burst_tag;
+    end
+  end
+
+  logic [767:0] ref_r1;
+  logic [767:0] ref_r2;
+  logic [127:0] ref_wm;
+  logic [127:0] ref_we;
+  logic [63:0]  ref_used;
+
+  mfa_ref_table u_ref_table (
+    .modulation (modulation),
+    .r1         (ref_r1),
+    .r2         (ref_r2),
+    .wm         (ref_wm),
+    .we         (ref_we),
+    .used       (ref_used)
+  );
+
+  // Input registers
+  // Pair k brings D2 of step k - 1, so D1 is held for one pair. Step 511
+  // follows pair 511 by one cycle and uses D1[511] twice.
+  logic               tail;
+  logic signed [11:0] d1_hold;
+  logic               bmu_step;
+  logic               bmu_init;
+  logic               bmu_last;
+  logic signed [11:0] bmu_d1;
+  logic signed [11:0] bmu_d2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail <= 1'b0;
+      bmu_step <= 1'b0;
+      bmu_init <= 1'b0;
+      bmu_last <= 1'b0;
+    end else begin
+      tail <= fe_valid && fe_last;
+      bmu_step <= (fe_valid && !fe_first) || tail;
+      bmu_init <= fe_valid && fe_first;
+      bmu_last <= tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fe_valid)
+      d1_hold <= fe_d1;
+    bmu_d1 <= d1_hold;
+    bmu_d2 <= tail ? d1_hold : fe_d2;
+  end
+
+  // Pair data for the loops and the records
+  // Every line shifts in every cycle because pairs and records both come
+  // one a cycle. Pair k enters at the end of its fe cycle.
+  localparam int PAIR_DEPTH = 13;
+  localparam int INCREMENT_DEPTH = 11;
+
+  logic [PAIR_DEPTH-1:0][11:0]      even_line;
+  logic [PAIR_DEPTH-1:0][11:0]      odd_line;
+  logic [PAIR_DEPTH-1:0][8:0]       magnitude_line;
+  logic [PAIR_DEPTH-1:0][7:0]       mu_line;
+  logic [INCREMENT_DEPTH-1:0][11:0] increment_line;
+
+  always_ff @(posedge clk) begin
+    even_line <= {even_line[PAIR_DEPTH-2:0], fe_ti_e};
+    odd_line <= {odd_line[PAIR_DEPTH-2:0], fe_ti_o};
+    magnitude_line <= {magnitude_line[PAIR_DEPTH-2:0], fe_mag[11:3]};
+    mu_line <= {mu_line[PAIR_DEPTH-2:0], fe_mu};
+    increment_line <= {increment_line[INCREMENT_DEPTH-2:0], 12'(bmu_d1 + bmu_d2)};
+  end
+
+  // Branch metrics
+  logic signed [9:0]  hc;
+  logic signed [11:0] scaled_d1;
+  logic signed [11:0] scaled_d2;
+  logic [63:0][6:0]   branch_metric;
+
+  mfa_bmu u_bmu (
+    .clk      (clk),
+    .step_d1  (bmu_d1),
+    .step_d2  (bmu_d2),
+    .hc       (hc),
+    .ref_r1   (ref_r1),
+    .ref_r2   (ref_r2),
+    .ref_used (ref_used),
+    .d1       (scaled_d1),
+    .d2       (scaled_d2),
+    .metric   (branch_metric)
+  );
+
+  logic acs_step;
+  logic acs_init;
+  logic acs_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acs_step <= 1'b0;
+      acs_init <= 1'b0;
+      acs_last <= 1'b0;
+    end else begin
+      acs_step <= bmu_step;
+      acs_init <= bmu_init;
+      acs_last <= bmu_last;
+    end
+  end
+
+  // ACS
+  logic [15:0][9:0]  metric;
+  logic [15:0][11:0] phase;
+  logic [15:0][11:0] exchange;
+  logic [15:0][1:0]  decision;
+
+  mfa_acs_array u_acs_array (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .step          (acs_step),
+    .init          (acs_init),
+    .init_phase    (even_line[1]),
+    .branch_metric (branch_metric),
+    .ref_r1        (ref_r1),
+    .ref_r2        (ref_r2),
+    .metric        (metric),
+    .phase         (phase),
+    .exchange      (exchange),
+    .decision      (decision),
+    .sv_we         (sv_we),
+    .sv_addr       (sv_addr),
+    .sv_data       (sv_data)
+  );
+
+  logic               search_step;
+  logic               search_last;
+  logic signed [12:0] search_scaled_sum;
+  logic signed [12:0] loop_scaled_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_step <= 1'b0;
+      search_last <= 1'b0;
+    end else begin
+      search_step <= acs_step;
+      search_last <= acs_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_scaled_sum <= 13'(scaled_d1) + 13'(scaled_d2);
+    loop_scaled_sum <= search_scaled_sum;
+  end
+
+  // Best state and records
+  logic               loop_step;
+  logic               loop_last;
+  logic [11:0]        best_phase;
+  logic signed [11:0] best_r2;
+  logic signed [12:0] best_rsum;
+  logic signed [1:0]  best_wm;
+  logic signed [1:0]  best_we;
+  logic signed [12:0] rec_rsum;
+
+  mfa_cpm_mod u_cpm_mod (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .init          (acs_init),
+    .init_phase    (even_line[1]),
+    .step          (search_step),
+    .last          (search_last),
+    .pass2         (pass2),
+    .burst_tag     (tag),
+    .ref_r1        (ref_r1),
+    .ref_r2        (ref_r2),
+    .ref_wm        (ref_wm),
+    .ref_we        (ref_we),
+    .metric        (metric),
+    .phase         (phase),
+    .exchange      (exchange),
+    .decision      (decision),
+    .even_phase    (even_line[12]),
+    .odd_phase     (odd_line[12]),
+    .increment_sum (increment_line[10]),
+    .magnitude     (magnitude_line[12]),
+    .mu            (mu_line[12]),
+    .loop_step     (loop_step),
+    .loop_last     (loop_last),
+    .best_state    (end_state),
+    .best_phase    (best_phase),
+    .best_r2       (best_r2),
+    .best_rsum     (best_rsum),
+    .best_wm       (best_wm),
+    .best_we       (best_we),
+    .rec_we        (rec_we),
+    .rec_addr      (rec_addr),
+    .rec_data      (rec_data),
+    .rec_rsum      (rec_rsum)
+  );
+
+  // Loops
+  mfa_loops u_loops (
+    .clk             (clk),
+    .clear           (pass_start && !pass_num),
+    .kh              (kh),
+    .step            (loop_step && !loop_last),
+    .best_phase      (best_phase),
+    .best_r2         (best_r2),
+    .best_rsum       (best_rsum),
+    .best_wm         (best_wm),
+    .best_we         (best_we),
+    .next_even_phase (even_line[3]),
+    .odd_phase       (odd_line[4]),
+    .scaled_sum      (loop_scaled_sum),
+    .lp_valid        (lp_valid),
+    .lp_e            (lp_e),
+    .lp_et           (lp_et),
+    .hc              (hc)
+  );
+
+  assign res_hc = hc;
+
+  // Accumulators
+  logic accum_last;
+
+  mfa_accum u_accum (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clear         (pass_start && pass_num),
+    .record_valid  (rec_we),
+    .record_number (rec_addr),
+    .error_even    (rec_data[48:39]),
+    .error_odd     (rec_data[38:29]),
+    .increment_sum (rec_data[28:17]),
+    .reference_sum (rec_rsum),
+    .freq_valid    (fe_valid && pass2),
+    .freq          (fe_freq),
+    .last          (accum_last),
+    .acc_sq        (acc_sq),
+    .acc_devm      (acc_devm),
+    .acc_devr      (acc_devr),
+    .acc_freq      (acc_freq)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pass_done <= 1'b0;
+    else
+      pass_done <= (search_step && search_last && !pass2) || accum_last;
+  end
+
+endmodule

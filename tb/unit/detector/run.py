@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""Detector unit test: replays the model's front-end outputs and compares every step.
+
+Each pass of each analyzed burst is driven from the pairs of the model (ti_e,
+ti_o, D1, D2, mag, mu, f), and the detector's hc, d1, d2, survivor word, best
+state, ph[B], e, et, records, end states and sums are compared with the
+model's values.
+"""
+
+import argparse
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, ROOT)
+
+from model import cases  # noqa: E402
+
+BUILD = os.path.join(ROOT, "build", "detector")
+SOURCES = ["mfa_detector", "mfa_bmu", "mfa_acs_array", "mfa_acs", "mfa_cpm_mod",
+           "mfa_loops", "mfa_accum", "mfa_ref_table"]
+CASES = ["clean", "hcpm", "gfsk", "fsk4"]
+FIELDS = {"H": "hc", "D": "d1 d2", "S": "word", "B": "best ph[B]", "L": "e et",
+          "R": "record", "P": "done"}
+
+
+def build(threads):
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "-Wno-fatal",
+               "--top-module", "tb_detector", "-Mdir", os.path.join(BUILD, "obj"),
+               os.path.join(HERE, "tb_detector.sv")]
+    command += [os.path.join(ROOT, "rtl", name + ".sv") for name in SOURCES]
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def expected_passes(result, cfg, tag):
+    """Stimulus and expected values of both passes of one burst."""
+    passes = []
+    for number, run in enumerate(result.passes):
+        steps = run.steps
+        expect = {
+            "H": [s["hc"] for s in steps],
+            "D": [(s["d1"], s["d2"]) for s in steps],
+            "S": [s["word"] for s in steps],
+            "B": [(s["best"], s["ph_best"] & 0xFFF) for s in steps],
+            "L": [(s["e"], s["et"]) for s in steps if "e" in s],
+            "R": [],
+            "P": [(run.end_state,)],
+        }
+        if number == 1:
+            expect["R"] = result.records
+            sums = [signed(v, 32) for v in result.results[:4]]
+            expect["P"] = [(run.end_state, sums[0] & 0xFFFFFFFF, sums[2], sums[3], sums[1],
+                            result.regs.hc)]
+        passes.append({"config": number << 9 | cfg.modulation << 7 | cfg.kh << 4 | tag,
+                       "pairs": run.pairs, "expect": expect})
+    return passes
+
+
+def write_stimulus(passes, directory, corrupt):
+    with open(os.path.join(directory, "config.hex"), "w") as config, \
+         open(os.path.join(directory, "pairs.hex"), "w") as pairs:
+        for entry in passes:
+            config.write("%03x\n" % entry["config"])
+            for k, pair in enumerate(entry["pairs"]):
+                d2 = entry["pairs"][k - 1]["D2"] if k else 0
+                d1 = pair["D1"] + (corrupt if k == 100 else 0)
+                word = 0
+                for value, bits in ((pair["ti_e"], 12), (pair["ti_o"], 12), (d1, 12), (d2, 12),
+                                    (pair["mag"], 12), (pair["mu"], 8), (pair["f"], 20)):
+                    word = word << bits | (value & ((1 << bits) - 1))
+                pairs.write("%022x\n" % word)
+
+
+def read_log(path):
+    passes = []
+    for line in open(path):
+        field = line.split()
+        if field[0] == "G":
+            passes.append({key: [] for key in FIELDS})
+        elif field[0] in ("H", "D", "B", "L"):
+            values = tuple(int(v) for v in field[1:])
+            passes[-1][field[0]].append(values[0] if field[0] == "H" else values)
+        elif field[0] in ("S", "R"):
+            entries = passes[-1][field[0]]
+            if int(field[1]) != len(entries):
+                entries.append(None)
+            entries.append(int(field[2], 16))
+        elif field[0] == "P":
+            values = tuple(int(v) for v in field[2:])
+            passes[-1]["P"].append(values[:1] if not passes[-1]["R"] else values)
+    return passes
+
+
+def compare(name, expect, got):
+    failures = []
+    for key in FIELDS:
+        want, have = expect[key], got[key]
+        if want == have:
+            continue
+        index = next((i for i in range(min(len(want), len(have))) if want[i] != have[i]),
+                     min(len(want), len(have)))
+        failures.append("%s %s: %d expected, %d seen, first difference at %d: %s against %s" % (
+            name, FIELDS[key], len(want), len(have), index,
+            want[index] if index < len(want) else "-", have[index] if index < len(have) else "-"))
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("cases", nargs="*", default=CASES)
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--corrupt", type=int, default=0,
+                        help="add this to D1 of pair 100 of every pass, to see the checks fail")
+    args = parser.parse_args()
+
+    os.makedirs(BUILD, exist_ok=True)
+    build(args.threads)
+
+    passed = failed = 0
+    for case in args.cases:
+        bursts = cases.read_case(case)
+        results = cases.run_case(bursts, cases.REVISIONS["base"])
+        passes = []
+        tag = 0
+        for (cfg, _, _), result in zip(bursts, results):
+            if result is not None:
+                passes += expected_passes(result, cfg, tag % 16)
+                tag += 1
+        directory = os.path.join(BUILD, case)
+        os.makedirs(directory, exist_ok=True)
+        write_stimulus(passes, directory, args.corrupt)
+        log = os.path.join(directory, "log.txt")
+        subprocess.run([os.path.join(BUILD, "obj", "Vtb_detector"), "+passes=%d" % len(passes),
+                        "+config=" + os.path.join(directory, "config.hex"),
+                        "+pairs=" + os.path.join(directory, "pairs.hex"), "+log=" + log],
+                       check=True, stdout=subprocess.DEVNULL)
+        seen = read_log(log)
+        if len(seen) != len(passes):
+            print("FAIL %s: %d passes driven, %d logged" % (case, len(passes), len(seen)))
+            failed += 1
+            continue
+        for index, (entry, got) in enumerate(zip(passes, seen)):
+            name = "%s burst %d pass %d" % (case, index // 2, index % 2 + 1)
+            failures = compare(name, entry["expect"], got)
+            for failure in failures:
+                print("FAIL " + failure)
+            if failures:
+                failed += 1
+            else:
+                passed += 1
+                print("PASS %s" % name)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
