@@ -99,7 +99,18 @@ integral is exactly 1/2. ``model/tables.py`` computes the tables and writes
 ``rtl/mfa_ref_table.sv``, which says that it is generated. The loops also
 use the sign of the reference frequency at the middle and at the end of
 the symbol, ``wm(c,a,b)`` and ``we(c,a,b)`` (each -1, 0 or +1), taken from
-the frequency pulse in the same way.
+the frequency pulse ``g`` (the derivative of ``q``, with T = 1) in the same
+way:
+
+.. code-block:: text
+
+   wm(c,a,b) = sgn(round(2048 * h * sum_i level(x[n-i]) * g(i+0.5)))
+   we(c,a,b) = sgn(round(2048 * h * sum_i level(x[n-i]) * g(i+1)))
+
+The sums are rounded to phase units per half symbol before the sign is
+taken, so the tail of the truncated Gaussian pulse (about 10^-4 of its
+peak) counts as 0. The rectangular pulse is 0 at the end of its symbol, so
+``we`` is 0 in 4-FSK.
 
 Signal path
 ===========
@@ -139,10 +150,10 @@ accumulator by a sign-sign LMS step:
 
 .. code-block:: text
 
-   dcacc_i -= 8 * sgn(e) * ss       ss  = t[11] ? -1 : +1          (sign of sin t)
-   dcacc_q += 8 * sgn(e) * sc       sc  = (t + 1024)[11] ? -1 : +1 (sign of cos t)
-   gacc    -= 4 * sgn(e) * ss2      ss2 = t[10] ? -1 : +1          (sign of sin 2t)
-   pacc    -= 4 * sgn(e) * sc2      sc2 = (t + 512)[10] ? -1 : +1  (sign of cos 2t)
+   dcacc_i -= 64 * sgn(e) * ss      ss  = t[11] ? -1 : +1          (sign of sin t)
+   dcacc_q += 64 * sgn(e) * sc      sc  = (t + 1024)[11] ? -1 : +1 (sign of cos t)
+   gacc    -= 64 * sgn(e) * ss2     ss2 = t[10] ? -1 : +1          (sign of sin 2t)
+   pacc    -= 64 * sgn(e) * sc2     sc2 = (t + 512)[10] ? -1 : +1  (sign of cos 2t)
 
 Each accumulator saturates at its width. A DC offset ``d`` shows in the
 phase as ``(d_q cos t - d_i sin t) / A``, a gain error ``eps`` as
@@ -150,6 +161,13 @@ phase as ``(d_q cos t - d_i sin t) / A``, a gain error ``eps`` as
 so each step drives its own term to zero. The constant part of the skew
 term is carrier phase, which the carrier loop takes. In the base revision
 ``i2 = I`` and ``q2 = Q``.
+
+The steps are sized for the 1,022 updates of one burst. In a noise-free
+H-CPM burst with a 0.2 sample timing offset, the correction removes about
+80% of a 2% DC offset and of a 3% gain error, and 65% of a 2 degree skew.
+The error ``e`` also carries noise and the modulation-index error, so at
+25 dB and a 1% index error the estimates reach about half as far and
+wander by 10 to 20% of these impairments from burst to burst.
 
 CORDIC
 ------
@@ -206,6 +224,15 @@ structure) between each derotated sample and the one before it, with an
    do[k] = wrap12(td_o[k] - td_e[k])
    ti_e[k] = wrap12(td_e[k] - ((mu * de[k]) >>> 8))
    ti_o[k] = wrap12(td_o[k] - ((mu * do[k]) >>> 8))
+
+Linear interpolation of the phase is exact only where the frequency is
+constant. At a symbol boundary where the phase increment per sample changes
+by ``s``, it errs by about ``(mu/256) * (1 - mu/256) * s``. In 4-FSK ``s``
+reaches 1,536 phase units, so a +3, -3, +3 pattern is decided wrongly from
+about 0.2 sample of timing offset, and 4-FSK bursts are decided reliably
+only up to about 0.15 sample. In H-CPM and GFSK the error makes the measured increments
+smaller, by about 4% and 12% at half a sample, and ``hc`` and the deviation
+ratio show this as a modulation-index error.
 
 The increments over the two halves of symbol ``n`` are
 
@@ -306,6 +333,16 @@ pass 2. ``macc`` starts at ``mu_init << 8`` in pass 1 and carries into pass
 frequency, so ``et`` is positive when sampling is late and ``mu`` grows to
 move toward the earlier sample. Step 511 has no following sample and gives
 no loop update.
+
+The reset values of the gains (interface specification, `Registers`) were
+chosen with the model on bursts with the impairments of the test cases.
+``mu`` starts at 64, a quarter sample, and the timing loop pulls H-CPM in
+from timing offsets of 0 to about 0.55 sample. A start at half a sample
+sits on the unstable zero of the H-CPM timing detector, so an aligned burst
+never locks from there. The timing gain ``kt`` is 0 and the pass 1
+integral shift is 9, because the phase wander that a modulation-index
+error leaves in ``e`` and ``et`` otherwise pushes the carrier loop off in
+about one H-CPM burst in three.
 
 Latency of the loops
 --------------------

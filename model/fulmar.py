@@ -16,8 +16,8 @@ MU_OFFSET = 6
 HC_OFFSET = 4
 IQ_OFFSET = 11
 
-DC_STEP = 8
-IQ_STEP = 4
+DC_STEP = 64
+IQ_STEP = 64
 
 
 def wrap(x, bits):

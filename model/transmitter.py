@@ -15,6 +15,7 @@ FUTURE = 4
 class Impairments:
     amplitude: float = 0.95          # fraction of 24-bit full scale
     freq_offset: float = 0.0         # cycles per symbol
+    freq_drift: float = 0.0          # change of the offset over 512 symbols
     h_error: float = 0.0             # relative modulation-index error
     timing: float = 0.0              # samples, positive is late
     phase: float = 0.0               # turns
@@ -51,7 +52,8 @@ def transmit(rng, modulation, impairments, symbols=None):
     sample = np.arange(1024, dtype=float)
     times = (sample + imp.timing) / 2.0
     phase = phase_trajectory(symbols, modulation, times, imp.h_error)
-    phase = 2.0 * np.pi * (phase + imp.freq_offset * times + imp.phase)
+    drift = 0.5 * imp.freq_drift / 512.0 * times * times
+    phase = 2.0 * np.pi * (phase + imp.freq_offset * times + drift + imp.phase)
     amplitude = imp.amplitude * FULL_SCALE
     skew = np.deg2rad(imp.skew_deg)
     i = amplitude * np.cos(phase)

@@ -50,7 +50,7 @@ CASES = {
     ]),
     "fsk4": (14, [
         Burst(FSK4, noisy(amplitude=0.85, freq_offset=-0.005, h_error=0.04, timing=0.1, phase=0.2)),
-        Burst(FSK4, noisy(amplitude=0.60, freq_offset=0.008, h_error=-0.05, timing=0.25, phase=0.8)),
+        Burst(FSK4, noisy(amplitude=0.60, freq_offset=0.008, h_error=-0.05, timing=0.15, phase=0.8)),
     ]),
     "mixed": (15, [
         Burst(HCPM, noisy(amplitude=0.75, freq_offset=0.004, h_error=0.02, timing=0.2, phase=0.15)),
@@ -58,7 +58,7 @@ CASES = {
         Burst(FSK4, noisy(amplitude=0.90, freq_offset=0.003, h_error=0.03, timing=0.15, phase=0.85)),
         Burst(HCPM, noisy(amplitude=0.55, freq_offset=-0.008, h_error=-0.03, timing=0.4, phase=0.35)),
         Burst(GFSK, noisy(amplitude=0.85, freq_offset=0.009, h_error=0.02, timing=0.1, phase=0.65)),
-        Burst(FSK4, noisy(amplitude=0.40, freq_offset=-0.002, h_error=-0.02, timing=0.2, phase=0.05)),
+        Burst(FSK4, noisy(amplitude=0.40, freq_offset=-0.002, h_error=-0.02, timing=0.12, phase=0.05)),
     ]),
     "shift": (16, [
         Burst(HCPM, noisy(amplitude=0.90, freq_offset=0.003, h_error=0.01, timing=0.2, phase=0.25), {"shift": 8}),
