@@ -48,7 +48,8 @@ def check_clean():
         for seed in (1, 2):
             for iq_correction in (False, True):
                 _, sent, result = burst(mod, seed, iq_correction, amplitude=0.95)
-                # the last symbol is seen over half a symbol only (open item)
+                # Symbol 511 is left out in H-CPM and GFSK, because the last step has only
+                # the first half of its symbol to go on.
                 last = 512 if mod == 2 else 511
                 assert symbol_errors(result, sent, last) == 0, (mod, seed, iq_correction)
                 assert all(result.passes[1].y[n] == sent[n] for n in range(last))

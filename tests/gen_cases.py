@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Write the test cases in tests/cases/ from the reference model.
 
-Every burst is made by the floating-point CPM transmitter of the model
-(model/transmitter.py) with the impairments listed below and a fixed seed per
-case, quantized to 24-bit I/Q, and then analyzed by the model for the base and
-the final revision. Run it from anywhere; the output is the same on every run.
-It prints the symbol errors and loop estimates of every burst.
+Every burst is made by the model's floating-point CPM transmitter with the
+impairments listed below and a fixed seed per case, quantized to 24-bit I/Q,
+and then analyzed by the model for the base and the final revision. The
+output is the same on every run. The script prints the symbol errors and
+loop estimates of every burst.
 """
 
 import sys
