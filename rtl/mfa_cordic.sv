@@ -3,7 +3,9 @@
 // The vector is folded into the right half plane and then turned onto the
 // positive x axis in 12 iterations, four in each of three registered stages.
 // The angle accumulator z counts 2^-16 turn and is rounded to the 12-bit
-// phase t in the last stage, next to the magnitude.
+// phase t in the last stage, next to the magnitude. Each iteration adds the
+// angle of the iteration before it to z, so the angle adds stay one iteration
+// behind the sign of y, which is the critical path.
 module mfa_cordic (
   input  logic               clk,
   input  logic signed [15:0] in_i,
@@ -32,11 +34,13 @@ module mfa_cordic (
   logic        [16:0] x_out [3];
   logic signed [15:0] y_out [3];
   logic        [15:0] z_out [3];
+  logic               last_negative [3];
 
   logic        [16:0] x_stage [2];
   logic signed [13:0] y_stage_1;
   logic signed [10:0] y_stage_2;
   logic        [15:0] z_stage [2];
+  logic               negative_stage [2];
 
   // pre-rotation into the right half plane
   logic               left;
@@ -65,23 +69,39 @@ module mfa_cordic (
   assign x_in[2] = x_stage[1];
   assign y_in[2] = 16'(y_stage_2);
 
-  // The rounding constant of t goes in ahead of the last four iterations, so
-  // it stays off the path through the signs of y.
-  assign z_in[2] = z_stage[1] + 16'd8;
+  assign z_in[2] = z_stage[1];
 
   // iterations, add or subtract chosen by the sign of y
   for (genvar s = 0; s < 3; s++) begin : g_stage
-    logic        [16:0] x [STAGE_ITERATIONS + 1];
-    logic signed [15:0] y [STAGE_ITERATIONS + 1];
-    logic        [15:0] z [STAGE_ITERATIONS + 1];
-
-    assign x[0] = x_in[s];
-    assign y[0] = y_in[s];
-    assign z[0] = z_in[s];
-
     for (genvar n = 0; n < STAGE_ITERATIONS; n++) begin : g_iteration
       localparam int I = s * STAGE_ITERATIONS + n;
       localparam int W = Y_WIDTH[I];
+
+      logic        [16:0] x;
+      logic signed [15:0] y;
+      logic        [15:0] z;
+      logic        [16:0] x_next;
+      logic signed [15:0] y_next;
+      logic        [15:0] z_next;
+
+      if (n == 0) begin : g_entry
+        assign x = x_in[s];
+        assign y = y_in[s];
+        assign z = z_in[s];
+      end else begin : g_chain
+        assign x = g_iteration[n - 1].x_next;
+        assign y = g_iteration[n - 1].y_next;
+        assign z = g_iteration[n - 1].z_next;
+      end
+
+      // angle of the previous iteration
+      if (I == 0) begin : g_no_angle
+        assign z_next = z;
+      end else if (n == 0) begin : g_stage_angle
+        assign z_next = z + (negative_stage[s - 1] ? -ANGLE[I - 1] : ANGLE[I - 1]);
+      end else begin : g_angle
+        assign z_next = z + (g_iteration[n - 1].negative ? -ANGLE[I - 1] : ANGLE[I - 1]);
+      end
 
       logic               negative;
       logic               positive;
@@ -89,31 +109,40 @@ module mfa_cordic (
       logic signed [15:0] y_shifted;
       logic        [16:0] y_sum;
 
-      assign negative = y[n][15];
-      assign positive = ~y[n][15];
-      assign x_shifted = x[n] >> I;
-      assign y_shifted = y[n] >>> I;
-      assign y_sum = prefix_add(17'(y[n]), x_shifted ^ {17{positive}}, positive);
+      assign negative = y[15];
+      assign positive = ~y[15];
+      assign x_shifted = x >> I;
+      assign y_shifted = y >>> I;
+      assign y_sum = prefix_add(17'(y), x_shifted ^ {17{positive}}, positive);
 
-      assign x[n + 1] = prefix_add(x[n], 17'(y_shifted) ^ {17{negative}}, negative);
-      assign y[n + 1] = 16'(signed'(y_sum[W - 1:0]));
-      assign z[n + 1] = z[n] + (negative ? -ANGLE[I] : ANGLE[I]);
+      assign x_next = prefix_add(x, 17'(y_shifted) ^ {17{negative}}, negative);
+      assign y_next = 16'(signed'(y_sum[W - 1:0]));
     end
 
-    assign x_out[s] = x[STAGE_ITERATIONS];
-    assign y_out[s] = y[STAGE_ITERATIONS];
-    assign z_out[s] = z[STAGE_ITERATIONS];
+    assign x_out[s] = g_iteration[STAGE_ITERATIONS - 1].x_next;
+    assign y_out[s] = g_iteration[STAGE_ITERATIONS - 1].y_next;
+    assign z_out[s] = g_iteration[STAGE_ITERATIONS - 1].z_next;
+    assign last_negative[s] = g_iteration[STAGE_ITERATIONS - 1].negative;
   end
+
+  // last angle and rounding of t, with both sums ready before the last sign
+  logic [15:0] z_plus;
+  logic [15:0] z_minus;
+
+  assign z_plus = z_out[2] + 16'd8 + ANGLE[ITERATIONS - 1];
+  assign z_minus = z_out[2] + 16'd8 - ANGLE[ITERATIONS - 1];
 
   // stage registers
   always_ff @(posedge clk) begin
     x_stage[0] <= x_out[0];
     y_stage_1 <= y_out[0][13:0];
     z_stage[0] <= z_out[0];
+    negative_stage[0] <= last_negative[0];
     x_stage[1] <= x_out[1];
     y_stage_2 <= y_out[1][10:0];
     z_stage[1] <= z_out[1];
-    t <= z_out[2][15:4];
+    negative_stage[1] <= last_negative[1];
+    t <= last_negative[2] ? z_minus[15:4] : z_plus[15:4];
     mag <= x_out[2][16:5];
   end
 

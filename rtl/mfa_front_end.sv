@@ -131,6 +131,8 @@ module mfa_front_end #(
   // derotation
   logic signed [11:0] td_e;
   logic signed [11:0] td_o;
+  logic signed [11:0] de;
+  logic signed [11:0] d_o;
   logic signed [19:0] derotation_freq;
   logic [11:0]        derotation_mag;
   logic               derotation_valid;
@@ -146,12 +148,15 @@ module mfa_front_end #(
     .cfg_ki     (cfg_ki),
     .cfg_freq   (cfg_freq),
     .in_valid   (cordic_valid_stage[2]),
+    .in_first   (cordic_first_stage[2]),
     .t_e        (t_e),
     .t_o        (t_o),
     .lp_valid   (lp_valid),
     .lp_e       (lp_e),
     .td_e       (td_e),
     .td_o       (td_o),
+    .de         (de),
+    .d_o        (d_o),
     .freq       (derotation_freq)
   );
 
@@ -179,9 +184,10 @@ module mfa_front_end #(
     .pass_num   (pass_num),
     .cfg_kt     (cfg_kt),
     .cfg_mu     (cfg_mu),
-    .in_first   (derotation_first),
     .td_e       (td_e),
     .td_o       (td_o),
+    .de         (de),
+    .d_o        (d_o),
     .lp_valid   (lp_valid),
     .lp_et      (lp_et),
     .ti_e       (fe_ti_e),

@@ -1,10 +1,10 @@
 // Timing interpolation and phase increments
 //
 // Each derotated phase is moved toward the sample before it by the fraction
-// mu, and the two half-symbol increments are taken from the interpolated
-// phases. D2 needs the even sample of the next pair, so the D2 given with pair
-// k belongs to pair k-1. The timing accumulator macc, whose upper byte is mu,
-// takes the timing loop update.
+// mu of their difference, and the two half-symbol increments are taken from
+// the interpolated phases. D2 needs the even sample of the next pair, so the
+// D2 given with pair k belongs to pair k-1. The timing accumulator macc, whose
+// upper byte is mu, takes the timing loop update.
 module mfa_interpolator (
   input  logic               clk,
   input  logic               rst_n,
@@ -14,9 +14,10 @@ module mfa_interpolator (
   input  logic        [2:0]  cfg_kt,
   input  logic        [7:0]  cfg_mu,
 
-  input  logic               in_first,
   input  logic signed [11:0] td_e,
   input  logic signed [11:0] td_o,
+  input  logic signed [11:0] de,
+  input  logic signed [11:0] d_o,
 
   input  logic               lp_valid,
   input  logic signed [12:0] lp_et,
@@ -34,28 +35,22 @@ module mfa_interpolator (
   assign mu = macc[15:8];
 
   // interpolation
-  logic signed [11:0] td_o_previous;
-  logic signed [11:0] de;
-  logic signed [11:0] d_o;
-  logic signed [19:0] offset_e;
-  logic signed [19:0] offset_o;
-  logic signed [11:0] ti_e_next;
-  logic signed [11:0] ti_o_next;
+  logic signed [19:0] product_e;
+  logic signed [19:0] product_o;
+  logic signed [11:0] offset_e;
+  logic signed [11:0] offset_o;
 
-  // The first pair of a pass has no earlier sample, so its even phase is kept.
-  assign de = in_first ? 12'sd0 : td_e - td_o_previous;
-  assign d_o = td_o - td_e;
-  assign offset_e = signed'({1'b0, mu}) * de;
-  assign offset_o = signed'({1'b0, mu}) * d_o;
-  assign ti_e_next = td_e - offset_e[19:8];
-  assign ti_o_next = td_o - offset_o[19:8];
+  assign product_e = signed'({1'b0, mu}) * de;
+  assign product_o = signed'({1'b0, mu}) * d_o;
+  assign offset_e = product_e[19:8];
+  assign offset_o = product_o[19:8];
 
+  // D1 and D2 are summed from the offsets directly, not from ti_e and ti_o.
   always_ff @(posedge clk) begin
-    td_o_previous <= td_o;
-    ti_e <= ti_e_next;
-    ti_o <= ti_o_next;
-    d1 <= ti_o_next - ti_e_next;
-    d2 <= ti_e_next - ti_o;
+    ti_e <= td_e - offset_e;
+    ti_o <= td_o - offset_o;
+    d1 <= d_o - offset_o + offset_e;
+    d2 <= td_e - offset_e - ti_o;
     mu_used <= mu;
   end
 

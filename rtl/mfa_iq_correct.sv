@@ -34,6 +34,9 @@ module mfa_iq_correct (
   output logic signed [11:0] gc
 );
 
+  localparam int DC_STEP = 64;
+  localparam int IQ_STEP = 64;
+
   logic signed [19:0] dc_i_acc;
   logic signed [19:0] dc_q_acc;
   logic signed [15:0] p_acc;
@@ -144,11 +147,11 @@ module mfa_iq_correct (
     return value[15:0];
   endfunction
 
-  // accumulator moves by 8 (DC) or 4 (gain, skew), saturating
+  // saturating LMS steps
   function automatic logic signed [19:0] step20(input logic signed [19:0] value, input logic down);
     logic signed [20:0] next;
 
-    next = 21'(value) + (down ? -21'sd8 : 21'sd8);
+    next = 21'(value) + (down ? -21'(DC_STEP) : 21'(DC_STEP));
     if (next > 21'sd524287) begin
       return 20'sh7ffff;
     end
@@ -161,7 +164,7 @@ module mfa_iq_correct (
   function automatic logic signed [15:0] step16(input logic signed [15:0] value, input logic down);
     logic signed [16:0] next;
 
-    next = 17'(value) + (down ? -17'sd4 : 17'sd4);
+    next = 17'(value) + (down ? -17'(IQ_STEP) : 17'(IQ_STEP));
     return sat16(next);
   endfunction
 

@@ -2,9 +2,10 @@
 //
 // The NCO phase ph is read at the even sample of a pair and ph + f at the odd
 // one, and the CORDIC phases are derotated by the upper 12 bits. The phase
-// advance of a pair, the proportional correction and the integral update of
-// f all land in the same cycle as the loop error, with the phase sum taken as
-// one three-input add.
+// differences that the interpolator scales by mu are formed here as well,
+// where the cycle has room. The phase advance of a pair, the proportional
+// correction and the integral update of f all land in the same cycle as the
+// loop error, with the phase sum taken as one three-input add.
 module mfa_nco (
   input  logic               clk,
   input  logic               rst_n,
@@ -16,6 +17,7 @@ module mfa_nco (
   input  logic signed [19:0] cfg_freq,
 
   input  logic               in_valid,
+  input  logic               in_first,
   input  logic        [11:0] t_e,
   input  logic        [11:0] t_o,
 
@@ -24,6 +26,8 @@ module mfa_nco (
 
   output logic signed [11:0] td_e,
   output logic signed [11:0] td_o,
+  output logic signed [11:0] de,
+  output logic signed [11:0] d_o,
   output logic signed [19:0] freq
 );
 
@@ -31,13 +35,20 @@ module mfa_nco (
   logic signed [19:0] f;
 
   // derotation
-  logic [19:0] ph_odd;
+  logic        [19:0] ph_odd;
+  logic signed [11:0] td_e_next;
+  logic signed [11:0] td_o_next;
 
   assign ph_odd = ph + f;
+  assign td_e_next = t_e - ph[19:8];
+  assign td_o_next = t_o - ph_odd[19:8];
 
+  // The first pair of a pass has no earlier sample, so its even phase is kept.
   always_ff @(posedge clk) begin
-    td_e <= t_e - ph[19:8];
-    td_o <= t_o - ph_odd[19:8];
+    td_e <= td_e_next;
+    td_o <= td_o_next;
+    de <= in_first ? 12'sd0 : td_e_next - td_o;
+    d_o <= td_o_next - td_e_next;
     freq <= f;
   end
 

@@ -2,6 +2,9 @@
 
 ANGLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
+DC_STEP = 64
+IQ_STEP = 64
+
 NCO_OFFSET = 7
 MU_OFFSET = 6
 IQ_OFFSET = 11
@@ -68,10 +71,10 @@ class Correction:
         sc = -1 if (t + 1024) & 0x800 else 1
         ss2 = -1 if t & 0x400 else 1
         sc2 = -1 if (t + 512) & 0x400 else 1
-        self.dc_i_acc = sat(self.dc_i_acc - 8 * s * ss, 20)
-        self.dc_q_acc = sat(self.dc_q_acc + 8 * s * sc, 20)
-        self.gc_acc = sat(self.gc_acc - 4 * s * ss2, 16)
-        self.p_acc = sat(self.p_acc - 4 * s * sc2, 16)
+        self.dc_i_acc = sat(self.dc_i_acc - DC_STEP * s * ss, 20)
+        self.dc_q_acc = sat(self.dc_q_acc + DC_STEP * s * sc, 20)
+        self.gc_acc = sat(self.gc_acc - IQ_STEP * s * ss2, 16)
+        self.p_acc = sat(self.p_acc - IQ_STEP * s * sc2, 16)
 
 
 class FrontEnd:
