@@ -49,12 +49,12 @@ reason = "a four-phase acknowledge, held until the request falls"
 # Held words
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_snapshot.held"]
+from = ["u_ring.snapshot_held"]
 reason = "the configuration snapshot is loaded when the request arrives and copied into the core only after the acknowledge is synchronized"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_results.held"]
+from = ["u_ring.result_held"]
 reason = "the result set is loaded with the request and copied into the ring registers only after the request is synchronized"
 
 # Scan
