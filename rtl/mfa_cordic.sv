@@ -23,10 +23,11 @@ module mfa_cordic (
     16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5
   };
 
-  // Over all 2^32 inputs x stays in [0, 76312] and y shrinks with every
-  // iteration, so iteration i needs only Y_WIDTH[i] bits of y (checked
-  // exhaustively). Keeping y narrow shortens the carry path to its sign.
-  localparam int Y_WIDTH [ITERATIONS] = '{16, 16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8};
+  // Over all 2^32 inputs x stays in [0, 76312] and the result of iteration i
+  // fits in Y_WIDTH[i] bits, so its y add is done modulo 2^Y_WIDTH[i] (checked
+  // exhaustively by the unit test). Keeping y narrow shortens the carry path
+  // to its sign.
+  localparam int Y_WIDTH [ITERATIONS] = '{16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8, 7};
 
   logic        [16:0] x_in [3];
   logic signed [15:0] y_in [3];

@@ -10,6 +10,7 @@ import argparse
 import math
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -148,6 +149,20 @@ def model_case(name, iq_correction):
     return passes
 
 
+# CORDIC widths over every input
+
+def exhaustive_cordic():
+    """Compile the exhaustive check and run it on the y widths that the RTL declares."""
+    with open(os.path.join(ROOT, "rtl", "mfa_cordic.sv")) as source:
+        match = re.search(r"Y_WIDTH \[ITERATIONS\] = '\{([^}]*)\}", source.read())
+    widths = [int(value) for value in match.group(1).split(",")][:-1]
+    binary = os.path.join(BUILD, "cordic_exhaustive")
+    subprocess.run(["gcc", "-O2", "-fopenmp", "-o", binary, os.path.join(HERE, "cordic_exhaustive.c")], check=True)
+    result = subprocess.run([binary, ",".join(map(str, widths))], capture_output=True, text=True,
+                            env=dict(os.environ, OMP_NUM_THREADS="3"))
+    return result.returncode == 0, result.stdout.strip() or result.stderr.strip()
+
+
 # simulation
 
 def schedule(passes, iq_correction, rng):
@@ -261,10 +276,17 @@ def main():
     parser.add_argument("--iq", type=int, choices=(0, 1), action="append", help="revision (default both)")
     parser.add_argument("--case", action="append", help="model cases (default all)")
     parser.add_argument("--no-model", action="store_true", help="skip the model cases")
+    parser.add_argument("--exhaustive", action="store_true",
+                        help="also check the CORDIC y widths over all 2^32 inputs (about two minutes)")
     args = parser.parse_args()
 
     os.makedirs(BUILD, exist_ok=True)
     failed = passed = total_pairs = 0
+    if args.exhaustive:
+        ok, message = exhaustive_cordic()
+        passed += ok
+        failed += not ok
+        print(f"{'ok  ' if ok else 'FAIL'} CORDIC widths: {message}")
     for iq_correction in args.iq or (0, 1):
         binary = build(iq_correction)
         jobs = []
