@@ -242,8 +242,9 @@ The increments over the two halves of symbol ``n`` are
    D2[n] = wrap12(ti_e[n+1] - ti_o[n])     (D2[511] = D1[511])
 
 so the branch metrics of step ``n`` need the even sample of step ``n+1``.
-The last step of a burst has no following sample and uses its first half
-twice.
+The last step of a burst has no following sample. Its second increment is
+a copy of the first, which the records and the deviation sum use, and its
+branch metrics count the first half twice (below).
 
 Branch metrics
 --------------
@@ -256,8 +257,15 @@ reference increments stay constants and the product is narrow:
 
    d1 = sat12(D1 + ((D1 * hc) >>> 10))      d2 = sat12(D2 + ((D2 * hc) >>> 10))
    bm(c,a,b) = min(127, (|wrap12(d1 - r1)| + |wrap12(d2 - r2)|) >>> 3)
+   bm(c,a,b) = min(127, (2 * |wrap12(d1 - r1)|) >>> 3)          (step 511)
 
-The metric is 7 bits. A branch with any symbol that the modulation does
+The metric is 7 bits. On the last step the copied second increment would
+be compared with the second-half reference, which decided symbol 511 wrongly
+in about half of the clean H-CPM bursts, so that step uses the first half
+alone. Symbol 511 is still the weakest decision of a burst, because only
+the first half of its first symbol interval is received. With the test
+cases' noise (about 25 dB) it is decided wrongly in about one H-CPM or
+GFSK burst in three, and every other symbol of those cases is right. A branch with any symbol that the modulation does
 not use is forced to 127. There are 64 branch metrics a step, four for each
 ACS unit.
 

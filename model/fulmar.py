@@ -194,10 +194,13 @@ def apply_iq(regs, update):
     regs.pacc = sat(regs.pacc - IQ_STEP * error_sign * sc2, 16)
 
 
-def branch_metric(d1, d2, r1, r2, used):
+def branch_metric(d1, d2, r1, r2, used, last=False):
     if not used:
         return 127
-    return min(127, (abs(wrap(d1 - r1, 12)) + abs(wrap(d2 - r2, 12))) >> 3)
+    first = abs(wrap(d1 - r1, 12))
+    if last:
+        return min(127, (2 * first) >> 3)
+    return min(127, (first + abs(wrap(d2 - r2, 12))) >> 3)
 
 
 def best_state(pm):
@@ -276,7 +279,7 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction):
         for state in range(STATES):
             c, a = state >> 2, state & 3
             base = 16 * c + 4 * a
-            cand = [(pm[4 * a + b] + branch_metric(d1, d2, r1t[base + b], r2t[base + b], usedt[base + b])) & 1023
+            cand = [(pm[4 * a + b] + branch_metric(d1, d2, r1t[base + b], r2t[base + b], usedt[base + b], n == PAIRS - 1)) & 1023
                     for b in range(4)]
             w01 = 1 if modulo_less(cand[1], cand[0]) else 0
             w23 = 3 if modulo_less(cand[3], cand[2]) else 2
