@@ -1,0 +1,24 @@
+DESIGN ?= fulmar_mfa
+BUILD := build/$(DESIGN)
+export DESIGN
+
+.PHONY: synth FORCE
+synth: $(BUILD)/synth.v
+
+include mk/*.mk
+
+# Stages rerun only when the content of their inputs changes. Each stamp
+# holds a hash of those inputs and is rewritten only when the hash moves.
+.SECONDEXPANSION:
+
+RTL = rtl/files.f $(shell grep -v '^[-+]' rtl/files.f)
+inputs_synth = $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
+
+$(BUILD)/%.stamp: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
+	python3 scripts/synth_cells.py $(BUILD)/synth_stat.json | tee $(BUILD)/synth_cells.txt
