@@ -259,12 +259,16 @@ module mfa_sequencer (
   assign traceback_tag = tag[traceback_pair];
 
   // drains
-  logic record_draining;
-  logic symbol_draining;
-  logic record_drain_go;
-  logic symbol_drain_go;
+  // A record drain starts three cycles after its pass 2 ends, so that with a
+  // free symbol buffer the traceback has counted the disagreements by the
+  // time the 512th record is sent and the summary follows without a gap.
+  logic       record_draining;
+  logic       symbol_draining;
+  logic       record_drain_go;
+  logic       symbol_drain_go;
+  logic [1:0] record_hold;
 
-  assign record_drain_go = record_waiting[record_drain_pair] & !record_draining;
+  assign record_drain_go = record_waiting[record_drain_pair] & !record_draining & (record_hold == 2'd0);
   assign symbol_drain_go = symbol_waiting[symbol_drain_pair] & !symbol_draining;
 
   // summary
@@ -294,6 +298,7 @@ module mfa_sequencer (
       tag_count <= 4'd0;
       traceback_pair <= 1'b0;
       record_drain_pair <= 1'b0;
+      record_hold <= 2'd0;
       symbol_drain_pair <= 1'b0;
       traceback_clock_enable <= 1'b0;
       traceback_start <= 1'b0;
@@ -321,6 +326,11 @@ module mfa_sequencer (
         record_waiting[analysis_pair] <= 1'b1;
         traceback_waiting[analysis_pair] <= 1'b1;
         tag_count <= tag_count + 4'd1;
+      end
+      if (pass_2_done) begin
+        record_hold <= 2'd3;
+      end else if (record_hold != 2'd0) begin
+        record_hold <= record_hold - 2'd1;
       end
 
       // traceback

@@ -33,17 +33,15 @@ module mfa_symbol_out (
   logic [8:0] issue_count;
   logic       issue;
   logic [1:0] queue_count;
-  logic [1:0] in_flight;
+  logic [2:0] occupied;
   logic [1:0] arriving;
   logic       load;
   logic       leave;
-  logic [2:0] reserved;
 
   assign load = sym_ready | !sym_valid;
   assign leave = load & (queue_count != 2'd0);
-  assign in_flight = {1'b0, arriving[0]} + {1'b0, arriving[1]};
-  assign reserved = {1'b0, queue_count} + {1'b0, in_flight} - {2'b00, leave};
-  assign issue = draining & (reserved < 3'd3);
+  assign occupied = {1'b0, queue_count} + {2'b00, arriving[0]} + {2'b00, arriving[1]};
+  assign issue = draining & ((occupied != 3'd3) | leave);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
