@@ -35,6 +35,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted at any time and released through a two-flop synchronizer in their own domain"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in test, so the tester drives every reset pin of a domain from its port"
+
 # Handshake request and acknowledge
 [[crossing]]
 scheme = "synchroniser"
