@@ -2,8 +2,9 @@ DESIGN ?= fulmar_mfa
 BUILD := build/$(DESIGN)
 export DESIGN
 
-.PHONY: synth FORCE
+.PHONY: synth floorplan FORCE
 synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
 
 include mk/*.mk
 
@@ -13,6 +14,7 @@ include mk/*.mk
 
 RTL = rtl/files.f $(shell grep -v '^[-+]' rtl/files.f)
 inputs_synth = $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
+inputs_floorplan = $(BUILD)/synth.v flow/setup.tcl flow/common.tcl flow/floorplan.tcl constraints/func.sdc scripts/density.tcl
 
 $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
@@ -22,3 +24,8 @@ $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 	python3 scripts/synth_cells.py $(BUILD)/synth_stat.json | tee $(BUILD)/synth_cells.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	openroad -no_init -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
+	tail -8 $(BUILD)/floorplan.log
+

@@ -1,0 +1,133 @@
+source flow/setup.tcl
+source flow/common.tcl
+set_thread_count $threads
+read_kit
+read_verilog $build_dir/synth.v
+link_design $design
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Memories by instance
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    regsub {\..*} [$inst getName] {} name
+    set macro($name) $inst
+    set width($name) [expr {[$master getWidth] / double($dbu)}]
+    set height($name) [expr {[$master getHeight] / double($dbu)}]
+  }
+}
+set memory_area 0.0
+foreach name [array names macro] {
+  set memory_area [expr {$memory_area + $width($name) * $height($name)}]
+}
+
+# Outline
+# The cell area is the one expected after placement and the clock tree, and
+# the memory rows along the north and south edges set the least width.
+set cell_area 850000.0
+set utilization 0.52
+set aspect 1.5
+set south_row {u_sample_0 u_survivor_0 u_survivor_1 u_symbol_0}
+set north_row {u_sample_3 u_survivor_2 u_survivor_3 u_symbol_1}
+set row_width 0.0
+foreach name $south_row {
+  set row_width [expr {$row_width + $width($name)}]
+}
+set core_area [expr {$memory_area + $cell_area / $utilization}]
+set core_width [expr {max(sqrt($core_area * $aspect), $row_width + 3 * 30.0)}]
+set core_width [expr {ceil($core_width / 0.48) * 0.48}]
+set core_height [expr {ceil($core_width / $aspect / 3.78) * 3.78}]
+set margin_x 10.08
+set margin_y 11.34
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_layers
+
+# Memories
+# Every memory has its pins on its south edge, so R0 faces them south and
+# MX north. The rows are flush with the core edges.
+proc place_memory {name x y orient} {
+  global macro margin_x margin_y
+  set x [expr {round(($margin_x + $x) / 0.005) * 0.005}]
+  set y [expr {round(($margin_y + $y) / 0.005) * 0.005}]
+  place_macro -macro_name [$macro($name) getName] -location [list $x $y] -orientation $orient -exact
+}
+
+proc memory_box {name} {
+  global macro dbu
+  set box [$macro($name) getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+set gap [expr {($core_width - $row_width) / 3}]
+set x 0.0
+foreach south $south_row north $north_row {
+  place_memory $south $x 0.0 MX
+  place_memory $north $x [expr {$core_height - $height($north)}] R0
+  set x [expr {$x + $width($south) + $gap}]
+}
+
+# Sample pairs face each other across their channels in the west column
+set sample_channel 60.0
+place_memory u_sample_1 0.0 [expr {$height(u_sample_0) + $sample_channel}] R0
+place_memory u_sample_2 0.0 [expr {$core_height - $height(u_sample_3) - $sample_channel - $height(u_sample_2)}] MX
+
+# Record pair at the east edge, halfway up
+set record_channel 60.0
+set x [expr {$core_width - $width(u_record_0)}]
+set middle [expr {$core_height / 2}]
+place_memory u_record_0 $x [expr {$middle - $record_channel / 2 - $height(u_record_0)}] MX
+place_memory u_record_1 $x [expr {$middle + $record_channel / 2}] R0
+
+# Halos on the edges without pins
+# Rows beside the memories are cut, and the row band on the far side from
+# the pins is blocked.
+set halo 20.0
+cut_rows -halo_width_x $halo -halo_width_y 0
+foreach name [array names macro] {
+  lassign [memory_box $name] x0 y0 x1 y1
+  if {[$macro($name) getOrient] eq "R0"} {
+    set y0 $y1
+    set y1 [expr {min($y1 + $halo, $margin_y + $core_height)}]
+  } else {
+    set y1 $y0
+    set y0 [expr {max($y0 - $halo, $margin_y)}]
+  }
+  set x0 [expr {max($x0 - $halo, $margin_x)}]
+  set x1 [expr {min($x1 + $halo, $margin_x + $core_width)}]
+  if {$y1 > $y0} {
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+  }
+}
+
+# Pins
+# Each group sits in the gap or channel mouth nearest its logic.
+lassign [memory_box u_sample_1] - - - west_low
+lassign [memory_box u_sample_2] - west_high - -
+lassign [memory_box u_record_0] - - - east_low
+lassign [memory_box u_record_1] - east_high - -
+lassign [memory_box u_survivor_2] - - north_low -
+lassign [memory_box u_survivor_3] north_high - - -
+lassign [memory_box u_survivor_0] - - south_low -
+lassign [memory_box u_survivor_1] south_high - - -
+set_io_pin_constraint -pin_names [get_ports smp_*] -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names [get_ports {rec_* sym_*}] -region right:$east_low-$east_high
+set_io_pin_constraint -pin_names [get_ports ring_*] -region top:$north_low-$north_high
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] -region bottom:$south_low-$south_high
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+write_db $build_dir/floorplan.odb
+source scripts/density.tcl
