@@ -3,9 +3,9 @@
 // The vector is folded into the right half plane and then turned onto the
 // positive x axis in 12 iterations, four in each of three registered stages.
 // The angle accumulator z counts 2^-16 turn and is rounded to the 12-bit
-// phase t in the last stage, next to the magnitude. Each iteration adds the
-// angle of the iteration before it to z, so the angle adds stay one iteration
-// behind the sign of y, which is the critical path.
+// phase t in the last stage, next to the magnitude. The sign of y decides
+// each iteration and is the critical path, so z takes the angle of an
+// iteration one iteration later.
 module mfa_cordic (
   input  logic               clk,
   input  logic signed [15:0] in_i,
@@ -26,14 +26,14 @@ module mfa_cordic (
   // Over all 2^32 inputs x stays in [0, 76312] and the result of iteration i
   // fits in Y_WIDTH[i] bits, so its y add is done modulo 2^Y_WIDTH[i] (checked
   // exhaustively by the unit test). Keeping y narrow shortens the carry path
-  // to its sign.
-  localparam int Y_WIDTH [ITERATIONS] = '{16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8, 7};
+  // to its sign. The last iteration has no y result.
+  localparam int Y_WIDTH [ITERATIONS - 1] = '{16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8};
 
-  logic        [16:0] x_in [3];
-  logic signed [15:0] y_in [3];
+  logic        [16:0] x_in [1:2];
+  logic signed [15:0] y_in [1:2];
   logic        [15:0] z_in [3];
   logic        [16:0] x_out [3];
-  logic signed [15:0] y_out [3];
+  logic signed [15:0] y_out [2];
   logic        [15:0] z_out [3];
   logic               last_negative [3];
 
@@ -43,55 +43,102 @@ module mfa_cordic (
   logic        [15:0] z_stage [2];
   logic               negative_stage [2];
 
-  // pre-rotation into the right half plane
+  // Pre-rotation into the right half plane. It is folded into the first
+  // iteration, with x0 = i_folded + i_carry and y0 = q_folded + q_carry, so no
+  // negation sits ahead of the first add.
   logic               left;
-  logic signed [16:0] i_negated;
-  logic signed [16:0] q_negated;
+  logic        [15:0] i_folded;
+  logic signed [15:0] q_folded;
+  logic               i_carry;
+  logic               q_carry;
 
   assign left = in_i[15];
-  assign i_negated = -17'(in_i);
-  assign q_negated = -17'(in_q);
-
-  always_comb begin
-    if (left) begin
-      x_in[0] = 17'(sat16(i_negated));
-      y_in[0] = sat16(q_negated);
-      z_in[0] = 16'h8000;
-    end else begin
-      x_in[0] = 17'(in_i);
-      y_in[0] = in_q;
-      z_in[0] = 16'h0000;
-    end
-  end
+  assign i_folded = in_i ^ {16{left}};
+  assign q_folded = in_q ^ {16{left}};
+  assign i_carry = left && in_i != 16'sh8000;
+  assign q_carry = left && in_q != 16'sh8000;
+  assign z_in[0] = {left, 15'd0};
 
   assign x_in[1] = x_stage[0];
   assign y_in[1] = 16'(y_stage_1);
   assign z_in[1] = z_stage[0];
   assign x_in[2] = x_stage[1];
   assign y_in[2] = 16'(y_stage_2);
-
   assign z_in[2] = z_stage[1];
 
   // iterations, add or subtract chosen by the sign of y
   for (genvar s = 0; s < 3; s++) begin : g_stage
     for (genvar n = 0; n < STAGE_ITERATIONS; n++) begin : g_iteration
       localparam int I = s * STAGE_ITERATIONS + n;
-      localparam int W = Y_WIDTH[I];
 
-      logic        [16:0] x;
-      logic signed [15:0] y;
       logic        [15:0] z;
       logic        [16:0] x_next;
-      logic signed [15:0] y_next;
       logic        [15:0] z_next;
+      logic               negative;
+      logic               positive;
+      logic        [16:0] x_augend;
+      logic        [16:0] x_addend;
+      logic               x_carry;
+      logic        [15:0] y_augend;
+      logic        [15:0] y_addend;
+      logic               y_carry;
 
-      if (n == 0) begin : g_entry
-        assign x = x_in[s];
-        assign y = y_in[s];
+      assign positive = ~negative;
+
+      if (I == 0) begin : g_first
+        logic [16:0] x_left;
+        logic [16:0] x_right;
+        logic        x_merged;
+        logic [15:0] y_left;
+        logic [15:0] y_right;
+        logic        y_merged;
+
+        // The negated sample's sign is known before the negation.
+        assign negative = left ? in_q > 16'sd0 : in_q[15];
+
+        // two carries in, the first merged at bit 0 by a carry-save step
+        assign x_left = 17'(i_folded);
+        assign x_right = 17'(q_folded) ^ {17{negative}};
+        assign x_merged = i_carry & (x_left[0] ^ x_right[0]);
+        assign x_augend = x_left ^ x_right ^ 17'(i_carry);
+        assign x_addend = {(x_left[15:0] & x_right[15:0]) | 16'(x_merged), 1'b0};
+        assign x_carry = q_carry ^ negative;
+
+        assign y_left = q_folded;
+        assign y_right = i_folded ^ {16{positive}};
+        assign y_merged = q_carry & (y_left[0] ^ y_right[0]);
+        assign y_augend = y_left ^ y_right ^ 16'(q_carry);
+        assign y_addend = {(y_left[14:0] & y_right[14:0]) | 15'(y_merged), 1'b0};
+        assign y_carry = i_carry ^ positive;
+      end else begin : g_next
+        logic        [16:0] x;
+        logic signed [15:0] y;
+        logic        [16:0] x_shifted;
+        logic signed [15:0] y_shifted;
+
+        if (n == 0) begin : g_entry
+          assign x = x_in[s];
+          assign y = y_in[s];
+        end else begin : g_chain
+          assign x = g_iteration[n - 1].x_next;
+          assign y = g_iteration[n - 1].g_y_next.y_next;
+        end
+
+        assign negative = y[15];
+        assign x_shifted = x >> I;
+        assign y_shifted = y >>> I;
+
+        assign x_augend = x;
+        assign x_addend = 17'(y_shifted) ^ {17{negative}};
+        assign x_carry = negative;
+        assign y_augend = y;
+        assign y_addend = x_shifted[15:0] ^ {16{positive}};
+        assign y_carry = positive;
+      end
+
+      if (n == 0) begin : g_z_entry
         assign z = z_in[s];
-      end else begin : g_chain
-        assign x = g_iteration[n - 1].x_next;
-        assign y = g_iteration[n - 1].y_next;
+      end else begin : g_z_chain
         assign z = g_iteration[n - 1].z_next;
       end
 
@@ -104,26 +151,58 @@ module mfa_cordic (
         assign z_next = z + (g_iteration[n - 1].negative ? -ANGLE[I - 1] : ANGLE[I - 1]);
       end
 
-      logic               negative;
-      logic               positive;
-      logic        [16:0] x_shifted;
-      logic signed [15:0] y_shifted;
-      logic        [16:0] y_sum;
+      // Kogge-Stone adds, x and then y. The group carries of every level are
+      // kept, because ABC otherwise folds the tree into a ripple chain about
+      // 1.5 ns longer per stage.
+      for (genvar a = 0; a < ((I < ITERATIONS - 1) ? 2 : 1); a++) begin : g_add
+        localparam int N = (a == 0) ? 17 : Y_WIDTH[I];
+        localparam int LEVELS = $clog2(N);
 
-      assign negative = y[15];
-      assign positive = ~y[15];
-      assign x_shifted = x >> I;
-      assign y_shifted = y >>> I;
-      assign y_sum = prefix_add(17'(y), x_shifted ^ {17{positive}}, positive);
+        logic [N - 1:0] augend;
+        logic [N - 1:0] addend;
+        logic           carry_in;
+        logic [N - 1:0] half_sum;
+        logic [N - 1:0] propagate [LEVELS + 1];
+        (* keep *) logic [N - 1:0] carry [LEVELS + 1];
+        logic [N - 1:0] sum;
 
-      assign x_next = prefix_add(x, 17'(y_shifted) ^ {17{negative}}, negative);
-      assign y_next = 16'(signed'(y_sum[W - 1:0]));
+        if (a == 0) begin : g_x
+          assign augend = x_augend;
+          assign addend = x_addend;
+          assign carry_in = x_carry;
+        end else begin : g_y
+          assign augend = y_augend[N - 1:0];
+          assign addend = y_addend[N - 1:0];
+          assign carry_in = y_carry;
+        end
+
+        assign half_sum = augend ^ addend;
+        assign propagate[0] = half_sum;
+        assign carry[0] = (augend & addend) | N'(half_sum[0] & carry_in);
+
+        for (genvar l = 0; l < LEVELS; l++) begin : g_level
+          assign carry[l + 1] = carry[l] | (propagate[l] & (carry[l] << (1 << l)));
+          assign propagate[l + 1] = propagate[l] & ((propagate[l] << (1 << l)) | N'((1 << (1 << l)) - 1));
+        end
+
+        assign sum = half_sum ^ {carry[LEVELS][N - 2:0], carry_in};
+      end
+
+      assign x_next = g_add[0].sum;
+
+      if (I < ITERATIONS - 1) begin : g_y_next
+        logic signed [15:0] y_next;
+
+        assign y_next = 16'(signed'(g_add[1].sum));
+      end
     end
 
     assign x_out[s] = g_iteration[STAGE_ITERATIONS - 1].x_next;
-    assign y_out[s] = g_iteration[STAGE_ITERATIONS - 1].y_next;
     assign z_out[s] = g_iteration[STAGE_ITERATIONS - 1].z_next;
     assign last_negative[s] = g_iteration[STAGE_ITERATIONS - 1].negative;
+    if (s < 2) begin : g_y_out
+      assign y_out[s] = g_iteration[STAGE_ITERATIONS - 1].g_y_next.y_next;
+    end
   end
 
   // last angle and rounding of t, with both sums ready before the last sign
@@ -146,35 +225,5 @@ module mfa_cordic (
     t <= last_negative[2] ? z_minus[15:4] : z_plus[15:4];
     mag <= x_out[2][16:5];
   end
-
-  function automatic logic signed [15:0] sat16(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'sh7fff;
-    end
-    if (value < -17'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
-
-  // Kogge-Stone adder. The iterations are written with it because the
-  // default adder mapping gave a carry path about 0.3 ns longer.
-  function automatic logic [16:0] prefix_add(input logic [16:0] a, input logic [16:0] b, input logic carry);
-    logic [16:0] half_sum;
-    logic [16:0] group_generate;
-    logic [16:0] group_propagate;
-
-    half_sum = a ^ b;
-    group_generate = a & b;
-    group_propagate = half_sum;
-    group_generate[0] = group_generate[0] | (half_sum[0] & carry);
-    for (int distance = 1; distance < 17; distance = distance * 2) begin
-      for (int k = 16; k >= distance; k--) begin
-        group_generate[k] = group_generate[k] | (group_propagate[k] & group_generate[k - distance]);
-        group_propagate[k] = group_propagate[k] & group_propagate[k - distance];
-      end
-    end
-    return half_sum ^ {group_generate[15:0], carry};
-  endfunction
 
 endmodule

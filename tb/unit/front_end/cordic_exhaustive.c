@@ -51,16 +51,24 @@ static void reference(int i, int q, int *t, int *mag)
     *mag = x < 0 ? 0 : (x >> 5) > 4095 ? 4095 : x >> 5;
 }
 
-/* x in 17 bits unsigned, y in width[n] bits, no saturation after the pre-rotation */
+/* Pre-rotation folded into the first iteration as in the RTL, then x in 17
+ * bits unsigned and y in width[n] bits. */
 static void narrowed(int i, int q, int *t, int *mag)
 {
-    int x = i, y = q, z = 0;
-    if (x < 0) {
-        x = sat16(-x);
-        y = sat16(-y);
-        z = 32768;
-    }
-    for (int n = 0; n < ITERATIONS; n++) {
+    int left = i < 0;
+    int i_folded = left ? ~i & 0xffff : i;
+    int q_folded = left ? ~q : q;
+    int i_carry = left && i != -32768;
+    int q_carry = left && q != -32768;
+    int negative = left ? q > 0 : q < 0;
+    int z = left ? 32768 : 0;
+    int x, y;
+
+    x = (i_folded + (negative ? ~q_folded : q_folded) + i_carry + (q_carry ^ negative)) & 0x1ffff;
+    y = wrap(q_folded + (negative ? i_folded : ~i_folded) + q_carry + (i_carry ^ !negative), width[0]);
+    z += negative ? -angle[0] : angle[0];
+
+    for (int n = 1; n < ITERATIONS; n++) {
         int xs = x >> n, ys = y >> n;
         int negative = y < 0;
         x = (negative ? x - ys : x + ys) & 0x1ffff;

@@ -154,8 +154,8 @@ def model_case(name, iq_correction):
 def exhaustive_cordic():
     """Compile the exhaustive check and run it on the y widths that the RTL declares."""
     with open(os.path.join(ROOT, "rtl", "mfa_cordic.sv")) as source:
-        match = re.search(r"Y_WIDTH \[ITERATIONS\] = '\{([^}]*)\}", source.read())
-    widths = [int(value) for value in match.group(1).split(",")][:-1]
+        match = re.search(r"Y_WIDTH \[ITERATIONS - 1\] = '\{([^}]*)\}", source.read())
+    widths = [int(value) for value in match.group(1).split(",")]
     binary = os.path.join(BUILD, "cordic_exhaustive")
     subprocess.run(["gcc", "-O2", "-fopenmp", "-o", binary, os.path.join(HERE, "cordic_exhaustive.c")], check=True)
     result = subprocess.run([binary, ",".join(map(str, widths))], capture_output=True, text=True,
