@@ -4,7 +4,7 @@ export DESIGN
 
 .PHONY: synth floorplan FORCE
 synth: $(BUILD)/synth.v
-floorplan: $(BUILD)/floorplan.odb
+floorplan: $(BUILD)/pdn.odb
 
 include mk/*.mk
 
@@ -15,6 +15,7 @@ include mk/*.mk
 RTL = rtl/files.f $(shell grep -v '^[-+]' rtl/files.f)
 inputs_synth = $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
 inputs_floorplan = $(BUILD)/synth.v flow/setup.tcl flow/common.tcl flow/floorplan.tcl constraints/func.sdc scripts/density.tcl
+inputs_pdn = $(BUILD)/floorplan.odb flow/setup.tcl flow/common.tcl flow/pdn.tcl constraints/func.sdc
 
 $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
@@ -29,3 +30,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	openroad -no_init -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
 	tail -8 $(BUILD)/floorplan.log
 
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	openroad -no_init -exit flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; false)
+	grep -E 'scan flops|PSM-0040' $(BUILD)/pdn.log
