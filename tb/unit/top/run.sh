@@ -16,7 +16,7 @@ if [ "$revision" = iqc ]; then
 fi
 
 mkdir -p "$build"
-verilator --binary --timing -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --no-skip-identical -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN -Wno-MULTIDRIVEN +define+FUNCTIONAL +define+DUT="$top" \
   -f rtl/files.f \
   "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -135,10 +135,21 @@ module tb_top;
   endtask
 
   // reset behaviour of the stream ports
-  int reset_violations = 0;
+  // Each port must stay low while rst_n is low and for three clk periods
+  // after rst_n rises, whatever the phase of the release.
+  time release_time = 0;
+  int  reset_violations = 0;
+
+  always @(posedge smp_ready or posedge rec_valid or posedge sym_valid) begin
+    if (!rst_n || $time < release_time + 3 * CLK_PS) begin
+      $display("ERROR stream port raised %0d ps after the reset was released", $time - release_time);
+      reset_violations++;
+    end
+  end
 
   always @(negedge clk) begin
     if (!rst_n && (smp_ready !== 1'b0 || rec_valid !== 1'b0 || sym_valid !== 1'b0)) begin
+      $display("ERROR stream port not low during the reset");
       reset_violations++;
     end
   end
@@ -215,8 +226,6 @@ module tb_top;
   end
 
   // sequence
-  time release_time;
-
   initial begin
     if (!$value$plusargs("case=%s", case_prefix)) begin
       case_prefix = "tests/cases/clean";
@@ -235,14 +244,7 @@ module tb_top;
     #(37_000);
     rst_n = 1'b1;
     release_time = $time;
-    while ($time < release_time + 3 * CLK_PS) begin
-      @(negedge clk);
-      if ($time < release_time + 3 * CLK_PS && (smp_ready !== 1'b0 || rec_valid !== 1'b0 || sym_valid !== 1'b0)) begin
-        $display("ERROR stream port active %0d ps after the reset", $time - release_time);
-        errors++;
-      end
-    end
-    repeat (4) @(posedge clk);
+    repeat (7) @(posedge clk);
     if (smp_ready !== 1'b1) begin
       $display("ERROR smp_ready low when idle after the reset");
       errors++;
@@ -288,7 +290,7 @@ module tb_top;
     end
 
     if (reset_violations != 0) begin
-      $display("ERROR stream port active during reset in %0d cycles", reset_violations);
+      $display("ERROR %0d stream port violations of the reset", reset_violations);
       errors++;
     end
     for (int k = 1; k < first_record_cycle.size(); k++) begin
