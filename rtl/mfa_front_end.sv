@@ -4,8 +4,7 @@
 // imbalance and DC offset, and goes through two CORDICs, the carrier
 // derotation and the timing interpolation. The NCO, the timing accumulator
 // and the correction estimates take the detector's loop errors in the cycle
-// they arrive. The pair's results leave 5 cycles after entry, 6 with the
-// correction stage.
+// they arrive.
 module mfa_front_end #(
   parameter int IQ_CORRECTION = 0
 ) (

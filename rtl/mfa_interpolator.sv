@@ -45,7 +45,8 @@ module mfa_interpolator (
   assign offset_e = product_e[19:8];
   assign offset_o = product_o[19:8];
 
-  // D1 and D2 are summed from the offsets directly, not from ti_e and ti_o.
+  // D1 and D2 are summed from the offsets directly, which keeps the ti_e and
+  // ti_o subtracts off their path.
   always_ff @(posedge clk) begin
     ti_e <= td_e - offset_e;
     ti_o <= td_o - offset_o;

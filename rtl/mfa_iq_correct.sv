@@ -71,7 +71,9 @@ module mfa_iq_correct (
     end
   end
 
-  // raw phase of the even sample of pair j+1
+  // The error of step j arrives five cycles after the raw phase of the even
+  // sample of pair j+1 left the CORDIC, so only its top three bits are kept
+  // that long.
   logic [11:9] raw_t_delay [5];
 
   always_ff @(posedge clk) begin
@@ -119,7 +121,7 @@ module mfa_iq_correct (
     end
   end
 
-  // {I, Q} in, {I, Q - dc_q + ((p * i1 + gc * q1) >>> 14)} out, both saturated
+  // one {I, Q} word
   function automatic logic [31:0] correct(
     input logic        [31:0] sample,
     input logic signed [15:0] offset_i,
@@ -133,6 +135,9 @@ module mfa_iq_correct (
 
     i1 = sat16(17'(signed'(sample[31:16])) - 17'(offset_i));
     q1 = sat16(17'(signed'(sample[15:0])) - 17'(offset_q));
+
+    // q1 is added ahead of the shift, which gives the same floor and lets one
+    // tree sum all three terms.
     sum = 31'(q1) * 31'sd16384 + 31'(skew) * 31'(i1) + 31'(gain) * 31'(q1);
     return {i1, sat16(sum[30:14])};
   endfunction

@@ -35,7 +35,7 @@ STEPS = PAIRS - 1
 CORDIC_STAGES = 3
 # the loop errors of step j arrive while pair j + 6 is derotated
 LOOP_LAG = 6
-MODEL_CASES = ("clean", "hcpm", "iq", "gfsk", "fsk4", "mixed", "shift")
+MODEL_CASES = ("clean", "hcpm", "iq", "gfsk", "fsk4", "mixed", "shift", "disabled")
 
 WIDTHS = {"t_e": 12, "t_o": 12, "ph": 20, "td_e": 12, "td_o": 12, "ti_e": 12, "ti_o": 12,
           "d1": 12, "d2": 12, "mag": 12, "mu": 8, "freq": 20, "res_mu": 8}
