@@ -55,12 +55,29 @@ module mfa_interpolator (
     mu_used <= mu;
   end
 
-  // timing loop
-  logic signed [19:0] timing_step;
+  // Timing loop. The error arrives late in the cycle from the detector, so
+  // the add is a Kogge-Stone tree with kept carries, as in the CORDIC.
+  localparam int LEVELS = 5;
+
+  logic        [20:0] augend;
+  logic        [20:0] addend;
+  logic        [20:0] half_sum;
+  logic        [20:0] propagate [LEVELS + 1];
+  (* keep *) logic [20:0] carry [LEVELS + 1];
   logic signed [20:0] macc_sum;
 
-  assign timing_step = 20'(lp_et) <<< cfg_kt;
-  assign macc_sum = 21'(signed'({1'b0, macc})) + 21'(timing_step);
+  assign augend = {5'd0, macc};
+  assign addend = 21'(lp_et) <<< cfg_kt;
+  assign half_sum = augend ^ addend;
+  assign propagate[0] = half_sum;
+  assign carry[0] = augend & addend;
+
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    assign carry[l + 1] = carry[l] | (propagate[l] & (carry[l] << (1 << l)));
+    assign propagate[l + 1] = propagate[l] & ((propagate[l] << (1 << l)) | 21'((1 << (1 << l)) - 1));
+  end
+
+  assign macc_sum = half_sum ^ {carry[LEVELS][19:0], 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

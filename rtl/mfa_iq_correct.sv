@@ -85,22 +85,38 @@ module mfa_iq_correct (
 
   // sign-sign LMS update
   logic [11:9] t;
-  logic        error_nonzero;
-  logic        error_negative;
-  logic        sin_negative;
-  logic        cos_negative;
-  logic        sin2_negative;
-  logic        cos2_negative;
   logic        update;
+  logic        dc_i_down;
+  logic        dc_q_down;
+  logic        gc_down;
+  logic        p_down;
 
   assign t = raw_t_delay[4];
-  assign error_nonzero = |lp_e;
-  assign error_negative = lp_e[11];
-  assign sin_negative = t[11];
-  assign cos_negative = t[11] ^ t[10];
-  assign sin2_negative = t[10];
-  assign cos2_negative = t[10] ^ t[9];
-  assign update = lp_valid && error_nonzero;
+  assign update = lp_valid && lp_e != 12'sd0;
+  assign dc_i_down = lp_e[11] == t[11];
+  assign dc_q_down = lp_e[11] != (t[11] ^ t[10]);
+  assign gc_down = lp_e[11] == t[10];
+  assign p_down = lp_e[11] == (t[10] ^ t[9]);
+
+  // Both steps are taken from the registers ahead of the error, which only
+  // selects between them.
+  logic signed [19:0] dc_i_up_step;
+  logic signed [19:0] dc_i_down_step;
+  logic signed [19:0] dc_q_up_step;
+  logic signed [19:0] dc_q_down_step;
+  logic signed [15:0] gc_up_step;
+  logic signed [15:0] gc_down_step;
+  logic signed [15:0] p_up_step;
+  logic signed [15:0] p_down_step;
+
+  assign dc_i_up_step = sat20(21'(dc_i_acc) + 21'(DC_STEP));
+  assign dc_i_down_step = sat20(21'(dc_i_acc) - 21'(DC_STEP));
+  assign dc_q_up_step = sat20(21'(dc_q_acc) + 21'(DC_STEP));
+  assign dc_q_down_step = sat20(21'(dc_q_acc) - 21'(DC_STEP));
+  assign gc_up_step = sat16(17'(gc_acc) + 17'(IQ_STEP));
+  assign gc_down_step = sat16(17'(gc_acc) - 17'(IQ_STEP));
+  assign p_up_step = sat16(17'(p_acc) + 17'(IQ_STEP));
+  assign p_down_step = sat16(17'(p_acc) - 17'(IQ_STEP));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,10 +130,10 @@ module mfa_iq_correct (
       gc_acc <= '0;
       p_acc <= '0;
     end else if (update) begin
-      dc_i_acc <= step20(dc_i_acc, error_negative == sin_negative);
-      dc_q_acc <= step20(dc_q_acc, error_negative != cos_negative);
-      gc_acc <= step16(gc_acc, error_negative == sin2_negative);
-      p_acc <= step16(p_acc, error_negative == cos2_negative);
+      dc_i_acc <= dc_i_down ? dc_i_down_step : dc_i_up_step;
+      dc_q_acc <= dc_q_down ? dc_q_down_step : dc_q_up_step;
+      gc_acc <= gc_down ? gc_down_step : gc_up_step;
+      p_acc <= p_down ? p_down_step : p_up_step;
     end
   end
 
@@ -152,25 +168,14 @@ module mfa_iq_correct (
     return value[15:0];
   endfunction
 
-  // saturating LMS steps
-  function automatic logic signed [19:0] step20(input logic signed [19:0] value, input logic down);
-    logic signed [20:0] next;
-
-    next = 21'(value) + (down ? -21'(DC_STEP) : 21'(DC_STEP));
-    if (next > 21'sd524287) begin
+  function automatic logic signed [19:0] sat20(input logic signed [20:0] value);
+    if (value > 21'sd524287) begin
       return 20'sh7ffff;
     end
-    if (next < -21'sd524288) begin
+    if (value < -21'sd524288) begin
       return 20'sh80000;
     end
-    return next[19:0];
-  endfunction
-
-  function automatic logic signed [15:0] step16(input logic signed [15:0] value, input logic down);
-    logic signed [16:0] next;
-
-    next = 17'(value) + (down ? -17'(IQ_STEP) : 17'(IQ_STEP));
-    return sat16(next);
+    return value[19:0];
   endfunction
 
 endmodule

@@ -57,13 +57,47 @@ module mfa_nco (
   logic signed [19:0] proportional;
   logic signed [19:0] integral;
   logic signed [19:0] advance;
-  logic signed [20:0] f_sum;
+  logic        [19:0] ph_advanced;
 
   assign error_scaled = {lp_e, 8'd0};
   assign proportional = lp_valid ? error_scaled >>> cfg_kp : 20'sd0;
   assign integral = error_scaled >>> cfg_ki;
   assign advance = in_valid ? f <<< 1 : 20'sd0;
-  assign f_sum = 21'(f) + 21'(integral);
+  assign ph_advanced = ph + advance;
+
+  // The loop error arrives late in the cycle from the detector, so its two
+  // adds are Kogge-Stone trees with kept carries, as in the CORDIC. The phase
+  // advance is summed first from registers.
+  for (genvar a = 0; a < 2; a++) begin : g_add
+    localparam int N = (a == 0) ? 20 : 21;
+    localparam int LEVELS = $clog2(N);
+
+    logic [N - 1:0] augend;
+    logic [N - 1:0] addend;
+    logic [N - 1:0] half_sum;
+    logic [N - 1:0] propagate [LEVELS + 1];
+    (* keep *) logic [N - 1:0] carry [LEVELS + 1];
+    logic [N - 1:0] sum;
+
+    if (a == 0) begin : g_phase
+      assign augend = ph_advanced;
+      assign addend = proportional;
+    end else begin : g_frequency
+      assign augend = 21'(f);
+      assign addend = 21'(integral);
+    end
+
+    assign half_sum = augend ^ addend;
+    assign propagate[0] = half_sum;
+    assign carry[0] = augend & addend;
+
+    for (genvar l = 0; l < LEVELS; l++) begin : g_level
+      assign carry[l + 1] = carry[l] | (propagate[l] & (carry[l] << (1 << l)));
+      assign propagate[l + 1] = propagate[l] & ((propagate[l] << (1 << l)) | N'((1 << (1 << l)) - 1));
+    end
+
+    assign sum = half_sum ^ {carry[LEVELS][N - 2:0], 1'b0};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,7 +105,7 @@ module mfa_nco (
     end else if (pass_start) begin
       ph <= '0;
     end else begin
-      ph <= ph + advance + proportional;
+      ph <= g_add[0].sum;
     end
   end
 
@@ -81,7 +115,7 @@ module mfa_nco (
     end else if (pass_start && !pass_num) begin
       f <= cfg_freq;
     end else if (lp_valid) begin
-      f <= sat20(f_sum);
+      f <= sat20(signed'(g_add[1].sum));
     end
   end
 
