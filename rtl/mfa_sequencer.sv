@@ -175,8 +175,8 @@ module mfa_sequencer (
         analysis_pair <= !analysis_pair;
       end
 
-      // The detector keeps its done pulse and end of pass registers clocked
-      // for a few cycles after pass_done before its gate closes.
+      // The front end and detector stay clocked for three cycles after
+      // pass_done, so the done pulse clears before their gate closes.
       if (pass_done) begin
         clock_tail <= 2'd3;
       end else if (clock_tail != 2'd0) begin
