@@ -6,8 +6,6 @@ SIGNOFF_JOBS ?= 4
 # coverage and mutants join this list once every bench run passes
 FUNCTION_CHECKS := lock,design,bench
 
-FLOORPLAN_ARGS ?= --band 20 62
-
 CI_PARTS := function-fulmar_mfa function-fulmar_mfa_iqc \
             ci-flow early-fulmar_mfa \
             synth-fulmar_mfa_iqc early-fulmar_mfa_iqc \
@@ -46,7 +44,7 @@ synth-fulmar_mfa_iqc:
 
 # Floorplan and scan targets
 floorplan-fulmar_mfa:
-	openroad -python -exit scripts/check_floorplan_targets.py build/fulmar_mfa/place.odb $(FLOORPLAN_ARGS)
+	openroad -python -exit scripts/check_floorplan_targets.py build/fulmar_mfa/place.odb
 
 # The bad placement must fail every item.
 floorplan-selftest:

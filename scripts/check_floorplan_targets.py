@@ -10,6 +10,7 @@ import odb
 
 UTILIZATION_TARGETS = {"fulmar_mfa": 52.0, "fulmar_mfa_iqc": 56.0}
 FROZEN_TOLERANCE = 2.0
+EARLY_TOLERANCE = 8.0
 ASPECT = (1.4, 1.6)
 HALO_UM = 20.0
 CHANNEL_UM = 60.0
@@ -109,7 +110,7 @@ def grown(box, edges, distance):
                     box.xMax() + distance * ("east" in edges), box.yMax() + distance * ("north" in edges))
 
 
-def check_utilization(block, report, name, frozen, band):
+def check_utilization(block, report, name, frozen):
     core = block.getCoreArea()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     macro_area = sum(area(block, clipped) for inst in macros if (clipped := overlap(box_of(inst), core)))
@@ -120,14 +121,12 @@ def check_utilization(block, report, name, frozen, band):
         return report.item("utilization", False, f"the macros cover the core ({area(block, core):.0f} um2)")
     figure = 100 * cell_area / free
     text = f"{figure:.1f}% ({cell_area:.0f} um2 of cells in {free:.0f} um2 of core less macros)"
-    if frozen:
-        target = UTILIZATION_TARGETS.get(name)
-        if target is None:
-            return report.item("utilization", False, f"{text}; no target for {name}")
-        report.item("utilization", abs(figure - target) <= FROZEN_TOLERANCE, f"{text}, target {target:g} +- {FROZEN_TOLERANCE:g}")
-    else:
-        low, high = band
-        report.item("utilization", low <= figure <= high, f"{text}, band {low:g} to {high:g} until RTL freeze")
+    target = UTILIZATION_TARGETS.get(name)
+    if target is None:
+        return report.item("utilization", False, f"{text}; no target for {name}")
+    tolerance = FROZEN_TOLERANCE if frozen else EARLY_TOLERANCE
+    report.item("utilization", abs(figure - target) <= tolerance,
+                f"{text}, target {target:g} +- {tolerance:g}" + ("" if frozen else " until RTL freeze"))
 
 
 def check_outline(block, report):
@@ -352,8 +351,6 @@ def main():
     parser.add_argument("database", help="placed .odb, or a .def on the kit's LEFs")
     parser.add_argument("--design", help="top name, for the utilization target (default: the block's name)")
     parser.add_argument("--frozen", action="store_true", help="RTL is frozen: hold utilization to its target")
-    parser.add_argument("--band", nargs=2, type=float, default=(20.0, 62.0), metavar=("LOW", "HIGH"),
-                        help="utilization band in percent until RTL freeze")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts, read for the top routing layer")
     parser.add_argument("--unstitched-ok", action="store_true", help="report chains as open while no scan flop is stitched")
     args = parser.parse_args()
@@ -362,7 +359,7 @@ def main():
     name = args.design or block.getName()
     print(f"{name}: {args.database}")
     report = Report()
-    check_utilization(block, report, name, args.frozen, args.band)
+    check_utilization(block, report, name, args.frozen)
     check_outline(block, report)
     check_macros(block, report)
     check_pins(block, report)
