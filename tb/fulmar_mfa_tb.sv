@@ -1,0 +1,1085 @@
+`timescale 1ns / 1ps
+
+// The bench is built from this file alone, so it brings in its parts.
+`include "tb/mfa_tb_pkg.sv"
+`include "tb/mfa_tb_ring.sv"
+`include "tb/mfa_tb_sink.sv"
+`include "tb/mfa_tb_source.sv"
+`include "tb/mfa_tb_scoreboard.sv"
+
+module fulmar_mfa_tb;
+  import mfa_tb_pkg::*;
+
+  localparam int SNAPSHOT_BEATS = 16;
+  localparam real MIN_RESET_NS = 160.0;
+
+  real period_ns = 8.51;
+  real watchdog_ns = 0.0;
+  string test_name = "workload";
+  int seed = 1;
+  int cycle = 0;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+
+  logic        smp_valid;
+  logic        smp_ready;
+  logic [47:0] smp_data;
+  logic        smp_first;
+  logic        smp_last;
+  logic        rec_valid;
+  logic        rec_ready;
+  logic [63:0] rec_data;
+  logic        sym_valid;
+  logic        sym_ready;
+  logic [15:0] sym_data;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_start;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_start;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start ring_clk on an odd picosecond so that its edges never meet those of clk.
+  initial begin
+    #5.313;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  always @(negedge clk)
+    cycle++;
+
+  // design and bench parts
+`ifdef FULMAR_IQC
+  fulmar_mfa_iqc dut (.*);
+`else
+  fulmar_mfa dut (.*);
+`endif
+
+  mfa_tb_source u_source (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .smp_ready (smp_ready),
+    .smp_valid (smp_valid),
+    .smp_data  (smp_data),
+    .smp_first (smp_first),
+    .smp_last  (smp_last)
+  );
+
+  mfa_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_start  (ring_in_start),
+    .ring_out_data  (ring_out_data),
+    .ring_out_start (ring_out_start)
+  );
+
+  mfa_tb_sink #(
+    .WIDTH (64),
+    .NAME  ("record")
+  ) u_records (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (rec_valid),
+    .data  (rec_data),
+    .ready (rec_ready)
+  );
+
+  mfa_tb_sink #(
+    .WIDTH (16),
+    .NAME  ("symbol")
+  ) u_symbols (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (sym_valid),
+    .data  (sym_data),
+    .ready (sym_ready)
+  );
+
+  mfa_tb_scoreboard u_scoreboard (.*);
+
+  // core outputs stay low through the core reset
+  bit core_armed = 1'b0;
+  int core_released_edges = 3;
+
+  always @(negedge rst_n)
+    core_armed = 1'b1;
+
+  always @(posedge clk) begin : core_reset_window
+    bit quiet;
+
+    quiet = 1'b0;
+    if (!rst_n) begin
+      quiet = 1'b1;
+      core_released_edges = 0;
+    end else if (core_released_edges < 3) begin
+      quiet = 1'b1;
+      core_released_edges++;
+    end
+    if (core_armed && quiet && (smp_ready || rec_valid || sym_valid))
+      error($sformatf("smp_ready %b, rec_valid %b, sym_valid %b during the core reset",
+                      smp_ready, rec_valid, sym_valid));
+  end
+
+  // ring access
+  int commits = 0;
+  bit sequence_abort = 1'b0;
+  bit hold_sequence = 1'b0;
+
+  task automatic register_write(input logic [6:0] address, input logic [31:0] data,
+                                input logic [7:0] hop = 8'd1);
+    u_ring.lock();
+    u_ring.write(address, data, hop);
+    u_ring.unlock();
+  endtask
+
+  task automatic register_read(input logic [6:0] address, output logic [31:0] data,
+                               input logic [7:0] hop = 8'd1);
+    u_ring.lock();
+    u_ring.read(address, data, hop);
+    u_ring.unlock();
+  endtask
+
+  task automatic check_register(input logic [6:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+
+    register_read(address, data);
+    if (data != expected)
+      error($sformatf("register %h reads %h, %h expected", address, data, expected));
+  endtask
+
+  // A sequence stopped by a reset drops the configuration it was about to write.
+  task automatic configure(input int burst, input bit in_sequence = 1'b0);
+    u_ring.lock();
+    if (in_sequence && sequence_abort) begin
+      u_ring.unlock();
+      return;
+    end
+    u_ring.write(ADDR_MODE, burst_config(burst, 0));
+    u_ring.write(ADDR_LOOP, burst_config(burst, 1));
+    u_ring.write(ADDR_FREQ, burst_config(burst, 2));
+    u_ring.write(ADDR_COMMIT, 32'($urandom));
+    u_ring.unlock();
+    commits++;
+  endtask
+
+  task automatic read_result_set(output result_set_t set);
+    u_ring.lock();
+    for (int w = 0; w < RESULT_WORDS; w++)
+      u_ring.read(ADDR_RES_SQ + 7'(w), set[w]);
+    u_ring.unlock();
+  endtask
+
+  // result poller
+  bit polling = 1'b0;
+  bit poll_busy = 1'b0;
+
+  // Most polls read RES_SQ alone. A read of 0x10 latches the whole set into the view,
+  // so the other seven are read whenever RES_SQ changes, and on every eighth poll.
+  initial begin : result_poller
+    result_set_t set;
+    int polls;
+
+    polls = 0;
+    forever begin
+      wait (polling);
+      poll_busy = 1'b1;
+      u_ring.lock();
+      u_ring.read(ADDR_RES_SQ, set[0]);
+      if (set[0] != u_scoreboard.landed[0] || polls % 8 == 0) begin
+        for (int w = 1; w < RESULT_WORDS; w++)
+          u_ring.read(ADDR_RES_SQ + 7'(w), set[w]);
+        u_scoreboard.check_results(set);
+      end
+      u_ring.unlock();
+      polls++;
+      poll_busy = 1'b0;
+      repeat (2) @(negedge ring_clk);
+    end
+  end
+
+  task automatic stop_polling();
+    polling = 1'b0;
+    wait (!poll_busy);
+  endtask
+
+  // resets
+
+  task automatic wait_until_ns(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  task automatic release_source();
+    wait (!u_source.active);
+    u_source.abort = 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(input real length_ns);
+    real start_ns;
+
+    sequence_abort = 1'b1;
+    u_source.abort = 1'b1;
+    u_scoreboard.core_reset();
+    rst_n = 1'b0;
+    start_ns = $realtime;
+    release_source();
+    wait_until_ns(start_ns + length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // the caller holds the ring
+  task automatic ring_reset_pulse(input real length_ns, input bit result_in_flight);
+    u_scoreboard.ring_reset(1'b0, result_in_flight);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse(input real length_ns);
+    real start_ns;
+
+    sequence_abort = 1'b1;
+    u_source.abort = 1'b1;
+    u_scoreboard.core_reset();
+    u_scoreboard.ring_reset(1'b1, 1'b0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    start_ns = $realtime;
+    release_source();
+    wait_until_ns(start_ns + length_ns);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // These return at the last edge of the window, so the next drive lands in the first cycle after it.
+  task automatic wait_core_window();
+    repeat (3)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ring_window();
+    repeat (3)
+      @(posedge ring_clk);
+  endtask
+
+  // traffic
+  function automatic burst_list_t case_list(input string name);
+    burst_list_t bursts;
+
+    for (int b = 0; b < bursts_of(name); b++)
+      bursts.push_back(burst_of(name, b));
+    return bursts;
+  endfunction
+
+  task automatic run_bursts(input burst_list_t bursts, input bit configure_first = 1'b1);
+    int number;
+
+    if (configure_first)
+      configure(bursts[0]);
+    foreach (bursts[i]) begin
+      wait (!hold_sequence);
+      if (sequence_abort)
+        break;
+      void'(u_scoreboard.expect_burst(bursts[i]));
+      number = u_source.sends + 1;
+      fork
+        u_source.send_burst(bursts[i]);
+        if (i + 1 < bursts.size()) begin
+          wait ((u_source.sends == number && u_source.beats_taken >= SNAPSHOT_BEATS) || u_source.abort);
+          if (!sequence_abort)
+            configure(bursts[i + 1], 1'b1);
+        end
+      join
+    end
+  endtask
+
+  task automatic wait_results(input int limit);
+    int deadline;
+
+    deadline = cycle + limit;
+    while (!u_scoreboard.results_done() && cycle < deadline)
+      @(negedge clk);
+  endtask
+
+  task automatic finish_traffic(input int limit = 12000);
+    int deadline;
+    result_set_t set;
+
+    deadline = cycle + limit;
+    while (!u_scoreboard.traffic_done() && cycle < deadline)
+      @(negedge clk);
+    if (!u_scoreboard.traffic_done())
+      error($sformatf("outputs incomplete after %0d cycles: %0d record and %0d symbol bursts left",
+                      limit, u_scoreboard.records_left(), u_scoreboard.symbols_left()));
+
+    if (polling) begin
+      wait_results(2000);
+    end else begin
+      read_result_set(set);
+      u_scoreboard.check_results(set);
+    end
+    if (!u_scoreboard.results_done())
+      error($sformatf("%0d result sets never seen", u_scoreboard.results_left()));
+  endtask
+
+  task automatic start_up();
+    #1.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #200.0;
+    ring_rst_n = 1'b1;
+    #23.7;
+    rst_n = 1'b1;
+    repeat (8)
+      @(posedge ring_clk);
+    check_register(ADDR_ID, ID_VALUE);
+  endtask
+
+  task automatic end_test();
+    repeat (300)
+      @(negedge clk);
+    if (!u_scoreboard.traffic_done() || !u_scoreboard.results_done())
+      error("expected outputs never came");
+    stop_polling();
+    $display("%s: %0d records, %0d symbols, %0d result sets, %0d cycles", test_name,
+             u_scoreboard.records_received, u_scoreboard.symbols_received,
+             u_scoreboard.result_sets_seen, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int worst;
+
+    polling = 1'b1;
+    run_bursts(case_list("mixed"));
+    finish_traffic();
+
+    if (u_scoreboard.first_record_cycle.size() < 2)
+      error("too few bursts to measure burst_cycles");
+    worst = 0;
+    for (int i = 1; i < u_scoreboard.first_record_cycle.size(); i++)
+      if (u_scoreboard.first_record_cycle[i] - u_scoreboard.first_record_cycle[i - 1] > worst)
+        worst = u_scoreboard.first_record_cycle[i] - u_scoreboard.first_record_cycle[i - 1];
+    $display("FIGURE burst_cycles %0d", worst);
+  endtask
+
+  task automatic test_random_ready();
+    u_records.random_ready = 1'b1;
+    u_symbols.random_ready = 1'b1;
+    u_source.gap_permille = 30;
+    polling = 1'b1;
+    run_bursts(case_list("mixed"));
+    finish_traffic(80000);
+  endtask
+
+  task automatic test_single();
+    polling = 1'b1;
+    run_bursts(case_list("clean"));
+    finish_traffic();
+    repeat (4000)
+      @(negedge clk);
+    if (u_records.beats != RECORD_BEATS || u_symbols.beats != PAIRS)
+      error($sformatf("%0d record and %0d symbol beats for one burst", u_records.beats, u_symbols.beats));
+  endtask
+
+  task automatic test_stall();
+    burst_list_t bursts;
+    int low_cycles;
+    int deadline;
+    int recorded;
+
+    bursts = case_list("hcpm");
+    polling = 1'b1;
+
+    // symbols held over more than one burst period
+    u_symbols.hold = 1'b1;
+    fork
+      run_bursts(bursts);
+      begin
+        wait (sym_valid);
+        repeat (2500)
+          @(negedge clk);
+        u_symbols.hold = 1'b0;
+      end
+    join
+    finish_traffic();
+
+    // records held for 1,200 cycles from the end of a burst's pass 2
+    recorded = u_scoreboard.bursts_recorded;
+    fork
+      run_bursts('{bursts[0], bursts[1], bursts[2]});
+      begin
+        wait (u_scoreboard.bursts_recorded == recorded + 1);
+        u_records.hold = 1'b1;
+        @(posedge clk);
+        wait (rec_valid);
+        repeat (1200)
+          @(negedge clk);
+        u_records.hold = 1'b0;
+      end
+    join
+    finish_traffic();
+
+    // both held until the input stops
+    bursts = {case_list("hcpm"), burst_of("mixed", 1), burst_of("mixed", 2)};
+    u_records.hold = 1'b1;
+    u_symbols.hold = 1'b1;
+    fork
+      run_bursts(bursts);
+      begin
+        low_cycles = 0;
+        deadline = cycle + 30000;
+        while (low_cycles < 2000 && cycle < deadline) begin
+          @(posedge clk);
+          low_cycles = smp_ready ? 0 : low_cycles + 1;
+        end
+        if (low_cycles < 2000)
+          error("with both outputs held, smp_ready never stayed low");
+        $display("both outputs held: input stopped after %0d beats", u_source.total_beats);
+        u_records.hold = 1'b0;
+        u_symbols.hold = 1'b0;
+      end
+    join
+    finish_traffic(20000);
+  endtask
+
+  task automatic stage(input int burst);
+    u_ring.lock();
+    u_ring.write(ADDR_MODE, burst_config(burst, 0));
+    u_ring.write(ADDR_LOOP, burst_config(burst, 1));
+    u_ring.write(ADDR_FREQ, burst_config(burst, 2));
+    u_ring.unlock();
+  endtask
+
+  task automatic test_reset_snapshot();
+    int pair [2];
+    int burst;
+    int snapshot_cycles;
+    int span;
+    int ring_steps;
+    int number;
+    int deadline;
+    int analyzed;
+    int discarded;
+    real commit_ns;
+
+    // two bursts whose configurations differ from each other and from the reset one
+    pair[0] = burst_of("shift", 1);
+    pair[1] = burst_of("fsk4", 0);
+    polling = 1'b1;
+
+    run_bursts('{pair[0]});
+    snapshot_cycles = u_source.second_taken_cycle - u_source.first_taken_cycle;
+    finish_traffic();
+    span = snapshot_cycles + 16;
+    $display("snapshot: beat 1 taken %0d cycles after beat 0, resets swept over %0d cycles",
+             snapshot_cycles, span + 1);
+
+    // Core reset in each cycle. A COMMIT of the other configuration lands inside the reset,
+    // after the ring has copied the old one for all but the earliest resets, and the burst
+    // offered at once must take the new one.
+    for (int offset = 0; offset <= span; offset++) begin
+      burst = pair[(offset + 1) % 2];
+      stage(burst);
+      u_ring.lock();
+      commit_ns = $realtime + 400.0 + (offset + 2) * period_ns;
+      number = u_source.sends + 1;
+      fork
+        begin
+          wait_until_ns(commit_ns - 260.0);
+          u_ring.write(ADDR_COMMIT, 32'h0);
+          u_ring.unlock();
+        end
+        begin
+          wait_until_ns(commit_ns - 80.0 - (offset + 1.8) * period_ns);
+          u_source.send_burst(pair[offset % 2]);
+        end
+        begin
+          wait (u_source.sends == number && u_source.beats_taken >= 1);
+          wait_until_ns(u_source.first_taken_ns + (offset + 0.3) * period_ns);
+          core_reset_pulse(MIN_RESET_NS);
+          sequence_abort = 1'b0;
+          void'(u_scoreboard.expect_burst(burst));
+          u_source.send_burst(burst);
+        end
+      join
+      wait_results(3000);
+      if (!u_scoreboard.results_done())
+        error($sformatf("no results after a core reset %0d cycles into the snapshot", offset));
+    end
+    finish_traffic();
+
+    // ring reset in each ring_clk cycle; the burst takes the old or the reset configuration
+    ring_steps = int'(span * period_ns / 40.0) + 1;
+    analyzed = 0;
+    discarded = 0;
+    for (int step = 0; step <= ring_steps; step++) begin
+      burst = pair[step % 2];
+      configure(burst);
+      stop_polling();
+      void'(u_scoreboard.expect_burst(burst, 1'b1));
+      number = u_source.sends + 1;
+      fork
+        u_source.send_burst(burst);
+        begin
+          wait (u_source.sends == number && u_source.beats_taken >= 1);
+          wait_until_ns(u_source.first_taken_ns + 0.3 * period_ns + step * 40.0);
+          u_ring.lock();
+          ring_reset_pulse(MIN_RESET_NS, 1'b0);
+          wait_ring_window();
+          u_ring.unlock();
+          wait (u_source.beats_taken >= SNAPSHOT_BEATS);
+          polling = 1'b1;
+        end
+      join
+
+      deadline = u_source.last_taken_cycle + 1500;
+      while (u_scoreboard.optional_pending() && cycle < deadline)
+        @(negedge clk);
+      if (u_scoreboard.resolve_optional()) begin
+        analyzed++;
+        $display("ring reset %0d ns after beat 0: analyzed", step * 40);
+      end else begin
+        discarded++;
+        $display("ring reset %0d ns after beat 0: discarded", step * 40);
+      end
+      wait_results(3000);
+      if (!u_scoreboard.results_done())
+        error($sformatf("no results after a ring reset %0d ring cycles into the snapshot", step));
+    end
+    finish_traffic();
+    $display("ring reset sweep: %0d bursts analyzed with the old configuration, %0d discarded",
+             analyzed, discarded);
+  endtask
+
+  // The read that first returns a new RES_SQ brackets the arrival between its own sample
+  // and that of the read before. Three bursts with the reads shifted by two ring_clk
+  // cycles each narrow this to about three cycles.
+  task automatic time_results(input int burst, input real start_after_ns, input int record_latency,
+                              output real early_ns, output real late_ns);
+    logic [31:0] value;
+    logic [31:0] held;
+    real sample_ns;
+    int records;
+    int reads;
+
+    configure(burst);
+    void'(u_scoreboard.expect_burst(burst));
+    records = u_scoreboard.first_record_cycle.size();
+    u_source.send_burst(burst);
+    wait_until_ns(u_source.last_taken_ns + record_latency * period_ns + start_after_ns);
+
+    held = u_scoreboard.landed[0];
+    early_ns = -1.0e9;
+    late_ns = 1.0e9;
+    reads = 0;
+    do begin
+      register_read(ADDR_RES_SQ, value);
+      sample_ns = u_ring.start_ns + 80.0;
+      if (value == held)
+        early_ns = sample_ns;
+      else
+        late_ns = sample_ns;
+      reads++;
+    end while (value == held && reads < 40);
+
+    wait (u_scoreboard.first_record_cycle.size() == records + 1);
+    early_ns -= u_scoreboard.first_record_ns;
+    late_ns -= u_scoreboard.first_record_ns;
+    finish_traffic();
+  endtask
+
+  task automatic test_reset_result();
+    int first;
+    int second;
+    int burst;
+    int record_latency;
+    int first_offset;
+    int last_offset;
+    int ring_steps;
+    int number;
+    real early_ns;
+    real late_ns;
+    real early [3];
+    real late [3];
+    result_set_t set;
+    real reset_ns;
+
+    first = burst_of("hcpm", 0);
+    second = burst_of("hcpm", 1);
+
+    // arrival of the results after the first record beat
+    configure(first);
+    void'(u_scoreboard.expect_burst(first));
+    u_source.send_burst(first);
+    wait (u_scoreboard.first_record_cycle.size() == 1);
+    record_latency = u_scoreboard.first_record_cycle[0] - u_source.last_taken_cycle;
+    finish_traffic();
+
+    for (int phase = 0; phase < 3; phase++)
+      time_results(phase % 2 == 0 ? second : first, phase == 0 ? -200.0 : early[0] - 120.0 + phase * 80.0,
+                   record_latency, early[phase], late[phase]);
+    early_ns = early[0];
+    late_ns = late[0];
+    for (int phase = 1; phase < 3; phase++) begin
+      early_ns = (early[phase] > early_ns) ? early[phase] : early_ns;
+      late_ns = (late[phase] < late_ns) ? late[phase] : late_ns;
+    end
+
+    // the arrival moves by a ring_clk cycle from burst to burst
+    if (early_ns >= late_ns) begin
+      early_ns = early[0];
+      late_ns = late[0];
+    end
+    if (late_ns > 1.0e8 || early_ns < -1.0e8)
+      fatal("the results of the timing bursts were not seen");
+    if (late_ns > 200 * period_ns)
+      error($sformatf("results arrive %0.0f ns after the first record", late_ns));
+    first_offset = int'(early_ns / period_ns) - 18;
+    last_offset = int'(late_ns / period_ns) + 28;
+    $display("results arrive %0.0f to %0.0f ns after the first record, %0d cycles after the last sample",
+             early_ns, late_ns, record_latency);
+
+    // core reset in each cycle of the handshake
+    configure(second);
+    for (int offset = first_offset; offset <= last_offset + 1; offset++) begin
+      burst = (offset % 2 == 0) ? second : first;
+      fork
+        if (offset > first_offset) begin
+          repeat (20)
+            @(posedge ring_clk);
+          read_result_set(set);
+          u_scoreboard.check_results(set);
+        end
+        if (offset <= last_offset) begin
+          void'(u_scoreboard.expect_burst(burst));
+          number = u_source.sends + 1;
+          fork
+            u_source.send_burst(burst);
+            begin
+              wait (u_source.sends == number && u_source.beats_taken >= SNAPSHOT_BEATS);
+              configure((offset % 2 == 0) ? first : second);
+            end
+          join
+        end
+      join
+      if (offset > last_offset)
+        break;
+      wait_until_ns(u_source.last_taken_ns + (record_latency + offset + 0.3) * period_ns);
+      core_reset_pulse(MIN_RESET_NS);
+      sequence_abort = 1'b0;
+      wait_core_window();
+    end
+
+    // ring reset in each ring_clk cycle of it
+    ring_steps = int'((last_offset - first_offset) * period_ns / 40.0);
+    for (int step = 0; step <= ring_steps; step++) begin
+      burst = (step % 2 == 0) ? second : first;
+      configure(burst);
+      void'(u_scoreboard.expect_burst(burst));
+      u_source.send_burst(burst);
+      reset_ns = u_source.last_taken_ns + (record_latency + first_offset + 0.3) * period_ns + step * 40.0;
+      wait_until_ns(reset_ns - 400.0);
+      u_ring.lock();
+      wait_until_ns(reset_ns);
+      ring_reset_pulse(MIN_RESET_NS, 1'b1);
+      wait_ring_window();
+      repeat (20)
+        @(posedge ring_clk);
+      wait_until_ns(u_source.last_taken_ns + record_latency * period_ns + late_ns + 600.0);
+      for (int w = 0; w < RESULT_WORDS; w++)
+        u_ring.read(ADDR_RES_SQ + 7'(w), set[w]);
+      u_ring.unlock();
+      u_scoreboard.check_results(set);
+      u_scoreboard.forget_lost_results();
+    end
+    finish_traffic();
+
+    // a clean burst at the end
+    run_bursts('{first});
+    finish_traffic();
+  endtask
+
+  task automatic test_shift();
+    burst_list_t bursts;
+
+    polling = 1'b1;
+    run_bursts(case_list("shift"));
+    finish_traffic();
+
+    // committed while idle, then a modulation change between bursts
+    bursts = '{burst_of("mixed", 1), burst_of("mixed", 2)};
+    configure(bursts[0]);
+    repeat (400)
+      @(negedge clk);
+    run_bursts(bursts, 1'b0);
+    finish_traffic();
+
+    run_bursts(case_list("disabled"));
+    finish_traffic();
+  endtask
+
+  task automatic test_reset_traffic();
+    burst_list_t bursts;
+    int start_sends;
+    int start_commits;
+    int reset_send;
+    bit recommitted;
+    logic [31:0] value;
+    logic [31:0] mode;
+
+    bursts = case_list("hcpm");
+    polling = 1'b1;
+
+    // core reset alone, with a ring read across it and the input offered throughout
+    start_sends = u_source.sends;
+    start_commits = commits;
+    fork
+      begin
+        run_bursts(bursts);
+        wait (!u_source.abort);
+        sequence_abort = 1'b0;
+        run_bursts('{bursts[3], bursts[0]}, 1'b0);
+      end
+      begin
+        wait (u_source.sends == start_sends + 3 && commits == start_commits + 4);
+        repeat ($urandom_range(300))
+          @(negedge clk);
+        mode = burst_config(bursts[3], 0);
+        fork
+          begin
+            register_read(ADDR_MODE, value);
+            if (value != mode)
+              error($sformatf("MODE read across the core reset gives %h, %h expected", value, mode));
+          end
+          begin
+            wait (ring_in_start);
+            @(posedge ring_clk);
+            #3.0;
+            core_reset_pulse(MIN_RESET_NS + $urandom_range(200));
+          end
+        join
+      end
+    join
+    finish_traffic();
+
+    // ring reset alone; a frame that starts in the last cycle of its window is lost
+    bursts.pop_back();
+    start_sends = u_source.sends;
+    start_commits = commits;
+    fork
+      run_bursts(bursts);
+      begin
+        wait (u_source.sends == start_sends + 2 && commits == start_commits + 3
+              && u_source.beats_taken >= 200);
+        hold_sequence = 1'b1;
+        repeat ($urandom_range(300))
+          @(negedge clk);
+        u_ring.lock();
+        @(posedge ring_clk);
+        #7.0;
+        ring_reset_pulse(MIN_RESET_NS + $urandom_range(200), 1'b0);
+        repeat (2)
+          @(posedge ring_clk);
+        u_ring.write(ADDR_LOOP, 32'h0000_5A5A);
+        u_ring.read(ADDR_LOOP, value);
+        if (value != LOOP_RESET)
+          error($sformatf("a write that started in the ring reset window took effect: LOOP %h", value));
+        u_ring.read(ADDR_MODE, value);
+        if (value != MODE_RESET)
+          error($sformatf("MODE reads %h after the ring reset", value));
+        u_ring.unlock();
+        configure(bursts[2]);
+        hold_sequence = 1'b0;
+      end
+    join
+    finish_traffic();
+
+    // Both resets together at the minimum length from a random start. The burst offered
+    // from then on takes the reset configuration and is discarded.
+    start_sends = u_source.sends;
+    start_commits = commits;
+    reset_send = start_sends + 1 + $urandom_range(1);
+    recommitted = 1'b0;
+    fork
+      begin
+        run_bursts(bursts);
+        wait (!u_source.abort);
+        sequence_abort = 1'b0;
+        u_source.send_burst(bursts[0]);
+        wait (recommitted);
+        run_bursts('{bursts[1], bursts[2]}, 1'b0);
+      end
+      begin
+        wait (u_source.sends == reset_send && commits == start_commits + reset_send - start_sends + 1);
+        u_ring.lock();
+        repeat ($urandom_range(500))
+          @(negedge clk);
+        #($urandom_range(8000) / 1000.0);
+        both_reset_pulse(MIN_RESET_NS);
+        wait_ring_window();
+        u_ring.write(ADDR_MODE, burst_config(bursts[1], 0));
+        u_ring.read(ADDR_MODE, value);
+        if (value != burst_config(bursts[1], 0))
+          error($sformatf("a write in the first cycle after the ring reset gives MODE %h", value));
+        u_ring.unlock();
+        configure(bursts[1]);
+        recommitted = 1'b1;
+      end
+    join
+    finish_traffic();
+  endtask
+
+  task automatic test_malformed();
+    int good;
+    int spare;
+
+    good = burst_of("hcpm", 0);
+    spare = burst_of("hcpm", 3);
+    polling = 1'b1;
+    run_bursts('{good});
+    finish_traffic();
+    configure(burst_of("hcpm", 1));
+
+    // short burst
+    u_source.send(spare, 700, 1'b1, 699);
+    u_scoreboard.note_dropped();
+    repeat (50)
+      @(negedge clk);
+
+    // long burst: the 1,024th beat has no smp_last
+    u_source.send(spare, 1030, 1'b1, 1029);
+    u_scoreboard.note_dropped();
+
+    // beats outside a burst
+    u_source.send(spare, 40, 1'b0, 39);
+    u_source.send(spare, 60, 1'b0, u_source.NO_LAST);
+
+    // one-beat burst
+    u_source.send(spare, 1, 1'b1, 0);
+    u_scoreboard.note_dropped();
+
+    // a new smp_first in the middle of a burst
+    u_source.send(spare, 500, 1'b1, u_source.NO_LAST);
+    u_scoreboard.note_dropped();
+
+    run_bursts('{burst_of("hcpm", 1), burst_of("hcpm", 2)}, 1'b0);
+    finish_traffic();
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] mode;
+    logic [31:0] data;
+    logic [31:0] commit_count;
+    logic [7:0] hops [4] = '{8'd0, 8'd2, 8'd200, 8'd255};
+    logic [6:0] unused [5] = '{7'h05, 7'h0F, 7'h18, 7'h40, 7'h7F};
+    int records_before;
+    int recorded_before;
+    int first;
+    int second;
+    int number;
+    result_set_t set;
+    int reads;
+
+    // reset values and unused addresses
+    check_register(ADDR_MODE, MODE_RESET);
+    check_register(ADDR_LOOP, LOOP_RESET);
+    check_register(ADDR_FREQ, 32'h0);
+    check_register(ADDR_COMMIT, 32'h0);
+    for (int a = 0; a < 128; a++)
+      if (a >= 5 && a != 'h10 && !(a > 'h10 && a < 'h18))
+        check_register(7'(a), 32'h0);
+    for (int a = 'h10; a < 'h18; a++)
+      check_register(7'(a), 32'h0);
+
+    // field masks
+    register_write(ADDR_MODE, 32'hFFFF_FFFF);
+    check_register(ADDR_MODE, MODE_FIELDS);
+    register_write(ADDR_LOOP, 32'hFFFF_FFFF);
+    check_register(ADDR_LOOP, LOOP_FIELDS);
+    register_write(ADDR_FREQ, 32'hFFFF_FFFF);
+    check_register(ADDR_FREQ, FREQ_FIELDS);
+    repeat (4) begin
+      data = $urandom;
+      register_write(ADDR_MODE, data);
+      check_register(ADDR_MODE, data & MODE_FIELDS);
+      data = $urandom;
+      register_write(ADDR_LOOP, data);
+      check_register(ADDR_LOOP, data & LOOP_FIELDS);
+      data = $urandom;
+      register_write(ADDR_FREQ, data);
+      check_register(ADDR_FREQ, data & FREQ_FIELDS);
+    end
+
+    // read-only and unused addresses ignore writes
+    register_write(ADDR_ID, $urandom);
+    check_register(ADDR_ID, ID_VALUE);
+    for (int a = 'h10; a < 'h18; a++)
+      register_write(7'(a), $urandom);
+    for (int a = 'h10; a < 'h18; a++)
+      check_register(7'(a), 32'h0);
+    foreach (unused[i]) begin
+      register_write(unused[i], $urandom);
+      check_register(unused[i], 32'h0);
+    end
+
+    // commit counter
+    for (int i = 1; i <= 3; i++) begin
+      register_write(ADDR_COMMIT, $urandom);
+      check_register(ADDR_COMMIT, 32'(i));
+    end
+    commit_count = 3;
+
+    // hop counts other than 1 pass the frame on and leave the registers alone
+    mode = 32'h0001_2345;
+    register_write(ADDR_MODE, mode);
+    foreach (hops[i]) begin
+      register_write(ADDR_MODE, ~mode, hops[i]);
+      register_write(ADDR_COMMIT, $urandom, hops[i]);
+      register_read(ADDR_MODE, value, hops[i]);
+      u_ring.lock();
+      u_ring.idle(7, 1'b1);
+      u_ring.unlock();
+    end
+    check_register(ADDR_MODE, mode);
+    check_register(ADDR_COMMIT, commit_count);
+
+    // frames cut short do nothing
+    for (int bytes = 1; bytes < 6; bytes++) begin
+      u_ring.lock();
+      u_ring.frame(8'd1, 1'b1, ADDR_MODE, ~mode, bytes);
+      u_ring.frame(8'd1, 1'b1, ADDR_COMMIT, $urandom, bytes);
+      u_ring.unlock();
+      check_register(ADDR_MODE, mode);
+    end
+    check_register(ADDR_COMMIT, commit_count);
+
+    // Staged writes with a burst between them. The two configurations differ in MODE,
+    // and a FREQ that no case uses is staged ahead of the first burst.
+    first = burst_of("shift", 1);
+    second = burst_of("gfsk", 0);
+    polling = 1'b1;
+    configure(first);
+    register_write(ADDR_MODE, burst_config(second, 0));
+    register_write(ADDR_FREQ, burst_config(second, 2) ^ 32'h0000_4000);
+    void'(u_scoreboard.expect_burst(first));
+    number = u_source.sends + 1;
+    fork
+      u_source.send_burst(first);
+      begin
+        wait (u_source.sends == number && u_source.beats_taken >= SNAPSHOT_BEATS);
+        register_write(ADDR_LOOP, burst_config(second, 1));
+        register_write(ADDR_FREQ, burst_config(second, 2));
+        register_write(ADDR_COMMIT, 32'h0);
+      end
+    join
+    void'(u_scoreboard.expect_burst(second));
+    u_source.send_burst(second);
+    finish_traffic();
+    check_register(ADDR_COMMIT, 32'(commits + 4));
+
+    // the read view holds one set while the next one arrives
+    first = burst_of("hcpm", 0);
+    second = burst_of("hcpm", 1);
+    stop_polling();
+    configure(first);
+    void'(u_scoreboard.expect_burst(first));
+    number = u_source.sends + 1;
+    fork
+      u_source.send_burst(first);
+      begin
+        wait (u_source.sends == number && u_source.beats_taken >= SNAPSHOT_BEATS);
+        configure(second);
+      end
+    join
+    void'(u_scoreboard.expect_burst(second));
+    records_before = u_scoreboard.first_record_cycle.size();
+    recorded_before = u_scoreboard.bursts_recorded;
+    fork
+      u_source.send_burst(second);
+      begin
+        wait (u_scoreboard.first_record_cycle.size() == records_before + 1);
+        reads = 0;
+        value = u_scoreboard.landed[0];
+        while (value == u_scoreboard.landed[0] && reads < 40) begin
+          register_read(ADDR_RES_SQ, value);
+          reads++;
+        end
+        set[0] = value;
+        for (int w = 1; w < 4; w++)
+          register_read(ADDR_RES_SQ + 7'(w), set[w]);
+        wait (u_scoreboard.bursts_recorded == recorded_before + 2);
+        for (int w = 4; w < RESULT_WORDS; w++)
+          register_read(ADDR_RES_SQ + 7'(w), set[w]);
+        u_scoreboard.check_results(set);
+        read_result_set(set);
+        u_scoreboard.check_results(set);
+      end
+    join
+    finish_traffic();
+  endtask
+
+  task automatic test_modulations();
+    polling = 1'b1;
+    run_bursts({case_list("gfsk"), case_list("fsk4"), case_list("iq")});
+    finish_traffic();
+  endtask
+
+  // watchdog
+  initial begin : watchdog
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fatal($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_ns / 1000.0));
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    load_cases();
+
+    case (test_name)
+      "reset_snapshot", "reset_result": watchdog_ns = 6.0e6;
+      "stall", "random_ready", "reset_traffic": watchdog_ns = 1.0e6;
+      default: watchdog_ns = 5.0e5;
+    endcase
+
+    start_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "random_ready": test_random_ready();
+      "single": test_single();
+      "stall": test_stall();
+      "reset_snapshot": test_reset_snapshot();
+      "reset_result": test_reset_result();
+      "shift": test_shift();
+      "reset_traffic": test_reset_traffic();
+      "malformed": test_malformed();
+      "ring": test_ring();
+      "modulations": test_modulations();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+
+    end_test();
+  end
+
+endmodule
