@@ -136,11 +136,19 @@ matrix ``[1 0; p g]``, with ``g = 1 + gc``:
 .. code-block:: text
 
    i1 = sat16(I - dc_i)            q1 = sat16(Q - dc_q)
-   i2 = i1                         q2 = sat16(q1 + ((p * i1 + gc * q1) >>> 14))
+   i2 = i1                         q2 = sat16(q1 + ((pa * (i1 >>> 4) + ga * (q1 >>> 4)) >>> 6))
+
+The correction takes two registered stages: the DC subtraction and the
+products in the first, the sum and saturation in the second. It reads
+``dc``, ``p`` and ``gc`` in its first stage.
 
 ``dc_i`` and ``dc_q`` are the upper 16 bits of 20-bit accumulators
 (``dc = acc >>> 4``), and ``p`` and ``gc`` are 12-bit Q14 values, the upper
-12 bits of 16-bit accumulators. All four accumulators are cleared at the
+12 bits of 16-bit accumulators. The products use only the upper 8 bits of
+each, ``pa = pacc >>> 8`` and ``ga = gacc >>> 8`` (Q10, steps of 0.1%), and
+the upper 12 bits of the sample, so each product is 12 by 8 bits. A full
+16 by 12 product made the correction about 7,800 cells, three times the 8%
+of the base that the requirements allow for it. All four accumulators are cleared at the
 start of pass 1 of each burst and keep adapting through pass 2.
 
 The update is decision directed. It uses the carrier phase error ``e`` of
@@ -187,16 +195,19 @@ its phase ``t`` (12 bits) and magnitude.
 
 with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``
 (``round(atan(2^-i) / 2pi * 65536)``). The magnitude carries the CORDIC gain
-of about 1.647. The iterations are split into three registered stages of
-four, because one iteration costs about 1.8 ns at the slow corner (the kit
-has no full-adder cell).
+of about 1.647. The iterations are split into four registered stages of
+three. One iteration costs 2.0 to 2.5 ns at the slow corner, because the
+kit has no full-adder cell, so three stages of four missed the cycle by up
+to 1.5 ns after resizing. The angle path is short, so the last stage also
+rounds ``t``, derotates it and forms the interpolation differences (below)
+while the vector path finishes its iterations.
 
 NCO and derotation
 ------------------
 
 The NCO holds a 20-bit phase ``ph`` and a 20-bit signed frequency ``f``, in
-units of 2^-20 turn per sample. Pair ``k`` is derotated with the phase at
-its slot:
+units of 2^-20 turn per sample. Pair ``k`` is derotated in the last CORDIC
+stage with the phase at its slot:
 
 .. code-block:: text
 
@@ -364,7 +375,7 @@ Loop                   First pair that sees the update from step ``j``
 NCO phase, frequency   ``j + 7`` (derotation)
 Timing (``mu``)        ``j + 6`` (interpolation)
 Modulation index       ``j + 5`` (branch metrics of step ``j + 4``)
-I/Q and DC correction  ``j + 11`` (final revision only)
+I/Q and DC correction  ``j + 12`` (final revision only)
 =====================  ===================================================
 
 The model applies each update at exactly these offsets, and the RTL must
@@ -468,15 +479,14 @@ register takes the update caused by that sample. The bound is 12 cycles.
 Stage                                                  Base  Final
 =====================================================  ====  =====
 Store data registered at the macro pins                1     1
-I/Q and DC correction                                  0     1
-CORDIC, pre-rotation and 12 iterations                 3     3
-Derotation                                             1     1
+I/Q and DC correction                                  0     2
+CORDIC in four stages, the last with the derotation    4     4
 Interpolation and increments                           1     1
 Scaling and branch metrics                             1     1
 ACS step                                               1     1
 Best state and its reference increments                1     1
 Phase detector, loop filter and NCO update             1     1
-Total                                                  10    11
+Total                                                  10    12
 =====================================================  ====  =====
 
 The budget for logic in one cycle is about 7.1 ns at the slow corner:
@@ -484,9 +494,10 @@ The budget for logic in one cycle is about 7.1 ns at the slow corner:
 clock-to-output, and 5% of derate. The ACS recursion (two adds, a
 four-way compare and the select) cannot be pipelined and is the longest
 loop. The phase detector, the loop filter and the NCO accumulate share one
-cycle as one three-input add. The correction stage adds one cycle on the
-sample path of the final revision, but it lies ahead of the derotation, so
-the loop offsets above are the same in both revisions.
+cycle as one three-input add. The correction stages add two cycles on the
+sample path of the final revision, which reaches the bound exactly. They
+lie ahead of the derotation, so the carrier, timing and index offsets above
+are the same in both revisions.
 
 Burst schedule and throughput
 =============================
@@ -676,7 +687,7 @@ Item                    Budget
 ======================  ==================================================
 Period                  8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty
 Hold                    met at fast with 0.05 ns uncertainty
-Carrier loop            10 cycles base, 11 final, bound 12
+Carrier loop            10 cycles base, 12 final, bound 12
 Burst period            about 1,064 cycles, bound 1,200
 Utilization             52% base, 56% final, same outline
 IR drop                 3% on each supply

@@ -14,7 +14,7 @@ CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 NCO_OFFSET = 7
 MU_OFFSET = 6
 HC_OFFSET = 4
-IQ_OFFSET = 11
+IQ_OFFSET = 12
 
 DC_STEP = 64
 IQ_STEP = 64
@@ -137,6 +137,14 @@ class LoopRegisters:
     def gc(self):
         return self.gacc >> 4
 
+    @property
+    def p_applied(self):
+        return self.pacc >> 8
+
+    @property
+    def gc_applied(self):
+        return self.gacc >> 8
+
 
 @dataclass
 class LoopUpdate:
@@ -159,7 +167,7 @@ class PassResult:
 def iq_correct(i, q, regs):
     i1 = sat(i - regs.dc_i, 16)
     q1 = sat(q - regs.dc_q, 16)
-    q2 = sat(q1 + ((regs.p * i1 + regs.gc * q1) >> 14), 16)
+    q2 = sat(q1 + ((regs.p_applied * (i1 >> 4) + regs.gc_applied * (q1 >> 4)) >> 6), 16)
     return i1, q2
 
 
