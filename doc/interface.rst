@@ -151,7 +151,11 @@ Address   Name        Access  Fields (reset value)
 Unused fields read 0. Bits written to them are dropped. The read view
 changes only when 0x10 is read, so registers 0x10 to 0x17, read in that
 order, always belong to one burst. A burst's results arrive in the ring
-domain a few ``ring_clk`` cycles after its last record is written. All
+domain a few ``ring_clk`` cycles after its traceback ends, since they
+include the count of symbols where the passes disagree. The burst tag is
+the number of bursts analyzed before the burst, modulo 16. ``RES_COUNT``
+counts the analyzed bursts including this one and the bursts dropped so
+far, each modulo 2^16. All
 result registers read 0 after a ring reset until the next burst ends.
 
 Where requests meet

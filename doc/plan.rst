@@ -440,10 +440,15 @@ The 513th beat is the burst summary:
 Bits       Field
 =========  ==========================================================
 63:60      burst tag
-59:50      number of symbols where pass 1 and pass 2 decided otherwise
+59:50      final ``hc``, signed
 49:30      mean frequency, ``freq >>> 9``, signed
 29:0       ``sq``, clamped to 2^30 - 1
 =========  ==========================================================
+
+The summary holds only what pass 2 gives, so it never waits for the
+traceback, and a stalled symbol stream cannot hold up the record stream.
+The number of symbols where the passes disagree goes to the result
+registers instead.
 
 The full-width results, including ``devm``, ``devr``, the final ``hc``,
 ``mu`` and the correction coefficients, go to the result registers of the

@@ -259,16 +259,12 @@ module mfa_sequencer (
   assign traceback_tag = tag[traceback_pair];
 
   // drains
-  // A record drain starts three cycles after its pass 2 ends, so that with a
-  // free symbol buffer the traceback has counted the disagreements by the
-  // time the 512th record is sent and the summary follows without a gap.
   logic       record_draining;
   logic       symbol_draining;
   logic       record_drain_go;
   logic       symbol_drain_go;
-  logic [1:0] record_hold;
 
-  assign record_drain_go = record_waiting[record_drain_pair] & !record_draining & (record_hold == 2'd0);
+  assign record_drain_go = record_waiting[record_drain_pair] & !record_draining;
   assign symbol_drain_go = symbol_waiting[symbol_drain_pair] & !symbol_draining;
 
   // summary
@@ -278,7 +274,7 @@ module mfa_sequencer (
   assign summary_freq = result_freq[record_drain_pair];
   assign summary_sq = result_sq[record_drain_pair];
   assign summary[63:60] = tag[record_drain_pair];
-  assign summary[59:50] = disagreements[record_drain_pair];
+  assign summary[59:50] = result_hc[record_drain_pair];
   assign summary[49:30] = summary_freq[28:9];
   assign summary[29:0] = (summary_sq[31:30] != 2'd0) ? 30'h3fffffff : summary_sq[29:0];
   assign summary_ready = summary_valid[record_drain_pair];
@@ -298,7 +294,6 @@ module mfa_sequencer (
       tag_count <= 4'd0;
       traceback_pair <= 1'b0;
       record_drain_pair <= 1'b0;
-      record_hold <= 2'd0;
       symbol_drain_pair <= 1'b0;
       traceback_clock_enable <= 1'b0;
       traceback_start <= 1'b0;
@@ -324,13 +319,9 @@ module mfa_sequencer (
       if (pass_2_done) begin
         pair_full[analysis_pair] <= 1'b0;
         record_waiting[analysis_pair] <= 1'b1;
+        summary_valid[analysis_pair] <= 1'b1;
         traceback_waiting[analysis_pair] <= 1'b1;
         tag_count <= tag_count + 4'd1;
-      end
-      if (pass_2_done) begin
-        record_hold <= 2'd3;
-      end else if (record_hold != 2'd0) begin
-        record_hold <= record_hold - 2'd1;
       end
 
       // traceback
@@ -342,7 +333,6 @@ module mfa_sequencer (
       if (traceback_done) begin
         bank_busy[traceback_pair] <= 1'b0;
         symbol_waiting[traceback_pair] <= 1'b1;
-        summary_valid[traceback_pair] <= 1'b1;
         result_pending[traceback_pair] <= 1'b1;
         traceback_pair <= !traceback_pair;
         traceback_clock_enable <= 1'b0;
