@@ -42,7 +42,14 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "fulmar_mfa_tb",
-    "files": ["tb/fulmar_mfa_tb.sv"],
+    "files": [
+      "tb/mfa_tb_pkg.sv",
+      "tb/mfa_tb_ring.sv",
+      "tb/mfa_tb_sink.sv",
+      "tb/mfa_tb_source.sv",
+      "tb/mfa_tb_scoreboard.sv",
+      "tb/fulmar_mfa_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
