@@ -22,28 +22,40 @@ module mfa_accum (
 );
 
   // Terms
-  logic signed [19:0] even_square;
-  logic signed [19:0] odd_square;
+  // The squares take a cycle of their own and their sum another, so the sq
+  // sum lags the other sums by one cycle.
+  logic signed [19:0] even_product;
+  logic signed [19:0] odd_product;
   logic               term_valid;
+  logic               square_valid;
+  logic               term_last;
+  logic [18:0]        even_square;
+  logic [18:0]        odd_square;
   logic [19:0]        square_term;
   logic signed [12:0] deviation_term;
   logic [11:0]        reference_term;
 
-  assign even_square = error_even * error_even;
-  assign odd_square = error_odd * error_odd;
+  assign even_product = error_even * error_even;
+  assign odd_product = error_odd * error_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
+      square_valid <= 1'b0;
+      term_last <= 1'b0;
       last <= 1'b0;
     end else begin
       term_valid <= record_valid;
-      last <= record_valid && record_number == 9'd511;
+      square_valid <= term_valid;
+      term_last <= record_valid && record_number == 9'd511;
+      last <= term_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    square_term <= even_square + odd_square;
+    even_square <= even_product[18:0];
+    odd_square <= odd_product[18:0];
+    square_term <= 20'(even_square) + 20'(odd_square);
     if (reference_sum > 13'sd0)
       deviation_term <= 13'(increment_sum);
     else if (reference_sum < 13'sd0)
@@ -61,14 +73,16 @@ module mfa_accum (
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      square_sum <= '0;
       deviation_sum <= '0;
       reference_total <= '0;
     end else if (term_valid) begin
-      square_sum <= square_sum + 29'(square_term);
       deviation_sum <= deviation_sum + 22'(deviation_term);
       reference_total <= reference_total + 21'(reference_term);
     end
+    if (clear)
+      square_sum <= '0;
+    else if (square_valid)
+      square_sum <= square_sum + 29'(square_term);
     if (clear)
       freq_sum <= '0;
     else if (freq_valid)

@@ -42,6 +42,8 @@ module mfa_cpm_mod (
 );
 
   typedef struct packed {
+    logic [9:0]         metric;
+    logic [3:0]         state;
     logic [11:0]        phase;
     logic [11:0]        exchange;
     logic signed [11:0] r2;
@@ -50,28 +52,51 @@ module mfa_cpm_mod (
     logic signed [1:0]  we;
   } survivor_t;
 
-  // Modulo compare of a tree of four, ties to the lower index
-  function automatic logic [1:0] first_of_four(input logic [3:0][9:0] value);
-    logic [9:0] diff10;
-    logic [9:0] diff32;
-    logic [9:0] diff20;
-    logic [9:0] diff21;
-    logic [9:0] diff30;
-    logic [9:0] diff31;
-    logic       pick_upper;
-    diff10 = value[1] - value[0];
-    diff32 = value[3] - value[2];
-    diff20 = value[2] - value[0];
-    diff21 = value[2] - value[1];
-    diff30 = value[3] - value[0];
-    diff31 = value[3] - value[1];
-    case ({diff32[9], diff10[9]})
-      2'b00:   pick_upper = diff20[9];
-      2'b01:   pick_upper = diff21[9];
-      2'b10:   pick_upper = diff30[9];
-      default: pick_upper = diff31[9];
+  // Kogge-Stone adder, so that the compares of the search stay parallel
+  function automatic logic [11:0] prefix_add(input logic [11:0] a, input logic [11:0] b, input logic carry);
+    logic [11:0] half_sum;
+    logic [11:0] group_generate;
+    logic [11:0] group_propagate;
+
+    half_sum = a ^ b;
+    group_generate = a & b;
+    group_propagate = half_sum;
+    group_generate[0] = group_generate[0] | (half_sum[0] & carry);
+    for (int distance = 1; distance < 12; distance = distance * 2) begin
+      for (int k = 11; k >= distance; k--) begin
+        group_generate[k] = group_generate[k] | (group_propagate[k] & group_generate[k - distance]);
+        group_propagate[k] = group_propagate[k] & group_propagate[k - distance];
+      end
+    end
+    return half_sum ^ {group_generate[10:0], carry};
+  endfunction
+
+  function automatic logic less(input logic [9:0] x, input logic [9:0] y);
+    logic [11:0] difference;
+    difference = prefix_add(12'(x), 12'(~y), 1'b1);
+    return difference[9];
+  endfunction
+
+  // Tree of four, 0 against 1 and 2 against 3, then the winners, ties to
+  // the lower index. The six compares run in parallel, and the pair winners
+  // are selected before the last compare is known.
+  function automatic survivor_t first_of_four(input survivor_t [3:0] entry);
+    logic      pick1;
+    logic      pick3;
+    logic      pick_upper;
+    survivor_t lower;
+    survivor_t upper;
+    pick1 = less(entry[1].metric, entry[0].metric);
+    pick3 = less(entry[3].metric, entry[2].metric);
+    case ({pick3, pick1})
+      2'b00:   pick_upper = less(entry[2].metric, entry[0].metric);
+      2'b01:   pick_upper = less(entry[2].metric, entry[1].metric);
+      2'b10:   pick_upper = less(entry[3].metric, entry[0].metric);
+      default: pick_upper = less(entry[3].metric, entry[1].metric);
     endcase
-    return pick_upper ? {1'b1, diff32[9]} : {1'b0, diff10[9]};
+    lower = pick1 ? entry[1] : entry[0];
+    upper = pick3 ? entry[3] : entry[2];
+    return pick_upper ? upper : lower;
   endfunction
 
   // Branch of every state, looked up while the search runs
@@ -85,6 +110,8 @@ module mfa_cpm_mod (
     assign branch = {4'(state), decision[state]};
     assign r1 = ref_r1[12*branch +: 12];
     assign r2 = ref_r2[12*branch +: 12];
+    assign survivor[state].metric = metric[state];
+    assign survivor[state].state = 4'(state);
     assign survivor[state].phase = phase[state];
     assign survivor[state].exchange = exchange[state];
     assign survivor[state].r2 = r2;
@@ -94,30 +121,26 @@ module mfa_cpm_mod (
   end
 
   // Modulo minimum, groups of four then the group winners
-  logic [3:0][1:0]  group_best;
-  logic [3:0][9:0]  group_metric;
-  survivor_t [3:0]  group_survivor;
-  logic [1:0]       final_group;
+  survivor_t [3:0] group_winner;
+  survivor_t       winner;
 
   for (genvar group = 0; group < 4; group++) begin : g_group
-    assign group_best[group] = first_of_four(metric[4*group +: 4]);
-    assign group_metric[group] = metric[4*group + group_best[group]];
-    assign group_survivor[group] = survivor[4*group + group_best[group]];
+    assign group_winner[group] = first_of_four(survivor[4*group +: 4]);
   end
 
-  assign final_group = first_of_four(group_metric);
+  assign winner = first_of_four(group_winner);
 
   logic [11:0] best_exchange;
 
   always_ff @(posedge clk) begin
     if (step) begin
-      best_state <= {final_group, group_best[final_group]};
-      best_phase <= group_survivor[final_group].phase;
-      best_exchange <= group_survivor[final_group].exchange;
-      best_r2 <= group_survivor[final_group].r2;
-      best_rsum <= group_survivor[final_group].rsum;
-      best_wm <= group_survivor[final_group].wm;
-      best_we <= group_survivor[final_group].we;
+      best_state <= winner.state;
+      best_phase <= winner.phase;
+      best_exchange <= winner.exchange;
+      best_r2 <= winner.r2;
+      best_rsum <= winner.rsum;
+      best_wm <= winner.wm;
+      best_we <= winner.we;
     end
   end
 

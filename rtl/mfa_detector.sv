@@ -87,6 +87,7 @@ module mfa_detector #(
   // follows pair 511 by one cycle and uses D1[511] twice.
   logic               tail;
   logic signed [11:0] d1_hold;
+  logic signed [11:0] pair_d2;
   logic               bmu_step;
   logic               bmu_init;
   logic               bmu_last;
@@ -107,11 +108,13 @@ module mfa_detector #(
     end
   end
 
+  assign pair_d2 = tail ? d1_hold : fe_d2;
+
   always_ff @(posedge clk) begin
     if (fe_valid)
       d1_hold <= fe_d1;
     bmu_d1 <= d1_hold;
-    bmu_d2 <= tail ? d1_hold : fe_d2;
+    bmu_d2 <= pair_d2;
   end
 
   // Pair data for the loops and the records
@@ -136,21 +139,26 @@ module mfa_detector #(
 
   // Branch metrics
   logic signed [9:0]  hc;
+  logic signed [2:0]  hc_change;
   logic signed [11:0] scaled_d1;
   logic signed [11:0] scaled_d2;
   logic [63:0][6:0]   branch_metric;
 
   mfa_bmu u_bmu (
-    .clk      (clk),
-    .step_d1  (bmu_d1),
-    .step_d2  (bmu_d2),
-    .hc       (hc),
-    .ref_r1   (ref_r1),
-    .ref_r2   (ref_r2),
-    .ref_used (ref_used),
-    .d1       (scaled_d1),
-    .d2       (scaled_d2),
-    .metric   (branch_metric)
+    .clk       (clk),
+    .next_d1   (d1_hold),
+    .next_d2   (pair_d2),
+    .step_d1   (bmu_d1),
+    .step_d2   (bmu_d2),
+    .hc        (hc),
+    .hc_change (hc_change),
+    .last      (bmu_last),
+    .ref_r1    (ref_r1),
+    .ref_r2    (ref_r2),
+    .ref_used  (ref_used),
+    .d1        (scaled_d1),
+    .d2        (scaled_d2),
+    .metric    (branch_metric)
   );
 
   logic acs_step;
@@ -276,7 +284,8 @@ module mfa_detector #(
     .lp_valid        (lp_valid),
     .lp_e            (lp_e),
     .lp_et           (lp_et),
-    .hc              (hc)
+    .hc              (hc),
+    .hc_change       (hc_change)
   );
 
   assign res_hc = hc;

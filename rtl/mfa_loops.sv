@@ -18,7 +18,8 @@ module mfa_loops (
   output logic                lp_valid,
   output logic signed [11:0]  lp_e,
   output logic signed [12:0]  lp_et,
-  output logic signed [9:0]   hc
+  output logic signed [9:0]   hc,
+  output logic signed [2:0]   hc_change
 );
 
   logic signed [11:0] error_odd;
@@ -77,16 +78,27 @@ module mfa_loops (
       updated = 17'(accumulator);
   end
 
+  logic signed [15:0] accumulator_next;
+
+  always_comb begin
+    if (!step)
+      accumulator_next = accumulator;
+    else if (updated > 17'sd32767)
+      accumulator_next = 16'sd32767;
+    else if (updated < -17'sd32768)
+      accumulator_next = -16'sd32768;
+    else
+      accumulator_next = updated[15:0];
+  end
+
+  // One update moves hc by at most 2, so three bits of the change suffice
   always_ff @(posedge clk) begin
-    if (clear)
+    if (clear) begin
       accumulator <= '0;
-    else if (step) begin
-      if (updated > 17'sd32767)
-        accumulator <= 16'sd32767;
-      else if (updated < -17'sd32768)
-        accumulator <= -16'sd32768;
-      else
-        accumulator <= updated[15:0];
+      hc_change <= '0;
+    end else begin
+      accumulator <= accumulator_next;
+      hc_change <= 3'(accumulator_next[8:6] - accumulator[8:6]);
     end
   end
 

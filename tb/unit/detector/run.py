@@ -4,11 +4,15 @@
 Each pass of each analyzed burst is driven from the pairs of the model (ti_e,
 ti_o, D1, D2, mag, mu, f), and the detector's hc, d1, d2, survivor word, best
 state, ph[B], e, et, records, end states and sums are compared with the
-model's values.
+model's values. The stress case drives random pairs with kh = 7, so that hc
+moves by 2 in one update and d1 and d2 saturate, and takes its expected
+values from the model's branch metric and best-state functions stepped as in
+the model's pass.
 """
 
 import argparse
 import os
+import random
 import subprocess
 import sys
 
@@ -16,12 +20,12 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model import cases  # noqa: E402
+from model import cases, fulmar, tables  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "detector")
 SOURCES = ["mfa_detector", "mfa_bmu", "mfa_acs_array", "mfa_acs", "mfa_cpm_mod",
            "mfa_loops", "mfa_accum", "mfa_ref_table"]
-CASES = ["clean", "hcpm", "gfsk", "fsk4"]
+CASES = ["clean", "hcpm", "gfsk", "fsk4", "stress"]
 FIELDS = {"H": "hc", "D": "d1 d2", "S": "word", "B": "best ph[B]", "L": "e et",
           "R": "record", "P": "done"}
 
@@ -40,7 +44,7 @@ def signed(value, bits):
 
 
 def expected_passes(result, cfg, tag):
-    """Stimulus and expected values of both passes of one burst."""
+    """Stimulus and expected values of both passes of one burst of the model."""
     passes = []
     for number, run in enumerate(result.passes):
         steps = run.steps
@@ -60,6 +64,100 @@ def expected_passes(result, cfg, tag):
                             result.regs.hc)]
         passes.append({"config": number << 9 | cfg.modulation << 7 | cfg.kh << 4 | tag,
                        "pairs": run.pairs, "expect": expect})
+    return passes
+
+
+def model_passes(case):
+    bursts = cases.read_case(case)
+    results = cases.run_case(bursts, cases.REVISIONS["base"])
+    passes = []
+    tag = 0
+    for (cfg, _, _), result in zip(bursts, results):
+        if result is not None:
+            passes += expected_passes(result, cfg, tag % 16)
+            tag += 1
+    return passes
+
+
+def detector_pass(pairs, modulation, kh, hacc, number, tag):
+    """Expected values of one pass, stepped as in the model's pass."""
+    r1t, r2t, wmt, wet, usedt = tables.table(modulation)
+    pm = [0] * 16
+    phase = [pairs[0]["ti_e"]] * 16
+    exchange = [0] * 16
+    start, history = hacc, []
+    expect = {key: [] for key in FIELDS}
+    y = {}
+    for n in range(512):
+        hc = (history[n - 4] if n >= 4 else start) >> 6
+        d1 = fulmar.sat(pairs[n]["D1"] + ((pairs[n]["D1"] * hc) >> 10), 12)
+        d2 = fulmar.sat(pairs[n]["D2"] + ((pairs[n]["D2"] * hc) >> 10), 12)
+        metric, new_phase, new_exchange, decision = [0] * 16, [0] * 16, [0] * 16, [0] * 16
+        for state in range(16):
+            base = 4 * state
+            cand = [(pm[4 * (state & 3) + b] + fulmar.branch_metric(
+                d1, d2, r1t[base + b], r2t[base + b], usedt[base + b], n == 511)) & 1023 for b in range(4)]
+            w01 = 1 if fulmar.modulo_less(cand[1], cand[0]) else 0
+            w23 = 3 if fulmar.modulo_less(cand[3], cand[2]) else 2
+            d = w23 if fulmar.modulo_less(cand[w23], cand[w01]) else w01
+            previous = 4 * (state & 3) + d
+            metric[state], decision[state] = cand[d], d
+            new_phase[state] = fulmar.wrap(phase[previous] + r1t[base + d] + r2t[base + d], 12)
+            new_exchange[state] = (exchange[previous] & 0x3FF) << 2 | d
+        pm, phase, exchange = metric, new_phase, new_exchange
+        best = fulmar.best_state(pm)
+        branch = 4 * best + decision[best]
+        r1, r2 = r1t[branch], r2t[branch]
+        expect["H"].append(hc)
+        expect["D"].append((d1, d2))
+        expect["S"].append(sum(d << 2 * i for i, d in enumerate(decision)))
+        expect["B"].append((best, phase[best] & 0xFFF))
+        y[n - 7] = exchange[best] >> 10
+        if n < 511:
+            e = fulmar.wrap(pairs[n + 1]["ti_e"] - phase[best], 12)
+            eo = fulmar.wrap(pairs[n]["ti_o"] - (phase[best] - r2), 12)
+            expect["L"].append((e, eo * wmt[branch] + e * wet[branch]))
+            eh = d1 + d2 - r1 - r2
+            hacc = fulmar.sat(hacc - (fulmar.sgn(eh) * fulmar.sgn(r1 + r2) << kh), 16)
+            history.append(hacc)
+    y.update({511: best >> 2, 510: best & 3})
+    y.update({509 - i: exchange[best] >> 2 * i & 3 for i in range(5)})
+    expect["P"] = [(best,)]
+    if number == 1:
+        reference = pairs[0]["ti_e"]
+        sq = devm = devr = 0
+        for m in range(512):
+            branch = 16 * y[m] + 4 * y[m - 1] + y[m - 2]
+            r1, r2 = r1t[branch], r2t[branch]
+            pe_e = fulmar.sat(fulmar.wrap(pairs[m]["ti_e"] - reference, 12), 10)
+            pe_o = fulmar.sat(fulmar.wrap(pairs[m]["ti_o"] - reference - r1, 12), 10)
+            dsum = fulmar.wrap(pairs[m]["D1"] + pairs[m]["D2"], 12)
+            reference = fulmar.wrap(reference + r1 + r2, 12)
+            sq += pe_e * pe_e + pe_o * pe_o
+            devm += fulmar.sgn(r1 + r2) * dsum
+            devr += abs(r1 + r2)
+            expect["R"].append(tag << 60 | m << 51 | y[m] << 49 | (pe_e & 0x3FF) << 39 | (pe_o & 0x3FF) << 29
+                               | (dsum & 0xFFF) << 17 | pairs[m]["mag"] >> 3 << 8 | pairs[m]["mu"])
+        expect["P"] = [(best, sq, devm, devr, sum(p["f"] for p in pairs), hacc >> 6)]
+    return expect, hacc
+
+
+def stress_passes(seed=1):
+    generator = random.Random(seed)
+    passes = []
+    for burst, modulation in enumerate((0, 1, 2, 0)):
+        hacc = 0
+        for number in (0, 1):
+            ti_e = [generator.randrange(-2048, 2048) for _ in range(513)]
+            ti_o = [generator.randrange(-2048, 2048) for _ in range(512)]
+            pairs = [{"ti_e": ti_e[k], "ti_o": ti_o[k], "D1": fulmar.wrap(ti_o[k] - ti_e[k], 12),
+                      "D2": fulmar.wrap(ti_e[k + 1] - ti_o[k], 12), "mag": generator.randrange(4096),
+                      "mu": generator.randrange(256), "f": generator.randrange(-(1 << 19), 1 << 19)}
+                     for k in range(512)]
+            pairs[511]["D2"] = pairs[511]["D1"]
+            expect, hacc = detector_pass(pairs, modulation, 7, hacc, number, burst)
+            passes.append({"config": number << 9 | modulation << 7 | 7 << 4 | burst,
+                           "pairs": pairs, "expect": expect})
     return passes
 
 
@@ -125,14 +223,7 @@ def main():
 
     passed = failed = 0
     for case in args.cases:
-        bursts = cases.read_case(case)
-        results = cases.run_case(bursts, cases.REVISIONS["base"])
-        passes = []
-        tag = 0
-        for (cfg, _, _), result in zip(bursts, results):
-            if result is not None:
-                passes += expected_passes(result, cfg, tag % 16)
-                tag += 1
+        passes = stress_passes() if case == "stress" else model_passes(case)
         directory = os.path.join(BUILD, case)
         os.makedirs(directory, exist_ok=True)
         write_stimulus(passes, directory, args.corrupt)
