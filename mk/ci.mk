@@ -29,7 +29,7 @@ ci:
 	test $$failed -eq 0
 
 # Sources, bench and lock
-function-%:
+function-fulmar_mfa function-fulmar_mfa_iqc: function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-$* -j $(SIGNOFF_JOBS)
 
 # Constraints before routing
