@@ -1,21 +1,24 @@
 // Vectoring CORDIC, phase and magnitude of one sample
 //
 // The vector is folded into the right half plane and then turned onto the
-// positive x axis in 12 iterations, four in each of three registered stages.
-// The angle accumulator z counts 2^-16 turn and is rounded to the 12-bit
-// phase t in the last stage, next to the magnitude. The sign of y decides
-// each iteration and is the critical path, so z takes the angle of an
-// iteration one iteration later.
+// positive x axis in 12 iterations, three in each of four stages. Registers
+// separate the first three stages, and the last stage ends in the derotation
+// registers of the NCO. The sign of y decides each iteration and is the
+// critical path, so the angle accumulator z runs one iteration behind it, and
+// the last stage gives the phase early as t_base and late as t_step (0 to 2),
+// which the last two signs add to it.
 module mfa_cordic (
   input  logic               clk,
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
-  output logic        [11:0] t,
+  output logic        [11:0] t_base,
+  output logic        [1:0]  t_step,
   output logic        [11:0] mag
 );
 
   localparam int ITERATIONS = 12;
-  localparam int STAGE_ITERATIONS = 4;
+  localparam int STAGES = 4;
+  localparam int STAGE_ITERATIONS = 3;
 
   // round(atan(2^-i) / 2pi * 65536)
   localparam logic [15:0] ANGLE [ITERATIONS] = '{
@@ -28,20 +31,6 @@ module mfa_cordic (
   // exhaustively by the unit test). Keeping y narrow shortens the carry path
   // to its sign. The last iteration has no y result.
   localparam int Y_WIDTH [ITERATIONS - 1] = '{16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8};
-
-  logic        [16:0] x_in [1:2];
-  logic signed [15:0] y_in [1:2];
-  logic        [15:0] z_in [3];
-  logic        [16:0] x_out [3];
-  logic signed [15:0] y_out [2];
-  logic        [15:0] z_out [3];
-  logic               last_negative [3];
-
-  logic        [16:0] x_stage [2];
-  logic signed [13:0] y_stage_1;
-  logic signed [10:0] y_stage_2;
-  logic        [15:0] z_stage [2];
-  logic               negative_stage [2];
 
   // Pre-rotation into the right half plane. It is folded into the first
   // iteration, with x0 = i_folded + i_carry and y0 = q_folded + q_carry, so no
@@ -57,23 +46,15 @@ module mfa_cordic (
   assign q_folded = in_q ^ {16{left}};
   assign i_carry = left && in_i != 16'sh8000;
   assign q_carry = left && in_q != 16'sh8000;
-  assign z_in[0] = {left, 15'd0};
 
-  assign x_in[1] = x_stage[0];
-  assign y_in[1] = 16'(y_stage_1);
-  assign z_in[1] = z_stage[0];
-  assign x_in[2] = x_stage[1];
-  assign y_in[2] = 16'(y_stage_2);
-  assign z_in[2] = z_stage[1];
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    localparam int LAST = s * STAGE_ITERATIONS + STAGE_ITERATIONS - 1;
 
-  // iterations, add or subtract chosen by the sign of y
-  for (genvar s = 0; s < 3; s++) begin : g_stage
+    // iterations, add or subtract chosen by the sign of y
     for (genvar n = 0; n < STAGE_ITERATIONS; n++) begin : g_iteration
       localparam int I = s * STAGE_ITERATIONS + n;
 
-      logic        [15:0] z;
       logic        [16:0] x_next;
-      logic        [15:0] z_next;
       logic               negative;
       logic               positive;
       logic        [16:0] x_augend;
@@ -117,8 +98,8 @@ module mfa_cordic (
         logic signed [15:0] y_shifted;
 
         if (n == 0) begin : g_entry
-          assign x = x_in[s];
-          assign y = y_in[s];
+          assign x = g_stage[s - 1].g_register.x;
+          assign y = 16'(g_stage[s - 1].g_register.y);
         end else begin : g_chain
           assign x = g_iteration[n - 1].x_next;
           assign y = g_iteration[n - 1].g_y_next.y_next;
@@ -136,19 +117,26 @@ module mfa_cordic (
         assign y_carry = positive;
       end
 
-      if (n == 0) begin : g_z_entry
-        assign z = z_in[s];
-      end else begin : g_z_chain
-        assign z = g_iteration[n - 1].z_next;
-      end
-
       // angle of the previous iteration
-      if (I == 0) begin : g_no_angle
-        assign z_next = z;
-      end else if (n == 0) begin : g_stage_angle
-        assign z_next = z + (negative_stage[s - 1] ? -ANGLE[I - 1] : ANGLE[I - 1]);
-      end else begin : g_angle
-        assign z_next = z + (g_iteration[n - 1].negative ? -ANGLE[I - 1] : ANGLE[I - 1]);
+      if (s < STAGES - 1) begin : g_angle
+        logic [15:0] z;
+        logic [15:0] z_next;
+
+        if (I == 0) begin : g_z_start
+          assign z = {left, 15'd0};
+        end else if (n == 0) begin : g_z_entry
+          assign z = g_stage[s - 1].g_register.z;
+        end else begin : g_z_chain
+          assign z = g_iteration[n - 1].g_angle.z_next;
+        end
+
+        if (I == 0) begin : g_none
+          assign z_next = z;
+        end else if (n == 0) begin : g_stage_sign
+          assign z_next = z + (g_stage[s - 1].g_register.negative ? -ANGLE[I - 1] : ANGLE[I - 1]);
+        end else begin : g_iteration_sign
+          assign z_next = z + (g_iteration[n - 1].negative ? -ANGLE[I - 1] : ANGLE[I - 1]);
+        end
       end
 
       // Kogge-Stone adds, x and then y. The group carries of every level are
@@ -197,33 +185,41 @@ module mfa_cordic (
       end
     end
 
-    assign x_out[s] = g_iteration[STAGE_ITERATIONS - 1].x_next;
-    assign z_out[s] = g_iteration[STAGE_ITERATIONS - 1].z_next;
-    assign last_negative[s] = g_iteration[STAGE_ITERATIONS - 1].negative;
-    if (s < 2) begin : g_y_out
-      assign y_out[s] = g_iteration[STAGE_ITERATIONS - 1].g_y_next.y_next;
+    // stage register, y cut to the width of its last iteration
+    if (s < STAGES - 1) begin : g_register
+      logic        [16:0]             x;
+      logic signed [Y_WIDTH[LAST] - 1:0] y;
+      logic        [15:0]             z;
+      logic                           negative;
+
+      always_ff @(posedge clk) begin
+        x <= g_iteration[STAGE_ITERATIONS - 1].x_next;
+        y <= g_iteration[STAGE_ITERATIONS - 1].g_y_next.y_next[Y_WIDTH[LAST] - 1:0];
+        z <= g_iteration[STAGE_ITERATIONS - 1].g_angle.z_next;
+        negative <= g_iteration[STAGE_ITERATIONS - 1].negative;
+      end
     end
   end
 
-  // last angle and rounding of t, with both sums ready before the last sign
-  logic [15:0] z_plus;
-  logic [15:0] z_minus;
+  // Phase of the last stage. The angles of iterations 8 and 9 have registered
+  // signs and go in with the rounding offset, ahead of the first add. The
+  // last two angles are taken as -A[10] - A[11] here, and each positive sign
+  // adds twice its angle to the four bits below t_base, which carry into
+  // t_step.
+  localparam logic [15:0] ROUNDING = 16'(8) - ANGLE[10] - ANGLE[11];
 
-  assign z_plus = z_out[2] + 16'd8 + ANGLE[ITERATIONS - 1];
-  assign z_minus = z_out[2] + 16'd8 - ANGLE[ITERATIONS - 1];
+  logic [15:0] z_base;
+  logic [5:0]  step_sum;
 
-  // stage registers
-  always_ff @(posedge clk) begin
-    x_stage[0] <= x_out[0];
-    y_stage_1 <= y_out[0][13:0];
-    z_stage[0] <= z_out[0];
-    negative_stage[0] <= last_negative[0];
-    x_stage[1] <= x_out[1];
-    y_stage_2 <= y_out[1][10:0];
-    z_stage[1] <= z_out[1];
-    negative_stage[1] <= last_negative[1];
-    t <= last_negative[2] ? z_minus[15:4] : z_plus[15:4];
-    mag <= x_out[2][16:5];
-  end
+  assign z_base = g_stage[STAGES - 2].g_register.z + ROUNDING
+                  + (g_stage[STAGES - 2].g_register.negative ? -ANGLE[8] : ANGLE[8])
+                  + (g_stage[STAGES - 1].g_iteration[0].negative ? -ANGLE[9] : ANGLE[9]);
+  assign step_sum = 6'(z_base[3:0])
+                    + (g_stage[STAGES - 1].g_iteration[1].negative ? 6'd0 : 6'(2 * ANGLE[10]))
+                    + (g_stage[STAGES - 1].g_iteration[2].negative ? 6'd0 : 6'(2 * ANGLE[11]));
+
+  assign t_base = z_base[15:4];
+  assign t_step = step_sum[5:4];
+  assign mag = g_stage[STAGES - 1].g_iteration[STAGE_ITERATIONS - 1].x_next[16:5];
 
 endmodule

@@ -1,10 +1,10 @@
 // Sample path from the stores to the branch metrics
 //
 // A pair of samples enters every cycle, is optionally corrected for I/Q
-// imbalance and DC offset, and goes through two CORDICs, the carrier
-// derotation and the timing interpolation. The NCO, the timing accumulator
-// and the correction estimates take the detector's loop errors in the cycle
-// they arrive.
+// imbalance and DC offset in two stages, and goes through two CORDICs of four
+// stages, the last of which also derotates, and the timing interpolation. The
+// NCO, the timing accumulator and the correction estimates take the
+// detector's loop errors in the cycle they arrive.
 module mfa_front_end #(
   parameter int IQ_CORRECTION = 0
 ) (
@@ -53,12 +53,18 @@ module mfa_front_end #(
   logic [31:0] cordic_even;
   logic [31:0] cordic_odd;
 
-  logic [11:0] t_e;
-  logic [11:0] t_o;
+  logic [11:0] t_base_e;
+  logic [1:0]  t_step_e;
+  logic [11:0] t_base_o;
+  logic [1:0]  t_step_o;
   logic [11:0] mag_e;
 
   // I/Q and DC correction
   if (IQ_CORRECTION != 0) begin : g_iq_correct
+    logic [11:0] raw_t;
+
+    assign raw_t = t_base_e + 12'(t_step_e);
+
     mfa_iq_correct u_iq_correct (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -74,7 +80,7 @@ module mfa_front_end #(
       .out_last   (cordic_last),
       .out_even   (cordic_even),
       .out_odd    (cordic_odd),
-      .raw_t      (t_e[11:9]),
+      .raw_t      (raw_t[11:9]),
       .lp_valid   (lp_valid),
       .lp_e       (lp_e),
       .dc_i       (res_dc_i),
@@ -96,19 +102,21 @@ module mfa_front_end #(
 
   // CORDIC
   mfa_cordic u_cordic_even (
-    .clk  (clk),
-    .in_i (cordic_even[31:16]),
-    .in_q (cordic_even[15:0]),
-    .t    (t_e),
-    .mag  (mag_e)
+    .clk    (clk),
+    .in_i   (cordic_even[31:16]),
+    .in_q   (cordic_even[15:0]),
+    .t_base (t_base_e),
+    .t_step (t_step_e),
+    .mag    (mag_e)
   );
 
   mfa_cordic u_cordic_odd (
-    .clk  (clk),
-    .in_i (cordic_odd[31:16]),
-    .in_q (cordic_odd[15:0]),
-    .t    (t_o),
-    .mag  ()
+    .clk    (clk),
+    .in_i   (cordic_odd[31:16]),
+    .in_q   (cordic_odd[15:0]),
+    .t_base (t_base_o),
+    .t_step (t_step_o),
+    .mag    ()
   );
 
   logic [2:0] cordic_valid_stage;
@@ -127,7 +135,7 @@ module mfa_front_end #(
     end
   end
 
-  // derotation
+  // last CORDIC stage, derotation
   logic signed [11:0] td_e;
   logic signed [11:0] td_o;
   logic signed [11:0] de;
@@ -148,8 +156,10 @@ module mfa_front_end #(
     .cfg_freq   (cfg_freq),
     .in_valid   (cordic_valid_stage[2]),
     .in_first   (cordic_first_stage[2]),
-    .t_e        (t_e),
-    .t_o        (t_o),
+    .t_base_e   (t_base_e),
+    .t_step_e   (t_step_e),
+    .t_base_o   (t_base_o),
+    .t_step_o   (t_step_o),
     .lp_valid   (lp_valid),
     .lp_e       (lp_e),
     .td_e       (td_e),

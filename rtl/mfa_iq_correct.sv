@@ -1,10 +1,11 @@
 // I/Q imbalance and DC-offset correction of a sample pair
 //
 // Each sample has the DC estimate removed and then goes through the matrix
-// [1 0; p 1+gc], so only Q changes and the two products of a sample are
-// summed with Q in one tree before the single shift. The four estimates are
-// adapted by sign-sign LMS from the carrier phase error and the raw CORDIC
-// phase of the even sample that error was measured on.
+// [1 0; p 1+gc], so only Q changes. The first stage removes the offset and
+// sums the two products of the upper 8 bits of p and gc with the upper 12
+// bits of the sample, and the second adds the sum to Q and saturates. The
+// four estimates are adapted by sign-sign LMS from the carrier phase error
+// and the raw CORDIC phase of the even sample that error was measured on.
 module mfa_iq_correct (
   input  logic               clk,
   input  logic               rst_n,
@@ -47,33 +48,55 @@ module mfa_iq_correct (
   assign p = p_acc[15:4];
   assign gc = gc_acc[15:4];
 
-  // correction of both samples
-  logic [31:0] corrected_even;
-  logic [31:0] corrected_odd;
+  // first stage, DC removal and products
+  logic signed [7:0] p_applied;
+  logic signed [7:0] gc_applied;
 
-  assign corrected_even = correct(in_even, dc_i, dc_q, p, gc);
-  assign corrected_odd = correct(in_odd, dc_i, dc_q, p, gc);
+  assign p_applied = p_acc[15:8];
+  assign gc_applied = gc_acc[15:8];
+
+  logic signed [15:0] i1_even;
+  logic signed [15:0] q1_even;
+  logic signed [14:0] product_even;
+  logic signed [15:0] i1_odd;
+  logic signed [15:0] q1_odd;
+  logic signed [14:0] product_odd;
+  logic               valid_stage;
+  logic               first_stage;
+  logic               last_stage;
 
   always_ff @(posedge clk) begin
-    out_even <= corrected_even;
-    out_odd <= corrected_odd;
+    {i1_even, q1_even, product_even} <= correction_terms(in_even, dc_i, dc_q, p_applied, gc_applied);
+    {i1_odd, q1_odd, product_odd} <= correction_terms(in_odd, dc_i, dc_q, p_applied, gc_applied);
+  end
+
+  // second stage, the sum
+  always_ff @(posedge clk) begin
+    out_even <= {i1_even, sat16(17'(q1_even) + 17'(product_even))};
+    out_odd <= {i1_odd, sat16(17'(q1_odd) + 17'(product_odd))};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_stage <= 1'b0;
+      first_stage <= 1'b0;
+      last_stage <= 1'b0;
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;
     end else begin
-      out_valid <= in_valid;
-      out_first <= in_first;
-      out_last <= in_last;
+      valid_stage <= in_valid;
+      first_stage <= in_first;
+      last_stage <= in_last;
+      out_valid <= valid_stage;
+      out_first <= first_stage;
+      out_last <= last_stage;
     end
   end
 
-  // The error of step j arrives five cycles after the raw phase of the even
-  // sample of pair j+1 left the CORDIC, so only its top three bits are kept
-  // that long.
+  // The error of step j arrives five cycles after the last CORDIC stage
+  // formed the raw phase of the even sample of pair j+1, so only its top
+  // three bits are kept that long.
   logic [11:9] raw_t_delay [5];
 
   always_ff @(posedge clk) begin
@@ -137,25 +160,22 @@ module mfa_iq_correct (
     end
   end
 
-  // one {I, Q} word
-  function automatic logic [31:0] correct(
+  // i1, q1 and the shifted product sum of one {I, Q} word
+  function automatic logic [46:0] correction_terms(
     input logic        [31:0] sample,
     input logic signed [15:0] offset_i,
     input logic signed [15:0] offset_q,
-    input logic signed [11:0] skew,
-    input logic signed [11:0] gain
+    input logic signed [7:0]  skew,
+    input logic signed [7:0]  gain
   );
     logic signed [15:0] i1;
     logic signed [15:0] q1;
-    logic signed [30:0] sum;
+    logic signed [20:0] sum;
 
     i1 = sat16(17'(signed'(sample[31:16])) - 17'(offset_i));
     q1 = sat16(17'(signed'(sample[15:0])) - 17'(offset_q));
-
-    // q1 is added ahead of the shift, which gives the same floor and lets one
-    // tree sum all three terms.
-    sum = 31'(q1) * 31'sd16384 + 31'(skew) * 31'(i1) + 31'(gain) * 31'(q1);
-    return {i1, sat16(sum[30:14])};
+    sum = skew * signed'(i1[15:4]) + gain * signed'(q1[15:4]);
+    return {i1, q1, sum[20:6]};
   endfunction
 
   function automatic logic signed [15:0] sat16(input logic signed [16:0] value);

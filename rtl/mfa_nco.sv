@@ -1,11 +1,13 @@
 // Carrier NCO and derotation
 //
 // The NCO phase ph is read at the even sample of a pair and ph + f at the odd
-// one, and the CORDIC phases are derotated by the upper 12 bits. The phase
-// differences that the interpolator scales by mu are formed here as well,
-// where the cycle has room. The phase advance of a pair, the proportional
-// correction and the integral update of f all land in the same cycle as the
-// loop error, with the phase sum taken as one three-input add.
+// one, and the CORDIC phases are derotated by their upper 12 bits in the last
+// CORDIC stage. The phase differences that the interpolator scales by mu are
+// formed here too. Each CORDIC gives its phase as an early base and a late
+// step of 0 to 2, so every difference is taken from the bases and the steps
+// are added last. The phase advance of a pair, the proportional correction
+// and the integral update of f all land in the same cycle as the loop error,
+// with the phase sum taken as one three-input add.
 module mfa_nco (
   input  logic               clk,
   input  logic               rst_n,
@@ -18,8 +20,10 @@ module mfa_nco (
 
   input  logic               in_valid,
   input  logic               in_first,
-  input  logic        [11:0] t_e,
-  input  logic        [11:0] t_o,
+  input  logic        [11:0] t_base_e,
+  input  logic        [1:0]  t_step_e,
+  input  logic        [11:0] t_base_o,
+  input  logic        [1:0]  t_step_o,
 
   input  logic               lp_valid,
   input  logic signed [11:0] lp_e,
@@ -36,19 +40,25 @@ module mfa_nco (
 
   // derotation
   logic        [19:0] ph_odd;
-  logic signed [11:0] td_e_next;
-  logic signed [11:0] td_o_next;
+  logic signed [11:0] td_e_base;
+  logic signed [11:0] td_o_base;
+  logic signed [11:0] de_base;
+  logic signed [11:0] do_base;
+  logic signed [2:0]  do_step;
 
   assign ph_odd = ph + f;
-  assign td_e_next = t_e - ph[19:8];
-  assign td_o_next = t_o - ph_odd[19:8];
+  assign td_e_base = t_base_e - ph[19:8];
+  assign td_o_base = t_base_o - ph_odd[19:8];
+  assign de_base = t_base_e - (ph[19:8] + td_o);
+  assign do_base = td_o_base - td_e_base;
+  assign do_step = 3'(t_step_o) - 3'(t_step_e);
 
   // The first pair of a pass has no earlier sample, so its even phase is kept.
   always_ff @(posedge clk) begin
-    td_e <= td_e_next;
-    td_o <= td_o_next;
-    de <= in_first ? 12'sd0 : td_e_next - td_o;
-    d_o <= td_o_next - td_e_next;
+    td_e <= td_e_base + 12'(t_step_e);
+    td_o <= td_o_base + 12'(t_step_o);
+    de <= in_first ? 12'sd0 : de_base + 12'(t_step_e);
+    d_o <= do_base + 12'(do_step);
     freq <= f;
   end
 

@@ -52,7 +52,9 @@ static void reference(int i, int q, int *t, int *mag)
 }
 
 /* Pre-rotation folded into the first iteration as in the RTL, then x in 17
- * bits unsigned and y in width[n] bits. */
+ * bits unsigned and y in width[n] bits. The phase is formed as in the last
+ * of the four stages, from z before the angles of iterations 8 to 11 and the
+ * signs of those iterations. */
 static void narrowed(int i, int q, int *t, int *mag)
 {
     int left = i < 0;
@@ -60,23 +62,28 @@ static void narrowed(int i, int q, int *t, int *mag)
     int q_folded = left ? ~q : q;
     int i_carry = left && i != -32768;
     int q_carry = left && q != -32768;
-    int negative = left ? q > 0 : q < 0;
+    int negative[ITERATIONS];
     int z = left ? 32768 : 0;
     int x, y;
 
-    x = (i_folded + (negative ? ~q_folded : q_folded) + i_carry + (q_carry ^ negative)) & 0x1ffff;
-    y = wrap(q_folded + (negative ? i_folded : ~i_folded) + q_carry + (i_carry ^ !negative), width[0]);
-    z += negative ? -angle[0] : angle[0];
+    negative[0] = left ? q > 0 : q < 0;
+    x = (i_folded + (negative[0] ? ~q_folded : q_folded) + i_carry + (q_carry ^ negative[0])) & 0x1ffff;
+    y = wrap(q_folded + (negative[0] ? i_folded : ~i_folded) + q_carry + (i_carry ^ !negative[0]), width[0]);
 
     for (int n = 1; n < ITERATIONS; n++) {
         int xs = x >> n, ys = y >> n;
-        int negative = y < 0;
-        x = (negative ? x - ys : x + ys) & 0x1ffff;
+        negative[n] = y < 0;
+        x = (negative[n] ? x - ys : x + ys) & 0x1ffff;
         if (n < ITERATIONS - 1)
-            y = wrap(negative ? y + xs : y - xs, width[n]);
-        z += negative ? -angle[n] : angle[n];
+            y = wrap(negative[n] ? y + xs : y - xs, width[n]);
     }
-    *t = (((z & 0xffff) + 8) >> 4) & 0xfff;
+
+    for (int n = 0; n < 8; n++)
+        z += negative[n] ? -angle[n] : angle[n];
+    int z_base = (z + 8 - angle[10] - angle[11] + (negative[8] ? -angle[8] : angle[8])
+                  + (negative[9] ? -angle[9] : angle[9])) & 0xffff;
+    int step_sum = (z_base & 15) + (negative[10] ? 0 : 2 * angle[10]) + (negative[11] ? 0 : 2 * angle[11]);
+    *t = ((z_base >> 4) + (step_sum >> 4)) & 0xfff;
     *mag = x >> 5;
 }
 

@@ -7,7 +7,7 @@ IQ_STEP = 64
 
 NCO_OFFSET = 7
 MU_OFFSET = 6
-IQ_OFFSET = 11
+IQ_OFFSET = 12
 RESULT_OFFSET = 5
 
 
@@ -58,11 +58,13 @@ class Correction:
         return self.dc_i_acc >> 4, self.dc_q_acc >> 4, self.p_acc >> 4, self.gc_acc >> 4
 
     def correct(self, word):
-        dc_i, dc_q, p, gc = self.coefficients()
+        dc_i, dc_q, _, _ = self.coefficients()
+        pa = self.p_acc >> 8
+        ga = self.gc_acc >> 8
         i, q = split(word)
         i1 = sat(i - dc_i, 16)
         q1 = sat(q - dc_q, 16)
-        q2 = sat(q1 + ((p * i1 + gc * q1) >> 14), 16)
+        q2 = sat(q1 + ((pa * (i1 >> 4) + ga * (q1 >> 4)) >> 6), 16)
         return i1, q2
 
     def update(self, e, t):

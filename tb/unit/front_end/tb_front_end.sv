@@ -101,9 +101,10 @@ module tb_front_end;
     cycle = 0;
     forever begin
       @(negedge clk);
-      // CORDIC results and NCO phase at the derotation slot, then the derotated pair
+      // CORDIC phases and NCO phase in the last CORDIC stage, then the derotated pair
       if (dut.cordic_valid_stage[2]) begin
-        $fwrite(output_file, "T %0d %0d %0d %0d\n", cycle, dut.t_e, dut.t_o, dut.u_nco.ph);
+        $fwrite(output_file, "T %0d %0d %0d %0d\n", cycle, 12'(dut.t_base_e + 12'(dut.t_step_e)),
+                12'(dut.t_base_o + 12'(dut.t_step_o)), dut.u_nco.ph);
       end
       if (dut.derotation_valid) begin
         $fwrite(output_file, "D %0d %0d %0d\n", cycle, dut.td_e, dut.td_o);
