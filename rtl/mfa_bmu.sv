@@ -1,15 +1,14 @@
 // Branch metric unit. The received increments of a step are scaled by the
-// modulation-index estimate 1 + hc/1024 and compared with the reference
-// increments of the 64 branches. The product with hc is formed a cycle
-// early, in the input register cycle, and corrected by the change of hc at
-// the end of that cycle, so the metrics still see the hc of their own cycle.
+// modulation-index estimate 1 + hc/1024 in the input register cycle and
+// compared with the reference increments of the 64 branches in the next.
+// The loop update at the end of the input cycle can still move hc, so the
+// scaling adds that change times D as a late row of its carry-save tree,
+// and the metrics see exactly the hc of their own cycle.
 
 module mfa_bmu (
   input  logic                clk,
   input  logic signed [11:0]  next_d1,
   input  logic signed [11:0]  next_d2,
-  input  logic signed [11:0]  step_d1,
-  input  logic signed [11:0]  step_d2,
   input  logic signed [9:0]   hc,
   input  logic signed [2:0]   hc_change,
   input  logic                last,
@@ -21,8 +20,8 @@ module mfa_bmu (
   output logic [63:0][6:0]    metric
 );
 
-  // Kogge-Stone adder for the paths of this stage, which the default
-  // adder mapping leaves about 3 ns too long.
+  // Kogge-Stone adder. The default adder mapping leaves both cycles of this
+  // unit several nanoseconds too long.
   function automatic logic [23:0] prefix_add(input logic [23:0] a, input logic [23:0] b, input logic carry);
     logic [23:0] half_sum;
     logic [23:0] group_generate;
@@ -41,35 +40,58 @@ module mfa_bmu (
     return half_sum ^ {group_generate[22:0], carry};
   endfunction
 
+  // Carry-save adder, carry in the upper 24 bits
+  function automatic logic [47:0] carry_save(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    return {((a & b) | (c & (a ^ b))) << 1, a ^ b ^ c};
+  endfunction
+
   // Scaling
-  // D + ((D * hc) >>> 10) equals (D * (1024 + hc)) >>> 10. The product
-  // registered here used the hc before the loop update at the end of the
-  // cycle, which changes hc by at most 2, so hc_change * D is added back.
-  logic signed [11:0] gain;
-  logic signed [23:0] product1;
-  logic signed [23:0] product2;
+  // D + ((D * hc) >>> 10) equals (D * (1024 + hc)) >>> 10. The eleven rows
+  // of D * (1024 + hc) are reduced first and the row of hc_change * D joins
+  // at the last level.
+  logic [10:0] gain;
 
-  assign gain = 12'sd1024 + 12'(hc);
+  assign gain = {~hc[9], hc[9], hc[8:0]};
 
-  always_ff @(posedge clk) begin
-    product1 <= next_d1 * gain;
-    product2 <= next_d2 * gain;
-  end
-
-  function automatic logic signed [11:0] scale(input logic signed [23:0] product,
-                                               input logic signed [11:0] value,
+  function automatic logic signed [11:0] scale(input logic signed [11:0] value, input logic [10:0] factor,
                                                input logic signed [2:0] change);
-    logic [23:0] addend;
-    logic [23:0] corrected;
+    logic [10:0][23:0] row;
+    logic [23:0]       change_row;
+    logic [47:0]       level1a;
+    logic [47:0]       level1b;
+    logic [47:0]       level1c;
+    logic [47:0]       level2a;
+    logic [47:0]       level2b;
+    logic [47:0]       level3a;
+    logic [47:0]       level3b;
+    logic [47:0]       level4;
+    logic [47:0]       level5;
+    logic [47:0]       level6;
+    logic [23:0]       product;
     logic signed [13:0] shifted;
 
+    for (int i = 0; i < 11; i++)
+      row[i] = factor[i] ? 24'(value) << i : '0;
     case (change)
-      3'sd1, -3'sd1: addend = 24'(value);
-      3'sd2, -3'sd2: addend = 24'(value) << 1;
-      default:       addend = '0;
+      3'sd1, -3'sd1: change_row = 24'(value);
+      3'sd2, -3'sd2: change_row = 24'(value) << 1;
+      default:       change_row = '0;
     endcase
-    corrected = prefix_add(product, addend ^ {24{change[2]}}, change[2]);
-    shifted = corrected[23:10];
+    change_row = change_row ^ {24{change[2]}};
+
+    level1a = carry_save(row[0], row[1], row[2]);
+    level1b = carry_save(row[3], row[4], row[5]);
+    level1c = carry_save(row[6], row[7], row[8]);
+    level2a = carry_save(level1a[23:0], level1a[47:24], level1b[23:0]);
+    level2b = carry_save(level1b[47:24], level1c[23:0], level1c[47:24]);
+    level3a = carry_save(level2a[23:0], level2a[47:24], level2b[23:0]);
+    level3b = carry_save(level2b[47:24], row[9], row[10]);
+    level4 = carry_save(level3a[23:0], level3a[47:24], level3b[23:0]);
+    level5 = carry_save(level4[23:0], level4[47:24], level3b[47:24]);
+    level6 = carry_save(level5[23:0], level5[47:24], change_row);
+    product = prefix_add(level6[23:0], level6[47:24], change[2]);
+
+    shifted = product[23:10];
     if (shifted > 14'sd2047)
       return 12'sd2047;
     if (shifted < -14'sd2048)
@@ -77,32 +99,31 @@ module mfa_bmu (
     return shifted[11:0];
   endfunction
 
-  logic signed [11:0] scaled1;
-  logic signed [11:0] scaled2;
-
-  assign scaled1 = scale(product1, step_d1, hc_change);
-  assign scaled2 = scale(product2, step_d2, hc_change);
+  always_ff @(posedge clk) begin
+    d1 <= scale(next_d1, gain, hc_change);
+    d2 <= scale(next_d2, gain, hc_change);
+  end
 
   // Metrics of the 64 branches
   // The last step has D2 = D1 and counts the first half twice, so its
-  // second half is measured against r1. |e1| + |e2| is summed as
+  // second error is replaced by the first. |e1| + |e2| is summed as
   // (e1 ^ s1) + (e2 ^ s2) + s1 + s2, with s2 joining at bit 0 of a
   // carry-save level and s1 as the carry in.
   logic [63:0][6:0] metric_next;
 
   for (genvar branch = 0; branch < 64; branch++) begin : g_branch
-    logic [11:0] reference2;
     logic [11:0] error1;
     logic [11:0] error2;
+    logic [11:0] error2_step;
     logic [10:0] folded1;
     logic [10:0] folded2;
     logic [11:0] sum_bits;
     logic [11:0] carry_bits;
     logic [12:0] distance;
 
-    assign error1 = 12'(prefix_add(24'(scaled1), 24'(~ref_r1[12*branch +: 12]), 1'b1));
-    assign reference2 = last ? ref_r1[12*branch +: 12] : ref_r2[12*branch +: 12];
-    assign error2 = 12'(prefix_add(24'(scaled2), 24'(~reference2), 1'b1));
+    assign error1 = 12'(prefix_add(24'(d1), 24'(~ref_r1[12*branch +: 12]), 1'b1));
+    assign error2_step = 12'(prefix_add(24'(d2), 24'(~ref_r2[12*branch +: 12]), 1'b1));
+    assign error2 = last ? error1 : error2_step;
     assign folded1 = error1[10:0] ^ {11{error1[11]}};
     assign folded2 = error2[10:0] ^ {11{error2[11]}};
     assign sum_bits = {1'b0, folded1 ^ folded2 ^ {10'd0, error2[11]}};
@@ -118,8 +139,6 @@ module mfa_bmu (
   end
 
   always_ff @(posedge clk) begin
-    d1 <= scaled1;
-    d2 <= scaled2;
     metric <= metric_next;
   end
 

@@ -1,7 +1,8 @@
 // Best state, delayed decisions and the record of each symbol. A 16-way
 // modulo minimum picks the best state after every step and registers its
 // phase, register exchange and the reference values of its branch for the
-// loops. The oldest symbol of its exchange is the delayed decision y[n-7],
+// loops. The sign of eh is formed for every state while the search runs,
+// so the loop stage starts the hc update from a register. The oldest symbol of its exchange is the delayed decision y[n-7],
 // which drives the record reference phase and the record of symbol n-7
 // two cycles later.
 
@@ -22,6 +23,7 @@ module mfa_cpm_mod (
   input  logic [15:0][11:0]   phase,
   input  logic [15:0][11:0]   exchange,
   input  logic [15:0][1:0]    decision,
+  input  logic signed [12:0]  scaled_sum,
   input  logic [11:0]         even_phase,
   input  logic [11:0]         odd_phase,
   input  logic [11:0]         increment_sum,
@@ -32,7 +34,8 @@ module mfa_cpm_mod (
   output logic [3:0]          best_state,
   output logic [11:0]         best_phase,
   output logic signed [11:0]  best_r2,
-  output logic signed [12:0]  best_rsum,
+  output logic                best_hc_down,
+  output logic                best_hc_up,
   output logic signed [1:0]   best_wm,
   output logic signed [1:0]   best_we,
   output logic                rec_we,
@@ -47,7 +50,8 @@ module mfa_cpm_mod (
     logic [11:0]        phase;
     logic [11:0]        exchange;
     logic signed [11:0] r2;
-    logic signed [12:0] rsum;
+    logic               hc_down;
+    logic               hc_up;
     logic signed [1:0]  wm;
     logic signed [1:0]  we;
   } survivor_t;
@@ -106,6 +110,9 @@ module mfa_cpm_mod (
     logic [5:0] branch;
     logic signed [11:0] r1;
     logic signed [11:0] r2;
+    logic signed [12:0] rsum;
+    logic signed [13:0] error_increment;
+    logic               agree;
 
     assign branch = {4'(state), decision[state]};
     assign r1 = ref_r1[12*branch +: 12];
@@ -115,7 +122,11 @@ module mfa_cpm_mod (
     assign survivor[state].phase = phase[state];
     assign survivor[state].exchange = exchange[state];
     assign survivor[state].r2 = r2;
-    assign survivor[state].rsum = 13'(r1) + 13'(r2);
+    assign rsum = 13'(r1) + 13'(r2);
+    assign error_increment = 14'(scaled_sum) - 14'(rsum);
+    assign agree = error_increment[13] == rsum[12];
+    assign survivor[state].hc_down = error_increment != '0 && rsum != '0 && agree;
+    assign survivor[state].hc_up = error_increment != '0 && rsum != '0 && !agree;
     assign survivor[state].wm = ref_wm[2*branch +: 2];
     assign survivor[state].we = ref_we[2*branch +: 2];
   end
@@ -138,7 +149,8 @@ module mfa_cpm_mod (
       best_phase <= winner.phase;
       best_exchange <= winner.exchange;
       best_r2 <= winner.r2;
-      best_rsum <= winner.rsum;
+      best_hc_down <= winner.hc_down;
+      best_hc_up <= winner.hc_up;
       best_wm <= winner.wm;
       best_we <= winner.we;
     end

@@ -148,8 +148,6 @@ module mfa_detector #(
     .clk       (clk),
     .next_d1   (d1_hold),
     .next_d2   (pair_d2),
-    .step_d1   (bmu_d1),
-    .step_d2   (bmu_d2),
     .hc        (hc),
     .hc_change (hc_change),
     .last      (bmu_last),
@@ -203,8 +201,8 @@ module mfa_detector #(
 
   logic               search_step;
   logic               search_last;
+  logic signed [12:0] acs_scaled_sum;
   logic signed [12:0] search_scaled_sum;
-  logic signed [12:0] loop_scaled_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,8 +215,8 @@ module mfa_detector #(
   end
 
   always_ff @(posedge clk) begin
-    search_scaled_sum <= 13'(scaled_d1) + 13'(scaled_d2);
-    loop_scaled_sum <= search_scaled_sum;
+    acs_scaled_sum <= 13'(scaled_d1) + 13'(scaled_d2);
+    search_scaled_sum <= acs_scaled_sum;
   end
 
   // Best state and records
@@ -226,7 +224,8 @@ module mfa_detector #(
   logic               loop_last;
   logic [11:0]        best_phase;
   logic signed [11:0] best_r2;
-  logic signed [12:0] best_rsum;
+  logic               best_hc_down;
+  logic               best_hc_up;
   logic signed [1:0]  best_wm;
   logic signed [1:0]  best_we;
   logic signed [12:0] rec_rsum;
@@ -248,6 +247,7 @@ module mfa_detector #(
     .phase         (phase),
     .exchange      (exchange),
     .decision      (decision),
+    .scaled_sum    (search_scaled_sum),
     .even_phase    (even_line[12]),
     .odd_phase     (odd_line[12]),
     .increment_sum (increment_line[10]),
@@ -258,7 +258,8 @@ module mfa_detector #(
     .best_state    (end_state),
     .best_phase    (best_phase),
     .best_r2       (best_r2),
-    .best_rsum     (best_rsum),
+    .best_hc_down  (best_hc_down),
+    .best_hc_up    (best_hc_up),
     .best_wm       (best_wm),
     .best_we       (best_we),
     .rec_we        (rec_we),
@@ -275,12 +276,12 @@ module mfa_detector #(
     .step            (loop_step && !loop_last),
     .best_phase      (best_phase),
     .best_r2         (best_r2),
-    .best_rsum       (best_rsum),
+    .hc_down         (best_hc_down),
+    .hc_up           (best_hc_up),
     .best_wm         (best_wm),
     .best_we         (best_we),
     .next_even_phase (even_line[3]),
     .odd_phase       (odd_line[4]),
-    .scaled_sum      (loop_scaled_sum),
     .lp_valid        (lp_valid),
     .lp_e            (lp_e),
     .lp_et           (lp_et),

@@ -5,9 +5,9 @@ Each pass of each analyzed burst is driven from the pairs of the model (ti_e,
 ti_o, D1, D2, mag, mu, f), and the detector's hc, d1, d2, survivor word, best
 state, ph[B], e, et, records, end states and sums are compared with the
 model's values. The stress case drives random pairs with kh = 7, so that hc
-moves by 2 in one update and d1 and d2 saturate, and takes its expected
-values from the model's branch metric and best-state functions stepped as in
-the model's pass.
+moves by 2 in one update and d1 and d2 saturate, and a burst that holds hacc
+at its lower limit. It takes its expected values from the model's branch
+metric and best-state functions, stepped as in the model's pass.
 """
 
 import argparse
@@ -143,20 +143,31 @@ def detector_pass(pairs, modulation, kh, hacc, number, tag):
 
 
 def stress_passes(seed=1):
+    """Random pairs with kh = 7, then a 4-FSK burst of +3 symbols with kh = 6
+    whose increments grow as hc falls, so that hacc reaches its lower limit."""
     generator = random.Random(seed)
     passes = []
-    for burst, modulation in enumerate((0, 1, 2, 0)):
+    for burst, modulation in enumerate((0, 1, 2, 0, 2)):
+        kh = 7 if burst < 4 else 6
         hacc = 0
         for number in (0, 1):
-            ti_e = [generator.randrange(-2048, 2048) for _ in range(513)]
-            ti_o = [generator.randrange(-2048, 2048) for _ in range(512)]
+            if burst < 4:
+                ti_e = [generator.randrange(-2048, 2048) for _ in range(513)]
+                ti_o = [generator.randrange(-2048, 2048) for _ in range(512)]
+            else:
+                ti_e, ti_o = [0], []
+                for n in range(512):
+                    hc = max(-512, (hacc >> 6) - max(0, n - 4))
+                    target = min(2047, 868 * 1024 // (1024 + hc))
+                    ti_o.append(fulmar.wrap(ti_e[-1] + target + generator.randrange(-8, 9), 12))
+                    ti_e.append(fulmar.wrap(ti_o[-1] + target + generator.randrange(-8, 9), 12))
             pairs = [{"ti_e": ti_e[k], "ti_o": ti_o[k], "D1": fulmar.wrap(ti_o[k] - ti_e[k], 12),
                       "D2": fulmar.wrap(ti_e[k + 1] - ti_o[k], 12), "mag": generator.randrange(4096),
                       "mu": generator.randrange(256), "f": generator.randrange(-(1 << 19), 1 << 19)}
                      for k in range(512)]
             pairs[511]["D2"] = pairs[511]["D1"]
-            expect, hacc = detector_pass(pairs, modulation, 7, hacc, number, burst)
-            passes.append({"config": number << 9 | modulation << 7 | 7 << 4 | burst,
+            expect, hacc = detector_pass(pairs, modulation, kh, hacc, number, burst)
+            passes.append({"config": number << 9 | modulation << 7 | kh << 4 | burst,
                            "pairs": pairs, "expect": expect})
     return passes
 

@@ -58,10 +58,10 @@ module tb_detector;
   // Trace of internal and output values
   always @(posedge clk) begin
     if (rst_n) begin
-      if (dut.bmu_step)
+      if (dut.bmu_step) begin
         $fwrite(log_file, "H %0d\n", dut.hc);
-      if (dut.acs_step)
         $fwrite(log_file, "D %0d %0d\n", dut.scaled_d1, dut.scaled_d2);
+      end
       if (dut.loop_step)
         $fwrite(log_file, "B %0d %0d\n", dut.end_state, dut.best_phase);
       if (lp_valid)
