@@ -468,70 +468,176 @@ module fulmar_mfa_tb;
     u_ring.unlock();
   endtask
 
+  // Three bursts whose configurations differ from each other and from the reset one, so
+  // neighbours in a sweep never share a configuration or a result set.
+  int rotation [3];
+  int snapshot_cycles;
+  int symbol_latency;
+  real results_early_ns;
+  real results_late_ns;
+
+  // Results follow the traceback, whose end starts the symbol drain. The read that first
+  // returns a new RES_SQ brackets their arrival between its own sample and that of the
+  // read before, nine ring_clk cycles apart. Three bursts with the reads shifted by three
+  // cycles each narrow this to three cycles.
+  task automatic time_results(input int burst, input real start_after_ns, output real early_ns,
+                              output real late_ns);
+    logic [31:0] value;
+    logic [31:0] held;
+    real sample_ns;
+    int symbols;
+    int reads;
+
+    configure(burst);
+    void'(u_scoreboard.expect_burst(burst));
+    symbols = u_scoreboard.first_symbol_cycle.size();
+    u_source.send_burst(burst);
+    wait_until_ns(u_source.last_taken_ns + symbol_latency * period_ns + start_after_ns);
+
+    held = u_scoreboard.landed[0];
+    early_ns = -1.0e9;
+    late_ns = 1.0e9;
+    reads = 0;
+    do begin
+      register_read(ADDR_RES_SQ, value);
+      sample_ns = u_ring.start_ns + 80.0;
+      if (value == held)
+        early_ns = sample_ns;
+      else
+        late_ns = sample_ns;
+      reads++;
+    end while (value == held && reads < 40);
+
+    wait (u_scoreboard.first_symbol_cycle.size() == symbols + 1);
+    early_ns -= u_scoreboard.first_symbol_ns;
+    late_ns -= u_scoreboard.first_symbol_ns;
+    finish_traffic();
+  endtask
+
+  // snapshot length, and arrival of the results after the first symbol beat
+  task automatic time_handshakes();
+    real early [3];
+    real late [3];
+
+    rotation[0] = burst_of("shift", 1);
+    rotation[1] = burst_of("fsk4", 0);
+    rotation[2] = burst_of("gfsk", 0);
+
+    run_bursts('{rotation[0]});
+    wait (u_scoreboard.first_symbol_cycle.size() == 1);
+    snapshot_cycles = u_source.second_taken_cycle - u_source.first_taken_cycle;
+    symbol_latency = u_scoreboard.first_symbol_cycle[0] - u_source.last_taken_cycle;
+    finish_traffic();
+
+    for (int phase = 0; phase < 3; phase++)
+      time_results(rotation[(phase + 1) % 3], phase == 0 ? -200.0 : early[0] - 100.0 + phase * 120.0,
+                   early[phase], late[phase]);
+    results_early_ns = early[0];
+    results_late_ns = late[0];
+    for (int phase = 1; phase < 3; phase++) begin
+      results_early_ns = (early[phase] > results_early_ns) ? early[phase] : results_early_ns;
+      results_late_ns = (late[phase] < results_late_ns) ? late[phase] : results_late_ns;
+    end
+
+    // the arrival moves by a ring_clk cycle from burst to burst
+    if (results_early_ns >= results_late_ns) begin
+      results_early_ns = early[0];
+      results_late_ns = late[0];
+    end
+    if (results_late_ns > 1.0e8 || results_early_ns < -1.0e8)
+      fatal("the results of the timing bursts were not seen");
+    if (results_late_ns > 400.0 || results_early_ns < -400.0)
+      error($sformatf("results arrive %0.0f ns after the first symbol beat", results_late_ns));
+    $display("snapshot: beat 1 taken %0d cycles after beat 0; results %0.0f to %0.0f ns after the first symbol beat",
+             snapshot_cycles, results_early_ns, results_late_ns);
+  endtask
+
+  // Core reset trials. Trial k resets the core once, offset_s cycles after the first beat of
+  // a burst whose snapshot is under way, and offset_r cycles after the first symbol beat of
+  // the burst before, whose results are on their way. A COMMIT of the next configuration
+  // lands inside the reset, after the ring has copied the old one for all but the earliest
+  // offsets. The burst offered at once must take the new configuration, and the result
+  // registers must hold a complete set, the old one or the new one.
+  task automatic core_reset_trials(input int first_trial, input int last_trial);
+    int snapshot_span;
+    int result_first;
+    int result_span;
+    int offset_s;
+    int offset_r;
+    int previous;
+    int next;
+    real reset_ns;
+    real beat_ns;
+    result_set_t set;
+
+    snapshot_span = snapshot_cycles + 15;
+    result_first = int'(results_early_ns / period_ns) - 12;
+    result_span = int'(results_late_ns / period_ns) + 23 - result_first;
+
+    previous = rotation[first_trial % 3];
+    configure(previous);
+    void'(u_scoreboard.expect_burst(previous));
+    u_source.send_burst(previous);
+
+    for (int k = first_trial; k <= last_trial; k++) begin
+      offset_s = k % snapshot_span;
+      offset_r = result_first + k % result_span;
+      next = rotation[(k + 1) % 3];
+      stage(next);
+      reset_ns = u_source.last_taken_ns + (symbol_latency + offset_r + 0.3) * period_ns;
+      beat_ns = reset_ns - (offset_s + 0.3) * period_ns;
+      u_ring.lock();
+      fork
+        begin
+          wait_until_ns(reset_ns - 180.0);
+          u_ring.write(ADDR_COMMIT, 32'h0);
+          u_ring.unlock();
+        end
+        begin
+          wait_until_ns(beat_ns - period_ns);
+          u_source.send_burst(previous);
+        end
+        begin
+          wait_until_ns(reset_ns);
+          if (u_source.first_taken_ns > beat_ns + 1.0)
+            $display("trial %0d: beat 0 taken %0.1f ns late", k, u_source.first_taken_ns - beat_ns);
+          core_reset_pulse(MIN_RESET_NS);
+          sequence_abort = 1'b0;
+          void'(u_scoreboard.expect_burst(next));
+          u_source.send_burst(next);
+        end
+        begin
+          wait_until_ns(reset_ns + MIN_RESET_NS + 800.0);
+          read_result_set(set);
+          u_scoreboard.check_results(set);
+        end
+      join
+      previous = next;
+    end
+    finish_traffic();
+    $display("core resets: snapshot offsets %0d to %0d, result offsets %0d to %0d of %0d to %0d",
+             first_trial % snapshot_span, last_trial % snapshot_span, result_first + first_trial % result_span,
+             result_first + last_trial % result_span, result_first, result_first + result_span - 1);
+  endtask
+
   task automatic test_reset_snapshot();
-    int pair [2];
     int burst;
-    int snapshot_cycles;
-    int span;
     int ring_steps;
     int number;
     int deadline;
     int analyzed;
     int discarded;
-    real commit_ns;
 
-    // two bursts whose configurations differ from each other and from the reset one
-    pair[0] = burst_of("shift", 1);
-    pair[1] = burst_of("fsk4", 0);
-    polling = 1'b1;
-
-    run_bursts('{pair[0]});
-    snapshot_cycles = u_source.second_taken_cycle - u_source.first_taken_cycle;
-    finish_traffic();
-    span = snapshot_cycles + 16;
-    $display("snapshot: beat 1 taken %0d cycles after beat 0, resets swept over %0d cycles",
-             snapshot_cycles, span + 1);
-
-    // Core reset in each cycle. A COMMIT of the other configuration lands inside the reset,
-    // after the ring has copied the old one for all but the earliest resets, and the burst
-    // offered at once must take the new one.
-    for (int offset = 0; offset <= span; offset++) begin
-      burst = pair[(offset + 1) % 2];
-      stage(burst);
-      u_ring.lock();
-      commit_ns = $realtime + 400.0 + (offset + 2) * period_ns;
-      number = u_source.sends + 1;
-      fork
-        begin
-          wait_until_ns(commit_ns - 260.0);
-          u_ring.write(ADDR_COMMIT, 32'h0);
-          u_ring.unlock();
-        end
-        begin
-          wait_until_ns(commit_ns - 80.0 - (offset + 1.8) * period_ns);
-          u_source.send_burst(pair[offset % 2]);
-        end
-        begin
-          wait (u_source.sends == number && u_source.beats_taken >= 1);
-          wait_until_ns(u_source.first_taken_ns + (offset + 0.3) * period_ns);
-          core_reset_pulse(MIN_RESET_NS);
-          sequence_abort = 1'b0;
-          void'(u_scoreboard.expect_burst(burst));
-          u_source.send_burst(burst);
-        end
-      join
-      wait_results(3000);
-      if (!u_scoreboard.results_done())
-        error($sformatf("no results after a core reset %0d cycles into the snapshot", offset));
-    end
-    finish_traffic();
+    time_handshakes();
+    core_reset_trials(0, snapshot_cycles + 14);
 
     // ring reset in each ring_clk cycle; the burst takes the old or the reset configuration
-    ring_steps = int'(span * period_ns / 40.0) + 1;
+    polling = 1'b1;
+    ring_steps = int'((snapshot_cycles + 14) * period_ns / 40.0) + 1;
     analyzed = 0;
     discarded = 0;
     for (int step = 0; step <= ring_steps; step++) begin
-      burst = pair[step % 2];
+      burst = rotation[step % 3];
       configure(burst);
       stop_polling();
       void'(u_scoreboard.expect_burst(burst, 1'b1));
@@ -550,160 +656,53 @@ module fulmar_mfa_tb;
         end
       join
 
-      deadline = u_source.last_taken_cycle + 1500;
+      deadline = u_source.last_taken_cycle + symbol_latency + 500;
       while (u_scoreboard.optional_pending() && cycle < deadline)
         @(negedge clk);
-      if (u_scoreboard.resolve_optional()) begin
+      if (u_scoreboard.resolve_optional())
         analyzed++;
-        $display("ring reset %0d ns after beat 0: analyzed", step * 40);
-      end else begin
+      else
         discarded++;
-        $display("ring reset %0d ns after beat 0: discarded", step * 40);
-      end
-      wait_results(3000);
+      wait_results(symbol_latency + 1000);
       if (!u_scoreboard.results_done())
-        error($sformatf("no results after a ring reset %0d ring cycles into the snapshot", step));
+        error($sformatf("no results after a ring reset %0d ns into the snapshot", step * 40));
     end
     finish_traffic();
-    $display("ring reset sweep: %0d bursts analyzed with the old configuration, %0d discarded",
-             analyzed, discarded);
+    $display("ring resets: %0d bursts analyzed with the old configuration, %0d discarded", analyzed, discarded);
   endtask
 
-  // The read that first returns a new RES_SQ brackets the arrival between its own sample
-  // and that of the read before. Three bursts with the reads shifted by two ring_clk
-  // cycles each narrow this to about three cycles.
-  task automatic time_results(input int burst, input real start_after_ns, input int record_latency,
-                              output real early_ns, output real late_ns);
-    logic [31:0] value;
-    logic [31:0] held;
-    real sample_ns;
-    int records;
-    int reads;
-
-    configure(burst);
-    void'(u_scoreboard.expect_burst(burst));
-    records = u_scoreboard.first_record_cycle.size();
-    u_source.send_burst(burst);
-    wait_until_ns(u_source.last_taken_ns + record_latency * period_ns + start_after_ns);
-
-    held = u_scoreboard.landed[0];
-    early_ns = -1.0e9;
-    late_ns = 1.0e9;
-    reads = 0;
-    do begin
-      register_read(ADDR_RES_SQ, value);
-      sample_ns = u_ring.start_ns + 80.0;
-      if (value == held)
-        early_ns = sample_ns;
-      else
-        late_ns = sample_ns;
-      reads++;
-    end while (value == held && reads < 40);
-
-    wait (u_scoreboard.first_record_cycle.size() == records + 1);
-    early_ns -= u_scoreboard.first_record_ns;
-    late_ns -= u_scoreboard.first_record_ns;
-    finish_traffic();
-  endtask
-
+  // The core resets of reset_snapshot also reach the first cycles of the result handshake,
+  // so this run takes the rest.
   task automatic test_reset_result();
-    int first;
-    int second;
     int burst;
-    int record_latency;
+    int first_trial;
+    int last_trial;
     int first_offset;
-    int last_offset;
     int ring_steps;
-    int number;
-    real early_ns;
-    real late_ns;
-    real early [3];
-    real late [3];
     result_set_t set;
     real reset_ns;
 
-    first = burst_of("hcpm", 0);
-    second = burst_of("hcpm", 1);
+    time_handshakes();
+    first_trial = snapshot_cycles + 15;
+    first_offset = int'(results_early_ns / period_ns) - 12;
+    last_trial = int'(results_late_ns / period_ns) + 22 - first_offset;
+    if (last_trial >= first_trial)
+      core_reset_trials(first_trial, last_trial);
 
-    // arrival of the results after the first record beat
-    configure(first);
-    void'(u_scoreboard.expect_burst(first));
-    u_source.send_burst(first);
-    wait (u_scoreboard.first_record_cycle.size() == 1);
-    record_latency = u_scoreboard.first_record_cycle[0] - u_source.last_taken_cycle;
-    finish_traffic();
-
-    for (int phase = 0; phase < 3; phase++)
-      time_results(phase % 2 == 0 ? second : first, phase == 0 ? -200.0 : early[0] - 120.0 + phase * 80.0,
-                   record_latency, early[phase], late[phase]);
-    early_ns = early[0];
-    late_ns = late[0];
-    for (int phase = 1; phase < 3; phase++) begin
-      early_ns = (early[phase] > early_ns) ? early[phase] : early_ns;
-      late_ns = (late[phase] < late_ns) ? late[phase] : late_ns;
-    end
-
-    // the arrival moves by a ring_clk cycle from burst to burst
-    if (early_ns >= late_ns) begin
-      early_ns = early[0];
-      late_ns = late[0];
-    end
-    if (late_ns > 1.0e8 || early_ns < -1.0e8)
-      fatal("the results of the timing bursts were not seen");
-    if (late_ns > 200 * period_ns)
-      error($sformatf("results arrive %0.0f ns after the first record", late_ns));
-    first_offset = int'(early_ns / period_ns) - 18;
-    last_offset = int'(late_ns / period_ns) + 28;
-    $display("results arrive %0.0f to %0.0f ns after the first record, %0d cycles after the last sample",
-             early_ns, late_ns, record_latency);
-
-    // core reset in each cycle of the handshake
-    configure(second);
-    for (int offset = first_offset; offset <= last_offset + 1; offset++) begin
-      burst = (offset % 2 == 0) ? second : first;
-      fork
-        if (offset > first_offset) begin
-          repeat (20)
-            @(posedge ring_clk);
-          read_result_set(set);
-          u_scoreboard.check_results(set);
-        end
-        if (offset <= last_offset) begin
-          void'(u_scoreboard.expect_burst(burst));
-          number = u_source.sends + 1;
-          fork
-            u_source.send_burst(burst);
-            begin
-              wait (u_source.sends == number && u_source.beats_taken >= SNAPSHOT_BEATS);
-              configure((offset % 2 == 0) ? first : second);
-            end
-          join
-        end
-      join
-      if (offset > last_offset)
-        break;
-      wait_until_ns(u_source.last_taken_ns + (record_latency + offset + 0.3) * period_ns);
-      core_reset_pulse(MIN_RESET_NS);
-      sequence_abort = 1'b0;
-      wait_core_window();
-    end
-
-    // ring reset in each ring_clk cycle of it
-    ring_steps = int'((last_offset - first_offset) * period_ns / 40.0);
+    // ring reset in each ring_clk cycle of the handshake
+    ring_steps = int'((last_trial + 1) * period_ns / 40.0);
     for (int step = 0; step <= ring_steps; step++) begin
-      burst = (step % 2 == 0) ? second : first;
+      burst = rotation[step % 3];
       configure(burst);
       void'(u_scoreboard.expect_burst(burst));
       u_source.send_burst(burst);
-      reset_ns = u_source.last_taken_ns + (record_latency + first_offset + 0.3) * period_ns + step * 40.0;
+      reset_ns = u_source.last_taken_ns + (symbol_latency + first_offset + 0.3) * period_ns + step * 40.0;
       wait_until_ns(reset_ns - 400.0);
       u_ring.lock();
       wait_until_ns(reset_ns);
       ring_reset_pulse(MIN_RESET_NS, 1'b1);
       wait_ring_window();
-      repeat (20)
-        @(posedge ring_clk);
-      wait_until_ns(u_source.last_taken_ns + record_latency * period_ns + late_ns + 600.0);
+      wait_until_ns(u_source.last_taken_ns + symbol_latency * period_ns + results_late_ns + 800.0);
       for (int w = 0; w < RESULT_WORDS; w++)
         u_ring.read(ADDR_RES_SQ + 7'(w), set[w]);
       u_ring.unlock();
@@ -712,8 +711,7 @@ module fulmar_mfa_tb;
     end
     finish_traffic();
 
-    // a clean burst at the end
-    run_bursts('{first});
+    run_bursts('{rotation[0]});
     finish_traffic();
   endtask
 
@@ -833,12 +831,18 @@ module fulmar_mfa_tb;
         repeat ($urandom_range(500))
           @(negedge clk);
         #($urandom_range(8000) / 1000.0);
-        both_reset_pulse(MIN_RESET_NS);
+        fork
+          both_reset_pulse(MIN_RESET_NS);
+          u_ring.frame(8'd1, 1'b1, ADDR_LOOP, 32'h0000_5A5A, 4);
+        join
         wait_ring_window();
         u_ring.write(ADDR_MODE, burst_config(bursts[1], 0));
         u_ring.read(ADDR_MODE, value);
         if (value != burst_config(bursts[1], 0))
           error($sformatf("a write in the first cycle after the ring reset gives MODE %h", value));
+        u_ring.read(ADDR_LOOP, value);
+        if (value != LOOP_RESET)
+          error($sformatf("a write that started in the ring reset took effect: LOOP %h", value));
         u_ring.unlock();
         configure(bursts[1]);
         recommitted = 1'b1;
@@ -891,8 +895,7 @@ module fulmar_mfa_tb;
     logic [31:0] commit_count;
     logic [7:0] hops [4] = '{8'd0, 8'd2, 8'd200, 8'd255};
     logic [6:0] unused [5] = '{7'h05, 7'h0F, 7'h18, 7'h40, 7'h7F};
-    int records_before;
-    int recorded_before;
+    int symbols_before;
     int first;
     int second;
     int number;
@@ -1011,12 +1014,11 @@ module fulmar_mfa_tb;
       end
     join
     void'(u_scoreboard.expect_burst(second));
-    records_before = u_scoreboard.first_record_cycle.size();
-    recorded_before = u_scoreboard.bursts_recorded;
+    symbols_before = u_scoreboard.first_symbol_cycle.size();
     fork
       u_source.send_burst(second);
       begin
-        wait (u_scoreboard.first_record_cycle.size() == records_before + 1);
+        wait (u_scoreboard.first_symbol_cycle.size() == symbols_before + 1);
         reads = 0;
         value = u_scoreboard.landed[0];
         while (value == u_scoreboard.landed[0] && reads < 40) begin
@@ -1026,7 +1028,7 @@ module fulmar_mfa_tb;
         set[0] = value;
         for (int w = 1; w < 4; w++)
           register_read(ADDR_RES_SQ + 7'(w), set[w]);
-        wait (u_scoreboard.bursts_recorded == recorded_before + 2);
+        wait (u_scoreboard.traffic_done());
         for (int w = 4; w < RESULT_WORDS; w++)
           register_read(ADDR_RES_SQ + 7'(w), set[w]);
         u_scoreboard.check_results(set);

@@ -30,8 +30,8 @@ package mfa_tb_pkg;
   localparam logic [6:0] ADDR_RES_COUNT = 7'h15;
 
   localparam logic [31:0] ID_VALUE = 32'h464D_4641;
-  localparam logic [31:0] MODE_RESET = 32'h000D_4040;
-  localparam logic [31:0] LOOP_RESET = 32'h0000_A483;
+  localparam logic [31:0] MODE_RESET = 32'h000C_2040;
+  localparam logic [31:0] LOOP_RESET = 32'h0000_A493;
   localparam logic [31:0] MODE_FIELDS = 32'h001F_FFFF;
   localparam logic [31:0] LOOP_FIELDS = 32'h0000_FFFF;
   localparam logic [31:0] FREQ_FIELDS = 32'h000F_FFFF;

@@ -31,6 +31,8 @@ module mfa_tb_scoreboard (
   int result_sets_seen = 0;
   int first_record_cycle [$];
   real first_record_ns = 0.0;
+  int first_symbol_cycle [$];
+  real first_symbol_ns = 0.0;
 
   result_set_t landed = '{default: 32'h0};
   result_set_t last_bad = '{default: 32'h0};
@@ -217,6 +219,10 @@ module mfa_tb_scoreboard (
     entry = symbol_queue[0];
     if (entry.optional)
       error($sformatf("symbol beat %h of %s before its first record", data, burst_name(entry.burst)));
+    if (symbol_beat == 0) begin
+      first_symbol_cycle.push_back(cycle);
+      first_symbol_ns = $realtime;
+    end
     expected = symbol_words[entry.index * PAIRS + symbol_beat];
     expected[15:12] = entry.tag;
     if (data != expected)
