@@ -5,8 +5,8 @@
 // separate the first three stages, and the last stage ends in the derotation
 // registers of the NCO. The sign of y decides each iteration and is the
 // critical path, so the angle accumulator z runs one iteration behind it, and
-// the last stage gives the phase early as t_base and late as t_step (0 to 2),
-// which the last two signs add to it.
+// the last stage gives the phase as an early t_base and a late t_step (0 to
+// 2) to be added to it, which the last two signs decide.
 module mfa_cordic (
   input  logic               clk,
   input  logic signed [15:0] in_i,
@@ -56,15 +56,12 @@ module mfa_cordic (
 
       logic        [16:0] x_next;
       logic               negative;
-      logic               positive;
       logic        [16:0] x_augend;
       logic        [16:0] x_addend;
       logic               x_carry;
       logic        [15:0] y_augend;
       logic        [15:0] y_addend;
       logic               y_carry;
-
-      assign positive = ~negative;
 
       if (I == 0) begin : g_first
         logic [16:0] x_left;
@@ -73,36 +70,53 @@ module mfa_cordic (
         logic [15:0] y_left;
         logic [15:0] y_right;
         logic        y_merged;
+        logic        flip;
+        logic        q_zero;
+        logic [15:0] y_zero;
 
-        // The negated sample's sign is known before the negation.
+        // The angle takes the true sign, known before the negation.
         assign negative = left ? in_q > 16'sd0 : in_q[15];
 
-        // two carries in, the first merged at bit 0 by a carry-save step
+        // The adds take the sign from two bits and are wrong only for a left
+        // half-plane sample with q = 0, whose y is then replaced by -x0. This
+        // keeps the compare with zero off the critical path.
+        assign flip = left ^ in_q[15];
+        assign q_zero = left && in_q == 16'sd0;
+        assign y_zero = {in_i[15:1], in_i[0] | ~i_carry};
+
+        // Two carries in, the first merged at bit 0 by a carry-save step. The
+        // fold cancels in the right operands, which depend on the sign of q
+        // alone.
         assign x_left = 17'(i_folded);
-        assign x_right = 17'(q_folded) ^ {17{negative}};
+        assign x_right = {1'b0, in_q ^ {16{in_q[15]}}};
         assign x_merged = i_carry & (x_left[0] ^ x_right[0]);
         assign x_augend = x_left ^ x_right ^ 17'(i_carry);
         assign x_addend = {(x_left[15:0] & x_right[15:0]) | 16'(x_merged), 1'b0};
-        assign x_carry = q_carry ^ negative;
+        assign x_carry = q_carry ^ flip;
 
         assign y_left = q_folded;
-        assign y_right = i_folded ^ {16{positive}};
+        assign y_right = in_i ^ {16{~in_q[15]}};
         assign y_merged = q_carry & (y_left[0] ^ y_right[0]);
         assign y_augend = y_left ^ y_right ^ 16'(q_carry);
         assign y_addend = {(y_left[14:0] & y_right[14:0]) | 15'(y_merged), 1'b0};
-        assign y_carry = i_carry ^ positive;
+        assign y_carry = i_carry ^ ~flip;
       end else begin : g_next
         logic        [16:0] x;
         logic signed [15:0] y;
         logic        [16:0] x_shifted;
         logic signed [15:0] y_shifted;
+        logic               positive;
 
+        // The sign of a registered y has a second flop for the y add, to
+        // halve the load on the first.
         if (n == 0) begin : g_entry
           assign x = g_stage[s - 1].g_register.x;
           assign y = 16'(g_stage[s - 1].g_register.y);
+          assign positive = g_stage[s - 1].g_register.positive;
         end else begin : g_chain
           assign x = g_iteration[n - 1].x_next;
           assign y = g_iteration[n - 1].g_y_next.y_next;
+          assign positive = ~y[15];
         end
 
         assign negative = y[15];
@@ -181,7 +195,11 @@ module mfa_cordic (
       if (I < ITERATIONS - 1) begin : g_y_next
         logic signed [15:0] y_next;
 
-        assign y_next = 16'(signed'(g_add[1].sum));
+        if (I == 0) begin : g_zero
+          assign y_next = g_first.q_zero ? g_first.y_zero : 16'(signed'(g_add[1].sum));
+        end else begin : g_sum
+          assign y_next = 16'(signed'(g_add[1].sum));
+        end
       end
     end
 
@@ -191,10 +209,12 @@ module mfa_cordic (
       logic signed [Y_WIDTH[LAST] - 1:0] y;
       logic        [15:0]             z;
       logic                           negative;
+      logic                           positive;
 
       always_ff @(posedge clk) begin
         x <= g_iteration[STAGE_ITERATIONS - 1].x_next;
         y <= g_iteration[STAGE_ITERATIONS - 1].g_y_next.y_next[Y_WIDTH[LAST] - 1:0];
+        positive <= ~g_iteration[STAGE_ITERATIONS - 1].g_y_next.y_next[15];
         z <= g_iteration[STAGE_ITERATIONS - 1].g_angle.z_next;
         negative <= g_iteration[STAGE_ITERATIONS - 1].negative;
       end

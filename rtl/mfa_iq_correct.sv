@@ -2,10 +2,11 @@
 //
 // Each sample has the DC estimate removed and then goes through the matrix
 // [1 0; p 1+gc], so only Q changes. The first stage removes the offset and
-// sums the two products of the upper 8 bits of p and gc with the upper 12
-// bits of the sample, and the second adds the sum to Q and saturates. The
-// four estimates are adapted by sign-sign LMS from the carrier phase error
-// and the raw CORDIC phase of the even sample that error was measured on.
+// reduces the Booth rows of the two products (the upper 8 bits of p and gc
+// by the upper 12 bits of the sample) to two carry-save rows, and the second
+// adds them to Q and saturates. The four estimates are adapted by sign-sign
+// LMS from the carrier phase error and the raw CORDIC phase of the even
+// sample that error was measured on.
 module mfa_iq_correct (
   input  logic               clk,
   input  logic               rst_n,
@@ -55,26 +56,128 @@ module mfa_iq_correct (
   assign p_applied = p_acc[15:8];
   assign gc_applied = gc_acc[15:8];
 
-  logic signed [15:0] i1_even;
-  logic signed [15:0] q1_even;
-  logic signed [14:0] product_even;
-  logic signed [15:0] i1_odd;
-  logic signed [15:0] q1_odd;
-  logic signed [14:0] product_odd;
-  logic               valid_stage;
-  logic               first_stage;
-  logic               last_stage;
+  // Radix-4 Booth digits of the two coefficients, from registers
+  logic [3:0] negate [2];
+  logic [3:0] single [2];
+  logic [3:0] double [2];
 
-  always_ff @(posedge clk) begin
-    {i1_even, q1_even, product_even} <= correction_terms(in_even, dc_i, dc_q, p_applied, gc_applied);
-    {i1_odd, q1_odd, product_odd} <= correction_terms(in_odd, dc_i, dc_q, p_applied, gc_applied);
+  for (genvar c = 0; c < 2; c++) begin : g_coefficient
+    logic [8:0] bits;
+
+    assign bits = {c == 0 ? p_applied : gc_applied, 1'b0};
+
+    for (genvar k = 0; k < 4; k++) begin : g_digit
+      assign negate[c][k] = bits[2 * k + 2];
+      assign single[c][k] = bits[2 * k + 1] ^ bits[2 * k];
+      assign double[c][k] = (bits[2 * k + 2] & ~bits[2 * k + 1] & ~bits[2 * k])
+                            | (~bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
+    end
   end
 
-  // second stage, the sum
-  always_ff @(posedge clk) begin
-    out_even <= {i1_even, sat16(17'(q1_even) + 17'(product_even))};
-    out_odd <= {i1_odd, sat16(17'(q1_odd) + 17'(product_odd))};
+  logic signed [15:0] i1 [2];
+  logic signed [15:0] q1 [2];
+  logic        [14:0] sum_row [2];
+  logic        [14:0] carry_row [2];
+  logic               low_carry [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_sample
+    logic [31:0] sample;
+
+    assign sample = (s == 0) ? in_even : in_odd;
+
+    // DC subtraction, then the 12 upper bits of i1 and q1
+    logic signed [15:0] i1_next;
+    logic signed [15:0] q1_next;
+    logic signed [11:0] factor [2];
+
+    assign i1_next = saturate(17'(signed'(sample[31:16])) - 17'(dc_i));
+    assign q1_next = saturate(17'(signed'(sample[15:0])) - 17'(dc_q));
+    assign factor[0] = i1_next[15:4];
+    assign factor[1] = q1_next[15:4];
+
+    // Booth rows of both products. The +1 of a negated row goes into the
+    // free low bits of the next row, and the last two into a row of their
+    // own. Each row has its sign bit inverted in place of a sign extension,
+    // and the extra 2^(12+2k) of every row is taken back in that last row.
+    localparam logic [20:0] SIGN_OFFSET = 21'(-2 * ((1 << 12) + (1 << 14) + (1 << 16) + (1 << 18)));
+
+    logic [20:0] tree [5][9];
+
+    for (genvar c = 0; c < 2; c++) begin : g_product
+      for (genvar k = 0; k < 4; k++) begin : g_row
+        logic signed [12:0] multiple;
+        logic        [12:0] row;
+
+        assign multiple = single[c][k] ? 13'(factor[c]) : double[c][k] ? {factor[c], 1'b0} : 13'sd0;
+        assign row = multiple ^ {13{negate[c][k]}};
+
+        if (k == 0) begin : g_first
+          assign tree[0][4 * c + k] = 21'({~row[12], row[11:0]});
+        end else begin : g_next
+          assign tree[0][4 * c + k] = (21'({~row[12], row[11:0]}) << (2 * k)) | (21'(negate[c][k - 1]) << (2 * k - 2));
+        end
+      end
+    end
+
+    assign tree[0][8] = SIGN_OFFSET | {13'd0, negate[0][3] & negate[1][3], negate[0][3] ^ negate[1][3], 6'd0};
+
+    // carry-save tree, 9 rows to 2 in four levels
+    localparam int ROWS [5] = '{9, 6, 4, 3, 2};
+
+    for (genvar l = 0; l < 4; l++) begin : g_level
+      localparam int GROUPS = ROWS[l] / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        logic [20:0] a;
+        logic [20:0] b;
+        logic [20:0] c;
+
+        assign a = tree[l][3 * g];
+        assign b = tree[l][3 * g + 1];
+        assign c = tree[l][3 * g + 2];
+        assign tree[l + 1][2 * g] = a ^ b ^ c;
+        assign tree[l + 1][2 * g + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar r = 3 * GROUPS; r < ROWS[l]; r++) begin : g_pass
+        assign tree[l + 1][r - GROUPS] = tree[l][r];
+      end
+    end
+
+    // The two rows are registered as they are, with the carry out of their
+    // six low bits, so the carry-propagate adds fall in the second stage.
+    logic [6:0] low_sum;
+
+    assign low_sum = 7'(tree[4][0][5:0]) + 7'(tree[4][1][5:0]);
+
+    always_ff @(posedge clk) begin
+      i1[s] <= i1_next;
+      q1[s] <= q1_next;
+      sum_row[s] <= tree[4][0][20:6];
+      carry_row[s] <= tree[4][1][20:6];
+      low_carry[s] <= low_sum[6];
+    end
   end
+
+  // Second stage. The rows hold the product sum modulo 2^21, so their upper
+  // parts are added in 15 bits, which hold the shifted sum.
+  logic [31:0] corrected [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_sum
+    logic signed [14:0] product_sum;
+
+    assign product_sum = sum_row[s] + carry_row[s] + 15'(low_carry[s]);
+    assign corrected[s] = {i1[s], sat16(17'(q1[s]) + 17'(product_sum))};
+  end
+
+  always_ff @(posedge clk) begin
+    out_even <= corrected[0];
+    out_odd <= corrected[1];
+  end
+
+  logic valid_stage;
+  logic first_stage;
+  logic last_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,22 +263,11 @@ module mfa_iq_correct (
     end
   end
 
-  // i1, q1 and the shifted product sum of one {I, Q} word
-  function automatic logic [46:0] correction_terms(
-    input logic        [31:0] sample,
-    input logic signed [15:0] offset_i,
-    input logic signed [15:0] offset_q,
-    input logic signed [7:0]  skew,
-    input logic signed [7:0]  gain
-  );
-    logic signed [15:0] i1;
-    logic signed [15:0] q1;
-    logic signed [20:0] sum;
-
-    i1 = sat16(17'(signed'(sample[31:16])) - 17'(offset_i));
-    q1 = sat16(17'(signed'(sample[15:0])) - 17'(offset_q));
-    sum = skew * signed'(i1[15:4]) + gain * signed'(q1[15:4]);
-    return {i1, q1, sum[20:6]};
+  function automatic logic signed [15:0] saturate(input logic [16:0] value);
+    if (value[16] != value[15]) begin
+      return {value[16], {15{value[15]}}};
+    end
+    return value[15:0];
   endfunction
 
   function automatic logic signed [15:0] sat16(input logic signed [16:0] value);

@@ -66,9 +66,14 @@ static void narrowed(int i, int q, int *t, int *mag)
     int z = left ? 32768 : 0;
     int x, y;
 
+    /* The adds take the sign as left ^ (q < 0), and y is replaced by -x0 for
+     * q = 0 in the left half plane, where that sign is wrong. */
+    int flip = left ^ (q < 0);
     negative[0] = left ? q > 0 : q < 0;
-    x = (i_folded + (negative[0] ? ~q_folded : q_folded) + i_carry + (q_carry ^ negative[0])) & 0x1ffff;
-    y = wrap(q_folded + (negative[0] ? i_folded : ~i_folded) + q_carry + (i_carry ^ !negative[0]), width[0]);
+    x = (i_folded + (flip ? ~q_folded : q_folded) + i_carry + (q_carry ^ flip)) & 0x1ffff;
+    y = wrap(q_folded + (flip ? i_folded : ~i_folded) + q_carry + (i_carry ^ !flip), width[0]);
+    if (left && q == 0)
+        y = i_carry ? i : -32767;
 
     for (int n = 1; n < ITERATIONS; n++) {
         int xs = x >> n, ys = y >> n;
