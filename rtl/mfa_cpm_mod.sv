@@ -26,7 +26,7 @@ module mfa_cpm_mod (
   input  logic signed [12:0]  scaled_sum,
   input  logic [11:0]         even_phase,
   input  logic [11:0]         odd_phase,
-  input  logic [11:0]         increment_sum,
+  input  logic [11:0]         next_phase,
   input  logic [8:0]          magnitude,
   input  logic [7:0]          mu,
   output logic                loop_step,
@@ -225,6 +225,7 @@ module mfa_cpm_mod (
 
   // Record reference phase and record word
   logic [11:0]        reference;
+  logic [11:0]        increment_sum;
   logic [11:0]        error_even;
   logic [11:0]        error_odd;
   logic signed [9:0]  error_even_sat;
@@ -238,6 +239,7 @@ module mfa_cpm_mod (
     return value[9:0];
   endfunction
 
+  assign increment_sum = next_phase - even_phase;
   assign error_even = even_phase - reference;
   assign error_odd = odd_phase - reference - record_r1;
   assign error_even_sat = saturate10(error_even);

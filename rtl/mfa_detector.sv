@@ -91,8 +91,6 @@ module mfa_detector #(
   logic               bmu_step;
   logic               bmu_init;
   logic               bmu_last;
-  logic signed [11:0] bmu_d1;
-  logic signed [11:0] bmu_d2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,28 +111,29 @@ module mfa_detector #(
   always_ff @(posedge clk) begin
     if (fe_valid)
       d1_hold <= fe_d1;
-    bmu_d1 <= d1_hold;
-    bmu_d2 <= pair_d2;
   end
 
   // Pair data for the loops and the records
   // Every line shifts in every cycle because pairs and records both come
-  // one a cycle. Pair k enters at the end of its fe cycle.
+  // one a cycle. Pair k enters at the end of its fe cycle. The record's
+  // D1 + D2 is the difference of consecutive ti_e, so no increment is kept.
+  // After pair 511 the even line takes ti_o[511] + D1[511], which makes the
+  // last difference 2 * D1[511], as D2[511] = D1[511] requires.
   localparam int PAIR_DEPTH = 13;
-  localparam int INCREMENT_DEPTH = 11;
 
-  logic [PAIR_DEPTH-1:0][11:0]      even_line;
-  logic [PAIR_DEPTH-1:0][11:0]      odd_line;
-  logic [PAIR_DEPTH-1:0][8:0]       magnitude_line;
-  logic [PAIR_DEPTH-1:0][7:0]       mu_line;
-  logic [INCREMENT_DEPTH-1:0][11:0] increment_line;
+  logic [PAIR_DEPTH-1:0][11:0] even_line;
+  logic [PAIR_DEPTH-1:0][11:0] odd_line;
+  logic [PAIR_DEPTH-1:0][8:0]  magnitude_line;
+  logic [PAIR_DEPTH-1:0][7:0]  mu_line;
+  logic [11:0]                 even_next;
+
+  assign even_next = tail ? odd_line[0] + d1_hold : fe_ti_e;
 
   always_ff @(posedge clk) begin
-    even_line <= {even_line[PAIR_DEPTH-2:0], fe_ti_e};
+    even_line <= {even_line[PAIR_DEPTH-2:0], even_next};
     odd_line <= {odd_line[PAIR_DEPTH-2:0], fe_ti_o};
     magnitude_line <= {magnitude_line[PAIR_DEPTH-2:0], fe_mag[11:3]};
     mu_line <= {mu_line[PAIR_DEPTH-2:0], fe_mu};
-    increment_line <= {increment_line[INCREMENT_DEPTH-2:0], 12'(bmu_d1 + bmu_d2)};
   end
 
   // Branch metrics
@@ -250,7 +249,7 @@ module mfa_detector #(
     .scaled_sum    (search_scaled_sum),
     .even_phase    (even_line[12]),
     .odd_phase     (odd_line[12]),
-    .increment_sum (increment_line[10]),
+    .next_phase    (even_line[11]),
     .magnitude     (magnitude_line[12]),
     .mu            (mu_line[12]),
     .loop_step     (loop_step),
