@@ -32,10 +32,8 @@ SOURCES = [
 ]
 PAIRS = 512
 STEPS = PAIRS - 1
-# cycles from in_* to the last CORDIC stage, which derotates, in the base
-DEROTATION_STAGE = 3
-# the correction adds two stages ahead of it
-CORRECTION_STAGES = 2
+# cycles from in_* to fe_*, base and final revision; the derotating stage is two earlier
+LATENCY = (5, 7)
 # the loop errors of step j arrive while pair j + 6 is derotated
 LOOP_LAG = 6
 MODEL_CASES = ("clean", "hcpm", "iq", "gfsk", "fsk4", "mixed", "shift", "disabled")
@@ -139,7 +137,7 @@ def model_case(name, iq_correction):
                        "d1": pair["D1"], "d2": pairs[k - 1]["D2"] if k else None,
                        "mag": pair["mag"], "mu": pair["mu"], "freq": pair["f"],
                        "res_mu": pairs[k + 1]["mu"] if k + 1 < PAIRS else None}
-                # the live estimates next to pair k are the ones pair k + 7 is corrected with
+                # the live estimates next to pair k are the ones pair k + 7 enters the correction with
                 if not iq_correction:
                     row["res_iq"] = (0, 0, 0, 0)
                 elif k + 7 < PAIRS:
@@ -175,7 +173,7 @@ def schedule(passes, iq_correction, rng):
             "lp_valid": 0, "lp_e": 0, "lp_et": 0}
     cycles = [dict(idle, rst_n=0) for _ in range(3)] + [dict(idle) for _ in range(3)]
     entries = []
-    lag = LOOP_LAG + DEROTATION_STAGE + CORRECTION_STAGES * iq_correction
+    lag = LOOP_LAG + LATENCY[iq_correction] - 2
     for pass_num, cfg, pairs, loop, _ in passes:
         start = len(cycles)
         first_pair = start + rng.randint(2, 6)
@@ -243,13 +241,14 @@ def compare(passes, lines, entries, iq_correction, limit=8):
     errors = []
     compared = 0
     seen = {kind: set() for kind in lines}
-    stage = {"T": DEROTATION_STAGE, "D": DEROTATION_STAGE + 1, "F": DEROTATION_STAGE + 2}
+    latency = LATENCY[iq_correction]
+    stage = {"T": latency - 2, "D": latency - 1, "F": latency}
     for pass_index, ((_, _, _, _, expected), entry) in enumerate(zip(passes, entries)):
         for k, row in enumerate(expected):
             want = dict(row, first=int(k == 0), last=int(k == len(expected) - 1))
             compared += 1
             for kind, offset in stage.items():
-                cycle = entry + k + offset + CORRECTION_STAGES * iq_correction
+                cycle = entry + k + offset
                 got = lines[kind].get(cycle)
                 seen[kind].add(cycle)
                 if got is None:
