@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// The bench is built from this file alone, so it brings in its parts.
+// The parts come in here too, so the bench also builds from this file alone.
 `include "tb/mfa_tb_pkg.sv"
 `include "tb/mfa_tb_ring.sv"
 `include "tb/mfa_tb_sink.sv"
