@@ -1,13 +1,13 @@
 // Carrier NCO and derotation
 //
 // The NCO phase ph is read at the even sample of a pair and ph + f at the odd
-// one, and the CORDIC phases are derotated by their upper 12 bits in the last
-// CORDIC stage. The phase differences that the interpolator scales by mu are
-// formed here too. Each CORDIC gives its phase as an early base and a late
-// step of 0 to 2, so every difference is taken from the bases and the steps
-// are added last. The phase advance of a pair, the proportional correction
-// and the integral update of f all land in the same cycle as the loop error,
-// with the phase sum taken as one three-input add.
+// one, and their upper 12 bits derotate the CORDIC phases in the last CORDIC
+// stage, where the differences that the interpolator scales by mu are formed
+// too. Each CORDIC gives its phase as an early base and a late step of 0 to 2,
+// so every difference is taken from the bases and the steps are added last.
+// The phase advance of a pair, the proportional correction and the integral
+// update of f land in the same cycle as the loop error, with the phase sum
+// taken as one three-input add.
 module mfa_nco (
   input  logic               clk,
   input  logic               rst_n,
