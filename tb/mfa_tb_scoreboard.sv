@@ -236,7 +236,13 @@ module mfa_tb_scoreboard (
     end
   endfunction
 
+  // Both drains start with their whole buffer written, so inside a burst a beat moves in
+  // every cycle that ready is high.
   always @(posedge clk) begin
+    if (rst_n && rec_ready && !rec_valid && record_beat > 0)
+      error($sformatf("no record beat after beat %0d while rec_ready was high", record_beat - 1));
+    if (rst_n && sym_ready && !sym_valid && symbol_beat > 0)
+      error($sformatf("no symbol beat after beat %0d while sym_ready was high", symbol_beat - 1));
     if (rst_n && rec_valid && rec_ready)
       take_record(rec_data);
     if (rst_n && sym_valid && sym_ready)
