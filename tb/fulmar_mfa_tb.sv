@@ -631,7 +631,7 @@ module fulmar_mfa_tb;
     time_handshakes();
     core_reset_trials(0, snapshot_cycles + 14);
 
-    // ring reset in each ring_clk cycle; the burst takes the old or the reset configuration
+    // ring reset in each ring_clk cycle, with the old or the reset configuration taken
     polling = 1'b1;
     ring_steps = int'((snapshot_cycles + 14) * period_ns / 40.0) + 1;
     analyzed = 0;
@@ -734,6 +734,13 @@ module fulmar_mfa_tb;
     finish_traffic();
   endtask
 
+  function automatic void check_lost_write(input logic [31:0] loop_gains);
+    if (loop_gains == 32'h0000_5A5A)
+      error("a LOOP write that started in the ring reset window took effect");
+    else if (loop_gains != LOOP_RESET)
+      error($sformatf("LOOP reads %h after the ring reset, %h expected", loop_gains, LOOP_RESET));
+  endfunction
+
   task automatic test_reset_traffic();
     burst_list_t bursts;
     int start_sends;
@@ -746,7 +753,7 @@ module fulmar_mfa_tb;
     bursts = case_list("hcpm");
     polling = 1'b1;
 
-    // core reset alone, with a ring read across it and the input offered throughout
+    // core reset alone, across a ring read
     start_sends = u_source.sends;
     start_commits = commits;
     fork
@@ -778,7 +785,7 @@ module fulmar_mfa_tb;
     join
     finish_traffic();
 
-    // ring reset alone; a frame that starts in the last cycle of its window is lost
+    // ring reset alone, and a frame lost in its last cycle
     bursts.pop_back();
     start_sends = u_source.sends;
     start_commits = commits;
@@ -798,8 +805,7 @@ module fulmar_mfa_tb;
           @(posedge ring_clk);
         u_ring.write(ADDR_LOOP, 32'h0000_5A5A);
         u_ring.read(ADDR_LOOP, value);
-        if (value != LOOP_RESET)
-          error($sformatf("a write that started in the ring reset window took effect: LOOP %h", value));
+        check_lost_write(value);
         u_ring.read(ADDR_MODE, value);
         if (value != MODE_RESET)
           error($sformatf("MODE reads %h after the ring reset", value));
@@ -831,18 +837,19 @@ module fulmar_mfa_tb;
         repeat ($urandom_range(500))
           @(negedge clk);
         #($urandom_range(8000) / 1000.0);
+        // This frame ends before the window does, so the write below still starts in the
+        // first cycle after it.
         fork
-          both_reset_pulse(MIN_RESET_NS);
-          u_ring.frame(8'd1, 1'b1, ADDR_LOOP, 32'h0000_5A5A, 4);
-        join
+          u_ring.frame(8'd1, 1'b1, ADDR_LOOP, 32'h0000_5A5A);
+        join_none
+        both_reset_pulse(MIN_RESET_NS);
         wait_ring_window();
         u_ring.write(ADDR_MODE, burst_config(bursts[1], 0));
         u_ring.read(ADDR_MODE, value);
         if (value != burst_config(bursts[1], 0))
           error($sformatf("a write in the first cycle after the ring reset gives MODE %h", value));
         u_ring.read(ADDR_LOOP, value);
-        if (value != LOOP_RESET)
-          error($sformatf("a write that started in the ring reset took effect: LOOP %h", value));
+        check_lost_write(value);
         u_ring.unlock();
         configure(bursts[1]);
         recommitted = 1'b1;
@@ -868,7 +875,7 @@ module fulmar_mfa_tb;
     repeat (50)
       @(negedge clk);
 
-    // long burst: the 1,024th beat has no smp_last
+    // long burst, no smp_last on beat 1,024
     u_source.send(spare, 1030, 1'b1, 1029);
     u_scoreboard.note_dropped();
 

@@ -32,7 +32,6 @@ module mfa_tb_ring (
   logic [31:0] read_shift;
   logic [31:0] read_value;
   int reads_done = 0;
-  int writes_done = 0;
   int edges = 0;
   real start_ns = 0.0;
 
@@ -50,6 +49,7 @@ module mfa_tb_ring (
   always @(posedge ring_clk) begin
     edges++;
 
+    // reset window: while low and for three edges after
     quiet = 1'b0;
     if (!ring_rst_n) begin
       quiet = 1'b1;
@@ -111,8 +111,6 @@ module mfa_tb_ring (
         slot_index[0] = frame_position - 1;
       end
       if (frame_position == 4) begin
-        if (frame_owned && !frame_read)
-          writes_done++;
         frame_position = OUTSIDE;
       end else begin
         frame_position++;
