@@ -131,7 +131,7 @@ Address   Name        Access  Fields (reset value)
 0x00      ``ID``      R       0x464D4641
 0x01      ``MODE``    RW      [0] enable (0), [2:1] modulation (0), [6:3] input shift (8),
                               [14:7] initial ``mu`` (64), [17:15] ``kt`` (0), [20:18] ``kh`` (3)
-0x02      ``LOOP``    RW      [3:0] ``kp`` pass 1 (3), [7:4] ``ki`` pass 1 (9),
+0x02      ``LOOP``    RW      [3:0] ``kp`` pass 1 (3), [7:4] ``ki`` pass 1 (10),
                               [11:8] ``kp`` pass 2 (4), [15:12] ``ki`` pass 2 (10)
 0x03      ``FREQ``    RW      [19:0] initial NCO frequency, signed (0)
 0x04      ``COMMIT``  RW      write: copy ``MODE``, ``LOOP`` and ``FREQ`` into the active

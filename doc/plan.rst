@@ -372,14 +372,18 @@ The loops run in a pipeline, so an error changes later samples only. With
 =====================  ===================================================
 Loop                   First pair that sees the update from step ``j``
 =====================  ===================================================
-NCO phase, frequency   ``j + 7`` (derotation)
-Timing (``mu``)        ``j + 6`` (interpolation)
-Modulation index       ``j + 5`` (branch metrics of step ``j + 4``)
-I/Q and DC correction  ``j + 12`` (final revision only)
+NCO phase, frequency   ``j + 8`` (derotation)
+Timing (``mu``)        ``j + 7`` (interpolation)
+Modulation index       the branch metrics of step ``j + 4``
+I/Q and DC correction  ``j + 13`` (final revision only)
 =====================  ===================================================
 
 The model applies each update at exactly these offsets, and the RTL must
-match them. Pair ``k`` is the pair of samples at store address ``k``.
+match them. Pair ``k`` is the pair of samples at store address ``k``. The
+index correction is scaled in the cycle before the metrics, so an update
+from the loop stage in that cycle is added to the product late, as one
+more row of its adder tree, and the metrics always use the ``hc`` of their
+own cycle.
 
 Delayed decisions, records and accumulators
 -------------------------------------------
@@ -478,7 +482,9 @@ Pipeline and carrier loop
 
 The carrier loop is counted from the cycle in which the store read data is
 registered at the macro pins (sample entry) to the cycle in which the NCO
-register takes the update caused by that sample. The bound is 12 cycles.
+register takes the update caused by that sample. The requirement bounds it
+at 12 cycles. The base takes 11 and the final revision 13, which misses the
+bound by one cycle (see below).
 
 =====================================================  ====  =====
 Stage                                                  Base  Final
@@ -487,11 +493,12 @@ Store data registered at the macro pins                1     1
 I/Q and DC correction                                  0     2
 CORDIC in four stages, the last with the derotation    4     4
 Interpolation and increments                           1     1
-Scaling and branch metrics                             1     1
+Scaling of the increments by the index estimate        1     1
+Branch metrics                                         1     1
 ACS step                                               1     1
 Best state and its reference increments                1     1
 Phase detector, loop filter and NCO update             1     1
-Total                                                  10    12
+Total                                                  11    13
 =====================================================  ====  =====
 
 The budget for logic in one cycle is about 7.1 ns at the slow corner:
@@ -500,9 +507,18 @@ clock-to-output, and 5% of derate. The ACS recursion (two adds, a
 four-way compare and the select) cannot be pipelined and is the longest
 loop. The phase detector, the loop filter and the NCO accumulate share one
 cycle as one three-input add. The correction stages add two cycles on the
-sample path of the final revision, which reaches the bound exactly. They
-lie ahead of the derotation, so the carrier, timing and index offsets above
-are the same in both revisions.
+sample path of the final revision. They lie ahead of the derotation, so the
+carrier, timing and index offsets above are the same in both revisions,
+and the loop dynamics too.
+
+The first estimate was 10 and 11 cycles. Three stages came out longer than
+one cycle once synthesized: a CORDIC iteration costs 2.0 to 2.5 ns, so four
+stages are needed; the correction holds about 10.3 ns of logic, so it needs
+two; and the scaling with the 64 metrics was 2.3 ns over the cycle, so it
+takes two as well. Each of these was tried in one cycle first. The final
+revision therefore misses the 12-cycle bound by one cycle, and this stays
+open in the sign-off list with its figure. The gains of pass 1 were
+retuned for the longer loop (``ki`` of pass 1 from 9 to 10).
 
 Burst schedule and throughput
 =============================
@@ -692,7 +708,7 @@ Item                    Budget
 ======================  ==================================================
 Period                  8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty
 Hold                    met at fast with 0.05 ns uncertainty
-Carrier loop            10 cycles base, 12 final, bound 12
+Carrier loop            11 cycles base, 13 final (open), bound 12
 Burst period            about 1,064 cycles, bound 1,200
 Utilization             52% base, 56% final, same outline
 IR drop                 3% on each supply

@@ -11,10 +11,10 @@ STATES = 16
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
 # first pair (or BMU step) that sees the update of step j is j + offset
-NCO_OFFSET = 7
-MU_OFFSET = 6
+NCO_OFFSET = 8
+MU_OFFSET = 7
 HC_OFFSET = 4
-IQ_OFFSET = 12
+IQ_OFFSET = 13
 
 DC_STEP = 64
 IQ_STEP = 64
@@ -54,7 +54,7 @@ class Config:
     kt: int = 0
     kh: int = 3
     kp1: int = 3
-    ki1: int = 9
+    ki1: int = 10
     kp2: int = 4
     ki2: int = 10
     freq: int = 0

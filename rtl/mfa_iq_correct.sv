@@ -197,14 +197,14 @@ module mfa_iq_correct (
     end
   end
 
-  // The error of step j arrives five cycles after the last CORDIC stage
+  // The error of step j arrives six cycles after the last CORDIC stage
   // formed the raw phase of the even sample of pair j+1, so only its top
   // three bits are kept that long.
-  logic [11:9] raw_t_delay [5];
+  logic [11:9] raw_t_delay [6];
 
   always_ff @(posedge clk) begin
     raw_t_delay[0] <= raw_t;
-    for (int n = 1; n < 5; n++) begin
+    for (int n = 1; n < 6; n++) begin
       raw_t_delay[n] <= raw_t_delay[n - 1];
     end
   end
@@ -217,7 +217,7 @@ module mfa_iq_correct (
   logic        gc_down;
   logic        p_down;
 
-  assign t = raw_t_delay[4];
+  assign t = raw_t_delay[5];
   assign update = lp_valid && lp_e != 12'sd0;
   assign dc_i_down = lp_e[11] == t[11];
   assign dc_q_down = lp_e[11] != (t[11] ^ t[10]);

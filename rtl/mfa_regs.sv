@@ -20,8 +20,8 @@ module mfa_regs (
 );
 
   localparam logic [31:0] ID = 32'h464D4641;
-  localparam logic [20:0] MODE_RESET = 21'h0D4040;
-  localparam logic [15:0] LOOP_RESET = 16'hA483;
+  localparam logic [20:0] MODE_RESET = 21'h0C2040;
+  localparam logic [15:0] LOOP_RESET = 16'hA4A3;
   localparam logic [19:0] FREQ_RESET = 20'h00000;
 
   logic [20:0]  mode;

@@ -5,10 +5,10 @@ ANGLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 DC_STEP = 64
 IQ_STEP = 64
 
-NCO_OFFSET = 7
-MU_OFFSET = 6
-IQ_OFFSET = 12
-RESULT_OFFSET = 5
+NCO_OFFSET = 8
+MU_OFFSET = 7
+IQ_OFFSET = 13
+RESULT_OFFSET = 6
 
 
 def wrap(value, bits):
@@ -137,7 +137,7 @@ class FrontEnd:
                     self.correction.update(loop[j][0], t_e[j + 1])
                 iq_history.append(self.correction.coefficients())
 
-        # derotation, with the NCO update of step j seen from pair j + 7
+        # derotation, with the NCO update of step j seen from pair j + 8
         freq = []
         td_e = []
         td_o = []
@@ -152,7 +152,7 @@ class FrontEnd:
         for j in range(count + 1 - NCO_OFFSET, steps):
             self._nco_update(cfg, loop, j)
 
-        # interpolation, with the timing update of step j seen from pair j + 6
+        # interpolation, with the timing update of step j seen from pair j + 7
         out = []
         for k in range(count):
             mu = macc_history[min(steps, max(0, k + 1 - MU_OFFSET))] >> 8

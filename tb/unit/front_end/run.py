@@ -34,8 +34,8 @@ PAIRS = 512
 STEPS = PAIRS - 1
 # cycles from in_* to fe_*, base and final revision; the derotating stage is two earlier
 LATENCY = (5, 7)
-# the loop errors of step j arrive while pair j + 6 is derotated
-LOOP_LAG = 6
+# the loop errors of step j arrive while pair j + 7 is derotated
+LOOP_LAG = 7
 MODEL_CASES = ("clean", "hcpm", "iq", "gfsk", "fsk4", "mixed", "shift", "disabled")
 
 WIDTHS = {"t_e": 12, "t_o": 12, "ph": 20, "td_e": 12, "td_o": 12, "ti_e": 12, "ti_o": 12,
