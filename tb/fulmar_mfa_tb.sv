@@ -397,6 +397,12 @@ module fulmar_mfa_tb;
       @(negedge clk);
     if (u_records.beats != RECORD_BEATS || u_symbols.beats != PAIRS)
       error($sformatf("%0d record and %0d symbol beats for one burst", u_records.beats, u_symbols.beats));
+
+    // the same burst with the raw resets selected
+    scan_mode = 1'b1;
+    run_bursts(case_list("clean"));
+    finish_traffic();
+    scan_mode = 1'b0;
   endtask
 
   task automatic test_stall();
