@@ -130,12 +130,7 @@ module mfa_bmu (
     assign carry_bits = {(folded1 & folded2) | ({10'd0, error2[11]} & (folded1 ^ folded2)), 1'b0};
     assign distance = 13'(prefix_add(24'(sum_bits), 24'(carry_bits), error1[11]));
 
-    always_comb begin
-      if (!ref_used[branch] || distance[12:10] != 3'd0)
-        metric_next[branch] = 7'd127;
-      else
-        metric_next[branch] = distance[9:3];
-    end
+    assign metric_next[branch] = (!ref_used[branch] || distance[12:10] != 3'd0) ? 7'd127 : distance[9:3];
   end
 
   always_ff @(posedge clk) begin

@@ -1,10 +1,10 @@
 // Best state, delayed decisions and the record of each symbol. A 16-way
 // modulo minimum picks the best state after every step and registers its
-// phase, register exchange and the reference values of its branch for the
-// loops. The sign of eh is formed for every state while the search runs,
-// so the loop stage starts the hc update from a register. The oldest symbol of its exchange is the delayed decision y[n-7],
-// which drives the record reference phase and the record of symbol n-7
-// two cycles later.
+// phase, its register exchange and the reference values of its branch for
+// the loops, with the sign of eh formed for every state while the search
+// runs. The oldest symbol of the best exchange is the delayed decision
+// y[n-7], which steps the record reference phase and gives the record of
+// symbol n-7 two cycles later.
 
 module mfa_cpm_mod (
   input  logic                clk,

@@ -70,11 +70,15 @@ module mfa_loops (
 
   logic signed [15:0] accumulator;
   logic signed [15:0] accumulator_next;
+  logic               lower;
+  logic               raise;
   logic [16:0]        step_size;
   logic [16:0]        updated;
 
-  assign step_size = (step && (hc_down || hc_up)) ? 17'd1 << kh : '0;
-  assign updated = prefix_add(17'(accumulator), step_size ^ {17{hc_down}}, hc_down);
+  assign lower = step && hc_down;
+  assign raise = step && hc_up;
+  assign step_size = (lower || raise) ? 17'd1 << kh : '0;
+  assign updated = prefix_add(17'(accumulator), step_size ^ {17{lower}}, lower);
 
   always_comb begin
     if (updated[16:15] == 2'b01)
@@ -111,7 +115,7 @@ module mfa_loops (
 
   always_comb begin
     hc_change = '0;
-    if (step && hc_up) begin
+    if (raise) begin
       if (near_top && top_crossed)
         hc_change = {2'b00, !accumulator[6]};
       else if (kh == 3'd7)
@@ -120,7 +124,7 @@ module mfa_loops (
         hc_change = 3'sd1;
       else
         hc_change = {2'b00, carry_out};
-    end else if (step && hc_down) begin
+    end else if (lower) begin
       if (near_bottom && bottom_crossed)
         hc_change = -{2'b00, accumulator[6]};
       else if (kh == 3'd7)
