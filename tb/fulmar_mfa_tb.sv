@@ -380,12 +380,14 @@ module fulmar_mfa_tb;
     $display("FIGURE burst_cycles %0d", worst);
   endtask
 
+  // Seventeen bursts, so the burst tag also wraps.
   task automatic test_random_ready();
     u_records.random_ready = 1'b1;
     u_symbols.random_ready = 1'b1;
     u_source.gap_permille = 30;
     polling = 1'b1;
-    run_bursts(case_list("mixed"));
+    run_bursts({case_list("mixed"), case_list("hcpm"), case_list("gfsk"), case_list("fsk4"),
+                case_list("iq"), case_list("clean")});
     finish_traffic(80000);
   endtask
 

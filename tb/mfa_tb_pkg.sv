@@ -31,7 +31,7 @@ package mfa_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h464D_4641;
   localparam logic [31:0] MODE_RESET = 32'h000C_2040;
-  localparam logic [31:0] LOOP_RESET = 32'h0000_A493;
+  localparam logic [31:0] LOOP_RESET = 32'h0000_A4A3;
   localparam logic [31:0] MODE_FIELDS = 32'h001F_FFFF;
   localparam logic [31:0] LOOP_FIELDS = 32'h0000_FFFF;
   localparam logic [31:0] FREQ_FIELDS = 32'h000F_FFFF;
