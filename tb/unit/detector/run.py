@@ -27,7 +27,9 @@ SOURCES = ["mfa_detector", "mfa_bmu", "mfa_acs_array", "mfa_acs", "mfa_cpm_mod",
            "mfa_loops", "mfa_accum", "mfa_ref_table"]
 CASES = ["clean", "hcpm", "gfsk", "fsk4", "stress"]
 FIELDS = {"H": "hc", "D": "d1 d2", "S": "word", "B": "best ph[B]", "L": "e et",
-          "R": "record", "P": "done"}
+          "R": "record", "P": "done", "T": "loop timing"}
+# lp_* of step j come 4 cycles after the fe cycle of pair j + 1
+LOOP_DELAY = 5
 
 
 def build(threads):
@@ -56,6 +58,7 @@ def expected_passes(result, cfg, tag):
             "L": [(s["e"], s["et"]) for s in steps if "e" in s],
             "R": [],
             "P": [(run.end_state,)],
+            "T": [LOOP_DELAY] * 511,
         }
         if number == 1:
             expect["R"] = result.records
@@ -123,6 +126,7 @@ def detector_pass(pairs, modulation, kh, hacc, number, tag):
     y.update({511: best >> 2, 510: best & 3})
     y.update({509 - i: exchange[best] >> 2 * i & 3 for i in range(5)})
     expect["P"] = [(best,)]
+    expect["T"] = [LOOP_DELAY] * 511
     if number == 1:
         reference = pairs[0]["ti_e"]
         sq = devm = devr = 0
@@ -193,7 +197,12 @@ def read_log(path):
         field = line.split()
         if field[0] == "G":
             passes.append({key: [] for key in FIELDS})
-        elif field[0] in ("H", "D", "B", "L"):
+        elif field[0] == "F":
+            first = int(field[1])
+        elif field[0] == "L":
+            passes[-1]["L"].append((int(field[1]), int(field[2])))
+            passes[-1]["T"].append(int(field[3]) - first - len(passes[-1]["T"]))
+        elif field[0] in ("H", "D", "B"):
             values = tuple(int(v) for v in field[1:])
             passes[-1][field[0]].append(values[0] if field[0] == "H" else values)
         elif field[0] in ("S", "R"):

@@ -64,8 +64,10 @@ module tb_detector;
       end
       if (dut.loop_step)
         $fwrite(log_file, "B %0d %0d\n", dut.end_state, dut.best_phase);
+      if (fe_valid && fe_first)
+        $fwrite(log_file, "F %0d\n", cycle);
       if (lp_valid)
-        $fwrite(log_file, "L %0d %0d\n", lp_e, lp_et);
+        $fwrite(log_file, "L %0d %0d %0d\n", lp_e, lp_et, cycle);
       if (sv_we)
         $fwrite(log_file, "S %0d %08x\n", sv_addr, sv_data);
       if (rec_we)
