@@ -51,6 +51,7 @@ module mfa_bmu (
   // at the last level.
   logic [10:0] gain;
 
+  // 1024 + hc
   assign gain = {~hc[9], hc[9], hc[8:0]};
 
   function automatic logic signed [11:0] scale(input logic signed [11:0] value, input logic [10:0] factor,
