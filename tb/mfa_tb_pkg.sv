@@ -26,8 +26,6 @@ package mfa_tb_pkg;
   localparam logic [6:0] ADDR_FREQ = 7'h03;
   localparam logic [6:0] ADDR_COMMIT = 7'h04;
   localparam logic [6:0] ADDR_RES_SQ = 7'h10;
-  localparam logic [6:0] ADDR_RES_LOOPS = 7'h14;
-  localparam logic [6:0] ADDR_RES_COUNT = 7'h15;
 
   localparam logic [31:0] ID_VALUE = 32'h464D_4641;
   localparam logic [31:0] MODE_RESET = 32'h000C_2040;
@@ -35,7 +33,6 @@ package mfa_tb_pkg;
   localparam logic [31:0] MODE_FIELDS = 32'h001F_FFFF;
   localparam logic [31:0] LOOP_FIELDS = 32'h0000_FFFF;
   localparam logic [31:0] FREQ_FIELDS = 32'h000F_FFFF;
-  localparam logic [31:0] COMMIT_FIELDS = 32'h0000_FFFF;
 
   typedef logic [31:0] result_set_t [RESULT_WORDS];
   typedef int burst_list_t [$];

@@ -30,7 +30,6 @@ module mfa_tb_scoreboard (
   int bursts_recorded = 0;
   int result_sets_seen = 0;
   int first_record_cycle [$];
-  real first_record_ns = 0.0;
   int first_symbol_cycle [$];
   real first_symbol_ns = 0.0;
 
@@ -194,10 +193,8 @@ module mfa_tb_scoreboard (
     if (data != expected)
       error($sformatf("%s, record beat %0d (tag %0d): %h out, %h expected, difference %h",
                       burst_name(entry.burst), record_beat, entry.tag, data, expected, data ^ expected));
-    if (record_beat == 0) begin
+    if (record_beat == 0)
       first_record_cycle.push_back(cycle);
-      first_record_ns = $realtime;
-    end
     records_received++;
     record_beat++;
     if (record_beat == RECORD_BEATS) begin
