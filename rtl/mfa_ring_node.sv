@@ -19,7 +19,7 @@ module mfa_ring_node (
   output logic [31:0] write_data
 );
 
-  logic [2:0]  settle;
+  logic        settle;
   logic        live;
   logic [7:0]  byte_data;
   logic        byte_start;
@@ -33,16 +33,17 @@ module mfa_ring_node (
   logic        replace;
   logic [7:0]  hop_count;
 
-  // input dropped for three cycles after reset
+  // The reset arrives through a two-flop synchronizer, so one more cycle
+  // here drops the input for three cycles after the ring reset port rises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= 3'b000;
+      settle <= 1'b0;
     end else begin
-      settle <= {settle[1:0], 1'b1};
+      settle <= 1'b1;
     end
   end
 
-  assign live = settle[2];
+  assign live = settle;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin

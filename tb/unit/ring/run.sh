@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 build=$root/build/ring
 seed=${SEED:-1}
-sources="mfa_sync.sv mfa_handshake.sv mfa_ring_node.sv mfa_regs.sv mfa_ring.sv"
+sources="mfa_sync.sv mfa_reset_sync.sv mfa_handshake.sv mfa_ring_node.sv mfa_regs.sv mfa_ring.sv"
 
 # run NAME RTL_DIR: build and simulate, true only on a passing result line
 run() {
@@ -79,7 +79,7 @@ mutate busy_without_acknowledge mfa_handshake.sv \
 mutate owned_on_hop_zero mfa_ring_node.sv \
   's/owned <= byte_data == 8\x27d1;/owned <= byte_data == 8\x27d0;/' || missed=1
 mutate short_reset_window mfa_ring_node.sv \
-  's/assign live = settle\[2\];/assign live = settle[1];/' || missed=1
+  's/assign live = settle;/assign live = 1\x27b1;/' || missed=1
 mutate live_result_view mfa_regs.sv \
   's/7\x27h12: read_data = view\[63:32\];/7\x27h12: read_data = result_set[95:64];/' || missed=1
 mutate write_at_byte_four mfa_ring_node.sv \

@@ -4,7 +4,7 @@ module tb_mfa_ring;
   localparam int CORE_HALF = 4255;
   localparam int RESET_LENGTH = 160000;
   localparam int LOG_SIZE = 1 << 20;
-  localparam logic [56:0] CONFIG_RESET = {20'h00000, 16'hA483, 21'h0D4040};
+  localparam logic [56:0] CONFIG_RESET = {20'h00000, 16'hA4A3, 21'h0C2040};
 
   logic         ring_clk = 1'b0;
   logic         ring_rst_n = 1'b1;
@@ -25,9 +25,19 @@ module tb_mfa_ring;
   always #RING_HALF ring_clk = ~ring_clk;
   always #CORE_HALF clk = ~clk;
 
+  // ring reset through its synchronizer, as in the top
+  logic ring_rst_n_synced;
+
+  mfa_reset_sync u_ring_reset (
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (ring_rst_n_synced)
+  );
+
   mfa_ring dut (
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
+    .ring_rst_n     (ring_rst_n_synced),
     .ring_in_data   (ring_in_data),
     .ring_in_start  (ring_in_start),
     .ring_out_data  (ring_out_data),
