@@ -21,16 +21,42 @@ module mfa_cordic (
   localparam int STAGE_ITERATIONS = 3;
 
   // round(atan(2^-i) / 2pi * 65536)
-  localparam logic [15:0] ANGLE [ITERATIONS] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
-    16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5
-  };
+  function automatic logic [15:0] angle(input int i);
+    case (i)
+      0: return 16'd8192;
+      1: return 16'd4836;
+      2: return 16'd2555;
+      3: return 16'd1297;
+      4: return 16'd651;
+      5: return 16'd326;
+      6: return 16'd163;
+      7: return 16'd81;
+      8: return 16'd41;
+      9: return 16'd20;
+      10: return 16'd10;
+      default: return 16'd5;
+    endcase
+  endfunction
 
   // Over all 2^32 inputs x stays in [0, 76312] and the result of iteration i
-  // fits in Y_WIDTH[i] bits, so its y add is done modulo 2^Y_WIDTH[i] (checked
+  // fits in y_width(i) bits, so its y add is done modulo 2^y_width(i) (checked
   // exhaustively by the unit test). Keeping y narrow shortens the carry path
   // to its sign. The last iteration has no y result.
-  localparam int Y_WIDTH [ITERATIONS - 1] = '{16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8};
+  function automatic int y_width(input int i);
+    case (i)
+      0: return 16;
+      1: return 16;
+      2: return 15;
+      3: return 14;
+      4: return 14;
+      5: return 13;
+      6: return 12;
+      7: return 11;
+      8: return 10;
+      9: return 9;
+      default: return 8;
+    endcase
+  endfunction
 
   // Pre-rotation into the right half plane. It is folded into the first
   // iteration, with x0 = i_folded + i_carry and y0 = q_folded + q_carry, so no
@@ -147,9 +173,9 @@ module mfa_cordic (
         if (I == 0) begin : g_none
           assign z_next = z;
         end else if (n == 0) begin : g_stage_sign
-          assign z_next = z + (g_stage[s - 1].g_register.negative ? -ANGLE[I - 1] : ANGLE[I - 1]);
+          assign z_next = z + (g_stage[s - 1].g_register.negative ? -angle(I - 1) : angle(I - 1));
         end else begin : g_iteration_sign
-          assign z_next = z + (g_iteration[n - 1].negative ? -ANGLE[I - 1] : ANGLE[I - 1]);
+          assign z_next = z + (g_iteration[n - 1].negative ? -angle(I - 1) : angle(I - 1));
         end
       end
 
@@ -157,7 +183,7 @@ module mfa_cordic (
       // kept, because ABC otherwise folds the tree into a ripple chain about
       // 1.5 ns longer per stage.
       for (genvar a = 0; a < ((I < ITERATIONS - 1) ? 2 : 1); a++) begin : g_add
-        localparam int N = (a == 0) ? 17 : Y_WIDTH[I];
+        localparam int N = (a == 0) ? 17 : y_width(I);
         localparam int LEVELS = $clog2(N);
 
         logic [N - 1:0] augend;
@@ -206,14 +232,14 @@ module mfa_cordic (
     // stage register, y cut to the width of its last iteration
     if (s < STAGES - 1) begin : g_register
       logic        [16:0]             x;
-      logic signed [Y_WIDTH[LAST] - 1:0] y;
+      logic signed [y_width(LAST) - 1:0] y;
       logic        [15:0]             z;
       logic                           negative;
       logic                           positive;
 
       always_ff @(posedge clk) begin
         x <= g_iteration[STAGE_ITERATIONS - 1].x_next;
-        y <= g_iteration[STAGE_ITERATIONS - 1].g_y_next.y_next[Y_WIDTH[LAST] - 1:0];
+        y <= g_iteration[STAGE_ITERATIONS - 1].g_y_next.y_next[y_width(LAST) - 1:0];
         positive <= ~g_iteration[STAGE_ITERATIONS - 1].g_y_next.y_next[15];
         z <= g_iteration[STAGE_ITERATIONS - 1].g_angle.z_next;
         negative <= g_iteration[STAGE_ITERATIONS - 1].negative;
@@ -226,17 +252,17 @@ module mfa_cordic (
   // last two angles are taken as -A[10] - A[11] here, and each positive sign
   // adds twice its angle to the four bits below t_base, which carry into
   // t_step.
-  localparam logic [15:0] ROUNDING = 16'(8) - ANGLE[10] - ANGLE[11];
+  localparam logic [15:0] ROUNDING = 16'(8) - angle(10) - angle(11);
 
   logic [15:0] z_base;
   logic [5:0]  step_sum;
 
   assign z_base = g_stage[STAGES - 2].g_register.z + ROUNDING
-                  + (g_stage[STAGES - 2].g_register.negative ? -ANGLE[8] : ANGLE[8])
-                  + (g_stage[STAGES - 1].g_iteration[0].negative ? -ANGLE[9] : ANGLE[9]);
+                  + (g_stage[STAGES - 2].g_register.negative ? -angle(8) : angle(8))
+                  + (g_stage[STAGES - 1].g_iteration[0].negative ? -angle(9) : angle(9));
   assign step_sum = 6'(z_base[3:0])
-                    + (g_stage[STAGES - 1].g_iteration[1].negative ? 6'd0 : 6'(2 * ANGLE[10]))
-                    + (g_stage[STAGES - 1].g_iteration[2].negative ? 6'd0 : 6'(2 * ANGLE[11]));
+                    + (g_stage[STAGES - 1].g_iteration[1].negative ? 6'd0 : 6'(2 * angle(10)))
+                    + (g_stage[STAGES - 1].g_iteration[2].negative ? 6'd0 : 6'(2 * angle(11)));
 
   assign t_base = z_base[15:4];
   assign t_step = step_sum[5:4];

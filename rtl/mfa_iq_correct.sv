@@ -36,6 +36,17 @@ module mfa_iq_correct (
   output logic signed [11:0] gc
 );
 
+  // partial-product rows left after each carry-save level
+  function automatic int row_count(input int level);
+    case (level)
+      0: return 9;
+      1: return 6;
+      2: return 4;
+      3: return 3;
+      default: return 2;
+    endcase
+  endfunction
+
   localparam int DC_STEP = 64;
   localparam int IQ_STEP = 64;
 
@@ -122,10 +133,9 @@ module mfa_iq_correct (
     assign tree[0][8] = SIGN_OFFSET | {13'd0, negate[0][3] & negate[1][3], negate[0][3] ^ negate[1][3], 6'd0};
 
     // carry-save tree, 9 rows to 2 in four levels
-    localparam int ROWS [5] = '{9, 6, 4, 3, 2};
 
     for (genvar l = 0; l < 4; l++) begin : g_level
-      localparam int GROUPS = ROWS[l] / 3;
+      localparam int GROUPS = row_count(l) / 3;
 
       for (genvar g = 0; g < GROUPS; g++) begin : g_group
         logic [20:0] a;
@@ -139,7 +149,7 @@ module mfa_iq_correct (
         assign tree[l + 1][2 * g + 1] = ((a & b) | (a & c) | (b & c)) << 1;
       end
 
-      for (genvar r = 3 * GROUPS; r < ROWS[l]; r++) begin : g_pass
+      for (genvar r = 3 * GROUPS; r < row_count(l); r++) begin : g_pass
         assign tree[l + 1][r - GROUPS] = tree[l][r];
       end
     end

@@ -159,8 +159,10 @@ module mfa_sequencer (
           end
         end
         FINISH: begin
-          if (pass_done) begin
-            state <= pass_num ? IDLE : HOLD;
+          if (pass_done && pass_num) begin
+            state <= IDLE;
+          end else if (pass_done) begin
+            state <= HOLD;
           end
         end
         default: begin
