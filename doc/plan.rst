@@ -334,7 +334,7 @@ the best state of step ``n``:
    e  = wrap12(ti_e[n+1] - ph[B])                      carrier phase error
    eo = wrap12(ti_o[n] - (ph[B] - r2))                 phase error at mid-symbol
    eh = (d1 + d2) - (r1 + r2)                          increment error
-   et = eo * wm + e * we                               timing error
+   et = wrap13(eo * wm + e * we)                       timing error
 
 and applies, in the same cycle:
 

@@ -313,7 +313,7 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction):
             e = wrap(pairs[n + 1]["ti_e"] - sph[best], 12)
             eo = wrap(pairs[n]["ti_o"] - (sph[best] - r2), 12)
             eh = (d1 + d2) - (r1 + r2)
-            et = eo * wmt[branch] + e * wet[branch]
+            et = wrap(eo * wmt[branch] + e * wet[branch], 13)
             updates[n] = LoopUpdate(e=e, et=et, eh_sign=sgn(eh) * sgn(r1 + r2),
                                     t_raw=pairs[n + 1]["t_e"])
             step.update(e=e, eo=eo, eh=eh, et=et)
