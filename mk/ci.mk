@@ -6,27 +6,31 @@ SIGNOFF_JOBS ?= 4
 # coverage and mutants join this list once every bench run passes
 FUNCTION_CHECKS := lock,design,bench
 
-CI_PARTS := function-fulmar_mfa function-fulmar_mfa_iqc \
-            ci-flow early-fulmar_mfa \
-            synth-fulmar_mfa_iqc early-fulmar_mfa_iqc \
-            floorplan-fulmar_mfa floorplan-selftest
+# Two lanes run side by side: the base through placement with the checks
+# that need its database, and everything else.
+LANE_flow := ci-flow early-fulmar_mfa floorplan-fulmar_mfa
+LANE_checks := function-fulmar_mfa function-fulmar_mfa_iqc \
+               synth-fulmar_mfa_iqc early-fulmar_mfa_iqc floorplan-selftest
+CI_RESULTS := $(SIGNOFF_OUT)/ci-results.txt
 
-.PHONY: ci $(filter-out ci-flow,$(CI_PARTS))
+.PHONY: ci ci-lane-flow ci-lane-checks $(filter-out ci-flow,$(LANE_flow) $(LANE_checks))
 
 ci:
-	@mkdir -p $(SIGNOFF_OUT); \
-	passed=0; failed=0; \
-	for part in $(CI_PARTS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$part; then \
-	    result=PASS; passed=$$((passed + 1)); \
-	  else \
-	    result=FAIL; failed=$$((failed + 1)); \
-	  fi; \
-	  echo "$$result  $$part  $$(( $$(date +%s) - start )) s"; \
-	done; \
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(CI_RESULTS)
+	@$(MAKE) --no-print-directory -j2 -Otarget ci-lane-flow ci-lane-checks || true
+	@cat $(CI_RESULTS)
+	@passed=$$(grep -c '^PASS' $(CI_RESULTS)); \
+	failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-lane-flow ci-lane-checks: ci-lane-%:
+	@for part in $(LANE_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result  $$part  $$(( $$(date +%s) - start )) s" | tee -a $(CI_RESULTS); \
+	done
 
 # Sources, bench and lock
 function-fulmar_mfa function-fulmar_mfa_iqc: function-%:
