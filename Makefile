@@ -2,9 +2,11 @@ DESIGN ?= fulmar_mfa
 BUILD := build/$(DESIGN)
 export DESIGN
 
-.PHONY: synth floorplan FORCE
+.PHONY: synth floorplan place groute images ci-flow FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+groute: $(BUILD)/groute.odb
 
 include mk/*.mk
 
@@ -16,6 +18,8 @@ RTL = rtl/files.f $(shell grep -v '^[-+]' rtl/files.f)
 inputs_synth = $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
 inputs_floorplan = $(BUILD)/synth.v flow/setup.tcl flow/common.tcl flow/floorplan.tcl constraints/func.sdc scripts/density.tcl
 inputs_pdn = $(BUILD)/floorplan.odb flow/setup.tcl flow/common.tcl flow/pdn.tcl constraints/func.sdc
+inputs_place = $(BUILD)/pdn.odb flow/setup.tcl flow/common.tcl flow/place.tcl flow/stitch.tcl constraints/func.sdc scripts/density.tcl scripts/timing.tcl
+inputs_groute = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/groute.tcl constraints/func.sdc scripts/timing.tcl
 
 $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
@@ -34,3 +38,40 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 	openroad -no_init -exit flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; false)
 	grep -E 'scan flops|PSM-0040' $(BUILD)/pdn.log
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	openroad -no_init -exit flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
+	grep -E '^(tns|wns)|utilization|main density' $(BUILD)/place.log
+
+$(BUILD)/groute.odb: $(BUILD)/groute.stamp
+	openroad -no_init -exit flow/groute.tcl > $(BUILD)/groute.log 2>&1 || (tail -20 $(BUILD)/groute.log; false)
+	sed -n '/^Layer  *Resource/,/^Total/p' $(BUILD)/groute.log
+
+# Pictures for the run records
+images: $(BUILD)/place.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/images.tcl > $(BUILD)/images.log 2>&1
+	ls $(BUILD)/place.png $(BUILD)/congestion.png
+
+# CI: the base through placement, its checks, and each check seen to fail
+# on a fault aimed at it
+CHECKS = DESIGN=fulmar_mfa openroad -no_init -exit flow/checks.tcl
+FAULTS = sdc:FAULT_SDC=flow/faults/unmatched.sdc \
+         check_setup:FAULT=flow/faults/unclocked_flop.tcl \
+         check_placement:FAULT=flow/faults/overlapping_memory.tcl \
+         memories:FAULT=flow/faults/offgrid_memory.tcl \
+         supply_pins:FAULT=flow/faults/floating_supply_pin.tcl \
+         check_power_grid:FAULT=flow/faults/missing_supply_vias.tcl
+
+ci-flow:
+	$(MAKE) --no-print-directory place DESIGN=fulmar_mfa
+	$(CHECKS) > build/fulmar_mfa/checks.log 2>&1 || (grep ^FAIL build/fulmar_mfa/checks.log; false)
+	grep ^PASS build/fulmar_mfa/checks.log
+	@for fault in $(FAULTS); do \
+	  item=$${fault%%:*}; setting=$${fault#*:}; \
+	  env ONLY=$$item $$setting $(CHECKS) > build/fulmar_mfa/fault.log 2>&1; \
+	  if grep -q "^FAIL $$item:" build/fulmar_mfa/fault.log; then \
+	    echo "$$setting fails $$item"; \
+	  else \
+	    echo "$$setting was not caught by $$item"; exit 1; \
+	  fi; \
+	done

@@ -11,7 +11,8 @@ proc read_kit {} {
   }
 }
 
-proc set_layers {} {
+# Usable cells, wire parasitics and routing layers, once a netlist is linked
+proc set_layout_rules {} {
   global dont_use
   set_dont_use $dont_use
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -27,6 +28,16 @@ proc open_stage {odb} {
   set_thread_count $threads
   read_kit
   read_db $odb
-  set_layers
+  set_layout_rules
   read_constraints
+}
+
+# Global route, for the stage and for its picture
+# Metal2 and Metal3 lose most of their capacity to pin access and the
+# rails, so they carry the larger adjustments.
+proc route_globally {report} {
+  set_global_routing_layer_adjustment Metal2 0.55
+  set_global_routing_layer_adjustment Metal3 0.45
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  global_route -congestion_report_file $report -allow_congestion -verbose
 }

@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    regsub {\..*} [$inst getName] {} name
+    set name [lindex [split [$inst getName] .] end-1]
     set macro($name) $inst
     set width($name) [expr {[$master getWidth] / double($dbu)}]
     set height($name) [expr {[$master getHeight] / double($dbu)}]
@@ -53,7 +53,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
-set_layers
+set_layout_rules
 
 # Memories
 # Every memory has its pins on its south edge, so R0 faces them south and
@@ -85,12 +85,15 @@ set sample_channel 60.0
 place_memory u_sample_1 0.0 [expr {$height(u_sample_0) + $sample_channel}] R0
 place_memory u_sample_2 0.0 [expr {$core_height - $height(u_sample_3) - $sample_channel - $height(u_sample_2)}] MX
 
-# Record pair at the east edge, halfway up
-set record_channel 60.0
+# Record pair at the east edge
+# The macros block Metal2 and Metal4, so nothing routes north-south across
+# the pair. They stand 80 um off the rows, which leaves a pin channel for
+# the memories behind them and no room for logic there, and the wide
+# channel between them holds the record logic.
+set band 80.0
 set x [expr {$core_width - $width(u_record_0)}]
-set middle [expr {$core_height / 2}]
-place_memory u_record_0 $x [expr {$middle - $record_channel / 2 - $height(u_record_0)}] MX
-place_memory u_record_1 $x [expr {$middle + $record_channel / 2}] R0
+place_memory u_record_0 $x [expr {$height(u_survivor_1) + $band}] MX
+place_memory u_record_1 $x [expr {$core_height - $height(u_survivor_3) - $band - $height(u_record_1)}] R0
 
 # Halos on the edges without pins
 # Rows beside the memories are cut, and the row band on the far side from
@@ -112,6 +115,15 @@ foreach name [array names macro] {
     create_blockage -region [list $x0 $y0 $x1 $y1]
   }
 }
+
+# Pin channels behind the record pair
+# Only the 20 um of rows in front of the row memories' pins stay open, so
+# that no logic lands between a record macro and a row.
+set open 20.0
+lassign [memory_box u_record_0] x0 y0 x1 y1
+create_blockage -region [list [expr {$x0 - $halo}] [expr {$margin_y + $height(u_survivor_1) + $open}] $x1 [expr {$y0 - $halo}]]
+lassign [memory_box u_record_1] x0 y0 x1 y1
+create_blockage -region [list [expr {$x0 - $halo}] [expr {$y1 + $halo}] $x1 [expr {$margin_y + $core_height - $height(u_survivor_3) - $open}]]
 
 # Pins
 # Each group sits in the gap or channel mouth nearest its logic.

@@ -23,7 +23,7 @@ u_sample_3, u_survivor_2,    north row  R0    the main region, S3 faces S2 acros
 u_survivor_3, u_symbol_1
 u_sample_1                   west       R0    S0 across channel A (60 um)
 u_sample_2                   west       MX    S3 across channel B (60 um)
-u_record_0, u_record_1       east       MX/R0 each other across a 60 um channel, halfway up
+u_record_0, u_record_1       east       MX/R0 each other across a 428 um channel
 ===========================  =========  ====  ===========================================
 
 The rows are flush with the core edges, with gaps of 30.15 um between
@@ -31,27 +31,56 @@ macros. Rows are cut 20 um to each side of every memory, and the 20 um
 band beyond each memory's far edge is blocked, so every edge without pins
 has its halo. Pin groups sit where their logic is: ``smp_*`` on the west
 edge between S1 and S2 (454 to 979 um), ``rec_*`` and ``sym_*`` on the
-east edge in the mouth of the record channel (686 to 746 um), ``ring_*``
-on the north edge in the gap between banks 2 and 3, and ``clk``,
-``rst_n`` and ``scan_*`` on the south edge in the gap between banks 0
-and 1. Pins use Metal2 and Metal4 on the north and south edges and Metal3
-and Metal5 on the east and west. Tracks on Metal1 to Metal5 are laid at
-0.48 um in x and 0.42 um in y on the cells' own grid.
+east edge in the mouth of the record channel, ``ring_*`` on the north
+edge in the gap between banks 2 and 3, and ``clk``, ``rst_n`` and
+``scan_*`` on the south edge in the gap between banks 0 and 1. Pins use
+Metal2 and Metal4 on the north and south edges and Metal3 and Metal5 on
+the east and west. Tracks on Metal1 to Metal5 are laid at 0.48 um in x
+and 0.42 um in y on the cells' own grid.
+
+Record pair
+===========
+
+The record pair first stood halfway up with a 60 um channel. Global
+route then overflowed in 5,082 gcells' worth, nearly all of it over the
+pair: the macros block Metal2 to Metal4, so no wire crosses them north to
+south, yet the placer put connected logic on both sides of each macro and
+in the channel. The pair now stands 80 um off the memory rows (a pin
+channel for bank 1, bank 3 and both symbol buffers, which sit behind it)
+with a 428 um channel between, and rows in those 80 um bands are blocked
+except for the 20 um in front of the row memories' pins. The same base
+netlist then routed with 9 gcells of overflow, and with none after the
+Metal2 and Metal3 adjustments came down to 0.55 and 0.45.
+
+==================================================  ==================
+Record pair                                         Global route overflow
+==================================================  ==================
+Halfway up, 60 um channel                           5,082
+80 um off the rows, 428 um channel                  2,951
+and the bands blocked but for 20 um of rows         9
+and adjustments 0.55 and 0.45 (from 0.65 and 0.5)   0
+==================================================  ==================
+
+The first two rows are one netlist (21:35), the last two another (23:13).
+Routability-driven placement on top of the second row made it worse
+(3,291), so the blockages are what fixed it.
 
 ``scripts/density.tcl`` gives utilization as cell area over the core less
 the memories, and the density of the main region between the two rows,
-east of the west column. For the base netlist of 21:24 (no tie cells yet):
+east of the west column. For the base netlist of 23:13, before tie cells
+and buffers:
 
 .. code-block:: text
 
    core              2981854 um2
    memories          1312304 um2
    free              1669550 um2 (core less memories)
-   cells              675831 um2
-   utilization          40.5 %
-   main region       1281441 um2 of rows, x 426.7 to 2125.0, y 231.1 to 1201.5 um
-   main density         52.7 % if all 52168 unplaced cells go there
+   cells              681703 um2
+   utilization          40.8 %
+   main region       1223165 um2 of rows, x 426.7 to 2125.0, y 231.1 to 1201.5 um
+   main density         55.7 % if all 53834 unplaced cells go there
 
-The floorplan-target script passes every item it can judge before scan
-(``--unstitched-ok``): 11 passed, 0 failed, chains open. The floorplan
-takes about 5 s after synthesis.
+On ``place.odb`` the floorplan-target script passes all twelve items. On
+the floorplan alone it fails utilization only (40.8% against its floor of
+44%), since the tie cells and buffers come with placement. The floorplan
+takes about 5 s.

@@ -28,14 +28,16 @@ that only one strap net crosses.
 The check here is ``check_power_grid -floorplanning``, which leaves out
 the unplaced cells. Metal4 to Metal5 vias counted over each memory:
 
-======================  =====  =====
-Memory                  VDD    VSS
-======================  =====  =====
-u_sample_0 to 3         148 to 180  180 to 216
-u_survivor_0 to 3       240    240
-u_record_0, u_record_1  276, 340  340
-u_symbol_0, u_symbol_1  100    100, 120
-======================  =====  =====
+==================  ==========  ==========
+Memory              VDD         VSS
+==================  ==========  ==========
+u_sample_0 to 3     148 to 180  180 to 216
+u_survivor_0 to 3   240         240
+u_record_0          276         340
+u_record_1          340         340
+u_symbol_0          100         100
+u_symbol_1          100         120
+==================  ==========  ==========
 
 The full check, with every cell placed, runs after placement and in
 ``make ci-flow``. IR drop is not judged here.

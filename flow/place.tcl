@@ -1,0 +1,58 @@
+source flow/setup.tcl
+source flow/common.tcl
+open_stage $build_dir/pdn.odb
+
+# One tie cell for each constant pin
+repair_tie_fanout sg13g2_stdcell_$corner/sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_stdcell_$corner/sg13g2_tiehi/L_HI
+
+# Global placement
+# The timing-driven mode keeps its own buffering, which serves the wide
+# fanouts of the detector far better than repair_design alone.
+global_placement -timing_driven -density 0.65
+source flow/stitch.tcl
+
+# Ports and repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Rebuffer chains
+# repair_timing strings dozens of rebuffer cells on side paths and then
+# fails on them. Every rebuffer next to another goes, and a second pass
+# repairs without buffering. An empty list would strip every buffer.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set neighbours [list [[[$inst findITerm A] getNet] getFirstOutput]]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend neighbours $iterm
+    }
+  }
+  foreach iterm $neighbours {
+    if {$iterm ne "NULL" && [string match rebuffer* [[$iterm getInst] getName]]} {
+      lappend chained [sta::find_instance [$inst getName]]
+      break
+    }
+  }
+}
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+repair_timing -setup -skip_buffering
+global_connect
+
+# Legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $build_dir/place.odb
+
+# Reports
+estimate_parasitics -placement
+source scripts/density.tcl
+source scripts/timing.tcl
