@@ -3,8 +3,7 @@
 SIGNOFF_OUT := build/signoff-cfg
 SIGNOFF_JOBS ?= 4
 
-# coverage and mutants join this list once every bench run passes
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # Two lanes run side by side: the base through placement with the checks
 # that need its database, and everything else.
