@@ -38,7 +38,6 @@ set_output_delay {*}$core_clock -max 4.3 [get_ports smp_ready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports smp_ready]
 
 # clk: record output
-# rec_ready drives the load enable of the output register directly.
 set_input_delay {*}$core_clock -max 3.4 [get_ports rec_ready]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rec_ready]
 set record_outputs [get_ports {rec_valid rec_data[*]}]
@@ -46,7 +45,6 @@ set_output_delay {*}$core_clock -max 3.4 $record_outputs
 set_output_delay {*}$core_clock -min 0.0 $record_outputs
 
 # clk: symbol output
-# sym_ready drives the load enable of the output register directly.
 set_input_delay {*}$core_clock -max 3.8 [get_ports sym_ready]
 set_input_delay {*}$core_clock -min 0.0 [get_ports sym_ready]
 set symbol_outputs [get_ports {sym_valid sym_data[*]}]

@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# clk: data ports and scan chains 0 to 7
+# clk: ports and chains 0 to 7
 set core_inputs [get_ports {smp_valid smp_data[*] smp_first smp_last rec_ready sym_ready
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {smp_ready rec_valid rec_data[*] sym_valid sym_data[*]
