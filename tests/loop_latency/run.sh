@@ -7,7 +7,7 @@ mkdir -p "$out"
 cd "$root"
 failed=0
 
-for iq in 0 1; do
+for iq in ${REVISIONS:-0 1}; do
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
       -GIQ_CORRECTION=$iq -y "$rtl" --top-module loop_latency_tb \

@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow
+corner with ideal clocks unless the stage says otherwise. The records
+beside this file give the tools' lines, the causes and the fixes.
+
+==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
+Run             Recorded  Stage reached    WNS ns     TNS ns     Hold    Overflow  DRC   Cell area um2   Record
+==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
+synth 21:13     6b134c8   synthesis        n/a        n/a        n/a     n/a       n/a   664,147         ``synth.rst``, first counts
+floorplan       8380cf8   floorplan        n/a        n/a        n/a     n/a       n/a   n/a             ``floorplan.rst``
+pdn             5293e27   power grid       n/a        n/a        n/a     n/a       n/a   n/a             ``pdn.rst``
+place 21:35     0e747f5   placement        -7.45      -6,512     n/a     n/a       n/a   n/a             ``place.rst``, plain placement
+place 21:35     0e747f5   placement        -2.76      -1,354     n/a     n/a       n/a   n/a             ``place.rst``, timing-driven
+place 22:38     0e747f5   placement        -1.061     -28.3      n/a     n/a       n/a   n/a             ``place.rst``, rebuffer chains kept
+place 23:13     0e747f5   placement        -0.322     -10.78     n/a     n/a       n/a   908,323         ``place.rst``, chains removed
+groute 23:13    d2c8d5b   global route     -1.508     -438       n/a     0         n/a   908,323         ``groute.rst``, no repair at this stage
+bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
+==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
+
+n/a marks a figure that the stage does not give. Hold, the clock
+tree, detailed routing, DRC and LVS have not been run yet.
