@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Write the test cases in tests/cases/ from the reference model.
 
-Every burst is made by the model's floating-point CPM transmitter with the
-impairments listed below and a fixed seed per case, quantized to 24-bit I/Q,
-and then analyzed by the model for the base and the final revision. The
-output is the same on every run. The script prints the symbol errors and
-loop estimates of every burst.
+Most bursts are made by the model's floating-point CPM transmitter with the
+impairments listed below and a fixed seed per case, and a few 4-FSK bursts
+are built from given phase steps. All are quantized to 24-bit I/Q and then
+analyzed by the model for the base and the final revision. The output is
+the same on every run. The script prints the symbol errors and loop
+estimates of every burst.
 """
 
 import sys
@@ -20,6 +21,7 @@ from model import cases, fulmar, transmitter  # noqa: E402
 from model.transmitter import Impairments  # noqa: E402
 
 HCPM, GFSK, FSK4 = 0, 1, 2
+PAIRS = 512
 
 
 @dataclass
@@ -28,10 +30,82 @@ class Burst:
     impairments: Impairments
     settings: dict = field(default_factory=dict)
     enable: int = 1
+    pattern: object = None
 
 
 def noisy(**kwargs):
     return Impairments(snr_db=25.0, **kwargs)
+
+
+# Constructed 4-FSK bursts
+# A pattern gives the intended symbols and the phase step of every half
+# symbol in 2^-12 turn. A nominal 4-FSK level L steps by 256 * L.
+def from_steps(steps, impairments):
+    phase = impairments.phase * 4096 + np.concatenate(([0.0], np.cumsum(np.ravel(steps))[:-1]))
+    angle = 2.0 * np.pi * phase / 4096
+    amplitude = impairments.amplitude * transmitter.FULL_SCALE
+    i = np.rint(amplitude * np.cos(angle)).astype(np.int64)
+    q = np.rint(amplitude * np.sin(angle)).astype(np.int64)
+    return list(zip(i.tolist(), q.tolist()))
+
+
+def index_lower(rng):
+    """Deviation ramps to 2.04 times nominal over the first 300 symbols, so
+    with kh = 7 hacc reaches its lower limit in pass 1 and holds it through
+    pass 2. Pairs of opposite level keep the carrier phase in place, and from
+    symbol 320 every eighth pair sits halfway between two levels, where the
+    scaled metrics tie."""
+    symbols, steps = [], []
+    while len(symbols) < PAIRS:
+        n = len(symbols)
+        if n >= 320 and n % 8 == 0:
+            symbols += [0, 2]
+            steps += [(-1024, -1024), (1024, 1024)]
+            continue
+        symbol = int(rng.integers(4))
+        step = 256 * (2 * symbol - 3) * (1.0 + 1.04 * min(1.0, n / 300))
+        symbols += [symbol, 3 - symbol]
+        steps += [(step, step), (-step, -step)]
+    return symbols[:PAIRS], steps[:PAIRS]
+
+
+def index_upper(rng):
+    """Deviation is 0.48 of nominal, so with kh = 6 hacc climbs to its upper
+    limit late in pass 1 and holds it through pass 2. One symbol in five is
+    +3 or -3, which reads as +1 or -1 until hc has grown, so hacc also steps
+    down on the way."""
+    symbols, steps = [], []
+    while len(symbols) < PAIRS:
+        symbol = int(rng.choice((1, 2) if rng.random() < 0.8 else (0, 3)))
+        step = 256 * (2 * symbol - 3) * 0.48
+        symbols += [symbol, 3 - symbol]
+        steps += [(step, step), (-step, -step)]
+    return symbols[:PAIRS], steps[:PAIRS]
+
+
+def ties(rng):
+    """Two patterns among random symbols force ties. In (-3, +2, -1, +3) the
+    +2 ends halfway between +1 and +3, so the upper candidates of state
+    (+3, -1) nearly tie two steps later. The -3 before it falls 252 short,
+    so the carrier phase is back in place after the +2, and the +2 keeps its
+    first half at 0, so the timing error is negative and mu stays at 0. In
+    (x, -1) the overrange x clamps every metric at 127, so the states of the
+    -1 group tie in the search. Its halves add up to -3, so the carrier error
+    stays 0, and its first half runs ahead, so the timing error is negative."""
+    symbols, steps = [], []
+    while len(symbols) < PAIRS:
+        n = len(symbols)
+        if n % 16 == 0 and n > 0:
+            symbols += [0, 2, 1, 3]
+            steps += [(-768, -1020), (0, 764), (-256, -256), (768, 768)]
+        elif n % 16 == 8:
+            symbols += [0, 1]
+            steps += [(500, -2036), (-256, -256)]
+        else:
+            symbol = int(rng.integers(4))
+            symbols.append(symbol)
+            steps.append((256 * (2 * symbol - 3),) * 2)
+    return symbols[:PAIRS], steps[:PAIRS]
 
 
 CASES = {
@@ -63,12 +137,25 @@ CASES = {
     "shift": (16, [
         Burst(HCPM, noisy(amplitude=0.90, freq_offset=0.003, h_error=0.01, timing=0.2, phase=0.25), {"shift": 8}),
         Burst(HCPM, noisy(amplitude=0.90 / 16, freq_offset=-0.003, h_error=-0.01, timing=0.35, phase=0.75), {"shift": 4}),
+        # 1.2 times full scale after the shift, and FREQ set to the offset
+        Burst(HCPM, noisy(amplitude=1.20 / 32, freq_offset=-0.004, h_error=0.02, timing=0.25, phase=0.6),
+              {"shift": 3, "mu_init": 90, "freq": -2097}),
     ]),
     "iq": (17, [
         Burst(HCPM, noisy(amplitude=0.80, freq_offset=0.002, h_error=0.01, timing=0.2, phase=0.45,
                           gain_imbalance=0.03, skew_deg=2.0, dc_i=0.02, dc_q=-0.015)),
         Burst(HCPM, noisy(amplitude=0.80, freq_offset=-0.003, h_error=-0.01, timing=0.3, phase=0.05,
                           gain_imbalance=-0.03, skew_deg=-2.0, dc_i=-0.012, dc_q=0.02)),
+    ]),
+    "index": (19, [
+        Burst(FSK4, Impairments(amplitude=0.8, phase=0.1),
+              {"kh": 7, "mu_init": 0, "kp1": 8, "ki1": 14, "kp2": 9, "ki2": 15}, pattern=index_lower),
+        Burst(FSK4, Impairments(amplitude=0.8, phase=0.1),
+              {"kh": 6, "mu_init": 0, "kp1": 8, "ki1": 14, "kp2": 9, "ki2": 15}, pattern=index_upper),
+    ]),
+    "ties": (20, [
+        Burst(FSK4, Impairments(amplitude=0.8, phase=0.1),
+              {"kh": 0, "mu_init": 0, "kp1": 5, "ki1": 12, "kp2": 6, "ki2": 12}, pattern=ties),
     ]),
     "disabled": (18, [
         Burst(HCPM, noisy(amplitude=0.80, freq_offset=0.004, h_error=0.02, timing=0.25, phase=0.5), enable=0),
@@ -81,7 +168,11 @@ def make_bursts(seed, specs):
     rng = np.random.default_rng(seed)
     bursts, symbols = [], []
     for spec in specs:
-        sent, samples = transmitter.transmit(rng, spec.modulation, spec.impairments)
+        if spec.pattern is None:
+            sent, samples = transmitter.transmit(rng, spec.modulation, spec.impairments)
+        else:
+            sent, steps = spec.pattern(rng)
+            samples = from_steps(steps, spec.impairments)
         cfg = fulmar.Config(enable=spec.enable, modulation=spec.modulation, **spec.settings)
         bursts.append((cfg, spec.enable, samples))
         symbols.append(sent)
