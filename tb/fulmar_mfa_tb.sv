@@ -1014,7 +1014,7 @@ module fulmar_mfa_tb;
     finish_traffic();
     check_register(ADDR_COMMIT, 32'(commits + 4));
 
-    // the read view holds one set while the next one arrives
+    // the read view holds one set while the next one arrives and RES_SQ is written
     first = burst_of("hcpm", 0);
     second = burst_of("hcpm", 1);
     stop_polling();
@@ -1044,6 +1044,7 @@ module fulmar_mfa_tb;
         for (int w = 1; w < 4; w++)
           register_read(ADDR_RES_SQ + 7'(w), set[w]);
         wait (u_scoreboard.traffic_done());
+        register_write(ADDR_RES_SQ, ~value);
         for (int w = 4; w < RESULT_WORDS; w++)
           register_read(ADDR_RES_SQ + 7'(w), set[w]);
         u_scoreboard.check_results(set);
