@@ -132,6 +132,18 @@ module fulmar_mfa_tb;
                       smp_ready, rec_valid, sym_valid));
   end
 
+  // The three periods run from the rise of rst_n and not from the next clock edge, so
+  // an output may not rise at the third edge either.
+  real core_release_ns = 0.0;
+
+  always @(posedge rst_n)
+    core_release_ns = $realtime;
+
+  always @(posedge smp_ready or posedge rec_valid or posedge sym_valid)
+    if (core_armed && $realtime < core_release_ns + 3.0 * period_ns - 0.001)
+      error($sformatf("smp_ready %b, rec_valid %b, sym_valid %b %0.3f ns after rst_n rose",
+                      smp_ready, rec_valid, sym_valid, $realtime - core_release_ns));
+
   // ring access
   int commits = 0;
   bit sequence_abort = 1'b0;
