@@ -18,6 +18,16 @@ ring after each burst.
    fulmar_mfa      PASS  mutants   90% of 30, 100% of 20 in control logic
    fulmar_mfa_iqc  FAIL  mutants   80% of 30 (bar 85), 85% of 20 in control logic
 
+With the cases and runs added at commit b660d3a (an overdriven burst in
+the shift case, and the ``index`` and ``ties`` cases in the modulations
+run), the same draw gives:
+
+.. code-block:: text
+
+   fulmar_mfa      PASS  coverage  lines 99.4%, branches 99.1%
+   fulmar_mfa      PASS  mutants   96.7% of 30, 100% of 20 in control logic
+   fulmar_mfa_iqc  PASS  mutants   96.7% of 30, 85% of 20 in control logic
+
 The two failing runs before this commit were ``reset_snapshot`` and
 ``reset_traffic``:
 
@@ -38,11 +48,22 @@ the front end's raw-phase delay were moved to the real timing (commit
 4a220bc): NCO updates reach pair ``j + 8``, timing ``j + 7`` and the I/Q
 correction ``j + 13``.
 
-Base survivors: the modulation-index accumulator at its lower limit, one
-bit of the deviation term, and positive saturation of the Q input. The
-final revision's survivors include a lost reset on the core reset
-synchronizer's first flop, one snapshot bit, and the ring node's read
-decode. Better tests for them are open, and the final revision's score
-is listed in the pending file.
+Five mutants still survive, and no test from the ports reaches them:
+
+- Base, bit 11 of the constant in the deviation term. It matters only when
+  a branch's ``r1 + r2`` is 0, and no branch of any modulation has a zero
+  sum (the smallest is 118). The proof of this timed out.
+- Final, the read enable of the odd store of pair 0 stuck at 1. It only
+  reads the memory during capture, when its output is not selected.
+- Final, the snapshot register loading in every cycle. The held word only
+  changes when a new request is seen, and the core makes none between
+  taking the snapshot and using it.
+- Final, the record drain's busy guard. Pass 2 into a record buffer waits
+  for that buffer's drain, so the guard is redundant.
+- Final, bit 13 of the analyzed-burst counter, which needs 8,192 bursts.
+
+Coverage still misses the skid buffer's second entry in the sample input,
+and the clamp of ``sq`` in the summary cannot be reached, since the sum
+stays below 2^28.
 
 Not run here: gate-level simulation, which needs the final netlist.

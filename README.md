@@ -26,8 +26,8 @@ sign-off run are the next work, and every miss known so far is listed in
 |---|---|---|---|
 | Burst period | at most 1,200 cycles | 1,062 base, 1,066 final (`bench_burst_cycles`) | 92e27fc, `runs/function.rst` |
 | Testbench | every run passes | 11 of 11 runs, both revisions | 92e27fc, `runs/function.rst` |
-| Coverage | 90% of lines and branches | 97.6% and 96.9% (base) | 92e27fc, `runs/function.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | base 90% and 100%; final 80% and 85% (open) | 92e27fc, `runs/function.rst` |
+| Coverage | 90% of lines and branches | 99.4% and 99.1% (base) | b660d3a, `runs/function.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | base 96.7% and 100%; final 96.7% and 85% | b660d3a, `runs/function.rst` |
 | Carrier loop | at most 12 cycles | 11 base, 13 final (open) | 4a220bc, `tests/loop_latency` |
 | Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | placed WNS -0.322 ns, global route -1.508 ns before repair; ideal clocks | 0e747f5 and d2c8d5b, `runs/place.rst`, `runs/groute.rst` |
 | Hold at the fast corner | met | not run yet | |
