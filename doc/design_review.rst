@@ -82,7 +82,7 @@ top-level testbench is named by its ``+test`` value.
      - Phase error against tentative decisions: a decision corrected one step later leaves a lasting 24 degree reference error in 3RC at h = 1/3, which the carrier loop follows and the records show.
      - high
      - Each trellis state keeps the reference phase of its survivor, and the carrier loop follows the best state's phase. Records and accumulators use decisions delayed by seven steps from the best survivor, with the received phases delayed to match.
-     - The model's convergence checks, ``hcpm`` and ``workload`` bursts compared record by record with the model.
+     - The model's check of corrected tentative decisions (H-CPM at 18 dB, at least five corrections a burst, mean carrier error after each below 100 units against the 273 that the fault would leave), and the ``hcpm`` and ``workload`` bursts compared record by record with the model.
    * - 13
      - The snapshot was taken when a pair became free, so settings written while idle applied one burst late, and a disabled configuration could hang the input.
      - medium

@@ -84,6 +84,28 @@ def check_drift():
         assert abs(result.regs.f - final) <= 400
 
 
+def lasting_error_after_corrections(result, sent):
+    """Worst mean carrier error over steps 8 to 40 after a corrected tentative decision."""
+    steps = result.passes[1].steps
+    errors = np.array([step.get("e", 0) for step in steps])
+    events = [step["n"] for step in steps
+              if step["n"] < 470 and step["best"] >> 2 != sent[step["n"]] and result.symbols[step["n"]] == sent[step["n"]]]
+    worst = max((abs(np.mean(errors[n + 8:n + 40])) for n in events), default=0.0)
+    return len(events), worst
+
+
+def check_corrected_decisions():
+    # A tentative decision that a later step corrects must not leave a lasting
+    # reference error: in 3RC at h = 1/3 a symbol off by two would leave about
+    # 24 degrees (273 units) if the reference followed tentative decisions.
+    for seed in (40, 41, 42):
+        imp, sent, result = burst(0, seed, snr_db=18.0, freq_offset=0.003, timing=0.2)
+        events, worst = lasting_error_after_corrections(result, sent)
+        assert symbol_errors(result, sent) == 0, seed
+        assert events >= 5, (seed, events)
+        assert worst < 100, (seed, worst)
+
+
 def check_iq():
     imp, sent, result = burst(0, 7, True, amplitude=0.8, dc_i=-0.02, dc_q=0.02, gain_imbalance=-0.03, skew_deg=-2.0)
     regs = result.regs
@@ -132,6 +154,7 @@ def main():
         ("carrier and timing acquisition", check_acquisition),
         ("modulation index", check_index),
         ("frequency drift", check_drift),
+        ("corrected tentative decisions", check_corrected_decisions),
         ("I/Q and DC correction", check_iq),
         ("committed cases", check_committed_cases),
     ]
