@@ -10,7 +10,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 LANE_flow := ci-flow early-fulmar_mfa floorplan-fulmar_mfa
 LANE_checks := function-fulmar_mfa function-fulmar_mfa_iqc \
                synth-fulmar_mfa_iqc early-fulmar_mfa_iqc floorplan-selftest \
-               four-state loop-latency-base loop-latency-iqc
+               model-check four-state loop-latency-base loop-latency-iqc
 CI_RESULTS := $(SIGNOFF_OUT)/ci-results.txt
 
 .PHONY: ci ci-lane-flow ci-lane-checks $(filter-out ci-flow,$(LANE_flow) $(LANE_checks))

@@ -1,6 +1,9 @@
 # The project's own checks that sign-off does not make
 
-.PHONY: four-state loop-latency-base loop-latency-iqc
+.PHONY: model-check four-state loop-latency-base loop-latency-iqc
+
+model-check:
+	python3 -m model.test_model
 
 four-state:
 	tests/four_state/run.sh
