@@ -1,11 +1,11 @@
-================================
+==================================
 Fulmar-MFA interface specification
-================================
+==================================
 
 This is what Fulmar-MFA shows at its ports and in its registers, complete
 enough to verify the block from outside. The numeric content of records,
-summaries and symbols is defined in the design plan (``doc/plan.rst``) and
-computed by the reference model.
+summaries and symbols is defined in the design plan and computed by the
+reference model.
 
 Ports
 =====
@@ -125,28 +125,28 @@ staging registers and takes effect together when ``COMMIT`` is written, so
 no burst can see half of an update. A burst uses the active configuration
 of the moment its first beat was taken.
 
-========  ==========  ======  =============================================================
-Address   Name        Access  Fields (reset value)
-========  ==========  ======  =============================================================
-0x00      ``ID``      R       0x464D4641
-0x01      ``MODE``    RW      [0] enable (0), [2:1] modulation (0), [6:3] input shift (8),
-                              [14:7] initial ``mu`` (64), [17:15] ``kt`` (0), [20:18] ``kh`` (3)
-0x02      ``LOOP``    RW      [3:0] ``kp`` pass 1 (3), [7:4] ``ki`` pass 1 (10),
-                              [11:8] ``kp`` pass 2 (4), [15:12] ``ki`` pass 2 (10)
-0x03      ``FREQ``    RW      [19:0] initial NCO frequency, signed (0)
-0x04      ``COMMIT``  RW      write: copy ``MODE``, ``LOOP`` and ``FREQ`` into the active
-                              configuration; read: [15:0] number of commits (0)
-0x10      ``RES_SQ``  R       ``sq`` of the last analyzed burst; a read copies the whole
-                              result set into the read view that 0x10 to 0x17 return
-0x11      ``RES_FREQ``  R     ``freq``, the sum of the NCO frequency over pass 2
-0x12      ``RES_DEVM``  R     ``devm``
-0x13      ``RES_DEVR``  R     ``devr``
-0x14      ``RES_LOOPS`` R     [9:0] final ``hc``, [17:10] final ``mu``, [27:18] symbols where the
-                              passes disagree, [31:28] burst tag
-0x15      ``RES_COUNT`` R     [15:0] bursts analyzed, [31:16] bursts dropped
-0x16      ``RES_DC``  R       [15:0] ``dc_i``, [31:16] ``dc_q`` (0 in the base revision)
-0x17      ``RES_IQ``  R       [11:0] ``p``, [23:12] ``gc`` (0 in the base revision)
-========  ==========  ======  =============================================================
+========  =============  ======  =============================================================
+Address   Name           Access  Fields (reset value)
+========  =============  ======  =============================================================
+0x00      ``ID``         R       0x464D4641
+0x01      ``MODE``       RW      [0] enable (0), [2:1] modulation (0), [6:3] input shift (8),
+                                 [14:7] initial ``mu`` (64), [17:15] ``kt`` (0), [20:18] ``kh`` (3)
+0x02      ``LOOP``       RW      [3:0] ``kp`` pass 1 (3), [7:4] ``ki`` pass 1 (10),
+                                 [11:8] ``kp`` pass 2 (4), [15:12] ``ki`` pass 2 (10)
+0x03      ``FREQ``       RW      [19:0] initial NCO frequency, signed (0)
+0x04      ``COMMIT``     RW      write: copy ``MODE``, ``LOOP`` and ``FREQ`` into the active
+                                 configuration; read: [15:0] number of commits (0)
+0x10      ``RES_SQ``     R       ``sq`` of the last analyzed burst; a read copies the whole
+                                 result set into the read view that 0x10 to 0x17 return
+0x11      ``RES_FREQ``   R       ``freq``, the sum of the NCO frequency over pass 2
+0x12      ``RES_DEVM``   R       ``devm``
+0x13      ``RES_DEVR``   R       ``devr``
+0x14      ``RES_LOOPS``  R       [9:0] final ``hc``, [17:10] final ``mu``, [27:18] symbols where the
+                                 passes disagree, [31:28] burst tag
+0x15      ``RES_COUNT``  R       [15:0] bursts analyzed, [31:16] bursts dropped
+0x16      ``RES_DC``     R       [15:0] ``dc_i``, [31:16] ``dc_q`` (0 in the base revision)
+0x17      ``RES_IQ``     R       [11:0] ``p``, [23:12] ``gc`` (0 in the base revision)
+========  =============  ======  =============================================================
 
 Unused fields read 0. Bits written to them are dropped. The read view
 changes only when 0x10 is read, so registers 0x10 to 0x17, read in that
@@ -155,8 +155,7 @@ domain a few ``ring_clk`` cycles after its traceback ends, since they
 include the count of symbols where the passes disagree. The burst tag is
 the number of bursts analyzed before the burst, modulo 16. ``RES_COUNT``
 counts the analyzed bursts including this one and the bursts dropped so
-far, each modulo 2^16. All
-result registers read 0 after a ring reset until the next burst ends.
+far, each modulo 2^16. All result registers read 0 after a ring reset until the next burst ends.
 
 Where requests meet
 ===================

@@ -1,6 +1,6 @@
-=====================
+======================
 Fulmar-MFA design plan
-=====================
+======================
 
 Fulmar-MFA is the modulation fidelity analyzer of a land-mobile radio test
 set. It takes bursts of complex samples captured by the instrument's
@@ -18,10 +18,9 @@ correction ahead of the derotator. ``fulmar_mfa_iqc`` instantiates
 ``fulmar_mfa`` with ``IQ_CORRECTION = 1`` and adds nothing else.
 
 This document is the specification. The ports, the register ring and the
-reset behaviour are in the interface specification (``doc/interface.rst``).
-The bit-accurate reference model in ``model/`` follows this document, and
-where the two are read differently the model's arithmetic is the one the
-RTL must match.
+reset behaviour are in the interface specification. The bit-accurate
+reference model in ``model/`` follows this document, and where the two are
+read differently the model's arithmetic is the one the RTL must match.
 
 Overview
 ========
@@ -543,29 +542,29 @@ Each writer waits only for what it is about to overwrite. The summary, the
 two best end states and the burst tag are held per parity, so they count as
 part of the buffers they travel with.
 
-=====================================  ================================================================
-Writer                                 Waits until
-=====================================  ================================================================
-Capture into pair ``b``                analysis of the previous burst in pair ``b`` has ended
-Pass 1 into banks ``(b, 1)``, ``(b, 2)``  the traceback of the previous burst of parity ``b`` has ended
-Pass 2 into record buffer ``b``        record buffer ``b`` has drained, its summary beat included
-Traceback into symbol buffer ``b``     symbol buffer ``b`` has drained
-=====================================  ================================================================
+=========================================  ================================================================
+Writer                                     Waits until
+=========================================  ================================================================
+Capture into pair ``b``                    analysis of the previous burst in pair ``b`` has ended
+Pass 1 into banks ``(b, 1)``, ``(b, 2)``   the traceback of the previous burst of parity ``b`` has ended
+Pass 2 into record buffer ``b``            record buffer ``b`` has drained, its summary beat included
+Traceback into symbol buffer ``b``         symbol buffer ``b`` has drained
+=========================================  ================================================================
 
 A stalled output stalls its own drain, then the next writer of that
 buffer, then analysis, capture and ``smp_ready``. Every wait ends when an
 output accepts data, so the chain cannot deadlock. A lone burst is traced
 back and drained without waiting for the next one.
 
-==============================================  ========
-Throughput budget, 16 ACS units                 Cycles
-==============================================  ========
-Pass 1                                          512
-Turnaround (pipeline drain and refill)          about 20
-Pass 2                                          512
-Burst turnaround                                about 20
-Period between the starts of consecutive bursts  about 1,064
-==============================================  ========
+=================================================  ===========
+Throughput budget, 16 ACS units                    Cycles
+=================================================  ===========
+Pass 1                                             512
+Turnaround (pipeline drain and refill)             about 20
+Pass 2                                             512
+Burst turnaround                                   about 20
+Period between the starts of consecutive bursts    about 1,064
+=================================================  ===========
 
 The bound is 1,200 cycles. Capture at one sample a cycle takes 1,024 cycles
 plus the snapshot (about 17 cycles) and overlaps the analysis of the other
@@ -584,14 +583,14 @@ Both revisions use 16.
 Memories
 ========
 
-==================  ================================  ===============  =============================================
-Instances           Macro                             Size (um)        Use
-==================  ================================  ===============  =============================================
-``u_survivor_0..3``  RM_IHPSG13_2P_512x32_c2_bm_bist  685.5 x 219.8    survivor banks, index ``2b + pass - 1``
-``u_sample_0..3``    RM_IHPSG13_1P_512x32_c2_bm_bist  416.6 x 191.3    sample stores, index ``2b`` even, ``2b + 1`` odd
-``u_record_0..1``    RM_IHPSG13_1P_512x64_c2_bm_bist  784.5 x 191.3    record buffers
-``u_symbol_0..1``    RM_IHPSG13_1P_512x16_c2_bm_bist  236.8 x 191.3    decided-symbol buffers
-==================  ================================  ===============  =============================================
+====================  ================================  ===============  =============================================
+Instances             Macro                             Size (um)        Use
+====================  ================================  ===============  =============================================
+``u_survivor_0..3``   RM_IHPSG13_2P_512x32_c2_bm_bist   685.5 x 219.8    survivor banks, index ``2b + pass - 1``
+``u_sample_0..3``     RM_IHPSG13_1P_512x32_c2_bm_bist   416.6 x 191.3    sample stores, index ``2b`` even, ``2b + 1`` odd
+``u_record_0..1``     RM_IHPSG13_1P_512x64_c2_bm_bist   784.5 x 191.3    record buffers
+``u_symbol_0..1``     RM_IHPSG13_1P_512x16_c2_bm_bist   236.8 x 191.3    decided-symbol buffers
+====================  ================================  ===============  =============================================
 
 The macros take 1.31 mm2. Each sits behind a wrapper (``mfa_sram_*``) that
 ties ``A_DLY`` and ``B_DLY`` high and the BIST inputs low. The survivor

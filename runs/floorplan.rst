@@ -14,17 +14,17 @@ the site and row grid: 2,135.04 by 1,432.62 um, 1.49:1.
 The twelve memories stand as the plan draws them. Every macro has its
 pins on its own south edge, so R0 turns them south and MX north.
 
-===========================  =========  ====  ===========================================
-Memories                     Position   Turn  Faces
-===========================  =========  ====  ===========================================
-u_sample_0, u_survivor_0,    south row  MX    the main region, S0 faces S1 across channel A
+===========================  =========  =====  ==================================================
+Memories                     Position   Turn   Faces
+===========================  =========  =====  ==================================================
+u_sample_0, u_survivor_0,    south row  MX     the main region, S0 faces S1 across channel A
 u_survivor_1, u_symbol_0
-u_sample_3, u_survivor_2,    north row  R0    the main region, S3 faces S2 across channel B
+u_sample_3, u_survivor_2,    north row  R0     the main region, S3 faces S2 across channel B
 u_survivor_3, u_symbol_1
-u_sample_1                   west       R0    S0 across channel A (60 um)
-u_sample_2                   west       MX    S3 across channel B (60 um)
-u_record_0, u_record_1       east       MX/R0 each other across a 428 um channel
-===========================  =========  ====  ===========================================
+u_sample_1                   west       R0     S0 across channel A (60 um)
+u_sample_2                   west       MX     S3 across channel B (60 um)
+u_record_0, u_record_1       east       MX/R0  each other across a 428 um channel
+===========================  =========  =====  ==================================================
 
 The rows are flush with the core edges, with gaps of 30.15 um between
 macros. Rows are cut 20 um to each side of every memory, and the 20 um

@@ -1,6 +1,6 @@
-==============================
+===============================
 Scan replacement and power grid
-==============================
+===============================
 
 ``scan_replace`` swaps every flop for its scan twin before the grid is
 built, since it crashes on this kit once the grid exists. All 4,926
