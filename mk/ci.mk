@@ -5,34 +5,35 @@ SIGNOFF_JOBS ?= 4
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# Two lanes run side by side: the base through placement with the checks
-# that need its database, and everything else.
+# Three lanes run side by side: the base through placement with the checks
+# that need its database, and the function checks of each revision with the
+# shorter parts shared between them.
 LANE_flow := ci-flow early-fulmar_mfa floorplan-fulmar_mfa
-LANE_checks := function-fulmar_mfa function-fulmar_mfa_iqc \
-               synth-fulmar_mfa_iqc early-fulmar_mfa_iqc floorplan-selftest \
-               model-check four-state loop-latency-base loop-latency-iqc
+LANE_base := function-fulmar_mfa synth-fulmar_mfa_iqc early-fulmar_mfa_iqc \
+             floorplan-selftest model-check
+LANE_final := function-fulmar_mfa_iqc four-state loop-latency-base loop-latency-iqc
 CI_RESULTS := $(SIGNOFF_OUT)/ci-results.txt
 
-.PHONY: ci ci-lane-flow ci-lane-checks $(filter-out ci-flow,$(LANE_flow) $(LANE_checks))
+.PHONY: ci ci-lane-flow ci-lane-base ci-lane-final $(filter-out ci-flow,$(LANE_flow) $(LANE_base) $(LANE_final))
 
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(CI_RESULTS)
-	@$(MAKE) --no-print-directory -j2 -Otarget ci-lane-flow ci-lane-checks || true
+	@$(MAKE) --no-print-directory -j3 -Otarget ci-lane-flow ci-lane-base ci-lane-final || true
 	@cat $(CI_RESULTS)
 	@passed=$$(grep -c '^PASS' $(CI_RESULTS)); \
 	failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-lane-flow ci-lane-checks: ci-lane-%:
+ci-lane-flow ci-lane-base ci-lane-final: ci-lane-%:
 	@for part in $(LANE_$*); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; fi; \
 	  echo "$$result  $$part  $$(( $$(date +%s) - start )) s" | tee -a $(CI_RESULTS); \
 	done
 
-# Sources, bench and lock
+# Function checks of each revision
 function-fulmar_mfa function-fulmar_mfa_iqc: function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-$* -j $(SIGNOFF_JOBS)
 
