@@ -1,0 +1,24 @@
+# Scan shift through the placed, stitched netlist
+
+SCAN_OUT := build/scan_shift
+
+.PHONY: scan-shift scan-shift-selftest
+
+scan-shift:
+	@mkdir -p $(SCAN_OUT)
+	SCAN_DB=build/fulmar_mfa/place.odb SCAN_NETLIST=$(SCAN_OUT)/fulmar_mfa.v \
+	  openroad -no_init -threads 4 -exit tests/scan_shift/write_netlist.tcl > $(SCAN_OUT)/write_netlist.log 2>&1 \
+	  || (tail -5 $(SCAN_OUT)/write_netlist.log; false)
+	python3 tests/scan_shift/scan_shift.py $(SCAN_OUT)/fulmar_mfa.v --out $(SCAN_OUT)/good
+
+# A chain cut in the middle must fail.
+scan-shift-selftest:
+	@mkdir -p $(SCAN_OUT)
+	SCAN_DB=build/fulmar_mfa/place.odb SCAN_NETLIST=$(SCAN_OUT)/fulmar_mfa.v \
+	  openroad -no_init -threads 4 -exit tests/scan_shift/write_netlist.tcl > $(SCAN_OUT)/write_netlist.log 2>&1 \
+	  || (tail -5 $(SCAN_OUT)/write_netlist.log; false)
+	python3 tests/scan_shift/break_chain.py $(SCAN_OUT)/fulmar_mfa.v $(SCAN_OUT)/cut.v --cut
+	@if python3 tests/scan_shift/scan_shift.py $(SCAN_OUT)/cut.v --out $(SCAN_OUT)/cut > $(SCAN_OUT)/cut.txt 2>&1; then \
+	  cat $(SCAN_OUT)/cut.txt; echo "the cut chain passed the scan shift check"; exit 1; \
+	fi
+	@grep FAIL $(SCAN_OUT)/cut.txt
