@@ -35,6 +35,7 @@ sign-off run are the next work, and every miss known so far is listed in
 | Utilization, cells over core less memories | 52% base, 56% final at RTL freeze | 54.4% base placed, outline from an estimate (RTL not frozen) | 0e747f5, `runs/place.rst` |
 | Aspect ratio, pin edges, layers | 1.5:1; samples west, outputs east, ring north; Metal1 to Metal5 | 1.49:1; all pin and layer items pass | 0e747f5, `runs/floorplan.rst` |
 | Global-route overflow | none | 0 | d2c8d5b, `runs/groute.rst` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops; a shift through every chain passes (`make scan-shift`) | 4df8675 |
 | Static IR drop | at most 3% per rail | not run yet | |
 | DRC and LVS | clean | not run yet | |
 
