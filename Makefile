@@ -2,7 +2,7 @@ DESIGN ?= fulmar_mfa
 BUILD := build/$(DESIGN)
 export DESIGN
 
-.PHONY: synth floorplan place groute images ci-flow FORCE
+.PHONY: synth floorplan place groute images compare-floorplans ci-flow FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
@@ -51,6 +51,12 @@ $(BUILD)/groute.odb: $(BUILD)/groute.stamp
 images: $(BUILD)/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/images.tcl > $(BUILD)/images.log 2>&1
 	ls $(BUILD)/place.png $(BUILD)/congestion.png
+
+# Both revisions must share outline, memories, pins and grid
+compare-floorplans:
+	$(MAKE) --no-print-directory floorplan DESIGN=fulmar_mfa
+	$(MAKE) --no-print-directory floorplan DESIGN=fulmar_mfa_iqc
+	openroad -python -exit scripts/compare_floorplans.py build/fulmar_mfa/pdn.odb build/fulmar_mfa_iqc/pdn.odb
 
 # CI: the base through placement, its checks, and each check seen to fail
 # on a fault aimed at it

@@ -72,26 +72,31 @@ proc memory_box {name} {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-set gap [expr {($core_width - $row_width) / 3}]
+# The gaps between memories in a row are the 20 um of two halos, but for
+# the one beside the sample stores, which takes the rest of the width.
+# Channels A and B open into that gap.
+set gaps [list [expr {$core_width - $row_width - 40.0}] 20.0 20.0 0.0]
 set x 0.0
-foreach south $south_row north $north_row {
+foreach south $south_row north $north_row gap $gaps {
   place_memory $south $x 0.0 MX
   place_memory $north $x [expr {$core_height - $height($north)}] R0
   set x [expr {$x + $width($south) + $gap}]
 }
 
 # Sample pairs face each other across their channels in the west column
-set sample_channel 60.0
+set sample_channel 80.0
 place_memory u_sample_1 0.0 [expr {$height(u_sample_0) + $sample_channel}] R0
 place_memory u_sample_2 0.0 [expr {$core_height - $height(u_sample_3) - $sample_channel - $height(u_sample_2)}] MX
 
 # Record pair at the east edge
 # The macros block Metal2 and Metal4, so nothing routes north-south across
 # the pair. They stand 80 um off the rows, which leaves a pin channel for
-# the memories behind them and no room for logic there, and the wide
-# channel between them holds the record logic.
+# the memories behind them and no room for logic there, and 60 um in from
+# the core edge, which leaves a corridor past them. The wide channel
+# between them holds the record logic.
 set band 80.0
-set x [expr {$core_width - $width(u_record_0)}]
+set east_inset 60.0
+set x [expr {$core_width - $width(u_record_0) - $east_inset}]
 place_memory u_record_0 $x [expr {$height(u_survivor_1) + $band}] MX
 place_memory u_record_1 $x [expr {$core_height - $height(u_survivor_3) - $band - $height(u_record_1)}] R0
 
@@ -113,6 +118,15 @@ foreach name [array names macro] {
   set x1 [expr {min($x1 + $halo, $margin_x + $core_width)}]
   if {$y1 > $y0} {
     create_blockage -region [list $x0 $y0 $x1 $y1]
+  }
+}
+
+# Short rows
+# Rows left in the gaps and the corridor beside the memories are too
+# narrow for both strap nets to cross them, so they go.
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < 50 * $dbu} {
+    odb::dbRow_destroy $row
   }
 }
 

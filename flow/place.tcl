@@ -13,15 +13,19 @@ global_placement -timing_driven -density 0.65
 source flow/stitch.tcl
 
 # Ports and repair
+# Liberty allows slews far beyond 1 ns, and single-drive gates were left
+# driving long wires of the ACS loop at 2 ns, so repair holds them to 1 ns.
 buffer_ports
 estimate_parasitics -placement
+set_max_transition 1.0 [current_design]
 repair_design
 repair_timing -setup
 
 # Rebuffer chains
 # repair_timing strings dozens of rebuffer cells on side paths and then
 # fails on them. Every rebuffer next to another goes, and a second pass
-# repairs without buffering. An empty list would strip every buffer.
+# repairs the slews and then timing without buffering. An empty list would
+# strip every buffer.
 set chained {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match rebuffer* [$inst getName]]} {
@@ -43,6 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $chained]} {
   remove_buffers {*}$chained
 }
+repair_design
 repair_timing -setup -skip_buffering
 global_connect
 

@@ -6,69 +6,94 @@ The outline comes from an area estimate. With 850,000 um2 of cells
 expected after placement and the clock tree, at 52% of the core less the
 memories (1,312,304 um2), the core needs 2.947 mm2, which is 2,102 um wide
 at 1.5:1. The memory rows need 2,024 um of macros and three gaps of at
-least 30 um, so the width is raised to 2,114.88 um (a whole number of
+least 20 um, so the width is raised to 2,114.88 um (a whole number of
 sites) and the height set to 1,409.94 um (373 rows). The die adds 10.08 um
 at the sides and 11.34 um at the top and bottom, which keeps the core on
-the site and row grid: 2,135.04 by 1,432.62 um, 1.49:1.
+the site and row grid: 2,135.04 by 1,432.62 um, 1.49:1. Both revisions use
+this outline.
+
+Memories
+========
 
 The twelve memories stand as the plan draws them. Every macro has its
 pins on its own south edge, so R0 turns them south and MX north.
 
-===========================  =========  =====  ==================================================
-Memories                     Position   Turn   Faces
-===========================  =========  =====  ==================================================
-u_sample_0, u_survivor_0,    south row  MX     the main region, S0 faces S1 across channel A
-u_survivor_1, u_symbol_0
-u_sample_3, u_survivor_2,    north row  R0     the main region, S3 faces S2 across channel B
-u_survivor_3, u_symbol_1
-u_sample_1                   west       R0     S0 across channel A (60 um)
-u_sample_2                   west       MX     S3 across channel B (60 um)
-u_record_0, u_record_1       east       MX/R0  each other across a 428 um channel
-===========================  =========  =====  ==================================================
+===============  =============================  ====  ================================
+Memories         Lower-left corner (um)         Turn  Faces
+===============  =============================  ====  ================================
+u_sample_0       10.08, 11.34                   MX    S1 across channel A (80 um)
+u_survivor_0, 1  477.18 and 1,182.67, 11.34     MX    the main region
+u_symbol_0       1,888.16, 11.34                MX    a pin channel behind record 0
+u_sample_3       10.08, 1,229.94                R0    S2 across channel B (80 um)
+u_survivor_2, 3  477.18 and 1,182.67, 1,201.51  R0    the main region
+u_symbol_1       1,888.16, 1,229.94             R0    a pin channel behind record 1
+u_sample_1       10.08, 282.68                  R0    S0 across channel A
+u_sample_2       10.08, 958.60                  MX    S3 across channel B
+u_record_0       1,280.48, 311.11               MX    record 1 across a 428 um channel
+u_record_1       1,280.48, 930.17               R0    record 0
+===============  =============================  ====  ================================
 
-The rows are flush with the core edges, with gaps of 30.15 um between
-macros. Rows are cut 20 um to each side of every memory, and the 20 um
-band beyond each memory's far edge is blocked, so every edge without pins
-has its halo. Pin groups sit where their logic is: ``smp_*`` on the west
-edge between S1 and S2 (454 to 979 um), ``rec_*`` and ``sym_*`` on the
-east edge in the mouth of the record channel, ``ring_*`` on the north
-edge in the gap between banks 2 and 3, and ``clk``, ``rst_n`` and
-``scan_*`` on the south edge in the gap between banks 0 and 1. Pins use
-Metal2 and Metal4 on the north and south edges and Metal3 and Metal5 on
-the east and west. Tracks on Metal1 to Metal5 are laid at 0.48 um in x
-and 0.42 um in y on the cells' own grid.
+The rows are flush with the core edges. The gaps between banks and
+symbol buffers are 20 um, the two halos, and the gap beside the sample
+stores takes the remaining 50.46 um, because channels A and B open into
+it. Rows are cut 20 um to each side of every memory, and the 20 um band
+beyond each memory's far edge is blocked, so every edge without pins has
+its halo. Rows left narrower than 50 um go, since only one strap net
+might cross them.
 
 Record pair
 ===========
 
-The record pair first stood halfway up with a 60 um channel. Global
-route then overflowed in 5,082 gcells' worth, nearly all of it over the
-pair: the macros block Metal2 to Metal4, so no wire crosses them north to
-south, yet the placer put connected logic on both sides of each macro and
-in the channel. The pair now stands 80 um off the memory rows (a pin
-channel for bank 1, bank 3 and both symbol buffers, which sit behind it)
-with a 428 um channel between, and rows in those 80 um bands are blocked
-except for the 20 um in front of the row memories' pins. The same base
-netlist then routed with 9 gcells of overflow, and with none after the
-Metal2 and Metal3 adjustments came down to 0.55 and 0.45.
+The macros block Metal2 to Metal4, so no wire crosses them north to
+south. The record pair first stood halfway up, flush east, with a 60 um
+channel, and global route overflowed in 5,082 gcells' worth, nearly all
+of it over the pair: the placer had put connected logic on both sides of
+each macro and in the channel. The pair now stands 80 um off the memory
+rows (a pin channel for bank 1, bank 3 and both symbol buffers behind it)
+and 60 um in from the east edge (a corridor past it), with a 428 um
+channel between. Rows in the 80 um bands are blocked except the 20 um in
+front of the row memories' pins.
 
-==================================================  ==================
-Record pair                                         Global route overflow
-==================================================  ==================
-Halfway up, 60 um channel                           5,082
-80 um off the rows, 428 um channel                  2,951
-and the bands blocked but for 20 um of rows         9
-and adjustments 0.55 and 0.45 (from 0.65 and 0.5)   0
-==================================================  ==================
+==================================================  ========  =====================
+Floorplan                                           Netlist   Global route overflow
+==================================================  ========  =====================
+Pair halfway up, 60 um channel                      21:35     5,082
+80 um off the rows, 428 um channel                  21:35     2,951
+and the bands blocked but for 20 um of rows         23:13     9
+and adjustments 0.55 and 0.45 (from 0.65 and 0.5)   23:13     0
+==================================================  ========  =====================
 
-The first two rows are one netlist (21:35), the last two another (23:13).
 Routability-driven placement on top of the second row made it worse
-(3,291), so the blockages are what fixed it.
+(3,291), so the blockages are what fixed it. The final revision, denser
+by 4 points, still crossed record 0 with 1,186 of overflow on the last
+row's floorplan. The 60 um east corridor removed that: what remains is at
+the sample stores (see the final revision's record).
+
+For the sample stores, moving S1 and S2 30 um in from the west edge
+closed the opening east of S1 and raised the final revision's overflow
+from 1,186 to 1,348, so they stay flush. Giving the spare width of the
+rows to the gap beside the sample stores brought it to 989, and channels
+A and B of 80 um in place of 60 um to 950.
+
+Pins and tracks
+===============
+
+Pin groups sit where their logic is: ``smp_*`` on the west edge between
+S1 and S2, ``rec_*`` and ``sym_*`` on the east edge in the mouth of the
+record channel, ``ring_*`` on the north edge in the gap between banks 2
+and 3, and ``clk``, ``rst_n`` and ``scan_*`` on the south edge in the gap
+between banks 0 and 1. Pins use Metal2 and Metal4 on the north and south
+edges and Metal3 and Metal5 on the east and west. Tracks on Metal1 to
+Metal5 are laid at 0.48 um in x and 0.42 um in y on the cells' own grid.
+
+Utilization and density
+=======================
 
 ``scripts/density.tcl`` gives utilization as cell area over the core less
 the memories, and the density of the main region between the two rows,
-east of the west column. For the base netlist of 23:13, before tie cells
-and buffers:
+east of the west column. The main region here counts the record channel
+and leaves out the blocked bands, 1.20 mm2 of rows. For the base
+netlist of 23:13, before tie cells and buffers:
 
 .. code-block:: text
 
@@ -77,10 +102,10 @@ and buffers:
    free              1669550 um2 (core less memories)
    cells              681703 um2
    utilization          40.8 %
-   main region       1223165 um2 of rows, x 426.7 to 2125.0, y 231.1 to 1201.5 um
-   main density         55.7 % if all 53834 unplaced cells go there
+   main region       1199296 um2 of rows, x 426.7 to 2125.0, y 231.1 to 1201.5 um
+   main density         56.8 % if all 53834 unplaced cells go there
 
-On ``place.odb`` the floorplan-target script passes all twelve items. On
-the floorplan alone it fails utilization only (40.8% against its floor of
-44%), since the tie cells and buffers come with placement. The floorplan
-takes about 5 s.
+On ``place.odb`` the floorplan-target script passes all twelve items for
+both revisions. On the floorplan alone it fails utilization only (40.8%
+against its floor of 44%), since the tie cells and buffers come with
+placement. The floorplan takes about 5 s.

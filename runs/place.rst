@@ -10,17 +10,19 @@ and the chains are stitched right after it. Ports get buffers, then
 ``repair_design`` and ``repair_timing`` run on placement parasitics
 before legalization.
 
-Placed, the block has 73,247 instances: the synthesized cells, 6,082 tie
-cells and 13,331 buffers. Against the core less the memories that is
-54.4%, and the main region is at 64.0%, above the plan's 58% because the
-cells came out at 908,323 um2 against the estimate of 850,000.
+Placed, the block has 73,957 instances: the synthesized cells, 6,073 tie
+cells (nine went with the scan outputs' ties) and 14,041 buffers. Against
+the core less the memories that is 54.9%, and the main region is at
+65.5%, above the plan's 58% because the cells came out at 917,049 um2
+against the estimate of 850,000 and the blocked bands behind the record
+pair are no longer counted in it.
 
 .. code-block:: text
 
-   utilization          54.4 %
-   main region       1223165 um2 of rows, x 426.7 to 2125.0, y 231.1 to 1201.5 um
-   main density         64.0 % (782930 um2 of cells)
-   elsewhere            28.1 % (125393 um2 of cells in the channels and the west column)
+   utilization          54.9 %
+   main region       1199296 um2 of rows, x 426.7 to 2125.0, y 231.1 to 1201.5 um
+   main density         65.5 % (785223 um2 of cells)
+   elsewhere            28.0 % (131825 um2 of cells in the channels and the west column)
 
 Timing
 ======
@@ -28,23 +30,26 @@ Timing
 Timing is the slow corner with ``constraints/func.sdc`` as committed:
 uncertainty 0.25 ns, 5% derates early and late, ideal clocks, and scan
 flops and both clock gates in the netlist. Placed, the worst setup slack
-is -0.322 ns and the total -10.78 ns, inside the plan's bound of -0.43 ns.
+is -0.210 ns and the total -10.19 ns, inside the plan's bound of -0.43 ns.
 
-==================  ==========================================  ===============================  ========
-Path                Start                                       End                              Slack ns
-==================  ==========================================  ===============================  ========
-Worst               ``record_write_pair_reg``                   CORDIC (odd) first stage ``x``   -0.322
-Memory read         ``u_sample_1.u_macro``                      ``sample_read_data[94]_reg``     +0.772
-ACS loop            ``u_detector.metric[141]_reg``              ``u_detector.metric[111]_reg``   +0.017
-Carrier loop        ``u_detector.best_phase[2]_reg``            ``u_front_end.u_nco.f[6]_reg``   +0.534
-==================  ==========================================  ===============================  ========
+============  ====================================================  ===================================  ========
+Path          Start                                                 End                                  Slack ns
+============  ====================================================  ===================================  ========
+Worst         ``u_cordic_even.g_stage[0].g_register.positive_reg``  the same register of ``g_stage[1]``  -0.210
+Memory read   ``u_sample_1.u_macro``                                ``sample_read_data[64]_reg``         +0.786
+ACS loop      ``u_detector.metric[21]_reg``                         ``u_detector.metric[87]_reg``        +0.035
+Carrier loop  ``u_detector.even_line[37]_reg``                      ``u_front_end.u_nco.f[7]_reg``       +0.572
+============  ====================================================  ===================================  ========
 
-The worst path is the sample pair select. ``record_write_pair_reg``
-drives the pair multiplexers behind the read registers through a buffer
-tree that takes 1.1 ns (0.34 ns clock to output, then six buffers to
-1.44 ns), and the pair multiplexer, the pre-rotation and the first CORDIC
-stage follow in 41 more stages to 8.22 ns. Every other failing bank is in the CORDIC stages
-(-0.32 to -0.14 ns) or within 0.2 ns of zero.
+The worst path is one CORDIC stage of the even branch, 42 cells to
+8.10 ns: 0.46 ns clock to output, 0.83 ns in two buffers for a fanout of
+eight, then three add or subtract chains of about 2.2 ns each against the
+plan's 1.8 ns. The failing banks are the first CORDIC stages of both
+branches (-0.21 to -0.12 ns), the detector's phases and branch metrics
+(-0.14 and -0.12 ns) and the store data (-0.13 ns). On the netlist of
+23:13 with the earlier floorplan the worst path was the sample pair
+select, ``record_write_pair_reg``, whose fanout to the pair multiplexers
+took a 1.1 ns buffer tree ahead of the first CORDIC stage (-0.32 ns).
 
 Two fixes set these figures:
 
@@ -98,5 +103,8 @@ for either net. Each of these was seen to fail on a fault aimed at it:
 Sign-off counts a clean ``check_setup``, so those two warnings will show
 there.
 
-Run times, with another run sharing the machine: placement 6.8 min, the
-checks 45 s, each fault 6 s and the power-grid one 42 s.
+``make ci-flow`` from empty stamps, with the final revision's run sharing
+the machine, took 8 min 47 s: synthesis 1 min 51 s, floorplan and grid
+7 s, placement 5 min 22 s, the checks 42 s and the six faults 44 s.
+``check_power_grid`` takes most of a check run, so each fault run takes
+only the check that it aims at.

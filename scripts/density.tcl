@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set memory_area [expr {$memory_area + [overlap $box [$core xMin] [$core yMin] [$core xMax] [$core yMax]]}]
-  if {[$box xMin] == [$core xMin]} {
+  if {[$box xMin] < [$core xMin] + [$core dx] / 10} {
     set west [expr {max($west, [$box xMax])}]
   } elseif {[$box yMin] == [$core yMin]} {
     set south [expr {max($south, [$box yMax])}]
