@@ -17,6 +17,10 @@ place 21:35     0e747f5   placement        -2.76      -1,354     n/a     n/a    
 place 22:38     0e747f5   placement        -1.061     -28.3      n/a     n/a       n/a   n/a             ``place.rst``, rebuffer chains kept
 place 23:13     0e747f5   placement        -0.322     -10.78     n/a     n/a       n/a   908,323         ``place.rst``, chains removed
 groute 23:13    d2c8d5b   global route     -1.508     -438       n/a     0         n/a   908,323         ``groute.rst``, no repair at this stage
+place 01:25     1bb4238   placement        -0.210     -10.19     n/a     n/a       n/a   n/a             ``place.rst``, record pair moved, slews held to 1 ns
+groute 01:25    1bb4238   global route     -1.271     -488       n/a     0         n/a   n/a             ``groute.rst``, no repair at this stage
+iqc place       1bb4238   placement        -0.653     -29.44     n/a     n/a       n/a   n/a             ``fulmar_mfa_iqc.rst``
+iqc groute      1bb4238   global route     n/a        n/a        n/a     950       n/a   n/a             ``fulmar_mfa_iqc.rst``, overflow in the west
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
