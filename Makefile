@@ -34,7 +34,6 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	openroad -no_init -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
 	tail -8 $(BUILD)/floorplan.log
 
-
 $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 	openroad -no_init -exit flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; false)
 	grep -E 'scan flops|PSM-0040' $(BUILD)/pdn.log

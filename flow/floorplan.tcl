@@ -26,7 +26,7 @@ foreach name [array names macro] {
 # Outline
 # The cell area is the one expected after placement and the clock tree, and
 # the memory rows along the north and south edges set the least width.
-set cell_area 850000.0
+set cell_area 920000.0
 set utilization 0.52
 set aspect 1.5
 set south_row {u_sample_0 u_survivor_0 u_survivor_1 u_symbol_0}
@@ -36,7 +36,7 @@ foreach name $south_row {
   set row_width [expr {$row_width + $width($name)}]
 }
 set core_area [expr {$memory_area + $cell_area / $utilization}]
-set core_width [expr {max(sqrt($core_area * $aspect), $row_width + 3 * 30.0)}]
+set core_width [expr {max(sqrt($core_area * $aspect), $row_width + 3 * 20.0)}]
 set core_width [expr {ceil($core_width / 0.48) * 0.48}]
 set core_height [expr {ceil($core_width / $aspect / 3.78) * 3.78}]
 set margin_x 10.08

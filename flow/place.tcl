@@ -14,10 +14,11 @@ source flow/stitch.tcl
 
 # Ports and repair
 # Liberty allows slews far beyond 1 ns, and single-drive gates were left
-# driving long wires of the ACS loop at 2 ns, so repair holds them to 1 ns.
+# driving long wires of the ACS loop at 2 ns, so repair holds them to
+# 0.75 ns.
 buffer_ports
 estimate_parasitics -placement
-set_max_transition 1.0 [current_design]
+set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup
 

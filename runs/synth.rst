@@ -39,9 +39,10 @@ um2), a correction of 7,794 cells before its products were rebuilt.
 Both tops are well above the requirements' 31,000 instances, 1.7 times
 for the base and 1.9 times for the final revision. Placement then adds one
 tie cell for each constant pin (6,073 kept, mostly on the reset pins of
-flops without a reset) and 14,041 buffers, so the placed base has 73,957
+flops without a reset) and 13,994 buffers, so the placed base has 73,910
 instances, 1.19 times the locked sign-off size of 62,000 and inside its
-allowance of 1.5 times, before the clock tree.
+allowance of 1.5 times, before the clock tree. The final revision has
+78,343 against its locked 67,000.
 
 The RTL accepts only ``ACS_UNITS = 16``. With ``SYNTH_PARAMS=ACS_UNITS=8``
 elaboration stops at the detector's own check::
