@@ -21,6 +21,10 @@ place 01:25     1bb4238   placement        -0.210     -10.19     n/a     n/a    
 groute 01:25    1bb4238   global route     -1.271     -488       n/a     0         n/a   n/a             ``groute.rst``, no repair at this stage
 iqc place       1bb4238   placement        -0.653     -29.44     n/a     n/a       n/a   n/a             ``fulmar_mfa_iqc.rst``
 iqc groute      1bb4238   global route     n/a        n/a        n/a     950       n/a   n/a             ``fulmar_mfa_iqc.rst``, overflow in the west
+place 02:40     6490371   placement        -0.283     -9.56      n/a     n/a       n/a   n/a             ``place.rst``, outline from 920,000 um2, slews 0.75 ns
+groute 02:40    6490371   global route     -1.28      n/a        n/a     0         n/a   n/a             ``groute.rst``, no repair at this stage
+iqc place 2:40  6490371   placement        -0.208     -7.78      n/a     n/a       n/a   n/a             ``fulmar_mfa_iqc.rst``
+iqc groute      6490371   global route     -1.86      n/a        n/a     0         n/a   n/a             ``fulmar_mfa_iqc.rst``
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

@@ -13,7 +13,7 @@ in the same floorplan.
 
 <img src="runs/place.png" width="600" alt="Placed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge">
 
-The picture is the placed base revision (`runs/place.rst`, commit 1bb4238).
+The picture is the placed base revision (`runs/place.rst`, commit 6490371).
 
 The design is **not signed off**. It has been taken through global route
 of both revisions. The clock tree, detailed routing, GDS and a full
@@ -29,12 +29,12 @@ sign-off run are the next work, and every miss known so far is listed in
 | Coverage | 90% of lines and branches | 99.4% and 99.1% (base) | b660d3a, `runs/function.rst` |
 | Mutants | 85% of 30, 70% of 20 in control | base 96.7% and 100%; final 96.7% and 85% | b660d3a, `runs/function.rst` |
 | Carrier loop | at most 12 cycles | 11 base, 13 final (open) | 4a220bc, `tests/loop_latency` |
-| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | placed WNS -0.210 ns base, -0.653 ns final; global route -1.271 ns base before repair; ideal clocks | 1bb4238, `runs/place.rst`, `runs/groute.rst`, `runs/fulmar_mfa_iqc.rst` |
+| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | placed WNS -0.283 ns base, -0.208 ns final; global route -1.28 ns base and -1.86 ns final before repair; ideal clocks | 6490371, `runs/place.rst`, `runs/groute.rst`, `runs/fulmar_mfa_iqc.rst` |
 | Hold at the fast corner | met | not run yet | |
 | Cells | about 31,000 | 53,834 base, 58,007 final, synthesized without memories | `runs/synth.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final at RTL freeze | 54.9% base and 59.3% final placed, outline from an estimate (RTL not frozen) | 1bb4238, `runs/place.rst`, `runs/fulmar_mfa_iqc.rst` |
-| Aspect ratio, pin edges, layers | 1.5:1; samples west, outputs east, ring north; Metal1 to Metal5 | 1.49:1; all pin and layer items pass; both revisions' floorplans identical | 1bb4238, `runs/floorplan.rst` |
-| Global-route overflow | none | 0 base; 950 final (open) | 1bb4238, `runs/groute.rst` |
+| Utilization, cells over core less memories | 52% base, 56% final at RTL freeze | 51.6% base and 55.5% final placed, outline from 920,000 um2 of cells (RTL not frozen) | 6490371, `runs/place.rst`, `runs/fulmar_mfa_iqc.rst` |
+| Aspect ratio, pin edges, layers | 1.5:1; samples west, outputs east, ring north; Metal1 to Metal5 | 1.49:1; all pin and layer items pass; both revisions' floorplans identical | 6490371, `runs/floorplan.rst` |
+| Global-route overflow | none | 0 in both revisions | 6490371, `runs/groute.rst` |
 | Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops; a shift through every chain passes (`make scan-shift`) | 4df8675 |
 | Static IR drop | at most 3% per rail | not run yet | |
 | DRC and LVS | clean | not run yet | |
