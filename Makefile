@@ -2,11 +2,14 @@ DESIGN ?= fulmar_mfa
 BUILD := build/$(DESIGN)
 export DESIGN
 
-.PHONY: synth floorplan place groute images compare-floorplans ci-flow FORCE
+.PHONY: synth floorplan place groute cts grt route images compare-floorplans ci-flow FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 groute: $(BUILD)/groute.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/final.odb
 
 include mk/*.mk
 
@@ -18,8 +21,11 @@ RTL = rtl/files.f $(shell grep -v '^[-+]' rtl/files.f)
 inputs_synth = $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
 inputs_floorplan = $(BUILD)/synth.v flow/setup.tcl flow/common.tcl flow/floorplan.tcl constraints/func.sdc scripts/density.tcl
 inputs_pdn = $(BUILD)/floorplan.odb flow/setup.tcl flow/common.tcl flow/pdn.tcl constraints/func.sdc
-inputs_place = $(BUILD)/pdn.odb flow/setup.tcl flow/common.tcl flow/place.tcl flow/stitch.tcl constraints/func.sdc scripts/density.tcl scripts/timing.tcl
+inputs_place = $(BUILD)/pdn.odb flow/setup.tcl flow/common.tcl flow/repair.tcl flow/place.tcl flow/stitch.tcl constraints/func.sdc scripts/density.tcl scripts/timing.tcl
 inputs_groute = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/groute.tcl constraints/func.sdc scripts/timing.tcl
+inputs_cts = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/repair.tcl flow/cts.tcl constraints/func.sdc scripts/density.tcl scripts/timing.tcl
+inputs_grt = $(BUILD)/cts.odb flow/setup.tcl flow/common.tcl flow/repair.tcl flow/grt.tcl constraints/func.sdc scripts/timing.tcl
+inputs_drt = $(BUILD)/grt.odb flow/setup.tcl flow/common.tcl flow/repair.tcl flow/drt.tcl constraints/func.sdc scripts/timing.tcl
 
 $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
@@ -45,6 +51,18 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 $(BUILD)/groute.odb: $(BUILD)/groute.stamp
 	openroad -no_init -exit flow/groute.tcl > $(BUILD)/groute.log 2>&1 || (tail -20 $(BUILD)/groute.log; false)
 	sed -n '/^Layer  *Resource/,/^Total/p' $(BUILD)/groute.log
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	openroad -no_init -exit flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
+	grep -E '^(tns|wns)|^worst slack|utilization|main density' $(BUILD)/cts.log
+
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp
+	openroad -no_init -exit flow/grt.tcl > $(BUILD)/grt.log 2>&1 || (tail -20 $(BUILD)/grt.log; false)
+	grep -E '^(tns|wns)|^worst slack|Total  ' $(BUILD)/grt.log
+
+$(BUILD)/final.odb: $(BUILD)/drt.stamp
+	openroad -no_init -exit flow/drt.tcl > $(BUILD)/drt.log 2>&1 || (tail -20 $(BUILD)/drt.log; false)
+	grep -E '^(tns|wns)|^worst slack|violations' $(BUILD)/drt.log
 
 # Pictures for the run records
 images: $(BUILD)/place.odb

@@ -24,9 +24,10 @@ foreach name [array names macro] {
 }
 
 # Outline
-# The cell area is the one expected after placement and the clock tree, and
-# the memory rows along the north and south edges set the least width.
-set cell_area 920000.0
+# The cell area is the one measured after the clock tree and its repair
+# (996,051 um2 with the RTL frozen), and the memory rows along the north
+# and south edges set the least width.
+set cell_area 1000000.0
 set utilization 0.52
 set aspect 1.5
 set south_row {u_sample_0 u_survivor_0 u_survivor_1 u_symbol_0}

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/common.tcl
+source flow/repair.tcl
 open_stage $build_dir/pdn.odb
 
 # One tie cell for each constant pin
@@ -21,35 +22,7 @@ estimate_parasitics -placement
 set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup
-
-# Rebuffer chains
-# repair_timing strings dozens of rebuffer cells on side paths and then
-# fails on them. Every rebuffer next to another goes, and a second pass
-# repairs the slews and then timing without buffering. An empty list would
-# strip every buffer.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set neighbours [list [[[$inst findITerm A] getNet] getFirstOutput]]
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend neighbours $iterm
-    }
-  }
-  foreach iterm $neighbours {
-    if {$iterm ne "NULL" && [string match rebuffer* [[$iterm getInst] getName]]} {
-      lappend chained [sta::find_instance [$inst getName]]
-      break
-    }
-  }
-}
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
-repair_design
-repair_timing -setup -skip_buffering
+remove_rebuffer_chains
 global_connect
 
 # Legalization

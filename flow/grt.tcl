@@ -1,0 +1,45 @@
+source flow/setup.tcl
+source flow/common.tcl
+source flow/repair.tcl
+set ::clock_tree_built 1
+open_stage_corners $build_dir/cts.odb
+
+# Global route
+route_globally $build_dir/congestion_grt.rpt
+estimate_parasitics -global_routing
+
+# Repair against global-route parasitics
+# Each round of changes is legalized and rerouted incrementally.
+set_max_transition 0.75 [current_design]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_grt_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+remove_rebuffer_chains
+free_scan_enable
+repair_timing -hold -hold_margin 0.10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_grt_timing.rpt
+
+# Antennas
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $build_dir/grt_antennas.rpt
+
+# Fill
+# Fill goes in ahead of detailed routing, so the router sees it. Decap
+# cells are left out because they break the Metal1 spacing rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $build_dir/grt.odb
+
+# Reports
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 3
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+source scripts/timing.tcl
