@@ -100,22 +100,27 @@ if {[info exists ::env(CLOCK_PARASITICS)]} {
 if {$parasitics eq "placement"} {
   estimate_parasitics -placement
   set source "placement estimate"
-} elseif {$parasitics eq "extraction"} {
-  set totals [$block getName].totCap
-  set stray [expr {![file exists $totals]}]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  set spef [file join $::env(TMPDIR) clock_tree_report_[pid].spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  if {$stray} {
-    file delete $totals
-  }
-  set source "extraction with IHP_rcx_patterns.rules"
 } else {
-  read_spef $parasitics
+  set spef $parasitics
   set source $parasitics
+  if {$parasitics eq "extraction"} {
+    set totals [$block getName].totCap
+    set stray [expr {![file exists $totals]}]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    set spef [file join $::env(TMPDIR) clock_tree_report_[pid].spef]
+    write_spef $spef
+    if {$stray} {
+      file delete $totals
+    }
+    set source "extraction with IHP_rcx_patterns.rules"
+  }
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $spef
+  }
+  if {$parasitics eq "extraction"} {
+    file delete $spef
+  }
 }
 
 # Clocks
