@@ -1,0 +1,73 @@
+source flow/setup.tcl
+set_thread_count 4
+set handoff_dir $build_dir/handoff
+
+# One corner for each session
+# With several corners loaded, the model of the fast corner took its
+# clock-to-output arcs from the slow corner and hid hold misses at the top.
+set view $::env(HANDOFF_CORNER)
+set memory_view $view
+if {$view eq "fast_1p32V_m40C"} {
+  # The memories' fast view is characterized at -55 C, the cells' at -40 C.
+  set memory_view fast_1p32V_m55C
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$view.lib
+foreach memory $memories {
+  read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_view.lib
+}
+read_db $build_dir/final.odb
+
+# Routed parasitics and propagated clocks
+read_spef $handoff_dir/${design}_$view.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# Parasitics on every loaded net
+# Outputs left open (unused carries, spare macro outputs) carry no wire and
+# stay unannotated, so only drivers with loads count.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set open_drivers 0
+set missing {}
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports $name]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads {}
+  if {$net ne "" && $net ne "NULL"} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                 [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $loads]} {
+    lappend missing $name
+  } else {
+    incr open_drivers
+  }
+}
+puts "unannotated drivers: [llength $missing] with loads, $open_drivers without"
+if {[llength $missing]} {
+  error "no parasitics in the SPEF for [llength $missing] loaded nets, first [lrange $missing 0 4]"
+}
+
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
+
+# Model
+# Each output port must have its clock-to-output arc in the model.
+set model $handoff_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_$view $model
+set stream [open $model]
+set text [read $stream]
+close $stream
+set outputs [llength [get_ports -filter "direction == output"]]
+set arcs [regexp -all {timing_type : rising_edge;} $text]
+puts "$model: $arcs clock-to-output arcs, $outputs outputs, [file size $model] bytes"
+if {![regexp "cell \\(\"$design\"\\)" $text] || $arcs < $outputs} {
+  error "$model is incomplete"
+}
