@@ -638,9 +638,42 @@ test and selects the raw reset ports in place of the synchronized resets.
 gate's test enable. The scan ports stand in the RTL with ``scan_out`` tied
 low until stitching.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``mfa_clock_gate``, one for each
-unit's activity enable: the front end and detector (active during a pass),
-the traceback, the accumulators (pass 2), and the ring registers.
+Clock gates are ``sg13g2_slgcp_1`` behind ``mfa_clock_gate``. There are
+two: one stops the front end and detector between passes, and one stops
+the traceback while it has no burst to trace. The accumulators and the ring
+registers hold their values through load enables instead, because their
+registers are few or change rarely.
+
+Clock trees
+-----------
+
+Each clock gets its own tree, built after placement. The tree builder
+works net by net. For ``clk`` it builds one tree for the memories' clock
+pins, one for the ungated registers and one behind each clock gate, and
+then balances them to a common insertion delay. The kit's Liberty allows a
+fanout of 8 on every net, clock nets included, so leaf clusters hold at
+most 8 sinks and the trunk gets a buffer every 100 um
+(``sg13g2_buf_4`` to ``sg13g2_buf_16``).
+
+Each tree has two budgets. Its largest insertion delay at the slow corner
+is at most half the ``clk`` period (4.25 ns), so a chip-level tree can be
+balanced against it, and the registers' arrivals spread by at most
+0.50 ns, about 6% of the period. At the typical and fast corners the
+insertion budget scales with the buffer delays (0.70 and 0.50 of the slow
+value), and the skew budget stays the same. The project's clock-tree
+report (``make clock-report``) measures both for each clock and corner.
+
+In the base revision the ``clk`` tree reaches about 4,250 registers and 16
+memory clock pins with an insertion delay of 3.0 to 3.5 ns at the slow
+corner, so its registers' arrivals spread by about 0.45 ns. The large
+insertion delay comes from the front-end tree behind its gate, which the
+other trees are balanced to. Port budgets count from the mean arrival, so
+it costs the interfaces nothing. The ``ring_clk`` tree reaches 560
+registers at about 1.2 ns.
+
+The memories' clock pins are left on the balanced tree, without the early
+clock that the section on memories allows, because every read path meets
+the period after the tree with the read register placed at the pins.
 
 Floorplan
 =========

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 open_stage_corners $build_dir/cts.odb
 
 # Global route
-route_globally $build_dir/congestion_grt.rpt
+route_globally $build_dir/congestion_first.rpt
 estimate_parasitics -global_routing
 
 # Repair against global-route parasitics
@@ -14,16 +14,27 @@ set_max_transition 0.75 [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_grt_design.rpt
+global_route -end_incremental -allow_congestion
 
+# Setup repair here sizes and swaps only. Buffering at this stage strings
+# rebuffer chains again, and removing buffers crashes the global router
+# whether or not an incremental session is open.
 estimate_parasitics -global_routing
-repair_timing -setup
-remove_rebuffer_chains
+repair_timing -setup -skip_buffering
 free_scan_enable
 repair_timing -hold -hold_margin 0.10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_grt_timing.rpt
+global_route -end_incremental -allow_congestion
+
+# Final global route
+# Incremental rerouting after the repairs ended with edges over capacity,
+# so the guides come from a full route, which must end without overflow.
+file delete -force $build_dir/congestion_grt.rpt
+route_globally $build_dir/congestion_grt.rpt
+if {[file exists $build_dir/congestion_grt.rpt] && [file size $build_dir/congestion_grt.rpt] > 0} {
+  error "global route overflows, see $build_dir/congestion_grt.rpt"
+}
 
 # Antennas
 repair_antennas -iterations 5

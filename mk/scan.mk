@@ -1,12 +1,13 @@
-# Scan shift through the placed, stitched netlist
+# Scan shift through the routed netlist, or an earlier stage's by SCAN_STAGE
 
 SCAN_OUT := build/scan_shift
+SCAN_STAGE ?= final
 
 .PHONY: scan-shift scan-shift-selftest
 
 scan-shift:
 	@mkdir -p $(SCAN_OUT)
-	SCAN_DB=build/fulmar_mfa/place.odb SCAN_NETLIST=$(SCAN_OUT)/fulmar_mfa.v \
+	SCAN_DB=build/fulmar_mfa/$(SCAN_STAGE).odb SCAN_NETLIST=$(SCAN_OUT)/fulmar_mfa.v \
 	  openroad -no_init -threads 4 -exit tests/scan_shift/write_netlist.tcl > $(SCAN_OUT)/write_netlist.log 2>&1 \
 	  || (tail -5 $(SCAN_OUT)/write_netlist.log; false)
 	python3 tests/scan_shift/scan_shift.py $(SCAN_OUT)/fulmar_mfa.v --out $(SCAN_OUT)/good
@@ -14,7 +15,7 @@ scan-shift:
 # A chain cut in the middle must fail.
 scan-shift-selftest:
 	@mkdir -p $(SCAN_OUT)
-	SCAN_DB=build/fulmar_mfa/place.odb SCAN_NETLIST=$(SCAN_OUT)/fulmar_mfa.v \
+	SCAN_DB=build/fulmar_mfa/$(SCAN_STAGE).odb SCAN_NETLIST=$(SCAN_OUT)/fulmar_mfa.v \
 	  openroad -no_init -threads 4 -exit tests/scan_shift/write_netlist.tcl > $(SCAN_OUT)/write_netlist.log 2>&1 \
 	  || (tail -5 $(SCAN_OUT)/write_netlist.log; false)
 	python3 tests/scan_shift/break_chain.py $(SCAN_OUT)/fulmar_mfa.v $(SCAN_OUT)/cut.v --cut

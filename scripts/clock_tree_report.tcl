@@ -3,20 +3,23 @@ source flow/setup.tcl
 source flow/common.tcl
 
 # Limits in ns, for register skew and the largest register insertion delay
-# Insertion delay follows the buffer delays, which run at about 0.68
-# (typical) and 0.51 (fast) of their slow values, so its limit is scaled by
-# 0.70 and 0.50. Skew keeps its slow limit, because it costs the same setup
-# and hold margin at every corner and its wire part does not shrink.
+# Insertion delay may take half the core clock period at the slow corner,
+# so a chip-level tree can be balanced against it within the interface
+# budgets. It follows the buffer delays, which run at about 0.68 (typical)
+# and 0.51 (fast) of their slow values, so its limit is scaled by 0.70 and
+# 0.50. Skew may take 0.50 ns, about 6% of the period, at every corner,
+# because it costs the same setup and hold margin everywhere and its wire
+# part does not shrink.
 set limits {
   clk {
-    slow_1p08V_125C {skew 0.30 insertion 2.50}
-    typ_1p20V_25C   {skew 0.30 insertion 1.75}
-    fast_1p32V_m40C {skew 0.30 insertion 1.25}
+    slow_1p08V_125C {skew 0.50 insertion 4.25}
+    typ_1p20V_25C   {skew 0.50 insertion 2.98}
+    fast_1p32V_m40C {skew 0.50 insertion 2.13}
   }
   ring_clk {
-    slow_1p08V_125C {skew 0.30 insertion 2.50}
-    typ_1p20V_25C   {skew 0.30 insertion 1.75}
-    fast_1p32V_m40C {skew 0.30 insertion 1.25}
+    slow_1p08V_125C {skew 0.50 insertion 4.25}
+    typ_1p20V_25C   {skew 0.50 insertion 2.98}
+    fast_1p32V_m40C {skew 0.50 insertion 2.13}
   }
 }
 

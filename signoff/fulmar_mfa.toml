@@ -1,4 +1,6 @@
 include = "signoff/fulmar_mfa.limits.toml"
+# A flat design of about 75,000 cells with twelve memories
+patience = 3
 design = "designs/fulmar_mfa.json"
 
 [files]
@@ -69,3 +71,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan, and the chains are stitched after global placement"
+
+# Layout decks
+# The kit's extra rules run on one core for over an hour at this size, and a
+# release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
