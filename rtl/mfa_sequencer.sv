@@ -122,6 +122,7 @@ module mfa_sequencer (
   logic [1:0]  read_valid;
   logic [1:0]  read_first;
   logic [1:0]  read_last;
+  logic [1:0]  read_pair;
   logic [1:0]  clock_tail;
   logic        pass_1_go;
   logic        pass_2_go;
@@ -197,19 +198,24 @@ module mfa_sequencer (
       read_valid <= 2'd0;
       read_first <= 2'd0;
       read_last <= 2'd0;
+      read_pair <= 2'd0;
     end else begin
       read_valid <= {read_valid[0], state == READ};
+      read_pair <= {read_pair[0], analysis_pair};
       read_first <= {read_first[0], (state == READ) & (read_count == 9'd0)};
       read_last <= {read_last[0], (state == READ) & (read_count == 9'd511)};
     end
   end
 
   // pair selection after the registers at the macro pins
+  // The select travels with the read data in its own two flops, so the
+  // multiplexer no longer waits for analysis_pair, which spreads over the
+  // whole die and cost 1.5 ns ahead of the first CORDIC stage.
   assign in_valid = read_valid[1];
   assign in_first = read_first[1];
   assign in_last = read_last[1];
-  assign in_even = analysis_pair ? sample_read_data[2] : sample_read_data[0];
-  assign in_odd = analysis_pair ? sample_read_data[3] : sample_read_data[1];
+  assign in_even = read_pair[1] ? sample_read_data[2] : sample_read_data[0];
+  assign in_odd = read_pair[1] ? sample_read_data[3] : sample_read_data[1];
 
   assign survivor_write_bank = {analysis_pair, pass_num};
   assign record_write_pair = analysis_pair;
