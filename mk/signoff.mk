@@ -35,4 +35,4 @@ clock-report-%:
 	$(MAKE) --no-print-directory clock-report DESIGN=$* CLOCK_STAGE=final
 
 routed-floorplan-%:
-	openroad -python -exit scripts/check_floorplan_targets.py build/$*/final.odb
+	openroad -python -exit scripts/check_floorplan_targets.py build/$*/final.odb --frozen

@@ -126,7 +126,7 @@ def check_utilization(block, report, name, frozen):
         return report.item("utilization", False, f"{text}; no target for {name}")
     tolerance = FROZEN_TOLERANCE if frozen else EARLY_TOLERANCE
     report.item("utilization", abs(figure - target) <= tolerance,
-                f"{text}, target {target:g} +- {tolerance:g}" + ("" if frozen else " until RTL freeze"))
+                f"{text}, target {target:g} +- {tolerance:g}" + ("" if frozen else " before the clock tree and its repair"))
 
 
 def check_outline(block, report):
@@ -350,7 +350,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", help="placed .odb, or a .def on the kit's LEFs")
     parser.add_argument("--design", help="top name, for the utilization target (default: the block's name)")
-    parser.add_argument("--frozen", action="store_true", help="RTL is frozen: hold utilization to its target")
+    parser.add_argument("--frozen", action="store_true", help="a routed database with the RTL frozen: hold utilization to its target")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts, read for the top routing layer")
     parser.add_argument("--unstitched-ok", action="store_true", help="report chains as open while no scan flop is stitched")
     args = parser.parse_args()
