@@ -24,23 +24,32 @@ read_sdc constraints/func.sdc
 
 # Parasitics on every loaded net
 # Outputs left open (unused carries, spare macro outputs) carry no wire and
-# stay unannotated, so only drivers with loads count.
+# stay unannotated, so only drivers with loads count. A partly annotated
+# driver has a load that its routing does not reach.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set open_drivers 0
 set missing {}
+set partial {}
 foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> section]} {
+    continue
+  }
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
-  set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
-    set driver [get_ports $name]
+  if {$section ne ""} {
+    lappend partial $name
+    continue
   }
-  set net [get_nets -quiet -of_objects $driver]
+  set driver [sta::find_pin $name]
+  set net [$driver net]
+  if {$net eq "NULL" && [$driver term] ne "NULL"} {
+    set net [[$driver term] net]
+  }
   set loads {}
-  if {$net ne "" && $net ne "NULL"} {
+  if {$net ne "NULL"} {
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                  [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
@@ -50,9 +59,9 @@ foreach line [split $annotation \n] {
     incr open_drivers
   }
 }
-puts "unannotated drivers: [llength $missing] with loads, $open_drivers without"
-if {[llength $missing]} {
-  error "no parasitics in the SPEF for [llength $missing] loaded nets, first [lrange $missing 0 4]"
+puts "unannotated drivers: [llength $missing] with loads, $open_drivers without, [llength $partial] partly annotated"
+if {[llength $missing] || [llength $partial]} {
+  error "parasitics missing for [llength $missing] loaded nets and partly for [llength $partial], first [lrange [concat $missing $partial] 0 7]"
 }
 
 report_checks -path_delay max -format end -group_path_count 5
