@@ -2,7 +2,7 @@ DESIGN ?= fulmar_mfa
 BUILD := build/$(DESIGN)
 export DESIGN
 
-.PHONY: synth floorplan place groute cts grt route images compare-floorplans ci-flow FORCE
+.PHONY: synth floorplan place groute cts grt route images routed-images compare-floorplans ci-flow FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
@@ -68,6 +68,11 @@ $(BUILD)/final.odb: $(BUILD)/drt.stamp
 images: $(BUILD)/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/images.tcl > $(BUILD)/images.log 2>&1
 	ls $(BUILD)/place.png $(BUILD)/congestion.png
+
+# Pictures of the routed database as it stands, without rebuilding it
+routed-images:
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/routed_images.tcl > $(BUILD)/routed_images.log 2>&1
+	ls $(BUILD)/route.png $(BUILD)/route_congestion.png
 
 # Both revisions must share outline, memories, pins and grid
 compare-floorplans:

@@ -16,11 +16,15 @@ source flow/stitch.tcl
 # Ports and repair
 # Liberty allows slews far beyond 1 ns, and single-drive gates were left
 # driving long wires of the ACS loop at 2 ns, so repair holds them to
-# 0.75 ns.
+# 0.75 ns. repair_design leaves a net held constant alone, and scan_en,
+# held low by the functional SDC, reached 4,812 scan pins unbuffered at a
+# slew of 270 ns, so it is freed for that step.
 buffer_ports
 estimate_parasitics -placement
 set_max_transition 0.75 [current_design]
+free_scan_enable
 repair_design
+hold_scan_enable
 repair_timing -setup
 remove_rebuffer_chains
 global_connect

@@ -30,6 +30,10 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Rebuffer chains
 # repair_timing strings dozens of rebuffer cells on side paths and then
 # fails on them, or leaves them on the critical path. Every rebuffer next

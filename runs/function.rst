@@ -67,3 +67,19 @@ and the clamp of ``sq`` in the summary cannot be reached, since the sum
 stays below 2^28.
 
 Not run here: gate-level simulation, which needs the final netlist.
+
+RTL freeze
+==========
+
+At the frozen RTL (commit 2283f19, the sample-pair select moved beside the
+read data), ``make ci`` gave the same bench and coverage figures. The
+base draw now leaves two survivors, 28 of 30 (93.3%):
+
+- Bit 11 of the constant in the deviation term, as above.
+- The front-end clock gate's test enable stuck at 1, at the ``SCE`` pin of
+  the traceback's gate. The gate then stays open, so the traceback is
+  clocked in every cycle. Reading the traceback, its registers load only
+  under their own enables, so we expect no output to change, but the
+  proof did not finish and it stays a survivor.
+
+The final revision's draw is unchanged (96.7% and 85%).
