@@ -97,8 +97,10 @@ def trace(instances, ports):
                 loads.setdefault(net, []).append((name, pin_name))
     scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
 
+    # Hold repair puts delay cells on the shift paths, so they count as
+    # buffers here.
     def is_buffer(name):
-        return re.match(r"sg13g2_buf_\d+$", instances[name][0])
+        return re.match(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$", instances[name][0])
 
     def fanout(net):
         flops, outputs, seen, todo = [], [], set(), [net]
