@@ -110,16 +110,17 @@ output) and exits non-zero on any error or missing input.
 Routed databases
 ================
 
-Both revisions were run on copies of the ``final.odb`` written at 07:38
-(base) and 07:32 (final revision), in ``build/handoff-dev/``. The stream
-passes on both.
+``make gds handoff`` passes on the base's ``final.odb`` of 08:21 in
+``build/fulmar_mfa/``. The stream takes 16 s and the views 123 s. The
+final revision was run on a copy of its ``final.odb`` of 07:32 in
+``build/handoff-dev/``, and there the timing models stop (see below).
 
 =====================================  ==============  ==============
 Stream                                 fulmar_mfa      fulmar_mfa_iqc
 =====================================  ==============  ==============
-``final.gds``                          76,952,602 B    82,144,298 B
+``final.gds``                          76,951,976 B    82,144,298 B
 Cells                                  409             407
-Instances in the top cell (with vias)  671,074         705,598
+Instances in the top cell (with vias)  671,064         705,598
 Memories merged                        12 of 12        12 of 12
 Pin texts on datatype 25               180 of 180      180 of 180
 Via1 cuts outside the cells            258,541         274,487
@@ -130,57 +131,33 @@ TopVia1                                17,358          17,358
 Time of ``make gds``                   16 s            15 s
 =====================================  ==============  ==============
 
-Reopened in KLayout, the base holds 5,944,933 Via1 and 16,282,469
-Metal1 shapes flat, most of them inside the memories. The top cell is
-``fulmar_mfa`` and no cell is empty. A picture of the stream (1200 x 810
+Reopened in KLayout, the base's stream has the single top cell
+``fulmar_mfa`` and holds 5,944,933 Via1 and 16,282,429 Metal1 shapes
+flat, most of them inside the memories. No cell is empty. Each of the 200
+antenna diodes has a Via1 on its pin. A picture of the stream (1200 x 810
 pixels) renders in 9 s with ``LayoutView.save_image``.
 
 ==============================  ==============  ==============
 Hand-off view                   fulmar_mfa      fulmar_mfa_iqc
 ==============================  ==============  ==============
 ``.v`` and ``.pg.v``            11.3, 15.7 MB   12.3, 16.7 MB
-Instances in each netlist       161,809         162,609
+Instances in each netlist       161,799         162,609
 ``.lef``                        31 kB           31 kB
 SPEF, each corner               71.9 MB         77.0 MB
 Nets extracted                  76,463          81,296
+Timing model, each corner       148 kB          stopped
 SDC, each mode                  72 kB           72 kB
 ==============================  ==============  ==============
 
-Both netlists hold every instance of the DEF, fill cells (85,352 in the
-base) and antenna diodes included, since the kit has Verilog models and
-Liberty for them. The layout session takes 26 s, of which extraction is
-about 20 s, and each SDC session 20 s.
-
-``make handoff`` stops at the timing models on both revisions.
-
-.. code-block:: text
-
-   unannotated drivers: 0 with loads, 896 without, 9 partly annotated
-   Error: timing_model.tcl, 65 parasitics missing for 0 loaded nets and partly for 9,
-   first ring_rst_n place37705/X place38175/X place38179/X ...
-
-Each of the nine nets (eight in the final revision) has an antenna diode
-that the SPEF leaves out, and the diodes are not connected. On
-``ring_rst_n`` of the final revision the Metal2 wire runs over the pin of
-``ANTENNA_158`` with no Via1 down to it, and the stream shows the same.
-``check_placement`` on the routed databases reports the diodes of the last
-antenna repair as placed off the rows or the sites, and several on top of
-other cells.
-
-.. code-block:: text
-
-   [WARNING DPL-0005] Overlap check failed (4).
-    _48135_ (sg13g2_o21ai_1) overlaps ANTENNA_202 (sg13g2_antennanp)
-    clkbuf_leaf_173_front_end_clk (sg13g2_buf_16) overlaps ANTENNA_207 (sg13g2_antennanp)
-    clkbuf_leaf_219_clk_regs (sg13g2_buf_16) overlaps ANTENNA_201 (sg13g2_antennanp)
-    hold41534 (sg13g2_buf_8) overlaps ANTENNA_209 (sg13g2_antennanp)
-   [WARNING DPL-0006] Site aligned check failed (4).
-
-The overlapping diodes also put their pins under the other cells' vias,
-so LVS can be expected to find shorts as well as opens there. The models
-will be written once the routing places and connects those diodes. To
-see what they will contain, the three sessions were run once more with the
-error turned into a message, outside make.
+Both netlists hold every instance of the DEF, fill cells and antenna
+diodes included, since the kit has Verilog models and Liberty for them.
+The layout session takes 26 s, of which extraction is about 20 s, each
+timing model 25 to 32 s and each SDC 20 s. Every loaded net of the base
+is annotated. The 896 drivers without a load are the unused port A
+outputs of the two-port memories (128), buffers and inverters whose output
+has no net (265) and gates whose net has no load (503, most of them
+``sg13g2_a21o_1`` and ``sg13g2_inv_1``). The last two groups are logic
+that serves no output and could be removed.
 
 ===============  ==================  ===================  =================
 Corner           ``rec_data[0]``     ``smp_data[0]``      Outputs with arcs
@@ -191,8 +168,38 @@ typ_1p20V_25C    2.28 ns             1.23 ns              101 of 101
 fast_1p32V_m40C  1.59 ns             0.88 ns              101 of 101
 ===============  ==================  ===================  =================
 
-These are the base's figures at the smallest load of each table. The final
-revision reads 3.53, 2.27 and 1.58 ns for ``rec_data[0]``.
+The figures are the base's at the smallest load of each table.
+
+On the earlier databases (base of 07:38, final revision of 07:32) the
+timing models stop on nine and eight nets.
+
+.. code-block:: text
+
+   unannotated drivers: 0 with loads, 896 without, 9 partly annotated
+   Error: timing_model.tcl, 65 parasitics missing for 0 loaded nets and partly for 9,
+   first ring_rst_n place37705/X place38175/X place38179/X ...
+
+Each of those nets has an antenna diode of the last antenna repair that
+the SPEF leaves out, and the diodes are not connected. On ``ring_rst_n``
+of the final revision the Metal2 wire runs over the pin of
+``ANTENNA_158`` with no Via1 down to it, and the stream shows the same.
+``check_placement`` reports those diodes off the rows or the sites, and
+several on top of other cells, so LVS can be expected to find shorts
+there as well as opens.
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (4).
+    _48135_ (sg13g2_o21ai_1) overlaps ANTENNA_202 (sg13g2_antennanp)
+    clkbuf_leaf_173_front_end_clk (sg13g2_buf_16) overlaps ANTENNA_207 (sg13g2_antennanp)
+    clkbuf_leaf_219_clk_regs (sg13g2_buf_16) overlaps ANTENNA_201 (sg13g2_antennanp)
+    hold41534 (sg13g2_buf_8) overlaps ANTENNA_209 (sg13g2_antennanp)
+   [WARNING DPL-0006] Site aligned check failed (4).
+
+The base of 08:21 has ten diodes fewer and passes ``check_placement``.
+The final revision's models will be written from its next routed
+database. Run with the error turned into a message, outside make, its
+models read 3.53, 2.27 and 1.58 ns for ``rec_data[0]``.
 
 Development on the placed database
 ==================================
@@ -218,3 +225,12 @@ unrouted database                             RCX-0107, no SPEF, ``make
 SPEF with three loaded nets removed           3 nets without parasitics,
                                               no model
 ============================================  =================================
+
+Not checked
+===========
+
+DRC and LVS of the stream were not run with these records, since the
+sign-off run covers them. The SPEF carries the nominal RC at every corner
+(see above). The written SDC was read back and compared only on the
+development database, and the final revision's timing models wait for its
+next routed database.
