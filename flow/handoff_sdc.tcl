@@ -13,7 +13,8 @@ read_spef $handoff_dir/${design}_$corner.spef
 # Constraints as applied
 # The port budgets are taken against the mean arrival of the routed tree at
 # the slow corner. Writing them out resolves that reference to a register
-# pin, so the file stands without the helper the source constraints read.
+# pin, so the file stands without the clock-arrival procedures read by the
+# source constraints.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 write_sdc -no_timestamp $handoff_dir/${design}_$mode.sdc

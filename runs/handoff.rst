@@ -97,8 +97,8 @@ unannotated and are counted apart.
 
 The SDC files come from ``write_sdc`` after reading the source
 constraints at the slow corner with the tree propagated. The source files
-take their port budgets from a helper outside the repository that finds
-the register nearest the clock's mean arrival. The written files carry
+take their port budgets from clock-arrival procedures outside the
+repository, which find the register nearest the clock's mean arrival. The written files carry
 that register as ``-reference_pin`` and need nothing else. Read back on
 the development database, the functional file gave the same four
 endpoint slacks as the source.
