@@ -17,7 +17,7 @@ Item                        Value
 ==========================  ==================================================
 Die                         2,223.36 x 1,493.10 um (3,319,699 um2)
 Core                        2,203.20 x 1,470.42 um at (10.08, 11.34)
-Signal pins                 west and east on Metal3 and Metal5, north and south on Metal2 and Metal4
+Signal pins                 on Metal2 to Metal4, as the pin placer chose them
 Supply pins                 ``VDD`` and ``VSS`` as vertical TopMetal1 straps, 2.2 um wide, every 75.6 um
 Routing inside the block    Metal1 to Metal5 for signals, Metal5 and TopMetal1 for the grid
 Left to the chip            TopMetal2 over the whole block
@@ -46,12 +46,12 @@ arrival of the clock at the block's registers, so the chip sees the
 block's insertion delay as latency and should balance its own registers
 at the far end of each interface against it.
 
-==========  ==========  ===========================================
-Clock       Period      Insertion delay at the slow corner
-==========  ==========  ===========================================
-``clk``     8.51 ns     about 3.3 ns (registers and memories)
-``ring_clk`` 40 ns      about 1.2 ns
-==========  ==========  ===========================================
+============  ==========  ===========================================
+Clock         Period      Insertion delay at the slow corner
+============  ==========  ===========================================
+``clk``       8.51 ns     2.7 to 3.5 ns, mean 2.97 ns
+``ring_clk``  40 ns       about 1.1 ns
+============  ==========  ===========================================
 
 The exact figures for each corner come from ``make clock-report`` and
 from the Liberty models. Both resets are asserted asynchronously and

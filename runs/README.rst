@@ -25,8 +25,16 @@ place 02:40     6490371   placement        -0.283     -9.56      n/a     n/a    
 groute 02:40    6490371   global route     -1.28      n/a        n/a     0         n/a   n/a             ``groute.rst``, no repair at this stage
 iqc place 2:40  6490371   placement        -0.208     -7.78      n/a     n/a       n/a   n/a             ``fulmar_mfa_iqc.rst``
 iqc groute      6490371   global route     -1.86      n/a        n/a     0         n/a   n/a             ``fulmar_mfa_iqc.rst``
+cts first       57dae9d   clock tree       -0.534     -37.6      +0.013  n/a       n/a   996,051         ``cts.rst``, first tree, old outline, old RTL
+cts frozen      2283f19   clock tree       -0.358     -6.81      +0.078  n/a       n/a   n/a             ``cts.rst``, outline for 52%, RTL frozen
+iqc cts         2283f19   clock tree       -0.171     -3.67      +0.064  n/a       n/a   n/a             ``cts.rst``
+grt             f26e4fa   global route     -1.355     -106.6     -0.090  0         n/a   n/a             ``route.rst``, global-route estimate
+iqc grt         f26e4fa   global route     -1.732     -120.6     -0.145  0         n/a   n/a             ``route.rst``, global-route estimate
+signoff 1       f26e4fa   sign-off         -0.705     -29.3      -0.046  0         110   1,007,411       ``signoff.rst``, first full run
+iqc signoff 1   f26e4fa   sign-off         -1.018     -34.7      +0.034  0         108   1,083,796       ``signoff.rst``, first full run
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
-n/a marks a figure that the stage does not give. Hold, the clock
-tree, detailed routing, DRC and LVS have not been run yet.
+n/a marks a figure that the stage does not give. From the clock tree on,
+slack is with propagated clocks, hold is at the fast corner, and the
+sign-off rows are sign-off's own figures on extracted parasitics.

@@ -11,8 +11,13 @@ route by 950 in that outline. The estimate is now 920,000 um2: the core
 needs 3.082 mm2, 2,150.40 by 1,436.40 um at 1.5:1 (a whole number of
 sites and 380 rows), and the die adds 10.08 um at the sides and 11.34 um
 at the top and bottom, which keeps the core on the site and row grid:
-2,170.56 by 1,459.08 um, 1.49:1. Both revisions use this outline, and
-both now route without overflow. The figure is fixed again at RTL freeze.
+2,170.56 by 1,459.08 um, 1.49:1. Both revisions used this outline and
+routed globally without overflow.
+
+At RTL freeze the outline was sized again from the cell area measured
+after the clock tree and its repair (996,051 um2, ``runs/cts.rst``), taken
+as 1,000,000 um2: a core of 2,203.20 by 1,470.42 um (389 rows) and a die
+of 2,223.36 by 1,493.10 um, 1.49:1.
 
 Memories
 ========
@@ -20,24 +25,27 @@ Memories
 The twelve memories stand as the plan draws them. Every macro has its
 pins on its own south edge, so R0 turns them south and MX north.
 
-===============  ===============  =============================  ====  ================================
+The positions below are those of the outline fixed at RTL freeze (core
+2,203.20 x 1,470.42 um, commit 2283f19).
+
+===============  =============================  ====  ================================
 Memories         Lower-left corner (um)         Turn  Faces
 ===============  =============================  ====  ================================
 u_sample_0       10.08, 11.34                   MX    S1 across channel A (80 um)
-u_survivor_0, 1  512.70 and 1,218.19, 11.34     MX    the main region
-u_symbol_0       1,923.68, 11.34                MX    a pin channel behind record 0
-u_sample_3       10.08, 1,256.40                R0    S2 across channel B (80 um)
-u_survivor_2, 3  512.70 and 1,218.19, 1,227.97  R0    the main region
-u_symbol_1       1,923.68, 1,256.40             R0    a pin channel behind record 1
+u_survivor_0, 1  565.50 and 1,270.99, 11.34     MX    the main region
+u_symbol_0       1,976.48, 11.34                MX    a pin channel behind record 0
+u_sample_3       10.08, 1,290.42                R0    S2 across channel B (80 um)
+u_survivor_2, 3  565.50 and 1,270.99, 1,261.99  R0    the main region
+u_symbol_1       1,976.48, 1,290.42             R0    a pin channel behind record 1
 u_sample_1       10.08, 282.68                  R0    S0 across channel A
-u_sample_2       10.08, 985.06                  MX    S3 across channel B
-u_record_0       1,316.00, 311.11               MX    record 1 across a 454 um channel
-u_record_1       1,316.00, 956.63               R0    record 0
+u_sample_2       10.08, 1,019.08                MX    S3 across channel B
+u_record_0       1,368.80, 311.11               MX    record 1 across a channel
+u_record_1       1,368.80, 990.65               R0    record 0
 ===============  =============================  ====  ================================
 
 The rows are flush with the core edges. The gaps between banks and
 symbol buffers are 20 um, the two halos, and the gap beside the sample
-stores takes the remaining 85.98 um, because channels A and B open into
+stores takes the remaining 138.82 um, because channels A and B open into
 it. Rows are cut 20 um to each side of every memory, and the 20 um band
 beyond each memory's far edge is blocked, so every edge without pins has
 its halo. Rows left narrower than 50 um go, since only one strap net

@@ -11,35 +11,66 @@ twelve SRAMs, in two revisions: the base (`fulmar_mfa`) and the final RTL
 drop (`fulmar_mfa_iqc`), which adds I/Q imbalance and DC-offset correction
 in the same floorplan.
 
-<img src="runs/place.png" width="600" alt="Placed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge">
+<img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
-The picture is the placed base revision (`runs/place.rst`, commit 6490371).
+The picture shows the cells and memories of the routed base revision
+(`runs/route.rst`, RTL of commit 2283f19, placed and routed globally by
+the flow of commit f26e4fa and in detail by that of 9346610, drawn by
+`make routed-images`); `runs/route_congestion.png` is its
+global-route congestion map.
 
-The design is **not signed off**. It has been taken through global route
-of both revisions. The clock tree, detailed routing, GDS and a full
-sign-off run are the next work, and every miss known so far is listed in
-`signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 2283f19, and
+the outline is fixed. Both revisions have been routed to GDS in that
+outline and run through a full `signoff run`, which ended SIGNOFF FAIL
+for both;
+`runs/signoff.rst` gives every failure and its cause, and each open item
+stands in `signoff/pending` with its figure.
 
+## Outline
+
+| Item | Value |
+|---|---|
+| Die | 2,223.36 x 1,493.10 um, 3,319,699 um2 |
+| Core | 2,203.20 x 1,470.42 um, 3,239,629 um2, at (10.08, 11.34) |
+| Memories | 1,312,304 um2, 12 macros |
+| Aspect ratio | 1.49:1, wider east-west |
+
+The outline was sized at RTL freeze from 996,051 um2 of cells measured
+after the clock tree and its repair, for 52% of the core less the memories
+(`runs/cts.rst`). Both revisions use it.
 ## Targets and measured results
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Burst period | at most 1,200 cycles | 1,062 base, 1,066 final (`bench_burst_cycles`) | 92e27fc, `runs/function.rst` |
-| Testbench | every run passes | 11 of 11 runs, both revisions | 92e27fc, `runs/function.rst` |
-| Coverage | 90% of lines and branches | 99.4% and 99.1% (base) | b660d3a, `runs/function.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | base 96.7% and 100%; final 96.7% and 85% | b660d3a, `runs/function.rst` |
-| Carrier loop | at most 12 cycles | 11 base, 13 final (open) | 4a220bc, `tests/loop_latency` |
-| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | placed WNS -0.283 ns base, -0.208 ns final; global route -1.28 ns base and -1.86 ns final before repair; ideal clocks | 6490371, `runs/place.rst`, `runs/groute.rst`, `runs/fulmar_mfa_iqc.rst` |
-| Hold at the fast corner | met | not run yet | |
-| Cells | about 31,000 | 53,834 base, 58,007 final, synthesized without memories | `runs/synth.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final at RTL freeze | 51.6% base and 55.5% final placed, outline from 920,000 um2 of cells (RTL not frozen) | 6490371, `runs/place.rst`, `runs/fulmar_mfa_iqc.rst` |
-| Aspect ratio, pin edges, layers | 1.5:1; samples west, outputs east, ring north; Metal1 to Metal5 | 1.49:1; all pin and layer items pass; both revisions' floorplans identical | 6490371, `runs/floorplan.rst` |
-| Global-route overflow | none | 0 in both revisions | 6490371, `runs/groute.rst` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops; a shift through every chain passes (`make scan-shift`) | 4df8675 |
-| Static IR drop | at most 3% per rail | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Burst period | at most 1,200 cycles | 1,062 base, 1,066 final (`bench_burst_cycles`) | 2283f19, `runs/function.rst` |
+| Testbench | every run passes | 11 of 11 runs, both revisions | 2283f19, `runs/function.rst` |
+| Coverage | 90% of lines and branches | 99.4% and 99.1% | 2283f19, `runs/function.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | base 93.3% and 100%; final 96.7% and 85% | 2283f19, `runs/function.rst` |
+| Carrier loop | at most 12 cycles | 11 base, 13 final (open) | 2283f19, `tests/loop_latency` |
+| Cells | about 31,000 | 53,818 base, 57,871 final, synthesized without memories (open) | 2283f19, `runs/synth.rst` |
+| Outline | about 1.5:1, 52% base and 56% final | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1 | 2283f19, `runs/cts.rst` |
+| Utilization, cells over core less memories | 52% base, 56% final | after the clock tree 51.2% base and 55.2% final | 2283f19, `runs/cts.rst` |
+| Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
+| Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.705 ns base (135 endpoints), -1.018 ns final (106); met at typical and fast (open) | 9346610, `runs/signoff.rst`, base second run; final first run |
+| Hold | met at fast | -0.046 ns base (3 endpoints at `u_symbol_1`), +0.034 ns final (open) | 9346610, `runs/signoff.rst` |
+| Scan shift mode | 40 ns, both clocks | setup +3.29 ns, hold -0.046 ns (the same 3 endpoints) | 9346610, `runs/signoff.rst` |
+| Slew, capacitance, fanout | Liberty's limits | `scan_en` unbuffered (171 ns of slew), memory read pins at up to 113 fF against 64; fanout passes (open) | 9346610, `runs/signoff.rst` |
+| Clock tree | skew at most 0.50 ns, insertion at most 4.25 ns at slow (plan) | clk 0.843 ns of skew and 3.55 ns of insertion at slow; ring_clk 0.043 and 1.12 ns (open) | 9346610, `make clock-report` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 531 to 560 flops; the shift through every chain of the routed netlist passes | 1429005, `make scan-shift` |
+| Static IR drop | at most 3% per rail | 2.41% (29.0 mV), fed over the TopMetal1 straps | 9346610, `runs/signoff.rst` |
+| Power | | 78.5 mW base, 83.7 mW final, in the workload at typical | 9346610, `runs/signoff.csv` |
+| Routing, LVS | clean | router markers 0, LVS 13 of 13 items pass (base) | 9346610, `runs/signoff.rst` |
+| DRC | clean | 12 markers (10 M1.b, 2 NW.b1) at macro edges (open) | 9346610, `runs/signoff.rst` |
+| Antennas | none | 9 nets base, 8 final (open) | 9346610, `runs/signoff.rst` |
+| RTL against the routed netlist | every register | 12 CORDIC registers unmatched (open); equivalence with the synthesized netlist and gate-level runs pass | 9346610, `runs/signoff.rst` |
 
-The count of 53,834 cells for the base is 1.7 times the requirements'
+Rows that name commit 9346610 come from the base's second sign-off run,
+on the database described under the picture, and the final revision's
+first run (`runs/signoff.rst`). Placement at commit 9346610 also frees
+`scan_en` for buffering, which that database does not have yet.
+
+The count of 53,818 cells for the base is 1.7 times the requirements'
 estimate, with the 16 ACS units as planned. The detector alone is about
 32,000 cells, most of it the 64 branch metrics and the ACS array.
 
@@ -47,15 +78,15 @@ estimate, with the 16 ACS units as planned. The detector alone is about
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the design plan (specification), the interface specification, the design review |
+| `doc/` | the design plan (specification), the interface specification, the integration notes, the design review |
 | `model/` | the bit-accurate reference model and its self-checks |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
 | `tb/` | the top-level testbench; `tb/unit/` holds the unit tests of the RTL blocks |
-| `tests/` | the case generator and its cases, the carrier-loop latency test, the four-state reset simulation |
+| `tests/` | the case generator and its cases, the carrier-loop latency test, the four-state reset simulation, the scan shift |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, global route |
+| `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
-| `runs/` | run records, the table of runs and the pictures |
+| `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
 
 ## Tools
 
@@ -63,10 +94,14 @@ The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS from it is signed off. The flow uses Yosys (with
 `read_slang`), OpenROAD, OpenSTA and KLayout; the tests use Verilator 5,
 Icarus Verilog and Python 3 with NumPy; and the IHP SG13G2 kit is read
-from `$PDK_ROOT`. `make synth`, `make floorplan`, `make place` and
-`make groute` build the stages of one design (`DESIGN=fulmar_mfa` or
-`DESIGN=fulmar_mfa_iqc`) under `build/`, and each stage is redone only
-when the content of its inputs changes.
+from `$PDK_ROOT`, the flow scripts' platform files from `$FLOW_HOME`.
+
+`make synth`, `floorplan`, `place`, `cts`, `grt` and `route` build the
+stages of one design (`DESIGN=fulmar_mfa` or `DESIGN=fulmar_mfa_iqc`)
+under `build/`, and each stage is redone only when the content of its
+inputs changes. `make gds` streams `build/DESIGN/final.gds`, and
+`make handoff` writes the netlists, abstract, timing models, parasitics
+and constraints for the chip (`doc/integration.rst`).
 
 ## Testing
 
@@ -81,3 +116,9 @@ and scan targets. Each part prints its time, and the last line counts the
 parts that passed and failed. The sign-off results are kept in
 `build/signoff-cfg/`, and items that are not met yet are listed in
 `signoff/pending`.
+
+`make signoff` rebuilds both revisions to GDS and runs the `signoff`
+command on each, then the project's own checks on the routed databases:
+the scan shift through every chain, the four-state reset simulation, the
+carrier-loop latency, the model's self-checks, the clock-tree report and
+the floorplan targets. It takes about four hours and runs outside CI.
