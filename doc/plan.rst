@@ -684,12 +684,15 @@ macro area (56% for the final revision in the same outline). Sign-off's
 ``utilisation_pct`` counts macros too, so the project's own script
 measures this figure.
 
-The first estimate, about 0.85 mm2 of cells after placement and the clock
-tree, gives a core of about 2.95 mm2, 2.12 mm by 1.41 mm. The macros then
-take 44% of the core. They stand in single rows along the edges with their
-pin edges toward the logic, so one central region of about 1.25 mm2 holds
-the front end, branch metrics, ACS array, traceback and loops at about 58%
-local density (64% in the final revision).
+The RTL is frozen at commit 2283f19, and the outline is fixed from the
+cell area measured after the clock tree and its repair (996,051 um2, taken
+as 1,000,000 um2). The core is 2,203.20 by 1,470.42 um (3,239,629 um2) at
+(10.08, 11.34), and the die 2,223.36 by 1,493.10 um (3,319,699 um2),
+1.49:1. The macros take 41% of the core. They stand in single rows
+along the edges with their pin edges toward the logic, so one central
+region of about 1.39 mm2 holds the front end, branch metrics, ACS array,
+traceback and loops, at 63% local density after the clock tree (67% in
+the final revision).
 
 .. code-block:: text
 
@@ -744,5 +747,5 @@ Carrier loop            11 cycles base, 13 final (open), bound 12
 Burst period            about 1,064 cycles, bound 1,200
 Utilization             52% base, 56% final, same outline
 IR drop                 3% on each supply
-Cells                   about 33,000 base, 35,600 final (first estimate)
+Cells                   53,818 base, 57,871 final at RTL freeze (first estimate 33,000 and 35,600)
 ======================  ==================================================
