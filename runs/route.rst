@@ -63,6 +63,13 @@ violations after the first pass to none after the 17th:
        Completing 100% with 0 violations.
 
 It has 3.63 m of signal wire (Metal2 0.88 m, Metal3 1.27 m, Metal4
-0.68 m, Metal5 0.79 m) and 499,000 vias. Eight nets still broke an
-antenna ratio after routing, which the round of diodes in ``drt`` then
-took.
+0.68 m, Metal5 0.79 m) and 499,000 vias. The base routed in about 31
+minutes to no violations as well, with 3.44 m of wire and 470,000 vias.
+
+Eight nets of the final revision and nine of the base still broke an
+antenna ratio after routing. The round of diodes that ``drt`` then placed
+found no room among the fill (``DPL-0036``), and the diodes stayed in the
+database unplaced and unrouted, which the first sign-off run shows
+(``runs/signoff.rst``). ``drt`` now only reports these nets, and both
+revisions were routed again from the same global-route databases without
+the diodes.

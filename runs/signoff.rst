@@ -57,7 +57,8 @@ route (commit 9346610).
 Setup at the slow corner
 ========================
 
-The base misses on 135 endpoints, all in the first CORDIC stage. The worst
+The base misses on 135 endpoints, the worst of them in the first CORDIC
+stage. The worst
 path has 7.04 ns of logic from the sample read register, and loses 1.12 ns
 to the clock: the read register on the ungated tree in the west column
 gets its edge at 3.61 ns, the CORDIC register behind the front-end gate at
@@ -74,9 +75,26 @@ gets its edge at 3.61 ns, the CORDIC register behind the front-end gate at
 The tree builder balanced the ungated register tree to the gated one with
 eleven ``sg13g2_buf_16`` in a row at its root (``delaybuf_61_clk`` to
 ``delaybuf_71_clk``), and the leaves still spread over 1.1 ns between
-these two groups. The final revision misses on 106 endpoints in the I/Q
+these two groups. The final revision misses on 106 endpoints, the worst in the I/Q
 correction, from the same read registers (-1.018 ns at
 ``u_iq_correct.sum_row[0][3]_reg``).
+
+The sign-off reports give the worst path of each group only. The flow's
+own report after detailed routing, on global-route estimates, names the
+paths that the plan watches:
+
+==============  ======================================================  ========
+Path            Start and end                                           Slack ns
+==============  ======================================================  ========
+Memory read     ``u_sample_1.u_macro`` to ``sample_read_data[91]_reg``  -0.443
+ACS loop        ``metric[91]_reg`` to ``metric[140]_reg``               +0.019
+Carrier loop    ``u_nco.in_valid_reg`` to ``u_nco.ph[19]_reg``          +0.009
+==============  ======================================================  ========
+
+The memory read path is an estimate, and sign-off's report does not say
+whether it is among the 135 endpoints that miss. The read registers are
+the late end of the tree, so it gains from the skew where the CORDIC
+loses.
 
 Other failures
 ==============
@@ -130,6 +148,12 @@ the placement and the clock tree are the same. The 9 antenna nets are the
 ones that the first run's diodes were meant to take. The remaining DRC
 markers sit where rows meet the record buffers' edges (M1.b) and above
 ``u_sample_0`` and ``u_symbol_0`` (NW.b1).
+
+Writing the hand-off netlist of this database showed 768 cells that drive
+nothing: 503 gates whose output net has no load and 265 buffers and
+inverters with no output net (the two-port memories' unused read pins
+aside). Whether synthesis or the repair steps leave them is not known
+yet, and they are listed in ``signoff/pending``.
 
 The own checks on this database: the floorplan targets pass all 12 items
 (utilization 52.3% of the core less the memories), the scan shift traces

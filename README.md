@@ -52,7 +52,7 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Utilization, cells over core less memories | 52% base, 56% final | after the clock tree 51.2% base and 55.2% final | 2283f19, `runs/cts.rst` |
 | Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.705 ns base (135 endpoints), -1.018 ns final (106); met at typical and fast (open) | 9346610, `runs/signoff.rst`, base second run; final first run |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.705 ns base (135 endpoints, the worst in the first CORDIC stage), -1.018 ns final (106); met at typical and fast (open) | 9346610, `runs/signoff.rst`, base second run; final first run |
 | Hold | met at fast | -0.046 ns base (3 endpoints at `u_symbol_1`), +0.034 ns final (open) | 9346610, `runs/signoff.rst` |
 | Scan shift mode | 40 ns, both clocks | setup +3.29 ns, hold -0.046 ns (the same 3 endpoints) | 9346610, `runs/signoff.rst` |
 | Slew, capacitance, fanout | Liberty's limits | `scan_en` unbuffered (171 ns of slew), memory read pins at up to 113 fF against 64; fanout passes (open) | 9346610, `runs/signoff.rst` |
