@@ -32,6 +32,8 @@ grt             f26e4fa   global route     -1.355     -106.6     -0.090  0      
 iqc grt         f26e4fa   global route     -1.732     -120.6     -0.145  0         n/a   n/a             ``route.rst``, global-route estimate
 signoff 1       f26e4fa   sign-off         -0.705     -29.3      -0.046  0         110   1,007,411       ``signoff.rst``, first full run
 iqc signoff 1   f26e4fa   sign-off         -1.018     -34.7      +0.034  0         108   1,083,796       ``signoff.rst``, first full run
+signoff 2       9346610   sign-off         -0.705     -29.3      -0.046  0         12    1,007,357       ``signoff.rst``, rerouted without the stray diodes
+iqc signoff 2   9346610   sign-off         -1.018     -34.7      +0.034  0         12    1,083,796       ``signoff.rst``, rerouted without the stray diodes
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

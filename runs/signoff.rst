@@ -120,8 +120,8 @@ Other failures
 
 Not judged in this run: static IR drop (the diodes stopped it).
 
-Second run of the base
-======================
+Second runs
+===========
 
 ``drt`` was run again from the same global-route database with the
 antenna repair after routing taken out (commit 9346610), and the full run
@@ -155,7 +155,17 @@ inverters with no output net (the two-port memories' unused read pins
 aside). Whether synthesis or the repair steps leave them is not known
 yet, and they are listed in ``signoff/pending``.
 
-The own checks on this database: the floorplan targets pass all 12 items
+The final revision was routed again in the same way and run in full
+(about 14 minutes). It ended SIGNOFF FAIL with 22 checks passed, LVS
+among them. The failures listed in ``signoff/pending`` stand as in its
+first run (setup -1.018 ns, ``scan_en`` slew, read-pin load, one clock
+pin's slew, 8 antenna nets, the same 12 DRC markers as the base, 44
+unmatched registers). One is new, because the first run could not
+compute it: the static drop on VSS is 3.71% (44.5 mV) against 3%, at
+(2188.76, 503.04) in the east strip beside the record pair, where the
+base reads 2.41%. It is listed too.
+
+The own checks on the base database: the floorplan targets pass all 12 items
 (utilization 52.3% of the core less the memories), the scan shift traces
 and shifts all nine chains (``make scan-shift``), and the clock-tree
 report fails its skew budget at slow and typical (0.843 and 0.594 ns

@@ -22,7 +22,7 @@ global-route congestion map.
 The design is **not signed off**. The RTL is frozen at commit 2283f19, and
 the outline is fixed. Both revisions have been routed to GDS in that
 outline and run through a full `signoff run`, which ended SIGNOFF FAIL
-for both;
+for both (23 and 22 checks pass);
 `runs/signoff.rst` gives every failure and its cause, and each open item
 stands in `signoff/pending` with its figure.
 
@@ -58,16 +58,15 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Slew, capacitance, fanout | Liberty's limits | `scan_en` unbuffered (171 ns of slew), memory read pins at up to 113 fF against 64; fanout passes (open) | 9346610, `runs/signoff.rst` |
 | Clock tree | skew at most 0.50 ns, insertion at most 4.25 ns at slow (plan) | clk 0.843 ns of skew and 3.55 ns of insertion at slow; ring_clk 0.043 and 1.12 ns (open) | 9346610, `make clock-report` |
 | Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 531 to 560 flops; the shift through every chain of the routed netlist passes | 1429005, `make scan-shift` |
-| Static IR drop | at most 3% per rail | 2.41% (29.0 mV), fed over the TopMetal1 straps | 9346610, `runs/signoff.rst` |
+| Static IR drop | at most 3% per rail | 2.41% (29.0 mV) base; 3.71% (44.5 mV) on VSS in the final revision (open); fed over the TopMetal1 straps | 9346610, `runs/signoff.rst` |
 | Power | | 78.5 mW base, 83.7 mW final, in the workload at typical | 9346610, `runs/signoff.csv` |
-| Routing, LVS | clean | router markers 0, LVS 13 of 13 items pass (base) | 9346610, `runs/signoff.rst` |
-| DRC | clean | 12 markers (10 M1.b, 2 NW.b1) at macro edges (open) | 9346610, `runs/signoff.rst` |
+| Routing, LVS | clean | router markers 0, LVS 13 of 13 items pass, both revisions | 9346610, `runs/signoff.rst` |
+| DRC | clean | 12 markers (10 M1.b, 2 NW.b1) at macro edges in each revision (open) | 9346610, `runs/signoff.rst` |
 | Antennas | none | 9 nets base, 8 final (open) | 9346610, `runs/signoff.rst` |
-| RTL against the routed netlist | every register | 12 CORDIC registers unmatched (open); equivalence with the synthesized netlist and gate-level runs pass | 9346610, `runs/signoff.rst` |
+| RTL against the routed netlist | every register | 12 registers unmatched base, 44 final (open); equivalence with the synthesized netlist and gate-level runs pass | 9346610, `runs/signoff.rst` |
 
-Rows that name commit 9346610 come from the base's second sign-off run,
-on the database described under the picture, and the final revision's
-first run (`runs/signoff.rst`). Placement at commit 9346610 also frees
+Rows that name commit 9346610 come from the second sign-off run of each
+revision, on the databases described under the picture (`runs/signoff.rst`). Placement at commit 9346610 also frees
 `scan_en` for buffering, which that database does not have yet.
 
 The count of 53,818 cells for the base is 1.7 times the requirements'
