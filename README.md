@@ -38,6 +38,7 @@ stands in `signoff/pending` with its figure.
 The outline was sized at RTL freeze from 996,051 um2 of cells measured
 after the clock tree and its repair, for 52% of the core less the memories
 (`runs/cts.rst`). Both revisions use it.
+
 ## Targets and measured results
 
 | Target | Specification | Measured | Commit, run |
@@ -49,10 +50,10 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Carrier loop | at most 12 cycles | 11 base, 13 final (open) | 2283f19, `tests/loop_latency` |
 | Cells | about 31,000 | 53,818 base, 57,871 final, synthesized without memories (open) | 2283f19, `runs/synth.rst` |
 | Outline | about 1.5:1, 52% base and 56% final | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1 | 2283f19, `runs/cts.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final | after the clock tree 51.2% base and 55.2% final | 2283f19, `runs/cts.rst` |
+| Utilization, cells over core less memories | 52% base, 56% final | routed base 52.3%; final revision 55.2% after the clock tree | 9346610, `runs/signoff.rst`; 2283f19, `runs/cts.rst` |
 | Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.705 ns base (135 endpoints, the worst in the first CORDIC stage), -1.018 ns final (106); met at typical and fast (open) | 9346610, `runs/signoff.rst`, base second run; final first run |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.705 ns base (135 endpoints, the worst in the first CORDIC stage), -1.018 ns final (106); met at typical and fast (open) | 9346610, `runs/signoff.rst` |
 | Hold | met at fast | -0.046 ns base (3 endpoints at `u_symbol_1`), +0.034 ns final (open) | 9346610, `runs/signoff.rst` |
 | Scan shift mode | 40 ns, both clocks | setup +3.29 ns, hold -0.046 ns (the same 3 endpoints) | 9346610, `runs/signoff.rst` |
 | Slew, capacitance, fanout | Liberty's limits | `scan_en` unbuffered (171 ns of slew), memory read pins at up to 113 fF against 64; fanout passes (open) | 9346610, `runs/signoff.rst` |
@@ -66,8 +67,9 @@ after the clock tree and its repair, for 52% of the core less the memories
 | RTL against the routed netlist | every register | 12 registers unmatched base, 44 final (open); equivalence with the synthesized netlist and gate-level runs pass | 9346610, `runs/signoff.rst` |
 
 Rows that name commit 9346610 come from the second sign-off run of each
-revision, on the databases described under the picture (`runs/signoff.rst`). Placement at commit 9346610 also frees
-`scan_en` for buffering, which that database does not have yet.
+revision, on the databases described under the picture
+(`runs/signoff.rst`). Placement at commit 9346610 also frees `scan_en`
+for buffering, which those databases do not have yet.
 
 The count of 53,818 cells for the base is 1.7 times the requirements'
 estimate, with the 16 ACS units as planned. The detector alone is about
