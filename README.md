@@ -122,4 +122,4 @@ parts that passed and failed. The sign-off results are kept in
 command on each, then the project's own checks on the routed databases:
 the scan shift through every chain, the four-state reset simulation, the
 carrier-loop latency, the model's self-checks, the clock-tree report and
-the floorplan targets. It takes about four hours and runs outside CI.
+the floorplan targets. It takes about five hours and runs outside CI.
