@@ -10,8 +10,11 @@ specification was written, and cases 19 and 20 at the first synthesis.
 Cases 1 to 18 were fixed in the design plan or the interface specification
 before the RTL was written, and cases 19 and 20 in the plan and the RTL
 after the first synthesis. No requirement was eased. The final revision's
-carrier loop still takes 13 cycles against the bound of 12 (cases 6 and
-19), and it stays open in the sign-off list of open items.
+carrier loop took 13 cycles against the bound of 12 (cases 6 and 19)
+until the correction was rearranged into one stage. That change was
+reviewed twice from the requirements and the changed sections of the plan
+alone, before its RTL was written and again after the first review's
+fixes, which gave cases 21 to 28.
 
 The last column names the test or run that covers each case. A run of the
 top-level testbench is named by its ``+test`` value.
@@ -125,4 +128,43 @@ top-level testbench is named by its ``+test`` value.
      - medium
      - The products use the upper 8 bits of each coefficient and the upper 12 bits of the sample. The coefficients step in 0.1%, and the model's convergence check still passes.
      - Cell counts of both revisions, and the utilization script on both placed designs.
-
+   * - 21
+     - Forming the offset terms of the matrix a cycle ahead (``pa * (dc_i >>> 4) + ga * (dc_q >>> 4)``) takes two more 12 by 8 products a sample, which the correction's share of the cells cannot hold.
+     - high
+     - The offset of Q is removed after the matrix, so ``dc_q`` estimates the offset that Q carries there and no product of an offset is formed. The sign-sign update drives the output offsets to zero either way.
+     - The model's I/Q convergence check, whose ``dc_q`` target is now ``g * d_q + p * d_i``, and the cell count of the final revision.
+   * - 22
+     - Counted from the stage numbers of the plan, an update of step ``j`` reached pair ``j + 12``, not ``j + 13``.
+     - medium
+     - The coefficients, their Booth digits, the constant row and ``dc_i`` are held one cycle, which keeps ``j + 13``. The plan states it.
+     - Every final-revision burst compared with the model, which applies the update at ``j + 13``, and the front-end unit test.
+   * - 23
+     - The plan's history of the carrier loop (a first estimate of 10 with two stages grown by a cycle) did not add up to the 11 cycles of the base.
+     - medium
+     - The history now gives each change: the CORDIC grew to four stages and took the derotation into its last, and the index scaling got a stage of its own.
+     - The carrier-loop latency test of both revisions.
+   * - 24
+     - The clear of the accumulators at the start of pass 1 could meet loop updates of the previous burst still in the pipeline.
+     - medium
+     - The last update of a pass lands 13 cycles after its last sample enters, inside the turnaround of about 20 cycles, before the clear. The plan states it.
+     - Back-to-back bursts in the ``workload`` and ``mixed`` runs compared with the model.
+   * - 25
+     - Without the saturation of ``I - dc_i`` inside the products, a clipped input gave a different ``q2`` from the two-stage form (508 units at ``I = 32767``, ``dc_i = -4088``).
+     - low
+     - The products now take the sample as stored, so no intermediate difference is formed. The model defines the new form bit for bit.
+     - Every final-revision burst compared with the model.
+   * - 26
+     - Two samples are corrected a cycle, so the stage holds four 12 by 8 products, about 2,900 cells by count against about 2,500 for 8% of 31,000 cells.
+     - medium
+     - Synthesized alone with the flow's mapping, the one-stage correction has 3,391 cells against 3,926 for the two-stage form, because the DC subtraction ahead of the products is gone. The count stays above the first estimate of 2,600, as the two-stage form did (case 20).
+     - The final revision's synthesis (``runs/closure.rst``).
+   * - 27
+     - The plan's figure of 10.3 ns for the two-stage form suggested that the stage without its DC subtraction would still exceed the 7.1 ns of logic a cycle.
+     - medium
+     - The 10.3 ns figure was the whole serial arrangement with its DC subtraction. Synthesized alone at the slow corner without wires, the sample path arrives at 6.00 ns (+2.02 ns of slack) and the worst path, from the held Booth digits, at 6.76 ns. The output registers get the useful skew of the first CORDIC stage.
+     - Synthesized and placed timing of the final revision at the slow corner.
+   * - 28
+     - ``dc_i`` was not among the held registers, so read literally ``i2`` saw an update one pair earlier than ``q2``.
+     - low
+     - ``dc_i`` is held with the coefficients.
+     - Every final-revision burst compared with the model.

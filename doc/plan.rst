@@ -129,17 +129,37 @@ even store of the pair and sample ``2k+1`` to address ``k`` of the odd store.
 I/Q and DC correction (final revision)
 --------------------------------------
 
-The correction removes a DC offset and then applies the lower-triangular
-matrix ``[1 0; p g]``, with ``g = 1 + gc``:
+The correction removes a DC offset from I and applies the lower-triangular
+matrix ``[1 0; p g]``, with ``g = 1 + gc``, to the sample. The offset of Q
+is removed after the matrix. It is one registered stage:
 
 .. code-block:: text
 
-   i1 = sat16(I - dc_i)            q1 = sat16(Q - dc_q)
-   i2 = i1                         q2 = sat16(q1 + ((pa * (i1 >>> 4) + ga * (q1 >>> 4)) >>> 6))
+   i2 = sat16(I - dc_i)
+   q2 = sat16((64 * (Q - dc_q) + pa * (I >>> 4) + ga * (Q >>> 4)) >>> 6)
 
-The correction takes two registered stages: the DC subtraction and the
-products in the first, the sum and saturation in the second. It reads
-``dc``, ``p`` and ``gc`` in its first stage.
+``I`` and ``Q`` are the sample as stored, and ``Q - dc_q`` is not
+saturated inside the sum, which needs 24 bits. For ``q2`` the stage sums
+the two 12 by 8 products (radix-4 Booth rows), the shifted sample and one
+constant row in a carry-save tree, with a single carry-propagate add and
+the saturation. The constant row holds ``-64 * dc_q`` and the Booth rows'
+sign corrections, which depend on the coefficients only.
+
+Because the matrix sees the sample with its offsets, ``dc_q`` estimates
+the offset that Q carries after the matrix, ``g * d_q + p * d_i`` for
+input offsets ``d_i`` and ``d_q``, and ``dc_i`` estimates ``d_i``. The
+update below drives the offsets seen at the output to zero either way.
+The earlier form removed both offsets ahead of the matrix. It needed the
+DC subtraction, the products and the sum in series, which took two cycles,
+and forming the offset terms of the matrix a cycle ahead instead would
+have cost two more products.
+
+The coefficients, their Booth digits, the constant row and ``dc_i`` are
+formed from the accumulators in the cycle before they are used and held
+in registers, which load in every cycle. An update of the accumulators from
+the loop stage of step ``j`` is therefore applied to pair ``j + 13``, as
+in the two-stage form, because the stage is one cycle shorter on the
+sample path.
 
 ``dc_i`` and ``dc_q`` are the upper 16 bits of 20-bit accumulators
 (``dc = acc >>> 4``), and ``p`` and ``gc`` are 12-bit Q14 values, the upper
@@ -168,6 +188,10 @@ phase as ``(d_q cos t - d_i sin t) / A``, a gain error ``eps`` as
 so each step drives its own term to zero. The constant part of the skew
 term is carrier phase, which the carrier loop takes. In the base revision
 ``i2 = I`` and ``q2 = Q``.
+
+The accumulators are cleared at the start of pass 1, in the turnaround,
+when the loop updates of the previous pass have all arrived and no sample
+is in the pipeline.
 
 The steps are sized for the 1,022 updates of one burst. In a noise-free
 H-CPM burst with a 0.2 sample timing offset, the correction removes about
@@ -358,7 +382,7 @@ chosen with the model on bursts with the impairments of the test cases.
 from timing offsets of 0 to about 0.55 sample. A start at half a sample
 sits on the unstable zero of the H-CPM timing detector, so an aligned burst
 never locks from there. The timing gain ``kt`` is 0 and the pass 1
-integral shift is 9, because the phase wander that a modulation-index
+integral shift is 10, because the phase wander that a modulation-index
 error leaves in ``e`` and ``et`` otherwise pushes the carrier loop off in
 about one H-CPM burst in three.
 
@@ -482,14 +506,13 @@ Pipeline and carrier loop
 The carrier loop is counted from the cycle in which the store read data is
 registered at the macro pins (sample entry) to the cycle in which the NCO
 register takes the update caused by that sample. The requirement bounds it
-at 12 cycles. The base takes 11 and the final revision 13, which misses the
-bound by one cycle (see below).
+at 12 cycles. The base takes 11 and the final revision 12.
 
 =====================================================  ====  =====
 Stage                                                  Base  Final
 =====================================================  ====  =====
 Store data registered at the macro pins                1     1
-I/Q and DC correction                                  0     2
+I/Q and DC correction                                  0     1
 CORDIC in four stages, the last with the derotation    4     4
 Interpolation and increments                           1     1
 Scaling of the increments by the index estimate        1     1
@@ -497,7 +520,7 @@ Branch metrics                                         1     1
 ACS step                                               1     1
 Best state and its reference increments                1     1
 Phase detector, loop filter and NCO update             1     1
-Total                                                  11    13
+Total                                                  11    12
 =====================================================  ====  =====
 
 The budget for logic in one cycle is about 7.1 ns at the slow corner:
@@ -505,19 +528,22 @@ The budget for logic in one cycle is about 7.1 ns at the slow corner:
 clock-to-output, and 5% of derate. The ACS recursion (two adds, a
 four-way compare and the select) cannot be pipelined and is the longest
 loop. The phase detector, the loop filter and the NCO accumulate share one
-cycle as one three-input add. The correction stages add two cycles on the
-sample path of the final revision. They lie ahead of the derotation, so the
+cycle as one three-input add. The correction stage adds one cycle on the
+sample path of the final revision. It lies ahead of the derotation, so the
 carrier, timing and index offsets above are the same in both revisions,
 and the loop dynamics too.
 
-The first estimate was 10 and 11 cycles. Three stages came out longer than
-one cycle once synthesized: a CORDIC iteration costs 2.0 to 2.5 ns, so four
-stages are needed; the correction holds about 10.3 ns of logic, so it needs
-two; and the scaling with the 64 metrics was 2.3 ns over the cycle, so it
-takes two as well. Each of these was tried in one cycle first. The final
-revision therefore misses the 12-cycle bound by one cycle, and this stays
-open in the sign-off list with its figure. The gains of pass 1 were
-retuned for the longer loop (``ki`` of pass 1 from 9 to 10).
+The first estimate was 10 and 11 cycles. The CORDIC came out longer once
+synthesized: an iteration costs 2.0 to 2.5 ns, so it needs four stages,
+and the derotation went into the last of them in place of a stage of its
+own. The scaling of the increments did not fit with the 64 metrics, 2.3 ns
+over the cycle, so it got a stage ahead of them, and the interpolation
+kept one. Each of these was tried in one cycle first. The base therefore
+takes 11 cycles. The correction took two cycles at first (13 in all), with
+the DC subtraction, the two products and the sum in series, about 10.3 ns
+of logic. The offset of Q now comes off after the matrix
+(`I/Q and DC correction (final revision)`_), which leaves one carry-save
+sum and one carry-propagate add on the sample path.
 
 Burst schedule and throughput
 =============================
@@ -815,7 +841,7 @@ Item                    Budget
 ======================  ==================================================
 Period                  8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty
 Hold                    met at fast with 0.05 ns uncertainty
-Carrier loop            11 cycles base, 13 final (open), bound 12
+Carrier loop            11 cycles base, 12 final, bound 12
 Burst period            about 1,064 cycles, bound 1,200
 Utilization             52% base, 56% final, same outline
 IR drop                 3% on each supply

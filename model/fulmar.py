@@ -165,10 +165,11 @@ class PassResult:
 
 
 def iq_correct(i, q, regs):
-    i1 = sat(i - regs.dc_i, 16)
-    q1 = sat(q - regs.dc_q, 16)
-    q2 = sat(q1 + ((regs.p_applied * (i1 >> 4) + regs.gc_applied * (q1 >> 4)) >> 6), 16)
-    return i1, q2
+    # The products take the stored sample, so dc_q is the offset after the
+    # matrix. q - dc_q is left unsaturated because the RTL sums it in 24 bits.
+    i2 = sat(i - regs.dc_i, 16)
+    q2 = sat((64 * (q - regs.dc_q) + regs.p_applied * (i >> 4) + regs.gc_applied * (q >> 4)) >> 6, 16)
+    return i2, q2
 
 
 def apply_nco(regs, update, kp, ki):

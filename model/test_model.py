@@ -109,11 +109,15 @@ def check_corrected_decisions():
 def check_iq():
     imp, sent, result = burst(0, 7, True, amplitude=0.8, dc_i=-0.02, dc_q=0.02, gain_imbalance=-0.03, skew_deg=-2.0)
     regs = result.regs
+    g = 1 / (1 + imp.gain_imbalance)
+    p = -np.deg2rad(imp.skew_deg) * g
+
+    # dc_q is the offset of Q after the matrix
     targets = {
         "dc_i": imp.dc_i * IQ_SCALE,
-        "dc_q": imp.dc_q * IQ_SCALE,
-        "p": -np.deg2rad(imp.skew_deg) * 16384 / (1 + imp.gain_imbalance),
-        "gc": (1 / (1 + imp.gain_imbalance) - 1) * 16384,
+        "dc_q": (g * imp.dc_q + p * imp.dc_i) * IQ_SCALE,
+        "p": p * 16384,
+        "gc": (g - 1) * 16384,
     }
     for name, target in targets.items():
         value = getattr(regs, name)

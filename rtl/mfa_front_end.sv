@@ -1,7 +1,7 @@
 // Sample path from the stores to the branch metrics
 //
 // A pair of samples enters every cycle, is optionally corrected for I/Q
-// imbalance and DC offset in two stages, and goes through two CORDICs of four
+// imbalance and DC offset in one stage, and goes through two CORDICs of four
 // stages, the last of which also derotates, and the timing interpolation. The
 // NCO, the timing accumulator and the correction estimates take the
 // detector's loop errors in the cycle they arrive.

@@ -1,12 +1,14 @@
 // I/Q imbalance and DC-offset correction of a sample pair
 //
-// Each sample has the DC estimate removed and then goes through the matrix
-// [1 0; p 1+gc], so only Q changes. The first stage removes the offset and
-// reduces the Booth rows of the two products (the upper 8 bits of p and gc
-// by the upper 12 bits of the sample) to two carry-save rows, and the second
-// adds them to Q and saturates. The four estimates are adapted by sign-sign
-// LMS from the carrier phase error and the raw CORDIC phase of the even
-// sample that error was measured on.
+// I has its DC estimate removed, and Q is replaced by the matrix row
+// [p 1+gc] applied to the stored sample, with the offset of Q taken off
+// after the matrix. The Booth digits of the upper 8 bits of p and gc, the
+// offset of I and a constant row holding -64 dc_q and the rows' sign
+// corrections are formed from the estimates a cycle ahead and held, so the
+// sample takes one carry-save tree of ten rows, one carry-propagate add and
+// the saturation. The four estimates are adapted by sign-sign LMS from the
+// carrier phase error and the raw CORDIC phase of the even sample that
+// error was measured on.
 module mfa_iq_correct (
   input  logic               clk,
   input  logic               rst_n,
@@ -36,13 +38,14 @@ module mfa_iq_correct (
   output logic signed [11:0] gc
 );
 
-  // partial-product rows left after each carry-save level
+  // rows left after each carry-save level
   function automatic int row_count(input int level);
     case (level)
-      0: return 9;
-      1: return 6;
-      2: return 4;
-      3: return 3;
+      0: return 10;
+      1: return 7;
+      2: return 5;
+      3: return 4;
+      4: return 3;
       default: return 2;
     endcase
   endfunction
@@ -60,59 +63,79 @@ module mfa_iq_correct (
   assign p = p_acc[15:4];
   assign gc = gc_acc[15:4];
 
-  // first stage, DC removal and products
-  logic signed [7:0] p_applied;
-  logic signed [7:0] gc_applied;
-
-  assign p_applied = p_acc[15:8];
-  assign gc_applied = gc_acc[15:8];
-
-  // Radix-4 Booth digits of the two coefficients, from registers
-  logic [3:0] negate [2];
-  logic [3:0] single [2];
-  logic [3:0] double [2];
+  // Radix-4 Booth digits of the applied coefficients
+  logic [3:0] negate_next [2];
+  logic [3:0] single_next [2];
+  logic [3:0] double_next [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_coefficient
     logic [8:0] bits;
 
-    assign bits = {c == 0 ? p_applied : gc_applied, 1'b0};
+    assign bits = {c == 0 ? p_acc[15:8] : gc_acc[15:8], 1'b0};
 
     for (genvar k = 0; k < 4; k++) begin : g_digit
-      assign negate[c][k] = bits[2 * k + 2];
-      assign single[c][k] = bits[2 * k + 1] ^ bits[2 * k];
-      assign double[c][k] = (bits[2 * k + 2] & ~bits[2 * k + 1] & ~bits[2 * k])
-                            | (~bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
+      assign negate_next[c][k] = bits[2 * k + 2];
+      assign single_next[c][k] = bits[2 * k + 1] ^ bits[2 * k];
+      assign double_next[c][k] = (bits[2 * k + 2] & ~bits[2 * k + 1] & ~bits[2 * k])
+                                 | (~bits[2 * k + 2] & bits[2 * k + 1] & bits[2 * k]);
     end
   end
 
-  logic signed [15:0] i1 [2];
-  logic signed [15:0] q1 [2];
-  logic        [13:0] sum_row [2];
-  logic        [13:0] carry_row [2];
-  logic               low_carry [2];
+  // Constant row. Each Booth row and the row of 64 Q have their sign bit
+  // inverted in place of a sign extension, which adds 2^(12+2k) to Booth
+  // row k and 2^21 to the Q row. These come off here, and the +1 of every
+  // negated Booth row goes in.
+  localparam logic [23:0] SIGN_OFFSET = 24'(-2 * ((1 << 12) + (1 << 14) + (1 << 16) + (1 << 18)) - (1 << 21));
+
+  logic [7:0]         negate_ones;
+  logic signed [23:0] dc_q_row;
+  logic [23:0]        constant_next;
+
+  for (genvar k = 0; k < 4; k++) begin : g_negate_ones
+    assign negate_ones[2 * k] = negate_next[0][k] ^ negate_next[1][k];
+    assign negate_ones[2 * k + 1] = negate_next[0][k] & negate_next[1][k];
+  end
+
+  assign dc_q_row = 24'(dc_q) <<< 6;
+  assign constant_next = SIGN_OFFSET - dc_q_row + 24'(negate_ones);
+
+  // held for the next cycle's samples, no enable
+  logic [3:0]         negate [2];
+  logic [3:0]         single [2];
+  logic [3:0]         double [2];
+  logic [23:0]        constant_row;
+  logic signed [15:0] dc_i_held;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      negate[c] <= negate_next[c];
+      single[c] <= single_next[c];
+      double[c] <= double_next[c];
+    end
+    constant_row <= constant_next;
+    dc_i_held <= dc_i;
+  end
+
+  // sample path
+  logic [31:0] corrected [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_sample
     logic [31:0] sample;
 
     assign sample = (s == 0) ? in_even : in_odd;
 
-    // DC subtraction, then the 12 upper bits of i1 and q1
-    logic signed [15:0] i1_next;
-    logic signed [15:0] q1_next;
+    // I less its offset
+    logic signed [15:0] i2;
+
+    assign i2 = saturate(17'(signed'(sample[31:16])) - 17'(dc_i_held));
+
+    // Booth rows of pa (I >>> 4) and ga (Q >>> 4)
     logic signed [11:0] factor [2];
 
-    assign i1_next = saturate(17'(signed'(sample[31:16])) - 17'(dc_i));
-    assign q1_next = saturate(17'(signed'(sample[15:0])) - 17'(dc_q));
-    assign factor[0] = i1_next[15:4];
-    assign factor[1] = q1_next[15:4];
+    assign factor[0] = sample[31:20];
+    assign factor[1] = sample[15:4];
 
-    // Booth rows of both products. The +1 of a negated row goes into the
-    // free low bits of the next row, and the last two into a row of their
-    // own. Each row has its sign bit inverted in place of a sign extension,
-    // and the extra 2^(12+2k) of every row is taken back in that last row.
-    localparam logic [20:0] SIGN_OFFSET = 21'(-2 * ((1 << 12) + (1 << 14) + (1 << 16) + (1 << 18)));
-
-    logic [20:0] tree [5][9];
+    logic [23:0] tree [6][10];
 
     for (genvar c = 0; c < 2; c++) begin : g_product
       for (genvar k = 0; k < 4; k++) begin : g_row
@@ -121,26 +144,22 @@ module mfa_iq_correct (
 
         assign multiple = single[c][k] ? 13'(factor[c]) : double[c][k] ? {factor[c], 1'b0} : 13'sd0;
         assign row = multiple ^ {13{negate[c][k]}};
-
-        if (k == 0) begin : g_first
-          assign tree[0][4 * c + k] = 21'({~row[12], row[11:0]});
-        end else begin : g_next
-          assign tree[0][4 * c + k] = (21'({~row[12], row[11:0]}) << (2 * k)) | (21'(negate[c][k - 1]) << (2 * k - 2));
-        end
+        assign tree[0][4 * c + k] = 24'({~row[12], row[11:0]}) << (2 * k);
       end
     end
 
-    assign tree[0][8] = SIGN_OFFSET | {13'd0, negate[0][3] & negate[1][3], negate[0][3] ^ negate[1][3], 6'd0};
+    // 64 Q and the held constant
+    assign tree[0][8] = 24'({~sample[15], sample[14:0]}) << 6;
+    assign tree[0][9] = constant_row;
 
-    // carry-save tree, 9 rows to 2 in four levels
-
-    for (genvar l = 0; l < 4; l++) begin : g_level
+    // carry-save tree, 10 rows to 2 in five levels
+    for (genvar l = 0; l < 5; l++) begin : g_level
       localparam int GROUPS = row_count(l) / 3;
 
       for (genvar g = 0; g < GROUPS; g++) begin : g_group
-        logic [20:0] a;
-        logic [20:0] b;
-        logic [20:0] c;
+        logic [23:0] a;
+        logic [23:0] b;
+        logic [23:0] c;
 
         assign a = tree[l][3 * g];
         assign b = tree[l][3 * g + 1];
@@ -154,32 +173,12 @@ module mfa_iq_correct (
       end
     end
 
-    // The two rows are registered with the carry out of their six low bits,
-    // so the carry-propagate adds fall in the second stage. Bit 20 is always
-    // 1 in the sum row and 0 in the carry row, so it is left out here and
-    // put back as a constant in the second stage.
-    logic [6:0] low_sum;
+    // The rows hold the sum modulo 2^24, which is wide enough for it, so
+    // the corrected Q is bits 23:6 of their sum.
+    logic [23:0] sum;
 
-    assign low_sum = 7'(tree[4][0][5:0]) + 7'(tree[4][1][5:0]);
-
-    always_ff @(posedge clk) begin
-      i1[s] <= i1_next;
-      q1[s] <= q1_next;
-      sum_row[s] <= tree[4][0][19:6];
-      carry_row[s] <= tree[4][1][19:6];
-      low_carry[s] <= low_sum[6];
-    end
-  end
-
-  // Second stage. The rows hold the product sum modulo 2^21, so their upper
-  // parts are added in 15 bits, which hold the shifted sum.
-  logic [31:0] corrected [2];
-
-  for (genvar s = 0; s < 2; s++) begin : g_sum
-    logic signed [14:0] product_sum;
-
-    assign product_sum = {1'b1, sum_row[s]} + 15'(carry_row[s]) + 15'(low_carry[s]);
-    assign corrected[s] = {i1[s], sat16(17'(q1[s]) + 17'(product_sum))};
+    assign sum = tree[5][0] + tree[5][1];
+    assign corrected[s] = {i2, saturate_sum(sum[23:6])};
   end
 
   always_ff @(posedge clk) begin
@@ -187,25 +186,15 @@ module mfa_iq_correct (
     out_odd <= corrected[1];
   end
 
-  logic valid_stage;
-  logic first_stage;
-  logic last_stage;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_stage <= 1'b0;
-      first_stage <= 1'b0;
-      last_stage <= 1'b0;
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;
     end else begin
-      valid_stage <= in_valid;
-      first_stage <= in_first;
-      last_stage <= in_last;
-      out_valid <= valid_stage;
-      out_first <= first_stage;
-      out_last <= last_stage;
+      out_valid <= in_valid;
+      out_first <= in_first;
+      out_last <= in_last;
     end
   end
 
@@ -278,6 +267,13 @@ module mfa_iq_correct (
   function automatic logic signed [15:0] saturate(input logic [16:0] value);
     if (value[16] != value[15]) begin
       return {value[16], {15{value[15]}}};
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [15:0] saturate_sum(input logic [17:0] value);
+    if (value[17:15] != 3'b000 && value[17:15] != 3'b111) begin
+      return {value[17], {15{~value[17]}}};
     end
     return value[15:0];
   endfunction

@@ -6,7 +6,7 @@ module loop_latency_tb #(
 );
   localparam int PAIRS = 512;
   localparam int CHAINS = 2;
-  localparam int PLAN_CYCLES = IQ_CORRECTION ? 13 : 11;
+  localparam int PLAN_CYCLES = IQ_CORRECTION ? 12 : 11;
   localparam int BOUND_CYCLES = 12;
 
   // chain 0 is the reference, chain 1 turns the samples by half a turn from a pair on

@@ -62,10 +62,9 @@ class Correction:
         pa = self.p_acc >> 8
         ga = self.gc_acc >> 8
         i, q = split(word)
-        i1 = sat(i - dc_i, 16)
-        q1 = sat(q - dc_q, 16)
-        q2 = sat(q1 + ((pa * (i1 >> 4) + ga * (q1 >> 4)) >> 6), 16)
-        return i1, q2
+        i2 = sat(i - dc_i, 16)
+        q2 = sat((64 * (q - dc_q) + pa * (i >> 4) + ga * (q >> 4)) >> 6, 16)
+        return i2, q2
 
     def update(self, e, t):
         s = sgn(e)

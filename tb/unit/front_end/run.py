@@ -33,7 +33,7 @@ SOURCES = [
 PAIRS = 512
 STEPS = PAIRS - 1
 # cycles from in_* to fe_*, base and final revision; the derotating stage is two earlier
-LATENCY = (5, 7)
+LATENCY = (5, 6)
 # the loop errors of step j arrive while pair j + 7 is derotated
 LOOP_LAG = 7
 MODEL_CASES = ("clean", "hcpm", "iq", "gfsk", "fsk4", "mixed", "shift", "disabled")
