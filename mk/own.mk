@@ -24,7 +24,8 @@ loop-latency-iqc:
 
 # Proofs
 FORMAL_OUT := build/formal
-FORMAL_PROOFS := skid gate drain
+FORMAL_PROOFS := skid gate drain best_state
+FORMAL_FAULTS := skid:broken gate:broken drain:broken best_state:broken best_state:wide
 
 .PHONY: formal formal-selftest
 
@@ -42,20 +43,21 @@ formal:
 	done; \
 	exit $$failed
 
-# The broken variant of every proof must end in a counterexample, not in an
+# Every failing variant of a proof must end in a counterexample, not in an
 # error or a time-out.
 formal-selftest:
 	@mkdir -p $(FORMAL_OUT)
 	@failed=0; \
-	for proof in $(FORMAL_PROOFS); do \
+	for fault in $(FORMAL_FAULTS); do \
+	  proof=$${fault%%:*}; task=$${fault#*:}; \
 	  start=$$(date +%s); \
-	  sby -f --prefix $(FORMAL_OUT)/$$proof tests/formal/$$proof/$$proof.sby broken > $(FORMAL_OUT)/$$proof-broken.log 2>&1; \
+	  sby -f --prefix $(FORMAL_OUT)/$$proof tests/formal/$$proof/$$proof.sby $$task > $(FORMAL_OUT)/$$proof-$$task.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 2 ] && grep -q "failed assertion" $(FORMAL_OUT)/$$proof-broken.log; then \
-	    result=PASS; grep "failed assertion" $(FORMAL_OUT)/$$proof-broken.log | sed 's/^.*summary: *//'; \
+	  if [ $$status -eq 2 ] && grep -q "failed assertion" $(FORMAL_OUT)/$$proof-$$task.log; then \
+	    result=PASS; grep "failed assertion" $(FORMAL_OUT)/$$proof-$$task.log | sed 's/^.*summary: *//'; \
 	  else \
-	    result=FAIL; failed=1; tail -5 $(FORMAL_OUT)/$$proof-broken.log; \
+	    result=FAIL; failed=1; tail -5 $(FORMAL_OUT)/$$proof-$$task.log; \
 	  fi; \
-	  echo "$$result  $$proof broken  $$(( $$(date +%s) - start )) s"; \
+	  echo "$$result  $$proof $$task  $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$failed

@@ -2,9 +2,12 @@
 // modulo minimum picks the best state after every step and registers its
 // phase, its register exchange and the reference values of its branch for
 // the loops, with the sign of eh formed for every state while the search
-// runs. The oldest symbol of the best exchange is the delayed decision
-// y[n-7], which steps the record reference phase and gives the record of
-// symbol n-7 two cycles later.
+// runs. One-hot selects are formed from the six compares within each group
+// of four and again between the group winners, and only the winners'
+// metrics wait for the second compares, so that the payload takes a single
+// AND-OR after them. The oldest symbol of the best exchange is the delayed
+// decision y[n-7], which steps the record reference phase and gives the
+// record of symbol n-7 two cycles later.
 
 module mfa_cpm_mod (
   input  logic                clk,
@@ -81,26 +84,34 @@ module mfa_cpm_mod (
     return difference[9];
   endfunction
 
-  // Tree of four, 0 against 1 and 2 against 3, then the winners, ties to
-  // the lower index. The six compares run in parallel, and the pair winners
-  // are selected before the last compare is known.
-  function automatic survivor_t first_of_four(input survivor_t [3:0] entry);
-    logic      pick1;
-    logic      pick3;
-    logic      pick_upper;
-    survivor_t lower;
-    survivor_t upper;
-    pick1 = less(entry[1].metric, entry[0].metric);
-    pick3 = less(entry[3].metric, entry[2].metric);
-    case ({pick3, pick1})
-      2'b00:   pick_upper = less(entry[2].metric, entry[0].metric);
-      2'b01:   pick_upper = less(entry[2].metric, entry[1].metric);
-      2'b10:   pick_upper = less(entry[3].metric, entry[0].metric);
-      default: pick_upper = less(entry[3].metric, entry[1].metric);
-    endcase
-    lower = pick1 ? entry[1] : entry[0];
-    upper = pick3 ? entry[3] : entry[2];
-    return pick_upper ? upper : lower;
+  // One-hot first of four, ties to the lower index. These selects equal
+  // those of a tree of pairwise compares only while less is transitive,
+  // which holds while all metrics lie within half the modulo range.
+  function automatic logic [3:0] first_of_four(input logic [3:0][9:0] value);
+    logic less10;
+    logic less20;
+    logic less21;
+    logic less30;
+    logic less31;
+    logic less32;
+    less10 = less(value[1], value[0]);
+    less20 = less(value[2], value[0]);
+    less21 = less(value[2], value[1]);
+    less30 = less(value[3], value[0]);
+    less31 = less(value[3], value[1]);
+    less32 = less(value[3], value[2]);
+    first_of_four[0] = !less10 && !less20 && !less30;
+    first_of_four[1] = less10 && !less21 && !less31;
+    first_of_four[2] = less20 && less21 && !less32;
+    first_of_four[3] = less30 && less31 && less32;
+  endfunction
+
+  function automatic survivor_t select_one_hot(input logic [3:0] select, input survivor_t [3:0] entry);
+    survivor_t chosen;
+    chosen = '0;
+    for (int k = 0; k < 4; k++)
+      chosen = chosen | ({$bits(survivor_t){select[k]}} & entry[k]);
+    return chosen;
   endfunction
 
   // Branch of every state, looked up while the search runs
@@ -132,14 +143,20 @@ module mfa_cpm_mod (
   end
 
   // Modulo minimum, groups of four then the group winners
+  logic [3:0][3:0] local_select;
   survivor_t [3:0] group_winner;
+  logic [3:0][9:0] group_metric;
+  logic [3:0]      group_select;
   survivor_t       winner;
 
   for (genvar group = 0; group < 4; group++) begin : g_group
-    assign group_winner[group] = first_of_four(survivor[4*group +: 4]);
+    assign local_select[group] = first_of_four(metric[4*group +: 4]);
+    assign group_winner[group] = select_one_hot(local_select[group], survivor[4*group +: 4]);
+    assign group_metric[group] = group_winner[group].metric;
   end
 
-  assign winner = first_of_four(group_winner);
+  assign group_select = first_of_four(group_metric);
+  assign winner = select_one_hot(group_select, group_winner);
 
   logic [11:0] best_exchange;
 
