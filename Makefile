@@ -27,7 +27,8 @@ inputs_groute = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/wire_para
 inputs_cts = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/cts.tcl constraints/func.sdc scripts/density.tcl scripts/timing.tcl
 inputs_grt = $(BUILD)/cts.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/grt.tcl constraints/func.sdc scripts/timing.tcl
 inputs_drt = $(BUILD)/grt.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/drt.tcl constraints/func.sdc scripts/timing.tcl
-inputs_eco = $(BUILD)/route.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
+inputs_eco1 = $(BUILD)/route.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
+inputs_eco2 = $(BUILD)/eco1.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
 
 $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
@@ -66,9 +67,14 @@ $(BUILD)/route.odb: $(BUILD)/drt.stamp
 	openroad -no_init -exit flow/drt.tcl > $(BUILD)/drt.log 2>&1 || (tail -20 $(BUILD)/drt.log; false)
 	grep -E '^(tns|wns)|^worst slack|violations' $(BUILD)/drt.log
 
-$(BUILD)/final.odb: $(BUILD)/eco.stamp
-	openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; false)
-	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco.log
+# Two ECO passes, the second on the first's extraction
+$(BUILD)/eco1.odb: $(BUILD)/eco1.stamp
+	ECO_FROM=route ECO_TO=eco1 openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco1.log 2>&1 || (tail -20 $(BUILD)/eco1.log; false)
+	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco1.log
+
+$(BUILD)/final.odb: $(BUILD)/eco2.stamp
+	ECO_FROM=eco1 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
+	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco2.log
 
 # Pictures for the run records
 images: $(BUILD)/place.odb

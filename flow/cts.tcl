@@ -114,6 +114,116 @@ clock_tree_synthesis \
   -repair_clock_nets
 detailed_placement
 
+# Bounded leaf wire
+# The tree builder hangs a few registers straight on the nets of its upper
+# levels. On the base, read registers of a sample store and of a record
+# buffer sat on nets 150 to 280 um across, and two of them reached 312.7 ps
+# of clock slew at typical once routed. Such a register moves to the
+# nearest leaf net of its own branch that has room under the fanout limit
+# of 8 and a driver within 60 um. Registers with no such leaf stay where
+# they are and are counted.
+set leaf_span 100.0
+set leaf_reach 60.0
+proc branch_of {net} {
+  global free_net memory_net front_end_net traceback_net
+  set heads [list $free_net $memory_net $front_end_net $traceback_net ring_clk]
+  for {set level 0} {$level < 30} {incr level} {
+    if {[$net getName] in $heads} {
+      return [$net getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return {}
+    }
+    set net $input
+  }
+  return {}
+}
+
+proc net_span {net} {
+  global dbu
+  set box [$net getTermBBox]
+  return [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) / double($dbu)}]
+}
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_* [$net getName]]} {
+    lappend leaf_nets $net
+  }
+}
+set moved_sinks 0
+set stranded_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [net_span $net] <= $leaf_span} {
+    continue
+  }
+  set branch [branch_of $net]
+  foreach iterm [leaf_sinks $net] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isCore] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best {}
+    set best_distance [expr {$leaf_reach * $dbu}]
+    foreach leaf $leaf_nets {
+      if {[llength [leaf_sinks $leaf]] >= 8} {
+        continue
+      }
+      lassign [driver_location $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance && [branch_of $leaf] eq $branch} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      incr stranded_sinks
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+  }
+}
+puts "clock sinks moved to leaf nets: $moved_sinks, left on long nets: $stranded_sinks"
+
 # Balance
 # The branches are brought to one mean arrival at the slow corner by
 # buffers at the head of the early ones, placed at the centre. The memory
@@ -186,18 +296,19 @@ puts "balance buffers: $trims"
 puts "branch means after balance: $means"
 
 # Useful skew
-# The first CORDIC stage of the base and the first carry-save row of the
-# correction take the sample read registers, which stand at the memory
-# pins at the far ends of the free branch and are clocked up to 0.6 ns
-# after these registers. Routed, their inputs missed setup by 0.85 and
-# 0.94 ns in closure rounds 1 and 2, while their outputs kept 0.67 and
-# 0.92 ns. Buffers at the head of their leaf nets clock them 0.40 ns later.
-# A group that names no register in one revision is skipped.
+# The first CORDIC stage of the base and the correction's output take the
+# sample read registers, which stand at the memory pins at the far ends of
+# the free branch. Routed, the CORDIC inputs missed setup by 0.85 ns in
+# closure rounds 1 and 2 while its outputs kept 0.67 ns, and the
+# correction's two-stage form missed alike. Buffers at the head of their
+# leaf nets clock them 0.40 ns later. In the final revision the first
+# CORDIC stage follows the correction and moves with it. A group that
+# names no register in one revision is skipped.
 set skew_groups {
   u_front_end.u_cordic_even.g_stage?0?.g_register.*
   u_front_end.u_cordic_odd.g_stage?0?.g_register.*
-  *u_iq_correct.sum_row?0?*
-  *u_iq_correct.carry_row?0?*
+  *u_iq_correct.out_even*
+  *u_iq_correct.out_odd*
 }
 set skew_target 0.40
 set skew_pins {}

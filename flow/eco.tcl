@@ -2,8 +2,16 @@ source flow/setup.tcl
 source flow/common.tcl
 source flow/repair.tcl
 set ::clock_tree_built 1
-open_stage_corners $build_dir/route.odb
-read_corner_parasitics $build_dir/route.spef
+
+# Passes
+# The first pass starts from the detailed route and the second from the
+# first, so that the second repairs the nets that the first estimated from
+# global routes (a load of 314.6 fF against 300 fF was left that way) on
+# their extraction. Only the last pass fails on antennas.
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+open_stage_corners $build_dir/$eco_from.odb
+read_corner_parasitics $build_dir/$eco_from.spef
 set block [ord::get_db_block]
 
 puts "before the ECO"
@@ -50,7 +58,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-read_corner_parasitics $build_dir/route.spef
+read_corner_parasitics $build_dir/$eco_from.spef
 set_max_transition 0.75 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffer_removal -setup_margin 0.05
@@ -161,7 +169,7 @@ proc place_fill {} {
 place_fill
 check_placement -verbose
 set route_options [list \
-  -output_drc $build_dir/eco_violations.rpt \
+  -output_drc $build_dir/${eco_to}_violations.rpt \
   -droute_end_iter 64 \
   -verbose 1]
 detailed_route {*}$route_options
@@ -183,7 +191,7 @@ while {$antennas > 0 && $round < 4} {
   set antennas [check_antennas]
   puts "antenna round $round: $antennas nets left"
 }
-check_antennas -report_file $build_dir/eco_antennas.rpt
+check_antennas -report_file $build_dir/${eco_to}_antennas.rpt
 puts "antenna nets after the ECO: $antennas"
 
 # Checks
@@ -193,15 +201,15 @@ check_floating_cells
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_db $build_dir/$eco_to.odb
+write_def $build_dir/$eco_to.def
 
 # Reports on parasitics extracted afresh
-extract_routed_parasitics $build_dir/final.spef
+extract_routed_parasitics $build_dir/$eco_to.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 source scripts/timing.tcl
-if {$antennas > 0} {
+if {$antennas > 0 && $eco_to eq "final"} {
   error "$antennas nets break the antenna rule after the ECO"
 }

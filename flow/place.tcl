@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set keep_out [expr {round(2.0 * $dbu)}]
 set moved 0
+set moved_ties 0
 foreach memory [$block getInsts] {
   if {![[$memory getMaster] isBlock]} {
     continue
@@ -51,9 +52,29 @@ foreach memory [$block getInsts] {
     }
     $register setLocation $x $y
     incr moved
+
+    # The tie cell of its reset pin follows it. Left where the placer put
+    # it, up to 300 um away, each such net crossed the branch metrics.
+    if {[$memory getOrient] eq "MX"} {
+      set tie_y [expr {$y + [[$register getMaster] getHeight]}]
+    } else {
+      set tie_y [expr {$y - [[$register getMaster] getHeight]}]
+    }
+    foreach register_pin [$register getITerms] {
+      set net [$register_pin getNet]
+      if {![$register_pin isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          [$other getInst] setLocation $x $tie_y
+          incr moved_ties
+        }
+      }
+    }
   }
 }
-puts "read registers moved to their pins: $moved"
+puts "read registers moved to their pins: $moved, with $moved_ties tie cells"
 source flow/stitch.tcl
 
 # Ports and repair
@@ -63,6 +84,29 @@ source flow/stitch.tcl
 # held low by the functional SDC, reached 4,812 scan pins unbuffered at a
 # slew of 270 ns, so it is freed for that step.
 buffer_ports
+
+# Diodes at the input buffers
+# A port's pin shape and wire end on the gate of its input buffer. On
+# ring_rst_n that broke the antenna ratio at Via1, and four rounds of
+# diode repair after routing left it, so every input buffer gets a diode
+# on its input net before routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master port_diode_[incr diodes]]
+  [$diode findITerm A] connect $net
+  $diode setLocation {*}[$buffer getLocation]
+  $diode setPlacementStatus PLACED
+}
+puts "port diodes: $diodes"
 estimate_parasitics -placement
 set_max_transition 0.75 [current_design]
 free_scan_enable

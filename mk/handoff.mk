@@ -11,7 +11,16 @@ OPENROAD_HANDOFF = BUILD_DIR=$(BUILD) openroad -no_init -threads 4 -exit
 
 .PHONY: gds handoff
 gds: $(BUILD)/final.gds
-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_SDC)
+handoff: $(HANDOFF)/SHA256SUMS
+
+# The views with the GDS, and one checksum list over all of them
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF)/$(DESIGN).gds $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_SDC)
+	cd $(HANDOFF) && sha256sum $(notdir $^) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	cat $@
 
 inputs_gds = $(BUILD)/final.odb flow/setup.tcl flow/gds.tcl flow/gds.py
 inputs_handoff = $(BUILD)/final.odb flow/setup.tcl flow/handoff.tcl scripts/cut_abstract.py
