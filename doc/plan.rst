@@ -698,6 +698,13 @@ round). The project's clock-tree report (``make clock-report``) holds
 both trees to these budgets, with the insertion limit scaled to 1.75 ns
 at typical and 1.25 ns at fast by the buffer delays there.
 
+The useful-skew groups, whose clock passes a ``clk_skew_buffer``, are
+designed to be clocked 0.40 ns after the other registers at the slow
+corner. The report holds their mean arrival to that offset within
+0.10 ns and their own spread to the 0.30 ns skew budget, while the skew
+budget of the other registers and the insertion budget over all
+registers stay as above.
+
 Size
 ====
 

@@ -14,27 +14,36 @@ clock-report:
 	if [ -f $(BUILD)/clock_report.txt ]; then cat $(BUILD)/clock_report.txt; else tail -20 $(BUILD)/clock_report.log; fi; \
 	exit $$status
 
-# Four delay cells on one ring_clk leaf must add a failure. Both runs use
-# the placement estimate, since the inserted cells are not routed.
+# Each fault must add a failure of its kind to those of the database. Four
+# delay cells on one ring_clk leaf add skew, and a delay cell below every
+# useful-skew buffer moves that group off its offset. All runs use the
+# placement estimate, since the inserted cells are not routed.
+CLOCK_FAULTS := clock_delay_chain:skew clock_skew_offset:offset
+CLOCK_FAULT_THREADS ?= 4
+
 clock-report-selftest:
 	@mkdir -p $(CLOCK_TEST)
-	@rm -f $(CLOCK_TEST)/good.txt $(CLOCK_TEST)/bad.txt
-	CLOCK_DB=$(CLOCK_DB) CLOCK_FAULT_DB=$(CLOCK_TEST)/$(CLOCK_STAGE).odb \
-	  openroad -no_init -threads 4 -exit flow/faults/clock_delay_chain.tcl > $(CLOCK_TEST)/fault.log 2>&1 \
-	  || (tail -20 $(CLOCK_TEST)/fault.log; false)
-	@grep '^delay chain' $(CLOCK_TEST)/fault.log
+	@rm -f $(CLOCK_TEST)/good.txt
 	@CLOCK_DB=$(CLOCK_DB) CLOCK_PARASITICS=placement CLOCK_REPORT=$(CLOCK_TEST)/good.txt \
 	  $(CLOCK_CHECK) > $(CLOCK_TEST)/good.log 2>&1 || true
-	@if CLOCK_DB=$(CLOCK_TEST)/$(CLOCK_STAGE).odb CLOCK_PARASITICS=placement CLOCK_REPORT=$(CLOCK_TEST)/bad.txt \
-	    $(CLOCK_CHECK) > $(CLOCK_TEST)/bad.log 2>&1; then \
-	  cat $(CLOCK_TEST)/bad.txt; echo "the delay chain passed the clock tree check"; exit 1; \
-	fi
 	@test -f $(CLOCK_TEST)/good.txt || (tail -20 $(CLOCK_TEST)/good.log; false)
-	@test -f $(CLOCK_TEST)/bad.txt || (tail -20 $(CLOCK_TEST)/bad.log; false)
 	@grep '^FAIL' $(CLOCK_TEST)/good.txt | cut -d: -f1 | sort > $(CLOCK_TEST)/good.fail
-	@grep '^FAIL' $(CLOCK_TEST)/bad.txt | cut -d: -f1 | sort > $(CLOCK_TEST)/bad.fail
-	@comm -13 $(CLOCK_TEST)/good.fail $(CLOCK_TEST)/bad.fail > $(CLOCK_TEST)/added.fail
-	@if [ ! -s $(CLOCK_TEST)/added.fail ]; then \
-	  echo "the delay chain added no failure to those of $(CLOCK_DB)"; exit 1; \
-	fi
-	@grep -F -f $(CLOCK_TEST)/added.fail $(CLOCK_TEST)/bad.txt
+	@for entry in $(CLOCK_FAULTS); do \
+	  fault=$${entry%%:*}; kind=$${entry#*:}; \
+	  echo "$$fault"; \
+	  rm -f $(CLOCK_TEST)/$$fault.txt; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_FAULT_DB=$(CLOCK_TEST)/$$fault.odb FLOW_THREADS=$(CLOCK_FAULT_THREADS) \
+	    openroad -no_init -threads $(CLOCK_FAULT_THREADS) -exit flow/faults/$$fault.tcl > $(CLOCK_TEST)/$$fault.log 2>&1 \
+	    || { tail -20 $(CLOCK_TEST)/$$fault.log; exit 1; }; \
+	  if CLOCK_DB=$(CLOCK_TEST)/$$fault.odb CLOCK_PARASITICS=placement CLOCK_REPORT=$(CLOCK_TEST)/$$fault.txt \
+	      $(CLOCK_CHECK) > $(CLOCK_TEST)/$$fault.report.log 2>&1; then \
+	    cat $(CLOCK_TEST)/$$fault.txt; echo "$$fault passed the clock tree check"; exit 1; \
+	  fi; \
+	  test -f $(CLOCK_TEST)/$$fault.txt || { tail -20 $(CLOCK_TEST)/$$fault.report.log; exit 1; }; \
+	  grep '^FAIL' $(CLOCK_TEST)/$$fault.txt | cut -d: -f1 | sort | comm -13 $(CLOCK_TEST)/good.fail - \
+	    | grep " $$kind$$" > $(CLOCK_TEST)/$$fault.fail; \
+	  if [ ! -s $(CLOCK_TEST)/$$fault.fail ]; then \
+	    echo "$$fault added no $$kind failure to those of $(CLOCK_DB)"; exit 1; \
+	  fi; \
+	  grep -F -f $(CLOCK_TEST)/$$fault.fail $(CLOCK_TEST)/$$fault.txt; \
+	done

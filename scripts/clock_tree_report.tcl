@@ -21,6 +21,17 @@ set limits {
   }
 }
 
+# Useful skew
+# Registers behind a clk_skew_buffer are clocked later on purpose, by the
+# offset that the tree stage aims at in its slow session. Their mean
+# arrival is held to it at the slow corner only, because the buffer delays
+# that make it shrink by different factors at the other corners.
+# A tolerance of 0.10 ns covers one step of the tree stage, which adds the
+# offset in buffer steps of about 0.13 ns and stops within 0.04 ns of it.
+set useful_corner slow_1p08V_125C
+set useful_offset 0.40
+set useful_tolerance 0.10
+
 # Corners and their Liberty views
 # The memories' fast view is characterized at -55 C, the cells' at -40 C.
 set corners {
@@ -125,6 +136,21 @@ if {$parasitics eq "placement"} {
   }
 }
 
+# Offset that the tree stage aims at
+# The tree stage cannot be sourced here, so its skew_target is read from
+# the script and any difference from useful_offset fails.
+set file [open flow/cts.tcl]
+set text [read $file]
+close $file
+if {![regexp -line {^set skew_target (\S+)$} $text -> aim] || ![string is double -strict $aim]} {
+  fail "flow/cts.tcl sets no skew_target"
+} elseif {abs($aim - $useful_offset) > 1e-6} {
+  fail "flow/cts.tcl aims the useful skew at $aim ns, this report at $useful_offset ns"
+}
+if {![dict exists $corners $useful_corner]} {
+  fail "the useful skew corner $useful_corner is not analysed"
+}
+
 # Clocks
 set clocks {}
 foreach clock [all_clocks] {
@@ -144,7 +170,8 @@ foreach clock [all_clocks] {
 # Arrivals at every clock pin
 # Each sink gets the late arrival of its rising pin edge, from whichever
 # source edge it comes, less that edge's time. Clock gates are
-# part of the tree and are no sinks.
+# part of the tree and are no sinks. A register whose clock path passes a
+# clk_skew_buffer belongs to the useful group, the others are balanced.
 find_timing
 set arrivals {}
 set unclocked 0
@@ -155,7 +182,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set cell [get_property $instance ref_name]
-  set group [expr {$cell in $memories ? "macros" : "registers"}]
+  set group [expr {$cell in $memories ? "macros" : "balanced"}]
   set found {}
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
@@ -166,6 +193,14 @@ foreach pin [all_registers -clock_pins] {
       }
       incr unparsed
       continue
+    }
+    if {$group eq "balanced" && ![dict size $found]} {
+      foreach step [$path pins] {
+        if {[string match clk_skew_buffer* [get_name [$step instance]]]} {
+          set group useful
+          break
+        }
+      }
     }
     set time [expr {([$path arrival] - [[sta::find_clock $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]) * 1e9}]
     set key [list $clock $corner]
@@ -198,37 +233,54 @@ say [format "%-16s %-9s %-10s %6s %7s %7s %7s %7s" corner clock sinks count min 
 set checks {}
 foreach corner [dict keys $corners] {
   foreach clock [lsort $clocks] {
-    set all {}
-    foreach group {registers macros all} {
-      set times {}
-      if {$group eq "all"} {
-        set times $all
-      } elseif {[dict exists $arrivals [list $clock $corner $group]]} {
-        set times [dict get $arrivals [list $clock $corner $group]]
-        lappend all {*}$times
-      }
-      if {[llength $times]} {
-        lassign [figures $times] count low mean high skew
+    set times [dict create]
+    foreach group {balanced useful macros} {
+      set key [list $clock $corner $group]
+      dict set times $group [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] : {}}]
+    }
+    dict set times all [concat {*}[dict values $times]]
+    foreach group {balanced useful macros all} {
+      set values [dict get $times $group]
+      if {[llength $values]} {
+        lassign [figures $values] count low mean high skew
         say [format "%-16s %-9s %-10s %6d %7.3f %7.3f %7.3f %7.3f" $corner $clock $group $count $low $mean $high $skew]
-      } else {
+      } elseif {$group ne "useful"} {
         say [format "%-16s %-9s %-10s %6d %7s %7s %7s %7s" $corner $clock $group 0 - - - -]
       }
     }
 
-    if {![dict exists $arrivals [list $clock $corner registers]]} {
-      fail "$clock reaches no register at $corner"
+    set balanced [dict get $times balanced]
+    set useful [dict get $times useful]
+    if {![llength $balanced]} {
+      fail "$clock reaches no balanced register at $corner"
       continue
     }
     if {![dict exists $limits $clock $corner]} {
       fail "$clock has no limits at $corner"
       continue
     }
-    lassign [figures [dict get $arrivals [list $clock $corner registers]]] count low mean high skew
     set limit [dict get $limits $clock $corner]
-    foreach {item value} [list skew $skew insertion $high] {
-      set bound [dict get $limit $item]
+    lassign [figures $balanced] count low base_mean high skew
+    lassign [figures [concat $balanced $useful]] count low mean high
+    foreach {item value} [list "balanced skew" $skew "register insertion" $high] {
+      set bound [dict get $limit [lindex $item end]]
       set verdict [expr {$value <= $bound ? "PASS" : "FAIL"}]
-      lappend checks [format "%s %s %s register %s: %.3f ns, limit %.2f ns" $verdict $clock $corner $item $value $bound]
+      lappend checks [format "%s %s %s %s: %.3f ns, limit %.2f ns" $verdict $clock $corner $item $value $bound]
+    }
+
+    # Useful skew group
+    if {[llength $useful]} {
+      lassign [figures $useful] count low mean high spread
+      if {$corner eq $useful_corner} {
+        set offset [expr {$mean - $base_mean}]
+        set least [expr {$useful_offset - $useful_tolerance}]
+        set most [expr {$useful_offset + $useful_tolerance}]
+        set verdict [expr {$offset >= $least && $offset <= $most ? "PASS" : "FAIL"}]
+        lappend checks [format "%s %s %s useful offset: %.3f ns, limits %.2f to %.2f ns" $verdict $clock $corner $offset $least $most]
+      }
+      set bound [dict get $limit skew]
+      set verdict [expr {$spread <= $bound ? "PASS" : "FAIL"}]
+      lappend checks [format "%s %s %s useful skew: %.3f ns, limit %.2f ns" $verdict $clock $corner $spread $bound]
     }
   }
 }

@@ -1,7 +1,6 @@
 # Four delay cells ahead of one leaf net of the ring_clk tree
 source flow/setup.tcl
 source flow/common.tcl
-set threads 4
 open_stage $::env(CLOCK_DB)
 set block [ord::get_db_block]
 
