@@ -61,3 +61,51 @@ formal-selftest:
 	  echo "$$result  $$proof $$task  $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$failed
+
+# Endpoints under the timing exceptions
+EXCEPTION_STAGE ?= place
+EXCEPTION_DB ?= $(BUILD)/$(EXCEPTION_STAGE).odb
+EXCEPTION_DIR ?= $(BUILD)
+EXCEPTION_MODES ?= func shift
+EXCEPTION_SESSION = DESIGN=$(DESIGN) FLOW_THREADS=2 EXCEPTION_DB=$(EXCEPTION_DB) TMPDIR=$(EXCEPTION_DIR) \
+  openroad -no_init -threads 2 -exit scripts/exception_endpoints.tcl
+
+.PHONY: exception-endpoints exception-endpoints-selftest
+
+exception-endpoints:
+	@mkdir -p $(EXCEPTION_DIR)
+	@status=0; \
+	for mode in $(EXCEPTION_MODES); do \
+	  out=$(EXCEPTION_DIR)/exception_endpoints_$$mode; \
+	  rm -f $$out.txt $$out.tsv; \
+	  EXCEPTION_SDC=constraints/$$mode.sdc EXCEPTION_REPORT=$$out.txt EXCEPTION_LIST=$$out.tsv \
+	    $(EXCEPTION_SESSION) > $$out.log 2>&1 || status=1; \
+	  echo "== $$mode"; \
+	  if [ -f $$out.txt ]; then cat $$out.txt; else grep -E '^(FAIL|Error|\[ERROR)' $$out.log | tail -5; fi; \
+	done; \
+	exit $$status
+
+# Two broken copies of func.sdc must stop the check: one with a reset port
+# renamed to a port that does not exist, and one with a multicycle path
+# into the core reset synchronizer, a clk-to-clk path.
+EXCEPTION_SELFTEST = $(EXCEPTION_DIR)/exception_selftest
+
+exception-endpoints-selftest:
+	@mkdir -p $(EXCEPTION_SELFTEST)/renamed $(EXCEPTION_SELFTEST)/same_clock
+	@sed '/^set_max_delay .*rst_n/s/ring_rst_n/ring_rst_x/' constraints/func.sdc > $(EXCEPTION_SELFTEST)/renamed/func.sdc
+	@if cmp -s constraints/func.sdc $(EXCEPTION_SELFTEST)/renamed/func.sdc; then echo "nothing renamed in func.sdc"; exit 1; fi
+	@{ cat constraints/func.sdc; echo 'set_multicycle_path 2 -setup -to [get_cells *u_core_reset.released_reg]'; } \
+	  > $(EXCEPTION_SELFTEST)/same_clock/func.sdc
+	@for copy in renamed same_clock; do \
+	  out=$(EXCEPTION_SELFTEST)/$$copy/exception_endpoints; \
+	  rm -f $$out.txt; \
+	  if EXCEPTION_SDC=$(EXCEPTION_SELFTEST)/$$copy/func.sdc EXCEPTION_REPORT=$$out.txt \
+	      $(EXCEPTION_SESSION) > $$out.log 2>&1; then \
+	    echo "FAIL the $$copy copy of func.sdc passed"; exit 1; \
+	  fi; \
+	done
+	@grep -E "^FAIL func.sdc:[0-9]+: get_ports 'ring_rst_x' matches nothing$$" $(EXCEPTION_SELFTEST)/renamed/exception_endpoints.log
+	@grep -E '^(clk-to-clk|  |FAIL)' $(EXCEPTION_SELFTEST)/same_clock/exception_endpoints.txt
+	@grep -qE '^clk-to-clk endpoints under an exception: [1-9]' $(EXCEPTION_SELFTEST)/same_clock/exception_endpoints.txt
+	@grep -qE '^  (\S+\.)?u_core_reset\.released_reg/D \(func\.sdc:[0-9]+\)$$' $(EXCEPTION_SELFTEST)/same_clock/exception_endpoints.txt
+	@echo "PASS both broken copies stopped the check"
