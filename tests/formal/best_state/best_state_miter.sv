@@ -71,9 +71,9 @@ module best_state_miter (
   end
 
   // group winners, then every field of the winner
-  // A single check of the winner does not finish within the hour, so it is
-  // split in two. GROUPS proves the group winners equal, and the default
-  // takes that as given and compares the winner.
+  // A single check of the winner ran past ten minutes, so it is split in
+  // two. GROUPS proves the group winners equal, and the default takes that
+  // as given and compares the winner.
 `ifdef GROUPS
   for (genvar group = 0; group < 4; group++) begin : g_group
     always_comb
