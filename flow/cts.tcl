@@ -302,13 +302,16 @@ puts "branch means after balance: $means"
 # closure rounds 1 and 2 while its outputs kept 0.67 ns, and the
 # correction's two-stage form missed alike. Buffers at the head of their
 # leaf nets clock them 0.40 ns later. In the final revision the first
-# CORDIC stage follows the correction and moves with it. A group that
-# names no register in one revision is skipped.
+# CORDIC stage follows the correction and moves with it. The correction's
+# output registers take the names of the front end's cordic_even and
+# cordic_odd in the flat netlist, and the final revision's cells sit
+# under u_mfa, hence the leading wildcards. A group that names no
+# register in one revision is skipped.
 set skew_groups {
-  u_front_end.u_cordic_even.g_stage?0?.g_register.*
-  u_front_end.u_cordic_odd.g_stage?0?.g_register.*
-  *u_iq_correct.out_even*
-  *u_iq_correct.out_odd*
+  *u_front_end.u_cordic_even.g_stage?0?.g_register.*
+  *u_front_end.u_cordic_odd.g_stage?0?.g_register.*
+  *u_front_end.cordic_even*
+  *u_front_end.cordic_odd*
 }
 set skew_target 0.40
 set skew_pins {}
