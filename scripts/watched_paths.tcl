@@ -102,7 +102,9 @@ lappend rows "ACS recursion" [list -from [get_cells -quiet *u_detector.metric*] 
 lappend rows "carrier loop" [list -to [data_inputs *u_front_end.u_nco.*]]
 lappend rows "CORDIC stage 0" [list -to [data_inputs *u_front_end.u_cordic_*.g_stage?0?.g_register.*]]
 if {$design eq "fulmar_mfa_iqc"} {
-  lappend rows "I/Q correction" [list -to [data_inputs *u_front_end.g_iq_correct.u_iq_correct.*]]
+  # The correction's output registers take the front end's names
+  # cordic_even and cordic_odd in the flat netlist.
+  lappend rows "I/Q correction" [list -to [concat [data_inputs *u_front_end.cordic_even*] [data_inputs *u_front_end.cordic_odd*]]]
 } else {
   lappend rows "I/Q correction" absent
 }
