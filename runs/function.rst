@@ -247,3 +247,54 @@ PDR rather than by the bounded check. The skid proof's cover task cannot
 reach ``capture_done``, which needs a whole burst of 1,024 beats, so the
 full flags' own path is not covered. ``make formal-selftest`` is not part
 of ``make ci``.
+
+
+Best-state search
+-----------------
+
+With the one-hot selects of commit 3d01438 the base draw gained a
+survivor, mutant 29: in the group of ``x[n] = -1`` (states 4 to 7) the
+compare of state 6 against state 4 is stuck true in the select of state
+6. States 4 and 6 are then selected together whenever state 4 is best in
+the group, state 6 beats state 5 and state 7 does not beat state 6, that
+is with ``x[n-1] = -3`` best and +1 ranked ahead of -1.
+
+No case reached that order. In 4-FSK every group is ranked by the branch
+metrics of the step before, which grow with the distance between levels.
+In GFSK state 4 is never the best state, since the group of ``x[n] = -3``
+is at least as good. The 25 dB H-CPM bursts keep the levels in order.
+The order was counted on the model over every analyzed burst of the
+cases (49,152 steps in both revisions) and in all eleven runs of the base
+(149,311 steps), and it never occurred.
+
+The ``weak`` case adds two H-CPM bursts at 6 and 4 dB to the modulations
+run. On the base the order occurs 33 times in its steps, 9 of them in the
+best group, and once more where the merged metric wraps and would win.
+On the final revision it occurs 48 times, 5 in the best group. With the
+mutant applied to a copy of the RTL the modulations run fails from the
+first record of the case on both revisions, and the unchanged RTL
+passes.
+
+=================  ===========================  ===========================
+Revision           Mutants before               Mutants after
+=================  ===========================  ===========================
+fulmar_mfa         90.0%, 27 of 30; 100%        93.3%, 28 of 30; 100%
+fulmar_mfa_iqc     not rerun                    96.7%, 29 of 30; 85%
+=================  ===========================  ===========================
+
+The proof ``best_state`` (``tests/formal/best_state``) compares the one-hot
+search with the compare tree as it stood before 3d01438, taken verbatim,
+with every metric and payload free and the metrics held within half the
+modulo range. It is split into the group winners (36 s) and the whole
+winner (73 s), because one check of the whole search ran past ten
+minutes. Ties to the higher state and metrics spread over more than half
+the range each end in a counterexample in ``make formal-selftest``.
+
+One-stage correction
+--------------------
+
+With the correction in one stage (7fbd772) the final revision passed 15 of
+15 bench items, with 100% of lines and 99.8% of branches (435 of 436), and
+the same mutant scores as before, 96.7% and 85% in control. Of the three
+mutants drawn in ``mfa_iq_correct``, two were caught and one was proved
+equivalent by the tool. The burst period is 1,064 cycles.

@@ -1070,6 +1070,7 @@ module fulmar_mfa_tb;
   task automatic test_modulations();
     polling = 1'b1;
     run_bursts({case_list("gfsk"), case_list("fsk4"), case_list("iq"), case_list("index"), case_list("ties")});
+    run_bursts(case_list("weak"));
     finish_traffic();
   endtask
 

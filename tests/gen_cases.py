@@ -161,6 +161,13 @@ CASES = {
         Burst(HCPM, noisy(amplitude=0.80, freq_offset=0.004, h_error=0.02, timing=0.25, phase=0.5), enable=0),
         Burst(HCPM, noisy(amplitude=0.80, freq_offset=-0.004, h_error=-0.02, timing=0.35, phase=0.2)),
     ]),
+    # Weak signals. Noise often leaves x[n-1] = -3 best with +1 ranked ahead
+    # of -1 among the states of the same x[n], an order of metrics that no
+    # 25 dB burst gives the best-state search.
+    "weak": (21, [
+        Burst(HCPM, Impairments(amplitude=0.80, snr_db=6.0, freq_offset=0.003, h_error=0.02, timing=0.2, phase=0.3)),
+        Burst(HCPM, Impairments(amplitude=0.60, snr_db=4.0, freq_offset=-0.005, h_error=-0.03, timing=0.4, phase=0.7)),
+    ]),
 }
 
 
