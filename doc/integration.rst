@@ -299,12 +299,13 @@ Views
 
 ``make route gds handoff DESIGN=fulmar_mfa`` (or ``fulmar_mfa_iqc``)
 builds the routed database and writes the views under
-``build/DESIGN/`` and ``build/DESIGN/handoff/``.
+``build/DESIGN/handoff/``, with ``SHA256SUMS``, a checksum list over all
+of them.
 
 ========================================  ==============================================
 File                                      Contents
 ========================================  ==============================================
-``final.gds``                             layout with the cells and memories merged
+``handoff/DESIGN.gds``                     layout with the cells and memories merged
 ``handoff/DESIGN.v``                      netlist without supply pins
 ``handoff/DESIGN.pg.v``                   netlist with supply pins
 ``handoff/DESIGN.lef``                    abstract
@@ -321,3 +322,13 @@ characterized at -55 C. The kit's extraction rules have one nominal
 corner, so the three SPEF files hold the same extraction, with the
 capacitance unit scaled by 1.12 at the slow corner and 0.88 at the fast
 one, as the block was signed off.
+
+The abstract, the timing models and the constraints are also committed
+under ``views/DESIGN/`` (``make views`` copies them from the hand-off
+folder). Each begins with a comment saying that ``make handoff`` wrote
+it and from which database, and the sign-off configuration of each
+revision names them under ``[[rebuilt]]``, so every sign-off run compares
+them with the ones it has just built. The GDS, the netlists and the SPEF
+are not committed. They are rebuilt by the command above, and the
+checksum list of the release run tells whether a rebuilt copy is the one
+that was signed off.

@@ -6,11 +6,11 @@ SIGNOFF_JOBS_FULL ?= 8
 SIGNOFF_RESULTS := build/signoff/results.txt
 SIGNOFF_PARTS := layout-fulmar_mfa run-fulmar_mfa \
                  layout-fulmar_mfa_iqc run-fulmar_mfa_iqc \
-                 scan-shift four-state model-check loop-latency-base loop-latency-iqc \
+                 scan-shift-fulmar_mfa scan-shift-fulmar_mfa_iqc four-state model-check loop-latency-base loop-latency-iqc \
                  clock-report-fulmar_mfa clock-report-fulmar_mfa_iqc \
                  routed-floorplan-fulmar_mfa routed-floorplan-fulmar_mfa_iqc
 
-.PHONY: signoff layout-% run-% clock-report-% routed-floorplan-%
+.PHONY: signoff layout-% run-% clock-report-% routed-floorplan-% scan-shift-%
 
 signoff:
 	@mkdir -p build/signoff
@@ -30,6 +30,9 @@ layout-%:
 # The sign-off command on everything; SIGNOFF OPEN and PASS exit 0
 run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_FULL)
+
+scan-shift-%:
+	$(MAKE) --no-print-directory scan-shift DESIGN=$*
 
 clock-report-%:
 	$(MAKE) --no-print-directory clock-report DESIGN=$* CLOCK_STAGE=final
