@@ -28,7 +28,7 @@ inputs_cts = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/wire_parasit
 inputs_grt = $(BUILD)/cts.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/grt.tcl constraints/func.sdc scripts/timing.tcl
 inputs_drt = $(BUILD)/grt.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/drt.tcl constraints/func.sdc scripts/timing.tcl
 inputs_eco1 = $(BUILD)/route.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
-inputs_eco2 = $(BUILD)/eco1.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/eco.tcl flow/eco_guides.tcl constraints/func.sdc scripts/timing.tcl
+inputs_eco2 = $(BUILD)/eco1.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
 
 $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
@@ -73,8 +73,7 @@ $(BUILD)/eco1.odb: $(BUILD)/eco1.stamp
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco1.log
 
 $(BUILD)/final.odb: $(BUILD)/eco2.stamp
-	ECO_FROM=eco1 ECO_TO=eco1_guides openroad -no_init -exit flow/eco_guides.tcl > $(BUILD)/eco_guides.log 2>&1 || (tail -20 $(BUILD)/eco_guides.log; false)
-	ECO_FROM=eco1_guides ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
+	ECO_FROM=eco1 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco2.log
 
 # Pictures for the run records

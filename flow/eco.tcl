@@ -55,9 +55,18 @@ foreach net [$block getNets] {
 # repaired nets are routed again. Buffer removal is left out of the setup
 # repair, since it crashed the resizer on the routed database. Hold is
 # repaired with the scan enable free, as in the earlier stages.
+# The second pass estimates from placement instead. The first pass's
+# diodes and repairs leave guides that reach fewer pins than their nets,
+# and the resizer stopped on the first of them (RSZ-0074, a route to 5
+# pins of 6). A fresh global route does not help, since it skips the
+# routed nets.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {$eco_from eq "route"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_corner_parasitics $build_dir/$eco_from.spef
 set_max_transition 0.75 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
