@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Usage: scan_shift.py NETLIST [--out DIR]   (make scan-shift)
 import argparse
+from pathlib import Path
 import os
 import random
 import re
@@ -170,7 +171,7 @@ def simulate(netlist, out, cycles, patterns):
     # Verilator warns about the whole kit and netlist; only errors stop the build
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--build-jobs", "4", "--Mdir", f"{out}/obj", "--top-module", "scan_shift_tb",
-             f"-GCYCLES={cycles}", f'-GPATTERNS="{out}/patterns"', f'-GRESPONSE="{out}/response.txt"',
+             f"+define+SCAN_TOP={Path(netlist).stem}", f"-GCYCLES={cycles}", f'-GPATTERNS="{out}/patterns"', f'-GRESPONSE="{out}/response.txt"',
              f"{HERE}/scan_shift_tb.sv", netlist, f"{out}/cells_raw.v", f"{out}/cells_extra.v"]
     with open(f"{out}/verilator.log", "w") as log:
         if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode:

@@ -20,7 +20,12 @@ module scan_shift_tb;
   always #5 clk = ~clk;
   always #20 ring_clk = ~ring_clk;
 
-  fulmar_mfa dut (
+  // The top of the netlist under test, fulmar_mfa unless the script names another
+`ifndef SCAN_TOP
+`define SCAN_TOP fulmar_mfa
+`endif
+
+  `SCAN_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .smp_valid(1'b0),
