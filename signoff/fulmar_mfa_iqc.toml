@@ -83,3 +83,16 @@ reason = "scan flops replace plain ones after the floorplan, and the chains are 
 # release of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+# Committed views, written by make handoff and copied by make views
+[[rebuilt]]
+committed = "views/fulmar_mfa_iqc/*.lef"
+built = "build/fulmar_mfa_iqc/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/fulmar_mfa_iqc/*.lib"
+built = "build/fulmar_mfa_iqc/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/fulmar_mfa_iqc/*.sdc"
+built = "build/fulmar_mfa_iqc/handoff/*.sdc"
