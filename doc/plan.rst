@@ -711,9 +711,12 @@ Size
 The requirements give about 31,000 instances, and the first estimate of
 this plan was 33,000 cells for the base and 35,600 for the final revision,
 2,600 of them for the correction. Both were estimates. The burst period
-needs 16 ACS units, and with them the flat netlist of commit 73c129a has
-52,784 cells in the base and 56,608 in the final revision, memories not
-counted. Sign-off takes its locked ``cells`` limit of 62,000 (67,000 for
+needs 16 ACS units, and with them the flat netlist of commit dede00d has
+52,331 cells in the base and 56,410 in the final revision, memories not
+counted. The table below is of commit 73c129a, before the best-state search
+took one-hot selects (453 cells fewer in the base) and the correction went
+to one stage (3,391 cells synthesized alone, against 3,926 for the two
+stages). Sign-off takes its locked ``cells`` limit of 62,000 (67,000 for
 the final revision) as its size reference.
 
 The counts by unit come from a hierarchical synthesis of ``fulmar_mfa``
@@ -852,5 +855,5 @@ Carrier loop            11 cycles base, 12 final, bound 12
 Burst period            about 1,064 cycles, bound 1,200
 Utilization             52% base, 56% final, same outline
 IR drop                 3% on each supply
-Cells                   52,784 base, 56,608 final (flat, 73c129a), sign-off reference 62,000 and 67,000
+Cells                   52,331 base, 56,410 final (flat, dede00d), sign-off reference 62,000 and 67,000
 ======================  ==================================================

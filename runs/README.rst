@@ -55,6 +55,23 @@ iqc C cts       1d18651   clock tree       -0.549     -19.8      +0.071  n/a    
 iqc C grt       1d18651   global route     -1.006     -55.3      +0.039  0         n/a   n/a             ``closure.rst``
 iqc C drt       1d18651   detailed route   -0.854     -19.8      +0.070  0         0     n/a             ``closure.rst``
 iqc C eco       1d18651   ECO, route       -0.724     -22.1      +0.064  0         0     n/a             ``closure.rst``, one antenna net left
+D place         b2d4477   placement        -0.169     -4.79      n/a     n/a       n/a   n/a             ``closure.rst``, round 3, by make from synthesis
+D cts           b2d4477   clock tree       +0.013     0.00       +0.089  n/a       n/a   n/a             ``closure.rst``, round 3
+D grt           b2d4477   global route     -0.703     -33.7      +0.056  0         n/a   n/a             ``closure.rst``, round 3, stopped in detailed route
+E place         dede00d   placement        -0.310     -8.18      n/a     n/a       n/a   n/a             ``closure.rst``, round 3, by make from synthesis
+E cts           dede00d   clock tree       +0.034     0.00       +0.069  n/a       n/a   n/a             ``closure.rst``, bounded leaves, 72 skewed pins
+E grt           dede00d   global route     -0.924     -41.7      -0.016  0         n/a   n/a             ``closure.rst``, global-route estimate
+E drt           dede00d   detailed route   -0.246     -4.64      +0.039  0         0     n/a             ``closure.rst``, extracted
+E eco1          dede00d   ECO, route       -0.185     -0.52      +0.076  0         0     n/a             ``closure.rst``, first pass
+E eco2          d85c478   ECO, route       -0.502     -1.50      +0.074  0         0     n/a             ``closure.rst``, second pass, placement estimates
+E signoff       d85c478   sign-off         -0.502     -1.50      +0.074  0         0     1,000,520       ``closure.rst``, recorded, 26 checks pass
+iqc E place     dede00d   placement        -0.197     -10.87     n/a     n/a       n/a   n/a             ``closure.rst``, one-stage correction
+iqc E cts       9fde70b   clock tree       +0.020     0.00       +0.060  n/a       n/a   n/a             ``closure.rst``, 134 skewed pins
+iqc E grt       9fde70b   global route     -0.575     -46.9      +0.034  0         n/a   n/a             ``closure.rst``, global-route estimate
+iqc E drt       9fde70b   detailed route   -0.229     -2.46      +0.031  0         0     n/a             ``closure.rst``, extracted
+iqc E eco1      9fde70b   ECO, route       +0.010     0.00       +0.049  0         0     n/a             ``closure.rst``, first pass, setup met
+iqc E eco2      d85c478   ECO, route       -0.044     -0.10      +0.058  0         0     n/a             ``closure.rst``, second pass, placement estimates
+iqc E signoff   d85c478   sign-off         -0.044     -0.10      +0.058  0         0     1,084,620       ``closure.rst``, recorded
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

@@ -7,6 +7,267 @@ take each class of violation to its cause. Figures are the slow corner
 for setup and the fast corner for hold, in ns. Each revision runs at 7
 threads, both side by side, unless a row says otherwise.
 
+Third round
+===========
+
+The round rebuilds both revisions from synthesis by make alone, at 7
+threads each, from the commit named in each row. Two builds were started:
+
+=====  ==========================================================  ==========
+Build  Flow and RTL                                                Revisions
+=====  ==========================================================  ==========
+D      b2d4477 unchanged, the first build from synthesis with the  base, to
+       cells' Liberty 0.1.3 (52,784 cells); used to read the       global
+       worst paths, the clock leaves and the congestion            route
+E      dede00d: the one-stage correction, the best-state search    both
+       with one-hot selects, two ECO passes, port diodes, read
+       registers' ties beside them, bounded clock leaves
+=====  ==========================================================  ==========
+
+Build D
+-------
+
+Build D repeated build C's flow on a netlist synthesized with Liberty
+0.1.3. It was stopped in detailed routing once its placed, tree and
+global-route databases had been read.
+
+=============  ==========  ==========  ==========
+Stage          WNS         TNS         Hold
+=============  ==========  ==========  ==========
+Placement      -0.169      -4.79       n/a
+Clock tree     +0.013      0.00        +0.089
+Global route   -0.703      -33.7       +0.056
+=============  ==========  ==========  ==========
+
+Best-state search
+-----------------
+
+On D's placement the worst path runs from ``u_detector.metric[101]`` to
+``u_detector.best_phase[4]`` and arrives at 8.00 ns against 7.93 ns, of
+which 7.8 ns are cells and about 0.2 ns wires. About 2.0 ns go to the
+first compares, 1.5 ns to selecting the group winners' metrics through two
+mux levels, 1.2 ns to the second compares and 2.2 ns to the payload
+selects and their fanout buffers. The path out of ``best_phase`` into the
+NCO keeps only 0.18 ns, so useful skew on the best-state registers could
+not pay for the miss:
+
+.. code-block:: text
+
+   from best_phase    u_front_end.u_nco.f[12]_reg/D      slack 0.18
+   from best_r2       u_front_end.u_interpolator.augend  slack 1.01
+   from best_hc_*     u_detector.scaled_d2[1]_reg/D      slack 0.54
+
+Cells dominate, so the search was rewritten (3d01438). Each group of four
+forms one-hot selects from its six compares, only the group winners'
+metrics go on to the second compares, and the payload is selected once by
+an AND-OR. A proof (``tests/formal/best_state``) shows the search equal to
+the old tree whenever the 16 metrics lie within half the modulo range,
+which the trellis guarantees (spread at most two branch metrics, 254
+units), and finds a counterexample without that assumption.
+
+Congestion
+----------
+
+The global route of D's tree database was read gcell by gcell. With
+Metal2 and Metal3 80% used or more, the hot spot is one region of
+x 360 to 936 um, y 324 to 684 um, west of the main region's centre and
+just north of the south survivor row:
+
+========  ==========  ==========
+Layer     Hot spot    Whole core
+========  ==========  ==========
+Metal2    77.9%       51.8%
+Metal3    80.3%       51.9%
+Metal4    62.8%       22.0%
+Metal5    66.4%       22.2%
+========  ==========  ==========
+
+Of the wire in the spot, 71% belongs to the branch-metric adders
+themselves (9,203 nets, 1.12 times their bounding box) and 10% to the
+scaled increments entering them. The reference-table buses, the metric
+buses into the ACS array and the decisions to the survivor banks are 2%
+or less each. Through traffic is about 10%: 95 tie nets of the read
+registers' reset pins (2.7 times their bounding box, the tie cells left up
+to 300 um away when the registers moved to the memory pins) and 63 read
+nets of the sample stores on their way to the CORDIC (2.5 times).
+
+Layer adjustments that push long nets onto Metal4 and Metal5 were judged
+at global route on the same database and dropped: the spot's Metal4 and
+Metal5 are already two thirds used, and the slack got worse.
+
+=============================================  ========  ========  ========  =============
+Global route of D's tree database              Overflow  WNS       TNS       Wirelength um
+=============================================  ========  ========  ========  =============
+Metal2 0.55, Metal3 0.45, above 0.15 (kept)    0         -1.951    -304.6    4,716,741
+Metal2 0.65, Metal3 0.55, above 0.10           0         -2.233    -376.6    4,785,796
+The same with 30% critical nets                0         -2.349    -382.2    4,797,439
+=============================================  ========  ========  ========  =============
+
+(These sessions time without the stage's repairs, which is why the first
+row stands below D's own -0.703.) The tie cells now move with their
+registers. A partial placement blockage over the spot at about half
+density, or padding of the 9,200 adder cells, would address the cause at
+the price of longer branch-metric nets. Neither has been run.
+
+Clock leaves
+------------
+
+D's tree hung a few registers on nets of its upper levels: read registers
+of ``u_sample_2`` and ``u_record_0`` on nets 153 by 280 um and 211 by
+272 um, the kind that reached 312.7 ps of clock slew at typical in build
+C. The tree stage now moves each register on a clock net wider than
+100 um to the nearest leaf of its own branch with room under the fanout
+limit, within 60 um. On D's tree that moved 31 registers and left 44,
+mostly in the small traceback branch, whose nets have no leaf level.
+
+Build E
+-------
+
+Build E ran by make alone from synthesis, in a clean build folder at 7
+threads for each revision. The base was built with the flow of dede00d.
+The final revision's tree stage was restarted with 9fde70b, whose
+useful-skew patterns reach its cells under ``u_mfa`` and the correction's
+output registers; the base's matches are the same 72 clock pins under
+both.
+
+=============  ===================  ===================
+Stage          Base                 Final revision
+=============  ===================  ===================
+Placement      -0.310 (TNS -8.18)   -0.197 (TNS -10.87)
+Clock tree     +0.034, hold +0.069  +0.020, hold +0.060
+Global route   -0.924 (TNS -41.7)   -0.575 (TNS -46.9)
+Routed         -0.246 (TNS -4.64)   -0.229 (TNS -2.46)
+ECO, pass 1    -0.185 (TNS -0.52)   +0.010 (TNS 0.00)
+ECO, pass 2    -0.502 (TNS -1.50)   -0.044 (TNS -0.10)
+=============  ===================  ===================
+
+"Routed" is timed on the extraction of the detailed routes with
+sign-off's capacitance scale, as are both ECO passes. The tree stage
+moved 26 and 40 registers onto leaf nets, balanced with 14 and 12
+buffers, and gave 72 and 134 clock pins the useful skew (2.60 to 3.01 ns
+and 2.55 to 2.96 ns mean arrival). Utilization after the tree is 51.0%
+and 55.4% (main region 63.4% and 67.7%).
+
+The best-state search left the worst list of both revisions at every
+stage from the tree on (its worst endpoint, ``phase``, was -0.06 ns at
+global route in the base). What binds after detailed routing is the
+branch metrics, 50 endpoints in the base and 25 in the final revision,
+the logic of the congestion hot spot above, and in the base one
+endpoint of the odd CORDIC's first stage.
+
+The first ECO pass changed 319 and 602 cells and routed 1,585 and 2,192
+nets again. It brought the base to -0.185 ns (hold +0.076 ns), with one
+endpoint of the odd CORDIC's first cycle and eight branch metrics left,
+and the final revision to +0.010 ns (hold +0.049 ns), setup met.
+
+The second pass stopped at first in both revisions on the guides that the
+first pass left (RSZ-0074, ``found route to 5 pins, expected 6`` on a
+repair buffer's net). A fresh global route did not help, because the
+router skips routed nets (0 nets routed), so the second pass now
+estimates the nets it changes from placement (d85c478). That estimate
+cannot see the detours over the branch metrics. The pass changed 94 and
+19 cells, and once they were routed and extracted the base read
+-0.502 ns (``u_detector.modulation[1]`` into ``branch_metric[336]``, 13
+endpoints) and the final revision -0.044 ns (4 branch metrics), both
+worse than after the first pass. The databases signed off below are the
+second pass's, as make built them. The second pass needs estimates that
+see the routes, or must keep the first pass's result when it makes
+timing worse.
+
+The endpoint of the odd CORDIC that binds after the first pass is
+``g_stage[1].g_iteration[0].g_add[0].carry_in``, a register of the first
+cycle after the read registers that the useful-skew patterns
+(``g_stage?0?.g_register``) leave out, so it is clocked 0.44 ns before
+its launching read register (2.126 against 2.566 ns).
+
+Antennas took two rounds of diodes in the base (13 nets, then 2, then
+none) and one in the final revision (9, then none). The log counts the
+nets without naming them, so whether ``ring_rst_n``, which now has its
+diode from placement, was among them is not known. None is left.
+
+Sign-off of build E
+-------------------
+
+``signoff run --record`` on the second ECO pass's databases
+(``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL fulmar_mfa (not signed off): 26 passed; failed: clocks, electrical; open: slack
+   SIGNOFF FAIL fulmar_mfa_iqc (not signed off): 20 passed; failed: gatesim, antenna, ir, lvs,
+     parasitics, slack, electrical; open: rtl, clocks
+
+Every failure but the two below is a pending row under which nothing
+fails any more ("nothing fails under the pending row: remove the row"):
+the base's 314.6 fF load and read-register clock slew, and the final
+revision's rows from round 1 (antennas, parasitics, slews, hold, IR drop
+on VSS, the gate-level bench and the LVS short). Those rows are removed,
+so with the new pending list both runs leave only these open:
+
+==============================  =====================  ==========================
+Item                            Base                   Final revision
+==============================  =====================  ==========================
+Setup at slow                   -0.502 ns, 13 ends     -0.044 ns, 4 ends
+Hold at fast                    +0.074 ns              +0.058 ns
+Clock-pin slew at typical       met                    229.4 ps, 1 pin
+RTL register matching           met                    32 registers
+IR drop, VDD and VSS            0.112%, 0.120%         0.125%, 0.106%
+Power in the workload           79.0 mW                83.7 mW
+DRC, LVS, antennas              clean                  clean
+==============================  =====================  ==========================
+
+The flow's own figures after the second pass equal sign-off's
+(-0.502 and -0.044 ns, hold +0.074 and +0.058 ns). The final revision's
+slow pin is ``u_mfa.sample_read_data[96]_reg/CLK``, a read register that
+found no leaf net with room within 60 um (45 registers were left so in
+that revision, 23 in the base). Its 32 unmatched registers are the
+correction's output registers. Synthesis merged the top bit of the held
+constant row, ``u_iq_correct.constant_row[23]``, which always equals bit
+22, so sign-off finds one RTL register without a partner and cannot match
+the next states that read it. Equivalence with the synthesized netlist
+and the gate-level bench pass. The remedy is to hold only the bits that
+vary, as ac2709a did for two registers of round 1.
+
+Own checks on the same databases:
+
+- ``make clock-report``: balanced registers 0.486 ns (base) and 0.442 ns
+  (final) of skew at slow, insertion 2.812 and 2.776 ns, useful-skew
+  groups 0.451 and 0.431 ns late with 0.079 and 0.157 ns of spread.
+- Floorplan targets (``check_floorplan_targets.py --frozen``): 12 of 12
+  in both revisions.
+- Scan shift (``make scan-shift``): 9 of 9 chains in both revisions, once
+  the bench took its top from the netlist's name.
+- Watched paths on sign-off's parasitics, setup at slow:
+
+  ================  ==========  ==========
+  Path              Base        Final
+  ================  ==========  ==========
+  Sample read       +1.126      +1.132
+  ACS recursion     +0.471      +0.463
+  Carrier loop      +0.463      +0.495
+  CORDIC stage 0    -0.285      +0.496
+  I/Q correction    n/a         +0.098
+  Worst path        -0.502      -0.044
+  ================  ==========  ==========
+
+The one-stage correction meets the cycle with 0.098 ns to spare once its
+output registers and the first CORDIC stage take the useful skew. The
+carrier loop now starts at ``best_phase`` with 0.46 to 0.50 ns to spare.
+
+Next round
+----------
+
+- Make the second ECO pass see routes (refresh the first pass's stale
+  guides, so that ``-global_routing`` estimates serve again), or keep the
+  first pass's database when the second makes timing worse. The first
+  pass alone gave -0.185 and +0.010 ns.
+- Useful skew for the first-cycle registers of the CORDIC that the
+  patterns miss (``g_stage[1].g_iteration[0].g_add[0].carry_in``).
+- A new leaf buffer for registers that find no leaf net within reach.
+- Hold only the varying bits of the correction's constant row.
+- Spread the branch-metric adders under the hot spot (partial blockage or
+  padding), judged at global route.
+
 Second round
 ============
 

@@ -14,22 +14,29 @@ in the same floorplan.
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
 The picture shows the cells and memories of the routed base revision
-after the ECO stage of closure round 2, build C (`runs/closure.rst`, flow
-of commit 1d18651, drawn by `make routed-images`);
-`runs/route_congestion.png` is its global-route congestion map.
+after the ECO stage of closure round 3, build E (`runs/closure.rst`, flow
+of commit d85c478, drawn by `make routed-images`);
+`runs/route_congestion.png` is its global-route congestion map, and
+`runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
+final revision.
 
-The design is **not signed off**. The RTL is frozen at commit 2283f19,
-with one later change that registers only the varying bits of two
-registers (ac2709a), and the outline is fixed. Two closure rounds
-(`runs/closure.rst`) have rebuilt both revisions since the first full
-sign-off runs (`runs/signoff.rst`). In the second, the flow times every
-stage on what sign-off reads, keeps its repeaters, repairs antennas on
-the detailed routes, repairs the routed database by an incremental ECO
-and gives the registers behind the read registers useful skew. Its
-sign-off runs (`runs/signoff.csv`): the base passes 26 checks and misses
-setup by 0.111 ns on 11 endpoints, one load of 314.6 fF and two clock
-pins' slew; the final revision reached -0.724 ns of setup after its ECO on the flow's own figures, which now equal sign-off's, with one antenna net left (`ring_rst_n`); its sign-off run of build C had not finished when this was written, so its rows below still give round 1's sign-off figures where marked. Each open item
-stands in `signoff/pending` with its figure.
+The design is **not signed off**. The outline is fixed, and the RTL has
+two changes since the closure rounds began: the final revision's
+correction in one stage, which brings its carrier loop to the 12-cycle
+bound (7fbd772), and a shallower best-state search in both revisions
+(3d01438). Three closure rounds (`runs/closure.rst`) have rebuilt both
+revisions since the first full sign-off runs (`runs/signoff.rst`). In the
+third, both were rebuilt by make from synthesis (build E), and their
+sign-off runs (`runs/signoff.csv`) leave setup at slow as the only timing
+miss: -0.502 ns on 13 endpoints in the base and -0.044 ns on 4 endpoints
+in the final revision, all but one in the branch metrics under the
+congestion hot spot. Both figures come from the second ECO pass, which
+made them worse (-0.185 and +0.010 ns after the first). The final
+revision also has one clock pin at 229.4 ps of slew at typical and 32
+registers whose next states sign-off cannot match to the RTL because
+synthesis merged one duplicate bit. Every other check of both runs
+passes, DRC, LVS, antennas, IR drop and the netlist checks included.
+Each open item stands in `signoff/pending` with its figure.
 
 ## Outline
 
@@ -48,36 +55,37 @@ after the clock tree and its repair, for 52% of the core less the memories
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Burst period | at most 1,200 cycles | 1,062 base, 1,066 final (`bench_burst_cycles`) | 2283f19, `runs/function.rst` |
-| Testbench | every run passes | every run passes on both revisions (bench 15 of 15 items) | 125e3f2, `make ci` on a clean clone |
-| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof | 7abac2b, `runs/function.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | base 93.3% and 100%; final 96.7% and 85%; every survivor has a proof or a written reason | 7abac2b, `runs/function.rst` |
-| Carrier loop | at most 12 cycles | 11 base, 13 final (open) | 2283f19, `tests/loop_latency` |
-| Cells | about 31,000 (an estimate) | 52,784 base, 56,608 final, synthesized without memories; the plan's section on size gives the count by unit | 73c129a, `doc/plan.rst` |
+| Burst period | at most 1,200 cycles | 1,062 base, 1,064 final (`bench_burst_cycles`) | 7fbd772, `runs/function.rst` |
+| Testbench | every run passes | every run passes on both revisions (bench 15 of 15 items) | dede00d, `make ci` on a clean clone; 3f35c1b, `runs/function.rst` |
+| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof | 7fbd772, `runs/function.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | base 93.3% and 100%; final 96.7% and 85%; every survivor has a proof or a written reason | 3f35c1b, `runs/function.rst` |
+| Carrier loop | at most 12 cycles | 11 base, 12 final | 7fbd772, `tests/loop_latency` |
+| Cells | about 31,000 (an estimate) | 52,331 base, 56,410 final, synthesized without memories; the plan's section on size gives the count by unit | dede00d, `make synth` |
 | Outline | about 1.5:1, 52% base and 56% final | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1 | 2283f19, `runs/cts.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final | routed base 52.7% (1,015,638 um2); final revision 55.2% after the clock tree (2283f19, `runs/cts.rst`) | 1d18651 flow, `runs/signoff.csv` |
+| Utilization, cells over core less memories | 52% base, 56% final | routed base 51.9% (1,000,520 um2), final revision 56.3% (1,084,620 um2) | d85c478 flow, `runs/signoff.csv` |
 | Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.111 ns base (11 endpoints, the detector's best-state search), -0.724 ns final after the ECO on the flow's figures (the detector's best-state search); round 1 sign-off -0.670 ns (open) | 1d18651 flow, `runs/closure.rst` |
-| Hold | met at fast | +0.056 ns base, +0.064 ns final on the flow's figures (open until signed off) | 1d18651 flow, `runs/closure.rst` |
-| Scan shift mode | 40 ns, both clocks | setup met (+2.27 ns base); hold as in `func` | 1d18651 flow, `runs/closure.rst` |
-| Slew, capacitance, fanout | Liberty's limits | base: no pin over its slew limit, one over 300 fF (`fanout44841/X`, 314.6 fF) (open); final revision: 24 pins over their slew limit at round 1's sign-off, not yet measured on build C (open) | 1d18651 flow, `runs/closure.rst` |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | routed base: 0.745 ns of register skew, 0.40 ns of it the designed useful skew of 72 registers, and 2.86 ns of insertion at slow; clock-pin slew 312.7 ps at typical on 2 read registers, against 150 ps (open) | 1d18651 flow, `make clock-report`, `runs/closure.rst` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 531 to 560 flops; the shift through every chain of the routed netlist passes | 1429005, `make scan-shift` |
-| Static IR drop | at most 3% per rail | base 0.122% on VDD and 0.107% on VSS; final revision not yet measured on the paired straps (open) | 1d18651 flow, `runs/signoff.csv` |
-| Power | | 80.0 mW base, 83.7 mW final (9346610), in the workload at typical | 1d18651 flow, `runs/signoff.csv` |
-| Routing, LVS | clean | router markers 0 and LVS clean in the base; final revision: one short at round 1's sign-off, diagnosed as two Via1 cuts 0.22 um apart merged by the extraction (`runs/closure.rst`), not yet checked on build C (open) | 1d18651 flow, `runs/closure.rst` |
-| DRC | clean | clean in the base; final revision clean at round 1's sign-off | 1d18651 flow, `runs/closure.rst` |
-| Antennas | none | none in the base; one net in the final revision (`ring_rst_n`) after the ECO (open) | 1d18651 flow, `runs/closure.rst` |
-| RTL against the routed netlist | every register | base: equivalence, register matching, structure, crossings and the gate-level bench pass; final revision not yet measured (open) | 1d18651 flow, `runs/signoff.csv` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.502 ns base (13 endpoints), -0.044 ns final (4 endpoints), the branch metrics under the congestion hot spot, after the second ECO pass; -0.185 and +0.010 ns after the first (open) | d85c478 flow, `runs/closure.rst` |
+| Hold | met at fast | +0.074 ns base, +0.058 ns final | d85c478 flow, `runs/signoff.csv` |
+| Scan shift mode | 40 ns, both clocks | setup met (+6.40 ns base, +6.04 ns final at slow), hold met | d85c478 flow, `runs/signoff.csv` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | d85c478 flow, `runs/closure.rst` |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | balanced registers spread 0.486 ns base and 0.442 ns final at slow, insertion 2.812 and 2.776 ns; the useful-skew groups sit 0.451 and 0.431 ns late (designed 0.40 within 0.10); clock-pin slew within 150 ps at typical in the base, one pin at 229.4 ps in the final revision (open) | d85c478 flow, `make clock-report`, `runs/closure.rst` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 531 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | d85c478 flow, `make scan-shift` |
+| Static IR drop | at most 3% per rail | base 0.112% on VDD and 0.120% on VSS, final revision 0.125% and 0.106% | d85c478 flow, `runs/signoff.csv` |
+| Power | | 79.0 mW base, 83.7 mW final, in the workload at typical | d85c478 flow, `runs/signoff.csv` |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions | d85c478 flow, `runs/closure.rst` |
+| DRC | clean | clean in both revisions | d85c478 flow, `runs/closure.rst` |
+| Antennas | none | none in either revision | d85c478 flow, `runs/closure.rst` |
+| RTL against the routed netlist | every register | base: equivalence, register matching, structure, crossings and the gate-level bench pass; final revision: all pass but register matching, where 32 registers cannot be matched because synthesis merged the duplicate top bit of the correction's held constant row (open) | d85c478 flow, `runs/signoff.csv` |
 
-Rows that name the 1d18651 flow come from the sign-off runs of closure
-round 2, build C (`runs/closure.rst`, recorded in `runs/signoff.csv`),
-on databases built by the flow of commits f825312 to 1d18651 from the
-netlists of 73c129a. Rows that name 9346610 come from the second full
-sign-off run (`runs/signoff.rst`).
+Rows that name the d85c478 flow come from the sign-off runs of closure
+round 3, build E (`runs/closure.rst`, recorded in `runs/signoff.csv`), on
+databases built by make from synthesis: the base by the flow of dede00d
+with the ECO passes of d85c478, the final revision by 9fde70b with the
+same ECO passes (the two differ only in useful-skew patterns that match
+the same base registers).
 
-The count of 53,818 cells for the base is 1.7 times the requirements'
+The count of 52,331 cells for the base is 1.7 times the requirements'
 estimate, with the 16 ACS units as planned. The detector alone is about
 32,000 cells, most of it the 64 branch metrics and the ACS array.
 
@@ -94,6 +102,7 @@ estimate, with the 16 ACS units as planned. The detector alone is about
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
+| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 3, build E, and compared by sign-off with the ones it rebuilds |
 
 ## Tools
 
