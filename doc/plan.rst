@@ -338,8 +338,12 @@ bank.
 Best state
 ----------
 
-In the cycle after the ACS, a 16-way modulo minimum (a tree of pairwise
-compares, ties to the lower state) picks the best state ``B = 4c + a``. The
+In the cycle after the ACS, a 16-way modulo minimum (ties to the lower
+state) picks the best state ``B = 4c + a``. Each group of four states is
+ranked by its six pairwise compares, and the group winners likewise. This
+gives the minimum because every path metric lies within 254 units of the
+others, well inside half the modulo range, where the compare by the sign
+of the difference is transitive. The
 stage registers ``B``, its decision ``d``, its phase ``ph[B]`` and the
 oldest symbol of its register exchange ``re[B][11:10]``, which is the
 delayed decision ``y[n-7]``. The branch of the best state is ``(c, a, d)``,
