@@ -228,6 +228,12 @@ the next states that read it. Equivalence with the synthesized netlist
 and the gate-level bench pass. The remedy is to hold only the bits that
 vary, as ac2709a did for two registers of round 1.
 
+With the new pending list, ``--only electrical,clocks`` on the base
+passes both (19 of 19 and 16 of 16), and ``--only
+electrical,clocks,antenna,parasitics,ir`` on the final revision passes
+all but the open clock pin. LVS and the gate-level bench were not run
+again, since their only failure was the stale row.
+
 Own checks on the same databases:
 
 - ``make clock-report``: balanced registers 0.486 ns (base) and 0.442 ns
@@ -237,6 +243,10 @@ Own checks on the same databases:
   in both revisions.
 - Scan shift (``make scan-shift``): 9 of 9 chains in both revisions, once
   the bench took its top from the netlist's name.
+- ``make check-views``: every port of both revisions' timing models
+  within 5 ps of the routed block at all three corners (worst 1.0 and
+  1.2 ps, at ``ring_out_data``); ``make check-abstract``: 14 of 14 nets
+  of the test top routed to the abstract with no violation.
 - Watched paths on sign-off's parasitics, setup at slow:
 
   ================  ==========  ==========

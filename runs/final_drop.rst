@@ -73,3 +73,10 @@ where synthesis merged a duplicate bit of the held constant row. Its
 DRC, LVS, antennas, IR drop, equivalence and gate-level bench pass. The
 sign-off verdict is not PASS for either revision, and each open item is
 in ``signoff/pending``.
+
+The hand-off views of both revisions were written by ``make handoff``
+from these databases and committed under ``views/``. ``make check-views``
+holds every port of the timing models within 5 ps of the routed block at
+the three corners (worst 1.2 ps in the final revision), and
+``make check-abstract`` routes a test top to pins of every edge of the
+abstract (14 of 14 nets, no violation).
