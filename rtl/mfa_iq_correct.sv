@@ -99,11 +99,15 @@ module mfa_iq_correct (
   assign dc_q_row = 24'(dc_q) <<< 6;
   assign constant_next = SIGN_OFFSET - dc_q_row + 24'(negate_ones);
 
+  // The row lies between -4,890,560 and -696,065, so bit 23 is always set
+  // and only bits 22:0 are held. A constant flop has no match in the
+  // netlist.
+
   // held for the next cycle's samples, no enable
   logic [3:0]         negate [2];
   logic [3:0]         single [2];
   logic [3:0]         double [2];
-  logic [23:0]        constant_row;
+  logic [22:0]        constant_row;
   logic signed [15:0] dc_i_held;
 
   always_ff @(posedge clk) begin
@@ -112,7 +116,7 @@ module mfa_iq_correct (
       single[c] <= single_next[c];
       double[c] <= double_next[c];
     end
-    constant_row <= constant_next;
+    constant_row <= constant_next[22:0];
     dc_i_held <= dc_i;
   end
 
@@ -150,7 +154,7 @@ module mfa_iq_correct (
 
     // 64 Q and the held constant
     assign tree[0][8] = 24'({~sample[15], sample[14:0]}) << 6;
-    assign tree[0][9] = constant_row;
+    assign tree[0][9] = {1'b1, constant_row};
 
     // carry-save tree, 10 rows to 2 in five levels
     for (genvar l = 0; l < 5; l++) begin : g_level
