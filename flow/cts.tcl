@@ -120,8 +120,10 @@ detailed_placement
 # buffer sat on nets 150 to 280 um across, and two of them reached 312.7 ps
 # of clock slew at typical once routed. Such a register moves to the
 # nearest leaf net of its own branch that has room under the fanout limit
-# of 8 and a driver within 60 um. Registers with no such leaf stay where
-# they are and are counted.
+# of 8 and a driver within 60 um. Registers with no such leaf (23 in the
+# base and 45 in the final revision in closure round 3, one of them at
+# 229.4 ps) get leaf buffers of their own, one for each group of up to 8
+# within 40 um, placed at the group's centre.
 set leaf_span 100.0
 set leaf_reach 60.0
 proc branch_of {net} {
@@ -186,6 +188,7 @@ foreach net [$block getNets] {
 }
 set moved_sinks 0
 set stranded_sinks 0
+set stranded [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [net_span $net] <= $leaf_span} {
     continue
@@ -214,6 +217,7 @@ foreach net [$block getNets] {
       }
     }
     if {$best eq ""} {
+      dict lappend stranded [$net getName] $iterm
       incr stranded_sinks
       continue
     }
@@ -223,6 +227,45 @@ foreach net [$block getNets] {
   }
 }
 puts "clock sinks moved to leaf nets: $moved_sinks, left on long nets: $stranded_sinks"
+
+proc sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+set leaf_buffers 0
+dict for {net_name iterms} $stranded {
+  set left $iterms
+  while {[llength $left]} {
+    lassign [[[lindex $left 0] getInst] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $left {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= 40.0 * $dbu} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set left $rest
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach iterm $group {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      lappend pins [sta_pin $iterm]
+    }
+    set count [llength $group]
+    insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name clk_leaf_buffer -net_name clk_leaf_net
+    incr leaf_buffers
+  }
+}
+puts "leaf buffers for the sinks left on long nets: $leaf_buffers"
 
 # Balance
 # The branches are brought to one mean arrival at the slow corner by
@@ -305,26 +348,45 @@ puts "branch means after balance: $means"
 # CORDIC stage follows the correction and moves with it. The correction's
 # output registers take the names of the front end's cordic_even and
 # cordic_odd in the flat netlist, and the final revision's cells sit
-# under u_mfa, hence the leading wildcards. A group that names no
-# register in one revision is skipped.
+# under u_mfa, hence the leading wildcards. Synthesis names the sign flop
+# of the first stage's y after the carry that it feeds in stage 1, which
+# left that one flop on time and 0.19 ns short in closure round 3.
+#
+# The branch metrics are 60 cells deep behind the modulation registers
+# and missed by 0.12 ns under the congestion in round 3, while every path
+# that they start kept 0.50 ns after the ECO. They are clocked 0.30 ns
+# later, two buffer steps, which leaves the ACS paths about 0.20 ns.
+#
+# Each group is a name, its offset at the slow corner in ns and its
+# register patterns. A group that names no register in one revision is
+# skipped.
 set skew_groups {
-  *u_front_end.u_cordic_even.g_stage?0?.g_register.*
-  *u_front_end.u_cordic_odd.g_stage?0?.g_register.*
-  *u_front_end.cordic_even*
-  *u_front_end.cordic_odd*
-}
-set skew_target 0.40
-set skew_pins {}
-foreach pattern $skew_groups {
-  foreach cell [get_cells -quiet $pattern] {
-    set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-    if {$pin ne ""} {
-      lappend skew_pins [get_full_name $pin]
-    }
+  cordic 0.40 {
+    *u_front_end.u_cordic_even.g_stage?0?.g_register.*
+    *u_front_end.u_cordic_odd.g_stage?0?.g_register.*
+    *u_front_end.u_cordic_even.g_stage?1?.g_iteration?0?.g_add?0?.carry_in_reg
+    *u_front_end.u_cordic_odd.g_stage?1?.g_iteration?0?.g_add?0?.carry_in_reg
+    *u_front_end.cordic_even*
+    *u_front_end.cordic_odd*
+  }
+  metrics 0.30 {
+    *u_detector.branch_metric*
   }
 }
-puts "useful skew: [llength $skew_pins] clock pins"
-if {[llength $skew_pins]} {
+foreach {group skew_target patterns} $skew_groups {
+  set skew_pins {}
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet $pattern] {
+      set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+      if {$pin ne ""} {
+        lappend skew_pins [get_full_name $pin]
+      }
+    }
+  }
+  puts "useful skew $group: [llength $skew_pins] clock pins"
+  if {![llength $skew_pins]} {
+    continue
+  }
   set skew_start [mean_arrival $skew_pins]
   set skew_now $skew_start
   set step 0
@@ -344,7 +406,7 @@ if {[llength $skew_pins]} {
       set count [llength $names]
       insert_buffer -net $net -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] \
         -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-        -buffer_name clk_skew_buffer -net_name clk_skew_net
+        -buffer_name clk_skew_${group}_buffer -net_name clk_skew_${group}_net
     }
     incr step
     estimate_parasitics -placement
@@ -354,7 +416,7 @@ if {[llength $skew_pins]} {
   detailed_placement
   estimate_parasitics -placement
   find_timing
-  puts [format "useful skew: %d steps, mean arrival %.3f -> %.3f ns" $step $skew_start [mean_arrival $skew_pins]]
+  puts [format "useful skew %s: %d steps, mean arrival %.3f -> %.3f ns" $group $step $skew_start [mean_arrival $skew_pins]]
 }
 
 # Setup, then hold at both corners

@@ -22,14 +22,14 @@ set limits {
 }
 
 # Useful skew
-# Registers behind a clk_skew_buffer are clocked later on purpose, by the
-# offset that the tree stage aims at in its slow session. Their mean
-# arrival is held to it at the slow corner only, because the buffer delays
-# that make it shrink by different factors at the other corners.
-# A tolerance of 0.10 ns covers one step of the tree stage, which adds the
-# offset in buffer steps of about 0.13 ns and stops within 0.04 ns of it.
+# Registers behind a clk_skew_GROUP_buffer are clocked later on purpose,
+# by the offset that the tree stage aims at for that group in its slow
+# session. Each group's mean arrival is held to its offset at the slow
+# corner only, because the buffer delays that make it shrink by different
+# factors at the other corners. A tolerance of 0.10 ns covers one step of
+# the tree stage, which adds the offset in buffer steps of about 0.13 ns
+# and stops within 0.04 ns of it.
 set useful_corner slow_1p08V_125C
-set useful_offset 0.40
 set useful_tolerance 0.10
 
 # Corners and their Liberty views
@@ -136,16 +136,23 @@ if {$parasitics eq "placement"} {
   }
 }
 
-# Offset that the tree stage aims at
-# The tree stage cannot be sourced here, so its skew_target is read from
-# the script and any difference from useful_offset fails.
+# Offsets that the tree stage aims at
+# The tree stage cannot be sourced here, so its skew_groups list is read
+# from the script.
 set file [open flow/cts.tcl]
 set text [read $file]
 close $file
-if {![regexp -line {^set skew_target (\S+)$} $text -> aim] || ![string is double -strict $aim]} {
-  fail "flow/cts.tcl sets no skew_target"
-} elseif {abs($aim - $useful_offset) > 1e-6} {
-  fail "flow/cts.tcl aims the useful skew at $aim ns, this report at $useful_offset ns"
+set useful_offsets [dict create]
+if {![regexp {\nset skew_groups \{(.*?)\n\}\n} $text -> body] || [catch {llength $body} size] || $size % 3} {
+  fail "flow/cts.tcl sets no skew_groups list of name, offset and patterns"
+} else {
+  foreach {group offset patterns} $body {
+    if {![string is double -strict $offset]} {
+      fail "flow/cts.tcl gives group $group the offset $offset"
+    } else {
+      dict set useful_offsets $group $offset
+    }
+  }
 }
 if {![dict exists $corners $useful_corner]} {
   fail "the useful skew corner $useful_corner is not analysed"
@@ -171,7 +178,8 @@ foreach clock [all_clocks] {
 # Each sink gets the late arrival of its rising pin edge, from whichever
 # source edge it comes, less that edge's time. Clock gates are
 # part of the tree and are no sinks. A register whose clock path passes a
-# clk_skew_buffer belongs to the useful group, the others are balanced.
+# clk_skew_GROUP_buffer belongs to that useful group, the others are
+# balanced.
 find_timing
 set arrivals {}
 set unclocked 0
@@ -196,8 +204,11 @@ foreach pin [all_registers -clock_pins] {
     }
     if {$group eq "balanced" && ![dict size $found]} {
       foreach step [$path pins] {
-        if {[string match clk_skew_buffer* [get_name [$step instance]]]} {
-          set group useful
+        if {[regexp {^clk_skew_([a-z_]+)_buffer[0-9]*$} [get_name [$step instance]] -> useful]} {
+          if {![dict exists $useful_offsets $useful]} {
+            fail "[get_full_name $pin] is behind a buffer of group $useful, which flow/cts.tcl does not list"
+          }
+          set group $useful
           break
         }
       }
@@ -230,27 +241,31 @@ say "Clock tree of $database, parasitics from $source"
 say "Late arrivals from the clock source in ns, with the constraints' derates"
 say ""
 say [format "%-16s %-9s %-10s %6s %7s %7s %7s %7s" corner clock sinks count min mean max skew]
+set useful_groups [dict keys $useful_offsets]
 set checks {}
 foreach corner [dict keys $corners] {
   foreach clock [lsort $clocks] {
     set times [dict create]
-    foreach group {balanced useful macros} {
+    foreach group [list balanced {*}$useful_groups macros] {
       set key [list $clock $corner $group]
       dict set times $group [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] : {}}]
     }
     dict set times all [concat {*}[dict values $times]]
-    foreach group {balanced useful macros all} {
+    foreach group [list balanced {*}$useful_groups macros all] {
       set values [dict get $times $group]
       if {[llength $values]} {
         lassign [figures $values] count low mean high skew
         say [format "%-16s %-9s %-10s %6d %7.3f %7.3f %7.3f %7.3f" $corner $clock $group $count $low $mean $high $skew]
-      } elseif {$group ne "useful"} {
+      } elseif {$group ni $useful_groups} {
         say [format "%-16s %-9s %-10s %6d %7s %7s %7s %7s" $corner $clock $group 0 - - - -]
       }
     }
 
     set balanced [dict get $times balanced]
-    set useful [dict get $times useful]
+    set useful {}
+    foreach group $useful_groups {
+      lappend useful {*}[dict get $times $group]
+    }
     if {![llength $balanced]} {
       fail "$clock reaches no balanced register at $corner"
       continue
@@ -268,19 +283,24 @@ foreach corner [dict keys $corners] {
       lappend checks [format "%s %s %s %s: %.3f ns, limit %.2f ns" $verdict $clock $corner $item $value $bound]
     }
 
-    # Useful skew group
-    if {[llength $useful]} {
-      lassign [figures $useful] count low mean high spread
+    # Useful skew groups
+    foreach group $useful_groups {
+      set values [dict get $times $group]
+      if {![llength $values]} {
+        continue
+      }
+      lassign [figures $values] count low mean high spread
       if {$corner eq $useful_corner} {
         set offset [expr {$mean - $base_mean}]
-        set least [expr {$useful_offset - $useful_tolerance}]
-        set most [expr {$useful_offset + $useful_tolerance}]
+        set aim [dict get $useful_offsets $group]
+        set least [expr {$aim - $useful_tolerance}]
+        set most [expr {$aim + $useful_tolerance}]
         set verdict [expr {$offset >= $least && $offset <= $most ? "PASS" : "FAIL"}]
-        lappend checks [format "%s %s %s useful offset: %.3f ns, limits %.2f to %.2f ns" $verdict $clock $corner $offset $least $most]
+        lappend checks [format "%s %s %s %s offset: %.3f ns, limits %.2f to %.2f ns" $verdict $clock $corner $group $offset $least $most]
       }
       set bound [dict get $limit skew]
       set verdict [expr {$spread <= $bound ? "PASS" : "FAIL"}]
-      lappend checks [format "%s %s %s useful skew: %.3f ns, limit %.2f ns" $verdict $clock $corner $spread $bound]
+      lappend checks [format "%s %s %s %s skew: %.3f ns, limit %.2f ns" $verdict $clock $corner $group $spread $bound]
     }
   }
 }

@@ -4,11 +4,11 @@ source flow/common.tcl
 open_stage $::env(CLOCK_DB)
 
 set leaves {}
-foreach buffer [get_cells -quiet clk_skew_buffer*] {
+foreach buffer [get_cells -quiet clk_skew_*_buffer*] {
   set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   set chained 0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    if {[string match clk_skew_buffer* [get_name [$pin instance]]]} {
+    if {[string match clk_skew_*_buffer* [get_name [$pin instance]]]} {
       set chained 1
     }
   }
