@@ -59,7 +59,10 @@ foreach net [$block getNets] {
 # diodes and repairs leave guides that reach fewer pins than their nets,
 # and the resizer stopped on the first of them (RSZ-0074, a route to 5
 # pins of 6). A fresh global route does not help, since it skips the
-# routed nets.
+# routed nets. The placement estimate cannot see a reroute's detour
+# either, so the second pass repairs slews, loads and hold but not
+# setup. Its setup repair took the base from -0.185 to -0.502 ns in
+# closure round 3.
 remove_fillers
 global_route -start_incremental
 if {$eco_from eq "route"} {
@@ -70,7 +73,9 @@ if {$eco_from eq "route"} {
 read_corner_parasitics $build_dir/$eco_from.spef
 set_max_transition 0.75 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_buffer_removal -setup_margin 0.05
+if {$eco_from eq "route"} {
+  repair_timing -setup -skip_buffer_removal -setup_margin 0.05
+}
 free_scan_enable
 repair_timing -hold -hold_margin 0.05
 hold_scan_enable
