@@ -37,10 +37,13 @@ proc hold_scan_enable {} {
 # Rebuffer chains
 # repair_timing can string many rebuffer cells in a row on one path (nine
 # on the first tree's worst path, 1 ns of it). Runs of four or more in
-# series, each driving only the next, go, and timing is repaired again. Shorter runs stay: removing every pair of
+# series, each driving only the next, go, and timing is repaired again
+# without new buffers. Shorter runs stay: removing every pair of
 # neighbours took 470 of the 587 buffers of the placement repair and
-# undid it (-0.039 ns back to -0.717 ns). An empty list would strip every
-# buffer.
+# undid it (-0.039 ns back to -0.717 ns). The repair after the removal
+# used to buffer too, and on the final revision it strung a new run of 15
+# into the correction's worst path after the tree (1.5 ns, -0.343 ns at
+# the stage). An empty list would strip every buffer.
 proc remove_rebuffer_chains {} {
   set group [dict create]
   proc group_of {name} {
@@ -84,7 +87,7 @@ proc remove_rebuffer_chains {} {
   if {[llength $chained]} {
     remove_buffers {*}$chained
     repair_design
-    repair_timing -setup
+    repair_timing -setup -skip_buffering
   }
 }
 
