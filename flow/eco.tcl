@@ -76,13 +76,6 @@ repair_design -slew_margin 10 -cap_margin 10
 if {$eco_from eq "route"} {
   repair_timing -setup -skip_buffer_removal -setup_margin 0.05
 }
-
-# The setup repair strings rebuffer chains here as in the earlier stages
-# (20 in series, 2.3 ns, on the base's worst path in closure round 3), so
-# they go again, and slews and loads are repaired once more with their
-# margin.
-remove_rebuffer_chains
-repair_design -slew_margin 10 -cap_margin 10
 free_scan_enable
 repair_timing -hold -hold_margin 0.05
 hold_scan_enable
