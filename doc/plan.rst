@@ -702,15 +702,17 @@ round). The project's clock-tree report (``make clock-report``) holds
 both trees to these budgets, with the insertion limit scaled to 1.75 ns
 at typical and 1.25 ns at fast by the buffer delays there.
 
-Two useful-skew groups are clocked late on purpose at the slow corner.
-The first CORDIC stage (in the final revision also the correction's
-output) is clocked 0.40 ns after the other registers, and the branch
-metrics 0.30 ns after them, because the paths that they start keep about
-0.50 ns. A register belongs to a group when its clock passes a
-``clk_skew_cordic_buffer`` or a ``clk_skew_metrics_buffer``. The report
-holds each group's mean arrival to its offset within 0.10 ns and its own
-spread to the 0.30 ns skew budget, while the skew budget of the other
-registers and the insertion budget over all registers stay as above.
+Three useful-skew groups are clocked late on purpose at the slow corner.
+The first CORDIC stage is clocked 0.40 ns after the other registers, the
+final revision's correction output 0.55 ns after them, which leaves the
+CORDIC stage that it feeds about 0.35 ns, and the branch metrics 0.30 ns
+after them, because the paths that they start keep about 0.50 ns. A
+register belongs to a group when its clock passes a
+``clk_skew_cordic_buffer``, ``clk_skew_correction_buffer`` or
+``clk_skew_metrics_buffer``. The report holds each group's mean arrival
+to its offset within 0.10 ns and its own spread to the 0.30 ns skew
+budget, while the skew budget of the other registers and the insertion
+budget over all registers stay as above.
 
 Size
 ====

@@ -352,6 +352,12 @@ puts "branch means after balance: $means"
 # of the first stage's y after the carry that it feeds in stage 1, which
 # left that one flop on time and 0.19 ns short in closure round 3.
 #
+# The correction's output registers (final revision only) are clocked
+# 0.55 ns late, 0.15 ns after the CORDIC stage that they feed, because
+# with the sample read registers on leaf buffers of their own the
+# correction missed by 0.159 ns in closure round 3 (build G) while that
+# stage kept 0.504 ns.
+#
 # The branch metrics are 60 cells deep behind the modulation registers
 # and missed by 0.12 ns under the congestion in round 3, while every path
 # that they start kept 0.50 ns after the ECO. They are clocked 0.30 ns
@@ -366,6 +372,8 @@ set skew_groups {
     *u_front_end.u_cordic_odd.g_stage?0?.g_register.*
     *u_front_end.u_cordic_even.g_stage?1?.g_iteration?0?.g_add?0?.carry_in_reg
     *u_front_end.u_cordic_odd.g_stage?1?.g_iteration?0?.g_add?0?.carry_in_reg
+  }
+  correction 0.55 {
     *u_front_end.cordic_even*
     *u_front_end.cordic_odd*
   }
