@@ -72,6 +72,23 @@ iqc E drt       9fde70b   detailed route   -0.229     -2.46      +0.031  0      
 iqc E eco1      9fde70b   ECO, route       +0.010     0.00       +0.049  0         0     n/a             ``closure.rst``, first pass, setup met
 iqc E eco2      d85c478   ECO, route       -0.044     -0.10      +0.058  0         0     n/a             ``closure.rst``, second pass, placement estimates
 iqc E signoff   d85c478   sign-off         -0.044     -0.10      +0.058  0         0     1,084,620       ``closure.rst``, recorded
+F cts           140ee3b   clock tree       +0.036     0.00       +0.069  n/a       n/a   n/a             ``closure.rst``, round 3, stopped at -0.843 routed globally
+iqc F cts       140ee3b   clock tree       -0.343     -5.01      +0.091  n/a       n/a   n/a             ``closure.rst``, 15 rebuffers in series, stopped
+G place         bee4a7e   placement        -0.310     -8.14      n/a     n/a       n/a   n/a             ``closure.rst``, round 3, make signoff
+G cts           bee4a7e   clock tree       +0.036     0.00       +0.069  n/a       n/a   n/a             ``closure.rst``, branch metrics 0.30 ns late
+G grt           bee4a7e   global route     -0.367     -12.4      +0.084  0         n/a   n/a             ``closure.rst``, global-route estimate
+G drt           bee4a7e   detailed route   -0.109     -0.49      +0.032  0         0     n/a             ``closure.rst``, extracted
+G eco1 trial    df10d41   ECO, route       -0.088     n/a        n/a     0         0     n/a             ``closure.rst``, chains removed, reverted
+G eco1          3ee8823   ECO, route       -0.076     -0.23      +0.054  0         0     n/a             ``closure.rst``, first pass
+G eco2          3ee8823   ECO, route       -0.076     -0.23      +0.052  0         0     n/a             ``closure.rst``, second pass, no setup repair
+G signoff       3ee8823   sign-off         -0.076     -0.228     +0.052  0         0     1,001,270       ``closure.rst``, recorded, 29 checks pass
+iqc G place     bee4a7e   placement        -0.340     -14.2      n/a     n/a       n/a   n/a             ``closure.rst``
+iqc G cts       bee4a7e   clock tree       -0.075     -0.46      +0.091  n/a       n/a   n/a             ``closure.rst``, chain repair without buffers
+iqc G grt       bee4a7e   global route     -1.024     -51.7      +0.009  0         n/a   n/a             ``closure.rst``, global-route estimate
+iqc G drt       bee4a7e   detailed route   -0.293     -7.30      +0.061  0         0     n/a             ``closure.rst``, extracted
+iqc G eco1      3ee8823   ECO, route       -0.158     -1.62      +0.046  0         0     n/a             ``closure.rst``, first pass
+iqc G eco2      3ee8823   ECO, route       -0.159     -1.63      +0.051  0         0     n/a             ``closure.rst``, second pass
+iqc G signoff   3ee8823   sign-off         -0.159     -1.63      +0.051  0         0     1,086,730       ``closure.rst``, recorded, 29 checks pass
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

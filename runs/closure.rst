@@ -11,7 +11,8 @@ Third round
 ===========
 
 The round rebuilds both revisions from synthesis by make alone, at 7
-threads each, from the commit named in each row. Two builds were started:
+threads each, from the commit named in each row. Four builds were
+started:
 
 =====  ==========================================================  ==========
 Build  Flow and RTL                                                Revisions
@@ -22,6 +23,15 @@ D      b2d4477 unchanged, the first build from synthesis with the  base, to
 E      dede00d: the one-stage correction, the best-state search    both
        with one-hot selects, two ECO passes, port diodes, read
        registers' ties beside them, bounded clock leaves
+F      140ee3b: the constant row held in 23 bits, useful-skew      both, to
+       groups with their own offsets (the CORDIC with its          the tree
+       stage-1 sign flop, the branch metrics at 0.30 ns), leaf     (base to
+       buffers for clock sinks left on long nets, the second ECO   global
+       pass without setup repair; ``make signoff`` on a clean      route)
+       clone, both layouts side by side
+G      bee4a7e (its ECO passes as in 3ee8823, the same): F, with   both, to
+       the repair after the rebuffer-chain removal kept from       sign-off
+       buffering; ``make signoff`` on a clean clone
 =====  ==========================================================  ==========
 
 Build D
@@ -264,19 +274,146 @@ The one-stage correction meets the cycle with 0.098 ns to spare once its
 output registers and the first CORDIC stage take the useful skew. The
 carrier loop now starts at ``best_phase`` with 0.46 to 0.50 ns to spare.
 
+Builds F and G
+--------------
+
+Build F stopped after the tree. The final revision stood at -0.343 ns
+there, and its worst path, from a read register into the correction's
+output, held 15 ``rebuffer`` cells in series (1.5 ns). The rebuffer-chain
+removal had taken out 561 chain buffers, and the setup repair that
+follows it strung this run anew. That repair now sizes, swaps pins and
+clones but inserts no buffer (bee4a7e), and build G started on a clean
+clone of it. With it the final revision reached -0.075 ns after the tree.
+
+Build G, both revisions by ``make signoff`` side by side at 7 threads,
+slack at slow in ns:
+
+=============  ===========  ===========  ===========  ===========
+Stage          E base       G base       E final      G final
+=============  ===========  ===========  ===========  ===========
+Placement      -0.310       -0.310       -0.197       -0.340
+Clock tree     +0.034       +0.036       +0.020       -0.075
+Global route   -0.924       -0.367       -0.575       -1.024
+Routed         -0.246       -0.109       -0.229       -0.293
+ECO, pass 1    -0.185       -0.076       +0.010       -0.158
+ECO, pass 2    -0.502       -0.076       -0.044       -0.159
+TNS, final     -1.50        -0.228       -0.10        -1.630
+Hold at fast   +0.074       +0.052       +0.058       +0.051
+=============  ===========  ===========  ===========  ===========
+
+The branch metrics' useful skew (two buffer steps, 0.35 and 0.40 ns late
+in the clock report) took the base from 50 failing branch metrics when
+routed in build E to 7, and the ECO to 5 at -0.076 ns. The second pass,
+which no longer repairs setup, now leaves the slack as the first pass
+left it, in both revisions. The CORDIC's stage-1 sign flop is in its
+group (74 clock pins in the base) and no longer fails.
+
+What limits the base. Sign-off's 33 failing paths all start at
+``u_detector.modulation``, the pass configuration that is loaded at
+``pass_start`` and reaches all 64 branch metrics through the reference
+table. Every other start point into the branch metrics keeps at least
+0.036 ns (``scaled_d2``). The worst path carries 20 ``rebuffer`` cells in
+series (2.3 ns) that the first ECO pass's setup repair strung across the
+array. An ECO that removed that chain and repaired again without buffers
+(df10d41) gave -0.088 ns instead of -0.076, because the chain was the
+path's repeaters over the distance, and the slew repair after it stopped
+the final revision on a stale guide (RSZ-0074). It was reverted
+(3ee8823). The fix of the next round is at the cause: a two-cycle path
+from ``modulation`` to the branch metrics, since the ACS units never take
+the metrics of the cycle after ``modulation`` changes, with a bench
+assertion that shows it; or the reference table registered by its
+readers.
+
+What limits the final revision. Its 17 failing endpoints are the
+correction's output registers, fed from the sample read registers. 43
+clock sinks that found no leaf within reach now have 27 leaf buffers of
+their own, most of them read registers of the sample stores, which are
+therefore clocked one buffer later than in build E, where they hung on
+the tree's upper nets. The correction lost that margin (+0.098 ns in
+build E). The CORDIC stage after it keeps 0.504 ns, so the correction's
+outputs get their own useful-skew group at 0.55 ns (32ea302), tried as
+build H from the tree stage.
+
+Clock and register matching. The final revision's clock-pin slew now
+passes (the 229.4 ps pin of build E is behind a leaf buffer), and so
+does register matching: the constant row is negative for every input, so
+its bit 23 is always set and is no longer held. (Build E's record said
+that bit equalled bit 22. It is a constant, which synthesis removed.)
+Both pending rows were removed.
+
+Sign-off of build G
+-------------------
+
+``make signoff`` on the clean clone ran both layouts side by side and then
+the sign-off command and the project's own checks. The base's layout took
+6,135 s from synthesis to the hand-off views. Both sign-off runs failed
+only on what a new build must change: the committed views (``rebuilt``),
+the record of build E, and the two pending rows under which nothing
+fails any more. With ``make views``, the rows removed and the setup rows
+updated, ``signoff run --record`` on the same databases gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fulmar_mfa (not signed off): 29 passed; open: slack
+   SIGNOFF OPEN fulmar_mfa_iqc (not signed off): 29 passed; open: slack
+
+==============================  =====================  ==========================
+Item                            Base                   Final revision
+==============================  =====================  ==========================
+Setup at slow                   -0.076 ns, 5 ends      -0.159 ns, 17 ends
+Hold at fast                    +0.052 ns              +0.051 ns
+Shift mode, setup at slow       +6.368 ns              +6.053 ns
+Clock-pin slew, register match  pass                   pass
+IR drop, VDD and VSS            0.109%, 0.113%         0.104%, 0.143%
+Power in the workload           79.6 mW                84.6 mW
+Cell area, routed               1,001,270 um2          1,086,730 um2
+DRC, LVS, antennas              clean                  clean
+Views against the committed     6 of 6 equal           6 of 6 equal
+==============================  =====================  ==========================
+
+Own checks of ``make signoff`` on the same databases: the scan shift
+passes through all 9 chains of both revisions, the four-state simulation,
+the model's self-checks and the carrier-loop test (11 and 12 cycles) pass,
+and the floorplan targets pass 12 of 12 in both. ``make clock-report``
+fails as listed: balanced registers spread 0.366 ns (base) and 0.553 ns
+(final) at slow, insertion 2.825 and 2.915 ns, and the final revision's
+CORDIC group sits 0.508 ns late, 0.008 ns past its tolerance. The
+branch-metric groups sit 0.350 and 0.400 ns late.
+
+Watched paths on sign-off's parasitics (``make watched-paths``), setup at
+slow:
+
+================  ==========  ==========
+Path              Base        Final
+================  ==========  ==========
+Sample read       +1.117      +1.129
+Survivor read     +0.830      +0.819
+ACS recursion     +0.486      +0.300
+Carrier loop      +0.543      +0.478
+CORDIC stage 0    +0.305      +0.504
+I/Q correction    n/a         -0.159
+Worst path        -0.076      -0.159
+================  ==========  ==========
+
+The base's CORDIC stage 0, at -0.285 in build E, keeps 0.305 ns now that
+its sign flop is in the group.
+
 Next round
 ----------
 
-- Make the second ECO pass see routes (refresh the first pass's stale
-  guides, so that ``-global_routing`` estimates serve again), or keep the
-  first pass's database when the second makes timing worse. The first
-  pass alone gave -0.185 and +0.010 ns.
-- Useful skew for the first-cycle registers of the CORDIC that the
-  patterns miss (``g_stage[1].g_iteration[0].g_add[0].carry_in``).
-- A new leaf buffer for registers that find no leaf net within reach.
-- Hold only the varying bits of the correction's constant row.
+- Base: a two-cycle path from the pass configuration (``modulation``) to
+  the branch metrics, with an assertion that the ACS units take no
+  metrics in the cycle after it changes, or the reference table
+  registered by its readers. Since the bench may not reach inside the
+  design, the assertion stands in the RTL, and it must build in
+  Verilator, Icarus and Yosys.
+- Final revision: the correction's own useful-skew group (build H). If
+  it is not enough, the sample stores' read registers go back on the
+  tree's upper nets where their slew allows.
+- The first ECO pass strings runs of ``sg13g2_buf_1`` across the array as
+  repeaters. Fewer, larger repeaters would leave the same wire faster.
 - Spread the branch-metric adders under the hot spot (partial blockage or
-  padding), judged at global route.
+  padding), judged at global route. Not run yet.
 
 Second round
 ============

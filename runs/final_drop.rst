@@ -15,13 +15,15 @@ Item                        Base                    Final revision
 ==========================  ======================  =========================
 Correction stage            none                    one cycle, ``mfa_iq_correct``
 Carrier loop                11 cycles               12 cycles (bound 12)
-Cells, flat synthesis       52,331                  56,410 (+4,079, 7.8%)
-Standard-cell area          668,125 um2             724,254 um2 (+8.4%)
+Cells, flat synthesis       52,331                  56,107 (+3,776, 7.2%)
+Standard-cell area          668,125 um2             722,777 um2 (+8.2%)
 Flops                       4,807                   5,266
 Burst period                1,062 cycles            1,064 cycles
 ==========================  ======================  =========================
 
-Figures are from ``make synth`` at commit dede00d, the latency test
+Figures are from ``make synth`` at commits dede00d (base) and 41c2688
+(final revision, whose constant row no longer holds its fixed top bit),
+the latency test
 (``tests/loop_latency``) and the bench's ``burst_cycles``. The correction
 went from two stages to one in this round (plan, section on the I/Q and
 DC correction), which brought the carrier loop from 13 cycles to the
@@ -46,37 +48,38 @@ the final revision's database, and each is found (``pin clk``,
 Closure and sign-off
 ====================
 
-Both revisions were rebuilt by make from synthesis in closure round 3,
-build E (``runs/closure.rst``), side by side at 7 threads each.
+Both revisions were rebuilt by ``make signoff`` on a clean clone in
+closure round 3, build G (``runs/closure.rst``), side by side at 7
+threads each.
 
 =============================  ===================  ===================
 Figure                         Base                 Final revision
 =============================  ===================  ===================
-Utilization after the tree     51.0%                55.4%
-Setup, routed                  -0.246 ns            -0.229 ns
-Setup, first ECO pass          -0.185 ns            +0.010 ns
-Setup, second pass, sign-off   -0.502 ns (13 ends)  -0.044 ns (4 ends)
-Hold at fast, sign-off         +0.074 ns            +0.058 ns
-Cell area, routed              1,000,520 um2        1,084,620 um2
-Utilization, routed            51.9%                56.3%
-Power in the workload          79.0 mW              83.7 mW
-IR drop, VDD and VSS           0.112%, 0.120%       0.125%, 0.106%
+Utilization after the tree     51.1%                55.4%
+Setup, routed                  -0.109 ns            -0.293 ns
+Setup after the ECO, sign-off  -0.076 ns (5 ends)   -0.159 ns (17 ends)
+Hold at fast, sign-off         +0.052 ns            +0.051 ns
+Cell area, routed              1,001,270 um2        1,086,730 um2
+Utilization, routed            52.0%                56.4%
+Power in the workload          79.6 mW              84.6 mW
+IR drop, VDD and VSS           0.109%, 0.113%       0.104%, 0.143%
 =============================  ===================  ===================
 
-The correction itself meets its cycle: on sign-off's parasitics its
-worst path, from a read register to its output register, keeps
-0.098 ns, with the useful skew that its output and the first CORDIC
-stage take. The final revision's remaining misses are four branch
-metrics by at most 0.044 ns, one read register's clock pin at 229.4 ps
-of slew at typical, and register matching on the correction's outputs,
-where synthesis merged a duplicate bit of the held constant row. Its
+Sign-off reads SIGNOFF OPEN on both revisions, with setup at slow the
+only open check. In the final revision the correction's own path is the
+one that misses: from the sample read registers into its output
+registers by 0.159 ns, while the CORDIC stage after it keeps 0.504 ns.
+Its read registers are clocked one leaf buffer later than in build E,
+where the correction kept 0.098 ns. Its clock slew, register matching,
 DRC, LVS, antennas, IR drop, equivalence and gate-level bench pass. The
 sign-off verdict is not PASS for either revision, and each open item is
 in ``signoff/pending``.
 
 The hand-off views of both revisions were written by ``make handoff``
-from these databases and committed under ``views/``. ``make check-views``
-holds every port of the timing models within 5 ps of the routed block at
-the three corners (worst 1.2 ps in the final revision), and
-``make check-abstract`` routes a test top to pins of every edge of the
-abstract (14 of 14 nets, no violation).
+from these databases and committed under ``views/`` (``make views``), and
+both sign-off runs find 6 of 6 equal. ``make check-views`` holds every
+port of the timing models within 5 ps of the routed block at the three
+corners (worst 1.2 ps in both revisions). The abstracts are byte for
+byte those of build E, for which ``make check-abstract`` routed a test
+top to pins of every edge (14 of 14 nets, no violation). It was not run
+again.

@@ -14,8 +14,8 @@ in the same floorplan.
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
 The picture shows the cells and memories of the routed base revision
-after the ECO stage of closure round 3, build E (`runs/closure.rst`, flow
-of commit d85c478, drawn by `make routed-images`);
+after the ECO stage of closure round 3, build G (`runs/closure.rst`, flow
+of commit 3ee8823, drawn by `make routed-images`);
 `runs/route_congestion.png` is its global-route congestion map, and
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
 final revision.
@@ -24,19 +24,16 @@ The design is **not signed off**. The outline is fixed, and the RTL has
 two changes since the closure rounds began: the final revision's
 correction in one stage, which brings its carrier loop to the 12-cycle
 bound (7fbd772), and a shallower best-state search in both revisions
-(3d01438). Three closure rounds (`runs/closure.rst`) have rebuilt both
-revisions since the first full sign-off runs (`runs/signoff.rst`). In the
-third, both were rebuilt by make from synthesis (build E), and their
-sign-off runs (`runs/signoff.csv`) leave setup at slow as the only timing
-miss: -0.502 ns on 13 endpoints in the base and -0.044 ns on 4 endpoints
-in the final revision, all but one in the branch metrics under the
-congestion hot spot. Both figures come from the second ECO pass, which
-made them worse (-0.185 and +0.010 ns after the first). The final
-revision also has one clock pin at 229.4 ps of slew at typical and 32
-registers whose next states sign-off cannot match to the RTL because
-synthesis merged one duplicate bit. Every other check of both runs
-passes, DRC, LVS, antennas, IR drop and the netlist checks included.
-Each open item stands in `signoff/pending` with its figure.
+(3d01438). In closure round 3 both revisions were rebuilt by
+`make signoff` on a clean clone (build G, flow of 3ee8823), and sign-off
+(`runs/signoff.csv`) reads SIGNOFF OPEN on both, with setup at slow as the
+only open check: -0.076 ns on 5 endpoints in the base, every failing path
+from the pass configuration (`u_detector.modulation`) into the branch
+metrics, and -0.159 ns on 17 endpoints in the final revision, from the
+sample read registers into the correction's outputs. Every other check of
+both runs passes, DRC, LVS, antennas, IR drop, clock slew, register
+matching and the gate-level bench included. Each open item stands in
+`signoff/pending` with its figure.
 
 ## Outline
 
@@ -60,30 +57,29 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof | 7fbd772, `runs/function.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | base 93.3% and 100%; final 96.7% and 85%; every survivor has a proof or a written reason | 3f35c1b, `runs/function.rst` |
 | Carrier loop | at most 12 cycles | 11 base, 12 final | 7fbd772, `tests/loop_latency` |
-| Cells | about 31,000 (an estimate) | 52,331 base, 56,410 final, synthesized without memories; the plan's section on size gives the count by unit | dede00d, `make synth` |
+| Cells | about 31,000 (an estimate) | 52,331 base, 56,107 final, synthesized without memories; the plan's section on size gives the count by unit | 41c2688, `make synth` |
 | Outline | about 1.5:1, 52% base and 56% final | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1 | 2283f19, `runs/cts.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final | routed base 51.9% (1,000,520 um2), final revision 56.3% (1,084,620 um2) | d85c478 flow, `runs/signoff.csv` |
+| Utilization, cells over core less memories | 52% base, 56% final | routed base 52.0% (1,001,270 um2), final revision 56.4% (1,086,730 um2) | 3ee8823 flow, `runs/signoff.csv` |
 | Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.502 ns base (13 endpoints), -0.044 ns final (4 endpoints), the branch metrics under the congestion hot spot, after the second ECO pass; -0.185 and +0.010 ns after the first (open) | d85c478 flow, `runs/closure.rst` |
-| Hold | met at fast | +0.074 ns base, +0.058 ns final | d85c478 flow, `runs/signoff.csv` |
-| Scan shift mode | 40 ns, both clocks | setup met (+6.40 ns base, +6.04 ns final at slow), hold met | d85c478 flow, `runs/signoff.csv` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | d85c478 flow, `runs/closure.rst` |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | balanced registers spread 0.486 ns base and 0.442 ns final at slow, insertion 2.812 and 2.776 ns; the useful-skew groups sit 0.451 and 0.431 ns late (designed 0.40 within 0.10); clock-pin slew within 150 ps at typical in the base, one pin at 229.4 ps in the final revision (open) | d85c478 flow, `make clock-report`, `runs/closure.rst` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 531 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | d85c478 flow, `make scan-shift` |
-| Static IR drop | at most 3% per rail | base 0.112% on VDD and 0.120% on VSS, final revision 0.125% and 0.106% | d85c478 flow, `runs/signoff.csv` |
-| Power | | 79.0 mW base, 83.7 mW final, in the workload at typical | d85c478 flow, `runs/signoff.csv` |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions | d85c478 flow, `runs/closure.rst` |
-| DRC | clean | clean in both revisions | d85c478 flow, `runs/closure.rst` |
-| Antennas | none | none in either revision | d85c478 flow, `runs/closure.rst` |
-| RTL against the routed netlist | every register | base: equivalence, register matching, structure, crossings and the gate-level bench pass; final revision: all pass but register matching, where 32 registers cannot be matched because synthesis merged the duplicate top bit of the correction's held constant row (open) | d85c478 flow, `runs/signoff.csv` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.076 ns base (5 endpoints, from `u_detector.modulation` into the branch metrics), -0.159 ns final (17 endpoints, the correction's outputs) (open) | 3ee8823 flow, `runs/closure.rst` |
+| Hold | met at fast | +0.052 ns base, +0.051 ns final | 3ee8823 flow, `runs/signoff.csv` |
+| Scan shift mode | 40 ns, both clocks | setup met (+6.37 ns base, +6.05 ns final at slow), hold met | 3ee8823 flow, `runs/signoff.csv` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | 3ee8823 flow, `runs/closure.rst` |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | balanced registers spread 0.366 ns base and 0.553 ns final at slow, insertion 2.825 and 2.915 ns; CORDIC groups 0.472 and 0.508 ns late (designed 0.40 within 0.10), branch-metric groups 0.350 and 0.400 ns (0.30 within 0.10); clock-pin slew within 150 ps at typical in both (skew and insertion open) | 3ee8823 flow, `make clock-report`, `runs/closure.rst` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 531 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | 3ee8823 flow, `make scan-shift` |
+| Static IR drop | at most 3% per rail | base 0.109% on VDD and 0.113% on VSS, final revision 0.104% and 0.143% | 3ee8823 flow, `runs/closure.rst` |
+| Power | | 79.6 mW base, 84.6 mW final, in the workload at typical | 3ee8823 flow, `runs/signoff.csv` |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions | 3ee8823 flow, `runs/closure.rst` |
+| DRC | clean | clean in both revisions | 3ee8823 flow, `runs/closure.rst` |
+| Antennas | none | none in either revision | 3ee8823 flow, `runs/closure.rst` |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | 3ee8823 flow, `runs/closure.rst` |
 
-Rows that name the d85c478 flow come from the sign-off runs of closure
-round 3, build E (`runs/closure.rst`, recorded in `runs/signoff.csv`), on
-databases built by make from synthesis: the base by the flow of dede00d
-with the ECO passes of d85c478, the final revision by 9fde70b with the
-same ECO passes (the two differ only in useful-skew patterns that match
-the same base registers).
+Rows that name the 3ee8823 flow come from the sign-off runs of closure
+round 3, build G (`runs/closure.rst`, recorded in `runs/signoff.csv`), on
+databases built by `make signoff` on a clean clone: synthesis to the
+detailed route by the flow of bee4a7e, the ECO passes, GDS and views by
+3ee8823, whose ECO script equals bee4a7e's.
 
 The count of 52,331 cells for the base is 1.7 times the requirements'
 estimate, with the 16 ACS units as planned. The detector alone is about
@@ -102,7 +98,7 @@ estimate, with the 16 ACS units as planned. The detector alone is about
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 3, build E, and compared by sign-off with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 3, build G, and compared by sign-off with the ones it rebuilds |
 
 ## Tools
 
@@ -152,4 +148,8 @@ parts that passed and failed. The sign-off results are kept in
 command on each, then the project's own checks on the routed databases:
 the scan shift through every chain, the four-state reset simulation, the
 carrier-loop latency, the model's self-checks, the clock-tree report and
-the floorplan targets. It takes about five hours and runs outside CI.
+the floorplan targets. The two layouts run side by side at 7 threads
+each. It takes about two and a half hours on this machine's 15 cores
+(the base's layout took 6,135 s in build G) and runs outside CI.
+`make release` then runs the sign-off command with the release bars on
+both revisions.
