@@ -89,6 +89,9 @@ iqc G drt       bee4a7e   detailed route   -0.293     -7.30      +0.061  0      
 iqc G eco1      3ee8823   ECO, route       -0.158     -1.62      +0.046  0         0     n/a             ``closure.rst``, first pass
 iqc G eco2      3ee8823   ECO, route       -0.159     -1.63      +0.051  0         0     n/a             ``closure.rst``, second pass
 iqc G signoff   3ee8823   sign-off         -0.159     -1.63      +0.051  0         0     1,086,730       ``closure.rst``, recorded, 29 checks pass
+iqc H cts       32ea302   clock tree       +0.014     0.00       +0.091  n/a       n/a   n/a             ``closure.rst``, correction 0.545 ns late
+iqc H grt       32ea302   global route     -0.638     -38.6      +0.041  0         n/a   n/a             ``closure.rst``, global-route estimate
+iqc H drt       32ea302   detailed route   -0.215     -1.42      +0.065  0         0     n/a             ``closure.rst``, branch metrics; ECO stopped (RSZ-0074)
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

@@ -32,6 +32,9 @@ F      140ee3b: the constant row held in 23 bits, useful-skew      both, to
 G      bee4a7e (its ECO passes as in 3ee8823, the same): F, with   both, to
        the repair after the rebuffer-chain removal kept from       sign-off
        buffering; ``make signoff`` on a clean clone
+H      32ea302: G, with the correction's outputs in a useful-skew  final, to
+       group of their own at 0.55 ns; restarted from the tree      the first
+       stage on build G's placement                                ECO pass
 =====  ==========================================================  ==========
 
 Build D
@@ -398,6 +401,40 @@ Worst path        -0.076      -0.159
 The base's CORDIC stage 0, at -0.285 in build E, keeps 0.305 ns now that
 its sign flop is in the group.
 
+Build H
+-------
+
+Build H took the final revision from build G's placement through the
+tree stage again, with the correction's output registers in a group of
+their own, clocked 0.545 ns late (4 buffer steps, 62 clock pins). Slack
+at slow in ns:
+
+=============  ===========  ===========
+Stage          G final      H final
+=============  ===========  ===========
+Clock tree     -0.075       +0.014
+Global route   -1.024       -0.638
+Routed         -0.293       -0.215
+=============  ===========  ===========
+
+Routed, the correction no longer fails. The 9 failing endpoints are
+branch metrics (-0.22 ns), and two ``res_mu`` registers miss by 0.01 ns.
+The first ECO pass then stopped in its setup repair:
+
+.. code-block:: text
+
+   [WARNING GRT-0304] Fail to restore routing segments from guides for net _17567_.
+     The following pins are not covered: rebuffer45384/A .
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place28436/X'
+     and net 'net28436' at grid (1126800, 874800): found route to 1 pins, expected 2
+
+This is the stale-guide fault that made the second pass estimate from
+placement: a net whose guides reach fewer pins than it has. Here it met
+the first pass, whose guides come from the detailed route's antenna
+rounds. Build H ends there, and the final revision's recorded figures
+stay build G's. The useful-skew group stays in the tree stage (32ea302),
+since it cleared the correction at the routed stage.
+
 Next round
 ----------
 
@@ -407,9 +444,10 @@ Next round
   registered by its readers. Since the bench may not reach inside the
   design, the assertion stands in the RTL, and it must build in
   Verilator, Icarus and Yosys.
-- Final revision: the correction's own useful-skew group (build H). If
-  it is not enough, the sample stores' read registers go back on the
-  tree's upper nets where their slew allows.
+- ECO: a net whose guides miss a pin (GRT-0304) must not stop the
+  resizer. Route such nets globally again, or destroy their guides, ahead
+  of the estimate, then finish build H from its detailed route.
+- Final revision: its branch metrics, which share the base's cause.
 - The first ECO pass strings runs of ``sg13g2_buf_1`` across the array as
   repeaters. Fewer, larger repeaters would leave the same wire faster.
 - Spread the branch-metric adders under the hot spot (partial blockage or
