@@ -59,6 +59,17 @@ set_input_delay {*}$core_clock -min 0.0 $core_scan_in
 set_output_delay {*}$core_clock -max 4.3 $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
 
+# clk: pass configuration into the branch metrics
+# modulation loads when a pass starts and reaches all 448 branch-metric
+# registers through the reference table, so they get two cycles. No pair
+# may be in the detector's input, branch-metric or ACS stage when a pass
+# starts, so the metrics captured in the first cycle after the load are
+# never read by an ACS step, and the init of the pass's first pair sets the
+# ACS state again. Hold stays on the launch edge.
+# Assertion in mfa_detector
+set_multicycle_path -setup 2 -from [get_cells *u_detector.modulation*_reg] -to [get_cells *u_detector.branch_metric*_reg]
+set_multicycle_path -hold 1 -from [get_cells *u_detector.modulation*_reg] -to [get_cells *u_detector.branch_metric*_reg]
+
 # ring_clk: control ring
 set ring_inputs [get_ports {ring_in_data[*] ring_in_start}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_start}]

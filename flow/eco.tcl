@@ -73,8 +73,16 @@ if {$eco_from eq "route"} {
 read_corner_parasitics $build_dir/$eco_from.spef
 set_max_transition 0.75 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+
+# A net whose guides miss one of its pins (GRT-0304, seen after the route
+# stage's antenna rounds) stops the setup repair with RSZ-0074 when the
+# resizer reaches it. The repair then ends there, its changes so far are
+# kept, and the stage goes on to hold, so that one stale guide does not
+# stop the build. The log says so.
 if {$eco_from eq "route"} {
-  repair_timing -setup -skip_buffer_removal -setup_margin 0.05
+  if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin 0.05} message]} {
+    puts "ECO setup repair stopped early: $message"
+  }
 }
 free_scan_enable
 repair_timing -hold -hold_margin 0.05

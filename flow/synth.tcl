@@ -23,7 +23,7 @@ if {[info exists ::env(SYNTH_PARAMS)]} {
     lappend params -G $param
   }
 }
-read_slang -f rtl/files.f --top $design {*}$params
+read_slang -f rtl/files.f --top $design --ignore-assertions {*}$params
 hierarchy -check -top $design
 
 # Generic synthesis

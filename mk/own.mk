@@ -85,18 +85,21 @@ exception-endpoints:
 	done; \
 	exit $$status
 
-# Two broken copies of func.sdc must stop the check: one with a reset port
-# renamed to a port that does not exist, and one with a multicycle path
-# into the core reset synchronizer, a clk-to-clk path.
+# Three broken copies of func.sdc must stop the check: one with a reset
+# port renamed to a port that does not exist, one with a multicycle path
+# into the core reset synchronizer, a clk-to-clk path, and one whose
+# two-cycle paths name a module without an assertion.
 EXCEPTION_SELFTEST = $(EXCEPTION_DIR)/exception_selftest
 
 exception-endpoints-selftest:
-	@mkdir -p $(EXCEPTION_SELFTEST)/renamed $(EXCEPTION_SELFTEST)/same_clock
+	@mkdir -p $(EXCEPTION_SELFTEST)/renamed $(EXCEPTION_SELFTEST)/same_clock $(EXCEPTION_SELFTEST)/unasserted
+	@sed 's/^# Assertion in mfa_detector$$/# Assertion in mfa_bmu/' constraints/func.sdc > $(EXCEPTION_SELFTEST)/unasserted/func.sdc
+	@if cmp -s constraints/func.sdc $(EXCEPTION_SELFTEST)/unasserted/func.sdc; then echo "no assertion renamed in func.sdc"; exit 1; fi
 	@sed '/^set_max_delay .*rst_n/s/ring_rst_n/ring_rst_x/' constraints/func.sdc > $(EXCEPTION_SELFTEST)/renamed/func.sdc
 	@if cmp -s constraints/func.sdc $(EXCEPTION_SELFTEST)/renamed/func.sdc; then echo "nothing renamed in func.sdc"; exit 1; fi
 	@{ cat constraints/func.sdc; echo 'set_multicycle_path 2 -setup -to [get_cells *u_core_reset.released_reg]'; } \
 	  > $(EXCEPTION_SELFTEST)/same_clock/func.sdc
-	@for copy in renamed same_clock; do \
+	@for copy in renamed same_clock unasserted; do \
 	  out=$(EXCEPTION_SELFTEST)/$$copy/exception_endpoints; \
 	  rm -f $$out.txt; \
 	  if EXCEPTION_SDC=$(EXCEPTION_SELFTEST)/$$copy/func.sdc EXCEPTION_REPORT=$$out.txt \
@@ -108,4 +111,5 @@ exception-endpoints-selftest:
 	@grep -E '^(clk-to-clk|  |FAIL)' $(EXCEPTION_SELFTEST)/same_clock/exception_endpoints.txt
 	@grep -qE '^clk-to-clk endpoints under an exception: [1-9]' $(EXCEPTION_SELFTEST)/same_clock/exception_endpoints.txt
 	@grep -qE '^  (\S+\.)?u_core_reset\.released_reg/D \(func\.sdc:[0-9]+\)$$' $(EXCEPTION_SELFTEST)/same_clock/exception_endpoints.txt
-	@echo "PASS both broken copies stopped the check"
+	@grep -E '^FAIL func.sdc:[0-9]+: mfa_bmu has no assertion$$' $(EXCEPTION_SELFTEST)/unasserted/exception_endpoints.log
+	@echo "PASS the three broken copies stopped the check"

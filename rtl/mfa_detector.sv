@@ -174,6 +174,15 @@ module mfa_detector #(
     end
   end
 
+  // The constraints give modulation two cycles to the branch metrics, so the
+  // metrics captured in the cycle after a pass starts may be wrong. No pair
+  // may then be in the input, branch-metric or ACS stage, so no ACS step
+  // reads them, and the pass's first pair initializes the ACS.
+  always_ff @(posedge clk) begin
+    if (pass_start)
+      assert (!fe_valid && !tail && !bmu_step && !bmu_init && !acs_step && !acs_init);
+  end
+
   // ACS
   logic [15:0][9:0]  metric;
   logic [15:0][11:0] phase;

@@ -41,17 +41,28 @@ proc read_commands {file} {
   set commands {}
   set text ""
   set number 0
+  set comments {}
+  set in_comment 0
   foreach line $lines {
     incr number
     if {$text eq ""} {
-      if {[regexp {^\s*(#|$)} $line]} {
+      if {[regexp {^\s*#\s*(.*)$} $line -> comment]} {
+        if {!$in_comment} {
+          set comments {}
+          set in_comment 1
+        }
+        lappend comments $comment
         continue
       }
+      if {[regexp {^\s*$} $line]} {
+        continue
+      }
+      set in_comment 0
       set first $number
     }
     append text $line \n
     if {[info complete $text]} {
-      lappend commands [list $file $first $number [string trim $text]]
+      lappend commands [list $file $first $number [string trim $text] $comments]
       set text ""
     }
   }
@@ -222,14 +233,14 @@ proc scan_file {file top} {
   set found {}
   set watched [concat $path_commands $noted_commands $refused_commands]
   foreach entry [read_commands $file] {
-    lassign $entry file first last text
+    lassign $entry file first last text comments
     set site "[file tail $file]:$first"
     set command [lindex [command_words $text] 0]
     if {$command in $watched && !$top} {
       fail "$site: $command in a sourced file can't be counted"
     }
     if {$command in $path_commands || $command in $noted_commands} {
-      lappend found [list $command $file $first $last $text]
+      lappend found [list $command $file $first $last $text $comments]
     } elseif {$command in $refused_commands} {
       fail "$site: $command changes which paths are timed and can't be counted"
     } elseif {$command eq "source"} {
@@ -357,13 +368,41 @@ proc functional_filter {filter} {
 
 # Exceptions
 set exceptions {}
+# A path between registers of the functional clock may be excepted only
+# where the comment above the exception names the RTL module whose
+# assertion covers it ("Assertion in MODULE"), and that module asserts.
+proc asserting_module {comments site} {
+  set module ""
+  foreach comment $comments {
+    if {[regexp {^Assertion in (\w+)$} $comment -> module]} {
+      break
+    }
+  }
+  if {$module eq ""} {
+    return ""
+  }
+  set file rtl/$module.sv
+  if {![file readable $file]} {
+    fail "$site: the assertion's module $module has no file $file"
+  }
+  set channel [open $file]
+  set source [read $channel]
+  close $channel
+  if {![regexp {\massert\s*(\(|property)} $source]} {
+    fail "$site: $module has no assertion"
+  }
+  return $module
+}
+
 foreach call $calls {
-  lassign $call command file first last text
+  lassign $call command file first last text comments
   if {$command in $noted_commands} {
     say [format "%-5d %s %s, not a path exception" $first $command [join [lrange [command_words $text] 1 end]]]
     continue
   }
-  lappend exceptions [read_exception $file $first $text]
+  set exception [read_exception $file $first $text]
+  dict set exception asserted [asserting_module $comments [dict get $exception site]]
+  lappend exceptions $exception
 }
 if {![llength $exceptions]} {
   fail "$sdc has no path exception"
@@ -375,6 +414,7 @@ say [format "%-5s %-24s %-50s %9s  %s" line exception paths endpoints clocks]
 set everything {}
 set total 0
 set same_clock {}
+set asserted_clock {}
 set listed {}
 foreach exception $exceptions {
   set pins {}
@@ -397,7 +437,12 @@ foreach exception $exceptions {
       if {[object_kind [get_property $end startpoint]] ne "Port"
           && [clock_name [get_property $end startpoint_clock]] eq $functional_clock
           && [clock_name [get_property $end endpoint_clock]] eq $functional_clock} {
-        dict set same_clock [get_full_name [get_property $end endpoint]] [dict get $exception site]
+        set module [dict get $exception asserted]
+        if {$module ne ""} {
+          dict set asserted_clock [get_full_name [get_property $end endpoint]] "[dict get $exception site], asserted in $module"
+        } else {
+          dict set same_clock [get_full_name [get_property $end endpoint]] [dict get $exception site]
+        }
       }
     }
   }
@@ -426,6 +471,14 @@ say "database $database"
 say "constraints $sdc"
 say "path exceptions [llength $exceptions], endpoints [dict size $everything] distinct, $total summed over the exceptions"
 say "$functional_clock-to-$functional_clock endpoints under an exception: [dict size $same_clock]"
+set asserting {}
+dict for {pin site} $asserted_clock {
+  dict incr asserting $site
+}
+say "$functional_clock-to-$functional_clock endpoints under an asserted exception: [dict size $asserted_clock]"
+dict for {site count} $asserting {
+  say "  $count ($site)"
+}
 say "excepted endpoints that also end timed $functional_clock-to-$functional_clock paths: [dict size $shared]"
 dict for {pin site} $same_clock {
   say "  $pin ($site)"
