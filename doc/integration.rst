@@ -161,36 +161,47 @@ block and are not timed against either clock.
 Timing exceptions
 =================
 
-Both modes carry the same six path exceptions, which cover the resets and
-the crossings into and out of the control ring. None of them covers a
-path that is launched and captured by ``clk``. The case analysis on
-``scan_mode`` and ``scan_en`` selects the mode and is not counted here.
+``func`` carries eight path exceptions and ``shift`` six. Six of them, in
+both modes, cover the resets and the crossings into and out of the control
+ring. The other two, in ``func`` only, give the pass configuration
+(``u_detector.modulation``) two cycles to the 448 branch-metric registers.
+That configuration loads when a pass starts, and no pair is then in the
+detector's input, branch-metric or ACS stage, so the metrics captured in
+the first cycle after the load are never used. An assertion in
+``mfa_detector`` checks this in every bench run. It fired when a pass was
+started with the last pair still in flight (a changed copy of the RTL).
+No other exception covers a path that is launched and captured by
+``clk``. The case analysis on ``scan_mode`` and ``scan_en`` selects the
+mode and is not counted here.
 
 ================================================  ======  =========================================  ====  =====  =====  =====
 \                                                 \       \                                          Base         Final
 ------------------------------------------------  ------  -----------------------------------------  -----------  ------------
 Exception                                         Lines   Reason                                     func  shift  func   shift
 ================================================  ======  =========================================  ====  =====  =====  =====
-``set_max_delay 8.0`` from the reset ports        81, 61  asserted with no relation to either clock  6     748    6      910
-``set_false_path -hold`` from the reset ports     82, 62  release is resampled by two flops          6     748    6      910
-``set_max_delay 8.0`` ``clk`` to ``ring_clk``     90, 69  crossing into the control ring             167   167    219    219
-``set_max_delay 8.0`` ``ring_clk`` to ``clk``     91, 70  crossing out of the control ring           59    59     59     59
-``set_false_path -hold`` ``clk`` to ``ring_clk``  92, 71  no hold relation between the clocks        167   167    219    219
-``set_false_path -hold`` ``ring_clk`` to ``clk``  93, 72  no hold relation between the clocks        59    59     59     59
-Distinct endpoints                                                                                   232   974    284    1,188
+``set_multicycle_path -setup 2`` configuration    70      no pair in flight when a pass starts       448   \-     448    \-
+``set_multicycle_path -hold 1`` configuration     71      hold stays on the launch edge              448   \-     448    \-
+``set_max_delay 8.0`` from the reset ports        92, 61  asserted with no relation to either clock  8     750    8      909
+``set_false_path -hold`` from the reset ports     93, 62  release is resampled by two flops          8     750    8      909
+``set_max_delay 8.0`` ``clk`` to ``ring_clk``     101,69  crossing into the control ring             167   167    219    219
+``set_max_delay 8.0`` ``ring_clk`` to ``clk``     102,70  crossing out of the control ring           59    59     59     59
+``set_false_path -hold`` ``clk`` to ``ring_clk``  103,71  no hold relation between the clocks        167   167    219    219
+``set_false_path -hold`` ``ring_clk`` to ``clk``  104,72  no hold relation between the clocks        59    59     59     59
+Distinct endpoints                                                                                   682   976    734    1,187
 ================================================  ======  =========================================  ====  =====  =====  =====
 
 ``make exception-endpoints`` counts them for ``DESIGN`` on the database
 in ``EXCEPTION_DB``, by default the placed one. An endpoint is counted
-when a setup or hold path named by the exception ends on it. The base was
-counted on its placed database. The final revision had not been placed,
-so it was counted on its power-grid database, and on the base that stage
-gives the same counts as placement. The command fails if an exception
-names an object that does not exist or covers a path from a ``clk``
-register to a ``clk`` endpoint.
+when a setup or hold path named by the exception ends on it. The counts
+above were taken on the placed databases of closure round 3, build G,
+with the constraints that carry the two-cycle paths. The command fails if
+an exception names an object that does not exist, or covers a path from
+a ``clk`` register to a ``clk`` endpoint, unless the comment above the
+exception names the RTL module whose assertion covers it and that module
+holds an assertion.
 
 In ``func`` the reset paths end on the clear pins of the two reset
-synchronizers and on the raw-reset inputs of the two reset bypass muxes,
+synchronizers and on the raw-reset inputs of the reset bypass muxes,
 where ``scan_mode`` stops them. In ``shift`` they reach the clear pin of
 every flop that has a reset, and the clear pins of the other flops are
 tied high. The reset ports have no input delay, so OpenSTA finds no hold
@@ -205,12 +216,10 @@ configuration snapshot. The bound keeps a held word's skew below one
 enables the copy. The snapshot registers also end ``clk``-to-``clk``
 paths of their own, which stay timed.
 
-Sign-off counts 16 exceptions, these six and the two case analysis
-commands in each mode, and adds up the endpoints of every exception in
-both modes. Summed that way, the counts above give 2,944 for the final
-revision, the figure that sign-off recorded, and 2,412 for the base
-against its 2,418. Sign-off counted the routed databases, and the
-difference of 6 has not been traced.
+Sign-off counts the path exceptions and the two case analysis commands
+of each mode, and adds up the endpoints of every exception in both modes.
+Its count for the constraints with the two-cycle paths is in the sign-off
+record of the build that used them.
 
 Resets
 ======

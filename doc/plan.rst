@@ -303,6 +303,16 @@ GFSK burst in three, and every other symbol of those cases is right. A branch wi
 not use is forced to 127. There are 64 branch metrics a step, four for each
 ACS unit.
 
+The modulation of a pass selects the reference table for all 64 lanes.
+It loads when the pass starts, and its paths through the table into the
+448 branch-metric registers were the longest of the stage (76 ps short at
+sign-off in the base, closure round 3). They get two cycles in the
+functional constraints. When a pass starts, no pair is in the detector's
+input, branch-metric or ACS stage, so the metrics captured in the first
+cycle after the load are never read by an ACS step, and the pass's first
+pair initializes the ACS before its first step. An assertion in
+``mfa_detector`` checks the empty stages at every pass start in the bench.
+
 Trellis and ACS
 ---------------
 

@@ -2,22 +2,24 @@
 # sign-off command and the project's own checks. It takes hours, so it runs
 # outside CI.
 
-SIGNOFF_JOBS_FULL ?= 8
+SIGNOFF_JOBS_FULL ?= 7
 SIGNOFF_RESULTS := build/signoff/results.txt
 SIGNOFF_LAYOUTS := layout-fulmar_mfa layout-fulmar_mfa_iqc
-SIGNOFF_PARTS := run-fulmar_mfa run-fulmar_mfa_iqc \
-                 scan-shift-fulmar_mfa scan-shift-fulmar_mfa_iqc four-state model-check loop-latency-base loop-latency-iqc \
+SIGNOFF_RUNS := run-fulmar_mfa run-fulmar_mfa_iqc
+SIGNOFF_PARTS := scan-shift-fulmar_mfa scan-shift-fulmar_mfa_iqc four-state model-check loop-latency-base loop-latency-iqc \
                  clock-report-fulmar_mfa clock-report-fulmar_mfa_iqc \
                  routed-floorplan-fulmar_mfa routed-floorplan-fulmar_mfa_iqc
 
-.PHONY: signoff release timed-% layout-% run-% clock-report-% routed-floorplan-% scan-shift-%
+.PHONY: signoff release release-% timed-% layout-% run-% clock-report-% routed-floorplan-% scan-shift-%
 
 # The two layouts run side by side, each at the flow's own thread count,
-# and the other parts one after another.
+# then the two sign-off runs side by side, and the other parts one after
+# another.
 signoff:
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_RESULTS)
 	@$(MAKE) --no-print-directory -j2 $(addprefix timed-,$(SIGNOFF_LAYOUTS)) || true
+	@$(MAKE) --no-print-directory -j2 $(addprefix timed-,$(SIGNOFF_RUNS)) || true
 	@for part in $(SIGNOFF_PARTS); do \
 	  $(MAKE) --no-print-directory timed-$$part || true; \
 	done
@@ -29,14 +31,13 @@ timed-%:
 	if $(MAKE) --no-print-directory $*; then result=PASS; else result=FAIL; fi; \
 	echo "$$result  $*  $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_RESULTS)
 
-# The release bars on both revisions, on what make signoff built. Nothing
-# may be open.
+# The release bars on both revisions side by side, on what make signoff
+# built. Nothing may be open.
 release:
-	@status=0; \
-	for design in fulmar_mfa fulmar_mfa_iqc; do \
-	  signoff run signoff/$$design.toml --release --out build/release/$$design -j $(SIGNOFF_JOBS_FULL) || status=1; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j2 release-fulmar_mfa release-fulmar_mfa_iqc
+
+release-%:
+	signoff run signoff/$*.toml --release --out build/release/$* -j $(SIGNOFF_JOBS_FULL)
 
 # Routed database, GDS and hand-off views
 layout-%:
