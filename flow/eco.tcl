@@ -88,28 +88,32 @@ free_scan_enable
 repair_timing -hold -hold_margin 0.05
 hold_scan_enable
 
-# Input ports into new delay cells
+# Input ports into delay cells
 # Hold repair puts delay cells straight on the scan inputs. The nearest
 # rows to a south port lie 223 um in, past the memory row, and that much
 # Metal2 on the 0.109 um2 gate of a delay cell broke the antenna ratio
-# (438 against 200 on scan_in[5], build I), which four rounds of diodes
-# did not change. A sg13g2_buf_8, with 0.725 um2 of gate, now takes the
-# port beside each such cell.
+# (438 against 200 on scan_in[5], build I, from the global-route stage's
+# hold repair), which eight rounds of diodes did not change. A
+# sg13g2_buf_8, with 0.725 um2 of gate, now takes the port beside each
+# such cell that stands more than 100 um from its port.
 foreach bterm [$block getBTerms] {
   set port_net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $port_net eq "NULL" || [$port_net isSpecial]} {
     continue
   }
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_box [$bterm getBBox]
   set pins {}
   set x 0.0
   set y 0.0
   foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
-    if {![dict exists $routed_cells [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set distance [expr {(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / double($dbu)}]
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && $distance > 100.0} {
       lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set box [$inst getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
   }
   if {[llength $pins]} {
