@@ -9,7 +9,7 @@ DC-offset correction (``fulmar_mfa_iqc``). Version 1.0 is the commit from
 which the release run is made (``make signoff`` on a clean clone, then
 ``make release``). That run has not been made yet, so no commit carries
 the name 1.0. Until it is recorded in the run records, these notes give
-the state of closure round 3, build G, whose sign-off runs are recorded
+the state of closure round 3, build I, whose sign-off runs are recorded
 in ``runs/signoff.csv``.
 
 What each revision delivers
@@ -24,12 +24,12 @@ Function                      H-CPM, GFSK and 4-FSK      the base with I/Q and D
                                                          CORDIC
 Burst period                  1,062 cycles               1,064 cycles
 Carrier loop                  11 cycles                  12 cycles
-Cells, flat synthesis         52,331                     56,107
-Utilization, routed           52.0%                      56.4%
-Setup at slow                 -0.076 ns (open)           -0.159 ns (open)
-Hold at fast                  +0.052 ns                  +0.051 ns
-Power in the workload         79.6 mW                    84.6 mW
-Static IR drop, VDD and VSS   0.109%, 0.113%             0.104%, 0.143%
+Cells, flat synthesis         52,188                     56,095
+Utilization, routed           51.6%                      55.6%
+Setup at slow                 +0.053 ns                  -0.014 ns (open)
+Hold at fast                  +0.083 ns                  +0.083 ns
+Power in the workload         79.7 mW                    83.4 mW
+Static IR drop, VDD and VSS   0.105%, 0.098%             0.234%, 0.105%
 ============================  =========================  =========================
 
 Both revisions share the outline (2,223.36 x 1,493.10 um), the pin
@@ -41,30 +41,30 @@ notes.
 Sign-off
 ========
 
-Neither revision is signed off. The ``signoff`` command reads SIGNOFF OPEN
-on both, and setup at the slow corner is the only open check of either.
-Every other check passes, among them DRC, LVS, antennas, IR drop,
-equivalence, register matching, crossings, the gate-level bench and the
-comparison of the committed views with the rebuilt ones.
+The base is signed off: the ``signoff`` command reads SIGNOFF PASS on it.
+The final revision is not signed off. It reads SIGNOFF OPEN, and setup at
+the slow corner is its only open check. Every other check of both passes,
+among them DRC, LVS, antennas, IR drop, equivalence, register matching,
+crossings, the gate-level bench and the comparison of the committed views
+with the rebuilt ones.
 
 =================  ==============================================================
 Pending row        Figure and cause
 =================  ==============================================================
-base setup         -0.076 ns on 5 endpoints, every failing path from the pass
-                   configuration (``u_detector.modulation``) into the branch
-                   metrics
-final setup        -0.159 ns on 17 endpoints, from the sample read registers
-                   into the correction's output registers
-clock_tree_skew    own clock report: balanced registers spread 0.366 and
-                   0.553 ns at slow against 0.30 ns, insertion 2.825 and
-                   2.915 ns against 2.5 ns
+final setup        -0.014 ns on 1 endpoint, the ACS recursion from a branch
+                   metric into the survivor phase of its state
+clock_tree_skew    own clock report: balanced registers spread 0.545 and
+                   0.455 ns at slow against 0.30 ns, insertion 2.835 and
+                   3.042 ns against 2.5 ns
 acs_units_8        the RTL accepts 16 ACS units only
 =================  ==============================================================
 
-The project's own checks pass on both routed databases: the scan shift
-through all nine chains, the four-state reset simulation, the carrier-loop
-test, the floorplan targets, the timing models against the routed block
-(``make check-views``) and the abstract (``make check-abstract``).
+The project's own checks pass on both routed databases, apart from the
+clock report above: the scan shift through all nine chains, the
+four-state reset simulation, the carrier-loop test, the floorplan
+targets and the timing models against the routed block
+(``make check-views``). ``make check-abstract`` last ran on build E,
+whose abstracts are byte for byte those of build I.
 
 Rebuilding and checking the views
 =================================

@@ -90,7 +90,7 @@ hold_scan_enable
 
 # Input ports into delay cells
 # Hold repair puts delay cells straight on the scan inputs. The nearest
-# rows to a south port lie 223 um in, past the memory row, and that much
+# rows to a south port lie about 230 um in, past the memory row, and that much
 # Metal2 on the 0.109 um2 gate of a delay cell broke the antenna ratio
 # (438 against 200 on scan_in[5], build I, from the global-route stage's
 # hold repair), which eight rounds of diodes did not change. A

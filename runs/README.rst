@@ -92,6 +92,21 @@ iqc G signoff   3ee8823   sign-off         -0.159     -1.63      +0.051  0      
 iqc H cts       32ea302   clock tree       +0.014     0.00       +0.091  n/a       n/a   n/a             ``closure.rst``, correction 0.545 ns late
 iqc H grt       32ea302   global route     -0.638     -38.6      +0.041  0         n/a   n/a             ``closure.rst``, global-route estimate
 iqc H drt       32ea302   detailed route   -0.215     -1.42      +0.065  0         0     n/a             ``closure.rst``, branch metrics; ECO stopped (RSZ-0074)
+I place         d7a2bc3   placement        -0.200     -5.66      n/a     n/a       n/a   n/a             ``closure.rst``, round 3, two-cycle path from the pass configuration
+I cts           d7a2bc3   clock tree       -0.003     -0.003     +0.081  n/a       n/a   n/a             ``closure.rst``, make signoff
+I grt           d7a2bc3   global route     -0.416     -12.2      +0.101  0         n/a   n/a             ``closure.rst``, global-route estimate
+I drt           d7a2bc3   detailed route   +0.010     0.00       +0.076  0         0     n/a             ``closure.rst``, extracted, setup met
+I eco1 trial    d7a2bc3   ECO, route       +0.010     n/a        +0.076  0         0     n/a             ``closure.rst``, antenna on scan_in[5] left, stopped
+I eco1          ac5c543   ECO, route       +0.045     0.00       +0.083  0         0     n/a             ``closure.rst``, port buffers ahead of far delay cells
+I eco2          ac5c543   ECO, route       +0.053     0.00       +0.083  0         0     n/a             ``closure.rst``, second pass
+I signoff       ac5c543   sign-off         +0.053     0.00       +0.083  0         0     993,880         ``closure.rst``, recorded, SIGNOFF PASS
+iqc I place     d7a2bc3   placement        -0.222     -8.23      n/a     n/a       n/a   n/a             ``closure.rst``
+iqc I cts       d7a2bc3   clock tree       -0.163     -0.35      +0.092  n/a       n/a   n/a             ``closure.rst``, correction group from 32ea302
+iqc I grt       d7a2bc3   global route     -0.781     -51.5      +0.075  0         n/a   n/a             ``closure.rst``, global-route estimate
+iqc I drt       d7a2bc3   detailed route   -0.435     -3.73      +0.049  0         0     n/a             ``closure.rst``, ACS phase from the branch metrics
+iqc I eco1      ac5c543   ECO, route       -0.012     -0.012     +0.086  0         0     n/a             ``closure.rst``, first pass
+iqc I eco2      ac5c543   ECO, route       -0.014     -0.014     +0.083  0         0     n/a             ``closure.rst``, second pass
+iqc I signoff   ac5c543   sign-off         -0.014     -0.014     +0.083  0         0     1,071,080       ``closure.rst``, recorded, 29 checks pass, setup open
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

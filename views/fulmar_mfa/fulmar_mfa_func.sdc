@@ -14,350 +14,1252 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 0.2500 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_ready}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_ready}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_start}]
-set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_in_start}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 4.3000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[0]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[10]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[11]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[12]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[13]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[14]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[15]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[16]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[17]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[18]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[19]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[1]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[20]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[21]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[22]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[23]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[24]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[25]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[26]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[27]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[28]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[29]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[2]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[30]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[31]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[32]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[33]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[34]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[35]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[36]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[37]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[38]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[39]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[3]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[40]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[41]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[42]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[43]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[44]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[45]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[46]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[47]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[4]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[5]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[6]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[7]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[8]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[9]}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_first}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_first}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_last}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_last}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_valid}]
-set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_ready}]
-set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[32]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[33]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[34]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[35]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[36]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[37]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[38]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[39]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[40]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[41]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[42]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[43]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[44]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[45]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[46]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[47]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[48]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[49]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[50]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[51]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[52]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[53]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[54]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[55]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[56]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[57]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[58]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[59]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[60]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[61]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[62]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[63]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_valid}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {rec_valid}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_start}]
-set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {ring_out_start}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 4.3000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.result_set[24]_reg/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_ready}]
-set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {smp_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[0]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[10]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[11]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[12]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[13]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[14]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[15]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[1]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[2]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[3]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[4]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[5]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[6]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[7]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[8]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[9]}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_valid}]
-set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_detector.exchange[101]_reg/CLK}] [get_ports {sym_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_ready}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_ready}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_start}]
+set_input_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_in_start}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 4.3000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[0]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[10]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[11]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[12]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[13]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[14]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[15]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[16]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[17]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[18]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[19]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[1]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[20]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[21]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[22]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[23]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[24]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[25]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[26]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[27]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[28]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[29]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[2]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[30]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[31]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[32]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[33]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[34]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[35]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[36]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[37]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[38]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[39]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[3]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[40]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[41]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[42]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[43]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[44]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[45]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[46]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[47]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[4]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[5]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[6]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[7]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[8]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[9]}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_first}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_first}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_last}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_last}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_valid}]
+set_input_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_ready}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[32]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[33]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[34]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[35]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[36]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[37]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[38]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[39]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[40]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[41]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[42]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[43]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[44]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[45]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[46]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[47]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[48]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[49]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[50]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[51]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[52]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[53]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[54]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[55]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[56]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[57]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[58]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[59]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[60]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[61]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[62]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[63]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_valid}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {rec_valid}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_start}]
+set_output_delay 14.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {ring_out_start}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 4.3000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring.u_regs.mode[20]_reg/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_ready}]
+set_output_delay 4.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {smp_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[0]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[10]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[11]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[12]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[13]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[14]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[15]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[1]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[2]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[3]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[4]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[5]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[6]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[7]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[8]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[9]}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_valid}]
+set_output_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_front_end.u_cordic_odd.g_stage[2].g_register.x[4]_reg/CLK}] [get_ports {sym_valid}]
+set_multicycle_path -hold\
+    -from [list [get_cells {u_detector.modulation[0]_reg}]\
+           [get_cells {u_detector.modulation[1]_reg}]]\
+    -to [list [get_cells {u_detector.branch_metric[0]_reg}]\
+           [get_cells {u_detector.branch_metric[100]_reg}]\
+           [get_cells {u_detector.branch_metric[101]_reg}]\
+           [get_cells {u_detector.branch_metric[102]_reg}]\
+           [get_cells {u_detector.branch_metric[103]_reg}]\
+           [get_cells {u_detector.branch_metric[104]_reg}]\
+           [get_cells {u_detector.branch_metric[105]_reg}]\
+           [get_cells {u_detector.branch_metric[106]_reg}]\
+           [get_cells {u_detector.branch_metric[107]_reg}]\
+           [get_cells {u_detector.branch_metric[108]_reg}]\
+           [get_cells {u_detector.branch_metric[109]_reg}]\
+           [get_cells {u_detector.branch_metric[10]_reg}]\
+           [get_cells {u_detector.branch_metric[110]_reg}]\
+           [get_cells {u_detector.branch_metric[111]_reg}]\
+           [get_cells {u_detector.branch_metric[112]_reg}]\
+           [get_cells {u_detector.branch_metric[113]_reg}]\
+           [get_cells {u_detector.branch_metric[114]_reg}]\
+           [get_cells {u_detector.branch_metric[115]_reg}]\
+           [get_cells {u_detector.branch_metric[116]_reg}]\
+           [get_cells {u_detector.branch_metric[117]_reg}]\
+           [get_cells {u_detector.branch_metric[118]_reg}]\
+           [get_cells {u_detector.branch_metric[119]_reg}]\
+           [get_cells {u_detector.branch_metric[11]_reg}]\
+           [get_cells {u_detector.branch_metric[120]_reg}]\
+           [get_cells {u_detector.branch_metric[121]_reg}]\
+           [get_cells {u_detector.branch_metric[122]_reg}]\
+           [get_cells {u_detector.branch_metric[123]_reg}]\
+           [get_cells {u_detector.branch_metric[124]_reg}]\
+           [get_cells {u_detector.branch_metric[125]_reg}]\
+           [get_cells {u_detector.branch_metric[126]_reg}]\
+           [get_cells {u_detector.branch_metric[127]_reg}]\
+           [get_cells {u_detector.branch_metric[128]_reg}]\
+           [get_cells {u_detector.branch_metric[129]_reg}]\
+           [get_cells {u_detector.branch_metric[12]_reg}]\
+           [get_cells {u_detector.branch_metric[130]_reg}]\
+           [get_cells {u_detector.branch_metric[131]_reg}]\
+           [get_cells {u_detector.branch_metric[132]_reg}]\
+           [get_cells {u_detector.branch_metric[133]_reg}]\
+           [get_cells {u_detector.branch_metric[134]_reg}]\
+           [get_cells {u_detector.branch_metric[135]_reg}]\
+           [get_cells {u_detector.branch_metric[136]_reg}]\
+           [get_cells {u_detector.branch_metric[137]_reg}]\
+           [get_cells {u_detector.branch_metric[138]_reg}]\
+           [get_cells {u_detector.branch_metric[139]_reg}]\
+           [get_cells {u_detector.branch_metric[13]_reg}]\
+           [get_cells {u_detector.branch_metric[140]_reg}]\
+           [get_cells {u_detector.branch_metric[141]_reg}]\
+           [get_cells {u_detector.branch_metric[142]_reg}]\
+           [get_cells {u_detector.branch_metric[143]_reg}]\
+           [get_cells {u_detector.branch_metric[144]_reg}]\
+           [get_cells {u_detector.branch_metric[145]_reg}]\
+           [get_cells {u_detector.branch_metric[146]_reg}]\
+           [get_cells {u_detector.branch_metric[147]_reg}]\
+           [get_cells {u_detector.branch_metric[148]_reg}]\
+           [get_cells {u_detector.branch_metric[149]_reg}]\
+           [get_cells {u_detector.branch_metric[14]_reg}]\
+           [get_cells {u_detector.branch_metric[150]_reg}]\
+           [get_cells {u_detector.branch_metric[151]_reg}]\
+           [get_cells {u_detector.branch_metric[152]_reg}]\
+           [get_cells {u_detector.branch_metric[153]_reg}]\
+           [get_cells {u_detector.branch_metric[154]_reg}]\
+           [get_cells {u_detector.branch_metric[155]_reg}]\
+           [get_cells {u_detector.branch_metric[156]_reg}]\
+           [get_cells {u_detector.branch_metric[157]_reg}]\
+           [get_cells {u_detector.branch_metric[158]_reg}]\
+           [get_cells {u_detector.branch_metric[159]_reg}]\
+           [get_cells {u_detector.branch_metric[15]_reg}]\
+           [get_cells {u_detector.branch_metric[160]_reg}]\
+           [get_cells {u_detector.branch_metric[161]_reg}]\
+           [get_cells {u_detector.branch_metric[162]_reg}]\
+           [get_cells {u_detector.branch_metric[163]_reg}]\
+           [get_cells {u_detector.branch_metric[164]_reg}]\
+           [get_cells {u_detector.branch_metric[165]_reg}]\
+           [get_cells {u_detector.branch_metric[166]_reg}]\
+           [get_cells {u_detector.branch_metric[167]_reg}]\
+           [get_cells {u_detector.branch_metric[168]_reg}]\
+           [get_cells {u_detector.branch_metric[169]_reg}]\
+           [get_cells {u_detector.branch_metric[16]_reg}]\
+           [get_cells {u_detector.branch_metric[170]_reg}]\
+           [get_cells {u_detector.branch_metric[171]_reg}]\
+           [get_cells {u_detector.branch_metric[172]_reg}]\
+           [get_cells {u_detector.branch_metric[173]_reg}]\
+           [get_cells {u_detector.branch_metric[174]_reg}]\
+           [get_cells {u_detector.branch_metric[175]_reg}]\
+           [get_cells {u_detector.branch_metric[176]_reg}]\
+           [get_cells {u_detector.branch_metric[177]_reg}]\
+           [get_cells {u_detector.branch_metric[178]_reg}]\
+           [get_cells {u_detector.branch_metric[179]_reg}]\
+           [get_cells {u_detector.branch_metric[17]_reg}]\
+           [get_cells {u_detector.branch_metric[180]_reg}]\
+           [get_cells {u_detector.branch_metric[181]_reg}]\
+           [get_cells {u_detector.branch_metric[182]_reg}]\
+           [get_cells {u_detector.branch_metric[183]_reg}]\
+           [get_cells {u_detector.branch_metric[184]_reg}]\
+           [get_cells {u_detector.branch_metric[185]_reg}]\
+           [get_cells {u_detector.branch_metric[186]_reg}]\
+           [get_cells {u_detector.branch_metric[187]_reg}]\
+           [get_cells {u_detector.branch_metric[188]_reg}]\
+           [get_cells {u_detector.branch_metric[189]_reg}]\
+           [get_cells {u_detector.branch_metric[18]_reg}]\
+           [get_cells {u_detector.branch_metric[190]_reg}]\
+           [get_cells {u_detector.branch_metric[191]_reg}]\
+           [get_cells {u_detector.branch_metric[192]_reg}]\
+           [get_cells {u_detector.branch_metric[193]_reg}]\
+           [get_cells {u_detector.branch_metric[194]_reg}]\
+           [get_cells {u_detector.branch_metric[195]_reg}]\
+           [get_cells {u_detector.branch_metric[196]_reg}]\
+           [get_cells {u_detector.branch_metric[197]_reg}]\
+           [get_cells {u_detector.branch_metric[198]_reg}]\
+           [get_cells {u_detector.branch_metric[199]_reg}]\
+           [get_cells {u_detector.branch_metric[19]_reg}]\
+           [get_cells {u_detector.branch_metric[1]_reg}]\
+           [get_cells {u_detector.branch_metric[200]_reg}]\
+           [get_cells {u_detector.branch_metric[201]_reg}]\
+           [get_cells {u_detector.branch_metric[202]_reg}]\
+           [get_cells {u_detector.branch_metric[203]_reg}]\
+           [get_cells {u_detector.branch_metric[204]_reg}]\
+           [get_cells {u_detector.branch_metric[205]_reg}]\
+           [get_cells {u_detector.branch_metric[206]_reg}]\
+           [get_cells {u_detector.branch_metric[207]_reg}]\
+           [get_cells {u_detector.branch_metric[208]_reg}]\
+           [get_cells {u_detector.branch_metric[209]_reg}]\
+           [get_cells {u_detector.branch_metric[20]_reg}]\
+           [get_cells {u_detector.branch_metric[210]_reg}]\
+           [get_cells {u_detector.branch_metric[211]_reg}]\
+           [get_cells {u_detector.branch_metric[212]_reg}]\
+           [get_cells {u_detector.branch_metric[213]_reg}]\
+           [get_cells {u_detector.branch_metric[214]_reg}]\
+           [get_cells {u_detector.branch_metric[215]_reg}]\
+           [get_cells {u_detector.branch_metric[216]_reg}]\
+           [get_cells {u_detector.branch_metric[217]_reg}]\
+           [get_cells {u_detector.branch_metric[218]_reg}]\
+           [get_cells {u_detector.branch_metric[219]_reg}]\
+           [get_cells {u_detector.branch_metric[21]_reg}]\
+           [get_cells {u_detector.branch_metric[220]_reg}]\
+           [get_cells {u_detector.branch_metric[221]_reg}]\
+           [get_cells {u_detector.branch_metric[222]_reg}]\
+           [get_cells {u_detector.branch_metric[223]_reg}]\
+           [get_cells {u_detector.branch_metric[224]_reg}]\
+           [get_cells {u_detector.branch_metric[225]_reg}]\
+           [get_cells {u_detector.branch_metric[226]_reg}]\
+           [get_cells {u_detector.branch_metric[227]_reg}]\
+           [get_cells {u_detector.branch_metric[228]_reg}]\
+           [get_cells {u_detector.branch_metric[229]_reg}]\
+           [get_cells {u_detector.branch_metric[22]_reg}]\
+           [get_cells {u_detector.branch_metric[230]_reg}]\
+           [get_cells {u_detector.branch_metric[231]_reg}]\
+           [get_cells {u_detector.branch_metric[232]_reg}]\
+           [get_cells {u_detector.branch_metric[233]_reg}]\
+           [get_cells {u_detector.branch_metric[234]_reg}]\
+           [get_cells {u_detector.branch_metric[235]_reg}]\
+           [get_cells {u_detector.branch_metric[236]_reg}]\
+           [get_cells {u_detector.branch_metric[237]_reg}]\
+           [get_cells {u_detector.branch_metric[238]_reg}]\
+           [get_cells {u_detector.branch_metric[239]_reg}]\
+           [get_cells {u_detector.branch_metric[23]_reg}]\
+           [get_cells {u_detector.branch_metric[240]_reg}]\
+           [get_cells {u_detector.branch_metric[241]_reg}]\
+           [get_cells {u_detector.branch_metric[242]_reg}]\
+           [get_cells {u_detector.branch_metric[243]_reg}]\
+           [get_cells {u_detector.branch_metric[244]_reg}]\
+           [get_cells {u_detector.branch_metric[245]_reg}]\
+           [get_cells {u_detector.branch_metric[246]_reg}]\
+           [get_cells {u_detector.branch_metric[247]_reg}]\
+           [get_cells {u_detector.branch_metric[248]_reg}]\
+           [get_cells {u_detector.branch_metric[249]_reg}]\
+           [get_cells {u_detector.branch_metric[24]_reg}]\
+           [get_cells {u_detector.branch_metric[250]_reg}]\
+           [get_cells {u_detector.branch_metric[251]_reg}]\
+           [get_cells {u_detector.branch_metric[252]_reg}]\
+           [get_cells {u_detector.branch_metric[253]_reg}]\
+           [get_cells {u_detector.branch_metric[254]_reg}]\
+           [get_cells {u_detector.branch_metric[255]_reg}]\
+           [get_cells {u_detector.branch_metric[256]_reg}]\
+           [get_cells {u_detector.branch_metric[257]_reg}]\
+           [get_cells {u_detector.branch_metric[258]_reg}]\
+           [get_cells {u_detector.branch_metric[259]_reg}]\
+           [get_cells {u_detector.branch_metric[25]_reg}]\
+           [get_cells {u_detector.branch_metric[260]_reg}]\
+           [get_cells {u_detector.branch_metric[261]_reg}]\
+           [get_cells {u_detector.branch_metric[262]_reg}]\
+           [get_cells {u_detector.branch_metric[263]_reg}]\
+           [get_cells {u_detector.branch_metric[264]_reg}]\
+           [get_cells {u_detector.branch_metric[265]_reg}]\
+           [get_cells {u_detector.branch_metric[266]_reg}]\
+           [get_cells {u_detector.branch_metric[267]_reg}]\
+           [get_cells {u_detector.branch_metric[268]_reg}]\
+           [get_cells {u_detector.branch_metric[269]_reg}]\
+           [get_cells {u_detector.branch_metric[26]_reg}]\
+           [get_cells {u_detector.branch_metric[270]_reg}]\
+           [get_cells {u_detector.branch_metric[271]_reg}]\
+           [get_cells {u_detector.branch_metric[272]_reg}]\
+           [get_cells {u_detector.branch_metric[273]_reg}]\
+           [get_cells {u_detector.branch_metric[274]_reg}]\
+           [get_cells {u_detector.branch_metric[275]_reg}]\
+           [get_cells {u_detector.branch_metric[276]_reg}]\
+           [get_cells {u_detector.branch_metric[277]_reg}]\
+           [get_cells {u_detector.branch_metric[278]_reg}]\
+           [get_cells {u_detector.branch_metric[279]_reg}]\
+           [get_cells {u_detector.branch_metric[27]_reg}]\
+           [get_cells {u_detector.branch_metric[280]_reg}]\
+           [get_cells {u_detector.branch_metric[281]_reg}]\
+           [get_cells {u_detector.branch_metric[282]_reg}]\
+           [get_cells {u_detector.branch_metric[283]_reg}]\
+           [get_cells {u_detector.branch_metric[284]_reg}]\
+           [get_cells {u_detector.branch_metric[285]_reg}]\
+           [get_cells {u_detector.branch_metric[286]_reg}]\
+           [get_cells {u_detector.branch_metric[287]_reg}]\
+           [get_cells {u_detector.branch_metric[288]_reg}]\
+           [get_cells {u_detector.branch_metric[289]_reg}]\
+           [get_cells {u_detector.branch_metric[28]_reg}]\
+           [get_cells {u_detector.branch_metric[290]_reg}]\
+           [get_cells {u_detector.branch_metric[291]_reg}]\
+           [get_cells {u_detector.branch_metric[292]_reg}]\
+           [get_cells {u_detector.branch_metric[293]_reg}]\
+           [get_cells {u_detector.branch_metric[294]_reg}]\
+           [get_cells {u_detector.branch_metric[295]_reg}]\
+           [get_cells {u_detector.branch_metric[296]_reg}]\
+           [get_cells {u_detector.branch_metric[297]_reg}]\
+           [get_cells {u_detector.branch_metric[298]_reg}]\
+           [get_cells {u_detector.branch_metric[299]_reg}]\
+           [get_cells {u_detector.branch_metric[29]_reg}]\
+           [get_cells {u_detector.branch_metric[2]_reg}]\
+           [get_cells {u_detector.branch_metric[300]_reg}]\
+           [get_cells {u_detector.branch_metric[301]_reg}]\
+           [get_cells {u_detector.branch_metric[302]_reg}]\
+           [get_cells {u_detector.branch_metric[303]_reg}]\
+           [get_cells {u_detector.branch_metric[304]_reg}]\
+           [get_cells {u_detector.branch_metric[305]_reg}]\
+           [get_cells {u_detector.branch_metric[306]_reg}]\
+           [get_cells {u_detector.branch_metric[307]_reg}]\
+           [get_cells {u_detector.branch_metric[308]_reg}]\
+           [get_cells {u_detector.branch_metric[309]_reg}]\
+           [get_cells {u_detector.branch_metric[30]_reg}]\
+           [get_cells {u_detector.branch_metric[310]_reg}]\
+           [get_cells {u_detector.branch_metric[311]_reg}]\
+           [get_cells {u_detector.branch_metric[312]_reg}]\
+           [get_cells {u_detector.branch_metric[313]_reg}]\
+           [get_cells {u_detector.branch_metric[314]_reg}]\
+           [get_cells {u_detector.branch_metric[315]_reg}]\
+           [get_cells {u_detector.branch_metric[316]_reg}]\
+           [get_cells {u_detector.branch_metric[317]_reg}]\
+           [get_cells {u_detector.branch_metric[318]_reg}]\
+           [get_cells {u_detector.branch_metric[319]_reg}]\
+           [get_cells {u_detector.branch_metric[31]_reg}]\
+           [get_cells {u_detector.branch_metric[320]_reg}]\
+           [get_cells {u_detector.branch_metric[321]_reg}]\
+           [get_cells {u_detector.branch_metric[322]_reg}]\
+           [get_cells {u_detector.branch_metric[323]_reg}]\
+           [get_cells {u_detector.branch_metric[324]_reg}]\
+           [get_cells {u_detector.branch_metric[325]_reg}]\
+           [get_cells {u_detector.branch_metric[326]_reg}]\
+           [get_cells {u_detector.branch_metric[327]_reg}]\
+           [get_cells {u_detector.branch_metric[328]_reg}]\
+           [get_cells {u_detector.branch_metric[329]_reg}]\
+           [get_cells {u_detector.branch_metric[32]_reg}]\
+           [get_cells {u_detector.branch_metric[330]_reg}]\
+           [get_cells {u_detector.branch_metric[331]_reg}]\
+           [get_cells {u_detector.branch_metric[332]_reg}]\
+           [get_cells {u_detector.branch_metric[333]_reg}]\
+           [get_cells {u_detector.branch_metric[334]_reg}]\
+           [get_cells {u_detector.branch_metric[335]_reg}]\
+           [get_cells {u_detector.branch_metric[336]_reg}]\
+           [get_cells {u_detector.branch_metric[337]_reg}]\
+           [get_cells {u_detector.branch_metric[338]_reg}]\
+           [get_cells {u_detector.branch_metric[339]_reg}]\
+           [get_cells {u_detector.branch_metric[33]_reg}]\
+           [get_cells {u_detector.branch_metric[340]_reg}]\
+           [get_cells {u_detector.branch_metric[341]_reg}]\
+           [get_cells {u_detector.branch_metric[342]_reg}]\
+           [get_cells {u_detector.branch_metric[343]_reg}]\
+           [get_cells {u_detector.branch_metric[344]_reg}]\
+           [get_cells {u_detector.branch_metric[345]_reg}]\
+           [get_cells {u_detector.branch_metric[346]_reg}]\
+           [get_cells {u_detector.branch_metric[347]_reg}]\
+           [get_cells {u_detector.branch_metric[348]_reg}]\
+           [get_cells {u_detector.branch_metric[349]_reg}]\
+           [get_cells {u_detector.branch_metric[34]_reg}]\
+           [get_cells {u_detector.branch_metric[350]_reg}]\
+           [get_cells {u_detector.branch_metric[351]_reg}]\
+           [get_cells {u_detector.branch_metric[352]_reg}]\
+           [get_cells {u_detector.branch_metric[353]_reg}]\
+           [get_cells {u_detector.branch_metric[354]_reg}]\
+           [get_cells {u_detector.branch_metric[355]_reg}]\
+           [get_cells {u_detector.branch_metric[356]_reg}]\
+           [get_cells {u_detector.branch_metric[357]_reg}]\
+           [get_cells {u_detector.branch_metric[358]_reg}]\
+           [get_cells {u_detector.branch_metric[359]_reg}]\
+           [get_cells {u_detector.branch_metric[35]_reg}]\
+           [get_cells {u_detector.branch_metric[360]_reg}]\
+           [get_cells {u_detector.branch_metric[361]_reg}]\
+           [get_cells {u_detector.branch_metric[362]_reg}]\
+           [get_cells {u_detector.branch_metric[363]_reg}]\
+           [get_cells {u_detector.branch_metric[364]_reg}]\
+           [get_cells {u_detector.branch_metric[365]_reg}]\
+           [get_cells {u_detector.branch_metric[366]_reg}]\
+           [get_cells {u_detector.branch_metric[367]_reg}]\
+           [get_cells {u_detector.branch_metric[368]_reg}]\
+           [get_cells {u_detector.branch_metric[369]_reg}]\
+           [get_cells {u_detector.branch_metric[36]_reg}]\
+           [get_cells {u_detector.branch_metric[370]_reg}]\
+           [get_cells {u_detector.branch_metric[371]_reg}]\
+           [get_cells {u_detector.branch_metric[372]_reg}]\
+           [get_cells {u_detector.branch_metric[373]_reg}]\
+           [get_cells {u_detector.branch_metric[374]_reg}]\
+           [get_cells {u_detector.branch_metric[375]_reg}]\
+           [get_cells {u_detector.branch_metric[376]_reg}]\
+           [get_cells {u_detector.branch_metric[377]_reg}]\
+           [get_cells {u_detector.branch_metric[378]_reg}]\
+           [get_cells {u_detector.branch_metric[379]_reg}]\
+           [get_cells {u_detector.branch_metric[37]_reg}]\
+           [get_cells {u_detector.branch_metric[380]_reg}]\
+           [get_cells {u_detector.branch_metric[381]_reg}]\
+           [get_cells {u_detector.branch_metric[382]_reg}]\
+           [get_cells {u_detector.branch_metric[383]_reg}]\
+           [get_cells {u_detector.branch_metric[384]_reg}]\
+           [get_cells {u_detector.branch_metric[385]_reg}]\
+           [get_cells {u_detector.branch_metric[386]_reg}]\
+           [get_cells {u_detector.branch_metric[387]_reg}]\
+           [get_cells {u_detector.branch_metric[388]_reg}]\
+           [get_cells {u_detector.branch_metric[389]_reg}]\
+           [get_cells {u_detector.branch_metric[38]_reg}]\
+           [get_cells {u_detector.branch_metric[390]_reg}]\
+           [get_cells {u_detector.branch_metric[391]_reg}]\
+           [get_cells {u_detector.branch_metric[392]_reg}]\
+           [get_cells {u_detector.branch_metric[393]_reg}]\
+           [get_cells {u_detector.branch_metric[394]_reg}]\
+           [get_cells {u_detector.branch_metric[395]_reg}]\
+           [get_cells {u_detector.branch_metric[396]_reg}]\
+           [get_cells {u_detector.branch_metric[397]_reg}]\
+           [get_cells {u_detector.branch_metric[398]_reg}]\
+           [get_cells {u_detector.branch_metric[399]_reg}]\
+           [get_cells {u_detector.branch_metric[39]_reg}]\
+           [get_cells {u_detector.branch_metric[3]_reg}]\
+           [get_cells {u_detector.branch_metric[400]_reg}]\
+           [get_cells {u_detector.branch_metric[401]_reg}]\
+           [get_cells {u_detector.branch_metric[402]_reg}]\
+           [get_cells {u_detector.branch_metric[403]_reg}]\
+           [get_cells {u_detector.branch_metric[404]_reg}]\
+           [get_cells {u_detector.branch_metric[405]_reg}]\
+           [get_cells {u_detector.branch_metric[406]_reg}]\
+           [get_cells {u_detector.branch_metric[407]_reg}]\
+           [get_cells {u_detector.branch_metric[408]_reg}]\
+           [get_cells {u_detector.branch_metric[409]_reg}]\
+           [get_cells {u_detector.branch_metric[40]_reg}]\
+           [get_cells {u_detector.branch_metric[410]_reg}]\
+           [get_cells {u_detector.branch_metric[411]_reg}]\
+           [get_cells {u_detector.branch_metric[412]_reg}]\
+           [get_cells {u_detector.branch_metric[413]_reg}]\
+           [get_cells {u_detector.branch_metric[414]_reg}]\
+           [get_cells {u_detector.branch_metric[415]_reg}]\
+           [get_cells {u_detector.branch_metric[416]_reg}]\
+           [get_cells {u_detector.branch_metric[417]_reg}]\
+           [get_cells {u_detector.branch_metric[418]_reg}]\
+           [get_cells {u_detector.branch_metric[419]_reg}]\
+           [get_cells {u_detector.branch_metric[41]_reg}]\
+           [get_cells {u_detector.branch_metric[420]_reg}]\
+           [get_cells {u_detector.branch_metric[421]_reg}]\
+           [get_cells {u_detector.branch_metric[422]_reg}]\
+           [get_cells {u_detector.branch_metric[423]_reg}]\
+           [get_cells {u_detector.branch_metric[424]_reg}]\
+           [get_cells {u_detector.branch_metric[425]_reg}]\
+           [get_cells {u_detector.branch_metric[426]_reg}]\
+           [get_cells {u_detector.branch_metric[427]_reg}]\
+           [get_cells {u_detector.branch_metric[428]_reg}]\
+           [get_cells {u_detector.branch_metric[429]_reg}]\
+           [get_cells {u_detector.branch_metric[42]_reg}]\
+           [get_cells {u_detector.branch_metric[430]_reg}]\
+           [get_cells {u_detector.branch_metric[431]_reg}]\
+           [get_cells {u_detector.branch_metric[432]_reg}]\
+           [get_cells {u_detector.branch_metric[433]_reg}]\
+           [get_cells {u_detector.branch_metric[434]_reg}]\
+           [get_cells {u_detector.branch_metric[435]_reg}]\
+           [get_cells {u_detector.branch_metric[436]_reg}]\
+           [get_cells {u_detector.branch_metric[437]_reg}]\
+           [get_cells {u_detector.branch_metric[438]_reg}]\
+           [get_cells {u_detector.branch_metric[439]_reg}]\
+           [get_cells {u_detector.branch_metric[43]_reg}]\
+           [get_cells {u_detector.branch_metric[440]_reg}]\
+           [get_cells {u_detector.branch_metric[441]_reg}]\
+           [get_cells {u_detector.branch_metric[442]_reg}]\
+           [get_cells {u_detector.branch_metric[443]_reg}]\
+           [get_cells {u_detector.branch_metric[444]_reg}]\
+           [get_cells {u_detector.branch_metric[445]_reg}]\
+           [get_cells {u_detector.branch_metric[446]_reg}]\
+           [get_cells {u_detector.branch_metric[447]_reg}]\
+           [get_cells {u_detector.branch_metric[44]_reg}]\
+           [get_cells {u_detector.branch_metric[45]_reg}]\
+           [get_cells {u_detector.branch_metric[46]_reg}]\
+           [get_cells {u_detector.branch_metric[47]_reg}]\
+           [get_cells {u_detector.branch_metric[48]_reg}]\
+           [get_cells {u_detector.branch_metric[49]_reg}]\
+           [get_cells {u_detector.branch_metric[4]_reg}]\
+           [get_cells {u_detector.branch_metric[50]_reg}]\
+           [get_cells {u_detector.branch_metric[51]_reg}]\
+           [get_cells {u_detector.branch_metric[52]_reg}]\
+           [get_cells {u_detector.branch_metric[53]_reg}]\
+           [get_cells {u_detector.branch_metric[54]_reg}]\
+           [get_cells {u_detector.branch_metric[55]_reg}]\
+           [get_cells {u_detector.branch_metric[56]_reg}]\
+           [get_cells {u_detector.branch_metric[57]_reg}]\
+           [get_cells {u_detector.branch_metric[58]_reg}]\
+           [get_cells {u_detector.branch_metric[59]_reg}]\
+           [get_cells {u_detector.branch_metric[5]_reg}]\
+           [get_cells {u_detector.branch_metric[60]_reg}]\
+           [get_cells {u_detector.branch_metric[61]_reg}]\
+           [get_cells {u_detector.branch_metric[62]_reg}]\
+           [get_cells {u_detector.branch_metric[63]_reg}]\
+           [get_cells {u_detector.branch_metric[64]_reg}]\
+           [get_cells {u_detector.branch_metric[65]_reg}]\
+           [get_cells {u_detector.branch_metric[66]_reg}]\
+           [get_cells {u_detector.branch_metric[67]_reg}]\
+           [get_cells {u_detector.branch_metric[68]_reg}]\
+           [get_cells {u_detector.branch_metric[69]_reg}]\
+           [get_cells {u_detector.branch_metric[6]_reg}]\
+           [get_cells {u_detector.branch_metric[70]_reg}]\
+           [get_cells {u_detector.branch_metric[71]_reg}]\
+           [get_cells {u_detector.branch_metric[72]_reg}]\
+           [get_cells {u_detector.branch_metric[73]_reg}]\
+           [get_cells {u_detector.branch_metric[74]_reg}]\
+           [get_cells {u_detector.branch_metric[75]_reg}]\
+           [get_cells {u_detector.branch_metric[76]_reg}]\
+           [get_cells {u_detector.branch_metric[77]_reg}]\
+           [get_cells {u_detector.branch_metric[78]_reg}]\
+           [get_cells {u_detector.branch_metric[79]_reg}]\
+           [get_cells {u_detector.branch_metric[7]_reg}]\
+           [get_cells {u_detector.branch_metric[80]_reg}]\
+           [get_cells {u_detector.branch_metric[81]_reg}]\
+           [get_cells {u_detector.branch_metric[82]_reg}]\
+           [get_cells {u_detector.branch_metric[83]_reg}]\
+           [get_cells {u_detector.branch_metric[84]_reg}]\
+           [get_cells {u_detector.branch_metric[85]_reg}]\
+           [get_cells {u_detector.branch_metric[86]_reg}]\
+           [get_cells {u_detector.branch_metric[87]_reg}]\
+           [get_cells {u_detector.branch_metric[88]_reg}]\
+           [get_cells {u_detector.branch_metric[89]_reg}]\
+           [get_cells {u_detector.branch_metric[8]_reg}]\
+           [get_cells {u_detector.branch_metric[90]_reg}]\
+           [get_cells {u_detector.branch_metric[91]_reg}]\
+           [get_cells {u_detector.branch_metric[92]_reg}]\
+           [get_cells {u_detector.branch_metric[93]_reg}]\
+           [get_cells {u_detector.branch_metric[94]_reg}]\
+           [get_cells {u_detector.branch_metric[95]_reg}]\
+           [get_cells {u_detector.branch_metric[96]_reg}]\
+           [get_cells {u_detector.branch_metric[97]_reg}]\
+           [get_cells {u_detector.branch_metric[98]_reg}]\
+           [get_cells {u_detector.branch_metric[99]_reg}]\
+           [get_cells {u_detector.branch_metric[9]_reg}]] 1
+set_multicycle_path -setup\
+    -from [list [get_cells {u_detector.modulation[0]_reg}]\
+           [get_cells {u_detector.modulation[1]_reg}]]\
+    -to [list [get_cells {u_detector.branch_metric[0]_reg}]\
+           [get_cells {u_detector.branch_metric[100]_reg}]\
+           [get_cells {u_detector.branch_metric[101]_reg}]\
+           [get_cells {u_detector.branch_metric[102]_reg}]\
+           [get_cells {u_detector.branch_metric[103]_reg}]\
+           [get_cells {u_detector.branch_metric[104]_reg}]\
+           [get_cells {u_detector.branch_metric[105]_reg}]\
+           [get_cells {u_detector.branch_metric[106]_reg}]\
+           [get_cells {u_detector.branch_metric[107]_reg}]\
+           [get_cells {u_detector.branch_metric[108]_reg}]\
+           [get_cells {u_detector.branch_metric[109]_reg}]\
+           [get_cells {u_detector.branch_metric[10]_reg}]\
+           [get_cells {u_detector.branch_metric[110]_reg}]\
+           [get_cells {u_detector.branch_metric[111]_reg}]\
+           [get_cells {u_detector.branch_metric[112]_reg}]\
+           [get_cells {u_detector.branch_metric[113]_reg}]\
+           [get_cells {u_detector.branch_metric[114]_reg}]\
+           [get_cells {u_detector.branch_metric[115]_reg}]\
+           [get_cells {u_detector.branch_metric[116]_reg}]\
+           [get_cells {u_detector.branch_metric[117]_reg}]\
+           [get_cells {u_detector.branch_metric[118]_reg}]\
+           [get_cells {u_detector.branch_metric[119]_reg}]\
+           [get_cells {u_detector.branch_metric[11]_reg}]\
+           [get_cells {u_detector.branch_metric[120]_reg}]\
+           [get_cells {u_detector.branch_metric[121]_reg}]\
+           [get_cells {u_detector.branch_metric[122]_reg}]\
+           [get_cells {u_detector.branch_metric[123]_reg}]\
+           [get_cells {u_detector.branch_metric[124]_reg}]\
+           [get_cells {u_detector.branch_metric[125]_reg}]\
+           [get_cells {u_detector.branch_metric[126]_reg}]\
+           [get_cells {u_detector.branch_metric[127]_reg}]\
+           [get_cells {u_detector.branch_metric[128]_reg}]\
+           [get_cells {u_detector.branch_metric[129]_reg}]\
+           [get_cells {u_detector.branch_metric[12]_reg}]\
+           [get_cells {u_detector.branch_metric[130]_reg}]\
+           [get_cells {u_detector.branch_metric[131]_reg}]\
+           [get_cells {u_detector.branch_metric[132]_reg}]\
+           [get_cells {u_detector.branch_metric[133]_reg}]\
+           [get_cells {u_detector.branch_metric[134]_reg}]\
+           [get_cells {u_detector.branch_metric[135]_reg}]\
+           [get_cells {u_detector.branch_metric[136]_reg}]\
+           [get_cells {u_detector.branch_metric[137]_reg}]\
+           [get_cells {u_detector.branch_metric[138]_reg}]\
+           [get_cells {u_detector.branch_metric[139]_reg}]\
+           [get_cells {u_detector.branch_metric[13]_reg}]\
+           [get_cells {u_detector.branch_metric[140]_reg}]\
+           [get_cells {u_detector.branch_metric[141]_reg}]\
+           [get_cells {u_detector.branch_metric[142]_reg}]\
+           [get_cells {u_detector.branch_metric[143]_reg}]\
+           [get_cells {u_detector.branch_metric[144]_reg}]\
+           [get_cells {u_detector.branch_metric[145]_reg}]\
+           [get_cells {u_detector.branch_metric[146]_reg}]\
+           [get_cells {u_detector.branch_metric[147]_reg}]\
+           [get_cells {u_detector.branch_metric[148]_reg}]\
+           [get_cells {u_detector.branch_metric[149]_reg}]\
+           [get_cells {u_detector.branch_metric[14]_reg}]\
+           [get_cells {u_detector.branch_metric[150]_reg}]\
+           [get_cells {u_detector.branch_metric[151]_reg}]\
+           [get_cells {u_detector.branch_metric[152]_reg}]\
+           [get_cells {u_detector.branch_metric[153]_reg}]\
+           [get_cells {u_detector.branch_metric[154]_reg}]\
+           [get_cells {u_detector.branch_metric[155]_reg}]\
+           [get_cells {u_detector.branch_metric[156]_reg}]\
+           [get_cells {u_detector.branch_metric[157]_reg}]\
+           [get_cells {u_detector.branch_metric[158]_reg}]\
+           [get_cells {u_detector.branch_metric[159]_reg}]\
+           [get_cells {u_detector.branch_metric[15]_reg}]\
+           [get_cells {u_detector.branch_metric[160]_reg}]\
+           [get_cells {u_detector.branch_metric[161]_reg}]\
+           [get_cells {u_detector.branch_metric[162]_reg}]\
+           [get_cells {u_detector.branch_metric[163]_reg}]\
+           [get_cells {u_detector.branch_metric[164]_reg}]\
+           [get_cells {u_detector.branch_metric[165]_reg}]\
+           [get_cells {u_detector.branch_metric[166]_reg}]\
+           [get_cells {u_detector.branch_metric[167]_reg}]\
+           [get_cells {u_detector.branch_metric[168]_reg}]\
+           [get_cells {u_detector.branch_metric[169]_reg}]\
+           [get_cells {u_detector.branch_metric[16]_reg}]\
+           [get_cells {u_detector.branch_metric[170]_reg}]\
+           [get_cells {u_detector.branch_metric[171]_reg}]\
+           [get_cells {u_detector.branch_metric[172]_reg}]\
+           [get_cells {u_detector.branch_metric[173]_reg}]\
+           [get_cells {u_detector.branch_metric[174]_reg}]\
+           [get_cells {u_detector.branch_metric[175]_reg}]\
+           [get_cells {u_detector.branch_metric[176]_reg}]\
+           [get_cells {u_detector.branch_metric[177]_reg}]\
+           [get_cells {u_detector.branch_metric[178]_reg}]\
+           [get_cells {u_detector.branch_metric[179]_reg}]\
+           [get_cells {u_detector.branch_metric[17]_reg}]\
+           [get_cells {u_detector.branch_metric[180]_reg}]\
+           [get_cells {u_detector.branch_metric[181]_reg}]\
+           [get_cells {u_detector.branch_metric[182]_reg}]\
+           [get_cells {u_detector.branch_metric[183]_reg}]\
+           [get_cells {u_detector.branch_metric[184]_reg}]\
+           [get_cells {u_detector.branch_metric[185]_reg}]\
+           [get_cells {u_detector.branch_metric[186]_reg}]\
+           [get_cells {u_detector.branch_metric[187]_reg}]\
+           [get_cells {u_detector.branch_metric[188]_reg}]\
+           [get_cells {u_detector.branch_metric[189]_reg}]\
+           [get_cells {u_detector.branch_metric[18]_reg}]\
+           [get_cells {u_detector.branch_metric[190]_reg}]\
+           [get_cells {u_detector.branch_metric[191]_reg}]\
+           [get_cells {u_detector.branch_metric[192]_reg}]\
+           [get_cells {u_detector.branch_metric[193]_reg}]\
+           [get_cells {u_detector.branch_metric[194]_reg}]\
+           [get_cells {u_detector.branch_metric[195]_reg}]\
+           [get_cells {u_detector.branch_metric[196]_reg}]\
+           [get_cells {u_detector.branch_metric[197]_reg}]\
+           [get_cells {u_detector.branch_metric[198]_reg}]\
+           [get_cells {u_detector.branch_metric[199]_reg}]\
+           [get_cells {u_detector.branch_metric[19]_reg}]\
+           [get_cells {u_detector.branch_metric[1]_reg}]\
+           [get_cells {u_detector.branch_metric[200]_reg}]\
+           [get_cells {u_detector.branch_metric[201]_reg}]\
+           [get_cells {u_detector.branch_metric[202]_reg}]\
+           [get_cells {u_detector.branch_metric[203]_reg}]\
+           [get_cells {u_detector.branch_metric[204]_reg}]\
+           [get_cells {u_detector.branch_metric[205]_reg}]\
+           [get_cells {u_detector.branch_metric[206]_reg}]\
+           [get_cells {u_detector.branch_metric[207]_reg}]\
+           [get_cells {u_detector.branch_metric[208]_reg}]\
+           [get_cells {u_detector.branch_metric[209]_reg}]\
+           [get_cells {u_detector.branch_metric[20]_reg}]\
+           [get_cells {u_detector.branch_metric[210]_reg}]\
+           [get_cells {u_detector.branch_metric[211]_reg}]\
+           [get_cells {u_detector.branch_metric[212]_reg}]\
+           [get_cells {u_detector.branch_metric[213]_reg}]\
+           [get_cells {u_detector.branch_metric[214]_reg}]\
+           [get_cells {u_detector.branch_metric[215]_reg}]\
+           [get_cells {u_detector.branch_metric[216]_reg}]\
+           [get_cells {u_detector.branch_metric[217]_reg}]\
+           [get_cells {u_detector.branch_metric[218]_reg}]\
+           [get_cells {u_detector.branch_metric[219]_reg}]\
+           [get_cells {u_detector.branch_metric[21]_reg}]\
+           [get_cells {u_detector.branch_metric[220]_reg}]\
+           [get_cells {u_detector.branch_metric[221]_reg}]\
+           [get_cells {u_detector.branch_metric[222]_reg}]\
+           [get_cells {u_detector.branch_metric[223]_reg}]\
+           [get_cells {u_detector.branch_metric[224]_reg}]\
+           [get_cells {u_detector.branch_metric[225]_reg}]\
+           [get_cells {u_detector.branch_metric[226]_reg}]\
+           [get_cells {u_detector.branch_metric[227]_reg}]\
+           [get_cells {u_detector.branch_metric[228]_reg}]\
+           [get_cells {u_detector.branch_metric[229]_reg}]\
+           [get_cells {u_detector.branch_metric[22]_reg}]\
+           [get_cells {u_detector.branch_metric[230]_reg}]\
+           [get_cells {u_detector.branch_metric[231]_reg}]\
+           [get_cells {u_detector.branch_metric[232]_reg}]\
+           [get_cells {u_detector.branch_metric[233]_reg}]\
+           [get_cells {u_detector.branch_metric[234]_reg}]\
+           [get_cells {u_detector.branch_metric[235]_reg}]\
+           [get_cells {u_detector.branch_metric[236]_reg}]\
+           [get_cells {u_detector.branch_metric[237]_reg}]\
+           [get_cells {u_detector.branch_metric[238]_reg}]\
+           [get_cells {u_detector.branch_metric[239]_reg}]\
+           [get_cells {u_detector.branch_metric[23]_reg}]\
+           [get_cells {u_detector.branch_metric[240]_reg}]\
+           [get_cells {u_detector.branch_metric[241]_reg}]\
+           [get_cells {u_detector.branch_metric[242]_reg}]\
+           [get_cells {u_detector.branch_metric[243]_reg}]\
+           [get_cells {u_detector.branch_metric[244]_reg}]\
+           [get_cells {u_detector.branch_metric[245]_reg}]\
+           [get_cells {u_detector.branch_metric[246]_reg}]\
+           [get_cells {u_detector.branch_metric[247]_reg}]\
+           [get_cells {u_detector.branch_metric[248]_reg}]\
+           [get_cells {u_detector.branch_metric[249]_reg}]\
+           [get_cells {u_detector.branch_metric[24]_reg}]\
+           [get_cells {u_detector.branch_metric[250]_reg}]\
+           [get_cells {u_detector.branch_metric[251]_reg}]\
+           [get_cells {u_detector.branch_metric[252]_reg}]\
+           [get_cells {u_detector.branch_metric[253]_reg}]\
+           [get_cells {u_detector.branch_metric[254]_reg}]\
+           [get_cells {u_detector.branch_metric[255]_reg}]\
+           [get_cells {u_detector.branch_metric[256]_reg}]\
+           [get_cells {u_detector.branch_metric[257]_reg}]\
+           [get_cells {u_detector.branch_metric[258]_reg}]\
+           [get_cells {u_detector.branch_metric[259]_reg}]\
+           [get_cells {u_detector.branch_metric[25]_reg}]\
+           [get_cells {u_detector.branch_metric[260]_reg}]\
+           [get_cells {u_detector.branch_metric[261]_reg}]\
+           [get_cells {u_detector.branch_metric[262]_reg}]\
+           [get_cells {u_detector.branch_metric[263]_reg}]\
+           [get_cells {u_detector.branch_metric[264]_reg}]\
+           [get_cells {u_detector.branch_metric[265]_reg}]\
+           [get_cells {u_detector.branch_metric[266]_reg}]\
+           [get_cells {u_detector.branch_metric[267]_reg}]\
+           [get_cells {u_detector.branch_metric[268]_reg}]\
+           [get_cells {u_detector.branch_metric[269]_reg}]\
+           [get_cells {u_detector.branch_metric[26]_reg}]\
+           [get_cells {u_detector.branch_metric[270]_reg}]\
+           [get_cells {u_detector.branch_metric[271]_reg}]\
+           [get_cells {u_detector.branch_metric[272]_reg}]\
+           [get_cells {u_detector.branch_metric[273]_reg}]\
+           [get_cells {u_detector.branch_metric[274]_reg}]\
+           [get_cells {u_detector.branch_metric[275]_reg}]\
+           [get_cells {u_detector.branch_metric[276]_reg}]\
+           [get_cells {u_detector.branch_metric[277]_reg}]\
+           [get_cells {u_detector.branch_metric[278]_reg}]\
+           [get_cells {u_detector.branch_metric[279]_reg}]\
+           [get_cells {u_detector.branch_metric[27]_reg}]\
+           [get_cells {u_detector.branch_metric[280]_reg}]\
+           [get_cells {u_detector.branch_metric[281]_reg}]\
+           [get_cells {u_detector.branch_metric[282]_reg}]\
+           [get_cells {u_detector.branch_metric[283]_reg}]\
+           [get_cells {u_detector.branch_metric[284]_reg}]\
+           [get_cells {u_detector.branch_metric[285]_reg}]\
+           [get_cells {u_detector.branch_metric[286]_reg}]\
+           [get_cells {u_detector.branch_metric[287]_reg}]\
+           [get_cells {u_detector.branch_metric[288]_reg}]\
+           [get_cells {u_detector.branch_metric[289]_reg}]\
+           [get_cells {u_detector.branch_metric[28]_reg}]\
+           [get_cells {u_detector.branch_metric[290]_reg}]\
+           [get_cells {u_detector.branch_metric[291]_reg}]\
+           [get_cells {u_detector.branch_metric[292]_reg}]\
+           [get_cells {u_detector.branch_metric[293]_reg}]\
+           [get_cells {u_detector.branch_metric[294]_reg}]\
+           [get_cells {u_detector.branch_metric[295]_reg}]\
+           [get_cells {u_detector.branch_metric[296]_reg}]\
+           [get_cells {u_detector.branch_metric[297]_reg}]\
+           [get_cells {u_detector.branch_metric[298]_reg}]\
+           [get_cells {u_detector.branch_metric[299]_reg}]\
+           [get_cells {u_detector.branch_metric[29]_reg}]\
+           [get_cells {u_detector.branch_metric[2]_reg}]\
+           [get_cells {u_detector.branch_metric[300]_reg}]\
+           [get_cells {u_detector.branch_metric[301]_reg}]\
+           [get_cells {u_detector.branch_metric[302]_reg}]\
+           [get_cells {u_detector.branch_metric[303]_reg}]\
+           [get_cells {u_detector.branch_metric[304]_reg}]\
+           [get_cells {u_detector.branch_metric[305]_reg}]\
+           [get_cells {u_detector.branch_metric[306]_reg}]\
+           [get_cells {u_detector.branch_metric[307]_reg}]\
+           [get_cells {u_detector.branch_metric[308]_reg}]\
+           [get_cells {u_detector.branch_metric[309]_reg}]\
+           [get_cells {u_detector.branch_metric[30]_reg}]\
+           [get_cells {u_detector.branch_metric[310]_reg}]\
+           [get_cells {u_detector.branch_metric[311]_reg}]\
+           [get_cells {u_detector.branch_metric[312]_reg}]\
+           [get_cells {u_detector.branch_metric[313]_reg}]\
+           [get_cells {u_detector.branch_metric[314]_reg}]\
+           [get_cells {u_detector.branch_metric[315]_reg}]\
+           [get_cells {u_detector.branch_metric[316]_reg}]\
+           [get_cells {u_detector.branch_metric[317]_reg}]\
+           [get_cells {u_detector.branch_metric[318]_reg}]\
+           [get_cells {u_detector.branch_metric[319]_reg}]\
+           [get_cells {u_detector.branch_metric[31]_reg}]\
+           [get_cells {u_detector.branch_metric[320]_reg}]\
+           [get_cells {u_detector.branch_metric[321]_reg}]\
+           [get_cells {u_detector.branch_metric[322]_reg}]\
+           [get_cells {u_detector.branch_metric[323]_reg}]\
+           [get_cells {u_detector.branch_metric[324]_reg}]\
+           [get_cells {u_detector.branch_metric[325]_reg}]\
+           [get_cells {u_detector.branch_metric[326]_reg}]\
+           [get_cells {u_detector.branch_metric[327]_reg}]\
+           [get_cells {u_detector.branch_metric[328]_reg}]\
+           [get_cells {u_detector.branch_metric[329]_reg}]\
+           [get_cells {u_detector.branch_metric[32]_reg}]\
+           [get_cells {u_detector.branch_metric[330]_reg}]\
+           [get_cells {u_detector.branch_metric[331]_reg}]\
+           [get_cells {u_detector.branch_metric[332]_reg}]\
+           [get_cells {u_detector.branch_metric[333]_reg}]\
+           [get_cells {u_detector.branch_metric[334]_reg}]\
+           [get_cells {u_detector.branch_metric[335]_reg}]\
+           [get_cells {u_detector.branch_metric[336]_reg}]\
+           [get_cells {u_detector.branch_metric[337]_reg}]\
+           [get_cells {u_detector.branch_metric[338]_reg}]\
+           [get_cells {u_detector.branch_metric[339]_reg}]\
+           [get_cells {u_detector.branch_metric[33]_reg}]\
+           [get_cells {u_detector.branch_metric[340]_reg}]\
+           [get_cells {u_detector.branch_metric[341]_reg}]\
+           [get_cells {u_detector.branch_metric[342]_reg}]\
+           [get_cells {u_detector.branch_metric[343]_reg}]\
+           [get_cells {u_detector.branch_metric[344]_reg}]\
+           [get_cells {u_detector.branch_metric[345]_reg}]\
+           [get_cells {u_detector.branch_metric[346]_reg}]\
+           [get_cells {u_detector.branch_metric[347]_reg}]\
+           [get_cells {u_detector.branch_metric[348]_reg}]\
+           [get_cells {u_detector.branch_metric[349]_reg}]\
+           [get_cells {u_detector.branch_metric[34]_reg}]\
+           [get_cells {u_detector.branch_metric[350]_reg}]\
+           [get_cells {u_detector.branch_metric[351]_reg}]\
+           [get_cells {u_detector.branch_metric[352]_reg}]\
+           [get_cells {u_detector.branch_metric[353]_reg}]\
+           [get_cells {u_detector.branch_metric[354]_reg}]\
+           [get_cells {u_detector.branch_metric[355]_reg}]\
+           [get_cells {u_detector.branch_metric[356]_reg}]\
+           [get_cells {u_detector.branch_metric[357]_reg}]\
+           [get_cells {u_detector.branch_metric[358]_reg}]\
+           [get_cells {u_detector.branch_metric[359]_reg}]\
+           [get_cells {u_detector.branch_metric[35]_reg}]\
+           [get_cells {u_detector.branch_metric[360]_reg}]\
+           [get_cells {u_detector.branch_metric[361]_reg}]\
+           [get_cells {u_detector.branch_metric[362]_reg}]\
+           [get_cells {u_detector.branch_metric[363]_reg}]\
+           [get_cells {u_detector.branch_metric[364]_reg}]\
+           [get_cells {u_detector.branch_metric[365]_reg}]\
+           [get_cells {u_detector.branch_metric[366]_reg}]\
+           [get_cells {u_detector.branch_metric[367]_reg}]\
+           [get_cells {u_detector.branch_metric[368]_reg}]\
+           [get_cells {u_detector.branch_metric[369]_reg}]\
+           [get_cells {u_detector.branch_metric[36]_reg}]\
+           [get_cells {u_detector.branch_metric[370]_reg}]\
+           [get_cells {u_detector.branch_metric[371]_reg}]\
+           [get_cells {u_detector.branch_metric[372]_reg}]\
+           [get_cells {u_detector.branch_metric[373]_reg}]\
+           [get_cells {u_detector.branch_metric[374]_reg}]\
+           [get_cells {u_detector.branch_metric[375]_reg}]\
+           [get_cells {u_detector.branch_metric[376]_reg}]\
+           [get_cells {u_detector.branch_metric[377]_reg}]\
+           [get_cells {u_detector.branch_metric[378]_reg}]\
+           [get_cells {u_detector.branch_metric[379]_reg}]\
+           [get_cells {u_detector.branch_metric[37]_reg}]\
+           [get_cells {u_detector.branch_metric[380]_reg}]\
+           [get_cells {u_detector.branch_metric[381]_reg}]\
+           [get_cells {u_detector.branch_metric[382]_reg}]\
+           [get_cells {u_detector.branch_metric[383]_reg}]\
+           [get_cells {u_detector.branch_metric[384]_reg}]\
+           [get_cells {u_detector.branch_metric[385]_reg}]\
+           [get_cells {u_detector.branch_metric[386]_reg}]\
+           [get_cells {u_detector.branch_metric[387]_reg}]\
+           [get_cells {u_detector.branch_metric[388]_reg}]\
+           [get_cells {u_detector.branch_metric[389]_reg}]\
+           [get_cells {u_detector.branch_metric[38]_reg}]\
+           [get_cells {u_detector.branch_metric[390]_reg}]\
+           [get_cells {u_detector.branch_metric[391]_reg}]\
+           [get_cells {u_detector.branch_metric[392]_reg}]\
+           [get_cells {u_detector.branch_metric[393]_reg}]\
+           [get_cells {u_detector.branch_metric[394]_reg}]\
+           [get_cells {u_detector.branch_metric[395]_reg}]\
+           [get_cells {u_detector.branch_metric[396]_reg}]\
+           [get_cells {u_detector.branch_metric[397]_reg}]\
+           [get_cells {u_detector.branch_metric[398]_reg}]\
+           [get_cells {u_detector.branch_metric[399]_reg}]\
+           [get_cells {u_detector.branch_metric[39]_reg}]\
+           [get_cells {u_detector.branch_metric[3]_reg}]\
+           [get_cells {u_detector.branch_metric[400]_reg}]\
+           [get_cells {u_detector.branch_metric[401]_reg}]\
+           [get_cells {u_detector.branch_metric[402]_reg}]\
+           [get_cells {u_detector.branch_metric[403]_reg}]\
+           [get_cells {u_detector.branch_metric[404]_reg}]\
+           [get_cells {u_detector.branch_metric[405]_reg}]\
+           [get_cells {u_detector.branch_metric[406]_reg}]\
+           [get_cells {u_detector.branch_metric[407]_reg}]\
+           [get_cells {u_detector.branch_metric[408]_reg}]\
+           [get_cells {u_detector.branch_metric[409]_reg}]\
+           [get_cells {u_detector.branch_metric[40]_reg}]\
+           [get_cells {u_detector.branch_metric[410]_reg}]\
+           [get_cells {u_detector.branch_metric[411]_reg}]\
+           [get_cells {u_detector.branch_metric[412]_reg}]\
+           [get_cells {u_detector.branch_metric[413]_reg}]\
+           [get_cells {u_detector.branch_metric[414]_reg}]\
+           [get_cells {u_detector.branch_metric[415]_reg}]\
+           [get_cells {u_detector.branch_metric[416]_reg}]\
+           [get_cells {u_detector.branch_metric[417]_reg}]\
+           [get_cells {u_detector.branch_metric[418]_reg}]\
+           [get_cells {u_detector.branch_metric[419]_reg}]\
+           [get_cells {u_detector.branch_metric[41]_reg}]\
+           [get_cells {u_detector.branch_metric[420]_reg}]\
+           [get_cells {u_detector.branch_metric[421]_reg}]\
+           [get_cells {u_detector.branch_metric[422]_reg}]\
+           [get_cells {u_detector.branch_metric[423]_reg}]\
+           [get_cells {u_detector.branch_metric[424]_reg}]\
+           [get_cells {u_detector.branch_metric[425]_reg}]\
+           [get_cells {u_detector.branch_metric[426]_reg}]\
+           [get_cells {u_detector.branch_metric[427]_reg}]\
+           [get_cells {u_detector.branch_metric[428]_reg}]\
+           [get_cells {u_detector.branch_metric[429]_reg}]\
+           [get_cells {u_detector.branch_metric[42]_reg}]\
+           [get_cells {u_detector.branch_metric[430]_reg}]\
+           [get_cells {u_detector.branch_metric[431]_reg}]\
+           [get_cells {u_detector.branch_metric[432]_reg}]\
+           [get_cells {u_detector.branch_metric[433]_reg}]\
+           [get_cells {u_detector.branch_metric[434]_reg}]\
+           [get_cells {u_detector.branch_metric[435]_reg}]\
+           [get_cells {u_detector.branch_metric[436]_reg}]\
+           [get_cells {u_detector.branch_metric[437]_reg}]\
+           [get_cells {u_detector.branch_metric[438]_reg}]\
+           [get_cells {u_detector.branch_metric[439]_reg}]\
+           [get_cells {u_detector.branch_metric[43]_reg}]\
+           [get_cells {u_detector.branch_metric[440]_reg}]\
+           [get_cells {u_detector.branch_metric[441]_reg}]\
+           [get_cells {u_detector.branch_metric[442]_reg}]\
+           [get_cells {u_detector.branch_metric[443]_reg}]\
+           [get_cells {u_detector.branch_metric[444]_reg}]\
+           [get_cells {u_detector.branch_metric[445]_reg}]\
+           [get_cells {u_detector.branch_metric[446]_reg}]\
+           [get_cells {u_detector.branch_metric[447]_reg}]\
+           [get_cells {u_detector.branch_metric[44]_reg}]\
+           [get_cells {u_detector.branch_metric[45]_reg}]\
+           [get_cells {u_detector.branch_metric[46]_reg}]\
+           [get_cells {u_detector.branch_metric[47]_reg}]\
+           [get_cells {u_detector.branch_metric[48]_reg}]\
+           [get_cells {u_detector.branch_metric[49]_reg}]\
+           [get_cells {u_detector.branch_metric[4]_reg}]\
+           [get_cells {u_detector.branch_metric[50]_reg}]\
+           [get_cells {u_detector.branch_metric[51]_reg}]\
+           [get_cells {u_detector.branch_metric[52]_reg}]\
+           [get_cells {u_detector.branch_metric[53]_reg}]\
+           [get_cells {u_detector.branch_metric[54]_reg}]\
+           [get_cells {u_detector.branch_metric[55]_reg}]\
+           [get_cells {u_detector.branch_metric[56]_reg}]\
+           [get_cells {u_detector.branch_metric[57]_reg}]\
+           [get_cells {u_detector.branch_metric[58]_reg}]\
+           [get_cells {u_detector.branch_metric[59]_reg}]\
+           [get_cells {u_detector.branch_metric[5]_reg}]\
+           [get_cells {u_detector.branch_metric[60]_reg}]\
+           [get_cells {u_detector.branch_metric[61]_reg}]\
+           [get_cells {u_detector.branch_metric[62]_reg}]\
+           [get_cells {u_detector.branch_metric[63]_reg}]\
+           [get_cells {u_detector.branch_metric[64]_reg}]\
+           [get_cells {u_detector.branch_metric[65]_reg}]\
+           [get_cells {u_detector.branch_metric[66]_reg}]\
+           [get_cells {u_detector.branch_metric[67]_reg}]\
+           [get_cells {u_detector.branch_metric[68]_reg}]\
+           [get_cells {u_detector.branch_metric[69]_reg}]\
+           [get_cells {u_detector.branch_metric[6]_reg}]\
+           [get_cells {u_detector.branch_metric[70]_reg}]\
+           [get_cells {u_detector.branch_metric[71]_reg}]\
+           [get_cells {u_detector.branch_metric[72]_reg}]\
+           [get_cells {u_detector.branch_metric[73]_reg}]\
+           [get_cells {u_detector.branch_metric[74]_reg}]\
+           [get_cells {u_detector.branch_metric[75]_reg}]\
+           [get_cells {u_detector.branch_metric[76]_reg}]\
+           [get_cells {u_detector.branch_metric[77]_reg}]\
+           [get_cells {u_detector.branch_metric[78]_reg}]\
+           [get_cells {u_detector.branch_metric[79]_reg}]\
+           [get_cells {u_detector.branch_metric[7]_reg}]\
+           [get_cells {u_detector.branch_metric[80]_reg}]\
+           [get_cells {u_detector.branch_metric[81]_reg}]\
+           [get_cells {u_detector.branch_metric[82]_reg}]\
+           [get_cells {u_detector.branch_metric[83]_reg}]\
+           [get_cells {u_detector.branch_metric[84]_reg}]\
+           [get_cells {u_detector.branch_metric[85]_reg}]\
+           [get_cells {u_detector.branch_metric[86]_reg}]\
+           [get_cells {u_detector.branch_metric[87]_reg}]\
+           [get_cells {u_detector.branch_metric[88]_reg}]\
+           [get_cells {u_detector.branch_metric[89]_reg}]\
+           [get_cells {u_detector.branch_metric[8]_reg}]\
+           [get_cells {u_detector.branch_metric[90]_reg}]\
+           [get_cells {u_detector.branch_metric[91]_reg}]\
+           [get_cells {u_detector.branch_metric[92]_reg}]\
+           [get_cells {u_detector.branch_metric[93]_reg}]\
+           [get_cells {u_detector.branch_metric[94]_reg}]\
+           [get_cells {u_detector.branch_metric[95]_reg}]\
+           [get_cells {u_detector.branch_metric[96]_reg}]\
+           [get_cells {u_detector.branch_metric[97]_reg}]\
+           [get_cells {u_detector.branch_metric[98]_reg}]\
+           [get_cells {u_detector.branch_metric[99]_reg}]\
+           [get_cells {u_detector.branch_metric[9]_reg}]] 2
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk}]\
     -to [get_clocks {ring_clk}] 8.0000

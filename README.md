@@ -14,26 +14,26 @@ in the same floorplan.
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
 The picture shows the cells and memories of the routed base revision
-after the ECO stage of closure round 3, build G (`runs/closure.rst`, flow
-of commit 3ee8823, drawn by `make routed-images`);
+after the ECO stage of closure round 3, build I (`runs/closure.rst`, flow
+of commit ac5c543, drawn by `make routed-images`);
 `runs/route_congestion.png` is its global-route congestion map, and
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
 final revision.
 
-The design is **not signed off**. The outline is fixed, and the RTL has
-two changes since the closure rounds began: the final revision's
-correction in one stage, which brings its carrier loop to the 12-cycle
-bound (7fbd772), and a shallower best-state search in both revisions
-(3d01438). In closure round 3 both revisions were rebuilt by
-`make signoff` on a clean clone (build G, flow of 3ee8823), and sign-off
-(`runs/signoff.csv`) reads SIGNOFF OPEN on both, with setup at slow as the
-only open check: -0.076 ns on 5 endpoints in the base, every failing path
-from the pass configuration (`u_detector.modulation`) into the branch
-metrics, and -0.159 ns on 17 endpoints in the final revision, from the
-sample read registers into the correction's outputs. Every other check of
-both runs passes, DRC, LVS, antennas, IR drop, clock slew, register
-matching and the gate-level bench included. Each open item stands in
-`signoff/pending` with its figure.
+The base revision is **signed off**, and the final revision is **not
+signed off**. In closure round 3, build I, both revisions were built by
+`make signoff` on a clean clone of d7a2bc3 to the detailed route, and
+their ECO stages, GDS and views were made again by make with ac5c543
+(`runs/closure.rst`). Sign-off (`runs/signoff.csv`) reads SIGNOFF PASS
+on the base, with +0.053 ns of setup at slow. The final revision reads
+SIGNOFF OPEN, with setup at slow as the only open check: -0.014 ns on one
+endpoint, the ACS recursion from a branch metric into the survivor phase
+of its state. Every other check of both runs passes, DRC, LVS, antennas,
+IR drop, clock slew, register matching and the gate-level bench included.
+Each open item stands in `signoff/pending` with its figure. The paths
+from the pass configuration into the branch metrics are timed over two
+cycles, with an assertion in the RTL that shows why
+(`doc/integration.rst`, timing exceptions).
 
 ## Outline
 
@@ -57,31 +57,31 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof | 7fbd772, `runs/function.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | base 93.3% and 100%; final 96.7% and 85%; every survivor has a proof or a written reason | 3f35c1b, `runs/function.rst` |
 | Carrier loop | at most 12 cycles | 11 base, 12 final | 7fbd772, `tests/loop_latency` |
-| Cells | about 31,000 (an estimate) | 52,331 base, 56,107 final, synthesized without memories; the plan's section on size gives the count by unit | 41c2688, `make synth` |
+| Cells | about 31,000 (an estimate) | 52,188 base, 56,095 final, synthesized without memories; the plan's section on size gives the count by unit | d7a2bc3, `make synth` in build I |
 | Outline | about 1.5:1, 52% base and 56% final | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1 | 2283f19, `runs/cts.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final | routed base 52.0% (1,001,270 um2), final revision 56.4% (1,086,730 um2) | 3ee8823 flow, `runs/signoff.csv` |
+| Utilization, cells over core less memories | 52% base, 56% final | routed base 51.6% (993,880 um2), final revision 55.6% (1,071,080 um2) | ac5c543 flow, `runs/signoff.csv` |
 | Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | -0.076 ns base (5 endpoints, from `u_detector.modulation` into the branch metrics), -0.159 ns final (17 endpoints, the correction's outputs) (open) | 3ee8823 flow, `runs/closure.rst` |
-| Hold | met at fast | +0.052 ns base, +0.051 ns final | 3ee8823 flow, `runs/signoff.csv` |
-| Scan shift mode | 40 ns, both clocks | setup met (+6.37 ns base, +6.05 ns final at slow), hold met | 3ee8823 flow, `runs/signoff.csv` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | 3ee8823 flow, `runs/closure.rst` |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | balanced registers spread 0.366 ns base and 0.553 ns final at slow, insertion 2.825 and 2.915 ns; CORDIC groups 0.472 and 0.508 ns late (designed 0.40 within 0.10), branch-metric groups 0.350 and 0.400 ns (0.30 within 0.10); clock-pin slew within 150 ps at typical in both (skew and insertion open) | 3ee8823 flow, `make clock-report`, `runs/closure.rst` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 531 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | 3ee8823 flow, `make scan-shift` |
-| Static IR drop | at most 3% per rail | base 0.109% on VDD and 0.113% on VSS, final revision 0.104% and 0.143% | 3ee8823 flow, `runs/closure.rst` |
-| Power | | 79.6 mW base, 84.6 mW final, in the workload at typical | 3ee8823 flow, `runs/signoff.csv` |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions | 3ee8823 flow, `runs/closure.rst` |
-| DRC | clean | clean in both revisions | 3ee8823 flow, `runs/closure.rst` |
-| Antennas | none | none in either revision | 3ee8823 flow, `runs/closure.rst` |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | 3ee8823 flow, `runs/closure.rst` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.053 ns base (met); -0.014 ns final (1 endpoint, the ACS recursion from `branch_metric[428]` into `phase[191]`) (open) | ac5c543 flow, `runs/closure.rst` |
+| Hold | met at fast | +0.083 ns base, +0.083 ns final | ac5c543 flow, `runs/signoff.csv` |
+| Scan shift mode | 40 ns, both clocks | setup met (+6.35 ns base, +6.25 ns final at slow), hold met | ac5c543 flow, `runs/closure.rst` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | ac5c543 flow, `runs/closure.rst` |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | balanced registers spread 0.545 ns base and 0.455 ns final at slow, insertion 2.835 and 3.042 ns; every useful-skew group within its tolerance; clock-pin slew within 150 ps at typical in both (skew and insertion open) | ac5c543 flow, `make clock-report`, `runs/closure.rst` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | ac5c543 flow, `make scan-shift` |
+| Static IR drop | at most 3% per rail | base 0.105% on VDD and 0.098% on VSS, final revision 0.234% and 0.105% | ac5c543 flow, `runs/closure.rst` |
+| Power | | 79.7 mW base, 83.4 mW final, in the workload at typical | ac5c543 flow, `runs/signoff.csv` |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions | ac5c543 flow, `runs/closure.rst` |
+| DRC | clean | clean in both revisions | ac5c543 flow, `runs/closure.rst` |
+| Antennas | none | none in either revision | ac5c543 flow, `runs/closure.rst` |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | ac5c543 flow, `runs/closure.rst` |
 
-Rows that name the 3ee8823 flow come from the sign-off runs of closure
-round 3, build G (`runs/closure.rst`, recorded in `runs/signoff.csv`), on
-databases built by `make signoff` on a clean clone: synthesis to the
-detailed route by the flow of bee4a7e, the ECO passes, GDS and views by
-3ee8823, whose ECO script equals bee4a7e's.
+Rows that name the ac5c543 flow come from the sign-off runs of closure
+round 3, build I (`runs/closure.rst`, recorded in `runs/signoff.csv`), on
+databases built by `make signoff` on a clean clone of d7a2bc3 to the
+detailed route, and by make with ac5c543 for the ECO passes, GDS and
+views. In the flow the two commits differ in the ECO script alone.
 
-The count of 52,331 cells for the base is 1.7 times the requirements'
+The count of 52,188 cells for the base is 1.7 times the requirements'
 estimate, with the 16 ACS units as planned. The detector alone is about
 32,000 cells, most of it the 64 branch metrics and the ACS array.
 
@@ -98,7 +98,7 @@ estimate, with the 16 ACS units as planned. The detector alone is about
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 3, build G, and compared by sign-off with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 3, build I, and compared by sign-off with the ones it rebuilds |
 
 ## Tools
 
@@ -149,7 +149,7 @@ command on each, then the project's own checks on the routed databases:
 the scan shift through every chain, the four-state reset simulation, the
 carrier-loop latency, the model's self-checks, the clock-tree report and
 the floorplan targets. The two layouts run side by side at 7 threads
-each. It takes about two and a half hours on this machine's 15 cores
-(the base's layout took 6,135 s in build G) and runs outside CI.
-`make release` then runs the sign-off command with the release bars on
-both revisions.
+each, and so do the two sign-off runs. It takes about two and a half
+hours on this machine's 15 cores (the final revision's layout took
+8,036 s in build I) and runs outside CI. `make release` then runs the
+sign-off command with the release bars on both revisions.
