@@ -340,6 +340,26 @@ folder). Each begins with a comment saying that ``make handoff`` wrote
 it and from which database, and the sign-off configuration of each
 revision names them under ``[[rebuilt]]``, so every sign-off run compares
 them with the ones it has just built. The GDS, the netlists and the SPEF
-are not committed. They are rebuilt by the command above, and the
-checksum list of the release run tells whether a rebuilt copy is the one
-that was signed off.
+are not committed. They are rebuilt by the command above. The release
+run of release 1.0 (commit 7df681d) gave these checksums:
+
+.. code-block:: text
+
+   b8dab393d16e70329e22e960b5ec54761d49b528dee0accb16d530e606d89ce5  fulmar_mfa.gds
+   85e80786556774bbd6bd1c59d63671f6e4e63f2e8d1456c32c6f8a3cd1322277  fulmar_mfa.v
+   8c16ada6858ef1c86cd317c8102e6189fce4cadf1a3ae1271f1e949347a86989  fulmar_mfa.pg.v
+   b73734e15f8d7a6a8372e0c7554061ec71d724af1cdd2c00f23d0bc04defec6e  fulmar_mfa_slow_1p08V_125C.spef
+   d85e228a05595b52bae02d3e51df735f01bd482f8b5979af81040247aa5a3783  fulmar_mfa_typ_1p20V_25C.spef
+   979d9e83edb3a876bbef0f895a1eeea4349e15c0bea5d3dde975d428e453eaa3  fulmar_mfa_fast_1p32V_m40C.spef
+   14cfe82eab4df66942c2732fcbfefe021123b91d6864526e681244d976195740  fulmar_mfa_iqc.gds
+   7a5938160643761d3d47ac72cb8f1f7bb42f6fee176a34f480fd1d8be88895cd  fulmar_mfa_iqc.v
+   3ce2838c59554e2bcc113a61828c3ad5281027b7445c6ab24d0a3fabd28d9478  fulmar_mfa_iqc.pg.v
+   9ed5e07757004110f91d4eafe509c0a0fa0900d859603862eee02bfd48e8c1ee  fulmar_mfa_iqc_slow_1p08V_125C.spef
+   0ff68946dda9cde521b8e808d2aa72863b3f57c141d53314dbb715e7c5625471  fulmar_mfa_iqc_typ_1p20V_25C.spef
+   14899932a7788b139d9026a89ea4f103db30fcbf23be739243217468c5a725dc  fulmar_mfa_iqc_fast_1p32V_m40C.spef
+
+A rebuild at the flow's 7 threads gives the same netlists, and so the
+same checksums for the ``.v`` files. Each SPEF carries the time of its
+writing in its ``*DATE`` line and each GDS its time stamps, so compare a
+rebuilt SPEF without that line, and a GDS by layout rather than by
+checksum.

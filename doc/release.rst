@@ -5,12 +5,11 @@ Fulmar-MFA release notes
 Release 1.0 hands over both revisions of Fulmar-MFA, the modulation
 fidelity analyzer, built flat in IHP SG13G2 at 117.5 MHz in one outline:
 the base (``fulmar_mfa``) and the final RTL drop with I/Q imbalance and
-DC-offset correction (``fulmar_mfa_iqc``). Version 1.0 is the commit from
-which the release run is made (``make signoff`` on a clean clone, then
-``make release``). That run has not been made yet, so no commit carries
-the name 1.0. Until it is recorded in the run records, these notes give
-the state of closure round 3, build I, whose sign-off runs are recorded
-in ``runs/signoff.csv``.
+DC-offset correction (``fulmar_mfa_iqc``). Version 1.0 is commit 7df681d.
+The release run was made from a clean clone of it (``make signoff``, then
+``make release``) and is recorded in ``runs/release.rst``. Its figures
+equal those of closure round 3, build I, which ``runs/signoff.csv``
+records.
 
 What each revision delivers
 ===========================
@@ -41,9 +40,10 @@ notes.
 Sign-off
 ========
 
-The base is signed off: the ``signoff`` command reads SIGNOFF PASS on it.
-The final revision is not signed off. It reads SIGNOFF OPEN, and setup at
-the slow corner is its only open check. Every other check of both passes,
+The base is signed off: the ``signoff`` command reads SIGNOFF PASS on it,
+with the release bars too. The final revision is not signed off. It reads
+SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, because setup at
+the slow corner is open, its only check that does not pass. Every other check of both passes,
 among them DRC, LVS, antennas, IR drop, equivalence, register matching,
 crossings, the gate-level bench and the comparison of the committed views
 with the rebuilt ones.
@@ -79,8 +79,10 @@ from a clean checkout with the installed tools:
 
 Each revision's views land in ``build/DESIGN/handoff/`` with a checksum
 list, ``SHA256SUMS``. Runs repeat exactly at the flow's fixed count of 7
-threads, so ``sha256sum -c SHA256SUMS`` against the list of the release
-run tells whether a rebuilt copy is the one that was signed off. The
+threads. The netlists, abstracts, timing models and constraints of the
+release run were byte for byte those of build I, while the SPEF and the
+GDS carry the time they were written (integration notes, section on
+views). The
 abstract, the timing models and the constraints are also committed under
 ``views/``. ``make views`` copies the rebuilt ones there, so that
 ``git diff views/`` shows any difference, and every sign-off run compares

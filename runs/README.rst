@@ -107,6 +107,8 @@ iqc I drt       d7a2bc3   detailed route   -0.435     -3.73      +0.049  0      
 iqc I eco1      ac5c543   ECO, route       -0.012     -0.012     +0.086  0         0     n/a             ``closure.rst``, first pass
 iqc I eco2      ac5c543   ECO, route       -0.014     -0.014     +0.083  0         0     n/a             ``closure.rst``, second pass
 iqc I signoff   ac5c543   sign-off         -0.014     -0.014     +0.083  0         0     1,071,080       ``closure.rst``, recorded, 29 checks pass, setup open
+release         7df681d   sign-off         +0.053     0.00       +0.083  0         0     993,880         ``release.rst``, clean clone, release bars PASS
+iqc release     7df681d   sign-off         -0.014     -0.014     +0.083  0         0     1,071,080       ``release.rst``, release bars FAIL on setup
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

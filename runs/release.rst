@@ -1,0 +1,118 @@
+=======
+Release
+=======
+
+Release 1.0 is commit 7df681d. The release run was made from a clean
+clone of it with an empty build folder: ``make signoff``, which rebuilt
+both revisions to GDS and ran the ``signoff`` command and the project's
+own checks, then ``make release``, which ran the command with the release
+bars on both revisions. Both layouts ran side by side at 7 threads each,
+and so did both sign-off runs and both release runs.
+
+Verdicts
+========
+
+.. code-block:: text
+
+   SIGNOFF PASS fulmar_mfa: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF FAIL fulmar_mfa_iqc (not signed off): 29 passed; failed: slack; not applicable: lock, frozen, levels, faults
+
+The base passes the release bars: it is signed off. The final revision
+fails them on setup at slow, -0.014 ns on one endpoint (the ACS recursion
+from ``u_mfa.u_detector.branch_metric[428]`` into ``phase[191]``), which
+the release bars do not accept as open. It is not signed off. Every other
+check of both passes, and in both runs the committed views equal the
+rebuilt ones (6 of 6) and every recorded figure agrees with
+``runs/signoff.csv`` (17 of 17). The plain sign-off runs of
+``make signoff`` read SIGNOFF PASS on the base and SIGNOFF OPEN on the
+final revision, with setup as its pending row.
+
+Run times
+=========
+
+.. code-block:: text
+
+   PASS  layout-fulmar_mfa  5733 s
+   PASS  layout-fulmar_mfa_iqc  5752 s
+   PASS  run-fulmar_mfa  1030 s
+   PASS  run-fulmar_mfa_iqc  1090 s
+   PASS  scan-shift-fulmar_mfa  53 s
+   PASS  scan-shift-fulmar_mfa_iqc  57 s
+   PASS  four-state  16 s
+   PASS  model-check  24 s
+   PASS  loop-latency-base  35 s
+   PASS  loop-latency-iqc  47 s
+   FAIL  clock-report-fulmar_mfa  98 s
+   FAIL  clock-report-fulmar_mfa_iqc  108 s
+   PASS  routed-floorplan-fulmar_mfa  24 s
+   PASS  routed-floorplan-fulmar_mfa_iqc  29 s
+   make signoff 7,333 s in all, make release 1,371 s
+
+The own checks that ``make signoff`` runs are in the same list.
+``make clock-report`` fails on both revisions, as listed in
+``signoff/pending`` (``clock_tree_skew``).
+
+Figures
+=======
+
+=============================  ===================  ===================
+Figure                         Base                 Final revision
+=============================  ===================  ===================
+Setup at slow                  +0.053 ns            -0.014 ns (1 end)
+Hold at fast                   +0.083 ns            +0.083 ns
+Burst period                   1,062 cycles         1,064 cycles
+Cells, flat synthesis          52,188               56,095
+Cell area, routed              993,880 um2          1,071,080 um2
+Power in the workload          79.7 mW              83.4 mW
+Excepted endpoints             3,316 (18 commands)  3,842 (18 commands)
+=============================  ===================  ===================
+
+Every stage of both layouts gave the slack of build I (``runs/closure.rst``)
+to the last digit of the flow's reports. The netlists, abstracts, timing
+models and constraints of the hand-off are byte for byte those of build I.
+The GDS and the SPEF are not: each SPEF differs from build I's in its
+``*DATE`` line alone, and each GDS in 2,448 bytes within its first 2.4 MB,
+where the stream writes its time stamps. The GDS difference was not
+traced further.
+
+Checksums
+=========
+
+The GDS, netlists and parasitics are not committed. ``make route gds
+handoff`` rebuilds them, and ``sha256sum -c SHA256SUMS`` in
+``build/DESIGN/handoff/`` compares a rebuilt copy with these lists of the
+release run.
+
+Base (``fulmar_mfa``):
+
+.. code-block:: text
+
+   b8dab393d16e70329e22e960b5ec54761d49b528dee0accb16d530e606d89ce5  fulmar_mfa.gds
+   85e80786556774bbd6bd1c59d63671f6e4e63f2e8d1456c32c6f8a3cd1322277  fulmar_mfa.v
+   8c16ada6858ef1c86cd317c8102e6189fce4cadf1a3ae1271f1e949347a86989  fulmar_mfa.pg.v
+   d71603e3e21ed86ecb6a63384bfc00367970ef42d6c0d38c9e5a63db9980f10a  fulmar_mfa.lef
+   b73734e15f8d7a6a8372e0c7554061ec71d724af1cdd2c00f23d0bc04defec6e  fulmar_mfa_slow_1p08V_125C.spef
+   d85e228a05595b52bae02d3e51df735f01bd482f8b5979af81040247aa5a3783  fulmar_mfa_typ_1p20V_25C.spef
+   979d9e83edb3a876bbef0f895a1eeea4349e15c0bea5d3dde975d428e453eaa3  fulmar_mfa_fast_1p32V_m40C.spef
+   50cab67d9f1716f5de1f40def93c985f27487a56028642b142f878231da0c8d9  fulmar_mfa_slow_1p08V_125C.lib
+   1d9dc3d8afcb51f94a128dc72ffdc50e991ebcfd66c3bdf15248ddb0a78f1f78  fulmar_mfa_typ_1p20V_25C.lib
+   7443908d25f2088f8bf7b2156cfdef12ecdd176c40a0f3ce5053da69248c2e7a  fulmar_mfa_fast_1p32V_m40C.lib
+   df292c6c7ea8c80f8f5d99e2653fdb38f71067924d60dceea4fdef4310f6144a  fulmar_mfa_func.sdc
+   a078904decabd336cdb7329c9e0f3d6d567af6b388643cd588f61c218cc296e8  fulmar_mfa_shift.sdc
+
+Final revision (``fulmar_mfa_iqc``):
+
+.. code-block:: text
+
+   14cfe82eab4df66942c2732fcbfefe021123b91d6864526e681244d976195740  fulmar_mfa_iqc.gds
+   7a5938160643761d3d47ac72cb8f1f7bb42f6fee176a34f480fd1d8be88895cd  fulmar_mfa_iqc.v
+   3ce2838c59554e2bcc113a61828c3ad5281027b7445c6ab24d0a3fabd28d9478  fulmar_mfa_iqc.pg.v
+   bc41140c14b4f90cb1802b22b8b4eb1ccdccd2a4b8603f03dd62053ab764c10d  fulmar_mfa_iqc.lef
+   9ed5e07757004110f91d4eafe509c0a0fa0900d859603862eee02bfd48e8c1ee  fulmar_mfa_iqc_slow_1p08V_125C.spef
+   0ff68946dda9cde521b8e808d2aa72863b3f57c141d53314dbb715e7c5625471  fulmar_mfa_iqc_typ_1p20V_25C.spef
+   14899932a7788b139d9026a89ea4f103db30fcbf23be739243217468c5a725dc  fulmar_mfa_iqc_fast_1p32V_m40C.spef
+   4614fc2d788ad3e97a9b1c75834493b1e58966743c4acd25be8b53216a4dd045  fulmar_mfa_iqc_slow_1p08V_125C.lib
+   452c6399265477d849d51d74b2be7d7d07785f3076f1e57716628ff4341b6d57  fulmar_mfa_iqc_typ_1p20V_25C.lib
+   61561891aa8cb0daf1db17bdd1ce7537ceaea1d669e3e9f70286e7221b2aa48f  fulmar_mfa_iqc_fast_1p32V_m40C.lib
+   e0d7c41eecac5ae01f2137dac0c52ce67d33d6ef047d566017a68c7e3eed1454  fulmar_mfa_iqc_func.sdc
+   e41281f4a8b8d84454d5436a546209dadbb28ea35cd8acfc773f423b6ea23f26  fulmar_mfa_iqc_shift.sdc

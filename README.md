@@ -20,8 +20,11 @@ of commit ac5c543, drawn by `make routed-images`);
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
 final revision.
 
-The base revision is **signed off**, and the final revision is **not
-signed off**. In closure round 3, build I, both revisions were built by
+Release 1.0 is commit 7df681d. Its release run, from a clean clone with
+`make signoff` and `make release` (`runs/release.rst`), signs off the base
+revision and not the final revision, and repeats every figure below. The
+base revision is **signed off**, and the final revision is **not signed
+off**. In closure round 3, build I, both revisions were built by
 `make signoff` on a clean clone of d7a2bc3 to the detailed route, and
 their ECO stages, GDS and views were made again by make with ac5c543
 (`runs/closure.rst`). Sign-off (`runs/signoff.csv`) reads SIGNOFF PASS
