@@ -712,14 +712,19 @@ round). The project's clock-tree report (``make clock-report``) holds
 both trees to these budgets, with the insertion limit scaled to 1.75 ns
 at typical and 1.25 ns at fast by the buffer delays there.
 
-Three useful-skew groups are clocked late on purpose at the slow corner.
+Four useful-skew groups are clocked late on purpose at the slow corner.
 The first CORDIC stage is clocked 0.40 ns after the other registers, the
 final revision's correction output 0.55 ns after them, which leaves the
 CORDIC stage that it feeds about 0.35 ns, and the branch metrics 0.30 ns
-after them, because the paths that they start keep about 0.50 ns. A
-register belongs to a group when its clock passes a
-``clk_skew_cordic_buffer``, ``clk_skew_correction_buffer`` or
-``clk_skew_metrics_buffer``. The report holds each group's mean arrival
+after them, because the scaled increments reach them through about 45
+cells. The ACS state registers (path metrics and reference phases) are
+clocked 0.15 ns after the other registers, so that the paths from the
+branch metrics into the state share that offset. The recursion from state
+to state keeps its full cycle, and the best-state search behind it gives
+up 0.15 ns of the 0.35 to 0.39 ns that it had. A register belongs to a
+group when its clock passes a ``clk_skew_cordic_buffer``,
+``clk_skew_correction_buffer``, ``clk_skew_metrics_buffer`` or
+``clk_skew_state_buffer``. The report holds each group's mean arrival
 to its offset within 0.10 ns and its own spread to the 0.30 ns skew
 budget, while the skew budget of the other registers and the insertion
 budget over all registers stay as above.

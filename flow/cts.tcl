@@ -358,10 +358,16 @@ puts "branch means after balance: $means"
 # correction missed by 0.159 ns in closure round 3 (build G) while that
 # stage kept 0.504 ns.
 #
-# The branch metrics are 60 cells deep behind the modulation registers
-# and missed by 0.12 ns under the congestion in round 3, while every path
-# that they start kept 0.50 ns after the ECO. They are clocked 0.30 ns
-# later, two buffer steps, which leaves the ACS paths about 0.20 ns.
+# The branch metrics are about 45 cells deep behind the scaled increments
+# (the pass configuration's paths into them take two cycles) and kept
+# only 0.015 ns in closure round 3 (build I) with this offset. They are
+# clocked 0.30 ns later, two buffer steps.
+#
+# The ACS state registers (path metrics and reference phases) are clocked
+# 0.15 ns later, one step, so that the recursion shares the branch
+# metrics' offset. In build I the final revision's branch metrics missed
+# by 0.014 ns into the state registers, while the recursion from state to
+# state kept 0.149 ns and the best-state search behind it 0.392 ns.
 #
 # Each group is a name, its offset at the slow corner in ns and its
 # register patterns. A group that names no register in one revision is
@@ -379,6 +385,10 @@ set skew_groups {
   }
   metrics 0.30 {
     *u_detector.branch_metric*
+  }
+  state 0.15 {
+    *u_detector.metric*
+    *u_detector.phase*
   }
 }
 foreach {group skew_target patterns} $skew_groups {
