@@ -218,8 +218,8 @@ paths of their own, which stay timed.
 
 Sign-off counts the path exceptions and the two case analysis commands
 of each mode, 18 in all, and adds up the endpoints of every exception in
-both modes. On the routed databases of closure round 3, build I, it
-counted 3,316 in the base and 3,842 in the final revision. Summed that way,
+both modes. On the routed databases of closure round 3, builds I and J,
+it counted 3,316 in the base and 3,842 in the final revision. Summed that way,
 the counts above on the placed databases of build G give 3,316 and
 3,842 as well.
 
@@ -357,6 +357,16 @@ run of release 1.0 (commit 7df681d) gave these checksums:
    9ed5e07757004110f91d4eafe509c0a0fa0900d859603862eee02bfd48e8c1ee  fulmar_mfa_iqc_slow_1p08V_125C.spef
    0ff68946dda9cde521b8e808d2aa72863b3f57c141d53314dbb715e7c5625471  fulmar_mfa_iqc_typ_1p20V_25C.spef
    14899932a7788b139d9026a89ea4f103db30fcbf23be739243217468c5a725dc  fulmar_mfa_iqc_fast_1p32V_m40C.spef
+
+Closure round 3, build J (commit 191a138, both revisions signed off, no
+release run yet), gave these netlists on a clean clone:
+
+.. code-block:: text
+
+   9526d4a8ae80e26fe71ca3208edf4fb895e04d1dd6f19c30ad293c4fc4309fec  fulmar_mfa.v
+   6f964b363a4be4d631ef834c6175be6ebcba099a4e87dbfa7e74e38c5908fbf3  fulmar_mfa.pg.v
+   849e3085990f1fb4baa71050dbd428a0d88a7bf3318590f54d25348ed0543a60  fulmar_mfa_iqc.v
+   156e8e942bca1aa856d6233fa4525627617c01e27010dd88e20db510f58d716b  fulmar_mfa_iqc.pg.v
 
 A rebuild at the flow's 7 threads gives the same netlists, and so the
 same checksums for the ``.v`` files. Each SPEF carries the time of its

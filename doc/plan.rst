@@ -716,7 +716,7 @@ Four useful-skew groups are clocked late on purpose at the slow corner.
 The first CORDIC stage is clocked 0.40 ns after the other registers, the
 final revision's correction output 0.55 ns after them, which leaves the
 CORDIC stage that it feeds about 0.35 ns, and the branch metrics 0.30 ns
-after them, because the scaled increments reach them through about 45
+after them, because the scaled increments reach them through about 40
 cells. The ACS state registers (path metrics and reference phases) are
 clocked 0.15 ns after the other registers, so that the paths from the
 branch metrics into the state share that offset. The recursion from state

@@ -11,6 +11,18 @@ The release run was made from a clean clone of it (``make signoff``, then
 equal those of closure round 3, build I, which ``runs/signoff.csv``
 records.
 
+Since release 1.0
+=================
+
+Closure round 3, build J (commit 191a138), signs off both revisions. Its
+one change to the flow is a useful-skew group for the ACS state
+registers in the clock tree. Sign-off reads SIGNOFF PASS on the base with
++0.098 ns of setup at slow and on the final revision with +0.073 ns
+(``runs/closure.rst``, ``runs/signoff.csv``). No release run has been
+made of build J, so release 1.0 stays the released version, and the
+tables below are release 1.0's. The views committed under ``views/`` are
+now build J's.
+
 What each revision delivers
 ===========================
 

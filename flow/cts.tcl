@@ -358,7 +358,7 @@ puts "branch means after balance: $means"
 # correction missed by 0.159 ns in closure round 3 (build G) while that
 # stage kept 0.504 ns.
 #
-# The branch metrics are about 45 cells deep behind the scaled increments
+# The branch metrics are about 40 cells deep behind the scaled increments
 # (the pass configuration's paths into them take two cycles) and kept
 # only 0.015 ns in closure round 3 (build I) with this offset. They are
 # clocked 0.30 ns later, two buffer steps.

@@ -107,6 +107,18 @@ iqc I drt       d7a2bc3   detailed route   -0.435     -3.73      +0.049  0      
 iqc I eco1      ac5c543   ECO, route       -0.012     -0.012     +0.086  0         0     n/a             ``closure.rst``, first pass
 iqc I eco2      ac5c543   ECO, route       -0.014     -0.014     +0.083  0         0     n/a             ``closure.rst``, second pass
 iqc I signoff   ac5c543   sign-off         -0.014     -0.014     +0.083  0         0     1,071,080       ``closure.rst``, recorded, 29 checks pass, setup open
+J cts           191a138   clock tree       +0.080     0.00       +0.081  n/a       n/a   n/a             ``closure.rst``, ACS state registers 0.15 ns late
+J grt           191a138   global route     -0.385     -9.00      -0.022  0         n/a   n/a             ``closure.rst``, global-route estimate
+J drt           191a138   detailed route   +0.048     0.00       +0.026  0         0     n/a             ``closure.rst``, extracted, setup met
+J eco1          191a138   ECO, route       +0.104     0.00       +0.058  0         0     n/a             ``closure.rst``, first pass
+J eco2          191a138   ECO, route       +0.098     0.00       +0.059  0         0     n/a             ``closure.rst``, second pass
+J signoff       191a138   sign-off         +0.098     0.00       +0.059  0         0     994,574         ``closure.rst``, recorded, SIGNOFF PASS
+iqc J cts       191a138   clock tree       -0.022     -0.04      +0.092  n/a       n/a   n/a             ``closure.rst``, ACS state registers 0.15 ns late
+iqc J grt       191a138   global route     -0.648     -34.9      +0.058  0         n/a   n/a             ``closure.rst``, global-route estimate
+iqc J drt       191a138   detailed route   -0.082     -0.18      +0.077  0         0     n/a             ``closure.rst``, two branch metrics
+iqc J eco1      191a138   ECO, route       +0.073     0.00       +0.075  0         0     n/a             ``closure.rst``, first pass
+iqc J eco2      191a138   ECO, route       +0.073     0.00       +0.075  0         0     n/a             ``closure.rst``, second pass
+iqc J signoff   191a138   sign-off         +0.073     0.00       +0.075  0         0     1,072,002       ``closure.rst``, recorded, SIGNOFF PASS
 release         7df681d   sign-off         +0.053     0.00       +0.083  0         0     993,880         ``release.rst``, clean clone, release bars PASS
 iqc release     7df681d   sign-off         -0.014     -0.014     +0.083  0         0     1,071,080       ``release.rst``, release bars FAIL on setup
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``

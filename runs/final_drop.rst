@@ -22,7 +22,8 @@ Burst period                1,062 cycles            1,064 cycles
 ==========================  ======================  =========================
 
 Figures are from ``make synth`` at commit d7a2bc3 in closure round 3,
-build I (whose synthesis reads the RTL without its assertions), the
+build I (whose synthesis reads the RTL without its assertions, and which
+build J repeated to the same netlists), the
 latency test
 (``tests/loop_latency``) and the bench's ``burst_cycles``. The correction
 went from two stages to one in this round (plan, section on the I/Q and
@@ -48,36 +49,35 @@ the final revision's database, and each is found (``pin clk``,
 Closure and sign-off
 ====================
 
-Both revisions were rebuilt by ``make signoff`` on a clean clone in
-closure round 3, build I (``runs/closure.rst``), side by side at 7
-threads each, and their ECO stages were made again with ac5c543.
+Both revisions were rebuilt by ``make signoff`` on a clean clone of
+191a138 in closure round 3, build J (``runs/closure.rst``), side by side
+at 7 threads each, from synthesis to GDS and views.
 
 =============================  ===================  ===================
 Figure                         Base                 Final revision
 =============================  ===================  ===================
-Utilization after the tree     50.7%                54.7%
-Setup, routed                  +0.010 ns            -0.435 ns
-Setup after the ECO, sign-off  +0.053 ns            -0.014 ns (1 end)
-Hold at fast, sign-off         +0.083 ns            +0.083 ns
-Cell area, routed              993,880 um2          1,071,080 um2
+Utilization after the tree     50.8%                54.8%
+Setup, routed                  +0.048 ns            -0.082 ns
+Setup after the ECO, sign-off  +0.098 ns            +0.073 ns
+Hold at fast, sign-off         +0.059 ns            +0.075 ns
+Cell area, routed              994,574 um2          1,072,002 um2
 Utilization, routed            51.6%                55.6%
-Power in the workload          79.7 mW              83.4 mW
-IR drop, VDD and VSS           0.105%, 0.098%       0.234%, 0.105%
-Sign-off                       SIGNOFF PASS         SIGNOFF OPEN
+Power in the workload          80.1 mW              83.9 mW
+IR drop, VDD and VSS           0.106%, 0.101%       0.230%, 0.130%
+Sign-off                       SIGNOFF PASS         SIGNOFF PASS
 =============================  ===================  ===================
 
-The base is signed off. The final revision reads SIGNOFF OPEN with setup
-at slow as its only open check, on one endpoint of the ACS recursion
-(``branch_metric[428]`` into ``phase[191]``). The correction's own path
-keeps 0.045 ns now that its output registers have their own useful-skew
-group, and the CORDIC stage after it 0.359 ns. Its clock slew, register
-matching, DRC, LVS, antennas, IR drop, equivalence and gate-level bench
-pass, and the open item is in ``signoff/pending``.
+Both revisions are signed off. In the final revision the correction's own
+path keeps 0.086 ns with its output registers in their own useful-skew
+group, and the CORDIC stage after it 0.377 ns. The ACS recursion, which
+held the final revision open in build I, keeps 0.332 ns from state to
+state, with the path metrics and reference phases clocked one buffer
+step late.
 
 The hand-off views of both revisions were written by ``make handoff``
 from these databases and committed under ``views/`` (``make views``), and
 both sign-off runs find 6 of 6 equal. ``make check-views`` holds every
 port of the timing models within 5 ps of the routed block at the three
-corners (worst 1.5 ps). The abstracts are byte for byte those of build E,
+corners (worst 1.4 ps). The abstracts are byte for byte those of build E,
 for which ``make check-abstract`` routed a test top to pins of every edge
 (14 of 14 nets, no violation). It was not run again.

@@ -14,29 +14,28 @@ in the same floorplan.
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
 The picture shows the cells and memories of the routed base revision
-after the ECO stage of closure round 3, build I (`runs/closure.rst`, flow
-of commit ac5c543, drawn by `make routed-images`);
+after the ECO stage of closure round 3, build J (`runs/closure.rst`, flow
+of commit 191a138, drawn by `make routed-images`);
 `runs/route_congestion.png` is its global-route congestion map, and
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
 final revision.
 
-Release 1.0 is commit 7df681d. Its release run, from a clean clone with
-`make signoff` and `make release` (`runs/release.rst`), signs off the base
-revision and not the final revision, and repeats every figure below. The
-base revision is **signed off**, and the final revision is **not signed
-off**. In closure round 3, build I, both revisions were built by
-`make signoff` on a clean clone of d7a2bc3 to the detailed route, and
-their ECO stages, GDS and views were made again by make with ac5c543
-(`runs/closure.rst`). Sign-off (`runs/signoff.csv`) reads SIGNOFF PASS
-on the base, with +0.053 ns of setup at slow. The final revision reads
-SIGNOFF OPEN, with setup at slow as the only open check: -0.014 ns on one
-endpoint, the ACS recursion from a branch metric into the survivor phase
-of its state. Every other check of both runs passes, DRC, LVS, antennas,
-IR drop, clock slew, register matching and the gate-level bench included.
-Each open item stands in `signoff/pending` with its figure. The paths
-from the pass configuration into the branch metrics are timed over two
-cycles, with an assertion in the RTL that shows why
-(`doc/integration.rst`, timing exceptions).
+Both revisions are **signed off**. In closure round 3, build J, both
+were built by `make signoff` on a clean clone of 191a138, from synthesis
+to GDS and views, and `signoff run --record` (`runs/signoff.csv`) reads
+SIGNOFF PASS on each, with +0.098 ns of setup at slow on the base and
++0.073 ns on the final revision (`runs/closure.rst`). Every check of both
+runs passes, DRC, LVS, antennas, IR drop, clock slew, register matching
+and the gate-level bench included. The project's clock-tree report still
+fails on the plan's skew and insertion budgets, which stand in
+`signoff/pending` with their figures. The paths from the pass
+configuration into the branch metrics are timed over two cycles, with an
+assertion in the RTL that shows why (`doc/integration.rst`, timing
+exceptions).
+
+Release 1.0 is commit 7df681d, from build I, which signed off the base
+and not the final revision (`runs/release.rst`). No release run has been
+made of build J.
 
 ## Outline
 
@@ -60,29 +59,27 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof | 7fbd772, `runs/function.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | base 93.3% and 100%; final 96.7% and 85%; every survivor has a proof or a written reason | 3f35c1b, `runs/function.rst` |
 | Carrier loop | at most 12 cycles | 11 base, 12 final | 7fbd772, `tests/loop_latency` |
-| Cells | about 31,000 (an estimate) | 52,188 base, 56,095 final, synthesized without memories; the plan's section on size gives the count by unit | d7a2bc3, `make synth` in build I |
+| Cells | about 31,000 (an estimate) | 52,188 base, 56,095 final, synthesized without memories; the plan's section on size gives the count by unit | 191a138, `make synth` in build J |
 | Outline | about 1.5:1, 52% base and 56% final | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1 | 2283f19, `runs/cts.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final | routed base 51.6% (993,880 um2), final revision 55.6% (1,071,080 um2) | ac5c543 flow, `runs/signoff.csv` |
+| Utilization, cells over core less memories | 52% base, 56% final | routed base 51.6% (994,574 um2), final revision 55.6% (1,072,002 um2) | 191a138, `runs/signoff.csv` |
 | Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.053 ns base (met); -0.014 ns final (1 endpoint, the ACS recursion from `branch_metric[428]` into `phase[191]`) (open) | ac5c543 flow, `runs/closure.rst` |
-| Hold | met at fast | +0.083 ns base, +0.083 ns final | ac5c543 flow, `runs/signoff.csv` |
-| Scan shift mode | 40 ns, both clocks | setup met (+6.35 ns base, +6.25 ns final at slow), hold met | ac5c543 flow, `runs/closure.rst` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | ac5c543 flow, `runs/closure.rst` |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | balanced registers spread 0.545 ns base and 0.455 ns final at slow, insertion 2.835 and 3.042 ns; every useful-skew group within its tolerance; clock-pin slew within 150 ps at typical in both (skew and insertion open) | ac5c543 flow, `make clock-report`, `runs/closure.rst` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | ac5c543 flow, `make scan-shift` |
-| Static IR drop | at most 3% per rail | base 0.105% on VDD and 0.098% on VSS, final revision 0.234% and 0.105% | ac5c543 flow, `runs/closure.rst` |
-| Power | | 79.7 mW base, 83.4 mW final, in the workload at typical | ac5c543 flow, `runs/signoff.csv` |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions | ac5c543 flow, `runs/closure.rst` |
-| DRC | clean | clean in both revisions | ac5c543 flow, `runs/closure.rst` |
-| Antennas | none | none in either revision | ac5c543 flow, `runs/closure.rst` |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | ac5c543 flow, `runs/closure.rst` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.098 ns base, +0.073 ns final (met) | 191a138, `runs/closure.rst` |
+| Hold | met at fast | +0.059 ns base, +0.075 ns final | 191a138, `runs/signoff.csv` |
+| Scan shift mode | 40 ns, both clocks | setup met (+6.37 ns base, +6.26 ns final at slow), hold met | 191a138, `runs/closure.rst` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | 191a138, `runs/closure.rst` |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | balanced registers spread 0.541 ns base and 0.447 ns final at slow, insertion 2.843 and 3.037 ns; every useful-skew group within its tolerance; clock-pin slew within 150 ps at typical in both (skew and insertion open) | 191a138, `make clock-report`, `runs/closure.rst` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | 191a138, `make scan-shift` |
+| Static IR drop | at most 3% per rail | base 0.106% on VDD and 0.101% on VSS, final revision 0.230% and 0.130% | 191a138, `runs/closure.rst` |
+| Power | | 80.1 mW base, 83.9 mW final, in the workload at typical | 191a138, `runs/signoff.csv` |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions | 191a138, `runs/closure.rst` |
+| DRC | clean | clean in both revisions | 191a138, `runs/closure.rst` |
+| Antennas | none | none in either revision | 191a138, `runs/closure.rst` |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | 191a138, `runs/closure.rst` |
 
-Rows that name the ac5c543 flow come from the sign-off runs of closure
-round 3, build I (`runs/closure.rst`, recorded in `runs/signoff.csv`), on
-databases built by `make signoff` on a clean clone of d7a2bc3 to the
-detailed route, and by make with ac5c543 for the ECO passes, GDS and
-views. In the flow the two commits differ in the ECO script alone.
+Rows that name 191a138 come from closure round 3, build J
+(`runs/closure.rst`, recorded in `runs/signoff.csv`), on databases built
+by `make signoff` on a clean clone of that commit.
 
 The count of 52,188 cells for the base is 1.7 times the requirements'
 estimate, with the 16 ACS units as planned. The detector alone is about
@@ -101,7 +98,7 @@ estimate, with the 16 ACS units as planned. The detector alone is about
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 3, build I, and compared by sign-off with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 3, build J, and compared by sign-off with the ones it rebuilds |
 
 ## Tools
 
@@ -152,7 +149,7 @@ command on each, then the project's own checks on the routed databases:
 the scan shift through every chain, the four-state reset simulation, the
 carrier-loop latency, the model's self-checks, the clock-tree report and
 the floorplan targets. The two layouts run side by side at 7 threads
-each, and so do the two sign-off runs. It takes about two and a half
-hours on this machine's 15 cores (the final revision's layout took
-8,036 s in build I) and runs outside CI. `make release` then runs the
+each, and so do the two sign-off runs. It takes about two hours on this
+machine's 15 cores (the final revision's layout took 6,569 s in build J)
+and runs outside CI. `make release` then runs the
 sign-off command with the release bars on both revisions.
