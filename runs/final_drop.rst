@@ -79,5 +79,5 @@ from these databases and committed under ``views/`` (``make views``), and
 both sign-off runs find 6 of 6 equal. ``make check-views`` holds every
 port of the timing models within 5 ps of the routed block at the three
 corners (worst 1.4 ps). The abstracts are byte for byte those of build E,
-for which ``make check-abstract`` routed a test top to pins of every edge
-(14 of 14 nets, no violation). It was not run again.
+and ``make check-abstract`` routed a test top to pins of every edge of
+both again on build J (14 of 14 nets, no violation).
