@@ -99,6 +99,8 @@ foreach memory $memories {
   lappend rows "write $type" [list -to [cells_of $memory]]
 }
 lappend rows "ACS recursion" [list -from [get_cells -quiet *u_detector.metric*] -to [data_inputs *u_detector.metric*]]
+lappend rows "branch metrics" [list -to [data_inputs *u_detector.branch_metric*]]
+lappend rows "branch metrics to state" [list -from [get_cells -quiet *u_detector.branch_metric*] -to [concat [data_inputs *u_detector.metric*] [data_inputs *u_detector.phase*]]]
 lappend rows "carrier loop" [list -to [data_inputs *u_front_end.u_nco.*]]
 lappend rows "CORDIC stage 0" [list -to [data_inputs *u_front_end.u_cordic_*.g_stage?0?.g_register.*]]
 if {$design eq "fulmar_mfa_iqc"} {

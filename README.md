@@ -123,8 +123,9 @@ edge pin even through an abstract without pin cut-outs, so that check
 tells the two apart only by its geometric items (pins under an
 obstruction, wires closer to one than the layer's spacing).
 `make watched-paths` prints the watched paths (memory reads and writes
-by type, ACS recursion, carrier loop, first CORDIC stage, correction,
-port groups) on sign-off's parasitics.
+by type, ACS recursion, branch metrics and their paths into the ACS
+state, carrier loop, first CORDIC stage, correction, port groups) on
+sign-off's parasitics.
 
 ## Testing
 
