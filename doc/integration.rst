@@ -358,8 +358,8 @@ run of release 1.0 (commit 7df681d) gave these checksums:
    0ff68946dda9cde521b8e808d2aa72863b3f57c141d53314dbb715e7c5625471  fulmar_mfa_iqc_typ_1p20V_25C.spef
    14899932a7788b139d9026a89ea4f103db30fcbf23be739243217468c5a725dc  fulmar_mfa_iqc_fast_1p32V_m40C.spef
 
-Closure round 3, build J (commit 191a138, both revisions signed off, no
-release run yet), gave these netlists on a clean clone:
+Closure round 3, build J (commit 191a138, SIGNOFF PASS on both
+revisions, no release run yet), gave these netlists on a clean clone:
 
 .. code-block:: text
 

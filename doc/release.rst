@@ -14,7 +14,8 @@ records.
 Since release 1.0
 =================
 
-Closure round 3, build J (commit 191a138), signs off both revisions. Its
+In closure round 3, build J (commit 191a138), both revisions reach
+SIGNOFF PASS. Its
 one change to the flow is a useful-skew group for the ACS state
 registers in the clock tree. Sign-off reads SIGNOFF PASS on the base with
 +0.098 ns of setup at slow and on the final revision with +0.073 ns

@@ -67,12 +67,14 @@ IR drop, VDD and VSS           0.106%, 0.101%       0.230%, 0.130%
 Sign-off                       SIGNOFF PASS         SIGNOFF PASS
 =============================  ===================  ===================
 
-Both revisions are signed off. In the final revision the correction's own
-path keeps 0.086 ns with its output registers in their own useful-skew
-group, and the CORDIC stage after it 0.377 ns. The ACS recursion, which
-held the final revision open in build I, keeps 0.332 ns from state to
-state, with the path metrics and reference phases clocked one buffer
-step late.
+Both revisions read SIGNOFF PASS, and of the project's own checks only
+the clock-tree report fails (``signoff/pending``). In the final revision
+the correction's own path keeps 0.086 ns with its output registers in
+their own useful-skew group, and the CORDIC stage after it 0.377 ns. The
+path from a branch metric into a reference phase, which held the final
+revision open in build I, keeps 0.101 ns with the path metrics and
+reference phases clocked one buffer step late, and the recursion from
+state to state 0.332 ns.
 
 The hand-off views of both revisions were written by ``make handoff``
 from these databases and committed under ``views/`` (``make views``), and

@@ -20,15 +20,17 @@ of commit 191a138, drawn by `make routed-images`);
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
 final revision.
 
-Both revisions are **signed off**. In closure round 3, build J, both
+Both revisions reach **SIGNOFF PASS**. In closure round 3, build J, both
 were built by `make signoff` on a clean clone of 191a138, from synthesis
 to GDS and views, and `signoff run --record` (`runs/signoff.csv`) reads
 SIGNOFF PASS on each, with +0.098 ns of setup at slow on the base and
 +0.073 ns on the final revision (`runs/closure.rst`). Every check of both
 runs passes, DRC, LVS, antennas, IR drop, clock slew, register matching
-and the gate-level bench included. The project's clock-tree report still
-fails on the plan's skew and insertion budgets, which stand in
-`signoff/pending` with their figures. The paths from the pass
+and the gate-level bench included. Of the project's own checks that
+`make signoff` runs, only the clock-tree report fails, on the plan's skew
+and insertion budgets, which stand in `signoff/pending` with their
+figures. Until it passes, the sign-off of the design as the
+requirements define it is not complete. The paths from the pass
 configuration into the branch metrics are timed over two cycles, with an
 assertion in the RTL that shows why (`doc/integration.rst`, timing
 exceptions).
