@@ -19,9 +19,10 @@ SIGNOFF PASS. Its
 one change to the flow is a useful-skew group for the ACS state
 registers in the clock tree. Sign-off reads SIGNOFF PASS on the base with
 +0.098 ns of setup at slow and on the final revision with +0.073 ns
-(``runs/closure.rst``, ``runs/signoff.csv``). No release run has been
-made of build J, so release 1.0 stays the released version, and the
-tables below are release 1.0's. The views committed under ``views/`` are
+(``runs/closure.rst``, ``runs/signoff.csv``), and ``make release`` on
+its databases passes the release bars on both (``runs/release.rst``). No
+release run from a clean clone has been made of build J, so release 1.0
+stays the released version, and the tables below are release 1.0's. The views committed under ``views/`` are
 now build J's.
 
 What each revision delivers

@@ -116,3 +116,22 @@ Final revision (``fulmar_mfa_iqc``):
    61561891aa8cb0daf1db17bdd1ce7537ceaea1d669e3e9f70286e7221b2aa48f  fulmar_mfa_iqc_fast_1p32V_m40C.lib
    e0d7c41eecac5ae01f2137dac0c52ce67d33d6ef047d566017a68c7e3eed1454  fulmar_mfa_iqc_func.sdc
    e41281f4a8b8d84454d5436a546209dadbb28ea35cd8acfc773f423b6ea23f26  fulmar_mfa_iqc_shift.sdc
+
+Release bars on build J
+=======================
+
+Closure round 3, build J, was built by ``make signoff`` on a clean clone
+of 191a138 (``runs/closure.rst``). ``make release`` was then run on its
+databases from the main checkout at 7ed05d1, whose flow differs from
+191a138 only in a comment of the tree stage's script, with build J's
+views committed:
+
+.. code-block:: text
+
+   SIGNOFF PASS fulmar_mfa: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fulmar_mfa_iqc: 31 passed; not applicable: frozen, levels, faults
+
+Both revisions pass the release bars on these databases. This is not a
+release run in the sense above, since the clone that built the databases
+is not the checkout that ran the bars, and no release has been named
+from build J.

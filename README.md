@@ -35,9 +35,11 @@ configuration into the branch metrics are timed over two cycles, with an
 assertion in the RTL that shows why (`doc/integration.rst`, timing
 exceptions).
 
-Release 1.0 is commit 7df681d, from build I, which signed off the base
-and not the final revision (`runs/release.rst`). No release run has been
-made of build J.
+Release 1.0 is commit 7df681d, from build I, which passed the release
+bars on the base and not on the final revision (`runs/release.rst`).
+`make release` on build J's databases passes the release bars on both
+revisions, but no release run from a clean clone has been made of build J
+and no release is named from it.
 
 ## Outline
 
