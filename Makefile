@@ -24,10 +24,10 @@ inputs_floorplan = $(BUILD)/synth.v flow/setup.tcl flow/common.tcl flow/wire_par
 inputs_pdn = $(BUILD)/floorplan.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/pdn.tcl constraints/func.sdc
 inputs_place = $(BUILD)/pdn.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/place.tcl flow/stitch.tcl constraints/func.sdc scripts/density.tcl scripts/timing.tcl
 inputs_groute = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/groute.tcl constraints/func.sdc scripts/timing.tcl
-inputs_cts = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/cts.tcl constraints/func.sdc scripts/density.tcl scripts/timing.tcl
+inputs_cts = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/clock_tree_parasitics.tcl flow/repair.tcl flow/cts.tcl constraints/func.sdc scripts/density.tcl scripts/timing.tcl
 inputs_grt = $(BUILD)/cts.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/grt.tcl constraints/func.sdc scripts/timing.tcl
 inputs_drt = $(BUILD)/grt.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/drt.tcl constraints/func.sdc scripts/timing.tcl
-inputs_eco1 = $(BUILD)/route.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
+inputs_eco1 = $(BUILD)/route.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
 inputs_eco2 = $(BUILD)/eco1.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
 
 $(BUILD)/%.stamp: $$(inputs_$$*) FORCE

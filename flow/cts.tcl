@@ -2,16 +2,34 @@ source flow/setup.tcl
 source flow/common.tcl
 source flow/repair.tcl
 open_stage_corners $build_dir/place.odb
+
+# Clock wire RC
+# The tree builder, the balance and the useful skew below time the clock
+# nets on the placement estimate. The flow's clock average is set by the
+# short leaf nets and their vias, and it gave the nets between the tree's
+# buffers about twice their extracted resistance: on build J's routed
+# databases the estimate put the free registers 0.32 ns and the front end
+# 0.22 ns later than the extraction, so the balance left the free branch
+# 0.10 ns early. This stage reads the average over the long clock nets
+# instead, which brings the two errors to 0.13 and 0.10 ns.
+source flow/clock_tree_parasitics.tcl
+lassign $clock_tree_parasitics clock_resistance clock_capacitance
+foreach corner {slow fast} {
+  set_wire_rc -clock -resistance $clock_resistance \
+    -capacitance [expr {$clock_capacitance * [dict get $capacitance_scale $corner]}] -corner $corner
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Trunk
-# clk enters on the south edge between banks 0 and 1. A trunk of three
+# clk enters on the south edge between banks 0 and 1. A trunk of two
 # buffers climbs the gap to the centre of the main region, where the two
-# clock gates, the root of the free registers and the root of the memory
+# clock gates, the roots of the free registers and the root of the memory
 # clock pins stand side by side. Every branch therefore leaves the same
 # point, the trunk is common to all of them, and no branch needs a delay
-# chain to make up for a gate placed elsewhere.
+# chain to make up for a gate placed elsewhere. The second buffer drives
+# the 510 um from the first to the centre: the three buffers of closure
+# round 3 took 0.12 ns each, while their wires took 0.01 ns each.
 set pin_box [[$block findBTerm clk] getBBox]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 proc memory_instance {name} {
@@ -39,16 +57,46 @@ proc input_pin {buffer} {
 }
 
 set trunk_net clk
-set stops [list [expr {$south_edge + 6.0}] [expr {($south_edge + $centre_y) / 2.0}] $centre_y]
-foreach y $stops index {0 1 2} {
+set trunk_buffers {}
+set stops [list [expr {$south_edge + 6.0}] $centre_y]
+foreach y $stops index {0 1} {
   set buffer [insert_buffer -net $trunk_net -buffer_cell sg13g2_buf_16 -location [list $trunk_x $y] \
     -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index]
   set trunk_net [output_net $buffer]
+  lappend trunk_buffers [get_full_name $buffer]
 }
 
-# Branch roots at the centre
-place_inst -name [get_full_name [get_cells -hierarchical *u_front_end_gate.u_cell]] -location [list [expr {$trunk_x - 12.0}] $centre_y] -status PLACED
-place_inst -name [get_full_name [get_cells -hierarchical *u_traceback_gate.u_cell]] -location [list [expr {$trunk_x + 12.0}] $centre_y] -status PLACED
+# Cells of the trunk and the branch roots stand on legal sites where they
+# are put and are held there (FIRM), so that the legalizer moves the
+# placed logic around them. Left to the legalizer in closure round 3, the
+# roots came to rest 120 to 150 um and the traceback gate 480 um from the
+# centre, because the logic there is dense.
+proc place_on_row {name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x + $width <= [$box xMax]} {
+      set site [[$row getSite] getWidth]
+      lassign [$row getOrigin] origin_x origin_y
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {$origin_x + (($x - $origin_x) / $site) * $site}] $origin_y
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no row holds $name at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
+}
+set row_height 3.78
+set front_end_gate [get_full_name [get_cells -hierarchical *u_front_end_gate.u_cell]]
+set traceback_gate [get_full_name [get_cells -hierarchical *u_traceback_gate.u_cell]]
+place_on_row [lindex $trunk_buffers end] [expr {$trunk_x - 6.0}] $centre_y
+place_on_row $front_end_gate [expr {$trunk_x - 16.5}] $centre_y
+place_on_row $traceback_gate [expr {$trunk_x + 7.0}] $centre_y
 
 set free_pins {}
 set memory_pins {}
@@ -60,21 +108,64 @@ foreach pin [get_pins -of_objects [get_nets $trunk_net] -filter "direction == in
     lappend free_pins $pin
   }
 }
-set free_root [insert_buffer -net $trunk_net -buffer_cell sg13g2_buf_16 -load_pins $free_pins \
-  -location [list $trunk_x [expr {$centre_y + 8.0}]] -buffer_name clk_free_root -net_name clk_free]
+
+# Free registers by region
+# The read registers of the sample and survivor banks stand in a band
+# along the south and the north memory row. In one tree with the rest of
+# the core they hung on leaf buffers 300 to 600 um from the last level of
+# the tree, and the latest of them came 0.17 to 0.21 ns after the median
+# of the free registers (this stage on build J's placement). Each band
+# therefore gets a tree of its own, with its root at the centre, and the
+# balance below aligns the three. The bands reach 45 um from the rows:
+# in build K, with 30 um, four leaves of read registers just outside the
+# north band stayed in the core's tree and came 0.24 to 0.28 ns after
+# the mean of the balanced registers.
+set edge_band 45.0
+set free_regions [dict create core {} south {} north {}]
+foreach pin $free_pins {
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$y < $south_edge + $edge_band} {
+    dict lappend free_regions south $pin
+  } elseif {$y > $north_edge - $edge_band} {
+    dict lappend free_regions north $pin
+  } else {
+    dict lappend free_regions core $pin
+  }
+}
+set free_roots [dict create]
+set free_nets [dict create]
+foreach region {core south north} rows {2 4 -4} {
+  set root [insert_buffer -net $trunk_net -buffer_cell sg13g2_buf_16 -load_pins [dict get $free_regions $region] \
+    -location [list $trunk_x [expr {$centre_y + $rows * $row_height}]] \
+    -buffer_name clk_free_${region}_root -net_name clk_free_$region]
+  [[ord::get_db_block] findInst [get_full_name $root]] setSourceType NETLIST
+  place_on_row [get_full_name $root] [expr {$trunk_x - 6.0}] [expr {$centre_y + $rows * $row_height}]
+  dict set free_roots $region $root
+  dict set free_nets $region [output_net $root]
+  puts "free registers, $region: [llength [dict get $free_regions $region]]"
+}
 set memory_root [insert_buffer -net $trunk_net -buffer_cell sg13g2_buf_16 -load_pins $memory_pins \
   -location [list $trunk_x [expr {$centre_y - 8.0}]] -buffer_name clk_memories_root -net_name clk_memories]
-set free_net [output_net $free_root]
 set memory_net [output_net $memory_root]
 
 # The tree builder skips a net whose driver is a buffer that timing repair
-# inserted, so the two roots are marked as netlist cells.
-foreach root [list $free_root $memory_root] {
-  [[ord::get_db_block] findInst [get_full_name $root]] setSourceType NETLIST
-}
+# inserted, so the roots are marked as netlist cells.
+[[ord::get_db_block] findInst [get_full_name $memory_root]] setSourceType NETLIST
+place_on_row [lindex $trunk_buffers 0] [expr {$trunk_x - 6.0}] [lindex $stops 0]
+place_on_row [get_full_name $memory_root] [expr {$trunk_x - 6.0}] [expr {$centre_y - 2 * $row_height}]
 
 set front_end_net [get_name [get_nets -of_objects [get_pins -hierarchical *u_front_end_gate.u_cell/GCLK]]]
 set traceback_net [get_name [get_nets -of_objects [get_pins -hierarchical *u_traceback_gate.u_cell/GCLK]]]
+
+# The traceback registers sit about 480 um east of the centre, by the
+# survivor banks. A buffer beside the traceback gate drives the wire to
+# them, because the gate alone gave a slew of 0.68 ns at its output.
+set traceback_head [insert_buffer -net $traceback_net -buffer_cell sg13g2_buf_16 \
+  -location [list [expr {$trunk_x + 16.0}] $centre_y] -buffer_name clk_traceback_head -net_name clk_traceback]
+[[ord::get_db_block] findInst [get_full_name $traceback_head]] setSourceType NETLIST
+place_on_row [get_full_name $traceback_head] [expr {$trunk_x + 16.0}] $centre_y
+set traceback_net [output_net $traceback_head]
 
 # Sinks of each branch, kept by name for the balance below
 proc pin_names {pins} {
@@ -85,12 +176,16 @@ proc pin_names {pins} {
   return $names
 }
 set branch_sinks [dict create \
-  free [pin_names $free_pins] \
+  free_core [pin_names [dict get $free_regions core]] \
+  free_south [pin_names [dict get $free_regions south]] \
+  free_north [pin_names [dict get $free_regions north]] \
   memories [pin_names $memory_pins] \
   front_end [pin_names [get_pins -of_objects [get_nets $front_end_net] -filter "direction == input"]] \
   traceback [pin_names [get_pins -of_objects [get_nets $traceback_net] -filter "direction == input"]]]
 set branch_head [dict create \
-  free [input_pin $free_root] \
+  free_core [input_pin [dict get $free_roots core]] \
+  free_south [input_pin [dict get $free_roots south]] \
+  free_north [input_pin [dict get $free_roots north]] \
   memories [input_pin $memory_root] \
   front_end [get_full_name [get_pins -hierarchical *u_front_end_gate.u_cell/CLK]] \
   traceback [get_full_name [get_pins -hierarchical *u_traceback_gate.u_cell/CLK]]]
@@ -101,17 +196,104 @@ set branch_head [dict create \
 # they are cells that drive nothing. Clusters span 40 um at most, because
 # leaf nets of 60 um clusters over the branch metrics reached a clock-pin
 # slew of 301 ps at the typical corner once routed through the congestion.
+# The tree builder puts a buffer every 450 um on the tree's trunks. At the
+# 150 um of closure round 3 the free registers' path held 12 buffers of
+# about 0.12 ns each below the centre, whose wires took 0.01 ns each once
+# routed, and the largest insertion reached 2.8 to 3.0 ns against the
+# plan's 2.5 ns. With 450 um the path holds 4 or 5 (build K), and the
+# step after the tree builder keeps the fanout limit. 300 um, tried in
+# closure round 5 on build J's placement, left one node over the limit
+# and allowed more leaf buffers one level up (below), but the tree
+# stage's hold repair then strung a delay buffer across a memory from its
+# loads, and the global router of this OpenROAD stopped on that net with
+# a heap underflow (GRT-0183) in the next stage, at 3 and 7 threads.
 repair_clock_inverters
 clock_tree_synthesis \
-  -clk_nets [list $free_net $memory_net $front_end_net $traceback_net ring_clk] \
+  -clk_nets [list {*}[dict values $free_nets] $memory_net $front_end_net $traceback_net ring_clk] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 40 \
-  -distance_between_buffers 150 \
+  -distance_between_buffers 450 \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# Loads of a net, and the timer's pin of a database pin
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# The database holds names with their brackets escaped already, as the
+# timer reads them. Escaping them again found no pin for any register
+# with brackets in its name, so in closure round 3 those registers kept
+# their long nets (25 in build J's base) and their leaf buffers drove no
+# load.
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Fanout of 8 on the upper levels
+# Where the tree builder leaves an upper node unbuffered, its driver takes
+# the loads of two levels: in build K (450 um), 10 clock-buffer outputs of
+# the base and 13 of the final revision drove 16 loads against the
+# Liberty's 8, which failed sign-off. Each such net gets one more level:
+# its loads are split along the axis of their larger extent into groups
+# of at most 8, and each group gets a buffer of the driver's own master
+# at the group's centre. The nodes that
+# the tree builder leaves so wide are those of one level of a branch, so
+# every path of that branch takes the same extra stage, and the balance
+# below aligns the branches again.
+proc split_wide_clock_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [leaf_sinks $net]] > 8} {
+      lappend wide $net
+    }
+  }
+  set buffers 0
+  foreach net $wide {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      error "clock net [$net getName] has [llength [leaf_sinks $net]] loads and no buffer to drive them"
+    }
+    set loads {}
+    foreach iterm [leaf_sinks $net] {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+      set pins [lmap load $group { sta_pin [lindex $load 0] }]
+      insert_buffer -net [$net getName] -buffer_cell [[$driver getMaster] getName] -load_pins $pins \
+        -location [list $x $y] -buffer_name clk_split_buffer -net_name clk_split_net
+      incr buffers
+    }
+  }
+  puts "clock nets over a fanout of 8: [llength $wide], split by $buffers buffers"
+}
+split_wide_clock_nets
 detailed_placement
 
 # Bounded leaf wire
@@ -127,8 +309,8 @@ detailed_placement
 set leaf_span 100.0
 set leaf_reach 60.0
 proc branch_of {net} {
-  global free_net memory_net front_end_net traceback_net
-  set heads [list $free_net $memory_net $front_end_net $traceback_net ring_clk]
+  global free_nets memory_net front_end_net traceback_net
+  set heads [list {*}[dict values $free_nets] $memory_net $front_end_net $traceback_net ring_clk]
   for {set level 0} {$level < 30} {incr level} {
     if {[$net getName] in $heads} {
       return [$net getName]
@@ -160,16 +342,6 @@ proc net_span {net} {
   global dbu
   set box [$net getTermBBox]
   return [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) / double($dbu)}]
-}
-
-proc leaf_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
 }
 
 proc driver_location {net} {
@@ -228,12 +400,62 @@ foreach net [$block getNets] {
 }
 puts "clock sinks moved to leaf nets: $moved_sinks, left on long nets: $stranded_sinks"
 
-proc sta_pin {iterm} {
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
+# A long net that drives no buffer is a leaf net, and a leaf buffer on it
+# puts its registers one level below the other leaves: in build K they
+# came 0.24 to 0.28 ns after the mean of the balanced registers. Such a
+# leaf buffer takes its input from the net one level up instead, as a
+# sibling of the leaf net's own driver, when that net has room under the
+# fanout limit of 8.
+proc leaf_level {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]
+        && ![string match clk_leaf_buffer* [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc lift_to_parent {buffer net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set parent {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+  # The leaf net's driver goes once its last load has moved up, which
+  # frees its place on the net above.
+  set last [expr {[llength [leaf_sinks $net]] == 1}]
+  if {$parent eq "" || ([llength [leaf_sinks $parent]] >= 8 && !$last)} {
+    return 0
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $parent
+    }
+  }
+  if {$last} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return 1
 }
 
 set leaf_buffers 0
+set lifted_buffers 0
 dict for {net_name iterms} $stranded {
   set left $iterms
   while {[llength $left]} {
@@ -259,13 +481,18 @@ dict for {net_name iterms} $stranded {
       lappend pins [sta_pin $iterm]
     }
     set count [llength $group]
-    insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -load_pins $pins \
+    set buffer [insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -load_pins $pins \
       -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-      -buffer_name clk_leaf_buffer -net_name clk_leaf_net
+      -buffer_name clk_leaf_buffer -net_name clk_leaf_net]
     incr leaf_buffers
+    if {[leaf_level $net_name]} {
+      if {[lift_to_parent [sta::sta_to_db_inst $buffer] $net_name]} {
+        incr lifted_buffers
+      }
+    }
   }
 }
-puts "leaf buffers for the sinks left on long nets: $leaf_buffers"
+puts "leaf buffers for the sinks left on long nets: $leaf_buffers, $lifted_buffers of them on the net one level up"
 
 # Balance
 # The branches are brought to one mean arrival at the slow corner by
@@ -314,12 +541,12 @@ proc branch_means {} {
   return $means
 }
 
-set early [dict create free 0.0 front_end 0.0 traceback 0.0 memories 0.30]
+set early [dict create free_core 0.0 free_south 0.0 free_north 0.0 front_end 0.0 traceback 0.0 memories 0.30]
 set means [branch_means]
 puts "branch means before balance: $means"
-set target [tcl::mathfunc::max [dict get $means free] [dict get $means front_end] [dict get $means traceback]]
+set target [tcl::mathfunc::max {*}[lmap branch {free_core free_south free_north front_end traceback} { dict get $means $branch }]]
 set trims 0
-foreach branch {free front_end traceback memories} {
+foreach branch {free_core free_south free_north front_end traceback memories} {
   set goal [expr {$target - [dict get $early $branch]}]
   while {[dict get $means $branch] < $goal - 0.04 && $trims < 60} {
     set head [dict get $branch_head $branch]
@@ -436,6 +663,71 @@ foreach {group skew_target patterns} $skew_groups {
   find_timing
   puts [format "useful skew %s: %d steps, mean arrival %.3f -> %.3f ns" $group $step $skew_start [mean_arrival $skew_pins]]
 }
+
+# Early registers
+# The tree builder hangs a few registers one level above its leaves, on
+# the nets of its upper levels or on the leaves of its last level. In
+# closure round 3 (build J's placement, this tree) they came 0.15 to
+# 0.25 ns before the median of the balanced registers. Each balanced
+# register more than 0.12 ns before the median gets a leaf buffer, one
+# for up to 8 registers of a net, placed at their centre, which delays
+# them by one buffer step. Registers of a useful-skew group and the
+# memories are left as they are.
+set trim_tolerance 0.12
+proc driver_name {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  return [expr {$driver eq "" ? "" : [get_name [$driver instance]]}]
+}
+set trim_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+  find_timing
+  set arrivals {}
+  dict for {branch names} $branch_sinks {
+    if {$branch eq "memories"} {
+      continue
+    }
+    foreach name $names {
+      if {![string match clk_skew_* [driver_name $name]]} {
+        lappend arrivals [list $name [mean_arrival [list $name]]]
+      }
+    }
+  }
+  set sorted [lsort -real -index 1 $arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+  set early_nets [dict create]
+  foreach item $arrivals {
+    lassign $item name arrival
+    if {$arrival < $median - $trim_tolerance} {
+      dict lappend early_nets [get_name [get_nets -of_objects [get_pins $name]]] $name
+    }
+  }
+  puts [format "early registers, round %d: %d on %d nets, median %.3f ns" \
+    $round [tcl::mathop::+ 0 {*}[lmap {net names} $early_nets { llength $names }]] [dict size $early_nets] $median]
+  if {![dict size $early_nets]} {
+    break
+  }
+  dict for {net names} $early_nets {
+    for {set first 0} {$first < [llength $names]} {incr first 8} {
+      set group [lrange $names $first [expr {$first + 7}]]
+      set x 0.0
+      set y 0.0
+      foreach name $group {
+        set box [[sta::sta_to_db_inst [[get_pins $name] instance]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+      set count [llength $group]
+      insert_buffer -net $net -buffer_cell sg13g2_buf_4 -load_pins [get_pins $group] \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name clk_trim_buffer -net_name clk_trim_net
+      incr trim_buffers
+    }
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts "trim buffers for early registers: $trim_buffers"
 
 # Setup, then hold at both corners
 # The setup repair is bounded, because on the final revision it once spent

@@ -71,6 +71,16 @@ if {$eco_from eq "route"} {
   estimate_parasitics -placement
 }
 read_corner_parasitics $build_dir/$eco_from.spef
+
+# The first pass trims the clock tree on the detailed route's extraction
+# before any repair, so that the repairs time the clock as it will be
+# (flow/clock_trim.tcl). check_placement sets up the placer's grid, on
+# which the resizer puts each new buffer.
+if {$eco_from eq "route"} {
+  check_placement -verbose
+  source flow/clock_trim.tcl
+  clock_trim::run slow
+}
 set_max_transition 0.75 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -1,0 +1,336 @@
+# Clock trim on the routed extraction
+# The tree stage balances the clock on the placement estimate. Once
+# routed, the balanced registers of closure round 4 (build K) spread 0.445
+# and 0.396 ns at slow against the plan's 0.30 ns, and the early end of
+# the spread was whole subtrees: the shallow leaves of the memory-row
+# trees and front-end registers on upper tree nets. This step reads each
+# balanced register's late arrival at the slow corner on the extraction
+# of the detailed route, as the project's clock-tree report does, and
+# delays each subtree whose earliest register comes more than the window
+# ahead of the latest balanced register of its clock by one or two
+# buffers at its head, as far as its own latest register stays under
+# that latest arrival. A subtree that also holds a clock gate, a memory
+# clock pin or a register of a useful-skew group is not delayed as a
+# whole; its own subtrees are. Registers that hang straight on a net
+# among buffers are delayed as a group of their own. The buffer of a
+# whole subtree takes the master of the subtree's driver and stands
+# beside it, so that it drives the routed wire as the driver did; the
+# buffer of a group is a sg13g2_buf_4 at the group's centre. The window
+# starts at 0.20 ns and widens by 0.02 ns until the plan needs at most
+# 160 buffers, so that the earliest subtrees come first and the ECO stays
+# small. The ECO pass legalizes the new cells, powers them and routes
+# the changed nets again. The figures that the step prints after its
+# buffers are on the estimate of the new nets and on the extraction of
+# the old ones, so they are a guide; the extraction after the ECO
+# decides.
+#
+# Sourced by the first ECO pass, after the extraction is read and before
+# any repair: clock_trim::run CORNER, with the slow corner's name.
+
+namespace eval clock_trim {
+  variable window 0.20
+  variable last_window 0.40
+  variable step 0.12
+  variable rounds 1
+  variable limit 160
+}
+
+proc clock_trim::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_trim::is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc clock_trim::sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Late rise arrival of a clock pin at the slow corner, less the clock
+# edge, in ns, and its clock; empty when the pin has none.
+proc clock_trim::arrival {iterm corner} {
+  set pin [sta_pin $iterm]
+  set latest {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner clock edge] && $path_corner eq $corner} {
+      set edge_time [[sta::find_clock $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]
+      set time [expr {([$path arrival] - $edge_time) * 1e9}]
+      if {$latest eq "" || $time > [lindex $latest 0]} {
+        set latest [list $time $clock]
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Subtree figures of a clock net: earliest and latest balanced register,
+# whether the subtree holds a sink that must not move with it, and the
+# clock. A balanced register is a flip-flop clock pin that no
+# clk_skew_GROUP_buffer drives.
+proc clock_trim::survey {net corner} {
+  variable figures
+  variable arrivals
+  set name [$net getName]
+  if {[dict exists $figures $name]} {
+    return [dict get $figures $name]
+  }
+  set low {}
+  set high {}
+  set fixed 0
+  set clocks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getName] eq "sg13g2_slgcp_1"} {
+      set fixed 1
+      continue
+    }
+    if {[is_buffer $inst]} {
+      set out {}
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set out [$other getNet]
+        }
+      }
+      if {$out eq "" || [string match clk_skew_* [$inst getName]]} {
+        set fixed 1
+        continue
+      }
+      lassign [survey $out $corner] child_low child_high child_fixed child_clocks
+      set fixed [expr {$fixed || $child_fixed}]
+      if {$child_low ne ""} {
+        set low [expr {$low eq "" ? $child_low : min($low, $child_low)}]
+        set high [expr {$high eq "" ? $child_high : max($high, $child_high)}]
+      }
+      lappend clocks {*}$child_clocks
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set fixed 1
+      continue
+    }
+    set found [arrival $iterm $corner]
+    if {$found eq ""} {
+      set fixed 1
+      continue
+    }
+    lassign $found time clock
+    dict set arrivals [$inst getName] [list $time $clock]
+    set low [expr {$low eq "" ? $time : min($low, $time)}]
+    set high [expr {$high eq "" ? $time : max($high, $time)}]
+    lappend clocks $clock
+  }
+  set result [list $low $high $fixed [lsort -unique $clocks]]
+  dict set figures $name $result
+  return $result
+}
+
+# Buffer steps that bring registers from low to high within the window
+# below the goal without passing it: none, one or two.
+proc clock_trim::steps {low high goal} {
+  variable window
+  variable step
+  set count 0
+  while {$count < 2 && $low + $count * $step < $goal - $window && $high + ($count + 1) * $step <= $goal} {
+    incr count
+  }
+  return $count
+}
+
+# Decide the buffers of one subtree against the latest arrival of its
+# clock. Each decision is the net, the pins to move and where the buffer
+# goes.
+proc clock_trim::plan {net corner latest} {
+  variable window
+  variable step
+  variable arrivals
+  variable decisions
+  lassign [survey $net $corner] low high fixed clocks
+  if {$low eq ""} {
+    return
+  }
+  if {[llength $clocks] == 1} {
+    set goal [dict get $latest [lindex $clocks 0]]
+    if {$low >= $goal - $window} {
+      return
+    }
+    set driver [driver $net]
+    set steps [steps $low $high $goal]
+    if {!$fixed && $driver ne "" && [is_buffer [$driver getInst]] && $steps} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pins $iterm
+        }
+      }
+      lassign [[$driver getInst] getLocation] x y
+      lappend decisions [list $net $pins [list $x $y] [[[$driver getInst] getMaster] getName] $steps]
+      return
+    }
+  }
+  set group [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && ![string match clk_skew_* [$inst getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          plan [$other getNet] $corner $latest
+        }
+      }
+    } elseif {[dict exists $arrivals [$inst getName]]} {
+      lassign [dict get $arrivals [$inst getName]] time clock
+      set goal [dict get $latest $clock]
+      set steps [steps $time $time $goal]
+      if {$steps} {
+        dict lappend group $steps $iterm
+      }
+    }
+  }
+  dict for {steps iterms} $group {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $iterms]
+    lappend decisions [list $net $iterms [list [expr {round($x / $count)}] [expr {round($y / $count)}]] sg13g2_buf_4 $steps]
+  }
+}
+
+# Roots are the clock ports' nets and the clock gates' outputs.
+proc clock_trim::roots {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend roots $net
+      continue
+    }
+    set driver [driver $net]
+    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend roots $net
+    }
+  }
+  return $roots
+}
+
+proc clock_trim::report {corner} {
+  variable figures
+  variable arrivals
+  set figures [dict create]
+  set arrivals [dict create]
+  set roots [roots]
+  foreach net $roots {
+    survey $net $corner
+  }
+  set latest [dict create]
+  set earliest [dict create]
+  dict for {name item} $arrivals {
+    lassign $item time clock
+    if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} {
+      dict set latest $clock $time
+    }
+    if {![dict exists $earliest $clock] || $time < [dict get $earliest $clock]} {
+      dict set earliest $clock $time
+    }
+  }
+  return [list $roots $earliest $latest]
+}
+
+# A buffer ahead of the given loads of a net, by the resizer, so that its
+# parasitics follow the change. The resizer legalizes the new cell on the
+# detailed placer's grid, which check_placement sets up beforehand (on
+# a routed database without it the placer stopped with a floating-point
+# fault in dpl::Opendp::pointOffMacro). Returns the new net.
+proc clock_trim::add_buffer {net iterms master x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $master -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clk_trim_routed_buffer -net_name clk_trim_routed_net]
+  set inst [sta::sta_to_db_inst $buffer]
+  return [[$inst findITerm X] getNet]
+}
+
+proc clock_trim::run {corner} {
+  variable rounds
+  variable limit
+  variable window
+  variable last_window
+  variable decisions
+  variable arrivals
+  set first_window $window
+  set total 0
+  for {set round 0} {$round <= $rounds} {incr round} {
+    find_timing
+    lassign [report $corner] roots earliest latest
+    set counts [dict create]
+    dict for {name item} $arrivals {
+      dict incr counts [lindex $item 1]
+    }
+    dict for {clock time} $latest {
+      puts [format "clock trim, round %d, %s: %d balanced registers, %.3f to %.3f ns, spread %.3f ns" \
+        $round $clock [dict get $counts $clock] [dict get $earliest $clock] $time [expr {$time - [dict get $earliest $clock]}]]
+    }
+    if {$round == $rounds} {
+      break
+    }
+    # The window widens in steps of 0.02 ns until the plan fits the limit
+    # on buffers, so that the earliest subtrees are served first.
+    set window $first_window
+    while {1} {
+      set decisions {}
+      foreach net $roots {
+        plan $net $corner $latest
+      }
+      set planned [tcl::mathop::+ 0 {*}[lmap decision $decisions { lindex $decision 4 }]]
+      if {$total + $planned <= $limit || $window >= $last_window} {
+        break
+      }
+      set window [expr {$window + 0.02}]
+    }
+    if {$total + $planned > $limit} {
+      puts "clock trim: $planned buffers planned at a window of $window ns, over the limit of $limit in all; none inserted"
+      break
+    }
+    if {![llength $decisions]} {
+      break
+    }
+    puts [format "clock trim, round %d: window %.2f ns below the latest register" $round $window]
+    set whole 0
+    set buffers 0
+    foreach decision $decisions {
+      lassign $decision net iterms location master steps
+      if {[llength $iterms] == [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} {
+        incr whole
+      }
+      lassign $location x y
+      for {set count 0} {$count < $steps} {incr count} {
+        set net [add_buffer $net $iterms $master $x $y]
+        incr buffers
+      }
+    }
+    incr total $buffers
+    puts "clock trim, round $round: $buffers buffers at [llength $decisions] places, $whole of them at the head of a whole net"
+  }
+  puts "clock trim: $total buffers in all"
+}
