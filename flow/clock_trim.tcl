@@ -3,26 +3,30 @@
 # routed, the balanced registers of closure round 4 (build K) spread 0.445
 # and 0.396 ns at slow against the plan's 0.30 ns, and the early end of
 # the spread was whole subtrees: the shallow leaves of the memory-row
-# trees and front-end registers on upper tree nets. This step reads each
-# balanced register's late arrival at the slow corner on the extraction
-# of the detailed route, as the project's clock-tree report does, and
-# delays each subtree whose earliest register comes more than the window
-# ahead of the latest balanced register of its clock by one or two
-# buffers at its head, as far as its own latest register stays under
-# that latest arrival. A subtree that also holds a clock gate, a memory
-# clock pin or a register of a useful-skew group is not delayed as a
-# whole; its own subtrees are. Registers that hang straight on a net
-# among buffers are delayed as a group of their own. The buffer of a
-# whole subtree takes the master of the subtree's driver and stands
-# beside it, so that it drives the routed wire as the driver did; the
-# buffer of a group is a sg13g2_buf_4 at the group's centre. The window
-# starts at 0.20 ns and widens by 0.02 ns until the plan needs at most
-# 160 buffers, so that the earliest subtrees come first and the ECO stays
-# small. The ECO pass legalizes the new cells, powers them and routes
-# the changed nets again. The figures that the step prints after its
-# buffers are on the estimate of the new nets and on the extraction of
-# the old ones, so they are a guide; the extraction after the ECO
-# decides.
+# trees and front-end registers on upper tree nets. The branch-metric and
+# ACS-state groups of the final revision spread 0.382 and 0.384 ns within
+# themselves. This step reads each register's late arrival at the slow
+# corner on the extraction of the detailed route, as the project's
+# clock-tree report does, and groups the registers as the report does:
+# by clock, and by useful-skew group for those behind a
+# clk_skew_GROUP_buffer. Each subtree whose earliest register comes more
+# than the window ahead of the latest register of its group gets one or
+# two buffers at its head (about 0.12 ns each), as far as its own latest
+# register stays under that latest arrival and the paths that its
+# registers launch keep setup_margin of slack at slow. A subtree that
+# holds a clock gate, a memory clock pin or registers of more than one
+# group is not delayed as a whole; its own subtrees are. Registers that
+# hang straight on a net among buffers are delayed as a group of their
+# own. The buffer of a whole subtree takes the master of the subtree's
+# driver and stands beside it, so that it drives the routed wire as the
+# driver did; the buffer of a group is a sg13g2_buf_4 at the group's
+# centre. The window starts at 0.20 ns and widens by 0.02 ns until the
+# plan needs at most `limit` buffers, so that the earliest subtrees come
+# first and the ECO stays small. The ECO pass legalizes the new cells,
+# powers them, repairs and routes the changed nets again. The figures
+# that the step prints after its buffers use the resizer's estimate for
+# the changed nets and the extraction for the others, so they are a
+# guide; the extraction after the ECO decides.
 #
 # Sourced by the first ECO pass, after the extraction is read and before
 # any repair: clock_trim::run CORNER, with the slow corner's name.
@@ -31,8 +35,9 @@ namespace eval clock_trim {
   variable window 0.20
   variable last_window 0.40
   variable step 0.12
+  variable setup_margin 0.05
   variable rounds 1
-  variable limit 160
+  variable limit 240
 }
 
 proc clock_trim::driver {net} {
@@ -72,11 +77,29 @@ proc clock_trim::arrival {iterm corner} {
   return $latest
 }
 
-# Subtree figures of a clock net: earliest and latest balanced register,
-# whether the subtree holds a sink that must not move with it, and the
-# clock. A balanced register is a flip-flop clock pin that no
-# clk_skew_GROUP_buffer drives.
-proc clock_trim::survey {net corner} {
+# Worst setup slack at slow of the paths that a register launches, in ns:
+# a clock made later by d takes d from each of them. Unconstrained
+# outputs count as 10 ns.
+proc clock_trim::launch_slack {inst} {
+  set worst 10.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [sta_pin $iterm] slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Subtree figures of a clock net: earliest and latest register, whether
+# the subtree holds a sink that must not move with it, the registers'
+# groups and the least slack of the paths that they launch. A register's
+# group is its clock, or its clock and useful-skew group (clk:metrics)
+# when a clk_skew_GROUP_buffer drives it, as the clock-tree report
+# groups them: each group is trimmed against its own latest register.
+proc clock_trim::survey {net corner {group ""}} {
   variable figures
   variable arrivals
   set name [$net getName]
@@ -87,6 +110,7 @@ proc clock_trim::survey {net corner} {
   set high {}
   set fixed 0
   set clocks {}
+  set margin {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -104,15 +128,18 @@ proc clock_trim::survey {net corner} {
           set out [$other getNet]
         }
       }
-      if {$out eq "" || [string match clk_skew_* [$inst getName]]} {
+      if {$out eq ""} {
         set fixed 1
         continue
       }
-      lassign [survey $out $corner] child_low child_high child_fixed child_clocks
+      set child_group $group
+      regexp {^clk_skew_([a-z_]+)_buffer[0-9]*$} [$inst getName] -> child_group
+      lassign [survey $out $corner $child_group] child_low child_high child_fixed child_clocks child_margin
       set fixed [expr {$fixed || $child_fixed}]
       if {$child_low ne ""} {
         set low [expr {$low eq "" ? $child_low : min($low, $child_low)}]
         set high [expr {$high eq "" ? $child_high : max($high, $child_high)}]
+        set margin [expr {$margin eq "" ? $child_margin : min($margin, $child_margin)}]
       }
       lappend clocks {*}$child_clocks
       continue
@@ -127,23 +154,31 @@ proc clock_trim::survey {net corner} {
       continue
     }
     lassign $found time clock
-    dict set arrivals [$inst getName] [list $time $clock]
+    if {$group ne ""} {
+      set clock $clock:$group
+    }
+    set launch [launch_slack $inst]
+    dict set arrivals [$inst getName] [list $time $clock $launch]
     set low [expr {$low eq "" ? $time : min($low, $time)}]
     set high [expr {$high eq "" ? $time : max($high, $time)}]
+    set margin [expr {$margin eq "" ? $launch : min($margin, $launch)}]
     lappend clocks $clock
   }
-  set result [list $low $high $fixed [lsort -unique $clocks]]
+  set result [list $low $high $fixed [lsort -unique $clocks] $margin]
   dict set figures $name $result
   return $result
 }
 
 # Buffer steps that bring registers from low to high within the window
-# below the goal without passing it: none, one or two.
-proc clock_trim::steps {low high goal} {
+# below the goal without passing it, and leave the paths that they
+# launch at least setup_margin of slack: none, one or two.
+proc clock_trim::steps {low high goal launch} {
   variable window
   variable step
+  variable setup_margin
   set count 0
-  while {$count < 2 && $low + $count * $step < $goal - $window && $high + ($count + 1) * $step <= $goal} {
+  while {$count < 2 && $low + $count * $step < $goal - $window && $high + ($count + 1) * $step <= $goal
+         && ($count + 1) * $step + $setup_margin <= $launch} {
     incr count
   }
   return $count
@@ -157,7 +192,7 @@ proc clock_trim::plan {net corner latest} {
   variable step
   variable arrivals
   variable decisions
-  lassign [survey $net $corner] low high fixed clocks
+  lassign [survey $net $corner] low high fixed clocks launch
   if {$low eq ""} {
     return
   }
@@ -167,7 +202,7 @@ proc clock_trim::plan {net corner latest} {
       return
     }
     set driver [driver $net]
-    set steps [steps $low $high $goal]
+    set steps [steps $low $high $goal $launch]
     if {!$fixed && $driver ne "" && [is_buffer [$driver getInst]] && $steps} {
       set pins {}
       foreach iterm [$net getITerms] {
@@ -186,16 +221,16 @@ proc clock_trim::plan {net corner latest} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_buffer $inst] && ![string match clk_skew_* [$inst getName]]} {
+    if {[is_buffer $inst]} {
       foreach other [$inst getITerms] {
         if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
           plan [$other getNet] $corner $latest
         }
       }
     } elseif {[dict exists $arrivals [$inst getName]]} {
-      lassign [dict get $arrivals [$inst getName]] time clock
+      lassign [dict get $arrivals [$inst getName]] time clock launch
       set goal [dict get $latest $clock]
-      set steps [steps $time $time $goal]
+      set steps [steps $time $time $goal $launch]
       if {$steps} {
         dict lappend group $steps $iterm
       }
@@ -288,7 +323,7 @@ proc clock_trim::run {corner} {
       dict incr counts [lindex $item 1]
     }
     dict for {clock time} $latest {
-      puts [format "clock trim, round %d, %s: %d balanced registers, %.3f to %.3f ns, spread %.3f ns" \
+      puts [format "clock trim, round %d, %s: %d registers, %.3f to %.3f ns, spread %.3f ns" \
         $round $clock [dict get $counts $clock] [dict get $earliest $clock] $time [expr {$time - [dict get $earliest $clock]}]]
     }
     if {$round == $rounds} {
