@@ -36,6 +36,8 @@ namespace eval clock_trim {
   variable last_window 0.40
   variable step 0.12
   variable setup_margin 0.05
+  variable insertion_goal 2.40
+  variable key_windows {}
   variable rounds 1
   variable limit 240
 }
@@ -172,16 +174,23 @@ proc clock_trim::survey {net corner {group ""}} {
 # Buffer steps that bring registers from low to high within the window
 # below the goal without passing it, and leave the paths that they
 # launch at least setup_margin of slack: none, one or two.
-proc clock_trim::steps {low high goal launch} {
-  variable window
+proc clock_trim::steps {low high goal launch key} {
   variable step
   variable setup_margin
+  set width [key_window $key]
   set count 0
-  while {$count < 2 && $low + $count * $step < $goal - $window && $high + ($count + 1) * $step <= $goal
+  while {$count < 2 && $low + $count * $step < $goal - $width && $high + ($count + 1) * $step <= $goal
          && ($count + 1) * $step + $setup_margin <= $launch} {
     incr count
   }
   return $count
+}
+
+# The window of a register group: its own, once offset_goals has set one
+proc clock_trim::key_window {key} {
+  variable window
+  variable key_windows
+  return [expr {[dict exists $key_windows $key] ? [dict get $key_windows $key] : $window}]
 }
 
 # Decide the buffers of one subtree against the latest arrival of its
@@ -198,11 +207,11 @@ proc clock_trim::plan {net corner latest} {
   }
   if {[llength $clocks] == 1} {
     set goal [dict get $latest [lindex $clocks 0]]
-    if {$low >= $goal - $window} {
+    if {$low >= $goal - [key_window [lindex $clocks 0]]} {
       return
     }
     set driver [driver $net]
-    set steps [steps $low $high $goal $launch]
+    set steps [steps $low $high $goal $launch [lindex $clocks 0]]
     if {!$fixed && $driver ne "" && [is_buffer [$driver getInst]] && $steps} {
       set pins {}
       foreach iterm [$net getITerms] {
@@ -230,7 +239,7 @@ proc clock_trim::plan {net corner latest} {
     } elseif {[dict exists $arrivals [$inst getName]]} {
       lassign [dict get $arrivals [$inst getName]] time clock launch
       set goal [dict get $latest $clock]
-      set steps [steps $time $time $goal $launch]
+      set steps [steps $time $time $goal $launch $clock]
       if {$steps} {
         dict lappend group $steps $iterm
       }
@@ -306,6 +315,108 @@ proc clock_trim::add_buffer {net iterms master x y} {
   return [[$inst findITerm X] getNet]
 }
 
+# Registers below a net, by name
+proc clock_trim::registers_below {net} {
+  variable arrivals
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend names {*}[registers_below [$other getNet]]
+        }
+      }
+    } elseif {[dict exists $arrivals [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Goals that keep the useful-skew offsets
+# Delaying the early balanced registers moves their mean later, and the
+# clock-tree report holds each useful-skew group's mean to its designed
+# offset from that mean: on build L's base the first version of this step
+# left the CORDIC and ACS-state groups 0.299 and 0.031 ns after it, against
+# their designed 0.40 and 0.15 ns. So the balanced registers are planned first, and
+# the shift of their mean is worked out from the plan. Each group of that
+# clock then needs its own mean moved to the new balanced mean plus its
+# designed offset (the skew_groups list of flow/cts.tcl, read as the
+# report reads it): the group is aimed at its latest register plus that
+# move, up to insertion_goal, and its window narrows by as much, so that
+# its latest subtrees move too. A group that sits later than its offset
+# already keeps its latest register as its goal.
+proc clock_trim::designed_offsets {} {
+  set file [open flow/cts.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp {\nset skew_groups \{(.*?)\n\}\n} $text -> body] || [catch {llength $body} size] || $size % 3} {
+    error "flow/cts.tcl sets no skew_groups list of name, offset and patterns"
+  }
+  set offsets [dict create]
+  foreach {group offset patterns} $body {
+    dict set offsets $group $offset
+  }
+  return $offsets
+}
+
+proc clock_trim::offset_goals {roots corner latest} {
+  variable decisions
+  variable arrivals
+  variable step
+  variable insertion_goal
+  variable window
+  variable key_windows
+  set key_windows [dict create]
+  set offsets [designed_offsets]
+  set decisions {}
+  foreach net $roots {
+    plan $net $corner $latest
+  }
+  set shift [dict create]
+  foreach decision $decisions {
+    lassign $decision net iterms location master steps
+    if {[llength $iterms] == [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} {
+      set names [registers_below $net]
+    } else {
+      set names [lmap iterm $iterms { [$iterm getInst] getName }]
+    }
+    foreach name $names {
+      dict set shift $name [expr {$steps * $step}]
+    }
+  }
+  set means [dict create]
+  set moved [dict create]
+  set counts [dict create]
+  dict for {name item} $arrivals {
+    set key [lindex $item 1]
+    dict incr counts $key
+    dict set means $key [expr {([dict exists $means $key] ? [dict get $means $key] : 0.0) + [lindex $item 0]}]
+    if {[dict exists $shift $name]} {
+      dict set moved $key [expr {([dict exists $moved $key] ? [dict get $moved $key] : 0.0) + [dict get $shift $name]}]
+    }
+  }
+  set goals $latest
+  dict for {key time} $latest {
+    if {![regexp {^([^:]+):(.+)$} $key -> clock group] || ![dict exists $counts $clock] || ![dict exists $offsets $group]} {
+      continue
+    }
+    set balanced [expr {([dict get $means $clock] + ([dict exists $moved $clock] ? [dict get $moved $clock] : 0.0)) / [dict get $counts $clock]}]
+    set need [expr {$balanced + [dict get $offsets $group] - [dict get $means $key] / [dict get $counts $key]}]
+    if {$need <= 0.0} {
+      continue
+    }
+    dict set goals $key [expr {min($time + $need, $insertion_goal)}]
+    dict set key_windows $key [expr {max(0.0, $window - $need)}]
+    puts [format "clock trim: %s aimed at %.3f ns, its mean to move %.3f ns" $key [dict get $goals $key] $need]
+  }
+  return $goals
+}
+
 proc clock_trim::run {corner} {
   variable rounds
   variable limit
@@ -319,12 +430,15 @@ proc clock_trim::run {corner} {
     find_timing
     lassign [report $corner] roots earliest latest
     set counts [dict create]
+    set sums [dict create]
     dict for {name item} $arrivals {
       dict incr counts [lindex $item 1]
+      dict set sums [lindex $item 1] [expr {([dict exists $sums [lindex $item 1]] ? [dict get $sums [lindex $item 1]] : 0.0) + [lindex $item 0]}]
     }
     dict for {clock time} $latest {
-      puts [format "clock trim, round %d, %s: %d registers, %.3f to %.3f ns, spread %.3f ns" \
-        $round $clock [dict get $counts $clock] [dict get $earliest $clock] $time [expr {$time - [dict get $earliest $clock]}]]
+      puts [format "clock trim, round %d, %s: %d registers, %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+        $round $clock [dict get $counts $clock] [dict get $earliest $clock] $time \
+        [expr {[dict get $sums $clock] / [dict get $counts $clock]}] [expr {$time - [dict get $earliest $clock]}]]
     }
     if {$round == $rounds} {
       break
@@ -333,9 +447,10 @@ proc clock_trim::run {corner} {
     # on buffers, so that the earliest subtrees are served first.
     set window $first_window
     while {1} {
+      set goals [offset_goals $roots $corner $latest]
       set decisions {}
       foreach net $roots {
-        plan $net $corner $latest
+        plan $net $corner $goals
       }
       set planned [tcl::mathop::+ 0 {*}[lmap decision $decisions { lindex $decision 4 }]]
       if {$total + $planned <= $limit || $window >= $last_window} {
