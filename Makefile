@@ -28,7 +28,7 @@ inputs_cts = $(BUILD)/place.odb flow/setup.tcl flow/common.tcl flow/wire_parasit
 inputs_grt = $(BUILD)/cts.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/grt.tcl constraints/func.sdc scripts/timing.tcl
 inputs_drt = $(BUILD)/grt.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/drt.tcl constraints/func.sdc scripts/timing.tcl
 inputs_eco1 = $(BUILD)/route.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/cts.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
-inputs_eco2 = $(BUILD)/eco1.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
+inputs_eco2 = $(BUILD)/eco1.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/cts.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
 
 $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)

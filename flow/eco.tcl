@@ -72,17 +72,31 @@ if {$eco_from eq "route"} {
 }
 read_corner_parasitics $build_dir/$eco_from.spef
 
-# The first pass trims the clock tree on the detailed route's extraction
+# Each pass trims the clock tree on the extraction that it starts from,
 # before any repair, so that the repairs time the clock as it will be
-# (flow/clock_trim.tcl). check_placement sets up the placer's grid, on
-# which the resizer puts each new buffer.
-if {$eco_from eq "route"} {
-  check_placement -verbose
-  source flow/clock_trim.tcl
-  clock_trim::run slow
-}
+# (flow/clock_trim.tcl): the first on the detailed route's, the second on
+# the first pass's, which holds the first trim's buffers as routed. On
+# build L the first pass alone left the balanced registers at 0.300 ns
+# (base) and 0.336 ns (final revision) of spread at slow. The second pass
+# repairs no setup, so the trim's setup margin on the paths that delayed
+# registers launch is what keeps setup there. check_placement sets up the
+# placer's grid, on which the resizer puts each new buffer.
+check_placement -verbose
+source flow/clock_trim.tcl
+clock_trim::run slow
+
+# Slew margin
+# The memories' inputs allow 0.5952 ns of slew at slow, the tightest limit
+# in the design, and their data nets cross the channels beside the memory
+# rows. The second pass repairs on the placement estimate, which read
+# them short: a base data input ended at 0.617 ns in build K and at
+# 0.602 ns in build L on sign-off's extraction, so the estimate erred by
+# more than the repair's 10% margin. The second pass therefore keeps
+# 20% of margin on slews; the first, on the extraction and the global
+# routes, keeps 10%. (OpenSTA takes no slew limit on a single pin.)
 set_max_transition 0.75 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+set slew_margin [expr {$eco_from eq "route" ? 10 : 20}]
+repair_design -slew_margin $slew_margin -cap_margin 10
 
 # A net whose guides miss one of its pins (GRT-0304, seen after the route
 # stage's antenna rounds) stops the setup repair with RSZ-0074 when the
