@@ -38,6 +38,7 @@ namespace eval clock_trim {
   variable setup_margin 0.05
   variable insertion_goal 2.40
   variable key_windows {}
+  variable port_budget 0
   variable rounds 1
   variable limit 240
 }
@@ -417,7 +418,77 @@ proc clock_trim::offset_goals {roots corner latest} {
   return $goals
 }
 
+# Input ports
+# The constraints time each input port from the mean clock arrival of its
+# clock's registers (at_mean_arrival), so a trim that moves that mean
+# later takes as much from every path that starts at an input port. The
+# second ECO pass repairs no setup, and in build L its trim took the final
+# revision's sample inputs to -0.032 ns. So the plan's move of each
+# clock's mean, over all its registers, must stay setup_margin under the
+# worst setup slack of the paths from the input ports into that clock's
+# registers, read before the trim. The caller sets port_budget to 1 where
+# no setup repair follows the trim.
+proc clock_trim::port_slacks {clocks} {
+  set slacks [dict create]
+  foreach clock $clocks {
+    set ends [find_timing_paths -from [all_inputs] -to [get_clocks $clock] -path_delay max -group_path_count 1 -sort_by_slack]
+    set worst 10.0
+    foreach end $ends {
+      set slack [expr {[$end slack] * 1e9}]
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+    dict set slacks $clock $worst
+  }
+  return $slacks
+}
+
+# Move of each clock's mean arrival, over all its registers, by the plan
+proc clock_trim::mean_moves {} {
+  variable decisions
+  variable arrivals
+  variable step
+  set shift [dict create]
+  foreach decision $decisions {
+    lassign $decision net iterms location master steps
+    if {[llength $iterms] == [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} {
+      set names [registers_below $net]
+    } else {
+      set names [lmap iterm $iterms { [$iterm getInst] getName }]
+    }
+    foreach name $names {
+      dict set shift $name [expr {$steps * $step}]
+    }
+  }
+  set totals [dict create]
+  set counts [dict create]
+  dict for {name item} $arrivals {
+    set clock [lindex [split [lindex $item 1] :] 0]
+    dict incr counts $clock
+    if {[dict exists $shift $name]} {
+      dict set totals $clock [expr {([dict exists $totals $clock] ? [dict get $totals $clock] : 0.0) + [dict get $shift $name]}]
+    }
+  }
+  set moves [dict create]
+  dict for {clock count} $counts {
+    dict set moves $clock [expr {([dict exists $totals $clock] ? [dict get $totals $clock] : 0.0) / $count}]
+  }
+  return $moves
+}
+
+proc clock_trim::ports_allow {moves slacks} {
+  variable setup_margin
+  dict for {clock move} $moves {
+    if {[dict exists $slacks $clock] && $move > 0.0 && $move > [dict get $slacks $clock] - $setup_margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc clock_trim::run {corner} {
+  variable port_budget
   variable rounds
   variable limit
   variable window
@@ -445,6 +516,13 @@ proc clock_trim::run {corner} {
     }
     # The window widens in steps of 0.02 ns until the plan fits the limit
     # on buffers, so that the earliest subtrees are served first.
+    set slacks [dict create]
+    if {$port_budget} {
+      set slacks [port_slacks [lsort -unique [lmap {name item} $arrivals { lindex [split [lindex $item 1] :] 0 }]]]
+    }
+    dict for {clock slack} $slacks {
+      puts [format "clock trim: worst setup slack from the input ports into %s: %.3f ns" $clock $slack]
+    }
     set window $first_window
     while {1} {
       set goals [offset_goals $roots $corner $latest]
@@ -453,13 +531,18 @@ proc clock_trim::run {corner} {
         plan $net $corner $goals
       }
       set planned [tcl::mathop::+ 0 {*}[lmap decision $decisions { lindex $decision 4 }]]
-      if {$total + $planned <= $limit || $window >= $last_window} {
+      set moves [mean_moves]
+      set fits [expr {$total + $planned <= $limit && [ports_allow $moves $slacks]}]
+      if {$fits || $window >= $last_window} {
         break
       }
       set window [expr {$window + 0.02}]
     }
-    if {$total + $planned > $limit} {
-      puts "clock trim: $planned buffers planned at a window of $window ns, over the limit of $limit in all; none inserted"
+    dict for {clock move} $moves {
+      puts [format "clock trim: the plan moves the mean arrival of %s by %.3f ns" $clock $move]
+    }
+    if {!$fits} {
+      puts "clock trim: $planned buffers planned at a window of $window ns, over the limit of $limit or the input ports' setup slack; none inserted"
       break
     }
     if {![llength $decisions]} {

@@ -79,10 +79,12 @@ read_corner_parasitics $build_dir/$eco_from.spef
 # build L the first pass alone left the balanced registers at 0.300 ns
 # (base) and 0.336 ns (final revision) of spread at slow. The second pass
 # repairs no setup, so the trim's setup margin on the paths that delayed
-# registers launch is what keeps setup there. check_placement sets up the
+# registers launch, and on the input ports' paths, whose budgets follow
+# the mean clock arrival, is what keeps setup there. check_placement sets up the
 # placer's grid, on which the resizer puts each new buffer.
 check_placement -verbose
 source flow/clock_trim.tcl
+set clock_trim::port_budget [expr {$eco_from ne "route"}]
 clock_trim::run slow
 
 # Slew margin
@@ -97,6 +99,43 @@ clock_trim::run slow
 set_max_transition 0.75 [current_design]
 set slew_margin [expr {$eco_from eq "route" ? 10 : 20}]
 repair_design -slew_margin $slew_margin -cap_margin 10
+
+# Memory inputs
+# In build L, with the 20% margin, repair_design still left the base's
+# u_survivor_2.u_macro/A_DIN[21] at 0.602 ns on the extraction it read,
+# driven by a sg13g2_buf_1 over 210 um. Each memory input whose slew at
+# slow is over 90% of the memories' 0.5952 ns limit therefore has its
+# driver replaced by a sg13g2_buf_4 where that driver is a smaller
+# buffer, or gets a sg13g2_buf_4 beside the driver otherwise.
+set memory_fixes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $memories} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.9 * 0.5952} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [$driver instance]
+    if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell $cell sg13g2_buf_4
+    } else {
+      set location [[sta::sta_to_db_inst $cell] getLocation]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name memory_input_buffer -net_name memory_input_net
+    }
+    puts [format "memory input %s at %.3f ns: driver %s" [get_full_name $pin] $slew [get_full_name $cell]]
+    incr memory_fixes
+  }
+}
+puts "memory inputs repaired: $memory_fixes"
 
 # A net whose guides miss one of its pins (GRT-0304, seen after the route
 # stage's antenna rounds) stops the setup repair with RSZ-0074 when the
