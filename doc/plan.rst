@@ -687,18 +687,31 @@ registers are few or change rarely.
 Clock trees
 -----------
 
-``clk`` enters on the south edge between banks 0 and 1. A trunk of three
+``clk`` enters on the south edge between banks 0 and 1. A trunk of two
 ``sg13g2_buf_16`` climbs the gap to the centre of the main region. There
-the two clock gates, the root of the free registers and the root of the
-16 memory clock pins stand side by side, so every branch leaves the same
-point and the trunk is common to all of them. The tree builder builds
-each branch below that point, with leaf clusters of at most 8 sinks
-because the kit's Liberty allows a fanout of 8 on clock nets too, and a
-buffer every 150 um on the branch trunks. Balance buffers at the head of
-the early branches then bring every branch to one mean arrival at the
-slow corner. The memory branch is aimed 0.30 ns early, inside the 0.5 ns
-that the memories' inputs allow, because the read paths are the tightest
-in the design. ``ring_clk`` has a tree of its own from its north pin.
+the two clock gates, the roots of the free registers and the root of the
+16 memory clock pins stand side by side on sites of their own, so every
+branch leaves the same point and the trunk is common to all of them. The
+free registers have three roots: one for the read registers within 45 um
+of the south memory row, one for those within 45 um of the north row,
+and one for the rest of the core. A buffer beside the traceback gate
+drives the wire to the traceback registers by the survivor banks. The
+tree builder builds each branch below the centre, with leaf clusters of
+at most 8 sinks because the kit's Liberty allows a fanout of 8 on clock
+nets too, and a buffer every 450 um on the branch trunks; a node that it
+leaves with more than 8 loads is split behind buffers of its own size.
+Registers that it hangs on long nets get leaf buffers of their own.
+Balance buffers at the head of the early branches then bring every
+branch to one mean arrival at the slow corner, timed on the wire RC of
+the long clock nets. The memory branch is aimed 0.30 ns early, inside the
+0.5 ns that the memories' inputs allow, because the read paths are the
+tightest in the design. ``ring_clk`` has a tree of its own from its north
+pin. Once the design is routed, each ECO pass reads every register's
+arrival on the extraction that it starts from and delays the subtrees
+that come early by one or two buffers at their head (the clock trim),
+with each useful-skew group aimed at its designed offset from the
+trimmed balanced mean, as far as the paths that the delayed registers
+launch keep 0.05 ns of setup slack.
 
 Only the part below the centre is uncommon to a path between two
 branches, and the 5% derates act on it twice (late launch, early
@@ -729,10 +742,10 @@ to its offset within 0.10 ns and its own spread to the 0.30 ns skew
 budget, while the skew budget of the other registers and the insertion
 budget over all registers stay as above.
 
-The tree above, that of closure round 3 (build J, release 1.1), misses
-both budgets once routed: the balanced registers spread 0.541 ns (base)
-and 0.447 ns (final revision), and the largest insertion is 2.843 and
-3.037 ns. Closure round 4 tried a shallower tree (commit 2af3f47, build
+Closure round 3's tree (build J, release 1.1), with three trunk buffers
+and a tree buffer every 150 um, missed both budgets once routed: the
+balanced registers spread 0.541 ns (base) and 0.447 ns (final revision),
+and the largest insertion was 2.843 and 3.037 ns. Closure round 4 tried a shallower tree (commit 2af3f47, build
 K): two trunk buffers, a tree buffer every 450 um in place of 150, the
 tree stage timed on the wire RC of the long clock nets, the roots held on
 legal sites at the centre, the memory-row bands of free registers in
@@ -740,8 +753,18 @@ trees of their own, and leaf buffers for early registers. Routed, its
 largest insertion came to 2.135 and 2.332 ns, within the budget, and the
 balanced spread to 0.445 and 0.396 ns, still over it. It failed sign-off
 on the fanout limit of 8 (10 and 13 clock-buffer outputs over it, with up
-to 16 loads), so the tree above stays as built and the
-attempt's figures and causes are in the closure run record, fourth round.
+to 16 loads).
+
+Closure round 5 (commit bbec151, build L) kept that tree, split every
+node over 8 loads behind buffers of its own size, widened the bands to
+45 um, and added the clock trim of both ECO passes: the tree described
+above. Both revisions of build L read SIGNOFF PASS. The base meets both
+budgets and every other item of the clock report (balanced registers
+0.271 ns, largest insertion 2.115 ns at slow). The final revision meets
+them at slow (0.297 ns and 2.343 ns) and at typical, and misses one item
+by 1 ps, the balanced spread at fast (0.301 ns against 0.30 ns). Both
+rounds' figures and causes are in the closure run record, fourth and
+fifth rounds.
 
 Size
 ====

@@ -104,7 +104,10 @@ clock_tree_skew    the project's clock report (``make clock-report``) fails on
                    A shallower tree tried after the release met the
                    insertion budget but failed sign-off on clock-buffer
                    fanout and was not kept (closure run record, fourth
-                   round).
+                   round). Closure round 5 (build L, flow of bbec151,
+                   not released) signs off both revisions and passes the
+                   report on the base, and on the final revision but for
+                   one item 1 ps over (closure run record, fifth round).
 acs_units_8        ``ACS_UNITS`` = 8, which the plan's top-level section gives
                    as legal RTL, is not accepted: the RTL builds 16 ACS units
                    only, so the cell count with 8 units is not recorded

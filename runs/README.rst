@@ -135,6 +135,18 @@ iqc K grt       2af3f47   global route     -0.695     -31.6      +0.065  0      
 iqc K drt       2af3f47   detailed route   -0.188     -2.09      +0.037  0         0     n/a             ``closure.rst``, round 4, correction outputs
 iqc K eco2      2af3f47   ECO, route       +0.076     0.00       +0.055  0         0     n/a             ``closure.rst``, round 4
 iqc K signoff   2af3f47   sign-off         +0.076     0.00       +0.055  0         0     1,065,574       ``closure.rst``, round 4, FAIL on clock fanout
+L cts           cdda014   clock tree       +0.028     0.00       +0.088  n/a       n/a   n/a             ``closure.rst``, round 5, wide nodes split
+L grt           74eefb2   global route     -0.560     -22.5      +0.050  0         n/a   n/a             ``closure.rst``, round 5, equal to cdda014's
+L drt           cdda014   detailed route   -0.469     -4.33      +0.036  0         0     n/a             ``closure.rst``, round 5
+L eco1          bbec151   ECO, route       +0.121     0.00       +0.055  0         0     n/a             ``closure.rst``, round 5, clock trim
+L eco2          bbec151   ECO, route       +0.089     0.00       +0.055  0         0     n/a             ``closure.rst``, round 5, second trim
+L signoff       bbec151   sign-off         +0.089     0.00       +0.055  0         0     992,092         ``closure.rst``, round 5, recorded, SIGNOFF PASS
+iqc L cts       cdda014   clock tree       +0.030     0.00       +0.085  n/a       n/a   n/a             ``closure.rst``, round 5, wide nodes split
+iqc L grt       74eefb2   global route     -0.857     -39.3      +0.045  0         n/a   n/a             ``closure.rst``, round 5, router's own overflow
+iqc L drt       74eefb2   detailed route   -0.345     -5.42      +0.013  0         0     n/a             ``closure.rst``, round 5
+iqc L eco1      bbec151   ECO, route       +0.049     0.00       +0.026  0         0     n/a             ``closure.rst``, round 5, clock trim
+iqc L eco2      bbec151   ECO, route       -0.028     -0.05      +0.056  0         0     n/a             ``closure.rst``, round 5, flow's extraction
+iqc L signoff   bbec151   sign-off         +0.041     0.00       +0.055  0         0     1,078,480       ``closure.rst``, round 5, recorded, SIGNOFF PASS
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

@@ -1,31 +1,31 @@
 name,figure,value
 fulmar_mfa,bench_burst_cycles,1062
-fulmar_mfa,cell_area_um2,994574
+fulmar_mfa,cell_area_um2,992092
 fulmar_mfa,core_area_um2,3.23963e+06
 fulmar_mfa,die_area_um2,3.3197e+06
 fulmar_mfa,excepted_endpoints,3316
 fulmar_mfa,exceptions,18
-fulmar_mfa,hold_slack_ns,0.058588
+fulmar_mfa,hold_slack_ns,0.054698
 fulmar_mfa,max_delays_ns,8
 fulmar_mfa,multicycles,3
 fulmar_mfa,period_ns,8.51
-fulmar_mfa,power_mw,80.1383
-fulmar_mfa,setup_slack_ns,0.097689
+fulmar_mfa,power_mw,79.2444
+fulmar_mfa,setup_slack_ns,0.088535
 fulmar_mfa,synth_cells,52188
 fulmar_mfa,timed_endpoints,22128
-fulmar_mfa,wire_length_um,3.43199e+06
+fulmar_mfa,wire_length_um,3.43771e+06
 fulmar_mfa_iqc,bench_burst_cycles,1064
-fulmar_mfa_iqc,cell_area_um2,1.072e+06
+fulmar_mfa_iqc,cell_area_um2,1.07848e+06
 fulmar_mfa_iqc,core_area_um2,3.23963e+06
 fulmar_mfa_iqc,die_area_um2,3.3197e+06
 fulmar_mfa_iqc,excepted_endpoints,3842
 fulmar_mfa_iqc,exceptions,18
-fulmar_mfa_iqc,hold_slack_ns,0.075225
+fulmar_mfa_iqc,hold_slack_ns,0.055497
 fulmar_mfa_iqc,max_delays_ns,8
 fulmar_mfa_iqc,multicycles,3
 fulmar_mfa_iqc,period_ns,8.51
-fulmar_mfa_iqc,power_mw,83.853
-fulmar_mfa_iqc,setup_slack_ns,0.073215
+fulmar_mfa_iqc,power_mw,85.8868
+fulmar_mfa_iqc,setup_slack_ns,0.040581
 fulmar_mfa_iqc,synth_cells,56095
 fulmar_mfa_iqc,timed_endpoints,24282
-fulmar_mfa_iqc,wire_length_um,3.65833e+06
+fulmar_mfa_iqc,wire_length_um,3.6832e+06

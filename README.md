@@ -14,31 +14,37 @@ in the same floorplan.
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
 The picture shows the cells and memories of the routed base revision
-after the ECO stage of closure round 3, build J (`runs/closure.rst`, flow
-of commit 191a138, drawn by `make routed-images`);
+after the ECO stage of closure round 5, build L (`runs/closure.rst`, flow
+of commit bbec151, drawn by `make routed-images`);
 `runs/route_congestion.png` is its global-route congestion map, and
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
 final revision.
 
-Release 1.1 is commit 8229b73 (`doc/release.rst`). Both revisions are
-signed off by the `signoff` command: its release run, `make signoff` and
-then `make release` on a clean clone placed beside the locked limits,
-reads **SIGNOFF PASS** on each with the release bars, 31 checks each, the
-lock check included (`runs/release.rst`). Setup at slow is +0.098 ns on
-the base and +0.073 ns on the final revision. Every check passes, DRC,
-LVS, antennas, IR drop, clock slew, register matching and the gate-level
-bench included. The release run repeated closure round 3, build J
-(`runs/closure.rst`, flow of commit 191a138, recorded in
-`runs/signoff.csv`), stage by stage to the last digit and to the same
-routed databases. Of the project's own checks that `make signoff` runs,
-only the clock-tree report fails, on the plan's skew and insertion
-budgets, which stand in `signoff/pending` with their figures: until it
-passes, the sign-off of the design as the requirements define it is not
-complete, and `ACS_UNITS` = 8 is not accepted by the RTL. The paths from
-the pass configuration into the branch metrics are timed over two cycles,
-with an assertion in the RTL that shows why (`doc/integration.rst`,
-timing exceptions). Release 1.0 (7df681d, build I) signed off the base
-only.
+Release 1.1 is commit 8229b73 (`doc/release.rst`), with the clock tree
+of closure round 3 (build J): its release run, `make signoff` and then
+`make release` on a clean clone placed beside the locked limits, read
+**SIGNOFF PASS** on both revisions with the release bars
+(`runs/release.rst`), and its clock tree misses the plan's skew and
+insertion budgets (0.541 and 0.447 ns, 2.843 and 3.037 ns).
+
+The flow on main is that of closure round 5 (commit bbec151, build L,
+`runs/closure.rst`): a shallower clock tree within the fanout limit, and
+a clock trim on the routed extraction in both ECO passes. Build L's
+record runs of the `signoff` command read **SIGNOFF PASS** on both
+revisions, 30 checks each, the lock check included (`runs/signoff.csv`,
+whose figures and the views under `views/` are build L's). Setup at slow
+is +0.089 ns on the base and +0.041 ns on the final revision. Of the
+project's own checks, the clock-tree report passes on the base (balanced
+registers 0.271 ns, largest insertion 2.115 ns at slow) and fails on the
+final revision on one item by 1 ps (0.301 ns of spread at fast; 0.297 ns
+and 2.343 ns at slow pass), which stands in `signoff/pending`. Build L
+was built stage by stage over the round's commits, not in one run from
+a clean clone, so release 1.2 is not made yet; it is to be made as
+release 1.1 was. `ACS_UNITS` = 8 is not accepted by the RTL. The paths
+from the pass configuration into the branch metrics are timed over two
+cycles, with an assertion in the RTL that shows why
+(`doc/integration.rst`, timing exceptions). Release 1.0 (7df681d, build
+I) signed off the base only.
 
 ## Outline
 
@@ -64,27 +70,28 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Carrier loop | at most 12 cycles | 11 base, 12 final | 7fbd772, `tests/loop_latency` |
 | Cells | about 31,000 (an estimate) | 52,188 base, 56,095 final, synthesized without memories; the plan's section on size gives the count by unit | 191a138, `make synth` in build J |
 | Outline | about 1.5:1, 52% base and 56% final | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1 | 2283f19, `runs/cts.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final | routed base 51.6% (994,574 um2), final revision 55.6% (1,072,002 um2) | 191a138, `runs/signoff.csv` |
+| Utilization, cells over core less memories | 52% base, 56% final | routed base 51.5% (992,092 um2), final revision 56.0% (1,078,480 um2) | bbec151, build L, `runs/signoff.csv` |
 | Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.098 ns base, +0.073 ns final (met) | 191a138, `runs/closure.rst` |
-| Hold | met at fast | +0.059 ns base, +0.075 ns final | 191a138, `runs/signoff.csv` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.089 ns base, +0.041 ns final (met; release 1.1: +0.098 and +0.073 ns) | bbec151, build L, `runs/signoff.csv` |
+| Hold | met at fast | +0.055 ns base, +0.055 ns final | bbec151, build L, `runs/signoff.csv` |
 | Scan shift mode | 40 ns, both clocks | setup met (+6.37 ns base, +6.26 ns final at slow), hold met | 191a138, `runs/closure.rst` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | 191a138, `runs/closure.rst` |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | balanced registers spread 0.541 ns base and 0.447 ns final at slow, insertion 2.843 and 3.037 ns; every useful-skew group within its tolerance; clock-pin slew within 150 ps at typical in both (skew and insertion open). Round 4's shallower tree (build K) met insertion (2.135 and 2.332 ns) and spread 0.445 and 0.396 ns, but failed sign-off on clock fanout, so it was not kept | 191a138, `make clock-report`, `runs/closure.rst`; 2af3f47, build K, fourth round |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | bbec151, build L, `runs/closure.rst` |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.271 ns, insertion 2.115 ns at slow; final revision: 0.297 ns and 2.343 ns at slow (pass), one item 1 ps over, 0.301 ns of spread at fast (open); release 1.1 (build J): 0.541 and 0.447 ns, 2.843 and 3.037 ns | bbec151, build L, `make clock-report`, `runs/closure.rst`, fifth round |
 | Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | 191a138, `make scan-shift` |
-| Static IR drop | at most 3% per rail | base 0.106% on VDD and 0.101% on VSS, final revision 0.230% and 0.130% | 191a138, `runs/closure.rst` |
-| Power | | 80.1 mW base, 83.9 mW final, in the workload at typical | 191a138, `runs/signoff.csv` |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions | 191a138, `runs/closure.rst` |
-| DRC | clean | clean in both revisions | 191a138, `runs/closure.rst` |
-| Antennas | none | none in either revision | 191a138, `runs/closure.rst` |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | 191a138, `runs/closure.rst` |
+| Static IR drop | at most 3% per rail | base 0.118%, final revision 0.122% (worst rail) | bbec151, build L, sign-off's `ir` check |
+| Power | | 79.2 mW base, 85.9 mW final, in the workload at typical | bbec151, build L, `runs/signoff.csv` |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions | bbec151, build L, `runs/closure.rst` |
+| DRC | clean | clean in both revisions | bbec151, build L, `runs/closure.rst` |
+| Antennas | none | none in either revision | bbec151, build L, `runs/closure.rst` |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | bbec151, build L, `runs/closure.rst` |
 
-Rows that name 191a138 come from closure round 3, build J
+Rows that name bbec151 come from closure round 5, build L
 (`runs/closure.rst`, recorded in `runs/signoff.csv`), on databases built
-by `make signoff` on a clean clone of that commit. The release run of
-release 1.1 (8229b73, `runs/release.rst`) rebuilt the same databases byte
-for byte and gave every one of these figures again.
+stage by stage over the round's commits; rows that name 191a138 come
+from build J, whose databases release 1.1 (8229b73, `runs/release.rst`)
+rebuilt byte for byte. Synthesis, floorplan and placement are the same
+in both builds.
 
 The count of 52,188 cells for the base is 1.7 times the requirements'
 estimate, with the 16 ACS units as planned. The detector alone is about
@@ -103,7 +110,7 @@ estimate, with the 16 ACS units as planned. The detector alone is about
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 3, build J, and compared by sign-off with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 5, build L, and compared by sign-off with the ones it rebuilds |
 
 ## Tools
 
