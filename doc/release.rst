@@ -2,48 +2,54 @@
 Fulmar-MFA release notes
 ==========================
 
-Release 1.1 hands over both revisions of Fulmar-MFA, the modulation
+Release 1.2 hands over both revisions of Fulmar-MFA, the modulation
 fidelity analyzer, built flat in IHP SG13G2 at 117.5 MHz in one outline:
 the base (``fulmar_mfa``) and the final RTL drop with I/Q imbalance and
-DC-offset correction (``fulmar_mfa_iqc``). Version 1.1 is commit 8229b73.
-Its release run was made from a clean clone of it (``make signoff``, then
-``make release``) placed beside the locked limits, so that sign-off's
-lock check was judged as well, and is recorded in ``runs/release.rst``.
-Every stage of the run repeated closure round 3, build J (commit 191a138,
-``runs/closure.rst`` and ``runs/signoff.csv``), to the last digit of the
-flow's reports, and the routed databases are byte for byte build J's, so
-the figures below are those of both.
+DC-offset correction (``fulmar_mfa_iqc``). Version 1.2 is the commit that
+holds these notes. Its release run is made from a clean clone of it
+(``make signoff``, then ``make release``) placed beside the locked
+limits, so that sign-off's lock check is judged as well, as release 1.1's
+was, and is recorded in ``runs/release.rst``. The figures below are those
+of closure round 5, build L (flow of commit bbec151, ``runs/closure.rst``
+and ``runs/signoff.csv``), which the release run rebuilds; where the
+release run differs, ``runs/release.rst`` gives its figures.
 
-Release 1.0 (commit 7df681d) handed over the same two revisions. Its
-base was signed off and its final revision was not: the release bars
-failed on one setup endpoint at slow, -0.014 ns.
+Release 1.1 (commit 8229b73) handed over the same two revisions, both
+signed off, with the clock tree of closure round 3 (build J). Release 1.0
+(commit 7df681d) signed off the base only.
 
-Changes against release 1.0
+Changes against release 1.1
 ===========================
 
-- **Useful-skew group for the ACS state.** The 352 ACS state registers
-  (path metrics and reference phases) are clocked one buffer step,
-  0.15 ns, late (commit 191a138, plan section on the clock tree). The
-  branch metrics' paths into the recursion then share the branch
-  metrics' own offset. This is what closed the final revision's last
-  setup endpoint: -0.014 ns in release 1.0, +0.073 ns now.
-- **GDS and SPEF that repeat.** The GDS stream has no time stamps and
-  each SPEF a fixed ``*DATE`` line, so a rebuild of the same database
-  gives the same checksums (integration notes, section on views).
-- **Watched paths.** ``make watched`` reports two more rows, the paths
-  into the branch metrics and from them into the ACS state.
+- **Clock tree.** The tree of closure round 5 (plan section on clock
+  trees): two trunk buffers, a tree buffer every 450 um in place of
+  150 um, roots at the centre, the free registers of each memory row in
+  a tree of its own within a 45 um band, leaf buffers for early
+  registers, and every clock net over the Liberty's fanout of 8 split
+  behind buffers of its driver's size. At slow, the largest register
+  insertion falls from 2.843 to 2.115 ns (base) and from 3.037 to
+  2.343 ns (final revision), and the balanced registers spread 0.271 and
+  0.297 ns in place of 0.541 and 0.447 ns. The chip sees the lower
+  insertion as the block's clock latency; the timing models carry it
+  (integration notes, section on clocks).
+- **Clock trim on the routed extraction.** Both ECO passes read each
+  register's arrival on the extraction of the detailed route and delay
+  early subtrees by one or two buffers at their head, keeping each
+  useful-skew group at its designed offset and 0.05 ns of setup slack on
+  the paths that a delayed register launches.
+- **Memory inputs.** Each memory input over 90% of its 0.5952 ns slew
+  limit at slow gets a ``sg13g2_buf_4`` driver in the ECO passes.
+- **Global-route stage.** The final global route is judged by the
+  router's own overflow, so that a gcell over its summed capacity with
+  no layer over its own no longer stops the stage.
+- **Slack.** Setup at slow is +0.089 ns (base) and +0.041 ns (final
+  revision), against +0.098 and +0.073 ns in release 1.1; hold at fast
+  is +0.055 ns on both, against +0.059 and +0.075 ns.
 
-Two changes that 1.1 relies on were already in release 1.0's commit but
-not named in its notes:
-
-- **Port buffers ahead of far delay cells.** Each input port drives a
-  ``sg13g2_buf_8`` ahead of hold delay cells placed more than 100 um from
-  it (commit ac5c543), which removed an antenna miss on ``scan_in[5]``.
-- **Assertion behind the two-cycle path.** The configuration paths from
-  the pass's modulation registers into the branch metrics are a two-cycle
-  path. An assertion in the detector's RTL fails if a pass starts while a
-  sample pair is in the input, branch-metric or ACS stage, and ``make exception-endpoints`` accepts the exception only
-  with a comment that names the asserting module.
+The changes of release 1.1 against release 1.0 were the useful-skew
+group for the ACS state, GDS and SPEF that repeat by checksum, and two
+more watched paths; release 1.0's commit already held the port buffers
+ahead of far delay cells and the assertion behind the two-cycle path.
 
 What each revision delivers
 ===========================
@@ -58,11 +64,11 @@ Function                      H-CPM, GFSK and 4-FSK      the base with I/Q and D
 Burst period                  1,062 cycles               1,064 cycles
 Carrier loop                  11 cycles                  12 cycles
 Cells, flat synthesis         52,188                     56,095
-Utilization, routed           51.6%                      55.6%
-Setup at slow                 +0.098 ns                  +0.073 ns
-Hold at fast                  +0.059 ns                  +0.075 ns
-Power in the workload         80.1 mW                    83.9 mW
-Static IR drop, VDD and VSS   0.106%, 0.101%             0.230%, 0.130%
+Utilization, routed           51.5%                      56.0%
+Setup at slow                 +0.089 ns                  +0.041 ns
+Hold at fast                  +0.055 ns                  +0.055 ns
+Power in the workload         79.2 mW                    85.9 mW
+Static IR drop, VDD and VSS   0.110%, 0.118%             0.090%, 0.122%
 ============================  =========================  =========================
 
 Both revisions share the outline (2,223.36 x 1,493.10 um), the pin
@@ -74,13 +80,14 @@ notes.
 Sign-off
 ========
 
-Both revisions are signed off by the ``signoff`` command: in the release
-run it reads SIGNOFF PASS on each, with the release bars too, 31 checks
-each, the lock check among them (``runs/release.rst``). Every check
-passes, among them
-setup and hold at every corner, DRC, LVS, antennas, IR drop,
-equivalence, register matching, crossings, the gate-level bench and the
-comparison of the committed views with the rebuilt ones.
+Both revisions of build L are signed off by the ``signoff`` command: its
+record runs read SIGNOFF PASS on each, 30 checks each, the lock check
+among them (``runs/closure.rst``, fifth round). The release run adds the
+release bars and the comparison of the recorded figures, and its
+verdicts are in ``runs/release.rst``. Every check passes, among them
+setup and hold at every corner, DRC, LVS, antennas, IR drop, clock slew
+and fanout, equivalence, register matching, crossings, the gate-level
+bench and the comparison of the committed views with the rebuilt ones.
 
 Known limitations
 =================
@@ -92,34 +99,30 @@ does not meet the plan or the requirements on them.
 =================  ==============================================================
 Pending row        Figure and cause
 =================  ==============================================================
-clock_tree_skew    the project's clock report (``make clock-report``) fails on
-                   both revisions against the plan's clock-tree budgets: at
-                   slow the balanced registers spread 0.541 ns (base) and
-                   0.447 ns (final revision) against 0.30 ns, and the largest
-                   register insertion is 2.843 and 3.037 ns against 2.5 ns. Once
-                   routed, the free registers' branch arrives 0.15 to 0.17 ns
-                   before the front end's and spreads 0.42 ns in itself; the
-                   useful-skew groups sit on top of a balanced mean of about
-                   2.4 ns. Every useful-skew group is within its tolerance.
-                   A shallower tree tried after the release met the
-                   insertion budget but failed sign-off on clock-buffer
-                   fanout and was not kept (closure run record, fourth
-                   round). Closure round 5 (build L, flow of bbec151,
-                   not released) signs off both revisions and passes the
-                   report on the base, and on the final revision but for
-                   one item 1 ps over (closure run record, fifth round).
+clock_tree_skew    the project's clock report (``make clock-report``) passes
+                   every item on the base, and every item at slow and typical
+                   on the final revision, but misses one there by 1 ps: at
+                   the fast corner the final revision's balanced registers
+                   spread 0.301 ns against the plan's 0.30 ns (0.742 to
+                   1.043 ns). The late end is the sample stores' read
+                   registers in the west channel, just beyond the 45 um band
+                   of the south memory row, on a 397 um net of the core's
+                   tree, whose wire delay weighs most at fast. At slow the
+                   final revision reads 0.297 ns of spread and 2.343 ns of
+                   largest insertion; its correction group sits 0.453 ns
+                   after the balanced mean, 3 ps inside its lower tolerance
+                   (closure run record, fifth round).
 acs_units_8        ``ACS_UNITS`` = 8, which the plan's top-level section gives
                    as legal RTL, is not accepted: the RTL builds 16 ACS units
                    only, so the cell count with 8 units is not recorded
 =================  ==============================================================
 
-The project's own checks pass on both routed databases of the release
-run, apart from the clock report above: the scan shift through all nine chains,
-the four-state reset simulation, the carrier-loop test, the floorplan
-targets; the timing models against the routed block
-(``make check-views``) and the abstract in a test top
-(``make check-abstract``) passed on build J's databases, which the
-release run's equal byte for byte.
+The project's own checks that ``make signoff`` runs passed on build L's
+routed databases, apart from the clock report's one item above: the scan
+shift through all nine chains, the four-state reset simulation, the
+model's self-checks, the carrier-loop test and the floorplan targets
+(``runs/closure.rst``, fifth round). ``runs/release.rst`` gives them for
+the release run.
 
 Rebuilding and checking the views
 =================================
@@ -140,8 +143,9 @@ checksum of the release run (``runs/release.rst``), so
 abstract, the timing models and the constraints are also committed under
 ``views/``. ``make views`` copies the rebuilt ones there, so that
 ``git diff views/`` shows any difference, and every sign-off run compares
-them as well. ``make check-views`` and ``make check-abstract`` repeat the
-two view checks above.
+them as well. ``make check-views`` checks the timing models against the
+routed block and ``make check-abstract`` the abstract in a test top;
+``runs/release.rst`` gives their results on the release run's databases.
 
 Tools
 =====
