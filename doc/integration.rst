@@ -120,13 +120,30 @@ carry the delays with the clocks propagated. Every output has both its
 latest and its earliest clock-to-output arc, so that the chip's hold
 check sees the early change.
 
-================  ==========  ====================================  ====================================
-Corner            Budget      ``clk`` insertion delay               ``ring_clk`` insertion delay
-================  ==========  ====================================  ====================================
-slow_1p08V_125C   2.50 ns     see the closure run record            see the closure run record
-typ_1p20V_25C     1.75 ns     see the closure run record            see the closure run record
-fast_1p32V_m40C   1.25 ns     see the closure run record            see the closure run record
-================  ==========  ====================================  ====================================
+The insertion delays of release 1.2 (closure round 5, build L), from
+``make clock-report`` on the routed databases: the late arrival at the
+registers' and memories' clock pins, with the constraints' late derate
+of 1.05, as the lowest to the highest and the mean, in ns.
+
+================  ==========  ==========================  ==========================
+Corner            Budget      ``clk``, base and final     ``ring_clk``, base and final
+================  ==========  ==========================  ==========================
+slow_1p08V_125C   2.50        1.268 to 2.115, mean 1.781  0.904 to 0.954, mean 0.924
+                              1.427 to 2.343, mean 1.923  0.647 to 0.874, mean 0.795
+typ_1p20V_25C     1.75        0.799 to 1.343, mean 1.141  0.572 to 0.616, mean 0.588
+                              0.895 to 1.485, mean 1.230  0.414 to 0.570, mean 0.510
+fast_1p32V_m40C   1.25        0.545 to 0.907, mean 0.782  0.385 to 0.425, mean 0.398
+                              0.608 to 1.043, mean 0.842  0.279 to 0.395, mean 0.347
+================  ==========  ==========================  ==========================
+
+The first line of each corner is the base, the second the final
+revision. For ``clk`` the early ends are the memories' clock pins, which
+the tree clocks ahead of the registers. The late ends are the registers
+of the useful-skew groups, which the tree clocks after the balanced
+registers by design (plan section on clock trees), except in the final
+revision at fast, where they are the sample stores' read registers
+(``signoff/pending``, ``clock_tree_skew``). The port budgets count from
+the register nearest the mean arrival (section below).
 
 Port budgets
 ============
@@ -341,35 +358,36 @@ it and from which database, and the sign-off configuration of each
 revision names them under ``[[rebuilt]]``, so every sign-off run compares
 them with the ones it has just built. The GDS, the netlists and the SPEF
 are not committed. They are rebuilt by the command above. The release
-run of release 1.1 (commit 8229b73) gave these checksums, the views of
-both revisions in one list (release 1.0's are in the release record):
+run of release 1.2 (commit 650301d) gave these checksums, the views of
+both revisions in one list (those of releases 1.0 and 1.1 are in the
+release record):
 
 .. code-block:: text
 
-   8c1ac22a8c36192be5c2d5f9d965dc32cc29e6b7385668d21270124cdb2202bd  fulmar_mfa.gds
-   9526d4a8ae80e26fe71ca3208edf4fb895e04d1dd6f19c30ad293c4fc4309fec  fulmar_mfa.v
-   6f964b363a4be4d631ef834c6175be6ebcba099a4e87dbfa7e74e38c5908fbf3  fulmar_mfa.pg.v
+   8f5437d8e9c9f144bbab3ac4429688b7eae4fcc2e51fdf17af25ea0e6967a591  fulmar_mfa.gds
+   3aa2a3c8d6818799fa5149cb017c24bff12448f34b854add67192cc631907faf  fulmar_mfa.v
+   6aa35d5c32f494948f79fb35d42fb0b9e53922cf577f6d1a74391ec8075d3b76  fulmar_mfa.pg.v
    d71603e3e21ed86ecb6a63384bfc00367970ef42d6c0d38c9e5a63db9980f10a  fulmar_mfa.lef
-   717af448139598fa0673486e6074260a15b18c1e12f3dc094e3409ea374d142f  fulmar_mfa_slow_1p08V_125C.spef
-   a7ef86979beee4cd8e55e991ca6fcc3eff76e54b1779d5be836ef1abe514ab18  fulmar_mfa_typ_1p20V_25C.spef
-   546bbaee464f7843cf1b5ee076a2adabb6e8a6cb9872ea67a9aa486e4772279e  fulmar_mfa_fast_1p32V_m40C.spef
-   b0f21799011cabdbb113709d5f7cc185e048146a886ddc52e1a453bb7018fb75  fulmar_mfa_slow_1p08V_125C.lib
-   1a7e58d8b42591cf27f6473273642ecd0d1389fc2fc973adf171693b4bfd355e  fulmar_mfa_typ_1p20V_25C.lib
-   36f2e5cd77abaebd9a92e5c6b39faf0c4debd10de6cdf3ab0203398a6b01c11d  fulmar_mfa_fast_1p32V_m40C.lib
-   6fe7b68b786fa34c9565b283fbb64f93b0cffebf60e400a123530ec96fac8b15  fulmar_mfa_func.sdc
-   ac53d6f81996058a4e754eeebcaf4e24a8354aa6c4e0671245f8dfe8c74ad7a5  fulmar_mfa_shift.sdc
-   7391477a943a536a8b51f8e903aa43f4edba13f3c6717e353ee5073642fcb02f  fulmar_mfa_iqc.gds
-   849e3085990f1fb4baa71050dbd428a0d88a7bf3318590f54d25348ed0543a60  fulmar_mfa_iqc.v
-   156e8e942bca1aa856d6233fa4525627617c01e27010dd88e20db510f58d716b  fulmar_mfa_iqc.pg.v
+   05dd2924283b72a07aa4050b37669077c6075aebcd6e82c26a0a58b1a2a51a56  fulmar_mfa_slow_1p08V_125C.spef
+   7242d7a15cb29618d803a55c857a5900ac2772ac522ad9eaf3e215842957b4f3  fulmar_mfa_typ_1p20V_25C.spef
+   b26de72bc6572570464fbe3f73eb854157f9abd4597c5f9f78314c7344e1520e  fulmar_mfa_fast_1p32V_m40C.spef
+   c6cac7a66057c2d0ef568153a6b55acee7c021d85dcdde7598b0a8ad1dc1c327  fulmar_mfa_slow_1p08V_125C.lib
+   b459118718ce3e1096006e25aae5c234b2cbc0c0a91037598876d415d6bc3494  fulmar_mfa_typ_1p20V_25C.lib
+   79fa8923016d47400c25f1b74e7535707ea8d8f85e56ba99cf7719f7cc939230  fulmar_mfa_fast_1p32V_m40C.lib
+   64552b0bf3a0cbe01c23ac3bd8d64045b3adb8d323fe55e38f8f7a712f3a4a83  fulmar_mfa_func.sdc
+   c3cca49fc7e12d93a36d7b03fb7cb280d38e9c8b9c1fcdd15852055b46bd50bf  fulmar_mfa_shift.sdc
+   59ae86bd2004b13bd3c545d7583af039343fda2cfb8503adc8bc845ad7d9813b  fulmar_mfa_iqc.gds
+   99bd2d887b9acae1cfd2e6c6670eccc8f026f10942dc4167092d23a33764dd05  fulmar_mfa_iqc.v
+   6cc6c94adabdaaa49ef1a66e0ff9e9aab14875b0d88e30deabec488476a1364c  fulmar_mfa_iqc.pg.v
    bc41140c14b4f90cb1802b22b8b4eb1ccdccd2a4b8603f03dd62053ab764c10d  fulmar_mfa_iqc.lef
-   6e8d06370ad1ef53ef5fab0d141af901eb89c541eef50df8b4dfd4be25cc295e  fulmar_mfa_iqc_slow_1p08V_125C.spef
-   9fa3a50a3251d45c48575d57032d1da62dbe234953a130da49bfdf062d6a9f41  fulmar_mfa_iqc_typ_1p20V_25C.spef
-   4e1c060178e4bdea62dcc26d913cf219d7f346871c56b73647bdbf905479d3df  fulmar_mfa_iqc_fast_1p32V_m40C.spef
-   bbd90e781d28a1c1517c2960d45fe8b7ad4d4d3914b3e165eaf46da64390099d  fulmar_mfa_iqc_slow_1p08V_125C.lib
-   487142f60a9d49e7b7e7e97ca13be88fd72f27da6bbc6c4ea15a9a642701dbb8  fulmar_mfa_iqc_typ_1p20V_25C.lib
-   b2919813868e2cbf2fb9e23864610bfe4fa5f34896b362b90c916074198444b8  fulmar_mfa_iqc_fast_1p32V_m40C.lib
-   e912ece7c54eac3d3a70d59a86c2c234f334819d73e755980f54803922a58138  fulmar_mfa_iqc_func.sdc
-   f0fe8f27b2adf3eca3467578329d8d6f8394e0107ff71cc2e1a84be93f7615a4  fulmar_mfa_iqc_shift.sdc
+   f4255d5ede0d846f90617db325f2f2fc5c7a530b1e2395efd4c737d629b80520  fulmar_mfa_iqc_slow_1p08V_125C.spef
+   151b5ec94f9a55c7424e1de2cb8b7a8ffdab7c192bdee5124e42abf014a55549  fulmar_mfa_iqc_typ_1p20V_25C.spef
+   0939974ed1735626c91e3573b5b81ed544e83328924ce4a61ae9d314c35f37dc  fulmar_mfa_iqc_fast_1p32V_m40C.spef
+   6822379ba2cff18466fdfeef38f3ab0cc7d7c8fe49229dad36071747882064a3  fulmar_mfa_iqc_slow_1p08V_125C.lib
+   7fd7a520ed7ddf523be7c70d56cbd8e13ff2e8a7b1a34650eeb7c58791ff23ee  fulmar_mfa_iqc_typ_1p20V_25C.lib
+   eaca96ed437a996b3cc41baabb252680f18c45467ead563f14aa0e3aa7df672c  fulmar_mfa_iqc_fast_1p32V_m40C.lib
+   6f0d1f853b2c8dee48e08fb934563886b92c7828150f09485319648906325c9d  fulmar_mfa_iqc_func.sdc
+   fe79a8e9961c126fa7cac7465d9ec412ade3d1d53db96291df8bdf5498807143  fulmar_mfa_iqc_shift.sdc
 
 A rebuild at the flow's 7 threads gives the same routed database and so
 the same netlists. Since release 1.1 the GDS and the SPEF are written so

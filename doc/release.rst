@@ -5,14 +5,14 @@ Fulmar-MFA release notes
 Release 1.2 hands over both revisions of Fulmar-MFA, the modulation
 fidelity analyzer, built flat in IHP SG13G2 at 117.5 MHz in one outline:
 the base (``fulmar_mfa``) and the final RTL drop with I/Q imbalance and
-DC-offset correction (``fulmar_mfa_iqc``). Version 1.2 is the commit that
-holds these notes. Its release run is made from a clean clone of it
-(``make signoff``, then ``make release``) placed beside the locked
-limits, so that sign-off's lock check is judged as well, as release 1.1's
-was, and is recorded in ``runs/release.rst``. The figures below are those
-of closure round 5, build L (flow of commit bbec151, ``runs/closure.rst``
-and ``runs/signoff.csv``), which the release run rebuilds; where the
-release run differs, ``runs/release.rst`` gives its figures.
+DC-offset correction (``fulmar_mfa_iqc``). Version 1.2 is commit 650301d.
+Its release run was made from a clean clone of it (``make signoff``,
+then ``make release``) placed beside the locked limits, so that
+sign-off's lock check was judged as well, as release 1.1's was, and is
+recorded in ``runs/release.rst``. Every stage database of the run is
+byte for byte that of closure round 5, build L (flow of commit bbec151,
+``runs/closure.rst`` and ``runs/signoff.csv``), so the figures below are
+those of both.
 
 Release 1.1 (commit 8229b73) handed over the same two revisions, both
 signed off, with the clock tree of closure round 3 (build J). Release 1.0
@@ -80,11 +80,10 @@ notes.
 Sign-off
 ========
 
-Both revisions of build L are signed off by the ``signoff`` command: its
-record runs read SIGNOFF PASS on each, 30 checks each, the lock check
-among them (``runs/closure.rst``, fifth round). The release run adds the
-release bars and the comparison of the recorded figures, and its
-verdicts are in ``runs/release.rst``. Every check passes, among them
+Both revisions are signed off by the ``signoff`` command: in the release
+run it reads SIGNOFF PASS on each, with the release bars too, 31 checks
+each, the lock check and the comparison of the recorded figures among
+them (``runs/release.rst``). Every check passes, among them
 setup and hold at every corner, DRC, LVS, antennas, IR drop, clock slew
 and fanout, equivalence, register matching, crossings, the gate-level
 bench and the comparison of the committed views with the rebuilt ones.
@@ -117,12 +116,14 @@ acs_units_8        ``ACS_UNITS`` = 8, which the plan's top-level section gives
                    only, so the cell count with 8 units is not recorded
 =================  ==============================================================
 
-The project's own checks that ``make signoff`` runs passed on build L's
-routed databases, apart from the clock report's one item above: the scan
-shift through all nine chains, the four-state reset simulation, the
-model's self-checks, the carrier-loop test and the floorplan targets
-(``runs/closure.rst``, fifth round). ``runs/release.rst`` gives them for
-the release run.
+The project's own checks that ``make signoff`` runs pass on both routed
+databases of the release run, apart from the clock report's one item
+above: the scan shift through all nine chains, the four-state reset
+simulation, the model's self-checks, the carrier-loop test and the
+floorplan targets. The timing models against the routed block
+(``make check-views``) and the abstract in a test top
+(``make check-abstract``) passed on build L's databases, which the
+release run's equal byte for byte.
 
 Rebuilding and checking the views
 =================================
@@ -143,9 +144,8 @@ checksum of the release run (``runs/release.rst``), so
 abstract, the timing models and the constraints are also committed under
 ``views/``. ``make views`` copies the rebuilt ones there, so that
 ``git diff views/`` shows any difference, and every sign-off run compares
-them as well. ``make check-views`` checks the timing models against the
-routed block and ``make check-abstract`` the abstract in a test top;
-``runs/release.rst`` gives their results on the release run's databases.
+them as well. ``make check-views`` and ``make check-abstract`` repeat the
+two view checks above.
 
 Tools
 =====

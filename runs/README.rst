@@ -145,8 +145,10 @@ iqc L cts       cdda014   clock tree       +0.030     0.00       +0.085  n/a    
 iqc L grt       74eefb2   global route     -0.857     -39.3      +0.045  0         n/a   n/a             ``closure.rst``, round 5, router's own overflow
 iqc L drt       74eefb2   detailed route   -0.345     -5.42      +0.013  0         0     n/a             ``closure.rst``, round 5
 iqc L eco1      bbec151   ECO, route       +0.049     0.00       +0.026  0         0     n/a             ``closure.rst``, round 5, clock trim
-iqc L eco2      bbec151   ECO, route       -0.028     -0.05      +0.056  0         0     n/a             ``closure.rst``, round 5, flow's extraction
+iqc L eco2      bbec151   ECO, route       -0.028     -0.05      +0.056  0         0     n/a             ``closure.rst``, round 5, stale port reference
 iqc L signoff   bbec151   sign-off         +0.041     0.00       +0.055  0         0     1,078,480       ``closure.rst``, round 5, recorded, SIGNOFF PASS
+1.2 release     650301d   sign-off         +0.089     0.00       +0.055  0         0     992,092         ``release.rst``, clean clone, release bars PASS
+iqc 1.2 rel.    650301d   sign-off         +0.041     0.00       +0.055  0         0     1,078,480       ``release.rst``, clean clone, release bars PASS
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

@@ -2,6 +2,148 @@
 Release
 =======
 
+Release 1.2 is commit 650301d. The release run was made as release
+1.1's was: from a clean clone of the commit, placed beside the locked
+limits so that sign-off's lock check was judged, with an empty build
+folder, ``make signoff``, which rebuilt both revisions to GDS and ran the
+``signoff`` command and the project's own checks, then ``make release``,
+which ran the command with the release bars on both revisions. Both
+layouts ran side by side at 7 threads each, and so did both sign-off runs
+and both release runs.
+
+Verdicts of release 1.2
+=======================
+
+.. code-block:: text
+
+   SIGNOFF PASS fulmar_mfa: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fulmar_mfa_iqc: 31 passed; not applicable: frozen, levels, faults
+
+These are the lines of ``make release``; the plain runs of ``make
+signoff`` read the same. Both revisions pass the release bars and are
+signed off by the command. The lock check applies and passes in every
+run: the project's locked limits equal the locked copies beside the
+clone. ``frozen``, ``levels`` and ``faults`` are the checks that sign-
+off itself finds not applicable, as in every run of this design. In both
+release runs the committed views equal the rebuilt ones (6 of 6) and
+every recorded figure agrees with ``runs/signoff.csv`` (17 of 17).
+
+Of the project's own checks that ``make signoff`` runs, only
+``make clock-report`` on the final revision fails, on one item by 1 ps:
+its balanced registers spread 0.301 ns at the fast corner against the
+plan's 0.30 ns, as listed in ``signoff/pending`` (``clock_tree_skew``).
+The base passes every item of the report. Both reports equal build L's
+line for line.
+
+Run times of release 1.2
+========================
+
+.. code-block:: text
+
+   PASS  layout-fulmar_mfa  5424 s
+   PASS  layout-fulmar_mfa_iqc  6239 s
+   PASS  run-fulmar_mfa  702 s
+   PASS  run-fulmar_mfa_iqc  750 s
+   PASS  scan-shift-fulmar_mfa  31 s
+   PASS  scan-shift-fulmar_mfa_iqc  33 s
+   PASS  four-state  9 s
+   PASS  model-check  17 s
+   PASS  loop-latency-base  21 s
+   PASS  loop-latency-iqc  21 s
+   PASS  clock-report-fulmar_mfa  49 s
+   FAIL  clock-report-fulmar_mfa_iqc  59 s
+   PASS  routed-floorplan-fulmar_mfa  12 s
+   PASS  routed-floorplan-fulmar_mfa_iqc  15 s
+   make signoff 7,256 s in all, make release 777 s
+
+In the first 25 minutes of the layouts, two one-thread timing sessions
+and the view checks of build L (two threads) ran beside them at a lower
+scheduling priority. The flow's results do not depend on the load, only
+on its thread count.
+
+Figures of release 1.2
+======================
+
+=============================  ===================  ===================
+Figure                         Base                 Final revision
+=============================  ===================  ===================
+Setup at slow                  +0.089 ns            +0.041 ns
+Hold at fast                   +0.055 ns            +0.055 ns
+Shift mode, setup at slow      +3.739 ns            +3.785 ns
+Burst period                   1,062 cycles         1,064 cycles
+Cells, flat synthesis          52,188               56,095
+Cell area, routed              992,092 um2          1,078,480 um2
+Power in the workload          79.2 mW              85.9 mW
+Static IR drop, VDD and VSS    0.110%, 0.118%       0.090%, 0.122%
+Excepted endpoints             3,316 (18 commands)  3,842 (18 commands)
+Balanced clock spread, slow    0.271 ns             0.297 ns
+Largest register insertion     2.115 ns             2.343 ns
+=============================  ===================  ===================
+
+The shift-mode row is the worst setup check in that mode, the recovery of
+the ring registers from ``ring_rst_n``. The two clock rows are from
+``make clock-report``, at slow.
+
+Against build L
+===============
+
+Every stage database of both layouts (tree, global route, detailed
+route, both ECO passes) is byte for byte build L's (closure record,
+fifth round), and so are the GDS, the hand-off's checksum lists and the
+clock reports; synthesis, floorplan and placement are also build J's and
+release 1.1's. Build L was built stage by stage over the commits of
+closure round 5, so this run is the first to build the round's flow in
+one pass from a clean clone, and it confirms that the recorded flow
+gives build L. ``make check-views`` and ``make check-abstract`` passed on
+build L's databases (every port of the three timing models within 5 ps
+of the routed block, and the abstract routed clean in a test top), which
+the release run's equal byte for byte.
+
+Checksums of release 1.2
+========================
+
+The GDS, netlists and parasitics are not committed. ``make route gds
+handoff`` rebuilds them, and ``sha256sum -c SHA256SUMS`` in
+``build/DESIGN/handoff/``, run against a copy of the list below, compares
+a rebuilt copy with the release run's. The abstracts equal release 1.1's.
+
+Base (``fulmar_mfa``):
+
+.. code-block:: text
+
+   8f5437d8e9c9f144bbab3ac4429688b7eae4fcc2e51fdf17af25ea0e6967a591  fulmar_mfa.gds
+   3aa2a3c8d6818799fa5149cb017c24bff12448f34b854add67192cc631907faf  fulmar_mfa.v
+   6aa35d5c32f494948f79fb35d42fb0b9e53922cf577f6d1a74391ec8075d3b76  fulmar_mfa.pg.v
+   d71603e3e21ed86ecb6a63384bfc00367970ef42d6c0d38c9e5a63db9980f10a  fulmar_mfa.lef
+   05dd2924283b72a07aa4050b37669077c6075aebcd6e82c26a0a58b1a2a51a56  fulmar_mfa_slow_1p08V_125C.spef
+   7242d7a15cb29618d803a55c857a5900ac2772ac522ad9eaf3e215842957b4f3  fulmar_mfa_typ_1p20V_25C.spef
+   b26de72bc6572570464fbe3f73eb854157f9abd4597c5f9f78314c7344e1520e  fulmar_mfa_fast_1p32V_m40C.spef
+   c6cac7a66057c2d0ef568153a6b55acee7c021d85dcdde7598b0a8ad1dc1c327  fulmar_mfa_slow_1p08V_125C.lib
+   b459118718ce3e1096006e25aae5c234b2cbc0c0a91037598876d415d6bc3494  fulmar_mfa_typ_1p20V_25C.lib
+   79fa8923016d47400c25f1b74e7535707ea8d8f85e56ba99cf7719f7cc939230  fulmar_mfa_fast_1p32V_m40C.lib
+   64552b0bf3a0cbe01c23ac3bd8d64045b3adb8d323fe55e38f8f7a712f3a4a83  fulmar_mfa_func.sdc
+   c3cca49fc7e12d93a36d7b03fb7cb280d38e9c8b9c1fcdd15852055b46bd50bf  fulmar_mfa_shift.sdc
+
+Final revision (``fulmar_mfa_iqc``):
+
+.. code-block:: text
+
+   59ae86bd2004b13bd3c545d7583af039343fda2cfb8503adc8bc845ad7d9813b  fulmar_mfa_iqc.gds
+   99bd2d887b9acae1cfd2e6c6670eccc8f026f10942dc4167092d23a33764dd05  fulmar_mfa_iqc.v
+   6cc6c94adabdaaa49ef1a66e0ff9e9aab14875b0d88e30deabec488476a1364c  fulmar_mfa_iqc.pg.v
+   bc41140c14b4f90cb1802b22b8b4eb1ccdccd2a4b8603f03dd62053ab764c10d  fulmar_mfa_iqc.lef
+   f4255d5ede0d846f90617db325f2f2fc5c7a530b1e2395efd4c737d629b80520  fulmar_mfa_iqc_slow_1p08V_125C.spef
+   151b5ec94f9a55c7424e1de2cb8b7a8ffdab7c192bdee5124e42abf014a55549  fulmar_mfa_iqc_typ_1p20V_25C.spef
+   0939974ed1735626c91e3573b5b81ed544e83328924ce4a61ae9d314c35f37dc  fulmar_mfa_iqc_fast_1p32V_m40C.spef
+   6822379ba2cff18466fdfeef38f3ab0cc7d7c8fe49229dad36071747882064a3  fulmar_mfa_iqc_slow_1p08V_125C.lib
+   7fd7a520ed7ddf523be7c70d56cbd8e13ff2e8a7b1a34650eeb7c58791ff23ee  fulmar_mfa_iqc_typ_1p20V_25C.lib
+   eaca96ed437a996b3cc41baabb252680f18c45467ead563f14aa0e3aa7df672c  fulmar_mfa_iqc_fast_1p32V_m40C.lib
+   6f0d1f853b2c8dee48e08fb934563886b92c7828150f09485319648906325c9d  fulmar_mfa_iqc_func.sdc
+   fe79a8e9961c126fa7cac7465d9ec412ade3d1d53db96291df8bdf5498807143  fulmar_mfa_iqc_shift.sdc
+
+Release 1.1
+===========
+
 Release 1.1 is commit 8229b73. The release run was made from a clean
 clone of it, placed beside the locked limits so that sign-off's lock check
 was judged, with an empty build folder: ``make signoff``, which rebuilt
@@ -11,7 +153,7 @@ bars on both revisions. Both layouts ran side by side at 7 threads each,
 and so did both sign-off runs and both release runs.
 
 Verdicts of release 1.1
-=======================
+-----------------------
 
 .. code-block:: text
 
@@ -34,7 +176,7 @@ the picosecond (balanced registers 0.541 and 0.447 ns at slow against
 in ``signoff/pending`` (``clock_tree_skew``).
 
 Run times of release 1.1
-========================
+------------------------
 
 .. code-block:: text
 
@@ -60,7 +202,7 @@ which is why the layouts took longer than build J's 6,357 and 6,569 s.
 The flow's results do not depend on the load, only on its thread count.
 
 Figures of release 1.1
-======================
+----------------------
 
 =============================  ===================  ===================
 Figure                         Base                 Final revision
@@ -80,7 +222,7 @@ The shift-mode row is the worst setup check in that mode, the recovery of
 the ring registers from ``ring_rst_n``.
 
 Against build J
-===============
+---------------
 
 Every stage of both layouts (placement, tree, global route, detailed
 route, both ECO passes) gave build J's slack and TNS to the last digit of
@@ -90,7 +232,7 @@ constraints of the hand-off are byte for byte build J's, and so are the
 clock report's figures. No difference was left to trace.
 
 Repeatable GDS and SPEF
-=======================
+-----------------------
 
 Since commit b0cae39 the GDS is streamed without time stamps and each
 SPEF carries a fixed ``*DATE`` line (integration notes, section on
@@ -106,7 +248,7 @@ two writes from build J's database, which is byte for byte the same. The
 list below therefore confirms a rebuild with ``sha256sum -c SHA256SUMS``.
 
 Checksums of release 1.1
-========================
+------------------------
 
 The GDS, netlists and parasitics are not committed. ``make route gds
 handoff`` rebuilds them, and ``sha256sum -c SHA256SUMS`` in

@@ -20,31 +20,27 @@ of commit bbec151, drawn by `make routed-images`);
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
 final revision.
 
-Release 1.1 is commit 8229b73 (`doc/release.rst`), with the clock tree
-of closure round 3 (build J): its release run, `make signoff` and then
-`make release` on a clean clone placed beside the locked limits, read
-**SIGNOFF PASS** on both revisions with the release bars
-(`runs/release.rst`), and its clock tree misses the plan's skew and
-insertion budgets (0.541 and 0.447 ns, 2.843 and 3.037 ns).
-
-The flow on main is that of closure round 5 (commit bbec151, build L,
-`runs/closure.rst`): a shallower clock tree within the fanout limit, and
-a clock trim on the routed extraction in both ECO passes. Build L's
-record runs of the `signoff` command read **SIGNOFF PASS** on both
-revisions, 30 checks each, the lock check included (`runs/signoff.csv`,
-whose figures and the views under `views/` are build L's). Setup at slow
-is +0.089 ns on the base and +0.041 ns on the final revision. Of the
-project's own checks, the clock-tree report passes on the base (balanced
-registers 0.271 ns, largest insertion 2.115 ns at slow) and fails on the
-final revision on one item by 1 ps (0.301 ns of spread at fast; 0.297 ns
-and 2.343 ns at slow pass), which stands in `signoff/pending`. Build L
-was built stage by stage over the round's commits, not in one run from
-a clean clone, so release 1.2 is not made yet; it is to be made as
-release 1.1 was. `ACS_UNITS` = 8 is not accepted by the RTL. The paths
-from the pass configuration into the branch metrics are timed over two
-cycles, with an assertion in the RTL that shows why
-(`doc/integration.rst`, timing exceptions). Release 1.0 (7df681d, build
-I) signed off the base only.
+Release 1.2 is commit 650301d (`doc/release.rst`), with the clock tree
+of closure round 5 (build L, flow of commit bbec151, `runs/closure.rst`):
+a shallower clock tree within the fanout limit, and a clock trim on the
+routed extraction in both ECO passes. Its release run, `make signoff`
+and then `make release` on a clean clone placed beside the locked
+limits, reads **SIGNOFF PASS** on both revisions with the release bars,
+31 checks each, the lock check included, and rebuilds build L's
+databases byte for byte (`runs/release.rst`); `runs/signoff.csv` and the
+views under `views/` are build L's. Setup at slow is +0.089 ns on the
+base and +0.041 ns on the final revision. Of the project's own checks,
+the clock-tree report passes on the base (balanced registers 0.271 ns,
+largest insertion 2.115 ns at slow) and fails on the final revision on
+one item by 1 ps (0.301 ns of spread at fast; 0.297 ns and 2.343 ns at
+slow pass), which stands in `signoff/pending` after at least five
+attempts by the record. The flow on main is release 1.2's. `ACS_UNITS` =
+8 is not accepted by the RTL. The paths from the pass configuration into
+the branch metrics are timed over two cycles, with an assertion in the
+RTL that shows why (`doc/integration.rst`, timing exceptions). Release
+1.1 (8229b73, build J) signed off both revisions with a clock tree that
+missed the plan's skew and insertion budgets (0.541 and 0.447 ns, 2.843
+and 3.037 ns); release 1.0 (7df681d, build I) signed off the base only.
 
 ## Outline
 
@@ -87,10 +83,10 @@ after the clock tree and its repair, for 52% of the core less the memories
 | RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | bbec151, build L, `runs/closure.rst` |
 
 Rows that name bbec151 come from closure round 5, build L
-(`runs/closure.rst`, recorded in `runs/signoff.csv`), on databases built
-stage by stage over the round's commits; rows that name 191a138 come
-from build J, whose databases release 1.1 (8229b73, `runs/release.rst`)
-rebuilt byte for byte. Synthesis, floorplan and placement are the same
+(`runs/closure.rst`, recorded in `runs/signoff.csv`), whose databases
+the release run of release 1.2 (650301d, `runs/release.rst`) rebuilt
+byte for byte from a clean clone; rows that name 191a138 come from build
+J, whose databases release 1.1 (8229b73) rebuilt byte for byte. Synthesis, floorplan and placement are the same
 in both builds.
 
 The count of 52,188 cells for the base is 1.7 times the requirements'
@@ -163,6 +159,6 @@ the scan shift through every chain, the four-state reset simulation, the
 carrier-loop latency, the model's self-checks, the clock-tree report and
 the floorplan targets. The two layouts run side by side at 7 threads
 each, and so do the two sign-off runs. It takes about two hours on this
-machine's 15 cores (the final revision's layout took 6,569 s in build J)
+machine's 15 cores (7,256 s in the release run of release 1.2, 6,239 s of it the final revision's layout)
 and runs outside CI. `make release` then runs the
 sign-off command with the release bars on both revisions.
