@@ -10,8 +10,30 @@ set ::clock_tree_built 1
 # their extraction. Only the last pass fails on antennas.
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
+
+# Constraints after the parasitics
+# The constraints give each port budget against the register nearest the
+# clock's mean arrival (at_mean_arrival), and that register is chosen
+# when they are read. Read on the opened database before any parasitics,
+# as the other stages read them, the second pass of build L chose a
+# register of the ACS state group that arrives 0.107 ns after the one
+# sign-off chooses on the same extraction: the pass's final report read
+# -0.028 ns on the sample inputs where sign-off read +0.041 ns, and the
+# pass's clock trim kept the input ports' setup budget against the late
+# register (closure record, fifth round). Each pass therefore reads the
+# constraints once the extraction that it starts from is in place, as
+# sign-off reads them after its own extraction. The register then stays
+# for the session, so the trim and the repairs time the ports against it.
+rename read_constraints read_constraints_after_parasitics
+proc read_constraints {} {}
 open_stage_corners $build_dir/$eco_from.odb
+rename read_constraints {}
+rename read_constraints_after_parasitics read_constraints
 read_corner_parasitics $build_dir/$eco_from.spef
+read_constraints
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+}
 set block [ord::get_db_block]
 
 puts "before the ECO"
