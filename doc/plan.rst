@@ -766,6 +766,18 @@ by 1 ps, the balanced spread at fast (0.301 ns against 0.30 ns). Both
 rounds' figures and causes are in the closure run record, fourth and
 fifth rounds.
 
+Closure round 6 (commit 027cace, build M) changed only the ECO passes,
+which now read the constraints after the extraction, so that the port
+budgets count from the register that sign-off chooses. The base gained
+22 ps of setup and still meets every item of the clock report (0.270 ns
+and 2.116 ns); the final revision's databases came out byte for byte
+build L's. Its trim stays at a window of 0.30 ns, held both by its limit
+of 240 buffers and by the sample inputs' setup budget, since every
+delayed register moves the mean arrival from which that budget counts.
+The final revision's last item therefore needs its late end earlier,
+the sample stores' read registers in the west channel, which stand just
+outside the south band (closure run record, sixth round).
+
 Size
 ====
 

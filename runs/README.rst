@@ -149,6 +149,9 @@ iqc L eco2      bbec151   ECO, route       -0.028     -0.05      +0.056  0      
 iqc L signoff   bbec151   sign-off         +0.041     0.00       +0.055  0         0     1,078,480       ``closure.rst``, round 5, recorded, SIGNOFF PASS
 1.2 release     650301d   sign-off         +0.089     0.00       +0.055  0         0     992,092         ``release.rst``, clean clone, release bars PASS
 iqc 1.2 rel.    650301d   sign-off         +0.041     0.00       +0.055  0         0     1,078,480       ``release.rst``, clean clone, release bars PASS
+M eco2          027cace   ECO, route       +0.111     0.00       +0.055  0         0     n/a             ``closure.rst``, round 6, port reference after extraction
+M signoff       027cace   sign-off         +0.111     0.00       +0.055  0         0     992,058         ``closure.rst``, round 6, recorded, SIGNOFF PASS
+iqc M eco2      027cace   ECO, route       +0.007     0.00       +0.056  0         0     n/a             ``closure.rst``, round 6, database equal to L's
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

@@ -27,15 +27,21 @@ routed extraction in both ECO passes. Its release run, `make signoff`
 and then `make release` on a clean clone placed beside the locked
 limits, reads **SIGNOFF PASS** on both revisions with the release bars,
 31 checks each, the lock check included, and rebuilds build L's
-databases byte for byte (`runs/release.rst`); `runs/signoff.csv` and the
-views under `views/` are build L's. Setup at slow is +0.089 ns on the
+databases byte for byte (`runs/release.rst`). Setup at slow is +0.089 ns on the
 base and +0.041 ns on the final revision. Of the project's own checks,
 the clock-tree report passes on the base (balanced registers 0.271 ns,
 largest insertion 2.115 ns at slow) and fails on the final revision on
 one item by 1 ps (0.301 ns of spread at fast; 0.297 ns and 2.343 ns at
-slow pass), which stands in `signoff/pending` after at least five
-attempts by the record. The flow on main is release 1.2's. `ACS_UNITS` =
-8 is not accepted by the RTL. The paths from the pass configuration into
+slow pass), which stands in `signoff/pending` after at least six
+attempts by the record. The flow on main adds one change to release
+1.2's (commit 027cace, closure round 6, build M): the ECO passes read the
+constraints once the extraction is in place, so that the port budgets
+count from the register that sign-off chooses. On build L's detailed
+route the base then signs off with +0.111 ns of setup and passes the
+clock report, and the final revision's databases stay byte for byte
+build L's; build M is not released, and the base's views under `views/`
+and its rows of `runs/signoff.csv` are build M's. `ACS_UNITS` = 8 is not
+accepted by the RTL. The paths from the pass configuration into
 the branch metrics are timed over two cycles, with an assertion in the
 RTL that shows why (`doc/integration.rst`, timing exceptions). Release
 1.1 (8229b73, build J) signed off both revisions with a clock tree that
@@ -66,14 +72,14 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Carrier loop | at most 12 cycles | 11 base, 12 final | 7fbd772, `tests/loop_latency` |
 | Cells | about 31,000 (an estimate) | 52,188 base, 56,095 final, synthesized without memories; the plan's section on size gives the count by unit | 191a138, `make synth` in build J |
 | Outline | about 1.5:1, 52% base and 56% final | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1 | 2283f19, `runs/cts.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final | routed base 51.5% (992,092 um2), final revision 56.0% (1,078,480 um2) | bbec151, build L, `runs/signoff.csv` |
+| Utilization, cells over core less memories | 52% base, 56% final | routed base 51.5% (992,058 um2; release 1.2: 992,092 um2), final revision 56.0% (1,078,480 um2) | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv` |
 | Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.089 ns base, +0.041 ns final (met; release 1.1: +0.098 and +0.073 ns) | bbec151, build L, `runs/signoff.csv` |
-| Hold | met at fast | +0.055 ns base, +0.055 ns final | bbec151, build L, `runs/signoff.csv` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.111 ns base, +0.041 ns final (met; release 1.2: +0.089 and +0.041 ns; release 1.1: +0.098 and +0.073 ns) | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv` |
+| Hold | met at fast | +0.055 ns base, +0.055 ns final | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv` |
 | Scan shift mode | 40 ns, both clocks | setup met (+6.37 ns base, +6.26 ns final at slow), hold met | 191a138, `runs/closure.rst` |
 | Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | bbec151, build L, `runs/closure.rst` |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.271 ns, insertion 2.115 ns at slow; final revision: 0.297 ns and 2.343 ns at slow (pass), one item 1 ps over, 0.301 ns of spread at fast (open); release 1.1 (build J): 0.541 and 0.447 ns, 2.843 and 3.037 ns | bbec151, build L, `make clock-report`, `runs/closure.rst`, fifth round |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.270 ns, insertion 2.116 ns at slow (release 1.2: 0.271 and 2.115 ns); final revision: 0.297 ns and 2.343 ns at slow (pass), one item 1 ps over, 0.301 ns of spread at fast (open, also in release 1.2); release 1.1 (build J): 0.541 and 0.447 ns, 2.843 and 3.037 ns | 027cace, build M (base), bbec151, build L (final revision), `make clock-report`, `runs/closure.rst`, fifth and sixth rounds |
 | Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | 191a138, `make scan-shift` |
 | Static IR drop | at most 3% per rail | base 0.118%, final revision 0.122% (worst rail) | bbec151, build L, sign-off's `ir` check |
 | Power | | 79.2 mW base, 85.9 mW final, in the workload at typical | bbec151, build L, `runs/signoff.csv` |
@@ -83,9 +89,11 @@ after the clock tree and its repair, for 52% of the core less the memories
 | RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | bbec151, build L, `runs/closure.rst` |
 
 Rows that name bbec151 come from closure round 5, build L
-(`runs/closure.rst`, recorded in `runs/signoff.csv`), whose databases
-the release run of release 1.2 (650301d, `runs/release.rst`) rebuilt
-byte for byte from a clean clone; rows that name 191a138 come from build
+(`runs/closure.rst`), whose databases the release run of release 1.2
+(650301d, `runs/release.rst`) rebuilt byte for byte from a clean clone;
+rows that name 027cace give the base of closure round 6, build M
+(recorded in `runs/signoff.csv` with build L's final revision), whose
+final revision is byte for byte build L's; rows that name 191a138 come from build
 J, whose databases release 1.1 (8229b73) rebuilt byte for byte. Synthesis, floorplan and placement are the same
 in both builds.
 
@@ -106,7 +114,7 @@ estimate, with the 16 ACS units as planned. The detector alone is about
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 5, build L, and compared by sign-off with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 6, build M (the final revision's equal build L's), and compared by sign-off with the ones it rebuilds |
 
 ## Tools
 
