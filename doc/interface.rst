@@ -5,7 +5,8 @@ Fulmar-MFA interface specification
 This is what Fulmar-MFA shows at its ports and in its registers, complete
 enough to verify the block from outside. The numeric content of records,
 summaries and symbols is defined in the design plan and computed by the
-reference model.
+reference model. Where ECO 1 (release 1.3 onward) changes what release 1.2
+shows, both are given.
 
 Ports
 =====
@@ -136,6 +137,7 @@ Address   Name           Access  Fields (reset value)
 0x03      ``FREQ``       RW      [19:0] initial NCO frequency, signed (0)
 0x04      ``COMMIT``     RW      write: copy ``MODE``, ``LOOP`` and ``FREQ`` into the active
                                  configuration; read: [15:0] number of commits (0)
+0x05      ``ECO``        R       1 from ECO 1 (release 1.3 onward), unused in release 1.2
 0x10      ``RES_SQ``     R       ``sq`` of the last analyzed burst; a read copies the whole
                                  result set into the read view that 0x10 to 0x17 return
 0x11      ``RES_FREQ``   R       ``freq``, the sum of the NCO frequency over pass 2
@@ -156,6 +158,13 @@ include the count of symbols where the passes disagree. The burst tag is
 the number of bursts analyzed before the burst, modulo 16. ``RES_COUNT``
 counts the analyzed bursts including this one and the bursts dropped so
 far, each modulo 2^16. All result registers read 0 after a ring reset until the next burst ends.
+
+``ECO`` tells the two releases apart. In release 1.2 address 0x05 is
+unused and reads 0. From ECO 1 it reads 1 (0x00000001), and a write to it
+does nothing. ECO 1 also makes the mean frequency of the burst summary
+round to nearest in place of rounding down (design plan, `Delayed
+decisions, records and accumulators`). ``RES_FREQ`` returns the unrounded
+sum ``freq`` in both releases.
 
 Where requests meet
 ===================

@@ -21,6 +21,8 @@ This document is the specification. The ports, the register ring and the
 reset behaviour are in the interface specification. The bit-accurate
 reference model in ``model/`` follows this document, and where the two are
 read differently the model's arithmetic is the one the RTL must match.
+Release 1.2 is frozen. ECO 1, which comes with release 1.3, is described
+beside the frozen behaviour wherever it changes it (`ECO 1`_).
 
 Overview
 ========
@@ -460,6 +462,32 @@ The RMS phase error of a burst is ``sqrt(sq / 1024)`` phase units, the
 deviation ratio is ``devm / devr`` and the mean frequency error is
 ``freq / 512`` NCO units per sample.
 
+The burst summary reports that mean in whole NCO units. In release 1.2 the
+field is ``freq >>> 9``, which rounds down, so the reported mean reads
+half a unit low on average. A transmitter whose true mean is -0.2 NCO
+units per sample, for example, is reported as -1. From ECO 1 the field
+rounds to nearest, with halves going up, and is ``(freq + 256) >>> 9``.
+``RES_FREQ`` still returns ``freq`` itself.
+
+The rounded mean cannot leave the 20-bit signed field. ``f`` is a 20-bit
+signed value in [-2^19, 2^19 - 1], and ``freq`` sums it over the 512
+derotation slots of pass 2, so ``freq`` lies in [-2^28, 2^28 - 512].
+Adding 256 and shifting right by 9 gives a value in
+[-2^19, floor((2^28 - 256) / 512)] = [-2^19, 2^19 - 1]. That is exactly
+the range of the field, so the rounded mean never wraps or saturates, and
+bits 28:9 of ``freq + 256`` hold it whole.
+
+============  ================  =================  =================
+``freq``      ``freq / 512``    Release 1.2        ECO 1
+============  ================  =================  =================
+-257          -0.502            -1                 -1
+-256          -0.5              -1                 0
+-102          -0.199            -1                 0
+255           0.498             0                  0
+256           0.5               0                  1
+768           1.5               1                  2
+============  ================  =================  =================
+
 Record word (``rec_data``), one per symbol, in symbol order:
 
 =========  ==========================================================
@@ -482,7 +510,8 @@ Bits       Field
 =========  ==========================================================
 63:60      burst tag
 59:50      final ``hc``, signed
-49:30      mean frequency, ``freq >>> 9``, signed
+49:30      mean frequency, signed, ``freq >>> 9`` in release 1.2 and
+           ``(freq + 256) >>> 9`` from ECO 1 (release 1.3 onward)
 29:0       ``sq``, clamped to 2^30 - 1
 =========  ==========================================================
 
@@ -513,6 +542,25 @@ Bits       Field
 10:2       symbol index ``n``
 1:0        pass 2 symbol ``x[n]``
 =========  ==========================================================
+
+ECO 1
+-----
+
+ECO 1 is a late functional change for release 1.3. It is made on the
+routed databases of both revisions, and it changes two things that the
+base and the final revision share:
+
+- The mean frequency in bits 49:30 of the burst summary rounds to nearest,
+  with halves going up, as ``(freq + 256) >>> 9`` in place of
+  ``freq >>> 9`` (`Delayed decisions, records and accumulators`_).
+  ``RES_FREQ`` is unchanged.
+- Address 0x05, which is unused and reads 0 in release 1.2, becomes the
+  read-only register ``ECO``. It reads 1, so software can tell an ECO 1
+  block from a release 1.2 block, and writes to it do nothing.
+
+Everything else in this document holds for both releases. The RTL of
+release 1.2 is frozen, and ECO 1's change to the RTL and the reference
+model is applied on top of it as a patch.
 
 Pipeline and carrier loop
 =========================
