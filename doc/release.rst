@@ -15,15 +15,17 @@ byte for byte that of closure round 5, build L (flow of commit bbec151,
 those of both.
 
 Release 1.1 (commit 8229b73) handed over the same two revisions, both
-signed off, with the clock tree of closure round 3 (build J). Release 1.0
-(commit 7df681d) signed off the base only.
+signed off, with the clock tree of closure round 3 (build J), which
+missed the plan's skew and insertion budgets. Its release run rebuilt
+build J's routed databases byte for byte. Release 1.0 (commit 7df681d,
+build I) signed off the base only.
 
 Changes against release 1.1
 ===========================
 
-- **Clock tree.** The tree of closure round 5 (plan section on clock
-  trees): two trunk buffers, a tree buffer every 450 um in place of
-  150 um, roots at the centre, the free registers of each memory row in
+- **Clock tree.** The shallower tree of closure round 5 (plan section
+  on clock trees): two trunk buffers, a tree buffer every 450 um in place
+  of 150 um, roots at the centre, the free registers of each memory row in
   a tree of its own within a 45 um band, leaf buffers for early
   registers, and every clock net over the Liberty's fanout of 8 split
   behind buffers of its driver's size. At slow, the largest register
@@ -49,7 +51,9 @@ Changes against release 1.1
 The changes of release 1.1 against release 1.0 were the useful-skew
 group for the ACS state, GDS and SPEF that repeat by checksum, and two
 more watched paths; release 1.0's commit already held the port buffers
-ahead of far delay cells and the assertion behind the two-cycle path.
+ahead of far delay cells and the assertion behind the two-cycle path
+from the pass configuration into the branch metrics (integration notes,
+section on timing exceptions).
 
 What each revision delivers
 ===========================
@@ -146,6 +150,34 @@ abstract, the timing models and the constraints are also committed under
 ``git diff views/`` shows any difference, and every sign-off run compares
 them as well. ``make check-views`` and ``make check-abstract`` repeat the
 two view checks above.
+
+After release 1.2
+=================
+
+The flow on main differs from release 1.2's in one change, commit
+027cace (closure round 6, build M). Each ECO pass reads the constraints
+once the extraction that it starts from is in place, as sign-off reads
+them after its own extraction, so the register from which the port
+budgets count (``at_mean_arrival``) is the one that sign-off chooses.
+Build M took build L's detailed route through both ECO passes with this
+flow. It is not released.
+
+============================  =========================  =========================
+Figure                        Base, build M              Final revision, build M
+============================  =========================  =========================
+Setup at slow                 +0.111 ns                  +0.041 ns, build L's
+Hold at fast                  +0.055 ns                  +0.055 ns, build L's
+Clock report                  every item passes          one item 1 ps over, as
+                                                         in release 1.2
+Balanced registers, slow      0.270 ns                   0.297 ns
+Largest insertion, slow       2.116 ns                   2.343 ns
+============================  =========================  =========================
+
+The final revision's databases, GDS and views stay byte for byte build
+L's, so its clock-report item stays open. Build M is the sixth attempt
+at the clock report's budgets in the closure run record. On main, the
+base's views under ``views/`` and its rows of ``runs/signoff.csv`` are
+build M's, while the commit of release 1.2 holds build L's.
 
 Tools
 =====

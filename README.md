@@ -20,34 +20,6 @@ of commit bbec151, drawn by `make routed-images`);
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
 final revision.
 
-Release 1.2 is commit 650301d (`doc/release.rst`), with the clock tree
-of closure round 5 (build L, flow of commit bbec151, `runs/closure.rst`):
-a shallower clock tree within the fanout limit, and a clock trim on the
-routed extraction in both ECO passes. Its release run, `make signoff`
-and then `make release` on a clean clone placed beside the locked
-limits, reads **SIGNOFF PASS** on both revisions with the release bars,
-31 checks each, the lock check included, and rebuilds build L's
-databases byte for byte (`runs/release.rst`). Setup at slow is +0.089 ns on the
-base and +0.041 ns on the final revision. Of the project's own checks,
-the clock-tree report passes on the base (balanced registers 0.271 ns,
-largest insertion 2.115 ns at slow) and fails on the final revision on
-one item by 1 ps (0.301 ns of spread at fast; 0.297 ns and 2.343 ns at
-slow pass), which stands in `signoff/pending` after at least six
-attempts by the record. The flow on main adds one change to release
-1.2's (commit 027cace, closure round 6, build M): the ECO passes read the
-constraints once the extraction is in place, so that the port budgets
-count from the register that sign-off chooses. On build L's detailed
-route the base then signs off with +0.111 ns of setup and passes the
-clock report, and the final revision's databases stay byte for byte
-build L's; build M is not released, and the base's views under `views/`
-and its rows of `runs/signoff.csv` are build M's. `ACS_UNITS` = 8 is not
-accepted by the RTL. The paths from the pass configuration into
-the branch metrics are timed over two cycles, with an assertion in the
-RTL that shows why (`doc/integration.rst`, timing exceptions). Release
-1.1 (8229b73, build J) signed off both revisions with a clock tree that
-missed the plan's skew and insertion budgets (0.541 and 0.447 ns, 2.843
-and 3.037 ns); release 1.0 (7df681d, build I) signed off the base only.
-
 ## Outline
 
 | Item | Value |
@@ -88,18 +60,27 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Antennas | none | none in either revision | bbec151, build L, `runs/closure.rst` |
 | RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | bbec151, build L, `runs/closure.rst` |
 
-Rows that name bbec151 come from closure round 5, build L
-(`runs/closure.rst`), whose databases the release run of release 1.2
-(650301d, `runs/release.rst`) rebuilt byte for byte from a clean clone;
-rows that name 027cace give the base of closure round 6, build M
-(recorded in `runs/signoff.csv` with build L's final revision), whose
-final revision is byte for byte build L's; rows that name 191a138 come from build
-J, whose databases release 1.1 (8229b73) rebuilt byte for byte. Synthesis, floorplan and placement are the same
-in both builds.
+Rows that name bbec151 come from closure round 5, build L, which the
+release run of release 1.2 rebuilt byte for byte, and rows that name
+027cace give the base of closure round 6, build M, whose final revision
+is build L's. Rows that name 191a138 come from build J (release 1.1),
+with which build L shares synthesis, floorplan and placement.
 
 The count of 52,188 cells for the base is 1.7 times the requirements'
 estimate, with the 16 ACS units as planned. The detector alone is about
 32,000 cells, most of it the 64 branch metrics and the ACS array.
+
+## Open items
+
+| Row of `signoff/pending` | Figure |
+|---|---|
+| `clock_tree_skew` | the final revision's balanced registers spread 0.301 ns at the fast corner, 1 ps over the plan's 0.30 ns (every other item of `make clock-report` passes on both revisions) |
+| `acs_units_8` | `ACS_UNITS` = 8 is not accepted by the RTL, which builds 16 ACS units only |
+
+The flow on main differs from release 1.2's only in that the ECO passes
+read the constraints after the extraction (commit 027cace), and build M's
+base, built with it, signs off at +0.111 ns of setup but is not released.
+Each release is described in the release notes.
 
 ## Layout of the repository
 
