@@ -1,0 +1,173 @@
+diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
+--- a/tb/fulmar_mfa_tb.sv
++++ b/tb/fulmar_mfa_tb.sv
+@@ -144,6 +144,9 @@
+       error($sformatf("smp_ready %b, rec_valid %b, sym_valid %b %0.3f ns after rst_n rose",
+                       smp_ready, rec_valid, sym_valid, $realtime - core_release_ns));
+ 
++  // set by the tests whose traffic must round away from the floor in both signs
++  bit rounding_both_signs = 1'b0;
++
+   // ring access
+   int commits = 0;
+   bit sequence_abort = 1'b0;
+@@ -365,9 +368,13 @@
+     if (!u_scoreboard.traffic_done() || !u_scoreboard.results_done())
+       error("expected outputs never came");
+     stop_polling();
++    if (rounding_both_signs)
++      u_scoreboard.check_rounding_seen();
+     $display("%s: %0d records, %0d symbols, %0d result sets, %0d cycles", test_name,
+              u_scoreboard.records_received, u_scoreboard.symbols_received,
+              u_scoreboard.result_sets_seen, cycle);
++    $display("summaries rounded off the floor: negative freq %0d, positive freq %0d",
++             u_scoreboard.rounded_negative, u_scoreboard.rounded_positive);
+     if (errors == 0)
+       $display("BENCH PASS");
+     else
+@@ -379,6 +386,7 @@
+   task automatic test_workload();
+     int worst;
+ 
++    rounding_both_signs = 1'b1;
+     polling = 1'b1;
+     run_bursts(case_list("mixed"));
+     finish_traffic();
+@@ -397,6 +405,7 @@
+     u_records.random_ready = 1'b1;
+     u_symbols.random_ready = 1'b1;
+     u_source.gap_permille = 30;
++    rounding_both_signs = 1'b1;
+     polling = 1'b1;
+     run_bursts({case_list("mixed"), case_list("hcpm"), case_list("gfsk"), case_list("fsk4"),
+                 case_list("iq"), case_list("clean")});
+@@ -921,7 +930,8 @@
+     logic [31:0] data;
+     logic [31:0] commit_count;
+     logic [7:0] hops [4] = '{8'd0, 8'd2, 8'd200, 8'd255};
+-    logic [6:0] unused [5] = '{7'h05, 7'h0F, 7'h18, 7'h40, 7'h7F};
++    logic [31:0] eco_writes [3] = '{32'h0000_0000, 32'hFFFF_FFFE, 32'hFFFF_FFFF};
++    logic [6:0] unused [5] = '{7'h06, 7'h0F, 7'h18, 7'h40, 7'h7F};
+     int symbols_before;
+     int first;
+     int second;
+@@ -934,8 +944,9 @@
+     check_register(ADDR_LOOP, LOOP_RESET);
+     check_register(ADDR_FREQ, 32'h0);
+     check_register(ADDR_COMMIT, 32'h0);
++    check_register(ADDR_ECO, ECO_VALUE);
+     for (int a = 0; a < 128; a++)
+-      if (a >= 5 && a != 'h10 && !(a > 'h10 && a < 'h18))
++      if (a > ADDR_ECO && a != 'h10 && !(a > 'h10 && a < 'h18))
+         check_register(7'(a), 32'h0);
+     for (int a = 'h10; a < 'h18; a++)
+       check_register(7'(a), 32'h0);
+@@ -962,6 +973,10 @@
+     // read-only and unused addresses ignore writes
+     register_write(ADDR_ID, $urandom);
+     check_register(ADDR_ID, ID_VALUE);
++    foreach (eco_writes[i]) begin
++      register_write(ADDR_ECO, eco_writes[i]);
++      check_register(ADDR_ECO, ECO_VALUE);
++    end
+     for (int a = 'h10; a < 'h18; a++)
+       register_write(7'(a), $urandom);
+     for (int a = 'h10; a < 'h18; a++)
+@@ -1068,6 +1083,7 @@
+   endtask
+ 
+   task automatic test_modulations();
++    rounding_both_signs = 1'b1;
+     polling = 1'b1;
+     run_bursts({case_list("gfsk"), case_list("fsk4"), case_list("iq"), case_list("index"), case_list("ties")});
+     run_bursts(case_list("weak"));
+diff -ru a/tb/mfa_tb_pkg.sv b/tb/mfa_tb_pkg.sv
+--- a/tb/mfa_tb_pkg.sv
++++ b/tb/mfa_tb_pkg.sv
+@@ -25,9 +25,11 @@
+   localparam logic [6:0] ADDR_LOOP = 7'h02;
+   localparam logic [6:0] ADDR_FREQ = 7'h03;
+   localparam logic [6:0] ADDR_COMMIT = 7'h04;
++  localparam logic [6:0] ADDR_ECO = 7'h05;
+   localparam logic [6:0] ADDR_RES_SQ = 7'h10;
+ 
+   localparam logic [31:0] ID_VALUE = 32'h464D_4641;
++  localparam logic [31:0] ECO_VALUE = 32'h0000_0001;
+   localparam logic [31:0] MODE_RESET = 32'h000C_2040;
+   localparam logic [31:0] LOOP_RESET = 32'h0000_A4A3;
+   localparam logic [31:0] MODE_FIELDS = 32'h001F_FFFF;
+@@ -114,7 +116,8 @@
+     int analyzed;
+     int first_analyzed;
+ 
+-    list_path = "tests/cases/cases.txt";
++    // ECO 1 cases, written by the patched model under build/eco1
++    list_path = "build/eco1/tests/cases/cases.txt";
+     fd = $fopen(list_path, "r");
+     if (fd == 0)
+       fatal($sformatf("cannot open %s", list_path));
+@@ -122,7 +125,7 @@
+     while ($fscanf(fd, "%s %d %d", name, bursts, analyzed) == 3) begin
+       if (case_count == MAX_CASES || burst_count + bursts > MAX_BURSTS)
+         fatal("the case list is larger than the store");
+-      prefix = {"tests/cases/", name};
++      prefix = {"build/eco1/tests/cases/", name};
+       first_analyzed = analyzed_count;
+ 
+       check_file({prefix, ".cfg.hex"}, bursts * CONFIG_WORDS);
+diff -ru a/tb/mfa_tb_scoreboard.sv b/tb/mfa_tb_scoreboard.sv
+--- a/tb/mfa_tb_scoreboard.sv
++++ b/tb/mfa_tb_scoreboard.sv
+@@ -29,6 +29,8 @@
+   int symbols_received = 0;
+   int bursts_recorded = 0;
+   int result_sets_seen = 0;
++  int rounded_negative = 0;
++  int rounded_positive = 0;
+   int first_record_cycle [$];
+   int first_symbol_cycle [$];
+   real first_symbol_ns = 0.0;
+@@ -170,6 +172,34 @@
+     return word;
+   endfunction
+ 
++  // Bits 49:30 of the summary are freq rounded to nearest, halves up. Bursts where this
++  // differs from the floor are counted by sign of freq.
++  function automatic void check_summary_frequency(input entry_t entry, input logic [63:0] data);
++    logic signed [31:0] freq;
++    logic [19:0] floored;
++    logic [19:0] rounded;
++
++    freq = result_words[entry.index * RESULT_WORDS + 1];
++    floored = 20'(freq >>> 9);
++    rounded = 20'((freq + 32'sd256) >>> 9);
++    if (data[49:30] != rounded)
++      error($sformatf("%s, summary (tag %0d): mean frequency %h out, %h expected for freq %0d (floor %h)",
++                      burst_name(entry.burst), entry.tag, data[49:30], rounded, freq, floored));
++    if (floored != rounded) begin
++      if (freq < 0)
++        rounded_negative++;
++      else
++        rounded_positive++;
++    end
++  endfunction
++
++  function automatic void check_rounding_seen();
++    if (rounded_negative == 0)
++      error("no summary with a negative freq whose rounding differs from the floor");
++    if (rounded_positive == 0)
++      error("no summary with a positive freq whose rounding differs from the floor");
++  endfunction
++
+   function automatic void take_record(input logic [63:0] data);
+     entry_t entry;
+     logic [63:0] expected;
+@@ -189,6 +219,8 @@
+     end
+ 
+     entry = record_queue[0];
++    if (record_beat == RECORD_BEATS - 1)
++      check_summary_frequency(entry, data);
+     expected = expected_record(entry, record_beat);
+     if (data != expected)
+       error($sformatf("%s, record beat %0d (tag %0d): %h out, %h expected, difference %h",

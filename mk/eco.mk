@@ -1,0 +1,74 @@
+# ECO 1, a functional change made on the routed databases of both revisions
+#
+# The frozen RTL, model, testbench and cases are copied to build/eco1 and
+# patched there, and the cases are written again by the patched model.
+# The patched RTL is synthesized with the frozen synthesis script, for
+# equivalence, and flow/eco1.tcl edits the database that make route
+# builds into build/DESIGN_eco1.
+
+ECO_TREE := build/eco1
+ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_model.patch eco/eco1_tb.patch
+ECO_DESIGNS := fulmar_mfa fulmar_mfa_iqc
+ECO_BUILD = build/$(DESIGN)_eco1
+ECO_RTL := rtl/files.f $(shell grep -v '^[-+]' rtl/files.f)
+
+.PHONY: eco-tree eco-synth eco1 eco-layout eco-handoff eco-views
+
+# Patched copy
+inputs_eco_tree = $(ECO_PATCHES) $(ECO_RTL) $(sort $(wildcard model/*.py tb/*.sv tests/cases/*)) tests/gen_cases.py
+
+$(ECO_TREE)/tree.stamp: $(inputs_eco_tree) FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$.new; sha256sum $(inputs_eco_tree) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+eco-tree: $(ECO_TREE)/tests/cases/cases.txt
+
+$(ECO_TREE)/tests/cases/cases.txt: $(ECO_TREE)/tree.stamp
+	rm -rf $(ECO_TREE)/rtl $(ECO_TREE)/model $(ECO_TREE)/tb $(ECO_TREE)/tests
+	mkdir -p $(ECO_TREE)/tests
+	cp -r rtl model tb $(ECO_TREE)/
+	cp -r tests/gen_cases.py tests/cases $(ECO_TREE)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	python3 $(ECO_TREE)/tests/gen_cases.py > $(ECO_TREE)/gen_cases.log
+	ln -sfn $(CURDIR)/flow $(ECO_TREE)/flow
+	touch $@
+
+# Synthesis of the patched RTL
+# The frozen script runs in the patched copy, which sees the flow through
+# a link, so that its relative paths read the patched RTL.
+inputs_eco_synth = $(ECO_TREE)/tree.stamp flow/setup.tcl flow/synth.tcl flow/abc.script
+
+$(ECO_TREE)/synth/%/synth.stamp: $(inputs_eco_synth) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_eco_synth) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-synth: $(ECO_TREE)/synth/$(DESIGN)/synth.v
+
+$(ECO_TREE)/synth/%/synth.v: $(ECO_TREE)/synth/%/synth.stamp $(ECO_TREE)/tests/cases/cases.txt
+	cd $(ECO_TREE) && DESIGN=$* BUILD_DIR=synth/$* yosys -q -l synth/$*/synth.log -c flow/synth.tcl
+	python3 scripts/synth_cells.py $(ECO_TREE)/synth/$*/synth_stat.json > $(ECO_TREE)/synth/$*/synth_cells.txt
+
+# Netlist edit on the routed database
+inputs_eco1 = build/$(DESIGN)/final.odb build/$(DESIGN)/final.spef flow/setup.tcl flow/common.tcl \
+              flow/wire_parasitics.tcl flow/repair.tcl flow/eco1.tcl constraints/func.sdc scripts/timing.tcl
+
+$(ECO_BUILD)/eco1.stamp: $(inputs_eco1) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_eco1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco1: $(ECO_BUILD)/final.odb
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco1.stamp
+	ECO_DIR=$(ECO_BUILD) openroad -no_init -exit flow/eco1.tcl > $(ECO_BUILD)/eco1.log 2>&1 || (tail -20 $(ECO_BUILD)/eco1.log; false)
+	grep -E '^(ECO|touched|antenna|worst slack)' $(ECO_BUILD)/eco1.log
+
+# GDS, views and the checks that read them, on the edited database
+eco-layout:
+	$(MAKE) --no-print-directory route eco1 eco-synth DESIGN=$(DESIGN)
+	$(MAKE) --no-print-directory gds handoff DESIGN=$(DESIGN) BUILD=$(ECO_BUILD)
+
+eco-views:
+	$(MAKE) --no-print-directory views DESIGN=$(DESIGN) BUILD=$(ECO_BUILD) VIEWS=views/eco1
