@@ -72,9 +72,12 @@ $(BUILD)/eco1.odb: $(BUILD)/eco1.stamp
 	ECO_FROM=route ECO_TO=eco1 openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco1.log 2>&1 || (tail -20 $(BUILD)/eco1.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco1.log
 
+# The ECO 1 folders take their final.odb from flow/eco1.tcl (mk/eco.mk).
+ifeq ($(filter %_eco1,$(BUILD)),)
 $(BUILD)/final.odb: $(BUILD)/eco2.stamp
 	ECO_FROM=eco1 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco2.log
+endif
 
 # Pictures for the run records
 images: $(BUILD)/place.odb

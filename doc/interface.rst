@@ -137,7 +137,7 @@ Address   Name           Access  Fields (reset value)
 0x03      ``FREQ``       RW      [19:0] initial NCO frequency, signed (0)
 0x04      ``COMMIT``     RW      write: copy ``MODE``, ``LOOP`` and ``FREQ`` into the active
                                  configuration; read: [15:0] number of commits (0)
-0x05      ``ECO``        R       1 from ECO 1 (release 1.3 onward), unused in release 1.2
+0x05      ``ECO``        R       [31:0] 1 from ECO 1 (release 1.3 onward), 0 in release 1.2
 0x10      ``RES_SQ``     R       ``sq`` of the last analyzed burst; a read copies the whole
                                  result set into the read view that 0x10 to 0x17 return
 0x11      ``RES_FREQ``   R       ``freq``, the sum of the NCO frequency over pass 2

@@ -558,8 +558,9 @@ base and the final revision share:
   read-only register ``ECO``. It reads 1, so software can tell an ECO 1
   block from a release 1.2 block, and writes to it do nothing.
 
-Everything else in this document holds for both releases. The RTL of
-release 1.2 is frozen, and ECO 1's change to the RTL and the reference
+Every other behaviour that this document describes holds for both
+releases, while the figures of size, timing and the clock tree are
+release 1.2's. The RTL of release 1.2 is frozen, and ECO 1's change to the RTL and the reference
 model is applied on top of it as a patch.
 
 Pipeline and carrier loop

@@ -12,7 +12,7 @@ ECO_DESIGNS := fulmar_mfa fulmar_mfa_iqc
 ECO_BUILD = build/$(DESIGN)_eco1
 ECO_RTL := rtl/files.f $(shell grep -v '^[-+]' rtl/files.f)
 
-.PHONY: eco-tree eco-synth eco1 eco-layout eco-handoff eco-views
+.PHONY: eco-tree eco-synth eco1 eco-layout eco-views eco-ring-unit four-state-eco1 loop-latency-eco1
 
 # Patched copy
 inputs_eco_tree = $(ECO_PATCHES) $(ECO_RTL) $(sort $(wildcard model/*.py tb/*.sv tests/cases/*)) tests/gen_cases.py
@@ -36,32 +36,35 @@ $(ECO_TREE)/tests/cases/cases.txt: $(ECO_TREE)/tree.stamp
 
 # Synthesis of the patched RTL
 # The frozen script runs in the patched copy, which sees the flow through
-# a link, so that its relative paths read the patched RTL.
-inputs_eco_synth = $(ECO_TREE)/tree.stamp flow/setup.tcl flow/synth.tcl flow/abc.script
+# a link, so that its relative paths read the patched RTL. Only the RTL
+# patch and the frozen RTL start it again.
+inputs_eco_synth = eco/eco1_rtl.patch $(ECO_RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
 
 $(ECO_TREE)/synth/%/synth.stamp: $(inputs_eco_synth) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(inputs_eco_synth) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+.PRECIOUS: $(ECO_TREE)/synth/%/synth.stamp
+
 eco-synth: $(ECO_TREE)/synth/$(DESIGN)/synth.v
 
-$(ECO_TREE)/synth/%/synth.v: $(ECO_TREE)/synth/%/synth.stamp $(ECO_TREE)/tests/cases/cases.txt
+$(ECO_TREE)/synth/%/synth.v: $(ECO_TREE)/synth/%/synth.stamp | $(ECO_TREE)/tests/cases/cases.txt
 	cd $(ECO_TREE) && DESIGN=$* BUILD_DIR=synth/$* yosys -q -l synth/$*/synth.log -c flow/synth.tcl
 	python3 scripts/synth_cells.py $(ECO_TREE)/synth/$*/synth_stat.json > $(ECO_TREE)/synth/$*/synth_cells.txt
 
 # Netlist edit on the routed database
-inputs_eco1 = build/$(DESIGN)/final.odb build/$(DESIGN)/final.spef flow/setup.tcl flow/common.tcl \
+inputs_eco_edit = build/$(DESIGN)/final.odb build/$(DESIGN)/final.spef flow/setup.tcl flow/common.tcl \
               flow/wire_parasitics.tcl flow/repair.tcl flow/eco1.tcl constraints/func.sdc scripts/timing.tcl
 
-$(ECO_BUILD)/eco1.stamp: $(inputs_eco1) FORCE
+$(ECO_BUILD)/edit.stamp: $(inputs_eco_edit) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(inputs_eco1) | sha256sum > $@.new
+	@sha256sum $(inputs_eco_edit) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco1: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco1.stamp
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/edit.stamp
 	ECO_DIR=$(ECO_BUILD) openroad -no_init -exit flow/eco1.tcl > $(ECO_BUILD)/eco1.log 2>&1 || (tail -20 $(ECO_BUILD)/eco1.log; false)
 	grep -E '^(ECO|touched|antenna|worst slack)' $(ECO_BUILD)/eco1.log
 
@@ -72,3 +75,13 @@ eco-layout:
 
 eco-views:
 	$(MAKE) --no-print-directory views DESIGN=$(DESIGN) BUILD=$(ECO_BUILD) VIEWS=views/eco1
+
+# Own checks of ECO 1 on the patched RTL
+eco-ring-unit: $(ECO_TREE)/tests/cases/cases.txt
+	ROOT=$(CURDIR) RTL=$(CURDIR)/$(ECO_TREE)/rtl OUT=$(CURDIR)/$(ECO_TREE)/unit/ring bash $(ECO_TREE)/tb/unit/ring/run.sh
+
+four-state-eco1: $(ECO_TREE)/tests/cases/cases.txt
+	RTL=$(CURDIR)/$(ECO_TREE)/rtl OUT=$(CURDIR)/build/bench/four_state_eco1 tests/four_state/run.sh
+
+loop-latency-eco1: $(ECO_TREE)/tests/cases/cases.txt
+	RTL=$(CURDIR)/$(ECO_TREE)/rtl OUT=$(CURDIR)/build/bench/loop_latency_eco1 tests/loop_latency/run.sh

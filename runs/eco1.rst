@@ -59,29 +59,46 @@ is added, so the scan chains and the clock tree stay as they are.
 Places
 ------
 
-Each new cell goes on the free sites nearest the mean of the pins it
-joins, in the row and orientation of that site, without moving a start
-cell. The free sites of the routed database hold fill cells, so the fill
-under each new cell is taken out and the gaps left beside it are filled
-again. The result registers lie at x 1,550 to 1,970 um, y 730 to 810 um,
-the multiplexer gates at x 1,910 to 1,990 um in the base, and the ring
-node at x 1,370 to 1,520 um, y 880 to 970 um; in the final revision the
-ring node lies at x 1,130 to 1,210 um, y 1,160 to 1,235 um. The branch
-metrics, under the congestion spot of the final revision's picture, lie
-at x 302 to 1,291 um, y 223 to 737 um in both revisions. No new cell may
-be placed within 20 um of them, and the stage stops if one would be.
+Each new cell goes on the free sites nearest its anchor, in the row and
+orientation of that site, without moving a start cell. Each incrementer
+cell is anchored at the multiplexer gate of its bit, so that the
+incrementers stand as a compact column beside the gates that the result
+nets already reach, and each ECO register cell at ``frame_data[0]``. The
+free sites of the routed database hold fill cells. A new cell takes only
+sites with at least one free site on either side, so that no start cell
+gains a neighbour and no route loses its pin access. The fill under each
+new cell is taken out, and the gaps left beside it are filled again.
+
+=======================  ===============================  ===============================
+Cells                    Base                             Final revision
+=======================  ===============================  ===============================
+Result registers         x 1,554 to 1,985, y 730 to 824   x 1,212 to 1,967, y 877 to 1,013
+Ring node                x 1,366 to 1,520, y 880 to 971   x 1,130 to 1,210, y 1,160 to 1,235
+Branch metrics           x 256 to 1,321, y 767 to 1,263   x 302 to 1,291, y 223 to 737
+Instance prefix          none                             ``u_mfa.``
+=======================  ===============================  ===============================
+
+The branch metrics lie under the congestion spot of the final revision's
+picture, where Metal2 and Metal3 are near full. No new cell may stand
+within 20 um of them, nor within 25 um of a memory, and no net routed
+again may cross them; the stage stops on either. The bit 8 registers
+stand away from the others, at x 1,554 um in the base and x 1,212 um in
+the final revision, so their nets reach the incrementers over about
+400 and 700 um.
 
 Nets
 ----
 
-The nets routed again are the new cells' nets (85 outputs), the 42
-result-register nets and the 7 ring register nets that gain loads, the
-40 nets that lose a load at the multiplexer gates, and ``frame_data[0]``'s
-old ``D`` net, about 175 in all. As in the timing ECO passes, the nets of
-the cells that abut a new cell in its row are routed again too, since
-the router picks pin access for a row's neighbours together. That adds
-up to about four nets a cell, so we expect up to 500 nets in all. Every
-other route stays as it is, and so does the power grid.
+The nets routed again are the 85 outputs of the new cells, the 42 result
+register nets (40 of them also lose the multiplexer pin), the 13 ring
+register nets that feed the decode (``read_address[6:0]``,
+``byte_data[7]``, ``byte_index[2:0]``, ``owned`` and ``framed``) and
+``frame_data[0]``'s old ``D`` net: 141 nets. Since no new cell abuts a
+start cell, no neighbour's nets are routed again, and no clock net is
+touched. Every other route stays as it is, and so does the power grid.
+If a new net breaks the antenna rule, diodes go in where fill stood, as
+in the timing ECO passes; there the whole fill is taken out and placed
+again, and it keeps its names wherever its gap is unchanged.
 
 Frozen
 ------
@@ -90,14 +107,80 @@ The ECO configurations keep ``ports``, ``pins``, ``pin_order``,
 ``outline``, ``clock_tree`` and ``placement`` from the database that
 ``make route`` rebuilds. The fill cells that give up their sites are the
 only start cells removed, so they are the only exception. ``logic`` and
-``netlist`` change by design.
+``netlist`` change by design. The goals are set from this plan: 85 cells
+and at most three fill cells for each gap beside them, so at most 340
+cells added; no cell moved; and 141 nets routed again, with room for
+diodes, so at most 200.
 
 Timing
 ------
 
 The incrementer adds up to 20 gates between the result registers and
-the record queue, about 2.5 ns at slow. In release 1.2 those paths hold
-5.77 ns of setup slack at slow in the base and 5.65 ns in the final
-revision (the routed databases, on their own extraction). We read setup and hold on the
-touched endpoints before and after, on extracted parasitics, and the
-stage stops if any of them misses. The ring's paths run at 40 ns.
+the record queue. Timed in OpenSTA with the kit's slow Liberty and the
+project's wire capacitance, the carry chain takes about 3.7 ns with
+10 um between cells and up to 4.7 ns when its cells are spread out, and
+the bit 8 nets add their length. In release 1.2 those paths hold 5.77 ns
+of setup slack at slow in the base and 5.65 ns in the final revision
+(the routed databases, on their own extraction), so the margin is about
+1 to 2 ns. The queue registers' worst setup path comes from the record
+buffers, at +0.71 ns in the base, and does not pass through the new
+cells. Hold on the edited paths can only grow. We read setup and hold on
+the touched endpoints and on the paths from the result registers before
+and after, on extracted parasitics, and the stage stops if any of them
+misses. Sign-off then times the whole design in both modes at every
+corner, and make signoff runs the clock report on the edited databases.
+The ring's paths run at 40 ns.
+
+Review of the plan
+==================
+
+The specification change and this plan were read by one reviewer who had
+no part in them, before the ECO script was written. The reviewer checked
+the range derivation exhaustively over all 2^29 sums (bits 28:9 of
+``freq + 256``, ``freq[28:9] + freq[8]`` and the model's rounding agree,
+and none leaves the field), proved the edit of ``frame_data[0]`` against
+the patched ring RTL by k-induction in SymbiYosys (and saw the proof fail
+with ``owned`` left out of the decode), and confirmed in both routed
+databases that pair 0 enters each multiplexer gate on ``A1`` and pair 1
+on ``B1``. The findings and what was done with them:
+
+===  ==========================================  ==========================================  ==========================================  ==========================================
+#    Finding                                     Failing case                                Fix                                         Covered by
+===  ==========================================  ==========================================  ==========================================  ==========================================
+1    The ring unit test never ran on the         The unit test on the patched RTL stops on   The testbench patch sets the unit test's    ``make eco-ring-unit`` passes on the
+     patched RTL, and its model expects 0x05     "register 05 reads 00000001, expected       model of 0x05 to 1, and its script takes    patched RTL and fails on the frozen RTL
+     to read 0.                                  00000000".                                  the RTL folder and its own testbench.       (two errors at 0x05); part of make signoff
+2    The plan's 2.5 ns for the incrementer is    ``freq`` = -1 carries through all 19 AND    The incrementer cells are anchored at       The stage's before-and-after figures of
+     too low: 3.7 to 4.7 ns with wires, and      gates into ``queue[*][49]``.                their bits' multiplexer gates, as a         the result-register paths; sign-off's
+     the bit 8 registers stand 400 to 700 um                                                 compact column; the estimate is given for   slack check
+     from the others.                                                                        each revision with its wires.
+3    The neighbour reroute of the timing ECO     A new cell beside a result register         No new cell abuts a start cell, so no       The stage's list of nets routed again;
+     passes would reach clock leaf nets.         would reroute its clock leaf and move       neighbour's nets are routed again; the      make clock-report on the edited
+                                                 the skew of every sink on it.               whole design is timed by sign-off.          databases; sign-off's ``clocks`` check
+4    The nets count was off: 40 of the 42        None: clarity only.                         141 nets, listed by kind.                   The stage's count and sign-off's
+     result nets were counted twice, and the                                                                                             ``nets_rerouted``
+     decode reads 13 ring register nets.
+5    The plan gave no names or places for the    A script with the base's names finds        The table above gives both revisions;       The stage runs on both revisions
+     final revision, and its base box was        nothing in the final revision.              the script finds the pins by their cones
+     slightly small.                                                                         and takes the prefix by revision.
+6    Antennas and slew on the long bit 8 nets    A long route breaks the antenna ratio.      The antenna loop of the timing ECO passes   The stage's antenna count; sign-off's
+     were not covered.                                                                       runs, and the goal allows for diodes.       ``antenna`` and ``electrical`` checks
+7    The plan had no functional check of the     Pair 0's sum on ``B1`` would pass timing    Sign-off's ``equiv`` against the patched    ``equiv``, ``rtl`` and ``gatesim`` of
+     edited netlist.                             and routing with a wrong summary.           RTL's synthesis and its gate simulation     both ECO configurations
+                                                                                             with the patched testbench.
+8    The fill handling was not pinned down.      The whole fill recreated would count in     Only the fill under a new cell goes; the    Sign-off's ``frozen`` figures
+                                                 the cells added.                            whole fill is recreated only in an
+                                                                                             antenna round, and keeps its names where
+                                                                                             its gap is unchanged.
+9    The keep-out around the branch metrics      A rerouted net detouring through the        The stage stops if a net routed again       The stage's count of such nets
+     can never trigger; the risk is a route      spot would add to its use unseen.           crosses the branch metrics.
+     through the spot.
+10   ``mk/eco.mk`` reused a variable name of     A change to ``flow/eco1.tcl`` would not     Own variable and stamp names, and the       ``make eco-layout`` in the release run
+     the Makefile, and the timing ECO's          rerun the edit; make gds in the ECO         timing ECO's rule is left out in the
+     ``final.odb`` rule matched the ECO          folder would start the timing ECO there.    ECO folders.
+     folder.
+11   The plan's "everything else holds for       None: clarity only.                         The sentence is limited to behaviour,       Read in the documents
+     both releases" covers release 1.2's                                                     the ``ECO`` row gives its field, and the
+     figures; the ``ECO`` row gives no field;                                                integration notes gain a release 1.3
+     the integration notes name only 1.2.                                                    part with the edited views.
+===  ==========================================  ==========================================  ==========================================  ==========================================
