@@ -9,9 +9,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # that need its database, and the function checks of each revision with the
 # shorter parts shared between them.
 LANE_flow := ci-flow early-fulmar_mfa floorplan-fulmar_mfa
-LANE_base := function-fulmar_mfa synth-fulmar_mfa_iqc floorplan-match floorplan-match-selftest \
-             early-fulmar_mfa_iqc floorplan-selftest model-check
-LANE_final := function-fulmar_mfa_iqc four-state loop-latency-base loop-latency-iqc formal
+LANE_base := eco-tree function-fulmar_mfa synth-fulmar_mfa_iqc floorplan-match floorplan-match-selftest \
+             early-fulmar_mfa_iqc floorplan-selftest model-check function-fulmar_mfa_eco1 eco-ring-unit
+LANE_final := function-fulmar_mfa_iqc four-state loop-latency-base loop-latency-iqc formal function-fulmar_mfa_iqc_eco1
 CI_RESULTS := $(SIGNOFF_OUT)/ci-results.txt
 
 .PHONY: ci ci-lane-flow ci-lane-base ci-lane-final $(filter-out ci-flow,$(LANE_flow) $(LANE_base) $(LANE_final))
@@ -36,6 +36,12 @@ ci-lane-flow ci-lane-base ci-lane-final: ci-lane-%:
 # Function checks of each revision
 function-fulmar_mfa function-fulmar_mfa_iqc: function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-$* -j $(SIGNOFF_JOBS)
+
+# The bench of ECO 1 on the patched copy, which the base lane makes first
+ECO_FUNCTION_CHECKS := lock,design,bench
+
+function-fulmar_mfa_eco1 function-fulmar_mfa_iqc_eco1: function-%: eco-tree
+	signoff run signoff/$*.toml --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-$* -j $(SIGNOFF_JOBS)
 
 # Constraints before routing
 early-fulmar_mfa:
