@@ -8,7 +8,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # Three lanes run side by side: the base through placement with the checks
 # that need its database, and the function checks of each revision with the
 # shorter parts shared between them.
-LANE_flow := ci-flow early-fulmar_mfa floorplan-fulmar_mfa
+LANE_flow := ci-flow early-fulmar_mfa floorplan-fulmar_mfa eco-bench-frozen
 LANE_base := eco-tree function-fulmar_mfa synth-fulmar_mfa_iqc floorplan-match floorplan-match-selftest \
              early-fulmar_mfa_iqc floorplan-selftest model-check function-fulmar_mfa_eco1 eco-ring-unit
 LANE_final := function-fulmar_mfa_iqc four-state loop-latency-base loop-latency-iqc formal function-fulmar_mfa_iqc_eco1

@@ -12,7 +12,7 @@ ECO_DESIGNS := fulmar_mfa fulmar_mfa_iqc
 ECO_BUILD = build/$(DESIGN)_eco1
 ECO_RTL := rtl/files.f $(shell grep -v '^[-+]' rtl/files.f)
 
-.PHONY: eco-tree eco-synth eco1 eco-layout eco-views eco-ring-unit four-state-eco1 loop-latency-eco1
+.PHONY: eco-tree eco-synth eco1 eco-layout eco-views eco-ring-unit four-state-eco1 loop-latency-eco1 eco-bench-frozen
 
 # Patched copy
 inputs_eco_tree = $(ECO_PATCHES) $(ECO_RTL) $(sort $(wildcard model/*.py tb/*.sv tests/cases/*)) tests/gen_cases.py
@@ -85,3 +85,21 @@ four-state-eco1: $(ECO_TREE)/tests/cases/cases.txt
 
 loop-latency-eco1: $(ECO_TREE)/tests/cases/cases.txt
 	RTL=$(CURDIR)/$(ECO_TREE)/rtl OUT=$(CURDIR)/build/bench/loop_latency_eco1 tests/loop_latency/run.sh
+
+# The patched testbench must fail on the frozen RTL, on the rounding and
+# on the ECO register
+ECO_FROZEN_BENCH := $(ECO_TREE)/frozen_bench
+
+eco-bench-frozen: $(ECO_TREE)/tests/cases/cases.txt
+	@mkdir -p $(ECO_FROZEN_BENCH)
+	sed 's#"build/eco1/rtl/#"rtl/#' designs/fulmar_mfa_eco1.json > $(ECO_FROZEN_BENCH)/fulmar_mfa.json
+	{ printf 'include = "signoff/fulmar_mfa.limits.toml"\ndesign = "$(ECO_FROZEN_BENCH)/fulmar_mfa.json"\n'; \
+	  grep -A1 '^\[\[macro\]\]' signoff/fulmar_mfa.toml | grep -v '^--'; } > $(ECO_FROZEN_BENCH)/fulmar_mfa.toml
+	@if signoff run $(ECO_FROZEN_BENCH)/fulmar_mfa.toml --only bench --out $(ECO_FROZEN_BENCH)/run -j $(SIGNOFF_JOBS) \
+	    > $(ECO_FROZEN_BENCH)/run.log 2>&1; then \
+	  echo "the signoff command did not run"; tail -5 $(ECO_FROZEN_BENCH)/run.log; exit 1; \
+	fi
+	@grep -q '^FAIL  bench' $(ECO_FROZEN_BENCH)/run.log || { echo "the patched bench passed on the frozen RTL"; tail -5 $(ECO_FROZEN_BENCH)/run.log; exit 1; }
+	@grep -m 1 'mean frequency' $(ECO_FROZEN_BENCH)/run.log || { echo "no rounding error on the frozen RTL"; exit 1; }
+	@grep -m 1 'register 05 reads 00000000' $(ECO_FROZEN_BENCH)/run.log || { echo "no ECO register error on the frozen RTL"; exit 1; }
+	@echo "PASS the patched bench fails on the frozen RTL"

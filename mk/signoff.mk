@@ -11,7 +11,7 @@ SIGNOFF_ECO_RUNS := run-fulmar_mfa_eco1 run-fulmar_mfa_iqc_eco1
 SIGNOFF_PARTS := scan-shift-fulmar_mfa scan-shift-fulmar_mfa_iqc four-state model-check loop-latency-base loop-latency-iqc \
                  clock-report-fulmar_mfa clock-report-fulmar_mfa_iqc \
                  routed-floorplan-fulmar_mfa routed-floorplan-fulmar_mfa_iqc \
-                 scan-shift-fulmar_mfa_eco1 scan-shift-fulmar_mfa_iqc_eco1 four-state-eco1 loop-latency-eco1 eco-ring-unit \
+                 scan-shift-fulmar_mfa_eco1 scan-shift-fulmar_mfa_iqc_eco1 four-state-eco1 loop-latency-eco1 eco-ring-unit eco-bench-frozen \
                  clock-report-fulmar_mfa_eco1 clock-report-fulmar_mfa_iqc_eco1 \
                  routed-floorplan-fulmar_mfa_eco1 routed-floorplan-fulmar_mfa_iqc_eco1
 
