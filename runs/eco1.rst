@@ -39,12 +39,22 @@ Cells
 The rounding is ``freq[28:9] + freq[8]``, the same function as bits 28:9
 of ``freq + 256``. It is applied to each pair's result before the
 existing multiplexer, so the multiplexer's select terms need not be
-known:
+known. For each pair ``p``, ``sum[j] = r[j] xor c[j]``, where the carry
+``c[j]`` is the AND of ``r[8]`` to ``r[j-1]``:
 
-- For each pair ``p``, a ripple incrementer: ``sum[j] = r[j] xor c[j]``
-  and ``c[j+1] = r[j] and c[j]``, with ``c[9] = r[8]``. That is 20
-  ``sg13g2_xor2_1`` and 19 ``sg13g2_and2_1``, 78 cells for both pairs.
-- Each of the 40 pins moves from ``r[p][j]`` to ``sum[p][j]``.
+- The carries come from groups of four bits (8 to 11, 12 to 15, up to 24
+  to 27): the AND of each group, the carry into each group from the
+  groups below, and the carries inside a group from its carry-in, so no
+  carry is more than three gates deep. That is 5 ``sg13g2_and4_1`` for
+  the groups, 3 gates for the carries into groups 2 to 4, 12 for the
+  carries inside the groups and one for ``c[28]``, 23 ``sg13g2_and2_1``
+  to ``sg13g2_and4_1`` in all.
+- 20 ``sg13g2_xor2_1`` make the sums, and each of the 40 multiplexer pins
+  moves from ``r[p][j]`` to ``sum[p][j]``.
+
+That is 43 cells for each pair and 86 for both. A first trial with a
+ripple of 19 ``sg13g2_and2_1`` (``c[j+1] = r[j] and c[j]``, 78 cells)
+left too little setup margin (`Trial with a ripple carry`_).
 
 ``ECO`` reads 1, and 0x05 read 0 before, so only ``frame_data[0]``
 changes. Its ``D`` becomes ``D or hit``, where ``hit`` is a read of
@@ -53,7 +63,7 @@ changes. Its ``D`` becomes ``D or hit``, where ``hit`` is a read of
 two ``sg13g2_and4_1``, a ``sg13g2_and2_1`` and a ``sg13g2_or2_1``, 7 cells.
 The other 31 bits read 0 at 0x05 as before.
 
-In all, 85 cells are added, none is removed or resized, and no register
+In all, 93 cells are added, none is removed or resized, and no register
 is added, so the scan chains and the clock tree stay as they are.
 
 Places
@@ -89,47 +99,71 @@ the final revision, so their nets reach the incrementers over about
 Nets
 ----
 
-The nets routed again are the 85 outputs of the new cells, the 42 result
-register nets (40 of them also lose the multiplexer pin), the 13 ring
-register nets that feed the decode (``read_address[6:0]``,
+The nets that gain or lose a pin are the 93 outputs of the new cells,
+the 42 result register nets (40 of them also lose the multiplexer pin),
+the 13 ring register nets that feed the decode (``read_address[6:0]``,
 ``byte_data[7]``, ``byte_index[2:0]``, ``owned`` and ``framed``) and
-``frame_data[0]``'s old ``D`` net: 141 nets. Since no new cell abuts a
-start cell, no neighbour's nets are routed again, and no clock net is
-touched. Every other route stays as it is, and so does the power grid.
-If a new net breaks the antenna rule, diodes go in where fill stood, as
-in the timing ECO passes; there the whole fill is taken out and placed
-again, and it keeps its names wherever its gap is unchanged.
+``frame_data[0]``'s old ``D`` net: 149 nets. Since no new cell abuts a
+start cell, no neighbour's nets are taken up for pin access, and no
+clock net is touched. The detailed router, repairing its own
+violations, takes up some nets around the new routes as well: in the
+ripple trial it changed 74 nets beyond the 141 the stage handed it. We
+therefore expect about 230 nets routed again. Every other route stays as
+it is, and so does the power grid. If a new net breaks the antenna rule,
+diodes go in where fill stood, as in the timing ECO passes; there the
+whole fill is taken out and placed again, and it keeps its names wherever
+its gap is unchanged.
 
 Frozen
 ------
 
 The ECO configurations keep ``ports``, ``pins``, ``pin_order``,
 ``outline``, ``clock_tree`` and ``placement`` from the database that
-``make route`` rebuilds. The fill cells that give up their sites are the
-only start cells removed, so they are the only exception. ``logic`` and
-``netlist`` change by design. The goals are set from this plan: 85 cells
-and at most three fill cells for each gap beside them, so at most 340
-cells added; no cell moved; and 141 nets routed again, with room for
-diodes, so at most 200.
+``make route`` rebuilds, with no exception: the fill that gives up its
+sites is not counted as a cell. ``logic`` and ``netlist`` change by
+design. The goals are set from this plan: at most 100 cells added (93
+and room for diodes), no cell moved, and at most 300 nets routed again.
 
 Timing
 ------
 
-The incrementer adds up to 20 gates between the result registers and
-the record queue. Timed in OpenSTA with the kit's slow Liberty and the
-project's wire capacitance, the carry chain takes about 3.7 ns with
-10 um between cells and up to 4.7 ns when its cells are spread out, and
-the bit 8 nets add their length. In release 1.2 those paths hold 5.77 ns
-of setup slack at slow in the base and 5.65 ns in the final revision
-(the routed databases, on their own extraction), so the margin is about
-1 to 2 ns. The queue registers' worst setup path comes from the record
-buffers, at +0.71 ns in the base, and does not pass through the new
-cells. Hold on the edited paths can only grow. We read setup and hold on
-the touched endpoints and on the paths from the result registers before
-and after, on extracted parasitics, and the stage stops if any of them
-misses. Sign-off then times the whole design in both modes at every
-corner, and make signoff runs the clock report on the edited databases.
-The ring's paths run at 40 ns.
+In release 1.2 the paths from the result registers to the record queue
+hold 5.77 ns of setup slack at slow in the base and 5.65 ns in the final
+revision (the routed databases, on their own extraction). The queue
+registers' worst setup path comes from the record buffers, at +0.71 ns
+in the base and +0.84 ns in the final revision, and does not pass
+through the new cells. With the group carries, the longest new path is
+a result register, two or three AND gates, an XOR and the multiplexer,
+and the bit 8 nets add their length. Hold on the edited paths can only
+grow. We read setup and hold on the touched endpoints and on the paths
+from the result registers before and after, on extracted parasitics,
+and the stage stops if any of them misses. Sign-off then times the whole
+design in both modes at every corner, and make signoff runs the clock
+report on the edited databases. The ring's paths run at 40 ns.
+
+Trial with a ripple carry
+-------------------------
+
+The first version of the stage made the carries as a ripple of 19
+``sg13g2_and2_1``. Both revisions routed with no violation and no
+antenna, and the result registers' paths to the queue ended at
+
+=========================  ==========  ==========
+Setup at slow (ns)         Base        Final
+=========================  ==========  ==========
+Before the ECO             5.767       5.653
+Ripple carry               0.884       0.412
+=========================  ==========  ==========
+
+The worst path ran from ``result_freq[1][8]`` through all 18 AND gates
+(0.23 to 0.30 ns each at slow) into ``queue[0][48]``. That met timing
+but left a tenth of the margin the plan had counted on, on a path that
+needs none of it, so the carries were regrouped before any view was
+made. The trial also measured the router's reach: sign-off's ``frozen``
+check counted 85 cells added, none moved or resized, and 215 nets routed
+again, 74 more than the stage handed to the router, which the estimate
+above now includes. The fill was not counted as cells, so the
+configuration's exception for it, which matched nothing, was dropped.
 
 Review of the plan
 ==================

@@ -12,14 +12,13 @@ gds = "build/fulmar_mfa_iqc_eco1/final.gds"
 [frozen]
 start = "build/fulmar_mfa_iqc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "the new cells stand on free sites, so the fill cells that held those sites are taken out, and the gaps beside the new cells are filled again"
 
-# Goals from the ECO plan (runs/eco1.rst): 85 cells and the fill beside them,
-# no cell moved, and 141 nets routed again with room for diodes
+# Goals from the ECO plan (runs/eco1.rst): 93 cells with room for
+# diodes, no cell moved, and 149 nets routed again with the neighbours
+# that the router takes up while it repairs its own violations
 [[goal]]
 figure = "cells_added"
-max = 340
+max = 100
 
 [[goal]]
 figure = "cells_moved"
@@ -27,7 +26,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 300
 
 # Modes
 [[mode]]
