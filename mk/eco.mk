@@ -103,3 +103,12 @@ eco-bench-frozen: $(ECO_TREE)/tests/cases/cases.txt
 	@grep -m 1 'mean frequency' $(ECO_FROZEN_BENCH)/run.log || { echo "no rounding error on the frozen RTL"; exit 1; }
 	@grep -m 1 'register 05 reads 00000000' $(ECO_FROZEN_BENCH)/run.log || { echo "no ECO register error on the frozen RTL"; exit 1; }
 	@echo "PASS the patched bench fails on the frozen RTL"
+
+# Scan shift through the edited netlist. The shift bench takes the top's
+# name from the netlist's file name, so the file keeps the top's name.
+scan-shift-%_eco1:
+	@mkdir -p build/scan_shift/$*_eco1
+	SCAN_DB=build/$*_eco1/final.odb SCAN_NETLIST=build/scan_shift/$*_eco1/$*.v \
+	  openroad -no_init -threads 4 -exit tests/scan_shift/write_netlist.tcl > build/scan_shift/$*_eco1/write_netlist.log 2>&1 \
+	  || (tail -5 build/scan_shift/$*_eco1/write_netlist.log; false)
+	python3 tests/scan_shift/scan_shift.py build/scan_shift/$*_eco1/$*.v --out build/scan_shift/$*_eco1/good
