@@ -294,6 +294,82 @@ $data_pin disconnect
 join_pin $merge X [add_net eco1_read_data]
 $data_pin connect [$block findNet eco1_read_data]
 dict set anchors [$merge getName] $frame
+# Fanout
+# The kit allows 8 loads on a pin. Where an existing net passes that with
+# its new loads (two read address bits of the final revision have 8
+# already), a buffer beside the new cells takes them, together with the
+# existing load nearest those cells if the net would still be over.
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+set gained [dict create]
+dict for {pair bits} $result_net {
+  dict for {bit net} $bits {
+    dict set gained [$net getName] $net
+  }
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match eco1_* [$net getName]]} {
+      dict set gained [$net getName] $net
+    }
+  }
+}
+set taps 0
+dict for {name net} $gained {
+  set pins [load_pins $net]
+  if {[llength $pins] <= 8} {
+    continue
+  }
+  set moved {}
+  set others {}
+  foreach iterm $pins {
+    if {[string match u_eco1_* [[$iterm getInst] getName]]} {
+      lappend moved $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set anchor [dict get $anchors [[[lindex $moved 0] getInst] getName]]
+  if {[llength $others] + 1 > 8} {
+    set box [$anchor getBBox]
+    set nearest {}
+    foreach iterm $others {
+      set inst [$iterm getInst]
+      if {[sequential $inst]} {
+        continue
+      }
+      set other_box [$inst getBBox]
+      set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $iterm]
+      }
+    }
+    lappend moved [lindex $nearest 1]
+  }
+  incr taps
+  set buffer [add_cell sg13g2_buf_1 eco1_tap$taps]
+  set tapped [add_net eco1_tap$taps]
+  join_pin $buffer A $net
+  join_pin $buffer X $tapped
+  dict set anchors [$buffer getName] $anchor
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $tapped
+  }
+  puts "fanout of $name: [llength $pins] loads, [llength $moved] moved behind [$buffer getName]"
+  if {[llength [load_pins $net]] > 8 || [llength [load_pins $tapped]] > 8} {
+    error "$name is still over 8 loads"
+  }
+}
 puts "ECO cells added: [llength $new_cells]"
 
 # Free sites
