@@ -389,6 +389,19 @@ release record):
    6f0d1f853b2c8dee48e08fb934563886b92c7828150f09485319648906325c9d  fulmar_mfa_iqc_func.sdc
    fe79a8e9961c126fa7cac7465d9ec412ade3d1d53db96291df8bdf5498807143  fulmar_mfa_iqc_shift.sdc
 
+ECO 1 (design plan, `ECO 1`) is made on the routed database by
+``make eco-layout DESIGN=fulmar_mfa`` (or ``fulmar_mfa_iqc``), which
+writes the edited database, GDS and views under ``build/DESIGN_eco1/``
+in the same form. The top keeps its name and its ports, pins, outline,
+clock tree and placement, so the chip takes the ECO 1 block in place of
+the release 1.2 block with the same abstract outline and pins. Its
+abstract, timing models and constraints are committed under
+``views/eco1/DESIGN/`` (``make eco-views``). Software tells the two
+apart by the ``ECO`` register at 0x05, which reads 1 in an ECO 1 block
+and 0 in a release 1.2 block (interface specification, `Registers`).
+The checksums of ECO 1's views will come with the release run of
+release 1.3.
+
 A rebuild at the flow's 7 threads gives the same routed database and so
 the same netlists. Since release 1.1 the GDS and the SPEF are written so
 that they depend on the database alone: the GDS stream carries no time

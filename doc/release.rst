@@ -179,6 +179,22 @@ at the clock report's budgets in the closure run record. On main, the
 base's views under ``views/`` and its rows of ``runs/signoff.csv`` are
 build M's, while the commit of release 1.2 holds build L's.
 
+ECO 1, on the way to release 1.3
+--------------------------------
+
+ECO 1 (design plan, `ECO 1`) rounds the burst summary's mean frequency
+to nearest and adds the read-only ``ECO`` register at 0x05, which reads
+1. It is made on the routed databases that ``make route`` builds, build
+M's base and build L's final revision, by ``flow/eco1.tcl``, with the
+RTL, model and testbench changes as patches under ``eco/``. On a build
+folder filled stage by stage (build V, commit 53af725), both ECO
+configurations read SIGNOFF PASS, 31 checks each, with 93 and 95 cells
+added, none moved, and setup and hold as before the ECO
+(``runs/eco1.rst``). The clock report's open item of the final revision
+is unchanged. Release 1.3 is to be made from a clean clone by
+``make signoff`` and ``make release``, which now build and sign off the
+ECO of both revisions as well; until then no release carries ECO 1.
+
 Tools
 =====
 

@@ -64,7 +64,13 @@ two ``sg13g2_and4_1``, a ``sg13g2_and2_1`` and a ``sg13g2_or2_1``, 7 cells.
 The other 31 bits read 0 at 0x05 as before.
 
 In all, 93 cells are added, none is removed or resized, and no register
-is added, so the scan chains and the clock tree stay as they are.
+is added, so the scan chains and the clock tree stay as they are. The
+kit allows 8 loads on a pin, so where an existing net would pass that
+with its new loads, a ``sg13g2_buf_1`` beside the new cells takes them,
+together with the existing load nearest them if the net would still be
+over. Sign-off's fanout check found two such nets in the final revision
+(``read_address[0]`` and ``[1]``, 8 loads each before the ECO), so the
+final revision gets 95 cells.
 
 Places
 ------
@@ -144,8 +150,12 @@ report on the edited databases. The ring's paths run at 40 ns.
 Trial with a ripple carry
 -------------------------
 
-The first version of the stage made the carries as a ripple of 19
-``sg13g2_and2_1``. Both revisions routed with no violation and no
+The first version of the stage, run uncommitted on top of commit
+421ebb0 in build V, made the carries as a ripple of 19
+``sg13g2_and2_1``. (A run before it named each new cell and its net
+alike, which a Verilog netlist cannot hold, and was stopped when
+sign-off's netlist reader and the timing models' SPEF both refused
+it.) Both revisions routed with no violation and no
 antenna, and the result registers' paths to the queue ended at
 
 =========================  ==========  ==========
@@ -164,6 +174,124 @@ check counted 85 cells added, none moved or resized, and 215 nets routed
 again, 74 more than the stage handed to the router, which the estimate
 above now includes. The fill was not counted as cells, so the
 configuration's exception for it, which matched nothing, was dropped.
+
+Results
+=======
+
+Build V, on the routed databases of main's flow (build M's base, whose
+final revision is build L's), with the stage of commit 53af725 (the base
+database equals the one of commit 480421c, byte for byte), both
+revisions side by side at 7 threads. The stage took 15 minutes a
+revision with other runs on the machine. From the stage's log:
+
+.. code-block:: text
+
+   ECO cells placed: 93, fill cells taken out: 157, distance to anchor 15.51 um mean, 45.48 um most
+   ECO nets: 149 to route again, 56 wires removed
+   [INFO DRT-0199]   Number of violations = 0.
+   antenna nets after the ECO: 0
+   rerouted nets over the branch metrics: 0
+
+The final revision's log adds the two buffers:
+
+.. code-block:: text
+
+   fanout of u_mfa.u_ring.read_address\[1\]: 9 loads, 2 moved behind u_eco1_tap1
+   fanout of u_mfa.u_ring.read_address\[0\]: 9 loads, 2 moved behind u_eco1_tap2
+   ECO cells placed: 95, fill cells taken out: 167, distance to anchor 19.36 um mean, 42.00 um most
+
+Timing on the stage's own extraction, before and after, in ns:
+
+==================================================  ==========  ==========  ==========  ==========
+Setup at slow, hold at fast                         Base        Base        Final       Final
+                                                    before      after       before      after
+==================================================  ==========  ==========  ==========  ==========
+Result registers to the queue, setup                5.767       4.064       5.653       3.482
+Result registers to the queue, hold                 0.348       0.431       0.343       0.450
+Touched endpoints (queue bits 30 to 49 and          0.712       0.709       0.841       0.841
+``frame_data[0]``), setup
+Touched endpoints, hold                             0.243       0.244       0.242       0.242
+Whole design, setup                                 0.111       0.111       0.041       0.041
+Whole design, hold                                  0.055       0.055       0.056       0.056
+==================================================  ==========  ==========  ==========  ==========
+
+No repair was needed on the touched cone, so none was made.
+
+Sign-off
+--------
+
+``signoff run`` on each ECO configuration, with ``--record``, read
+**SIGNOFF PASS** on both, 31 checks each, the lock check included:
+
+===============================  ===================  =======================
+Check                            ``fulmar_mfa_eco1``  ``fulmar_mfa_iqc_eco1``
+===============================  ===================  =======================
+``frozen``                       6 of 6               6 of 6
+Cells added                      93                   95
+Cells moved, removed, resized    0, 0, 0              0, 0, 0
+Nets routed again                243                  239
+Setup, slow                      +0.111               +0.041
+Hold, fast                       +0.055               +0.056
+Shift mode, setup at slow        +3.739               +3.768
+Cell area (um2)                  993,281              1,079,717
+Power in the workload (mW)       79.25                85.90
+Bench                            15 of 15             15 of 15
+Coverage, lines and branches     100%, 99.76%         100%, 99.77%
+Mutants, all and control         93.3%, 100%          96.7%, 85%
+``equiv``, ``rtl``, ``gatesim``  pass                 pass
+Router markers, DRC, LVS         0, clean, clean      0, clean, clean
+===============================  ===================  =======================
+
+``equiv`` compared the edited netlist with the synthesis of the patched
+RTL (``make eco-synth``), and ``rtl`` with the patched RTL, with
+``scan_en`` at 0 and the scan outputs left out, as for the frozen
+design. The frozen figures stay inside the goals set before the run (at
+most 100 cells added, none moved, at most 300 nets). Of the nets routed
+again, 149 are the stage's own and the rest the router's neighbours.
+The shift mode's figure is its worst setup check, the recovery of the
+ring registers at slow.
+
+The project's own checks on the edited databases and the patched RTL:
+
+==========================================  ==========================================
+Check                                       Result
+==========================================  ==========================================
+``make scan-shift`` (each ``_eco1``)        every chain passes in both revisions
+``make four-state-eco1``                    passes in both revisions
+``make loop-latency-eco1``                  11 cycles base, 12 final
+``make eco-ring-unit``                      passes; fails on the frozen RTL
+``make eco-bench-frozen``                   the patched bench fails on the frozen RTL
+``make clock-report`` (each ``_eco1``)      base passes every item (0.269 ns of
+                                            balanced spread at slow, 0.198 at fast);
+                                            the final revision fails one, 0.300 ns at
+                                            fast (0.297 at slow), as release 1.2 did
+``routed-floorplan`` (each ``_eco1``)       every item passes (51.5% and 56.0%)
+==========================================  ==========================================
+
+The patched testbench on the frozen RTL (``make eco-bench-frozen``):
+
+.. code-block:: text
+
+   fail run/test=workload: BENCH FAIL, after: ERROR at 33355000 ps: mixed burst 1, summary (tag 1): mean frequency ff33d out, ff33e expected for freq -1672294 (floor ff33d)
+   fail run/test=ring: BENCH FAIL, after: ERROR at 2665000 ps: register 05 reads 00000000, 00000001 expected
+
+What failed or went unchecked
+-----------------------------
+
+- The final revision's clock report still fails its balanced spread at
+  fast, as in release 1.2 (``signoff/pending``, ``clock_tree_skew``).
+  The ECO touched no clock net.
+- No case hits an exact half (``freq`` of 256 modulo 512), so the bench
+  does not tell ``+ 256`` from ``+ 255`` or ``+ 257`` in the rounding.
+  The closest case is the final revision's first ``ties`` burst
+  (``freq`` = -9471, 257 modulo 512). Sign-off's mutants drew no mutant
+  on the ECO lines in either revision.
+- The coverage branch left out on the base, the clamp of ``sq`` in
+  ``mfa_sequencer``, is frozen code moved by the patch, not new code.
+- These figures come from a build folder that was filled stage by
+  stage, not from a release run. Release 1.3 is to be made from a clean
+  clone with ``make signoff`` and ``make release``, which now build the
+  frozen design and the ECO of both revisions.
 
 Review of the plan
 ==================

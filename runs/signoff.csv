@@ -14,6 +14,21 @@ fulmar_mfa,setup_slack_ns,0.110601
 fulmar_mfa,synth_cells,52188
 fulmar_mfa,timed_endpoints,22128
 fulmar_mfa,wire_length_um,3.43767e+06
+fulmar_mfa_eco1,bench_burst_cycles,1062
+fulmar_mfa_eco1,cell_area_um2,993281
+fulmar_mfa_eco1,core_area_um2,3.23963e+06
+fulmar_mfa_eco1,die_area_um2,3.3197e+06
+fulmar_mfa_eco1,excepted_endpoints,3316
+fulmar_mfa_eco1,exceptions,18
+fulmar_mfa_eco1,hold_slack_ns,0.054693
+fulmar_mfa_eco1,max_delays_ns,8
+fulmar_mfa_eco1,multicycles,3
+fulmar_mfa_eco1,period_ns,8.51
+fulmar_mfa_eco1,power_mw,79.2503
+fulmar_mfa_eco1,setup_slack_ns,0.111073
+fulmar_mfa_eco1,synth_cells,52350
+fulmar_mfa_eco1,timed_endpoints,22128
+fulmar_mfa_eco1,wire_length_um,3.44636e+06
 fulmar_mfa_iqc,bench_burst_cycles,1064
 fulmar_mfa_iqc,cell_area_um2,1.07848e+06
 fulmar_mfa_iqc,core_area_um2,3.23963e+06
@@ -29,3 +44,18 @@ fulmar_mfa_iqc,setup_slack_ns,0.040581
 fulmar_mfa_iqc,synth_cells,56095
 fulmar_mfa_iqc,timed_endpoints,24282
 fulmar_mfa_iqc,wire_length_um,3.6832e+06
+fulmar_mfa_iqc_eco1,bench_burst_cycles,1064
+fulmar_mfa_iqc_eco1,cell_area_um2,1.07972e+06
+fulmar_mfa_iqc_eco1,core_area_um2,3.23963e+06
+fulmar_mfa_iqc_eco1,die_area_um2,3.3197e+06
+fulmar_mfa_iqc_eco1,excepted_endpoints,3842
+fulmar_mfa_iqc_eco1,exceptions,18
+fulmar_mfa_iqc_eco1,hold_slack_ns,0.055692
+fulmar_mfa_iqc_eco1,max_delays_ns,8
+fulmar_mfa_iqc_eco1,multicycles,3
+fulmar_mfa_iqc_eco1,period_ns,8.51
+fulmar_mfa_iqc_eco1,power_mw,85.8975
+fulmar_mfa_iqc_eco1,setup_slack_ns,0.04124
+fulmar_mfa_iqc_eco1,synth_cells,56399
+fulmar_mfa_iqc_eco1,timed_endpoints,24282
+fulmar_mfa_iqc_eco1,wire_length_um,3.69335e+06
