@@ -154,7 +154,7 @@ M signoff       027cace   sign-off         +0.111     0.00       +0.055  0      
 iqc M eco2      027cace   ECO, route       +0.007     0.00       +0.056  0         0     n/a             ``closure.rst``, round 6, database equal to L's
 U drt           3418eec   detailed route   -0.269     -0.78      -0.013  0         0     n/a             ``closure.rst``, round 7, west tree
 U signoff       3418eec   sign-off         +0.144     0.00       +0.046  0         0     997,790         ``closure.rst``, round 7, clock report fails, not kept
-iqc U drt       3418eec   detailed route   -0.224     n/a        n/a     0         n/a   n/a             ``closure.rst``, round 7, ECO passes not recorded
+iqc U eco2      3418eec   ECO, route       -0.048     n/a        n/a     0         n/a   n/a             ``closure.rst``, round 7, clock report passes, no sign-off run
 V ripple        421ebb0   ECO 1, trial     +0.111     0.00       +0.055  0         0     n/a             ``eco1.rst``, ripple carry, result paths +0.884
 iqc V ripple    421ebb0   ECO 1, trial     +0.041     0.00       +0.056  0         0     n/a             ``eco1.rst``, ripple carry, result paths +0.412
 V eco1 signoff  53af725   sign-off         +0.111     0.00       +0.055  0         0     993,281         ``eco1.rst``, recorded, SIGNOFF PASS
