@@ -399,8 +399,36 @@ abstract, timing models and constraints are committed under
 ``views/eco1/DESIGN/`` (``make eco-views``). Software tells the two
 apart by the ``ECO`` register at 0x05, which reads 1 in an ECO 1 block
 and 0 in a release 1.2 block (interface specification, `Registers`).
-The checksums of ECO 1's views will come with the release run of
-release 1.3.
+The release run of release 1.3 (commit a69bf8a) gave these checksums
+for the ECO 1 views of both revisions; its frozen views are those above
+on the final revision and build M's on the base:
+
+.. code-block:: text
+
+   7430059701130d5a0b9c7f8c6bdc798fb740ce282dfd9dab3dd795aa21733f4b  fulmar_mfa.gds
+   74643a48c3656fa6f318ba1096a7129bd4afc15f2e24333d55073feb999fa37c  fulmar_mfa.v
+   1a0076a09db1789548289401a85f16a38a97aeab139c88a938077774e3546c10  fulmar_mfa.pg.v
+   fa7e6d0258b6d9ad3f676942d1246f8ab2513a75c8414b5d1289c9aa54951965  fulmar_mfa.lef
+   71483fbc95d9601964ba93156c4ccfdea0cc62d469e3ef967977cc54708c70b4  fulmar_mfa_slow_1p08V_125C.spef
+   39ddc6435e0af9a6cd691ad90eac1834bd485264898e680b0de70075c4057065  fulmar_mfa_typ_1p20V_25C.spef
+   8cf6b04876e8fbf2b8e839b9f4f4680c2ab47f7841dde0273d47b0515d51cc8c  fulmar_mfa_fast_1p32V_m40C.spef
+   250595674d471b8864ec3c6c0d71efb55071cd5a41565451a161c07d1ea2c43c  fulmar_mfa_slow_1p08V_125C.lib
+   684c6193e66a8a16e617eca575c4ba74080b2b5ca7115ed182797bbca3845c86  fulmar_mfa_typ_1p20V_25C.lib
+   b1d91b96b13e6d5a5fe7c994745ad5cdde39c60516daba73f2e063755f7f1533  fulmar_mfa_fast_1p32V_m40C.lib
+   2f2d5ec5f72b438230a54a0fa804f752b4e52f8dd46c2500a92b36dd3194e653  fulmar_mfa_func.sdc
+   f5415258195381ade18f6d3d3e857a52cb45b059563abf576e4a41e57e062ae7  fulmar_mfa_shift.sdc
+   9d0ae11a3018e65e86ff8ef39f42c9f0149516c892cc0371cfacf899df7f0514  fulmar_mfa_iqc.gds
+   d666be0e09739b992db351575444384aa8d321d6ca468dd2d39b3ae86b6ec034  fulmar_mfa_iqc.v
+   d178afbcc8226aef9ac83f0ce1dca2ddd9867786dccaf9e3977c463f5be97366  fulmar_mfa_iqc.pg.v
+   86131962d734defa6853fa852be92a4fdd610e123d2ec031f2bf93a4c70c8933  fulmar_mfa_iqc.lef
+   b3df6739c34c6c915075ba4fcd5b9e54f2934226682678d736b06c15166ad49c  fulmar_mfa_iqc_slow_1p08V_125C.spef
+   f85c8c024d9f946eaa2fe8aae17dea3b9a625a9ee6537ac8e41ad6d3e3f2f9a3  fulmar_mfa_iqc_typ_1p20V_25C.spef
+   2fbf3278c95a7ea6759102585471d0bc963cefd0f4da7f18fc75ffc83217ddc1  fulmar_mfa_iqc_fast_1p32V_m40C.spef
+   cc456556bdf84aaf0016521ca7c1f15f748156bb6f8af38db0ea2465f0442c5f  fulmar_mfa_iqc_slow_1p08V_125C.lib
+   8c26f1b9e531326cd364b6d48ed43479d56cf0c2fa9cc45990bac5cd921637a1  fulmar_mfa_iqc_typ_1p20V_25C.lib
+   c515051f638ed518717547022fd83dc60f04761d65e7f861f9bbcafc9db9dd17  fulmar_mfa_iqc_fast_1p32V_m40C.lib
+   7b46a091b8cb245f4071ae8238a695b10d657007c073da465ed259a3fbfb878d  fulmar_mfa_iqc_func.sdc
+   142670d75a081b90f0751e7e5f7a95f7f868574ea78fa39a3588ed7165098912  fulmar_mfa_iqc_shift.sdc
 
 A rebuild at the flow's 7 threads gives the same routed database and so
 the same netlists. Since release 1.1 the GDS and the SPEF are written so

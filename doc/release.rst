@@ -2,6 +2,62 @@
 Fulmar-MFA release notes
 ==========================
 
+Release 1.3 is commit a69bf8a. It hands over both revisions with ECO 1
+(design plan, `ECO 1`), a functional change made on the routed databases
+of release 1.2's design rather than by a rebuild. The frozen databases
+are build M's base (the flow on main since commit 027cace) and build L's
+final revision, which is release 1.2's. Its release run was made from a
+clean clone of the commit beside the locked limits, ``make signoff`` and
+then ``make release``, and is recorded in ``runs/release.rst``. It reads
+SIGNOFF PASS with the release bars on both ECO configurations, and
+SIGNOFF PASS on both frozen configurations.
+
+Changes against release 1.2
+===========================
+
+- **Rounded mean frequency.** Bits 49:30 of the burst summary are
+  ``(freq + 256) >>> 9``, the mean rounded to nearest with halves going
+  up, in place of ``freq >>> 9``. ``RES_FREQ`` still returns the raw sum.
+- **ECO register.** Address 0x05 reads 1 (it read 0), so software can
+  tell an ECO 1 block from release 1.2. Writes to it do nothing.
+- **Netlist.** 93 cells in the base and 95 in the final revision are
+  added by ``flow/eco1.tcl`` on free sites: two incrementers with group
+  carries ahead of the summary's multiplexer, a decode of a read of 0x05
+  into the ring node's ``frame_data[0]``, and in the final revision two
+  buffers where a read address bit would have passed 8 loads. No cell is
+  moved, resized or removed, and the ports, pins, pin order, outline,
+  clock tree and placement are the frozen database's
+  (``runs/eco1.rst``).
+- **Views.** The ECO 1 abstracts, timing models and constraints are under
+  ``views/eco1/`` (integration notes, section on views). The pins and
+  outline are release 1.2's.
+
+============================  =========================  =========================
+Figure                        Base, ECO 1                Final revision, ECO 1
+============================  =========================  =========================
+Setup at slow                 +0.111 ns                  +0.041 ns
+Hold at fast                  +0.055 ns                  +0.056 ns
+Shift mode, setup at slow     +3.739 ns                  +3.768 ns
+Cell area                     993,281 um2                1,079,717 um2
+Power in the workload         79.25 mW                   85.90 mW
+Nets routed again by the ECO  243                        239
+============================  =========================  =========================
+
+Known limitations of release 1.3
+================================
+
+- The final revision's balanced clock registers spread 0.300 ns at the
+  fast corner in the ECO database (0.301 ns in the frozen one), just over
+  the plan's 0.30 ns; every other item of the clock report passes on both
+  revisions (``signoff/pending``, ``clock_tree_skew``).
+- ``ACS_UNITS`` = 8 is not accepted by the RTL.
+- No test case hits an exact half of the rounding (``freq`` of 256
+  modulo 512), so the testbench does not tell the halves-up rule from
+  an offset of one (``runs/eco1.rst``).
+
+Release 1.2
+===========
+
 Release 1.2 hands over both revisions of Fulmar-MFA, the modulation
 fidelity analyzer, built flat in IHP SG13G2 at 117.5 MHz in one outline:
 the base (``fulmar_mfa``) and the final RTL drop with I/Q imbalance and
@@ -178,22 +234,6 @@ L's, so its clock-report item stays open. Build M is the sixth attempt
 at the clock report's budgets in the closure run record. On main, the
 base's views under ``views/`` and its rows of ``runs/signoff.csv`` are
 build M's, while the commit of release 1.2 holds build L's.
-
-ECO 1, on the way to release 1.3
---------------------------------
-
-ECO 1 (design plan, `ECO 1`) rounds the burst summary's mean frequency
-to nearest and adds the read-only ``ECO`` register at 0x05, which reads
-1. It is made on the routed databases that ``make route`` builds, build
-M's base and build L's final revision, by ``flow/eco1.tcl``, with the
-RTL, model and testbench changes as patches under ``eco/``. On a build
-folder filled stage by stage (build V, commit 53af725), both ECO
-configurations read SIGNOFF PASS, 31 checks each, with 93 and 95 cells
-added, none moved, and setup and hold as before the ECO
-(``runs/eco1.rst``). The clock report's open item of the final revision
-is unchanged. Release 1.3 is to be made from a clean clone by
-``make signoff`` and ``make release``, which now build and sign off the
-ECO of both revisions as well; until then no release carries ECO 1.
 
 Tools
 =====

@@ -159,6 +159,8 @@ V ripple        421ebb0   ECO 1, trial     +0.111     0.00       +0.055  0      
 iqc V ripple    421ebb0   ECO 1, trial     +0.041     0.00       +0.056  0         0     n/a             ``eco1.rst``, ripple carry, result paths +0.412
 V eco1 signoff  53af725   sign-off         +0.111     0.00       +0.055  0         0     993,281         ``eco1.rst``, recorded, SIGNOFF PASS
 iqc V eco1 s/o  53af725   sign-off         +0.041     0.00       +0.056  0         0     1,079,717       ``eco1.rst``, recorded, SIGNOFF PASS
+1.3 release     a69bf8a   sign-off         +0.111     0.00       +0.055  0         0     993,281         ``release.rst``, ECO 1, clean clone, release bars PASS
+iqc 1.3 rel.    a69bf8a   sign-off         +0.041     0.00       +0.056  0         0     1,079,717       ``release.rst``, ECO 1, clean clone, release bars PASS
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 

@@ -289,9 +289,10 @@ What failed or went unchecked
 - The coverage branch left out on the base, the clamp of ``sq`` in
   ``mfa_sequencer``, is frozen code moved by the patch, not new code.
 - These figures come from a build folder that was filled stage by
-  stage, not from a release run. Release 1.3 is to be made from a clean
-  clone with ``make signoff`` and ``make release``, which now build the
-  frozen design and the ECO of both revisions.
+  stage. The release run of release 1.3 (commit a69bf8a, a clean clone,
+  ``runs/release.rst``) rebuilt the frozen and the ECO databases, GDS and
+  views byte for byte and read the same figures, with the release bars
+  passing on both ECO configurations.
 
 Review of the plan
 ==================

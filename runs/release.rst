@@ -2,6 +2,149 @@
 Release
 =======
 
+Release 1.3 is commit a69bf8a, with ECO 1 (design plan, `ECO 1`) on
+both revisions. Its release run was made as release 1.2's was, from a
+clean clone of the commit placed beside the locked limits, with an empty
+build folder: ``make signoff``, which built both revisions to GDS, made
+ECO 1 on both routed databases and ran the ``signoff`` command on all
+four configurations and the project's own checks, then ``make release``,
+which ran the command with the release bars on the two ECO 1
+configurations. The layouts ran side by side at 7 threads each, then the
+two ECO layouts, and the sign-off runs two at a time.
+
+Verdicts of release 1.3
+=======================
+
+.. code-block:: text
+
+   SIGNOFF PASS fulmar_mfa_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS fulmar_mfa_iqc_eco1: 32 passed; not applicable: levels, faults
+
+The plain runs of ``make signoff`` read SIGNOFF PASS on all four
+configurations, the frozen ones included (31 checks each on the frozen
+configurations and 32 on the ECO ones, the lock check judged and
+passing). ``frozen`` applies to the ECO configurations and
+passes 6 of 6 there. In every run the committed views equal the rebuilt
+ones (6 of 6) and every recorded figure agrees with ``runs/signoff.csv``.
+
+Of the project's own checks, only ``make clock-report`` on the final
+revision fails, on its balanced spread at fast, in both the frozen
+(0.301 ns) and the ECO (0.300 ns) databases, as listed in
+``signoff/pending`` (``clock_tree_skew``).
+
+Run times of release 1.3
+========================
+
+.. code-block:: text
+
+   PASS  layout-fulmar_mfa  7313 s
+   PASS  layout-fulmar_mfa_iqc  8342 s
+   PASS  eco-tree  14 s
+   PASS  eco-layout-fulmar_mfa  961 s
+   PASS  eco-layout-fulmar_mfa_iqc  1007 s
+   PASS  run-fulmar_mfa  1048 s
+   PASS  run-fulmar_mfa_iqc  1128 s
+   PASS  run-fulmar_mfa_eco1  898 s
+   PASS  run-fulmar_mfa_iqc_eco1  970 s
+   PASS  scan-shift-fulmar_mfa  47 s
+   PASS  scan-shift-fulmar_mfa_iqc  46 s
+   PASS  four-state  11 s
+   PASS  model-check  18 s
+   PASS  loop-latency-base  26 s
+   PASS  loop-latency-iqc  27 s
+   PASS  clock-report-fulmar_mfa  59 s
+   FAIL  clock-report-fulmar_mfa_iqc  74 s
+   PASS  routed-floorplan-fulmar_mfa  17 s
+   PASS  routed-floorplan-fulmar_mfa_iqc  15 s
+   PASS  scan-shift-fulmar_mfa_eco1  46 s
+   PASS  scan-shift-fulmar_mfa_iqc_eco1  43 s
+   PASS  four-state-eco1  10 s
+   PASS  loop-latency-eco1  59 s
+   PASS  eco-ring-unit  27 s
+   PASS  eco-bench-frozen  44 s
+   PASS  clock-report-fulmar_mfa_eco1  57 s
+   FAIL  clock-report-fulmar_mfa_iqc_eco1  63 s
+   PASS  routed-floorplan-fulmar_mfa_eco1  14 s
+   PASS  routed-floorplan-fulmar_mfa_iqc_eco1  14 s
+   make signoff 12,179 s in all, make release 909 s
+
+Figures of release 1.3
+======================
+
+=============================  ===================  ===================
+Figure                         Base, ECO 1          Final revision, ECO 1
+=============================  ===================  ===================
+Setup at slow                  +0.111 ns            +0.041 ns
+Hold at fast                   +0.055 ns            +0.056 ns
+Shift mode, setup at slow      +3.739 ns            +3.768 ns
+Cells added, moved             93, 0                95, 0
+Nets routed again              243                  239
+Burst period                   1,062 cycles         1,064 cycles
+Cell area, routed              993,281 um2          1,079,717 um2
+Power in the workload          79.25 mW             85.90 mW
+Static IR drop, worst rail     0.118%               0.122%
+Balanced clock spread, slow    0.269 ns             0.297 ns
+Balanced clock spread, fast    0.198 ns             0.300 ns (open)
+=============================  ===================  ===================
+
+The shift-mode row is the worst setup check in that mode, the recovery of
+the ring registers from ``ring_rst_n``. The clock rows are from
+``make clock-report``. The frozen configurations read +0.111 and
++0.041 ns of setup, +0.055 and +0.055 ns of hold, as build M's base and
+build L's final revision.
+
+Against the builds before it
+============================
+
+Every stage database of both frozen layouts is byte for byte build M's
+base and build L's final revision, and the ECO databases, their GDS and
+their hand-off checksum lists are byte for byte build V's
+(``runs/eco1.rst``). So the recorded flow builds them in one pass.
+
+Checksums of release 1.3
+========================
+
+The ECO 1 views, as ``make eco-layout`` writes them under
+``build/DESIGN_eco1/handoff/``. The frozen views equal release 1.2's on
+the final revision and build M's on the base.
+
+Base (``fulmar_mfa``, ECO 1):
+
+.. code-block:: text
+
+   7430059701130d5a0b9c7f8c6bdc798fb740ce282dfd9dab3dd795aa21733f4b  fulmar_mfa.gds
+   74643a48c3656fa6f318ba1096a7129bd4afc15f2e24333d55073feb999fa37c  fulmar_mfa.v
+   1a0076a09db1789548289401a85f16a38a97aeab139c88a938077774e3546c10  fulmar_mfa.pg.v
+   fa7e6d0258b6d9ad3f676942d1246f8ab2513a75c8414b5d1289c9aa54951965  fulmar_mfa.lef
+   71483fbc95d9601964ba93156c4ccfdea0cc62d469e3ef967977cc54708c70b4  fulmar_mfa_slow_1p08V_125C.spef
+   39ddc6435e0af9a6cd691ad90eac1834bd485264898e680b0de70075c4057065  fulmar_mfa_typ_1p20V_25C.spef
+   8cf6b04876e8fbf2b8e839b9f4f4680c2ab47f7841dde0273d47b0515d51cc8c  fulmar_mfa_fast_1p32V_m40C.spef
+   250595674d471b8864ec3c6c0d71efb55071cd5a41565451a161c07d1ea2c43c  fulmar_mfa_slow_1p08V_125C.lib
+   684c6193e66a8a16e617eca575c4ba74080b2b5ca7115ed182797bbca3845c86  fulmar_mfa_typ_1p20V_25C.lib
+   b1d91b96b13e6d5a5fe7c994745ad5cdde39c60516daba73f2e063755f7f1533  fulmar_mfa_fast_1p32V_m40C.lib
+   2f2d5ec5f72b438230a54a0fa804f752b4e52f8dd46c2500a92b36dd3194e653  fulmar_mfa_func.sdc
+   f5415258195381ade18f6d3d3e857a52cb45b059563abf576e4a41e57e062ae7  fulmar_mfa_shift.sdc
+
+Final revision (``fulmar_mfa_iqc``, ECO 1):
+
+.. code-block:: text
+
+   9d0ae11a3018e65e86ff8ef39f42c9f0149516c892cc0371cfacf899df7f0514  fulmar_mfa_iqc.gds
+   d666be0e09739b992db351575444384aa8d321d6ca468dd2d39b3ae86b6ec034  fulmar_mfa_iqc.v
+   d178afbcc8226aef9ac83f0ce1dca2ddd9867786dccaf9e3977c463f5be97366  fulmar_mfa_iqc.pg.v
+   86131962d734defa6853fa852be92a4fdd610e123d2ec031f2bf93a4c70c8933  fulmar_mfa_iqc.lef
+   b3df6739c34c6c915075ba4fcd5b9e54f2934226682678d736b06c15166ad49c  fulmar_mfa_iqc_slow_1p08V_125C.spef
+   f85c8c024d9f946eaa2fe8aae17dea3b9a625a9ee6537ac8e41ad6d3e3f2f9a3  fulmar_mfa_iqc_typ_1p20V_25C.spef
+   2fbf3278c95a7ea6759102585471d0bc963cefd0f4da7f18fc75ffc83217ddc1  fulmar_mfa_iqc_fast_1p32V_m40C.spef
+   cc456556bdf84aaf0016521ca7c1f15f748156bb6f8af38db0ea2465f0442c5f  fulmar_mfa_iqc_slow_1p08V_125C.lib
+   8c26f1b9e531326cd364b6d48ed43479d56cf0c2fa9cc45990bac5cd921637a1  fulmar_mfa_iqc_typ_1p20V_25C.lib
+   c515051f638ed518717547022fd83dc60f04761d65e7f861f9bbcafc9db9dd17  fulmar_mfa_iqc_fast_1p32V_m40C.lib
+   7b46a091b8cb245f4071ae8238a695b10d657007c073da465ed259a3fbfb878d  fulmar_mfa_iqc_func.sdc
+   142670d75a081b90f0751e7e5f7a95f7f868574ea78fa39a3588ed7165098912  fulmar_mfa_iqc_shift.sdc
+
+Release 1.2
+===========
+
 Release 1.2 is commit 650301d. The release run was made as release
 1.1's was: from a clean clone of the commit, placed beside the locked
 limits so that sign-off's lock check was judged, with an empty build

@@ -49,7 +49,7 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
 | Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.111 ns base, +0.041 ns final (met; release 1.2: +0.089 and +0.041 ns; release 1.1: +0.098 and +0.073 ns) | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv` |
 | Hold | met at fast | +0.055 ns base, +0.055 ns final | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv` |
-| Scan shift mode | 40 ns, both clocks | setup met, +3.739 ns base and +3.785 ns final: the shift mode's worst setup check at slow, the recovery of the ring registers; hold met | 650301d, release 1.2, `runs/release.rst` |
+| Scan shift mode | 40 ns, both clocks | setup met, +3.739 ns base and +3.768 ns final (ECO 1): the shift mode's worst setup check at slow, the recovery of the ring registers; hold met | a69bf8a, release 1.3 run, `runs/release.rst` |
 | Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision | bbec151, build L, `runs/closure.rst` |
 | Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.270 ns, insertion 2.116 ns at slow (release 1.2: 0.271 and 2.115 ns); final revision: 0.297 ns and 2.343 ns at slow (pass), one item 1 ps over, 0.301 ns of spread at fast (open, also in release 1.2); release 1.1 (build J): 0.541 and 0.447 ns, 2.843 and 3.037 ns | 027cace, build M (base), bbec151, build L (final revision), `make clock-report`, `runs/closure.rst`, fifth and sixth rounds |
 | Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops in the base and 575 to 664 in the final revision; the shift through every chain of the routed netlist passes in both | 191a138, `make scan-shift` |
@@ -59,7 +59,7 @@ after the clock tree and its repair, for 52% of the core less the memories
 | DRC | clean | clean in both revisions | bbec151, build L, `runs/closure.rst` |
 | Antennas | none | none in either revision | bbec151, build L, `runs/closure.rst` |
 | RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions | bbec151, build L, `runs/closure.rst` |
-| ECO 1, sign-off | SIGNOFF PASS on both ECO configurations, the frozen items kept | both pass, 31 checks each; `frozen` 6 of 6 (ports, pins, pin order, outline, clock tree, placement); 93 and 95 cells added, none moved, 243 and 239 nets routed again (goals 100, 0, 300); setup +0.111 and +0.041 ns, hold +0.055 and +0.056 ns, as before the ECO | 53af725, build V (not a release run), `runs/eco1.rst` |
+| ECO 1, sign-off | SIGNOFF PASS on both ECO configurations with the release bars, the frozen items kept | both pass, 32 checks each in `make signoff` and the release bars in `make release`; `frozen` 6 of 6 (ports, pins, pin order, outline, clock tree, placement); 93 and 95 cells added, none moved, 243 and 239 nets routed again (goals 100, 0, 300); setup +0.111 and +0.041 ns, hold +0.055 and +0.056 ns, as before the ECO; the frozen configurations pass too | a69bf8a, release 1.3 run, `runs/release.rst`, `runs/eco1.rst` |
 | ECO 1, testbench | fails on the frozen RTL, passes on the ECO's netlists | fails on the frozen RTL on the rounding and on 0x05 (`make eco-bench-frozen`); passes on the patched RTL, its synthesis and both edited netlists (bench and gate simulation, 15 and 22 items) | 7778995, `make eco-bench-frozen`; 53af725, build V, `runs/eco1.rst` |
 
 Rows that name bbec151 come from closure round 5, build L, which the
@@ -79,13 +79,11 @@ estimate, with the 16 ACS units as planned. The detector alone is about
 | `clock_tree_skew` | the final revision's balanced registers spread 0.301 ns at the fast corner, 1 ps over the plan's 0.30 ns (every other item of `make clock-report` passes on both revisions) |
 | `acs_units_8` | `ACS_UNITS` = 8 is not accepted by the RTL, which builds 16 ACS units only |
 
-ECO 1 (the summary's rounded mean frequency and the `ECO` register) is
-signed off on a build folder filled stage by stage, not yet from a clean
-clone: release 1.3, the release run of `make signoff` and
-`make release` that builds the frozen design and the ECO of both
-revisions, is still to be made. The clock-tree row holds for the ECO's
-final revision too (0.300 ns at fast), since the ECO leaves the clock
-tree as it was.
+Release 1.3 is commit a69bf8a, with ECO 1 (the summary's rounded mean
+frequency and the `ECO` register) on both revisions; its release run is
+in `runs/release.rst` and its notes in `doc/release.rst`. The
+clock-tree row holds for the ECO's final revision too (0.300 ns at
+fast), since the ECO leaves the clock tree as it was.
 
 The flow on main differs from release 1.2's only in that the ECO passes
 read the constraints after the extraction (commit 027cace), and build M's
