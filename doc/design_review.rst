@@ -16,6 +16,13 @@ reviewed twice from the requirements and the changed sections of the plan
 alone, before its RTL was written and again after the first review's
 fixes, which gave cases 21 to 28.
 
+ECO 1 (release 1.3) was reviewed in one round by one reviewer who had no
+part in it, from its specification change and its plan, before the ECO
+script was written. That gave cases 29 to 39. Their record gave no
+severity, so it was set here by the same rule as the rows above: high
+where the fault would break a function or a target, medium where it would
+miss a budget or cost a rework, and low for the documents alone.
+
 The last column names the test or run that covers each case. A run of the
 top-level testbench is named by its ``+test`` value.
 
@@ -168,3 +175,58 @@ top-level testbench is named by its ``+test`` value.
      - low
      - ``dc_i`` is held with the coefficients.
      - Every final-revision burst compared with the model.
+   * - 29
+     - The ring unit test never ran on the patched RTL, and its model expected address 0x05 to read 0. The unit test on the patched RTL stops on "register 05 reads 00000001, expected 00000000".
+     - medium
+     - The testbench patch sets the unit test's model of 0x05 to 1, and its script takes the RTL folder and its own testbench.
+     - ``make eco-ring-unit`` passes on the patched RTL and fails on the frozen RTL (two errors at 0x05). It is part of make signoff and CI.
+   * - 30
+     - The plan's 2.5 ns for the rounding incrementer was too low: 3.7 to 4.7 ns with wires, and the bit 8 registers stand 400 to 700 um from the others. ``freq`` = -1 carries through all 19 AND gates into ``queue[*][49]``.
+     - medium
+     - The incrementer cells are anchored at their bits' multiplexer gates as a compact column, with group carries, and the estimate is given for each revision with its wires.
+     - The ECO stage's before-and-after figures of the result-register paths, and sign-off's slack check on both ECO configurations.
+   * - 31
+     - The neighbour reroute of the timing ECO passes would reach clock leaf nets. A new cell beside a result register would reroute its clock leaf and move the skew of every sink on it.
+     - medium
+     - No new cell abuts a start cell, so no neighbour's nets are routed again, and the whole design is timed by sign-off.
+     - The stage's list of nets routed again, make clock-report on the edited databases, and sign-off's ``clocks`` check.
+   * - 32
+     - The plan's count of nets was off: 40 of the 42 result nets were counted twice, and the decode reads 13 ring register nets. None, clarity only.
+     - low
+     - 141 nets, listed by kind.
+     - The stage's count and sign-off's ``nets_rerouted``.
+   * - 33
+     - The ECO plan gave no names or places for the final revision, and its base box was slightly small. A script with the base's names finds nothing in the final revision.
+     - medium
+     - The plan gives both revisions, and the script finds the pins by their cones and takes the prefix by revision.
+     - The ECO stage runs on both revisions.
+   * - 34
+     - Antennas and slew on the long bit 8 nets were not covered. A long route breaks the antenna ratio.
+     - medium
+     - The antenna loop of the timing ECO passes runs in the stage, and the goal on added cells allows for diodes.
+     - The stage's antenna count, and sign-off's ``antenna`` and ``electrical`` checks.
+   * - 35
+     - The ECO plan had no functional check of the edited netlist. Pair 0's sum on ``B1`` in place of ``A1`` would pass timing and routing with a wrong summary.
+     - high
+     - Sign-off's equivalence check against the patched RTL's synthesis, and its gate simulation with the patched testbench.
+     - ``equiv``, ``rtl`` and ``gatesim`` of both ECO configurations.
+   * - 36
+     - The fill handling of the ECO was not pinned down. The whole fill recreated would count in the cells added.
+     - medium
+     - Only the fill under a new cell goes. The whole fill is recreated only in an antenna round, and keeps its names where its gap is unchanged.
+     - Sign-off's ``frozen`` figures.
+   * - 37
+     - The keep-out around the branch metrics can never trigger, and the risk is a route through the congested spot. A net routed again that detours through the spot would add to its use unseen.
+     - medium
+     - The stage stops if a net routed again crosses the branch metrics.
+     - The stage's count of such nets (none in either revision).
+   * - 38
+     - The ECO makefile reused a variable name of the Makefile, and the timing ECO's rule for ``final.odb`` matched the ECO folder. A change to the ECO script would not run the edit again, and make gds in the ECO folder would start the timing ECO there.
+     - medium
+     - Own variable and stamp names, and the timing ECO's rule is left out in the ECO folders.
+     - ``make eco-layout`` in the release run.
+   * - 39
+     - The plan's "everything else holds for both releases" covered release 1.2's figures, the ``ECO`` register's row gave no field, and the integration notes named only release 1.2. None, clarity only.
+     - low
+     - The sentence is limited to behaviour, the ``ECO`` row gives its field, and the integration notes gain a release 1.3 part with the edited views.
+     - Read in the documents.

@@ -11,7 +11,8 @@ shows, both are given.
 Ports
 =====
 
-Both tops, ``fulmar_mfa`` and ``fulmar_mfa_iqc``, have the same ports.
+The tops ``fulmar_mfa``, ``fulmar_mfa_iqc`` and the derivative
+``fulmar_mfa_acs8`` have the same ports.
 
 ==================  =====  ======  ========  =============================================================
 Port                Dir    Width   Clock     Description
@@ -208,6 +209,22 @@ reset one, never a mix.
 
 The core and ring resets are independent, so the outcome of a reset of
 both is the union of the two.
+
+Derivative with 8 ACS units
+===========================
+
+``fulmar_mfa_acs8`` (design plan, `Derivative with 8 ACS units`) shows
+everything above, with ECO 1, and differs in two ways only.
+
+- Analysis takes two cycles a trellis step, so the period between the
+  starts of consecutive bursts in a sustained workload is about 2,100
+  cycles, with a bound of 2,300, and ``smp_ready`` is low for about half
+  of each period while the other pair waits for its analysis.
+- The record, summary, symbol and result values are those of the
+  reference model run with 8 units. They differ from the base's for the
+  same samples, because the carrier, timing, index and correction loops
+  close after fewer pairs. Word formats, beat counts, order and the
+  register map are unchanged.
 
 Scan and test
 =============

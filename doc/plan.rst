@@ -665,9 +665,8 @@ The record drain starts a fixed number of cycles after it, so the bench
 measures the period between the first record beats of consecutive bursts,
 which is the same in steady state.
 
-With ``ACS_UNITS = 8`` a step would take two cycles, giving a period of
-about 2,100 cycles and a carrier loop two cycles longer. Both revisions
-use 16.
+Both revisions use 16 ACS units. The derivative ``fulmar_mfa_acs8``
+uses 8, at two cycles a step (`Derivative with 8 ACS units`_).
 
 Memories
 ========
@@ -964,6 +963,177 @@ at the workload's power.
 The final revision reuses the outline, pin positions, macro placement and
 power grid through the same floorplan script, and a script compares the
 two floorplans.
+
+Derivative with 8 ACS units
+===========================
+
+``fulmar_mfa_acs8`` is the base revision with ECO 1 built with
+``ACS_UNITS = 8``. It is meant for a product that can take a longer burst
+period in a smaller die. It has the base's ports, clocks, modes, port
+budgets, twelve memories and pin edges, and an outline of its own. Its top
+is a thin module that instantiates ``fulmar_mfa`` with ``ACS_UNITS = 8``
+and adds nothing else. ``ACS_UNITS`` takes 8 or 16, and any other value
+stops elaboration. With 16 the RTL elaborates exactly as before, so both
+revisions synthesize to the netlists of release 1.3.
+
+Two-cycle step
+--------------
+
+States that differ only in their newest symbol have the same four
+predecessors: ``(c, a)`` and ``(c + 2, a)`` both read ``(a, 0..3)``. Unit
+``u`` (0 to 7) therefore computes state ``u`` in the first half of a step
+and state ``u + 8`` in the second, with the same predecessor metrics and
+the same trellis wiring in both halves. Only the branch metrics change
+between the halves, so the recursion gains no multiplexer on its metric
+inputs.
+
+The first half's new values (metric, phase, register exchange and
+decision of states 0 to 7, 288 bits) go to a holding register. At the end
+of the second half all 16 states are written at once, from the holding
+register and from the units. The second half therefore still reads the
+old metrics of step ``n - 1``, as the equations in `Trellis and ACS`_
+require. Writing the first half straight into the state registers would
+make states 8 to 15 read a mix of the two steps.
+
+With ``s`` the cycle in which the increments of step ``n`` are scaled:
+
+=======  ==========================================  ==============================
+Cycle    Branch metrics                              ACS
+=======  ==========================================  ==============================
+s        scaling of ``D1``, ``D2`` by ``hc``
+s + 1    branches 0 to 31 (``c`` = 0, 1)
+s + 2    branches 32 to 63 (``c`` = 2, 3)            states 0 to 7 to the holding register
+s + 3    (branches 0 to 31 of step ``n + 1``)        states 8 to 15, all 16 written
+s + 4                                                best state of step ``n``
+s + 5                                                loop stage of step ``n``
+=======  ==========================================  ==============================
+
+The scaled increments ``d1`` and ``d2`` are held for both halves. The
+branch-metric unit has 32 lanes. Lane ``i`` takes branch ``i`` in the
+first half and ``32 + i`` in the second, and the reference increments of
+the half are selected ahead of the lane, so each lane still compares
+against a constant of the modulation and the half. The 32 decision bits
+of a step (state ``s`` in bits ``2s+1:2s``, as with 16 units) go to the
+survivor bank in one write at the end of the second half. The
+traceback, the records, the accumulators and both drains see the same
+words as with 16 units and are unchanged.
+
+Pipeline and loops
+------------------
+
+The front end takes a pair every second cycle and keeps its one-cycle
+stages. Every register that carries a value from one pair to the next
+(the previous pair's odd phase, the held ``D1``, the pair delay lines of
+the detector) moves only when a pair moves, so the arithmetic per pair is
+the same as with 16 units. The ACS takes one cycle more, so the carrier
+loop is 12 cycles in the derivative, at the bound, and 13 in a final
+revision built with 8 units, which is not a product and is not laid out.
+
+=====================================================  ====  ============
+Stage                                                  Base  Derivative
+=====================================================  ====  ============
+Store data registered at the macro pins                1     1
+CORDIC in four stages, the last with the derotation    4     4
+Interpolation and increments                           1     1
+Scaling of the increments by the index estimate        1     1
+Branch metrics, first half                             1     1
+ACS (first half beside the second half's metrics)      1     2
+Best state and its reference increments                1     1
+Phase detector, loop filter and NCO update             1     1
+Total                                                  11    12
+=====================================================  ====  ============
+
+Because pairs come every second cycle, the same loop in cycles spans fewer
+pairs, and the loop updates reach the samples sooner. The offsets of
+`Latency of the loops`_ become:
+
+=====================  =====================  ======================
+Loop                   16 units               8 units
+=====================  =====================  ======================
+NCO phase, frequency   ``j + 8``              ``j + 5``
+Timing (``mu``)        ``j + 7``              ``j + 5``
+Modulation index       step ``j + 4``         step ``j + 3``
+I/Q and DC correction  ``j + 13``             ``j + 8``
+=====================  =====================  ======================
+
+The reference model takes the unit count and applies these offsets, and it
+is the reference for both counts. The records, summaries, symbols and
+results of the derivative are what the model gives with 8 units. They are
+not bit-for-bit those of the base, because the loops close after fewer
+pairs. Formats, framing, order and counts at every port and in every
+register are the same. An identical output would need the NCO to hold each
+update until the pair that the 16-unit schedule gives it to, which is a
+carrier loop of about 17 cycles against the bound of 12. The index update
+lands in the cycle after a scaling cycle, never in one, so the late row of
+the scaling adder carries nothing in the derivative.
+
+Throughput and capture
+----------------------
+
+The sequencer reads one pair every second cycle, and a pass takes 1,024
+cycles.
+
+=================================================  ===========
+Throughput budget, 8 ACS units                     Cycles
+=================================================  ===========
+Pass 1                                             1,024
+Turnaround (pipeline drain and refill)             about 24
+Pass 2                                             1,024
+Burst turnaround                                   about 24
+Period between the starts of consecutive bursts    about 2,100
+=================================================  ===========
+
+The derivative's bound is 2,300 cycles. Capture still takes 1,024 cycles
+and the snapshot, so in a sustained workload ``smp_ready`` is low for
+about half of each period instead of about 20 cycles. The drains send 513
+and 512 beats a burst, well inside the period.
+
+Resets and stalls within a step
+-------------------------------
+
+A pass never stalls once it has started: every wait of the schedule is
+taken before a pass begins, so a stalled output cannot stop a step between
+its halves. ``rst_n`` clears the half-step phase with the other control
+flops of the core. The holding register, the state registers and the
+scaled increments have no reset, and the next pass initializes the states
+before its first step, so no part of a step survives a core reset. A ring
+reset does not touch the core, and a step in flight finishes as it
+would without it.
+
+Size and floorplan
+------------------
+
+Synthesized at 8 units the derivative is expected near 40,000 cells,
+about 12,000 fewer than the base, because the branch-metric lanes and the
+ACS units are halved (`Size`_). The outline is sized at the derivative's
+RTL freeze as the base's was: standard-cell area after the clock tree and
+its repair, without fill, is 52% of the core less the macros, and the
+core is about 1.5:1, wider east-west. An area near 775,000 um2 gives a core
+near 2,050 by 1,366 um and a die near 2.85 mm2.
+
+The base's rows of about 2,114 um do not fit that width, so the macros are
+placed again from the data flow by the same floorplan script, found by
+query:
+
+- The survivor banks stand in a south row (banks 0 and 1) and a north row
+  (banks 2 and 3) with their pin edges toward the main region between
+  them, where the ACS array sits, as in the base.
+- The sample stores stand west. S0 and S3 end the south and north rows
+  at the west corners, and S1 and S2 face them across the two pin channels
+  of the west column. The input logic and the sample pins sit between the
+  pairs.
+- The record buffers and the symbol buffers stand east, in the middle
+  band between the bank rows: record 1 and symbol buffer 1 facing south,
+  record 0 and symbol buffer 0 facing north, across one pin channel whose
+  mouth on the east edge carries the record and symbol pins. Each row of
+  the block is 784.5 + 30 + 236.8 = 1,051 um long.
+- Each bank row is 416.6 + 685.5 + 685.5 + 2 x 30 = 1,848 um long. The ring
+  pins are in the gap between banks 2 and 3, and the clock, reset and scan
+  pins in the gap between banks 0 and 1.
+
+Halos, pin channels, routing layers, macro orientations and the power grid
+follow the base (`Floorplan`_). The floorplans of the base and the final
+revision do not change, and their floorplan match still holds.
 
 Budgets at a glance
 ===================
