@@ -35,9 +35,18 @@ $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 	@sha256sum $(inputs_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The derivative is synthesized from the ECO 1 copy at 8 units (mk/acs8.mk)
+ifeq ($(DESIGN),fulmar_mfa_acs8)
+inputs_synth = eco/eco1_rtl.patch $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp build/acs8/tests/cases/cases.txt
+	cd build/acs8 && BUILD_DIR=$(CURDIR)/$(BUILD) yosys -q -l $(CURDIR)/$(BUILD)/synth.log -c flow/synth.tcl
+	python3 scripts/synth_cells.py $(BUILD)/synth_stat.json | tee $(BUILD)/synth_cells.txt
+else
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 	python3 scripts/synth_cells.py $(BUILD)/synth_stat.json | tee $(BUILD)/synth_cells.txt
+endif
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	openroad -no_init -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)

@@ -24,29 +24,53 @@ foreach name [array names macro] {
 }
 
 # Outline
-# The cell area is the one measured after the clock tree and its repair
-# (996,051 um2 with the RTL frozen), and the memory rows along the north
-# and south edges set the least width.
-set cell_area 1000000.0
-set utilization 0.52
-set aspect 1.5
-set south_row {u_sample_0 u_survivor_0 u_survivor_1 u_symbol_0}
-set north_row {u_sample_3 u_survivor_2 u_survivor_3 u_symbol_1}
-set row_width 0.0
-foreach name $south_row {
-  set row_width [expr {$row_width + $width($name)}]
+# The derivative's cell area is the estimate of its plan until its RTL
+# freeze, when the figure measured after the clock tree replaces it. Its
+# rows hold no symbol buffer, and the core width is rounded up to a whole
+# number of TopMetal1 strap pairs plus the 10.8 um that the base leaves
+# at its ends, so the last pair stands as close to the east edge.
+if {$design eq "fulmar_mfa_acs8"} {
+  set cell_area 775000.0
+  set utilization 0.52
+  set aspect 1.5
+  set south_row {u_sample_0 u_survivor_0 u_survivor_1}
+  set north_row {u_sample_3 u_survivor_2 u_survivor_3}
+  set core_area [expr {$memory_area + $cell_area / $utilization}]
+  set core_width [expr {ceil((sqrt($core_area * $aspect) - 10.8) / 75.6) * 75.6 + 10.8}]
+  set core_width [expr {ceil($core_width / 0.48 - 1e-6) * 0.48}]
+  set core_height [expr {ceil(($core_area / $core_width) / 3.78) * 3.78}]
+  set margin_x 10.08
+  set margin_y 11.34
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+} else {
+  # The base's cell area is the one measured after the clock tree and its
+  # repair (996,051 um2 with the RTL frozen), and the memory rows along the north
+  # and south edges set the least width.
+  set cell_area 1000000.0
+  set utilization 0.52
+  set aspect 1.5
+  set south_row {u_sample_0 u_survivor_0 u_survivor_1 u_symbol_0}
+  set north_row {u_sample_3 u_survivor_2 u_survivor_3 u_symbol_1}
+  set row_width 0.0
+  foreach name $south_row {
+    set row_width [expr {$row_width + $width($name)}]
+  }
+  set core_area [expr {$memory_area + $cell_area / $utilization}]
+  set core_width [expr {max(sqrt($core_area * $aspect), $row_width + 3 * 20.0)}]
+  set core_width [expr {ceil($core_width / 0.48) * 0.48}]
+  set core_height [expr {ceil($core_width / $aspect / 3.78) * 3.78}]
+  set margin_x 10.08
+  set margin_y 11.34
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 }
-set core_area [expr {$memory_area + $cell_area / $utilization}]
-set core_width [expr {max(sqrt($core_area * $aspect), $row_width + 3 * 20.0)}]
-set core_width [expr {ceil($core_width / 0.48) * 0.48}]
-set core_height [expr {ceil($core_width / $aspect / 3.78) * 3.78}]
-set margin_x 10.08
-set margin_y 11.34
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -73,33 +97,66 @@ proc memory_box {name} {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# The gaps between memories in a row are the 20 um of two halos, but for
-# the one beside the sample stores, which takes the rest of the width.
-# Channels A and B open into that gap.
-set gaps [list [expr {$core_width - $row_width - 40.0}] 20.0 20.0 0.0]
-set x 0.0
-foreach south $south_row north $north_row gap $gaps {
-  place_memory $south $x 0.0 MX
-  place_memory $north $x [expr {$core_height - $height($north)}] R0
-  set x [expr {$x + $width($south) + $gap}]
+if {$design eq "fulmar_mfa_acs8"} {
+  # The banks stand at the east end of their rows, 20 um apart, and the
+  # gap beside the sample stores takes the rest of the width. The record
+  # and symbol buffers stand in two rows in the middle band, 80 um off the
+  # bank rows, which leaves the banks a pin channel behind them. Each row
+  # has its record at the east, 60 um in from the core edge, and its
+  # symbol buffer 20 um west of it, and the two rows face each other
+  # across the channel that holds the record and symbol logic.
+  set x [expr {$core_width - $width(u_survivor_1) - 20.0 - $width(u_survivor_0)}]
+  place_memory u_sample_0 0.0 0.0 MX
+  place_memory u_sample_3 0.0 [expr {$core_height - $height(u_sample_3)}] R0
+  place_memory u_survivor_0 $x 0.0 MX
+  place_memory u_survivor_2 $x [expr {$core_height - $height(u_survivor_2)}] R0
+  set x [expr {$core_width - $width(u_survivor_1)}]
+  place_memory u_survivor_1 $x 0.0 MX
+  place_memory u_survivor_3 $x [expr {$core_height - $height(u_survivor_3)}] R0
+
+  set band 80.0
+  set east_inset 60.0
+  set x [expr {$core_width - $width(u_record_0) - $east_inset}]
+  set y0 [expr {$height(u_survivor_1) + $band}]
+  set y1 [expr {$core_height - $height(u_survivor_3) - $band - $height(u_record_1)}]
+  place_memory u_record_0 $x $y0 MX
+  place_memory u_record_1 $x $y1 R0
+  set x [expr {$x - 20.0 - $width(u_symbol_0)}]
+  place_memory u_symbol_0 $x $y0 MX
+  place_memory u_symbol_1 $x $y1 R0
+
+  set sample_channel 80.0
+  place_memory u_sample_1 0.0 [expr {$height(u_sample_0) + $sample_channel}] R0
+  place_memory u_sample_2 0.0 [expr {$core_height - $height(u_sample_3) - $sample_channel - $height(u_sample_2)}] MX
+} else {
+  # The gaps between memories in a row are the 20 um of two halos, but for
+  # the one beside the sample stores, which takes the rest of the width.
+  # Channels A and B open into that gap.
+  set gaps [list [expr {$core_width - $row_width - 40.0}] 20.0 20.0 0.0]
+  set x 0.0
+  foreach south $south_row north $north_row gap $gaps {
+    place_memory $south $x 0.0 MX
+    place_memory $north $x [expr {$core_height - $height($north)}] R0
+    set x [expr {$x + $width($south) + $gap}]
+  }
+
+  # Sample pairs face each other across their channels in the west column
+  set sample_channel 80.0
+  place_memory u_sample_1 0.0 [expr {$height(u_sample_0) + $sample_channel}] R0
+  place_memory u_sample_2 0.0 [expr {$core_height - $height(u_sample_3) - $sample_channel - $height(u_sample_2)}] MX
+
+  # Record pair at the east edge
+  # The macros block Metal2 and Metal4, so nothing routes north-south across
+  # the pair. They stand 80 um off the rows, which leaves a pin channel for
+  # the memories behind them and no room for logic there, and 60 um in from
+  # the core edge, which leaves a corridor past them. The wide channel
+  # between them holds the record logic.
+  set band 80.0
+  set east_inset 60.0
+  set x [expr {$core_width - $width(u_record_0) - $east_inset}]
+  place_memory u_record_0 $x [expr {$height(u_survivor_1) + $band}] MX
+  place_memory u_record_1 $x [expr {$core_height - $height(u_survivor_3) - $band - $height(u_record_1)}] R0
 }
-
-# Sample pairs face each other across their channels in the west column
-set sample_channel 80.0
-place_memory u_sample_1 0.0 [expr {$height(u_sample_0) + $sample_channel}] R0
-place_memory u_sample_2 0.0 [expr {$core_height - $height(u_sample_3) - $sample_channel - $height(u_sample_2)}] MX
-
-# Record pair at the east edge
-# The macros block Metal2 and Metal4, so nothing routes north-south across
-# the pair. They stand 80 um off the rows, which leaves a pin channel for
-# the memories behind them and no room for logic there, and 60 um in from
-# the core edge, which leaves a corridor past them. The wide channel
-# between them holds the record logic.
-set band 80.0
-set east_inset 60.0
-set x [expr {$core_width - $width(u_record_0) - $east_inset}]
-place_memory u_record_0 $x [expr {$height(u_survivor_1) + $band}] MX
-place_memory u_record_1 $x [expr {$core_height - $height(u_survivor_3) - $band - $height(u_record_1)}] R0
 
 # Halos on the edges without pins
 # Rows beside the memories are cut, and the row band on the far side from
@@ -137,11 +194,18 @@ foreach row [$block getRows] {
 
 # Pin channels behind the record pair
 # Only the 20 um of rows in front of the row memories' pins stay open, so
-# that no logic lands between a record macro and a row.
+# that no logic lands between a record macro and a row. In the derivative
+# the channels reach behind the symbol buffers too.
 set open 20.0
 lassign [memory_box u_record_0] x0 y0 x1 y1
+if {$design eq "fulmar_mfa_acs8"} {
+  set x0 [lindex [memory_box u_symbol_0] 0]
+}
 create_blockage -region [list [expr {$x0 - $halo}] [expr {$margin_y + $height(u_survivor_1) + $open}] $x1 [expr {$y0 - $halo}]]
 lassign [memory_box u_record_1] x0 y0 x1 y1
+if {$design eq "fulmar_mfa_acs8"} {
+  set x0 [lindex [memory_box u_symbol_1] 0]
+}
 create_blockage -region [list [expr {$x0 - $halo}] [expr {$y1 + $halo}] $x1 [expr {$margin_y + $core_height - $height(u_survivor_3) - $open}]]
 
 # Pins

@@ -17,3 +17,12 @@ $(ACS8_TREE)/tests/cases/cases.txt: build/eco1/tests/cases/cases.txt
 	python3 $(ACS8_TREE)/tests/gen_cases.py --acs-units 8 > $(ACS8_TREE)/gen_cases.log
 	ln -sfn $(CURDIR)/flow $(ACS8_TREE)/flow
 	touch $@
+
+# Own checks of the derivative on its RTL
+.PHONY: four-state-acs8 loop-latency-acs8
+
+four-state-acs8: $(ACS8_TREE)/tests/cases/cases.txt
+	REVISIONS=acs8 RTL=$(CURDIR)/$(ACS8_TREE)/rtl OUT=$(CURDIR)/build/bench/four_state_acs8 tests/four_state/run.sh
+
+loop-latency-acs8: $(ACS8_TREE)/tests/cases/cases.txt
+	UNITS=8 REVISIONS=0 RTL=$(CURDIR)/$(ACS8_TREE)/rtl OUT=$(CURDIR)/build/bench/loop_latency_acs8 tests/loop_latency/run.sh

@@ -8,7 +8,7 @@ import sys
 
 import odb
 
-UTILIZATION_TARGETS = {"fulmar_mfa": 52.0, "fulmar_mfa_iqc": 56.0}
+UTILIZATION_TARGETS = {"fulmar_mfa": 52.0, "fulmar_mfa_iqc": 56.0, "fulmar_mfa_acs8": 52.0}
 FROZEN_TOLERANCE = 2.0
 EARLY_TOLERANCE = 8.0
 ASPECT = (1.4, 1.6)

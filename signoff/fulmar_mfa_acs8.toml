@@ -46,23 +46,23 @@ reason = "scan_mode bypasses the reset synchronizers in test, so the tester driv
 # Handshake request and acknowledge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_snapshot.request", "u_ring.u_results.request"]
+from = ["u_mfa.u_ring.u_snapshot.request", "u_mfa.u_ring.u_results.request"]
 reason = "a four-phase request, held until its acknowledge returns"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_snapshot.acknowledge", "u_ring.u_results.acknowledge"]
+from = ["u_mfa.u_ring.u_snapshot.acknowledge", "u_mfa.u_ring.u_results.acknowledge"]
 reason = "a four-phase acknowledge, held until the request falls"
 
 # Held words
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.snapshot_held"]
+from = ["u_mfa.u_ring.snapshot_held"]
 reason = "the configuration snapshot is loaded when the request arrives and copied into the core only after the acknowledge is synchronized"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.result_held"]
+from = ["u_mfa.u_ring.result_held"]
 reason = "the result set is loaded with the request and copied into the ring registers only after the request is synchronized"
 
 # Coverage

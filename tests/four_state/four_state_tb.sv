@@ -36,6 +36,8 @@ module four_state_tb;
 
 `ifdef FULMAR_IQC
   fulmar_mfa_iqc dut (.*);
+`elsif FULMAR_ACS8
+  fulmar_mfa_acs8 dut (.*);
 `else
   fulmar_mfa dut (.*);
 `endif

@@ -16,9 +16,10 @@ models="$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 
 # the kit's cell models print a sorry for each ifnone path, which Icarus then ignores
-for revision in base iqc; do
+for revision in ${REVISIONS:-base iqc}; do
   define=""
   [ $revision = iqc ] && define="-DFULMAR_IQC"
+  [ $revision = acs8 ] && define="-DFULMAR_ACS8"
   if ! iverilog -g2012 -DFUNCTIONAL $define -s four_state_tb -o "$out/$revision.vvp" \
       $(sed "s#^rtl/#$rtl/#" rtl/files.f) $models tests/four_state/four_state_tb.sv > "$out/$revision.log" 2>&1; then
     echo "$revision: the design does not build under Icarus"
@@ -30,7 +31,7 @@ for revision in base iqc; do
 done
 wait
 
-for revision in base iqc; do
+for revision in ${REVISIONS:-base iqc}; do
   [ -f "$out/$revision.run.log" ] || continue
   echo "$revision:"
   grep -E "ns:|checks|FOUR STATE" "$out/$revision.run.log"
