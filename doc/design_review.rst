@@ -23,6 +23,17 @@ severity, so it was set here by the same rule as the rows above: high
 where the fault would break a function or a target, medium where it would
 miss a budget or cost a rework, and low for the documents alone.
 
+The derivative with 8 ACS units was reviewed by one reviewer who had no
+part in it, from the requirements, the specification change and the
+derivative's floorplan plan, while the 8-unit RTL was being written. The
+reviewer worked the carrier loop's cycles, the loop offsets, the
+recursion with the half-step selection, the survivor write against the
+traceback's reads, resets and stalled outputs between the halves, the
+throughput, and the floorplan's area and pin channels at 52%, and found
+cases 40 to 51. The carrier loop of 12 cycles, the offsets, the bank
+ping-pong, the claim that a pass never stalls once started, and the
+period of about 2,100 cycles were worked through and held.
+
 The last column names the test or run that covers each case. A run of the
 top-level testbench is named by its ``+test`` value.
 
@@ -230,3 +241,63 @@ top-level testbench is named by its ``+test`` value.
      - low
      - The sentence is limited to behaviour, the ``ECO`` row gives its field, and the integration notes gain a release 1.3 part with the edited views.
      - Read in the documents.
+   * - 40
+     - Nothing aligned the half-step phase with the start of a pass. Passes start on either cycle parity (the last sample beat, a record buffer's drain), and the front end and detector are clock-gated between passes, so a pass started out of phase would swap the halves and mix two steps in every 16-state write.
+     - high
+     - Each pass's first pair starts a first half: the phase travels with each pair's valid flag, and the sequencer's pacing restarts with each pass. An assertion checks that the first pair of every pass reaches the branch metrics in a first half.
+     - The derivative's bench, whose passes start on both parities (``random_ready``, ``stall``, a gap in ``smp_valid``), compared with the model at 8 units, and the assertion.
+   * - 41
+     - The reference selection by half puts a signal that changes every cycle on the branch-metric stage, whose modulation paths through the table had failed once (-0.076 ns) and took two cycles.
+     - medium
+     - Each lane selects between two constants of the modulation with a copy of the half flag for its group of lanes, so the path is a short one-cycle path and the modulation paths keep their two cycles.
+     - Placed and routed setup at slow on the derivative, with the half flag's paths into the branch metrics listed in the run record.
+   * - 42
+     - The 544 state flops must hold at the end of the first half, and the kit has no flop with an enable.
+     - medium
+     - A select ahead of each state flop, at the end of the recursion, with the recursion's slack checked at placement.
+     - The derivative's ACS paths at slow (state to state, state to holding register) in the run record, and the derivative's bench.
+   * - 43
+     - The plan did not say when step 511 runs. With the base's one-cycle tail it would overwrite ``d1`` and ``d2`` before step 510's second half and land in a cycle with a loop update.
+     - medium
+     - Step 511 is scaled two cycles after step 510, in the slot of a pair 512.
+     - Every derivative burst compared with the model at 8 units, record 511 and the summary's ``hc`` included.
+   * - 44
+     - The clock trunk could not climb from the gap between banks 0 and 1, which opened onto the back of the record block, and the centre between the rows fell inside the block's channel.
+     - medium
+     - The record block stands below the north row, so the gap opens onto the main region, and the derivative's roots stand in the middle of the band south of the block. The ring pins move to the gap between S3 and bank 2.
+     - ``make clock-report`` on the derivative against 0.30 ns of spread and 2.5 ns of insertion at slow.
+   * - 45
+     - The main region was smaller and denser than the base's (about 0.93 mm2 in two parts at 68 to 78%), and the plan fixed neither the block's place nor the region.
+     - medium
+     - The block stands against the north row with a 100 um channel, which makes the main region one piece of about 0.97 mm2, given in the plan.
+     - ``scripts/density.tcl`` on the derivative's floorplan and placement, and its global route with the congestion map in the run record.
+   * - 46
+     - The plan's claim that 16 units give release 1.3's netlists was loosely worded, and the 8-unit logic has to go into released files that the ECO patches also touch.
+     - medium
+     - The 8-unit logic is in generate branches that elaborate only at 8 units, the ECO patches still apply, and the netlists of both revisions and of the ECO copy are compared byte for byte with release 1.3's.
+     - The netlists' checksums in ``runs/acs8.rst``, and the release run's rebuild of every released database.
+   * - 47
+     - The size and die figures left out the derivative's own additions: the holding register, the state hold and the reference selection.
+     - low
+     - The estimate counts them, and the die is given as about 2.9 mm2 before the freeze.
+     - The derivative's synthesis count and its cell area after the clock tree.
+   * - 48
+     - The plan and the first floorplan script described different floorplans.
+     - low
+     - The plan gives the layout that the script builds.
+     - The floorplan figures in ``runs/acs8.rst`` read against the plan.
+   * - 49
+     - Wording: the survivor write read as straight from the units, the interface named a correction loop that the derivative does not have, and the budgets and the opening left the derivative out.
+     - low
+     - The write comes from the decision registers a cycle later, as with 16 units. The interface names the carrier, timing and index loops only. The budgets table and the opening name the derivative.
+     - Read in the documents.
+   * - 50
+     - The requirements describe two revisions in one outline, and the derivative is a third configuration with an outline of its own.
+     - low
+     - No change: the design plan names the derivative as a level of its own, and the requirements accept 8 ACS units.
+     - Read in the documents.
+   * - 51
+     - The rule that registers move only with a pair, read literally, would hold the NCO's update until the next pair and make the carrier loop 13 cycles.
+     - low
+     - The loop registers take each update in the cycle it arrives, and only registers that carry a pair's value to the next pair move with the pair.
+     - The carrier-loop latency test at 8 units (12 cycles, NCO offset ``j + 5``).

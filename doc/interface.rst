@@ -222,8 +222,8 @@ everything above, with ECO 1, and differs in two ways only.
   of each period while the other pair waits for its analysis.
 - The record, summary, symbol and result values are those of the
   reference model run with 8 units. They differ from the base's for the
-  same samples, because the carrier, timing, index and correction loops
-  close after fewer pairs. Word formats, beat counts, order and the
+  same samples, because the carrier, timing and index loops close after
+  fewer pairs. Word formats, beat counts, order and the
   register map are unchanged.
 
 Scan and test

@@ -15,7 +15,9 @@ The block is built flat in IHP SG13G2 at 117.5 MHz (8.51 ns). There are two
 revisions in one floorplan: the base (top ``fulmar_mfa``) and the final RTL
 drop (top ``fulmar_mfa_iqc``), which adds I/Q imbalance and DC-offset
 correction ahead of the derotator. ``fulmar_mfa_iqc`` instantiates
-``fulmar_mfa`` with ``IQ_CORRECTION = 1`` and adds nothing else.
+``fulmar_mfa`` with ``IQ_CORRECTION = 1`` and adds nothing else. A
+derivative, ``fulmar_mfa_acs8``, is the base with ECO 1 and 8 ACS units
+in a smaller outline of its own (`Derivative with 8 ACS units`_).
 
 This document is the specification. The ports, the register ring and the
 reset behaviour are in the interface specification. The bit-accurate
@@ -973,8 +975,11 @@ period in a smaller die. It has the base's ports, clocks, modes, port
 budgets, twelve memories and pin edges, and an outline of its own. Its top
 is a thin module that instantiates ``fulmar_mfa`` with ``ACS_UNITS = 8``
 and adds nothing else. ``ACS_UNITS`` takes 8 or 16, and any other value
-stops elaboration. With 16 the RTL elaborates exactly as before, so both
-revisions synthesize to the netlists of release 1.3.
+stops elaboration. The 8-unit logic sits in generate branches of the
+released modules that elaborate only at 8 units, so with 16 both
+revisions, and the ECO 1 copy of both, synthesize to the same netlists as
+in release 1.3, and make still rebuilds the released databases byte for
+byte. The release run checks both.
 
 Two-cycle step
 --------------
@@ -990,10 +995,19 @@ inputs.
 The first half's new values (metric, phase, register exchange and
 decision of states 0 to 7, 288 bits) go to a holding register. At the end
 of the second half all 16 states are written at once, from the holding
-register and from the units. The second half therefore still reads the
-old metrics of step ``n - 1``, as the equations in `Trellis and ACS`_
-require. Writing the first half straight into the state registers would
-make states 8 to 15 read a mix of the two steps.
+register and from the units. The state registers hold their values at the
+end of the first half through a select ahead of each of their 544 flops,
+since the kit has no flop with an enable. The second half therefore still
+reads the old metrics of step ``n - 1``, as the equations in `Trellis
+and ACS`_ require. Writing the first half straight into the state
+registers would make states 8 to 15 read a mix of the two steps.
+
+Each pass's first pair starts a first half. Passes start when outside
+handshakes allow (the last sample beat, the drain of a record buffer),
+so they can start on either cycle parity, and the clock gate of the front
+end and detector is off between passes. The half-step phase therefore
+travels with each pair's valid flag down the pipeline, and the sequencer's
+pacing of one pair every second cycle restarts with each pass.
 
 With ``s`` the cycle in which the increments of step ``n`` are scaled:
 
@@ -1011,21 +1025,31 @@ s + 5                                                loop stage of step ``n``
 The scaled increments ``d1`` and ``d2`` are held for both halves. The
 branch-metric unit has 32 lanes. Lane ``i`` takes branch ``i`` in the
 first half and ``32 + i`` in the second, and the reference increments of
-the half are selected ahead of the lane, so each lane still compares
-against a constant of the modulation and the half. The 32 decision bits
-of a step (state ``s`` in bits ``2s+1:2s``, as with 16 units) go to the
-survivor bank in one write at the end of the second half. The
+the half are selected ahead of the lane, so each lane compares against
+one of two constants of the modulation. The half flag changes every
+cycle, unlike the modulation, so its paths into the lanes are ordinary
+one-cycle paths, and the flag is copied per group of lanes to keep them
+short. The 32 decision bits of a step (state ``s`` in bits ``2s+1:2s``,
+as with 16 units) go to the survivor bank in one write from the decision
+registers, in the cycle after the second half, as with 16 units. The
 traceback, the records, the accumulators and both drains see the same
 words as with 16 units and are unchanged.
+
+Step 511, which has no following pair, also takes two cycles. It is
+scaled two cycles after step 510, in the slot that a pair 512 would take,
+so its halves never overlap step 510's and its scaling cycle is never one
+in which a loop update arrives.
 
 Pipeline and loops
 ------------------
 
 The front end takes a pair every second cycle and keeps its one-cycle
-stages. Every register that carries a value from one pair to the next
-(the previous pair's odd phase, the held ``D1``, the pair delay lines of
-the detector) moves only when a pair moves, so the arithmetic per pair is
-the same as with 16 units. The ACS takes one cycle more, so the carrier
+stages. Every register that carries a pair's value to the next pair (the
+previous pair's odd phase, the held ``D1``, the pair delay lines of the
+detector) moves only when a pair moves, so the arithmetic per pair is the
+same as with 16 units. The loop registers (``ph``, ``f``, ``macc`` and
+``hacc``) take each update in the cycle it arrives, and ``ph`` advances by
+``2f`` in its pair's cycle, as with 16 units. The ACS takes one cycle more, so the carrier
 loop is 12 cycles in the derivative, at the bound, and 13 in a final
 revision built with 8 units, which is not a product and is not laid out.
 
@@ -1103,33 +1127,48 @@ would without it.
 Size and floorplan
 ------------------
 
-Synthesized at 8 units the derivative is expected near 40,000 cells,
-about 12,000 fewer than the base, because the branch-metric lanes and the
-ACS units are halved (`Size`_). The outline is sized at the derivative's
-RTL freeze as the base's was: standard-cell area after the clock tree and
-its repair, without fill, is 52% of the core less the macros, and the
-core is about 1.5:1, wider east-west. An area near 775,000 um2 gives a core
-near 2,050 by 1,366 um and a die near 2.85 mm2.
+Synthesized at 8 units the derivative is expected near 41,000 cells,
+about 11,000 fewer than the base. The branch-metric lanes and the ACS
+units are halved (about 12,900 cells), and the holding register, the hold
+selects of the state registers and the reference selection add back about
+1,500 (`Size`_). The outline is sized at the derivative's RTL freeze as
+the base's was: standard-cell area after the clock tree and its repair,
+without fill, is 52% of the core less the macros, and the core is about
+1.5:1, wider east-west. Its width is rounded to the nearest whole number
+of TopMetal1 strap pairs, with the base's 10.8 um at the ends, and the
+height follows from the area. An area near 800,000 um2 gives a core near
+2,050 by 1,390 um and a die near 2.9 mm2.
 
 The base's rows of about 2,114 um do not fit that width, so the macros are
 placed again from the data flow by the same floorplan script, found by
 query:
 
-- The survivor banks stand in a south row (banks 0 and 1) and a north row
-  (banks 2 and 3) with their pin edges toward the main region between
-  them, where the ACS array sits, as in the base.
-- The sample stores stand west. S0 and S3 end the south and north rows
-  at the west corners, and S1 and S2 face them across the two pin channels
-  of the west column. The input logic and the sample pins sit between the
-  pairs.
-- The record buffers and the symbol buffers stand east, in the middle
-  band between the bank rows: record 1 and symbol buffer 1 facing south,
-  record 0 and symbol buffer 0 facing north, across one pin channel whose
-  mouth on the east edge carries the record and symbol pins. Each row of
-  the block is 784.5 + 30 + 236.8 = 1,051 um long.
-- Each bank row is 416.6 + 685.5 + 685.5 + 2 x 30 = 1,848 um long. The ring
-  pins are in the gap between banks 2 and 3, and the clock, reset and scan
-  pins in the gap between banks 0 and 1.
+- The survivor banks stand at the east ends of a south row (banks 0 and
+  1) and a north row (banks 2 and 3), 20 um apart, with their pin edges
+  toward the middle band, as in the base.
+- The sample stores stand west. S0 and S3 start the south and north rows
+  at the west corners, and S1 and S2 face them across the two pin
+  channels of the west column. The input logic and the sample pins sit
+  between the pairs.
+- The record and symbol buffers stand east, in a block of two rows below
+  the north row: record 1 and symbol buffer 1 facing south, record 0 and
+  symbol buffer 0 facing north, across a 100 um channel whose mouth on the
+  east edge carries the record and symbol pins. Each record stands 60 um
+  in from the core edge, with its symbol buffer 20 um west of it, so each
+  row of the block is 784.5 + 20 + 236.8 = 1,041 um long. The block stands
+  80 um below the north row, which leaves banks 2 and 3 a pin channel
+  behind it, and its back faces the main region.
+- The main region is one piece, west of the block and south of it along
+  the whole south row, about 0.97 mm2 of rows with the block's channel.
+  The ACS array and the branch metrics sit in front of banks 0 and 1 and
+  the west half of bank 2. Banks 2 and 3 are reached through the channel
+  behind the block, which carries their 32-bit write and read words.
+- The clock, reset and scan pins are in the gap between banks 0 and 1,
+  which opens onto the main region, and the clock trunk climbs from there
+  to the middle of the band between the south row and the block, where
+  the roots stand. The ring pins are in the gap between S3 and bank 2,
+  since the gap between banks 2 and 3 opens onto the channel behind the
+  block.
 
 Halos, pin channels, routing layers, macro orientations and the power grid
 follow the base (`Floorplan`_). The floorplans of the base and the final
@@ -1143,9 +1182,9 @@ Item                    Budget
 ======================  ==================================================
 Period                  8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty
 Hold                    met at fast with 0.05 ns uncertainty
-Carrier loop            11 cycles base, 12 final, bound 12
-Burst period            about 1,064 cycles, bound 1,200
-Utilization             52% base, 56% final, same outline
+Carrier loop            11 cycles base, 12 final, 12 derivative, bound 12
+Burst period            about 1,064 cycles, bound 1,200; derivative about 2,100, bound 2,300
+Utilization             52% base, 56% final, same outline; 52% derivative in its own outline
 IR drop                 3% on each supply
 Cells                   52,331 base, 56,410 final (flat, dede00d), sign-off reference 62,000 and 67,000
 ======================  ==================================================

@@ -44,6 +44,14 @@ set south_edge [expr {[[[memory_instance u_survivor_0] getBBox] yMax] / double($
 set north_edge [expr {[[[memory_instance u_survivor_2] getBBox] yMin] / double($dbu)}]
 set centre_y [expr {($south_edge + $north_edge) / 2.0}]
 
+# The derivative's record block stands below its north row, so its centre
+# is the middle of the open band south of the block, where the trunk from
+# the gap between banks 0 and 1 ends.
+if {$design eq "fulmar_mfa_acs8"} {
+  set block_edge [expr {[[[memory_instance u_record_0] getBBox] yMin] / double($dbu)}]
+  set centre_y [expr {($south_edge + $block_edge) / 2.0}]
+}
+
 # insert_buffer appends a number from one counter to the names that it is
 # given, so each buffer is found by the instance that it returns, and cells
 # and nets get different prefixes. With one prefix a balance buffer and a

@@ -26,7 +26,7 @@ foreach name [array names macro] {
 # Outline
 # The derivative's cell area is the estimate of its plan until its RTL
 # freeze, when the figure measured after the clock tree replaces it. Its
-# rows hold no symbol buffer, and the core width is rounded up to a whole
+# rows hold no symbol buffer, and the core width is rounded to a whole
 # number of TopMetal1 strap pairs plus the 10.8 um that the base leaves
 # at its ends, so the last pair stands as close to the east edge.
 if {$design eq "fulmar_mfa_acs8"} {
@@ -36,7 +36,7 @@ if {$design eq "fulmar_mfa_acs8"} {
   set south_row {u_sample_0 u_survivor_0 u_survivor_1}
   set north_row {u_sample_3 u_survivor_2 u_survivor_3}
   set core_area [expr {$memory_area + $cell_area / $utilization}]
-  set core_width [expr {ceil((sqrt($core_area * $aspect) - 10.8) / 75.6) * 75.6 + 10.8}]
+  set core_width [expr {round((sqrt($core_area * $aspect) - 10.8) / 75.6) * 75.6 + 10.8}]
   set core_width [expr {ceil($core_width / 0.48 - 1e-6) * 0.48}]
   set core_height [expr {ceil(($core_area / $core_width) / 3.78) * 3.78}]
   set margin_x 10.08
@@ -100,11 +100,13 @@ proc memory_box {name} {
 if {$design eq "fulmar_mfa_acs8"} {
   # The banks stand at the east end of their rows, 20 um apart, and the
   # gap beside the sample stores takes the rest of the width. The record
-  # and symbol buffers stand in two rows in the middle band, 80 um off the
-  # bank rows, which leaves the banks a pin channel behind them. Each row
-  # has its record at the east, 60 um in from the core edge, and its
-  # symbol buffer 20 um west of it, and the two rows face each other
-  # across the channel that holds the record and symbol logic.
+  # and symbol buffers stand in two rows at the east end of the middle
+  # band, each with its record 60 um in from the core edge and its symbol
+  # buffer 20 um west of it. The block stands 80 um below the north row,
+  # whose banks keep a pin channel behind it, and its two rows face each
+  # other across a 100 um channel that holds the record and symbol logic
+  # and opens to the east pins. The main region is then one piece: west
+  # of the block, and south of it along the whole south row.
   set x [expr {$core_width - $width(u_survivor_1) - 20.0 - $width(u_survivor_0)}]
   place_memory u_sample_0 0.0 0.0 MX
   place_memory u_sample_3 0.0 [expr {$core_height - $height(u_sample_3)}] R0
@@ -116,9 +118,10 @@ if {$design eq "fulmar_mfa_acs8"} {
 
   set band 80.0
   set east_inset 60.0
+  set record_channel 100.0
   set x [expr {$core_width - $width(u_record_0) - $east_inset}]
-  set y0 [expr {$height(u_survivor_1) + $band}]
   set y1 [expr {$core_height - $height(u_survivor_3) - $band - $height(u_record_1)}]
+  set y0 [expr {$y1 - $record_channel - $height(u_record_0)}]
   place_memory u_record_0 $x $y0 MX
   place_memory u_record_1 $x $y1 R0
   set x [expr {$x - 20.0 - $width(u_symbol_0)}]
@@ -195,13 +198,13 @@ foreach row [$block getRows] {
 # Pin channels behind the record pair
 # Only the 20 um of rows in front of the row memories' pins stay open, so
 # that no logic lands between a record macro and a row. In the derivative
-# the channels reach behind the symbol buffers too.
+# only the north row has such a channel, and it reaches behind the symbol
+# buffer too.
 set open 20.0
 lassign [memory_box u_record_0] x0 y0 x1 y1
-if {$design eq "fulmar_mfa_acs8"} {
-  set x0 [lindex [memory_box u_symbol_0] 0]
+if {$design ne "fulmar_mfa_acs8"} {
+  create_blockage -region [list [expr {$x0 - $halo}] [expr {$margin_y + $height(u_survivor_1) + $open}] $x1 [expr {$y0 - $halo}]]
 }
-create_blockage -region [list [expr {$x0 - $halo}] [expr {$margin_y + $height(u_survivor_1) + $open}] $x1 [expr {$y0 - $halo}]]
 lassign [memory_box u_record_1] x0 y0 x1 y1
 if {$design eq "fulmar_mfa_acs8"} {
   set x0 [lindex [memory_box u_symbol_1] 0]
@@ -216,6 +219,13 @@ lassign [memory_box u_record_0] - - - east_low
 lassign [memory_box u_record_1] - east_high - -
 lassign [memory_box u_survivor_2] - - north_low -
 lassign [memory_box u_survivor_3] north_high - - -
+# The derivative's ring pins open west of the record block, in the gap
+# between S3 and bank 2, since the gap between banks 2 and 3 opens onto
+# the pin channel behind the block.
+if {$design eq "fulmar_mfa_acs8"} {
+  lassign [memory_box u_sample_3] - - north_low -
+  lassign [memory_box u_survivor_2] north_high - - -
+}
 lassign [memory_box u_survivor_0] - - south_low -
 lassign [memory_box u_survivor_1] south_high - - -
 set_io_pin_constraint -pin_names [get_ports smp_*] -region left:$west_low-$west_high
