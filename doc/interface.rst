@@ -218,7 +218,7 @@ everything above, with ECO 1, and differs in two ways only.
 
 - Analysis takes two cycles a trellis step, so the period between the
   starts of consecutive bursts in a sustained workload is about 2,100
-  cycles, with a bound of 2,300, and ``smp_ready`` is low for about half
+  cycles, with a bound of 2,300, and ``smp_ready`` is low for about 40%
   of each period while the other pair waits for its analysis.
 - The record, summary, symbol and result values are those of the
   reference model run with 8 units. They differ from the base's for the

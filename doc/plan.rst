@@ -906,6 +906,47 @@ state through a 16-way minimum, and looks up ``r1``, ``r2``, ``wm`` and
 ``we`` for every state while it runs. The detector holds 2,039 of the
 base's 4,807 flops.
 
+The derivative is counted beside the base with ECO 1, both from the ECO 1
+copy of the RTL of release 1.3 with the flow's mapping script and
+Liberty. The units come from ``scripts/synth_units.tcl`` (every unit a
+module of its own, the detector whole) and ``scripts/unit_counts.py``.
+The detector's parts are shares by the method above. The final revision
+at 8 units, which is not laid out, has 50,115 cells flat against 56,228
+at 16 (``fulmar_mfa`` with ``IQ_CORRECTION = 1`` from the same copy).
+
+============================================================  ===========  ==========
+Unit                                                          Base, ECO 1  Derivative
+============================================================  ===========  ==========
+Sample input                                                  1,216        1,174
+Front end, all parts                                          10,795       11,005
+  CORDIC, two copies                                          6,958        6,960
+  Interpolation                                               2,105        2,307
+  NCO and derotation                                          1,671        1,675
+Detector, all parts                                           34,204       27,297
+  Branch metrics                                              13,926       9,673
+  ACS array and units                                         12,083       8,341
+  Best state and records                                      4,961        5,015
+  Loops and accumulators                                      2,823        2,833
+  Delay lines, reference table, pacing and the rest           411          1,435
+Traceback                                                     350          355
+Record output                                                 1,501        1,501
+Symbol output                                                 473          473
+Sequencer                                                     2,861        2,867
+Control ring                                                  4,167        4,167
+Memory wrappers, 12                                           464          464
+Top level, clock gates and reset synchronizers                333          333
+Sum of the units                                              56,364       49,636
+Flat netlist                                                  52,350       46,177
+============================================================  ===========  ==========
+
+The derivative saves 6,173 cells, about a tenth of the design. The ACS
+array loses a third and not half, because the 16 state registers, their
+hold selects and the 288-bit holding register stay at full width, and
+the branch metrics lose 30%, because the base's 64 lanes share logic
+wherever two branches have equal reference increments. The interpolation
+and the detector's rest grow by the registers that hold a pair's values
+through the empty cycle and by the pacing flags.
+
 Floorplan
 =========
 
@@ -976,10 +1017,10 @@ budgets, twelve memories and pin edges, and an outline of its own. Its top
 is a thin module that instantiates ``fulmar_mfa`` with ``ACS_UNITS = 8``
 and adds nothing else. ``ACS_UNITS`` takes 8 or 16, and any other value
 stops elaboration. The 8-unit logic sits in generate branches of the
-released modules that elaborate only at 8 units, so with 16 both
-revisions, and the ECO 1 copy of both, synthesize to the same netlists as
-in release 1.3, and make still rebuilds the released databases byte for
-byte. The release run checks both.
+released modules that elaborate only at 8 units. With 16, both revisions
+and the ECO 1 copy of both synthesize byte for byte to the netlists that
+release 1.3 was built from, so make still rebuilds the released databases
+byte for byte. The release run checks both.
 
 Two-cycle step
 --------------
@@ -1028,7 +1069,7 @@ first half and ``32 + i`` in the second, and the reference increments of
 the half are selected ahead of the lane, so each lane compares against
 one of two constants of the modulation. The half flag changes every
 cycle, unlike the modulation, so its paths into the lanes are ordinary
-one-cycle paths, and the flag is copied per group of lanes to keep them
+one-cycle paths, and each lane has its own copy of the flag to keep them
 short. The 32 decision bits of a step (state ``s`` in bits ``2s+1:2s``,
 as with 16 units) go to the survivor bank in one write from the decision
 registers, in the cycle after the second half, as with 16 units. The
@@ -1109,7 +1150,7 @@ Period between the starts of consecutive bursts    about 2,100
 
 The derivative's bound is 2,300 cycles. Capture still takes 1,024 cycles
 and the snapshot, so in a sustained workload ``smp_ready`` is low for
-about half of each period instead of about 20 cycles. The drains send 513
+about 40% of each period instead of about 20 cycles. The drains send 513
 and 512 beats a burst, well inside the period.
 
 Resets and stalls within a step
@@ -1127,11 +1168,12 @@ would without it.
 Size and floorplan
 ------------------
 
-Synthesized at 8 units the derivative is expected near 41,000 cells,
-about 11,000 fewer than the base. The branch-metric lanes and the ACS
-units are halved (about 12,900 cells), and the holding register, the hold
-selects of the state registers and the reference selection add back about
-1,500 (`Size`_). The outline is sized at the derivative's RTL freeze as
+Synthesized at 8 units the derivative has 46,177 cells, 6,173 fewer than
+the base with ECO 1 (`Size`_). The branch metrics do not halve, because
+the 64 lanes of the base share logic where their reference increments are
+equal, while a lane that switches between two branches shares much less,
+and the holding register, the hold selects of the state registers and
+the per-lane half flags add about 1,400 cells. The outline is sized at the derivative's RTL freeze as
 the base's was: standard-cell area after the clock tree and its repair,
 without fill, is 52% of the core less the macros, and the core is about
 1.5:1, wider east-west. Its width is rounded to the nearest whole number

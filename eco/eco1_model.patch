@@ -1,7 +1,7 @@
 diff -ru a/model/fulmar.py b/model/fulmar.py
 --- a/model/fulmar.py
 +++ b/model/fulmar.py
-@@ -402,7 +402,7 @@
+@@ -422,7 +422,7 @@
      decided_2 = traceback(second.words, second.end_state)
      differ = [int(a != b) for a, b in zip(decided_1, decided_2)]
      count = sum(differ)

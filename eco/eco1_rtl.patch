@@ -21,7 +21,7 @@ diff -ru a/rtl/mfa_regs.sv b/rtl/mfa_regs.sv
 diff -ru a/rtl/mfa_sequencer.sv b/rtl/mfa_sequencer.sv
 --- a/rtl/mfa_sequencer.sv
 +++ b/rtl/mfa_sequencer.sv
-@@ -283,7 +283,13 @@
+@@ -310,7 +310,13 @@
    assign summary_sq = result_sq[record_drain_pair];
    assign summary[63:60] = tag[record_drain_pair];
    assign summary[59:50] = result_hc[record_drain_pair];

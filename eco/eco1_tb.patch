@@ -1,7 +1,7 @@
 diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
 --- a/tb/fulmar_mfa_tb.sv
 +++ b/tb/fulmar_mfa_tb.sv
-@@ -144,6 +144,9 @@
+@@ -150,6 +150,9 @@
        error($sformatf("smp_ready %b, rec_valid %b, sym_valid %b %0.3f ns after rst_n rose",
                        smp_ready, rec_valid, sym_valid, $realtime - core_release_ns));
  
@@ -11,7 +11,7 @@ diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
    // ring access
    int commits = 0;
    bit sequence_abort = 1'b0;
-@@ -365,9 +368,13 @@
+@@ -372,9 +375,13 @@
      if (!u_scoreboard.traffic_done() || !u_scoreboard.results_done())
        error("expected outputs never came");
      stop_polling();
@@ -25,7 +25,7 @@ diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -379,6 +386,7 @@
+@@ -386,6 +393,7 @@
    task automatic test_workload();
      int worst;
  
@@ -33,7 +33,7 @@ diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
      polling = 1'b1;
      run_bursts(case_list("mixed"));
      finish_traffic();
-@@ -397,6 +405,7 @@
+@@ -404,6 +412,7 @@
      u_records.random_ready = 1'b1;
      u_symbols.random_ready = 1'b1;
      u_source.gap_permille = 30;
@@ -41,7 +41,7 @@ diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
      polling = 1'b1;
      run_bursts({case_list("mixed"), case_list("hcpm"), case_list("gfsk"), case_list("fsk4"),
                  case_list("iq"), case_list("clean")});
-@@ -921,7 +930,8 @@
+@@ -928,7 +937,8 @@
      logic [31:0] data;
      logic [31:0] commit_count;
      logic [7:0] hops [4] = '{8'd0, 8'd2, 8'd200, 8'd255};
@@ -51,7 +51,7 @@ diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
      int symbols_before;
      int first;
      int second;
-@@ -934,8 +944,9 @@
+@@ -941,8 +951,9 @@
      check_register(ADDR_LOOP, LOOP_RESET);
      check_register(ADDR_FREQ, 32'h0);
      check_register(ADDR_COMMIT, 32'h0);
@@ -62,7 +62,7 @@ diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
          check_register(7'(a), 32'h0);
      for (int a = 'h10; a < 'h18; a++)
        check_register(7'(a), 32'h0);
-@@ -962,6 +973,10 @@
+@@ -969,6 +980,10 @@
      // read-only and unused addresses ignore writes
      register_write(ADDR_ID, $urandom);
      check_register(ADDR_ID, ID_VALUE);
@@ -73,7 +73,7 @@ diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
      for (int a = 'h10; a < 'h18; a++)
        register_write(7'(a), $urandom);
      for (int a = 'h10; a < 'h18; a++)
-@@ -1068,6 +1083,7 @@
+@@ -1075,6 +1090,7 @@
    endtask
  
    task automatic test_modulations();
@@ -84,7 +84,17 @@ diff -ru a/tb/fulmar_mfa_tb.sv b/tb/fulmar_mfa_tb.sv
 diff -ru a/tb/mfa_tb_pkg.sv b/tb/mfa_tb_pkg.sv
 --- a/tb/mfa_tb_pkg.sv
 +++ b/tb/mfa_tb_pkg.sv
-@@ -25,9 +25,11 @@
+@@ -28,7 +28,8 @@
+ `else
+   localparam int STEP_CYCLES = 1;
+   localparam int BURST_BOUND = 1200;
+-  localparam string CASE_DIR = "tests/cases";
++  // ECO 1 cases, written by the patched model under build/eco1
++  localparam string CASE_DIR = "build/eco1/tests/cases";
+ `endif
+ 
+   // register map
+@@ -37,9 +38,11 @@
    localparam logic [6:0] ADDR_LOOP = 7'h02;
    localparam logic [6:0] ADDR_FREQ = 7'h03;
    localparam logic [6:0] ADDR_COMMIT = 7'h04;
@@ -96,25 +106,6 @@ diff -ru a/tb/mfa_tb_pkg.sv b/tb/mfa_tb_pkg.sv
    localparam logic [31:0] MODE_RESET = 32'h000C_2040;
    localparam logic [31:0] LOOP_RESET = 32'h0000_A4A3;
    localparam logic [31:0] MODE_FIELDS = 32'h001F_FFFF;
-@@ -114,7 +116,8 @@
-     int analyzed;
-     int first_analyzed;
- 
--    list_path = "tests/cases/cases.txt";
-+    // ECO 1 cases, written by the patched model under build/eco1
-+    list_path = "build/eco1/tests/cases/cases.txt";
-     fd = $fopen(list_path, "r");
-     if (fd == 0)
-       fatal($sformatf("cannot open %s", list_path));
-@@ -122,7 +125,7 @@
-     while ($fscanf(fd, "%s %d %d", name, bursts, analyzed) == 3) begin
-       if (case_count == MAX_CASES || burst_count + bursts > MAX_BURSTS)
-         fatal("the case list is larger than the store");
--      prefix = {"tests/cases/", name};
-+      prefix = {"build/eco1/tests/cases/", name};
-       first_analyzed = analyzed_count;
- 
-       check_file({prefix, ".cfg.hex"}, bursts * CONFIG_WORDS);
 diff -ru a/tb/mfa_tb_scoreboard.sv b/tb/mfa_tb_scoreboard.sv
 --- a/tb/mfa_tb_scoreboard.sv
 +++ b/tb/mfa_tb_scoreboard.sv

@@ -44,12 +44,16 @@ set south_edge [expr {[[[memory_instance u_survivor_0] getBBox] yMax] / double($
 set north_edge [expr {[[[memory_instance u_survivor_2] getBBox] yMin] / double($dbu)}]
 set centre_y [expr {($south_edge + $north_edge) / 2.0}]
 
-# The derivative's record block stands below its north row, so its centre
-# is the middle of the open band south of the block, where the trunk from
-# the gap between banks 0 and 1 ends.
+set pin_x $trunk_x
+
+# The derivative's main region is an L round its record block, west of
+# the block and south of it. Its centre is the inner corner of the L, 60 um
+# west of the block's south-west corner, and the trunk runs there from the
+# pin in the gap between S0 and bank 0.
 if {$design eq "fulmar_mfa_acs8"} {
-  set block_edge [expr {[[[memory_instance u_record_0] getBBox] yMin] / double($dbu)}]
-  set centre_y [expr {($south_edge + $block_edge) / 2.0}]
+  set block_corner [[memory_instance u_symbol_0] getBBox]
+  set trunk_x [expr {[$block_corner xMin] / double($dbu) - 60.0}]
+  set centre_y [expr {[$block_corner yMin] / double($dbu)}]
 }
 
 # insert_buffer appends a number from one counter to the names that it is
@@ -67,8 +71,8 @@ proc input_pin {buffer} {
 set trunk_net clk
 set trunk_buffers {}
 set stops [list [expr {$south_edge + 6.0}] $centre_y]
-foreach y $stops index {0 1} {
-  set buffer [insert_buffer -net $trunk_net -buffer_cell sg13g2_buf_16 -location [list $trunk_x $y] \
+foreach y $stops x [list $pin_x $trunk_x] index {0 1} {
+  set buffer [insert_buffer -net $trunk_net -buffer_cell sg13g2_buf_16 -location [list $x $y] \
     -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index]
   set trunk_net [output_net $buffer]
   lappend trunk_buffers [get_full_name $buffer]
@@ -160,7 +164,7 @@ set memory_net [output_net $memory_root]
 # The tree builder skips a net whose driver is a buffer that timing repair
 # inserted, so the roots are marked as netlist cells.
 [[ord::get_db_block] findInst [get_full_name $memory_root]] setSourceType NETLIST
-place_on_row [lindex $trunk_buffers 0] [expr {$trunk_x - 6.0}] [lindex $stops 0]
+place_on_row [lindex $trunk_buffers 0] [expr {$pin_x - 6.0}] [lindex $stops 0]
 place_on_row [get_full_name $memory_root] [expr {$trunk_x - 6.0}] [expr {$centre_y - 2 * $row_height}]
 
 set front_end_net [get_name [get_nets -of_objects [get_pins -hierarchical *u_front_end_gate.u_cell/GCLK]]]
@@ -600,7 +604,8 @@ puts "branch means after balance: $means"
 #
 # The ACS state registers (path metrics and reference phases) are clocked
 # 0.15 ns later, one step, so that the recursion shares the branch
-# metrics' offset. In build I the final revision's branch metrics missed
+# metrics' offset. The derivative's holding register takes the first half
+# of the same recursion, so it joins them. In build I the final revision's branch metrics missed
 # by 0.014 ns into the state registers, while the recursion from state to
 # state kept 0.149 ns and the best-state search behind it 0.392 ns.
 #
@@ -624,6 +629,7 @@ set skew_groups {
   state 0.15 {
     *u_detector.metric*
     *u_detector.phase*
+    *u_detector.u_acs_array.g_half.hold_*
   }
 }
 foreach {group skew_target patterns} $skew_groups {

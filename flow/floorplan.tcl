@@ -30,7 +30,7 @@ foreach name [array names macro] {
 # number of TopMetal1 strap pairs plus the 10.8 um that the base leaves
 # at its ends, so the last pair stands as close to the east edge.
 if {$design eq "fulmar_mfa_acs8"} {
-  set cell_area 775000.0
+  set cell_area 905000.0
   set utilization 0.52
   set aspect 1.5
   set south_row {u_sample_0 u_survivor_0 u_survivor_1}
@@ -221,10 +221,14 @@ lassign [memory_box u_survivor_2] - - north_low -
 lassign [memory_box u_survivor_3] north_high - - -
 # The derivative's ring pins open west of the record block, in the gap
 # between S3 and bank 2, since the gap between banks 2 and 3 opens onto
-# the pin channel behind the block.
+# the pin channel behind the block. Its clock, reset and scan pins take
+# the gap between S0 and bank 0, the nearest to the middle of its main
+# region, where the clock trunk ends.
 if {$design eq "fulmar_mfa_acs8"} {
   lassign [memory_box u_sample_3] - - north_low -
   lassign [memory_box u_survivor_2] north_high - - -
+  lassign [memory_box u_sample_0] - - south_low -
+  lassign [memory_box u_survivor_0] south_high - - -
 }
 lassign [memory_box u_survivor_0] - - south_low -
 lassign [memory_box u_survivor_1] south_high - - -

@@ -26,3 +26,23 @@ four-state-acs8: $(ACS8_TREE)/tests/cases/cases.txt
 
 loop-latency-acs8: $(ACS8_TREE)/tests/cases/cases.txt
 	UNITS=8 REVISIONS=0 RTL=$(CURDIR)/$(ACS8_TREE)/rtl OUT=$(CURDIR)/build/bench/loop_latency_acs8 tests/loop_latency/run.sh
+
+# The final revision at 8 units is not laid out, and its RTL passes a
+# short run of the derivative's bench, through a top for this run alone.
+ACS8_IQC_BENCH := $(ACS8_TREE)/bench_iqc
+
+.PHONY: bench-iqc-acs8
+
+bench-iqc-acs8: $(ACS8_TREE)/tests/cases/cases.txt
+	@rm -rf $(ACS8_IQC_BENCH)
+	@mkdir -p $(ACS8_IQC_BENCH)
+	python3 -c 'import json, sys; d = json.load(open("designs/fulmar_mfa_acs8.json")); \
+	  d["top"] = "fulmar_mfa_iqc_acs8"; d["files"].append("tests/bench_iqc_acs8/fulmar_mfa_iqc_acs8.sv"); \
+	  d["bench"]["defines"] = ["FULMAR_IQC", "FULMAR_ACS8"]; d["bench"]["plusargs"] = ["+test=single", "+test=modulations"]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ACS8_IQC_BENCH)/fulmar_mfa_iqc_acs8.json
+	{ printf 'include = "signoff/fulmar_mfa_acs8.limits.toml"\ndesign = "$(ACS8_IQC_BENCH)/fulmar_mfa_iqc_acs8.json"\n'; \
+	  grep -A1 '^\[\[macro\]\]' signoff/fulmar_mfa_acs8.toml | grep -v '^--'; } > $(ACS8_IQC_BENCH)/fulmar_mfa_iqc_acs8.toml
+	signoff run $(ACS8_IQC_BENCH)/fulmar_mfa_iqc_acs8.toml --only bench --out $(ACS8_IQC_BENCH)/run -j $(SIGNOFF_JOBS) \
+	  > $(ACS8_IQC_BENCH)/run.log 2>&1 || { tail -15 $(ACS8_IQC_BENCH)/run.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  bench' $(ACS8_IQC_BENCH)/run.log
+	@grep -q '^PASS  bench' $(ACS8_IQC_BENCH)/run.log

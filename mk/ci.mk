@@ -5,33 +5,46 @@ SIGNOFF_JOBS ?= 4
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# Three lanes run side by side: the base through placement with the checks
-# that need its database, and the function checks of each revision with the
-# shorter parts shared between them.
+# The patched copies come first, since three lanes read them. Then four
+# lanes run side by side: the base through placement with the checks that
+# need its database, the derivative likewise, and the function checks of
+# each revision with the shorter parts shared between them.
+LANE_first := eco-tree acs8-tree
 LANE_flow := ci-flow early-fulmar_mfa floorplan-fulmar_mfa eco-bench-frozen
-LANE_base := eco-tree function-fulmar_mfa synth-fulmar_mfa_iqc floorplan-match floorplan-match-selftest \
+LANE_base := function-fulmar_mfa synth-fulmar_mfa_iqc floorplan-match floorplan-match-selftest \
              early-fulmar_mfa_iqc floorplan-selftest model-check function-fulmar_mfa_eco1 eco-ring-unit
 LANE_final := function-fulmar_mfa_iqc four-state loop-latency-base loop-latency-iqc formal function-fulmar_mfa_iqc_eco1
+LANE_acs8 := function-fulmar_mfa_acs8 ci-flow-acs8 early-fulmar_mfa_acs8 floorplan-fulmar_mfa_acs8 \
+             loop-latency-acs8 four-state-acs8 bench-iqc-acs8 acs8-bench-bypass eco-bench-offsets
 CI_RESULTS := $(SIGNOFF_OUT)/ci-results.txt
 
-.PHONY: ci ci-lane-flow ci-lane-base ci-lane-final $(filter-out ci-flow,$(LANE_flow) $(LANE_base) $(LANE_final))
+.PHONY: ci ci-lane-first ci-lane-flow ci-lane-base ci-lane-final ci-lane-acs8 \
+        $(filter-out ci-flow,$(LANE_flow) $(LANE_base) $(LANE_final) $(LANE_acs8))
 
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(CI_RESULTS)
-	@$(MAKE) --no-print-directory -j3 -Otarget ci-lane-flow ci-lane-base ci-lane-final || true
+	@$(MAKE) --no-print-directory ci-lane-first || true
+	@$(MAKE) --no-print-directory -j4 -Otarget ci-lane-flow ci-lane-base ci-lane-final ci-lane-acs8 || true
 	@cat $(CI_RESULTS)
 	@passed=$$(grep -c '^PASS' $(CI_RESULTS)); \
 	failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-lane-flow ci-lane-base ci-lane-final: ci-lane-%:
+ci-lane-first ci-lane-flow ci-lane-base ci-lane-final ci-lane-acs8: ci-lane-%:
 	@for part in $(LANE_$*); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; fi; \
 	  echo "$$result  $$part  $$(( $$(date +%s) - start )) s" | tee -a $(CI_RESULTS); \
 	done
+
+# The derivative through placement, with the flow's checks on it
+ci-flow-acs8:
+	$(MAKE) --no-print-directory place DESIGN=fulmar_mfa_acs8
+	DESIGN=fulmar_mfa_acs8 openroad -no_init -exit flow/checks.tcl > build/fulmar_mfa_acs8/checks.log 2>&1 \
+	  || (grep ^FAIL build/fulmar_mfa_acs8/checks.log; false)
+	grep ^PASS build/fulmar_mfa_acs8/checks.log
 
 # Function checks of each revision
 function-fulmar_mfa function-fulmar_mfa_iqc: function-%:
@@ -43,9 +56,16 @@ ECO_FUNCTION_CHECKS := lock,design,bench
 function-fulmar_mfa_eco1 function-fulmar_mfa_iqc_eco1: function-%: eco-tree
 	signoff run signoff/$*.toml --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-$* -j $(SIGNOFF_JOBS)
 
+# The derivative's bench on its copy, which the first step makes
+function-fulmar_mfa_acs8:
+	signoff run signoff/fulmar_mfa_acs8.toml --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-fulmar_mfa_acs8 -j $(SIGNOFF_JOBS)
+
 # Constraints before routing
 early-fulmar_mfa:
 	signoff run signoff/fulmar_mfa.toml --early build/fulmar_mfa/place.odb --out $(SIGNOFF_OUT)/early-fulmar_mfa -j $(SIGNOFF_JOBS)
+
+early-fulmar_mfa_acs8:
+	signoff run signoff/fulmar_mfa_acs8.toml --early build/fulmar_mfa_acs8/place.odb --out $(SIGNOFF_OUT)/early-fulmar_mfa_acs8 -j $(SIGNOFF_JOBS)
 
 early-fulmar_mfa_iqc:
 	signoff run signoff/fulmar_mfa_iqc.toml --early build/fulmar_mfa_iqc/synth.v --out $(SIGNOFF_OUT)/early-fulmar_mfa_iqc -j $(SIGNOFF_JOBS)
@@ -54,8 +74,8 @@ synth-fulmar_mfa_iqc:
 	$(MAKE) --no-print-directory synth DESIGN=fulmar_mfa_iqc
 
 # Floorplan and scan targets
-floorplan-fulmar_mfa:
-	openroad -python -exit scripts/check_floorplan_targets.py build/fulmar_mfa/place.odb
+floorplan-fulmar_mfa floorplan-fulmar_mfa_acs8: floorplan-%:
+	openroad -python -exit scripts/check_floorplan_targets.py build/$*/place.odb
 
 # The bad placement must fail every item.
 floorplan-selftest:

@@ -39,7 +39,7 @@ def read_case(name, directory=CASE_DIR):
     return bursts
 
 
-def run_case(bursts, iq_correction):
+def run_case(bursts, iq_correction, acs_units=16):
     """Analyze the bursts of a case as after a core reset; None for a discarded burst."""
     results = []
     analyzed = 0
@@ -48,12 +48,12 @@ def run_case(bursts, iq_correction):
             results.append(None)
             continue
         results.append(fulmar.analyze(samples, cfg, iq_correction, tag=analyzed % 16,
-                                      analyzed_count=analyzed + 1))
+                                      analyzed_count=analyzed + 1, acs_units=acs_units))
         analyzed += 1
     return results
 
 
-def write_case(name, bursts, directory=CASE_DIR):
+def write_case(name, bursts, directory=CASE_DIR, acs_units=16):
     """Write the inputs and the expected outputs of both revisions. Returns the results."""
     directory = Path(directory)
     cfg_words = []
@@ -65,7 +65,7 @@ def write_case(name, bursts, directory=CASE_DIR):
     _write_words(directory / ("%s.smp.hex" % name), smp_words, 12)
     outcome = {}
     for revision, iq_correction in REVISIONS.items():
-        results = run_case(bursts, iq_correction)
+        results = run_case(bursts, iq_correction, acs_units)
         rec, sym, res = [], [], []
         for result in results:
             if result is None:

@@ -10,11 +10,28 @@ STATES = 16
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
-# first pair (or BMU step) that sees the update of step j is j + offset
-NCO_OFFSET = 8
-MU_OFFSET = 7
-HC_OFFSET = 4
-IQ_OFFSET = 13
+
+@dataclass(frozen=True)
+class LoopOffsets:
+    """First pair (or BMU step for hc) that sees the loop update of step j is j + offset."""
+    nco: int
+    mu: int
+    hc: int
+    iq: int
+
+
+# With 8 ACS units a pair comes every second cycle, so the same loop in
+# cycles spans fewer pairs.
+LOOP_OFFSETS = {
+    16: LoopOffsets(nco=8, mu=7, hc=4, iq=13),
+    8: LoopOffsets(nco=5, mu=5, hc=3, iq=8),
+}
+
+# offsets of the base and the final revision
+NCO_OFFSET = LOOP_OFFSETS[16].nco
+MU_OFFSET = LOOP_OFFSETS[16].mu
+HC_OFFSET = LOOP_OFFSETS[16].hc
+IQ_OFFSET = LOOP_OFFSETS[16].iq
 
 DC_STEP = 64
 IQ_STEP = 64
@@ -220,8 +237,9 @@ def best_state(pm):
     return index[0]
 
 
-def run_pass(samples, cfg, regs, pass_num, iq_correction):
+def run_pass(samples, cfg, regs, pass_num, iq_correction, acs_units=16):
     """One pass over the 512 pairs of a burst. samples: 1024 scaled (I, Q)."""
+    offsets = LOOP_OFFSETS[acs_units]
     kp, ki = (cfg.kp1, cfg.ki1) if pass_num == 0 else (cfg.kp2, cfg.ki2)
     r1t, r2t, wmt, wet, usedt = tables.table(cfg.modulation)
     result = PassResult()
@@ -237,12 +255,12 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction):
     for m in range(PAIRS + 1):
         # front end, pair m
         if m < PAIRS:
-            if iq_correction and m - IQ_OFFSET in updates:
-                apply_iq(regs, updates[m - IQ_OFFSET])
+            if iq_correction and m - offsets.iq in updates:
+                apply_iq(regs, updates[m - offsets.iq])
             if m > 0:
-                apply_nco(regs, updates.get(m - NCO_OFFSET), kp, ki)
-            if m - MU_OFFSET in updates:
-                apply_mu(regs, updates[m - MU_OFFSET], cfg.kt)
+                apply_nco(regs, updates.get(m - offsets.nco), kp, ki)
+            if m - offsets.mu in updates:
+                apply_mu(regs, updates[m - offsets.mu], cfg.kt)
 
             pair = {"m": m}
             (ie, qe), (io, qo) = samples[2 * m], samples[2 * m + 1]
@@ -273,8 +291,8 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction):
 
         # detector, step n
         n = m - 1
-        if n - HC_OFFSET in updates:
-            apply_hc(regs, updates[n - HC_OFFSET], cfg.kh)
+        if n - offsets.hc in updates:
+            apply_hc(regs, updates[n - offsets.hc], cfg.kh)
         hc = regs.hc
         D1, D2 = pairs[n]["D1"], pairs[n]["D2"]
         d1 = sat(D1 + ((D1 * hc) >> 10), 12)
@@ -323,14 +341,14 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction):
 
     # updates still in flight at the end of the pass
     last = PAIRS - 1
-    for j in range(last - NCO_OFFSET + 1, last):
+    for j in range(last - offsets.nco + 1, last):
         regs.f = sat(regs.f + ((updates[j].e << 8) >> ki), 20)
-    for j in range(last - MU_OFFSET + 1, last):
+    for j in range(last - offsets.mu + 1, last):
         apply_mu(regs, updates[j], cfg.kt)
-    for j in range(last - HC_OFFSET + 1, last):
+    for j in range(last - offsets.hc + 1, last):
         apply_hc(regs, updates[j], cfg.kh)
     if iq_correction:
-        for j in range(last - IQ_OFFSET + 1, last):
+        for j in range(last - offsets.iq + 1, last):
             apply_iq(regs, updates[j])
 
     best = steps[-1]["best"]
@@ -366,12 +384,14 @@ class BurstResult:
     regs: LoopRegisters
 
 
-def analyze(iq24, cfg, iq_correction=False, tag=0, analyzed_count=1, dropped_count=0):
-    """Analyze one burst. iq24: 1024 (I, Q) pairs of 24-bit integers."""
+def analyze(iq24, cfg, iq_correction=False, tag=0, analyzed_count=1, dropped_count=0, acs_units=16):
+    """Analyze one burst. iq24: 1024 (I, Q) pairs of 24-bit integers. acs_units: 16 or 8."""
+    if acs_units not in LOOP_OFFSETS:
+        raise ValueError("acs_units must be one of %s" % sorted(LOOP_OFFSETS))
     samples = [(scale(i, cfg.shift), scale(q, cfg.shift)) for i, q in iq24]
     regs = LoopRegisters(f=cfg.freq, macc=cfg.mu_init << 8)
-    first = run_pass(samples, cfg, regs, 0, iq_correction)
-    second = run_pass(samples, cfg, regs, 1, iq_correction)
+    first = run_pass(samples, cfg, regs, 0, iq_correction, acs_units)
+    second = run_pass(samples, cfg, regs, 1, iq_correction, acs_units)
 
     r1t, r2t, _, _, _ = tables.table(cfg.modulation)
     pairs = second.pairs

@@ -13,11 +13,12 @@ NCO_UNITS_PER_CYCLE_PER_SYMBOL = (1 << 20) / 2
 IQ_SCALE = (1 << 23) / 256
 
 
-def burst(mod, seed, iq_correction=False, amplitude=0.7, **impairments):
+def burst(mod, seed, iq_correction=False, amplitude=0.7, acs_units=16, **impairments):
     rng = np.random.default_rng(seed)
     imp = tx.Impairments(amplitude=amplitude, phase=rng.random(), **impairments)
     sent, samples = tx.transmit(rng, mod, imp)
-    result = fulmar.analyze(samples, fulmar.Config(enable=1, modulation=mod), iq_correction)
+    result = fulmar.analyze(samples, fulmar.Config(enable=1, modulation=mod), iq_correction,
+                            acs_units=acs_units)
     return imp, sent, result
 
 
@@ -127,6 +128,28 @@ def check_iq():
     assert base.results[6] == base.results[7] == 0
 
 
+def check_eight_units():
+    # The loops close after fewer pairs with 8 ACS units, so the derivative
+    # must acquire as the base does, though its outputs differ.
+    for mod, offset, timing in ((0, 0.008, 0.3), (1, -0.009, 0.3), (2, 0.007, 0.1)):
+        for iq_correction in (False, True):
+            imp, sent, result = burst(mod, 31, iq_correction, snr_db=25.0, freq_offset=offset, timing=timing,
+                                      acs_units=8)
+            regs = result.regs
+            assert symbol_errors(result, sent) == 0, (mod, iq_correction)
+            assert abs(regs.f - offset * NCO_UNITS_PER_CYCLE_PER_SYMBOL) <= 200, (mod, iq_correction, regs.f)
+            assert abs(regs.mu - 256 * timing) <= 10, (mod, iq_correction, regs.mu)
+    _, _, base = burst(0, 31, snr_db=25.0, freq_offset=0.008, timing=0.3)
+    _, _, derivative = burst(0, 31, snr_db=25.0, freq_offset=0.008, timing=0.3, acs_units=8)
+    assert base.records != derivative.records, "the unit count changes no record"
+    try:
+        burst(0, 31, acs_units=12)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("12 ACS units accepted")
+
+
 def check_committed_cases():
     with open(cases.CASE_DIR / "cases.txt") as text:
         listed = [line.split() for line in text if line.strip()]
@@ -160,6 +183,7 @@ def main():
         ("frequency drift", check_drift),
         ("corrected tentative decisions", check_corrected_decisions),
         ("I/Q and DC correction", check_iq),
+        ("8 ACS units", check_eight_units),
         ("committed cases", check_committed_cases),
     ]
     failed = 0

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("case")
     parser.add_argument("burst", type=int, help="burst index within the case, from 0")
     parser.add_argument("--rev", choices=sorted(cases.REVISIONS), default="base")
+    parser.add_argument("--acs-units", type=int, choices=(16, 8), default=16)
     parser.add_argument("--out", help="output file (default stdout)")
     args = parser.parse_args()
 
@@ -45,7 +46,7 @@ def main():
     cfg = bursts[args.burst][0]
     if not cfg.enable:
         sys.exit("burst %d of case %s is discarded (analysis disabled)" % (args.burst, args.case))
-    result = cases.run_case(bursts[:args.burst + 1], cases.REVISIONS[args.rev])[-1]
+    result = cases.run_case(bursts[:args.burst + 1], cases.REVISIONS[args.rev], args.acs_units)[-1]
 
     out = open(args.out, "w") if args.out else sys.stdout
     write_trace(result, out)

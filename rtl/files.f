@@ -29,3 +29,4 @@ rtl/mfa_record.sv
 rtl/mfa_symbol_out.sv
 rtl/fulmar_mfa.sv
 rtl/fulmar_mfa_iqc.sv
+rtl/fulmar_mfa_acs8.sv

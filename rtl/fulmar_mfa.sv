@@ -33,6 +33,10 @@ module fulmar_mfa #(
   output logic [8:0]  scan_out
 );
 
+  if (ACS_UNITS != 16 && ACS_UNITS != 8) begin : g_unsupported
+    $error("fulmar_mfa supports ACS_UNITS = 16 or 8 only");
+  end
+
   logic core_rst_n;
   logic ring_core_rst_n;
 
@@ -161,7 +165,9 @@ module fulmar_mfa #(
   logic               symbol_drain_pair;
   logic               symbol_drained;
 
-  mfa_sequencer u_sequencer (
+  mfa_sequencer #(
+    .ACS_UNITS (ACS_UNITS)
+  ) u_sequencer (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
     .snap_cfg                (snap_cfg),
@@ -254,7 +260,8 @@ module fulmar_mfa #(
   );
 
   mfa_front_end #(
-    .IQ_CORRECTION (IQ_CORRECTION)
+    .IQ_CORRECTION (IQ_CORRECTION),
+    .ACS_UNITS     (ACS_UNITS)
   ) u_front_end (
     .clk        (front_end_clk),
     .rst_n      (core_rst_n),

@@ -3,9 +3,12 @@
 // compared with the reference increments of the 64 branches in the next.
 // The loop update at the end of the input cycle can still move hc, so the
 // scaling adds that change times D as a late row of its carry-save tree,
-// and the metrics see exactly the hc of their own cycle.
+// and the metrics see exactly the hc of their own cycle. With 8 ACS units a
+// step takes two cycles and 32 lanes serve the 64 branches, half a step each.
 
-module mfa_bmu (
+module mfa_bmu #(
+  parameter int ACS_UNITS = 16
+) (
   input  logic                clk,
   input  logic signed [11:0]  next_d1,
   input  logic signed [11:0]  next_d2,
@@ -134,9 +137,19 @@ module mfa_bmu (
   // second error is replaced by the first. |e1| + |e2| is summed as
   // (e1 ^ s1) + (e2 ^ s2) + s1 + s2, with s2 joining at bit 0 of a
   // carry-save level and s1 as the carry in.
+  localparam int LANES = ACS_UNITS == 16 ? 64 : 32;
+
   logic [63:0][6:0] metric_next;
 
-  for (genvar branch = 0; branch < 64; branch++) begin : g_branch
+  // With 8 units lane i takes branch i in the first half of a step and
+  // branch 32 + i in the second. The detector selects the references of the
+  // half ahead of the lanes, and it holds the scaling inputs for both cycles,
+  // so d1 and d2 load the same values twice.
+  if (ACS_UNITS == 8) begin : g_half
+    assign metric_next[63:LANES] = '0;
+  end
+
+  for (genvar branch = 0; branch < LANES; branch++) begin : g_branch
     logic [11:0] error1;
     logic [11:0] error2;
     logic [11:0] error2_step;

@@ -9,7 +9,9 @@
 // decision y[n-7], which steps the record reference phase and gives the
 // record of symbol n-7 two cycles later.
 
-module mfa_cpm_mod (
+module mfa_cpm_mod #(
+  parameter int ACS_UNITS = 16
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                init,
@@ -185,7 +187,25 @@ module mfa_cpm_mod (
   logic [9:0]  record_index;
   logic [5:0]  record_branch;
 
-  assign decide = loop_step || flush;
+  // With 8 units the records after the last step come one every second
+  // cycle, as in the pass, because the pair delay lines move once a step.
+  if (ACS_UNITS == 8) begin : g_pace
+    logic second;
+    logic flush_slot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        second <= 1'b0;
+      else
+        second <= loop_step || !second;
+    end
+
+    assign flush_slot = !second;
+  end else begin : g_pace
+    localparam bit flush_slot = 1'b1;
+  end
+
+  assign decide = loop_step || (g_pace.flush_slot ? flush : 1'b0);
 
   always_comb begin
     case (record_index[2:0])
@@ -219,7 +239,7 @@ module mfa_cpm_mod (
       loop_last <= step && last;
       if (loop_step && loop_last && pass2)
         flush <= 1'b1;
-      else if (record_index == 10'd511)
+      else if (g_pace.flush_slot ? record_index == 10'd511 : 1'b0)
         flush <= 1'b0;
       record_valid <= decide && pass2 && !record_index[9];
     end

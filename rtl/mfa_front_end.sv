@@ -4,9 +4,11 @@
 // imbalance and DC offset in one stage, and goes through two CORDICs of four
 // stages, the last of which also derotates, and the timing interpolation. The
 // NCO, the timing accumulator and the correction estimates take the
-// detector's loop errors in the cycle they arrive.
+// detector's loop errors in the cycle they arrive. With 8 ACS units a pair
+// comes every second cycle and passes the same one-cycle stages.
 module mfa_front_end #(
-  parameter int IQ_CORRECTION = 0
+  parameter int IQ_CORRECTION = 0,
+  parameter int ACS_UNITS = 16
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -65,7 +67,9 @@ module mfa_front_end #(
 
     assign raw_t = t_base_e + 12'(t_step_e);
 
-    mfa_iq_correct u_iq_correct (
+    mfa_iq_correct #(
+      .ACS_UNITS (ACS_UNITS)
+    ) u_iq_correct (
       .clk        (clk),
       .rst_n      (rst_n),
       .pass_start (pass_start),
@@ -146,7 +150,9 @@ module mfa_front_end #(
   logic               derotation_first;
   logic               derotation_last;
 
-  mfa_nco u_nco (
+  mfa_nco #(
+    .ACS_UNITS (ACS_UNITS)
+  ) u_nco (
     .clk        (clk),
     .rst_n      (rst_n),
     .pass_start (pass_start),
@@ -186,10 +192,29 @@ module mfa_front_end #(
   end
 
   // interpolation
-  mfa_interpolator u_interpolator (
+  // With 8 units the interpolator starts its pair phase on the first pair of
+  // the pass, one cycle before that pair reaches it, and so holds its outputs
+  // through every empty cycle whatever the latency ahead of it.
+  if (ACS_UNITS == 8) begin : g_pace
+    logic first_pair;
+
+    assign first_pair = cordic_valid_stage[2] && cordic_first_stage[2];
+
+    always_ff @(posedge clk) begin
+      if (derotation_valid)
+        assert (u_interpolator.g_pace.pair);
+    end
+  end else begin : g_pace
+    // never selected, kept so that the port expression elaborates
+    localparam bit first_pair = 1'b0;
+  end
+
+  mfa_interpolator #(
+    .ACS_UNITS (ACS_UNITS)
+  ) u_interpolator (
     .clk        (clk),
     .rst_n      (rst_n),
-    .pass_start (pass_start),
+    .pass_start (ACS_UNITS == 16 ? pass_start : g_pace.first_pair),
     .pass_num   (pass_num),
     .cfg_kt     (cfg_kt),
     .cfg_mu     (cfg_mu),

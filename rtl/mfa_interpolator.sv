@@ -4,8 +4,12 @@
 // mu of their difference, and the two half-symbol increments are taken from
 // the interpolated phases. D2 needs the even sample of the next pair, so the
 // D2 given with pair k belongs to pair k-1. The timing accumulator macc, whose
-// upper byte is mu, takes the timing loop update.
-module mfa_interpolator (
+// upper byte is mu, takes the timing loop update. With 8 ACS units the
+// outputs load once a pair and hold through the empty cycle after it, for D2
+// and for the detector, which reads D1 and D2 in both cycles of a step.
+module mfa_interpolator #(
+  parameter int ACS_UNITS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
 
@@ -45,14 +49,30 @@ module mfa_interpolator (
   assign offset_e = product_e[19:8];
   assign offset_o = product_o[19:8];
 
+  // pair phase
+  if (ACS_UNITS == 8) begin : g_pace
+    logic pair;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        pair <= 1'b0;
+      else
+        pair <= pass_start || !pair;
+    end
+  end else begin : g_pace
+    localparam bit pair = 1'b1;
+  end
+
   // D1 and D2 are summed from the offsets directly, which keeps the ti_e and
   // ti_o subtracts off their path.
   always_ff @(posedge clk) begin
-    ti_e <= td_e - offset_e;
-    ti_o <= td_o - offset_o;
-    d1 <= d_o - offset_o + offset_e;
-    d2 <= td_e - offset_e - ti_o;
-    mu_used <= mu;
+    if (g_pace.pair) begin
+      ti_e <= td_e - offset_e;
+      ti_o <= td_o - offset_o;
+      d1 <= d_o - offset_o + offset_e;
+      d2 <= td_e - offset_e - ti_o;
+      mu_used <= mu;
+    end
   end
 
   // Timing loop. The error arrives late in the cycle from the detector, so

@@ -9,7 +9,9 @@
 // the saturation. The four estimates are adapted by sign-sign LMS from the
 // carrier phase error and the raw CORDIC phase of the even sample that
 // error was measured on.
-module mfa_iq_correct (
+module mfa_iq_correct #(
+  parameter int ACS_UNITS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
 
@@ -203,13 +205,16 @@ module mfa_iq_correct (
   end
 
   // The error of step j arrives six cycles after the last CORDIC stage
-  // formed the raw phase of the even sample of pair j+1, so only its top
-  // three bits are kept that long.
-  logic [11:9] raw_t_delay [6];
+  // formed the raw phase of the even sample of pair j+1, seven with 8 ACS
+  // units, so only its top three bits are kept that long. The line counts
+  // cycles, not pairs, so it runs on past the last pair of a pass.
+  localparam int RAW_T_DELAY = ACS_UNITS == 16 ? 6 : 7;
+
+  logic [11:9] raw_t_delay [RAW_T_DELAY];
 
   always_ff @(posedge clk) begin
     raw_t_delay[0] <= raw_t;
-    for (int n = 1; n < 6; n++) begin
+    for (int n = 1; n < RAW_T_DELAY; n++) begin
       raw_t_delay[n] <= raw_t_delay[n - 1];
     end
   end
@@ -222,7 +227,7 @@ module mfa_iq_correct (
   logic        gc_down;
   logic        p_down;
 
-  assign t = raw_t_delay[5];
+  assign t = raw_t_delay[RAW_T_DELAY - 1];
   assign update = lp_valid && lp_e != 12'sd0;
   assign dc_i_down = lp_e[11] == t[11];
   assign dc_q_down = lp_e[11] != (t[11] ^ t[10]);

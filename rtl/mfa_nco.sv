@@ -8,7 +8,9 @@
 // The phase advance of a pair, the proportional correction and the integral
 // update of f land in the same cycle as the loop error, with the phase sum
 // taken as one three-input add.
-module mfa_nco (
+module mfa_nco #(
+  parameter int ACS_UNITS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
 
@@ -54,9 +56,12 @@ module mfa_nco (
   assign do_step = 3'(t_step_o) - 3'(t_step_e);
 
   // The first pair of a pass has no earlier sample, so its even phase is kept.
+  // With 8 units td_o holds through the empty cycle, because de takes the
+  // odd phase of the previous pair.
   always_ff @(posedge clk) begin
     td_e <= td_e_base + 12'(t_step_e);
-    td_o <= td_o_base + 12'(t_step_o);
+    if (ACS_UNITS == 16 || in_valid)
+      td_o <= td_o_base + 12'(t_step_o);
     de <= in_first ? 12'sd0 : de_base + 12'(t_step_e);
     d_o <= do_base + 12'(do_step);
     freq <= f;

@@ -4,8 +4,11 @@
 // leave in the order they were taken. A step starts only when the memory it
 // is about to overwrite has been released by the step that reads it. The
 // per-parity state (configuration, end states, results and summary) is held
-// here until the last step that needs it has finished.
-module mfa_sequencer (
+// here until the last step that needs it has finished. With 8 ACS units a
+// pass reads one pair every second cycle.
+module mfa_sequencer #(
+  parameter int ACS_UNITS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
 
@@ -134,6 +137,28 @@ module mfa_sequencer (
   assign pass_1_done = (state == FINISH) & pass_done & !pass_num;
   assign pass_2_done = (state == FINISH) & pass_done & pass_num;
 
+  // Read pacing
+  // With 8 units a pair is read in the first of its two cycles and the
+  // count moves on in the second. With 16 every cycle does both.
+  if (ACS_UNITS == 8) begin : g_pace
+    logic second;
+    logic read_cycle;
+    logic advance;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        second <= 1'b0;
+      else
+        second <= state == READ && !second;
+    end
+
+    assign read_cycle = !second;
+    assign advance = second;
+  end else begin : g_pace
+    localparam bit read_cycle = 1'b1;
+    localparam bit advance = 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -154,9 +179,11 @@ module mfa_sequencer (
           end
         end
         READ: begin
-          read_count <= read_count + 9'd1;
-          if (read_count == 9'd511) begin
-            state <= FINISH;
+          if (g_pace.advance) begin
+            read_count <= read_count + 9'd1;
+            if (read_count == 9'd511) begin
+              state <= FINISH;
+            end
           end
         end
         FINISH: begin
@@ -190,7 +217,7 @@ module mfa_sequencer (
   end
 
   // store reads
-  assign sample_read_enable = (state == READ) ? (analysis_pair ? 4'b1100 : 4'b0011) : 4'b0000;
+  assign sample_read_enable = (g_pace.read_cycle ? state == READ : 1'b0) ? (analysis_pair ? 4'b1100 : 4'b0011) : 4'b0000;
   assign sample_read_address = read_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,10 +227,10 @@ module mfa_sequencer (
       read_last <= 2'd0;
       read_pair <= 2'd0;
     end else begin
-      read_valid <= {read_valid[0], state == READ};
+      read_valid <= {read_valid[0], g_pace.read_cycle ? state == READ : 1'b0};
       read_pair <= {read_pair[0], analysis_pair};
-      read_first <= {read_first[0], (state == READ) & (read_count == 9'd0)};
-      read_last <= {read_last[0], (state == READ) & (read_count == 9'd511)};
+      read_first <= {read_first[0], g_pace.read_cycle ? (state == READ) & (read_count == 9'd0) : 1'b0};
+      read_last <= {read_last[0], g_pace.read_cycle ? (state == READ) & (read_count == 9'd511) : 1'b0};
     end
   end
 

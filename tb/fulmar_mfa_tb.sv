@@ -61,7 +61,13 @@ module fulmar_mfa_tb;
 
   // design and bench parts
 `ifdef FULMAR_IQC
+`ifdef FULMAR_ACS8
+  fulmar_mfa_iqc_acs8 dut (.*);
+`else
   fulmar_mfa_iqc dut (.*);
+`endif
+`elsif FULMAR_ACS8
+  fulmar_mfa_acs8 dut (.*);
 `else
   fulmar_mfa dut (.*);
 `endif
@@ -329,6 +335,7 @@ module fulmar_mfa_tb;
     int deadline;
     result_set_t set;
 
+    limit *= STEP_CYCLES;
     deadline = cycle + limit;
     while (!u_scoreboard.traffic_done() && cycle < deadline)
       @(negedge clk);
@@ -434,14 +441,14 @@ module fulmar_mfa_tb;
       run_bursts(bursts);
       begin
         wait (sym_valid);
-        repeat (2500)
+        repeat (2500 * STEP_CYCLES)
           @(negedge clk);
         u_symbols.hold = 1'b0;
       end
     join
     finish_traffic();
 
-    // records held for 1,200 cycles from the end of a burst's pass 2
+    // records held for the burst period bound from the end of a burst's pass 2
     recorded = u_scoreboard.bursts_recorded;
     fork
       run_bursts('{bursts[0], bursts[1], bursts[2]});
@@ -450,7 +457,7 @@ module fulmar_mfa_tb;
         u_records.hold = 1'b1;
         @(posedge clk);
         wait (rec_valid);
-        repeat (1200)
+        repeat (BURST_BOUND)
           @(negedge clk);
         u_records.hold = 1'b0;
       end
@@ -465,12 +472,12 @@ module fulmar_mfa_tb;
       run_bursts(bursts);
       begin
         low_cycles = 0;
-        deadline = cycle + 30000;
-        while (low_cycles < 2000 && cycle < deadline) begin
+        deadline = cycle + 30000 * STEP_CYCLES;
+        while (low_cycles < 2000 * STEP_CYCLES && cycle < deadline) begin
           @(posedge clk);
           low_cycles = smp_ready ? 0 : low_cycles + 1;
         end
-        if (low_cycles < 2000)
+        if (low_cycles < 2000 * STEP_CYCLES)
           error("with both outputs held, smp_ready never stayed low");
         $display("both outputs held: input stopped after %0d beats", u_source.total_beats);
         u_records.hold = 1'b0;
@@ -1071,6 +1078,7 @@ module fulmar_mfa_tb;
     polling = 1'b1;
     run_bursts({case_list("gfsk"), case_list("fsk4"), case_list("iq"), case_list("index"), case_list("ties")});
     run_bursts(case_list("weak"));
+    run_bursts(case_list("halves"));
     finish_traffic();
   endtask
 
@@ -1092,6 +1100,7 @@ module fulmar_mfa_tb;
       "stall", "random_ready", "reset_traffic": watchdog_ns = 1.0e6;
       default: watchdog_ns = 5.0e5;
     endcase
+    watchdog_ns *= STEP_CYCLES;
 
     start_up();
 

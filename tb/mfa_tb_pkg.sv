@@ -10,13 +10,25 @@ package mfa_tb_pkg;
   localparam int RESULT_WORDS = 8;
   localparam int CONFIG_WORDS = 4;
   localparam int MAX_CASES = 16;
-  localparam int MAX_BURSTS = 32;
+  localparam int MAX_BURSTS = 48;
   localparam int ERROR_LIMIT = 12;
 
 `ifdef FULMAR_IQC
   localparam string REVISION = "iqc";
 `else
   localparam string REVISION = "base";
+`endif
+
+  // The derivative with 8 ACS units takes two cycles a trellis step, so its
+  // burst period and every wait that spans a burst are twice as long.
+`ifdef FULMAR_ACS8
+  localparam int STEP_CYCLES = 2;
+  localparam int BURST_BOUND = 2300;
+  localparam string CASE_DIR = "build/acs8/tests/cases";
+`else
+  localparam int STEP_CYCLES = 1;
+  localparam int BURST_BOUND = 1200;
+  localparam string CASE_DIR = "tests/cases";
 `endif
 
   // register map
@@ -114,7 +126,7 @@ package mfa_tb_pkg;
     int analyzed;
     int first_analyzed;
 
-    list_path = "tests/cases/cases.txt";
+    list_path = {CASE_DIR, "/cases.txt"};
     fd = $fopen(list_path, "r");
     if (fd == 0)
       fatal($sformatf("cannot open %s", list_path));
@@ -122,7 +134,7 @@ package mfa_tb_pkg;
     while ($fscanf(fd, "%s %d %d", name, bursts, analyzed) == 3) begin
       if (case_count == MAX_CASES || burst_count + bursts > MAX_BURSTS)
         fatal("the case list is larger than the store");
-      prefix = {"tests/cases/", name};
+      prefix = {CASE_DIR, "/", name};
       first_analyzed = analyzed_count;
 
       check_file({prefix, ".cfg.hex"}, bursts * CONFIG_WORDS);

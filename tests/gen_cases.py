@@ -7,8 +7,12 @@ are built from given phase steps. All are quantized to 24-bit I/Q and then
 analyzed by the model for the base and the final revision. The output is
 the same on every run. The script prints the symbol errors and loop
 estimates of every burst.
+
+--acs-units 8 writes the cases of the derivative with 8 ACS units, and
+--find-halves searches the frequency offsets of the exact-half bursts.
 """
 
+import argparse
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -171,6 +175,92 @@ CASES = {
 }
 
 
+# Exact halves of the summary rounding. The pass 2 freq of each burst is 256
+# (an exact half) or 255 modulo 512 in the revision named first, so that a
+# rounding constant of 255 or of 257 in place of 256 moves the summary. The
+# offsets hold for one ACS unit count only and come from --find-halves.
+HALVES_SEED = 22
+HALF_BURSTS = [
+    ("base", 256, HCPM, dict(amplitude=0.80, h_error=0.02, timing=0.25, phase=0.4)),
+    ("base", 256, HCPM, dict(amplitude=0.60, h_error=-0.03, timing=0.35, phase=0.8)),
+    ("base", 255, GFSK, dict(amplitude=0.70, h_error=0.03, timing=0.2, phase=0.15)),
+    ("base", 255, HCPM, dict(amplitude=0.85, h_error=-0.02, timing=0.3, phase=0.65)),
+    ("iqc", 256, HCPM, dict(amplitude=0.75, h_error=0.01, timing=0.2, phase=0.5,
+                            gain_imbalance=0.02, skew_deg=1.5, dc_i=-0.01, dc_q=0.015)),
+    ("iqc", 256, GFSK, dict(amplitude=0.65, h_error=-0.02, timing=0.3, phase=0.25)),
+    ("iqc", 255, HCPM, dict(amplitude=0.90, h_error=0.02, timing=0.15, phase=0.9,
+                            gain_imbalance=-0.02, skew_deg=-1.0, dc_i=0.015, dc_q=0.01)),
+    ("iqc", 255, HCPM, dict(amplitude=0.55, h_error=-0.01, timing=0.4, phase=0.35)),
+]
+HALF_STARTS = (0.005, -0.005, 0.006, -0.004, 0.003, -0.003, 0.004, -0.006)
+HALF_OFFSETS = {
+    16: (0.006485, -0.00527, 0.006305, -0.00453, 0.003281, -0.005143, 0.00404, -0.006214),
+    8: (0.005323, -0.007159, 0.006723, -0.004203, 0.003281, -0.005143, 0.00404, -0.006214),
+}
+# The derivative has no final revision, so its final-revision bursts keep the
+# offsets found at 16 units.
+HALF_REVISIONS = {16: ("base", "iqc"), 8: ("base",)}
+SEARCH_STEP = 1e-6
+SEARCH_LIMIT = 5000
+
+
+def half_bursts(offsets):
+    return [Burst(modulation, noisy(freq_offset=offset, **impairments))
+            for (_, _, modulation, impairments), offset in zip(HALF_BURSTS, offsets)]
+
+
+# The unit count is passed only when it is not 16, so that the script
+# also runs with the model of release 1.2, which has no such option.
+def unit_option(acs_units):
+    return {} if acs_units == 16 else {"acs_units": acs_units}
+
+
+def analyze(samples, cfg, revision, acs_units):
+    return fulmar.analyze(samples, cfg, cases.REVISIONS[revision], **unit_option(acs_units))
+
+
+def pass2_freq(result):
+    return fulmar.wrap(result.results[1], 32)
+
+
+def find_half(index, acs_units):
+    """Scan freq_offset away from zero from its start, in steps of 1e-6, until
+    the pass 2 freq of burst index of the halves case has its residue."""
+    revision, residue, modulation, impairments = HALF_BURSTS[index]
+    # A burst takes the same draws whatever its offset, so the bursts ahead
+    # of this one are replayed at their start offsets.
+    rng = np.random.default_rng(HALVES_SEED)
+    for earlier in range(index):
+        transmitter.transmit(rng, HALF_BURSTS[earlier][2], noisy(freq_offset=HALF_STARTS[earlier],
+                                                                 **HALF_BURSTS[earlier][3]))
+    state = rng.bit_generator.state
+    start = HALF_STARTS[index]
+    cfg = fulmar.Config(enable=1, modulation=modulation)
+    for step in range(SEARCH_LIMIT):
+        offset = round(start + np.sign(start) * step * SEARCH_STEP, 7)
+        rng.bit_generator.state = state
+        sent, samples = transmitter.transmit(rng, modulation, noisy(freq_offset=offset, **impairments))
+        result = analyze(samples, cfg, revision, acs_units)
+        freq = pass2_freq(result)
+        if freq % 512 == residue:
+            errors = sum(a != b for a, b in zip(result.symbols, sent))
+            print("halves %d %-4s residue %d: freq_offset %.7f freq %d errors %d after %d trials"
+                  % (index, revision, residue, offset, freq, errors, step + 1), flush=True)
+            return offset
+    raise SystemExit("halves %d: no freq_offset found in %d trials" % (index, SEARCH_LIMIT))
+
+
+def check_halves(outcome, revisions):
+    for index, (revision, residue, _, _) in enumerate(HALF_BURSTS):
+        if revision not in revisions:
+            continue
+        freq = pass2_freq(outcome[revision][index])
+        if freq % 512 != residue:
+            raise SystemExit("halves %d: freq %d is %d modulo 512 in %s, %d expected; run --find-halves"
+                             % (index, freq, freq % 512, revision, residue))
+        print("halves   %d %-4s freq %d, %d modulo 512" % (index, revision, freq, residue))
+
+
 def make_bursts(seed, specs):
     rng = np.random.default_rng(seed)
     bursts, symbols = [], []
@@ -187,10 +277,26 @@ def make_bursts(seed, specs):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--acs-units", type=int, choices=(8, 16), default=16)
+    parser.add_argument("--find-halves", type=int, nargs="*", metavar="BURST")
+    args = parser.parse_args()
+
+    if args.find_halves is not None:
+        for index in args.find_halves or range(len(HALF_BURSTS)):
+            find_half(index, args.acs_units)
+        return
+
+    if args.acs_units not in HALF_OFFSETS:
+        raise SystemExit("no exact-half offsets for %d ACS units; run --find-halves" % args.acs_units)
+    all_cases = dict(CASES, halves=(HALVES_SEED, half_bursts(HALF_OFFSETS[args.acs_units])))
+
     lines = []
-    for name, (seed, specs) in CASES.items():
+    for name, (seed, specs) in all_cases.items():
         bursts, symbols = make_bursts(seed, specs)
-        outcome = cases.write_case(name, bursts)
+        outcome = cases.write_case(name, bursts, **unit_option(args.acs_units))
+        if name == "halves":
+            check_halves(outcome, HALF_REVISIONS[args.acs_units])
         analyzed = sum(spec.enable for spec in specs)
         lines.append("%s %d %d\n" % (name, len(specs), analyzed))
         for index, spec in enumerate(specs):

@@ -2,11 +2,13 @@
 
 // Carrier loop latency of the front end and the detector
 module loop_latency_tb #(
-  parameter int IQ_CORRECTION = 0
+  parameter int IQ_CORRECTION = 0,
+  parameter int ACS_UNITS = 16
 );
   localparam int PAIRS = 512;
   localparam int CHAINS = 2;
-  localparam int PLAN_CYCLES = IQ_CORRECTION ? 12 : 11;
+  localparam int PAIR_CYCLES = ACS_UNITS == 16 ? 1 : 2;
+  localparam int PLAN_CYCLES = (IQ_CORRECTION ? 12 : 11) + (ACS_UNITS == 16 ? 0 : 1);
   localparam int BOUND_CYCLES = 12;
 
   // chain 0 is the reference, chain 1 turns the samples by half a turn from a pair on
@@ -70,7 +72,8 @@ module loop_latency_tb #(
     logic signed [9:0]  res_hc;
 
     mfa_front_end #(
-      .IQ_CORRECTION (IQ_CORRECTION)
+      .IQ_CORRECTION (IQ_CORRECTION),
+      .ACS_UNITS     (ACS_UNITS)
     ) u_front_end (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -106,7 +109,9 @@ module loop_latency_tb #(
       .res_gc     (res_gc)
     );
 
-    mfa_detector u_detector (
+    mfa_detector #(
+      .ACS_UNITS (ACS_UNITS)
+    ) u_detector (
       .clk        (clk),
       .rst_n      (rst_n),
       .pass_start (pass_start),
@@ -197,7 +202,6 @@ module loop_latency_tb #(
     int failures;
     int from_error;
     int from_frequency;
-    int front_end_cycles;
     int deadline;
 
     void'($value$plusargs("step=%d", STEP_PAIR[1]));
@@ -228,7 +232,8 @@ module loop_latency_tb #(
     repeat (4)
       @(negedge clk);
 
-    // one pair a cycle, as the stores deliver them
+    // one pair a cycle, as the stores deliver them, or one every second
+    // cycle with 8 ACS units, the pair staying on the store outputs
     for (int k = 0; k < PAIRS; k++) begin
       in_valid = 1'b1;
       in_first = k == 0;
@@ -239,12 +244,18 @@ module loop_latency_tb #(
       end
       entry_edge[k] = edge_count + 1;
       @(negedge clk);
+      for (int gap = 1; gap < PAIR_CYCLES; gap++) begin
+        in_valid = 1'b0;
+        in_first = 1'b0;
+        in_last = 1'b0;
+        @(negedge clk);
+      end
     end
     in_valid = 1'b0;
     in_first = 1'b0;
     in_last = 1'b0;
 
-    deadline = edge_count + 4 * PAIRS;
+    deadline = edge_count + 4 * PAIR_CYCLES * PAIRS;
     while (!pass_done[0] && edge_count < deadline)
       @(negedge clk);
     if (!pass_done[0])
@@ -255,11 +266,12 @@ module loop_latency_tb #(
     // The data of pair P is registered at the macro pins one edge before the front end
     // takes it. The NCO takes a loop error at the edge that ends the cycle it is offered
     // in, and the derotation of a pair sits one stage ahead of the front end outputs.
+    // With 8 units the update is taken in the cycle before a derotation, so both
+    // counts still agree.
     failures = 0;
     for (int c = 1; c < CHAINS; c++) begin
-      front_end_cycles = output_edge[STEP_PAIR[c]] - (entry_edge[STEP_PAIR[c]] - 1);
       from_error = error_edge[c] - (entry_edge[STEP_PAIR[c]] - 1) + 1;
-      from_frequency = frequency_pair[c] - STEP_PAIR[c] + front_end_cycles - 1;
+      from_frequency = frequency_pair[c] < 0 ? -1 : output_edge[frequency_pair[c]] - entry_edge[STEP_PAIR[c]];
       $display("step at pair %0d: loop error changes %0d cycles after sample entry, NCO frequency from pair %0d",
                STEP_PAIR[c], from_error, frequency_pair[c]);
       if (error_edge[c] < 0 || frequency_pair[c] < 0) begin
@@ -273,8 +285,14 @@ module loop_latency_tb #(
       end
     end
 
-    $display("carrier loop with IQ_CORRECTION = %0d: %0d cycles, plan %0d, bound %0d", IQ_CORRECTION,
-             from_error, PLAN_CYCLES, BOUND_CYCLES);
+    if (ACS_UNITS == 16)
+      $display("carrier loop with IQ_CORRECTION = %0d: %0d cycles, plan %0d, bound %0d", IQ_CORRECTION,
+               from_error, PLAN_CYCLES, BOUND_CYCLES);
+    else
+      $display("carrier loop with IQ_CORRECTION = %0d and ACS_UNITS = %0d: %0d cycles, plan %0d, bound %0d",
+               IQ_CORRECTION, ACS_UNITS, from_error, PLAN_CYCLES, BOUND_CYCLES);
+    if (from_error > BOUND_CYCLES)
+      $display("the carrier loop exceeds the bound of %0d cycles by %0d", BOUND_CYCLES, from_error - BOUND_CYCLES);
     if (failures > 0)
       $fatal(1, "LOOP LATENCY FAIL");
     $display("LOOP LATENCY PASS");

@@ -7,7 +7,9 @@ state, ph[B], e, et, records, end states and sums are compared with the
 model's values. The stress case drives random pairs with kh = 7, so that hc
 moves by 2 in one update and d1 and d2 saturate, and a burst that holds hacc
 at its lower limit. It takes its expected values from the model's branch
-metric and best-state functions, stepped as in the model's pass.
+metric and best-state functions, stepped as in the model's pass. With
+--acs-units 8 the detector of the derivative is driven with a pair every
+second cycle and compared with the model at 8 units.
 """
 
 import argparse
@@ -28,13 +30,15 @@ SOURCES = ["mfa_detector", "mfa_bmu", "mfa_acs_array", "mfa_acs", "mfa_cpm_mod",
 CASES = ["clean", "hcpm", "gfsk", "fsk4", "stress"]
 FIELDS = {"H": "hc", "D": "d1 d2", "S": "word", "B": "best ph[B]", "L": "e et",
           "R": "record", "P": "done", "T": "loop timing"}
-# lp_* of step j come 4 cycles after the fe cycle of pair j + 1
-LOOP_DELAY = 5
+# lp_* of step j come 4 cycles after the fe cycle of pair j + 1, and with
+# 8 units, where a pair takes two cycles, 5 cycles after it
+LOOP_DELAY = {16: 5, 8: 7}
+PAIR_CYCLES = {16: 1, 8: 2}
 
 
-def build(threads):
-    command = ["verilator", "--binary", "--timing", "-j", str(threads), "-Wno-fatal",
-               "--top-module", "tb_detector", "-Mdir", os.path.join(BUILD, "obj"),
+def build(threads, build_dir, acs_units):
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(threads), "-Wno-fatal",
+               "-GACS_UNITS=%d" % acs_units, "--top-module", "tb_detector", "-Mdir", os.path.join(build_dir, "obj"),
                os.path.join(HERE, "tb_detector.sv")]
     command += [os.path.join(ROOT, "rtl", name + ".sv") for name in SOURCES]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
@@ -45,7 +49,7 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def expected_passes(result, cfg, tag):
+def expected_passes(result, cfg, tag, acs_units):
     """Stimulus and expected values of both passes of one burst of the model."""
     passes = []
     for number, run in enumerate(result.passes):
@@ -58,7 +62,7 @@ def expected_passes(result, cfg, tag):
             "L": [(s["e"], s["et"]) for s in steps if "e" in s],
             "R": [],
             "P": [(run.end_state,)],
-            "T": [LOOP_DELAY] * 511,
+            "T": [LOOP_DELAY[acs_units]] * 511,
         }
         if number == 1:
             expect["R"] = result.records
@@ -70,21 +74,22 @@ def expected_passes(result, cfg, tag):
     return passes
 
 
-def model_passes(case):
+def model_passes(case, acs_units):
     bursts = cases.read_case(case)
-    results = cases.run_case(bursts, cases.REVISIONS["base"])
+    results = cases.run_case(bursts, cases.REVISIONS["base"], acs_units)
     passes = []
     tag = 0
     for (cfg, _, _), result in zip(bursts, results):
         if result is not None:
-            passes += expected_passes(result, cfg, tag % 16)
+            passes += expected_passes(result, cfg, tag % 16, acs_units)
             tag += 1
     return passes
 
 
-def detector_pass(pairs, modulation, kh, hacc, number, tag):
+def detector_pass(pairs, modulation, kh, hacc, number, tag, acs_units):
     """Expected values of one pass, stepped as in the model's pass."""
     r1t, r2t, wmt, wet, usedt = tables.table(modulation)
+    delay = fulmar.LOOP_OFFSETS[acs_units].hc
     pm = [0] * 16
     phase = [pairs[0]["ti_e"]] * 16
     exchange = [0] * 16
@@ -92,7 +97,7 @@ def detector_pass(pairs, modulation, kh, hacc, number, tag):
     expect = {key: [] for key in FIELDS}
     y = {}
     for n in range(512):
-        hc = (history[n - 4] if n >= 4 else start) >> 6
+        hc = (history[n - delay] if n >= delay else start) >> 6
         d1 = fulmar.sat(pairs[n]["D1"] + ((pairs[n]["D1"] * hc) >> 10), 12)
         d2 = fulmar.sat(pairs[n]["D2"] + ((pairs[n]["D2"] * hc) >> 10), 12)
         metric, new_phase, new_exchange, decision = [0] * 16, [0] * 16, [0] * 16, [0] * 16
@@ -126,7 +131,7 @@ def detector_pass(pairs, modulation, kh, hacc, number, tag):
     y.update({511: best >> 2, 510: best & 3})
     y.update({509 - i: exchange[best] >> 2 * i & 3 for i in range(5)})
     expect["P"] = [(best,)]
-    expect["T"] = [LOOP_DELAY] * 511
+    expect["T"] = [LOOP_DELAY[acs_units]] * 511
     if number == 1:
         reference = pairs[0]["ti_e"]
         sq = devm = devr = 0
@@ -146,7 +151,7 @@ def detector_pass(pairs, modulation, kh, hacc, number, tag):
     return expect, hacc
 
 
-def stress_passes(seed=1):
+def stress_passes(acs_units, seed=1):
     """Random pairs with kh = 7, then a 4-FSK burst of +3 symbols with kh = 6
     whose increments grow as hc falls, so that hacc reaches its lower limit."""
     generator = random.Random(seed)
@@ -161,7 +166,7 @@ def stress_passes(seed=1):
             else:
                 ti_e, ti_o = [0], []
                 for n in range(512):
-                    hc = max(-512, (hacc >> 6) - max(0, n - 4))
+                    hc = max(-512, (hacc >> 6) - max(0, n - fulmar.LOOP_OFFSETS[acs_units].hc))
                     target = min(2047, 868 * 1024 // (1024 + hc))
                     ti_o.append(fulmar.wrap(ti_e[-1] + target + generator.randrange(-8, 9), 12))
                     ti_e.append(fulmar.wrap(ti_o[-1] + target + generator.randrange(-8, 9), 12))
@@ -170,7 +175,7 @@ def stress_passes(seed=1):
                       "mu": generator.randrange(256), "f": generator.randrange(-(1 << 19), 1 << 19)}
                      for k in range(512)]
             pairs[511]["D2"] = pairs[511]["D1"]
-            expect, hacc = detector_pass(pairs, modulation, kh, hacc, number, burst)
+            expect, hacc = detector_pass(pairs, modulation, kh, hacc, number, burst, acs_units)
             passes.append({"config": number << 9 | modulation << 7 | kh << 4 | burst,
                            "pairs": pairs, "expect": expect})
     return passes
@@ -191,7 +196,7 @@ def write_stimulus(passes, directory, corrupt):
                 pairs.write("%022x\n" % word)
 
 
-def read_log(path):
+def read_log(path, pair_cycles):
     passes = []
     for line in open(path):
         field = line.split()
@@ -201,7 +206,7 @@ def read_log(path):
             first = int(field[1])
         elif field[0] == "L":
             passes[-1]["L"].append((int(field[1]), int(field[2])))
-            passes[-1]["T"].append(int(field[3]) - first - len(passes[-1]["T"]))
+            passes[-1]["T"].append(int(field[3]) - first - pair_cycles * len(passes[-1]["T"]))
         elif field[0] in ("H", "D", "B"):
             values = tuple(int(v) for v in field[1:])
             passes[-1][field[0]].append(values[0] if field[0] == "H" else values)
@@ -234,25 +239,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("cases", nargs="*", default=CASES)
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--acs-units", type=int, choices=(16, 8), default=16)
+    parser.add_argument("--build", default=BUILD, help="build and log folder")
     parser.add_argument("--corrupt", type=int, default=0,
                         help="add this to D1 of pair 100 of every pass, to see the checks fail")
     args = parser.parse_args()
 
-    os.makedirs(BUILD, exist_ok=True)
-    build(args.threads)
+    os.makedirs(args.build, exist_ok=True)
+    build(args.threads, args.build, args.acs_units)
 
     passed = failed = 0
     for case in args.cases:
-        passes = stress_passes() if case == "stress" else model_passes(case)
-        directory = os.path.join(BUILD, case)
+        passes = stress_passes(args.acs_units) if case == "stress" else model_passes(case, args.acs_units)
+        directory = os.path.join(args.build, case)
         os.makedirs(directory, exist_ok=True)
         write_stimulus(passes, directory, args.corrupt)
         log = os.path.join(directory, "log.txt")
-        subprocess.run([os.path.join(BUILD, "obj", "Vtb_detector"), "+passes=%d" % len(passes),
+        subprocess.run([os.path.join(args.build, "obj", "Vtb_detector"), "+passes=%d" % len(passes),
                         "+config=" + os.path.join(directory, "config.hex"),
                         "+pairs=" + os.path.join(directory, "pairs.hex"), "+log=" + log],
                        check=True, stdout=subprocess.DEVNULL)
-        seen = read_log(log)
+        seen = read_log(log, PAIR_CYCLES[args.acs_units])
         if len(seen) != len(passes):
             print("FAIL %s: %d passes driven, %d logged" % (case, len(passes), len(seen)))
             failed += 1

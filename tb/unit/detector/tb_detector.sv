@@ -3,9 +3,12 @@
 
 `timescale 1ns / 1ps
 
-module tb_detector;
+module tb_detector #(
+  parameter int ACS_UNITS = 16
+);
 
   localparam int MAX_PASSES = 64;
+  localparam int PAIR_CYCLES = ACS_UNITS == 16 ? 1 : 2;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -44,7 +47,7 @@ module tb_detector;
   logic [31:0]        acc_freq;
   logic signed [9:0]  res_hc;
 
-  mfa_detector #(.ACS_UNITS(16)) dut (.*);
+  mfa_detector #(.ACS_UNITS(ACS_UNITS)) dut (.*);
 
   logic [9:0]  pass_config [MAX_PASSES];
   logic [87:0] pairs [MAX_PASSES * 512];
@@ -94,6 +97,19 @@ module tb_detector;
       fe_last = k == 511;
       {fe_ti_e, fe_ti_o, fe_d1, fe_d2, fe_mag, fe_mu, fe_freq} = pair;
       @(negedge clk);
+      // With 8 units the front end holds D1 and D2 through the empty cycle
+      // after a pair, and the rest is not to be read.
+      for (int gap = 1; gap < PAIR_CYCLES; gap++) begin
+        fe_valid = 1'b0;
+        fe_first = 1'b0;
+        fe_last = 1'b0;
+        fe_ti_e = ~fe_ti_e;
+        fe_ti_o = ~fe_ti_o;
+        fe_mag = ~fe_mag;
+        fe_mu = ~fe_mu;
+        fe_freq = ~fe_freq;
+        @(negedge clk);
+      end
     end
     fe_valid = 1'b0;
     fe_first = 1'b0;
@@ -132,7 +148,7 @@ module tb_detector;
   end
 
   initial begin
-    #5ms;
+    #(5ms * PAIR_CYCLES);
     $fatal(1, "timeout");
   end
 
