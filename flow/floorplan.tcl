@@ -24,13 +24,13 @@ foreach name [array names macro] {
 }
 
 # Outline
-# The derivative's cell area is the estimate of its plan until its RTL
-# freeze, when the figure measured after the clock tree replaces it. Its
+# The derivative's cell area is the one measured after the clock tree and
+# its repair (881,147 um2 with the RTL frozen), taken as 885,000 um2. Its
 # rows hold no symbol buffer, and the core width is rounded to a whole
 # number of TopMetal1 strap pairs plus the 10.8 um that the base leaves
 # at its ends, so the last pair stands as close to the east edge.
 if {$design eq "fulmar_mfa_acs8"} {
-  set cell_area 905000.0
+  set cell_area 885000.0
   set utilization 0.52
   set aspect 1.5
   set south_row {u_sample_0 u_survivor_0 u_survivor_1}
