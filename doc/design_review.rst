@@ -269,7 +269,7 @@ top-level testbench is named by its ``+test`` value.
    * - 45
      - The main region was smaller and denser than the base's (about 0.93 mm2 in two parts at 68 to 78%), and the plan fixed neither the block's place nor the region.
      - medium
-     - The block stands against the north row with a 100 um channel, which makes the main region one piece of about 0.97 mm2, given in the plan.
+     - The block stands against the north row with a 100 um channel, which makes the main region one piece of 1.12 mm2 of rows, given in the plan.
      - ``scripts/density.tcl`` on the derivative's floorplan and placement, and its global route with the congestion map in the run record.
    * - 46
      - The plan's claim that 16 units give release 1.3's netlists was loosely worded, and the 8-unit logic has to go into released files that the ECO patches also touch.

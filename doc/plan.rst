@@ -1178,8 +1178,11 @@ the base's was: standard-cell area after the clock tree and its repair,
 without fill, is 52% of the core less the macros, and the core is about
 1.5:1, wider east-west. Its width is rounded to the nearest whole number
 of TopMetal1 strap pairs, with the base's 10.8 um at the ends, and the
-height follows from the area. An area near 800,000 um2 gives a core near
-2,050 by 1,390 um and a die near 2.9 mm2.
+height follows from the area. The RTL froze at commit 0e7de10. A trial
+layout measured 881,147 um2 of cells after the clock tree, taken as
+885,000 um2, which gives a core of 2,127.84 by 1,417.50 um at
+(10.08, 11.34) and a die of 2,148.00 by 1,440.18 um (3,093,507 um2),
+1.49:1, 93% of the base's die.
 
 The base's rows of about 2,114 um do not fit that width, so the macros are
 placed again from the data flow by the same floorplan script, found by
@@ -1201,7 +1204,8 @@ query:
   80 um below the north row, which leaves banks 2 and 3 a pin channel
   behind it, and its back faces the main region.
 - The main region is one piece, west of the block and south of it along
-  the whole south row, about 0.97 mm2 of rows with the block's channel.
+  the whole south row, 1.12 mm2 of rows with the block's channel, as
+  the floorplan script measures it (1.38 mm2 in the base).
   The ACS array and the branch metrics sit in front of banks 0 and 1 and
   the west half of bank 2. Banks 2 and 3 are reached through the channel
   behind the block, which carries their 32-bit write and read words.

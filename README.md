@@ -9,7 +9,9 @@ the block sends one 64-bit record per symbol, a burst summary and the
 decided symbols. It is built flat in IHP SG13G2 at 117.5 MHz (8.51 ns) with
 twelve SRAMs, in two revisions: the base (`fulmar_mfa`) and the final RTL
 drop (`fulmar_mfa_iqc`), which adds I/Q imbalance and DC-offset correction
-in the same floorplan.
+in the same floorplan. A derivative, `fulmar_mfa_acs8`, is the base with
+ECO 1 and 8 ACS units at two cycles a trellis step, in a smaller outline
+of its own (`runs/acs8.rst`).
 
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
@@ -31,7 +33,9 @@ final revision.
 
 The outline was sized at RTL freeze from 996,051 um2 of cells measured
 after the clock tree and its repair, for 52% of the core less the memories
-(`runs/cts.rst`). Both revisions use it.
+(`runs/cts.rst`). Both revisions use it. The derivative's outline is
+2,148.00 x 1,440.18 um (3,093,507 um2, core 2,127.84 x 1,417.50 um,
+1.49:1), sized alike from 881,147 um2 (`runs/acs8.rst`).
 
 ## Targets and measured results
 
