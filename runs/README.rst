@@ -162,6 +162,17 @@ iqc V eco1 s/o  53af725   sign-off         +0.041     0.00       +0.056  0      
 1.3 release     a69bf8a   sign-off         +0.111     0.00       +0.055  0         0     993,281         ``release.rst``, ECO 1, clean clone, release bars PASS
 iqc 1.3 rel.    a69bf8a   sign-off         +0.041     0.00       +0.056  0         0     1,079,717       ``release.rst``, ECO 1, clean clone, release bars PASS
 bench           92e27fc   RTL simulation   n/a        n/a        n/a     n/a       n/a   n/a             ``function.rst``
+acs8 trial pl.  0e7de10   placement        -0.145     -3.09      n/a     n/a       n/a   n/a             ``acs8.rst``, outline for 905,000 um2
+acs8 trial gr.  0e7de10   global route     -1.551     -288       n/a     0         n/a   n/a             ``acs8.rst``, outline for 905,000 um2
+acs8 trial cts  0e7de10   clock tree       -0.144     -0.78      n/a     n/a       n/a   881,147         ``acs8.rst``, second tree trial, sets the outline
+acs8 place      01d1dd2   placement        -0.183     -4.58      n/a     n/a       n/a   804,024         ``acs8.rst``, frozen outline
+acs8 cts        01d1dd2   clock tree       +0.032     0.00       +0.049  n/a       n/a   874,867         ``acs8.rst``, clock report 0.683 and 2.912 ns
+acs8 grt        01d1dd2   global route     -0.595     -17.9      -0.122  0         n/a   n/a             ``acs8.rst``
+acs8 drt        01d1dd2   detailed route   -0.004     -0.004     -0.070  0         0     n/a             ``acs8.rst``
+acs8 eco2       01d1dd2   ECO, route       -0.062     -0.70      +0.064  0         0     n/a             ``acs8.rst``, trim over its limit, none inserted
+acs8 signoff    01d1dd2   sign-off         -0.062     -0.70      +0.064  0         0     887,788         ``acs8.rst``, recorded, FAIL on slack alone
+acs8 eco3 rep.  01d1dd2   ECO, trial       -0.104     -1.19      +0.065  0         0     n/a             ``acs8.rst``, setup repair, not kept
+acs8 eco3 late  01d1dd2   ECO, trial       -0.104     -1.11      +0.065  0         0     n/a             ``acs8.rst``, late capture, bank 3 clock delayed, not kept
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,
