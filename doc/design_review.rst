@@ -264,8 +264,8 @@ top-level testbench is named by its ``+test`` value.
    * - 44
      - The clock trunk could not climb from the gap between banks 0 and 1, which opened onto the back of the record block, and the centre between the rows fell inside the block's channel.
      - medium
-     - The record block stands below the north row, so the gap opens onto the main region, and the derivative's roots stand in the middle of the band south of the block. The ring pins move to the gap between S3 and bank 2.
-     - ``make clock-report`` on the derivative against 0.30 ns of spread and 2.5 ns of insertion at slow.
+     - The record block stands below the north row, so the main region is one L, the derivative's clock, reset and scan pins move to the gap between S0 and bank 0, and its roots stand at the inner corner of the L. The ring pins move to the gap between S3 and bank 2.
+     - ``make clock-report`` on the derivative against 0.30 ns of spread and 2.5 ns of insertion at slow, open after the first layout (0.761 and 2.502 ns).
    * - 45
      - The main region was smaller and denser than the base's (about 0.93 mm2 in two parts at 68 to 78%), and the plan fixed neither the block's place nor the region.
      - medium

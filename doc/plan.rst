@@ -1209,12 +1209,12 @@ query:
   The ACS array and the branch metrics sit in front of banks 0 and 1 and
   the west half of bank 2. Banks 2 and 3 are reached through the channel
   behind the block, which carries their 32-bit write and read words.
-- The clock, reset and scan pins are in the gap between banks 0 and 1,
-  which opens onto the main region, and the clock trunk climbs from there
-  to the middle of the band between the south row and the block, where
-  the roots stand. The ring pins are in the gap between S3 and bank 2,
-  since the gap between banks 2 and 3 opens onto the channel behind the
-  block.
+- The clock, reset and scan pins are in the gap between S0 and bank 0,
+  the nearest to the middle of the main region, and the clock trunk runs
+  from there to the inner corner of the L, 60 um west of the block's
+  south-west corner, where the clock gates and the roots stand. The ring
+  pins are in the gap between S3 and bank 2, since the gap between banks
+  2 and 3 opens onto the channel behind the block.
 
 Halos, pin channels, routing layers, macro orientations and the power grid
 follow the base (`Floorplan`_). The floorplans of the base and the final
