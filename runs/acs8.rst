@@ -313,10 +313,13 @@ is meant for the memories' data and address pins and takes clock pins
 alike. In the base it never met one, while in the derivative the first
 two passes had already given the clock pins of both record buffers and
 of bank 3 such buffers (0.566 to 0.691 ns before), since the memory
-branch reaches the east macros on long nets. The third pass is not kept,
+branch reaches the east macros on long nets: the tree builder hangs the
+16 memory clock pins on four leaf nets of four pins each, which span 750
+to 937 um, and the east group (both record buffers and bank 3) on a
+repair buffer behind them. The third pass is not kept,
 and the database signed off is the second pass's. The next attempt is a
-memory branch that buffers next to the east macros, then the late
-capture of the loop stage.
+memory branch with its leaf buffers at the macros' clock pins, then the
+late capture of the loop stage.
 
 The project's own checks on the routed database: the scan shift through
 all nine chains passes (531 to 560 flops a chain), the routed floorplan
