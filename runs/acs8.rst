@@ -317,9 +317,16 @@ branch reaches the east macros on long nets: the tree builder hangs the
 16 memory clock pins on four leaf nets of four pins each, which span 750
 to 937 um, and the east group (both record buffers and bank 3) on a
 repair buffer behind them. The third pass is not kept,
-and the database signed off is the second pass's. The next attempt is a
-memory branch with its leaf buffers at the macros' clock pins, then the
-late capture of the loop stage.
+and the database signed off is the second pass's.
+
+A tree-stage trial on the layout run's placement, in a copy of the flow
+and not kept, gave each memory a ``sg13g2_buf_8`` at its clock pins
+before the tree builder ran. Its leaf nets came to 5 to 29 um, but the
+builder reached the 16 leaf buffers through repeaters of its own at
+uneven depths, so the memories' spread at slow grew from 0.528 to
+0.761 ns on the placement estimate. The next attempt is a memory branch
+whose leaf buffers are fed by a balanced trunk of the flow's own, then
+the late capture of the loop stage.
 
 The project's own checks on the routed database: the scan shift through
 all nine chains passes (531 to 560 flops a chain), the routed floorplan
