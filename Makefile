@@ -82,7 +82,19 @@ $(BUILD)/eco1.odb: $(BUILD)/eco1.stamp
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco1.log
 
 # The ECO 1 folders take their final.odb from flow/eco1.tcl (mk/eco.mk).
-ifeq ($(filter %_eco1,$(BUILD)),)
+# The derivative takes a third pass, which clocks the loop stage's last
+# registers later (flow/eco.tcl).
+inputs_eco3 = $(BUILD)/eco2.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/cts.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
+
+ifeq ($(DESIGN),fulmar_mfa_acs8)
+$(BUILD)/eco2.odb: $(BUILD)/eco2.stamp
+	ECO_FROM=eco1 ECO_TO=eco2 openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
+	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco2.log
+
+$(BUILD)/final.odb: $(BUILD)/eco3.stamp
+	ECO_FROM=eco2 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco3.log 2>&1 || (tail -20 $(BUILD)/eco3.log; false)
+	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna|^late capture' $(BUILD)/eco3.log
+else ifeq ($(filter %_eco1,$(BUILD)),)
 $(BUILD)/final.odb: $(BUILD)/eco2.stamp
 	ECO_FROM=eco1 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco2.log

@@ -109,6 +109,53 @@ source flow/clock_trim.tcl
 set clock_trim::port_budget [expr {$eco_from ne "route"}]
 clock_trim::run slow
 
+# Late capture of the loop stage (derivative, third pass)
+# The derivative's loop stage crosses its main region from the best state
+# in the band south of the record block to the timing loop's registers by
+# the front end, about 1,000 um, and its second pass left 16 of them
+# 0.06 ns short (runs/acs8.rst). Setup repair in a pass on a routed
+# database made such paths worse (closure round 3, and a third pass on the
+# derivative), so the third pass clocks those registers later instead:
+# each register whose setup misses by up to 0.03 ns of margin on the
+# extraction, while every path that it launches keeps 0.40 ns, gets a
+# sg13g2_buf_4 at the head of its clock pin, one for the registers of each
+# leaf net, which delays it by about 0.12 ns. Hold is repaired after it,
+# as in every pass.
+if {$eco_from eq "eco2"} {
+  set late {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.03 -sort_by_slack] {
+    set cell [[$path pin] instance]
+    if {[string match sg13g2_sdf* [get_property $cell ref_name]] && $cell ni $late} {
+      lappend late $cell
+    }
+  }
+  set leaves [dict create]
+  foreach cell $late {
+    set launch [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+    if {![string is double -strict $launch] || $launch < 0.40} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    dict lappend leaves [get_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {net pins} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set count [llength $pins]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name clk_late_capture_buffer -net_name clk_late_capture_net
+    puts "late capture: [join [lmap pin $pins { get_full_name [$pin instance] }] { }]"
+  }
+  puts "late capture: [llength $late] registers short, [dict size $leaves] clock nets delayed"
+}
+
 # Slew margin
 # The memories' inputs allow 0.5952 ns of slew at slow, the tightest limit
 # in the design, and their data nets cross the channels beside the memory
@@ -130,11 +177,20 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 # driver replaced by a sg13g2_buf_4 where that driver is a smaller
 # buffer, or gets a sg13g2_buf_4 beside the driver otherwise.
 set memory_fixes 0
+# The derivative's third pass leaves the memories' clock pins alone: a
+# buffer beside a clock net's driver does not shorten the wire to the
+# memory but delays its clock by its own delay, which the read paths
+# cannot take, and the earlier passes have already brought every memory
+# clock pin under the memories' limit. On the derivative, such a buffer
+# on bank 3's B_CLK (0.576 ns) left its read registers 0.104 ns short.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $memories} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {$eco_from eq "eco2" && [string match *_CLK [get_name $pin]]} {
+      continue
+    }
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= 0.9 * 0.5952} {
       continue
