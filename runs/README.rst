@@ -173,6 +173,7 @@ acs8 eco2       01d1dd2   ECO, route       -0.062     -0.70      +0.064  0      
 acs8 signoff    01d1dd2   sign-off         -0.062     -0.70      +0.064  0         0     887,788         ``acs8.rst``, recorded, FAIL on slack alone
 acs8 eco3 rep.  01d1dd2   ECO, trial       -0.104     -1.19      +0.065  0         0     n/a             ``acs8.rst``, setup repair, not kept
 acs8 eco3 late  01d1dd2   ECO, trial       -0.104     -1.11      +0.065  0         0     n/a             ``acs8.rst``, late capture, bank 3 clock delayed, not kept
+acs8 eco3       f83a4a3   ECO, route       +0.054     0.00       +0.065  0         0     n/a             ``acs8.rst``, late capture, memory clock pins left alone
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,

@@ -137,14 +137,14 @@ clock tree and its repair, taken as 885,000 um2. For 52% of the core less
 the memories (1,312,304 um2) at 1.5:1, with the width rounded to a whole
 number of TopMetal1 strap pairs:
 
-===============  ==========================================
-Item             Value
-===============  ==========================================
-Core             2,127.84 x 1,417.50 um, 3,016,213 um2
-Die              2,148.00 x 1,440.18 um, 3,093,507 um2
-Aspect ratio     1.49:1
-Against the base 93% of its die area (3,319,699 um2)
-===============  ==========================================
+=================  ==========================================
+Item               Value
+=================  ==========================================
+Core               2,127.84 x 1,417.50 um, 3,016,213 um2
+Die                2,148.00 x 1,440.18 um, 3,093,507 um2
+Aspect ratio       1.49:1
+Against the base   93% of its die area (3,319,699 um2)
+=================  ==========================================
 
 The die is larger than the plan's first figure of 2.7 to 2.9 mm2 because
 of the smaller saving.
@@ -249,14 +249,17 @@ Global route             8          -0.595    -0.122    n/a          overflow 0,
 Detailed route           28         -0.004    -0.070    n/a          0 violations, 8 antennas repaired
 ECO pass 1               15         -0.048    +0.012    n/a          160 cells, 832 nets again, no trim
 ECO pass 2               16         -0.062    +0.064    n/a          178 cells, 935 nets again
+ECO pass 3               12         +0.054    +0.065    n/a          late capture, 17 cells, 103 nets again
 =======================  =========  ========  ========  ===========  =======================================
 
-The whole run took 4,640 s with synthesis. The first ECO pass's clock trim
+The run through the second pass took 4,640 s with synthesis, and the
+third pass (below) 734 s. The first ECO pass's clock trim
 planned 691 buffers at a window of 0.40 ns, over its limit of 240, and
 inserted none, so the routed tree keeps the spread of the tree stage.
 
-Sign-off (``signoff run signoff/fulmar_mfa_acs8.toml --record``, 645 s at
-14 jobs) reads SIGNOFF FAIL on ``slack`` alone, and 29 checks pass:
+Sign-off of the second pass's database (``signoff run
+signoff/fulmar_mfa_acs8.toml --record``, 645 s at 14 jobs) read SIGNOFF
+FAIL on ``slack`` alone, and 29 checks passed:
 
 .. code-block:: text
 
@@ -266,7 +269,7 @@ Sign-off (``signoff run signoff/fulmar_mfa_acs8.toml --record``, 645 s at
    SIGNOFF FAIL fulmar_mfa_acs8 (not signed off): 29 passed; failed: slack; not applicable: frozen, levels, faults, record
 
 =====================================  =========================================
-Figure                                 Derivative (base with ECO 1)
+Figure, second pass                    Derivative (base with ECO 1)
 =====================================  =========================================
 Setup at slow                          -0.062 (+0.111)
 Hold at fast                           +0.064 (+0.055)
@@ -296,8 +299,8 @@ extraction, tried in a copy of the flow and not kept, went from -0.062 to
 routed pass had done on the base in closure round 3. The registers at the
 end of those paths launch with room to spare (``res_mu`` 0.68 to
 0.91 ns, ``augend`` 4.4 to 5.3 ns on the flow's reading), so a third
-pass was tried that clocks them later instead, a step added to
-``flow/eco.tcl`` for the run and taken out again: each register that
+pass was tried that clocks them later instead (``flow/eco.tcl``, late
+capture of the loop stage): each register that
 misses by up to 0.03 ns of margin while its own paths keep 0.40 ns gets a
 ``sg13g2_buf_4`` at the head of its clock pin, one for the registers of
 each leaf net.
@@ -317,7 +320,7 @@ branch reaches the east macros on long nets: the tree builder hangs the
 16 memory clock pins on four leaf nets of four pins each, which span 750
 to 937 um, and the east group (both record buffers and bank 3) on a
 repair buffer behind them. The third pass is not kept,
-and the database signed off is the second pass's.
+and the database signed off at first was the second pass's.
 
 A tree-stage trial on the layout run's placement, in a copy of the flow
 and not kept, gave each memory a ``sg13g2_buf_8`` at its clock pins
@@ -327,6 +330,22 @@ uneven depths, so the memories' spread at slow grew from 0.528 to
 0.761 ns on the placement estimate. The next attempt is a memory branch
 whose leaf buffers are fed by a balanced trunk of the flow's own, then
 the late capture of the loop stage.
+
+The third pass was then kept in the flow with its memory-input repair
+leaving the memories' clock pins alone, since a buffer beside a clock
+net's driver only delays the memory's clock and the first two passes had
+already brought every memory clock pin under the limit. Run by make after
+the first two passes, which the changed script rebuilt byte for byte
+(md5 e7a87eba... before and after), it delayed 6 clock nets for the 16
+registers, changed 17 cells, routed 103 nets again and ended at +0.054 ns
+of setup and +0.065 ns of hold on the flow's extraction.
+
+Sign-off of the third pass's database (``signoff run
+signoff/fulmar_mfa_acs8.toml --record``) reads SIGNOFF PASS, 30 checks
+passing, with setup +0.054 ns at slow and hold +0.065 ns at fast, 887,929
+um2 of cells (52.1% of the core less the memories) and 65.7 mW in the
+workload at typical. This is the derivative's database, and its figures
+are the ones in ``runs/signoff.csv``.
 
 The project's own checks on the routed database: the scan shift through
 all nine chains passes (531 to 560 flops a chain), the routed floorplan
@@ -341,7 +360,7 @@ carrier loop pass on the RTL, and the clock report fails:
    FAIL clk slow_1p08V_125C cordic offset: 0.272 ns, limits 0.30 to 0.50 ns
    FAIL clk slow_1p08V_125C metrics offset: 0.153 ns, limits 0.20 to 0.40 ns
    FAIL clk typ_1p20V_25C balanced skew: 0.560 ns, limit 0.30 ns
-   FAIL clk fast_1p32V_m40C balanced skew: 0.461 ns, limit 0.30 ns
+   FAIL clk fast_1p32V_m40C balanced skew: 0.458 ns, limit 0.30 ns
 
 ``runs/acs8_route.png`` and ``runs/acs8_route_congestion.png`` show the
 routed cells and the congestion of the run (``make routed-images``).
@@ -351,11 +370,8 @@ Not run or not checked
 
 - The release run of the derivative is not made yet, and release 1.4
   waits for it.
-- Gate-level simulation, coverage and mutants of the 16-unit
-  configurations were not run again after the RTL change. Their
-  netlists are byte for byte as before, and their RTL benches pass.
-- The derivative's clock tree misses the plan's spread and insertion,
-  and its setup misses by 0.062 ns on 16 endpoints (above). Both are
-  open in ``signoff/pending``.
-- The third pass (late capture of the loop stage) was run once and is
-  not in the flow.
+- Gate-level simulation of the 16-unit configurations was not run again
+  after the RTL change, whose netlists are byte for byte as before. Their
+  benches, coverage and mutants ran on the changed RTL in CI and pass.
+- The derivative's clock tree misses the plan's spread and insertion
+  (above), open in ``signoff/pending``.

@@ -48,24 +48,24 @@ after the clock tree and its repair, for 52% of the core less the memories
 | Carrier loop | at most 12 cycles | 11 base, 12 final, 12 derivative (a final revision at 8 units, not a product, takes 13) | 7fbd772, `tests/loop_latency`; derivative 0e7de10 |
 | Cells | about 31,000 (an estimate) | 52,188 base, 56,095 final, 46,177 derivative, synthesized without memories; the plan's section on size gives the count by unit | 191a138, `make synth` in build J; derivative 0e7de10 |
 | Outline | about 1.5:1, 52% base and 56% final; derivative 52% in its own | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1; derivative die 2,148.00 x 1,440.18 um (3,093,507 um2), 1.49:1 | 2283f19, `runs/cts.rst`; derivative 01d1dd2, `runs/acs8.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.5% (992,058 um2; release 1.2: 992,092 um2), final revision 56.0% (1,078,480 um2), derivative 52.1% (887,788 um2) | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv`; derivative 01d1dd2, build V's folder |
+| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.5% (992,058 um2; release 1.2: 992,092 um2), final revision 56.0% (1,078,480 um2), derivative 52.1% (887,929 um2) | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv`; derivative f83a4a3, build V's folder |
 | Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
 | Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.111 ns base, +0.041 ns final (met; release 1.2: +0.089 and +0.041 ns; release 1.1: +0.098 and +0.073 ns); derivative -0.062 ns, 16 endpoints (open) | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv`; derivative 01d1dd2, `runs/acs8.rst` |
-| Hold | met at fast | +0.055 ns base, +0.055 ns final, +0.064 ns derivative | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv`; derivative 01d1dd2 |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.111 ns base, +0.041 ns final (met; release 1.2: +0.089 and +0.041 ns; release 1.1: +0.098 and +0.073 ns); derivative +0.054 ns, after a third ECO pass that clocks the loop stage's last registers later | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv`; derivative f83a4a3, `runs/acs8.rst` |
+| Hold | met at fast | +0.055 ns base, +0.055 ns final, +0.065 ns derivative | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv`; derivative f83a4a3 |
 | Scan shift mode | 40 ns, both clocks | setup met, +3.739 ns base and +3.768 ns final (ECO 1): the shift mode's worst setup check at slow, the recovery of the ring registers; hold met | a69bf8a, release 1.3 run, `runs/release.rst` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative | bbec151, build L, `runs/closure.rst`; derivative 01d1dd2 |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.270 ns, insertion 2.116 ns at slow (release 1.2: 0.271 and 2.115 ns); final revision: 0.297 ns and 2.343 ns at slow (pass), one item 1 ps over, 0.301 ns of spread at fast (open, also in release 1.2); release 1.1 (build J): 0.541 and 0.447 ns, 2.843 and 3.037 ns; derivative: balanced registers 0.761 ns and insertion 2.502 ns at slow (open, first attempt) | 027cace, build M (base), bbec151, build L (final revision), `make clock-report`, `runs/closure.rst`, fifth and sixth rounds; derivative 01d1dd2, `runs/acs8.rst` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops in the base, 575 to 664 in the final revision and 531 to 560 in the derivative; the shift through every chain of the routed netlist passes in all three | 191a138, `make scan-shift`; derivative 01d1dd2 |
-| Static IR drop | at most 3% per rail | base 0.118%, final revision 0.122%, derivative 0.131% (worst rail) | bbec151, build L, sign-off's `ir` check; derivative 01d1dd2 |
-| Power | | 79.2 mW base, 85.9 mW final, 65.7 mW derivative, in the workload at typical | bbec151, build L, `runs/signoff.csv`; derivative 01d1dd2 |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | bbec151, build L, `runs/closure.rst`; derivative 01d1dd2 |
-| DRC | clean | clean in both revisions and the derivative | bbec151, build L, `runs/closure.rst`; derivative 01d1dd2 |
-| Antennas | none | none in either revision or the derivative | bbec151, build L, `runs/closure.rst`; derivative 01d1dd2 |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | bbec151, build L, `runs/closure.rst`; derivative 01d1dd2 |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.270 ns, insertion 2.116 ns at slow (release 1.2: 0.271 and 2.115 ns); final revision: 0.297 ns and 2.343 ns at slow (pass), one item 1 ps over, 0.301 ns of spread at fast (open, also in release 1.2); release 1.1 (build J): 0.541 and 0.447 ns, 2.843 and 3.037 ns; derivative: balanced registers 0.761 ns and insertion 2.502 ns at slow (open, first attempt) | 027cace, build M (base), bbec151, build L (final revision), `make clock-report`, `runs/closure.rst`, fifth and sixth rounds; derivative f83a4a3, `runs/acs8.rst` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops in the base, 575 to 664 in the final revision and 531 to 560 in the derivative; the shift through every chain of the routed netlist passes in all three | 191a138, `make scan-shift`; derivative f83a4a3 |
+| Static IR drop | at most 3% per rail | base 0.118%, final revision 0.122%, derivative 0.131% (worst rail) | bbec151, build L, sign-off's `ir` check; derivative f83a4a3 |
+| Power | | 79.2 mW base, 85.9 mW final, 65.7 mW derivative, in the workload at typical | bbec151, build L, `runs/signoff.csv`; derivative f83a4a3 |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
+| DRC | clean | clean in both revisions and the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
+| Antennas | none | none in either revision or the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
 | ECO 1, sign-off | SIGNOFF PASS on both ECO configurations with the release bars, the frozen items kept | both pass, 32 checks each in `make signoff` and the release bars in `make release`; `frozen` 6 of 6 (ports, pins, pin order, outline, clock tree, placement); 93 and 95 cells added, none moved, 243 and 239 nets routed again (goals 100, 0, 300); setup +0.111 and +0.041 ns, hold +0.055 and +0.056 ns, as before the ECO; the frozen configurations pass too | a69bf8a, release 1.3 run, `runs/release.rst`, `runs/eco1.rst` |
 | ECO 1, testbench | fails on the frozen RTL, passes on the ECO's netlists | fails on the frozen RTL on the rounding and on 0x05 (`make eco-bench-frozen`); passes on the patched RTL, its synthesis and both edited netlists (bench and gate simulation, 15 and 22 items) | 7778995, `make eco-bench-frozen`; 53af725, build V, `runs/eco1.rst` |
-| Derivative, sign-off | SIGNOFF PASS with the release bars, and its own checks | SIGNOFF FAIL on `slack` alone (setup -0.062 ns), 29 checks passing, LVS and DRC clean; own checks: scan shift, four-state, carrier loop and routed floorplan pass, the clock report fails; release 1.4 not made | 01d1dd2, build V's folder, `runs/acs8.rst` |
+| Derivative, sign-off | SIGNOFF PASS with the release bars, and its own checks | SIGNOFF PASS in build V's folder (30 checks, LVS and DRC clean); own checks: scan shift, four-state, carrier loop and routed floorplan pass, the clock report fails; the release run and release 1.4 not made | f83a4a3, build V's folder, `runs/acs8.rst` |
 
 Rows that name bbec151 come from closure round 5, build L, which the
 release run of release 1.2 rebuilt byte for byte, and rows that name
@@ -82,8 +82,7 @@ estimate, with the 16 ACS units as planned. The detector alone is about
 | Row of `signoff/pending` | Figure |
 |---|---|
 | `clock_tree_skew` | the final revision's balanced registers spread 0.301 ns at the fast corner, 1 ps over the plan's 0.30 ns (every other item of `make clock-report` passes on both revisions) |
-| `clock_tree_acs8` | the derivative's balanced registers spread 0.761 ns at slow (0.461 ns at fast) and the largest insertion is 2.502 ns, against 0.30 and 2.5 ns, after the first attempt at its tree |
-| `fulmar_mfa_acs8:slack` | the derivative misses setup by 0.062 ns at slow on 16 endpoints of the loop stage, from the detector's best state to the timing loop's registers by the front end, so its sign-off reads open, with every other check passing |
+| `clock_tree_acs8` | the derivative's balanced registers spread 0.761 ns at slow (0.458 ns at fast) and the largest insertion is 2.502 ns, against 0.30 and 2.5 ns, after the first attempt at its tree |
 
 Release 1.3 is commit a69bf8a, with ECO 1 (the summary's rounded mean
 frequency and the `ECO` register) on both revisions; its release run is
@@ -91,9 +90,10 @@ in `runs/release.rst` and its notes in `doc/release.rst`. The
 clock-tree row holds for the ECO's final revision too (0.300 ns at
 fast), since the ECO leaves the clock tree as it was.
 
-The derivative is laid out once (build V's folder, flow of commit 01d1dd2)
-and is not signed off: its setup misses by 0.062 ns and its clock tree
-misses the plan's spread, so release 1.4 is not made yet. With 16 units
+The derivative is laid out once (build V's folder, flow of commit f83a4a3)
+and reads SIGNOFF PASS, but its clock tree misses the plan's spread and
+insertion (an own check), and its release run is not made, so release
+1.4 is not made yet. With 16 units
 the RTL synthesizes byte for byte to release 1.3's netlists, and the
 changed floorplan and tree scripts rebuild the base's floorplan and tree
 stages byte for byte.
