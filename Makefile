@@ -35,9 +35,9 @@ $(BUILD)/%.stamp: $$(inputs_$$*) FORCE
 	@sha256sum $(inputs_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The derivative is synthesized from the ECO 1 copy at 8 units (mk/acs8.mk)
+# The derivative is synthesized from its copy (mk/acs8.mk)
 ifeq ($(DESIGN),fulmar_mfa_acs8)
-inputs_synth = eco/eco1_rtl.patch $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
+inputs_synth = $(RTL) flow/setup.tcl flow/synth.tcl flow/abc.script
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp build/acs8/tests/cases/cases.txt
 	cd build/acs8 && BUILD_DIR=$(CURDIR)/$(BUILD) yosys -q -l $(CURDIR)/$(BUILD)/synth.log -c flow/synth.tcl
@@ -81,7 +81,6 @@ $(BUILD)/eco1.odb: $(BUILD)/eco1.stamp
 	ECO_FROM=route ECO_TO=eco1 openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco1.log 2>&1 || (tail -20 $(BUILD)/eco1.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco1.log
 
-# The ECO 1 folders take their final.odb from flow/eco1.tcl (mk/eco.mk).
 # The derivative takes a third pass, which clocks the loop stage's last
 # registers later (flow/eco.tcl).
 inputs_eco3 = $(BUILD)/eco2.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/cts.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
@@ -94,7 +93,7 @@ $(BUILD)/eco2.odb: $(BUILD)/eco2.stamp
 $(BUILD)/final.odb: $(BUILD)/eco3.stamp
 	ECO_FROM=eco2 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco3.log 2>&1 || (tail -20 $(BUILD)/eco3.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna|^late capture' $(BUILD)/eco3.log
-else ifeq ($(filter %_eco1,$(BUILD)),)
+else
 $(BUILD)/final.odb: $(BUILD)/eco2.stamp
 	ECO_FROM=eco1 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco2.log

@@ -83,7 +83,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco1/model/fulmar.py",
+  "model": "build/acs8/model/fulmar.py",
   "macros": [
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",

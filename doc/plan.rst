@@ -16,15 +16,13 @@ revisions in one floorplan: the base (top ``fulmar_mfa``) and the final RTL
 drop (top ``fulmar_mfa_iqc``), which adds I/Q imbalance and DC-offset
 correction ahead of the derotator. ``fulmar_mfa_iqc`` instantiates
 ``fulmar_mfa`` with ``IQ_CORRECTION = 1`` and adds nothing else. A
-derivative, ``fulmar_mfa_acs8``, is the base with ECO 1 and 8 ACS units
+derivative, ``fulmar_mfa_acs8``, is the base with 8 ACS units
 in a smaller outline of its own (`Derivative with 8 ACS units`_).
 
 This document is the specification. The ports, the register ring and the
 reset behaviour are in the interface specification. The bit-accurate
 reference model in ``model/`` follows this document, and where the two are
 read differently the model's arithmetic is the one the RTL must match.
-Release 1.2 is frozen. ECO 1, which comes with release 1.3, is described
-beside the frozen behaviour wherever it changes it (`ECO 1`_).
 
 Overview
 ========
@@ -464,12 +462,10 @@ The RMS phase error of a burst is ``sqrt(sq / 1024)`` phase units, the
 deviation ratio is ``devm / devr`` and the mean frequency error is
 ``freq / 512`` NCO units per sample.
 
-The burst summary reports that mean in whole NCO units. In release 1.2 the
-field is ``freq >>> 9``, which rounds down, so the reported mean reads
-half a unit low on average. A transmitter whose true mean is -0.2 NCO
-units per sample, for example, is reported as -1. From ECO 1 the field
-rounds to nearest, with halves going up, and is ``(freq + 256) >>> 9``.
-``RES_FREQ`` still returns ``freq`` itself.
+The burst summary reports that mean in whole NCO units, rounded to
+nearest with halves going up, as ``(freq + 256) >>> 9``. A burst with
+``freq`` = -102 (a mean of -0.199), for example, is reported as 0.
+``RES_FREQ`` returns ``freq`` itself.
 
 The rounded mean cannot leave the 20-bit signed field. ``f`` is a 20-bit
 signed value in [-2^19, 2^19 - 1], and ``freq`` sums it over the 512
@@ -479,16 +475,16 @@ Adding 256 and shifting right by 9 gives a value in
 the range of the field, so the rounded mean never wraps or saturates, and
 bits 28:9 of ``freq + 256`` hold it whole.
 
-============  ================  =================  =================
-``freq``      ``freq / 512``    Release 1.2        ECO 1
-============  ================  =================  =================
--257          -0.502            -1                 -1
--256          -0.5              -1                 0
--102          -0.199            -1                 0
-255           0.498             0                  0
-256           0.5               0                  1
-768           1.5               1                  2
-============  ================  =================  =================
+============  ================  =================
+``freq``      ``freq / 512``    Reported
+============  ================  =================
+-257          -0.502            -1
+-256          -0.5              0
+-102          -0.199            0
+255           0.498             0
+256           0.5               1
+768           1.5               2
+============  ================  =================
 
 Record word (``rec_data``), one per symbol, in symbol order:
 
@@ -512,8 +508,7 @@ Bits       Field
 =========  ==========================================================
 63:60      burst tag
 59:50      final ``hc``, signed
-49:30      mean frequency, signed, ``freq >>> 9`` in release 1.2 and
-           ``(freq + 256) >>> 9`` from ECO 1 (release 1.3 onward)
+49:30      mean frequency, signed, ``(freq + 256) >>> 9``
 29:0       ``sq``, clamped to 2^30 - 1
 =========  ==========================================================
 
@@ -544,26 +539,6 @@ Bits       Field
 10:2       symbol index ``n``
 1:0        pass 2 symbol ``x[n]``
 =========  ==========================================================
-
-ECO 1
------
-
-ECO 1 is a late functional change for release 1.3. It is made on the
-routed databases of both revisions, and it changes two things that the
-base and the final revision share:
-
-- The mean frequency in bits 49:30 of the burst summary rounds to nearest,
-  with halves going up, as ``(freq + 256) >>> 9`` in place of
-  ``freq >>> 9`` (`Delayed decisions, records and accumulators`_).
-  ``RES_FREQ`` is unchanged.
-- Address 0x05, which is unused and reads 0 in release 1.2, becomes the
-  read-only register ``ECO``. It reads 1, so software can tell an ECO 1
-  block from a release 1.2 block, and writes to it do nothing.
-
-Every other behaviour that this document describes holds for both
-releases, while the figures of size, timing and the clock tree are
-release 1.2's. The RTL of release 1.2 is frozen, and ECO 1's change to the RTL and the reference
-model is applied on top of it as a patch.
 
 Pipeline and carrier loop
 =========================
@@ -1010,17 +985,14 @@ two floorplans.
 Derivative with 8 ACS units
 ===========================
 
-``fulmar_mfa_acs8`` is the base revision with ECO 1 built with
+``fulmar_mfa_acs8`` is the base revision built with
 ``ACS_UNITS = 8``. It is meant for a product that can take a longer burst
 period in a smaller die. It has the base's ports, clocks, modes, port
 budgets, twelve memories and pin edges, and an outline of its own. Its top
 is a thin module that instantiates ``fulmar_mfa`` with ``ACS_UNITS = 8``
 and adds nothing else. ``ACS_UNITS`` takes 8 or 16, and any other value
 stops elaboration. The 8-unit logic sits in generate branches of the
-released modules that elaborate only at 8 units. With 16, both revisions
-and the ECO 1 copy of both synthesize byte for byte to the netlists that
-release 1.3 was built from, so make still rebuilds the released databases
-byte for byte. The release run checks both.
+shared modules that elaborate only at 8 units.
 
 Two-cycle step
 --------------

@@ -1,19 +1,27 @@
-# Derivative fulmar_mfa_acs8: the base with ECO 1 and 8 ACS units
+# Derivative fulmar_mfa_acs8: the base with 8 ACS units
 #
-# Its RTL, model, testbench and cases come from the ECO 1 copy, and the
+# Its RTL, model, testbench and cases are copied to build/acs8, and the
 # cases are written again by the model at 8 units.
 
 ACS8_TREE := build/acs8
+ACS8_RTL := rtl/files.f $(shell grep -v '^[-+]' rtl/files.f)
 
 .PHONY: acs8-tree
 
+inputs_acs8_tree = $(ACS8_RTL) $(sort $(wildcard model/*.py tb/*.sv tests/cases/*)) tests/gen_cases.py
+
+$(ACS8_TREE)/tree.stamp: $(inputs_acs8_tree) FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$.new; sha256sum $(inputs_acs8_tree) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
 acs8-tree: $(ACS8_TREE)/tests/cases/cases.txt
 
-$(ACS8_TREE)/tests/cases/cases.txt: build/eco1/tests/cases/cases.txt
+$(ACS8_TREE)/tests/cases/cases.txt: $(ACS8_TREE)/tree.stamp
 	rm -rf $(ACS8_TREE)/rtl $(ACS8_TREE)/model $(ACS8_TREE)/tb $(ACS8_TREE)/tests
 	mkdir -p $(ACS8_TREE)/tests
-	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/model $(ECO_TREE)/tb $(ACS8_TREE)/
-	cp -r $(ECO_TREE)/tests/gen_cases.py $(ECO_TREE)/tests/cases $(ACS8_TREE)/tests/
+	cp -r rtl model tb $(ACS8_TREE)/
+	cp -r tests/gen_cases.py tests/cases $(ACS8_TREE)/tests/
 	python3 $(ACS8_TREE)/tests/gen_cases.py --acs-units 8 > $(ACS8_TREE)/gen_cases.log
 	ln -sfn $(CURDIR)/flow $(ACS8_TREE)/flow
 	touch $@

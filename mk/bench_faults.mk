@@ -1,42 +1,43 @@
 # Faulty copies of the RTL that the system testbench must catch
 #
-# Each copy is the RTL of a patched tree with one change, run through the
-# bench of that tree's configuration. The sign-off command must fail on the
+# Each copy is the RTL with one change, run through the bench of its
+# configuration. The sign-off command must fail on the
 # bench and print the error that the fault is meant to raise.
 
-.PHONY: eco-bench-offsets
+.PHONY: bench-rounding-offsets
 
-# ECO 1 rounding with 255 or 257 in place of 256. An offset of 255 shows
-# only where freq is 256 modulo 512 and one of 257 only where it is 255,
-# so each must fail on the exact-half bursts of both signs.
-ECO_OFFSETS_BENCH = $(ECO_TREE)/offsets_bench
-ECO_ROUNDING := summary_freq + 32'sd256;
+# Rounding of the summary's mean frequency with 255 or 257 in place of
+# 256. An offset of 255 shows only where freq is 256 modulo 512 and one of
+# 257 only where it is 255, so each must fail on the exact-half bursts of
+# both signs.
+OFFSETS_BENCH = build/bench/rounding_offsets
+ROUNDING := summary_freq + 32'sd256;
 
-eco-bench-offsets: eco-bench-offset-255 eco-bench-offset-257
-	@echo "PASS the patched bench fails with both wrong rounding offsets"
+bench-rounding-offsets: bench-rounding-offset-255 bench-rounding-offset-257
+	@echo "PASS the bench fails with both wrong rounding offsets"
 
-eco-bench-offset-%: eco-tree
-	@rm -rf $(ECO_OFFSETS_BENCH)/$*
-	@mkdir -p $(ECO_OFFSETS_BENCH)/$*/rtl
-	cp $(ECO_TREE)/rtl/*.sv $(ECO_OFFSETS_BENCH)/$*/rtl/
-	sed -i "s/$(ECO_ROUNDING)/summary_freq + 32'sd$*;/" $(ECO_OFFSETS_BENCH)/$*/rtl/mfa_sequencer.sv
-	@grep -q "summary_freq + 32'sd$*;" $(ECO_OFFSETS_BENCH)/$*/rtl/mfa_sequencer.sv \
+bench-rounding-offset-%:
+	@rm -rf $(OFFSETS_BENCH)/$*
+	@mkdir -p $(OFFSETS_BENCH)/$*/rtl
+	cp rtl/*.sv $(OFFSETS_BENCH)/$*/rtl/
+	sed -i "s/$(ROUNDING)/summary_freq + 32'sd$*;/" $(OFFSETS_BENCH)/$*/rtl/mfa_sequencer.sv
+	@grep -q "summary_freq + 32'sd$*;" $(OFFSETS_BENCH)/$*/rtl/mfa_sequencer.sv \
 	  || { echo "the rounding line was not found in mfa_sequencer.sv"; exit 1; }
-	sed 's#"build/eco1/rtl/#"$(ECO_OFFSETS_BENCH)/$*/rtl/#' designs/fulmar_mfa_eco1.json > $(ECO_OFFSETS_BENCH)/$*/fulmar_mfa.json
-	{ printf 'include = "signoff/fulmar_mfa.limits.toml"\ndesign = "$(ECO_OFFSETS_BENCH)/$*/fulmar_mfa.json"\n'; \
-	  grep -A1 '^\[\[macro\]\]' signoff/fulmar_mfa_eco1.toml | grep -v '^--'; } > $(ECO_OFFSETS_BENCH)/$*/fulmar_mfa.toml
-	@if signoff run $(ECO_OFFSETS_BENCH)/$*/fulmar_mfa.toml --only bench --out $(ECO_OFFSETS_BENCH)/$*/run -j $(SIGNOFF_JOBS) \
-	    > $(ECO_OFFSETS_BENCH)/$*/run.log 2>&1; then \
-	  echo "the signoff command did not run"; tail -5 $(ECO_OFFSETS_BENCH)/$*/run.log; exit 1; \
+	sed 's#"rtl/#"$(OFFSETS_BENCH)/$*/rtl/#' designs/fulmar_mfa.json > $(OFFSETS_BENCH)/$*/fulmar_mfa.json
+	{ printf 'include = "signoff/fulmar_mfa.limits.toml"\ndesign = "$(OFFSETS_BENCH)/$*/fulmar_mfa.json"\n'; \
+	  grep -A1 '^\[\[macro\]\]' signoff/fulmar_mfa.toml | grep -v '^--'; } > $(OFFSETS_BENCH)/$*/fulmar_mfa.toml
+	@if signoff run $(OFFSETS_BENCH)/$*/fulmar_mfa.toml --only bench --out $(OFFSETS_BENCH)/$*/run -j $(SIGNOFF_JOBS) \
+	    > $(OFFSETS_BENCH)/$*/run.log 2>&1; then \
+	  echo "the signoff command did not run"; tail -5 $(OFFSETS_BENCH)/$*/run.log; exit 1; \
 	fi
-	@grep -q '^FAIL  bench' $(ECO_OFFSETS_BENCH)/$*/run.log \
-	  || { echo "the patched bench passed with a rounding offset of $*"; tail -5 $(ECO_OFFSETS_BENCH)/$*/run.log; exit 1; }
+	@grep -q '^FAIL  bench' $(OFFSETS_BENCH)/$*/run.log \
+	  || { echo "the bench passed with a rounding offset of $*"; tail -5 $(OFFSETS_BENCH)/$*/run.log; exit 1; }
 	@for sign in '-' ''; do \
 	  grep -h -m 1 -E "halves burst [0-9]+, summary \(tag [0-9]+\): mean frequency .* for freq $$sign[0-9]+ " \
-	    $(ECO_OFFSETS_BENCH)/$*/run/bench/run.*.log \
+	    $(OFFSETS_BENCH)/$*/run/bench/run.*.log \
 	    || { echo "no rounding error on an exact-half burst of sign '$$sign' with an offset of $*"; exit 1; }; \
 	done
-	@echo "PASS the patched bench fails with a rounding offset of $*"
+	@echo "PASS the bench fails with a rounding offset of $*"
 
 # Holding register of the two-cycle step bypassed in the derivative: the
 # first half writes states 0 to 7 straight into the state registers, so the

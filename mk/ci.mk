@@ -5,17 +5,17 @@ SIGNOFF_JOBS ?= 4
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# The patched copies come first, since three lanes read them. Then four
+# The derivative's copy comes first, since its lane reads it. Then four
 # lanes run side by side: the base through placement with the checks that
 # need its database, the derivative likewise, and the function checks of
 # each revision with the shorter parts shared between them.
-LANE_first := eco-tree acs8-tree
-LANE_flow := ci-flow early-fulmar_mfa floorplan-fulmar_mfa eco-bench-frozen
+LANE_first := acs8-tree
+LANE_flow := ci-flow early-fulmar_mfa floorplan-fulmar_mfa
 LANE_base := function-fulmar_mfa synth-fulmar_mfa_iqc floorplan-match floorplan-match-selftest \
-             early-fulmar_mfa_iqc floorplan-selftest model-check function-fulmar_mfa_eco1 eco-ring-unit
-LANE_final := function-fulmar_mfa_iqc four-state loop-latency-base loop-latency-iqc formal function-fulmar_mfa_iqc_eco1
+             early-fulmar_mfa_iqc floorplan-selftest model-check ring-unit
+LANE_final := function-fulmar_mfa_iqc four-state loop-latency-base loop-latency-iqc formal
 LANE_acs8 := function-fulmar_mfa_acs8 ci-flow-acs8 early-fulmar_mfa_acs8 floorplan-fulmar_mfa_acs8 \
-             loop-latency-acs8 four-state-acs8 bench-iqc-acs8 acs8-bench-bypass eco-bench-offsets
+             loop-latency-acs8 four-state-acs8 bench-iqc-acs8 acs8-bench-bypass bench-rounding-offsets
 CI_RESULTS := $(SIGNOFF_OUT)/ci-results.txt
 
 .PHONY: ci ci-lane-first ci-lane-flow ci-lane-base ci-lane-final ci-lane-acs8 \
@@ -50,15 +50,15 @@ ci-flow-acs8:
 function-fulmar_mfa function-fulmar_mfa_iqc: function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-$* -j $(SIGNOFF_JOBS)
 
-# The bench of ECO 1 on the patched copy, which the base lane makes first
-ECO_FUNCTION_CHECKS := lock,design,bench
-
-function-fulmar_mfa_eco1 function-fulmar_mfa_iqc_eco1: function-%: eco-tree
-	signoff run signoff/$*.toml --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-$* -j $(SIGNOFF_JOBS)
-
 # The derivative's bench on its copy, which the first step makes
+ACS8_FUNCTION_CHECKS := lock,design,bench
+
 function-fulmar_mfa_acs8:
-	signoff run signoff/fulmar_mfa_acs8.toml --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-fulmar_mfa_acs8 -j $(SIGNOFF_JOBS)
+	signoff run signoff/fulmar_mfa_acs8.toml --only $(ACS8_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function-fulmar_mfa_acs8 -j $(SIGNOFF_JOBS)
+
+# Unit test of the register ring
+ring-unit:
+	ROOT=$(CURDIR) RTL=$(CURDIR)/rtl OUT=$(CURDIR)/build/unit/ring bash tb/unit/ring/run.sh
 
 # Constraints before routing
 early-fulmar_mfa:

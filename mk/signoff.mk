@@ -1,37 +1,29 @@
-# Full sign-off: both revisions, their ECO 1 databases and the derivative
+# Full sign-off: both revisions and the derivative
 # from a clean checkout to GDS, then the sign-off command and the project's
 # own checks. It takes hours, so it runs outside CI.
 
 SIGNOFF_JOBS_FULL ?= 7
 SIGNOFF_RESULTS := build/signoff/results.txt
 SIGNOFF_LAYOUTS := layout-fulmar_mfa layout-fulmar_mfa_iqc layout-fulmar_mfa_acs8
-SIGNOFF_ECO_LAYOUTS := eco-layout-fulmar_mfa eco-layout-fulmar_mfa_iqc
-SIGNOFF_RUNS := run-fulmar_mfa run-fulmar_mfa_iqc
-SIGNOFF_ECO_RUNS := run-fulmar_mfa_eco1 run-fulmar_mfa_iqc_eco1 run-fulmar_mfa_acs8
+SIGNOFF_RUNS := run-fulmar_mfa run-fulmar_mfa_iqc run-fulmar_mfa_acs8
 SIGNOFF_PARTS := scan-shift-fulmar_mfa scan-shift-fulmar_mfa_iqc four-state model-check loop-latency-base loop-latency-iqc \
                  clock-report-fulmar_mfa clock-report-fulmar_mfa_iqc \
                  routed-floorplan-fulmar_mfa routed-floorplan-fulmar_mfa_iqc \
-                 scan-shift-fulmar_mfa_eco1 scan-shift-fulmar_mfa_iqc_eco1 four-state-eco1 loop-latency-eco1 eco-ring-unit eco-bench-frozen \
-                 clock-report-fulmar_mfa_eco1 clock-report-fulmar_mfa_iqc_eco1 \
-                 routed-floorplan-fulmar_mfa_eco1 routed-floorplan-fulmar_mfa_iqc_eco1 \
+                 ring-unit \
                  scan-shift-fulmar_mfa_acs8 four-state-acs8 loop-latency-acs8 clock-report-fulmar_mfa_acs8 \
-                 routed-floorplan-fulmar_mfa_acs8 eco-bench-offsets acs8-bench-bypass
+                 routed-floorplan-fulmar_mfa_acs8 bench-rounding-offsets acs8-bench-bypass
 
 .PHONY: signoff release release-% timed-% layout-% run-% clock-report-% routed-floorplan-% scan-shift-%
 
-# The patched copies of ECO 1 and the derivative come first. The three
-# layouts then run side by side, each at the flow's own thread count, then
-# the two ECO layouts side by side, then the sign-off runs two and three
-# at a time, and the other parts one after another.
+# The derivative's copy comes first. The three layouts then run side by
+# side, each at the flow's own thread count, then the three sign-off runs,
+# and the other parts one after another.
 signoff:
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_RESULTS)
-	@$(MAKE) --no-print-directory timed-eco-tree || true
 	@$(MAKE) --no-print-directory timed-acs8-tree || true
 	@$(MAKE) --no-print-directory -j3 $(addprefix timed-,$(SIGNOFF_LAYOUTS)) || true
-	@$(MAKE) --no-print-directory -j2 $(addprefix timed-,$(SIGNOFF_ECO_LAYOUTS)) || true
-	@$(MAKE) --no-print-directory -j2 $(addprefix timed-,$(SIGNOFF_RUNS)) || true
-	@$(MAKE) --no-print-directory -j3 $(addprefix timed-,$(SIGNOFF_ECO_RUNS)) || true
+	@$(MAKE) --no-print-directory -j3 $(addprefix timed-,$(SIGNOFF_RUNS)) || true
 	@for part in $(SIGNOFF_PARTS); do \
 	  $(MAKE) --no-print-directory timed-$$part || true; \
 	done
@@ -43,10 +35,10 @@ timed-%:
 	if $(MAKE) --no-print-directory $*; then result=PASS; else result=FAIL; fi; \
 	echo "$$result  $*  $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_RESULTS)
 
-# The release bars on both ECO 1 configurations and the derivative side by
-# side, on what make signoff built. Nothing may be open.
+# The release bars on both revisions and the derivative side by side, on
+# what make signoff built. Nothing may be open.
 release:
-	@$(MAKE) --no-print-directory -k -j3 release-fulmar_mfa_eco1 release-fulmar_mfa_iqc_eco1 release-fulmar_mfa_acs8
+	@$(MAKE) --no-print-directory -k -j3 release-fulmar_mfa release-fulmar_mfa_iqc release-fulmar_mfa_acs8
 
 release-%:
 	signoff run signoff/$*.toml --release --out build/release/$* -j $(SIGNOFF_JOBS_FULL)
@@ -54,9 +46,6 @@ release-%:
 # Routed database, GDS and hand-off views
 layout-%:
 	$(MAKE) --no-print-directory route gds handoff DESIGN=$*
-
-eco-layout-%:
-	$(MAKE) --no-print-directory eco-layout DESIGN=$*
 
 # The sign-off command on everything; SIGNOFF OPEN and PASS exit 0
 run-%:

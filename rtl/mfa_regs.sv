@@ -23,6 +23,8 @@ module mfa_regs (
   localparam logic [20:0] MODE_RESET = 21'h0C2040;
   localparam logic [15:0] LOOP_RESET = 16'hA4A3;
   localparam logic [19:0] FREQ_RESET = 20'h00000;
+  // ECO 1: a read-only register that tells an ECO 1 block from release 1.2
+  localparam logic [31:0] ECO = 32'd1;
 
   logic [20:0]  mode;
   logic [15:0]  loop;
@@ -80,6 +82,7 @@ module mfa_regs (
       7'h02: read_data = {16'd0, loop};
       7'h03: read_data = {12'd0, frequency};
       7'h04: read_data = {16'd0, commit_count};
+      7'h05: read_data = ECO;
       7'h10: read_data = result_set[31:0];
       7'h11: read_data = view[31:0];
       7'h12: read_data = view[63:32];

@@ -310,7 +310,13 @@ module mfa_sequencer #(
   assign summary_sq = result_sq[record_drain_pair];
   assign summary[63:60] = tag[record_drain_pair];
   assign summary[59:50] = result_hc[record_drain_pair];
-  assign summary[49:30] = summary_freq[28:9];
+  // ECO 1: the mean frequency rounds to nearest, halves up, as
+  // (freq + 256) >>> 9. The sum of 512 frequencies of 20 bits lies in
+  // [-2^28, 2^28 - 512], so the rounded mean lies in [-2^19, 2^19 - 1] and
+  // bits 28:9 of the sum plus 256 hold it whole.
+  logic signed [31:0] summary_freq_rounded;
+  assign summary_freq_rounded = summary_freq + 32'sd256;
+  assign summary[49:30] = summary_freq_rounded[28:9];
   assign summary[29:0] = (summary_sq[31:30] != 2'd0) ? 30'h3fffffff : summary_sq[29:0];
   assign summary_ready = summary_valid[record_drain_pair];
 

@@ -1,5 +1,5 @@
 # Fulmar-MFA derivative with 8 ACS units (two cycles per trellis step):
-# targets from the specification. The outline joins at its RTL freeze.
+# targets from the specification, with the outline fixed at its RTL freeze.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000
@@ -99,3 +99,9 @@ name = "*"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Outline fixed at the derivative's RTL freeze: die 2,148.00 x 1,440.18 um
+# (3,093,507 um2), sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3094000

@@ -150,6 +150,9 @@ module fulmar_mfa_tb;
       error($sformatf("smp_ready %b, rec_valid %b, sym_valid %b %0.3f ns after rst_n rose",
                       smp_ready, rec_valid, sym_valid, $realtime - core_release_ns));
 
+  // set by the tests whose traffic must round away from the floor in both signs
+  bit rounding_both_signs = 1'b0;
+
   // ring access
   int commits = 0;
   bit sequence_abort = 1'b0;
@@ -372,9 +375,13 @@ module fulmar_mfa_tb;
     if (!u_scoreboard.traffic_done() || !u_scoreboard.results_done())
       error("expected outputs never came");
     stop_polling();
+    if (rounding_both_signs)
+      u_scoreboard.check_rounding_seen();
     $display("%s: %0d records, %0d symbols, %0d result sets, %0d cycles", test_name,
              u_scoreboard.records_received, u_scoreboard.symbols_received,
              u_scoreboard.result_sets_seen, cycle);
+    $display("summaries rounded off the floor: negative freq %0d, positive freq %0d",
+             u_scoreboard.rounded_negative, u_scoreboard.rounded_positive);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -386,6 +393,7 @@ module fulmar_mfa_tb;
   task automatic test_workload();
     int worst;
 
+    rounding_both_signs = 1'b1;
     polling = 1'b1;
     run_bursts(case_list("mixed"));
     finish_traffic();
@@ -404,6 +412,7 @@ module fulmar_mfa_tb;
     u_records.random_ready = 1'b1;
     u_symbols.random_ready = 1'b1;
     u_source.gap_permille = 30;
+    rounding_both_signs = 1'b1;
     polling = 1'b1;
     run_bursts({case_list("mixed"), case_list("hcpm"), case_list("gfsk"), case_list("fsk4"),
                 case_list("iq"), case_list("clean")});
@@ -928,7 +937,8 @@ module fulmar_mfa_tb;
     logic [31:0] data;
     logic [31:0] commit_count;
     logic [7:0] hops [4] = '{8'd0, 8'd2, 8'd200, 8'd255};
-    logic [6:0] unused [5] = '{7'h05, 7'h0F, 7'h18, 7'h40, 7'h7F};
+    logic [31:0] eco_writes [3] = '{32'h0000_0000, 32'hFFFF_FFFE, 32'hFFFF_FFFF};
+    logic [6:0] unused [5] = '{7'h06, 7'h0F, 7'h18, 7'h40, 7'h7F};
     int symbols_before;
     int first;
     int second;
@@ -941,8 +951,9 @@ module fulmar_mfa_tb;
     check_register(ADDR_LOOP, LOOP_RESET);
     check_register(ADDR_FREQ, 32'h0);
     check_register(ADDR_COMMIT, 32'h0);
+    check_register(ADDR_ECO, ECO_VALUE);
     for (int a = 0; a < 128; a++)
-      if (a >= 5 && a != 'h10 && !(a > 'h10 && a < 'h18))
+      if (a > ADDR_ECO && a != 'h10 && !(a > 'h10 && a < 'h18))
         check_register(7'(a), 32'h0);
     for (int a = 'h10; a < 'h18; a++)
       check_register(7'(a), 32'h0);
@@ -969,6 +980,10 @@ module fulmar_mfa_tb;
     // read-only and unused addresses ignore writes
     register_write(ADDR_ID, $urandom);
     check_register(ADDR_ID, ID_VALUE);
+    foreach (eco_writes[i]) begin
+      register_write(ADDR_ECO, eco_writes[i]);
+      check_register(ADDR_ECO, ECO_VALUE);
+    end
     for (int a = 'h10; a < 'h18; a++)
       register_write(7'(a), $urandom);
     for (int a = 'h10; a < 'h18; a++)
@@ -1075,6 +1090,7 @@ module fulmar_mfa_tb;
   endtask
 
   task automatic test_modulations();
+    rounding_both_signs = 1'b1;
     polling = 1'b1;
     run_bursts({case_list("gfsk"), case_list("fsk4"), case_list("iq"), case_list("index"), case_list("ties")});
     run_bursts(case_list("weak"));

@@ -37,9 +37,11 @@ package mfa_tb_pkg;
   localparam logic [6:0] ADDR_LOOP = 7'h02;
   localparam logic [6:0] ADDR_FREQ = 7'h03;
   localparam logic [6:0] ADDR_COMMIT = 7'h04;
+  localparam logic [6:0] ADDR_ECO = 7'h05;
   localparam logic [6:0] ADDR_RES_SQ = 7'h10;
 
   localparam logic [31:0] ID_VALUE = 32'h464D_4641;
+  localparam logic [31:0] ECO_VALUE = 32'h0000_0001;
   localparam logic [31:0] MODE_RESET = 32'h000C_2040;
   localparam logic [31:0] LOOP_RESET = 32'h0000_A4A3;
   localparam logic [31:0] MODE_FIELDS = 32'h001F_FFFF;

@@ -29,6 +29,8 @@ module mfa_tb_scoreboard (
   int symbols_received = 0;
   int bursts_recorded = 0;
   int result_sets_seen = 0;
+  int rounded_negative = 0;
+  int rounded_positive = 0;
   int first_record_cycle [$];
   int first_symbol_cycle [$];
   real first_symbol_ns = 0.0;
@@ -170,6 +172,34 @@ module mfa_tb_scoreboard (
     return word;
   endfunction
 
+  // Bits 49:30 of the summary are freq rounded to nearest, halves up. Bursts where this
+  // differs from the floor are counted by sign of freq.
+  function automatic void check_summary_frequency(input entry_t entry, input logic [63:0] data);
+    logic signed [31:0] freq;
+    logic [19:0] floored;
+    logic [19:0] rounded;
+
+    freq = result_words[entry.index * RESULT_WORDS + 1];
+    floored = 20'(freq >>> 9);
+    rounded = 20'((freq + 32'sd256) >>> 9);
+    if (data[49:30] != rounded)
+      error($sformatf("%s, summary (tag %0d): mean frequency %h out, %h expected for freq %0d (floor %h)",
+                      burst_name(entry.burst), entry.tag, data[49:30], rounded, freq, floored));
+    if (floored != rounded) begin
+      if (freq < 0)
+        rounded_negative++;
+      else
+        rounded_positive++;
+    end
+  endfunction
+
+  function automatic void check_rounding_seen();
+    if (rounded_negative == 0)
+      error("no summary with a negative freq whose rounding differs from the floor");
+    if (rounded_positive == 0)
+      error("no summary with a positive freq whose rounding differs from the floor");
+  endfunction
+
   function automatic void take_record(input logic [63:0] data);
     entry_t entry;
     logic [63:0] expected;
@@ -189,6 +219,8 @@ module mfa_tb_scoreboard (
     end
 
     entry = record_queue[0];
+    if (record_beat == RECORD_BEATS - 1)
+      check_summary_frequency(entry, data);
     expected = expected_record(entry, record_beat);
     if (data != expected)
       error($sformatf("%s, record beat %0d (tag %0d): %h out, %h expected, difference %h",

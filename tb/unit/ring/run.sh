@@ -2,8 +2,10 @@
 # Control ring unit test. With "mutants", also checks that each planted fault fails it.
 set -euo pipefail
 
-root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
-build=$root/build/ring
+root=${ROOT:-$(git -C "$(dirname "$0")" rev-parse --show-toplevel)}
+here=$(cd "$(dirname "$0")" && pwd)
+build=${OUT:-$root/build/ring}
+rtl=${RTL:-$root/rtl}
 seed=${SEED:-1}
 sources="mfa_sync.sv mfa_reset_sync.sv mfa_handshake.sv mfa_ring_node.sv mfa_regs.sv mfa_ring.sv"
 
@@ -18,7 +20,7 @@ run() {
   rm -rf "$build/$name.obj"
   verilator --binary --timing -j 2 --timescale 1ps/1ps --no-sched-zero-delay \
     --x-assign unique --x-initial unique --top-module tb_mfa_ring \
-    -Mdir "$build/$name.obj" $files "$root/tb/unit/ring/tb_mfa_ring.sv" > "$build/$name.build.log" 2>&1 \
+    -Mdir "$build/$name.obj" $files "$here/tb_mfa_ring.sv" > "$build/$name.build.log" 2>&1 \
     || { tail -20 "$build/$name.build.log"; return 2; }
   "$build/$name.obj/Vtb_mfa_ring" +verilator+seed+$seed +verilator+rand+reset+2 > "$build/$name.log" 2>&1 || true
   grep -q "^RESULT PASS" "$build/$name.log"
@@ -26,9 +28,9 @@ run() {
 
 mkdir -p "$build"
 verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL --top-module mfa_ring \
-  $(for file in $sources; do echo "$root/rtl/$file"; done)
+  $(for file in $sources; do echo "$rtl/$file"; done)
 
-if run design "$root/rtl"; then
+if run design "$rtl"; then
   grep "^sweep\|^RESULT" "$build/design.log"
 else
   grep "FAIL\|^RESULT\|Error" "$build/design.log" | head -20 || true
@@ -49,10 +51,10 @@ mutate() {
   rm -rf "$dir"
   mkdir -p "$dir"
   for source in $sources; do
-    cp "$root/rtl/$source" "$dir/"
+    cp "$rtl/$source" "$dir/"
   done
   perl -0pi -e "$script" "$dir/$file"
-  if cmp -s "$root/rtl/$file" "$dir/$file"; then
+  if cmp -s "$rtl/$file" "$dir/$file"; then
     echo "mutant $name: substitution did not apply"
     return 1
   fi

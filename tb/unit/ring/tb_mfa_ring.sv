@@ -430,6 +430,7 @@ module tb_mfa_ring;
     register_model[7'h01] = {11'd0, CONFIG_RESET[20:0]};
     register_model[7'h02] = {16'd0, CONFIG_RESET[36:21]};
     register_model[7'h03] = {12'd0, CONFIG_RESET[56:37]};
+    register_model[7'h05] = 32'd1;
     active_model = CONFIG_RESET;
   endtask
 

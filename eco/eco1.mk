@@ -1,9 +1,13 @@
 # ECO 1, a functional change made on the routed databases of both revisions
 #
+# Kept as it ran for release 1.3, from the tree of commit a69bf8a (as
+# mk/eco.mk there). The RTL, model and testbench hold the change since,
+# so the build no longer includes these rules.
+#
 # The frozen RTL, model, testbench and cases are copied to build/eco1 and
 # patched there, and the cases are written again by the patched model.
 # The patched RTL is synthesized with the frozen synthesis script, for
-# equivalence, and flow/eco1.tcl edits the database that make route
+# equivalence, and eco/eco1.tcl edits the database that make route
 # builds into build/DESIGN_eco1.
 
 ECO_TREE := build/eco1
@@ -55,7 +59,7 @@ $(ECO_TREE)/synth/%/synth.v: $(ECO_TREE)/synth/%/synth.stamp | $(ECO_TREE)/tests
 
 # Netlist edit on the routed database
 inputs_eco_edit = build/$(DESIGN)/final.odb build/$(DESIGN)/final.spef flow/setup.tcl flow/common.tcl \
-              flow/wire_parasitics.tcl flow/repair.tcl flow/eco1.tcl constraints/func.sdc scripts/timing.tcl
+              flow/wire_parasitics.tcl flow/repair.tcl eco/eco1.tcl constraints/func.sdc scripts/timing.tcl
 
 $(ECO_BUILD)/edit.stamp: $(inputs_eco_edit) FORCE
 	@mkdir -p $(@D)
@@ -65,7 +69,7 @@ $(ECO_BUILD)/edit.stamp: $(inputs_eco_edit) FORCE
 eco1: $(ECO_BUILD)/final.odb
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/edit.stamp
-	ECO_DIR=$(ECO_BUILD) openroad -no_init -exit flow/eco1.tcl > $(ECO_BUILD)/eco1.log 2>&1 || (tail -20 $(ECO_BUILD)/eco1.log; false)
+	ECO_DIR=$(ECO_BUILD) openroad -no_init -exit eco/eco1.tcl > $(ECO_BUILD)/eco1.log 2>&1 || (tail -20 $(ECO_BUILD)/eco1.log; false)
 	grep -E '^(ECO|touched|antenna|worst slack)' $(ECO_BUILD)/eco1.log
 
 # GDS, views and the checks that read them, on the edited database
