@@ -53,7 +53,8 @@ All three streams use valid/ready. A beat moves on a rising edge of
 beat moves. The block never waits for ``rec_ready`` or ``sym_ready`` before
 raising valid, and ready may change in any cycle. ``rec_ready`` and
 ``sym_ready`` drive the load enable of their output register directly, so
-beats follow each other in every cycle while ready stays high.
+within a burst, beats follow each other in every cycle while ready stays
+high. A few idle cycles may separate one burst from the next.
 
 ``smp_ready`` comes from a flop. A beat offered while ``smp_ready`` is low
 is not taken, and the source must hold it. A two-entry skid buffer behind
@@ -72,14 +73,16 @@ the last ``smp_last`` high. The block takes beats as follows.
   configuration. ``smp_ready`` falls for about 20 cycles while the
   snapshot crosses from the ring domain, and the first beat waits in the
   skid buffer, so the whole burst is scaled and analyzed with one
-  configuration, the one active when its first beat was taken.
+  configuration. That is the configuration active when the snapshot is
+  copied, two to three ``ring_clk`` cycles after the first beat is taken.
 - A beat with ``smp_last`` other than the 1,024th, or a 1,024th beat
   without ``smp_last``, drops the burst, which is counted. Beats after the
   drop are ignored until the next ``smp_first``.
 - Beats without ``smp_first`` outside a burst are taken and ignored. They
   are not counted.
-- If the snapshot has analysis disabled, the burst is taken and discarded.
-  It is neither analyzed nor counted as dropped.
+- If the snapshot has analysis disabled, the burst is taken and discarded
+  without analysis. A burst with analysis disabled is never counted,
+  whatever its framing.
 
 A dropped or discarded burst leaves its sample pair free for the next
 burst. Each analyzed burst gives 513 record beats (512 records in symbol
@@ -114,18 +117,22 @@ same latency. The node changes only these bytes:
 - An owned write is carried out in the cycle after byte 5 arrives, and its
   bytes pass unchanged.
 
-A frame cut short by a new ``ring_in_start`` is abandoned and does
-nothing. Its bytes still pass through, with the hop count changed as
-above. Bytes outside a frame pass unchanged. A write to a read-only or
-unused address does nothing, and a read of an unused address returns 0.
+A new ``ring_in_start`` cuts short the frame in progress. A write cut
+short is not carried out. A read cut short after byte 1 has taken its
+value: the data bytes sent before the cut carry it, and a read of 0x10 has
+copied the read view. The bytes of a frame cut short still pass through,
+with the hop count changed as above. Bytes outside a frame pass unchanged.
+A write to a read-only or unused address does nothing, and a read of an
+unused address returns 0.
 
 Registers
 =========
 
 The registers live in the ``ring_clk`` domain. Configuration is written to
 staging registers and takes effect together when ``COMMIT`` is written, so
-no burst can see half of an update. A burst uses the active configuration
-of the moment its first beat was taken.
+no burst can see half of an update. A burst uses the configuration active
+when its snapshot is copied, two to three ``ring_clk`` cycles after its
+first beat is taken.
 
 ========  =============  ======  =============================================================
 Address   Name           Access  Fields (reset value)
@@ -144,11 +151,14 @@ Address   Name           Access  Fields (reset value)
 0x11      ``RES_FREQ``   R       ``freq``, the sum of the NCO frequency over pass 2
 0x12      ``RES_DEVM``   R       ``devm``
 0x13      ``RES_DEVR``   R       ``devr``
-0x14      ``RES_LOOPS``  R       [9:0] final ``hc``, [17:10] final ``mu``, [27:18] symbols where the
-                                 passes disagree, [31:28] burst tag
+0x14      ``RES_LOOPS``  R       [9:0] ``hc`` and [17:10] ``mu`` after the last loop update of
+                                 pass 2 (that of step 510), [27:18] symbols where the passes
+                                 disagree, [31:28] burst tag
 0x15      ``RES_COUNT``  R       [15:0] bursts analyzed, [31:16] bursts dropped
-0x16      ``RES_DC``     R       [15:0] ``dc_i``, [31:16] ``dc_q`` (0 in the base revision)
-0x17      ``RES_IQ``     R       [11:0] ``p``, [23:12] ``gc`` (0 in the base revision)
+0x16      ``RES_DC``     R       [15:0] ``dc_i``, [31:16] ``dc_q``, after the last loop update of
+                                 pass 2 (that of step 510), 0 in the base revision
+0x17      ``RES_IQ``     R       [11:0] ``p``, [23:12] ``gc``, after the last loop update of
+                                 pass 2 (that of step 510), 0 in the base revision
 ========  =============  ======  =============================================================
 
 Unused fields read 0. Bits written to them are dropped. The read view
@@ -157,8 +167,10 @@ order, always belong to one burst. A burst's results arrive in the ring
 domain a few ``ring_clk`` cycles after its traceback ends, since they
 include the count of symbols where the passes disagree. The burst tag is
 the number of bursts analyzed before the burst, modulo 16. ``RES_COUNT``
-counts the analyzed bursts including this one and the bursts dropped so
-far, each modulo 2^16. All result registers read 0 after a ring reset until the next burst ends.
+counts the analyzed bursts including this one, and the bursts dropped
+before its result set leaves the core, when its traceback ends. Both
+counts are modulo 2^16. All result registers read 0 after a ring reset
+until the next burst ends.
 
 ``ECO`` tells the two releases apart. In release 1.2 address 0x05 is
 unused and reads 0. From ECO 1 it reads 1 (0x00000001), and a write to it
@@ -197,13 +209,14 @@ burst counters and the burst tag. Ring registers are not touched, and a
 frame in flight on the ring is unaffected. The next burst takes a fresh
 snapshot.
 
-While ``ring_rst_n`` is low, and for three ``ring_clk`` cycles after it
-rises, ``ring_out_start`` and ``ring_out_data`` are low and bytes on the
-ring input are dropped. A frame whose start byte arrives in that time is
-lost. The ring reset returns every register to its reset value, so
-analysis is disabled. The core is not reset. A burst under analysis
-finishes with the snapshot it took, and its results land in the cleared
-result registers. A snapshot under way when the ring reset arrives
+While ``ring_rst_n`` is low, ``ring_out_start`` and ``ring_out_data`` are
+low and bytes on the ring input are dropped. Bytes taken at the first
+three rising edges of ``ring_clk`` after ``ring_rst_n`` rises are dropped
+too, and a start byte taken at the fourth is served. A frame whose start
+byte is dropped is lost. The ring reset returns every register to its
+reset value, so analysis is disabled. The core is not reset. A burst under
+analysis finishes with the snapshot it took, and its results land in the
+cleared result registers. A snapshot under way when the ring reset arrives
 completes after it, with either the whole old configuration or the whole
 reset one, never a mix.
 
@@ -218,7 +231,7 @@ everything above, with ECO 1, and differs in two ways only.
 
 - Analysis takes two cycles a trellis step, so the period between the
   starts of consecutive bursts in a sustained workload is about 2,100
-  cycles, with a bound of 2,300, and ``smp_ready`` is low for about 40%
+  cycles, with a bound of 2,300, and ``smp_ready`` is low for about half
   of each period while the other pair waits for its analysis.
 - The record, summary, symbol and result values are those of the
   reference model run with 8 units. They differ from the base's for the

@@ -213,7 +213,7 @@ its phase ``t`` (12 bits) and magnitude.
 
 .. code-block:: text
 
-   if x < 0:  x, y = sat(-x), sat(-y);  z = 32768   else  z = 0
+   if x < 0:  x, y = sat16(-x), sat16(-y);  z = 32768   else  z = 0
    for i in 0..11 (x, y: 18 bits; z: 16 bits, units 2^-16 turn):
        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
@@ -241,8 +241,10 @@ stage with the phase at its slot:
    td_e[k] = wrap12(t_e[k] - ph[19:8])
    td_o[k] = wrap12(t_o[k] - (ph + f)[19:8])
 
-After each derotated pair, ``ph`` advances by ``2f``. Loop corrections are
-added as described in `Loops`_. At the start of each pass ``ph`` is 0. The
+After each derotated pair, ``ph`` advances by ``2f`` with the ``f`` that
+derotated the pair, and an update of ``f`` in the same cycle applies from
+the next pair. Loop corrections are added as described in `Loops`_.
+At the start of each pass ``ph`` is 0. The
 frequency starts at the snapshot's initial frequency in pass 1 and at the
 final frequency of pass 1 in pass 2. The phase start does not matter,
 because the reference phases are loaded from the first received sample of
@@ -511,7 +513,8 @@ The 513th beat is the burst summary:
 Bits       Field
 =========  ==========================================================
 63:60      burst tag
-59:50      final ``hc``, signed
+59:50      ``hc`` after the last loop update of pass 2 (that of step 510),
+           signed
 49:30      mean frequency, signed, ``freq >>> 9`` in release 1.2 and
            ``(freq + 256) >>> 9`` from ECO 1 (release 1.3 onward)
 29:0       ``sq``, clamped to 2^30 - 1
@@ -1150,7 +1153,7 @@ Period between the starts of consecutive bursts    about 2,100
 
 The derivative's bound is 2,300 cycles. Capture still takes 1,024 cycles
 and the snapshot, so in a sustained workload ``smp_ready`` is low for
-about 40% of each period instead of about 20 cycles. The drains send 513
+about half of each period instead of about 20 cycles. The drains send 513
 and 512 beats a burst, well inside the period.
 
 Resets and stalls within a step
