@@ -5,8 +5,7 @@ Fulmar-MFA interface specification
 This is what Fulmar-MFA shows at its ports and in its registers, complete
 enough to verify the block from outside. The numeric content of records,
 summaries and symbols is defined in the design plan and computed by the
-reference model. Where ECO 1 (release 1.3 onward) changes what release 1.2
-shows, both are given.
+reference model.
 
 Ports
 =====
@@ -68,7 +67,7 @@ A burst is exactly 1,024 sample beats. The first has ``smp_first`` high and
 the last ``smp_last`` high. The block takes beats as follows.
 
 - A beat with ``smp_first`` starts a burst. If a burst was being captured,
-  that burst is dropped and counted.
+  that burst is dropped, and counted if its analysis was enabled.
 - When a burst starts, the block takes a snapshot of the active
   configuration. ``smp_ready`` falls for about 20 cycles while the
   snapshot crosses from the ring domain, and the first beat waits in the
@@ -145,7 +144,7 @@ Address   Name           Access  Fields (reset value)
 0x03      ``FREQ``       RW      [19:0] initial NCO frequency, signed (0)
 0x04      ``COMMIT``     RW      write: copy ``MODE``, ``LOOP`` and ``FREQ`` into the active
                                  configuration; read: [15:0] number of commits (0)
-0x05      ``ECO``        R       [31:0] 1 from ECO 1 (release 1.3 onward), 0 in release 1.2
+0x05      ``ECO``        R       [31:0] 1
 0x10      ``RES_SQ``     R       ``sq`` of the last analyzed burst; a read copies the whole
                                  result set into the read view that 0x10 to 0x17 return
 0x11      ``RES_FREQ``   R       ``freq``, the sum of the NCO frequency over pass 2
@@ -172,12 +171,8 @@ before its result set leaves the core, when its traceback ends. Both
 counts are modulo 2^16. All result registers read 0 after a ring reset
 until the next burst ends.
 
-``ECO`` tells the two releases apart. In release 1.2 address 0x05 is
-unused and reads 0. From ECO 1 it reads 1 (0x00000001), and a write to it
-does nothing. ECO 1 also makes the mean frequency of the burst summary
-round to nearest in place of rounding down (design plan, `Delayed
-decisions, records and accumulators`). ``RES_FREQ`` returns the unrounded
-sum ``freq`` in both releases.
+``ECO`` reads 1 (0x00000001), which tells the block from one of release
+1.2, where address 0x05 is unused and reads 0. A write to it does nothing.
 
 Where requests meet
 ===================
@@ -190,7 +185,7 @@ a snapshot's copy
 New results arrive while a frame reads 0x11   The frame returns the read view, which is unchanged.
 Results arrive in the cycle of a read of      The read view takes the results active before that cycle.
 0x10
-``smp_first`` while a burst is captured       The old burst is dropped and counted, and the new one starts.
+``smp_first`` while a burst is captured       The old burst is dropped (and counted if enabled), and the new one starts.
 Both output streams stalled                   Both stall, independently, and the stall backs up to the input.
 ============================================  =============================================================
 
@@ -202,8 +197,9 @@ order. Each must stay low for at least 160 ns, four ``ring_clk`` periods
 (19 ``clk`` cycles), which is long enough for every synchronizer of the
 other domain to see a handshake signal fall.
 
-While ``rst_n`` is low, and for three ``clk`` cycles after it rises,
-``smp_ready``, ``rec_valid`` and ``sym_valid`` are low. The core reset
+While ``rst_n`` is low, and until the fourth rising edge of ``clk`` after
+it rises, ``smp_ready``, ``rec_valid`` and ``sym_valid`` are low, so the
+first sample beat can be taken at the fifth rising edge. The core reset
 loses every burst that was taken, analyzed or being sent, and clears the
 burst counters and the burst tag. Ring registers are not touched, and a
 frame in flight on the ring is unaffected. The next burst takes a fresh
@@ -227,7 +223,7 @@ Derivative with 8 ACS units
 ===========================
 
 ``fulmar_mfa_acs8`` (design plan, `Derivative with 8 ACS units`) shows
-everything above, with ECO 1, and differs in two ways only.
+everything above and differs in two ways only.
 
 - Analysis takes two cycles a trellis step, so the period between the
   starts of consecutive bursts in a sustained workload is about 2,100

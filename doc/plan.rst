@@ -520,9 +520,9 @@ traceback, and a stalled symbol stream cannot hold up the record stream.
 The number of symbols where the passes disagree goes to the result
 registers instead.
 
-The full-width results, including ``devm``, ``devr``, the final ``hc``,
-``mu`` and the correction coefficients, go to the result registers of the
-ring (interface specification, `Registers`).
+The full-width results, including ``devm``, ``devr``, and ``hc``, ``mu``
+and the correction coefficients after the last loop update of pass 2, go
+to the result registers of the ring (interface specification, `Registers`).
 
 Traceback and decided symbols
 -----------------------------
