@@ -217,8 +217,6 @@ lassign [memory_box u_sample_1] - - - west_low
 lassign [memory_box u_sample_2] - west_high - -
 lassign [memory_box u_record_0] - - - east_low
 lassign [memory_box u_record_1] - east_high - -
-lassign [memory_box u_survivor_2] - - north_low -
-lassign [memory_box u_survivor_3] north_high - - -
 # The derivative's ring pins open west of the record block, in the gap
 # between S3 and bank 2, since the gap between banks 2 and 3 opens onto
 # the pin channel behind the block. Its clock, reset and scan pins take
@@ -229,9 +227,12 @@ if {$design eq "fulmar_mfa_acs8"} {
   lassign [memory_box u_survivor_2] north_high - - -
   lassign [memory_box u_sample_0] - - south_low -
   lassign [memory_box u_survivor_0] south_high - - -
+} else {
+  lassign [memory_box u_survivor_2] - - north_low -
+  lassign [memory_box u_survivor_3] north_high - - -
+  lassign [memory_box u_survivor_0] - - south_low -
+  lassign [memory_box u_survivor_1] south_high - - -
 }
-lassign [memory_box u_survivor_0] - - south_low -
-lassign [memory_box u_survivor_1] south_high - - -
 set_io_pin_constraint -pin_names [get_ports smp_*] -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names [get_ports {rec_* sym_*}] -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names [get_ports ring_*] -region top:$north_low-$north_high

@@ -77,7 +77,9 @@ synth-fulmar_mfa_iqc:
 floorplan-fulmar_mfa floorplan-fulmar_mfa_acs8: floorplan-%:
 	openroad -python -exit scripts/check_floorplan_targets.py build/$*/place.odb
 
-# The bad placement must fail every item.
+# The bad placement must fail every item. The derivative's memories with
+# its clock, reset and scan pins between banks 0 and 1 must fail the south
+# pin gap and pass the other pin items.
 floorplan-selftest:
 	@mkdir -p $(SIGNOFF_OUT)
 	@if openroad -python -exit scripts/check_floorplan_targets.py tests/cases/bad_floorplan.def --flow tests/cases \
@@ -85,7 +87,14 @@ floorplan-selftest:
 	  echo "tests/cases/bad_floorplan.def passed the floorplan targets"; exit 1; \
 	fi
 	@grep -E '^(FAIL|PASS|OPEN) ' $(SIGNOFF_OUT)/bad_floorplan.txt
-	@grep -qx '0 passed, 12 failed' $(SIGNOFF_OUT)/bad_floorplan.txt
+	@grep -qx '0 passed, 16 failed' $(SIGNOFF_OUT)/bad_floorplan.txt
+	@if openroad -python -exit scripts/check_floorplan_targets.py tests/cases/wrong_pin_gap.def \
+	    > $(SIGNOFF_OUT)/wrong_pin_gap.txt 2>&1; then \
+	  echo "tests/cases/wrong_pin_gap.def passed the floorplan targets"; exit 1; \
+	fi
+	@grep -E '^(FAIL|PASS|OPEN)  pins' $(SIGNOFF_OUT)/wrong_pin_gap.txt
+	@grep -q '^FAIL  pins/south .* outside the gap between u_sample_0 and u_survivor_0' $(SIGNOFF_OUT)/wrong_pin_gap.txt
+	@test $$(grep -cE '^PASS  pins(/west|/east|/north)? ' $(SIGNOFF_OUT)/wrong_pin_gap.txt) -eq 4
 
 # Both revisions share one floorplan
 # The base is floorplanned in a folder of its own, since the flow lane

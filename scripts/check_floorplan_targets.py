@@ -21,6 +21,14 @@ BARRED_LAYERS = {"TopMetal1", "TopMetal2"}
 CHAINS = 9
 PIN_EDGES = [("ring_", "north"), ("smp_", "west"), ("rec_", "east"), ("sym_", "east"),
              ("clk", "south"), ("rst", "south"), ("scan_", "south")]
+PIN_GAPS = {
+    "fulmar_mfa": {"west": ("u_sample_1", "u_sample_2"), "east": ("u_record_0", "u_record_1"),
+                   "north": ("u_survivor_2", "u_survivor_3"), "south": ("u_survivor_0", "u_survivor_1")},
+    "fulmar_mfa_iqc": {"west": ("u_sample_1", "u_sample_2"), "east": ("u_record_0", "u_record_1"),
+                       "north": ("u_survivor_2", "u_survivor_3"), "south": ("u_survivor_0", "u_survivor_1")},
+    "fulmar_mfa_acs8": {"west": ("u_sample_1", "u_sample_2"), "east": ("u_record_0", "u_record_1"),
+                        "north": ("u_sample_3", "u_survivor_2"), "south": ("u_sample_0", "u_survivor_0")},
+}
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
 SCAN_DATA_PIN = "SCD"
 
@@ -203,18 +211,84 @@ def port_edge(block, bterm):
     return None
 
 
+def planned_edge(name):
+    return next((edge for prefix, edge in PIN_EDGES if name.startswith(prefix)), None)
+
+
 def check_pins(block, report):
     wrong = []
     ports = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
     for bterm in ports:
         name = bterm.getName()
-        wanted = next((edge for prefix, edge in PIN_EDGES if name.startswith(prefix)), None)
+        wanted = planned_edge(name)
         found = port_edge(block, bterm)
         if wanted is None:
             wrong.append(f"{name} has no planned edge")
         elif found != wanted:
             wrong.append(f"{name} {found or 'unplaced'} (plan {wanted})")
     report.item("pins", bool(ports) and not wrong, f"{len(wrong)} of {len(ports)} ports off their edge" + (f": {', '.join(wrong[:6])}" if wrong else ""))
+
+
+def memories_named(block, name):
+    return [inst for inst in block.getInsts() if inst.getMaster().isBlock() and name in re.split(r"[./\\]", inst.getName())]
+
+
+def span(block, box, axis):
+    if axis == "x":
+        return microns(block, box.xMin()), microns(block, box.xMax())
+    return microns(block, box.yMin()), microns(block, box.yMax())
+
+
+def check_pin_gaps(block, report, name):
+    ports = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+    for edge in ("west", "east", "north", "south"):
+        item = f"pins/{edge}"
+        axis = "x" if edge in ("north", "south") else "y"
+        group = sorted((bterm for bterm in ports if planned_edge(bterm.getName()) == edge), key=lambda bterm: bterm.getName())
+        problems = [] if group else [f"no port of {', '.join(prefix + '*' for prefix, wanted in PIN_EDGES if wanted == edge)}"]
+        if name not in PIN_GAPS:
+            report.item(item, False, "; ".join(problems + [f"no pin gaps for {name}"]))
+            continue
+
+        bounds = []
+        for memory in PIN_GAPS[name][edge]:
+            found = memories_named(block, memory)
+            if len(found) != 1:
+                problems.append(f"{memory} {'missing' if not found else f'found {len(found)} times'}")
+            elif not found[0].isPlaced():
+                problems.append(f"{memory} unplaced")
+            else:
+                bounds.append(span(block, box_of(found[0]), axis))
+        first, second = PIN_GAPS[name][edge]
+        if len(bounds) == 2:
+            bounds.sort()
+            low, high = bounds[0][1], bounds[1][0]
+            if high <= low:
+                problems.append(f"no gap along {axis} between {first} and {second}")
+        if problems:
+            report.item(item, False, "; ".join(problems))
+            continue
+
+        # Each port is held by its centre, as place_pins holds it to the
+        # region. A pin at the end of the gap can overhang the memory by
+        # part of its width.
+        outside, centres = [], []
+        for bterm in group:
+            found = port_edge(block, bterm)
+            if found != edge:
+                outside.append(f"{bterm.getName()} {found or 'unplaced'}")
+                continue
+            start, end = span(block, bterm.getBBox(), axis)
+            centre = (start + end) / 2
+            centres.append(centre)
+            if not low <= centre <= high:
+                outside.append(f"{bterm.getName()} at {axis} {centre:.2f}")
+        where = f"{axis} {min(centres):.2f} to {max(centres):.2f} um" if centres else "no pin on this edge"
+        gap = f"the gap between {first} and {second} ({axis} {low:.2f} to {high:.2f} um)"
+        if outside:
+            report.item(item, False, f"{len(outside)} of {len(group)} ports outside {gap}, ports at {where}: {', '.join(outside[:6])}")
+        else:
+            report.item(item, True, f"{len(group)} ports at {where}, in {gap}")
 
 
 def wire_layers(net):
@@ -363,6 +437,7 @@ def main():
     check_outline(block, report)
     check_macros(block, report)
     check_pins(block, report)
+    check_pin_gaps(block, report, name)
     check_layers(db, block, report, args.flow)
     check_chains(block, report, args.unstitched_ok)
     print(f"{report.passed} passed, {report.failed} failed")
