@@ -231,7 +231,8 @@ NCO and derotation
 ------------------
 
 The NCO holds a 20-bit phase ``ph`` and a 20-bit signed frequency ``f``, in
-units of 2^-20 turn per sample. Pair ``k`` is derotated in the last CORDIC
+units of 2^-20 turn per sample. ``f`` is the integer part of a 28-bit
+signed integrator ``fx`` with 8 more fractional bits, ``f = fx >>> 8``. Pair ``k`` is derotated in the last CORDIC
 stage with the phase at its slot:
 
 .. code-block:: text
@@ -243,8 +244,9 @@ After each derotated pair, ``ph`` advances by ``2f`` with the ``f`` that
 derotated the pair, and an update of ``f`` in the same cycle applies from
 the next pair. Loop corrections are added as described in `Loops`_.
 At the start of each pass ``ph`` is 0. The
-frequency starts at the snapshot's initial frequency in pass 1 and at the
-final frequency of pass 1 in pass 2. The phase start does not matter,
+frequency starts at the snapshot's initial frequency in pass 1, with a
+zero fraction, and pass 2 continues from the whole ``fx`` that pass 1
+ended with. The phase start does not matter,
 because the reference phases are loaded from the first received sample of
 each pass (below), so pass 2 starts with no phase error whatever phase pass
 1 ended at.
@@ -381,7 +383,7 @@ and applies, in the same cycle:
 
 .. code-block:: text
 
-   ph   += (e << 8) >>> kp              f    = sat20(f + ((e << 8) >>> ki))
+   ph   += (e << 8) >>> kp              fx   = sat28(fx + ((e << 16) >>> ki))
    hacc  = sat16(hacc - (sgn(eh) * sgn(r1 + r2) << kh))     hc = hacc >>> 6
    macc  = usat16(macc + (et << kt))                         mu = macc[15:8]
 
@@ -392,7 +394,11 @@ pass 2. ``macc`` starts at ``mu_init << 8`` in pass 1 and carries into pass
 2. A late sample shows a phase error with the sign of the reference
 frequency, so ``et`` is positive when sampling is late and ``mu`` grows to
 move toward the earlier sample. Step 511 has no following sample and gives
-no loop update.
+no loop update. The integral update keeps
+the bits that ``ki`` shifts below ``f``, so the loop settles only where
+``e`` averages zero. Without them ``(e << 8) >>> ki`` rounds every small
+error down, and the loop rests on a standing positive error that the
+proportional path turns into a frequency about 12 units low.
 
 The reset values of the gains (interface specification, `Registers`) were
 chosen with the model on bursts with the impairments of the test cases.
@@ -403,6 +409,36 @@ never locks from there. The timing gain ``kt`` is 0 and the pass 1
 integral shift is 10, because the phase wander that a modulation-index
 error leaves in ``e`` and ``et`` otherwise pushes the carrier loop off in
 about one H-CPM burst in three.
+
+A modulation-index error of the transmitter is not taken out of ``e`` and
+``et``. The estimate ``hc`` scales only the received increments of the
+branch metrics, while the survivors' reference phases advance by the
+nominal increments, so an index error ``x`` leaves a phase walk of ``x``
+times the decided symbols' phase in ``e``, which follows the data. The
+carrier loop follows the walk, so ``f`` and ``freq`` wander. In ``et`` the
+walk pushes ``mu`` late for a positive error, and the linear interpolation
+at that ``mu`` shrinks the measured increments, so the deviation ratio
+reads low. The table gives what the model reads with the reset gains for
+a transmitter on the symbol instants without noise or carrier offset, 12
+bursts of random symbols per modulation and index error.
+
+===========  ==================  =========================  ===========
+Index error  Deviation ratio     Mean frequency error,      Final ``mu``,
+                                 median and largest         largest
+===========  ==================  =========================  ===========
+-5%          0.943 to 0.949      170 to 190, 982            27
+-2%          0.977 to 0.980      69 to 78, 395              11
++2%          0.995 to 1.016      70 to 75, 388              17
++5%          0.988 to 1.040      180 to 187, 975            42
++10%         0.989 to 1.083      356 to 725, 2,758          210
+===========  ==================  =========================  ===========
+
+At +10% half of the H-CPM bursts lose lock. Taking ``hc`` into the
+reference phases or the loops' errors makes ``hc`` and the NCO frequency
+two estimates of one error, so that noise in ``hc`` moves the carrier of
+a transmitter without error, and the design keeps them apart. A
+transmitter without index error, sampled on the symbol instants, reads a
+deviation ratio of 1 within 0.1%.
 
 Latency of the loops
 --------------------
@@ -451,18 +487,21 @@ decisions:
 In pass 2 each step gives one record, and the accumulators sum over the
 512 steps:
 
-============  ======================================================  =========
-Accumulator   Sum over pass 2                                         Width
-============  ======================================================  =========
-``sq``        ``pe_e^2 + pe_o^2``                                     usat32
-``devm``      ``sgn(r1 + r2) * dsum``                                 32 signed
-``devr``      ``|r1 + r2|``                                           32
-``freq``      ``f`` at each of the 512 derotation slots                32 signed
-============  ======================================================  =========
+============  ========================================================  =========
+Accumulator   Sum over pass 2                                           Width
+============  ========================================================  =========
+``sq``        ``pe_e^2 + pe_o^2``                                       usat32
+``devm``      ``sgn(r1 + r2) * (r1 + r2 + wrap12(dsum - (r1 + r2)))``   32 signed
+``devr``      ``|r1 + r2|``                                             32
+``freq``      ``f`` at each of the 512 derotation slots                  32 signed
+============  ========================================================  =========
 
 The RMS phase error of a burst is ``sqrt(sq / 1024)`` phase units, the
 deviation ratio is ``devm / devr`` and the mean frequency error is
-``freq / 512`` NCO units per sample.
+``freq / 512`` NCO units per sample. ``devm`` takes each
+increment unwrapped around its reference, so a branch that turns by half
+a turn (``r1 + r2`` = +2048 or -2048 in H-CPM, such as +3, +3, +3) counts
+with its own sign whichever way the measurement wraps.
 
 The burst summary reports that mean in whole NCO units, rounded to
 nearest with halves going up, as ``(freq + 256) >>> 9``. A burst with

@@ -123,6 +123,7 @@ class LoopRegisters:
     """Registers that the loops update; hacc, macc, f and the I/Q ones carry into pass 2."""
     ph: int = 0
     f: int = 0
+    f_fraction: int = 0
     macc: int = 0
     hacc: int = 0
     dcacc_i: int = 0
@@ -194,9 +195,14 @@ def apply_nco(regs, update, kp, ki):
     uph = uf = 0
     if update is not None:
         uph = (update.e << 8) >> kp
-        uf = (update.e << 8) >> ki
+        uf = (update.e << 16) >> ki
     regs.ph = (regs.ph + 2 * regs.f + uph) & 0xFFFFF
-    regs.f = sat(regs.f + uf, 20)
+    integrate(regs, uf)
+
+
+def integrate(regs, uf):
+    full = sat((regs.f << 8) + regs.f_fraction + uf, 28)
+    regs.f, regs.f_fraction = full >> 8, full & 255
 
 
 def apply_mu(regs, update, kt):
@@ -342,7 +348,7 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction, acs_units=16):
     # updates still in flight at the end of the pass
     last = PAIRS - 1
     for j in range(last - offsets.nco + 1, last):
-        regs.f = sat(regs.f + ((updates[j].e << 8) >> ki), 20)
+        integrate(regs, (updates[j].e << 16) >> ki)
     for j in range(last - offsets.mu + 1, last):
         apply_mu(regs, updates[j], cfg.kt)
     for j in range(last - offsets.hc + 1, last):
@@ -410,7 +416,7 @@ def analyze(iq24, cfg, iq_correction=False, tag=0, analyzed_count=1, dropped_cou
         fields.append({"m": m, "y": y[m], "ref": ref, "pe_e": pe_e, "pe_o": pe_o, "dsum": dsum})
         ref = wrap(ref + r1 + r2, 12)
         sq = usat(sq + pe_e * pe_e + pe_o * pe_o, 32)
-        devm += sgn(r1 + r2) * dsum
+        devm += sgn(r1 + r2) * (r1 + r2 + wrap(dsum - r1 - r2, 12))
         devr += abs(r1 + r2)
         freq += pair["f"]
         word = ((tag & 15) << 60 | m << 51 | y[m] << 49 | (pe_e & 0x3FF) << 39

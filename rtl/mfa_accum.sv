@@ -32,8 +32,14 @@ module mfa_accum (
   logic [18:0]        even_square;
   logic [18:0]        odd_square;
   logic [19:0]        square_term;
-  logic signed [12:0] deviation_term;
+  logic signed [12:0] increment_unwrapped;
+  logic signed [13:0] deviation_term;
   logic [11:0]        reference_term;
+
+  // A branch of half a turn (reference_sum of +2048 or -2048) may be
+  // measured wrapped to either sign, so the increment is taken unwrapped
+  // around its reference.
+  assign increment_unwrapped = reference_sum + 13'(signed'(increment_sum - reference_sum[11:0]));
 
   assign even_product = error_even * error_even;
   assign odd_product = error_odd * error_odd;
@@ -57,9 +63,9 @@ module mfa_accum (
     odd_square <= odd_product[18:0];
     square_term <= 20'(even_square) + 20'(odd_square);
     if (reference_sum > 13'sd0)
-      deviation_term <= 13'(increment_sum);
+      deviation_term <= 14'(increment_unwrapped);
     else if (reference_sum < 13'sd0)
-      deviation_term <= -13'(increment_sum);
+      deviation_term <= -14'(increment_unwrapped);
     else
       deviation_term <= '0;
     reference_term <= reference_sum[12] ? 12'(-reference_sum) : 12'(reference_sum);
@@ -67,7 +73,7 @@ module mfa_accum (
 
   // Sums
   logic [28:0]        square_sum;
-  logic signed [21:0] deviation_sum;
+  logic signed [22:0] deviation_sum;
   logic [20:0]        reference_total;
   logic signed [28:0] freq_sum;
 
@@ -76,7 +82,7 @@ module mfa_accum (
       deviation_sum <= '0;
       reference_total <= '0;
     end else if (term_valid) begin
-      deviation_sum <= deviation_sum + 22'(deviation_term);
+      deviation_sum <= deviation_sum + 23'(deviation_term);
       reference_total <= reference_total + 21'(reference_term);
     end
     if (clear)

@@ -39,6 +39,7 @@ module mfa_nco #(
 
   logic        [19:0] ph;
   logic signed [19:0] f;
+  logic        [7:0]  f_fraction;
 
   // derotation
   logic        [19:0] ph_odd;
@@ -70,13 +71,15 @@ module mfa_nco #(
   // loop filter
   logic signed [19:0] error_scaled;
   logic signed [19:0] proportional;
-  logic signed [19:0] integral;
+  logic signed [27:0] integral;
   logic signed [19:0] advance;
   logic        [19:0] ph_advanced;
 
   assign error_scaled = {lp_e, 8'd0};
   assign proportional = lp_valid ? error_scaled >>> cfg_kp : 20'sd0;
-  assign integral = error_scaled >>> cfg_ki;
+  // The integral keeps 8 bits below f, so that small errors of either sign
+  // are not all rounded down.
+  assign integral = signed'({lp_e, 16'd0}) >>> cfg_ki;
   assign advance = in_valid ? f <<< 1 : 20'sd0;
   assign ph_advanced = ph + advance;
 
@@ -84,7 +87,7 @@ module mfa_nco #(
   // adds are Kogge-Stone trees with kept carries, as in the CORDIC. The phase
   // advance is summed first from registers.
   for (genvar a = 0; a < 2; a++) begin : g_add
-    localparam int N = (a == 0) ? 20 : 21;
+    localparam int N = (a == 0) ? 20 : 29;
     localparam int LEVELS = $clog2(N);
 
     logic [N - 1:0] augend;
@@ -98,8 +101,8 @@ module mfa_nco #(
       assign augend = ph_advanced;
       assign addend = proportional;
     end else begin : g_frequency
-      assign augend = 21'(f);
-      assign addend = 21'(integral);
+      assign augend = 29'(signed'({f, f_fraction}));
+      assign addend = 29'(integral);
     end
 
     assign half_sum = augend ^ addend;
@@ -127,21 +130,23 @@ module mfa_nco #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f <= '0;
+      f_fraction <= '0;
     end else if (pass_start && !pass_num) begin
       f <= cfg_freq;
+      f_fraction <= '0;
     end else if (lp_valid) begin
-      f <= sat20(signed'(g_add[1].sum));
+      {f, f_fraction} <= sat28(signed'(g_add[1].sum));
     end
   end
 
-  function automatic logic signed [19:0] sat20(input logic signed [20:0] value);
-    if (value > 21'sd524287) begin
-      return 20'sh7ffff;
+  function automatic logic signed [27:0] sat28(input logic signed [28:0] value);
+    if (value > 29'sd134217727) begin
+      return 28'sh7ffffff;
     end
-    if (value < -21'sd524288) begin
-      return 20'sh80000;
+    if (value < -29'sd134217728) begin
+      return 28'sh8000000;
     end
-    return value[19:0];
+    return value[27:0];
   endfunction
 
 endmodule

@@ -130,7 +130,9 @@ CASES = {
         Burst(FSK4, noisy(amplitude=0.85, freq_offset=-0.005, h_error=0.04, timing=0.1, phase=0.2)),
         Burst(FSK4, noisy(amplitude=0.60, freq_offset=0.008, h_error=-0.05, timing=0.15, phase=0.8)),
     ]),
-    "mixed": (15, [
+    # The seed gives the workload summaries that round off the floor with
+    # either sign of freq, in both revisions and at 8 units.
+    "mixed": (16, [
         Burst(HCPM, noisy(amplitude=0.75, freq_offset=0.004, h_error=0.02, timing=0.2, phase=0.15)),
         Burst(GFSK, noisy(amplitude=0.65, freq_offset=-0.006, h_error=-0.04, timing=0.35, phase=0.55)),
         Burst(FSK4, noisy(amplitude=0.90, freq_offset=0.003, h_error=0.03, timing=0.15, phase=0.85)),
@@ -194,8 +196,8 @@ HALF_BURSTS = [
 ]
 HALF_STARTS = (0.005, -0.005, 0.006, -0.004, 0.003, -0.003, 0.004, -0.006)
 HALF_OFFSETS = {
-    16: (0.006485, -0.00527, 0.006305, -0.00453, 0.003281, -0.005143, 0.00404, -0.006214),
-    8: (0.005323, -0.007159, 0.006723, -0.004203, 0.003281, -0.005143, 0.00404, -0.006214),
+    16: (0.006342, -0.005471, 0.006206, -0.004229, 0.003943, -0.003598, 0.004048, -0.006283),
+    8: (0.005026, -0.005892, 0.006272, -0.004337, 0.003943, -0.003598, 0.004048, -0.006283),
 }
 # The derivative has no final revision, so its final-revision bursts keep the
 # offsets found at 16 units.

@@ -1,0 +1,101 @@
+==========================================
+Deviation and frequency measurement mends
+==========================================
+
+Three measurement defects of the analyzer and one of the derivative's
+floorplan were found on the design of release 1.3 and the derivative's
+first layout. They hold for the base, the final revision and the
+derivative alike, because the RTL and the model match bit for bit and the
+fault was in the plan's arithmetic. The figures below come from the model
+(``model/fulmar.py``) on bursts from ``model/transmitter.py`` at an
+amplitude of 5,120,000, sampled on the symbol instants, with the reset
+gains and no noise unless a line says otherwise.
+
+Half-turn increments in ``devm``
+================================
+
+``devm`` summed ``sgn(r1 + r2) * wrap12(D1 + D2)``. An H-CPM branch of
+three equal outer symbols turns by exactly half a turn (``r1 + r2`` =
++2048 or -2048), and with the CORDIC's one-unit steps the wrapped
+measurement lands on either side of the wrap, so about half of those
+terms counted with the wrong sign. Continuous +3 symbols (beat ``k`` at
+phase 0.1 + k/4 turn) read:
+
+==============================  ==================  ================
+Pattern                         Before              After
+==============================  ==================  ================
+continuous +3                   -0.899              1.000
+==============================  ==================  ================
+
+The accumulator now takes each increment unwrapped around its reference,
+``r1 + r2 + wrap12(dsum - (r1 + r2))``, and ``deviation_sum`` in
+``mfa_accum`` grows from 22 to 23 bits for the larger terms. The record
+field ``dsum`` stays ``wrap12(D1 + D2)``.
+
+Integral path of the carrier loop
+=================================
+
+``f = sat20(f + ((e << 8) >>> ki))`` rounds every small error down (at
+``ki`` = 10, ``floor(e / 4)`` is 0 for ``e`` = 0 to 3 and -1 for -4 to
+-1), so the loop rested on a standing positive error, and the
+proportional path turned it into a frequency about 12 units low. The
+integrator now keeps 8 more bits below ``f`` (``fx``, 28 bits, in
+``mfa_nco``), and ``f = fx >>> 8`` drives the NCO and ``freq`` as before.
+Mean of ``freq / 512`` minus the true offset, over two bursts each of
+random symbols at -0.2, 0.4 and 250 NCO units per sample:
+
+==========  ==========  =========
+Modulation  Before      After
+==========  ==========  =========
+H-CPM       -13.47      +0.12
+GFSK        -10.87      +1.98
+4-FSK       -13.00      +0.06
+All 18      -12.45      +0.72
+==========  ==========  =========
+
+The other truncations in the loop were read and left: the proportional
+path is exact for ``kp`` up to 8 (the reset values are 3 and 4), and the
+floors of the derotation phase and of the interpolation are constant
+phase offsets, which leave the frequency alone.
+
+Index error in the loops, three attempts not kept
+==================================================
+
+An index error ``x`` leaves a walk of ``x`` times the decided symbols'
+phase in the carrier and timing errors, because ``hc`` scales only the
+branch metrics. The carrier loop follows the walk, so ``freq`` wanders,
+and for ``x`` > 0 the timing error pushes ``mu`` late, where the
+interpolation shrinks the measured increments. Three changes were tried in
+copies of the model (with the two mends above), each judged on ideal
+bursts (the 18 above), on twelve bursts at 25 dB and on bursts with index
+errors of -5%, +2% and +10%:
+
+1. The loops' errors taken against a received phase rebuilt from the
+   ``hc``-scaled increments (equivalently, reference phases advanced by
+   the scaled increments). ``hc`` and the NCO frequency then measure one
+   error, so a mismatch of either is taken up by the other. ``hc`` drifts
+   on bursts without error: continuous +3 read a frequency of +7,280
+   units, ideal 4-FSK bursts a mean frequency error of -15.7 units with
+   single bursts at -71, and the bursts at 25 dB read 2.5 to 18.8 degrees
+   RMS (``hc`` up to 14) against 2.3 to 2.6 degrees before. The same with
+   the index update taken from the first half-symbol alone, or from the
+   change of the increment error between steps, behaved alike (at 25 dB,
+   4.7 to 35.6 degrees and ``hc`` up to 33 on bursts without error).
+2. The rebuilt phase in pass 2 only, with the ``hc`` that pass 1 ended
+   with, held for the whole pass. Ideal 4-FSK bursts read ``hc`` of 1 to
+   4, mean frequency errors up to 43 units and RMS errors up to 10.6
+   degrees, the bursts at 25 dB 2.6 to 16.1 degrees, and at +10% the
+   deviation ratio stayed at 1.05 to 1.08.
+3. The timing error alone taken with the current step's increments
+   scaled by ``hc`` (the carrier error unchanged). The deviation ratio at
+   +10% rose from 1.05 to 1.07 to 1.057 to 1.088, ``mu`` fell from 15 to
+   31 to 6 to 23, and the mean frequency error stayed at up to 958 units.
+   It leaves the bursts at 25 dB as they were (2.3 to 2.6 degrees), but it
+   misses the target by as much as before on the frequency, so it was not
+   taken into the RTL.
+
+None reaches a deviation ratio within 2% of 1.10, a mean frequency error
+within 50 units and a final ``mu`` near 0 at +10%, and the first two harm
+a transmitter without error. The loops stay as they are, and the plan
+states the accuracy under an index error (section Loops). The miss is
+listed in ``signoff/pending`` as ``index_error_accuracy``.
