@@ -10,8 +10,8 @@ decided symbols. It is built flat in IHP SG13G2 at 117.5 MHz (8.51 ns) with
 twelve SRAMs, in two revisions: the base (`fulmar_mfa`) and the final RTL
 drop (`fulmar_mfa_iqc`), which adds I/Q imbalance and DC-offset correction
 in the same floorplan. A derivative, `fulmar_mfa_acs8`, is the base with
-ECO 1 and 8 ACS units at two cycles a trellis step, in a smaller outline
-of its own (`runs/acs8.rst`).
+8 ACS units at two cycles a trellis step, in a smaller outline of its own
+(`runs/acs8.rst`).
 
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
@@ -117,7 +117,7 @@ Each release is described in the release notes.
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
 | `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 6, build M (the final revision's equal build L's), under `views/eco1/` those of ECO 1 (build V), and under `views/fulmar_mfa_acs8/` those of the derivative's first layout (not signed off), each compared by sign-off with the ones it rebuilds |
-| `eco/` | the patches of ECO 1 to the RTL, the model and the testbench, which make applies to a copy under `build/eco1` |
+| `eco/` | ECO 1 of release 1.3 as it ran from the tree of commit a69bf8a: its patches to the RTL, the model and the testbench, the netlist edit (`eco1.tcl`), its make rules (`eco1.mk`) and its design and sign-off configurations; the RTL holds its change since, so the build and CI no longer use them |
 
 ## Tools
 
@@ -164,26 +164,19 @@ checks on its copy under `build/acs8`, its flow through global placement
 with the flow's checks, `signoff run --early` and the floorplan targets
 on the placed design, its carrier-loop and four-state tests, a short
 bench of the final revision at 8 units, and the checks that the bench
-fails with the holding register bypassed and with ECO 1's rounding offset
-off by one. For ECO 1 it makes the patched copy under `build/eco1`,
-runs the lock, design and bench checks of both ECO configurations on it,
-runs the ring unit test on the patched RTL, and checks that the patched
-testbench fails on the frozen RTL (`make eco-bench-frozen`). Each part
-prints its time, and the last line counts the
+fails with the holding register bypassed and with the summary's rounding
+offset off by one (`make bench-rounding-offsets`), and it runs the unit
+test of the register ring. Each part prints its time, and the last line counts the
 parts that passed and failed. The sign-off results are kept in
 `build/signoff-cfg/`, and items that are not met yet are listed in
 `signoff/pending`.
 
-`make signoff` rebuilds both revisions and the derivative to GDS, makes ECO 1 on both
-routed databases (`make eco-layout`: the netlist edit of `flow/eco1.tcl`,
-the synthesis of the patched RTL, GDS and views), and runs the `signoff`
-command on all five configurations, then the project's own checks on the
-routed and edited databases:
+`make signoff` rebuilds both revisions and the derivative to GDS and
+views, and runs the `signoff` command on all three configurations, then
+the project's own checks on the routed databases:
 the scan shift through every chain, the four-state reset simulation, the
 carrier-loop latency, the model's self-checks, the clock-tree report and
 the floorplan targets. The three layouts run side by side at 7 threads
-each, and the sign-off runs two and three at a time. It takes hours and
-runs outside CI (12,179 s in the release run of release 1.3, before the
-derivative, whose layout took 4,640 s alone). `make release`
-then runs the sign-off command with the release bars on the two ECO 1
-configurations and the derivative.
+each, and the three sign-off runs side by side. It takes hours and runs
+outside CI. `make release` then runs the sign-off command with the
+release bars on the three configurations.
