@@ -188,10 +188,14 @@ the block, the first trial's report at the tree stage (placement
 estimate) gave a balanced spread of 0.687 ns and 3.030 ns of insertion at
 slow. The front end and detector's gated branch came 2.40 ns late on
 average before the balance, against 1.91 ns in the base, because the
-gate stood 900 um east of the front end. The pins of the derivative's
-clock, resets and scan then moved to the gap between S0 and bank 0, and
-the centre to the inner corner of the L, 60 um west of the block's
-south-west corner:
+gate stood 900 um east of the front end. The floorplan script was then
+meant to move the derivative's clock, reset and scan pins to the gap
+between S0 and bank 0, but the base's gap, set after the derivative's,
+left them between banks 0 and 1 (``clk`` at x 1,451.42 um) in trial 2 and
+the layout run. Only the centre moved, to the inner corner of the L, 60
+um west of the block's south-west corner. The floorplan-target check held
+pins to their edge only and passed. Both are mended for the derivative's
+second layout (``runs/measurement.rst``):
 
 =============================  ============  ============  ============
 Tree stage, slow               Trial 1       Trial 2       Layout run
