@@ -76,7 +76,8 @@
       "+test=reset_traffic",
       "+test=malformed",
       "+test=ring",
-      "+test=modulations"
+      "+test=modulations",
+      "+test=accuracy"
     ],
     "defines": [
       "FULMAR_ACS8"

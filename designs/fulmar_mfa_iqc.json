@@ -63,7 +63,8 @@
       "+test=reset_traffic",
       "+test=malformed",
       "+test=ring",
-      "+test=modulations"
+      "+test=modulations",
+      "+test=accuracy"
     ],
     "defines": ["FULMAR_IQC"]
   },

@@ -1098,6 +1098,150 @@ module fulmar_mfa_tb;
     finish_traffic();
   endtask
 
+  // measurement accuracy
+  localparam real HALF_TURN_TOLERANCE = 0.01;
+  localparam real MEAN_OFFSET_LIMIT = 3.0;
+  localparam real MEAN_OFFSET_LIMIT_FSK4 = 2.0;
+  localparam real INDEX_TOLERANCE = 0.02;
+  localparam real INDEX_OFFSET_LIMIT = 50.0;
+  localparam int INDEX_MU_LIMIT = 8;
+
+  string misses [$];
+
+  // Every figure is printed before the misses go to error(), so a run that
+  // reaches the error limit still shows them all.
+  function automatic void judge(input string text, input bit pass);
+    if (pass) begin
+      $display("accuracy: %s", text);
+    end else begin
+      $display("accuracy: %s, MISSED", text);
+      misses.push_back(text);
+    end
+  endfunction
+
+  function automatic void report_misses();
+    foreach (misses[i])
+      error({"accuracy: ", misses[i]});
+    misses.delete();
+  endfunction
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic int modulation_of(input int burst);
+    return int'(burst_config(burst, 0) >> 1 & 3);
+  endfunction
+
+  function automatic string accuracy_name(input int burst);
+    string names [3] = '{"H-CPM", "GFSK", "4-FSK"};
+
+    return $sformatf("%s (%s)", u_scoreboard.burst_name(burst), names[modulation_of(burst) % 3]);
+  endfunction
+
+  function automatic bit measured(input int burst, output result_set_t set);
+    if (!truth_known[burst])
+      fatal($sformatf("no true offset and index error for %s", u_scoreboard.burst_name(burst)));
+    set = u_scoreboard.burst_set[burst];
+    if (!u_scoreboard.burst_set_read[burst]) begin
+      judge($sformatf("%s, no result set read", accuracy_name(burst)), 1'b0);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic real frequency_error(input int burst, input result_set_t set);
+    return real'($signed(set[1])) / 512.0 - true_offset[burst];
+  endfunction
+
+  // RES_DEVM / RES_DEVR against 1 + e, within a fraction of it
+  function automatic void check_deviation(input int burst, input result_set_t set, input real tolerance);
+    real ratio;
+    real target;
+
+    target = 1.0 + true_index_error[burst];
+    if (set[3] == 0) begin
+      judge($sformatf("%s, RES_DEVR is 0", accuracy_name(burst)), 1'b0);
+      return;
+    end
+    ratio = real'($signed(set[2])) / real'($signed(set[3]));
+    judge($sformatf("%s, deviation ratio %.4f, %.4f +- %.4f required", accuracy_name(burst),
+                    ratio, target, tolerance * target),
+          magnitude(ratio - target) <= tolerance * target);
+  endfunction
+
+  // Half-turn H-CPM symbols, then the mean frequency error over carrier
+  // offsets in every modulation, all bursts and the 4-FSK ones
+  task automatic test_accuracy();
+    burst_list_t bursts;
+    result_set_t set;
+    real sum;
+    real sum_fsk4;
+    int count;
+    int count_fsk4;
+
+    load_truth();
+    polling = 1'b1;
+    run_bursts({case_list("half_turns"), case_list("offsets")});
+    finish_traffic();
+
+    bursts = case_list("half_turns");
+    foreach (bursts[i])
+      if (measured(bursts[i], set))
+        check_deviation(bursts[i], set, HALF_TURN_TOLERANCE);
+
+    bursts = case_list("offsets");
+    sum = 0.0;
+    sum_fsk4 = 0.0;
+    count = 0;
+    count_fsk4 = 0;
+    foreach (bursts[i]) begin
+      if (!measured(bursts[i], set))
+        continue;
+      $display("accuracy: %s, RES_FREQ / 512 %.3f, offset %.3f, error %.3f", accuracy_name(bursts[i]),
+               real'($signed(set[1])) / 512.0, true_offset[bursts[i]], frequency_error(bursts[i], set));
+      sum += frequency_error(bursts[i], set);
+      count++;
+      if (modulation_of(bursts[i]) == 2) begin
+        sum_fsk4 += frequency_error(bursts[i], set);
+        count_fsk4++;
+      end
+    end
+    judge($sformatf("mean frequency error %.3f over %0d bursts, +- %.1f required",
+                    count > 0 ? sum / count : 0.0, count, MEAN_OFFSET_LIMIT),
+          count > 0 && magnitude(sum / count) <= MEAN_OFFSET_LIMIT);
+    judge($sformatf("mean frequency error %.3f over %0d 4-FSK bursts, +- %.1f required",
+                    count_fsk4 > 0 ? sum_fsk4 / count_fsk4 : 0.0, count_fsk4, MEAN_OFFSET_LIMIT_FSK4),
+          count_fsk4 > 0 && magnitude(sum_fsk4 / count_fsk4) <= MEAN_OFFSET_LIMIT_FSK4);
+    report_misses();
+  endtask
+
+  // Modulation-index errors alone, where the carrier and timing loops must stay put
+  task automatic test_index_accuracy();
+    burst_list_t bursts;
+    result_set_t set;
+    int mu;
+
+    load_truth();
+    polling = 1'b1;
+    bursts = case_list("index_errors");
+    run_bursts(bursts);
+    finish_traffic();
+
+    foreach (bursts[i]) begin
+      if (!measured(bursts[i], set))
+        continue;
+      check_deviation(bursts[i], set, INDEX_TOLERANCE);
+      judge($sformatf("%s, frequency error %.3f, +- %.1f required", accuracy_name(bursts[i]),
+                      frequency_error(bursts[i], set), INDEX_OFFSET_LIMIT),
+            magnitude(frequency_error(bursts[i], set)) <= INDEX_OFFSET_LIMIT);
+      mu = int'(set[4][17:10]);
+      judge($sformatf("%s, final mu %0d, at most %0d required", accuracy_name(bursts[i]), mu, INDEX_MU_LIMIT),
+            mu <= INDEX_MU_LIMIT);
+    end
+    report_misses();
+  endtask
+
   // watchdog
   initial begin : watchdog
     wait (watchdog_ns > 0.0);
@@ -1132,6 +1276,8 @@ module fulmar_mfa_tb;
       "malformed": test_malformed();
       "ring": test_ring();
       "modulations": test_modulations();
+      "accuracy": test_accuracy();
+      "index_accuracy": test_index_accuracy();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 

@@ -10,7 +10,7 @@ package mfa_tb_pkg;
   localparam int RESULT_WORDS = 8;
   localparam int CONFIG_WORDS = 4;
   localparam int MAX_CASES = 16;
-  localparam int MAX_BURSTS = 48;
+  localparam int MAX_BURSTS = 80;
   localparam int ERROR_LIMIT = 12;
 
 `ifdef FULMAR_IQC
@@ -195,6 +195,38 @@ package mfa_tb_pkg;
         return case_bursts[c];
     fatal($sformatf("case %s is not in the case list", name));
     return 0;
+  endfunction
+
+  // true carrier offset (NCO units) and index error of each burst
+  real true_offset [MAX_BURSTS];
+  real true_index_error [MAX_BURSTS];
+  bit truth_known [MAX_BURSTS];
+
+  function automatic void load_truth();
+    string path;
+    string line;
+    string name;
+    int fd;
+    int number;
+    int burst;
+    real offset;
+    real index_error;
+
+    path = {CASE_DIR, "/truth.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal($sformatf("cannot open %s", path));
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%s %d %f %f", name, number, offset, index_error) != 4)
+        fatal($sformatf("%s: cannot read the line %s", path, line));
+      burst = burst_of(name, number);
+      true_offset[burst] = offset;
+      true_index_error[burst] = index_error;
+      truth_known[burst] = 1'b1;
+    end
+    $fclose(fd);
   endfunction
 
   function automatic logic [31:0] burst_config(input int burst, input int word);

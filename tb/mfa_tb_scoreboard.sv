@@ -38,6 +38,10 @@ module mfa_tb_scoreboard (
   result_set_t landed = '{default: 32'h0};
   result_set_t last_bad = '{default: 32'h0};
 
+  // sets as read, by store burst
+  result_set_t burst_set [MAX_BURSTS];
+  bit burst_set_read [MAX_BURSTS];
+
   int cycle = 0;
 
   always @(negedge clk)
@@ -316,6 +320,8 @@ module mfa_tb_scoreboard (
         for (int j = 0; j < k; j++)
           if (!result_queue[j].may_be_lost && !result_queue[j].optional)
             error($sformatf("results of %s never seen", burst_name(result_queue[j].burst)));
+        burst_set[result_queue[k].burst] = set;
+        burst_set_read[result_queue[k].burst] = 1'b1;
         for (int j = 0; j <= k; j++)
           void'(result_queue.pop_front());
         stale_queue.delete();

@@ -2,11 +2,12 @@
 """Write the test cases in tests/cases/ from the reference model.
 
 Most bursts are made by the model's floating-point CPM transmitter with the
-impairments listed below and a fixed seed per case, and a few 4-FSK bursts
-are built from given phase steps. All are quantized to 24-bit I/Q and then
-analyzed by the model for the base and the final revision. The output is
-the same on every run. The script prints the symbol errors and loop
-estimates of every burst.
+impairments listed below and a fixed seed per case, some of them from given
+symbols, and a few bursts are built from given phase steps. All are
+quantized to 24-bit I/Q and then analyzed by the model for the base and the
+final revision. The output is the same on every run. The script prints the
+symbol errors and loop estimates of every burst, and writes the true
+carrier offset and index error of every burst to truth.txt.
 
 --acs-units 8 writes the cases of the derivative with 8 ACS units, and
 --find-halves searches the frequency offsets of the exact-half bursts.
@@ -35,6 +36,7 @@ class Burst:
     settings: dict = field(default_factory=dict)
     enable: int = 1
     pattern: object = None
+    symbols: object = None
 
 
 def noisy(**kwargs):
@@ -112,6 +114,34 @@ def ties(rng):
     return symbols[:PAIRS], steps[:PAIRS]
 
 
+# Accuracy of the measurements
+# Clean transmitters at 5,120,000 (0.61 of full scale), sampled on the
+# symbol instants, for the bench's accuracy checks
+ACCURACY_AMPLITUDE = 5120000 / transmitter.FULL_SCALE
+OFFSETS = (-0.2, 0.4, 250)
+TRUTH_FILE = "truth.txt"
+
+
+def clean(**kwargs):
+    return Impairments(amplitude=ACCURACY_AMPLITUDE, **kwargs)
+
+
+def nco_offset(units):
+    """Carrier offset in NCO units (2^-20 turn per sample) as cycles per symbol."""
+    return units * 2 / 2**20
+
+
+def half_turns(rng):
+    """Continuous +3 in H-CPM, a quarter turn between samples."""
+    return [3] * PAIRS, [(1024, 1024)] * PAIRS
+
+
+# Symbol indices for transmitter.transmit, history and tail included
+def repeated(*runs):
+    pattern = np.concatenate([np.full(length, symbol) for symbol, length in runs])
+    return np.resize(pattern, transmitter.HISTORY + PAIRS + transmitter.FUTURE)
+
+
 CASES = {
     "clean": (11, [
         Burst(HCPM, Impairments(amplitude=0.95), {"shift": 8}),
@@ -171,6 +201,19 @@ CASES = {
     "weak": (21, [
         Burst(HCPM, Impairments(amplitude=0.80, snr_db=6.0, freq_offset=0.003, h_error=0.02, timing=0.2, phase=0.3)),
         Burst(HCPM, Impairments(amplitude=0.60, snr_db=4.0, freq_offset=-0.005, h_error=-0.03, timing=0.4, phase=0.7)),
+    ]),
+    "half_turns": (23, [
+        Burst(HCPM, clean(phase=0.1), pattern=half_turns),
+        Burst(HCPM, clean(phase=0.1), symbols=repeated((0, 1))),
+        Burst(HCPM, clean(phase=0.1), symbols=repeated((3, 8), (0, 8))),
+    ]),
+    "offsets": (24, [
+        Burst(modulation, clean(freq_offset=nco_offset(units)))
+        for modulation in (HCPM, GFSK, FSK4) for units in OFFSETS for _ in range(2)
+    ]),
+    "index_errors": (25, [
+        Burst(modulation, clean(h_error=error))
+        for modulation in (HCPM, GFSK, FSK4) for error in (0.10, 0.10, 0.10, -0.05)
     ]),
 }
 
@@ -265,11 +308,11 @@ def make_bursts(seed, specs):
     rng = np.random.default_rng(seed)
     bursts, symbols = [], []
     for spec in specs:
-        if spec.pattern is None:
-            sent, samples = transmitter.transmit(rng, spec.modulation, spec.impairments)
-        else:
+        if spec.pattern is not None:
             sent, steps = spec.pattern(rng)
             samples = from_steps(steps, spec.impairments)
+        else:
+            sent, samples = transmitter.transmit(rng, spec.modulation, spec.impairments, symbols=spec.symbols)
         cfg = fulmar.Config(enable=spec.enable, modulation=spec.modulation, **spec.settings)
         bursts.append((cfg, spec.enable, samples))
         symbols.append(sent)
@@ -292,6 +335,7 @@ def main():
     all_cases = dict(CASES, halves=(HALVES_SEED, half_bursts(HALF_OFFSETS[args.acs_units])))
 
     lines = []
+    truth = ["# Written by tests/gen_cases.py: case, burst, carrier offset in NCO units, index error\n"]
     for name, (seed, specs) in all_cases.items():
         bursts, symbols = make_bursts(seed, specs)
         outcome = cases.write_case(name, bursts, **unit_option(args.acs_units))
@@ -299,6 +343,9 @@ def main():
             check_halves(outcome, HALF_REVISIONS[args.acs_units])
         analyzed = sum(spec.enable for spec in specs)
         lines.append("%s %d %d\n" % (name, len(specs), analyzed))
+        for index, spec in enumerate(specs):
+            offset = spec.impairments.freq_offset * 2**20 / 2
+            truth.append("%s %d %.9g %.9g\n" % (name, index, offset, spec.impairments.h_error))
         for index, spec in enumerate(specs):
             for revision, results in outcome.items():
                 result = results[index]
@@ -313,6 +360,8 @@ def main():
                          regs.hc, regs.mu, regs.f, regs.dc_i, regs.dc_q, regs.p, regs.gc))
     with open(cases.CASE_DIR / "cases.txt", "w") as text:
         text.writelines(lines)
+    with open(cases.CASE_DIR / TRUTH_FILE, "w") as text:
+        text.writelines(truth)
 
 
 if __name__ == "__main__":

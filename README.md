@@ -174,6 +174,16 @@ parts that passed and failed. The sign-off results are kept in
 `build/signoff-cfg/`, and items that are not met yet are listed in
 `signoff/pending`.
 
+The bench's accuracy run (`+test=accuracy`) holds the measurements to the
+requirements on clean transmitters: the deviation ratio of H-CPM bursts of
+half-turn symbols, and the mean frequency error over carrier offsets in
+every modulation. It takes the true offset and index error of each burst
+from `tests/cases/truth.txt`, which the case generator writes. Bursts with
+a modulation-index error alone are judged by `+test=index_accuracy`, which
+the present loops do not pass. It is therefore not among the design's bench
+runs and is run outside CI by `make bench-index-accuracy` (`INDEX_DESIGN`
+selects the configuration, `fulmar_mfa` by default).
+
 `make signoff` rebuilds both revisions and the derivative to GDS, makes ECO 1 on both
 routed databases (`make eco-layout`: the netlist edit of `flow/eco1.tcl`,
 the synthesis of the patched RTL, GDS and views), and runs the `signoff`
