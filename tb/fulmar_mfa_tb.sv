@@ -1119,9 +1119,14 @@ module fulmar_mfa_tb;
     end
   endfunction
 
+  // At the error limit $finish takes effect only at the end of the time step, so the
+  // loop stops there itself.
   function automatic void report_misses();
-    foreach (misses[i])
+    foreach (misses[i]) begin
+      if (errors >= ERROR_LIMIT)
+        break;
       error({"accuracy: ", misses[i]});
+    end
     misses.delete();
   endfunction
 

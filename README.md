@@ -177,7 +177,8 @@ half-turn symbols, and the mean frequency error over carrier offsets in
 every modulation. It takes the true offset and index error of each burst
 from `tests/cases/truth.txt`, which the case generator writes. Bursts with
 a modulation-index error alone are judged by `+test=index_accuracy`, which
-the present loops do not pass. It is therefore not among the design's bench
+the present loops do not pass (the plan, section Loops, gives the accuracy
+they reach). It is therefore not among the design's bench
 runs and is run outside CI by `make bench-index-accuracy` (`INDEX_DESIGN`
 selects the configuration, `fulmar_mfa` by default).
 
