@@ -1,8 +1,8 @@
 # Index-error accuracy of the bench, run on its own
 #
-# The run +test=index_accuracy still fails on the present loops, so it is
-# kept out of the design's bench runs and made here through a design file
-# with that run alone. INDEX_DESIGN picks the configuration, and the
+# The run +test=index_accuracy fails on the present loops (plan, section
+# Loops), so it is kept out of the design's bench runs and made here
+# through a design file with that run alone. INDEX_DESIGN picks the configuration, and the
 # derivative's takes its cases from its copy.
 
 INDEX_DESIGN ?= fulmar_mfa

@@ -11,7 +11,7 @@ SIGNOFF_PARTS := scan-shift-fulmar_mfa scan-shift-fulmar_mfa_iqc four-state mode
                  routed-floorplan-fulmar_mfa routed-floorplan-fulmar_mfa_iqc \
                  ring-unit \
                  scan-shift-fulmar_mfa_acs8 four-state-acs8 loop-latency-acs8 clock-report-fulmar_mfa_acs8 \
-                 routed-floorplan-fulmar_mfa_acs8 bench-rounding-offsets acs8-bench-bypass
+                 routed-floorplan-fulmar_mfa_acs8 bench-rounding-offsets acs8-bench-bypass bench-index-accuracy
 
 .PHONY: signoff release release-% timed-% layout-% run-% clock-report-% routed-floorplan-% scan-shift-%
 
