@@ -92,6 +92,35 @@ either may be stalled without limit. A stall backs up through the block to
 ``smp_ready`` (design plan, `Burst schedule and throughput`), and nothing
 is lost.
 
+A burst is decided over a range of sampling phase that depends on the
+modulation. The timing loop pulls H-CPM in from timing offsets of 0 to
+about 0.55 sample (late), GFSK is decided over the whole sample, and 4-FSK
+only from 0 to about 0.15 sample, because the linear interpolation errs at
+its symbol boundaries. Bursts are acquired down to a signal-to-noise ratio
+(signal power over complex noise power, per sample) of about 14 dB in
+H-CPM, 10 dB in GFSK and 12 dB in 4-FSK. At 18 dB about two H-CPM bursts
+in 1,000 sampled on the symbol instants lose lock from their first steps
+and are decided wrongly throughout. The interpolation also sets the floor
+of the measurements: an ideal transmitter without noise reads
+
+=========  ===========  ==================  ===============
+Timing     Modulation   RMS phase error     Deviation ratio
+offset                  (degrees)
+=========  ===========  ==================  ===============
+0          all          0.1 to 0.3          1.000
+0.1        H-CPM        1.6                 0.985
+0.1        GFSK         1.5                 0.963
+0.1        4-FSK        4.7                 0.910
+0.2        H-CPM        2.7                 0.973
+0.2        GFSK         2.7                 0.933
+0.2        4-FSK        8.3                 0.841
+0.5        H-CPM        3.9                 0.959
+0.5        GFSK         4.2                 0.890
+=========  ===========  ==================  ===============
+
+with the reset gains (means of 12 bursts of random symbols in the
+reference model). The timing offset is in samples, late.
+
 Control ring
 ============
 
