@@ -196,8 +196,10 @@ domain a few ``ring_clk`` cycles after its traceback ends, since they
 include the count of symbols where the passes disagree. The burst tag is
 the number of bursts analyzed before the burst, modulo 16. ``RES_COUNT``
 counts the analyzed bursts including this one, and the bursts dropped
-before its result set leaves the core, when its traceback ends. Both
-counts are modulo 2^16. All result registers read 0 after a ring reset
+before its result set leaves the core. The set leaves when its traceback
+ends, or once the previous set has crossed to the ring domain if that
+crossing is still under way. Both counts are modulo 2^16. All result
+registers read 0 after a ring reset
 until the next burst ends.
 
 ``ECO`` reads 1 (0x00000001), which tells the block from one of release
