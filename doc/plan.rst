@@ -851,13 +851,11 @@ Size
 The requirements give about 31,000 instances, and the first estimate of
 this plan was 33,000 cells for the base and 35,600 for the final revision,
 2,600 of them for the correction. Both were estimates. The burst period
-needs 16 ACS units, and with them the flat netlist of commit dede00d has
-52,331 cells in the base and 56,410 in the final revision, memories not
-counted. The table below is of commit 73c129a, before the best-state search
-took one-hot selects (453 cells fewer in the base) and the correction went
-to one stage (3,391 cells synthesized alone, against 3,926 for the two
-stages). Sign-off takes its locked ``cells`` limit of 62,000 (67,000 for
-the final revision) as its size reference.
+needs 16 ACS units, and with them the flat netlist of the current RTL has
+52,502 cells in the base and 56,645 in the final revision, memories not
+counted. The table below is of the same RTL. Sign-off takes its locked
+``cells`` limit of 62,000 (67,000 for the final revision) as its size
+reference.
 
 The counts by unit come from a hierarchical synthesis of ``fulmar_mfa``
 (``IQ_CORRECTION = 1`` for the final revision) with the flow's mapping
@@ -873,45 +871,45 @@ Unit                                                          Base              
 \                                                             First     Synthesized  First     Synthesized
                                                               estimate               estimate
 ============================================================  ========  ===========  ========  ===========
-Sample input (``mfa_sample_in``)                                        1,216                  1,219
-Front end, all parts (``mfa_front_end``)                                10,792                 14,722
-  I/Q and DC correction (``mfa_iq_correct``)                                         2,600     3,752
-  CORDIC, two copies (``mfa_cordic``)                                   6,956                  7,114
-  Interpolation (``mfa_interpolator``)                                  2,104                  2,104
-  NCO and derotation (``mfa_nco``)                                      1,671                  1,671
+Sample input (``mfa_sample_in``)                                        1,216                  1,234
+Front end, all parts (``mfa_front_end``)                                10,895                 14,274
+  I/Q and DC correction (``mfa_iq_correct``)                                         2,600     3,353
+  CORDIC, two copies (``mfa_cordic``)                                   6,958                  6,978
+  Interpolation (``mfa_interpolator``)                                  2,105                  2,105
+  NCO and derotation (``mfa_nco``)                                      1,771                  1,757
   Stage and valid registers                                             61                     81
-Detector, all parts (``mfa_detector``)                                  34,417                 34,151
-  Branch metrics (``mfa_bmu``)                                          13,804                 13,546
-  ACS array and 16 units (``mfa_acs_array``, ``mfa_acs``)               12,085                 11,864
-  Best state and records (``mfa_cpm_mod``)                              5,374                  5,164
-  Loops and accumulators (``mfa_loops``, ``mfa_accum``)                 2,599                  2,579
-  Delay lines, reference table and the rest                             555                    998
-Traceback (``mfa_traceback``)                                           355                    355
+Detector, all parts (``mfa_detector``)                                  33,967                 34,119
+  Branch metrics (``mfa_bmu``)                                          13,507                 13,922
+  ACS array and 16 units (``mfa_acs_array``, ``mfa_acs``)               12,041                 12,135
+  Best state and records (``mfa_cpm_mod``)                              4,839                  5,067
+  Loops and accumulators (``mfa_loops``, ``mfa_accum``)                 2,807                  2,910
+  Delay lines, reference table and the rest                             773                    85
+Traceback (``mfa_traceback``)                                           350                    355
 Record output (``mfa_record``)                                          1,501                  1,501
 Symbol output (``mfa_symbol_out``)                                      473                    473
-Sequencer (``mfa_sequencer``)                                           2,810                  2,810
-Control ring (``mfa_ring`` with node, registers, handshakes)            4,153                  4,153
+Sequencer (``mfa_sequencer``)                                           2,860                  2,862
+Control ring (``mfa_ring`` with node, registers, handshakes)            4,167                  4,167
 Memory wrappers, 12 (``mfa_sram_*``)                                    464                    464
 Top level, clock gates and reset synchronizers                          333                    333
-Sum of the units                                              33,000    56,514       35,600    60,181
-Flat netlist                                                            52,784                 56,608
+Sum of the units                                              33,000    56,226       35,600    59,782
+Flat netlist                                                            52,502                 56,645
 ============================================================  ========  ===========  ========  ===========
 
 The sum of the units is 6 to 7% above the flat netlist. Constants, inverters
 and output drivers at module ports do not merge across a boundary, and
 the mapping sizes every module's outputs for the same load. The detector
 is kept whole for a larger reason. Synthesized apart, its parts come to
-51,462 cells (50,956 in the final revision), the branch metrics alone to
-19,234, because the 1,536 bits of ``r1`` and ``r2`` reach them as free
+50,565 cells (50,220 in the final revision), the branch metrics alone to
+19,245, because the 1,536 bits of ``r1`` and ``r2`` reach them as free
 ports.
 In one module each reference increment is a function of the two
 modulation bits, and the metric adders, the phase updates and the branch
 lookups of the search fold with it.
 
-The detector is 61% of the sum of the units, so it is about 32,000
+The detector is 60% of the sum of the units, so it is about 32,000
 cells of the flat base. Two things make it that large. There are 64
 branch metrics a step, each two 12-bit differences against the reference
-increments, their absolute values, a sum and a clamp, about 215 cells a
+increments, their absolute values, a sum and a clamp, about 210 cells a
 branch with the index scaling. And
 there are 16 ACS units, each with four candidate adds and six compares
 formed side by side so the recursion fits the cycle. Besides its metric
@@ -920,46 +918,46 @@ the increment of the chosen branch, and a 12-bit register exchange. That
 is 36 flops and about 755 cells a unit with its four increments. The
 best-state search carries the phase, exchange and branch values of every
 state through a 16-way minimum, and looks up ``r1``, ``r2``, ``wm`` and
-``we`` for every state while it runs. The detector holds 2,039 of the
-base's 4,807 flops.
+``we`` for every state while it runs. The detector holds 2,041 of the
+base's 4,821 flops.
 
-The derivative is counted beside the base with ECO 1, both from the ECO 1
-copy of the RTL of release 1.3 with the flow's mapping script and
-Liberty. The units come from ``scripts/synth_units.tcl`` (every unit a
-module of its own, the detector whole) and ``scripts/unit_counts.py``.
-The detector's parts are shares by the method above. The final revision
-at 8 units, which is not laid out, has 50,115 cells flat against 56,228
-at 16 (``fulmar_mfa`` with ``IQ_CORRECTION = 1`` from the same copy).
+The derivative is counted beside the base, both from the current RTL
+with the flow's mapping script and Liberty. The units come from
+``scripts/synth_units.tcl`` (every unit a module of its own, the detector
+whole) and ``scripts/unit_counts.py``. The detector's parts are shares by
+the method above. The final revision at 8 units, which is not laid out,
+has 50,086 cells flat against 56,479 at 16 (``fulmar_mfa`` with
+``IQ_CORRECTION = 1`` from the same RTL).
 
 ============================================================  ===========  ==========
-Unit                                                          Base, ECO 1  Derivative
+Unit                                                          Base         Derivative
 ============================================================  ===========  ==========
-Sample input                                                  1,216        1,174
-Front end, all parts                                          10,795       11,005
+Sample input                                                  1,216        1,224
+Front end, all parts                                          10,895       11,152
   CORDIC, two copies                                          6,958        6,960
   Interpolation                                               2,105        2,307
-  NCO and derotation                                          1,671        1,675
-Detector, all parts                                           34,204       27,297
-  Branch metrics                                              13,926       9,673
-  ACS array and units                                         12,083       8,341
-  Best state and records                                      4,961        5,015
-  Loops and accumulators                                      2,823        2,833
-  Delay lines, reference table, pacing and the rest           411          1,435
+  NCO and derotation                                          1,771        1,822
+Detector, all parts                                           33,967       27,324
+  Branch metrics                                              13,507       9,804
+  ACS array and units                                         12,041       8,454
+  Best state and records                                      4,839        4,965
+  Loops and accumulators                                      2,807        2,744
+  Delay lines, reference table, pacing and the rest           773          1,357
 Traceback                                                     350          355
 Record output                                                 1,501        1,501
 Symbol output                                                 473          473
-Sequencer                                                     2,861        2,867
+Sequencer                                                     2,860        2,867
 Control ring                                                  4,167        4,167
 Memory wrappers, 12                                           464          464
 Top level, clock gates and reset synchronizers                333          333
-Sum of the units                                              56,364       49,636
-Flat netlist                                                  52,350       46,177
+Sum of the units                                              56,226       49,860
+Flat netlist                                                  52,502       46,068
 ============================================================  ===========  ==========
 
-The derivative saves 6,173 cells, about a tenth of the design. The ACS
-array loses a third and not half, because the 16 state registers, their
+The derivative saves 6,434 cells, about an eighth of the design. The ACS
+array loses 30% and not half, because the 16 state registers, their
 hold selects and the 288-bit holding register stay at full width, and
-the branch metrics lose 30%, because the base's 64 lanes share logic
+the branch metrics lose 27%, because the base's 64 lanes share logic
 wherever two branches have equal reference increments. The interpolation
 and the detector's rest grow by the registers that hold a pair's values
 through the empty cycle and by the pacing flags.
@@ -1182,8 +1180,8 @@ would without it.
 Size and floorplan
 ------------------
 
-Synthesized at 8 units the derivative has 46,177 cells, 6,173 fewer than
-the base with ECO 1 (`Size`_). The branch metrics do not halve, because
+Synthesized at 8 units the derivative has 46,068 cells, 6,434 fewer than
+the base (`Size`_). The branch metrics do not halve, because
 the 64 lanes of the base share logic where their reference increments are
 equal, while a lane that switches between two branches shares much less,
 and the holding register, the hold selects of the state registers and

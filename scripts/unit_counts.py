@@ -7,7 +7,7 @@ import sys
 ROWS = [
     ("Sample input", ["u_sample_in"]),
     ("Front end, all parts", ["u_front_end"]),
-    ("  I/Q and DC correction", ["u_front_end.u_iq_correct"]),
+    ("  I/Q and DC correction", ["u_front_end.g_iq_correct.u_iq_correct"]),
     ("  CORDIC, two copies", ["u_front_end.u_cordic_even", "u_front_end.u_cordic_odd"]),
     ("  Interpolation", ["u_front_end.u_interpolator"]),
     ("  NCO and derotation", ["u_front_end.u_nco"]),
