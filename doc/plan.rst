@@ -1244,5 +1244,5 @@ Carrier loop            11 cycles base, 12 final, 12 derivative, bound 12
 Burst period            about 1,064 cycles, bound 1,200; derivative about 2,100, bound 2,300
 Utilization             52% base, 56% final, same outline; 52% derivative in its own outline
 IR drop                 3% on each supply
-Cells                   52,331 base, 56,410 final (flat, dede00d), sign-off reference 62,000 and 67,000
+Cells                   52,502 base, 56,645 final, 46,068 derivative (flat), sign-off reference 62,000, 67,000 and 62,000
 ======================  ==================================================
