@@ -41,7 +41,15 @@ global_route -end_incremental -allow_congestion
 # the record, but do not stop the stage.
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set upper_reserve 0.15
+# The derivative's route left 17 edges one track over, 14 of them on
+# Metal5, in the channel of the east pins between the record memories and
+# in one west of the record block, while Metal4 and Metal5 are about a
+# fifth used. Its upper layers keep a reserve of 10%.
+if {$design eq "fulmar_mfa_acs8"} {
+  set upper_reserve 0.10
+}
+set_global_routing_layer_adjustment Metal4-Metal5 $upper_reserve
 file delete -force $build_dir/congestion_grt.rpt
 global_route -congestion_report_file $build_dir/congestion_grt.rpt -verbose
 if {[file exists $build_dir/congestion_grt.rpt] && [file size $build_dir/congestion_grt.rpt] > 0} {
