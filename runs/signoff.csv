@@ -1,19 +1,19 @@
 name,figure,value
 fulmar_mfa,bench_burst_cycles,1062
-fulmar_mfa,cell_area_um2,992058
+fulmar_mfa,cell_area_um2,994567
 fulmar_mfa,core_area_um2,3.23963e+06
 fulmar_mfa,die_area_um2,3.3197e+06
-fulmar_mfa,excepted_endpoints,3316
+fulmar_mfa,excepted_endpoints,3338
 fulmar_mfa,exceptions,18
-fulmar_mfa,hold_slack_ns,0.054676
+fulmar_mfa,hold_slack_ns,0.052505
 fulmar_mfa,max_delays_ns,8
 fulmar_mfa,multicycles,3
 fulmar_mfa,period_ns,8.51
-fulmar_mfa,power_mw,79.241
-fulmar_mfa,setup_slack_ns,0.110601
-fulmar_mfa,synth_cells,52188
-fulmar_mfa,timed_endpoints,22128
-fulmar_mfa,wire_length_um,3.43767e+06
+fulmar_mfa,power_mw,81.1837
+fulmar_mfa,setup_slack_ns,0.086914
+fulmar_mfa,synth_cells,52502
+fulmar_mfa,timed_endpoints,22202
+fulmar_mfa,wire_length_um,3.47597e+06
 fulmar_mfa_acs8,bench_burst_cycles,2095
 fulmar_mfa_acs8,cell_area_um2,887929
 fulmar_mfa_acs8,core_area_um2,3.01621e+06
