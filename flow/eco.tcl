@@ -225,6 +225,18 @@ if {$eco_from eq "route"} {
     puts "ECO setup repair stopped early: $message"
   }
 }
+
+# The final revision's first pass left -0.85 ns on the first CORDIC stage
+# from the sample-pair select once its changes were routed (a sg13g2_buf_1
+# driving eight loads of 0.13 pF took 0.71 ns). Its second pass repairs
+# setup again on the first pass's extraction, by sizing and pin swaps
+# only: with buffering the repair strung 29 rebuffer cells in a row into
+# that path, which read -0.09 ns on its estimate and -1.195 ns routed.
+if {$eco_from eq "eco1" && $design eq "fulmar_mfa_iqc"} {
+  if {[catch {repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin 0.05} message]} {
+    puts "ECO setup repair stopped early: $message"
+  }
+}
 free_scan_enable
 repair_timing -hold -hold_margin 0.05
 hold_scan_enable

@@ -99,3 +99,94 @@ within 50 units and a final ``mu`` near 0 at +10%, and the first two harm
 a transmitter without error. The loops stay as they are, and the plan
 states the accuracy under an index error (section Loops). The miss is
 listed in ``signoff/pending`` as ``index_error_accuracy``.
+
+Layout of the mended design (build W)
+=====================================
+
+The mends change the RTL of every configuration and the derivative's
+floorplan, so all three were laid out again from synthesis, in one build
+folder (build W) and side by side at 7 threads. The RTL is that of
+6d82c9e, the floorplan script that of 100c280; later commits change only
+the final revision's and the derivative's settings, as said below.
+
+Base
+----
+
+The flow as it stood. The base's floorplan and grid came out byte for
+byte as before the pin mend (md5 a692367a and 1d2372c0). Sign-off, with
+``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fulmar_mfa: 30 passed; not applicable: frozen, levels, faults, record
+   setup_slack_ns=0.086914 hold_slack_ns=0.052505 cell_area_um2=9.9457e+05
+   power_mw=81.184 synth_cells=52502 excepted_endpoints=3338
+
+The power rises from 79.2 to 81.2 mW with the larger loop integrator and
+deviation sum and the new placement. The clock report passes every item
+(balanced registers 0.197 ns at slow and 0.233 ns at fast), the routed
+floorplan passes 16 of 16 items, and the scan shift passes on all 9
+chains.
+
+Final revision
+--------------
+
+The first ECO pass left the first CORDIC stage short once its changes
+were routed. Its repair read -0.257 ns on the extraction, and the routed
+result read -0.847 ns: the sample-pair select ``read_pair`` reached the
+correction's multiplexers through a ``sg13g2_buf_1`` driving eight loads
+of 0.13 pF (0.71 ns). The second pass, which repairs no setup, brought
+it to -0.479 ns with its slew repair and clock trim.
+
+======================================  ==========  ==========
+Second pass                             Estimate    Routed
+======================================  ==========  ==========
+no setup repair (the flow as it stood)  n/a         -0.479
+setup repair with buffering             -0.088      -1.195
+setup repair by sizing and pin swaps    -0.139      -0.196
+======================================  ==========  ==========
+
+With buffering, the repair strung 29 ``rebuffer`` cells in a row into the
+worst path, as it once strung 15 into the correction's worst path after
+the tree (the reason the repair in ``flow/repair.tcl`` no longer buffers
+after removing such runs). The pass therefore repairs by sizing and pin
+swaps only, for the final revision alone (``flow/eco.tcl``). The
+worst path then starts at a sample-store read register with 0.175 pF on
+its output (0.76 ns). The clock report fails the balanced spread, 0.388
+ns at slow, 0.329 ns at typical and 0.300 ns at fast, against 0.30 ns.
+Both stay open (``signoff/pending``).
+
+Derivative
+----------
+
+Global routing stopped with 17 edges one track over (14 on Metal5, 3 on
+Metal3), in the channel of the east pins between the record memories
+(x 1,901 to 1,908 um) and at x 1,296 to 1,303 um west of the record
+block, after the repairs had raised the first route's 3. Metal4 and
+Metal5 are about a fifth used, so the derivative's final route keeps a
+reserve of 10% on them (2 edges left, both Metal5) and then 5% (none).
+
+The tree stage on the new placement, with the pins in the planned gap,
+read a balanced spread of 0.817 ns and a largest insertion of 3.123 ns at
+slow (placement estimate). The north band's west registers hung on a
+1,134 um leaf net from a buffer behind the record block and came up to
+0.50 ns after the band's mean, and the front-end gate drove 198 um to the
+tree builder's first buffer, 160 um east of the centre. The registers
+behind the block now have a root of their own, and the gate stands beside
+that buffer:
+
+=============================  ==========  ==========  ==========
+Tree stage, slow, estimate     Before      After       Base
+=============================  ==========  ==========  ==========
+Balanced min, mean, max        2.306,      2.078,      1.881,
+                               2.508,      2.263,      2.062,
+                               3.123       2.533       2.494
+Balanced spread                0.817       0.455       0.613
+Largest insertion              3.123       2.694       2.507
+Balance buffers                23          17          14
+Setup, worst slack             +0.002      +0.023
+=============================  ==========  ==========  ==========
+
+The base's tree stage is byte for byte as before with the change. The
+derivative's layout with it was still routing when this record was
+written, so its sign-off and clock report are not made.
