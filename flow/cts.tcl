@@ -145,9 +145,32 @@ foreach pin $free_pins {
     dict lappend free_regions core $pin
   }
 }
+set free_region_rows {core 2 south 4 north -4}
+
+# The derivative's north band runs the whole width of the north row, but
+# four fifths of its registers stand west of the record block. In one
+# tree the builder handed leaves of the dense west part to branches
+# behind the block, and a leaf net of 1,134 um put its registers up to
+# 0.50 ns after the band's mean. The registers behind the block
+# therefore get a tree of their own.
+if {$design eq "fulmar_mfa_acs8"} {
+  set block_west [expr {[$block_corner xMin] / double($dbu)}]
+  set west_band {}
+  foreach pin [dict get $free_regions north] {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    if {([$box xMin] + [$box xMax]) / 2.0 / $dbu > $block_west} {
+      dict lappend free_regions behind $pin
+    } else {
+      lappend west_band $pin
+    }
+  }
+  dict set free_regions north $west_band
+  lappend free_region_rows behind -6
+}
+
 set free_roots [dict create]
 set free_nets [dict create]
-foreach region {core south north} rows {2 4 -4} {
+foreach {region rows} $free_region_rows {
   set root [insert_buffer -net $trunk_net -buffer_cell sg13g2_buf_16 -load_pins [dict get $free_regions $region] \
     -location [list $trunk_x [expr {$centre_y + $rows * $row_height}]] \
     -buffer_name clk_free_${region}_root -net_name clk_free_$region]
@@ -201,6 +224,12 @@ set branch_head [dict create \
   memories [input_pin $memory_root] \
   front_end [get_full_name [get_pins -hierarchical *u_front_end_gate.u_cell/CLK]] \
   traceback [get_full_name [get_pins -hierarchical *u_traceback_gate.u_cell/CLK]]]
+set balanced_branches {free_core free_south free_north front_end traceback}
+if {[dict exists $free_roots behind]} {
+  dict set branch_sinks free_behind [pin_names [dict get $free_regions behind]]
+  dict set branch_head free_behind [input_pin [dict get $free_roots behind]]
+  set balanced_branches [linsert $balanced_branches 3 free_behind]
+}
 
 # Branch trees
 # Liberty allows a fanout of 8 on every net, clock nets included, so the
@@ -230,6 +259,18 @@ clock_tree_synthesis \
   -distance_between_buffers 450 \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# The tree builder puts the first buffer of the derivative's gated branch
+# at the middle of the L's bounding box, 160 um east of the centre. The
+# gate's weak output took 0.37 ns to drive that wire (0.28 ns in the
+# base), so the gate is moved beside the buffer and the trunk drives the
+# wire instead.
+if {$design eq "fulmar_mfa_acs8"} {
+  set first_buffer [[lindex [get_pins -of_objects [get_nets $front_end_net] -filter "direction == input"] 0] instance]
+  lassign [[sta::sta_to_db_inst $first_buffer] getLocation] x y
+  [$block findInst $front_end_gate] setPlacementStatus PLACED
+  place_on_row $front_end_gate [expr {$x / double($dbu) - 8.0}] [expr {$y / double($dbu)}]
+}
 
 # Loads of a net, and the timer's pin of a database pin
 proc leaf_sinks {net} {
@@ -553,12 +594,12 @@ proc branch_means {} {
   return $means
 }
 
-set early [dict create free_core 0.0 free_south 0.0 free_north 0.0 front_end 0.0 traceback 0.0 memories 0.30]
+set early [dict create free_core 0.0 free_south 0.0 free_north 0.0 free_behind 0.0 front_end 0.0 traceback 0.0 memories 0.30]
 set means [branch_means]
 puts "branch means before balance: $means"
-set target [tcl::mathfunc::max {*}[lmap branch {free_core free_south free_north front_end traceback} { dict get $means $branch }]]
+set target [tcl::mathfunc::max {*}[lmap branch $balanced_branches { dict get $means $branch }]]
 set trims 0
-foreach branch {free_core free_south free_north front_end traceback memories} {
+foreach branch [list {*}$balanced_branches memories] {
   set goal [expr {$target - [dict get $early $branch]}]
   while {[dict get $means $branch] < $goal - 0.04 && $trims < 60} {
     set head [dict get $branch_head $branch]
