@@ -42,12 +42,13 @@ global_route -end_incremental -allow_congestion
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
 set upper_reserve 0.15
-# The derivative's route left 17 edges one track over, 14 of them on
-# Metal5, in the channel of the east pins between the record memories and
-# in one west of the record block, while Metal4 and Metal5 are about a
-# fifth used. Its upper layers keep a reserve of 10%.
+# The derivative's route left edges one track over on Metal5, in the
+# channel of the east pins between the record memories and in one west of
+# the record block, while Metal4 and Metal5 are about a fifth used: 14
+# with the base's reserve of 15% and 2 with 10%. Its upper layers keep a
+# reserve of 5%.
 if {$design eq "fulmar_mfa_acs8"} {
-  set upper_reserve 0.10
+  set upper_reserve 0.05
 }
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_reserve
 file delete -force $build_dir/congestion_grt.rpt
