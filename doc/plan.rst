@@ -1227,6 +1227,14 @@ query:
   south-west corner, where the clock gates and the roots stand. The ring
   pins are in the gap between S3 and bank 2, since the gap between banks
   2 and 3 opens onto the channel behind the block.
+- The tree adds one root to the base's. The registers of the north band
+  that stand behind the block, east of its west edge, have a root of
+  their own, because in one tree with the band's west part the tree
+  builder hung leaves of that dense part on buffers behind the block. The
+  front-end gate stands beside the first buffer of its branch, which the
+  tree builder puts at the middle of the L's bounding box, east of the
+  corner, so that the trunk and not the gate's weak output drives the
+  wire to it.
 
 Halos, pin channels, routing layers, macro orientations and the power grid
 follow the base (`Floorplan`_). The floorplans of the base and the final
