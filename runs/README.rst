@@ -174,6 +174,24 @@ acs8 signoff    01d1dd2   sign-off         -0.062     -0.70      +0.064  0      
 acs8 eco3 rep.  01d1dd2   ECO, trial       -0.104     -1.19      +0.065  0         0     n/a             ``acs8.rst``, setup repair, not kept
 acs8 eco3 late  01d1dd2   ECO, trial       -0.104     -1.11      +0.065  0         0     n/a             ``acs8.rst``, late capture, bank 3 clock delayed, not kept
 acs8 eco3       f83a4a3   ECO, route       +0.054     0.00       +0.065  0         0     n/a             ``acs8.rst``, late capture, memory clock pins left alone
+W place         6d82c9e   placement        -0.198     -2.52      n/a     n/a       n/a   n/a             ``measurement.rst``, mended RTL
+W cts           6d82c9e   clock tree       -0.038     -0.07      +0.049  n/a       n/a   n/a             ``measurement.rst``
+W grt           6d82c9e   global route     -0.680     -14.9      +0.096  0         n/a   n/a             ``measurement.rst``
+W drt           6d82c9e   detailed route   -0.091     -0.18      +0.060  0         0     n/a             ``measurement.rst``
+W eco2          6d82c9e   ECO, route       +0.087     0.00       +0.053  0         0     n/a             ``measurement.rst``
+W signoff       6d82c9e   sign-off         +0.087     0.00       +0.053  0         0     994,567         ``measurement.rst``, recorded, SIGNOFF PASS
+iqc W place     6d82c9e   placement        -0.409     -8.23      n/a     n/a       n/a   n/a             ``measurement.rst``
+iqc W drt       6d82c9e   detailed route   -0.232     -5.65      +0.044  0         0     n/a             ``measurement.rst``
+iqc W eco1      6d82c9e   ECO, route       -0.847     -20.9      +0.047  0         0     n/a             ``measurement.rst``, first pass worsens the CORDIC inputs
+iqc W eco2      6d82c9e   ECO, route       -0.479     -9.73      +0.053  0         0     n/a             ``measurement.rst``, no setup repair, not kept
+iqc W eco2 buf  6d82c9e   ECO, trial       -1.195     -9.71      n/a     0         0     n/a             ``measurement.rst``, buffering repair, 29 rebuffers in a row
+iqc W eco2 siz  e5e7769   ECO, route       -0.196     n/a        +0.053  0         0     n/a             ``measurement.rst``, sizing repair
+iqc W signoff   e5e7769   sign-off         -0.196     n/a        +0.053  0         0     1,079,400       ``measurement.rst``, FAIL on slack, not recorded
+acs8 W place    6d82c9e   placement        -0.195     n/a        n/a     n/a       n/a   n/a             ``measurement.rst``, pins in the planned gap
+acs8 W cts      6d82c9e   clock tree       +0.002     0.00       +0.081  n/a       n/a   n/a             ``measurement.rst``, clock report 0.817 and 3.123 ns
+acs8 W grt      6d82c9e   global route     n/a        n/a        n/a     17        n/a   n/a             ``measurement.rst``, stopped on overflow
+acs8 W cts 2    8440d06   clock tree       +0.023     0.00       +0.089  n/a       n/a   n/a             ``measurement.rst``, clock report 0.455 and 2.694 ns
+acs8 W grt 2    8440d06   global route     -0.819     -28.8      n/a     0         n/a   n/a             ``measurement.rst``, 5% upper reserve (2 edges over at 10%)
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,

@@ -131,9 +131,9 @@ chains.
 Final revision
 --------------
 
-The first ECO pass left the first CORDIC stage short once its changes
-were routed. Its repair read -0.257 ns on the extraction, and the routed
-result read -0.847 ns: the sample-pair select ``read_pair`` reached the
+The detailed route read -0.232 ns, and the first ECO pass left the first
+CORDIC stage shorter once its changes were routed. Its repair read -0.257
+ns on the extraction, and the routed result read -0.847 ns: the sample-pair select ``read_pair`` reached the
 correction's multiplexers through a ``sg13g2_buf_1`` driving eight loads
 of 0.13 pF (0.71 ns). The second pass, which repairs no setup, brought
 it to -0.479 ns with its slew repair and clock trim.
