@@ -16,8 +16,9 @@ in the same floorplan. A derivative, `fulmar_mfa_acs8`, is the base with
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
 The picture shows the cells and memories of the routed base revision
-after the ECO stage of closure round 5, build L (`runs/closure.rst`, flow
-of commit bbec151, drawn by `make routed-images`);
+after the ECO stage of its layout from the mended RTL, build W
+(`runs/measurement.rst`, RTL and flow of commit 6d82c9e, drawn by
+`make routed-images`);
 `runs/route_congestion.png` is its global-route congestion map, and
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
 final revision.
@@ -39,69 +40,64 @@ after the clock tree and its repair, for 52% of the core less the memories
 
 ## Targets and measured results
 
+Figures of the base and the final revision come from their layouts of
+build W (RTL of 6d82c9e, flow as each row says, `runs/measurement.rst`),
+made from synthesis after the deviation and frequency mends and the
+folding of ECO 1 into the RTL. The derivative's second layout, with its
+pins in the planned gap, was not finished, so its layout figures below
+are those of its first layout (flow of f83a4a3, build V's folder), made
+before the mends and with its clock, reset and scan pins in the wrong
+gap (`runs/acs8.rst`); they no longer describe main.
+
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final (`bench_burst_cycles`); derivative 2,095 | 7fbd772, `runs/function.rst`; derivative 33b3505, build V's folder, `runs/acs8.rst` |
-| Testbench | every run passes | every run passes on both revisions (bench 15 of 15 items) and on the derivative (15 of 15, with its cases from the model at 8 units) | dede00d, `make ci` on a clean clone; 3f35c1b, `runs/function.rst`; derivative 0e7de10, `make ci` on a clean clone |
-| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.3% | 7fbd772, `runs/function.rst`; derivative 33b3505, `runs/acs8.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | base 93.3% and 100%; final 96.7% and 85%; derivative 86.7% and 80%; every survivor has a proof or a written reason | 3f35c1b, `runs/function.rst`; derivative 33b3505, `runs/acs8.rst` |
-| Carrier loop | at most 12 cycles | 11 base, 12 final, 12 derivative (a final revision at 8 units, not a product, takes 13) | 7fbd772, `tests/loop_latency`; derivative 0e7de10 |
-| Cells | about 31,000 (an estimate) | 52,188 base, 56,095 final, 46,177 derivative, synthesized without memories; the plan's section on size gives the count by unit | 191a138, `make synth` in build J; derivative 0e7de10 |
-| Outline | about 1.5:1, 52% base and 56% final; derivative 52% in its own | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1; derivative die 2,148.00 x 1,440.18 um (3,093,507 um2), 1.49:1 | 2283f19, `runs/cts.rst`; derivative 01d1dd2, `runs/acs8.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.5% (992,058 um2; release 1.2: 992,092 um2), final revision 56.0% (1,078,480 um2), derivative 52.1% (887,929 um2) | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv`; derivative f83a4a3, build V's folder |
-| Pin edges, layers, macros, chains | samples west, outputs east, ring north; Metal1 to Metal5 | every item passes; both revisions' floorplans identical | 2283f19, `make ci` |
-| Global-route overflow | none | 0 in both revisions after repair | 2283f19, `runs/route.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.111 ns base, +0.041 ns final (met; release 1.2: +0.089 and +0.041 ns; release 1.1: +0.098 and +0.073 ns); derivative +0.054 ns, after a third ECO pass that clocks the loop stage's last registers later | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv`; derivative f83a4a3, `runs/acs8.rst` |
-| Hold | met at fast | +0.055 ns base, +0.055 ns final, +0.065 ns derivative | 027cace, build M (base), bbec151, build L (final revision), `runs/signoff.csv`; derivative f83a4a3 |
-| Scan shift mode | 40 ns, both clocks | setup met, +3.739 ns base and +3.768 ns final (ECO 1): the shift mode's worst setup check at slow, the recovery of the ring registers; hold met | a69bf8a, release 1.3 run, `runs/release.rst` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.270 ns, insertion 2.116 ns at slow (release 1.2: 0.271 and 2.115 ns); final revision: 0.297 ns and 2.343 ns at slow (pass), one item 1 ps over, 0.301 ns of spread at fast (open, also in release 1.2); release 1.1 (build J): 0.541 and 0.447 ns, 2.843 and 3.037 ns; derivative: balanced registers 0.761 ns and insertion 2.502 ns at slow (open, first attempt) | 027cace, build M (base), bbec151, build L (final revision), `make clock-report`, `runs/closure.rst`, fifth and sixth rounds; derivative f83a4a3, `runs/acs8.rst` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 530 to 560 flops in the base, 575 to 664 in the final revision and 531 to 560 in the derivative; the shift through every chain of the routed netlist passes in all three | 191a138, `make scan-shift`; derivative f83a4a3 |
-| Static IR drop | at most 3% per rail | base 0.118%, final revision 0.122%, derivative 0.131% (worst rail) | bbec151, build L, sign-off's `ir` check; derivative f83a4a3 |
-| Power | | 79.2 mW base, 85.9 mW final, 65.7 mW derivative, in the workload at typical | bbec151, build L, `runs/signoff.csv`; derivative f83a4a3 |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
-| DRC | clean | clean in both revisions and the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
-| Antennas | none | none in either revision or the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | bbec151, build L, `runs/closure.rst`; derivative f83a4a3 |
-| ECO 1, sign-off | SIGNOFF PASS on both ECO configurations with the release bars, the frozen items kept | both pass, 32 checks each in `make signoff` and the release bars in `make release`; `frozen` 6 of 6 (ports, pins, pin order, outline, clock tree, placement); 93 and 95 cells added, none moved, 243 and 239 nets routed again (goals 100, 0, 300); setup +0.111 and +0.041 ns, hold +0.055 and +0.056 ns, as before the ECO; the frozen configurations pass too | a69bf8a, release 1.3 run, `runs/release.rst`, `runs/eco1.rst` |
-| ECO 1, testbench | fails on the frozen RTL, passes on the ECO's netlists | fails on the frozen RTL on the rounding and on 0x05 (`make eco-bench-frozen`); passes on the patched RTL, its synthesis and both edited netlists (bench and gate simulation, 15 and 22 items) | 7778995, `make eco-bench-frozen`; 53af725, build V, `runs/eco1.rst` |
-| Derivative, sign-off | SIGNOFF PASS with the release bars, and its own checks | SIGNOFF PASS in build V's folder (30 checks, LVS and DRC clean); own checks: scan shift, four-state, carrier loop and routed floorplan pass, the clock report fails; the release run and release 1.4 not made | f83a4a3, build V's folder, `runs/acs8.rst` |
-
-Rows that name bbec151 come from closure round 5, build L, which the
-release run of release 1.2 rebuilt byte for byte, and rows that name
-027cace give the base of closure round 6, build M, whose final revision
-is build L's. Rows that name 191a138 come from build J (release 1.1),
-with which build L shares synthesis, floorplan and placement.
-
-The count of 52,188 cells for the base is 1.7 times the requirements'
-estimate, with the 16 ACS units as planned. The detector alone is about
-32,000 cells, most of it the 64 branch metrics and the ACS array.
+| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final, 2,095 derivative (`bench_burst_cycles`) | 6d82c9e, build W sign-off (base), e5e7769 (final); derivative 6d82c9e, `signoff run --only bench` |
+| Testbench | every run passes | 16 of 16 bench items on base, final revision and derivative, with `+test=accuracy` (half-turn deviation, mean frequency error) | 178eec5, bench on all three; build W sign-off |
+| Measurement accuracy | a transmitter without error reads a deviation ratio of 1 and an unbiased mean frequency; one with an index error `e` reads 1 + `e` and about no frequency error | continuous +3 H-CPM reads 1.0000 (was -0.899); 18 ideal bursts read a mean frequency error of -1.10 units (4-FSK +0.15, was -14.0 and -13.2); at +10% index error the ratio reads 0.982 to 1.073, the frequency up to 17,495 units off and `mu` up to 153 (open) | 178eec5, `+test=accuracy`, `make bench-index-accuracy`; `runs/measurement.rst` |
+| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.3% (RTL before the mends) | 6d82c9e, build W sign-off; derivative 33b3505, `runs/acs8.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | base 96.7% and 100%; final 93.3% and 85%; derivative 86.7% and 80% (RTL before the mends); every survivor has a proof or a written reason | 6d82c9e, build W sign-off; derivative 33b3505, `runs/acs8.rst` |
+| Carrier loop | at most 12 cycles | 11 base, 12 final, 12 derivative (a final revision at 8 units, not a product, takes 13) | e252e95, `make ci` on a clean clone (`tests/loop_latency`) |
+| Cells | about 31,000 (an estimate) | 52,502 base, 56,645 final, 46,068 derivative, synthesized without memories; the plan's section on size gives the count by unit | 6d82c9e, `make synth` in build W |
+| Outline | about 1.5:1, 52% base and 56% final; derivative 52% in its own | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1; derivative die 2,148.00 x 1,440.18 um (3,093,507 um2, within its goal of 3,094,000), 1.49:1 | 2283f19, `runs/cts.rst`; derivative 01d1dd2, `runs/acs8.rst` |
+| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.6% (994,567 um2), final revision 56.0% (1,079,428 um2); derivative 52.1% (887,929 um2, first layout) | 6d82c9e, build W (base), e5e7769, build W (final revision); derivative f83a4a3, build V's folder |
+| Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and the placed derivative (its pins now in the gap between S0 and bank 0); both revisions' floorplans identical | 100c280, `make ci` and the routed floorplan check of build W |
+| Global-route overflow | none | 0 in both revisions and in the derivative's second layout (with a 5% reserve on its upper layers) | 6d82c9e, build W; derivative 8440d06, `runs/measurement.rst` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.087 ns base (met); final revision -0.196 ns (open, 31 endpoints into the first CORDIC stage); derivative +0.054 ns (first layout) | 6d82c9e, build W (base), e5e7769 (final revision), `runs/measurement.rst`; derivative f83a4a3, `runs/acs8.rst` |
+| Hold | met at fast | +0.053 ns base, +0.053 ns final, +0.065 ns derivative (first layout) | 6d82c9e and e5e7769, build W; derivative f83a4a3 |
+| Scan shift mode | 40 ns, both clocks | setup met, +3.038 ns base and +3.110 ns final at slow; hold met | 6d82c9e and e5e7769, build W sign-off |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision (sign-off's `electrical`) or the derivative's first layout | 6d82c9e and e5e7769, build W; derivative f83a4a3 |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.197 ns at slow and 0.233 ns at fast; final revision: balanced spread 0.388 ns at slow, 0.329 ns at typical and 0.300 ns at fast (open), every other item passes; derivative: first layout 0.761 ns and 2.502 ns at slow (open), second layout 0.455 ns and 2.694 ns at its tree stage (placement estimate), not routed | 6d82c9e and e5e7769, build W, `make clock-report`; derivative 8440d06, `runs/measurement.rst` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 532 to 562 flops in the base and 576 to 666 in the final revision; the shift through every chain of the routed netlist passes in both; derivative 531 to 560 (first layout) | 6d82c9e and e5e7769, build W, `make scan-shift`; derivative f83a4a3 |
+| Static IR drop | at most 3% per rail | base 0.131%, final revision 0.123%, derivative 0.131% (first layout, worst rail) | build W, sign-off's `ir` check; derivative f83a4a3 |
+| Power | | 81.2 mW base, 85.4 mW final, in the workload at typical; derivative 65.7 mW (first layout) | build W sign-off; derivative f83a4a3 |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative's first layout | build W sign-off; derivative f83a4a3 |
+| DRC | clean | clean in both revisions and the derivative's first layout | build W sign-off; derivative f83a4a3 |
+| Antennas | none | none in either revision or the derivative's first layout | build W sign-off; derivative f83a4a3 |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative's first layout | build W sign-off; derivative f83a4a3 |
+| Sign-off | SIGNOFF PASS with the release bars, and the own checks | base: SIGNOFF PASS (30 checks, recorded) and every own check on its routed database; final revision: SIGNOFF FAIL on slack (-0.196 ns) and on the record of it, 29 of 31 checks pass, the clock report fails its balanced spread; derivative: second layout not finished; releases made: 1.3 (a69bf8a); release 1.4 not made | 6d82c9e and e5e7769, build W, `runs/measurement.rst` |
 
 ## Open items
 
 | Row of `signoff/pending` | Figure |
 |---|---|
-| `clock_tree_skew` | the final revision's balanced registers spread 0.301 ns at the fast corner, 1 ps over the plan's 0.30 ns (every other item of `make clock-report` passes on both revisions) |
-| `clock_tree_acs8` | the derivative's balanced registers spread 0.761 ns at slow (0.458 ns at fast) and the largest insertion is 2.502 ns, against 0.30 and 2.5 ns, after the first attempt at its tree |
+| `fulmar_mfa_iqc:slack` | the final revision's layout of build W misses setup by 0.196 ns at slow on 31 endpoints, from the sample stores' read registers through the correction into the first CORDIC stage; the same revision met it at +0.041 ns before the mends (build L) |
+| `fulmar_mfa_iqc:record` | that layout is not signed off, so its figures are not recorded |
+| `clock_tree_skew` | the final revision's balanced registers spread 0.388 ns at slow, 0.329 ns at typical and 0.300 ns at fast (build W), against 0.30 ns; the base passes every item |
+| `clock_tree_acs8` | the derivative's second layout was not finished; at its tree stage the balanced registers spread 0.455 ns and the largest insertion is 2.694 ns at slow (placement estimate), against 0.30 and 2.5 ns; its first layout read 0.761 and 2.502 ns routed |
+| `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; three attempts at the loops are recorded in `runs/measurement.rst`, and the plan's section Loops gives the accuracy the design reaches |
 
 Release 1.3 is commit a69bf8a, with ECO 1 (the summary's rounded mean
-frequency and the `ECO` register) on both revisions; its release run is
-in `runs/release.rst` and its notes in `doc/release.rst`. The
-clock-tree row holds for the ECO's final revision too (0.300 ns at
-fast), since the ECO leaves the clock tree as it was.
-
-The derivative is laid out once (build V's folder, flow of commit f83a4a3)
-and reads SIGNOFF PASS, but its clock tree misses the plan's spread and
-insertion (an own check), and its release run is not made, so release
-1.4 is not made yet. With 16 units
-the RTL synthesizes byte for byte to release 1.3's netlists, and the
-changed floorplan and tree scripts rebuild the base's floorplan and tree
-stages byte for byte.
-
-The flow on main differs from release 1.2's only in that the ECO passes
-read the constraints after the extraction (commit 027cace), and build M's
-base, built with it, signs off at +0.111 ns of setup but is not released.
-Each release is described in the release notes.
+frequency and the `ECO` register) made on the routed databases of both
+revisions; its release run is in `runs/release.rst` and its notes in
+`doc/release.rst`. ECO 1's patches, netlist edit, make rules and
+configurations are kept in `eco/` as they ran from that tree. The RTL now
+holds ECO 1's change itself, together with the mends of the deviation sum
+and of the carrier loop's integral (`runs/measurement.rst`), so every
+configuration is laid out anew from synthesis in the same outlines.
+Release 1.4, the first with the derivative, is not made: the final
+revision and the derivative are not signed off on the mended RTL yet,
+and the release run from a clean clone (`make signoff`, then
+`make release`) is still to be made.
 
 ## Layout of the repository
 
@@ -116,7 +112,7 @@ Each release is described in the release notes.
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each revision, written by `make handoff` from the routed databases of closure round 6, build M (the final revision's equal build L's), under `views/eco1/` those of ECO 1 (build V), and under `views/fulmar_mfa_acs8/` those of the derivative's first layout (not signed off), each compared by sign-off with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: those of both revisions from their layouts of build W (the final revision's not signed off), under `views/eco1/` those of ECO 1 (release 1.3, build V), and under `views/fulmar_mfa_acs8/` those of the derivative's first layout, made before the mends with its pins in the wrong gap; sign-off compares each with the ones it rebuilds |
 | `eco/` | ECO 1 of release 1.3 as it ran from the tree of commit a69bf8a: its patches to the RTL, the model and the testbench, the netlist edit (`eco1.tcl`), its make rules (`eco1.mk`) and its design and sign-off configurations; the RTL holds its change since, so the build and CI no longer use them |
 
 ## Tools
