@@ -144,7 +144,14 @@ Second pass                             Estimate    Routed
 no setup repair (the flow as it stood)  n/a         -0.479
 setup repair with buffering             -0.088      -1.195
 setup repair by sizing and pin swaps    -0.139      -0.196
+third pass, trial: late capture of 33   -0.069      -0.131
+CORDIC registers on 8 clock nets, then
+sizing
 ======================================  ==========  ==========
+
+The third pass was a trial in a copy of the flow on the second pass's
+database (the late capture of ``flow/eco.tcl``, which the derivative's
+third pass uses, then the sizing repair), and is not in the flow.
 
 With buffering, the repair strung 29 ``rebuffer`` cells in a row into the
 worst path, as it once strung 15 into the correction's worst path after
