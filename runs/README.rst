@@ -187,6 +187,7 @@ iqc W eco2      6d82c9e   ECO, route       -0.479     -9.73      +0.053  0      
 iqc W eco2 buf  6d82c9e   ECO, trial       -1.195     -9.71      n/a     0         0     n/a             ``measurement.rst``, buffering repair, 29 rebuffers in a row
 iqc W eco2 siz  e5e7769   ECO, route       -0.196     n/a        +0.053  0         0     n/a             ``measurement.rst``, sizing repair
 iqc W signoff   e5e7769   sign-off         -0.196     n/a        +0.053  0         0     1,079,400       ``measurement.rst``, FAIL on slack, not recorded
+iqc W eco3 tr.  8205603   ECO, trial       -0.131     -1.77      +0.049  0         0     n/a             ``measurement.rst``, late capture and sizing, not kept
 acs8 W place    6d82c9e   placement        -0.195     n/a        n/a     n/a       n/a   n/a             ``measurement.rst``, pins in the planned gap
 acs8 W cts      6d82c9e   clock tree       +0.002     0.00       +0.081  n/a       n/a   n/a             ``measurement.rst``, clock report 0.817 and 3.123 ns
 acs8 W grt      6d82c9e   global route     n/a        n/a        n/a     17        n/a   n/a             ``measurement.rst``, stopped on overflow
