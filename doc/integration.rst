@@ -289,22 +289,21 @@ chain ends on the first stage of a synchronizer.
 =====  ===================================  ============  ========  ========
 Chain  Ports                                Clock         Base      Final
 =====  ===================================  ============  ========  ========
-0      ``scan_in[0]``, ``scan_out[0]``      ``clk``       531       583
-1      ``scan_in[1]``, ``scan_out[1]``      ``clk``       531       583
-2      ``scan_in[2]``, ``scan_out[2]``      ``clk``       531       583
-3      ``scan_in[3]``, ``scan_out[3]``      ``clk``       531       584
-4      ``scan_in[4]``, ``scan_out[4]``      ``clk``       530       583
-5      ``scan_in[5]``, ``scan_out[5]``      ``clk``       531       583
-6      ``scan_in[6]``, ``scan_out[6]``      ``clk``       531       583
-7      ``scan_in[7]``, ``scan_out[7]``      ``clk``       531       583
-8      ``scan_in[8]``, ``scan_out[8]``      ``ring_clk``  560       664
-Total                                                     4,807     5,329
+0      ``scan_in[0]``, ``scan_out[0]``      ``clk``       532       577
+1      ``scan_in[1]``, ``scan_out[1]``      ``clk``       533       577
+2      ``scan_in[2]``, ``scan_out[2]``      ``clk``       532       576
+3      ``scan_in[3]``, ``scan_out[3]``      ``clk``       533       577
+4      ``scan_in[4]``, ``scan_out[4]``      ``clk``       532       577
+5      ``scan_in[5]``, ``scan_out[5]``      ``clk``       532       577
+6      ``scan_in[6]``, ``scan_out[6]``      ``clk``       533       576
+7      ``scan_in[7]``, ``scan_out[7]``      ``clk``       532       577
+8      ``scan_in[8]``, ``scan_out[8]``      ``ring_clk``  562       666
+Total                                                     4,821     5,280
 =====  ===================================  ============  ========  ========
 
 The lengths follow from the flop count of each domain in the netlist of
-commit ac2709a (4,247 and 4,665 in ``clk``), split into eight equal
-strips. The placement run records give the same lengths, 530 or 531 and
-560 in the base and 583 or 584 and 664 in the final revision.
+commit 6d82c9e (4,259 and 4,614 in ``clk``), split into eight strips by
+position. The placement logs of build X give the lengths above.
 
 The memories have no test access from the chip. Each sits behind a
 wrapper that ties its test and setting pins as below, and none of them
