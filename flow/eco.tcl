@@ -175,7 +175,12 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 # driven by a sg13g2_buf_1 over 210 um. Each memory input whose slew at
 # slow is over 90% of the memories' 0.5952 ns limit therefore has its
 # driver replaced by a sg13g2_buf_4 where that driver is a smaller
-# buffer, or gets a sg13g2_buf_4 beside the driver otherwise.
+# buffer, or gets a sg13g2_buf_4 of its own otherwise: beside the driver
+# where the pin lies within 200 um of it, and beside the pin where it lies
+# further. A buffer beside a larger driver drives the whole wire more
+# weakly than the driver did: in the derivative's second pass, a
+# sg13g2_buf_4 beside the sg13g2_buf_16 that clocks the record and bank 3
+# memories took bank 3's A_CLK, 630 um away, from 0.640 to 0.691 ns.
 set memory_fixes 0
 # The derivative's third pass leaves the memories' clock pins alone: a
 # buffer beside a clock net's driver does not shorten the wire to the
@@ -203,10 +208,17 @@ foreach inst [$block getInsts] {
     if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
       replace_cell $cell sg13g2_buf_4
     } else {
-      set location [[sta::sta_to_db_inst $cell] getLocation]
       set dbu [$block getDbUnitsPerMicron]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {abs($pin_x - $x) + abs($pin_y - $y) > 200 * $dbu} {
+        set x $pin_x
+        set y $pin_y
+      }
       insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell sg13g2_buf_4 -load_pins $pin \
-        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name memory_input_buffer -net_name memory_input_net
     }
     puts [format "memory input %s at %.3f ns: driver %s" [get_full_name $pin] $slew [get_full_name $cell]]
