@@ -193,6 +193,10 @@ acs8 W cts      6d82c9e   clock tree       +0.002     0.00       +0.081  n/a    
 acs8 W grt      6d82c9e   global route     n/a        n/a        n/a     17        n/a   n/a             ``measurement.rst``, stopped on overflow
 acs8 W cts 2    8440d06   clock tree       +0.023     0.00       +0.089  n/a       n/a   n/a             ``measurement.rst``, clock report 0.455 and 2.694 ns
 acs8 W grt 2    8440d06   global route     -0.819     -28.8      n/a     0         n/a   n/a             ``measurement.rst``, 5% upper reserve (2 edges over at 10%)
+acs8 X eco      8440d06   ECO, route       +0.142     0.00       +0.058  0         0     n/a             ``measurement.rst``, build X, stages as build W's
+acs8 X so 1     8440d06   sign-off         +0.142     0.00       +0.058  0         0     908,826         ``measurement.rst``, FAIL on two memory clock slews
+acs8 X eco 2    284a00c   ECO, route       +0.141     0.00       +0.056  0         0     n/a             ``measurement.rst``, memory buffers beside far pins
+acs8 X so 2     284a00c   sign-off         +0.138     0.00       +0.056  0         0     908,958         ``measurement.rst``, recorded, SIGNOFF PASS
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,

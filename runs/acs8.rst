@@ -366,8 +366,11 @@ carrier loop pass on the RTL, and the clock report fails:
    FAIL clk typ_1p20V_25C balanced skew: 0.560 ns, limit 0.30 ns
    FAIL clk fast_1p32V_m40C balanced skew: 0.458 ns, limit 0.30 ns
 
-``runs/acs8_route.png`` and ``runs/acs8_route_congestion.png`` show the
-routed cells and the congestion of the run (``make routed-images``).
+The routed cells and congestion of this run were drawn by ``make
+routed-images``; ``runs/acs8_route.png`` and
+``runs/acs8_route_congestion.png`` now show those of the derivative's
+layout of build X, with its pins in the planned gap
+(``measurement.rst``).
 
 Not run or not checked
 ======================

@@ -194,6 +194,70 @@ Balance buffers                23          17          14
 Setup, worst slack             +0.002      +0.023
 =============================  ==========  ==========  ==========
 
-The base's tree stage is byte for byte as before with the change. The
-derivative's layout with it was still routing when this record was
-written, so its sign-off and clock report are not made.
+The base's tree stage is byte for byte as before with the change.
+
+Derivative, routed (build X)
+----------------------------
+
+Build W's folder was lost with its machine, so the derivative was laid
+out again from synthesis in build X, with the flow of 8440d06 at 7
+threads. Its stages repeated build W's figures (placement -0.195 ns,
+tree stage 17 balance buffers and +0.089 ns hold, global route
+-0.819 ns), and the ECO passes ended at +0.142 ns. Sign-off then failed
+``electrical`` on two memory clock pins at slow, bank 3's ``A_CLK`` at
+0.691 ns and ``B_CLK`` at 0.596 ns against the memories' 0.5952 ns.
+
+The record memories' and bank 3's clock pins hang on one net driven by
+a ``sg13g2_buf_16`` south of the record block, 630 um from bank 3's
+pins. The first ECO pass gave record 0's pin a buffer beside that
+driver, the net's reroute took bank 3's pins from 0.562 to 0.640 ns, and
+the second pass put a ``sg13g2_buf_4`` beside the ``sg13g2_buf_16`` for
+each of them, which drove the whole wire more weakly. The memory-input
+repair of ``flow/eco.tcl`` now puts its buffer beside the pin where the
+pin lies more than 200 um from the driver (284a00c), and the three ECO
+passes were run again:
+
+==================================  ==========  ==========
+Derivative, build X                 Before      After
+==================================  ==========  ==========
+Setup after pass 1, 2, 3 (flow)     +0.175,     +0.185,
+                                    +0.077,     +0.069,
+                                    +0.142      +0.141
+Bank 3 ``A_CLK``, ``B_CLK`` slew    0.691,      0.075,
+                                    0.596       0.072
+Record 0 and 1 ``A_CLK`` slew       0.349,      0.070,
+                                    0.517       0.070
+==================================  ==========  ==========
+
+Times are in ns at slow, the slews on the final extraction. Sign-off
+with ``--record`` on the second run:
+
+.. code-block:: text
+
+   SIGNOFF PASS fulmar_mfa_acs8: 30 passed; not applicable: frozen, levels, faults, record
+   setup_slack_ns=0.138428 hold_slack_ns=0.055501 cell_area_um2=908958
+   power_mw=71.420 synth_cells=46068 ir_drop_pct=0.106 utilisation 53.3% of the core less memories
+
+The power is 71.4 mW against 65.7 mW in the first layout, of which the
+clock takes 30.7 mW: the tree now has a root for each of five register
+branches and the trim's buffers. The scan shift passes on all nine
+chains (532 to 562 flops), the routed floorplan passes 16 of 16 items
+with the clock, reset and scan pins in the gap between S0 and bank 0
+(x 427.20 to 746.88 um), and the four-state simulation, the carrier loop
+(12 cycles) and the bench with the holding register bypassed pass.
+
+The clock report passes every item but one, the balanced spread at slow:
+
+.. code-block:: text
+
+   slow_1p08V_125C  clk       balanced     3341   1.835   1.931   2.135   0.301
+   FAIL clk slow_1p08V_125C balanced skew: 0.301 ns, limit 0.30 ns
+   PASS clk slow_1p08V_125C register insertion: 2.352 ns, limit 2.50 ns
+   PASS clk typ_1p20V_25C balanced skew: 0.274 ns, limit 0.30 ns
+   PASS clk fast_1p32V_m40C balanced skew: 0.241 ns, limit 0.30 ns
+
+The third pass's trim read the second pass's extraction at 0.348 ns and
+found no plan within its limits below a window of 0.30 ns, so it left the
+spread at the window's edge; the latest registers (2.135 ns) are not
+moved by a trim, which only delays. The miss stays listed
+(``clock_tree_acs8``).

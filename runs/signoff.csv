@@ -15,20 +15,20 @@ fulmar_mfa,synth_cells,52502
 fulmar_mfa,timed_endpoints,22202
 fulmar_mfa,wire_length_um,3.47597e+06
 fulmar_mfa_acs8,bench_burst_cycles,2095
-fulmar_mfa_acs8,cell_area_um2,887929
+fulmar_mfa_acs8,cell_area_um2,908958
 fulmar_mfa_acs8,core_area_um2,3.01621e+06
 fulmar_mfa_acs8,die_area_um2,3.09351e+06
-fulmar_mfa_acs8,excepted_endpoints,2944
+fulmar_mfa_acs8,excepted_endpoints,2966
 fulmar_mfa_acs8,exceptions,18
-fulmar_mfa_acs8,hold_slack_ns,0.065155
+fulmar_mfa_acs8,hold_slack_ns,0.055501
 fulmar_mfa_acs8,max_delays_ns,8
 fulmar_mfa_acs8,multicycles,3
 fulmar_mfa_acs8,period_ns,8.51
-fulmar_mfa_acs8,power_mw,65.7371
-fulmar_mfa_acs8,setup_slack_ns,0.054166
-fulmar_mfa_acs8,synth_cells,46177
-fulmar_mfa_acs8,timed_endpoints,22220
-fulmar_mfa_acs8,wire_length_um,2.92184e+06
+fulmar_mfa_acs8,power_mw,71.4202
+fulmar_mfa_acs8,setup_slack_ns,0.138428
+fulmar_mfa_acs8,synth_cells,46068
+fulmar_mfa_acs8,timed_endpoints,22294
+fulmar_mfa_acs8,wire_length_um,2.93317e+06
 fulmar_mfa_eco1,bench_burst_cycles,1062
 fulmar_mfa_eco1,cell_area_um2,993281
 fulmar_mfa_eco1,core_area_um2,3.23963e+06

@@ -43,38 +43,36 @@ after the clock tree and its repair, for 52% of the core less the memories
 Figures of the base and the final revision come from their layouts of
 build W (RTL of 6d82c9e, flow as each row says, `runs/measurement.rst`),
 made from synthesis after the deviation and frequency mends and the
-folding of ECO 1 into the RTL. The derivative's second layout, with its
-pins in the planned gap, was not finished, so its layout figures below
-are those of its first layout (flow of f83a4a3, build V's folder), made
-before the mends and with its clock, reset and scan pins in the wrong
-gap (`runs/acs8.rst`); they no longer describe main.
+folding of ECO 1 into the RTL. The derivative's come from its layout of
+build X (RTL of 6d82c9e, flow of 284a00c, `runs/measurement.rst`), with
+its clock, reset and scan pins in the planned gap.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final, 2,095 derivative (`bench_burst_cycles`) | 6d82c9e, build W sign-off (base), e5e7769 (final); derivative 6d82c9e, `signoff run --only bench` |
 | Testbench | every run passes | 16 of 16 bench items on base, final revision and derivative, with `+test=accuracy` (half-turn deviation, mean frequency error) | 178eec5, bench on all three; build W sign-off |
 | Measurement accuracy | a transmitter without error reads a deviation ratio of 1 and an unbiased mean frequency; one with an index error `e` reads 1 + `e` and about no frequency error | continuous +3 H-CPM reads 1.0000 (was -0.899); 18 ideal bursts read a mean frequency error of -1.10 units (4-FSK +0.15, was -14.0 and -13.2); at +10% index error the ratio reads 0.982 to 1.073, the frequency up to 17,495 units off and `mu` up to 153 (open) | 178eec5, `+test=accuracy`, `make bench-index-accuracy`; `runs/measurement.rst` |
-| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.3% (RTL before the mends) | 6d82c9e, build W sign-off; derivative 33b3505, `runs/acs8.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | base 96.7% and 100%; final 93.3% and 85%; derivative 86.7% and 80% (RTL before the mends); every survivor has a proof or a written reason | 6d82c9e, build W sign-off; derivative 33b3505, `runs/acs8.rst` |
+| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.3% | 6d82c9e, build W sign-off; derivative build X sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | base 96.7% and 100%; final 93.3% and 85%; derivative 86.7% and 80%; every survivor has a proof or a written reason | 6d82c9e, build W sign-off; derivative build X sign-off |
 | Carrier loop | at most 12 cycles | 11 base, 12 final, 12 derivative (a final revision at 8 units, not a product, takes 13) | e252e95, `make ci` on a clean clone (`tests/loop_latency`) |
 | Cells | about 31,000 (an estimate) | 52,502 base, 56,645 final, 46,068 derivative, synthesized without memories; the plan's section on size gives the count by unit | 6d82c9e, `make synth` in build W |
 | Outline | about 1.5:1, 52% base and 56% final; derivative 52% in its own | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1; derivative die 2,148.00 x 1,440.18 um (3,093,507 um2, within its goal of 3,094,000), 1.49:1 | 2283f19, `runs/cts.rst`; derivative 01d1dd2, `runs/acs8.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.6% (994,567 um2), final revision 56.0% (1,079,428 um2); derivative 52.1% (887,929 um2, first layout) | 6d82c9e, build W (base), e5e7769, build W (final revision); derivative f83a4a3, build V's folder |
-| Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and the placed derivative (its pins now in the gap between S0 and bank 0); both revisions' floorplans identical | 100c280, `make ci` and the routed floorplan check of build W |
-| Global-route overflow | none | 0 in both revisions and in the derivative's second layout (with a 5% reserve on its upper layers) | 6d82c9e, build W; derivative 8440d06, `runs/measurement.rst` |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.087 ns base (met); final revision -0.196 ns (open, 31 endpoints into the first CORDIC stage); derivative +0.054 ns (first layout) | 6d82c9e, build W (base), e5e7769 (final revision), `runs/measurement.rst`; derivative f83a4a3, `runs/acs8.rst` |
-| Hold | met at fast | +0.053 ns base, +0.053 ns final, +0.065 ns derivative (first layout) | 6d82c9e and e5e7769, build W; derivative f83a4a3 |
+| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.6% (994,567 um2), final revision 56.0% (1,079,428 um2); derivative 53.3% (908,958 um2), over the 52% its outline was sized for, by its tree's five branch roots and the repairs | 6d82c9e, build W (base), e5e7769, build W (final revision); derivative 284a00c, build X |
+| Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and the derivative (its clock, reset and scan pins in the gap between S0 and bank 0, x 427.20 to 746.88 um); both revisions' floorplans identical | 100c280, `make ci` and the routed floorplan check of build W; derivative 284a00c, build X |
+| Global-route overflow | none | 0 in both revisions and in the derivative (with a 5% reserve on its upper layers) | 6d82c9e, build W; derivative 8440d06, builds W and X |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.087 ns base (met); final revision -0.196 ns (open, 31 endpoints into the first CORDIC stage); derivative +0.138 ns (met) | 6d82c9e, build W (base), e5e7769 (final revision), `runs/measurement.rst`; derivative 284a00c, build X sign-off |
+| Hold | met at fast | +0.053 ns base, +0.053 ns final, +0.056 ns derivative | 6d82c9e and e5e7769, build W; derivative 284a00c, build X |
 | Scan shift mode | 40 ns, both clocks | setup met, +3.038 ns base and +3.110 ns final at slow; hold met | 6d82c9e and e5e7769, build W sign-off |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision (sign-off's `electrical`) or the derivative's first layout | 6d82c9e and e5e7769, build W; derivative f83a4a3 |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.197 ns at slow and 0.233 ns at fast; final revision: balanced spread 0.388 ns at slow, 0.329 ns at typical and 0.300 ns at fast (open), every other item passes; derivative: first layout 0.761 ns and 2.502 ns at slow (open), second layout 0.455 ns and 2.694 ns at its tree stage (placement estimate), not routed | 6d82c9e and e5e7769, build W, `make clock-report`; derivative 8440d06, `runs/measurement.rst` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 532 to 562 flops in the base and 576 to 666 in the final revision; the shift through every chain of the routed netlist passes in both; derivative 531 to 560 (first layout) | 6d82c9e and e5e7769, build W, `make scan-shift`; derivative f83a4a3 |
-| Static IR drop | at most 3% per rail | base 0.131%, final revision 0.123%, derivative 0.131% (first layout, worst rail) | build W, sign-off's `ir` check; derivative f83a4a3 |
-| Power | | 81.2 mW base, 85.4 mW final, in the workload at typical; derivative 65.7 mW (first layout) | build W sign-off; derivative f83a4a3 |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative's first layout | build W sign-off; derivative f83a4a3 |
-| DRC | clean | clean in both revisions and the derivative's first layout | build W sign-off; derivative f83a4a3 |
-| Antennas | none | none in either revision or the derivative's first layout | build W sign-off; derivative f83a4a3 |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative's first layout | build W sign-off; derivative f83a4a3 |
-| Sign-off | SIGNOFF PASS with the release bars, and the own checks | base: SIGNOFF PASS (30 checks, recorded) and every own check on its routed database; final revision: SIGNOFF FAIL on slack (-0.196 ns) and on the record of it, 29 of 31 checks pass, the clock report fails its balanced spread; derivative: second layout not finished; releases made: 1.3 (a69bf8a); release 1.4 not made | 6d82c9e and e5e7769, build W, `runs/measurement.rst` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative (sign-off's `electrical`); the derivative's memory clocks came within the limit once the ECO put their buffers beside the far pins | 6d82c9e and e5e7769, build W; derivative 284a00c, build X |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.197 ns at slow and 0.233 ns at fast; final revision: balanced spread 0.388 ns at slow, 0.329 ns at typical and 0.300 ns at fast (open), every other item passes; derivative: balanced spread 0.301 ns at slow (open), 0.274 ns at typical and 0.241 ns at fast, largest insertion 2.352 ns at slow, every other item passes | 6d82c9e and e5e7769, build W, `make clock-report`; derivative 284a00c, build X |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 532 to 562 flops in the base and 576 to 666 in the final revision; the shift through every chain of the routed netlist passes in both; derivative 532 to 562, its shift passes too | 6d82c9e and e5e7769, build W, `make scan-shift`; derivative 284a00c, build X |
+| Static IR drop | at most 3% per rail | base 0.131%, final revision 0.123%, derivative 0.106% (worst rail) | build W, sign-off's `ir` check; derivative build X |
+| Power | | 81.2 mW base, 85.4 mW final, in the workload at typical; derivative 71.4 mW | build W sign-off; derivative build X sign-off |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | build W sign-off; derivative build X sign-off |
+| DRC | clean | clean in both revisions and the derivative | build W sign-off; derivative build X sign-off |
+| Antennas | none | none in either revision or the derivative | build W sign-off; derivative build X sign-off |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | build W sign-off; derivative build X sign-off |
+| Sign-off | SIGNOFF PASS with the release bars, and the own checks | base: SIGNOFF PASS (30 checks, recorded) and every own check on its routed database; final revision: SIGNOFF FAIL on slack (-0.196 ns) and on the record of it, 29 of 31 checks pass, the clock report fails its balanced spread; derivative: SIGNOFF PASS (30 checks, recorded), its own checks pass but the clock report's balanced spread at slow; releases made: 1.3 (a69bf8a); release 1.4 not made | 6d82c9e and e5e7769, build W; derivative 284a00c, build X; `runs/measurement.rst` |
 
 ## Open items
 
@@ -83,7 +81,7 @@ gap (`runs/acs8.rst`); they no longer describe main.
 | `fulmar_mfa_iqc:slack` | the final revision's layout of build W misses setup by 0.196 ns at slow on 31 endpoints, from the sample stores' read registers through the correction into the first CORDIC stage; the same revision met it at +0.041 ns before the mends (build L) |
 | `fulmar_mfa_iqc:record` | that layout is not signed off, so its figures are not recorded |
 | `clock_tree_skew` | the final revision's balanced registers spread 0.388 ns at slow, 0.329 ns at typical and 0.300 ns at fast (build W), against 0.30 ns; the base passes every item |
-| `clock_tree_acs8` | the derivative's second layout was not finished; at its tree stage the balanced registers spread 0.455 ns and the largest insertion is 2.694 ns at slow (placement estimate), against 0.30 and 2.5 ns; its first layout read 0.761 and 2.502 ns routed |
+| `clock_tree_acs8` | the derivative's balanced registers spread 0.301 ns at slow against 0.30 ns (build X); every other item of the clock report passes, the largest insertion 2.352 ns; its first layout, with its pins in the wrong gap, read 0.761 and 2.502 ns |
 | `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; three attempts at the loops are recorded in `runs/measurement.rst`, and the plan's section Loops gives the accuracy the design reaches |
 
 Release 1.3 is commit a69bf8a, with ECO 1 (the summary's rounded mean
@@ -95,8 +93,7 @@ holds ECO 1's change itself, together with the mends of the deviation sum
 and of the carrier loop's integral (`runs/measurement.rst`), so every
 configuration is laid out anew from synthesis in the same outlines.
 Release 1.4, the first with the derivative, is not made: the final
-revision and the derivative are not signed off on the mended RTL yet,
-and the release run from a clean clone (`make signoff`, then
+revision is not signed off on the mended RTL yet, and the release run from a clean clone (`make signoff`, then
 `make release`) is still to be made.
 
 ## Layout of the repository
@@ -112,7 +109,7 @@ and the release run from a clean clone (`make signoff`, then
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: those of both revisions from their layouts of build W (the final revision's not signed off), under `views/eco1/` those of ECO 1 (release 1.3, build V), and under `views/fulmar_mfa_acs8/` those of the derivative's first layout, made before the mends with its pins in the wrong gap; sign-off compares each with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: those of both revisions from their layouts of build W (the final revision's not signed off), under `views/eco1/` those of ECO 1 (release 1.3, build V), and under `views/fulmar_mfa_acs8/` those of the derivative's layout of build X; sign-off compares each with the ones it rebuilds |
 | `eco/` | ECO 1 of release 1.3 as it ran from the tree of commit a69bf8a: its patches to the RTL, the model and the testbench, the netlist edit (`eco1.tcl`), its make rules (`eco1.mk`) and its design and sign-off configurations; the RTL holds its change since, so the build and CI no longer use them |
 
 ## Tools
