@@ -168,6 +168,33 @@ if {$design eq "fulmar_mfa_acs8"} {
   lappend free_region_rows behind -6
 }
 
+# In the final revision the latest balanced registers were sample read
+# registers in the channel between the two southern sample stores, west
+# of the main region, on leaf buffers of the core's tree (closure record,
+# seventh round): its balanced spread stayed 0.30 to 0.39 ns, and the
+# paths that those registers launch through the correction into the first
+# CORDIC stage missed setup. The free registers west of the sample
+# stores' east edge that the bands leave therefore get a tree of their
+# own, balanced with the other branches. The base keeps one tree for
+# them: there the same change moved its spread to 0.390 ns at slow.
+if {$design eq "fulmar_mfa_iqc"} {
+  set stores_east 0.0
+  foreach store {u_sample_0 u_sample_1 u_sample_2 u_sample_3} {
+    set stores_east [expr {max($stores_east, [[[memory_instance $store] getBBox] xMax] / double($dbu))}]
+  }
+  set main_core {}
+  foreach pin [dict get $free_regions core] {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $stores_east} {
+      dict lappend free_regions west $pin
+    } else {
+      lappend main_core $pin
+    }
+  }
+  dict set free_regions core $main_core
+  lappend free_region_rows west -6
+}
+
 set free_roots [dict create]
 set free_nets [dict create]
 foreach {region rows} $free_region_rows {
@@ -229,6 +256,11 @@ if {[dict exists $free_roots behind]} {
   dict set branch_sinks free_behind [pin_names [dict get $free_regions behind]]
   dict set branch_head free_behind [input_pin [dict get $free_roots behind]]
   set balanced_branches [linsert $balanced_branches 3 free_behind]
+}
+if {[dict exists $free_roots west]} {
+  dict set branch_sinks free_west [pin_names [dict get $free_regions west]]
+  dict set branch_head free_west [input_pin [dict get $free_roots west]]
+  set balanced_branches [linsert $balanced_branches 3 free_west]
 }
 
 # Branch trees
@@ -594,7 +626,7 @@ proc branch_means {} {
   return $means
 }
 
-set early [dict create free_core 0.0 free_south 0.0 free_north 0.0 free_behind 0.0 front_end 0.0 traceback 0.0 memories 0.30]
+set early [dict create free_core 0.0 free_south 0.0 free_north 0.0 free_behind 0.0 free_west 0.0 front_end 0.0 traceback 0.0 memories 0.30]
 set means [branch_means]
 puts "branch means before balance: $means"
 set target [tcl::mathfunc::max {*}[lmap branch $balanced_branches { dict get $means $branch }]]

@@ -109,13 +109,16 @@ source flow/clock_trim.tcl
 set clock_trim::port_budget [expr {$eco_from ne "route"}]
 clock_trim::run slow
 
-# Late capture of the loop stage (derivative, third pass)
+# Late capture (third pass)
 # The derivative's loop stage crosses its main region from the best state
 # in the band south of the record block to the timing loop's registers by
 # the front end, about 1,000 um, and its second pass left 16 of them
-# 0.06 ns short (runs/acs8.rst). Setup repair in a pass on a routed
-# database made such paths worse (closure round 3, and a third pass on the
-# derivative), so the third pass clocks those registers later instead:
+# 0.06 ns short (runs/acs8.rst). The final revision's second pass left 31
+# registers of the first CORDIC stage up to 0.196 ns short (build W),
+# while the stage's own outputs kept more than 0.40 ns. Setup repair in a
+# pass on a routed database made such paths worse (closure round 3, and a
+# third pass on the derivative), so the third pass clocks those registers
+# later instead:
 # each register whose setup misses by up to 0.03 ns of margin on the
 # extraction, while every path that it launches keeps 0.40 ns, gets a
 # sg13g2_buf_4 at the head of its clock pin, one for the registers of each
@@ -175,7 +178,12 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 # driven by a sg13g2_buf_1 over 210 um. Each memory input whose slew at
 # slow is over 90% of the memories' 0.5952 ns limit therefore has its
 # driver replaced by a sg13g2_buf_4 where that driver is a smaller
-# buffer, or gets a sg13g2_buf_4 beside the driver otherwise.
+# buffer, or gets a sg13g2_buf_4 of its own otherwise: beside the driver
+# where the pin lies within 200 um of it, and beside the pin where it lies
+# further. A buffer beside a larger driver drives the whole wire more
+# weakly than the driver did: in the derivative's second pass, a
+# sg13g2_buf_4 beside the sg13g2_buf_16 that clocks the record and bank 3
+# memories took bank 3's A_CLK, 630 um away, from 0.640 to 0.691 ns.
 set memory_fixes 0
 # The derivative's third pass leaves the memories' clock pins alone: a
 # buffer beside a clock net's driver does not shorten the wire to the
@@ -203,10 +211,17 @@ foreach inst [$block getInsts] {
     if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
       replace_cell $cell sg13g2_buf_4
     } else {
-      set location [[sta::sta_to_db_inst $cell] getLocation]
       set dbu [$block getDbUnitsPerMicron]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {abs($pin_x - $x) + abs($pin_y - $y) > 200 * $dbu} {
+        set x $pin_x
+        set y $pin_y
+      }
       insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell sg13g2_buf_4 -load_pins $pin \
-        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name memory_input_buffer -net_name memory_input_net
     }
     puts [format "memory input %s at %.3f ns: driver %s" [get_full_name $pin] $slew [get_full_name $cell]]
@@ -228,11 +243,12 @@ if {$eco_from eq "route"} {
 
 # The final revision's first pass left -0.85 ns on the first CORDIC stage
 # from the sample-pair select once its changes were routed (a sg13g2_buf_1
-# driving eight loads of 0.13 pF took 0.71 ns). Its second pass repairs
-# setup again on the first pass's extraction, by sizing and pin swaps
-# only: with buffering the repair strung 29 rebuffer cells in a row into
-# that path, which read -0.09 ns on its estimate and -1.195 ns routed.
-if {$eco_from eq "eco1" && $design eq "fulmar_mfa_iqc"} {
+# driving eight loads of 0.13 pF took 0.71 ns). Its second and third
+# passes repair setup again on the extraction they start from, by sizing
+# and pin swaps only: with buffering the repair strung 29 rebuffer cells
+# in a row into that path, which read -0.09 ns on its estimate and
+# -1.195 ns routed. In its third pass the repair follows the late capture.
+if {$eco_from in {eco1 eco2} && $design eq "fulmar_mfa_iqc"} {
   if {[catch {repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin 0.05} message]} {
     puts "ECO setup repair stopped early: $message"
   }
@@ -368,6 +384,24 @@ dict for {name net} $reroute {
   }
 }
 puts "ECO nets: [dict size $reroute] to route again, $destroyed wires removed"
+
+# In the final revision, with the tree of its own for the west registers,
+# the incremental global route of the first pass stopped on a signal net
+# with a heap underflow in its 3D maze (GRT-0183), right after it had
+# taken the non-default rule off a rerouted clock net to ease congestion.
+# With the rules of the rerouted clock nets taken off beforehand, the
+# cure that the sign-off command's help on closing gives for that fault,
+# the route completed. The base and the derivative keep the rules.
+if {$design eq "fulmar_mfa_iqc"} {
+  set plain 0
+  dict for {name net} $reroute {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "ECO nets: $plain rerouted clock nets without their non-default rule"
+}
 global_route -end_incremental -allow_congestion
 
 # Detailed route of the open nets
