@@ -109,13 +109,16 @@ source flow/clock_trim.tcl
 set clock_trim::port_budget [expr {$eco_from ne "route"}]
 clock_trim::run slow
 
-# Late capture of the loop stage (derivative, third pass)
+# Late capture (third pass)
 # The derivative's loop stage crosses its main region from the best state
 # in the band south of the record block to the timing loop's registers by
 # the front end, about 1,000 um, and its second pass left 16 of them
-# 0.06 ns short (runs/acs8.rst). Setup repair in a pass on a routed
-# database made such paths worse (closure round 3, and a third pass on the
-# derivative), so the third pass clocks those registers later instead:
+# 0.06 ns short (runs/acs8.rst). The final revision's second pass left 31
+# registers of the first CORDIC stage up to 0.196 ns short (build W),
+# while the stage's own outputs kept more than 0.40 ns. Setup repair in a
+# pass on a routed database made such paths worse (closure round 3, and a
+# third pass on the derivative), so the third pass clocks those registers
+# later instead:
 # each register whose setup misses by up to 0.03 ns of margin on the
 # extraction, while every path that it launches keeps 0.40 ns, gets a
 # sg13g2_buf_4 at the head of its clock pin, one for the registers of each
@@ -240,11 +243,12 @@ if {$eco_from eq "route"} {
 
 # The final revision's first pass left -0.85 ns on the first CORDIC stage
 # from the sample-pair select once its changes were routed (a sg13g2_buf_1
-# driving eight loads of 0.13 pF took 0.71 ns). Its second pass repairs
-# setup again on the first pass's extraction, by sizing and pin swaps
-# only: with buffering the repair strung 29 rebuffer cells in a row into
-# that path, which read -0.09 ns on its estimate and -1.195 ns routed.
-if {$eco_from eq "eco1" && $design eq "fulmar_mfa_iqc"} {
+# driving eight loads of 0.13 pF took 0.71 ns). Its second and third
+# passes repair setup again on the extraction they start from, by sizing
+# and pin swaps only: with buffering the repair strung 29 rebuffer cells
+# in a row into that path, which read -0.09 ns on its estimate and
+# -1.195 ns routed. In its third pass the repair follows the late capture.
+if {$eco_from in {eco1 eco2} && $design eq "fulmar_mfa_iqc"} {
   if {[catch {repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin 0.05} message]} {
     puts "ECO setup repair stopped early: $message"
   }
@@ -380,6 +384,24 @@ dict for {name net} $reroute {
   }
 }
 puts "ECO nets: [dict size $reroute] to route again, $destroyed wires removed"
+
+# In the final revision, with the tree of its own for the west registers,
+# the incremental global route of the first pass stopped on a signal net
+# with a heap underflow in its 3D maze (GRT-0183), right after it had
+# taken the non-default rule off a rerouted clock net to ease congestion.
+# With the rules of the rerouted clock nets taken off beforehand, the
+# cure that the sign-off command's help on closing gives for that fault,
+# the route completed. The base and the derivative keep the rules.
+if {$design eq "fulmar_mfa_iqc"} {
+  set plain 0
+  dict for {name net} $reroute {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "ECO nets: $plain rerouted clock nets without their non-default rule"
+}
 global_route -end_incremental -allow_congestion
 
 # Detailed route of the open nets
