@@ -197,6 +197,15 @@ acs8 X eco      8440d06   ECO, route       +0.142     0.00       +0.058  0      
 acs8 X so 1     8440d06   sign-off         +0.142     0.00       +0.058  0         0     908,826         ``measurement.rst``, FAIL on two memory clock slews
 acs8 X eco 2    284a00c   ECO, route       +0.141     0.00       +0.056  0         0     n/a             ``measurement.rst``, memory buffers beside far pins
 acs8 X so 2     284a00c   sign-off         +0.138     0.00       +0.056  0         0     908,958         ``measurement.rst``, recorded, SIGNOFF PASS
+iqc X place     6d82c9e   placement        -0.409     -8.23      n/a     n/a       n/a   n/a             ``measurement.rst``, as build W's
+iqc X cts       ad050a5   clock tree       -0.136     -0.30      +0.084  n/a       n/a   n/a             ``measurement.rst``, west registers on a tree of their own
+iqc X grt       ad050a5   global route     -0.572     -25.1      +0.054  0         n/a   n/a             ``measurement.rst``
+iqc X drt       ad050a5   detailed route   -0.179     -2.40      +0.079  0         0     n/a             ``measurement.rst``
+iqc X eco1 a    ad050a5   ECO, stopped     n/a        n/a        n/a     n/a       n/a   n/a             ``measurement.rst``, GRT-0183 before the rule change
+iqc X eco1      ad050a5   ECO, route       -1.109     -28.1      +0.073  0         0     n/a             ``measurement.rst``
+iqc X eco2      ad050a5   ECO, route       -0.319     -4.50      +0.048  0         0     n/a             ``measurement.rst``
+iqc X eco3      ad050a5   ECO, route       -0.208     -2.79      +0.054  0         0     n/a             ``measurement.rst``, late capture of 15 registers
+iqc X signoff   ad050a5   sign-off         -0.208     -2.79      +0.054  0         0     1,083,935       ``measurement.rst``, OPEN on slack and record
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,

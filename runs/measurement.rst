@@ -163,6 +163,63 @@ its output (0.76 ns). The clock report fails the balanced spread, 0.388
 ns at slow, 0.329 ns at typical and 0.300 ns at fast, against 0.30 ns.
 Both stay open (``signoff/pending``).
 
+Final revision, build X
+-----------------------
+
+Build W's folder was lost with its machine. The final revision was laid
+out again in build X from synthesis; its placement repeated build W's
+(-0.409 ns, 62.0% main density). Three changes to the flow apply to it
+alone, each taken from a record above (ad050a5):
+
+1. The free registers west of the sample stores' east edge (x 426.72
+   um) that the bands leave get a tree of their own, balanced with the
+   other branches. The seventh closure round had found the final
+   revision's latest balanced registers there and closed its clock report
+   that way on build L, while the base's opened (``closure.rst``), so the
+   base keeps its one tree. 197 registers; branch means 1.936 to 2.051 ns
+   after 19 balance buffers.
+2. A third ECO pass as the derivative's, with late capture of the
+   registers that still miss and then the sizing repair, as the trial on
+   build W did.
+3. Before the ECO's incremental global route, the rerouted clock nets lose
+   their non-default rules. In this layout's first pass the route had
+   stopped on a heap underflow in its 3D maze (GRT-0183) on a signal net
+   in the channel between the two northern sample stores, right after it
+   took the rule off the traceback clock's root net to ease congestion
+   (GRT-0273). With the rules off beforehand it completed.
+
+=====================  ===========  ================
+Stage, setup at slow   Build W      Build X
+=====================  ===========  ================
+Tree stage             n/a          -0.136
+Global route           n/a          -0.572 (-25.1)
+Detailed route         -0.232       -0.179
+First ECO pass         -0.847       -1.109
+Second ECO pass        -0.196       -0.319
+Third ECO pass         -0.131 trial -0.208
+Sign-off               -0.196       -0.208
+=====================  ===========  ================
+
+Times are in ns, total negative slack in brackets. The third pass
+delayed 15 of the correction's output registers (``cordic_even``) on
+three clock nets. Sign-off:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fulmar_mfa_iqc (not signed off): 29 passed; open: slack, record; not applicable: frozen, levels, faults
+   setup/func/slow -0.2076 ns, u_mfa.u_sequencer.read_pair[1]_reg/Q to
+     u_mfa.u_front_end.cordic_even[4]_reg/D; 15 of 11162 endpoints miss
+   hold +0.054 ns, cell area 1,083,935 um2 (56.2%), 87.1 mW, IR 0.123%
+
+The worst path runs from the sample-pair select through the correction's
+products and sums, about 40 cells, into the correction's output
+registers, in the densest part of the main region (its south-west, in
+``runs/route_iqc_congestion.png``). The clock report passes every item:
+the balanced registers spread 0.285 ns at slow, 0.211 ns at typical and
+0.175 ns at fast, the correction group sits 0.496 ns and the CORDIC group
+0.412 ns after the balanced mean. The scan shift passes on all nine
+chains and the routed floorplan 16 of 16 items.
+
 Derivative
 ----------
 
