@@ -761,7 +761,10 @@ the two clock gates, the roots of the free registers and the root of the
 branch leaves the same point and the trunk is common to all of them. The
 free registers have three roots: one for the read registers within 45 um
 of the south memory row, one for those within 45 um of the north row,
-and one for the rest of the core. A buffer beside the traceback gate
+and one for the rest of the core. In the final revision the free
+registers west of the sample stores' east edge that the bands leave have
+a fourth root, because in the core's tree its sample read registers there
+came latest. A buffer beside the traceback gate
 drives the wire to the traceback registers by the survivor banks. The
 tree builder builds each branch below the centre, with leaf clusters of
 at most 8 sinks because the kit's Liberty allows a fanout of 8 on clock
