@@ -665,10 +665,13 @@ puts "branch means after balance: $means"
 # left that one flop on time and 0.19 ns short in closure round 3.
 #
 # The correction's output registers (final revision only) are clocked
-# 0.55 ns late, 0.15 ns after the CORDIC stage that they feed, because
-# with the sample read registers on leaf buffers of their own the
-# correction missed by 0.159 ns in closure round 3 (build G) while that
-# stage kept 0.504 ns.
+# 0.70 ns late, 0.30 ns after the CORDIC stage that they feed. With the
+# sample read registers on leaf buffers of their own the correction
+# missed by 0.159 ns in closure round 3 (build G) while that stage kept
+# 0.504 ns, and at 0.55 ns, after the measurement mends, its paths from
+# the sample-pair select still missed by 0.319 ns after the second ECO
+# pass while the 15 registers that the third pass clocked later kept at
+# least 0.40 ns on the paths that they launch (build X).
 #
 # The branch metrics are about 40 cells deep behind the scaled increments
 # (the pass configuration's paths into them take two cycles) and kept
@@ -692,7 +695,7 @@ set skew_groups {
     *u_front_end.u_cordic_even.g_stage?1?.g_iteration?0?.g_add?0?.carry_in_reg
     *u_front_end.u_cordic_odd.g_stage?1?.g_iteration?0?.g_add?0?.carry_in_reg
   }
-  correction 0.55 {
+  correction 0.70 {
     *u_front_end.cordic_even*
     *u_front_end.cordic_odd*
   }
