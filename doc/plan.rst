@@ -797,8 +797,9 @@ at typical and 1.25 ns at fast by the buffer delays there.
 
 Four useful-skew groups are clocked late on purpose at the slow corner.
 The first CORDIC stage is clocked 0.40 ns after the other registers, the
-final revision's correction output 0.55 ns after them, which leaves the
-CORDIC stage that it feeds about 0.35 ns, and the branch metrics 0.30 ns
+final revision's correction output 0.70 ns after them, because its
+products and sums take the sample pair about 40 cells deep while the
+CORDIC stage that it feeds keeps more than 0.40 ns, and the branch metrics 0.30 ns
 after them, because the scaled increments reach them through about 40
 cells. The ACS state registers (path metrics and reference phases) are
 clocked 0.15 ns after the other registers, so that the paths from the
@@ -810,7 +811,9 @@ group when its clock passes a ``clk_skew_cordic_buffer``,
 ``clk_skew_state_buffer``. The report holds each group's mean arrival
 to its offset within 0.10 ns and its own spread to the 0.30 ns skew
 budget, while the skew budget of the other registers and the insertion
-budget over all registers stay as above.
+budget over all registers stay as above. The correction's 0.70 ns puts the
+final revision's latest registers at about 2.6 ns, over that insertion
+budget, which stays open.
 
 Closure round 3's tree (build J, release 1.1), with three trunk buffers
 and a tree buffer every 150 um, missed both budgets once routed: the

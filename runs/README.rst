@@ -206,6 +206,13 @@ iqc X eco1      ad050a5   ECO, route       -1.109     -28.1      +0.073  0      
 iqc X eco2      ad050a5   ECO, route       -0.319     -4.50      +0.048  0         0     n/a             ``measurement.rst``
 iqc X eco3      ad050a5   ECO, route       -0.208     -2.79      +0.054  0         0     n/a             ``measurement.rst``, late capture of 15 registers
 iqc X signoff   ad050a5   sign-off         -0.208     -2.79      +0.054  0         0     1,083,935       ``measurement.rst``, OPEN on slack and record
+iqc Y cts       8e0fc9f   clock tree       -0.136     -0.30      +0.084  n/a       n/a   n/a             ``measurement.rst``, correction 0.70 ns late
+iqc Y grt       8e0fc9f   global route     -0.474     -23.3      +0.040  0         n/a   n/a             ``measurement.rst``
+iqc Y drt       8e0fc9f   detailed route   -0.062     -0.30      +0.072  0         0     n/a             ``measurement.rst``
+iqc Y eco1      8e0fc9f   ECO, route       +0.019     0.00       +0.059  0         0     n/a             ``measurement.rst``
+iqc Y eco2      8e0fc9f   ECO, route       +0.034     0.00       +0.045  0         0     n/a             ``measurement.rst``
+iqc Y eco3      8e0fc9f   ECO, route       +0.029     0.00       +0.059  0         0     n/a             ``measurement.rst``, clock report 0.333 and 2.591 ns
+iqc Y signoff   60e874e   sign-off         +0.029     0.00       +0.059  0         0     1,088,172       ``measurement.rst``, recorded, SIGNOFF PASS
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,

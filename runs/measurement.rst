@@ -213,12 +213,63 @@ three clock nets. Sign-off:
 
 The worst path runs from the sample-pair select through the correction's
 products and sums, about 40 cells, into the correction's output
-registers, in the densest part of the main region (its south-west, in
-``runs/route_iqc_congestion.png``). The clock report passes every item:
+registers, in the densest part of the main region, its south-west. The clock report passes every item:
 the balanced registers spread 0.285 ns at slow, 0.211 ns at typical and
 0.175 ns at fast, the correction group sits 0.496 ns and the CORDIC group
 0.412 ns after the balanced mean. The scan shift passes on all nine
 chains and the routed floorplan 16 of 16 items.
+
+Correction offset (build Y)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path that missed ended at the correction's output registers, and
+the registers that the third pass delayed kept at least 0.40 ns on the
+paths that they launch into the first CORDIC stage. The tree stage now
+clocks the correction's output 0.70 ns late instead of 0.55 ns
+(``flow/cts.tcl``, 8e0fc9f; the clock report holds the group to 0.60 to
+0.80 ns), and the final revision was routed again from build X's
+placement in build Y, with the flow of 60e874e at 7 threads:
+
+=====================  ================  ================
+Stage, setup at slow   Build X           Build Y
+=====================  ================  ================
+Tree stage             -0.136            -0.136
+Global route           -0.572 (-25.1)    -0.474 (-23.3)
+Detailed route         -0.179 (-2.40)    -0.062 (-0.30)
+First ECO pass         -1.109 (-28.1)    +0.019
+Second ECO pass        -0.319 (-4.50)    +0.034
+Third ECO pass         -0.208 (-2.79)    +0.029, none delayed
+=====================  ================  ================
+
+The tree stage's worst paths lie elsewhere (the symbol output's drain
+count), so its figure does not move. The tree stage put the group 0.81
+ns late in six steps of about 0.13 ns. Once routed, the clock report
+passes every group offset (correction 0.637 ns, CORDIC 0.336 ns) and the
+typical and fast corners, but fails two items at slow:
+
+.. code-block:: text
+
+   FAIL clk slow_1p08V_125C balanced skew: 0.333 ns, limit 0.30 ns
+   FAIL clk slow_1p08V_125C register insertion: 2.591 ns, limit 2.50 ns
+   PASS clk typ_1p20V_25C balanced skew: 0.234 ns, limit 0.30 ns
+   PASS clk fast_1p32V_m40C balanced skew: 0.192 ns, limit 0.30 ns
+
+The latest registers are now the correction's own (2.511 to 2.589 ns at
+slow), which the plan's insertion budget did not allow for at this
+offset, and the third pass's trim, with setup at +0.029 ns and the input
+ports at 0.097 ns, could not delay the earliest registers (1.754 ns)
+further. Build Y is kept for the setup that sign-off requires; the
+clock-tree budgets stay open (``clock_tree_skew``). The scan shift passes
+on all nine chains and the routed floorplan 16 of 16 items. Sign-off,
+with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fulmar_mfa_iqc: 30 passed; not applicable: frozen, levels, faults, record
+   setup_slack_ns=0.028724 hold_slack_ns=0.058702 cell_area_um2=1.08817e+06
+   power_mw=88.306 synth_cells=56645 excepted_endpoints=3864 ir_drop_pct=0.120
+
+The cell area is 56.5% of the core less the memories.
 
 Derivative
 ----------

@@ -21,7 +21,7 @@ after the ECO stage of its layout from the mended RTL, build W
 `make routed-images`);
 `runs/route_congestion.png` is its global-route congestion map, and
 `runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
-final revision's layout of build X.
+final revision's layout of build Y.
 
 ## Outline
 
@@ -43,16 +43,16 @@ after the clock tree and its repair, for 52% of the core less the memories
 All three configurations were laid out from synthesis after the
 deviation and frequency mends and the folding of ECO 1 into the RTL (RTL
 of 6d82c9e, `runs/measurement.rst`). The base's figures come from its
-layout of build W (flow of 6d82c9e). The final revision's and the
-derivative's come from their layouts of build X (flows of ad050a5 and
-284a00c), the derivative's with its clock, reset and scan pins in the
+layout of build W (flow of 6d82c9e), the final revision's from its
+layout of build Y (flow of 60e874e) and the derivative's from its layout
+of build X (flow of 284a00c), with its clock, reset and scan pins in the
 planned gap. Since build W, the flow's ECO puts the buffer of a memory
 input that lies more than 200 um from its driver beside the pin
 (284a00c); the base has not been laid out with that flow.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final, 2,095 derivative (`bench_burst_cycles`) | 6d82c9e, build W sign-off (base); build X sign-off (final revision, derivative) |
+| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final, 2,095 derivative (`bench_burst_cycles`) | 6d82c9e, build W sign-off (base); build Y (final revision) and build X (derivative) sign-off |
 | Testbench | every run passes | 16 of 16 bench items on base, final revision and derivative, with `+test=accuracy` (half-turn deviation, mean frequency error) | 178eec5, bench on all three; build W sign-off |
 | Measurement accuracy | a transmitter without error reads a deviation ratio of 1 and an unbiased mean frequency; one with an index error `e` reads 1 + `e` and about no frequency error | continuous +3 H-CPM reads 1.0000 (was -0.899); 18 ideal bursts read a mean frequency error of -1.10 units (4-FSK +0.15, was -14.0 and -13.2); at +10% index error the ratio reads 0.982 to 1.073, the frequency up to 17,495 units off and `mu` up to 153 (open) | 178eec5, `+test=accuracy`, `make bench-index-accuracy`; `runs/measurement.rst` |
 | Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.3% | 6d82c9e, build W sign-off; derivative build X sign-off |
@@ -60,29 +60,28 @@ input that lies more than 200 um from its driver beside the pin
 | Carrier loop | at most 12 cycles | 11 base, 12 final, 12 derivative (a final revision at 8 units, not a product, takes 13) | e252e95, `make ci` on a clean clone (`tests/loop_latency`) |
 | Cells | about 31,000 (an estimate) | 52,502 base, 56,645 final, 46,068 derivative, synthesized without memories; the plan's section on size gives the count by unit | 6d82c9e, `make synth` in build W |
 | Outline | about 1.5:1, 52% base and 56% final; derivative 52% in its own | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1; derivative die 2,148.00 x 1,440.18 um (3,093,507 um2, within its goal of 3,094,000), 1.49:1 | 2283f19, `runs/cts.rst`; derivative 01d1dd2, `runs/acs8.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.6% (994,567 um2), final revision 56.2% (1,083,935 um2); derivative 53.3% (908,958 um2), over the 52% its outline was sized for, by its tree's five branch roots and the repairs | 6d82c9e, build W (base); ad050a5, build X (final revision); 284a00c, build X (derivative) |
+| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.6% (994,567 um2), final revision 56.5% (1,088,172 um2); derivative 53.3% (908,958 um2), over the 52% its outline was sized for, by its tree's five branch roots and the repairs | 6d82c9e, build W (base); 60e874e, build Y (final revision); 284a00c, build X (derivative) |
 | Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and the derivative (its clock, reset and scan pins in the gap between S0 and bank 0, x 427.20 to 746.88 um); both revisions' floorplans identical | 100c280, `make ci` and the routed floorplan check of build W; derivative 284a00c, build X |
 | Global-route overflow | none | 0 in both revisions and in the derivative (with a 5% reserve on its upper layers) | 6d82c9e, build W; derivative 8440d06, builds W and X |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.087 ns base (met); final revision -0.208 ns (open, 15 endpoints: the sample-pair select through the correction into its output registers); derivative +0.138 ns (met) | 6d82c9e, build W (base); ad050a5, build X (final revision), `runs/measurement.rst`; 284a00c, build X sign-off (derivative) |
-| Hold | met at fast | +0.053 ns base, +0.054 ns final, +0.056 ns derivative | 6d82c9e, build W; ad050a5 and 284a00c, build X |
-| Scan shift mode | 40 ns, both clocks | setup met, +3.038 ns base, +3.281 ns final and +4.166 ns derivative at slow; hold met | 6d82c9e, build W sign-off; build X sign-off |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative (sign-off's `electrical`); the derivative's memory clocks came within the limit once the ECO put their buffers beside the far pins | 6d82c9e, build W (base); ad050a5 and 284a00c, build X |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.197 ns at slow and 0.233 ns at fast; final revision: every item passes, 0.285 ns at slow and 0.175 ns at fast with its west registers on a tree of their own; derivative: balanced spread 0.301 ns at slow (open), 0.274 ns at typical and 0.241 ns at fast, largest insertion 2.352 ns at slow, every other item passes | 6d82c9e, build W (base); ad050a5 and 284a00c, build X; `make clock-report` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 532 to 562 flops in the base, 576 to 666 in the final revision and 532 to 562 in the derivative; the shift through every chain of the routed netlist passes in all three | 6d82c9e, build W (base); build X (final revision, derivative); `make scan-shift` |
-| Static IR drop | at most 3% per rail | base 0.131%, final revision 0.123%, derivative 0.106% (worst rail) | build W (base), build X; sign-off's `ir` check |
-| Power | | 81.2 mW base, 87.1 mW final, 71.4 mW derivative, in the workload at typical | build W (base), build X; sign-off |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | build W (base), build X; sign-off |
-| DRC | clean | clean in both revisions and the derivative | build W (base), build X; sign-off |
-| Antennas | none | none in either revision or the derivative | build W (base), build X; sign-off |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | build W (base), build X; sign-off |
-| Sign-off | SIGNOFF PASS with the release bars, and the own checks | base: SIGNOFF PASS (30 checks, recorded) and every own check on its routed database; final revision: SIGNOFF OPEN on slack (-0.208 ns) and on the record of it, the other 29 checks pass, and so do its clock report, scan shift and routed floorplan; derivative: SIGNOFF PASS (30 checks, recorded), its own checks pass but the clock report's balanced spread at slow; releases made: 1.3 (a69bf8a); release 1.4 not made | 6d82c9e, build W (base); ad050a5 and 284a00c, build X; `runs/measurement.rst` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.087 ns base, +0.029 ns final revision, +0.138 ns derivative (all met) | 6d82c9e, build W (base); 60e874e, build Y (final revision); 284a00c, build X (derivative); sign-off, `runs/measurement.rst` |
+| Hold | met at fast | +0.053 ns base, +0.059 ns final, +0.056 ns derivative | 6d82c9e, build W; 60e874e, build Y; 284a00c, build X |
+| Scan shift mode | 40 ns, both clocks | setup met, +3.038 ns base, +3.280 ns final and +4.166 ns derivative at slow; hold met | build W, Y and X sign-off |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative (sign-off's `electrical`); the derivative's memory clocks came within the limit once the ECO put their buffers beside the far pins | 6d82c9e, build W (base); 60e874e, build Y; 284a00c, build X |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.197 ns at slow and 0.233 ns at fast; final revision: balanced spread 0.333 ns and largest insertion 2.591 ns at slow (open), the correction's registers clocked 0.70 ns late for setup; typical, fast and every group offset pass (its layout of build X, with the correction 0.55 ns late, passed every item and missed setup); derivative: balanced spread 0.301 ns at slow (open), 0.274 ns at typical and 0.241 ns at fast, largest insertion 2.352 ns at slow, every other item passes | 6d82c9e, build W (base); 60e874e, build Y; 284a00c, build X; `make clock-report` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 532 to 562 flops in the base, 576 to 666 in the final revision and 532 to 562 in the derivative; the shift through every chain of the routed netlist passes in all three | build W (base), build Y (final revision), build X (derivative); `make scan-shift` |
+| Static IR drop | at most 3% per rail | base 0.131%, final revision 0.120%, derivative 0.106% (worst rail) | builds W, Y and X; sign-off's `ir` check |
+| Power | | 81.2 mW base, 88.3 mW final, 71.4 mW derivative, in the workload at typical | builds W, Y and X; sign-off |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | builds W, Y and X; sign-off |
+| DRC | clean | clean in both revisions and the derivative | builds W, Y and X; sign-off |
+| Antennas | none | none in either revision or the derivative | builds W, Y and X; sign-off |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | builds W, Y and X; sign-off |
+| Sign-off | SIGNOFF PASS with the release bars, and the own checks | SIGNOFF PASS (30 checks, recorded) on all three: base (build W), final revision (build Y) and derivative (build X); the own checks pass on each routed database but the clock report of the final revision (spread and insertion at slow) and of the derivative (spread at slow); the release bars are not run yet; releases made: 1.3 (a69bf8a); release 1.4 not made | 6d82c9e, build W (base); 60e874e, build Y; 284a00c, build X; `runs/measurement.rst` |
 
 ## Open items
 
 | Row of `signoff/pending` | Figure |
 |---|---|
-| `fulmar_mfa_iqc:slack` | the final revision's layout of build X misses setup by 0.208 ns at slow on 15 endpoints, from the sample-pair select through the correction's products and sums into its output registers; build W's read -0.196 ns and a trial third pass on it -0.131 ns; the same revision met setup at +0.041 ns before the mends (build L) |
-| `fulmar_mfa_iqc:record` | that layout is not signed off, so its figures are not recorded |
+| `clock_tree_skew` | the final revision's balanced registers spread 0.333 ns and the largest insertion is 2.591 ns at slow (build Y), against 0.30 and 2.5 ns: the latest registers are the correction's, clocked 0.70 ns late so that setup is met; typical and fast pass; its layout of build X passed every item and missed setup by 0.208 ns; the base passes every item |
 | `clock_tree_acs8` | the derivative's balanced registers spread 0.301 ns at slow against 0.30 ns (build X); every other item of the clock report passes, the largest insertion 2.352 ns; its first layout, with its pins in the wrong gap, read 0.761 and 2.502 ns |
 | `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; three attempts at the loops are recorded in `runs/measurement.rst`, and the plan's section Loops gives the accuracy the design reaches |
 
@@ -94,8 +93,9 @@ configurations are kept in `eco/` as they ran from that tree. The RTL now
 holds ECO 1's change itself, together with the mends of the deviation sum
 and of the carrier loop's integral (`runs/measurement.rst`), so every
 configuration is laid out anew from synthesis in the same outlines.
-Release 1.4, the first with the derivative, is not made: the final
-revision is not signed off on the mended RTL yet, and the release run from a clean clone (`make signoff`, then
+Release 1.4, the first with the derivative, is not made: all three
+configurations now read SIGNOFF PASS on the mended RTL, but the release
+run from a clean clone (`make signoff`, then
 `make release`) is still to be made.
 
 ## Layout of the repository
@@ -111,7 +111,7 @@ revision is not signed off on the mended RTL yet, and the release run from a cle
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: the base's from its layout of build W, the final revision's from its layout of build X (not signed off), under `views/eco1/` those of ECO 1 (release 1.3, build V), and under `views/fulmar_mfa_acs8/` those of the derivative's layout of build X; sign-off compares each with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: the base's from its layout of build W, the final revision's from its layout of build Y, under `views/eco1/` those of ECO 1 (release 1.3, build V), and under `views/fulmar_mfa_acs8/` those of the derivative's layout of build X; sign-off compares each with the ones it rebuilds |
 | `eco/` | ECO 1 of release 1.3 as it ran from the tree of commit a69bf8a: its patches to the RTL, the model and the testbench, the netlist edit (`eco1.tcl`), its make rules (`eco1.mk`) and its design and sign-off configurations; the RTL holds its change since, so the build and CI no longer use them |
 
 ## Tools
