@@ -106,8 +106,10 @@ Layout of the mended design (build W)
 The mends change the RTL of every configuration and the derivative's
 floorplan, so all three were laid out again from synthesis, in one build
 folder (build W) and side by side at 7 threads. The RTL is that of
-6d82c9e, the floorplan script that of 100c280; later commits change only
-the final revision's and the derivative's settings, as said below.
+6d82c9e, the floorplan script that of 100c280; later commits change the
+final revision's and the derivative's settings, as said below, and
+284a00c the ECO's memory-input repair for all three; the base was not laid
+out again with it.
 
 Base
 ----
