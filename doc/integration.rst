@@ -388,14 +388,14 @@ release record):
    6f0d1f853b2c8dee48e08fb934563886b92c7828150f09485319648906325c9d  fulmar_mfa_iqc_func.sdc
    fe79a8e9961c126fa7cac7465d9ec412ade3d1d53db96291df8bdf5498807143  fulmar_mfa_iqc_shift.sdc
 
-ECO 1 (design plan, `ECO 1`) is made on the routed database by
-``make eco-layout DESIGN=fulmar_mfa`` (or ``fulmar_mfa_iqc``), which
-writes the edited database, GDS and views under ``build/DESIGN_eco1/``
-in the same form. The top keeps its name and its ports, pins, outline,
-clock tree and placement, so the chip takes the ECO 1 block in place of
-the release 1.2 block with the same abstract outline and pins. Its
-abstract, timing models and constraints are committed under
-``views/eco1/DESIGN/`` (``make eco-views``). Software tells the two
+Release 1.3's ECO 1 blocks were made on the routed databases of commit
+a69bf8a by the rules that ``eco/`` keeps (``eco-layout`` and
+``eco-views`` in ``eco/eco1.mk``, outside the build). Each kept its
+name and its ports, pins, outline, clock tree and placement, so the chip
+took the ECO 1 block in place of the release 1.2 block with the same
+abstract outline and pins. Their abstracts, timing models and
+constraints are committed under ``views/eco1/DESIGN/``. The RTL holds
+ECO 1's change since. Software tells the two
 apart by the ``ECO`` register at 0x05, which reads 1 in an ECO 1 block
 and 0 in a release 1.2 block (interface specification, `Registers`).
 The release run of release 1.3 (commit a69bf8a) gave these checksums
