@@ -1094,6 +1094,9 @@ module fulmar_mfa_tb;
     polling = 1'b1;
     run_bursts({case_list("gfsk"), case_list("fsk4"), case_list("iq"), case_list("index"), case_list("ties")});
     run_bursts(case_list("weak"));
+    // With no GFSK signal every metric is 127, so branches of symbols 0 and 3 are
+    // decided too, and their deviation increments reach +-5,119.
+    run_bursts(case_list("no_signal"));
     run_bursts(case_list("halves"));
     finish_traffic();
   endtask

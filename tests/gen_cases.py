@@ -3,11 +3,12 @@
 
 Most bursts are made by the model's floating-point CPM transmitter with the
 impairments listed below and a fixed seed per case, some of them from given
-symbols, and a few bursts are built from given phase steps. All are
-quantized to 24-bit I/Q and then analyzed by the model for the base and the
-final revision. The output is the same on every run. The script prints the
-symbol errors and loop estimates of every burst, and writes the true
-carrier offset and index error of every burst to truth.txt.
+symbols. A few bursts are built from given phase steps, and two that carry
+no signal are given as samples. All are quantized to 24-bit I/Q and then
+analyzed by the model for the base and the final revision. The output is
+the same on every run. The script prints the symbol errors, loop estimates
+and devm of every burst, and writes the true carrier offset and index error
+of every burst to truth.txt.
 
 --acs-units 8 writes the cases of the derivative with 8 ACS units, and
 --find-halves searches the frequency offsets of the exact-half bursts.
@@ -37,6 +38,7 @@ class Burst:
     enable: int = 1
     pattern: object = None
     symbols: object = None
+    samples: object = None
 
 
 def noisy(**kwargs):
@@ -136,6 +138,23 @@ def half_turns(rng):
     return [3] * PAIRS, [(1024, 1024)] * PAIRS
 
 
+# Bursts with no GFSK signal
+# Every metric of a step is then 127, so branches that hold symbol 0 or 3
+# are decided as well, and r1 + r2 of the records reaches +-3,072.
+def tone(rng):
+    """A carrier turning 1,800 / 4,096 of a turn a sample, at the accuracy amplitude."""
+    angle = 2.0 * np.pi * 1800 * np.arange(2 * PAIRS) / 4096
+    i = np.rint(5120000 * np.cos(angle)).astype(np.int64)
+    q = np.rint(5120000 * np.sin(angle)).astype(np.int64)
+    return list(zip(i.tolist(), q.tolist()))
+
+
+def full_scale_noise(rng):
+    """Uniform random 24-bit I and Q."""
+    words = rng.integers(-2**23, 2**23, size=(2 * PAIRS, 2))
+    return [(int(i), int(q)) for i, q in words]
+
+
 # Symbol indices for transmitter.transmit, history and tail included
 def repeated(*runs):
     pattern = np.concatenate([np.full(length, symbol) for symbol, length in runs])
@@ -216,6 +235,10 @@ CASES = {
     "index_errors": (25, [
         Burst(modulation, clean(h_error=error))
         for modulation in (HCPM, GFSK, FSK4) for error in (0.10, 0.10, 0.10, -0.05)
+    ]),
+    "no_signal": (26, [
+        Burst(GFSK, Impairments(), samples=tone),
+        Burst(GFSK, Impairments(), samples=full_scale_noise),
     ]),
 }
 
@@ -310,7 +333,9 @@ def make_bursts(seed, specs):
     rng = np.random.default_rng(seed)
     bursts, symbols = [], []
     for spec in specs:
-        if spec.pattern is not None:
+        if spec.samples is not None:
+            sent, samples = None, spec.samples(rng)
+        elif spec.pattern is not None:
             sent, steps = spec.pattern(rng)
             samples = from_steps(steps, spec.impairments)
         else:
@@ -354,12 +379,16 @@ def main():
                 if result is None:
                     print("%-8s %d %-4s discarded" % (name, index, revision))
                     continue
-                errors = sum(a != b for a, b in zip(result.symbols, symbols[index]))
                 regs = result.regs
-                print("%-8s %d %-4s mod %d errors %3d (pass 1 %3d) hc %4d mu %3d f %7d dc %6d %6d p %5d gc %5d"
+                if symbols[index] is None:
+                    errors = "none sent"
+                else:
+                    errors = "%3d (pass 1 %3d)" % (
+                        sum(a != b for a, b in zip(result.symbols, symbols[index])),
+                        sum(a != b for a, b in zip(result.decided[0], symbols[index])))
+                print("%-8s %d %-4s mod %d errors %s hc %4d mu %3d f %7d dc %6d %6d p %5d gc %5d devm %08x"
                       % (name, index, revision, spec.modulation, errors,
-                         sum(a != b for a, b in zip(result.decided[0], symbols[index])),
-                         regs.hc, regs.mu, regs.f, regs.dc_i, regs.dc_q, regs.p, regs.gc))
+                         regs.hc, regs.mu, regs.f, regs.dc_i, regs.dc_q, regs.p, regs.gc, result.results[2]))
     with open(cases.CASE_DIR / "cases.txt", "w") as text:
         text.writelines(lines)
     with open(cases.CASE_DIR / TRUTH_FILE, "w") as text:
