@@ -32,14 +32,16 @@ module mfa_accum (
   logic [18:0]        even_square;
   logic [18:0]        odd_square;
   logic [19:0]        square_term;
-  logic signed [12:0] increment_unwrapped;
+  logic signed [11:0] increment_offset;
+  logic signed [13:0] increment_unwrapped;
   logic signed [13:0] deviation_term;
   logic [11:0]        reference_term;
 
   // A branch of half a turn (reference_sum of +2048 or -2048) may be
   // measured wrapped to either sign, so the increment is taken unwrapped
-  // around its reference.
-  assign increment_unwrapped = reference_sum + 13'(signed'(increment_sum - reference_sum[11:0]));
+  // around its reference. GFSK's unused symbols reach +-3072, hence 14 bits.
+  assign increment_offset = increment_sum - reference_sum[11:0];
+  assign increment_unwrapped = 14'(reference_sum) + 14'(increment_offset);
 
   assign even_product = error_even * error_even;
   assign odd_product = error_odd * error_odd;
@@ -63,9 +65,9 @@ module mfa_accum (
     odd_square <= odd_product[18:0];
     square_term <= 20'(even_square) + 20'(odd_square);
     if (reference_sum > 13'sd0)
-      deviation_term <= 14'(increment_unwrapped);
+      deviation_term <= increment_unwrapped;
     else if (reference_sum < 13'sd0)
-      deviation_term <= -14'(increment_unwrapped);
+      deviation_term <= -increment_unwrapped;
     else
       deviation_term <= '0;
     reference_term <= reference_sum[12] ? 12'(-reference_sum) : 12'(reference_sum);
