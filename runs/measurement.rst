@@ -58,8 +58,8 @@ path is exact for ``kp`` up to 8 (the reset values are 3 and 4), and the
 floors of the derotation phase and of the interpolation are constant
 phase offsets, which leave the frequency alone.
 
-Index error in the loops, three attempts not kept
-==================================================
+Index error in the loops, four attempts not kept
+=================================================
 
 An index error ``x`` leaves a walk of ``x`` times the decided symbols'
 phase in the carrier and timing errors, because ``hc`` scales only the
@@ -94,9 +94,27 @@ errors of -5%, +2% and +10%:
    misses the target by as much as before on the frequency, so it was not
    taken into the RTL.
 
+4. The best survivor's reference corrected by a walk register along the
+   best path, which adds ``k`` times each step's reference increment
+   (path switches included) and which the carrier and mid-symbol errors
+   subtract, so that no state needs a multiplier. ``k`` was taken from
+   ``hc`` (``-hc + hc^2 / 1024``, the reciprocal of its scaling), or from
+   an estimator of its own on the unscaled increments that moves ``k`` by
+   up to 1/1024 a step, each with the errors in the present cycle and
+   with one more cycle of loop latency. Judged on six ideal bursts per
+   modulation at +10% and -5% and six at 25 dB without error and at +5%.
+   At -5% every variant read ratios of 0.941 to 0.951, frequency errors
+   up to 52 units and ``mu`` up to 1, against up to 848 units before. At +10% ``hc`` at the reset gains
+   does not reach the error within the burst (-12 to -89 for -93), and
+   the fast estimator reached it but H-CPM bursts still lost lock (ratios
+   0.991 to 1.101, frequency errors up to 78,413 units). Without error
+   at 25 dB, the bias of the index estimate (``hc`` of 5 to 17 on 4-FSK)
+   times the decided symbols' phase, which grows with the burst, moved
+   the carrier: 2.8 to 40.4 degrees RMS against 2.3 to 2.6.
+
 None reaches a deviation ratio within 2% of 1.10, a mean frequency error
-within 50 units and a final ``mu`` near 0 at +10%, and the first two harm
-a transmitter without error. The loops stay as they are, and the plan
+within 50 units and a final ``mu`` near 0 at +10%, and the first, second
+and fourth harm a transmitter without error. The loops stay as they are, and the plan
 states the accuracy under an index error (section Loops). The miss is
 listed in ``signoff/pending`` as ``index_error_accuracy``.
 
