@@ -110,7 +110,11 @@ errors of -5%, +2% and +10%:
    0.991 to 1.101, frequency errors up to 78,413 units). Without error
    at 25 dB, the bias of the index estimate (``hc`` of 5 to 17 on 4-FSK)
    times the decided symbols' phase, which grows with the burst, moved
-   the carrier: 2.8 to 40.4 degrees RMS against 2.3 to 2.6.
+   the carrier: 2.8 to 40.4 degrees RMS against 2.3 to 2.6. On the
+   bench's own cases, ``k`` from ``hc`` met the targets on the four -5%
+   bursts and one of nine +10% bursts, but the continuous +3 H-CPM burst
+   read a ratio of 0.9506 and the 4-FSK offset bursts a mean frequency
+   error of -2.73 units, against 1 within 1% and 2 units.
 
 None reaches a deviation ratio within 2% of 1.10, a mean frequency error
 within 50 units and a final ``mu`` near 0 at +10%, and the first, second
