@@ -83,7 +83,7 @@ input that lies more than 200 um from its driver beside the pin
 |---|---|
 | `clock_tree_skew` | the final revision's balanced registers spread 0.333 ns and the largest insertion is 2.591 ns at slow (build Y), against 0.30 and 2.5 ns: the latest registers are the correction's, clocked 0.70 ns late so that setup is met; typical and fast pass; its layout of build X passed every item and missed setup by 0.208 ns; the base passes every item |
 | `clock_tree_acs8` | the derivative's balanced registers spread 0.301 ns at slow against 0.30 ns (build X); every other item of the clock report passes, the largest insertion 2.352 ns; its first layout, with its pins in the wrong gap, read 0.761 and 2.502 ns |
-| `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; three attempts at the loops are recorded in `runs/measurement.rst`, and the plan's section Loops gives the accuracy the design reaches |
+| `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; four attempts at the loops are recorded in `runs/measurement.rst`, and the plan's section Loops gives the accuracy the design reaches |
 
 Release 1.3 is commit a69bf8a, with ECO 1 (the summary's rounded mean
 frequency and the `ECO` register) made on the routed databases of both
