@@ -764,7 +764,9 @@ of the south memory row, one for those within 45 um of the north row,
 and one for the rest of the core. In the final revision the free
 registers west of the sample stores' east edge that the bands leave have
 a fourth root, because in the core's tree its sample read registers there
-came latest. A buffer beside the traceback gate
+came latest, and the registers that start the correction's paths (the
+sample read registers and the sample-pair select) have a fifth, aimed
+early as a group of their own (below). A buffer beside the traceback gate
 drives the wire to the traceback registers by the survivor banks. The
 tree builder builds each branch below the centre, with leaf clusters of
 at most 8 sinks because the kit's Liberty allows a fanout of 8 on clock
@@ -797,7 +799,7 @@ at typical and 1.25 ns at fast by the buffer delays there.
 
 Four useful-skew groups are clocked late on purpose at the slow corner.
 The first CORDIC stage is clocked 0.40 ns after the other registers, the
-final revision's correction output 0.70 ns after them, because its
+final revision's correction output 0.55 ns after them, because its
 products and sums take the sample pair about 40 cells deep while the
 CORDIC stage that it feeds keeps more than 0.40 ns, and the branch metrics 0.30 ns
 after them, because the scaled increments reach them through about 40
@@ -805,15 +807,21 @@ cells. The ACS state registers (path metrics and reference phases) are
 clocked 0.15 ns after the other registers, so that the paths from the
 branch metrics into the state share that offset. The recursion from state
 to state keeps its full cycle, and the best-state search behind it gives
-up 0.15 ns of the 0.35 to 0.39 ns that it had. A register belongs to a
+up 0.15 ns of the 0.35 to 0.39 ns that it had. In the final revision a fifth group is clocked
+early: the sample read registers and the sample-pair select
+(``read_pair[1]``) launch the correction's paths and come 0.40 ns before
+the other registers. Their reads from the stores keep about 1.4 ns, so
+they can start early, while a later correction output would put the
+latest registers over the insertion budget (2.59 ns at slow with the
+correction 0.70 ns late). They hang on a branch of their own, whose root
+is the group's buffer, and the balance aims it 0.40 ns early as it aims
+the memory branch 0.30 ns early. A register belongs to a
 group when its clock passes a ``clk_skew_cordic_buffer``,
-``clk_skew_correction_buffer``, ``clk_skew_metrics_buffer`` or
-``clk_skew_state_buffer``. The report holds each group's mean arrival
+``clk_skew_correction_buffer``, ``clk_skew_metrics_buffer``,
+``clk_skew_state_buffer`` or ``clk_skew_launch_buffer``. The report holds each group's mean arrival
 to its offset within 0.10 ns and its own spread to the 0.30 ns skew
 budget, while the skew budget of the other registers and the insertion
-budget over all registers stay as above. The correction's 0.70 ns puts the
-final revision's latest registers at about 2.6 ns, over that insertion
-budget, which stays open.
+budget over all registers stay as above.
 
 Closure round 3's tree (build J, release 1.1), with three trunk buffers
 and a tree buffer every 150 um, missed both budgets once routed: the

@@ -195,12 +195,46 @@ if {$design eq "fulmar_mfa_iqc"} {
   lappend free_region_rows west -6
 }
 
+# Early launch
+# In the final revision the correction's worst paths start at the sample
+# read registers by the stores and at the sample-pair select, and cross
+# about 40 cells into the correction's output registers. The reads into
+# those registers kept 1.40 ns and the select's own input 7.3 ns (build
+# Y), so they are launched early instead of the correction being captured
+# later: they get a free branch of their own, aimed 0.40 ns before the
+# balanced branches (the launch group below). Unbalanced, that branch
+# came 0.40 ns early on build Y's placement, and one balance buffer would
+# have left it 0.17 ns early. Its root is named as a group buffer so that
+# the clock report and the ECO's trim count it as that group. The base
+# and the derivative keep these registers in the free trees.
+if {$design eq "fulmar_mfa_iqc"} {
+  set launch_cells [dict create]
+  foreach pattern {*sample_read_data* *u_sequencer.read_pair?1?_reg} {
+    foreach cell [get_cells -quiet $pattern] {
+      dict set launch_cells [get_full_name $cell] 1
+    }
+  }
+  dict for {region pins} $free_regions {
+    set kept {}
+    foreach pin $pins {
+      if {[dict exists $launch_cells [get_full_name [$pin instance]]]} {
+        dict lappend free_regions launch $pin
+      } else {
+        lappend kept $pin
+      }
+    }
+    dict set free_regions $region $kept
+  }
+  lappend free_region_rows launch -8
+}
+
 set free_roots [dict create]
 set free_nets [dict create]
 foreach {region rows} $free_region_rows {
+  set root_name [expr {$region eq "launch" ? "clk_skew_launch_buffer" : "clk_free_${region}_root"}]
   set root [insert_buffer -net $trunk_net -buffer_cell sg13g2_buf_16 -load_pins [dict get $free_regions $region] \
     -location [list $trunk_x [expr {$centre_y + $rows * $row_height}]] \
-    -buffer_name clk_free_${region}_root -net_name clk_free_$region]
+    -buffer_name $root_name -net_name clk_free_$region]
   [[ord::get_db_block] findInst [get_full_name $root]] setSourceType NETLIST
   place_on_row [get_full_name $root] [expr {$trunk_x - 6.0}] [expr {$centre_y + $rows * $row_height}]
   dict set free_roots $region $root
@@ -261,6 +295,12 @@ if {[dict exists $free_roots west]} {
   dict set branch_sinks free_west [pin_names [dict get $free_regions west]]
   dict set branch_head free_west [input_pin [dict get $free_roots west]]
   set balanced_branches [linsert $balanced_branches 3 free_west]
+}
+set aimed_branches [list {*}$balanced_branches memories]
+if {[dict exists $free_roots launch]} {
+  dict set branch_sinks free_launch [pin_names [dict get $free_regions launch]]
+  dict set branch_head free_launch [input_pin [dict get $free_roots launch]]
+  lappend aimed_branches free_launch
 }
 
 # Branch trees
@@ -626,12 +666,13 @@ proc branch_means {} {
   return $means
 }
 
-set early [dict create free_core 0.0 free_south 0.0 free_north 0.0 free_behind 0.0 free_west 0.0 front_end 0.0 traceback 0.0 memories 0.30]
+set early [dict create free_core 0.0 free_south 0.0 free_north 0.0 free_behind 0.0 free_west 0.0 front_end 0.0 traceback 0.0 memories 0.30 \
+  free_launch 0.40]
 set means [branch_means]
 puts "branch means before balance: $means"
 set target [tcl::mathfunc::max {*}[lmap branch $balanced_branches { dict get $means $branch }]]
 set trims 0
-foreach branch [list {*}$balanced_branches memories] {
+foreach branch $aimed_branches {
   set goal [expr {$target - [dict get $early $branch]}]
   while {[dict get $means $branch] < $goal - 0.04 && $trims < 60} {
     set head [dict get $branch_head $branch]
@@ -665,13 +706,13 @@ puts "branch means after balance: $means"
 # left that one flop on time and 0.19 ns short in closure round 3.
 #
 # The correction's output registers (final revision only) are clocked
-# 0.70 ns late, 0.30 ns after the CORDIC stage that they feed. With the
+# 0.55 ns late, 0.15 ns after the CORDIC stage that they feed. With the
 # sample read registers on leaf buffers of their own the correction
 # missed by 0.159 ns in closure round 3 (build G) while that stage kept
-# 0.504 ns, and at 0.55 ns, after the measurement mends, its paths from
-# the sample-pair select still missed by 0.319 ns after the second ECO
-# pass while the 15 registers that the third pass clocked later kept at
-# least 0.40 ns on the paths that they launch (build X).
+# 0.504 ns. At 0.70 ns (build Y) setup was met, but the correction's
+# registers came latest of all, 2.59 ns at slow against the insertion
+# budget of 2.5 ns, so the registers that start those paths are launched
+# early instead (launch group, a branch of its own above).
 #
 # The branch metrics are about 40 cells deep behind the scaled increments
 # (the pass configuration's paths into them take two cycles) and kept
@@ -695,7 +736,7 @@ set skew_groups {
     *u_front_end.u_cordic_even.g_stage?1?.g_iteration?0?.g_add?0?.carry_in_reg
     *u_front_end.u_cordic_odd.g_stage?1?.g_iteration?0?.g_add?0?.carry_in_reg
   }
-  correction 0.70 {
+  correction 0.55 {
     *u_front_end.cordic_even*
     *u_front_end.cordic_odd*
   }
@@ -706,6 +747,10 @@ set skew_groups {
     *u_detector.metric*
     *u_detector.phase*
     *u_detector.u_acs_array.g_half.hold_*
+  }
+  launch -0.40 {
+    *sample_read_data*
+    *u_sequencer.read_pair?1?_reg
   }
 }
 foreach {group skew_target patterns} $skew_groups {
@@ -720,6 +765,12 @@ foreach {group skew_target patterns} $skew_groups {
   }
   puts "useful skew $group: [llength $skew_pins] clock pins"
   if {![llength $skew_pins]} {
+    continue
+  }
+
+  # An early group is a branch of its own, aimed by the balance.
+  if {$skew_target < 0.0} {
+    puts [format "useful skew %s: mean arrival %.3f ns" $group [mean_arrival $skew_pins]]
     continue
   }
   set skew_start [mean_arrival $skew_pins]
@@ -773,7 +824,7 @@ for {set round 0} {$round < 2} {incr round} {
   find_timing
   set arrivals {}
   dict for {branch names} $branch_sinks {
-    if {$branch eq "memories"} {
+    if {$branch ni $balanced_branches} {
       continue
     }
     foreach name $names {
