@@ -81,11 +81,11 @@ $(BUILD)/eco1.odb: $(BUILD)/eco1.stamp
 	ECO_FROM=route ECO_TO=eco1 openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco1.log 2>&1 || (tail -20 $(BUILD)/eco1.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco1.log
 
-# The derivative and the final revision take a third pass, which clocks
-# the registers that still miss setup later (flow/eco.tcl).
+# Every configuration takes a third pass, which clocks the registers that
+# still miss setup later and, in the revisions, repairs by sizing
+# (flow/eco.tcl).
 inputs_eco3 = $(BUILD)/eco2.odb flow/setup.tcl flow/common.tcl flow/wire_parasitics.tcl flow/repair.tcl flow/cts.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc scripts/timing.tcl
 
-ifneq ($(filter $(DESIGN),fulmar_mfa_acs8 fulmar_mfa_iqc),)
 $(BUILD)/eco2.odb: $(BUILD)/eco2.stamp
 	ECO_FROM=eco1 ECO_TO=eco2 openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco2.log
@@ -93,11 +93,6 @@ $(BUILD)/eco2.odb: $(BUILD)/eco2.stamp
 $(BUILD)/final.odb: $(BUILD)/eco3.stamp
 	ECO_FROM=eco2 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco3.log 2>&1 || (tail -20 $(BUILD)/eco3.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna|^late capture' $(BUILD)/eco3.log
-else
-$(BUILD)/final.odb: $(BUILD)/eco2.stamp
-	ECO_FROM=eco1 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
-	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco2.log
-endif
 
 # Pictures for the run records
 images: $(BUILD)/place.odb

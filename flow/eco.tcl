@@ -248,7 +248,12 @@ if {$eco_from eq "route"} {
 # and pin swaps only: with buffering the repair strung 29 rebuffer cells
 # in a row into that path, which read -0.09 ns on its estimate and
 # -1.195 ns routed. In its third pass the repair follows the late capture.
-if {$eco_from in {eco1 eco2} && $design eq "fulmar_mfa_iqc"} {
+# The base's second pass once left a branch metric 0.143 ns short after
+# its first pass had +0.106 ns: its slew repair sent a sg13g2_buf_2 from
+# 0.118 to 0.278 pF once the changed nets were routed, which the
+# placement estimate of that pass cannot see (build Z). The base's third
+# pass therefore repairs by sizing too.
+if {($eco_from in {eco1 eco2} && $design eq "fulmar_mfa_iqc") || ($eco_from eq "eco2" && $design eq "fulmar_mfa")} {
   if {[catch {repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin 0.05} message]} {
     puts "ECO setup repair stopped early: $message"
   }
