@@ -47,9 +47,10 @@ release-%:
 layout-%:
 	$(MAKE) --no-print-directory route gds handoff DESIGN=$*
 
-# The sign-off command on everything; SIGNOFF OPEN and PASS exit 0
+# The sign-off command on everything, with the figures recorded in
+# runs/signoff.csv; SIGNOFF OPEN and PASS exit 0
 run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_FULL)
+	signoff run signoff/$*.toml --record -j $(SIGNOFF_JOBS_FULL)
 
 scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift DESIGN=$*

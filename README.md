@@ -178,7 +178,8 @@ runs and is run outside CI by `make bench-index-accuracy` (`INDEX_DESIGN`
 selects the configuration, `fulmar_mfa` by default).
 
 `make signoff` rebuilds both revisions and the derivative to GDS and
-views, and runs the `signoff` command on all three configurations, then
+views, and runs the `signoff` command on all three configurations, whose
+figures it records in `runs/signoff.csv`, then
 the project's own checks on the routed databases:
 the scan shift through every chain, the four-state reset simulation, the
 carrier-loop latency, the model's self-checks, the clock-tree report and
