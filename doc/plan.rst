@@ -807,15 +807,17 @@ cells. The ACS state registers (path metrics and reference phases) are
 clocked 0.15 ns after the other registers, so that the paths from the
 branch metrics into the state share that offset. The recursion from state
 to state keeps its full cycle, and the best-state search behind it gives
-up 0.15 ns of the 0.35 to 0.39 ns that it had. In the final revision a fifth group is clocked
-early: the sample read registers and the sample-pair select
-(``read_pair[1]``) launch the correction's paths and come 0.40 ns before
-the other registers. Their reads from the stores keep about 1.4 ns, so
-they can start early, while a later correction output would put the
-latest registers over the insertion budget (2.59 ns at slow with the
-correction 0.70 ns late). They hang on a branch of their own, whose root
-is the group's buffer, and the balance aims it 0.40 ns early as it aims
-the memory branch 0.30 ns early. A register belongs to a
+up 0.15 ns of the 0.35 to 0.39 ns that it had.
+
+In the final revision a fifth group is clocked early. The sample read
+registers and the sample-pair select (``read_pair[1]``) launch the
+correction's paths, and they are clocked 0.40 ns before the other
+registers. The reads from the stores into them have about 1.4 ns to
+spare without the offset, so they can start early, whereas a correction output clocked later
+than 0.55 ns would put the latest registers over the insertion budget.
+They hang on a branch of their own, whose root is the group's buffer,
+and the balance aims it 0.40 ns early as it aims the memory branch
+0.30 ns early. A register belongs to a
 group when its clock passes a ``clk_skew_cordic_buffer``,
 ``clk_skew_correction_buffer``, ``clk_skew_metrics_buffer``,
 ``clk_skew_state_buffer`` or ``clk_skew_launch_buffer``. The report holds each group's mean arrival
