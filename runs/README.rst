@@ -213,6 +213,21 @@ iqc Y eco1      8e0fc9f   ECO, route       +0.019     0.00       +0.059  0      
 iqc Y eco2      8e0fc9f   ECO, route       +0.034     0.00       +0.045  0         0     n/a             ``measurement.rst``
 iqc Y eco3      8e0fc9f   ECO, route       +0.029     0.00       +0.059  0         0     n/a             ``measurement.rst``, clock report 0.333 and 2.591 ns
 iqc Y signoff   60e874e   sign-off         +0.029     0.00       +0.059  0         0     1,088,172       ``measurement.rst``, recorded, SIGNOFF PASS
+Z place         ebfdb47   placement        -0.243     -4.46      n/a     n/a       n/a   n/a             ``measurement.rst``, deviation-sum mend, clean clone
+Z grt           ebfdb47   global route     -1.072     -27.2      +0.057  0         n/a   n/a             ``measurement.rst``
+Z drt           ebfdb47   detailed route   -0.742     -11.7      +0.040  0         0     n/a             ``measurement.rst``, a sample read register drives 0.319 pF
+Z eco2          ebfdb47   ECO, route       -0.143     -0.14      +0.057  0         0     n/a             ``measurement.rst``, second pass, a rerouted buffer at 0.278 pF
+Z eco3          ebfdb47   ECO, route       +0.186     0.00       +0.057  0         0     n/a             ``measurement.rst``, base's third pass with sizing
+Z signoff       43b3aec   sign-off         +0.186     0.00       +0.057  0         0     995,091         ``measurement.rst``, make signoff, recorded, SIGNOFF PASS
+iqc Y launch    af2360c   ECO, route       +0.038     0.00       +0.053  0         n/a   n/a             ``measurement.rst``, early launch from build Y's placement, trial
+iqc Z place     ebfdb47   placement        -0.436     -11.1      n/a     n/a       n/a   n/a             ``measurement.rst``
+iqc Z grt       ebfdb47   global route     -0.486     -21.6      +0.005  0         n/a   n/a             ``measurement.rst``
+iqc Z drt       ebfdb47   detailed route   -0.164     -1.02      +0.055  0         0     n/a             ``measurement.rst``
+iqc Z eco3      ebfdb47   ECO, route       +0.075     0.00       +0.054  0         0     n/a             ``measurement.rst``, clock report: correction offset 0.426 ns
+iqc Z signoff   43b3aec   sign-off         +0.075     0.00       +0.054  0         1     1,078,345       ``measurement.rst``, make signoff, recorded, FAIL on one M2.b marker
+acs8 Z drt      ebfdb47   detailed route   -0.430     -0.43      +0.006  0         0     n/a             ``measurement.rst``
+acs8 Z eco3     ebfdb47   ECO, route       +0.058     0.00       +0.053  0         0     n/a             ``measurement.rst``, clock report 0.340 ns at slow
+acs8 Z so       43b3aec   sign-off         +0.057     0.00       +0.053  0         0     893,469         ``measurement.rst``, make signoff, recorded, SIGNOFF PASS
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,

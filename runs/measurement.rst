@@ -393,3 +393,162 @@ found no plan within its limits below a window of 0.30 ns, so it left the
 spread at the window's edge; the latest registers (2.135 ns) are not
 moved by a trim, which only delays. The miss stays listed
 (``clock_tree_acs8``).
+
+Layout of the deviation-sum mend (build Z)
+==========================================
+
+The deviation sum's unwrapped increment is 14 bits wide since 5ad06a1,
+so every configuration was synthesized and laid out again, in one clean
+clone and one build folder (build Z), at 7 threads, and signed off there
+by ``make signoff``. The flow changes of this round are the final
+revision's early launch (079acb1, below) and the base's third ECO pass
+(ebfdb47, below). The stamps hash their inputs' content, so the stages
+that those changes did not touch were kept, and the databases are those
+of commit ebfdb47.
+
+=====================  ================  ================  ================
+Stage, setup at slow   Base              Final revision    Derivative
+=====================  ================  ================  ================
+Placement              -0.243 (-4.46)    -0.436 (-11.1)    -0.150 (-3.51)
+Tree stage             +0.102            +0.061            -0.120 (-0.21)
+Global route           -1.072 (-27.2)    -0.486 (-21.6)    -0.553 (-8.39)
+Detailed route         -0.742 (-11.7)    -0.164 (-1.02)    -0.430 (-0.43)
+First ECO pass         +0.106            -0.056            +0.083
+Second ECO pass        -0.143 (-0.14)    +0.079          +0.057
+Third ECO pass         +0.186            +0.075, none delayed          +0.058
+=====================  ================  ================  ================
+
+Times are in ns, total negative slack in brackets. Global route left no
+overflow in any of the three, and the detailed route no violation.
+
+Base's third ECO pass
+---------------------
+
+The base's detailed route read -0.742 ns: a sample read register
+(``sample_read_data[94]``, a ``sg13g2_sdfrbpq_1``) drove 0.319 pF to
+the first CORDIC stage with a slew of 2.0 ns. The first ECO pass took
+the base to +0.106 ns, and its second pass, which repairs no setup,
+brought it back to -0.143 ns on one branch metric:
+
+.. code-block:: text
+
+   0.278    0.882    0.762    3.688 ^ place33091/X (sg13g2_buf_2)
+   0.136    0.539    0.763    4.451 v _77557_/Y (sg13g2_nor2_2)
+   ...
+   -0.143   slack (VIOLATED)  u_detector.branch_metric[391]_reg/D
+
+On the first pass's database the same buffer drove 0.118 pF. The second
+pass's slew repair (265 slews on its placement estimate, 94 buffers,
+158 cells resized) had moved its loads, and the reroute took the net
+from 0.118 to 0.278 pF, which the placement estimate of that pass does
+not see. The base therefore takes the third pass that the other two
+configurations take, with the late capture and, as the final revision,
+a setup repair by sizing and pin swaps (ebfdb47). A trial of that pass
+at 4 threads on the database of the two-pass flow read +0.186 ns, and
+build Z's third pass at 7 threads read the same: three branch-metric
+registers clocked later on two clock nets, then sizing.
+
+Final revision's early launch
+-----------------------------
+
+With the correction's output clocked 0.70 ns late, build Y met setup but
+its correction registers came latest of all (2.511 to 2.589 ns at slow),
+over the insertion budget, and the sample-pair select ``read_pair[1]``,
+the earliest balanced register at 1.754 ns, set the balanced spread of
+0.333 ns, because the ECO's trim could not delay it with +0.029 ns on
+its own path. Build Y's paths were read on its final database: the
+select drives 96 loads whose centre lies 280 um west of it, and reaches
+the first multiplexer 1.08 ns after its clock, while the sample data
+crosses up to 740 um from a read register in the south channel to its
+multiplexer (+0.030 ns). The reads into those registers kept 1.40 ns and
+the select's own input 7.3 ns, so the registers that start the
+correction's paths are now launched early instead of the correction
+being captured late: the 128 sample read registers and ``read_pair[1]``
+hang on a free branch of their own, the ``launch`` group, which the
+balance aims 0.40 ns early, and the correction goes back to 0.55 ns
+(079acb1).
+
+A trial laid out from build Y's placement (RTL of ee15ba4) read:
+
+=====================  ================  ================
+Stage, setup at slow   Build Y (0.70)    Trial
+=====================  ================  ================
+Tree stage             -0.136            -0.135
+Global route           -0.474 (-23.3)    -0.485 (-23.2)
+Detailed route         -0.062 (-0.30)    +0.022
+First ECO pass         +0.019            +0.001
+Second ECO pass        +0.034            +0.036
+Third ECO pass         +0.029            +0.038
+=====================  ================  ================
+
+Its clock report passed the balanced spread (0.196 ns at slow, 0.120 ns
+at fast) and the insertion (2.312 ns), but failed the new group: its
+offset read -0.228 ns against -0.50 to -0.30 ns, and its spread 0.467 ns
+at slow and 0.339 ns at typical, since ``read_pair[1]`` hung alone on a
+shallow leaf at 1.168 ns while the read registers spread 1.380 to 1.634
+ns. Its sign-off run read setup +0.038 ns and hold +0.053 ns; it failed
+DRC, LVS and the views, for which that folder held no GDS and no hand-off,
+and the record on power.
+
+In build Z, with the new RTL, the final revision's detailed route read
+-0.164 ns and its ECO passes -0.056, +0.079 and +0.075 ns, the third
+clocking no register later. Its clock report passes the plan's budgets
+and the new group, and misses one item, the correction group's offset
+by 0.024 ns:
+
+.. code-block:: text
+
+   PASS clk slow_1p08V_125C balanced skew: 0.229 ns, limit 0.30 ns
+   PASS clk slow_1p08V_125C register insertion: 2.383 ns, limit 2.50 ns
+   FAIL clk slow_1p08V_125C correction offset: 0.426 ns, limits 0.45 to 0.65 ns
+   PASS clk slow_1p08V_125C launch offset: -0.336 ns, limits -0.50 to -0.30 ns
+   PASS clk slow_1p08V_125C launch skew: 0.185 ns, limit 0.30 ns
+   PASS clk fast_1p32V_m40C balanced skew: 0.152 ns, limit 0.30 ns
+
+Derivative
+----------
+
+The derivative's flow is unchanged, and its stages closed as in build X
+(+0.058 ns after the third pass), but with the new netlist its clock
+report reads a balanced spread of 0.340 ns at slow (0.301 ns in build X),
+and the CORDIC and metrics groups sit 0.298 and 0.194 ns after the
+balanced mean, 2 and 6 ps short of their windows. Typical and fast pass,
+and the largest insertion is 2.135 ns.
+
+Sign-off
+--------
+
+``make signoff`` in the clone, on the databases above, with the
+figures recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS fulmar_mfa: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF PASS fulmar_mfa_acs8: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF FAIL fulmar_mfa_iqc (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, levels, faults, record
+   rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (1260.96, 595.10) in fulmar_mfa_iqc
+
+The lock check had no locked folder beside the clone, and CI runs it on
+every landing. The final revision's one DRC marker lies at the east edge
+of a ``sg13g2_nor2b_1`` beside a filler, and the detailed router, which
+reported no marker, does not model it. It is listed in
+``signoff/pending`` (``fulmar_mfa_iqc:drc``); no ECO of the routed
+database has been made for it yet.
+
+=====================  ==============  ==============  ==============
+Sign-off, build Z      Base            Final revision  Derivative
+=====================  ==============  ==============  ==============
+Setup at slow          +0.186 ns       +0.075 ns       +0.057 ns
+Hold at fast           +0.057 ns       +0.054 ns       +0.053 ns
+Cell area              995,091 um2     1,078,345 um2   893,469 um2
+Power, workload        80.5 mW         85.5 mW         66.4 mW
+Static IR drop         0.102%          0.129%          0.099%
+=====================  ==============  ==============  ==============
+
+The own checks of ``make signoff``: the scan shift passes on all nine
+chains of each configuration, and the four-state, loop-latency,
+model, ring-unit and routed-floorplan checks pass. The clock report
+passes on the base and fails as above on the final revision and the
+derivative.
+The bench's rounding-offset and bypassed-register checks pass, and the
+index-error bench fails as listed (``index_error_accuracy``).

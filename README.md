@@ -16,12 +16,12 @@ in the same floorplan. A derivative, `fulmar_mfa_acs8`, is the base with
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
 The picture shows the cells and memories of the routed base revision
-after the ECO stage of its layout from the mended RTL, build W
-(`runs/measurement.rst`, RTL and flow of commit 6d82c9e, drawn by
-`make routed-images`);
+after the ECO stage of its layout of build Z (`runs/measurement.rst`,
+commit 43b3aec, drawn by `make routed-images`);
 `runs/route_congestion.png` is its global-route congestion map, and
-`runs/route_iqc.png` and `runs/route_iqc_congestion.png` are those of the
-final revision's layout of build Y.
+`runs/route_iqc.png`, `runs/route_iqc_congestion.png`,
+`runs/acs8_route.png` and `runs/acs8_route_congestion.png` are those of
+the final revision and the derivative in the same build.
 
 ## Outline
 
@@ -40,50 +40,47 @@ after the clock tree and its repair, for 52% of the core less the memories
 
 ## Targets and measured results
 
-All three configurations were laid out from synthesis after the
-deviation and frequency mends and the folding of ECO 1 into the RTL (RTL
-of 6d82c9e, `runs/measurement.rst`). The base's figures come from its
-layout of build W (flow of 6d82c9e), the final revision's from its
-layout of build Y (flow of 60e874e) and the derivative's from its layout
-of build X (flow of 284a00c), with its clock, reset and scan pins in the
-planned gap. Since build W, the flow's ECO puts the buffer of a memory
-input that lies more than 200 um from its driver beside the pin
-(284a00c); the base has not been laid out with that flow.
+All three configurations were laid out from synthesis in one clean
+clone after the deviation-sum width mend, in build Z, and signed off
+there by `make signoff` (commit 43b3aec, `runs/measurement.rst`). That
+flow clocks the final revision's correction start registers early and
+gives the base a third ECO pass.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final, 2,095 derivative (`bench_burst_cycles`) | 6d82c9e, build W sign-off (base); build Y (final revision) and build X (derivative) sign-off |
-| Testbench | every run passes | 16 of 16 bench items on base, final revision and derivative, with `+test=accuracy` (half-turn deviation, mean frequency error) | 178eec5, bench on all three; build W sign-off |
-| Measurement accuracy | a transmitter without error reads a deviation ratio of 1 and an unbiased mean frequency; one with an index error `e` reads 1 + `e` and about no frequency error | continuous +3 H-CPM reads 1.0000 (was -0.899); 18 ideal bursts read a mean frequency error of -1.10 units (4-FSK +0.15, was -14.0 and -13.2); at +10% index error the ratio reads 0.982 to 1.073, the frequency up to 17,495 units off and `mu` up to 153 (open) | 178eec5, `+test=accuracy`, `make bench-index-accuracy`; `runs/measurement.rst` |
-| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.3% | 6d82c9e, build W sign-off; derivative build X sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | base 96.7% and 100%; final 93.3% and 85%; derivative 86.7% and 80%; every survivor has a proof or a written reason | 6d82c9e, build W sign-off; derivative build X sign-off |
+| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final, 2,095 derivative (`bench_burst_cycles`) | 43b3aec, build Z sign-off |
+| Testbench | every run passes | 16 of 16 bench items on base, final revision and derivative, with `+test=accuracy` (half-turn deviation, mean frequency error) and the GFSK bursts without signal in `+test=modulations` | 43b3aec, build Z sign-off |
+| Measurement accuracy | a transmitter without error reads a deviation ratio of 1 and an unbiased mean frequency; one with an index error `e` reads 1 + `e` and about no frequency error | continuous +3 H-CPM reads 1.0000; 18 ideal bursts read a mean frequency error of -1.10 units (4-FSK +0.15); a GFSK burst without signal reads `RES_DEVM` as the model (0x0024015A in the base, was 0xFFE4015A); at +10% index error the ratio reads 0.982 to 1.073, the frequency up to 17,495 units off and `mu` up to 153 (open) | 43b3aec, build Z bench; `make bench-index-accuracy`; `runs/measurement.rst` |
+| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.3% | 43b3aec, build Z sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | base 96.7% and 100%; final 93.3% and 85%; derivative 86.7% and 80%; every survivor has a proof or a written reason | 43b3aec, build Z sign-off |
 | Carrier loop | at most 12 cycles | 11 base, 12 final, 12 derivative (a final revision at 8 units, not a product, takes 13) | e252e95, `make ci` on a clean clone (`tests/loop_latency`) |
-| Cells | about 31,000 (an estimate) | 52,502 base, 56,645 final, 46,068 derivative, synthesized without memories; the plan's section on size gives the count by unit | 6d82c9e, `make synth` in build W |
+| Cells | about 31,000 (an estimate) | 52,439 base, 56,797 final, 46,283 derivative, synthesized without memories; the plan's section on size gives the count by unit | 43b3aec, `make synth` in build Z |
 | Outline | about 1.5:1, 52% base and 56% final; derivative 52% in its own | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1; derivative die 2,148.00 x 1,440.18 um (3,093,507 um2, within its goal of 3,094,000), 1.49:1 | 2283f19, `runs/cts.rst`; derivative 01d1dd2, `runs/acs8.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.6% (994,567 um2), final revision 56.5% (1,088,172 um2); derivative 53.3% (908,958 um2), over the 52% its outline was sized for, by its tree's five branch roots and the repairs | 6d82c9e, build W (base); 60e874e, build Y (final revision); 284a00c, build X (derivative) |
-| Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and the derivative (its clock, reset and scan pins in the gap between S0 and bank 0, x 427.20 to 746.88 um); both revisions' floorplans identical | 100c280, `make ci` and the routed floorplan check of build W; derivative 284a00c, build X |
-| Global-route overflow | none | 0 in both revisions and in the derivative (with a 5% reserve on its upper layers) | 6d82c9e, build W; derivative 8440d06, builds W and X |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.087 ns base, +0.029 ns final revision, +0.138 ns derivative (all met) | 6d82c9e, build W (base); 60e874e, build Y (final revision); 284a00c, build X (derivative); sign-off, `runs/measurement.rst` |
-| Hold | met at fast | +0.053 ns base, +0.059 ns final, +0.056 ns derivative | 6d82c9e, build W; 60e874e, build Y; 284a00c, build X |
-| Scan shift mode | 40 ns, both clocks | setup met, +3.038 ns base, +3.280 ns final and +4.166 ns derivative at slow; hold met | build W, Y and X sign-off |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative (sign-off's `electrical`); the derivative's memory clocks came within the limit once the ECO put their buffers beside the far pins | 6d82c9e, build W (base); 60e874e, build Y; 284a00c, build X |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.197 ns at slow and 0.233 ns at fast; final revision: balanced spread 0.333 ns and largest insertion 2.591 ns at slow (open), the correction's registers clocked 0.70 ns late for setup; typical, fast and every group offset pass (its layout of build X, with the correction 0.55 ns late, passed every item and missed setup); derivative: balanced spread 0.301 ns at slow (open), 0.274 ns at typical and 0.241 ns at fast, largest insertion 2.352 ns at slow, every other item passes | 6d82c9e, build W (base); 60e874e, build Y; 284a00c, build X; `make clock-report` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 532 to 562 flops in the base, 576 to 666 in the final revision and 532 to 562 in the derivative; the shift through every chain of the routed netlist passes in all three | build W (base), build Y (final revision), build X (derivative); `make scan-shift` |
-| Static IR drop | at most 3% per rail | base 0.131%, final revision 0.120%, derivative 0.106% (worst rail) | builds W, Y and X; sign-off's `ir` check |
-| Power | | 81.2 mW base, 88.3 mW final, 71.4 mW derivative, in the workload at typical | builds W, Y and X; sign-off |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | builds W, Y and X; sign-off |
-| DRC | clean | clean in both revisions and the derivative | builds W, Y and X; sign-off |
-| Antennas | none | none in either revision or the derivative | builds W, Y and X; sign-off |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | builds W, Y and X; sign-off |
-| Sign-off | SIGNOFF PASS with the release bars, and the own checks | SIGNOFF PASS (30 checks, recorded) on all three: base (build W), final revision (build Y) and derivative (build X); the own checks pass on each routed database but the clock report of the final revision (spread and insertion at slow) and of the derivative (spread at slow); the release bars are not run yet; releases made: 1.3 (a69bf8a); release 1.4 not made | 6d82c9e, build W (base); 60e874e, build Y; 284a00c, build X; `runs/measurement.rst` |
+| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.6% (995,091 um2), final revision 56.0% (1,078,345 um2); derivative 52.4% (893,469 um2) | 43b3aec, build Z sign-off |
+| Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and the derivative (its clock, reset and scan pins in the gap between S0 and bank 0, x 427.20 to 746.88 um); both revisions' floorplans identical | 100c280, `make ci`; 43b3aec, the routed floorplan check of build Z |
+| Global-route overflow | none | 0 in both revisions and in the derivative (with a 5% reserve on its upper layers) | 43b3aec, build Z |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.186 ns base, +0.075 ns final revision, +0.057 ns derivative (all met) | 43b3aec, build Z sign-off, `runs/measurement.rst` |
+| Hold | met at fast | +0.057 ns base, +0.054 ns final, +0.053 ns derivative | 43b3aec, build Z sign-off |
+| Scan shift mode | 40 ns, both clocks | setup met, +3.810 ns base, +2.863 ns final and +4.003 ns derivative at slow; hold met | 43b3aec, build Z sign-off |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative (sign-off's `electrical`) | 43b3aec, build Z sign-off |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.198 ns at slow and 0.181 ns at fast, largest insertion 2.250 ns; final revision: balanced registers 0.229 ns at slow and 0.152 ns at fast, largest insertion 2.383 ns, the early launch group passes, and the correction group sits 0.426 ns late against its window of 0.45 to 0.65 ns (open); derivative: balanced spread 0.340 ns at slow, CORDIC and metrics groups 0.298 and 0.194 ns late against windows from 0.30 and 0.20 ns (open), typical and fast pass, largest insertion 2.135 ns | 43b3aec, build Z; `make clock-report` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 532 to 562 flops in the base, 576 to 666 in the final revision and 532 to 562 in the derivative; the shift through every chain of the routed netlist passes in all three | 43b3aec, build Z; `make scan-shift` |
+| Static IR drop | at most 3% per rail | base 0.102%, final revision 0.129%, derivative 0.099% (worst rail) | 43b3aec, build Z; sign-off's `ir` check |
+| Power | | 80.5 mW base, 85.5 mW final, 66.4 mW derivative, in the workload at typical | 43b3aec, build Z; sign-off |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | 43b3aec, build Z; sign-off |
+| DRC | clean | clean in the base and the derivative; one M2.b marker (Metal2 space or notch) in the final revision's GDS, which the router did not flag (open) | 43b3aec, build Z; sign-off |
+| Antennas | none | none in either revision or the derivative | 43b3aec, build Z; sign-off |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | 43b3aec, build Z; sign-off |
+| Sign-off | SIGNOFF PASS with the release bars, and the own checks | base and derivative SIGNOFF PASS (29 checks, recorded; the lock check, which CI runs, had no locked folder beside the clone); final revision SIGNOFF FAIL on that DRC marker alone, now listed in `signoff/pending`; the own checks pass but the clock reports of the final revision and the derivative and the index-error bench; the release bars are not run yet; releases made: 1.3 (a69bf8a); release 1.4 not made | 43b3aec, build Z, `make signoff`; `runs/measurement.rst` |
 
 ## Open items
 
 | Row of `signoff/pending` | Figure |
 |---|---|
-| `clock_tree_skew` | the final revision's balanced registers spread 0.333 ns and the largest insertion is 2.591 ns at slow (build Y), against 0.30 and 2.5 ns: the latest registers are the correction's, clocked 0.70 ns late so that setup is met; typical and fast pass; its layout of build X passed every item and missed setup by 0.208 ns; the base passes every item |
-| `clock_tree_acs8` | the derivative's balanced registers spread 0.301 ns at slow against 0.30 ns (build X); every other item of the clock report passes, the largest insertion 2.352 ns; its first layout, with its pins in the wrong gap, read 0.761 and 2.502 ns |
+| `clock_tree_skew` | the final revision's correction group sits 0.426 ns after the balanced mean at slow (build Z), against its window of 0.45 to 0.65 ns; the balanced spread (0.229 ns at slow, 0.152 ns at fast), the largest insertion (2.383 ns) and the early launch group pass |
+| `clock_tree_acs8` | the derivative's balanced registers spread 0.340 ns at slow against 0.30 ns (build Z), and its CORDIC and metrics groups sit 0.298 and 0.194 ns late against windows from 0.30 and 0.20 ns; typical, fast and the largest insertion (2.135 ns) pass; build X, before the deviation-sum mend, read 0.301 ns |
 | `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; four attempts at the loops are recorded in `runs/measurement.rst`, and the plan's section Loops gives the accuracy the design reaches |
+| `fulmar_mfa_iqc:drc` | one M2.b marker (Metal2 space or notch, 0.21 um) in the final revision's GDS of build Z, at the east edge of a `sg13g2_nor2b_1`, which the detailed router did not flag; no ECO of the routed database has been made for it yet |
 
 Release 1.3 is commit a69bf8a, with ECO 1 (the summary's rounded mean
 frequency and the `ECO` register) made on the routed databases of both
@@ -93,10 +90,10 @@ configurations are kept in `eco/` as they ran from that tree. The RTL now
 holds ECO 1's change itself, together with the mends of the deviation sum
 and of the carrier loop's integral (`runs/measurement.rst`), so every
 configuration is laid out anew from synthesis in the same outlines.
-Release 1.4, the first with the derivative, is not made: all three
-configurations now read SIGNOFF PASS on the mended RTL, but the release
-run from a clean clone (`make signoff`, then
-`make release`) is still to be made.
+Release 1.4, the first with the derivative, is not made. In build Z the
+base and the derivative read SIGNOFF PASS, and the final revision misses
+on one DRC marker, so the release run (`make signoff`, then
+`make release`, from a clean clone) waits for that to be mended.
 
 ## Layout of the repository
 
@@ -111,7 +108,7 @@ run from a clean clone (`make signoff`, then
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: the base's from its layout of build W, the final revision's from its layout of build Y, under `views/eco1/` those of ECO 1 (release 1.3, build V), and under `views/fulmar_mfa_acs8/` those of the derivative's layout of build X; sign-off compares each with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: those of the three configurations from their layouts of build Z, and under `views/eco1/` those of ECO 1 (release 1.3, build V); sign-off compares each with the ones it rebuilds |
 | `eco/` | ECO 1 of release 1.3 as it ran from the tree of commit a69bf8a: its patches to the RTL, the model and the testbench, the netlist edit (`eco1.tcl`), its make rules (`eco1.mk`) and its design and sign-off configurations; the RTL holds its change since, so the build and CI no longer use them |
 
 ## Tools
