@@ -501,7 +501,10 @@ deviation ratio is ``devm / devr`` and the mean frequency error is
 ``freq / 512`` NCO units per sample. ``devm`` takes each
 increment unwrapped around its reference, so a branch that turns by half
 a turn (``r1 + r2`` = +2048 or -2048 in H-CPM, such as +3, +3, +3) counts
-with its own sign whichever way the measurement wraps.
+with its own sign whichever way the measurement wraps. On a GFSK burst
+without signal every metric of a step is 127, so branches of the unused
+symbols 0 and 3 are decided too, with ``r1 + r2`` up to +3072 or -3072.
+The unwrapped increment then spans -5119 to +5119 and is kept in 14 bits.
 
 The burst summary reports that mean in whole NCO units, rounded to
 nearest with halves going up, as ``(freq + 256) >>> 9``. A burst with
