@@ -210,22 +210,22 @@ alone, each taken from a record above (ad050a5):
    stopped on a heap underflow in its 3D maze (GRT-0183) on a signal net
    in the channel between the two northern sample stores, right after it
    took the rule off the traceback clock's root net to ease congestion
-   (GRT-0273). With the rules off beforehand it completed.
+   (GRT-0273). With the   rules off be  forehand it completed.
 
-=====================  ===========  ================
-Stage, setup at slow   Build W      Build X
-=====================  ===========  ================
-Tree stage             n/a          -0.136
-Global route           n/a          -0.572 (-25.1)
-Detailed route         -0.232       -0.179
-First ECO pass         -0.847       -1.109
-Second ECO pass        -0.196       -0.319
-Third ECO pass         -0.131 trial -0.208
-Sign-off               -0.196       -0.208
-=====================  ===========  ================
+=====================  ============  ================
+Stage, setup at slow   Build W       Build X
+=====================  ============  ================
+Tree stage             n/a           -0.136
+Global route           n/a           -0.572 (-25.1)
+Detailed route         -0.232        -0.179
+First ECO pass         -0.847        -1.109
+Second ECO pass        -0.196        -0.319
+Third ECO pass         -0.131 trial  -0.208
+Sign-off               -0.196        -0.208
+=====================  ============  ================
 
-Times are in ns, total negative slack in brackets. The third pass
-delayed 15 of the correction's output registers (``cordic_even``) on
+Times are in ns, total  negative slac  k in brackets. The third pass
+delayed 15 of the corre  ction's outpu  t registers (``cordic_even``) on
 three clock nets. Sign-off:
 
 .. code-block:: text
@@ -414,8 +414,8 @@ Tree stage             +0.102            +0.061            -0.120 (-0.21)
 Global route           -1.072 (-27.2)    -0.486 (-21.6)    -0.553 (-8.39)
 Detailed route         -0.742 (-11.7)    -0.164 (-1.02)    -0.430 (-0.43)
 First ECO pass         +0.106            -0.056            +0.083
-Second ECO pass        -0.143 (-0.14)    +0.079          +0.057
-Third ECO pass         +0.186            +0.075, none delayed          +0.058
+Second ECO pass        -0.143 (-0.14)    +0.079            +0.057
+Third ECO pass         +0.186            +0.075            +0.058
 =====================  ================  ================  ================
 
 Times are in ns, total negative slack in brackets. Global route left no
