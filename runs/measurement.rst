@@ -531,7 +531,9 @@ figures recorded:
 The lock check had no locked folder beside the clone, and CI runs it on
 every landing. The final revision's one DRC marker lies at the east edge
 of a ``sg13g2_nor2b_1`` beside a filler, and the detailed router, which
-reported no marker, does not model it. It is listed in
+reported no marker, does not model it. There a ``Via2``'s Metal2 cover
+spans x 1260.855 to 1261.065 um over a Metal2 wire from 1260.86 to
+1261.06 um, so the two leave jogs of 5 nm. It is listed in
 ``signoff/pending`` (``fulmar_mfa_iqc:drc``); no ECO of the routed
 database has been made for it yet.
 
