@@ -90,9 +90,22 @@ $(BUILD)/eco2.odb: $(BUILD)/eco2.stamp
 	ECO_FROM=eco1 ECO_TO=eco2 openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna' $(BUILD)/eco2.log
 
-$(BUILD)/final.odb: $(BUILD)/eco3.stamp
-	ECO_FROM=eco2 ECO_TO=final openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco3.log 2>&1 || (tail -20 $(BUILD)/eco3.log; false)
+$(BUILD)/eco3.odb: $(BUILD)/eco3.stamp
+	ECO_FROM=eco2 ECO_TO=eco3 openroad -no_init -exit flow/eco.tcl > $(BUILD)/eco3.log 2>&1 || (tail -20 $(BUILD)/eco3.log; false)
 	grep -E '^(tns|wns)|^worst slack|^ECO|^antenna|^late capture' $(BUILD)/eco3.log
+
+# Same-net notches after the last pass (flow/notch.py): a Via cover's 5 nm
+# jog whose corner faces another edge of its own net within 0.21 um is an
+# Mn.b marker of the kit's deck that the router does not see. The step
+# patches each one and fails on any that it cannot. The extraction of the
+# last pass stands for the patched database, since extraction drops patches.
+inputs_notch = $(BUILD)/eco3.odb flow/notch.py
+
+$(BUILD)/final.odb: $(BUILD)/notch.stamp
+	@rm -f $@
+	openroad -python -exit flow/notch.py $(BUILD)/eco3.odb $@ > $(BUILD)/notch.log 2>&1 || (tail -20 $(BUILD)/notch.log; false)
+	cp $(BUILD)/eco3.spef $(BUILD)/final.spef
+	grep -E '^notch: ([0-9]|patch|ERROR)' $(BUILD)/notch.log
 
 # Pictures for the run records
 images: $(BUILD)/place.odb

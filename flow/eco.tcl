@@ -461,6 +461,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay min -corner fast -format end -group_path_count 5
 source scripts/timing.tcl
-if {$antennas > 0 && $eco_to eq "final"} {
+if {$antennas > 0 && $eco_to eq "eco3"} {
   error "$antennas nets break the antenna rule after the ECO"
 }

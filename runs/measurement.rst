@@ -533,9 +533,27 @@ every landing. The final revision's one DRC marker lies at the east edge
 of a ``sg13g2_nor2b_1`` beside a filler, and the detailed router, which
 reported no marker, does not model it. There a ``Via2``'s Metal2 cover
 spans x 1260.855 to 1261.065 um over a Metal2 wire from 1260.86 to
-1261.06 um, so the two leave jogs of 5 nm. It is listed in
-``signoff/pending`` (``fulmar_mfa_iqc:drc``); no ECO of the routed
-database has been made for it yet.
+1261.06 um, so the two leave jogs of 5 nm. It stays listed in
+``signoff/pending`` (``fulmar_mfa_iqc:drc``) until a layout with the
+notch stage below signs off.
+
+The marker lies on net ``_005091_``, pin A of ``_085092_``. A ``Via1_XY``
+stands 5 nm west of the track at x 1260.955 um (its Metal2 cover 1260.855
+to 1261.055 um, y 594.92 to 595.21 um), a ``Via2_YX`` on the track below
+it (cover 1260.855 to 1261.065 um, y 594.785 to 595.075 um), and a
+Metal2 wire leaves west at y 595.12 to 595.32 um. The merged outline's
+west edge runs straight at x 1260.855 um up to the wire, and its east
+edge steps in by 5 nm at y 595.075 um. That step faces the wire's lower
+edge, which ends at x 1260.855 um, and the deck's euclidian space check
+measures corner to corner: (1261.06, 595.075) to (1260.855, 595.12) is
+0.2099 um, across metal. The 5 nm steps of a plain Via2 on a vertical
+wire face no edge of the other direction and are never measured. Since
+the notch stage (``flow/notch.py``) after the third ECO pass, which
+patches such jogs on the net's own wire, the same database gave one patch
+(x 1261.06 to 1261.065 um, y 595.075 to 595.32 um) and the kit's deck no
+marker (``signoff run --only drc`` on a copy, 0 markers in the three
+decks); the base and the derivative have no such notch, and their DEF and
+GDS stream byte for byte as before.
 
 =====================  ==============  ==============  ==============
 Sign-off, build Z      Base            Final revision  Derivative

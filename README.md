@@ -124,7 +124,9 @@ build the stages of one design (`DESIGN=fulmar_mfa` or `DESIGN=fulmar_mfa_iqc`)
 under `build/`, and each stage is redone only when the content of its
 inputs changes. `route` ends in the ECO stage (`flow/eco.tcl`), which
 repairs the detailed-routed database on extracted parasitics and writes
-`final.odb`. `make gds` streams `build/DESIGN/final.gds`, and
+`eco3.odb`, and the notch stage (`flow/notch.py`, KLayout's Python module
+in OpenROAD's Python), which patches same-net notches of the kit's Mn.b
+rule that the router leaves and writes `final.odb`. `make gds` streams `build/DESIGN/final.gds`, and
 `make handoff` writes the netlists, abstract, timing models, parasitics
 and constraints for the chip (`doc/integration.rst`). `make check-views`
 compares the timing models with the routed block at every port, latest
