@@ -374,8 +374,8 @@ the best state of step ``n``:
 
 .. code-block:: text
 
-   e  = wrap12(ti_e[n+1] - ph[B])                      carrier phase error
-   eo = wrap12(ti_o[n] - (ph[B] - r2))                 phase error at mid-symbol
+   e  = wrap12(ti_e[n+1] - ph[B] - walk_even)          carrier phase error
+   eo = wrap12(ti_o[n] - (ph[B] - r2) - walk_odd)      phase error at mid-symbol
    eh = (d1 + d2) - (r1 + r2)                          increment error
    et = wrap13(eo * wm + e * we)                       timing error
 
@@ -389,7 +389,8 @@ and applies, in the same cycle:
 
 ``kp`` and ``ki`` are the pass's proportional and integral shifts, and
 ``kh`` and ``kt`` the gains of the modulation-index and timing loops, all
-from the snapshot. ``hacc`` is 0 at the start of each burst and carries into
+from the snapshot. ``walk_even`` and ``walk_odd`` take the walk of a
+modulation-index error out of the errors (`Walk of an index error`_). ``hacc`` is 0 at the start of each burst and carries into
 pass 2. ``macc`` starts at ``mu_init << 8`` in pass 1 and carries into pass
 2. A late sample shows a phase error with the sign of the reference
 frequency, so ``et`` is positive when sampling is late and ``mu`` grows to
@@ -407,38 +408,101 @@ from timing offsets of 0 to about 0.55 sample. A start at half a sample
 sits on the unstable zero of the H-CPM timing detector, so an aligned burst
 never locks from there. The timing gain ``kt`` is 0 and the pass 1
 integral shift is 10, because the phase wander that a modulation-index
-error leaves in ``e`` and ``et`` otherwise pushes the carrier loop off in
-about one H-CPM burst in three.
+error leaves in ``e`` and ``et`` before the walk estimate has learned it
+otherwise pushes the carrier loop off in about one H-CPM burst in three.
 
-A modulation-index error of the transmitter is not taken out of ``e`` and
-``et``. The estimate ``hc`` scales only the received increments of the
-branch metrics, while the survivors' reference phases advance by the
-nominal increments, so an index error ``x`` leaves a phase walk of ``x``
-times the decided symbols' phase in ``e``, which follows the data. The
-carrier loop follows the walk, so ``f`` and ``freq`` wander. In ``et`` the
-walk pushes ``mu`` late for a positive error, and the linear interpolation
-at that ``mu`` shrinks the measured increments, so the deviation ratio
-reads low. The table gives what the model reads with the reset gains for
-a transmitter on the symbol instants without noise or carrier offset, 12
-bursts of random symbols per modulation and index error.
+Walk of an index error
+----------------------
+
+The estimate ``hc`` scales only the received increments of the branch
+metrics, while the survivors' reference phases advance by the nominal
+increments. A transmitter whose index is off by ``x`` therefore leaves a
+phase walk of ``x`` times the best path's phase in ``e`` and ``eo``. Left
+there, the carrier loop follows it, so ``f`` and ``freq`` wander with the
+data, and in ``et`` it pushes ``mu`` off the true timing, where the
+interpolation shrinks the increments and the deviation ratio reads low.
+We take the walk out of both errors with an index estimate of its own,
+``k``, which the loops learn in pass 1.
+
+The walk is kept along the best path. ``delta`` is the best state's
+reference advance over the step, unwrapped by the received increment
+``D1 + D2`` so that a change of survivor counts too, and the walk ``W``
+sums ``delta * scale`` over the pass, where ``scale`` is ``k`` with a dead
+zone of 20 taken off. The best state of step ``n`` arrives in the cycle of
+the loop stage, too late to scale its own advance, so the walk is used up
+to step ``n - 4`` and the last four steps are bridged by the received
+increments:
+
+.. code-block:: text
+
+   k         = kacc >>> 6            scale = k - clamp(k, -20, 20)
+   delta     = (D1 + D2) + wrap12(ph[B] - ph_prev - (D1 + D2))
+   W[n]      = wrap22(W[n-1] + delta * scale)          W = 0 at a pass start
+   bridge    = sum of D1 + D2 over steps n-3 to n
+   walk_even = ((W[n-4] + scale * bridge + 512) >>> 10) mod 4096
+   walk_odd  = ((W[n-4] + scale * (bridge - D2) + 512) >>> 10) mod 4096
+
+``ph_prev`` is the previous step's ``ph[B]``, and at step 0 the reference
+loaded from the pass's first sample. Both corrections are subtracted from
+the loop stage's received phases in the cycles before it, so the loop
+stage itself is unchanged.
+
+``k`` must not be learned from ``e``, because the NCO's phase corrections
+follow the walk and hide it. It compares the raw phase advance of the
+CORDIC outputs, less the NCO frequency, with the best path's advance over
+the last six steps:
+
+.. code-block:: text
+
+   adv        = wrap12(t_o[n] - t_e[n]) + wrap12(t_e[n+1] - t_o[n]) - ((2 * f) >>> 8)
+   A, R       = sums of adv and delta over steps n-5 to n
+   I          = sum of delta over steps n-4 to n-1
+   walk_error = A - R - ((R * scale) >>> 10)
+   walk_step  = walk_error * sgn(R)       pass 1, steps 32 to 255
+              = walk_error * sgn(I)       pass 1, steps 256 to 510
+              = 0                         otherwise
+   kacc       = sat16(kacc + ((walk_step << kh) >>> 4))
+
+``kacc`` is 0 at the start of each burst, like ``hacc``, and holds in
+pass 2, so the measurement pass runs on a fixed estimate. The first 32
+steps are left out because the timing loop's start from ``mu_init`` moves
+the raw phases. From step 256 the sign comes from the four inner steps,
+because under a timing offset the raw advance of the window's first step
+takes part of the step before, which with the full window's sign biases
+``k`` low (a 4-FSK burst at 0.1 sample and 25 dB read ``k`` of -28, and
+its NCO frequency 356 units off). The first half of pass 1 keeps the full
+window, which learns faster. The dead zone keeps a transmitter without
+index error as before, since its ``k`` wanders within 20 and ``scale``
+stays 0; a real error still gets its full correction, because ``k``
+moves until the walk is gone.
+
+The table gives what the model reads with the reset gains for a
+transmitter on the symbol instants without noise or carrier offset, 12
+bursts of random symbols per modulation and index error, all three
+modulations together.
 
 ===========  ==================  =========================  ===========
 Index error  Deviation ratio     Mean frequency error,      Final ``mu``,
                                  median and largest         largest
 ===========  ==================  =========================  ===========
--5%          0.943 to 0.949      170 to 190, 982            27
--2%          0.977 to 0.980      69 to 78, 395              11
-+2%          0.995 to 1.016      70 to 75, 388              17
-+5%          0.988 to 1.040      180 to 187, 975            42
-+10%         0.989 to 1.083      356 to 725, 2,758          210
+-10%         0.8988 to 0.9014    2 to 4, 13                 0
+-5%          0.9487 to 0.9512    1 to 3, 15                 0
+-2%          0.9786 to 0.9812    2 to 3, 17                 1
+0            0.9986 to 1.0012    0 to 3, 13                 0
++2%          1.0185 to 1.0212    2 to 4, 34                 1
++5%          1.0486 to 1.0513    1 to 5, 28                 0
++10%         1.0986 to 1.1017    3 to 5, 29                 0
 ===========  ==================  =========================  ===========
 
-At +10% half of the H-CPM bursts lose lock. Taking ``hc`` into the
-reference phases or the loops' errors makes ``hc`` and the NCO frequency
-two estimates of one error, so that noise in ``hc`` moves the carrier of
-a transmitter without error, and the design keeps them apart. A
-transmitter without index error, sampled on the symbol instants, reads a
-deviation ratio of 1 within 0.1%.
+Without the correction, 12 such bursts per modulation read 0.943 to
+0.949 at -5% and 0.989 to 1.083 at +10%, with mean frequency errors up to
+982 and 2,758 units, and half of the H-CPM bursts at +10% lost lock. Over
+48 bursts per modulation at +10%, one H-CPM burst still loses lock, within
+the first 32 steps of pass 1, before ``k`` starts to learn. Bursts without
+index error read as before. Of 72 without noise, every result is the same
+word as without the correction. Of 72 at 25 dB, 70 are the same, and two
+H-CPM bursts differ, one by 0.02 units of frequency and the other at
+2.97 degrees RMS instead of 2.34 and -4.6 units instead of +3.9.
 
 Latency of the loops
 --------------------
@@ -452,6 +516,7 @@ Loop                   First pair that sees the update from step ``j``
 NCO phase, frequency   ``j + 8`` (derotation)
 Timing (``mu``)        ``j + 7`` (interpolation)
 Modulation index       the branch metrics of step ``j + 4``
+Walk estimate ``k``    ``scale`` of step ``j + 6``
 I/Q and DC correction  ``j + 13`` (final revision only)
 =====================  ===================================================
 
