@@ -847,11 +847,17 @@ the long clock nets. The memory branch is aimed 0.30 ns early, inside the
 0.5 ns that the memories' inputs allow, because the read paths are the
 tightest in the design. ``ring_clk`` has a tree of its own from its north
 pin. Once the design is routed, each ECO pass reads every register's
-arrival on the extraction that it starts from and delays the subtrees
-that come early by one or two buffers at their head (the clock trim),
-with each useful-skew group aimed at its designed offset from the
-trimmed balanced mean, as far as the paths that the delayed registers
-launch keep 0.05 ns of setup slack.
+arrival on the extraction that it starts from and trims the tree (the
+clock trim). A leaf net whose registers all come more than one buffer
+step (0.12 ns) after their group's mean first loses its leaf buffer, and
+a useful-skew group that sits later than its offset loses the balance
+buffer at the head of its branch. The trim then delays the subtrees that
+come early by one or two buffers at their head. Each useful-skew group is
+aimed at the middle of its window, its designed offset from the trimmed
+balanced mean: its earliest registers get one buffer each until their
+steps make up the move, and no register may pass 2.45 ns. Every move
+keeps 0.05 ns of setup slack, on the paths into a register that comes
+earlier and on the paths out of one that comes later.
 
 Only the part below the centre is uncommon to a path between two
 branches, and the 5% derates act on it twice (late launch, early

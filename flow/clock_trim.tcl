@@ -20,24 +20,32 @@
 # own. The buffer of a whole subtree takes the master of the subtree's
 # driver and stands beside it, so that it drives the routed wire as the
 # driver did; the buffer of a group is a sg13g2_buf_4 at the group's
-# centre. The window starts at 0.20 ns and widens by 0.02 ns until the
-# plan needs at most `limit` buffers, so that the earliest subtrees come
-# first and the ECO stays small. The ECO pass legalizes the new cells,
-# powers them, repairs and routes the changed nets again. The figures
-# that the step prints after its buffers use the resizer's estimate for
-# the changed nets and the extraction for the others, so they are a
-# guide; the extraction after the ECO decides.
+# centre. Before any of this, leaf nets that come far after their group
+# lose their leaf buffer (late leaves, below), because delaying alone
+# would have to raise every register under them. The window starts at
+# 0.20 ns and widens by 0.02 ns until the plan needs at most `limit`
+# buffers, so that the earliest subtrees come first and the ECO stays
+# small. The ECO pass legalizes the new cells, powers them, repairs and
+# routes the changed nets again. The figures that the step prints after
+# its buffers use the resizer's estimate for the changed nets and the
+# extraction for the others, so they are a guide; the extraction after
+# the ECO decides.
 #
-# Sourced by the first ECO pass, after the extraction is read and before
-# any repair: clock_trim::run CORNER, with the slow corner's name.
+# Sourced by each ECO pass once the extraction is read. clock_trim::pull_in
+# CORNER runs before the pass's first estimate, and clock_trim::run CORNER
+# before any repair, each with the slow corner's name.
 
 namespace eval clock_trim {
   variable window 0.20
   variable last_window 0.40
   variable step 0.12
   variable setup_margin 0.05
-  variable insertion_goal 2.40
+  variable insertion_goal 2.45
+  variable late_margin 0.12
+  variable load_delay 0.004
   variable key_windows {}
+  variable key_steps {}
+  variable pulled {}
   variable port_budget 0
   variable rounds 1
   variable limit 240
@@ -105,6 +113,7 @@ proc clock_trim::launch_slack {inst} {
 proc clock_trim::survey {net corner {group ""}} {
   variable figures
   variable arrivals
+  variable pulled
   set name [$net getName]
   if {[dict exists $figures $name]} {
     return [dict get $figures $name]
@@ -160,6 +169,9 @@ proc clock_trim::survey {net corner {group ""}} {
     if {$group ne ""} {
       set clock $clock:$group
     }
+    if {[dict exists $pulled [$inst getName]]} {
+      set time [dict get $pulled [$inst getName]]
+    }
     set launch [launch_slack $inst]
     dict set arrivals [$inst getName] [list $time $clock $launch]
     set low [expr {$low eq "" ? $time : min($low, $time)}]
@@ -178,9 +190,11 @@ proc clock_trim::survey {net corner {group ""}} {
 proc clock_trim::steps {low high goal launch key} {
   variable step
   variable setup_margin
+  variable key_steps
   set width [key_window $key]
+  set most [expr {[dict exists $key_steps $key] ? [dict get $key_steps $key] : 2}]
   set count 0
-  while {$count < 2 && $low + $count * $step < $goal - $width && $high + ($count + 1) * $step <= $goal
+  while {$count < $most && $low + $count * $step < $goal - $width && $high + ($count + 1) * $step <= $goal
          && ($count + 1) * $step + $setup_margin <= $launch} {
     incr count
   }
@@ -343,14 +357,25 @@ proc clock_trim::registers_below {net} {
 # clock-tree report holds each useful-skew group's mean to its designed
 # offset from that mean: on build L's base the first version of this step
 # left the CORDIC and ACS-state groups 0.299 and 0.031 ns after it, against
-# their designed 0.40 and 0.15 ns. So the balanced registers are planned first, and
-# the shift of their mean is worked out from the plan. Each group of that
-# clock then needs its own mean moved to the new balanced mean plus its
-# designed offset (the skew_groups list of flow/cts.tcl, read as the
-# report reads it): the group is aimed at its latest register plus that
-# move, up to insertion_goal, and its window narrows by as much, so that
-# its latest subtrees move too. A group that sits later than its offset
-# already keeps its latest register as its goal.
+# their designed 0.40 and 0.15 ns. So the balanced registers are planned
+# first, and the shift of their mean is worked out from the plan. Each
+# group of that clock then needs its own mean moved to the new balanced
+# mean plus its designed offset (the skew_groups list of flow/cts.tcl,
+# read as the report reads it), which is the middle of the report's window.
+#
+# A group is aimed at that mean, not at its latest register. Its earliest
+# registers get one buffer each, in ascending order of arrival, until the
+# sum of their steps makes up the move, and no register may pass
+# insertion_goal. The group's goal is the last chosen arrival plus one
+# step, and its window reaches down to that arrival, so the plan takes
+# exactly the registers below it. Build Z's final revision shows why:
+# aimed at its latest register plus the move, the correction group's goal
+# was held at the old insertion goal of 2.40 ns, no subtree of registers at
+# 2.28 to 2.32 ns could take a step of 0.12 ns under it, and the group
+# stayed put in all three passes while the balanced mean moved 0.12 ns
+# later. It ended 0.024 ns under its window. A group that sits later than
+# its offset gets a window wider by its excess, so that trimming its own
+# spread does not push it further out.
 proc clock_trim::designed_offsets {} {
   set file [open flow/cts.tcl]
   set text [read $file]
@@ -365,6 +390,19 @@ proc clock_trim::designed_offsets {} {
   return $offsets
 }
 
+# Sum and count of the arrivals of each register group
+proc clock_trim::group_sums {} {
+  variable arrivals
+  set sums [dict create]
+  set counts [dict create]
+  dict for {name item} $arrivals {
+    set key [lindex $item 1]
+    dict incr counts $key
+    dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + [lindex $item 0]}]
+  }
+  return [list $sums $counts]
+}
+
 proc clock_trim::offset_goals {roots corner latest} {
   variable decisions
   variable arrivals
@@ -372,7 +410,9 @@ proc clock_trim::offset_goals {roots corner latest} {
   variable insertion_goal
   variable window
   variable key_windows
+  variable key_steps
   set key_windows [dict create]
+  set key_steps [dict create]
   set offsets [designed_offsets]
   set decisions {}
   foreach net $roots {
@@ -390,14 +430,11 @@ proc clock_trim::offset_goals {roots corner latest} {
       dict set shift $name [expr {$steps * $step}]
     }
   }
-  set means [dict create]
+  lassign [group_sums] means counts
   set moved [dict create]
-  set counts [dict create]
   dict for {name item} $arrivals {
-    set key [lindex $item 1]
-    dict incr counts $key
-    dict set means $key [expr {([dict exists $means $key] ? [dict get $means $key] : 0.0) + [lindex $item 0]}]
     if {[dict exists $shift $name]} {
+      set key [lindex $item 1]
       dict set moved $key [expr {([dict exists $moved $key] ? [dict get $moved $key] : 0.0) + [dict get $shift $name]}]
     }
   }
@@ -406,16 +443,333 @@ proc clock_trim::offset_goals {roots corner latest} {
     if {![regexp {^([^:]+):(.+)$} $key -> clock group] || ![dict exists $counts $clock] || ![dict exists $offsets $group]} {
       continue
     }
+    set count [dict get $counts $key]
     set balanced [expr {([dict get $means $clock] + ([dict exists $moved $clock] ? [dict get $moved $clock] : 0.0)) / [dict get $counts $clock]}]
-    set need [expr {$balanced + [dict get $offsets $group] - [dict get $means $key] / [dict get $counts $key]}]
+    set need [expr {$balanced + [dict get $offsets $group] - [dict get $means $key] / $count}]
     if {$need <= 0.0} {
+      dict set key_windows $key [expr {$window - $need}]
       continue
     }
-    dict set goals $key [expr {min($time + $need, $insertion_goal)}]
-    dict set key_windows $key [expr {max(0.0, $window - $need)}]
-    puts [format "clock trim: %s aimed at %.3f ns, its mean to move %.3f ns" $key [dict get $goals $key] $need]
+    set times [lsort -real [dict values [dict map {name item} $arrivals {
+      expr {[lindex $item 1] eq $key ? [lindex $item 0] : [continue]}
+    }]]]
+    set total 0.0
+    set last {}
+    foreach time_of_register $times {
+      if {$total >= $need * $count || $time_of_register + $step > $insertion_goal} {
+        break
+      }
+      set total [expr {$total + $step}]
+      set last $time_of_register
+    }
+    if {$last eq ""} {
+      puts [format "clock trim: %s needs its mean %.3f ns later, and no register has room under %.2f ns" $key $need $insertion_goal]
+      continue
+    }
+    set last [expr {$last + 0.001}]
+    dict set goals $key [expr {min($last + $step, $insertion_goal)}]
+    dict set key_windows $key [expr {[dict get $goals $key] - $last}]
+    dict set key_steps $key 1
+    puts [format "clock trim: %s aimed at a mean %.3f ns later, registers before %.3f ns" $key $need $last]
   }
   return $goals
+}
+
+# Late leaves
+# Delaying can only raise the early end of a spread. Where a few leaf nets
+# come far after the rest, every register below them must follow: on
+# build Z's derivative 18 registers of the traceback branch, on leaf
+# buffers one level below their siblings, came at 1.99 to 2.03 ns against
+# a balanced mean of 1.72 ns, so a window of 0.30 ns needed more than the
+# limit of buffers and then more than the input ports' setup slack, and
+# the trim stopped at 0.34 ns. On the final revision the same leaves (1.96 to 2.00 ns) made
+# the trim move the balanced mean 0.12 ns later over the three passes.
+# Each leaf net of one group whose earliest register comes more than
+# late_margin (one step) after its group's mean therefore loses its
+# buffer, and its registers move to the net above, as long as that net
+# stays within the fanout limit of 8, the registers land no earlier than
+# late_margin before the mean, and the paths into them keep the move plus
+# setup_margin of setup slack. The added loads slow the net's driver, by
+# about load_delay for each: in a trial on the derivative, six front-end
+# registers moved onto a net of three loads put its two other leaves
+# 0.020 ns later, at 1.941 ns, above the leaf that had moved. So a leaf
+# moves only where the latest register under the net's other loads (other
+# than leaves that move as well), plus that delay, stays below the leaf's
+# own earliest register or within late_margin of the mean.
+#
+# The same is done to the latest leaves of a useful-skew group that sits
+# later than its designed offset (the final revision's launch group came
+# 0.27 ns early against 0.40 ns once routed), latest first, until the
+# estimated moves make up the excess. Before its leaves, such a group's
+# branch loses the balance buffer at its head, where the move is at most
+# twice the excess, so that the group lands no further from its offset
+# than it was: the final revision's launch branch hangs on the trunk
+# through one sg13g2_buf_4 of 0.19 ns, and its leaves alone moved its mean
+# by 0.009 ns. The landing bound holds for leaves of groups too:
+# without it, a trial on build Z's route put one launch leaf at 1.24 ns
+# and the group's spread at 0.381 ns. A register moved up is taken to
+# arrive as its old leaf buffer's input did, plus 0.01 ns for the longer
+# wire, until the pass extracts it again.
+proc clock_trim::leaf_nets {} {
+  variable arrivals
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]] || [string match clk_skew_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set names {}
+    set keys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![dict exists $arrivals $name]} {
+        set names {}
+        break
+      }
+      lappend names $name
+      lappend keys [lindex [dict get $arrivals $name] 1]
+    }
+    if {[llength $names] && [llength [lsort -unique $keys]] == 1} {
+      lappend leaves [list $net $names [lindex $keys 0]]
+    }
+  }
+  return $leaves
+}
+
+# Least setup slack at slow of the paths into a register
+proc clock_trim::capture_slack {name} {
+  set worst 10.0
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [sta_pin $iterm] slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Latest register under the other loads of a net, in ns, leaving out the
+# leaf buffers that are to go themselves
+proc clock_trim::sibling_latest {net corner movers} {
+  variable arrivals
+  variable pulled
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $movers [$inst getName]]} {
+      continue
+    }
+    if {[dict exists $pulled [$inst getName]]} {
+      set latest [expr {max($latest, [dict get $pulled [$inst getName]])}]
+    } elseif {[dict exists $arrivals [$inst getName]]} {
+      set latest [expr {max($latest, [lindex [dict get $arrivals [$inst getName]] 0])}]
+    } elseif {[is_buffer $inst]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set high [lindex [survey [$other getNet] $corner] 1]
+          if {$high ne ""} {
+            set latest [expr {max($latest, $high)}]
+          }
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+proc clock_trim::pull_in {corner} {
+  variable arrivals
+  variable pulled
+  variable late_margin
+  variable setup_margin
+  variable window
+  variable load_delay
+  set pulled [dict create]
+  set offsets [designed_offsets]
+  set removed 0
+  foreach phase {balanced groups} {
+    find_timing
+    report $corner
+    lassign [group_sums] sums counts
+    set excess [dict create]
+    dict for {key sum} $sums {
+      if {![regexp {^([^:]+):(.+)$} $key -> clock group]} {
+        continue
+      }
+      if {$phase eq "groups" && [dict exists $offsets $group] && [dict exists $sums $clock]} {
+        set over [expr {$sum / [dict get $counts $key] - [dict get $sums $clock] / [dict get $counts $clock] - [dict get $offsets $group]}]
+        if {$over > 0.03} {
+          dict set excess $key [expr {$over * [dict get $counts $key]}]
+        }
+      }
+    }
+
+    # Balance buffer at the head of a late group's branch
+    if {$phase eq "groups"} {
+      set roots {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clk_skew_[a-z_]+_buffer[0-9]*$} [$inst getName]]} {
+          lappend roots $inst
+        }
+      }
+      foreach root $roots {
+        lassign [survey [[$root findITerm X] getNet] $corner] low high fixed clocks
+        set input [$root findITerm A]
+        set head_net [$input getNet]
+        set head [driver $head_net]
+        if {[llength $clocks] != 1 || ![dict exists $excess [lindex $clocks 0]] || $head eq ""
+            || ![string match clk_balance_buffer* [[$head getInst] getName]]
+            || [llength [$head_net getITerms]] != 2} {
+          continue
+        }
+        set key [lindex $clocks 0]
+        set head_input [[$head getInst] findITerm A]
+        set upper [$head_input getNet]
+        set found [arrival $head_input $corner]
+        set reached [arrival $input $corner]
+        if {$found eq "" || $reached eq ""} {
+          continue
+        }
+        set move [expr {[lindex $reached 0] - [lindex $found 0]}]
+        set count [dict get $counts $key]
+        if {$move > 2.0 * [dict get $excess $key] / $count} {
+          continue
+        }
+        set names [registers_below [[$root findITerm X] getNet]]
+        set short 0
+        foreach name $names {
+          if {[capture_slack $name] < $move + $setup_margin} {
+            set short 1
+          }
+        }
+        if {$short} {
+          continue
+        }
+        $input disconnect
+        $input connect $upper
+        odb::dbInst_destroy [$head getInst]
+        odb::dbNet_destroy $head_net
+        if {[$upper getWire] ne "NULL"} {
+          odb::dbWire_destroy [$upper getWire]
+        }
+        foreach name $names {
+          dict set pulled $name [expr {[lindex [dict get $arrivals $name] 0] - $move}]
+        }
+        dict set excess $key [expr {[dict get $excess $key] - $move * [llength $names]}]
+        incr removed
+        puts [format "clock trim: %s branch without its balance buffer, about %.3f ns earlier" $key $move]
+      }
+    }
+
+    # Leaves that may move, by the net above them
+    set candidates [dict create]
+    foreach leaf [leaf_nets] {
+      lassign $leaf net names key
+      set times [lmap name $names { lindex [dict get $arrivals $name] 0 }]
+      set low [tcl::mathfunc::min {*}$times]
+      set mean [expr {[dict get $sums $key] / [dict get $counts $key]}]
+      if {$phase eq "balanced" ? ([string match *:* $key] || $low <= $mean + $late_margin)
+          : (![dict exists $excess $key] || $low <= $mean)} {
+        continue
+      }
+      set buffer [[driver $net] getInst]
+      set input {}
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input $iterm
+        }
+      }
+      if {$input eq ""} {
+        continue
+      }
+      set parent_driver [driver [$input getNet]]
+      set found [arrival $input $corner]
+      if {$parent_driver eq "" || ![is_buffer [$parent_driver getInst]] || $found eq ""} {
+        continue
+      }
+      set move [expr {$low - [lindex $found 0] - 0.01}]
+      if {$move < 0.05 || $low - $move < $mean - $late_margin} {
+        continue
+      }
+      set short 0
+      foreach name $names {
+        if {[capture_slack $name] < $move + $setup_margin} {
+          set short 1
+        }
+      }
+      if {!$short} {
+        dict lappend candidates [[$input getNet] getName] [list $net $names $key $low $mean $buffer $move]
+      }
+    }
+
+    # The latest leaves of each net above, as many as the fanout limit takes
+    dict for {parent_name leaves} $candidates {
+      set parent [[ord::get_db_block] findNet $parent_name]
+      set first_loads [llength [lmap iterm [$parent getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+      set loads $first_loads
+      set budget $excess
+      set chosen {}
+      set movers [dict create]
+      foreach leaf [lsort -real -decreasing -index 3 $leaves] {
+        lassign $leaf net names key low mean buffer move
+        if {([dict exists $budget $key] && [dict get $budget $key] <= 0.0) || $loads - 1 + [llength $names] > 8} {
+          continue
+        }
+        incr loads [expr {[llength $names] - 1}]
+        lappend chosen $leaf
+        dict set movers [$buffer getName] 1
+        if {[dict exists $budget $key]} {
+          dict set budget $key [expr {[dict get $budget $key] - $move * [llength $names]}]
+        }
+      }
+      if {![llength $chosen]} {
+        continue
+      }
+      set lowest [tcl::mathfunc::min {*}[lmap leaf $chosen { lindex $leaf 3 }]]
+      set others [expr {[sibling_latest $parent $corner $movers] + $load_delay * ($loads - $first_loads)}]
+      if {$others > max($lowest - 0.01, $mean + $late_margin)} {
+        puts [format "clock trim: leaves on %s kept, its other loads would come at %.3f ns" $parent_name $others]
+        continue
+      }
+      set excess $budget
+      foreach leaf $chosen {
+        lassign $leaf net names key low mean buffer move
+        # The loads move by hand rather than by remove_buffers, whose net
+        # merge makes the incremental global route join the two routes at
+        # the old buffer's pin, and that stopped on the final revision's
+        # leaves (GRT-0703). The net's wire goes, so that the global route
+        # that follows takes it as a new net.
+        set parent_name [$parent getName]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $parent
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        if {[$parent getWire] ne "NULL"} {
+          odb::dbWire_destroy [$parent getWire]
+        }
+        foreach name $names {
+          dict set pulled $name [expr {[lindex [dict get $arrivals $name] 0] - $move}]
+        }
+        incr removed
+        puts [format "clock trim: %s leaf of %d registers at %.3f ns moved up to %s, about %.3f ns earlier" \
+          $key [llength $names] $low $parent_name $move]
+      }
+    }
+  }
+  puts "clock trim: $removed leaf buffers taken out"
+  return $removed
 }
 
 # Input ports

@@ -67,6 +67,15 @@ foreach net [$block getNets] {
   }
 }
 
+# Late clock leaves
+# The clock trim first takes out the buffers of leaves that come far
+# after their group (flow/clock_trim.tcl). It edits the database
+# directly, so it runs before the first parasitic estimate: after one,
+# the resizer refused the trim's next buffer with EST-0104 (inconsistent
+# parasitics state) on both revisions.
+source flow/clock_trim.tcl
+clock_trim::pull_in slow
+
 # Repair on extracted parasitics
 # The fill comes out first, so that new and larger cells find room next
 # to the ones they serve. The global-route estimate is made once and then
@@ -105,7 +114,6 @@ read_corner_parasitics $build_dir/$eco_from.spef
 # the mean clock arrival, is what keeps setup there. check_placement sets up the
 # placer's grid, on which the resizer puts each new buffer.
 check_placement -verbose
-source flow/clock_trim.tcl
 set clock_trim::port_budget [expr {$eco_from ne "route"}]
 clock_trim::run slow
 
