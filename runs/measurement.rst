@@ -58,8 +58,8 @@ path is exact for ``kp`` up to 8 (the reset values are 3 and 4), and the
 floors of the derotation phase and of the interpolation are constant
 phase offsets, which leave the frequency alone.
 
-Index error in the loops, four attempts not kept
-=================================================
+Index error in the loops
+========================
 
 An index error ``x`` leaves a walk of ``x`` times the decided symbols'
 phase in the carrier and timing errors, because ``hc`` scales only the
@@ -116,11 +116,71 @@ errors of -5%, +2% and +10%:
    read a ratio of 0.9506 and the 4-FSK offset bursts a mean frequency
    error of -2.73 units, against 1 within 1% and 2 units.
 
-None reaches a deviation ratio within 2% of 1.10, a mean frequency error
-within 50 units and a final ``mu`` near 0 at +10%, and the first, second
-and fourth harm a transmitter without error. The loops stay as they are, and the plan
-states the accuracy under an index error (section Loops). The miss is
-listed in ``signoff/pending`` as ``index_error_accuracy``.
+None of these reached a deviation ratio within 2% of 1.10, a mean
+frequency error within 50 units and a final ``mu`` near 0 at +10%, and the
+first, second and fourth harmed a transmitter without error.
+
+5. Kept (4946a0d): the walk along the best path as in the fourth, with
+   two changes (plan, section Walk of an index error). The walk is exact
+   only to step ``n - 4`` and the received increments bridge the last
+   four steps, so the loop stage is unchanged, and the estimate ``k`` is
+   learned from the raw CORDIC advance less the NCO frequency instead of
+   from the loops' errors, in pass 1 only, with a dead zone of 20.
+   Judged on 12 ideal bursts per modulation at -10% to +10% (seeds 5000
+   on), on 48 per modulation at +10% and -5% (four seed sets), on 72
+   bursts without error with and without noise (25 dB), and on the
+   model's own self-checks, which include carrier and timing acquisition
+   at 25 dB.
+
+The estimate took most of the work. With the walk exact and ``k`` right,
+every +10% and -5% burst read within 0.1% and 12 units, so the loops only
+needed a ``k`` that is fast, unbiased and quiet. These estimators were
+tried in the model before the one kept:
+
+=====================================  ==========================================================
+Estimate of ``k``                      What went wrong
+=====================================  ==========================================================
+loops' error ``e`` against the         the NCO follows the walk and the timing loop's start from
+reference, sign of a 16-step           ``mu_init`` shows in ``e``: ``k`` of +22 on a 4-FSK burst
+high-pass sum as regressor             without error; held for 128 steps, H-CPM at +10% lost
+                                       lock in 1 to 3 of 12 bursts and GFSK read up to 341 units
+the same over a window of steps        noisier: 4.8 degrees RMS at 25 dB without error (2.5)
+n-7 to n-3
+raw advance over six steps, no         a 4-FSK burst at 0.1 sample and 25 dB read ``k`` of -28,
+guard                                  its NCO frequency 356 units off, against 200 in the
+                                       self-check
+raw advance over 8 to 24 steps, or     more H-CPM bursts at +10% lost lock (2 to 3 of 4 seed
+an exponential window                  sets), GFSK up to 237 units
+interpolated raw advance, or the       the interpolation's shrinking of the increments reads as
+derotated advance with the NCO's       an index error: ``k`` of -37, 731 units off
+phase corrections put back
+inner-four sign from the start         H-CPM at +10% lost lock in 3 of 4 seed sets
+dead zone of 8                         bursts without error at 25 dB up to 9.9 degrees RMS
+=====================================  ==========================================================
+
+The kept estimate reads, in the model:
+
+=================  ===========================  =============================
+Bursts             Before (no walk correction)  After
+=================  ===========================  =============================
++10%, 48 per       ratio 0.9415 to 1.0931, up   ratio 1.0986 to 1.1017 and at
+modulation         to 49,874 units, 138 of 144  most 32 units, but for one
+                   over 50 units, 30 losing     H-CPM burst that loses lock in
+                   lock                         the first 32 steps (796 units)
+-5%, 48 per        0.9428 to 0.9507, up to 989  0.9487 to 0.9512, at most 15
+modulation         units, 129 of 144 over 50    units
+no error, 72 at    as before                    70 the same words, two H-CPM
+25 dB                                           bursts differ (2.97 degrees
+                                                RMS instead of 2.34 in one)
+no error, 72 ideal as before                    every word the same
+self-checks        pass                         pass
+=================  ===========================  =============================
+
+The H-CPM burst that loses lock at +10% does so before ``k`` starts (its
+frequency reads 5,474 units by step 32, with ``mu`` past 100), and
+starting earlier brings the timing loop's start into the estimate. It is
+listed as a weakness in the plan. The RTL of the kept design and its bench
+results follow in the layout section below.
 
 Layout of the mended design (build W)
 =====================================
