@@ -41,6 +41,7 @@ module mfa_front_end #(
   output logic        [11:0] fe_mag,
   output logic        [7:0]  fe_mu,
   output logic signed [19:0] fe_freq,
+  output logic signed [13:0] fe_advance,
 
   output logic        [7:0]  res_mu,
   output logic signed [15:0] res_dc_i,
@@ -177,6 +178,31 @@ module mfa_front_end #(
 
   always_ff @(posedge clk) begin
     derotation_mag <= mag_e;
+  end
+
+  // Raw phase advance
+  // The advance of pair k - 1 is the odd half of pair k - 1 plus the even
+  // half up to pair k, taken from the CORDIC phases before derotation, less
+  // the NCO frequency of pair k - 1 (f >>> 7 for 2f >>> 8). It goes out with
+  // pair k, as D2 does. The halves are formed like the derotated
+  // differences, bases first and steps last.
+  logic [11:0]        odd_phase_raw;
+  logic signed [11:0] odd_turn;
+  logic signed [11:0] even_turn;
+  logic signed [13:0] advance_part;
+
+  always_ff @(posedge clk) begin
+    if (cordic_valid_stage[2]) begin
+      odd_phase_raw <= t_base_o + 12'(t_step_o);
+      odd_turn <= (t_base_o - t_base_e) + 12'(t_step_o) - 12'(t_step_e);
+      even_turn <= (t_base_e - odd_phase_raw) + 12'(t_step_e);
+      advance_part <= 14'(odd_turn) - 14'(signed'(derotation_freq[19:7]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (derotation_valid)
+      fe_advance <= advance_part + 14'(even_turn);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
