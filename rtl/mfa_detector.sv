@@ -132,7 +132,6 @@ module mfa_detector #(
   localparam int INIT_TAP = ACS_UNITS == 16 ? 1 : 0;
   localparam int LOOP_TAP = ACS_UNITS == 16 ? 3 : 2;
   localparam int RECORD_TAP = ACS_UNITS == 16 ? 12 : 10;
-  localparam int WINDOW_TAP = ACS_UNITS == 16 ? 5 : 3;
   localparam int PAIR_DEPTH = RECORD_TAP + 1;
 
   logic [PAIR_DEPTH-1:0][11:0] even_line;
@@ -400,14 +399,12 @@ module mfa_detector #(
   );
 
   // Walk correction
-  // The advance of step n comes with pair n + 1.
-  logic [5:0][13:0] window_advance;
-  logic [11:0]      corrected_even;
-  logic [11:0]      corrected_odd;
+  // The advance of step n comes with pair n + 1, and the window's error
+  // stage takes the advance that enters the window and the one that leaves.
+  localparam int ENTER_TAP = ACS_UNITS == 16 ? 4 : 2;
 
-  for (genvar i = 0; i < 6; i++) begin : g_window
-    assign window_advance[i] = {magnitude_line[WINDOW_TAP + i], mu_line[WINDOW_TAP + i][4:0]};
-  end
+  logic [11:0] corrected_even;
+  logic [11:0] corrected_odd;
 
   mfa_walk #(
     .ACS_UNITS (ACS_UNITS)
@@ -427,7 +424,8 @@ module mfa_detector #(
     .next_even_phase (even_line[LOOP_TAP - 1]),
     .next_odd_phase  (odd_line[LOOP_TAP]),
     .best_phase      (best_phase),
-    .advance         (window_advance),
+    .advance_new     ({magnitude_line[ENTER_TAP], mu_line[ENTER_TAP][4:0]}),
+    .advance_old     ({magnitude_line[ENTER_TAP + 6], mu_line[ENTER_TAP + 6][4:0]}),
     .corrected_even  (corrected_even),
     .corrected_odd   (corrected_odd)
   );

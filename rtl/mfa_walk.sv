@@ -24,7 +24,8 @@ module mfa_walk #(
   input  logic [11:0]               next_even_phase,
   input  logic [11:0]               next_odd_phase,
   input  logic [11:0]               best_phase,
-  input  logic [5:0][13:0]          advance,
+  input  logic [13:0]               advance_new,
+  input  logic [13:0]               advance_old,
   output logic [11:0]               corrected_even,
   output logic [11:0]               corrected_odd
 );
@@ -87,29 +88,65 @@ module mfa_walk #(
 
   // Corrected phases, L-1
   // The phase less round(x / 1024) is the upper 12 bits of
-  // 1024 * phase + 511 - x, so each correction is one product with two rows
-  // added, modulo 2^22 like W.
+  // 1024 * phase + 512 + ~x, so each correction is the product of the
+  // negated scale and a bridge with two rows added, modulo 2^22 like W.
   logic signed [9:0]  scale;
   logic [21:0]        walk;
   logic [21:0]        walk_lagged;
-  logic signed [24:0] product_even;
-  logic signed [24:0] product_odd;
+  logic [4:0]         negate_scale;
+  logic [4:0]         single_scale;
+  logic [4:0]         double_scale;
   logic [21:0]        sum_even;
   logic [21:0]        sum_odd;
 
-  assign product_even = bridge_even * scale;
-  assign product_odd = bridge_odd * scale;
-  assign sum_even = {next_even_phase, 10'h1ff} - walk_lagged - 22'(product_even);
-  assign sum_odd = {next_odd_phase, 10'h1ff} - walk_lagged - 22'(product_odd);
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      negate_scale[k] = !scale[2 * k + 1];
+      single_scale[k] = scale[2 * k] ^ (k > 0 ? scale[2 * k - 1] : 1'b0);
+      double_scale[k] = scale[2 * k + 1] ? !scale[2 * k] && (k > 0 ? !scale[2 * k - 1] : 1'b1)
+                                         : scale[2 * k] && (k > 0 ? scale[2 * k - 1] : 1'b0);
+    end
+  end
+
+  mfa_walk_product #(
+    .FACTOR (15),
+    .DIGITS (5),
+    .WIDTH  (22)
+  ) u_even (
+    .factor     (bridge_even),
+    .negate     (negate_scale),
+    .single     (single_scale),
+    .double     (double_scale),
+    .first_row  ({next_even_phase, 10'h200}),
+    .second_row (~walk_lagged),
+    .sum        (sum_even)
+  );
+
+  mfa_walk_product #(
+    .FACTOR (15),
+    .DIGITS (5),
+    .WIDTH  (22)
+  ) u_odd (
+    .factor     (bridge_odd),
+    .negate     (negate_scale),
+    .single     (single_scale),
+    .double     (double_scale),
+    .first_row  ({next_odd_phase, 10'h200}),
+    .second_row (~walk_lagged),
+    .sum        (sum_odd)
+  );
 
   always_ff @(posedge clk) begin
     corrected_even <= sum_even[21:10];
     corrected_odd <= sum_odd[21:10];
   end
 
-  // Reference increment, L and L+1
+  // Reference increment and window sums, L and L+1
   // delta is the best phase's step taken within half a turn of the received
-  // increment, so it lies within -6,144 and 6,141.
+  // increment, so it lies within -6,144 and 6,141. R and A move by the step
+  // that enters the window less the one that leaves it, and six of either
+  // lie within +-49,146, 17 bits. The advances before the pass start are
+  // masked by the step count, the increments by the cleared history.
   logic [11:0]        phase_previous;
   logic [11:0]        phase_expected;
   logic signed [9:0]  scale_loop;
@@ -117,9 +154,11 @@ module mfa_walk #(
   logic signed [9:0]  scale_window;
   logic signed [11:0] turn;
   logic signed [13:0] delta;
-  logic [4:0][13:0]   delta_history;
+  logic [5:0][13:0]   delta_history;
+  logic [8:0]         step_count;
   logic signed [16:0] reference;
-  logic signed [16:0] reference_next;
+  logic signed [16:0] advance_sum;
+  logic signed [13:0] advance_leaving;
 
   always_ff @(posedge clk) begin
     if (init)
@@ -134,33 +173,58 @@ module mfa_walk #(
 
   assign turn = phase_previous - phase_expected;
   assign delta = 14'(signed'(received[ERROR_ENTRY])) + 14'(turn);
-
-  // Six increments lie within -36,864 and 36,846, 17 bits.
-  always_comb begin
-    reference_next = 17'(delta);
-    for (int i = 0; i < 5; i++)
-      reference_next = reference_next + 17'(signed'(delta_history[i]));
-  end
+  assign advance_leaving = step_count >= 9'd6 ? advance_old : '0;
 
   always_ff @(posedge clk) begin
-    if (pass_start)
+    if (pass_start) begin
       delta_history <= '0;
-    else if (error_step)
-      delta_history <= {delta_history[3:0], delta};
-    reference <= reference_next;
+      step_count <= '0;
+      reference <= '0;
+      advance_sum <= '0;
+    end else if (error_step) begin
+      delta_history <= {delta_history[4:0], delta};
+      step_count <= step_count + 9'd1;
+      reference <= reference + 17'(signed'(received[ERROR_ENTRY])) + 17'(turn)
+                   - 17'(signed'(delta_history[5]));
+      advance_sum <= advance_sum + 17'(signed'(advance_new)) - 17'(advance_leaving);
+    end
   end
 
   // Walk, L+2
   // Only the low 22 bits of W and of the products reach the corrections.
-  logic signed [23:0] walk_product;
+  logic [4:0]  negate_window;
+  logic [4:0]  single_window;
+  logic [4:0]  double_window;
+  logic [21:0] walk_next;
 
-  assign walk_product = signed'(delta_history[0]) * scale_window;
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      negate_window[k] = scale_window[2 * k + 1];
+      single_window[k] = scale_window[2 * k] ^ (k > 0 ? scale_window[2 * k - 1] : 1'b0);
+      double_window[k] = scale_window[2 * k + 1] ? !scale_window[2 * k] && (k > 0 ? !scale_window[2 * k - 1] : 1'b1)
+                                                 : scale_window[2 * k] && (k > 0 ? scale_window[2 * k - 1] : 1'b0);
+    end
+  end
+
+  mfa_walk_product #(
+    .FACTOR (14),
+    .DIGITS (5),
+    .WIDTH  (22)
+  ) u_walk (
+    .factor     (signed'(delta_history[0])),
+    .negate     (negate_window),
+    .single     (single_window),
+    .double     (double_window),
+    .first_row  (walk),
+    .second_row ('0),
+    .sum        (walk_next)
+  );
 
   always_ff @(posedge clk) begin
     if (pass_start)
       walk <= '0;
     else if (window_step)
-      walk <= walk + 22'(walk_product);
+      walk <= walk_next;
   end
 
   // With 8 units W has moved on by two steps at L-1, and two more entries
@@ -181,17 +245,17 @@ module mfa_walk #(
   end
 
   // Window error, L+2
-  // The advances of steps n - i come as advance[i], and those of steps
-  // before the pass start are masked by the step count. The error
   // A - R - floor(R * scale / 1024) is floor(x / 1024) with
-  // x = 1024 * (A - R) + 1023 - R * scale. A and R lie within +-49,146 and
-  // +-36,864 and the product within +-18,137,088, so x fits 28 bits and
-  // the error, within +-103,722, fits 18.
-  logic [8:0]         step_count;
-  logic signed [16:0] advance_sum;
+  // x = 1024 * A + 1023 - R * (1024 + scale), one product of R and the
+  // positive 1024 + scale, negated. x lies within +-106,184,512, 28 bits, and
+  // the error within +-103,722, 18 bits. The step count is n + 1 here, and
+  // wraps to 0 on the last step.
+  logic [11:0]        gain;
+  logic [5:0]         negate_gain;
+  logic [5:0]         single_gain;
+  logic [5:0]         double_gain;
+  logic [27:0]        error_sum;
   logic signed [15:0] inner;
-  logic signed [26:0] error_product;
-  logic signed [27:0] error_sum;
   logic signed [17:0] walk_error;
   logic               learning;
   logic               sign_negative;
@@ -199,29 +263,38 @@ module mfa_walk #(
   logic               active;
   logic               negate;
 
-  always_ff @(posedge clk) begin
-    if (pass_start)
-      step_count <= '0;
-    else if (window_step)
-      step_count <= step_count + 9'd1;
-  end
+  assign gain = 12'd1024 + 12'(scale_window);
 
   always_comb begin
-    advance_sum = '0;
-    for (int i = 0; i < 6; i++)
-      if (step_count >= 9'(i))
-        advance_sum = advance_sum + 17'(signed'(advance[i]));
+    for (int k = 0; k < 6; k++) begin
+      negate_gain[k] = !gain[2 * k + 1];
+      single_gain[k] = gain[2 * k] ^ (k > 0 ? gain[2 * k - 1] : 1'b0);
+      double_gain[k] = gain[2 * k + 1] ? !gain[2 * k] && (k > 0 ? !gain[2 * k - 1] : 1'b1)
+                                       : gain[2 * k] && (k > 0 ? gain[2 * k - 1] : 1'b0);
+    end
   end
 
-  assign inner = 16'(signed'(delta_history[1])) + 16'(signed'(delta_history[2]))
-                 + 16'(signed'(delta_history[3])) + 16'(signed'(delta_history[4]));
-  assign error_product = reference * scale_window;
-  assign error_sum = {18'(advance_sum - reference), 10'h3ff} - 28'(error_product);
+  mfa_walk_product #(
+    .FACTOR (17),
+    .DIGITS (6),
+    .WIDTH  (28)
+  ) u_error (
+    .factor     (reference),
+    .negate     (negate_gain),
+    .single     (single_gain),
+    .double     (double_gain),
+    .first_row  ({18'(advance_sum), 10'h3ff}),
+    .second_row ('0),
+    .sum        (error_sum)
+  );
+
+  // The inner four steps are R less the newest and the oldest.
+  assign inner = 16'(reference - 17'(signed'(delta_history[0])) - 17'(signed'(delta_history[5])));
 
   // From step 256 the sign comes from the window's inner four steps.
-  assign learning = !pass2 && step_count >= 9'd32 && step_count != 9'd511;
-  assign sign_negative = step_count[8] ? inner < 0 : reference < 0;
-  assign sign_zero = step_count[8] ? inner == '0 : reference == '0;
+  assign learning = !pass2 && step_count >= 9'd33;
+  assign sign_negative = step_count >= 9'd257 ? inner < 0 : reference < 0;
+  assign sign_zero = step_count >= 9'd257 ? inner == '0 : reference == '0;
 
   always_ff @(posedge clk) begin
     if (window_step) begin

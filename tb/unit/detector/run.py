@@ -27,7 +27,7 @@ from model import cases, fulmar, tables  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "detector")
 SOURCES = ["mfa_detector", "mfa_bmu", "mfa_acs_array", "mfa_acs", "mfa_cpm_mod",
-           "mfa_loops", "mfa_walk", "mfa_accum", "mfa_ref_table"]
+           "mfa_loops", "mfa_walk_product", "mfa_walk", "mfa_accum", "mfa_ref_table"]
 CASES = ["clean", "hcpm", "gfsk", "fsk4", "stress"]
 FIELDS = {"H": "hc", "D": "d1 d2", "S": "word", "B": "best ph[B]", "K": "walk scale", "L": "e et",
           "R": "record", "P": "done", "T": "loop timing"}
