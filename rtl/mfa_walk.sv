@@ -304,11 +304,27 @@ module mfa_walk #(
     end
   end
 
-  // With 8 units the update waits three more cycles, in a hold register
-  // loaded at L+4, so that it reaches the scaling five steps on.
-  logic               update_active;
-  logic               update_negate;
-  logic signed [17:0] update_error;
+  // Index estimate, L+3 and L+4
+  // The step is signed and shifted in one cycle and added to kacc in the
+  // next. (step << kh) >>> 4 lies within +-829,776, 21 bits, and kacc plus
+  // it within 22 bits before the saturation. With 16 units the scale takes
+  // the new kacc in the cycle of the add, so the update of step n reaches
+  // the scaling at L-1 of step n + 6. With 8 units the update waits in a
+  // hold register loaded at L+4, is added at L+6, the last cycle that the
+  // front-end clock runs after pass 1, and reaches the scale a cycle later,
+  // five steps on.
+  logic               step_active;
+  logic               step_negate;
+  logic signed [17:0] step_error;
+  logic               shift_step;
+  logic signed [17:0] walk_step;
+  logic signed [24:0] step_shifted;
+  logic signed [20:0] step_addend;
+  logic signed [21:0] kacc_sum;
+  logic signed [15:0] kacc;
+  logic signed [15:0] kacc_next;
+  logic signed [15:0] kacc_scaled;
+  logic signed [9:0]  k;
 
   if (ACS_UNITS == 8) begin : g_update
     logic [3:0] delay;
@@ -322,58 +338,73 @@ module mfa_walk #(
 
     always_ff @(posedge clk) begin
       if (delay[1]) begin
-        update_active <= active;
-        update_negate <= negate;
-        update_error <= walk_error;
+        step_active <= active;
+        step_negate <= negate;
+        step_error <= walk_error;
       end
     end
 
+    assign shift_step = delay[2];
     assign update_step = delay[3];
+    assign kacc_scaled = kacc;
   end else begin : g_update
+    logic [1:0] delay;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
-        update_step <= 1'b0;
+        delay <= '0;
       else
-        update_step <= window_step;
+        delay <= {delay[0], window_step};
     end
 
-    assign update_active = active;
-    assign update_negate = negate;
-    assign update_error = walk_error;
+    assign step_active = active;
+    assign step_negate = negate;
+    assign step_error = walk_error;
+    assign shift_step = delay[0];
+    assign update_step = delay[1];
+    assign kacc_scaled = kacc_next;
   end
 
-  // Index estimate, L+3 or L+6
-  // (step << kh) >>> 4 lies within +-829,776, 21 bits, and kacc plus it
-  // within 22 bits before the saturation.
-  logic signed [17:0] walk_step;
-  logic signed [24:0] step_shifted;
-  logic signed [21:0] kacc_sum;
-  logic signed [15:0] kacc;
-  logic signed [9:0]  k;
-
   always_comb begin
-    if (!update_active)
+    if (!step_active)
       walk_step = '0;
-    else if (update_negate)
-      walk_step = -update_error;
+    else if (step_negate)
+      walk_step = -step_error;
     else
-      walk_step = update_error;
+      walk_step = step_error;
   end
 
   assign step_shifted = 25'(walk_step) <<< kh;
-  assign kacc_sum = 22'(kacc) + 22'(step_shifted >>> 4);
+
+  always_ff @(posedge clk) begin
+    if (shift_step)
+      step_addend <= 21'(step_shifted >>> 4);
+  end
+
+  assign kacc_sum = 22'(kacc) + 22'(step_addend);
+
+  always_comb begin
+    if (!update_step)
+      kacc_next = kacc;
+    else if (kacc_sum > 22'sd32767)
+      kacc_next = 16'sd32767;
+    else if (kacc_sum < -22'sd32768)
+      kacc_next = -16'sd32768;
+    else
+      kacc_next = kacc_sum[15:0];
+  end
 
   always_ff @(posedge clk) begin
     if (pass_start && !pass_num)
       kacc <= '0;
-    else if (update_step)
-      kacc <= kacc_sum > 22'sd32767 ? 16'sd32767 : kacc_sum < -22'sd32768 ? -16'sd32768 : kacc_sum[15:0];
+    else
+      kacc <= kacc_next;
   end
 
   // Dead zone of +-20 on kacc >>> 6. The scale is refreshed in every cycle,
   // which also brings in an update that lands at the end of pass 1 before
   // pass 2 reads it.
-  assign k = kacc[15:6];
+  assign k = kacc_scaled[15:6];
 
   always_ff @(posedge clk) begin
     if (k > 10'sd20)

@@ -44,6 +44,29 @@ module mfa_walk_product #(
     return offset;
   endfunction
 
+  // Sklansky adder for the two rows left, since the ripple adder of the
+  // default mapping takes most of the cycle at 28 bits.
+  function automatic logic [WIDTH-1:0] sparse_add(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
+    logic [WIDTH-1:0] half_sum;
+    logic [WIDTH-1:0] group_generate;
+    logic [WIDTH-1:0] group_propagate;
+    int               source;
+
+    half_sum = a ^ b;
+    group_generate = a & b;
+    group_propagate = half_sum;
+    for (int distance = 1; distance < WIDTH; distance = distance * 2) begin
+      for (int k = 0; k < WIDTH; k++) begin
+        if ((k & distance) != 0) begin
+          source = (k & ~(2 * distance - 1)) + distance - 1;
+          group_generate[k] = group_generate[k] | (group_propagate[k] & group_generate[source]);
+          group_propagate[k] = group_propagate[k] & group_propagate[source];
+        end
+      end
+    end
+    return half_sum ^ {group_generate[WIDTH-2:0], 1'b0};
+  endfunction
+
   localparam int LEVELS = level_count();
 
   logic [WIDTH-1:0] tree [LEVELS + 1][ROWS];
@@ -90,6 +113,6 @@ module mfa_walk_product #(
     end
   end
 
-  assign sum = tree[LEVELS][0] + tree[LEVELS][1];
+  assign sum = sparse_add(tree[LEVELS][0], tree[LEVELS][1]);
 
 endmodule
