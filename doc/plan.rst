@@ -527,6 +527,68 @@ from the loop stage in that cycle is added to the product late, as one
 more row of its adder tree, and the metrics always use the ``hc`` of their
 own cycle.
 
+Walk pipeline
+-------------
+
+The walk unit (``mfa_walk``) lies beside the loops in the detector. It
+hands the loop stage corrected copies of the next even phase and the odd
+phase, ``wrap12(ti_e[n+1] - walk_even)`` and ``wrap12(ti_o[n] - walk_odd)``,
+so the loop stage still subtracts ``ph[B]`` from a register and its path
+to ``macc`` and the NCO is unchanged. The cycles of step ``n`` are counted
+from its loop stage ``L``:
+
+=====  =============================================================
+Cycle  Work
+=====  =============================================================
+L-2    ``D1 + D2`` of step ``n`` from the pair lines, ``bridge`` and
+       ``bridge - D2`` with the increments of the three steps before
+L-1    both corrections, each one Booth product of ``-scale`` and a
+       bridge in a carry-save tree with ``1024 * phase + 512`` and
+       ``~W[n-4]``, of which the upper 12 bits are kept
+L      ``ph[B]`` captured, previous ``ph[B]`` plus ``D1 + D2``
+L+1    ``delta``, and ``R`` and ``A`` moved by the entering and the
+       leaving step
+L+2    ``W += delta * scale``, and the window error as
+       ``floor((1024 * A + 1023 - R * (1024 + scale)) / 1024)``
+L+3    the step signed and shifted by ``kh``
+L+4    ``kacc`` updated, and ``scale`` from the new ``kacc``
+=====  =============================================================
+
+``scale`` is used at ``L-1`` of step ``n + 6``, which is ``L+5`` of step
+``n``, so the offset of 6 needs the add by ``L+4``. ``W`` is updated at
+``L+2``, and ``L-1`` of step ``n + 4`` is ``L+3``, so the correction reads
+``W[n-4]`` from the register itself. ``scale`` is carried from ``L-1`` to
+``L+2`` in three registers, because updates land between them. The raw
+advance ``adv`` is formed in the front end from the CORDIC phases and
+``freq`` and goes out with the next pair, as ``D2`` does. Pass 1 writes no
+records, so there the magnitude and ``mu`` lines carry it to the window.
+
+With 8 units every stage keeps its cycle from ``L`` and the histories
+move once a step. ``W`` is then two steps ahead at ``L-1``, so two more
+registers hold ``W[n-4]``. The update waits in a hold register, is added
+at ``L+6``, the last cycle that the front-end clock runs after pass 1, and
+reaches ``scale`` a cycle later, which gives the offset of 5.
+
+The widths follow from the ranges of the inputs:
+
+==============================  ===========================  ====
+Value                           Range                        Bits
+==============================  ===========================  ====
+``D1 + D2``                     -4,096 to 4,094              13
+``bridge``, ``bridge - D2``     -16,384 to 16,376            15
+``delta``                       -6,144 to 6,141              14
+``adv``                         -8,191 to 8,190              14
+``A``, ``R``                    +-49,146, +-36,864           17
+``scale``                       -492 to 491                  10
+``W`` and the corrections       modulo 2^22                  22
+Window error sum ``x``          +-106,175,487                28
+``walk_error``                  +-103,722                    18
+``(walk_step << kh) >>> 4``     +-829,776                    21
+==============================  ===========================  ====
+
+Only bits 10 to 21 of ``W + scale * bridge + 512`` reach the corrections,
+so ``W`` and both products are kept modulo 2^22.
+
 Delayed decisions, records and accumulators
 -------------------------------------------
 
@@ -1214,6 +1276,7 @@ Loop                   16 units               8 units
 NCO phase, frequency   ``j + 8``              ``j + 5``
 Timing (``mu``)        ``j + 7``              ``j + 5``
 Modulation index       step ``j + 4``         step ``j + 3``
+Walk estimate ``k``    step ``j + 6``         step ``j + 5``
 I/Q and DC correction  ``j + 13``             ``j + 8``
 =====================  =====================  ======================
 

@@ -35,6 +35,22 @@ module mfa_walk #(
   localparam int LOOP_ENTRY = ACS_UNITS == 16 ? 1 : 0;
   localparam int ERROR_ENTRY = ACS_UNITS == 16 ? 2 : 1;
 
+  // Radix-4 Booth digits of a 12-bit value, as {negate, single, double}
+  function automatic logic [17:0] booth(input logic [11:0] value);
+    logic [12:0] bits;
+    logic [5:0]  negate;
+    logic [5:0]  single;
+    logic [5:0]  double;
+
+    bits = {value, 1'b0};
+    for (int k = 0; k < 6; k++) begin
+      negate[k] = bits[2 * k + 2];
+      single[k] = bits[2 * k + 1] ^ bits[2 * k];
+      double[k] = bits[2 * k + 2] ? !bits[2 * k + 1] && !bits[2 * k] : bits[2 * k + 1] && bits[2 * k];
+    end
+    return {negate, single, double};
+  endfunction
+
   // Stage pulses
   // The stage labels below count cycles from the loop stage L of a step.
   logic bridge_after;
@@ -99,14 +115,12 @@ module mfa_walk #(
   logic [21:0]        sum_even;
   logic [21:0]        sum_odd;
 
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      negate_scale[k] = !scale[2 * k + 1];
-      single_scale[k] = scale[2 * k] ^ (k > 0 ? scale[2 * k - 1] : 1'b0);
-      double_scale[k] = scale[2 * k + 1] ? !scale[2 * k] && (k > 0 ? !scale[2 * k - 1] : 1'b1)
-                                         : scale[2 * k] && (k > 0 ? scale[2 * k - 1] : 1'b0);
-    end
-  end
+  logic [17:0] scale_digits;
+
+  assign scale_digits = booth(12'(scale));
+  assign negate_scale = ~scale_digits[16:12];
+  assign single_scale = scale_digits[10:6];
+  assign double_scale = scale_digits[4:0];
 
   mfa_walk_product #(
     .FACTOR (15),
@@ -197,14 +211,12 @@ module mfa_walk #(
   logic [4:0]  double_window;
   logic [21:0] walk_next;
 
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      negate_window[k] = scale_window[2 * k + 1];
-      single_window[k] = scale_window[2 * k] ^ (k > 0 ? scale_window[2 * k - 1] : 1'b0);
-      double_window[k] = scale_window[2 * k + 1] ? !scale_window[2 * k] && (k > 0 ? !scale_window[2 * k - 1] : 1'b1)
-                                                 : scale_window[2 * k] && (k > 0 ? scale_window[2 * k - 1] : 1'b0);
-    end
-  end
+  logic [17:0] window_digits;
+
+  assign window_digits = booth(12'(scale_window));
+  assign negate_window = window_digits[16:12];
+  assign single_window = window_digits[10:6];
+  assign double_window = window_digits[4:0];
 
   mfa_walk_product #(
     .FACTOR (14),
@@ -247,7 +259,7 @@ module mfa_walk #(
   // Window error, L+2
   // A - R - floor(R * scale / 1024) is floor(x / 1024) with
   // x = 1024 * A + 1023 - R * (1024 + scale), one product of R and the
-  // positive 1024 + scale, negated. x lies within +-106,184,512, 28 bits, and
+  // positive 1024 + scale, negated. x lies within +-106,175,487, 28 bits, and
   // the error within +-103,722, 18 bits. The step count is n + 1 here, and
   // wraps to 0 on the last step.
   logic [11:0]        gain;
@@ -265,14 +277,12 @@ module mfa_walk #(
 
   assign gain = 12'd1024 + 12'(scale_window);
 
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      negate_gain[k] = !gain[2 * k + 1];
-      single_gain[k] = gain[2 * k] ^ (k > 0 ? gain[2 * k - 1] : 1'b0);
-      double_gain[k] = gain[2 * k + 1] ? !gain[2 * k] && (k > 0 ? !gain[2 * k - 1] : 1'b1)
-                                       : gain[2 * k] && (k > 0 ? gain[2 * k - 1] : 1'b0);
-    end
-  end
+  logic [17:0] gain_digits;
+
+  assign gain_digits = booth(gain);
+  assign negate_gain = ~gain_digits[17:12];
+  assign single_gain = gain_digits[11:6];
+  assign double_gain = gain_digits[5:0];
 
   mfa_walk_product #(
     .FACTOR (17),

@@ -44,29 +44,6 @@ module mfa_walk_product #(
     return offset;
   endfunction
 
-  // Sklansky adder for the two rows left, since the ripple adder of the
-  // default mapping takes most of the cycle at 28 bits.
-  function automatic logic [WIDTH-1:0] sparse_add(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
-    logic [WIDTH-1:0] half_sum;
-    logic [WIDTH-1:0] group_generate;
-    logic [WIDTH-1:0] group_propagate;
-    int               source;
-
-    half_sum = a ^ b;
-    group_generate = a & b;
-    group_propagate = half_sum;
-    for (int distance = 1; distance < WIDTH; distance = distance * 2) begin
-      for (int k = 0; k < WIDTH; k++) begin
-        if ((k & distance) != 0) begin
-          source = (k & ~(2 * distance - 1)) + distance - 1;
-          group_generate[k] = group_generate[k] | (group_propagate[k] & group_generate[source]);
-          group_propagate[k] = group_propagate[k] & group_propagate[source];
-        end
-      end
-    end
-    return half_sum ^ {group_generate[WIDTH-2:0], 1'b0};
-  endfunction
-
   localparam int LEVELS = level_count();
 
   logic [WIDTH-1:0] tree [LEVELS + 1][ROWS];
@@ -113,6 +90,35 @@ module mfa_walk_product #(
     end
   end
 
-  assign sum = sparse_add(tree[LEVELS][0], tree[LEVELS][1]);
+  // Sklansky adder for the two rows left. Its group carries are kept
+  // through mapping, as in the NCO, because ABC otherwise turns it back into
+  // a ripple adder that takes most of the cycle at 28 bits.
+  localparam int ADD_LEVELS = $clog2(WIDTH);
+
+  logic [WIDTH-1:0] augend;
+  logic [WIDTH-1:0] addend;
+  logic [WIDTH-1:0] propagate [ADD_LEVELS + 1];
+  (* keep *) logic [WIDTH-1:0] carry [ADD_LEVELS + 1];
+
+  assign augend = tree[LEVELS][0];
+  assign addend = tree[LEVELS][1];
+  assign propagate[0] = augend ^ addend;
+  assign carry[0] = augend & addend;
+
+  for (genvar l = 0; l < ADD_LEVELS; l++) begin : g_add
+    for (genvar k = 0; k < WIDTH; k++) begin : g_bit
+      localparam int SOURCE = (k & ~((2 << l) - 1)) + (1 << l) - 1;
+
+      if ((k & (1 << l)) != 0) begin : g_merge
+        assign carry[l + 1][k] = carry[l][k] | (propagate[l][k] & carry[l][SOURCE]);
+        assign propagate[l + 1][k] = propagate[l][k] & propagate[l][SOURCE];
+      end else begin : g_keep
+        assign carry[l + 1][k] = carry[l][k];
+        assign propagate[l + 1][k] = propagate[l][k];
+      end
+    end
+  end
+
+  assign sum = propagate[0] ^ {carry[ADD_LEVELS][WIDTH-2:0], 1'b0};
 
 endmodule
