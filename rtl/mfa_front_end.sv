@@ -184,25 +184,32 @@ module mfa_front_end #(
   // The advance of pair k - 1 is the odd half of pair k - 1 plus the even
   // half up to pair k, taken from the CORDIC phases before derotation, less
   // the NCO frequency of pair k - 1 (f >>> 7 for 2f >>> 8). It goes out with
-  // pair k, as D2 does. The halves are formed like the derotated
-  // differences, bases first and steps last.
+  // pair k, as D2 does. Only the two raw phases are taken in the last CORDIC
+  // stage, so its outputs carry one more adder each, and the halves are
+  // formed from registers in the next cycle.
+  logic [11:0]        even_phase_raw;
   logic [11:0]        odd_phase_raw;
+  logic [11:0]        odd_phase_before;
   logic signed [11:0] odd_turn;
   logic signed [11:0] even_turn;
   logic signed [13:0] advance_part;
 
   always_ff @(posedge clk) begin
     if (cordic_valid_stage[2]) begin
+      even_phase_raw <= t_base_e + 12'(t_step_e);
       odd_phase_raw <= t_base_o + 12'(t_step_o);
-      odd_turn <= (t_base_o - t_base_e) + 12'(t_step_o) - 12'(t_step_e);
-      even_turn <= (t_base_e - odd_phase_raw) + 12'(t_step_e);
-      advance_part <= 14'(odd_turn) - 14'(signed'(derotation_freq[19:7]));
     end
   end
 
+  assign odd_turn = odd_phase_raw - even_phase_raw;
+  assign even_turn = even_phase_raw - odd_phase_before;
+
   always_ff @(posedge clk) begin
-    if (derotation_valid)
+    if (derotation_valid) begin
+      odd_phase_before <= odd_phase_raw;
+      advance_part <= 14'(odd_turn) - 14'(signed'(derotation_freq[19:7]));
       fe_advance <= advance_part + 14'(even_turn);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
