@@ -1067,6 +1067,17 @@ state through a 16-way minimum, and looks up ``r1``, ``r2``, ``wm`` and
 ``we`` for every state while it runs. The detector holds 2,041 of the
 base's 4,821 flops.
 
+The walk correction (`Walk pipeline`_) is not in the table. Synthesized
+flat with the flow's script, it adds 7,142 cells and 83,886 um2 to the
+base (52,439 to 59,581 cells, 431 flops more), 6,709 cells and 80,228 um2
+to the final revision, and 6,913 cells and 83,856 um2 to the derivative.
+About half of it is the four Booth products of ``scale``, because every
+step needs all four in its own cycle with 16 units, and a quarter is the
+flops. At the routed base's ratio of placed to synthesized area
+(995,091 to 669,977 um2) that is about 6 points of utilization in the
+shared outline, three times the 2 points of margin, so the outline or the
+walk must change before the next layout.
+
 The derivative is counted beside the base, both from the current RTL
 with the flow's mapping script and Liberty. The units come from
 ``scripts/synth_units.tcl`` (every unit a module of its own, the detector
