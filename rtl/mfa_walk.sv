@@ -114,8 +114,7 @@ module mfa_walk #(
   logic [4:0]         double_scale;
   logic [21:0]        sum_even;
   logic [21:0]        sum_odd;
-
-  logic [17:0] scale_digits;
+  logic [17:0]        scale_digits;
 
   assign scale_digits = booth(12'(scale));
   assign negate_scale = ~scale_digits[16:12];
@@ -210,7 +209,6 @@ module mfa_walk #(
   logic [4:0]  single_window;
   logic [4:0]  double_window;
   logic [21:0] walk_next;
-
   logic [17:0] window_digits;
 
   assign window_digits = booth(12'(scale_window));
@@ -222,7 +220,7 @@ module mfa_walk #(
     .FACTOR (14),
     .DIGITS (5),
     .WIDTH  (22)
-  ) u_walk (
+  ) u_accumulate (
     .factor     (signed'(delta_history[0])),
     .negate     (negate_window),
     .single     (single_window),
@@ -274,10 +272,9 @@ module mfa_walk #(
   logic               sign_zero;
   logic               active;
   logic               negate;
+  logic [17:0]        gain_digits;
 
   assign gain = 12'd1024 + 12'(scale_window);
-
-  logic [17:0] gain_digits;
 
   assign gain_digits = booth(gain);
   assign negate_gain = ~gain_digits[17:12];
