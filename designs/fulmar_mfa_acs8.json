@@ -25,8 +25,6 @@
     "build/acs8/rtl/mfa_acs.sv",
     "build/acs8/rtl/mfa_acs_array.sv",
     "build/acs8/rtl/mfa_loops.sv",
-    "build/acs8/rtl/mfa_walk_product.sv",
-    "build/acs8/rtl/mfa_walk.sv",
     "build/acs8/rtl/mfa_accum.sv",
     "build/acs8/rtl/mfa_detector.sv",
     "build/acs8/rtl/mfa_traceback.sv",

@@ -374,8 +374,8 @@ the best state of step ``n``:
 
 .. code-block:: text
 
-   e  = wrap12(ti_e[n+1] - ph[B] - walk_even)          carrier phase error
-   eo = wrap12(ti_o[n] - (ph[B] - r2) - walk_odd)      phase error at mid-symbol
+   e  = wrap12(ti_e[n+1] - ph[B])                      carrier phase error
+   eo = wrap12(ti_o[n] - (ph[B] - r2))                 phase error at mid-symbol
    eh = (d1 + d2) - (r1 + r2)                          increment error
    et = wrap13(eo * wm + e * we)                       timing error
 
@@ -389,8 +389,7 @@ and applies, in the same cycle:
 
 ``kp`` and ``ki`` are the pass's proportional and integral shifts, and
 ``kh`` and ``kt`` the gains of the modulation-index and timing loops, all
-from the snapshot. ``walk_even`` and ``walk_odd`` take the walk of a
-modulation-index error out of the errors (`Walk of an index error`_). ``hacc`` is 0 at the start of each burst and carries into
+from the snapshot. ``hacc`` is 0 at the start of each burst and carries into
 pass 2. ``macc`` starts at ``mu_init << 8`` in pass 1 and carries into pass
 2. A late sample shows a phase error with the sign of the reference
 frequency, so ``et`` is positive when sampling is late and ``mu`` grows to
@@ -408,101 +407,38 @@ from timing offsets of 0 to about 0.55 sample. A start at half a sample
 sits on the unstable zero of the H-CPM timing detector, so an aligned burst
 never locks from there. The timing gain ``kt`` is 0 and the pass 1
 integral shift is 10, because the phase wander that a modulation-index
-error leaves in ``e`` and ``et`` before the walk estimate has learned it
-otherwise pushes the carrier loop off in about one H-CPM burst in three.
+error leaves in ``e`` and ``et`` otherwise pushes the carrier loop off in
+about one H-CPM burst in three.
 
-Walk of an index error
-----------------------
-
-The estimate ``hc`` scales only the received increments of the branch
-metrics, while the survivors' reference phases advance by the nominal
-increments. A transmitter whose index is off by ``x`` therefore leaves a
-phase walk of ``x`` times the best path's phase in ``e`` and ``eo``. Left
-there, the carrier loop follows it, so ``f`` and ``freq`` wander with the
-data, and in ``et`` it pushes ``mu`` off the true timing, where the
-interpolation shrinks the increments and the deviation ratio reads low.
-We take the walk out of both errors with an index estimate of its own,
-``k``, which the loops learn in pass 1.
-
-The walk is kept along the best path. ``delta`` is the best state's
-reference advance over the step, unwrapped by the received increment
-``D1 + D2`` so that a change of survivor counts too, and the walk ``W``
-sums ``delta * scale`` over the pass, where ``scale`` is ``k`` with a dead
-zone of 20 taken off. The best state of step ``n`` arrives in the cycle of
-the loop stage, too late to scale its own advance, so the walk is used up
-to step ``n - 4`` and the last four steps are bridged by the received
-increments:
-
-.. code-block:: text
-
-   k         = kacc >>> 6            scale = k - clamp(k, -20, 20)
-   delta     = (D1 + D2) + wrap12(ph[B] - ph_prev - (D1 + D2))
-   W[n]      = wrap22(W[n-1] + delta * scale)          W = 0 at a pass start
-   bridge    = sum of D1 + D2 over steps n-3 to n
-   walk_even = ((W[n-4] + scale * bridge + 512) >>> 10) mod 4096
-   walk_odd  = ((W[n-4] + scale * (bridge - D2) + 512) >>> 10) mod 4096
-
-``ph_prev`` is the previous step's ``ph[B]``, and at step 0 the reference
-loaded from the pass's first sample. Both corrections are subtracted from
-the loop stage's received phases in the cycles before it, so the loop
-stage itself is unchanged.
-
-``k`` must not be learned from ``e``, because the NCO's phase corrections
-follow the walk and hide it. It compares the raw phase advance of the
-CORDIC outputs, less the NCO frequency, with the best path's advance over
-the last six steps:
-
-.. code-block:: text
-
-   adv        = wrap12(t_o[n] - t_e[n]) + wrap12(t_e[n+1] - t_o[n]) - ((2 * f) >>> 8)
-   A, R       = sums of adv and delta over steps n-5 to n
-   I          = sum of delta over steps n-4 to n-1
-   walk_error = A - R - ((R * scale) >>> 10)
-   walk_step  = walk_error * sgn(R)       pass 1, steps 32 to 255
-              = walk_error * sgn(I)       pass 1, steps 256 to 510
-              = 0                         otherwise
-   kacc       = sat16(kacc + ((walk_step << kh) >>> 4))
-
-``kacc`` is 0 at the start of each burst, like ``hacc``, and holds in
-pass 2, so the measurement pass runs on a fixed estimate. The first 32
-steps are left out because the timing loop's start from ``mu_init`` moves
-the raw phases. From step 256 the sign comes from the four inner steps,
-because under a timing offset the raw advance of the window's first step
-takes part of the step before, which with the full window's sign biases
-``k`` low (a 4-FSK burst at 0.1 sample and 25 dB read ``k`` of -28, and
-its NCO frequency 356 units off). The first half of pass 1 keeps the full
-window, which learns faster. The dead zone keeps a transmitter without
-index error as before, since its ``k`` wanders within 20 and ``scale``
-stays 0; a real error still gets its full correction, because ``k``
-moves until the walk is gone.
-
-The table gives what the model reads with the reset gains for a
-transmitter on the symbol instants without noise or carrier offset, 12
-bursts of random symbols per modulation and index error, all three
-modulations together.
+A modulation-index error of the transmitter is not taken out of ``e`` and
+``et``. The estimate ``hc`` scales only the received increments of the
+branch metrics, while the survivors' reference phases advance by the
+nominal increments, so an index error ``x`` leaves a phase walk of ``x``
+times the decided symbols' phase in ``e``, which follows the data. The
+carrier loop follows the walk, so ``f`` and ``freq`` wander. In ``et`` the
+walk pushes ``mu`` late for a positive error, and the linear interpolation
+at that ``mu`` shrinks the measured increments, so the deviation ratio
+reads low. The table gives what the model reads with the reset gains for
+a transmitter on the symbol instants without noise or carrier offset, 12
+bursts of random symbols per modulation and index error.
 
 ===========  ==================  =========================  ===========
 Index error  Deviation ratio     Mean frequency error,      Final ``mu``,
                                  median and largest         largest
 ===========  ==================  =========================  ===========
--10%         0.8988 to 0.9014    2 to 4, 13                 0
--5%          0.9487 to 0.9512    1 to 3, 15                 0
--2%          0.9786 to 0.9812    2 to 3, 17                 1
-0            0.9986 to 1.0012    0 to 3, 13                 0
-+2%          1.0185 to 1.0212    2 to 4, 34                 1
-+5%          1.0486 to 1.0513    1 to 5, 28                 0
-+10%         1.0986 to 1.1017    3 to 5, 29                 0
+-5%          0.943 to 0.949      170 to 190, 982            27
+-2%          0.977 to 0.980      69 to 78, 395              11
++2%          0.995 to 1.016      70 to 75, 388              17
++5%          0.988 to 1.040      180 to 187, 975            42
++10%         0.989 to 1.083      356 to 725, 2,758          210
 ===========  ==================  =========================  ===========
 
-Without the correction, 12 such bursts per modulation read 0.943 to
-0.949 at -5% and 0.989 to 1.083 at +10%, with mean frequency errors up to
-982 and 2,758 units, and half of the H-CPM bursts at +10% lost lock. Over
-48 bursts per modulation at +10%, one H-CPM burst still loses lock, within
-the first 32 steps of pass 1, before ``k`` starts to learn. Bursts without
-index error read as before. Of 72 without noise, every result is the same
-word as without the correction. Of 72 at 25 dB, 70 are the same, and two
-H-CPM bursts differ, one by 0.02 units of frequency and the other at
-2.97 degrees RMS instead of 2.34 and -4.6 units instead of +3.9.
+At +10% half of the H-CPM bursts lose lock. Taking ``hc`` into the
+reference phases or the loops' errors makes ``hc`` and the NCO frequency
+two estimates of one error, so that noise in ``hc`` moves the carrier of
+a transmitter without error, and the design keeps them apart. A
+transmitter without index error, sampled on the symbol instants, reads a
+deviation ratio of 1 within 0.1%.
 
 Latency of the loops
 --------------------
@@ -516,7 +452,6 @@ Loop                   First pair that sees the update from step ``j``
 NCO phase, frequency   ``j + 8`` (derotation)
 Timing (``mu``)        ``j + 7`` (interpolation)
 Modulation index       the branch metrics of step ``j + 4``
-Walk estimate ``k``    ``scale`` of step ``j + 6``
 I/Q and DC correction  ``j + 13`` (final revision only)
 =====================  ===================================================
 
@@ -526,68 +461,6 @@ index correction is scaled in the cycle before the metrics, so an update
 from the loop stage in that cycle is added to the product late, as one
 more row of its adder tree, and the metrics always use the ``hc`` of their
 own cycle.
-
-Walk pipeline
--------------
-
-The walk unit (``mfa_walk``) lies beside the loops in the detector. It
-hands the loop stage corrected copies of the next even phase and the odd
-phase, ``wrap12(ti_e[n+1] - walk_even)`` and ``wrap12(ti_o[n] - walk_odd)``,
-so the loop stage still subtracts ``ph[B]`` from a register and its path
-to ``macc`` and the NCO is unchanged. The cycles of step ``n`` are counted
-from its loop stage ``L``:
-
-=====  =============================================================
-Cycle  Work
-=====  =============================================================
-L-2    ``D1 + D2`` of step ``n`` from the pair lines, ``bridge`` and
-       ``bridge - D2`` with the increments of the three steps before
-L-1    both corrections, each one Booth product of ``-scale`` and a
-       bridge in a carry-save tree with ``1024 * phase + 512`` and
-       ``~W[n-4]``, of which the upper 12 bits are kept
-L      ``ph[B]`` captured, previous ``ph[B]`` plus ``D1 + D2``
-L+1    ``delta``, and ``R`` and ``A`` moved by the entering and the
-       leaving step
-L+2    ``W += delta * scale``, and the window error as
-       ``floor((1024 * A + 1023 - R * (1024 + scale)) / 1024)``
-L+3    the step signed and shifted by ``kh``
-L+4    ``kacc`` updated, and ``scale`` from the new ``kacc``
-=====  =============================================================
-
-``scale`` is used at ``L-1`` of step ``n + 6``, which is ``L+5`` of step
-``n``, so the offset of 6 needs the add by ``L+4``. ``W`` is updated at
-``L+2``, and ``L-1`` of step ``n + 4`` is ``L+3``, so the correction reads
-``W[n-4]`` from the register itself. ``scale`` is carried from ``L-1`` to
-``L+2`` in three registers, because updates land between them. The raw
-advance ``adv`` is formed in the front end from the CORDIC phases and
-``freq`` and goes out with the next pair, as ``D2`` does. Pass 1 writes no
-records, so there the magnitude and ``mu`` lines carry it to the window.
-
-With 8 units every stage keeps its cycle from ``L`` and the histories
-move once a step. ``W`` is then two steps ahead at ``L-1``, so two more
-registers hold ``W[n-4]``. The update waits in a hold register, is added
-at ``L+6``, the last cycle that the front-end clock runs after pass 1, and
-reaches ``scale`` a cycle later, which gives the offset of 5.
-
-The widths follow from the ranges of the inputs:
-
-==============================  ===========================  ====
-Value                           Range                        Bits
-==============================  ===========================  ====
-``D1 + D2``                     -4,096 to 4,094              13
-``bridge``, ``bridge - D2``     -16,384 to 16,376            15
-``delta``                       -6,144 to 6,141              14
-``adv``                         -8,191 to 8,190              14
-``A``, ``R``                    +-49,146, +-36,864           17
-``scale``                       -492 to 491                  10
-``W`` and the corrections       modulo 2^22                  22
-Window error sum ``x``          +-106,175,487                28
-``walk_error``                  +-103,722                    18
-``(walk_step << kh) >>> 4``     +-829,776                    21
-==============================  ===========================  ====
-
-Only bits 10 to 21 of ``W + scale * bridge + 512`` reach the corrections,
-so ``W`` and both products are kept modulo 2^22.
 
 Delayed decisions, records and accumulators
 -------------------------------------------
@@ -1073,17 +946,6 @@ state through a 16-way minimum, and looks up ``r1``, ``r2``, ``wm`` and
 ``we`` for every state while it runs. The detector holds 2,041 of the
 base's 4,821 flops.
 
-The walk correction (`Walk pipeline`_) is not in the table. Synthesized
-flat with the flow's script, it adds 7,142 cells and 83,886 um2 to the
-base (52,439 to 59,581 cells, 431 flops more), 6,709 cells and 80,228 um2
-to the final revision, and 6,913 cells and 83,856 um2 to the derivative.
-About half of it is the four Booth products of ``scale``, because every
-step needs all four in its own cycle with 16 units, and a quarter is the
-flops. At the routed base's ratio of placed to synthesized area
-(995,091 to 669,977 um2) that is about 6 points of utilization in the
-shared outline, three times the 2 points of margin, so the outline or the
-walk must change before the next layout.
-
 The derivative is counted beside the base, both from the current RTL
 with the flow's mapping script and Liberty. The units come from
 ``scripts/synth_units.tcl`` (every unit a module of its own, the detector
@@ -1293,7 +1155,6 @@ Loop                   16 units               8 units
 NCO phase, frequency   ``j + 8``              ``j + 5``
 Timing (``mu``)        ``j + 7``              ``j + 5``
 Modulation index       step ``j + 4``         step ``j + 3``
-Walk estimate ``k``    step ``j + 6``         step ``j + 5``
 I/Q and DC correction  ``j + 13``             ``j + 8``
 =====================  =====================  ======================
 

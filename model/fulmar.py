@@ -18,14 +18,13 @@ class LoopOffsets:
     mu: int
     hc: int
     iq: int
-    walk: int
 
 
 # With 8 ACS units a pair comes every second cycle, so the same loop in
 # cycles spans fewer pairs.
 LOOP_OFFSETS = {
-    16: LoopOffsets(nco=8, mu=7, hc=4, iq=13, walk=6),
-    8: LoopOffsets(nco=5, mu=5, hc=3, iq=8, walk=5),
+    16: LoopOffsets(nco=8, mu=7, hc=4, iq=13),
+    8: LoopOffsets(nco=5, mu=5, hc=3, iq=8),
 }
 
 # offsets of the base and the final revision
@@ -33,14 +32,6 @@ NCO_OFFSET = LOOP_OFFSETS[16].nco
 MU_OFFSET = LOOP_OFFSETS[16].mu
 HC_OFFSET = LOOP_OFFSETS[16].hc
 IQ_OFFSET = LOOP_OFFSETS[16].iq
-
-# Walk of an index error in the loops' errors
-WALK_DEAD_ZONE = 20
-WALK_BRIDGE = 4
-WALK_WINDOW = 6
-WALK_SHIFT = 4
-WALK_START = 32
-WALK_GUARD_START = 256
 
 DC_STEP = 64
 IQ_STEP = 64
@@ -135,7 +126,6 @@ class LoopRegisters:
     f_fraction: int = 0
     macc: int = 0
     hacc: int = 0
-    kacc: int = 0
     dcacc_i: int = 0
     dcacc_q: int = 0
     pacc: int = 0
@@ -148,12 +138,6 @@ class LoopRegisters:
     @property
     def hc(self):
         return self.hacc >> 6
-
-    @property
-    def walk_scale(self):
-        """Index estimate of the walk, with the dead zone taken off."""
-        k = self.kacc >> 6
-        return k - max(-WALK_DEAD_ZONE, min(WALK_DEAD_ZONE, k))
 
     @property
     def dc_i(self):
@@ -187,7 +171,6 @@ class LoopUpdate:
     et: int
     eh_sign: int
     t_raw: int
-    walk_step: int = 0
 
 
 @dataclass
@@ -228,10 +211,6 @@ def apply_mu(regs, update, kt):
 
 def apply_hc(regs, update, kh):
     regs.hacc = sat(regs.hacc - (update.eh_sign << kh), 16)
-
-
-def apply_walk(regs, update, kh):
-    regs.kacc = sat(regs.kacc + ((update.walk_step << kh) >> WALK_SHIFT), 16)
 
 
 def apply_iq(regs, update):
@@ -279,11 +258,6 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction, acs_units=16):
     pairs = result.pairs
     steps = result.steps
 
-    # walks[i] is the walk after step n - i, window the last steps' advances
-    walks = [0] * (WALK_BRIDGE + 1)
-    previous_phase = None
-    window = []
-
     for m in range(PAIRS + 1):
         # front end, pair m
         if m < PAIRS:
@@ -325,8 +299,6 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction, acs_units=16):
         n = m - 1
         if n - offsets.hc in updates:
             apply_hc(regs, updates[n - offsets.hc], cfg.kh)
-        if n - offsets.walk in updates:
-            apply_walk(regs, updates[n - offsets.walk], cfg.kh)
         hc = regs.hc
         D1, D2 = pairs[n]["D1"], pairs[n]["D2"]
         d1 = sat(D1 + ((D1 * hc) >> 10), 12)
@@ -361,54 +333,15 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction, acs_units=16):
         if n >= 5:
             result.y[n - 7] = rex[best] >> 10
 
-        # walk of the best path
-        # delta is the best state's reference increment, unwrapped by the
-        # received one, so that a change of survivor counts too. The walk is
-        # exact to step n - 4, and the received increments bridge the last
-        # four steps, because the best state of step n comes too late to be
-        # scaled for its own error.
-        scale = regs.walk_scale
-        if previous_phase is None:
-            previous_phase = pairs[0]["ti_e"]
-        received = pairs[n]["D1"] + pairs[n]["D2"]
-        delta = received + wrap(sph[best] - previous_phase - received, 12)
-        previous_phase = sph[best]
-        walks = [wrap(walks[0] + delta * scale, 22)] + walks[:-1]
-        bridge = sum(pairs[j]["D1"] + pairs[j]["D2"] for j in range(max(0, n - WALK_BRIDGE + 1), n + 1))
-        walk_even = ((walks[WALK_BRIDGE] + scale * bridge + 512) >> 10) & 0xFFF
-        walk_odd = ((walks[WALK_BRIDGE] + scale * (bridge - pairs[n]["D2"]) + 512) >> 10) & 0xFFF
-
-        # index estimate of the walk
-        # The raw phase advance, less the NCO's frequency, is compared with
-        # the scaled reference over the last six steps. The NCO's phase
-        # corrections follow the walk, so with them in, the estimate would
-        # chase itself.
-        if n < PAIRS - 1:
-            raw = wrap(pairs[n]["t_o"] - pairs[n]["t_e"], 12) + wrap(pairs[n + 1]["t_e"] - pairs[n]["t_o"], 12)
-            window = [(raw - ((2 * pairs[n]["f"]) >> 8), delta)] + window[:WALK_WINDOW - 1]
-        advance = sum(a for a, _ in window)
-        reference = sum(d for _, d in window)
-        inner = sum(d for _, d in window[1:WALK_WINDOW - 1])
-        walk_error = advance - reference - ((reference * scale) >> 10)
-        step.update(scale=scale, delta=delta, walk=walks[0], bridge=bridge, walk_even=walk_even,
-                    walk_odd=walk_odd, advance=advance, reference=reference, walk_error=walk_error)
-
         # loop stage
         if n < PAIRS - 1:
-            e = wrap(pairs[n + 1]["ti_e"] - sph[best] - walk_even, 12)
-            eo = wrap(pairs[n]["ti_o"] - (sph[best] - r2) - walk_odd, 12)
+            e = wrap(pairs[n + 1]["ti_e"] - sph[best], 12)
+            eo = wrap(pairs[n]["ti_o"] - (sph[best] - r2), 12)
             eh = (d1 + d2) - (r1 + r2)
             et = wrap(eo * wmt[branch] + e * wet[branch], 13)
-            # pass 1 only, from step 32
-            # From step 256 the sign is taken from the inner four steps,
-            # because a timing offset couples the window's first step into
-            # its error and biases the estimate low.
-            learning = pass_num == 0 and n >= WALK_START
-            sign = sgn(inner) if n >= WALK_GUARD_START else sgn(reference)
-            walk_step = walk_error * sign if learning else 0
             updates[n] = LoopUpdate(e=e, et=et, eh_sign=sgn(eh) * sgn(r1 + r2),
-                                    t_raw=pairs[n + 1]["t_e"], walk_step=walk_step)
-            step.update(e=e, eo=eo, eh=eh, et=et, walk_step=walk_step)
+                                    t_raw=pairs[n + 1]["t_e"])
+            step.update(e=e, eo=eo, eh=eh, et=et)
         steps.append(step)
         result.words.append(word)
 
@@ -420,8 +353,6 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction, acs_units=16):
         apply_mu(regs, updates[j], cfg.kt)
     for j in range(last - offsets.hc + 1, last):
         apply_hc(regs, updates[j], cfg.kh)
-    for j in range(last - offsets.walk + 1, last):
-        apply_walk(regs, updates[j], cfg.kh)
     if iq_correction:
         for j in range(last - offsets.iq + 1, last):
             apply_iq(regs, updates[j])

@@ -22,8 +22,6 @@ rtl/mfa_bmu.sv
 rtl/mfa_acs.sv
 rtl/mfa_acs_array.sv
 rtl/mfa_loops.sv
-rtl/mfa_walk_product.sv
-rtl/mfa_walk.sv
 rtl/mfa_accum.sv
 rtl/mfa_detector.sv
 rtl/mfa_traceback.sv

@@ -242,7 +242,6 @@ module fulmar_mfa #(
   logic [11:0]        fe_mag;
   logic [7:0]         fe_mu;
   logic signed [19:0] fe_freq;
-  logic signed [13:0] fe_advance;
   logic               lp_valid;
   logic signed [11:0] lp_e;
   logic signed [12:0] lp_et;
@@ -291,7 +290,6 @@ module fulmar_mfa #(
     .fe_mag     (fe_mag),
     .fe_mu      (fe_mu),
     .fe_freq    (fe_freq),
-    .fe_advance (fe_advance),
     .res_mu     (res_mu),
     .res_dc_i   (res_dc_i),
     .res_dc_q   (res_dc_q),
@@ -319,7 +317,6 @@ module fulmar_mfa #(
     .fe_mag     (fe_mag),
     .fe_mu      (fe_mu),
     .fe_freq    (fe_freq),
-    .fe_advance (fe_advance),
     .lp_valid   (lp_valid),
     .lp_e       (lp_e),
     .lp_et      (lp_et),

@@ -27,7 +27,6 @@ module mfa_detector #(
   input  logic [11:0]         fe_mag,
   input  logic [7:0]          fe_mu,
   input  logic signed [19:0]  fe_freq,
-  input  logic signed [13:0]  fe_advance,
   output logic                lp_valid,
   output logic signed [11:0]  lp_e,
   output logic signed [12:0]  lp_et,
@@ -126,9 +125,7 @@ module mfa_detector #(
   // After pair 511 the even line takes ti_o[511] + D1[511], which makes the
   // last difference 2 * D1[511], as D2[511] = D1[511] requires. With 8 units
   // the loop and record stages lie fewer slots behind the pair that enters,
-  // so their taps are nearer the head of the lines. In pass 1, which writes
-  // no records, the magnitude and mu lines carry the raw phase advances of
-  // the walk's window instead.
+  // so their taps are nearer the head of the lines.
   localparam int INIT_TAP = ACS_UNITS == 16 ? 1 : 0;
   localparam int LOOP_TAP = ACS_UNITS == 16 ? 3 : 2;
   localparam int RECORD_TAP = ACS_UNITS == 16 ? 12 : 10;
@@ -139,19 +136,15 @@ module mfa_detector #(
   logic [PAIR_DEPTH-1:0][8:0]  magnitude_line;
   logic [PAIR_DEPTH-1:0][7:0]  mu_line;
   logic [11:0]                 even_next;
-  logic [8:0]                  magnitude_next;
-  logic [7:0]                  mu_next;
 
   assign even_next = tail ? odd_line[0] + d1_hold : fe_ti_e;
-  assign magnitude_next = pass2 ? fe_mag[11:3] : fe_advance[13:5];
-  assign mu_next = pass2 ? fe_mu : {3'd0, fe_advance[4:0]};
 
   always_ff @(posedge clk) begin
     if (g_pace.slot) begin
       even_line <= {even_line[PAIR_DEPTH-2:0], even_next};
       odd_line <= {odd_line[PAIR_DEPTH-2:0], fe_ti_o};
-      magnitude_line <= {magnitude_line[PAIR_DEPTH-2:0], magnitude_next};
-      mu_line <= {mu_line[PAIR_DEPTH-2:0], mu_next};
+      magnitude_line <= {magnitude_line[PAIR_DEPTH-2:0], fe_mag[11:3]};
+      mu_line <= {mu_line[PAIR_DEPTH-2:0], fe_mu};
     end
   end
 
@@ -398,38 +391,6 @@ module mfa_detector #(
     .rec_rsum      (rec_rsum)
   );
 
-  // Walk correction
-  // The advance of step n comes with pair n + 1, and the window's error
-  // stage takes the advance that enters the window and the one that leaves.
-  localparam int ENTER_TAP = ACS_UNITS == 16 ? 4 : 2;
-
-  logic [11:0] corrected_even;
-  logic [11:0] corrected_odd;
-
-  mfa_walk #(
-    .ACS_UNITS (ACS_UNITS)
-  ) u_walk (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .pass_start      (pass_start),
-    .pass_num        (pass_num),
-    .pass2           (pass2),
-    .kh              (kh),
-    .bridge_step     (ACS_UNITS == 16 ? acs_step : g_pace.write_step),
-    .loop_step       (loop_step),
-    .init            (acs_init),
-    .init_phase      (even_line[INIT_TAP]),
-    .even_phase      (even_line[5:1]),
-    .odd_phase       (odd_line[5:2]),
-    .next_even_phase (even_line[LOOP_TAP - 1]),
-    .next_odd_phase  (odd_line[LOOP_TAP]),
-    .best_phase      (best_phase),
-    .advance_new     ({magnitude_line[ENTER_TAP], mu_line[ENTER_TAP][4:0]}),
-    .advance_old     ({magnitude_line[ENTER_TAP + 6], mu_line[ENTER_TAP + 6][4:0]}),
-    .corrected_even  (corrected_even),
-    .corrected_odd   (corrected_odd)
-  );
-
   // Loops
   mfa_loops u_loops (
     .clk             (clk),
@@ -442,8 +403,8 @@ module mfa_detector #(
     .hc_up           (best_hc_up),
     .best_wm         (best_wm),
     .best_we         (best_we),
-    .next_even_phase (corrected_even),
-    .odd_phase       (corrected_odd),
+    .next_even_phase (even_line[LOOP_TAP]),
+    .odd_phase       (odd_line[LOOP_TAP + 1]),
     .lp_valid        (lp_valid),
     .lp_e            (lp_e),
     .lp_et           (lp_et),

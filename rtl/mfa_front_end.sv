@@ -41,7 +41,6 @@ module mfa_front_end #(
   output logic        [11:0] fe_mag,
   output logic        [7:0]  fe_mu,
   output logic signed [19:0] fe_freq,
-  output logic signed [13:0] fe_advance,
 
   output logic        [7:0]  res_mu,
   output logic signed [15:0] res_dc_i,
@@ -178,38 +177,6 @@ module mfa_front_end #(
 
   always_ff @(posedge clk) begin
     derotation_mag <= mag_e;
-  end
-
-  // Raw phase advance
-  // The advance of pair k - 1 is the odd half of pair k - 1 plus the even
-  // half up to pair k, taken from the CORDIC phases before derotation, less
-  // the NCO frequency of pair k - 1 (f >>> 7 for 2f >>> 8). It goes out with
-  // pair k, as D2 does. Only the two raw phases are taken in the last CORDIC
-  // stage, so its outputs carry one more adder each, and the halves are
-  // formed from registers in the next cycle.
-  logic [11:0]        even_phase_raw;
-  logic [11:0]        odd_phase_raw;
-  logic [11:0]        odd_phase_before;
-  logic signed [11:0] odd_turn;
-  logic signed [11:0] even_turn;
-  logic signed [13:0] advance_part;
-
-  always_ff @(posedge clk) begin
-    if (cordic_valid_stage[2]) begin
-      even_phase_raw <= t_base_e + 12'(t_step_e);
-      odd_phase_raw <= t_base_o + 12'(t_step_o);
-    end
-  end
-
-  assign odd_turn = odd_phase_raw - even_phase_raw;
-  assign even_turn = even_phase_raw - odd_phase_before;
-
-  always_ff @(posedge clk) begin
-    if (derotation_valid) begin
-      odd_phase_before <= odd_phase_raw;
-      advance_part <= 14'(odd_turn) - 14'(signed'(derotation_freq[19:7]));
-      fe_advance <= advance_part + 14'(even_turn);
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

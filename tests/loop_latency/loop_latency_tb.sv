@@ -49,7 +49,6 @@ module loop_latency_tb #(
   logic [11:0]       fe_mag [CHAINS];
   logic [7:0]        fe_mu [CHAINS];
   logic signed [19:0] fe_freq [CHAINS];
-  logic signed [13:0] fe_advance [CHAINS];
   logic              pass_done [CHAINS];
 
   // front end and detector wired as in the top
@@ -103,7 +102,6 @@ module loop_latency_tb #(
       .fe_mag     (fe_mag[c]),
       .fe_mu      (fe_mu[c]),
       .fe_freq    (fe_freq[c]),
-      .fe_advance (fe_advance[c]),
       .res_mu     (res_mu),
       .res_dc_i   (res_dc_i),
       .res_dc_q   (res_dc_q),
@@ -131,7 +129,6 @@ module loop_latency_tb #(
       .fe_mag     (fe_mag[c]),
       .fe_mu      (fe_mu[c]),
       .fe_freq    (fe_freq[c]),
-      .fe_advance (fe_advance[c]),
       .lp_valid   (lp_valid[c]),
       .lp_e       (lp_e[c]),
       .lp_et      (lp_et[c]),

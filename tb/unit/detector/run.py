@@ -4,8 +4,7 @@
 Each pass of each analyzed burst is driven from the pairs of the model (ti_e,
 ti_o, D1, D2, mag, mu, f), and the detector's hc, d1, d2, survivor word, best
 state, ph[B], e, et, records, end states and sums are compared with the
-model's values, with the walk's scale and the raw phase advances that the
-walk takes from the front end. The stress case drives random pairs with kh = 7, so that hc
+model's values. The stress case drives random pairs with kh = 7, so that hc
 moves by 2 in one update and d1 and d2 saturate, and a burst that holds hacc
 at its lower limit. It takes its expected values from the model's branch
 metric and best-state functions, stepped as in the model's pass. With
@@ -27,9 +26,9 @@ from model import cases, fulmar, tables  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "detector")
 SOURCES = ["mfa_detector", "mfa_bmu", "mfa_acs_array", "mfa_acs", "mfa_cpm_mod",
-           "mfa_loops", "mfa_walk_product", "mfa_walk", "mfa_accum", "mfa_ref_table"]
+           "mfa_loops", "mfa_accum", "mfa_ref_table"]
 CASES = ["clean", "hcpm", "gfsk", "fsk4", "stress"]
-FIELDS = {"H": "hc", "D": "d1 d2", "S": "word", "B": "best ph[B]", "K": "walk scale", "L": "e et",
+FIELDS = {"H": "hc", "D": "d1 d2", "S": "word", "B": "best ph[B]", "L": "e et",
           "R": "record", "P": "done", "T": "loop timing"}
 # lp_* of step j come 4 cycles after the fe cycle of pair j + 1, and with
 # 8 units, where a pair takes two cycles, 5 cycles after it
@@ -50,12 +49,6 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def advances(pairs):
-    """Raw phase advance of steps 0 to 510, which the front end sends with the next pair."""
-    return [fulmar.wrap(pairs[n]["t_o"] - pairs[n]["t_e"], 12) + fulmar.wrap(pairs[n + 1]["t_e"] - pairs[n]["t_o"], 12)
-            - ((2 * pairs[n]["f"]) >> 8) for n in range(511)]
-
-
 def expected_passes(result, cfg, tag, acs_units):
     """Stimulus and expected values of both passes of one burst of the model."""
     passes = []
@@ -66,7 +59,6 @@ def expected_passes(result, cfg, tag, acs_units):
             "D": [(s["d1"], s["d2"]) for s in steps],
             "S": [s["word"] for s in steps],
             "B": [(s["best"], s["ph_best"] & 0xFFF) for s in steps],
-            "K": [s["scale"] for s in steps],
             "L": [(s["e"], s["et"]) for s in steps if "e" in s],
             "R": [],
             "P": [(run.end_state,)],
@@ -78,7 +70,7 @@ def expected_passes(result, cfg, tag, acs_units):
             expect["P"] = [(run.end_state, sums[0] & 0xFFFFFFFF, sums[2], sums[3], sums[1],
                             result.regs.hc)]
         passes.append({"config": number << 9 | cfg.modulation << 7 | cfg.kh << 4 | tag,
-                       "pairs": run.pairs, "advance": advances(run.pairs), "expect": expect})
+                       "pairs": run.pairs, "expect": expect})
     return passes
 
 
@@ -94,25 +86,14 @@ def model_passes(case, acs_units):
     return passes
 
 
-def walk_scale(kacc):
-    k = kacc >> 6
-    return k - max(-fulmar.WALK_DEAD_ZONE, min(fulmar.WALK_DEAD_ZONE, k))
-
-
-def detector_pass(pairs, advance, modulation, kh, hacc, kacc, number, tag, acs_units):
+def detector_pass(pairs, modulation, kh, hacc, number, tag, acs_units):
     """Expected values of one pass, stepped as in the model's pass."""
     r1t, r2t, wmt, wet, usedt = tables.table(modulation)
     delay = fulmar.LOOP_OFFSETS[acs_units].hc
-    walk_delay = fulmar.LOOP_OFFSETS[acs_units].walk
     pm = [0] * 16
     phase = [pairs[0]["ti_e"]] * 16
     exchange = [0] * 16
     start, history = hacc, []
-    walk_start, walk_history = kacc, []
-    walks = [0] * 5
-    last_phase = pairs[0]["ti_e"]
-    window = []
-    received = [pairs[n]["D1"] + pairs[n]["D2"] for n in range(512)]
     expect = {key: [] for key in FIELDS}
     y = {}
     for n in range(512):
@@ -140,29 +121,13 @@ def detector_pass(pairs, advance, modulation, kh, hacc, kacc, number, tag, acs_u
         expect["S"].append(sum(d << 2 * i for i, d in enumerate(decision)))
         expect["B"].append((best, phase[best] & 0xFFF))
         y[n - 7] = exchange[best] >> 10
-        scale = walk_scale(walk_history[n - walk_delay] if n >= walk_delay else walk_start)
-        expect["K"].append(scale)
-        delta = received[n] + fulmar.wrap(phase[best] - last_phase - received[n], 12)
-        last_phase = phase[best]
-        walks = [fulmar.wrap(walks[0] + delta * scale, 22)] + walks[:-1]
-        bridge = sum(received[max(0, n - 3):n + 1])
-        walk_even = ((walks[4] + scale * bridge + 512) >> 10) & 0xFFF
-        walk_odd = ((walks[4] + scale * (bridge - pairs[n]["D2"]) + 512) >> 10) & 0xFFF
         if n < 511:
-            window = [(advance[n], delta)] + window[:5]
-            e = fulmar.wrap(pairs[n + 1]["ti_e"] - phase[best] - walk_even, 12)
-            eo = fulmar.wrap(pairs[n]["ti_o"] - (phase[best] - r2) - walk_odd, 12)
+            e = fulmar.wrap(pairs[n + 1]["ti_e"] - phase[best], 12)
+            eo = fulmar.wrap(pairs[n]["ti_o"] - (phase[best] - r2), 12)
             expect["L"].append((e, eo * wmt[branch] + e * wet[branch]))
             eh = d1 + d2 - r1 - r2
             hacc = fulmar.sat(hacc - (fulmar.sgn(eh) * fulmar.sgn(r1 + r2) << kh), 16)
             history.append(hacc)
-            reference = sum(d for _, d in window)
-            inner = sum(d for _, d in window[1:5])
-            walk_error = sum(a for a, _ in window) - reference - ((reference * scale) >> 10)
-            sign = fulmar.sgn(inner) if n >= 256 else fulmar.sgn(reference)
-            walk_step = walk_error * sign if number == 0 and n >= 32 else 0
-            kacc = fulmar.sat(kacc + ((walk_step << kh) >> 4), 16)
-            walk_history.append(kacc)
     y.update({511: best >> 2, 510: best & 3})
     y.update({509 - i: exchange[best] >> 2 * i & 3 for i in range(5)})
     expect["P"] = [(best,)]
@@ -178,12 +143,12 @@ def detector_pass(pairs, advance, modulation, kh, hacc, kacc, number, tag, acs_u
             dsum = fulmar.wrap(pairs[m]["D1"] + pairs[m]["D2"], 12)
             reference = fulmar.wrap(reference + r1 + r2, 12)
             sq += pe_e * pe_e + pe_o * pe_o
-            devm += fulmar.sgn(r1 + r2) * (r1 + r2 + fulmar.wrap(dsum - r1 - r2, 12))
+            devm += fulmar.sgn(r1 + r2) * dsum
             devr += abs(r1 + r2)
             expect["R"].append(tag << 60 | m << 51 | y[m] << 49 | (pe_e & 0x3FF) << 39 | (pe_o & 0x3FF) << 29
                                | (dsum & 0xFFF) << 17 | pairs[m]["mag"] >> 3 << 8 | pairs[m]["mu"])
         expect["P"] = [(best, sq, devm, devr, sum(p["f"] for p in pairs), hacc >> 6)]
-    return expect, hacc, kacc
+    return expect, hacc
 
 
 def stress_passes(acs_units, seed=1):
@@ -193,7 +158,7 @@ def stress_passes(acs_units, seed=1):
     passes = []
     for burst, modulation in enumerate((0, 1, 2, 0, 2)):
         kh = 7 if burst < 4 else 6
-        hacc = kacc = 0
+        hacc = 0
         for number in (0, 1):
             if burst < 4:
                 ti_e = [generator.randrange(-2048, 2048) for _ in range(513)]
@@ -210,10 +175,9 @@ def stress_passes(acs_units, seed=1):
                       "mu": generator.randrange(256), "f": generator.randrange(-(1 << 19), 1 << 19)}
                      for k in range(512)]
             pairs[511]["D2"] = pairs[511]["D1"]
-            advance = [generator.randrange(-8191, 8191) for _ in range(511)]
-            expect, hacc, kacc = detector_pass(pairs, advance, modulation, kh, hacc, kacc, number, burst, acs_units)
+            expect, hacc = detector_pass(pairs, modulation, kh, hacc, number, burst, acs_units)
             passes.append({"config": number << 9 | modulation << 7 | kh << 4 | burst,
-                           "pairs": pairs, "advance": advance, "expect": expect})
+                           "pairs": pairs, "expect": expect})
     return passes
 
 
@@ -224,13 +188,12 @@ def write_stimulus(passes, directory, corrupt):
             config.write("%03x\n" % entry["config"])
             for k, pair in enumerate(entry["pairs"]):
                 d2 = entry["pairs"][k - 1]["D2"] if k else 0
-                advance = entry["advance"][k - 1] if k else 0
                 d1 = pair["D1"] + (corrupt if k == 100 else 0)
                 word = 0
                 for value, bits in ((pair["ti_e"], 12), (pair["ti_o"], 12), (d1, 12), (d2, 12),
-                                    (pair["mag"], 12), (pair["mu"], 8), (pair["f"], 20), (advance, 14)):
+                                    (pair["mag"], 12), (pair["mu"], 8), (pair["f"], 20)):
                     word = word << bits | (value & ((1 << bits) - 1))
-                pairs.write("%026x\n" % word)
+                pairs.write("%022x\n" % word)
 
 
 def read_log(path, pair_cycles):
@@ -244,9 +207,9 @@ def read_log(path, pair_cycles):
         elif field[0] == "L":
             passes[-1]["L"].append((int(field[1]), int(field[2])))
             passes[-1]["T"].append(int(field[3]) - first - pair_cycles * len(passes[-1]["T"]))
-        elif field[0] in ("H", "D", "B", "K"):
+        elif field[0] in ("H", "D", "B"):
             values = tuple(int(v) for v in field[1:])
-            passes[-1][field[0]].append(values[0] if field[0] in ("H", "K") else values)
+            passes[-1][field[0]].append(values[0] if field[0] == "H" else values)
         elif field[0] in ("S", "R"):
             entries = passes[-1][field[0]]
             if int(field[1]) != len(entries):

@@ -30,7 +30,6 @@ module tb_detector #(
   logic [11:0]        fe_mag = '0;
   logic [7:0]         fe_mu = '0;
   logic signed [19:0] fe_freq = '0;
-  logic signed [13:0] fe_advance = '0;
   logic               lp_valid;
   logic signed [11:0] lp_e;
   logic signed [12:0] lp_et;
@@ -51,7 +50,7 @@ module tb_detector #(
   mfa_detector #(.ACS_UNITS(ACS_UNITS)) dut (.*);
 
   logic [9:0]  pass_config [MAX_PASSES];
-  logic [101:0] pairs [MAX_PASSES * 512];
+  logic [87:0] pairs [MAX_PASSES * 512];
   int          passes;
   int          log_file;
   int          cycle = 0;
@@ -59,8 +58,7 @@ module tb_detector #(
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Trace of internal and output values. The walk's scale is read in the
-  // stage before the loop stage.
+  // Trace of internal and output values
   always @(posedge clk) begin
     if (rst_n) begin
       if (dut.bmu_step) begin
@@ -69,8 +67,6 @@ module tb_detector #(
       end
       if (dut.loop_step)
         $fwrite(log_file, "B %0d %0d\n", dut.end_state, dut.best_phase);
-      if (dut.search_step)
-        $fwrite(log_file, "K %0d\n", dut.u_walk.scale);
       if (fe_valid && fe_first)
         $fwrite(log_file, "F %0d\n", cycle);
       if (lp_valid)
@@ -86,7 +82,7 @@ module tb_detector #(
   end
 
   task automatic run_pass(input int index);
-    logic [101:0] pair;
+    logic [87:0] pair;
     @(negedge clk);
     {pass_num, cfg_mod, cfg_kh, burst_tag} = pass_config[index];
     pass_start = 1'b1;
@@ -99,7 +95,7 @@ module tb_detector #(
       fe_valid = 1'b1;
       fe_first = k == 0;
       fe_last = k == 511;
-      {fe_ti_e, fe_ti_o, fe_d1, fe_d2, fe_mag, fe_mu, fe_freq, fe_advance} = pair;
+      {fe_ti_e, fe_ti_o, fe_d1, fe_d2, fe_mag, fe_mu, fe_freq} = pair;
       @(negedge clk);
       // With 8 units the front end holds D1 and D2 through the empty cycle
       // after a pair, and the rest is not to be read.

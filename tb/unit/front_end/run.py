@@ -39,7 +39,7 @@ LOOP_LAG = 7
 MODEL_CASES = ("clean", "hcpm", "iq", "gfsk", "fsk4", "mixed", "shift", "disabled")
 
 WIDTHS = {"t_e": 12, "t_o": 12, "ph": 20, "td_e": 12, "td_o": 12, "ti_e": 12, "ti_o": 12,
-          "d1": 12, "d2": 12, "mag": 12, "mu": 8, "freq": 20, "res_mu": 8, "advance": 14}
+          "d1": 12, "d2": 12, "mag": 12, "mu": 8, "freq": 20, "res_mu": 8}
 RESULT_WIDTHS = (16, 16, 12, 12)
 
 
@@ -242,7 +242,7 @@ def read_output(path):
                 lines["F"][cycle] = {
                     "first": values[1], "last": values[2], "ti_e": values[3], "ti_o": values[4],
                     "d1": values[5], "d2": values[6], "mag": values[7], "mu": values[8], "freq": values[9],
-                    "res_mu": values[10], "res_iq": tuple(values[11:15]), "advance": values[15],
+                    "res_mu": values[10], "res_iq": tuple(values[11:15]),
                 }
     if not ended:
         raise RuntimeError(f"{path}: simulation did not finish")
@@ -266,11 +266,6 @@ def compare(passes, lines, entries, iq_correction, limit=8):
     for pass_index, ((_, _, _, _, expected), entry) in enumerate(zip(passes, entries)):
         for k, row in enumerate(expected):
             want = dict(row, first=int(k == 0), last=int(k == len(expected) - 1))
-            # pair k brings the raw phase advance of pair k - 1, less 2f >> 8
-            if k:
-                before = expected[k - 1]
-                want["advance"] = (golden.wrap(before["t_o"] - before["t_e"], 12)
-                                   + golden.wrap(row["t_e"] - before["t_o"], 12) - ((2 * before["freq"]) >> 8))
             compared += 1
             for kind, offset in stage.items():
                 cycle = entry + k + offset

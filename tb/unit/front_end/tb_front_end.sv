@@ -31,7 +31,6 @@ module tb_front_end;
   logic        [11:0] fe_mag;
   logic        [7:0]  fe_mu;
   logic signed [19:0] fe_freq;
-  logic signed [13:0] fe_advance;
   logic        [7:0]  res_mu;
   logic signed [15:0] res_dc_i;
   logic signed [15:0] res_dc_q;
@@ -68,7 +67,6 @@ module tb_front_end;
     .fe_mag     (fe_mag),
     .fe_mu      (fe_mu),
     .fe_freq    (fe_freq),
-    .fe_advance (fe_advance),
     .res_mu     (res_mu),
     .res_dc_i   (res_dc_i),
     .res_dc_q   (res_dc_q),
@@ -112,9 +110,9 @@ module tb_front_end;
         $fwrite(output_file, "D %0d %0d %0d\n", cycle, dut.td_e, dut.td_o);
       end
       if (fe_valid) begin
-        $fwrite(output_file, "F %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
+        $fwrite(output_file, "F %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
                 cycle, fe_first, fe_last, fe_ti_e, fe_ti_o, fe_d1, fe_d2, fe_mag, fe_mu, fe_freq,
-                res_mu, res_dc_i, res_dc_q, res_p, res_gc, fe_advance);
+                res_mu, res_dc_i, res_dc_q, res_p, res_gc);
       end
       fields = $fscanf(stimulus_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                        rst_n, pass_start, pass_num, cfg_kp, cfg_ki, cfg_kt, cfg_freq, cfg_mu,
