@@ -436,7 +436,12 @@ Index error  Deviation ratio     Mean frequency error,      Final ``mu``,
 At +10% half of the H-CPM bursts lose lock. Taking ``hc`` into the
 reference phases or the loops' errors makes ``hc`` and the NCO frequency
 two estimates of one error, so that noise in ``hc`` moves the carrier of
-a transmitter without error, and the design keeps them apart. A
+a transmitter without error. A walk correction with an index estimate of
+its own, learned from the raw phase advance, meets the targets in the
+model, but it needs four products and 431 flops, about 84,000 um2
+synthesized and 6 points of utilization, which the shared outline has no
+room for, so the loops keep the walk (measurement record, section Index
+error in the loops). A
 transmitter without index error, sampled on the symbol instants, reads a
 deviation ratio of 1 within 0.1%.
 

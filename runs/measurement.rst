@@ -120,8 +120,9 @@ None of these reached a deviation ratio within 2% of 1.10, a mean
 frequency error within 50 units and a final ``mu`` near 0 at +10%, and the
 first, second and fourth harmed a transmitter without error.
 
-5. Kept (4946a0d): the walk along the best path as in the fourth, with
-   two changes (plan, section Walk of an index error). The walk is exact
+5. Built and taken out again (model 4946a0d, RTL merged at ebd40ff,
+   taken out at ba040cf): the walk along the best path as in the fourth,
+   with two changes. The walk is exact
    only to step ``n - 4`` and the received increments bridge the last
    four steps, so the loop stage is unchanged, and the estimate ``k`` is
    learned from the raw CORDIC advance less the NCO frequency instead of
@@ -132,7 +133,7 @@ first, second and fourth harmed a transmitter without error.
    model's own self-checks, which include carrier and timing acquisition
    at 25 dB.
 
-The estimate took most of the work. With the walk exact and ``k`` right,
+The estimate took most of the model work. With the walk exact and ``k`` right,
 every +10% and -5% burst read within 0.1% and 12 units, so the loops only
 needed a ``k`` that is fast, unbiased and quiet. These estimators were
 tried in the model before the one kept:
@@ -158,7 +159,7 @@ inner-four sign from the start         H-CPM at +10% lost lock in 3 of 4 seed se
 dead zone of 8                         bursts without error at 25 dB up to 9.9 degrees RMS
 =====================================  ==========================================================
 
-The kept estimate reads, in the model:
+The estimate that was built reads, in the model:
 
 =================  ===========================  =============================
 Bursts             Before (no walk correction)  After
@@ -178,9 +179,40 @@ self-checks        pass                         pass
 
 The H-CPM burst that loses lock at +10% does so before ``k`` starts (its
 frequency reads 5,474 units by step 32, with ``mu`` past 100), and
-starting earlier brings the timing loop's start into the estimate. It is
-listed as a weakness in the plan. The RTL of the kept design and its bench
-results follow in the layout section below.
+starting earlier brings the timing loop's start into the estimate.
+
+The RTL (``mfa_walk`` with ``mfa_walk_product``, merged at ebd40ff)
+corrects the loop stage's next even and odd phases two cycles ahead of
+it, so the loop stage, the ACS recursion and the best-state search are
+unchanged, and it matches the model bit for bit: on the cases written by
+that model the benches of the base and the derivative passed 16 of 16
+items, ``+test=accuracy`` included, the final revision 15 of 16 (its
+workload run found no positive summary of the ``mixed`` case that rounds
+off the floor, a property of the case's new data), the loop latency read
+11, 12 and 12 cycles, and the four-state, ring and detector unit checks
+passed. Before placement its worst endpoint had 1.05 ns of slack.
+
+It does not fit the outline. Every step needs four products of
+``scale`` (the two bridges, the walk and the window's reference), and it
+keeps 431 flops of histories and pipeline:
+
+==============  =====================  =====================
+Configuration   Cells, synthesized     Cell area, um2
+==============  =====================  =====================
+Base            52,439 to 59,581       669,977 to 753,863
+Final revision  56,797 to 63,506       727,423 to 807,651
+Derivative      46,283 to 53,196       609,203 to 693,059
+==============  =====================  =====================
+
+At the routed base's ratio of routed to synthesized area (995,091 to
+669,977 um2) that is about 58% of the base's core less macros and 62% of
+the final revision's, against the plan's 52% and 56% within 2 points, in
+the die that the limits fix. So the loops went back to the signed-off
+design at ba040cf, and the layout of this round (below) has the loops of
+build Z. A form that fits needs about a third of this area: products of
+a ``scale`` of fewer digits, the walk and the bridge from one running
+sum of scaled increments, and the window's reference taken from the walk
+history instead of its own product. That was not built.
 
 Layout of the mended design (build W)
 =====================================
