@@ -143,7 +143,7 @@ def detector_pass(pairs, modulation, kh, hacc, number, tag, acs_units):
             dsum = fulmar.wrap(pairs[m]["D1"] + pairs[m]["D2"], 12)
             reference = fulmar.wrap(reference + r1 + r2, 12)
             sq += pe_e * pe_e + pe_o * pe_o
-            devm += fulmar.sgn(r1 + r2) * dsum
+            devm += fulmar.sgn(r1 + r2) * (r1 + r2 + fulmar.wrap(dsum - r1 - r2, 12))
             devr += abs(r1 + r2)
             expect["R"].append(tag << 60 | m << 51 | y[m] << 49 | (pe_e & 0x3FF) << 39 | (pe_o & 0x3FF) << 29
                                | (dsum & 0xFFF) << 17 | pairs[m]["mag"] >> 3 << 8 | pairs[m]["mu"])
