@@ -86,6 +86,7 @@ class FrontEnd:
         self.correction = Correction()
         self.ph = 0
         self.f = 0
+        self.f_fraction = 0
         self.macc = 0
 
     def run_pass(self, pass_num, cfg, pairs, loop):
@@ -96,6 +97,7 @@ class FrontEnd:
         """
         if pass_num == 0:
             self.f = cfg["freq"]
+            self.f_fraction = 0
             self.macc = cfg["mu"] << 8
             self.correction.clear()
         self.ph = 0
@@ -179,4 +181,5 @@ class FrontEnd:
             return
         e = loop[j][0]
         self.ph = (self.ph + ((e << 8) >> cfg["kp"])) % (1 << 20)
-        self.f = sat(self.f + ((e << 8) >> cfg["ki"]), 20)
+        full = sat((self.f << 8) + self.f_fraction + ((e << 16) >> cfg["ki"]), 28)
+        self.f, self.f_fraction = full >> 8, full & 255
