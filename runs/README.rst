@@ -228,8 +228,8 @@ iqc Z signoff   43b3aec   sign-off         +0.075     0.00       +0.054  0      
 acs8 Z drt      ebfdb47   detailed route   -0.430     -0.43      +0.006  0         0     n/a             ``measurement.rst``
 acs8 Z eco3     ebfdb47   ECO, route       +0.058     0.00       +0.053  0         0     n/a             ``measurement.rst``, clock report 0.340 ns at slow
 acs8 Z so       43b3aec   sign-off         +0.057     0.00       +0.053  0         0     893,469         ``measurement.rst``, make signoff, recorded, SIGNOFF PASS
-iqc Z trim      9858096   ECO, route       +0.131     0.00       +0.053  0         0     n/a             ``clock_trim.rst``, mended trim on build Z's route, correction offset 0.554 ns
-acs8 Z trim     9858096   ECO, route       +0.043     0.00       +0.053  0         0     n/a             ``clock_trim.rst``, mended trim on build Z's route, clock report 0.263 ns
+iqc Z trim      d794713   ECO, route       +0.131     0.00       +0.053  0         0     n/a             ``clock_trim.rst``, mended trim on build Z's route, correction offset 0.554 ns
+acs8 Z trim     d794713   ECO, route       +0.043     0.00       +0.053  0         0     n/a             ``clock_trim.rst``, mended trim on build Z's route, clock report 0.263 ns
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,
