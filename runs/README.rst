@@ -230,6 +230,12 @@ acs8 Z eco3     ebfdb47   ECO, route       +0.058     0.00       +0.053  0      
 acs8 Z so       43b3aec   sign-off         +0.057     0.00       +0.053  0         0     893,469         ``measurement.rst``, make signoff, recorded, SIGNOFF PASS
 iqc Z trim      d794713   ECO, route       +0.131     0.00       +0.053  0         0     n/a             ``clock_trim.rst``, mended trim on build Z's route, correction offset 0.554 ns
 acs8 Z trim     d794713   ECO, route       +0.043     0.00       +0.053  0         0     n/a             ``clock_trim.rst``, mended trim on build Z's route, clock report 0.263 ns
+AA eco3         e8c7452   ECO, route       +0.157     0.00       +0.058  0         0     n/a             ``measurement.rst``, build Z's route, mended trim, clock report passes
+AA signoff      e8c7452   sign-off         +0.157     0.00       +0.058  0         0     994,703         ``measurement.rst``, make signoff, recorded, SIGNOFF PASS
+iqc AA eco3     e8c7452   ECO, route       +0.131     0.00       +0.053  0         0     n/a             ``measurement.rst``, correction offset 0.554 ns, one notch patched
+iqc AA signoff  e8c7452   sign-off         +0.131     0.00       +0.053  0         0     1,069,456       ``measurement.rst``, make signoff, recorded, SIGNOFF PASS
+acs8 AA eco3    e8c7452   ECO, route       +0.043     0.00       +0.053  0         0     n/a             ``measurement.rst``, clock report 0.263 ns, passes
+acs8 AA so      e8c7452   sign-off         +0.046     0.00       +0.053  0         0     894,721         ``measurement.rst``, make signoff, recorded, SIGNOFF PASS
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,

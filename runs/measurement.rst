@@ -664,3 +664,87 @@ passes on the base and fails as above on the final revision and the
 derivative.
 The bench's rounding-offset and bypassed-register checks pass, and the
 index-error bench fails as listed (``index_error_accuracy``).
+
+Layout of the clock trim and notch mends (build AA)
+===================================================
+
+The loops went back to build Z's design (above), so the RTL and every
+stage up to the detailed route are those of build Z, and the clean clone
+of build Z was brought to e8c7452 and built again with ``make layout-*``
+at 7 threads each, then signed off there by ``make signoff``. The
+content-hashed stamps kept the detailed routes, and the three ECO passes
+ran again with the mended clock trim (d794713, ``clock_trim.rst``),
+followed by the new notch stage (4d7d8e1, above).
+
+=====================  ================  ================  ================
+ECO pass, setup        Base              Final revision    Derivative
+=====================  ================  ================  ================
+First                  +0.121            -0.025            +0.078
+Second                 +0.056            +0.160            +0.054
+Third                  +0.157            +0.131            +0.043
+=====================  ================  ================  ================
+
+Slack is in ns at slow on each pass's own extraction. No pass left a
+routing violation or an antenna net. The notch stage found no marker in
+the base (75,389 nets) or the derivative, and in the final revision the
+same one as in build Z, which it patched:
+
+.. code-block:: text
+
+   notch: 80951 nets checked, 1 markers on 1 nets
+   notch: patch _005091_ Metal2 1261.060 595.075 1261.065 595.320
+   notch: 1 patches on 1 nets, 0 left
+
+``make clock-report`` on the three final databases passes every item at
+every corner:
+
+=============================  ==========  ==============  ==========
+Clock report at slow, ns       Base        Final revision  Derivative
+=============================  ==========  ==============  ==========
+Balanced spread                0.200       0.194           0.263
+Largest register insertion     2.246       2.431           2.240
+CORDIC offset                  0.405       0.400           0.400
+Correction offset              n/a         0.554           n/a
+Metrics offset                 0.303       0.307           0.305
+State offset                   0.153       0.151           0.159
+Launch offset                  n/a         -0.397          n/a
+=============================  ==========  ==============  ==========
+
+=====================  ==============  ==============  ==============
+Sign-off, build AA     Base            Final revision  Derivative
+=====================  ==============  ==============  ==============
+Verdict                SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+Setup at slow          +0.157 ns       +0.131 ns       +0.046 ns
+Hold at fast           +0.058 ns       +0.053 ns       +0.053 ns
+Cell area              994,703 um2     1,069,456 um2   894,721 um2
+Power, workload        80.3 mW         82.7 mW         66.8 mW
+Static IR drop         0.103%          0.123%          0.100%
+DRC                    clean           clean           clean
+=====================  ==============  ==============  ==============
+
+Each verdict counts 29 checks; the lock check, which CI runs, was not
+applicable in the clone, which has no locked folder beside it. The
+derivative's setup is 11 ps below build Z's, on an input port
+(``rec_ready`` into the record queue), and its last trim pass made no
+move because the input ports had less than the trim's 0.05 ns of margin
+(``clock_trim.rst``).
+
+The own checks of ``make signoff`` all pass but the index-error bench:
+the scan shift on the nine chains of each configuration, the four-state
+and loop-latency tests (11, 12 and 12 cycles), the model's self-checks,
+the ring unit test, the clock reports above, the routed floorplans
+(utilization 51.6%, 55.5% and 52.5%), and the rounding-offset and
+bypassed-register checks of the bench. ``make bench-index-accuracy``
+fails with 29 missed items, as it did on build Z, because the loops are
+unchanged (``index_error_accuracy``). Before this round the same run on
+the tree of a35d572 read, for example:
+
+.. code-block:: text
+
+   accuracy: index_errors burst 1 (H-CPM), deviation ratio 0.9822, 1.1000 +- 0.0220 required, MISSED
+   accuracy: index_errors burst 1 (H-CPM), frequency error 17494.566, +- 50.0 required, MISSED
+   accuracy: index_errors burst 5 (GFSK), frequency error -738.420, +- 50.0 required, MISSED
+
+and on the cases of the walk correction's model the same bench on the
+RTL of ebd40ff read every item within its limits in the base and the
+derivative (16 of 16 bench items, ``+test=accuracy`` included).

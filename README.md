@@ -16,8 +16,8 @@ in the same floorplan. A derivative, `fulmar_mfa_acs8`, is the base with
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
 The picture shows the cells and memories of the routed base revision
-after the ECO stage of its layout of build Z (`runs/measurement.rst`,
-commit 43b3aec, drawn by `make routed-images`);
+after the ECO and notch stages of its layout of build AA
+(`runs/measurement.rst`, commit e8c7452, drawn by `make routed-images`);
 `runs/route_congestion.png` is its global-route congestion map, and
 `runs/route_iqc.png`, `runs/route_iqc_congestion.png`,
 `runs/acs8_route.png` and `runs/acs8_route_congestion.png` are those of
@@ -41,46 +41,45 @@ after the clock tree and its repair, for 52% of the core less the memories
 ## Targets and measured results
 
 All three configurations were laid out from synthesis in one clean
-clone after the deviation-sum width mend, in build Z, and signed off
-there by `make signoff` (commit 43b3aec, `runs/measurement.rst`). That
-flow clocks the final revision's correction start registers early and
-gives the base a third ECO pass.
+clone after the deviation-sum width mend, in build Z (commit 43b3aec).
+The same clone was then brought to commit e8c7452, whose flow adds the
+mended clock trim of the ECO passes and the notch stage after them, and
+built again from build Z's detailed routes (build AA), and `make
+signoff` signed off all three there (`runs/measurement.rst`, section
+on build AA). The RTL is build Z's.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final, 2,095 derivative (`bench_burst_cycles`) | 43b3aec, build Z sign-off |
-| Testbench | every run passes | 16 of 16 bench items on base, final revision and derivative, with `+test=accuracy` (half-turn deviation, mean frequency error) and the GFSK bursts without signal in `+test=modulations` | 43b3aec, build Z sign-off |
-| Measurement accuracy | a transmitter without error reads a deviation ratio of 1 and an unbiased mean frequency; one with an index error `e` reads 1 + `e` and about no frequency error | continuous +3 H-CPM reads 1.0000; 18 ideal bursts read a mean frequency error of -1.10 units (4-FSK +0.15); a GFSK burst without signal reads `RES_DEVM` as the model (0x0024015A in the base, was 0xFFE4015A); at +10% index error the ratio reads 0.982 to 1.073, the frequency up to 17,495 units off and `mu` up to 153 (open) | 43b3aec, build Z bench; `make bench-index-accuracy`; `runs/measurement.rst` |
-| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.3% | 43b3aec, build Z sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | base 96.7% and 100%; final 93.3% and 85%; derivative 86.7% and 80%; every survivor has a proof or a written reason | 43b3aec, build Z sign-off |
+| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final, 2,095 derivative (`bench_burst_cycles`) | e8c7452, build AA sign-off |
+| Testbench | every run passes | 16 of 16 bench items on base, final revision and derivative, with `+test=accuracy` (half-turn deviation, mean frequency error) and the GFSK bursts without signal in `+test=modulations` | e8c7452, build AA sign-off |
+| Measurement accuracy | a transmitter without error reads a deviation ratio of 1 and an unbiased mean frequency; one with an index error `e` reads 1 + `e` and about no frequency error | continuous +3 H-CPM reads 1.0000; 18 ideal bursts read a mean frequency error of -1.10 units (4-FSK +0.15); a GFSK burst without signal reads `RES_DEVM` as the model (0x0024015A in the base, was 0xFFE4015A); at +10% index error the ratio reads 0.982 to 1.073, the frequency up to 17,495 units off and `mu` up to 153 (open; a walk correction that meets the targets in the model and RTL does not fit the outline) | e8c7452, build AA; `make bench-index-accuracy`; `runs/measurement.rst` |
+| Coverage | 90% of lines and branches | 100% of lines and 99.8% of branches on both revisions, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.3% | e8c7452, build AA sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | base 96.7% and 100%; final 93.3% and 85%; derivative 86.7% and 80%; every survivor has a proof or a written reason | e8c7452, build AA sign-off |
 | Carrier loop | at most 12 cycles | 11 base, 12 final, 12 derivative (a final revision at 8 units, not a product, takes 13) | e252e95, `make ci` on a clean clone (`tests/loop_latency`) |
 | Cells | about 31,000 (an estimate) | 52,439 base, 56,797 final, 46,283 derivative, synthesized without memories; the plan's section on size gives the count by unit | 43b3aec, `make synth` in build Z |
 | Outline | about 1.5:1, 52% base and 56% final; derivative 52% in its own | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1; derivative die 2,148.00 x 1,440.18 um (3,093,507 um2, within its goal of 3,094,000), 1.49:1 | 2283f19, `runs/cts.rst`; derivative 01d1dd2, `runs/acs8.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.6% (995,091 um2), final revision 56.0% (1,078,345 um2); derivative 52.4% (893,469 um2) | 43b3aec, build Z sign-off |
-| Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and the derivative (its clock, reset and scan pins in the gap between S0 and bank 0, x 427.20 to 746.88 um); both revisions' floorplans identical | 100c280, `make ci`; 43b3aec, the routed floorplan check of build Z |
+| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 51.6% (994,703 um2), final revision 55.5% (1,069,456 um2); derivative 52.5% (894,721 um2) | e8c7452, build AA sign-off |
+| Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and the derivative (its clock, reset and scan pins in the gap between S0 and bank 0, x 427.20 to 746.88 um); both revisions' floorplans identical | 100c280, `make ci`; e8c7452, the routed floorplan check of build AA |
 | Global-route overflow | none | 0 in both revisions and in the derivative (with a 5% reserve on its upper layers) | 43b3aec, build Z |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.186 ns base, +0.075 ns final revision, +0.057 ns derivative (all met) | 43b3aec, build Z sign-off, `runs/measurement.rst` |
-| Hold | met at fast | +0.057 ns base, +0.054 ns final, +0.053 ns derivative | 43b3aec, build Z sign-off |
-| Scan shift mode | 40 ns, both clocks | setup met, +3.810 ns base, +2.863 ns final and +4.003 ns derivative at slow; hold met | 43b3aec, build Z sign-off |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative (sign-off's `electrical`) | 43b3aec, build Z sign-off |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | base: every item of `make clock-report` passes, balanced registers 0.198 ns at slow and 0.181 ns at fast, largest insertion 2.250 ns; final revision: balanced registers 0.229 ns at slow and 0.152 ns at fast, largest insertion 2.383 ns, the early launch group passes, and the correction group sits 0.426 ns late against its window of 0.45 to 0.65 ns (open); derivative: balanced spread 0.340 ns at slow, CORDIC and metrics groups 0.298 and 0.194 ns late against windows from 0.30 and 0.20 ns (open), typical and fast pass, largest insertion 2.135 ns | 43b3aec, build Z; `make clock-report` |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 532 to 562 flops in the base, 576 to 666 in the final revision and 532 to 562 in the derivative; the shift through every chain of the routed netlist passes in all three | 43b3aec, build Z; `make scan-shift` |
-| Static IR drop | at most 3% per rail | base 0.102%, final revision 0.129%, derivative 0.099% (worst rail) | 43b3aec, build Z; sign-off's `ir` check |
-| Power | | 80.5 mW base, 85.5 mW final, 66.4 mW derivative, in the workload at typical | 43b3aec, build Z; sign-off |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | 43b3aec, build Z; sign-off |
-| DRC | clean | clean in the base and the derivative; one M2.b marker (Metal2 space or notch) in the final revision's GDS, which the router did not flag (open) | 43b3aec, build Z; sign-off |
-| Antennas | none | none in either revision or the derivative | 43b3aec, build Z; sign-off |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | 43b3aec, build Z; sign-off |
-| Sign-off | SIGNOFF PASS with the release bars, and the own checks | base and derivative SIGNOFF PASS (29 checks, recorded; the lock check, which CI runs, had no locked folder beside the clone); final revision SIGNOFF FAIL on that DRC marker alone, now listed in `signoff/pending`; the own checks pass but the clock reports of the final revision and the derivative and the index-error bench; the release bars are not run yet; releases made: 1.3 (a69bf8a); release 1.4 not made | 43b3aec, build Z, `make signoff`; `runs/measurement.rst` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.157 ns base, +0.131 ns final revision, +0.046 ns derivative (all met) | e8c7452, build AA sign-off, `runs/measurement.rst` |
+| Hold | met at fast | +0.058 ns base, +0.053 ns final, +0.053 ns derivative | e8c7452, build AA sign-off |
+| Scan shift mode | 40 ns, both clocks | setup met, +3.816 ns base, +2.862 ns final and +4.007 ns derivative at slow; hold met | e8c7452, build AA sign-off |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision or the derivative (sign-off's `electrical`) | e8c7452, build AA sign-off |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | every item of `make clock-report` passes in all three: balanced registers 0.200, 0.194 and 0.263 ns at slow in the base, final revision and derivative, largest insertion 2.246, 2.431 and 2.240 ns, and every useful-skew group within 0.01 ns of its offset (the final revision's correction group 0.554 ns late, its launch group 0.397 ns early) | e8c7452, build AA; `make clock-report`; `runs/clock_trim.rst` |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 532 to 562 flops in the base, 576 to 666 in the final revision and 532 to 562 in the derivative; the shift through every chain of the routed netlist passes in all three | e8c7452, build AA; `make scan-shift` |
+| Static IR drop | at most 3% per rail | base 0.103%, final revision 0.123%, derivative 0.100% (worst rail) | e8c7452, build AA; sign-off's `ir` check |
+| Power | | 80.3 mW base, 82.7 mW final, 66.8 mW derivative, in the workload at typical | e8c7452, build AA; sign-off |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions and the derivative | e8c7452, build AA; sign-off |
+| DRC | clean | clean in all three; the notch stage patched the one Metal2 jog of the final revision that the router had left (an M2.b marker in build Z) | e8c7452, build AA; sign-off |
+| Antennas | none | none in either revision or the derivative | e8c7452, build AA; sign-off |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | e8c7452, build AA; sign-off |
+| Sign-off | SIGNOFF PASS with the release bars, and the own checks | SIGNOFF PASS on the base, the final revision and the derivative (29 checks each, recorded; the lock check, which CI runs, had no locked folder beside the clone); every own check of `make signoff` passes but the index-error bench; the release bars are not run yet; releases made: 1.3 (a69bf8a); release 1.4 not made | e8c7452, build AA, `make signoff`; `runs/measurement.rst` |
 
 ## Open items
 
 | Row of `signoff/pending` | Figure |
 |---|---|
-| `clock_tree_skew` | the final revision's correction group sits 0.426 ns after the balanced mean at slow (build Z), against its window of 0.45 to 0.65 ns; the balanced spread (0.229 ns at slow, 0.152 ns at fast), the largest insertion (2.383 ns) and the early launch group pass |
-| `clock_tree_acs8` | the derivative's balanced registers spread 0.340 ns at slow against 0.30 ns (build Z), and its CORDIC and metrics groups sit 0.298 and 0.194 ns late against windows from 0.30 and 0.20 ns; typical, fast and the largest insertion (2.135 ns) pass; build X, before the deviation-sum mend, read 0.301 ns |
-| `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; four attempts at the loops are recorded in `runs/measurement.rst`, and the plan's section Loops gives the accuracy the design reaches |
-| `fulmar_mfa_iqc:drc` | one M2.b marker (Metal2 space or notch, 0.21 um) in the final revision's GDS of build Z, at the east edge of a `sg13g2_nor2b_1`, which the detailed router did not flag; no ECO of the routed database has been made for it yet |
+| `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; five attempts are recorded in `runs/measurement.rst`, the plan's section Loops gives the accuracy the design reaches, and the fifth, a walk correction with an index estimate of its own, met the targets in the model and RTL (ebd40ff) but adds about 84,000 um2, some 6 points of utilization against the outline's 2 of margin, and was taken out (ba040cf) |
 
 Release 1.3 is commit a69bf8a, with ECO 1 (the summary's rounded mean
 frequency and the `ECO` register) made on the routed databases of both
@@ -90,10 +89,10 @@ configurations are kept in `eco/` as they ran from that tree. The RTL now
 holds ECO 1's change itself, together with the mends of the deviation sum
 and of the carrier loop's integral (`runs/measurement.rst`), so every
 configuration is laid out anew from synthesis in the same outlines.
-Release 1.4, the first with the derivative, is not made. In build Z the
-base and the derivative read SIGNOFF PASS, and the final revision misses
-on one DRC marker, so the release run (`make signoff`, then
-`make release`, from a clean clone) waits for that to be mended.
+Release 1.4, the first with the derivative, is not made. In build AA
+all three configurations read SIGNOFF PASS; the release run
+(`make signoff`, then `make release`, from one clean clone) has not been
+run.
 
 ## Layout of the repository
 
@@ -108,7 +107,7 @@ on one DRC marker, so the release run (`make signoff`, then
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: those of the three configurations from their layouts of build Z, and under `views/eco1/` those of ECO 1 (release 1.3, build V); sign-off compares each with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: those of the three configurations from their layouts of build AA, and under `views/eco1/` those of ECO 1 (release 1.3, build V); sign-off compares each with the ones it rebuilds |
 | `eco/` | ECO 1 of release 1.3 as it ran from the tree of commit a69bf8a: its patches to the RTL, the model and the testbench, the netlist edit (`eco1.tcl`), its make rules (`eco1.mk`) and its design and sign-off configurations; the RTL holds its change since, so the build and CI no longer use them |
 
 ## Tools
