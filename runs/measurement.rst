@@ -745,6 +745,8 @@ the tree of a35d572 read, for example:
    accuracy: index_errors burst 1 (H-CPM), frequency error 17494.566, +- 50.0 required, MISSED
    accuracy: index_errors burst 5 (GFSK), frequency error -738.420, +- 50.0 required, MISSED
 
-and on the cases of the walk correction's model the same bench on the
-RTL of ebd40ff read every item within its limits in the base and the
-derivative (16 of 16 bench items, ``+test=accuracy`` included).
+and ``make bench-index-accuracy`` on the tree of ebd40ff, with the walk
+correction's RTL and cases, passed every item in the base (deviation
+ratios 1.0991 to 1.1008 at +10% and 0.9499 to 0.9503 at -5%, frequency
+errors within 7.8 units, final ``mu`` 0). It was not run on the final
+revision or the derivative of that tree.
