@@ -486,8 +486,50 @@ decisions:
    (r1, r2) of branch (y[m], y[m-1], y[m-2])
    pe_e[m] = sat10(wrap12(ti_e[m] - ref[m]))
    pe_o[m] = sat10(wrap12(ti_o[m] - ref[m] - r1))
-   ref[m+1] = wrap12(ref[m] + r1 + r2)
+   ref[m+1] = wrap12(ref[m] + r1 + r2)        (then held to the best path, below)
    dsum[m] = wrap12(D1[m] + D2[m])            (unscaled)
+
+Each ``y[m]`` comes from the best survivor of step ``m + 7``, and ``y[m-1]``
+and ``y[m-2]`` from those of the two steps before. When the survivor that
+gave ``y[m]`` is dropped later, ``ref`` takes one wrong increment and keeps
+the difference in every later record, while the loops follow the
+survivors' own phases and never see it. In H-CPM a symbol off by two turns
+the phase by a third of a turn, so ``pe`` would saturate for the rest of
+the burst. We therefore hold ``ref`` to the best path as seen two steps
+later. Each step ``n`` keeps the phase after branch ``n - 2`` on the path of
+its best state:
+
+.. code-block:: text
+
+   path[n] = wrap12(ph[B] - (r1 + r2)(B, x[n-2]) - (r1 + r2)(x[n-1], x[n-2], x[n-3]))
+
+where ``B = (x[n], x[n-1])`` is the best state and ``x[n-2]`` and
+``x[n-3]`` are the two newest symbols of its register exchange. The record
+of symbol ``m`` compares its ``ref[m+1]`` with ``path[m+2]`` and keeps a
+vote on the difference ``d = wrap12(path[m+2] - ref[m+1])``, with a
+candidate ``c`` (reset to 0 at the start of pass 2) and a count ``k`` of 0
+to 2:
+
+=====================  ===========================================
+Case                   Action
+=====================  ===========================================
+``d = c``, ``k`` > 0   ``ref[m+1] = path[m+2]``, ``k = min(k + 1, 2)``
+``d = c``, ``k`` = 0   ``k = 1``
+``d /= c``, ``k`` > 0  ``k = k - 1``
+``d /= c``, ``k`` = 0  ``c = d``, ``k = 1``
+=====================  ===========================================
+
+While the survivors agree, ``d`` is 0 and the vote changes nothing. The
+best state of a single step is often off the final path at low SNR, but
+then its difference changes from step to step and loses the vote, while a
+wrong delayed decision leaves the same difference in every later record,
+which wins it within two or three records. The records of ``m`` = 510 and
+511 have no ``path[m+2]`` and take no vote. In the model, over 1,400
+H-CPM bursts at 18 dB with timing offsets of 0 to 0.1 sample, this changes
+the RMS phase error of the five bursts with a dropped delayed decision
+(272 to 485 units before, 67 to 80 after, against 58 from the noise
+alone) and of no other burst. At 14 dB it lowers 104 of 500 bursts and
+raises 8 by at most 0.3 units but for two bursts that lose lock.
 
 In pass 2 each step gives one record, and the accumulators sum over the
 512 steps:

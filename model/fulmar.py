@@ -34,6 +34,7 @@ HC_OFFSET = LOOP_OFFSETS[16].hc
 IQ_OFFSET = LOOP_OFFSETS[16].iq
 
 DC_STEP = 64
+REFERENCE_VOTES = 2
 IQ_STEP = 64
 
 
@@ -327,8 +328,10 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction, acs_units=16):
         best = best_state(pm)
         branch = 16 * (best >> 2) + 4 * (best & 3) + decision[best]
         r1, r2 = r1t[branch], r2t[branch]
+        previous = 16 * (best & 3) + 4 * (rex[best] & 3) + ((rex[best] >> 2) & 3)
         step = {"n": n, "hc": hc, "d1": d1, "d2": d2, "word": word, "best": best,
                 "ph_best": sph[best], "r1": r1, "r2": r2,
+                "path_phase": wrap(sph[best] - r1 - r2 - r1t[previous] - r2t[previous], 12),
                 "y_delayed": rex[best] >> 10}
         if n >= 5:
             result.y[n - 7] = rex[best] >> 10
@@ -401,8 +404,11 @@ def analyze(iq24, cfg, iq_correction=False, tag=0, analyzed_count=1, dropped_cou
 
     r1t, r2t, _, _, _ = tables.table(cfg.modulation)
     pairs = second.pairs
+    steps = second.steps
     y = second.y
     ref = pairs[0]["ti_e"]
+    vote_difference = 0
+    votes = 0
     sq = devm = devr = freq = 0
     records = []
     fields = []
@@ -414,7 +420,22 @@ def analyze(iq24, cfg, iq_correction=False, tag=0, analyzed_count=1, dropped_cou
         pe_o = sat(wrap(pair["ti_o"] - ref - r1, 12), 10)
         dsum = wrap(pair["D1"] + pair["D2"], 12)
         fields.append({"m": m, "y": y[m], "ref": ref, "pe_e": pe_e, "pe_o": pe_o, "dsum": dsum})
+
+        # A delayed decision that the survivors drop later leaves ref off
+        # their path by a constant, so ref is held to the best path of step
+        # m + 2 once the same difference wins the vote twice.
         ref = wrap(ref + r1 + r2, 12)
+        if m + 2 < PAIRS:
+            path_phase = steps[m + 2]["path_phase"]
+            difference = wrap(path_phase - ref, 12)
+            if difference == vote_difference:
+                if votes >= REFERENCE_VOTES - 1:
+                    ref = path_phase
+                votes = min(votes + 1, REFERENCE_VOTES)
+            elif votes > 0:
+                votes -= 1
+            else:
+                vote_difference, votes = difference, 1
         sq = usat(sq + pe_e * pe_e + pe_o * pe_o, 32)
         devm += sgn(r1 + r2) * (r1 + r2 + wrap(dsum - r1 - r2, 12))
         devr += abs(r1 + r2)

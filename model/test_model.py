@@ -107,6 +107,21 @@ def check_corrected_decisions():
         assert worst < 100, (seed, worst)
 
 
+def check_record_reference():
+    # H-CPM at 18 dB with one delayed decision that the survivors drop later
+    # (records 52 and 384 of these two). The records must come back to the
+    # noise, 58 units RMS, instead of keeping the reference error.
+    noise = 4096 / (2 * np.pi) / np.sqrt(2 * 10 ** 1.8)
+    for seed in (1529, 1920):
+        rng = np.random.default_rng(seed)
+        imp = tx.Impairments(amplitude=5120000 / 8388607, phase=rng.random(), timing=0.1 * rng.random(), snr_db=18.0)
+        sent, samples = tx.transmit(rng, 0, imp)
+        result = fulmar.analyze(samples, fulmar.Config(enable=1, modulation=0))
+        rms = np.sqrt(result.results[0] / 1024)
+        assert symbol_errors(result, sent, 512) == 0, seed
+        assert rms <= 1.4 * noise, (seed, rms)
+
+
 def check_iq():
     imp, sent, result = burst(0, 7, True, amplitude=0.8, dc_i=-0.02, dc_q=0.02, gain_imbalance=-0.03, skew_deg=-2.0)
     regs = result.regs
@@ -182,6 +197,7 @@ def main():
         ("modulation index", check_index),
         ("frequency drift", check_drift),
         ("corrected tentative decisions", check_corrected_decisions),
+        ("record reference after a dropped decision", check_record_reference),
         ("I/Q and DC correction", check_iq),
         ("8 ACS units", check_eight_units),
         ("committed cases", check_committed_cases),

@@ -260,8 +260,40 @@ module mfa_cpm_mod #(
     record_r2 <= ref_r2[12*record_branch +: 12];
   end
 
+  // Phase of the best path two steps back
+  // The records follow the delayed decisions, and a decision that the
+  // survivors drop later would leave the reference off their path for the
+  // rest of the burst. So each step keeps the best path's phase after
+  // branch n-2, and the record of symbol m compares its next reference
+  // with the one of step m+2. A difference that wins the vote twice is
+  // taken out.
+  localparam int PATH_DELAY = 6;
+
+  logic [5:0]         branch_now;
+  logic [5:0]         branch_before;
+  logic [11:0]        path_phase;
+  logic [PATH_DELAY-1:0]       path_valid;
+  logic [PATH_DELAY-1:0][11:0] path_history;
+
+  assign branch_now = {best_state, best_exchange[1:0]};
+  assign branch_before = {best_state[1:0], best_exchange[1:0], best_exchange[3:2]};
+  assign path_phase = best_phase - ref_r1[12*branch_now +: 12] - best_r2
+                      - ref_r1[12*branch_before +: 12] - ref_r2[12*branch_before +: 12];
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      path_history <= {path_history[PATH_DELAY-2:0], path_phase};
+      path_valid <= {path_valid[PATH_DELAY-2:0], loop_step};
+    end
+  end
+
   // Record reference phase and record word
   logic [11:0]        reference;
+  logic [11:0]        reference_next;
+  logic [11:0]        path_difference;
+  logic [11:0]        vote_difference;
+  logic [1:0]         votes;
+  logic               path_agrees;
   logic [11:0]        increment_sum;
   logic [11:0]        error_even;
   logic [11:0]        error_odd;
@@ -282,11 +314,33 @@ module mfa_cpm_mod #(
   assign error_even_sat = saturate10(error_even);
   assign error_odd_sat = saturate10(error_odd);
 
+  assign reference_next = reference + record_r1 + record_r2;
+  assign path_difference = path_history[PATH_DELAY-1] - reference_next;
+  assign path_agrees = path_difference == vote_difference;
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      vote_difference <= '0;
+      votes <= '0;
+    end else if (record_valid && path_valid[PATH_DELAY-1]) begin
+      if (path_agrees)
+        votes <= votes == 2'd2 ? 2'd2 : votes + 2'd1;
+      else if (votes != '0)
+        votes <= votes - 2'd1;
+      else begin
+        vote_difference <= path_difference;
+        votes <= 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (init)
       reference <= init_phase;
+    else if (record_valid && path_valid[PATH_DELAY-1] && path_agrees && votes != '0)
+      reference <= path_history[PATH_DELAY-1];
     else if (record_valid)
-      reference <= reference + record_r1 + record_r2;
+      reference <= reference_next;
     rec_addr <= record_number;
     rec_data <= {burst_tag, record_number, record_symbol, error_even_sat, error_odd_sat,
                  increment_sum, magnitude, mu};
