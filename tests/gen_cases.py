@@ -10,11 +10,13 @@ the same on every run. The script prints the symbol errors, loop estimates
 and devm of every burst, and writes the true carrier offset and index error
 of every burst to truth.txt.
 
---acs-units 8 writes the cases of the derivative with 8 ACS units, and
---find-halves searches the frequency offsets of the exact-half bursts.
+--acs-units 8 writes the cases of the derivative with 8 ACS units,
+--find-halves searches the frequency offsets of the exact-half bursts, and
+--find-reference searches the seeds of the reference bursts.
 """
 
 import argparse
+import multiprocessing
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -39,6 +41,7 @@ class Burst:
     pattern: object = None
     symbols: object = None
     samples: object = None
+    seed: int = None
 
 
 def noisy(**kwargs):
@@ -277,6 +280,125 @@ def half_bursts(offsets):
             for (_, _, modulation, impairments), offset in zip(HALF_BURSTS, offsets)]
 
 
+# Reference phase of the records
+# H-CPM bursts at 18 dB on the reset configuration with the analysis enabled.
+# A burst takes its symbols and noise from its seed, and its timing offset
+# (0 to 0.1 sample late) and starting phase from a second stream of that seed.
+# The seeds come from --find-reference 1 1700, and every burst is decided
+# right in the base and the final revision at 16 units and in the base at 8.
+# With records that follow the delayed decisions alone, seed 830 (a wrong
+# y[-2]) and seed 1183 fail the bench's check at both unit counts, and seed
+# 1639 at 8 units only. The other seven are the first that pass everywhere.
+REFERENCE_CASE = "reference"
+REFERENCE_SEEDS = (830, 1183, 1639, 3, 4, 8, 10, 12, 20, 21)
+REFERENCE_SNR_DB = 18.0
+REFERENCE_TIMING = 0.1
+SENT_SUFFIX = ".sent.hex"
+
+# Bounds of the bench's record reference check, which gives their reasons
+REFERENCE_NOISE = 58.0
+REFERENCE_RMS_LIMIT = 1.4 * REFERENCE_NOISE
+WINDOW = 64
+WINDOW_MIN_RECORDS = 32
+WINDOW_MEAN_LIMIT = 134.0
+SATURATED_RUN_LIMIT = 3
+PE_LIMITS = (-512, 511)
+
+
+def reference_burst(seed):
+    draws = np.random.default_rng([seed, 1])
+    impairments = Impairments(amplitude=ACCURACY_AMPLITUDE, snr_db=REFERENCE_SNR_DB,
+                              timing=REFERENCE_TIMING * draws.random(), phase=draws.random())
+    return Burst(HCPM, impairments, seed=seed)
+
+
+def spoiled_records(y, sent):
+    """Records whose branch holds a delayed decision other than the symbol sent.
+    Records 0 and 1 always count, because y[-2] and y[-1] are in no record."""
+    spoiled = [m < 2 for m in range(PAIRS)]
+    for m in range(PAIRS):
+        if y[m] != sent[m]:
+            for k in range(m, min(m + 3, PAIRS)):
+                spoiled[k] = True
+    return spoiled
+
+
+def reference_figures(result, sent):
+    """The bench's figures of one burst, from the model's records."""
+    fields = result.record_fields
+    spoiled = spoiled_records([f["y"] for f in fields], sent)
+    kept = [f for f, bad in zip(fields, spoiled) if not bad]
+    means, fewest = [], WINDOW
+    for w in range(0, PAIRS, WINDOW):
+        window = [f for f, bad in zip(fields[w:w + WINDOW], spoiled[w:w + WINDOW]) if not bad]
+        fewest = min(fewest, len(window))
+        if window:
+            means.append(abs(sum(f["pe_e"] + f["pe_o"] for f in window) / (2 * len(window))))
+    run = longest = 0
+    for f, bad in zip(fields, spoiled):
+        saturated = f["pe_e"] in PE_LIMITS or f["pe_o"] in PE_LIMITS
+        run = run + 1 if saturated and not bad else 0
+        longest = max(longest, run)
+    squares = sum(f["pe_e"] ** 2 + f["pe_o"] ** 2 for f in kept)
+    figures = {
+        "decided": sum(a != b for a, b in zip(result.symbols, sent)),
+        "wrong_y": sum(f["y"] != x for f, x in zip(fields, sent)),
+        "spoiled": sum(spoiled),
+        "sq": float(np.sqrt(result.results[0] / (2 * PAIRS))),
+        "rms": float(np.sqrt(squares / (2 * len(kept)))) if kept else 0.0,
+        "mean": max(means, default=0.0),
+        "fewest": fewest,
+        "run": longest,
+    }
+    figures["pass"] = (figures["decided"] == 0 and fewest >= WINDOW_MIN_RECORDS
+                       and figures["rms"] <= REFERENCE_RMS_LIMIT and figures["mean"] <= WINDOW_MEAN_LIMIT
+                       and longest <= SATURATED_RUN_LIMIT)
+    return figures
+
+
+def figure_text(figures):
+    return ("decided errors %d, y wrong %d, spoiled %d, sq RMS %.1f, kept RMS %.1f, worst window mean %.1f "
+            "(fewest records %d), longest saturated run %d, %s"
+            % (figures["decided"], figures["wrong_y"], figures["spoiled"], figures["sq"], figures["rms"],
+               figures["mean"], figures["fewest"], figures["run"], "pass" if figures["pass"] else "FAIL"))
+
+
+# Decided symbols must be right in every configuration that runs the case.
+REFERENCE_RUNS = (("base", 16), ("iqc", 16), ("base", 8))
+
+
+def reference_trial(seed):
+    (burst,), (sent,) = make_bursts(None, [reference_burst(seed)])
+    cfg, _, samples = burst
+    runs = {}
+    for run in REFERENCE_RUNS:
+        runs[run] = reference_figures(analyze(samples, cfg, *run), sent)
+        if runs[run]["decided"]:
+            break
+    return seed, runs
+
+
+def find_reference(first, count, jobs):
+    """Print the seeds from first on whose bursts are decided right in every run,
+    and which of those fail the reference check in a run."""
+    faults = {run: 0 for run in REFERENCE_RUNS}
+    clean = []
+    with multiprocessing.Pool(jobs) as pool:
+        for seed, runs in pool.imap(reference_trial, range(first, first + count), chunksize=4):
+            if any(figures["decided"] for figures in runs.values()):
+                continue
+            if all(figures["pass"] for figures in runs.values()):
+                clean.append(seed)
+                continue
+            print("reference seed %d" % seed)
+            for (revision, units), figures in runs.items():
+                faults[revision, units] += not figures["pass"]
+                print("    %-4s %2d units: %s" % (revision, units, figure_text(figures)), flush=True)
+    print("reference: %d clean seeds, the first %s" % (len(clean), " ".join(map(str, clean[:12]))))
+    for (revision, units), found in faults.items():
+        print("reference: %d of %d seeds fail in %s at %d units" % (found, count, revision, units))
+
+
 # The unit count is passed only when it is not 16, so that the script
 # also runs with the model of release 1.2, which has no such option.
 def unit_option(acs_units):
@@ -329,17 +451,20 @@ def check_halves(outcome, revisions):
         print("halves   %d %-4s freq %d, %d modulo 512" % (index, revision, freq, residue))
 
 
+# A burst with a seed of its own draws from it alone, and leaves the case's
+# generator where it was.
 def make_bursts(seed, specs):
     rng = np.random.default_rng(seed)
     bursts, symbols = [], []
     for spec in specs:
+        draw = rng if spec.seed is None else np.random.default_rng(spec.seed)
         if spec.samples is not None:
-            sent, samples = None, spec.samples(rng)
+            sent, samples = None, spec.samples(draw)
         elif spec.pattern is not None:
-            sent, steps = spec.pattern(rng)
+            sent, steps = spec.pattern(draw)
             samples = from_steps(steps, spec.impairments)
         else:
-            sent, samples = transmitter.transmit(rng, spec.modulation, spec.impairments, symbols=spec.symbols)
+            sent, samples = transmitter.transmit(draw, spec.modulation, spec.impairments, symbols=spec.symbols)
         cfg = fulmar.Config(enable=spec.enable, modulation=spec.modulation, **spec.settings)
         bursts.append((cfg, spec.enable, samples))
         symbols.append(sent)
@@ -350,6 +475,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--acs-units", type=int, choices=(8, 16), default=16)
     parser.add_argument("--find-halves", type=int, nargs="*", metavar="BURST")
+    parser.add_argument("--find-reference", type=int, nargs=2, metavar=("FIRST", "COUNT"))
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     if args.find_halves is not None:
@@ -357,9 +484,14 @@ def main():
             find_half(index, args.acs_units)
         return
 
+    if args.find_reference is not None:
+        find_reference(*args.find_reference, args.jobs)
+        return
+
     if args.acs_units not in HALF_OFFSETS:
         raise SystemExit("no exact-half offsets for %d ACS units; run --find-halves" % args.acs_units)
-    all_cases = dict(CASES, halves=(HALVES_SEED, half_bursts(HALF_OFFSETS[args.acs_units])))
+    all_cases = dict(CASES, **{REFERENCE_CASE: (None, [reference_burst(seed) for seed in REFERENCE_SEEDS])},
+                     halves=(HALVES_SEED, half_bursts(HALF_OFFSETS[args.acs_units])))
 
     lines = []
     truth = ["# Written by tests/gen_cases.py: case, burst, carrier offset in NCO units, index error\n"]
@@ -368,6 +500,13 @@ def main():
         outcome = cases.write_case(name, bursts, **unit_option(args.acs_units))
         if name == "halves":
             check_halves(outcome, HALF_REVISIONS[args.acs_units])
+        if name == REFERENCE_CASE:
+            with open(cases.CASE_DIR / (name + SENT_SUFFIX), "w") as text:
+                text.writelines("%x\n" % symbol for sent in symbols for symbol in sent)
+            for index, sent in enumerate(symbols):
+                for revision, results in outcome.items():
+                    print("%s %d %-4s %s" % (name, index, revision,
+                                             figure_text(reference_figures(results[index], sent))))
         analyzed = sum(spec.enable for spec in specs)
         lines.append("%s %d %d\n" % (name, len(specs), analyzed))
         for index, spec in enumerate(specs):
