@@ -1250,6 +1250,154 @@ module fulmar_mfa_tb;
     report_misses();
   endtask
 
+  // Record reference phase
+  // A delayed decision that the traceback corrects later is wrong in the branch of its
+  // own record and of the two after it, and the branches of records 0 and 1 hold y[-2]
+  // and y[-1], which no record shows. We leave these spoiled records out. Everywhere
+  // else the reference follows the symbols sent, so pe reads the noise, 1 / sqrt(2 SNR)
+  // radians or 58 units RMS at 18 dB, plus about 18 units of interpolation error at 0.1
+  // sample and the pull-in of the carrier loop. A reference that stays off after one
+  // wrong decision is off by the phase of a level step in at least one branch position,
+  // 268 units for y[-2] alone and a third of a turn, which saturates pe, for a symbol in
+  // the burst. So the RMS of pe_e and pe_o over the records kept must stay within 1.4
+  // times the noise, and their mean over each window of 64 records, which the noise moves
+  // by about 5 units, within half of 268. A window with fewer than 32 records kept fails.
+  // An error that starts too late for its window's mean still saturates the records up
+  // to the last, so more than three saturated records in a row among those kept fail.
+  // Every burst of the case is decided right, and a wrong decided symbol fails as well.
+  localparam real REFERENCE_NOISE = 58.0;
+  localparam real REFERENCE_RMS_LIMIT = 1.4 * REFERENCE_NOISE;
+  localparam int REFERENCE_WINDOW = 64;
+  localparam int WINDOW_MIN_RECORDS = 32;
+  localparam real WINDOW_MEAN_LIMIT = 134.0;
+  localparam int SATURATED_RUN_LIMIT = 3;
+
+  bit capture = 1'b0;
+  logic [63:0] captured_records [$];
+  logic [15:0] captured_symbols [$];
+  logic [1:0] sent_symbols [MAX_BURSTS * PAIRS];
+
+  always @(posedge clk)
+    if (capture && rst_n) begin
+      if (rec_valid && rec_ready)
+        captured_records.push_back(rec_data);
+      if (sym_valid && sym_ready)
+        captured_symbols.push_back(sym_data);
+    end
+
+  function automatic void load_sent(input string name);
+    string path;
+
+    path = {CASE_DIR, "/", name, ".sent.hex"};
+    check_file(path, bursts_of(name) * PAIRS);
+    $readmemh(path, sent_symbols);
+  endfunction
+
+  function automatic bit saturated(input logic signed [9:0] pe);
+    return pe == 10'sh1FF || pe == 10'sh200;
+  endfunction
+
+  // number counts the bursts of the case, which leave the block in that order
+  function automatic void check_reference(input int number, input int burst);
+    logic [63:0] word;
+    logic signed [9:0] pe_e;
+    logic signed [9:0] pe_o;
+    bit spoiled [PAIRS];
+    int decided_errors;
+    int wrong_y;
+    int spoiled_count;
+    int kept;
+    int window_kept;
+    int fewest;
+    int run;
+    int longest;
+    real square_sum;
+    real window_sum;
+    real window_mean;
+    real worst_mean;
+    real rms;
+    real sq_rms;
+    bit pass;
+
+    if (captured_records.size() < (number + 1) * RECORD_BEATS || captured_symbols.size() < (number + 1) * PAIRS) begin
+      judge($sformatf("%s, records or symbols missing", u_scoreboard.burst_name(burst)), 1'b0);
+      return;
+    end
+
+    decided_errors = 0;
+    wrong_y = 0;
+    foreach (spoiled[m])
+      spoiled[m] = m < 2;
+    for (int m = 0; m < PAIRS; m++) begin
+      if (captured_symbols[number * PAIRS + m][1:0] != sent_symbols[number * PAIRS + m])
+        decided_errors++;
+      if (captured_records[number * RECORD_BEATS + m][50:49] != sent_symbols[number * PAIRS + m]) begin
+        wrong_y++;
+        for (int k = m; k < m + 3 && k < PAIRS; k++)
+          spoiled[k] = 1'b1;
+      end
+    end
+
+    spoiled_count = 0;
+    kept = 0;
+    square_sum = 0.0;
+    worst_mean = 0.0;
+    fewest = REFERENCE_WINDOW;
+    run = 0;
+    longest = 0;
+    for (int w = 0; w < PAIRS; w += REFERENCE_WINDOW) begin
+      window_sum = 0.0;
+      window_kept = 0;
+      for (int m = w; m < w + REFERENCE_WINDOW; m++) begin
+        word = captured_records[number * RECORD_BEATS + m];
+        pe_e = word[48:39];
+        pe_o = word[38:29];
+        if (spoiled[m]) begin
+          spoiled_count++;
+          run = 0;
+          continue;
+        end
+        kept++;
+        window_kept++;
+        square_sum += real'(pe_e) * real'(pe_e) + real'(pe_o) * real'(pe_o);
+        window_sum += real'(pe_e) + real'(pe_o);
+        run = (saturated(pe_e) || saturated(pe_o)) ? run + 1 : 0;
+        longest = run > longest ? run : longest;
+      end
+      window_mean = window_kept > 0 ? window_sum / (2.0 * window_kept) : 0.0;
+      worst_mean = magnitude(window_mean) > worst_mean ? magnitude(window_mean) : worst_mean;
+      fewest = window_kept < fewest ? window_kept : fewest;
+    end
+    rms = kept > 0 ? $sqrt(square_sum / (2.0 * kept)) : 0.0;
+    word = captured_records[number * RECORD_BEATS + PAIRS];
+    sq_rms = $sqrt(real'(word[29:0]) / (2.0 * PAIRS));
+
+    pass = decided_errors == 0 && fewest >= WINDOW_MIN_RECORDS && rms <= REFERENCE_RMS_LIMIT
+           && worst_mean <= WINDOW_MEAN_LIMIT && longest <= SATURATED_RUN_LIMIT;
+    judge({$sformatf("%s, decided errors %0d, y wrong %0d, spoiled %0d, sq RMS %.1f, kept RMS %.1f (at most %.1f), ",
+                     u_scoreboard.burst_name(burst), decided_errors, wrong_y, spoiled_count, sq_rms, rms,
+                     REFERENCE_RMS_LIMIT),
+           $sformatf("worst window mean %.1f (at most %.1f, fewest kept %0d, at least %0d), longest saturated run %0d (at most %0d)",
+                     worst_mean, WINDOW_MEAN_LIMIT, fewest, WINDOW_MIN_RECORDS, longest, SATURATED_RUN_LIMIT)},
+          pass);
+  endfunction
+
+  task automatic test_record_reference();
+    burst_list_t bursts;
+
+    bursts = case_list("reference");
+    load_sent("reference");
+    polling = 1'b1;
+    capture = 1'b1;
+    run_bursts(bursts);
+    finish_traffic();
+    capture = 1'b0;
+
+    foreach (bursts[i])
+      check_reference(i, bursts[i]);
+    report_misses();
+  endtask
+
   // watchdog
   initial begin : watchdog
     wait (watchdog_ns > 0.0);
@@ -1257,37 +1405,55 @@ module fulmar_mfa_tb;
     fatal($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_ns / 1000.0));
   end
 
+  // A run may name several tests, separated by commas, which then run in turn.
+  string tests [$];
+
+  function automatic void split_tests(input string names);
+    int start;
+
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     load_cases();
+    split_tests(test_name);
 
-    case (test_name)
-      "reset_snapshot", "reset_result": watchdog_ns = 6.0e6;
-      "stall", "random_ready", "reset_traffic": watchdog_ns = 1.0e6;
-      default: watchdog_ns = 5.0e5;
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "reset_snapshot", "reset_result": watchdog_ns += 6.0e6;
+        "stall", "random_ready", "reset_traffic": watchdog_ns += 1.0e6;
+        default: watchdog_ns += 5.0e5;
+      endcase
     watchdog_ns *= STEP_CYCLES;
 
     start_up();
 
-    case (test_name)
-      "workload": test_workload();
-      "random_ready": test_random_ready();
-      "single": test_single();
-      "stall": test_stall();
-      "reset_snapshot": test_reset_snapshot();
-      "reset_result": test_reset_result();
-      "shift": test_shift();
-      "reset_traffic": test_reset_traffic();
-      "malformed": test_malformed();
-      "ring": test_ring();
-      "modulations": test_modulations();
-      "accuracy": test_accuracy();
-      "index_accuracy": test_index_accuracy();
-      default: fatal($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "workload": test_workload();
+        "random_ready": test_random_ready();
+        "single": test_single();
+        "stall": test_stall();
+        "reset_snapshot": test_reset_snapshot();
+        "reset_result": test_reset_result();
+        "shift": test_shift();
+        "reset_traffic": test_reset_traffic();
+        "malformed": test_malformed();
+        "ring": test_ring();
+        "modulations": test_modulations();
+        "accuracy": test_accuracy();
+        "index_accuracy": test_index_accuracy();
+        "record_reference": test_record_reference();
+        default: fatal($sformatf("unknown test %s", tests[i]));
+      endcase
 
     end_test();
   end
