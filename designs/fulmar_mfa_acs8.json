@@ -77,7 +77,7 @@
       "+test=malformed",
       "+test=ring",
       "+test=modulations",
-      "+test=accuracy"
+      "+test=accuracy,record_reference"
     ],
     "defines": [
       "FULMAR_ACS8"
