@@ -491,45 +491,53 @@ decisions:
 
 Each ``y[m]`` comes from the best survivor of step ``m + 7``, and ``y[m-1]``
 and ``y[m-2]`` from those of the two steps before. When the survivor that
-gave ``y[m]`` is dropped later, ``ref`` takes one wrong increment and keeps
-the difference in every later record, while the loops follow the
-survivors' own phases and never see it. In H-CPM a symbol off by two turns
-the phase by a third of a turn, so ``pe`` would saturate for the rest of
-the burst. We therefore hold ``ref`` to the best path as seen two steps
-later. Each step ``n`` keeps the phase after branch ``n - 2`` on the path of
-its best state:
+gave ``y[m]`` is dropped later, the wrong ``y[m]`` enters the increments of
+branches ``m`` to ``m + 2``, and ``ref`` keeps their sum in every later
+record, while the loops follow the survivors' own phases and never see it.
+For an H-CPM symbol off by two that is 1,365 units, a third of a turn, so
+``pe`` would saturate for the rest of the burst. We therefore hold ``ref``
+to the best path as seen one step later. Each step ``n`` keeps the phase
+after branch ``n - 1`` on the path of its best state ``B``, which is the
+phase of ``B``'s predecessor before the step:
 
 .. code-block:: text
 
-   path[n] = wrap12(ph[B] - (r1 + r2)(B, x[n-2]) - (r1 + r2)(x[n-1], x[n-2], x[n-3]))
+   path[n] = wrap12(ph[B] - r1 - r2)          (r1, r2 of B's branch at step n)
 
-where ``B = (x[n], x[n-1])`` is the best state and ``x[n-2]`` and
-``x[n-3]`` are the two newest symbols of its register exchange. The record
-of symbol ``m`` compares its ``ref[m+1]`` with ``path[m+2]`` and keeps a
-vote on the difference ``d = wrap12(path[m+2] - ref[m+1])``, with a
-candidate ``c`` (reset to 0 at the start of pass 2) and a count ``k`` of 0
-to 2:
+The record of symbol ``m`` compares its ``ref[m+1]`` with ``path[m+1]`` and
+keeps a vote on the difference ``d = wrap12(path[m+1] - ref[m+1])``, with a
+candidate ``c`` and a count ``k`` of 0 to 2, both 0 at the start of
+pass 2:
 
 =====================  ===========================================
 Case                   Action
 =====================  ===========================================
-``d = c``, ``k`` > 0   ``ref[m+1] = path[m+2]``, ``k = min(k + 1, 2)``
+``d = c``, ``k`` > 0   ``ref[m+1] = path[m+1]``, ``k = min(k + 1, 2)``
 ``d = c``, ``k`` = 0   ``k = 1``
 ``d /= c``, ``k`` > 0  ``k = k - 1``
 ``d /= c``, ``k`` = 0  ``c = d``, ``k = 1``
 =====================  ===========================================
 
 While the survivors agree, ``d`` is 0 and the vote changes nothing. The
-best state of a single step is often off the final path at low SNR, but
-then its difference changes from step to step and loses the vote, while a
-wrong delayed decision leaves the same difference in every later record,
-which wins it within two or three records. The records of ``m`` = 510 and
-511 have no ``path[m+2]`` and take no vote. In the model, over 1,400
-H-CPM bursts at 18 dB with timing offsets of 0 to 0.1 sample, this changes
+best state of a single step is often off the final path at low SNR, and
+its difference then mostly changes from step to step and loses the vote,
+while a wrong delayed decision leaves the same difference in every later
+record, which wins it within two or three records. Inside an error event
+of the delayed decisions themselves, the tentative paths can agree for two
+steps and win the vote, so a few records can read worse than without it
+until the vote turns back (at 14 dB about one locked burst in 200, by up
+to 10 units RMS). The record of ``m`` = 511 has no ``path[m+1]`` and takes
+no vote, so a decision dropped after step 509 stays in the last records.
+The best-state search carries ``r1`` of each state's branch beside ``r2``,
+and ``path`` waits six steps for its record.
+
+In the model, over 1,400 H-CPM bursts at 18 dB with timing offsets of 0
+to 0.1 sample, this changes
 the RMS phase error of the five bursts with a dropped delayed decision
 (272 to 485 units before, 67 to 80 after, against 58 from the noise
 alone) and of no other burst. At 14 dB it lowers 104 of 500 bursts and
-raises 8 by at most 0.3 units but for two bursts that lose lock.
+raises 8, six of them by at most 0.3 units and two that lose lock by 12
+and 13 units.
 
 In pass 2 each step gives one record, and the accumulators sum over the
 512 steps:

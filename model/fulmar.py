@@ -328,10 +328,9 @@ def run_pass(samples, cfg, regs, pass_num, iq_correction, acs_units=16):
         best = best_state(pm)
         branch = 16 * (best >> 2) + 4 * (best & 3) + decision[best]
         r1, r2 = r1t[branch], r2t[branch]
-        previous = 16 * (best & 3) + 4 * (rex[best] & 3) + ((rex[best] >> 2) & 3)
         step = {"n": n, "hc": hc, "d1": d1, "d2": d2, "word": word, "best": best,
                 "ph_best": sph[best], "r1": r1, "r2": r2,
-                "path_phase": wrap(sph[best] - r1 - r2 - r1t[previous] - r2t[previous], 12),
+                "path_phase": wrap(sph[best] - r1 - r2, 12),
                 "y_delayed": rex[best] >> 10}
         if n >= 5:
             result.y[n - 7] = rex[best] >> 10
@@ -423,10 +422,10 @@ def analyze(iq24, cfg, iq_correction=False, tag=0, analyzed_count=1, dropped_cou
 
         # A delayed decision that the survivors drop later leaves ref off
         # their path by a constant, so ref is held to the best path of step
-        # m + 2 once the same difference wins the vote twice.
+        # m + 1 once the same difference wins the vote twice.
         ref = wrap(ref + r1 + r2, 12)
-        if m + 2 < PAIRS:
-            path_phase = steps[m + 2]["path_phase"]
+        if m + 1 < PAIRS:
+            path_phase = steps[m + 1]["path_phase"]
             difference = wrap(path_phase - ref, 12)
             if difference == vote_difference:
                 if votes >= REFERENCE_VOTES - 1:

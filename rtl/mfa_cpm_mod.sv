@@ -54,6 +54,7 @@ module mfa_cpm_mod #(
     logic [3:0]         state;
     logic [11:0]        phase;
     logic [11:0]        exchange;
+    logic signed [11:0] r1;
     logic signed [11:0] r2;
     logic               hc_down;
     logic               hc_up;
@@ -134,6 +135,7 @@ module mfa_cpm_mod #(
     assign survivor[state].state = 4'(state);
     assign survivor[state].phase = phase[state];
     assign survivor[state].exchange = exchange[state];
+    assign survivor[state].r1 = r1;
     assign survivor[state].r2 = r2;
     assign rsum = 13'(r1) + 13'(r2);
     assign error_increment = 14'(scaled_sum) - 14'(rsum);
@@ -160,13 +162,15 @@ module mfa_cpm_mod #(
   assign group_select = first_of_four(group_metric);
   assign winner = select_one_hot(group_select, group_winner);
 
-  logic [11:0] best_exchange;
+  logic [11:0]        best_exchange;
+  logic signed [11:0] best_r1;
 
   always_ff @(posedge clk) begin
     if (step) begin
       best_state <= winner.state;
       best_phase <= winner.phase;
       best_exchange <= winner.exchange;
+      best_r1 <= winner.r1;
       best_r2 <= winner.r2;
       best_hc_down <= winner.hc_down;
       best_hc_up <= winner.hc_up;
@@ -260,25 +264,20 @@ module mfa_cpm_mod #(
     record_r2 <= ref_r2[12*record_branch +: 12];
   end
 
-  // Phase of the best path two steps back
+  // Phase of the best path one step back
   // The records follow the delayed decisions, and a decision that the
   // survivors drop later would leave the reference off their path for the
   // rest of the burst. So each step keeps the best path's phase after
-  // branch n-2, and the record of symbol m compares its next reference
-  // with the one of step m+2. A difference that wins the vote twice is
+  // branch n-1, and the record of symbol m compares its next reference
+  // with the one of step m+1. A difference that wins the vote twice is
   // taken out.
-  localparam int PATH_DELAY = 6;
+  localparam int PATH_DELAY = 7;
 
-  logic [5:0]         branch_now;
-  logic [5:0]         branch_before;
-  logic [11:0]        path_phase;
+  logic [11:0]                 path_phase;
   logic [PATH_DELAY-1:0]       path_valid;
   logic [PATH_DELAY-1:0][11:0] path_history;
 
-  assign branch_now = {best_state, best_exchange[1:0]};
-  assign branch_before = {best_state[1:0], best_exchange[1:0], best_exchange[3:2]};
-  assign path_phase = best_phase - ref_r1[12*branch_now +: 12] - best_r2
-                      - ref_r1[12*branch_before +: 12] - ref_r2[12*branch_before +: 12];
+  assign path_phase = best_phase - best_r1 - best_r2;
 
   always_ff @(posedge clk) begin
     if (decide) begin
