@@ -34,6 +34,16 @@ cases 40 to 51. The carrier loop of 12 cycles, the offsets, the bank
 ping-pong, the claim that a pass never stalls once started, and the
 period of about 2,100 cycles were worked through and held.
 
+The hold of the record reference to the best path (case 12) was reviewed
+in one round by one reviewer who had no part in it, from the requirements
+and the changed section of the plan, after its model was written and
+while its RTL was written. That gave cases 52 to 55. The review worked the
+start of pass 2 with a wrong ``y[-1]`` or ``y[-2]``, the last records,
+consecutive events, carrier and timing offsets, GFSK and 4-FSK, 8 ACS
+units, stalls and the accumulators through the rule, which held there. It
+read the vote on the path of two steps later, which was then changed to
+one step for its size, and the plan's model runs were repeated with it.
+
 The last column names the test or run that covers each case. A run of the
 top-level testbench is named by its ``+test`` value.
 
@@ -104,8 +114,8 @@ top-level testbench is named by its ``+test`` value.
    * - 12
      - Phase error against tentative decisions: a decision corrected one step later leaves a lasting 24 degree reference error in 3RC at h = 1/3, which the carrier loop follows and the records show.
      - high
-     - Each trellis state keeps the reference phase of its survivor, and the carrier loop follows the best state's phase. Records and accumulators use decisions delayed by seven steps from the best survivor, with the received phases delayed to match.
-     - The model's check of corrected tentative decisions (H-CPM at 18 dB, at least five corrections a burst, mean carrier error after each below 100 units against the 273 that the fault would leave), and the ``hcpm`` and ``workload`` bursts compared record by record with the model.
+     - Each trellis state keeps the reference phase of its survivor, and the carrier loop follows the best state's phase. Records and accumulators use decisions delayed by seven steps from the best survivor, with the received phases delayed to match. A delayed decision whose survivor is dropped later still left the record reference off for the rest of the burst (about one H-CPM burst in 360 at 18 dB), so the record reference is held to the best path of one step later by a two-count vote (plan, section Delayed decisions, records and accumulators).
+     - ``record_reference`` (ten H-CPM bursts at 18 dB, every record checked against the symbols sent; seen failing on the RTL before the vote), the model's checks of corrected tentative decisions (at least five corrections a burst, mean carrier error after each below 100 units against the 273 that the fault would leave) and of the record reference after a dropped decision, and every case compared record by record with the model.
    * - 13
      - The snapshot was taken when a pair became free, so settings written while idle applied one burst late, and a disabled configuration could hang the input.
      - medium
@@ -301,3 +311,23 @@ top-level testbench is named by its ``+test`` value.
      - low
      - The loop registers take each update in the cycle it arrives, and only registers that carry a pair's value to the next pair move with the pair.
      - The carrier-loop latency test at 8 units (12 cycles, NCO offset ``j + 5``).
+   * - 52
+     - Inside an error event of the delayed decisions, the tentative paths of two steps can agree and win the vote (H-CPM at 14 dB, records 108 to 115 saturated, 154.4 units RMS against 144.8 without the vote).
+     - low
+     - The plan states it. The vote is kept, since three or four equal differences in a row, or the path of step ``m + 6``, read no better on average over 441 bursts at 14 dB (127.75, 127.91 and 127.49 units against 127.69, and 132.02 without the vote).
+     - The model runs of the plan's figures (``runs/measurement.rst``).
+   * - 53
+     - A decision dropped only at the end of the burst is never taken out, because the last records have no later path (H-CPM at 10 dB, ``y[502]`` dropped, records 503 to 511 a third of a turn off).
+     - low
+     - No change: holding the last records to the final state's path would need its phases several steps back, a lookup for each step. The plan states the limit.
+     - Read in the documents.
+   * - 54
+     - The vote's count had no stated start, and a start at 2 moves the first hold by two records from the model.
+     - low
+     - The candidate and the count are 0 at the start of pass 2.
+     - ``record_reference`` and every case compared with the model record by record.
+   * - 55
+     - The plan said that the reference takes one wrong increment, where the wrong decision enters the increments of three branches.
+     - low
+     - The plan was rephrased.
+     - Read in the documents.

@@ -525,19 +525,18 @@ while a wrong delayed decision leaves the same difference in every later
 record, which wins it within two or three records. Inside an error event
 of the delayed decisions themselves, the tentative paths can agree for two
 steps and win the vote, so a few records can read worse than without it
-until the vote turns back (at 14 dB about one locked burst in 200, by up
-to 10 units RMS). The record of ``m`` = 511 has no ``path[m+1]`` and takes
-no vote, so a decision dropped after step 509 stays in the last records.
-The best-state search carries ``r1`` of each state's branch beside ``r2``,
-and ``path`` waits six steps for its record.
+until the vote turns back. The record of ``m`` = 511 has no ``path[m+1]``
+and takes no vote, so a decision dropped after step 509 stays in the last
+records. The best-state search carries ``r1`` of each state's branch
+beside ``r2``, and ``path`` waits six steps for its record.
 
 In the model, over 1,400 H-CPM bursts at 18 dB with timing offsets of 0
-to 0.1 sample, this changes
-the RMS phase error of the five bursts with a dropped delayed decision
-(272 to 485 units before, 67 to 80 after, against 58 from the noise
-alone) and of no other burst. At 14 dB it lowers 104 of 500 bursts and
-raises 8, six of them by at most 0.3 units and two that lose lock by 12
-and 13 units.
+to 0.1 sample, this changes the RMS phase error of the five bursts with a
+dropped delayed decision (272 to 485 units before, 69 to 83 after, and 62
+to 78 over the records whose branches hold no wrong decision, against 58
+from the noise alone) and of no other burst. At 14 dB it lowers 104 of 500
+bursts and raises 8, six of them by at most 0.3 units and two that lose
+lock by 12 and 13 units.
 
 In pass 2 each step gives one record, and the accumulators sum over the
 512 steps:
