@@ -9,8 +9,8 @@ package mfa_tb_pkg;
   localparam int RECORD_BEATS = 513;
   localparam int RESULT_WORDS = 8;
   localparam int CONFIG_WORDS = 4;
-  localparam int MAX_CASES = 16;
-  localparam int MAX_BURSTS = 80;
+  localparam int MAX_CASES = 24;
+  localparam int MAX_BURSTS = 128;
   localparam int ERROR_LIMIT = 12;
 
 `ifdef FULMAR_IQC
