@@ -8,10 +8,13 @@ no signal are given as samples. All are quantized to 24-bit I/Q and then
 analyzed by the model for the base and the final revision. The output is
 the same on every run. The script prints the symbol errors, loop estimates
 and devm of every burst, and writes the true carrier offset and index error
-of every burst to truth.txt.
+of every burst to truth.txt. The held figures of the index_hold bursts go to
+held.txt, and the script stops if the model reads those bursts off them.
 
---acs-units 8 writes the cases of the derivative with 8 ACS units, and
---find-halves searches the frequency offsets of the exact-half bursts.
+--acs-units 8 writes the cases of the derivative with 8 ACS units,
+--find-halves searches the frequency offsets of the exact-half bursts, and
+--accept-hold-change writes the cases even where index_hold is read off its
+held figures.
 """
 
 import argparse
@@ -243,6 +246,146 @@ CASES = {
 }
 
 
+# Bursts without index error and their held figures
+# Clean transmitters at the accuracy amplitude with the reset configuration
+# (LOOP 0xA4A3, FREQ 0). 4-FSK stays at timing offsets up to 0.15 sample,
+# where it is decided. The bursts draw from one random stream in order, so a
+# change to one burst changes the samples of every later one, and their held
+# figures no longer apply.
+HOLD_CASE = "index_hold"
+HOLD_SEED = 27
+HOLD_BURSTS = [
+    # modulation, timing offset, carrier offset in NCO units, SNR in dB, phase
+    (HCPM, 0.0, 0, None, 0.1),
+    (HCPM, 0.1, 700, 25.0, 0.6),
+    (HCPM, 0.15, -1200, 18.0, 0.3),
+    (HCPM, 0.2, 1500, None, 0.85),
+    (HCPM, 0.25, -400, 25.0, 0.45),
+    (HCPM, 0.3, 300, 18.0, 0.7),
+    (HCPM, 0.4, -1500, 25.0, 0.2),
+    (HCPM, 0.5, 1000, None, 0.95),
+    (GFSK, 0.0, -800, 25.0, 0.35),
+    (GFSK, 0.15, 1200, None, 0.05),
+    (GFSK, 0.2, -1500, 18.0, 0.55),
+    (GFSK, 0.25, 500, 25.0, 0.8),
+    (GFSK, 0.3, -200, None, 0.15),
+    (GFSK, 0.4, 1500, 18.0, 0.65),
+    (GFSK, 0.5, -1000, 25.0, 0.4),
+    (FSK4, 0.0, 1500, 25.0, 0.5),
+    (FSK4, 0.05, -600, None, 0.25),
+    (FSK4, 0.1, 200, 18.0, 0.9),
+    (FSK4, 0.15, -1500, 25.0, 0.75),
+    (FSK4, 0.0, 900, 18.0, 0.15),
+    (FSK4, 0.12, -100, None, 0.6),
+]
+
+# Figures that the model of 2cc5398 reads on these bursts, by ACS unit count
+# and revision: RMS phase error in phase units, mean frequency error in NCO
+# units, deviation ratio. They are typed in and not computed, so that a later
+# model is held to them.
+HOLD_FIGURES = {
+    (16, "base"): (
+        (1.833, 1.338, 1.00116),
+        (30.425, 13.227, 0.98523),
+        (61.747, 22.818, 0.97781),
+        (29.012, 19.629, 0.96900),
+        (41.754, -25.008, 0.96872),
+        (62.033, -24.752, 0.95947),
+        (44.027, 14.309, 0.95478),
+        (41.376, 10.963, 0.95590),
+        (25.802, -3.277, 0.99902),
+        (27.405, 13.998, 0.94555),
+        (60.730, 14.287, 0.92843),
+        (44.603, -23.920, 0.92263),
+        (38.635, -2.225, 0.91101),
+        (63.197, 21.826, 0.89471),
+        (49.582, 11.828, 0.88747),
+        (27.104, 1.523, 1.00148),
+        (28.159, -2.646, 0.95164),
+        (77.337, -22.441, 0.90157),
+        (75.097, -5.033, 0.87721),
+        (60.994, 13.299, 0.99972),
+        (65.613, -22.971, 0.88234),
+    ),
+    (16, "iqc"): (
+        (2.040, 1.465, 1.00117),
+        (30.036, 11.434, 0.98521),
+        (63.143, 23.121, 0.97788),
+        (28.925, 18.875, 0.96903),
+        (41.783, -25.209, 0.96886),
+        (61.952, -24.650, 0.95997),
+        (43.879, 13.545, 0.95500),
+        (41.264, 11.199, 0.95599),
+        (26.061, -2.012, 0.99890),
+        (27.004, 13.221, 0.94632),
+        (60.809, 13.930, 0.92831),
+        (44.580, -23.482, 0.92285),
+        (38.697, -1.666, 0.91089),
+        (63.252, 21.965, 0.89494),
+        (49.714, 11.875, 0.88715),
+        (27.212, 1.639, 1.00111),
+        (28.265, -2.709, 0.95151),
+        (77.237, -20.770, 0.90163),
+        (75.153, -4.555, 0.87707),
+        (60.798, 11.559, 0.99986),
+        (65.704, -22.791, 0.88239),
+    ),
+    (8, "base"): (
+        (1.601, 1.348, 1.00117),
+        (29.590, 13.896, 0.98487),
+        (60.635, 23.361, 0.97797),
+        (28.418, 19.484, 0.96910),
+        (40.326, -24.000, 0.96902),
+        (60.868, -24.662, 0.95891),
+        (43.923, 14.625, 0.95467),
+        (41.095, 10.639, 0.95572),
+        (25.665, -3.121, 0.99880),
+        (26.433, 14.322, 0.94545),
+        (59.810, 14.488, 0.92806),
+        (43.259, -24.068, 0.92217),
+        (38.464, -2.455, 0.91102),
+        (62.542, 21.117, 0.89514),
+        (49.584, 11.000, 0.88743),
+        (26.873, 0.973, 1.00151),
+        (28.109, -2.779, 0.95164),
+        (76.660, -21.373, 0.90151),
+        (75.176, -4.354, 0.87701),
+        (60.303, 11.375, 0.99975),
+        (64.359, -23.047, 0.88383),
+    ),
+    (8, "iqc"): (
+        (1.791, 1.746, 1.00117),
+        (29.425, 12.609, 0.98497),
+        (60.731, 24.223, 0.97808),
+        (28.349, 18.607, 0.96917),
+        (40.279, -23.893, 0.96916),
+        (61.530, -25.762, 0.95918),
+        (43.766, 13.549, 0.95488),
+        (41.041, 10.715, 0.95536),
+        (25.945, -2.688, 0.99865),
+        (26.280, 13.682, 0.94583),
+        (59.642, 14.133, 0.92803),
+        (43.155, 30.217, 0.92338),
+        (38.550, -2.273, 0.91085),
+        (62.605, 21.480, 0.89544),
+        (49.705, 11.430, 0.88722),
+        (27.007, 0.893, 1.00107),
+        (28.260, -3.047, 0.95150),
+        (76.659, -19.232, 0.90167),
+        (75.189, -3.170, 0.87683),
+        (60.235, 9.266, 0.99989),
+        (64.415, -22.924, 0.88381),
+    ),
+}
+HELD_FILE = "held.txt"
+
+# The bench's bounds (test_index_accuracy), which these must match
+HOLD_RMS_UNITS = 2.0
+HOLD_RMS_FRACTION = 0.05
+HOLD_FREQ_UNITS = 5.0
+HOLD_RATIO_FRACTION = 0.002
+
+
 # Exact halves of the summary rounding. The pass 2 freq of each burst is 256
 # (an exact half) or 255 modulo 512 in the revision named first, so that a
 # rounding constant of 255 or of 257 in place of 256 moves the summary. The
@@ -329,6 +472,67 @@ def check_halves(outcome, revisions):
         print("halves   %d %-4s freq %d, %d modulo 512" % (index, revision, freq, residue))
 
 
+def hold_bursts():
+    return [Burst(modulation, clean(freq_offset=nco_offset(units), timing=timing, snr_db=snr, phase=phase))
+            for modulation, timing, units, snr, phase in HOLD_BURSTS]
+
+
+def hold_figures(result, units):
+    """RMS phase error, mean frequency error less the true offset, deviation ratio."""
+    sq = result.results[0]
+    freq, devm, devr = (fulmar.wrap(word, 32) for word in result.results[1:4])
+    return np.sqrt(sq / 1024), freq / 512 - units, devm / devr
+
+
+def hold_misses(read, held):
+    rms, freq_error, ratio = read
+    held_rms, held_freq_error, held_ratio = held
+    misses = []
+    if abs(rms - held_rms) > max(HOLD_RMS_UNITS, HOLD_RMS_FRACTION * held_rms):
+        misses.append("RMS")
+    if abs(freq_error - held_freq_error) > HOLD_FREQ_UNITS:
+        misses.append("frequency error")
+    if abs(ratio - held_ratio) > HOLD_RATIO_FRACTION * held_ratio:
+        misses.append("deviation ratio")
+    return misses
+
+
+def check_hold(outcome, acs_units, accept):
+    failed = []
+    for revision, results in outcome.items():
+        if (acs_units, revision) not in HOLD_FIGURES:
+            raise SystemExit("%s: no held figures for %s at %d ACS units" % (HOLD_CASE, revision, acs_units))
+        held = HOLD_FIGURES[acs_units, revision]
+        if len(held) != len(HOLD_BURSTS):
+            raise SystemExit("%s: %d held figures for %s at %d ACS units, %d bursts"
+                             % (HOLD_CASE, len(held), revision, acs_units, len(HOLD_BURSTS)))
+        for index, (result, (_, _, units, _, _)) in enumerate(zip(results, HOLD_BURSTS)):
+            read = hold_figures(result, units)
+            misses = hold_misses(read, held[index])
+            print("hold     %2d %-4s rms %7.3f held %7.3f, freq error %8.3f held %8.3f, ratio %.5f held %.5f%s"
+                  % (index, revision, read[0], held[index][0], read[1], held[index][1], read[2], held[index][2],
+                     ", off in " + ", ".join(misses) if misses else ""))
+            if misses:
+                failed.append("%s %d %s: %s" % (HOLD_CASE, index, revision, ", ".join(misses)))
+    if failed and not accept:
+        raise SystemExit("%s: the model reads these bursts off their held figures:\n  %s\n"
+                         "The held figures stand. Mend the change, or pass --accept-hold-change "
+                         "if the move is meant, and the bench will fail them."
+                         % (HOLD_CASE, "\n  ".join(failed)))
+    for line in failed:
+        print("held figures missed, accepted: %s" % line)
+
+
+def write_held(acs_units):
+    lines = ["# Written by tests/gen_cases.py: revision, case, burst, RMS phase error, "
+             "mean frequency error, deviation ratio\n"]
+    for revision in cases.REVISIONS:
+        for index, (rms, freq_error, ratio) in enumerate(HOLD_FIGURES[acs_units, revision]):
+            lines.append("%s %s %d %.3f %.3f %.5f\n" % (revision, HOLD_CASE, index, rms, freq_error, ratio))
+    with open(cases.CASE_DIR / HELD_FILE, "w") as text:
+        text.writelines(lines)
+
+
 def make_bursts(seed, specs):
     rng = np.random.default_rng(seed)
     bursts, symbols = [], []
@@ -350,6 +554,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--acs-units", type=int, choices=(8, 16), default=16)
     parser.add_argument("--find-halves", type=int, nargs="*", metavar="BURST")
+    parser.add_argument("--accept-hold-change", action="store_true",
+                        help="write the cases even where the model reads the %s bursts off their held "
+                             "figures, for a loop change meant to move them. The figures typed into this "
+                             "script are never changed to pass, so the bench then fails those bursts."
+                             % HOLD_CASE)
     args = parser.parse_args()
 
     if args.find_halves is not None:
@@ -360,6 +569,7 @@ def main():
     if args.acs_units not in HALF_OFFSETS:
         raise SystemExit("no exact-half offsets for %d ACS units; run --find-halves" % args.acs_units)
     all_cases = dict(CASES, halves=(HALVES_SEED, half_bursts(HALF_OFFSETS[args.acs_units])))
+    all_cases[HOLD_CASE] = (HOLD_SEED, hold_bursts())
 
     lines = []
     truth = ["# Written by tests/gen_cases.py: case, burst, carrier offset in NCO units, index error\n"]
@@ -368,6 +578,8 @@ def main():
         outcome = cases.write_case(name, bursts, **unit_option(args.acs_units))
         if name == "halves":
             check_halves(outcome, HALF_REVISIONS[args.acs_units])
+        if name == HOLD_CASE:
+            check_hold(outcome, args.acs_units, args.accept_hold_change)
         analyzed = sum(spec.enable for spec in specs)
         lines.append("%s %d %d\n" % (name, len(specs), analyzed))
         for index, spec in enumerate(specs):
@@ -393,6 +605,7 @@ def main():
         text.writelines(lines)
     with open(cases.CASE_DIR / TRUTH_FILE, "w") as text:
         text.writelines(truth)
+    write_held(args.acs_units)
 
 
 if __name__ == "__main__":
