@@ -1224,6 +1224,50 @@ module fulmar_mfa_tb;
     report_misses();
   endtask
 
+  // bursts without index error against their held figures
+  // The bounds pass rounding, while a 1% index error moves each burst past them (median 16 units RMS, 0.75% ratio).
+  localparam real HOLD_RMS_UNITS = 2.0;
+  localparam real HOLD_RMS_FRACTION = 0.05;
+  localparam real HOLD_FREQ_UNITS = 5.0;
+  localparam real HOLD_RATIO_FRACTION = 0.002;
+
+  function automatic real larger(input real a, input real b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic void check_held(input burst_list_t bursts);
+    result_set_t set;
+    real rms;
+    real rms_bound;
+    real frequency;
+    real ratio;
+    real ratio_bound;
+
+    foreach (bursts[i]) begin
+      if (!held_known[bursts[i]])
+        fatal($sformatf("no held figures for %s", u_scoreboard.burst_name(bursts[i])));
+      if (!measured(bursts[i], set))
+        continue;
+      if (set[3] == 0) begin
+        judge($sformatf("%s, RES_DEVR is 0", accuracy_name(bursts[i])), 1'b0);
+        continue;
+      end
+      rms = $sqrt(real'(set[0]) / 1024.0);
+      rms_bound = larger(HOLD_RMS_UNITS, HOLD_RMS_FRACTION * held_rms[bursts[i]]);
+      frequency = frequency_error(bursts[i], set);
+      ratio = real'($signed(set[2])) / real'($signed(set[3]));
+      ratio_bound = HOLD_RATIO_FRACTION * held_ratio[bursts[i]];
+      judge({$sformatf("%s, RMS %.3f, held %.3f +- %.3f, ", accuracy_name(bursts[i]), rms,
+                       held_rms[bursts[i]], rms_bound),
+             $sformatf("frequency error %.3f, held %.3f +- %.1f, ", frequency,
+                       held_frequency_error[bursts[i]], HOLD_FREQ_UNITS),
+             $sformatf("deviation ratio %.5f, held %.5f +- %.5f", ratio, held_ratio[bursts[i]], ratio_bound)},
+            magnitude(rms - held_rms[bursts[i]]) <= rms_bound
+            && magnitude(frequency - held_frequency_error[bursts[i]]) <= HOLD_FREQ_UNITS
+            && magnitude(ratio - held_ratio[bursts[i]]) <= ratio_bound);
+    end
+  endfunction
+
   // Modulation-index errors alone, where the carrier and timing loops must stay put
   task automatic test_index_accuracy();
     burst_list_t bursts;
@@ -1231,9 +1275,10 @@ module fulmar_mfa_tb;
     int mu;
 
     load_truth();
+    load_held();
     polling = 1'b1;
     bursts = case_list("index_errors");
-    run_bursts(bursts);
+    run_bursts({bursts, case_list("index_hold")});
     finish_traffic();
 
     foreach (bursts[i]) begin
@@ -1247,6 +1292,7 @@ module fulmar_mfa_tb;
       judge($sformatf("%s, final mu %0d, at most %0d required", accuracy_name(bursts[i]), mu, INDEX_MU_LIMIT),
             mu <= INDEX_MU_LIMIT);
     end
+    check_held(case_list("index_hold"));
     report_misses();
   endtask
 

@@ -229,6 +229,44 @@ package mfa_tb_pkg;
     $fclose(fd);
   endfunction
 
+  // held figures of bursts without index error
+  real held_rms [MAX_BURSTS];
+  real held_frequency_error [MAX_BURSTS];
+  real held_ratio [MAX_BURSTS];
+  bit held_known [MAX_BURSTS];
+
+  function automatic void load_held();
+    string path;
+    string line;
+    string revision;
+    string name;
+    int fd;
+    int number;
+    int burst;
+    real rms;
+    real frequency_error;
+    real ratio;
+
+    path = {CASE_DIR, "/held.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal($sformatf("cannot open %s", path));
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%s %s %d %f %f %f", revision, name, number, rms, frequency_error, ratio) != 6)
+        fatal($sformatf("%s: cannot read the line %s", path, line));
+      if (revision != REVISION)
+        continue;
+      burst = burst_of(name, number);
+      held_rms[burst] = rms;
+      held_frequency_error[burst] = frequency_error;
+      held_ratio[burst] = ratio;
+      held_known[burst] = 1'b1;
+    end
+    $fclose(fd);
+  endfunction
+
   function automatic logic [31:0] burst_config(input int burst, input int word);
     return config_words[burst * CONFIG_WORDS + word];
   endfunction
