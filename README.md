@@ -173,7 +173,11 @@ a modulation-index error alone are judged by `+test=index_accuracy`, which
 the present loops do not pass (the plan, section Loops, gives the accuracy
 they reach). It is therefore not among the design's bench
 runs and is run outside CI by `make bench-index-accuracy` (`INDEX_DESIGN`
-selects the configuration, `fulmar_mfa` by default).
+selects the configuration, `fulmar_mfa` by default). The same run holds 21
+bursts without index error (case `index_hold`) to the figures that the loops
+of 2cc5398 read on them, which are typed into the case generator, so that a
+change of the loops that mends the index error is also judged on
+transmitters without one.
 
 `make signoff` rebuilds both revisions and the derivative to GDS and
 views, and runs the `signoff` command on all three configurations, whose
