@@ -11,3 +11,25 @@ bursts of the `reference` case, one hex digit a line (0 to 3 for the levels
 -3 to +3) and 512 lines a burst in burst order. The bench's record reference
 check compares the records' delayed decisions and the decided symbols with
 them. The file does not depend on the revision or on the ACS unit count.
+
+`held.txt` is written by the generator too, but its figures are not the
+model's. They are typed into `tests/gen_cases.py` as the model of 2cc5398
+read the `index_hold` bursts (transmitters without index error), and the
+index-accuracy run of the bench judges those bursts against them. The
+generator stops when the model reads a burst off its held figures by more
+than the bench's bounds, so a loop change that moves them shows at once.
+`--accept-hold-change` writes the cases anyway and leaves the held figures
+as they are, and the bench then fails those bursts.
+
+| Column | Content |
+| ------ | ------- |
+| 1 | revision (`base` or `iqc`) |
+| 2, 3 | case and burst |
+| 4 | RMS phase error, `sqrt(RES_SQ / 1024)`, in phase units |
+| 5 | mean frequency error, `RES_FREQ / 512` less the true offset, in NCO units |
+| 6 | deviation ratio, `RES_DEVM / RES_DEVR` |
+
+The bench holds each burst to within 2 units or 5% of RMS phase error,
+whichever is larger, 5 units of frequency error and 0.2% of deviation ratio.
+The figures belong to the unit count that the generator runs with, so the
+derivative's copy carries those of 8 units.
