@@ -1,0 +1,92 @@
+=========================================
+Record reference after a dropped decision
+=========================================
+
+In about one H-CPM burst in 360 at 18 dB, every symbol was decided right
+and yet the records from some point on read ``pe_e`` and ``pe_o`` offset by
+a constant, often saturated at +511 or -512, so ``RES_SQ`` gave 3 to 9
+times the 58 units RMS of the noise. The records take ``y[m]`` from the
+best survivor of step ``m + 7``, and ``y[m-1]`` and ``y[m-2]`` from those of
+the steps before. When the survivor that gave ``y[m]`` is dropped later,
+the record reference adds the increments of a branch that the final path
+does not take and keeps the difference to the end of the burst. The loops
+follow the survivors' own phases, so the symbols stay right and only the
+records show it. The model's check of the design review's case 12 looked
+at the carrier error alone.
+
+Fix
+===
+
+Each step keeps the phase of its best path one step back, ``ph[B] - r1 -
+r2``, and the record of symbol ``m`` compares its next reference with the
+path phase of step ``m + 1``. A difference that wins a two-count vote is
+taken out (plan, section Delayed decisions, records and accumulators).
+The first form took the path two steps back (2cc5398). It read slightly
+better on one burst (79.8 against 82.9 units over all records), but its
+two extra increment lookups synthesized to about 20,000 um2 more in the
+base and 16,700 um2 in the derivative, which would have put the
+derivative at about 53.9% routed against its 52% +- 2. The one-step form
+(276a5b8) needs only ``r1`` of the best branch beside ``r2`` in the
+best-state search, a six-step delay of the path phase and the vote.
+
+Model
+=====
+
+Bursts from ``model/transmitter.py`` at an amplitude of 5,120,000, random
+phase and symbols, reset gains. RMS over all records (``RES_SQ``):
+
+=========================================  ===================  ====================
+Bursts                                     Changed by the fix   Figures
+=========================================  ===================  ====================
+H-CPM, 18 dB, 0 to 0.1 sample, 1,400       5 (all with a        272 to 485 units
+                                           dropped decision)    before, 69 to 83
+                                                                after
+H-CPM, 14 dB, 0 to 0.1 sample, 500         112                  104 lower, 6 higher
+                                                                by at most 0.3, 2
+                                                                that lose lock
+                                                                higher by 12 and 13
+GFSK and 4-FSK, 18 dB, 0 to 0.5 sample     none of 500 each     n/a
+H-CPM, 25 dB and ideal, 0 to 0.5 sample    none of 500 each     n/a
+H-CPM at 8 ACS units, 18 dB, 700           2                    both lower
+=========================================  ===================  ====================
+
+Over the records whose branches hold no wrong decision, the five bursts
+read 62 to 78 units. Two of the 1,400 bursts at 18 dB read over 1.4 times
+the noise with and without the fix (97.4 and 84.6 units), because the
+carrier loop pulls in over the first 40 records of pass 2, and neither has
+a dropped decision. The model's self-check ``record reference after a
+dropped decision`` fails on the model of 269a86d (486.5 units) and passes
+on 276a5b8.
+
+A review of the vote worked its cases through it and found four faults of
+the documents or of rare events (design review, cases 52 to 55). One of
+them stays: a decision dropped after step 509 is never taken out.
+
+Bench
+=====
+
+``+test=record_reference`` runs the ``reference`` case (ten H-CPM bursts
+at 18 dB, seeds found by ``tests/gen_cases.py --find-reference``) and
+checks every record against the symbols sent. It runs in the bench's
+``+test=accuracy`` run, because the bench has no room for a thirteenth
+run. On the RTL of 269a86d it failed in all three configurations:
+
+.. code-block:: text
+
+   accuracy: reference burst 0, decided errors 0, y wrong 0, spoiled 2, sq RMS 269.2, kept RMS 269.1 (at most 81.2), worst window mean 284.0 (at most 134.0, ...), longest saturated run 0 (at most 3)
+   accuracy: reference burst 1, decided errors 0, y wrong 1, spoiled 5, sq RMS 422.6, kept RMS 423.6 (at most 81.2), worst window mean 512.0 (...), longest saturated run 345 (at most 3)
+
+and in the derivative also burst 2 (508.4 units, a saturated run of 505
+records). On 276a5b8 all ten bursts pass in the three configurations:
+
+==========  ==================  ==================  ==================
+Burst       Base                Final revision      Derivative
+==========  ==================  ==================  ==================
+0           64.8 (kept 62.4)    65.1 (kept 62.7)    65.0 (kept 62.6)
+1           73.3 (kept 67.3)    72.9 (kept 66.9)    72.2 (kept 66.1)
+2           60.8                61.2                72.1 (kept 65.7)
+==========  ==================  ==================  ==================
+
+RMS over all records (``RES_SQ``) and over the kept records, in phase
+units. The bench
+passes 16 of 16 items in each configuration with the cases written again.
