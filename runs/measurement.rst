@@ -161,21 +161,21 @@ dead zone of 8                         bursts without error at 25 dB up to 9.9 d
 
 The estimate that was built reads, in the model:
 
-=================  ===========================  =============================
-Bursts             Before (no walk correction)  After
-=================  ===========================  =============================
-+10%, 48 per       ratio 0.9415 to 1.0931, up   ratio 1.0986 to 1.1017 and at
-modulation         to 49,874 units, 138 of 144  most 32 units, but for one
-                   over 50 units, 30 losing     H-CPM burst that loses lock in
-                   lock                         the first 32 steps (796 units)
--5%, 48 per        0.9428 to 0.9507, up to 989  0.9487 to 0.9512, at most 15
-modulation         units, 129 of 144 over 50    units
-no error, 72 at    as before                    70 the same words, two H-CPM
-25 dB                                           bursts differ (2.97 degrees
-                                                RMS instead of 2.34 in one)
-no error, 72 ideal as before                    every word the same
-self-checks        pass                         pass
-=================  ===========================  =============================
+==================  ===========================  =============================
+Bursts              Before (no walk correction)  After
+==================  ===========================  =============================
++10%, 48 per        ratio 0.9415 to 1.0931, up   ratio 1.0986 to 1.1017 and at
+modulation          to 49,874 units, 138 of 144  most 32 units, but for one
+                    over 50 units, 30 losing     H-CPM burst that loses lock in
+                    lock                         the first 32 steps (796 units)
+-5%, 48 per         0.9428 to 0.9507, up to 989  0.9487 to 0.9512, at most 15
+modulation          units, 129 of 144 over 50    units
+no error, 72 at     as before                    70 the same words, two H-CPM
+25 dB                                            bursts differ (2.97 degrees
+                                                 RMS instead of 2.34 in one)
+no error, 72 ideal  as before                    every word the same
+self-checks         pass                         pass
+==================  ===========================  =============================
 
 The H-CPM burst that loses lock at +10% does so before ``k`` starts (its
 frequency reads 5,474 units by step 32, with ``mu`` past 100), and
@@ -213,6 +213,43 @@ build Z. A form that fits needs about a third of this area: products of
 a ``scale`` of fewer digits, the walk and the bridge from one running
 sum of scaled increments, and the window's reference taken from the walk
 history instead of its own product. That was not built.
+
+6. A model study after build AA, not built: the walk taken from one
+   running sum of the received increments scaled by ``k``, so that it
+   needs one product (13 by 10 bits) and no bridge, and ``k`` learned from
+   the long-run phase beyond the reference with the NCO's phase put back
+   (``e`` plus the NCO phase), over windows of three blocks of 8, 8 and 16
+   steps weighted +1, -2 and +1, which cancel a constant phase and
+   frequency, against the delayed decisions' level sum. The loops take the
+   walk only after two windows in a row with ``|k|`` of 40 or more and one
+   sign. Judged on 48 ideal bursts per modulation and sign (seeds 7000 and
+   9000) and on 288 bursts without error (timing 0 to 0.5 sample, offsets
+   within 1,500 units, no noise, 40, 25 and 18 dB):
+
+   ==================  ==================  ==================================
+   Bursts              Before, missed      Sixth attempt, missed
+   ==================  ==================  ==================================
+   H-CPM +10%          48 of 48            13 of 48, 9 of them losing lock
+   GFSK +10%           48 of 48            1 of 48 (348 units, ``mu`` 32)
+   4-FSK +10%          48 of 48            none (1.093 to 1.100, 38 units)
+   H-CPM -5%           45 of 48            none
+   GFSK -5%            44 of 48            1 of 48 (-180 units)
+   4-FSK -5%           44 of 48            none
+   no error            n/a                 H-CPM and GFSK 192 of 192 the
+                                           same words; 4-FSK 37 of the 39
+                                           in lock the same, two at 0.23
+                                           sample worse (107 to 186 units
+                                           RMS, and 106 to 478 units)
+   ==================  ==================  ==================================
+
+   With the right ``k`` switched in by step 160 of pass 1, each of 12
+   H-CPM bursts at +10% met the targets (1.0989 to 1.1012, within 3.5
+   units, ``mu`` 0), so the estimate is what limits it: for the first 40
+   to 100 steps ``mu`` still moves from its start and the loops slip. The
+   logic was estimated at 166 flops, one product and about 16 adders,
+   15,000 to 18,000 um2 synthesized, against the about 12,000 um2 that the
+   derivative's outline leaves beside the record reference's mend, so it
+   misses the area as well and was not taken into the RTL.
 
 Layout of the mended design (build W)
 =====================================
