@@ -45,8 +45,8 @@ module best_state_miter (
   // HIGHER_TIES hands the tree each group of four in reverse order, which
   // sends ties within a group to the higher state and must show in the
   // group winners.
-  logic [15:0][55:0] entry;
-  logic [55:0]       tree_best;
+  logic [15:0][67:0] entry;
+  logic [67:0]       tree_best;
 
   for (genvar state = 0; state < 16; state++) begin : g_entry
 `ifdef HIGHER_TIES
@@ -90,6 +90,7 @@ module best_state_miter (
     state_equal: assert (u_search.winner.state == u_tree.winner.state);
     phase_equal: assert (u_search.winner.phase == u_tree.winner.phase);
     exchange_equal: assert (u_search.winner.exchange == u_tree.winner.exchange);
+    r1_equal: assert (u_search.winner.r1 == u_tree.winner.r1);
     r2_equal: assert (u_search.winner.r2 == u_tree.winner.r2);
     hc_down_equal: assert (u_search.winner.hc_down == u_tree.winner.hc_down);
     hc_up_equal: assert (u_search.winner.hc_up == u_tree.winner.hc_up);

@@ -2,8 +2,8 @@
 // form that the one-hot search replaced. The body is that module's type,
 // compare and tree unchanged.
 module best_state_tree (
-  input  logic [15:0][55:0] entry,
-  output logic [55:0]       best
+  input  logic [15:0][67:0] entry,
+  output logic [67:0]       best
 );
 
   typedef struct packed {
@@ -11,6 +11,7 @@ module best_state_tree (
     logic [3:0]         state;
     logic [11:0]        phase;
     logic [11:0]        exchange;
+    logic signed [11:0] r1;
     logic signed [11:0] r2;
     logic               hc_down;
     logic               hc_up;
