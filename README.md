@@ -79,7 +79,7 @@ on build AA). The RTL is build Z's.
 
 | Row of `signoff/pending` | Figure |
 |---|---|
-| `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; five attempts are recorded in `runs/measurement.rst`, the plan's section Loops gives the accuracy the design reaches, and the fifth, a walk correction with an index estimate of its own, met the targets in the model and RTL (ebd40ff) but adds about 84,000 um2, some 6 points of utilization against the outline's 2 of margin, and was taken out (ba040cf) |
+| `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; six attempts are recorded in `runs/measurement.rst`, the plan's section Loops gives the accuracy the design reaches; the fifth, a walk correction with an index estimate of its own, met the targets in the model and RTL (ebd40ff) but adds about 84,000 um2, some 6 points of utilization against the outline's 2 of margin, and was taken out (ba040cf); the sixth, a model study of a smaller walk with an estimate from the long-run phase, still lost lock on 9 of 48 H-CPM bursts at +10% and was estimated at 15,000 to 18,000 um2, more than the derivative's outline leaves |
 
 Release 1.3 is commit a69bf8a, with ECO 1 (the summary's rounded mean
 frequency and the `ECO` register) made on the routed databases of both
@@ -168,7 +168,11 @@ The bench's accuracy run (`+test=accuracy`) holds the measurements to the
 requirements on clean transmitters: the deviation ratio of H-CPM bursts of
 half-turn symbols, and the mean frequency error over carrier offsets in
 every modulation. It takes the true offset and index error of each burst
-from `tests/cases/truth.txt`, which the case generator writes. Bursts with
+from `tests/cases/truth.txt`, which the case generator writes. The same
+run holds the records of ten H-CPM bursts at 18 dB (case `reference`) one
+by one against the symbols sent (`+test=record_reference`), so that a
+reference error that lasts after a dropped decision fails; `make
+bench-record-reference` runs that test alone. Bursts with
 a modulation-index error alone are judged by `+test=index_accuracy`, which
 the present loops do not pass (the plan, section Loops, gives the accuracy
 they reach). It is therefore not among the design's bench
