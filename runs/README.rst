@@ -236,6 +236,16 @@ iqc AA eco3     e8c7452   ECO, route       +0.131     0.00       +0.053  0      
 iqc AA signoff  e8c7452   sign-off         +0.131     0.00       +0.053  0         0     1,069,456       ``measurement.rst``, make signoff, recorded, SIGNOFF PASS
 acs8 AA eco3    e8c7452   ECO, route       +0.043     0.00       +0.053  0         0     n/a             ``measurement.rst``, clock report 0.263 ns, passes
 acs8 AA so      e8c7452   sign-off         +0.046     0.00       +0.053  0         0     894,721         ``measurement.rst``, make signoff, recorded, SIGNOFF PASS
+AB place        276a5b8   placement        -0.156     -3.48      n/a     n/a       n/a   n/a             ``record_reference.rst``, record reference mend, clean clone
+AB grt          276a5b8   global route     -0.658     -15.1      +0.071  0         n/a   n/a             ``record_reference.rst``
+AB drt          276a5b8   detailed route   -0.172     -2.37      +0.061  0         0     n/a             ``record_reference.rst``
+AB eco3         276a5b8   ECO, route       +0.083     0.00       +0.038  0         0     n/a             ``record_reference.rst``, notch found no jog
+AB signoff      94d7ec8   sign-off         +0.083     0.00       +0.043  0         0     1,010,690       ``record_reference.rst``, recorded, SIGNOFF PASS
+iqc AB place    276a5b8   placement        -0.239     -7.55      n/a     n/a       n/a   n/a             ``record_reference.rst``
+iqc AB grt      276a5b8   global route     -0.399     -23.7      +0.000  0         n/a   n/a             ``record_reference.rst``
+iqc AB drt      276a5b8   detailed route   -0.058     -0.19      -0.010  0         4     n/a             ``record_reference.rst``, four clock-net shorts, gone after ECO 1
+acs8 AB place   276a5b8   placement        -0.166     -3.48      n/a     n/a       n/a   n/a             ``record_reference.rst``
+acs8 AB grt     276a5b8   global route     -0.414     -24.5      n/a     16        n/a   n/a             ``record_reference.rst``, stopped on overflow
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,

@@ -90,3 +90,47 @@ Burst       Base                Final revision      Derivative
 RMS over all records (``RES_SQ``) and over the kept records, in phase
 units. The bench
 passes 16 of 16 items in each configuration with the cases written again.
+
+Layout (build AB)
+=================
+
+The three configurations were laid out again from synthesis in one clean
+clone at 276a5b8 (``make timed-acs8-tree``, then the three ``make
+layout-*`` side by side at 7 threads each, as ``make signoff`` runs them).
+The first attempt, at 2cc5398 with the two-step path, was stopped during
+placement once synthesis had shown its area:
+
+=====================  ============  ============  ============
+Synthesized cell area  Build AA      2cc5398       276a5b8
+=====================  ============  ============  ============
+Base                   669,977 um2   689,849 um2   685,069 um2
+Final revision         727,423 um2   745,125 um2   739,451 um2
+Derivative             609,203 um2   625,943 um2   621,677 um2
+=====================  ============  ============  ============
+
+Derivative
+----------
+
+The derivative's layout did not finish. Its global route ended the first
+routing, with congestion allowed, at 61 edges over capacity after 42
+minutes of extra iterations (Metal3 20, Metal5 40), and the final route,
+which must end without overflow, stopped the stage:
+
+.. code-block:: text
+
+   Metal3          298184        160357           53.78%             1 /  0 /  4
+   Metal5          484920        101456           20.92%             1 /  0 / 12
+   Total          1422737        421509           29.63%             2 /  0 / 16
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Each of the 16 edges is one track over, and all lie in the 100 um channel
+between the row of the symbol and record memories at the south
+(y 646.39 to 837.73 um) and the row at the north (y 937.73 to
+1129.07 um), at x 1,296 to 1,303 um (the west end of the record
+memories), 1,750 to 1,757 um and 1,901 to 1,908 um. That channel takes
+the record memories' pins, the east output ports' nets and the record
+path's logic. In build Z the same flow routed the derivative without
+overflow at the same reserves, so the record reference's logic (about
+12,500 um2 synthesized; 52.4% utilization after the clock tree) is taken
+to be what tipped the channel. That was not confirmed by a placement
+of the earlier RTL in this run.
