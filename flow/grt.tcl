@@ -42,13 +42,16 @@ global_route -end_incremental -allow_congestion
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
 set upper_reserve 0.15
-# The derivative's route left edges one track over on Metal5, in the
-# channel of the east pins between the record memories and in one west of
-# the record block, while Metal4 and Metal5 are about a fifth used: 14
-# with the base's reserve of 15% and 2 with 10%. Its upper layers keep a
-# reserve of 5%.
+# The derivative's route leaves edges one track over in the channel
+# between its two rows of symbol and record memories, which takes the
+# record memories' pins and the east ports' nets, while Metal4 and Metal5
+# are about a fifth used. With the record reference's logic in that
+# channel, reserves of 5% on the upper layers and 45% on Metal3 left 16
+# such edges (Metal3 4, Metal5 12), so the derivative keeps no reserve on
+# its upper layers and 40% on Metal3.
 if {$design eq "fulmar_mfa_acs8"} {
-  set upper_reserve 0.05
+  set upper_reserve 0.0
+  set_global_routing_layer_adjustment Metal3 0.40
 }
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_reserve
 file delete -force $build_dir/congestion_grt.rpt

@@ -134,3 +134,24 @@ overflow at the same reserves, so the record reference's logic (about
 12,500 um2 synthesized; 52.4% utilization after the clock tree) is taken
 to be what tipped the channel. That was not confirmed by a placement
 of the earlier RTL in this run.
+
+A second attempt kept the derivative's placement and clock tree and
+changed only the final global route's reserves for the derivative: none
+on Metal4 and Metal5 (5% before) and 40% on Metal3 (45% before), since
+the upper layers are about a fifth used and each overflow was one track.
+It ran in a separate work tree from the clock-tree database above, with
+the same first route (61 edges over, with congestion allowed) and
+repair, and its final route ended without overflow:
+
+.. code-block:: text
+
+   Metal3          331658        170924           51.54%             0 /  0 /  0
+   Metal5          521069         87619           16.82%             0 /  0 /  0
+   Total          1526367        418514           27.42%             0 /  0 /  0
+
+with a worst setup slack of -0.441 ns on the global-route estimate, on
+the best-state registers (``best_phase``, ``best_r1``, ``best_r2``) and
+the record memory's enable. Its detailed route and ECO passes did not
+finish before this record was written, so the derivative is not signed
+off at this RTL, and the change is committed in ``flow/grt.tcl`` for the
+next layout.
