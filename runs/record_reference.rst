@@ -151,7 +151,7 @@ repair, and its final route ended without overflow:
 
 with a worst setup slack of -0.441 ns on the global-route estimate, on
 the best-state registers (``best_phase``, ``best_r1``, ``best_r2``) and
-the record memory's enable. Its detailed route and ECO passes did not
-finish before this record was written, so the derivative is not signed
-off at this RTL, and the change is committed in ``flow/grt.tcl`` for the
-next layout.
+the record memory's enable. Its detailed route was stopped after ten
+minutes to leave the machine to the final revision's ECO passes, so the
+derivative is not signed off at this RTL, and the change is committed in
+``flow/grt.tcl`` for its next layout.

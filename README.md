@@ -48,8 +48,10 @@ signoff`. The derivative's layout of that RTL did not finish (its final
 global route left 16 edges over capacity, `signoff/pending`), so its
 figures below are those of its last finished layout, build AA (commit
 e8c7452, `runs/measurement.rst`), whose RTL is that of build Z, before
-the record reference's mend. Figures of the RTL alone (bench, model,
-loop latency) are of the present RTL in all three.
+the record reference's mend. A second attempt with changed global-route
+reserves for the derivative alone (2d6999d) routed globally without
+overflow, and its detailed route was stopped unfinished. Figures of the RTL alone (bench, model, loop latency) are of the
+present RTL in all three.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -63,7 +65,7 @@ loop latency) are of the present RTL in all three.
 | Outline | about 1.5:1, 52% base and 56% final; derivative 52% in its own | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1; derivative die 2,148.00 x 1,440.18 um (3,093,507 um2, within its goal of 3,094,000), 1.49:1 | 2283f19, `runs/cts.rst`; derivative 01d1dd2, `runs/acs8.rst` |
 | Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 52.4% (1,010,690 um2), final revision IQC_UTIL; derivative 52.4% after the clock tree in build AB, whose route did not finish (52.5% routed in build AA) | 94d7ec8, build AB; derivative e8c7452, build AA |
 | Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and on the placed derivative (its clock, reset and scan pins in the gap between S0 and bank 0, x 427.20 to 746.88 um); both revisions' floorplans identical | 44b4206, `make ci`; 94d7ec8, the routed floorplan check of build AB |
-| Global-route overflow | none | 0 in both revisions; derivative 16 edges one track over in build AB (open, `acs8_layout`), 0 in build Z | 276a5b8, build AB; derivative 43b3aec, build Z |
+| Global-route overflow | none | 0 in both revisions; derivative 16 edges one track over in build AB (open, `acs8_layout`), 0 with the reserves of 2d6999d (not finished), 0 in build Z | 276a5b8, build AB; derivative 2d6999d, trial; 43b3aec, build Z |
 | Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.083 ns base, IQC_SETUP final revision (met); derivative +0.046 ns in build AA | 94d7ec8, build AB sign-off; derivative e8c7452, build AA |
 | Hold | met at fast | +0.043 ns base, IQC_HOLD final; derivative +0.053 ns in build AA | 94d7ec8, build AB sign-off; derivative e8c7452, build AA |
 | Scan shift mode | 40 ns, both clocks | setup met, +6.315 ns base, IQC_SHIFT final and +4.007 ns derivative (build AA) at slow; hold met | 94d7ec8, build AB sign-off; derivative e8c7452 |
