@@ -244,8 +244,11 @@ AB signoff      94d7ec8   sign-off         +0.083     0.00       +0.043  0      
 iqc AB place    276a5b8   placement        -0.239     -7.55      n/a     n/a       n/a   n/a             ``record_reference.rst``
 iqc AB grt      276a5b8   global route     -0.399     -23.7      +0.000  0         n/a   n/a             ``record_reference.rst``
 iqc AB drt      276a5b8   detailed route   -0.058     -0.19      -0.010  0         4     n/a             ``record_reference.rst``, four clock-net shorts, gone after ECO 1
+iqc AB eco3     276a5b8   ECO, route       +0.133     0.00       +0.058  0         0     n/a             ``record_reference.rst``, notch found no jog
+iqc AB signoff  0038381   sign-off         +0.133     0.00       +0.058  0         0     1,091,146       ``record_reference.rst``, recorded, SIGNOFF PASS
 acs8 AB place   276a5b8   placement        -0.166     -3.48      n/a     n/a       n/a   n/a             ``record_reference.rst``
 acs8 AB grt     276a5b8   global route     -0.414     -24.5      n/a     16        n/a   n/a             ``record_reference.rst``, stopped on overflow
+acs8 AB grt2    2d6999d   global route     -0.441     n/a        n/a     0         n/a   n/a             ``record_reference.rst``, new reserves, route stopped
 ==============  ========  ===============  =========  =========  ======  ========  ====  ==============  =========================================
 
 n/a marks a figure that the stage does not give. From the clock tree on,

@@ -155,3 +155,54 @@ the record memory's enable. Its detailed route was stopped after ten
 minutes to leave the machine to the final revision's ECO passes, so the
 derivative is not signed off at this RTL, and the change is committed in
 ``flow/grt.tcl`` for its next layout.
+
+Base and final revision
+-----------------------
+
+Both routed without overflow and closed in the three ECO passes. The
+final revision's detailed route left four shorts of one memory clock
+leaf net against the power grid on Metal4 (x 184 to 227 um, y 1,210 um),
+which the first ECO pass's detailed route cleared. The notch stage found
+no jog in either (76,001 and 82,178 nets).
+
+=====================  ==============  ==============
+ECO pass, setup        Base            Final revision
+=====================  ==============  ==============
+Detailed route         -0.172          -0.058
+First                  +0.030          +0.093
+Second                 -0.031          +0.110
+Third                  +0.083          +0.133
+=====================  ==============  ==============
+
+Slack is in ns at slow on each pass's own extraction. The views were made in the clone with
+``make views`` and committed (94d7ec8, 0038381), and the clone was then
+brought to those commits and signed off with the sign-off runs and own
+checks of ``make signoff`` (``make timed-run-*`` and the parts). By then
+the clone's ``flow/grt.tcl`` held the derivative's new reserves
+(2d6999d), which the base and the final revision do not read.
+
+.. code-block:: text
+
+   SIGNOFF PASS fulmar_mfa: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF PASS fulmar_mfa_iqc: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+=====================  ==============  ==============
+Sign-off, build AB     Base            Final revision
+=====================  ==============  ==============
+Setup at slow          +0.083 ns       +0.133 ns
+Hold at fast           +0.043 ns       +0.058 ns
+Cell area              1,010,690 um2   1,091,146 um2
+Utilization            52.4%           56.6%
+Power, workload        82.3 mW         84.5 mW
+Static IR drop         0.115%          0.100%
+Clock spread, slow     0.202 ns        0.192 ns
+=====================  ==============  ==============
+
+The own checks of ``make signoff`` on this clone: the scan shift (nine
+chains each), the clock reports and the routed floorplans of both
+revisions pass, and the four-state, model, loop-latency (11, 12 and 12
+cycles), ring-unit, rounding-offset and bypassed-register checks pass.
+``make bench-index-accuracy`` fails with the 29 known misses of the index
+error (``index_error_accuracy``), and its 21 ``index_hold`` bursts pass.
+The derivative's layout, clock report, scan shift and sign-off did not
+run at this RTL.

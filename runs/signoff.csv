@@ -45,20 +45,20 @@ fulmar_mfa_eco1,synth_cells,52350
 fulmar_mfa_eco1,timed_endpoints,22128
 fulmar_mfa_eco1,wire_length_um,3.44636e+06
 fulmar_mfa_iqc,bench_burst_cycles,1064
-fulmar_mfa_iqc,cell_area_um2,1.06946e+06
+fulmar_mfa_iqc,cell_area_um2,1.09115e+06
 fulmar_mfa_iqc,core_area_um2,3.23963e+06
 fulmar_mfa_iqc,die_area_um2,3.3197e+06
-fulmar_mfa_iqc,excepted_endpoints,3864
+fulmar_mfa_iqc,excepted_endpoints,3866
 fulmar_mfa_iqc,exceptions,18
-fulmar_mfa_iqc,hold_slack_ns,0.052527
+fulmar_mfa_iqc,hold_slack_ns,0.057851
 fulmar_mfa_iqc,max_delays_ns,8
 fulmar_mfa_iqc,multicycles,3
 fulmar_mfa_iqc,period_ns,8.51
-fulmar_mfa_iqc,power_mw,82.7382
-fulmar_mfa_iqc,setup_slack_ns,0.130798
-fulmar_mfa_iqc,synth_cells,56797
-fulmar_mfa_iqc,timed_endpoints,24356
-fulmar_mfa_iqc,wire_length_um,3.67837e+06
+fulmar_mfa_iqc,power_mw,84.4612
+fulmar_mfa_iqc,setup_slack_ns,0.133428
+fulmar_mfa_iqc,synth_cells,57584
+fulmar_mfa_iqc,timed_endpoints,24825
+fulmar_mfa_iqc,wire_length_um,3.79107e+06
 fulmar_mfa_iqc_eco1,bench_burst_cycles,1064
 fulmar_mfa_iqc_eco1,cell_area_um2,1.07972e+06
 fulmar_mfa_iqc_eco1,core_area_um2,3.23963e+06

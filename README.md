@@ -16,12 +16,14 @@ in the same floorplan. A derivative, `fulmar_mfa_acs8`, is the base with
 <img src="runs/route.png" width="600" alt="Cells of the routed base revision: memories in rows along the north and south edges, the sample stores in the west column and the record pair at the east edge, the logic in the main region between them">
 
 The picture shows the cells and memories of the routed base revision
-after the ECO and notch stages of its layout of build AA
-(`runs/measurement.rst`, commit e8c7452, drawn by `make routed-images`);
-`runs/route_congestion.png` is its global-route congestion map, and
-`runs/route_iqc.png`, `runs/route_iqc_congestion.png`,
-`runs/acs8_route.png` and `runs/acs8_route_congestion.png` are those of
-the final revision and the derivative in the same build.
+after the ECO and notch stages of its layout of build AB
+(`runs/record_reference.rst`, commit 276a5b8, drawn by `make
+routed-images`); `runs/route_congestion.png` is its global-route
+congestion map, and `runs/route_iqc.png` and
+`runs/route_iqc_congestion.png` are those of the final revision in the
+same build. `runs/acs8_route.png` and `runs/acs8_route_congestion.png`
+show the derivative's layout of build AA (commit e8c7452), its last
+finished one.
 
 ## Outline
 
@@ -55,30 +57,30 @@ present RTL in all three.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, IQC_BURST final, 2,095 derivative (`bench_burst_cycles`) | 94d7ec8, build AB sign-off; derivative 44b4206, `signoff run --only design,bench,coverage,mutants` |
-| Testbench | every run passes | 16 of 16 bench items on base, final revision and derivative; the accuracy run holds the half-turn deviation, the mean frequency error, the GFSK bursts without signal and the records of ten H-CPM bursts at 18 dB (`record_reference`) | 94d7ec8, build AB sign-off; derivative 44b4206 |
+| Burst period | at most 1,200 cycles; derivative at most 2,300 | 1,062 base, 1,064 final, 2,095 derivative (`bench_burst_cycles`) | 94d7ec8 (base) and 0038381 (final), build AB sign-off; derivative 94d7ec8, `signoff run --only design,bench,coverage,mutants` |
+| Testbench | every run passes | 16 of 16 bench items on base, final revision and derivative; the accuracy run holds the half-turn deviation, the mean frequency error, the GFSK bursts without signal and the records of ten H-CPM bursts at 18 dB (`record_reference`) | 94d7ec8 (base) and 0038381 (final), build AB sign-off; derivative 94d7ec8 |
 | Measurement accuracy | a transmitter without error reads a deviation ratio of 1 and an unbiased mean frequency; one with an index error `e` reads 1 + `e` and about no frequency error; records follow the decided symbols | continuous +3 H-CPM reads 1.0000; 18 ideal bursts read a mean frequency error of -1.10 units (4-FSK +0.15); H-CPM bursts at 18 dB with a dropped delayed decision read 64.8 to 73.3 units RMS in the bench (269.2 to 508.4 before the record reference's hold), against 58 from the noise; at +10% index error the ratio reads 0.982 to 1.073, the frequency up to 17,495 units off and `mu` up to 153 (open) | 276a5b8, bench; `make bench-index-accuracy`; `runs/record_reference.rst`, `runs/measurement.rst` |
-| Coverage | 90% of lines and branches | base 100% of lines and 99.8% of branches, final IQC_COV, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.4% | 94d7ec8, build AB sign-off; derivative 44b4206 |
-| Mutants | 26 of 30, and 14 of 20 in control | base 96.7% and 100%; final IQC_MUT; derivative 90% and 80%; every survivor has a proof or a written reason | 94d7ec8, build AB sign-off; derivative 44b4206 |
+| Coverage | 90% of lines and branches | base 100% of lines and 99.8% of branches, final 100.0% and 99.8%, the unreachable second skid entry excluded by proof; derivative 99.8% and 99.4% | 94d7ec8 (base) and 0038381 (final), build AB sign-off; derivative 94d7ec8 |
+| Mutants | 26 of 30, and 14 of 20 in control | base 96.7% and 100%; final 93.3% and 85%; derivative 90% and 80%; every survivor has a proof or a written reason | 94d7ec8 (base) and 0038381 (final), build AB sign-off; derivative 94d7ec8 |
 | Carrier loop | at most 12 cycles | 11 base, 12 final, 12 derivative (a final revision at 8 units, not a product, takes 13) | 46837c0, the loop-latency parts of `make signoff` in build AB's clone |
 | Cells | about 31,000 (an estimate) | 53,574 base, 57,584 final, 47,001 derivative, synthesized without memories; the plan's section on size gives the count by unit | 276a5b8, `make synth` in build AB |
 | Outline | about 1.5:1, 52% base and 56% final; derivative 52% in its own | die 2,223.36 x 1,493.10 um (3,319,699 um2), core 2,203.20 x 1,470.42 um (3,239,629 um2), 1.49:1; derivative die 2,148.00 x 1,440.18 um (3,093,507 um2, within its goal of 3,094,000), 1.49:1 | 2283f19, `runs/cts.rst`; derivative 01d1dd2, `runs/acs8.rst` |
-| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 52.4% (1,010,690 um2), final revision IQC_UTIL; derivative 52.4% after the clock tree in build AB, whose route did not finish (52.5% routed in build AA) | 94d7ec8, build AB; derivative e8c7452, build AA |
-| Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and on the placed derivative (its clock, reset and scan pins in the gap between S0 and bank 0, x 427.20 to 746.88 um); both revisions' floorplans identical | 44b4206, `make ci`; 94d7ec8, the routed floorplan check of build AB |
+| Utilization, cells over core less memories | 52% base, 56% final, 52% derivative | routed base 52.4% (1,010,690 um2), final revision 56.6% (1,091,146 um2); derivative 52.4% after the clock tree in build AB, whose route did not finish (52.5% routed in build AA) | 94d7ec8 (base) and 0038381 (final), build AB; derivative e8c7452, build AA |
+| Pin gaps, layers, macros, chains | samples west, outputs east, ring north, each group in the gap the plan names; Metal1 to Metal5 | every item passes on the placed and routed databases of both revisions and on the placed derivative (its clock, reset and scan pins in the gap between S0 and bank 0, x 427.20 to 746.88 um); both revisions' floorplans identical | df85fd1, `make ci` on a clean clone; 94d7ec8 (base) and 0038381 (final), the routed floorplan checks of build AB |
 | Global-route overflow | none | 0 in both revisions; derivative 16 edges one track over in build AB (open, `acs8_layout`), 0 with the reserves of 2d6999d (not finished), 0 in build Z | 276a5b8, build AB; derivative 2d6999d, trial; 43b3aec, build Z |
-| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.083 ns base, IQC_SETUP final revision (met); derivative +0.046 ns in build AA | 94d7ec8, build AB sign-off; derivative e8c7452, build AA |
-| Hold | met at fast | +0.043 ns base, IQC_HOLD final; derivative +0.053 ns in build AA | 94d7ec8, build AB sign-off; derivative e8c7452, build AA |
-| Scan shift mode | 40 ns, both clocks | setup met, +6.315 ns base, IQC_SHIFT final and +4.007 ns derivative (build AA) at slow; hold met | 94d7ec8, build AB sign-off; derivative e8c7452 |
-| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision (sign-off's `electrical`); the derivative's build AA alike | 94d7ec8, build AB sign-off |
-| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | every item of `make clock-report` passes in both revisions: balanced registers 0.202 ns and IQC_SKEW at slow in the base and the final revision, largest insertion 2.276 and IQC_INS ns, and every useful-skew group within its window IQC_CLK; derivative 0.263 ns and 2.240 ns in build AA | 94d7ec8, build AB, `make clock-report`; derivative e8c7452 |
-| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 547 to 562 flops in the base and IQC_CHAINS in the final revision; the shift through every chain of the routed netlist passes in both; derivative 532 to 562 in build AA | 94d7ec8, build AB; `make scan-shift` |
-| Static IR drop | at most 3% per rail | base 0.115%, final revision IQC_IR (worst rail); derivative 0.100% in build AA | 94d7ec8, build AB; sign-off's `ir` check |
-| Power | | 82.3 mW base, IQC_POWER final, in the workload at typical; derivative 66.8 mW in build AA | 94d7ec8, build AB; sign-off |
-| Routing, LVS | clean | router markers 0 and LVS clean in both revisions; derivative clean in build AA | 94d7ec8, build AB; sign-off |
-| DRC | clean | clean in both revisions (the notch stage found no jog to patch); derivative clean in build AA | 94d7ec8, build AB; sign-off |
-| Antennas | none | none in either revision; derivative none in build AA | 94d7ec8, build AB; sign-off |
-| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions and the derivative | e8c7452, build AA; sign-off |
-| Sign-off | SIGNOFF PASS with the release bars, and the own checks | SIGNOFF PASS on the base, the final revision and the derivative (29 checks each, recorded; the lock check, which CI runs, had no locked folder beside the clone); every own check of `make signoff` passes but the index-error bench; the release bars are not run yet; releases made: 1.3 (a69bf8a); release 1.4 not made | e8c7452, build AA, `make signoff`; `runs/measurement.rst` |
+| Core clock, setup | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV | +0.083 ns base, +0.133 ns final revision (met); derivative +0.046 ns in build AA | 94d7ec8 (base) and 0038381 (final), build AB sign-off; derivative e8c7452, build AA |
+| Hold | met at fast | +0.043 ns base, +0.058 ns final; derivative +0.053 ns in build AA | 94d7ec8 (base) and 0038381 (final), build AB sign-off; derivative e8c7452, build AA |
+| Scan shift mode | 40 ns, both clocks | setup met, +6.315 ns base, +6.136 ns final and +4.007 ns derivative (build AA) at slow; hold met | 94d7ec8 (base) and 0038381 (final), build AB sign-off; derivative e8c7452 |
+| Slew, capacitance, fanout | Liberty's limits | no pin over its slew, capacitance or fanout limit in either revision (sign-off's `electrical`); the derivative's build AA alike | 94d7ec8 (base) and 0038381 (final), build AB sign-off |
+| Clock tree | skew at most 0.30 ns, insertion at most 2.5 ns at slow (plan) | every item of `make clock-report` passes in both revisions: balanced registers 0.202 ns and 0.192 ns at slow in the base and the final revision, largest insertion 2.276 and 2.368 ns, and every useful-skew group within its window (the correction group 0.554 ns late, the launch group -0.350 ns); derivative 0.263 ns and 2.240 ns in build AA | 94d7ec8 (base) and 0038381 (final), build AB, `make clock-report`; derivative e8c7452 |
+| Scan | full scan, 8 chains in `clk` and 1 in `ring_clk` | 9 chains of 547 to 562 flops in the base and 591 to 666 in the final revision; the shift through every chain of the routed netlist passes in both; derivative 532 to 562 in build AA | 94d7ec8 (base) and 0038381 (final), build AB; `make scan-shift` |
+| Static IR drop | at most 3% per rail | base 0.115%, final revision 0.100% (worst rail); derivative 0.100% in build AA | 94d7ec8 (base) and 0038381 (final), build AB; sign-off's `ir` check |
+| Power | | 82.3 mW base, 84.5 mW final, in the workload at typical; derivative 66.8 mW in build AA | 94d7ec8 (base) and 0038381 (final), build AB; sign-off |
+| Routing, LVS | clean | router markers 0 and LVS clean in both revisions; derivative clean in build AA | 94d7ec8 (base) and 0038381 (final), build AB; sign-off |
+| DRC | clean | clean in both revisions (the notch stage found no jog to patch); derivative clean in build AA | 94d7ec8 (base) and 0038381 (final), build AB; sign-off |
+| Antennas | none | none in either revision; derivative none in build AA | 94d7ec8 (base) and 0038381 (final), build AB; sign-off |
+| RTL against the routed netlist | every register | equivalence, register matching, structure, crossings and the gate-level bench pass in both revisions; the derivative alike in build AA | 94d7ec8 (base) and 0038381 (final), build AB sign-off; derivative e8c7452 |
+| Sign-off | SIGNOFF PASS with the release bars, and the own checks | SIGNOFF PASS on the base and on the final revision (29 checks each, recorded; the lock check, which CI runs, had no locked folder beside the clone); the derivative is not signed off at this RTL (its layout did not finish, `acs8_layout`), and its build AA read SIGNOFF PASS on the RTL before the record reference's mend; every own check of `make signoff` on the two revisions passes but the index-error bench; the release bars are not run yet; releases made: 1.3 (a69bf8a); release 1.4 not made | 94d7ec8 (base) and 0038381 (final), build AB; derivative e8c7452, build AA; `runs/record_reference.rst` |
 
 ## Open items
 
@@ -112,7 +114,7 @@ run.
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement with scan stitching, clock tree, global and detailed route, GDS and hand-off views |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations; `*.limits.toml` are the locked targets |
 | `runs/` | run records, the table of runs, the pictures and `signoff.csv` |
-| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: those of the three configurations from their layouts of build AA, and under `views/eco1/` those of ECO 1 (release 1.3, build V); sign-off compares each with the ones it rebuilds |
+| `views/` | the abstract, timing models and constraints of each configuration, written by `make handoff`: those of the base and the final revision from their layouts of build AB, those of the derivative from its layout of build AA, and under `views/eco1/` those of ECO 1 (release 1.3, build V); sign-off compares each with the ones it rebuilds |
 | `eco/` | ECO 1 of release 1.3 as it ran from the tree of commit a69bf8a: its patches to the RTL, the model and the testbench, the netlist edit (`eco1.tcl`), its make rules (`eco1.mk`) and its design and sign-off configurations; the RTL holds its change since, so the build and CI no longer use them |
 
 ## Tools
