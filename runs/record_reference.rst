@@ -198,6 +198,34 @@ Static IR drop         0.115%          0.100%
 Clock spread, slow     0.202 ns        0.192 ns
 =====================  ==============  ==============
 
+The parts of ``make signoff`` as they ran in the clone, in the order
+they ran (``build/signoff/results.txt``):
+
+.. code-block:: text
+
+   PASS  acs8-tree  66 s
+   FAIL  layout-fulmar_mfa_acs8  6279 s
+   PASS  four-state  20 s
+   PASS  model-check  61 s
+   PASS  loop-latency-base  46 s
+   PASS  loop-latency-iqc  45 s
+   PASS  ring-unit  28 s
+   PASS  four-state-acs8  96 s
+   PASS  loop-latency-acs8  27 s
+   PASS  bench-rounding-offsets  159 s
+   PASS  acs8-bench-bypass  68 s
+   FAIL  bench-index-accuracy  72 s
+   PASS  layout-fulmar_mfa  9562 s
+   PASS  run-fulmar_mfa  1065 s
+   PASS  scan-shift-fulmar_mfa  70 s
+   PASS  clock-report-fulmar_mfa  118 s
+   PASS  routed-floorplan-fulmar_mfa  27 s
+   PASS  layout-fulmar_mfa_iqc  13424 s
+   PASS  scan-shift-fulmar_mfa_iqc  66 s
+   PASS  clock-report-fulmar_mfa_iqc  121 s
+   PASS  routed-floorplan-fulmar_mfa_iqc  25 s
+   PASS  run-fulmar_mfa_iqc  1056 s
+
 The own checks of ``make signoff`` on this clone: the scan shift (nine
 chains each), the clock reports and the routed floorplans of both
 revisions pass, and the four-state, model, loop-latency (11, 12 and 12

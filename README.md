@@ -87,6 +87,7 @@ present RTL in all three.
 | Row of `signoff/pending` | Figure |
 |---|---|
 | `index_error_accuracy` | a transmitter with a +10% index error reads deviation ratios of 0.982 to 1.073, frequency errors up to 17,495 units and a final `mu` up to 153 (`make bench-index-accuracy`), against 1.10 within 2%, 50 units and about 0; six attempts are recorded in `runs/measurement.rst`, the plan's section Loops gives the accuracy the design reaches; the fifth, a walk correction with an index estimate of its own, met the targets in the model and RTL (ebd40ff) but adds about 84,000 um2, some 6 points of utilization against the outline's 2 of margin, and was taken out (ba040cf); the sixth, a model study of a smaller walk with an estimate from the long-run phase, still lost lock on 9 of 48 H-CPM bursts at +10% and was estimated at 15,000 to 18,000 um2, more than the derivative's outline leaves |
+| `acs8_layout` | the derivative's layout of the present RTL did not finish: its final global route left 16 edges one track over (Metal3 4, Metal5 12) in the channel between its symbol and record memory rows; with the reserves of 2d6999d a trial routed globally without overflow (setup -0.441 ns on the estimate), and its detailed route was stopped unfinished, so the derivative's last finished and signed-off layout is build AA (e8c7452), whose RTL precedes the record reference's mend (`runs/record_reference.rst`) |
 
 Release 1.3 is commit a69bf8a, with ECO 1 (the summary's rounded mean
 frequency and the `ECO` register) made on the routed databases of both
@@ -96,10 +97,10 @@ configurations are kept in `eco/` as they ran from that tree. The RTL now
 holds ECO 1's change itself, together with the mends of the deviation sum
 and of the carrier loop's integral (`runs/measurement.rst`), so every
 configuration is laid out anew from synthesis in the same outlines.
-Release 1.4, the first with the derivative, is not made. In build AA
-all three configurations read SIGNOFF PASS; the release run
-(`make signoff`, then `make release`, from one clean clone) has not been
-run.
+Release 1.4, the first with the derivative, is not made. In build AB
+the base and the final revision read SIGNOFF PASS, and the derivative's
+layout of the same RTL is open; the release run (`make signoff`, then
+`make release`, from one clean clone) has not been run.
 
 ## Layout of the repository
 
