@@ -441,8 +441,10 @@ its own, learned from the raw phase advance, meets the targets in the
 model, but it needs four products and 431 flops, about 84,000 um2
 synthesized and 6 points of utilization, which the shared outline has no
 room for, so the loops keep the walk (measurement record, section Index
-error in the loops). A
-transmitter without index error, sampled on the symbol instants, reads a
+error in the loops). A smaller walk with an estimate from the long-run
+phase, studied in the model only, still lost lock on some H-CPM bursts
+at +10% and needed more area than the derivative's outline leaves (the
+same section). A transmitter without index error, sampled on the symbol instants, reads a
 deviation ratio of 1 within 0.1%.
 
 Latency of the loops
@@ -932,7 +934,12 @@ this plan was 33,000 cells for the base and 35,600 for the final revision,
 2,600 of them for the correction. Both were estimates. The burst period
 needs 16 ACS units, and with them the flat netlist of the current RTL has
 52,502 cells in the base and 56,645 in the final revision, memories not
-counted. The table below is of the same RTL. Sign-off takes its locked
+counted. The table below is of the same RTL. The record reference's
+hold to the best path (section Delayed decisions, records and
+accumulators) adds about 1,000 cells, so the flat netlists of the
+present RTL have 53,574 cells in the base, 57,584 in the final revision
+and 47,001 in the derivative, and the tables of this section were not
+made again for it. Sign-off takes its locked
 ``cells`` limit of 62,000 (67,000 for the final revision) as its size
 reference.
 
